@@ -1,0 +1,494 @@
+Koala-MIE specification
+=======================
+
+Koala-MIE is the memory integrity engine of one DDR5 channel. For every
+protected line that the channel reads or writes, the channel's encryption
+engine asks it for that line's 64-bit counter. The engine keeps a 128-ary
+counter tree over the protected region, caches tree nodes in four bank
+partitions, checks every node that it brings in from memory with a keyed MAC,
+and returns a verified counter. A write to a protected line is an update,
+which increments that line's counter first.
+
+The engine runs at 900 MHz (1.111 ns) in ASAP7. It is built from three levels:
+the top ``koala_mie``, four instances ``u_bank0`` to ``u_bank3`` of the bank
+partition ``koala_bank``, and one instance ``u_mac`` of the MAC partition
+``koala_mac``.
+
+Tree and node format
+--------------------
+
+A request names a protected line by its 33-bit line address ``addr``. The
+region holds ``region_size`` lines from ``region_base``. ``region_size`` is a
+multiple of 128 and at most 2^33 minus ``region_base``.
+
+The tree has four memory levels (0 to 3) and a root (level 4) kept on chip.
+
+========================  =====================================================
+Quantity                  Definition
+========================  =====================================================
+line offset               ``off = addr - region_base`` (33 bits)
+leaf index                ``n0 = off >> 7`` (26 bits)
+node index at level L     ``nL = n0 >> (7 * L)``; the root is level 4, index 0
+minor slot in the parent  ``nL[6:0]``; a protected line uses ``off[6:0]``
+nodes at level 0          ``count0 = region_size >> 7``
+nodes at level L+1        ``count(L+1) = ceil(countL / 128)``
+level offset              ``offset0 = 0``, ``offset(L+1) = offsetL + countL``
+node line address         ``tree_base + offsetL + nL`` (33 bits, wraps)
+========================  =====================================================
+
+A node is a 512-bit line.
+
+=============  ==============================================
+Bits           Field
+=============  ==============================================
+[63:0]         MAC
+[119:64]       major counter, 56 bits
+[127:120]      format tag: 0 uniform, 1 base-plus-delta, 2 zero-compressed
+[511:128]      minor field, 384 bits, holding 128 minors
+=============  ==============================================
+
+Bit ``f`` of the minor field is line bit ``128 + f``. A minor is an 8-bit
+value from 0 to 255.
+
+================  ==========================================================
+Format            Layout of the minor field
+================  ==========================================================
+uniform           minor ``i`` in bits ``[3i+2:3i]``; holds when every minor
+                  is at most 7
+base-plus-delta   group ``g`` (minors ``8g`` to ``8g+7``) in bits
+                  ``[24g+23:24g]``: base in ``[24g+7:24g]``, delta ``j`` in
+                  ``[24g+9+2j:24g+8+2j]``; minor = base + delta; the base is
+                  the group's smallest minor; holds when every group spans at
+                  most 3
+zero-compressed   nonzero map in ``[127:0]`` (bit ``i`` set when minor ``i``
+                  is nonzero), then 32 slots of 8 bits in ``[128+8k+7:128+8k]``
+                  holding the nonzero minors in ascending ``i``; holds when at
+                  most 32 minors are nonzero
+================  ==========================================================
+
+Unused bits of every format are zero, so one set of minors has exactly one
+encoding in each format. A tag other than 0, 1 or 2 decodes as uniform.
+
+A child's counter is ``{major, minor}`` with the 56-bit major in bits [63:8].
+An update increments one minor. When the result still fits the line's current
+format, the line keeps its format. Otherwise the line takes a format
+transition: it is re-encoded in the first format that holds every minor, in
+the order uniform, base-plus-delta, zero-compressed. When none holds (a minor
+would reach 256, or a 33rd minor becomes nonzero in a line that no longer fits
+base-plus-delta), the node overflows: its major is incremented, every minor
+becomes zero except the updated one, which becomes 1, and the line is written
+in the uniform format. The update then answers ``{major + 1, 1}``.
+
+MAC
+---
+
+The MAC of a child line (a node or a protected line) at line address ``A``,
+under its parent counter ``C``, is ``PRINCE(k_cipher, H)``. ``H`` is the
+polynomial hash over GF(2^64), reduction polynomial x^64 + x^4 + x^3 + x + 1,
+under ``k_hash``, of nine 64-bit blocks, in order:
+
+* ``b1`` to ``b7``: line bits [127:64], [191:128], ..., [511:448];
+* ``b8``: ``{31'b0, A}``;
+* ``b9``: ``C``.
+
+``H`` is computed by Horner's rule, ``h = 0``, then for each block
+``h = (h xor b) * k_hash``, so ``H = b1 k^9 + b2 k^8 + ... + b9 k``.
+PRINCE uses the 128-bit key ``k_cipher`` with ``k0 = k_cipher[127:64]`` and
+``k1 = k_cipher[63:0]``, and encrypts ``H`` as the plaintext. The MAC is
+stored in bits [63:0] of the child line and is not part of the hash.
+
+A line fetched from memory is trusted only after its stored MAC equals the
+MAC computed under its parent's current counter. Lines in the node cache are
+trusted. The root is never written to memory.
+
+Levels and units
+----------------
+
+=====  ===========================  =================================================
+Level  Unit                         Function
+=====  ===========================  =================================================
+top    ``koala_router``             west input register, region check, hash to bank,
+                                    set and tag, one issue slot a cycle into the banks,
+                                    sequencer injection
+top    ``koala_sequencer``          pending and held node table, request queue, miss
+                                    walk, fill check and install, eviction with parent
+                                    update, overflow re-MAC, tree initialization
+top    ``koala_fill_station``       fetch queue and fetch credits, fill order, two fill
+                                    buffers and read-return credits
+top    ``koala_writeback_station``  victim and overflow line buffers, writeback port
+                                    and credits
+top    ``koala_response_merge``     merges bank responses and completions onto the
+                                    east counter port
+top    ``koala_axi_regs``           AXI4-Lite slave, registers, key and region copies
+bank   ``koala_bank_lookup``        tag SRAMs, way compare, per-way state (valid,
+                                    dirty, pin, hold count, block), PLRU, victim choice
+bank   ``koala_bank_store``         data SRAMs, line register, two update registers,
+                                    fill install and victim read-out
+bank   ``koala_format_decode``      extracts one minor in any format (two stages)
+bank   ``koala_minor_update``       increments one minor in place, flags a transition
+                                    or overflow
+bank   ``koala_repack``             re-encodes a line in the densest format,
+                                    ``REPACK_WIDTH`` minors a cycle
+mac    ``koala_mac_input``          two line buffers, block sequencing
+mac    ``koala_gf64_hash``          GF(2^64) multiply-accumulate, one block a cycle
+mac    ``koala_prince``             PRINCE in three pipeline stages, tag compare
+=====  ===========================  =================================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``koala_sram_tag`` (``fakeram7_64x28``), ``koala_sram_data``
+(``fakeram_256x128``), ``koala_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
+``koala_sync``.
+
+Bank and set selection
+----------------------
+
+A node at level L with index n is hashed as ``h = n[7:0] xor (L * 8'h47)``
+(8-bit product): L0 0x00, L1 0x47, L2 0x8E, L3 0xD5, L4 0x1C. The bank is
+``h[1:0]`` and the set is ``h[7:2]``. The tag is ``{L[2:0], n[25:8]}``, 21
+bits, stored in bits [20:0] of the tag word with bits [27:21] zero. The
+root (L4, index 0) lives in bank 0, set 7.
+
+Each bank holds 64 sets of 4 ways. The tag of way ``w`` is in tag SRAM ``w``
+at the set index. Quarter ``q`` (line bits [128q+127:128q]) of the line in way
+``w`` of set ``s`` is in data SRAM ``q`` at address ``{w, s}``. Valid, dirty,
+pin, hold count, block and PLRU state are flops, so a reset clears the cache
+in one cycle.
+
+Hit pipeline
+------------
+
+Cycle 0 is the capture of a request in the west input register.
+
+=====  =====  ===================================================================
+Cycle  Level  Step
+=====  =====  ===================================================================
+0      top    west input register
+1      top    region check, hash, arbitration with the sequencer, bank request
+              register (``req_*`` to the banks)
+2      bank   tag SRAMs read with ``req_set``
+3      bank   tag compare, hit way, hold check, update register match, registered
+4      bank   data SRAMs read at {way, set}, unless an update register holds the node
+5      bank   line register, format tag, group select, first half of the rank count
+6      bank   second half of the rank count, registered
+7      bank   minor extracted, or incremented in an update register; counter formed
+8      bank   response register (``rsp_*``), victim register (``victim_*``)
+9      top    response merge register
+10     top    east output register (``ctr_*``)
+=====  =====  ===================================================================
+
+The router issues at most one operation a cycle, to one bank. Every operation
+that a bank accepts produces exactly one response on ``rsp_*`` exactly seven
+cycles later (cycle 8), so at most one bank response, and at most one victim,
+appears in any cycle over all four banks. A bank never refuses an operation.
+
+Bank partition ports
+--------------------
+
+Every bank output comes from a flop. Every bank input reaches a flop or an
+SRAM pin through at most a mux.
+
+==================  =====  ====  ================================================
+Port                Dir    Bits  Meaning
+==================  =====  ====  ================================================
+``clk``             in     1     core clock
+``rst_n``           in     1     synchronous reset, registered once at the top
+``scan_en``         in     1     scan shift enable
+``test_mode``       in     1     test mode
+``scan_in``         in     8     scan chain inputs
+``scan_out``        out    8     scan chain outputs
+``req_valid``       in     1     operation valid (cycle 2)
+``req_op``          in     3     0 verify, 1 update, 2 touch, 3 install, 4 release
+``req_set``         in     6     set index
+``req_tag``         in     21    tag ``{level, index[25:8]}``
+``req_minor``       in     7     minor slot (verify, update)
+``req_id``          in     8     request ID, or the sequencer's context when internal
+``req_internal``    in     1     response goes to the sequencer only
+``req_replay``      in     1     replay of a queued request
+``req_first``       in     1     first replay of a round
+``req_joins``       in     5     install: queued requests; first replay: added count
+``req_dirty``       in     1     install: line is dirty
+``req_pin``         in     1     install: way is pinned (root)
+``line_data``       in     512   line to install, sampled in the install's cycle 5
+``seq_overflow_ok`` in     1     an overflow copy may be written to the victim port
+``rsp_valid``       out    1     response (cycle 8)
+``rsp_status``      out    2     0 hit or done, 1 miss, 2 join, 3 no free way
+``rsp_event``       out    2     0 none, 1 format transition, 2 overflow
+``rsp_op``          out    3     operation that this answers
+``rsp_internal``    out    1     copied from the request
+``rsp_replay``      out    1     copied from the request
+``rsp_id``          out    8     copied from the request
+``rsp_set``         out    6     copied from the request
+``rsp_tag``         out    21    copied from the request
+``rsp_minor``       out    7     copied from the request
+``rsp_counter``     out    64    counter ``{major, minor}`` (hit)
+``victim_valid``    out    1     victim or overflow copy (cycle 8)
+``victim_kind``     out    1     0 dirty eviction, 1 line as it was before an overflow
+``victim_set``      out    6     victim's set
+``victim_tag``      out    21    victim's tag
+``victim_data``     out    512   victim line
+``seq_done_valid``  out    1     a block that the bank set itself has ended
+``seq_done_set``    out    6     its set
+``seq_done_tag``    out    21    its tag
+==================  =====  ====  ================================================
+
+Operations:
+
+* **verify** returns the counter of slot ``req_minor`` of the node.
+* **update** increments slot ``req_minor`` and returns the new counter.
+  ``rsp_event`` flags a transition or an overflow.
+* **touch** marks the node dirty if it is cached (hit) and answers hit or miss.
+  The sequencer uses it on the cached children of an overflowed node.
+* **install** writes ``line_data`` into a free or victim way of the set and
+  writes the tag. The way is chosen from flops at cycle 3: an invalid way
+  first, else the PLRU way among ways that are not pinned, held or blocked.
+  With none left the answer is status 3 and nothing changes. A valid dirty
+  victim is read out and appears on ``victim_*`` (kind 0) in cycle 8. The way
+  is valid, dirty as ``req_dirty``, pinned as ``req_pin``, with a hold count of
+  ``req_joins``. The router leaves the bank's next issue slot empty after an
+  install, and the top holds ``line_data`` from the install's cycle 2 to its
+  cycle 5.
+* **release** clears the block that an overflow set on the node.
+
+Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
+held. A verify, update or touch that is not a replay and reaches a held way
+is answered *join*, and the hold count goes up by one. A replay is served,
+and the count goes down by one, unless the way is blocked or the round is
+broken: then it is answered *join*, the count is unchanged, and the round is
+broken. A replay with ``req_first`` set first adds ``req_joins`` to the hold
+count and, when the way is not blocked, mends the round. Held and blocked
+ways are never victims.
+
+Blocks. An update that overflows blocks its node until the sequencer sends
+release. An update that takes a format transition blocks its node while the
+repack runs (128 / ``REPACK_WIDTH`` cycles), and the bank then reports
+``seq_done_*``. A request to the same node that is younger than the blocking
+update and already past cycle 3 is answered *join* and counted, so no request
+uses the node's old format or old major.
+
+Overflow copy. An update that overflows writes the line as it was before the
+update to ``victim_*`` with kind 1 in cycle 8. The bank lets an update
+overflow only while ``seq_overflow_ok`` (registered at the bank's input) is
+1. Otherwise the update is answered *join* without being applied, the hold
+count goes up by one and the node is blocked until the sequencer sends
+release.
+
+MAC partition ports
+-------------------
+
+=================== ===== ==== ================================================
+Port                Dir   Bits Meaning
+=================== ===== ==== ================================================
+``clk``, ``rst_n``, in         as for the bank
+``scan_*``,
+``test_mode``
+``key_hash``        in    64   ``k_hash``, stable while the engine is enabled
+``key_cipher``      in    128  ``k_cipher``, stable while the engine is enabled
+``line_data``       in    512  line, sampled with ``mac_in_valid``
+``mac_in_valid``    in    1    start a MAC of ``line_data``
+``mac_in_addr``     in    33   child line address ``A``
+``mac_in_counter``  in    64   parent counter ``C``
+``mac_in_ctx``      in    5    context, returned with the result
+``mac_in_credit``   out   1    one pulse for each input buffer freed
+``mac_out_valid``   out   1    result
+``mac_out_mac``     out   64   computed MAC
+``mac_out_match``   out   1    computed MAC equals ``line_data[63:0]``
+``mac_out_ctx``     out   5    context
+=================== ===== ==== ================================================
+
+The partition has two input buffers. The top starts with two credits after
+reset and sends a line only while it holds a credit. Lines are processed in
+order, one every 9 cycles, with a fixed latency from ``mac_in_valid`` to
+``mac_out_valid`` that the partition's documentation states.
+
+Top ports
+---------
+
+West edge:
+
+=================== ===== ==== ================================================
+Port                Dir   Bits Meaning
+=================== ===== ==== ================================================
+``clk``             in    1    core clock, 900 MHz
+``axi_clk``         in    1    register clock, 450 MHz, synchronous to ``clk``
+``rst_n``           in    1    core reset, active low, asynchronous assertion
+``axi_rst_n``       in    1    register reset, active low, asynchronous assertion
+``scan_en``         in    1    scan shift enable
+``test_mode``       in    1    test mode
+``scan_in``         in    9    chains 0 to 7 core, chain 8 register domain
+``scan_out``        out   9
+``req_valid``       in    1    request valid
+``req_ready``       out   1    request accepted when valid and ready
+``req_addr``        in    33   protected line address
+``req_update``      in    1    1 update, 0 verify
+``req_id``          in    8    request ID, returned on ``ctr_id``
+``s_axi_*``         --    --   AXI4-Lite slave, 12-bit address, 32-bit data, on
+                               ``axi_clk`` (awvalid, awready, awaddr, awprot,
+                               wvalid, wready, wdata, wstrb, bvalid, bready,
+                               bresp, arvalid, arready, araddr, arprot, rvalid,
+                               rready, rdata, rresp)
+=================== ===== ==== ================================================
+
+East edge:
+
+=================== ===== ==== ================================================
+Port                Dir   Bits Meaning
+=================== ===== ==== ================================================
+``ctr_valid``       out   1    completion, valid only
+``ctr_value``       out   64   counter
+``ctr_id``          out   8    request ID
+``ctr_fail``        out   1    the request failed; ``ctr_value`` is 0
+``fetch_valid``     out   1    node line fetch
+``fetch_addr``      out   33   line address
+``fetch_credit``    in    1    one fetch credit returned
+``fill_valid``      in    1    read return, in fetch order
+``fill_data``       in    512  line
+``fill_credit``     out   1    one read-return credit granted
+``wb_valid``        out   1    writeback
+``wb_addr``         out   33   line address
+``wb_data``         out   512  line
+``wb_credit``       in    1    one writeback credit returned
+=================== ===== ==== ================================================
+
+Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
+credits. ``fetch_valid`` and ``wb_valid`` each use one; ``fetch_credit`` and
+``wb_credit`` each return one. The memory side starts with no read-return
+credit. The engine pulses ``fill_credit`` once for each free fill buffer
+(two after reset) and once again each time a fill buffer is freed. The memory
+side sends ``fill_valid`` only while it holds a credit, and returns lines in
+the order of their fetches.
+
+Registers
+---------
+
+Byte addresses on the AXI4-Lite slave. Unmapped addresses answer SLVERR;
+reads of write-only words return 0. Writes honour ``wstrb``.
+
+======  ====================  ====  =================================================
+Offset  Name                  Type  Function
+======  ====================  ====  =================================================
+0x000   ``ID``                RO    0x4B4D4945
+0x004   ``CTRL``              W     bit 0 ``INIT``: write 1 to initialize the tree
+0x008   ``STATUS``            RO    bit 0 ``ENABLED``, bit 1 ``INIT_BUSY``,
+                                    bit 2 ``HASH_KEY_VALID``, bit 3
+                                    ``CIPHER_KEY_VALID``, bit 4 ``CORE_RESET``
+0x010   ``REGION_BASE_LO``    RW    ``region_base[31:0]``
+0x014   ``REGION_BASE_HI``    RW    bit 0: ``region_base[32]``
+0x018   ``REGION_SIZE_LO``    RW    ``region_size[31:0]``, bits [6:0] read 0
+0x01C   ``REGION_SIZE_HI``    RW    bit 0: ``region_size[32]``
+0x020   ``TREE_BASE_LO``      RW    ``tree_base[31:0]``
+0x024   ``TREE_BASE_HI``      RW    bit 0: ``tree_base[32]``
+0x030   ``KEY_HASH_0``,       WO    ``k_hash[31:0]``, ``k_hash[63:32]``
+        ``_1`` at 0x034
+0x040   ``KEY_CIPHER_0`` to   WO    ``k_cipher[31:0]`` to ``k_cipher[127:96]``
+        ``_3`` at 0x04C
+0x050   ``VERIFY_COUNT``      RO    verify completions
+0x054   ``UPDATE_COUNT``      RO    update completions
+0x058   ``MISS_COUNT``        RO    node fetches issued
+0x05C   ``FAIL_COUNT``        RO    completions with ``ctr_fail``
+0x060   ``TRANSITION_COUNT``  RO    format transitions
+0x064   ``OVERFLOW_COUNT``    RO    overflows
+======  ====================  ====  =================================================
+
+A key is valid once every word of it has been written since the last core
+reset. ``INIT`` is accepted only while the engine is disabled, not
+initializing and both keys are valid; otherwise it is ignored. It copies the
+region, tree base and keys into the core domain, clears both key-valid flags,
+writes every node of levels 0 to 3 with zero counters in the uniform format
+and its MAC (parent counter 0) through the writeback port, installs the root
+with zero counters, and then sets ``ENABLED``. Register writes made while the
+engine is enabled change the registers but not the core's copy. The 32-bit
+counters wrap and are cleared by a core reset.
+
+Requests
+--------
+
+A request is accepted when ``req_valid`` and ``req_ready`` are both 1 at a
+rising edge of ``clk``. A verify returns the line's counter. An update
+increments it and returns the new value. Every accepted request completes
+exactly once on ``ctr_*``.
+
+A request completes with ``ctr_fail`` set and ``ctr_value`` 0 when the engine
+is not enabled, when ``addr`` lies outside the region, or when a node on its
+path failed its MAC check. A failed update changes nothing.
+
+Requests to the same leaf node complete in the order of acceptance. Requests
+to different leaf nodes may complete in any order; ``ctr_id`` tells them apart.
+A hit of a verify, and an update hit when at most two nodes of its bank take
+updates at a time, completes 10 cycles after cycle 0, and the engine completes
+one such request every cycle.
+
+Misses, evictions, transitions and overflow
+-------------------------------------------
+
+A miss of a request's node goes to the sequencer, which queues it behind the
+node's entry in the pending table, or creates the entry and looks up the
+parent counter by an internal verify of the parent through the router. A
+parent miss walks up the tree. The root always hits. A fetch is issued only
+when the node's parent counter is known, so every line that returns can be
+checked at once and the fill buffers never wait on one another. A returned
+line goes through the MAC partition under its parent counter and, on a match,
+is installed with the number of requests queued on it, after which the
+sequencer replays them in order.
+
+A fetch of an address that is still in the writeback station is answered from
+the station and installed dirty without a MAC pass.
+
+On a MAC mismatch, every request queued on that node, and on every pending
+node below it that waits for it, completes with ``ctr_fail``. Their entries
+are freed and nothing is installed.
+
+A dirty victim goes to the writeback station. The sequencer updates the
+victim's parent counter by an internal update, has the MAC computed under the
+new counter, and writes the line back. The sequencer issues an install only
+while the station can take a victim.
+
+A format transition blocks its node for 128 / ``REPACK_WIDTH`` cycles. An
+overflow answers the update with ``{major + 1, 1}`` and blocks the node until
+every child but the updated one is re-MACed under its new counter: a child in
+the node cache is touched (marked dirty), a child in the writeback station is
+MACed there under its new counter, and every other child is fetched, checked
+under its old counter, MACed under its new counter and written back. The
+sequencer then sends release and replays the node's queue. A child that fails
+its check under its old counter is neither re-MACed nor written back, and the
+overflow goes on, so its stored MAC fails under the new counter as well. A
+protected line that the channel has never written therefore keeps failing.
+
+Clocks, resets and modes
+------------------------
+
+=========== ========= ============ ===================================================
+Clock       Port      Period       Domain
+=========== ========= ============ ===================================================
+``clk``     ``clk``   1.111 ns     core: every bank, MAC and top unit but the AXI slave
+``axi_clk`` ``axi_clk`` 2.222 ns   AXI slave and its registers
+=========== ========= ============ ===================================================
+
+The clocks are synchronous with aligned rising edges, so paths between them
+are timed as synchronous and no synchronizer sits between them.
+
+=============  ======  ========================
+Reset          Domain  Minimum length
+=============  ======  ========================
+``rst_n``      core    16 ``clk`` cycles
+``axi_rst_n``  AXI     8 ``axi_clk`` cycles
+=============  ======  ========================
+
+Both resets are asserted asynchronously and released through a two-stage
+``koala_sync`` in their own domain. The top registers the released core reset
+once more before each partition, and each partition registers it once at its
+input. While ``rst_n`` is asserted, and until the core has left reset,
+``req_ready`` is 0 and no east output is valid. While ``axi_rst_n`` is
+asserted, no AXI channel accepts a transfer.
+
+A core reset ends the protected contents. It clears the cache, the core's
+copy of the keys and region, the key-valid flags and ``ENABLED``. The engine
+then stays disabled until both keys are written again and ``INIT`` is given.
+``rst_n`` is also the reset of the east partner, so nothing is in flight on
+the east ports when it ends. A reset of the AXI domain alone clears the
+registers and ends register access, and the engine goes on with its copy.
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
+are 1, both clocks run at 200 MHz (5.0 ns) from the tester, and the reset
+synchronizers are bypassed. Every flop is on a scan chain. Each partition has
+8 chains. The top joins them into 8 core chains (top segment, then ``u_bank0``
+to ``u_bank3``, then ``u_mac``) and one chain for the AXI domain.
