@@ -389,8 +389,9 @@ Offset  Name                  Type  Function
 0x064   ``OVERFLOW_COUNT``    RO    overflows
 ======  ====================  ====  =================================================
 
-A key is valid once every word of it has been written since the last core
-reset. ``INIT`` is accepted only while the engine is disabled, not
+A key is valid once every word of it has been written since the last reset
+of either domain. An AXI reset clears the key words, so it also clears both
+key-valid flags. ``INIT`` is accepted only while the engine is disabled, not
 initializing and both keys are valid; otherwise it is ignored. It copies the
 region, tree base and keys into the core domain, clears both key-valid flags,
 writes every node of levels 0 to 3 with zero counters in the uniform format
