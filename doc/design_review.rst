@@ -126,3 +126,166 @@ Review of the plan
      - minor
      - The bank is sized from its flops, about 126 by 138 um.
      - placement utilization of ``koala_bank``
+
+Review of the specification
+---------------------------
+
+The specification changed the plan in five places: fetches wait for the
+parent counter, one issue slot a cycle with a fixed seven-cycle bank answer,
+a transition blocks only its node, INIT writes every node, and a child that
+fails its check during an overflow is left alone. A reviewer who saw only the
+requirements and the specification worked cases through it. Rows marked open
+are not yet in the design and stand in the specification's open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Dirty leaves in the writeback station whose parents were evicted each
+       need their parent fetched and installed, but installs wait for a free
+       victim buffer. The fill buffers fill and every miss hangs.
+     - serious
+     - Open. Planned: inclusion, so a way with a cached child is never a
+       victim and every parent update on eviction hits (a child count per way,
+       raised by a walk's parent lookup and lowered by the eviction's parent
+       update).
+     - bench run ``evict`` (random writes over more leaves than the cache)
+   * - DR-15
+     - An overflow's touch of a cached child that is itself blocked joined and
+       kept joining, so the overflow never ended and the child was never
+       released.
+     - serious
+     - Touch is served whatever the hold count or block.
+     - bank unit test (touch of a blocked way); bench run ``overflow``
+   * - DR-16
+     - ``seq_overflow_ok`` fell one and two cycles after the first overflow,
+       so updates already in flight overflowed as well, three at once.
+     - serious
+     - Overflow permission is a bit on each update (``req_overflow_ok``),
+       given by the router to at most one update in flight while the overflow
+       buffer is free. An update refused it joins and is replayed after
+       release.
+     - bench run ``overflow`` (two overflows in consecutive slots)
+   * - DR-17
+     - An install chose the way of a node whose update was still in cycles 4
+       to 7, so the increment was lost or a later register write-back
+       overwrote the installed line.
+     - serious
+     - Ways hit in cycles 4 to 7 or held in an update register are not
+       victims; a victim in an update register is read from there.
+     - bank unit test; bench run ``evict``
+   * - DR-18
+     - Update registers never drained while every slot read the data SRAMs,
+       and a third node had no register and no defined answer.
+     - serious
+     - A register writes back in any cycle without a data read. A third node
+       that cannot displace a register joins, blocked until a register frees.
+     - bank unit test (three nodes); bench run ``format`` (three-node rate)
+   * - DR-19
+     - A verify one slot behind a zero-compressed insertion read its presence
+       and rank from the old map and answered 0 after the update answered 1.
+     - serious
+     - Presence comes from the update register's current map, and the rank is
+       corrected for insertions below the slot.
+     - bank pipeline model; bench run ``format``
+   * - DR-20
+     - Sequential reads into a cold leaf queued about 130 requests on one
+       entry against 5-bit join counts and no stated queue depth.
+     - serious
+     - The queue has 16 entries and ``req_ready`` falls while fewer than 8 are
+       free, so joins stay below 32.
+     - bench run ``miss`` (stream into a cold node)
+   * - DR-21
+     - A dirty line written back and fetched again before the write reached
+       memory came back stale and failed its check.
+     - serious
+     - The memory side keeps read-after-write order on one address, stated
+       in the integration notes.
+     - bench memory model (ordered); integration notes
+   * - DR-22
+     - An update answered {M, 6} to line D, then a sibling overflowed the leaf.
+       The re-MAC fetched D before the channel's write of D landed, failed it,
+       and the write then landed under a counter the leaf no longer gave.
+     - serious
+     - Open. The channel must complete every write whose counter was
+       returned before it serves the engine's fetch of that line; the leaf
+       overflow also changes counters of data that the channel must
+       re-encrypt, which needs an interface to the encryption engine.
+     - not yet covered
+   * - DR-23
+     - An overflow of a node of a small tree walked slots without a child and
+       re-MACed other nodes of the tree, or lines past its end.
+     - serious
+     - Only slots below the next level's count are walked.
+     - bench run ``overflow`` on a region whose level counts are not powers
+       of 128
+   * - DR-24
+     - The specification had no floorplan, pin plan, clock plan, power grid or
+       port budgets, and a bank's 1,274 ports cannot be wired through a 12 um
+       channel.
+     - serious
+     - The floorplan places the banks' pin edges on the band, with the pins
+       on M4 and M5 along the edge. The sections are derived in the
+       specification from the first synthesis and placement.
+     - placement and global route of the top
+   * - DR-25
+     - With west requests first, the sequencer's operations would never issue
+       under a stream of hits.
+     - minor
+     - The sequencer's operations have priority, and every completion uses
+       the issue slot.
+     - bench run ``miss``
+   * - DR-26
+     - An install to bank 1 one slot after an install to bank 0 needed the one
+       line bus at the same time.
+     - minor
+     - Installs are at least four slots apart.
+     - bench run ``evict``
+   * - DR-27
+     - Writes with no strobes could mark a key valid with the key zero, and
+       several register outcomes were unstated.
+     - minor
+     - A key word counts only when written with all four strobes. Writes to
+       read-only words, reads of ``CTRL`` and the largest region are stated.
+       A tree that overlaps the region is not refused.
+     - bench run ``axi``
+   * - DR-28
+     - The keys sit on scan chains, so shift mode on a running part shifts them
+       out.
+     - minor
+     - Open. Planned: clear the key flops when ``test_mode`` rises.
+     - not yet covered
+   * - DR-29
+     - ``axi_clk`` is a second pin, and no skew between the two clock pins is
+       budgeted.
+     - minor
+     - None. The SoC balances the two clocks at the pins, as the plan states;
+       the clock uncertainty covers the rest.
+     - flat timing across both clocks
+   * - DR-30
+     - Nothing states that protected lines carry this engine's MAC, or that
+       the channel checks it.
+     - minor
+     - The integration notes state the MAC format of protected lines.
+     - integration notes
+   * - DR-31
+     - INIT of the largest region writes 67,637,279 nodes, about 0.68 s, which
+       was unstated.
+     - minor
+     - The time is stated. A faster INIT was not added.
+     - bench run ``axi`` (INIT on a small region)
+   * - DR-32
+     - Dirty children of an overflowing node, evicted during its re-MAC, waited
+       in the writeback station for a parent update that joined the blocked
+       node. The station filled and the re-MAC's own fetches could not return.
+     - serious
+     - The overflow takes over the node's children in the station: each is
+       MACed under the new counter, written back, and its parent update is
+       dropped, so the node's minor for it stays 0.
+     - bench run ``overflow`` (a child in the writeback station)

@@ -208,8 +208,8 @@ Port                Dir    Bits  Meaning
 ``req_joins``       in     5     install: queued requests; first replay: added count
 ``req_dirty``       in     1     install: line is dirty
 ``req_pin``         in     1     install: way is pinned (root)
+``req_overflow_ok`` in     1     update: the update may overflow
 ``line_data``       in     512   line to install, sampled in the install's cycle 5
-``seq_overflow_ok`` in     1     an overflow copy may be written to the victim port
 ``rsp_valid``       out    1     response (cycle 8)
 ``rsp_status``      out    2     0 hit or done, 1 miss, 2 join, 3 no free way
 ``rsp_event``       out    2     0 none, 1 format transition, 2 overflow
@@ -237,16 +237,19 @@ Operations:
 * **update** increments slot ``req_minor`` and returns the new counter.
   ``rsp_event`` flags a transition or an overflow.
 * **touch** marks the node dirty if it is cached (hit) and answers hit or miss.
-  The sequencer uses it on the cached children of an overflowed node.
+  It is served whatever the way's hold count or block. The sequencer uses it
+  on the cached children of an overflowed node.
 * **install** writes ``line_data`` into a free or victim way of the set and
   writes the tag. The way is chosen from flops at cycle 3: an invalid way
-  first, else the PLRU way among ways that are not pinned, held or blocked.
+  first, else the PLRU way among ways that are not pinned, held, blocked,
+  held in an update register, or hit by an operation in cycles 4 to 7.
   With none left the answer is status 3 and nothing changes. A valid dirty
   victim is read out and appears on ``victim_*`` (kind 0) in cycle 8. The way
   is valid, dirty as ``req_dirty``, pinned as ``req_pin``, with a hold count of
   ``req_joins``. The router leaves the bank's next issue slot empty after an
-  install, and the top holds ``line_data`` from the install's cycle 2 to its
-  cycle 5.
+  install. There is one line bus, and the top holds ``line_data`` from the
+  install's cycle 2 to its cycle 5, so installs to any banks are at least four
+  slots apart.
 * **release** clears the block that an overflow set on the node.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
@@ -267,10 +270,24 @@ uses the node's old format or old major.
 
 Overflow copy. An update that overflows writes the line as it was before the
 update to ``victim_*`` with kind 1 in cycle 8. The bank lets an update
-overflow only while ``seq_overflow_ok`` (registered at the bank's input) is
-1. Otherwise the update is answered *join* without being applied, the hold
-count goes up by one and the node is blocked until the sequencer sends
-release.
+overflow only when its ``req_overflow_ok`` is 1. The router sets that bit on
+at most one update in flight, and only while the writeback station's overflow
+buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
+without being applied, the hold count goes up by one, and the node is blocked
+until the sequencer sends release. The sequencer then replays it with
+``req_overflow_ok`` set.
+
+Update registers. An update hit moves its node's line into one of two update
+registers, where each later request to that node takes its minor in cycle 7.
+The presence of a zero-compressed minor is read from the register's current
+map, and the request's rank is corrected by the insertions below its slot made
+since its read. A register writes its line back to the data SRAMs in any cycle
+without a data read (an empty slot, an install's empty slot, or an op served
+from a register). When an update finds both registers holding other nodes and
+cannot displace one, it is answered *join* without being applied, counted,
+and its node is blocked until a register is free, which the bank reports on
+``seq_done_*``. Each bank has its own ``seq_done_*`` port and the sequencer
+takes all four in one cycle.
 
 MAC partition ports
 -------------------
@@ -389,15 +406,19 @@ Offset  Name                  Type  Function
 0x064   ``OVERFLOW_COUNT``    RO    overflows
 ======  ====================  ====  =================================================
 
-A key is valid once every word of it has been written since the last reset
-of either domain. An AXI reset clears the key words, so it also clears both
+A key is valid once every word of it has been written with all four strobes
+since the last reset of either domain. An AXI reset clears the key words, so it also clears both
 key-valid flags. ``INIT`` is accepted only while the engine is disabled, not
 initializing and both keys are valid; otherwise it is ignored. It copies the
 region, tree base and keys into the core domain, clears both key-valid flags,
 writes every node of levels 0 to 3 with zero counters in the uniform format
 and its MAC (parent counter 0) through the writeback port, installs the root
 with zero counters, and then sets ``ENABLED``. Register writes made while the
-engine is enabled change the registers but not the core's copy. The 32-bit
+engine is enabled change the registers but not the core's copy. Writes to
+read-only words are ignored with OKAY, and ``CTRL`` reads 0. ``region_size``
+is at most 2^33 minus 128. INIT takes about 9 cycles a node, so a region of
+2^33 lines (67,637,279 nodes) takes about 0.68 s and a region of 2^20 lines
+about 75 us. The 32-bit
 counters wrap and are cleared by a core reset.
 
 Requests
@@ -411,6 +432,11 @@ exactly once on ``ctr_*``.
 A request completes with ``ctr_fail`` set and ``ctr_value`` 0 when the engine
 is not enabled, when ``addr`` lies outside the region, or when a node on its
 path failed its MAC check. A failed update changes nothing.
+
+The router gives the sequencer's operations priority over west requests.
+``req_ready`` falls while the sequencer's request queue (16 entries) has fewer
+free entries than the 8 requests that can be in flight behind it, so a stream
+into a cold node waits at the west port rather than overflowing the queue.
 
 Requests to the same leaf node complete in the order of acceptance. Requests
 to different leaf nodes may complete in any order; ``ctr_id`` tells them apart.
@@ -432,7 +458,9 @@ is installed with the number of requests queued on it, after which the
 sequencer replays them in order.
 
 A fetch of an address that is still in the writeback station is answered from
-the station and installed dirty without a MAC pass.
+the station and installed dirty without a MAC pass. The memory side keeps
+read-after-write order on one address: a fetch issued after a writeback of
+that address returns the written line.
 
 On a MAC mismatch, every request queued on that node, and on every pending
 node below it that waits for it, completes with ``ctr_fail``. Their entries
@@ -447,8 +475,12 @@ A format transition blocks its node for 128 / ``REPACK_WIDTH`` cycles. An
 overflow answers the update with ``{major + 1, 1}`` and blocks the node until
 every child but the updated one is re-MACed under its new counter: a child in
 the node cache is touched (marked dirty), a child in the writeback station is
-MACed there under its new counter, and every other child is fetched, checked
-under its old counter, MACed under its new counter and written back. The
+MACed there under its new counter and its pending parent update is dropped (a
+child evicted during the re-MAC is handled the same way), and every other child is fetched, checked
+under its old counter, MACed under its new counter and written back. Only
+slots with a child are walked: slot ``s`` of node ``n`` at level L has a
+child when ``128 n + s`` is below ``count(L-1)`` (for a leaf, below
+``region_size``). The
 sequencer then sends release and replays the node's queue. A child that fails
 its check under its old counter is neither re-MACed nor written back, and the
 overflow goes on, so its stored MAC fails under the new counter as well. A
