@@ -251,9 +251,10 @@ are not yet in the design and stand in the specification's open items.
      - Writes with no strobes could mark a key valid with the key zero, and
        several register outcomes were unstated.
      - minor
-     - A key word counts only when written with all four strobes. Writes to
-       read-only words, reads of ``CTRL`` and the largest region are stated.
-       A tree that overlaps the region is not refused.
+     - A key is valid only once every byte of it has been written since the
+       last core reset or INIT. Writes to read-only words, reads of ``CTRL``
+       and the largest region are stated. A tree that overlaps the region is
+       not refused, and a zero key is not refused either.
      - bench run ``axi``
    * - DR-28
      - The keys sit on scan chains, so shift mode on a running part shifts them

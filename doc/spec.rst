@@ -406,9 +406,12 @@ Offset  Name                  Type  Function
 0x064   ``OVERFLOW_COUNT``    RO    overflows
 ======  ====================  ====  =================================================
 
-A key is valid once every word of it has been written with all four strobes
-since the last reset of either domain. An AXI reset clears the key words, so it also clears both
-key-valid flags. ``INIT`` is accepted only while the engine is disabled, not
+The key words are held in the core domain only and cannot be read. A key is
+valid once every byte of it has been written (``wstrb`` honoured) since the
+last core reset or ``INIT``. A key write whose strobe arrives while the core
+is in reset is answered OKAY and dropped. A reset of the AXI domain alone
+clears the region and tree base registers but neither the keys nor their
+valid flags. ``INIT`` is accepted only while the engine is disabled, not
 initializing and both keys are valid; otherwise it is ignored. It copies the
 region, tree base and keys into the core domain, clears both key-valid flags,
 writes every node of levels 0 to 3 with zero counters in the uniform format
@@ -419,7 +422,9 @@ read-only words are ignored with OKAY, and ``CTRL`` reads 0. ``region_size``
 is at most 2^33 minus 128. INIT takes about 9 cycles a node, so a region of
 2^33 lines (67,637,279 nodes) takes about 0.68 s and a region of 2^20 lines
 about 75 us. The 32-bit
-counters wrap and are cleared by a core reset.
+counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
+``UPDATE_COUNT`` count every completion of their kind, failed ones included.
+A second ``INIT`` before a core reset is ignored.
 
 Requests
 --------
@@ -518,7 +523,8 @@ copy of the keys and region, the key-valid flags and ``ENABLED``. The engine
 then stays disabled until both keys are written again and ``INIT`` is given.
 ``rst_n`` is also the reset of the east partner, so nothing is in flight on
 the east ports when it ends. A reset of the AXI domain alone clears the
-registers and ends register access, and the engine goes on with its copy.
+region and tree base registers and ends register access, and the engine goes
+on with its copy.
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
 are 1, both clocks run at 200 MHz (5.0 ns) from the tester, and the reset
