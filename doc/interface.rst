@@ -1,0 +1,688 @@
+Koala-MIE interface
+===================
+
+Koala-MIE gives the encryption engine of one DDR5 channel a verified counter
+for every protected line that the channel reads or writes. You send a request
+for a line on the west request port, and the engine answers it on the east
+counter port with the line's 64-bit counter, or with a failure. To answer, the
+engine reads and writes tree nodes in memory through three credited ports on
+its east edge. Software sets the engine up through an AXI4-Lite slave on the
+west edge.
+
+Every port is sampled and driven at the rising edge of ``clk`` (900 MHz),
+except the register slave, which runs on ``axi_clk`` (450 MHz), and the scan
+ports in shift mode. The two clocks are synchronous, with aligned rising
+edges.
+
+Ports
+-----
+
+West edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.111 ns
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 2.222 ns, rising edges aligned with ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, asserted asynchronously
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - ``axi_clk``
+     - register reset, active low, asserted asynchronously
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 9
+     - shift
+     - chain inputs, chains 0 to 7 core, chain 8 register domain
+   * - ``scan_out``
+     - out
+     - 9
+     - shift
+     - chain outputs
+   * - ``req_valid``
+     - in
+     - 1
+     - ``clk``
+     - request valid
+   * - ``req_ready``
+     - out
+     - 1
+     - ``clk``
+     - the engine accepts a request at an edge where both are 1
+   * - ``req_addr``
+     - in
+     - 33
+     - ``clk``
+     - protected line address
+   * - ``req_update``
+     - in
+     - 1
+     - ``clk``
+     - 1 for an update, 0 for a verify
+   * - ``req_id``
+     - in
+     - 8
+     - ``clk``
+     - request ID, returned on ``ctr_id``
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - write address handshake
+   * - ``s_axi_awaddr``, ``s_axi_awprot``
+     - in
+     - 12, 3
+     - ``axi_clk``
+     - write byte address and protection type
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - write data handshake
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - write data and byte strobes
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - ``axi_clk``
+     - write response handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - write response, OKAY or SLVERR
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - ``axi_clk``
+     - read address handshake
+   * - ``s_axi_araddr``, ``s_axi_arprot``
+     - in
+     - 12, 3
+     - ``axi_clk``
+     - read byte address and protection type
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - ``axi_clk``
+     - read data handshake
+   * - ``s_axi_rdata``, ``s_axi_rresp``
+     - out
+     - 32, 2
+     - ``axi_clk``
+     - read data and response, OKAY or SLVERR
+
+East edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Meaning
+   * - ``ctr_valid``
+     - out
+     - 1
+     - ``clk``
+     - one completion in each cycle in which it is 1, with no back-pressure
+   * - ``ctr_value``
+     - out
+     - 64
+     - ``clk``
+     - counter, 0 when ``ctr_fail`` is 1
+   * - ``ctr_id``
+     - out
+     - 8
+     - ``clk``
+     - ID of the completed request
+   * - ``ctr_fail``
+     - out
+     - 1
+     - ``clk``
+     - the request failed
+   * - ``fetch_valid``
+     - out
+     - 1
+     - ``clk``
+     - one line fetch, uses one fetch credit
+   * - ``fetch_addr``
+     - out
+     - 33
+     - ``clk``
+     - line address of the fetch
+   * - ``fetch_credit``
+     - in
+     - 1
+     - ``clk``
+     - returns one fetch credit
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - one read return, in fetch order, uses one read-return credit
+   * - ``fill_data``
+     - in
+     - 512
+     - ``clk``
+     - returned line
+   * - ``fill_credit``
+     - out
+     - 1
+     - ``clk``
+     - grants one read-return credit
+   * - ``wb_valid``
+     - out
+     - 1
+     - ``clk``
+     - one line writeback, uses one writeback credit
+   * - ``wb_addr``
+     - out
+     - 33
+     - ``clk``
+     - line address of the writeback
+   * - ``wb_data``
+     - out
+     - 512
+     - ``clk``
+     - line to write
+   * - ``wb_credit``
+     - in
+     - 1
+     - ``clk``
+     - returns one writeback credit
+
+Requests
+--------
+
+A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
+``req_ready`` are both 1. A request offered while ``req_ready`` is 0 is not
+accepted and has no effect. The engine drops ``req_ready`` while the core is
+in reset and while the sequencer's request queue (16 entries) has fewer than 8
+entries free. This makes a stream into a node that is being fetched wait at
+the west port. A request can also wait inside the engine, because the
+sequencer's own operations take the issue slot into the banks ahead of west
+requests.
+
+Every accepted request completes exactly once on the counter port. A
+completion is one cycle with ``ctr_valid`` at 1, and the port has no ready
+signal. You must take a completion in the cycle in which it appears.
+``ctr_id`` carries the request's ``req_id`` unchanged.
+
+A verify returns the line's counter. An update increments it and returns the
+new value. The counter of a line is formed from its leaf node, the node whose
+index is ``(req_addr - region_base) >> 7``, and from the line's slot in it,
+bits [6:0] of that offset.
+
+=========  =================================================================
+Bits       Field of ``ctr_value``
+=========  =================================================================
+[63:8]     major counter of the leaf node, 56 bits
+[7:0]      minor counter of the line's slot, 0 to 255
+=========  =================================================================
+
+After ``INIT`` every counter is 0. An update overflows the leaf when no
+format can hold the leaf's minors any more, because a minor would reach 256
+or a 33rd minor becomes nonzero in a line that no longer fits
+base-plus-delta. The overflowing update returns ``{major + 1, 1}``, and every
+other line of that leaf then has the counter ``{major + 1, 0}``.
+
+A request completes with ``ctr_fail`` at 1 and ``ctr_value`` 0 in these cases:
+
+* The engine is not enabled (``STATUS.ENABLED`` is 0). This includes the
+  time before ``INIT``, while ``INIT`` runs, and after a core reset.
+* ``req_addr`` is below ``region_base``, or at or above
+  ``region_base + region_size``, with the values copied at ``INIT``.
+* A node on the request's path failed its MAC check when it was fetched.
+
+A failed update changes nothing. When a fetched node fails its check, all
+requests queued on it and on the pending nodes below it that wait for it
+fail. Nothing is installed, and the next request to that part of the tree
+fetches and checks the nodes again.
+
+Ordering
+--------
+
+The engine completes requests to one leaf node (the 128 lines that share
+``(req_addr - region_base) >> 7``) in the order in which it accepted them, and
+each sees the updates to its line that were accepted before it and none that
+were accepted after it. Requests to different leaf nodes may complete in any
+order, and ``ctr_id`` tells them apart. The table gives the outcome wherever
+requests can meet on one address or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests that meet
+     - Outcome
+   * - Two requests to one line
+     - They complete in acceptance order. Two updates return consecutive
+       counters. When the second one overflows the leaf, it returns
+       ``{major + 1, 1}``, and when the first one does, they return
+       ``{major + 1, 1}`` and ``{major + 1, 2}``.
+   * - A verify and an update to one line
+     - They complete in acceptance order. The verify returns the counter
+       before the update if it was accepted first, and the updated counter if
+       it was accepted after the update.
+   * - Requests to different lines of one leaf
+     - They complete in acceptance order. An update changes only its own
+       line's counter, except that an overflow also sets every other line of
+       the leaf to ``{major + 1, 0}``.
+   * - Requests to different leaves, in one bank or one set or not
+     - The order is free. A hit can overtake a miss.
+   * - Requests to a leaf that is being fetched
+     - They wait in the sequencer's queue and complete in acceptance order
+       once the leaf is checked and installed. If the leaf, or a node above
+       it that the same walk fetched, fails its MAC check, all of them fail.
+   * - Requests to a leaf whose format is changing
+     - The update that causes the transition completes normally. Requests to
+       the leaf that are accepted after it wait for the repack (128 /
+       ``REPACK_WIDTH`` cycles) and then complete in acceptance order.
+   * - Requests to a leaf that overflowed
+     - The overflowing update completes at once with ``{major + 1, 1}``.
+       Requests to the leaf that are accepted after it wait until every other
+       line of the leaf has been re-MACed under its new counter, and then
+       complete in acceptance order.
+   * - Requests below a node of level 1 or above that overflowed
+     - A leaf that is in the node cache goes on hitting. A walk that needs the
+       overflowed node's counter waits until its re-MAC ends. The order
+       between leaves stays free.
+   * - Two updates that would overflow, in different nodes
+     - Overflows are taken one at a time. An update that would overflow while
+       the overflow buffer is busy is not applied yet. Its node waits, and the
+       update is applied and completes once the buffer is free. Every request
+       to that leaf keeps its acceptance order.
+   * - Updates that rotate among three or more nodes of one bank
+     - An update that finds both of its bank's update registers holding other
+       nodes waits until one is free. The order per leaf holds, and the rate
+       falls below one counter per cycle.
+   * - A request to a leaf that waits in the writeback station
+     - The line is taken from the station without a MAC pass. Only the
+       latency shows it.
+   * - Requests while ``INIT`` runs
+     - They complete with ``ctr_fail`` and change nothing.
+
+Latency and throughput
+----------------------
+
+A request is captured in the west input register at the edge that accepts it
+(cycle 0). Without contention, a hit puts its completion in the east output
+register at cycle 10. ``ctr_valid`` is therefore driven from the tenth rising
+edge of ``clk`` after the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Figure
+     - Value
+     - Condition
+   * - Hit latency
+     - 10 cycles
+     - a verify hit, or an update hit while at most two nodes of its bank
+       take updates, with no contention
+   * - Hit throughput
+     - one completion a cycle
+     - verify hits, and update hits that keep to at most two nodes per bank
+       at a time
+   * - MAC rate
+     - one line every 9 cycles
+     - shared by fills, victims, overflow re-MACs and ``INIT``
+   * - Format transition
+     - 128 / ``REPACK_WIDTH`` cycles
+     - the node is blocked while the repack runs, 8 cycles at a width of 16
+   * - Overflow re-MAC
+     - about 18 cycles a child
+     - a child that must be fetched takes two MAC passes, and 127 children
+       take about 2,300 cycles
+   * - ``INIT``
+     - about 9 cycles a node
+     - one MAC pass for each node of levels 0 to 3
+
+A miss costs a lookup of the parent counter through the router, which is
+itself a pass through the banks and can miss in turn. Then come the memory
+latency of the fetch, one MAC pass of the returned line, its install, and a
+replay of the queued requests through the banks. The engine issues the fetches
+for all missing levels of a walk at once, but holds 4 fetch credits and 2 fill
+buffers after reset, and checks one line every 9 cycles. An overflowed node's
+children cost different amounts. A cached child is only marked dirty, a child
+in the writeback station takes one MAC pass, and any other child is fetched,
+checked under its old counter, MACed under its new one and written back.
+
+``INIT`` writes all nodes of levels 0 to 3. The number of nodes follows from
+the region size as the specification's tree addressing gives it.
+
+=====================  ============  ==============  ==================
+Region (lines)         Nodes         Cycles          Time at 900 MHz
+=====================  ============  ==============  ==================
+2^14                   131           about 1,200     about 1.3 us
+2^20                   8,258         about 74,300    about 83 us
+2^27                   1,056,833     about 9.5 M     about 11 ms
+2^33 - 128 (largest)   67,637,279    about 609 M     about 0.68 s
+=====================  ============  ==============  ==================
+
+Memory ports
+------------
+
+The engine reads and writes 512-bit lines in the node format of the
+specification, with the MAC in bits [63:0]. It fetches a node that a request
+or its own walk needs, once the node's parent counter is known. During the
+overflow of a node it fetches each child that is neither cached nor in its
+writeback station. For a leaf these children are protected lines. It writes
+back the nodes of levels 0 to 3 during ``INIT``, dirty victims under their
+parent's new counter, and re-MACed children during an overflow. A fetch of an
+address that is still in the writeback station is answered from the station
+and does not appear on ``fetch_*``.
+
+Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
+each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and
+``fill_credit`` passes one credit in each cycle in which it is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Port
+     - Credit
+     - After a core reset
+     - In operation
+   * - fetch
+     - ``fetch_credit``, to the engine
+     - the engine holds 4
+     - ``fetch_valid`` uses one, ``fetch_credit`` returns one
+   * - writeback
+     - ``wb_credit``, to the engine
+     - the engine holds 4
+     - ``wb_valid`` uses one, ``wb_credit`` returns one
+   * - read return
+     - ``fill_credit``, to the memory side
+     - the memory side holds none, and the engine then grants 2, one for
+       each fill buffer
+     - ``fill_valid`` uses one, and the engine grants one more each time it
+       frees a fill buffer
+
+The engine sends a fetch or a writeback only while it holds a credit for it,
+at most one of each a cycle. The memory side can return credits late, hold
+read-return credits, and send read returns back to back while it holds
+credits. It must keep these rules:
+
+* Send ``fill_valid`` only while it holds a read-return credit.
+* Return lines in the order of their fetches, because a read return carries
+  no address or tag.
+* Return a fetch or writeback credit only for a transfer that it has taken.
+* Answer a fetch that follows a writeback of the same address with the
+  written line.
+* Complete every channel write of a protected line whose counter the engine
+  has returned before it serves a later fetch of that line by the engine.
+
+Register slave
+--------------
+
+The slave is AXI4-Lite with a 12-bit byte address and 32-bit data, on
+``axi_clk``, with the port timing given in the integration notes. Writes
+honour ``wstrb``. Only the bytes whose strobe is set are written.
+
+==============================================  ========  ====================
+Access                                          Response  Effect
+==============================================  ========  ====================
+read or write of a mapped word                  OKAY      as the map gives it
+read or write of an unmapped address            SLVERR    none
+read of a key word                              OKAY      data 0
+read of ``CTRL``                                OKAY      data 0
+write to a read-only word                       OKAY      ignored
+key write that arrives while the core is in     OKAY      dropped
+reset
+==============================================  ========  ====================
+
+The registers live in two domains. The region and tree base registers are in
+the AXI domain and are cleared by ``axi_rst_n``. The keys, their valid flags,
+the status flags, the core's copy of the setup and the event counters are in
+the core domain and are cleared by ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 7 8 10 45
+
+   * - Offset
+     - Name
+     - Type
+     - Domain
+     - Reset
+     - Function
+   * - 0x000
+     - ``ID``
+     - RO
+     -
+     - 0x4B4D4945
+     - constant
+   * - 0x004
+     - ``CTRL``
+     - W
+     -
+     - none
+     - bit 0 ``INIT``, write 1 to initialize the tree
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - core
+     - see below
+     - engine and key state
+   * - 0x010
+     - ``REGION_BASE_LO``
+     - RW
+     - AXI
+     - 0
+     - ``region_base[31:0]``
+   * - 0x014
+     - ``REGION_BASE_HI``
+     - RW
+     - AXI
+     - 0
+     - bit 0 ``region_base[32]``
+   * - 0x018
+     - ``REGION_SIZE_LO``
+     - RW
+     - AXI
+     - 0
+     - ``region_size[31:0]``, bits [6:0] read 0
+   * - 0x01C
+     - ``REGION_SIZE_HI``
+     - RW
+     - AXI
+     - 0
+     - bit 0 ``region_size[32]``
+   * - 0x020
+     - ``TREE_BASE_LO``
+     - RW
+     - AXI
+     - 0
+     - ``tree_base[31:0]``
+   * - 0x024
+     - ``TREE_BASE_HI``
+     - RW
+     - AXI
+     - 0
+     - bit 0 ``tree_base[32]``
+   * - 0x030, 0x034
+     - ``KEY_HASH_0``, ``KEY_HASH_1``
+     - WO
+     - core
+     - 0
+     - ``k_hash[31:0]``, ``k_hash[63:32]``
+   * - 0x040 to 0x04C
+     - ``KEY_CIPHER_0`` to ``KEY_CIPHER_3``
+     - WO
+     - core
+     - 0
+     - ``k_cipher[31:0]`` to ``k_cipher[127:96]``
+   * - 0x050
+     - ``VERIFY_COUNT``
+     - RO
+     - core
+     - 0
+     - verify completions, failed ones included
+   * - 0x054
+     - ``UPDATE_COUNT``
+     - RO
+     - core
+     - 0
+     - update completions, failed ones included
+   * - 0x058
+     - ``MISS_COUNT``
+     - RO
+     - core
+     - 0
+     - node fetches issued
+   * - 0x05C
+     - ``FAIL_COUNT``
+     - RO
+     - core
+     - 0
+     - completions with ``ctr_fail``
+   * - 0x060
+     - ``TRANSITION_COUNT``
+     - RO
+     - core
+     - 0
+     - format transitions
+   * - 0x064
+     - ``OVERFLOW_COUNT``
+     - RO
+     - core
+     - 0
+     - overflows
+
+Every other address is unmapped. The event counters are 32 bits wide and
+wrap.
+
+=====  ======================  ==========================================  ===========
+Bit    ``STATUS`` field        Meaning                                     Core reset
+=====  ======================  ==========================================  ===========
+0      ``ENABLED``             the engine serves requests, set when        0
+                               ``INIT`` ends
+1      ``INIT_BUSY``           ``INIT`` is running                         0
+2      ``HASH_KEY_VALID``      every byte of ``k_hash`` has been written   0
+                               since the last core reset or ``INIT``
+3      ``CIPHER_KEY_VALID``    every byte of ``k_cipher`` has been         0
+                               written since the last core reset or
+                               ``INIT``
+4      ``CORE_RESET``          the core domain is in reset                 1 during it
+=====  ======================  ==========================================  ===========
+
+Keys and INIT
+~~~~~~~~~~~~~
+
+The keys are held in the core domain only and cannot be read. A key becomes
+valid once every byte of it has been written, counting only the bytes whose
+strobe was set. Any value is accepted, zero included. Because a key write that
+arrives while the core is in reset is dropped, wait until
+``STATUS.CORE_RESET`` reads 0 before you write the keys after a core reset.
+
+A write of 1 to ``CTRL.INIT`` is accepted only while ``ENABLED`` and
+``INIT_BUSY`` are 0 and both key-valid flags are 1. Otherwise it is ignored,
+and a second ``INIT`` before the next core reset is always ignored. An
+accepted ``INIT`` does the following, in order:
+
+1. It copies ``region_base``, ``region_size``, ``tree_base`` and both keys
+   into the core, and clears both key-valid flags.
+2. It writes all nodes of levels 0 to 3 through the writeback port, each with
+   zero counters in the uniform format and its MAC under parent counter 0.
+3. It installs the root with zero counters.
+4. It sets ``ENABLED``.
+
+Register writes made after the copy change the registers but not the core's
+copy, so the engine keeps the region, tree base and keys that ``INIT`` took
+until the next core reset. You must keep
+``region_size`` a multiple of 128, no larger than 2^33 minus ``region_base``,
+and no larger than 2^33 minus 128.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage
+synchronizer in their own domain. Each acts on its own domain only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - ``rst_n`` (core)
+     - ``axi_rst_n`` (AXI)
+   * - Minimum length
+     - 16 ``clk`` cycles
+     - 8 ``axi_clk`` cycles
+   * - Clears
+     - the node cache, all queues and buffers, the credits to their reset
+       counts, the keys and their valid flags, the core's copy of the region
+       and tree base, ``ENABLED``, ``INIT_BUSY`` and the event counters
+     - the region and tree base registers, and ends register access
+   * - Keeps
+     - the region and tree base registers
+     - the keys and their valid flags, the core's copy, the counters, and
+       the engine, which goes on serving requests
+   * - While asserted
+     - ``req_ready`` is 0, and ``ctr_valid``, ``fetch_valid``, ``wb_valid``
+       and ``fill_credit`` are 0. The register slave still answers, with
+       ``STATUS.CORE_RESET`` at 1.
+     - No AXI channel accepts a transfer. The west request and east ports
+       work as before.
+   * - After release
+     - ``req_ready`` stays 0 until the core has left reset. A request offered
+       in the first cycle after the release waits for ``req_ready``, and once
+       accepted it completes with ``ctr_fail``, because the engine is
+       disabled until both keys are written again and ``INIT`` ends. The
+       engine holds 4 fetch and 4 writeback credits and grants 2 read-return
+       credits.
+     - A transfer offered in the first cycle after the release waits for its
+       ready signal. Register access resumes with the region and tree base
+       registers at 0.
+
+A core reset ends the protected contents of the tree. Requests that were
+accepted before it do not complete, and the memory side is reset with it, so
+no transfer is in flight on the east ports when it ends. When both resets are
+asserted together, each clears its own domain as the table gives it.
+
+Test pins
+---------
+
+You must hold ``scan_en`` and ``test_mode`` at 0 in functional operation. In
+shift mode both are 1, and the scan chains, clocks and reset bypass are as the
+integration notes give them. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, and ``rst_n`` and ``axi_rst_n`` reach the flops straight from the
+pins.
