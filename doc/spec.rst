@@ -366,8 +366,17 @@ Port                Dir   Bits Meaning
 ``wb_credit``       in    1    one writeback credit returned
 =================== ===== ==== ================================================
 
+Input and output delays at the pins are the specification's: ``req_*`` 500 ps
+each way on ``clk``, ``s_axi_*`` 1.1 ns each way on ``axi_clk``, ``ctr_*``,
+``fetch_*``, ``fill_*`` and ``wb_*`` 390 ps each way, and ``scan_*`` 2.0 ns
+each way in shift. Minimum delays are 0, the driver is ``BUFx2_ASAP7_75t_R``
+and the load 5 fF.
+
 Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
-credits. ``fetch_valid`` and ``wb_valid`` each use one; ``fetch_credit`` and
+credits. Each cycle in which a credit signal is 1 passes one credit, usable
+from the next cycle. The memory side returns a fetch or writeback credit only
+for a transfer it has taken, and applies writebacks to one address in
+``wb_valid`` order. ``fetch_valid`` and ``wb_valid`` each use one; ``fetch_credit`` and
 ``wb_credit`` each return one. The memory side starts with no read-return
 credit. The engine pulses ``fill_credit`` once for each free fill buffer
 (two after reset) and once again each time a fill buffer is freed. The memory
@@ -377,14 +386,19 @@ the order of their fetches.
 Registers
 ---------
 
-Byte addresses on the AXI4-Lite slave. Unmapped addresses answer SLVERR;
-reads of write-only words return 0. Writes honour ``wstrb``.
+Byte addresses on the AXI4-Lite slave. Unmapped addresses answer SLVERR, and
+such reads return 0. Reads of write-only words return 0. Writes honour
+``wstrb``. ``awprot``, ``arprot`` and address bits [1:0] are ignored, and
+unlisted bits read 0 and ignore writes. A write takes effect before its B
+response, so a read accepted after it sees the new state. While ``axi_rst_n``
+is asserted, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
+are 0, and an open read or write is dropped.
 
 ======  ====================  ====  =================================================
 Offset  Name                  Type  Function
 ======  ====================  ====  =================================================
 0x000   ``ID``                RO    0x4B4D4945
-0x004   ``CTRL``              W     bit 0 ``INIT``: write 1 to initialize the tree
+0x004   ``CTRL``              WO    bit 0 ``INIT``: write 1 to initialize the tree
 0x008   ``STATUS``            RO    bit 0 ``ENABLED``, bit 1 ``INIT_BUSY``,
                                     bit 2 ``HASH_KEY_VALID``, bit 3
                                     ``CIPHER_KEY_VALID``, bit 4 ``CORE_RESET``
@@ -419,9 +433,10 @@ and its MAC (parent counter 0) through the writeback port, installs the root
 with zero counters, and then sets ``ENABLED``. Register writes made while the
 engine is enabled change the registers but not the core's copy. Writes to
 read-only words are ignored with OKAY, and ``CTRL`` reads 0. ``region_size``
-is at most 2^33 minus 128. INIT takes about 9 cycles a node, so a region of
-2^33 lines (67,637,279 nodes) takes about 0.68 s and a region of 2^20 lines
-about 75 us. The 32-bit
+is at most 2^33 minus 128. INIT takes about 9 cycles a node, so the largest region (2^33 minus 128
+lines, 67,637,279 nodes) takes about 0.68 s, and a region of 2^20 lines (8,258
+nodes) about 83 us. INIT does not check the region, and a ``region_size`` of
+0 or one beyond these limits gives undefined results. The 32-bit
 counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
 ``UPDATE_COUNT`` count every completion of their kind, failed ones included.
 A second ``INIT`` before a core reset is ignored.
@@ -430,7 +445,9 @@ Requests
 --------
 
 A request is accepted when ``req_valid`` and ``req_ready`` are both 1 at a
-rising edge of ``clk``. A verify returns the line's counter. An update
+rising edge of ``clk``. The requester may change or withdraw a request that
+has not been accepted, and the engine does not check IDs. A request is judged
+against ``ENABLED`` in its cycle 1. A verify returns the line's counter. An update
 increments it and returns the new value. Every accepted request completes
 exactly once on ``ctr_*``.
 
@@ -490,6 +507,11 @@ sequencer then sends release and replays the node's queue. A child that fails
 its check under its old counter is neither re-MACed nor written back, and the
 overflow goes on, so its stored MAC fails under the new counter as well. A
 protected line that the channel has never written therefore keeps failing.
+The channel must complete every write of a protected line whose counter the
+engine has returned before it serves a later engine fetch of that line. A
+leaf overflow changes the counters of data lines that stay encrypted under
+their old counters; re-encryption through the channel is not yet specified
+(open item DR-22).
 
 Clocks, resets and modes
 ------------------------
@@ -522,12 +544,17 @@ A core reset ends the protected contents. It clears the cache, the core's
 copy of the keys and region, the key-valid flags and ``ENABLED``. The engine
 then stays disabled until both keys are written again and ``INIT`` is given.
 ``rst_n`` is also the reset of the east partner, so nothing is in flight on
-the east ports when it ends. A reset of the AXI domain alone clears the
+the east ports when it ends. Requests accepted before a core reset do not
+complete, and a core reset during INIT abandons it and clears ``INIT_BUSY``.
+``STATUS.CORE_RESET`` is 1 from the assertion of ``rst_n`` until the core has
+left reset. A reset of the AXI domain alone clears the
 region and tree base registers and ends register access, and the engine goes
 on with its copy.
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
-are 1, both clocks run at 200 MHz (5.0 ns) from the tester, and the reset
-synchronizers are bypassed. Every flop is on a scan chain. Each partition has
+are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
+synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` are held at 1.
+Capture cycles run with ``scan_en`` 0 and ``test_mode`` 1 and are not timed as
+a mode of their own. Every flop is on a scan chain. Each partition has
 8 chains. The top joins them into 8 core chains (top segment, then ``u_bank0``
 to ``u_bank3``, then ``u_mac``) and one chain for the AXI domain.
