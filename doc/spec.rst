@@ -131,7 +131,7 @@ bank   ``koala_repack``             re-encodes a line in the densest format,
                                     ``REPACK_WIDTH`` minors a cycle
 mac    ``koala_mac_input``          two line buffers, block sequencing
 mac    ``koala_gf64_hash``          GF(2^64) multiply-accumulate, one block a cycle
-mac    ``koala_prince``             PRINCE in three pipeline stages, tag compare
+mac    ``koala_prince``             PRINCE in six pipeline stages, tag compare
 =====  ===========================  =================================================
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
@@ -314,8 +314,13 @@ Port                Dir   Bits Meaning
 
 The partition has two input buffers. The top starts with two credits after
 reset and sends a line only while it holds a credit. Lines are processed in
-order, one every 9 cycles, with a fixed latency from ``mac_in_valid`` to
-``mac_out_valid`` that the partition's documentation states.
+order, one every 9 cycles. With the partition idle, ``mac_out_valid`` comes 17
+cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. The
+hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
+balanced XOR tree over a table of the key's powers, and PRINCE is registered
+after every two rounds because three stages missed the clock at the slow
+corner. A line offered in the first cycle after ``rst_n`` rises is ignored,
+since the partition registers its reset.
 
 Top ports
 ---------
