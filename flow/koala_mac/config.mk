@@ -1,0 +1,20 @@
+# MAC partition flow settings
+
+export DESIGN_NAME = koala_mac
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(KOALA_FLOW)/koala_mac/koala_mac.sdc
+export SCAN_SDC = $(KOALA_FLOW)/koala_mac/koala_mac_scan.sdc
+
+# floorplan
+# Sized from synthesis: 2,717 um2 of cells and 2,031 flops, each 0.073 um2
+# larger as a scan flop, give 52% of a 145.8 x 37.8 um core, a slab that fits
+# the band.
+export DIE_AREA = 0 0 147.96 39.96
+export CORE_AREA = 1.08 1.08 146.88 38.88
+export PDN_TCL = $(KOALA_SCRIPTS)/pdn_partition.tcl
+export MAX_ROUTING_LAYER = M6
+
+# scan chains leave and rejoin the west edge
+export SCAN_DOMAINS = clk 8
+export SCAN_EDGE = west

@@ -1,0 +1,36 @@
+# Koala-MIE top flow settings
+
+export DESIGN_NAME = koala_mie
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export SDC_FILE = $(KOALA_FLOW)/koala_mie/koala_mie.sdc
+export SCAN_SDC = $(KOALA_FLOW)/koala_mie/koala_mie_scan.sdc
+
+# partition abstracts, one timing view per corner, each written alone
+PARTITIONS = koala_bank koala_mac
+partition_view = $(KOALA_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/$(1)$(2)
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),.lef))
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
+
+# The partitions enter as their abstracts, so the files used only inside them
+# stay out. The format decoder stays in, since the sequencer uses it too.
+PARTITION_RTL = $(wildcard $(addprefix $(KOALA_ROOT)/rtl/,koala_bank*.sv koala_mac*.sv \
+  koala_prince*.sv koala_gf64_hash.sv koala_repack.sv koala_minor_update.sv koala_sram_*.sv))
+export VERILOG_FILES := $(filter-out $(PARTITION_RTL),$(VERILOG_FILES))
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_fast.lib))
+
+# floorplan
+# Two rows of banks 142.56 x 156.06 um abut in each row, with a band of
+# 102 um between the rows (two 31 um lanes around the 39.96 um MAC slab) and
+# a 20 um strip along the east edge.
+export DIE_AREA = 0 0 307.44 416.34
+export CORE_AREA = 1.08 1.08 306.36 415.26
+export MACRO_PLACEMENT_TCL = $(KOALA_FLOW)/koala_mie/macros.tcl
+export PDN_TCL = $(KOALA_SCRIPTS)/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+
+# core chains run through the top's own flops first, then the partitions
+export SCAN_DOMAINS = clk 8 axi_clk 1
+export SCAN_EDGE = west
+export SCAN_TAIL = u_mac

@@ -1,0 +1,71 @@
+# Koala-MIE top constraints
+
+source /opt/signoff/sdc.tcl
+
+# Sign-off sets SIGNOFF_MODE. The flow reads this file without it and leaves the
+# scan controls free, so that shift paths are timed and repaired as well.
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+
+# core and register clocks
+# axi_clk is divided from the same source as clk and balanced with it at the
+# pins, so both are declared with aligned edges and timed as synchronous.
+set core_period [expr {$mode eq "shift" ? 5000.0 : 1111.0}]
+set axi_period [expr {$mode eq "shift" ? 5000.0 : 2222.0}]
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# Hold scan_en and test_mode at their mode's values. Together they select the
+# scan muxes, the clock gates' test enables and the reset synchronizer bypass.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# boundary electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# west request
+set request_ports [get_ports {req_valid req_addr[*] req_update req_id[*]}]
+set_input_delay -max 500 {*}[at_mean_arrival clk] $request_ports
+set_input_delay -min 0 {*}[at_mean_arrival clk] $request_ports
+set_output_delay -max 500 {*}[at_mean_arrival clk] [get_ports req_ready]
+set_output_delay -min 0 {*}[at_mean_arrival clk] [get_ports req_ready]
+
+# west registers
+set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid
+  s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*]
+  s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay -max 1100 {*}[at_mean_arrival axi_clk] $axi_inputs
+set_input_delay -min 0 {*}[at_mean_arrival axi_clk] $axi_inputs
+set_output_delay -max 1100 {*}[at_mean_arrival axi_clk] $axi_outputs
+set_output_delay -min 0 {*}[at_mean_arrival axi_clk] $axi_outputs
+
+# east counter, fetch, read return and writeback
+set east_inputs [get_ports {fetch_credit fill_valid fill_data[*] wb_credit}]
+set east_outputs [get_ports {ctr_* fetch_valid fetch_addr[*] fill_credit wb_valid wb_addr[*] wb_data[*]}]
+set_input_delay -max 390 {*}[at_mean_arrival clk] $east_inputs
+set_input_delay -min 0 {*}[at_mean_arrival clk] $east_inputs
+set_output_delay -max 390 {*}[at_mean_arrival clk] $east_outputs
+set_output_delay -min 0 {*}[at_mean_arrival clk] $east_outputs
+
+# resets
+# Both resets are asserted asynchronously and released through synchronizers,
+# so their paths into registers are bounded to half the core period and have
+# no hold check. With test_mode free or 1 the bypass passes a reset on to the
+# AXI outputs, and those paths keep the port budgets.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
+set_max_delay -ignore_clock_latency 555 -from [get_ports {rst_n axi_rst_n}] -to [all_registers]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}] -to [all_registers]

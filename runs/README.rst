@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with
+5% derates and 33 ps of setup uncertainty. The placement target is a WNS no
+worse than -56 ps (5% of the 1.111 ns period). Clocks are ideal up to
+detailed placement (3_5), so hold, congestion and DRC figures only exist for
+later stages, and no run has reached global routing yet. Utilization counts
+cells and macros over the core. The records explain the runs that decided
+something.
+
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
+Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util   Cells   Time    Record
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
+1    koala_mac   synthesis  --        --          --         --        --   --     22,706  1 min   first_synthesis.rst
+2    koala_bank  synthesis  --        --          --         --        --   --     47,210  2 min   first_synthesis.rst
+3    koala_mac   3_5        -22.7     -494        --         --        --   55.4%  25,625  5 min   mac_placement.rst
+4    koala_mac   3_5        -21.4     -518        --         --        --   53.4%  24,811  5 min   mac_placement.rst
+5    koala_bank  3_5        -1,094    -1,993,461  --         --        --   57.3%  55,585  15 min  bank_placement.rst
+6    koala_mac   4_1        +61.3     0           +8.0       --        --   --     --      2 min   mac_clock_tree.rst
+7    koala_bank  3_5        -952      -1,812,599  --         --        --   57.1%  55,123  15 min  bank_placement.rst
+8    koala_mac   4_1        +30.4     0           +8.0       --        --   47.9%  20,780  5 min   mac_placement.rst
+9    koala_bank  3_5        -491      -619,857    --         --        --   54.7%  49,710  11 min  bank_placement.rst
+10   koala_mac   4_1        +59.9     0           +7.95      --        --   52.0%  20,852  5 min   mac_placement.rst
+11   koala_mie   synthesis  --        --          --         --        --   --     --      30 min  top_placement.rst
+12   koala_mie   3_5        -901      -1,776,244  --         --        --   82.6%  69,902  15 min  top_placement.rst
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
+
+Cells are leaf cells as synthesized, or placed cells without taps after
+placement. WNS and TNS of a 4_1 row are after setup and hold repair against
+the built tree. Runs 8 and 10 reached 3_5 with +75.0 ps and +73.4 ps.
+
+Run 11 was stopped after 30 minutes in synthesis, on combinational loops in
+the sequencer. The top's utilization counts the five partitions.
