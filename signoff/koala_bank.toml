@@ -9,7 +9,7 @@ gds = "build/flow/koala_bank/results/asap7/koala_bank/base/6_final.gds"
 # functional mode, scan controls held off
 [[mode]]
 name = "func"
-sdc = ["flow/koala_bank/koala_bank.sdc"]
+sdc = ["flow/koala_bank/koala_bank.sdc", "flow/koala_bank/koala_bank_scan.sdc"]
 
 # scan shift, both clocks at the tester's 5.0 ns
 [[mode]]
@@ -34,7 +34,6 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 # arrival: an input gets half of the period inside, an output 30%
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_pct = [5, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"

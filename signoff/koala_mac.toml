@@ -9,7 +9,7 @@ gds = "build/flow/koala_mac/results/asap7/koala_mac/base/6_final.gds"
 # functional mode, scan controls held off
 [[mode]]
 name = "func"
-sdc = ["flow/koala_mac/koala_mac.sdc"]
+sdc = ["flow/koala_mac/koala_mac.sdc", "flow/koala_mac/koala_mac_scan.sdc"]
 
 # scan shift, both clocks at the tester's 5.0 ns
 [[mode]]
@@ -26,7 +26,6 @@ reason = "scan flops and chains are inserted after synthesis, and the RTL ties s
 # arrival: an input gets half of the period inside, an output 30%
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
 input_pct = [5, 40]
 output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"

@@ -23,6 +23,8 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # The tester holds both resets inactive while it shifts.
+  set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 }
 
 # on-chip variation
