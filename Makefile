@@ -9,7 +9,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit bench signoff-function ci views signoff clean
+.PHONY: all rtl model model-test unit bench signoff-function ci ci-flow ci-early views signoff clean
 
 all: rtl bench
 
@@ -37,9 +37,27 @@ bench:
 
 # sign-off function checks at the top
 signoff-function:
-	signoff run signoff/koala_mie.toml --only lock,design,bench --out build/signoff/koala_mie.function
+	signoff run signoff/koala_mie.early.toml --only lock,design,bench --out build/signoff/koala_mie.function
 
 -include flow/flow.mk
+
+# CI: the function checks, the bank to global placement with its gate and
+# floorplan check, and the early sign-off run of every level
+ci: model-test unit signoff-function ci-flow ci-early
+
+BANK_GP := build/flow/koala_bank/results/asap7/koala_bank/base/3_3_place_gp.odb
+MAC_SYNTH := build/flow/koala_mac/results/asap7/koala_mac/base/1_2_yosys.v
+TOP_SYNTH := build/flow/koala_mie/results/asap7/koala_mie/base/1_2_yosys.v
+
+ci-flow:
+	$(MAKE) -f flow/flow.mk bank-place-check FLOW_CORES=8
+	openroad -no_splash -python -exit scripts/check_floorplan.py --level koala_bank --odb $(BANK_GP)
+
+ci-early:
+	$(MAKE) -f flow/flow.mk mac-synth mie-synth FLOW_CORES=4
+	signoff run signoff/koala_bank.toml -j 4 --early $(BANK_GP) --out build/signoff/koala_bank.early
+	signoff run signoff/koala_mac.toml -j 4 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
+	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
 
 clean:
 	rm -rf build/*
