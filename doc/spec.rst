@@ -71,11 +71,14 @@ encoding in each format. A tag other than 0, 1 or 2 decodes as uniform.
 
 A child's counter is ``{major, minor}`` with the 56-bit major in bits [63:8].
 An update increments one minor. When the result still fits the line's current
-format, the line keeps its format. Otherwise the line takes a format
-transition: it is re-encoded in the first format that holds every minor, in
-the order uniform, base-plus-delta, zero-compressed. When none holds (a minor
-would reach 256, or a 33rd minor becomes nonzero in a line that no longer fits
-base-plus-delta), the node overflows: its major is incremented, every minor
+format, the line keeps its format. Otherwise a uniform or base-plus-delta line
+takes a format transition: it is re-encoded in the first format that holds
+every minor, in the order uniform, base-plus-delta, zero-compressed. A line
+that left the uniform format holds a minor of 8 or more, so it never returns
+to uniform. A zero-compressed line never changes format. When no allowed
+format holds (a minor would reach 256, a 33rd minor becomes nonzero in a
+zero-compressed line, or a base-plus-delta line holds neither format), the
+node overflows: its major is incremented, every minor
 becomes zero except the updated one, which becomes 1, and the line is written
 in the uniform format. The update then answers ``{major + 1, 1}``.
 
@@ -259,12 +262,14 @@ and the count goes down by one, unless the way is blocked or the round is
 broken: then it is answered *join*, the count is unchanged, and the round is
 broken. A replay with ``req_first`` set first adds ``req_joins`` to the hold
 count and, when the way is not blocked, mends the round. Held and blocked
-ways are never victims.
+ways are never victims. Hold counts and blocks live in a table of 8 entries
+per bank. An install with ``req_joins`` above 0 answers status 3 while fewer
+than 4 entries are free, and a bank holds at most two pinned ways.
 
 Blocks. An update that overflows blocks its node until the sequencer sends
 release. An update that takes a format transition blocks its node while the
-repack runs (128 / ``REPACK_WIDTH`` cycles), and the bank then reports
-``seq_done_*``. A request to the same node that is younger than the blocking
+repack runs and its line is written (128 / ``REPACK_WIDTH`` + 4 cycles), and
+the bank then reports ``seq_done_*``. A request to the same node that is younger than the blocking
 update and already past cycle 3 is answered *join* and counted, so no request
 uses the node's old format or old major.
 

@@ -1,0 +1,173 @@
+// Bank tag lookup and way state
+module koala_bank_lookup (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // cycle 2, from the port
+  input  logic        req_valid,
+  input  logic [5:0]  req_set,
+
+  // cycle 3
+  input  logic        valid,
+  input  logic [2:0]  op,
+  input  logic [5:0]  set,
+  input  logic [20:0] tag,
+  input  logic        install_dirty,
+  input  logic        install_pin,
+  input  logic        install_needs_hold,
+  input  logic        hold_room,
+  input  logic [3:0]  held_ways,
+  input  logic [3:0]  busy_ways,
+  output logic        hit,
+  output logic [1:0]  hit_way,
+  output logic        install_ok,
+  output logic [1:0]  install_way,
+  output logic        replace,
+  output logic        victim,
+  output logic [20:0] victim_tag,
+
+  // cycle 7
+  input  logic        mark_dirty,
+  input  logic [5:0]  mark_set,
+  input  logic [1:0]  mark_way
+);
+
+  import koala_pkg::*;
+
+  logic [255:0]      way_valid;
+  logic [255:0]      way_dirty;
+  logic [63:0][2:0]  plru;
+  logic [1:0]        pin_valid;
+  logic [1:0][5:0]   pin_set;
+  logic [1:0][1:0]   pin_way;
+
+  logic [3:0][27:0]  tag_read;
+  logic              tag_write;
+  logic [5:0]        tag_address;
+  logic [3:0]        hits;
+  logic [27:0]       victim_word;
+  logic [7:0]        install_bit;
+  logic [7:0]        mark_bit;
+
+  logic [3:0]        set_valid;
+  logic [3:0]        set_dirty;
+  logic [2:0]        set_plru;
+  logic [3:0]        pinned;
+  logic [3:0]        eligible;
+  logic              found;
+  logic              go_right;
+  logic              pin_free;
+  logic              pin_slot;
+  logic              touch;
+  logic [1:0]        touch_way;
+  logic [2:0]        next_plru;
+
+  // read and write the tags
+  assign tag_write = install_ok;
+  assign tag_address = tag_write ? set : req_set;
+
+  for (genvar w = 0; w < 4; w++) begin : g_tag
+    koala_sram_tag u_tag (
+      .clk        (clk),
+      .enable     (req_valid || tag_write),
+      .write      (tag_write && install_way == 2'(w)),
+      .address    (tag_address),
+      .write_data ({7'd0, tag}),
+      .read_data  (tag_read[w])
+    );
+  end
+
+  // compare the tags
+  assign set_valid = way_valid[4*set +: 4];
+  assign set_dirty = way_dirty[4*set +: 4];
+  assign set_plru = plru[set];
+
+  for (genvar w = 0; w < 4; w++) begin : g_hit
+    assign hits[w] = set_valid[w] && tag_read[w][20:0] == tag;
+  end
+
+  assign hit = |hits;
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int w = 3; w >= 0; w--)
+      if (hits[w])
+        hit_way = 2'(w);
+  end
+
+  // choose the install way
+  always_comb begin
+    pinned = '0;
+    for (int e = 0; e < 2; e++)
+      if (pin_valid[e] && pin_set[e] == set)
+        pinned[pin_way[e]] = 1'b1;
+  end
+
+  assign eligible = set_valid & ~pinned & ~held_ways & ~busy_ways;
+  assign found = !(&set_valid) || (|eligible);
+  assign go_right = (|eligible[3:2]) && (set_plru[0] || !(|eligible[1:0]));
+
+  always_comb begin
+    if (!(&set_valid)) begin
+      install_way = 2'd3;
+      for (int w = 3; w >= 0; w--)
+        if (!set_valid[w])
+          install_way = 2'(w);
+    end else if (go_right) begin
+      install_way = (eligible[3] && (set_plru[2] || !eligible[2])) ? 2'd3 : 2'd2;
+    end else begin
+      install_way = (eligible[1] && (set_plru[1] || !eligible[0])) ? 2'd1 : 2'd0;
+    end
+  end
+
+  assign pin_free = !(&pin_valid);
+  assign pin_slot = pin_valid[0];
+  assign install_ok = valid && op == OP_INSTALL && found && (!install_pin || pin_free) &&
+                      (!install_needs_hold || hold_room);
+  assign replace = set_valid[install_way];
+  assign victim = install_ok && set_valid[install_way] && set_dirty[install_way];
+  assign victim_word = tag_read[install_way];
+  assign victim_tag = victim_word[20:0];
+
+  // point the PLRU away from the way used
+  assign touch = install_ok ||
+                 (valid && hit && (op == OP_VERIFY || op == OP_UPDATE || op == OP_TOUCH));
+  assign touch_way = install_ok ? install_way : hit_way;
+
+  always_comb begin
+    next_plru = set_plru;
+    next_plru[0] = !touch_way[1];
+    if (touch_way[1])
+      next_plru[2] = !touch_way[0];
+    else
+      next_plru[1] = !touch_way[0];
+  end
+
+  // update the way state
+  assign install_bit = {set, install_way};
+  assign mark_bit = {mark_set, mark_way};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      way_valid <= '0;
+      way_dirty <= '0;
+      plru <= '0;
+      pin_valid <= '0;
+    end else begin
+      if (touch)
+        plru[set] <= next_plru;
+      if (install_ok) begin
+        way_valid[install_bit] <= 1'b1;
+        way_dirty[install_bit] <= install_dirty;
+      end
+      if (install_ok && install_pin) begin
+        pin_valid[pin_slot] <= 1'b1;
+        pin_set[pin_slot] <= set;
+        pin_way[pin_slot] <= install_way;
+      end
+      if (mark_dirty)
+        way_dirty[mark_bit] <= 1'b1;
+    end
+  end
+
+endmodule
