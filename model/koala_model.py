@@ -184,8 +184,9 @@ def increment(node, slot):
         result = Node(node.major, node.fmt, tuple(minors))
         return UpdateResult(result, EVENT_NONE, result.counter(slot))
 
-    # re-encode in the first format that holds
-    fmt = densest_format(minors)
+    # re-encode in the first format that holds; a zero-compressed line never
+    # changes format, so it overflows instead
+    fmt = densest_format(minors) if node.fmt != ZERO_COMPRESSED else None
     if fmt is not None:
         result = Node(node.major, fmt, tuple(minors))
         return UpdateResult(result, EVENT_TRANSITION, result.counter(slot))

@@ -136,8 +136,6 @@ TRANSITIONS = [
     ("uniform to base-plus-delta", km.Node(0, km.UNIFORM, (7,) + (5,) * 127), 0, km.BASE_DELTA),
     ("uniform to zero-compressed", node_with(km.UNIFORM, {0: 7}), 0, km.ZERO_COMPRESSED),
     ("base-plus-delta to zero-compressed", node_with(km.BASE_DELTA, {0: 8, **{i: 5 for i in range(1, 8)}}), 0, km.ZERO_COMPRESSED),
-    ("zero-compressed to base-plus-delta",
-     km.Node(2, km.ZERO_COMPRESSED, (8,) * 8 + (1,) * 24 + (0,) * 96), 32, km.BASE_DELTA),
 ]
 
 
@@ -527,3 +525,22 @@ def test_vectors_command(tmp_path):
     assert "ct=818665aa0d02dfda" in result.stdout
     assert "event=overflow" in result.stdout
     assert list(tmp_path.iterdir()) == []
+
+
+def test_zero_compressed_line_overflows_where_base_delta_would_hold():
+    # minor 0 went to 8 from uniform, so the line is zero-compressed; 31 more
+    # minors of group 1..4 become nonzero and minor 0's group mates catch up
+    minors = [0] * km.MINORS
+    minors[0] = 8
+    for slot in range(1, 8):
+        minors[slot] = 6
+    for slot in range(8, 32):
+        minors[slot] = 1
+    node = km.Node(0, km.ZERO_COMPRESSED, tuple(minors))
+    assert km.fits_zero_compressed(minors)
+    result = km.increment(node, 40)
+    grown = list(minors)
+    grown[40] = 1
+    assert km.fits_base_delta(grown)
+    assert result.event == km.EVENT_OVERFLOW
+    assert result.counter == (1 << 8) | 1
