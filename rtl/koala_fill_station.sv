@@ -1,0 +1,237 @@
+// Fetch queue, fill buffers and line bus
+module koala_fill_station (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // fetches from the sequencer
+  input  logic              fetch_push,
+  input  logic [32:0]       fetch_push_addr,
+  input  logic [4:0]        fetch_push_tag,
+  output logic              fetch_push_ready,
+
+  // east fetch and read return ports
+  output logic              fetch_valid,
+  output logic [32:0]       fetch_addr,
+  input  logic              fetch_credit,
+  input  logic              fill_valid,
+  input  logic [511:0]      fill_data,
+  output logic              fill_credit,
+
+  // filled buffers
+  output logic              fill_done_valid,
+  output logic              fill_done_buffer,
+  output logic [4:0]        fill_done_tag,
+  output logic [1:0][32:0]  fill_buffer_addr,
+  output logic [1:0][511:0] fill_buffer_line,
+  input  logic [1:0]        fill_release,
+
+  // line bus to the banks and the MAC partition
+  input  logic [1:0][511:0] victim_line,
+  input  logic              line_load,
+  input  logic [2:0]        line_source,
+  output logic [511:0]      line_data,
+
+  output logic              count_miss
+);
+
+  localparam logic [2:0] SOURCE_FILL0 = 3'd0;
+  localparam logic [2:0] SOURCE_FILL1 = 3'd1;
+  localparam logic [2:0] SOURCE_VICTIM0 = 3'd2;
+  localparam logic [2:0] SOURCE_VICTIM1 = 3'd3;
+
+  // fetch queue, waiting for a fetch credit
+  logic [3:0][32:0] queue_addr;
+  logic [3:0][4:0]  queue_tag;
+  logic [1:0]       queue_write;
+  logic [1:0]       queue_read;
+  logic [2:0]       queue_count;
+  logic             queue_pop;
+  logic [2:0]       fetch_credits;
+
+  // fetches sent, in the order of their read returns
+  logic [3:0][32:0] sent_addr;
+  logic [3:0][4:0]  sent_tag;
+  logic [1:0]       sent_write;
+  logic [1:0]       sent_read;
+
+  // fill buffers and read-return credits
+  logic [1:0]       buffer_busy;
+  logic [1:0]       buffer_load;
+  logic [1:0][4:0]  buffer_tag;
+  logic [1:0]       grants;
+  logic             fill_select;
+  logic [511:0]     line_next;
+  logic             line_clk;
+  logic             fetch_clk;
+
+  // accept fetches
+  assign fetch_push_ready = (queue_count != 3'd4);
+  assign queue_pop = (queue_count != 3'd0) && (fetch_credits != 3'd0);
+
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    logic        queue_clk;
+    logic        sent_clk;
+    logic [32:0] queue_addr_q;
+    logic [4:0]  queue_tag_q;
+    logic [32:0] sent_addr_q;
+    logic [4:0]  sent_tag_q;
+
+    koala_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (fetch_push && queue_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      queue_addr_q <= fetch_push_addr;
+      queue_tag_q <= fetch_push_tag;
+    end
+
+    assign queue_addr[i] = queue_addr_q;
+    assign queue_tag[i] = queue_tag_q;
+
+    // fetches sent, waiting for their read returns
+    koala_clock_gate u_sent_gate (
+      .clk         (clk),
+      .enable      (queue_pop && sent_write == 2'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      sent_addr_q <= queue_addr[queue_read];
+      sent_tag_q <= queue_tag[queue_read];
+    end
+
+    assign sent_addr[i] = sent_addr_q;
+    assign sent_tag[i] = sent_tag_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 2'd0;
+      queue_read <= 2'd0;
+      queue_count <= 3'd0;
+    end else begin
+      if (fetch_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count <= queue_count + 3'(fetch_push) - 3'(queue_pop);
+    end
+  end
+
+  // send one fetch a cycle while a credit is held
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_valid <= 1'b0;
+      fetch_credits <= 3'd4;
+      sent_write <= 2'd0;
+    end else begin
+      fetch_valid <= queue_pop;
+      fetch_credits <= fetch_credits + 3'(fetch_credit) - 3'(queue_pop);
+      if (queue_pop) begin
+        sent_write <= sent_write + 2'd1;
+      end
+    end
+  end
+
+  koala_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    fetch_addr <= queue_addr[queue_read];
+  end
+
+  assign count_miss = fetch_valid;
+
+  // capture a read return in a free buffer
+  assign fill_select = buffer_busy[0];
+  assign buffer_load[0] = fill_valid && !fill_select;
+  assign buffer_load[1] = fill_valid && fill_select;
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic gated_clk;
+
+    koala_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      fill_buffer_line[b] <= fill_data;
+      fill_buffer_addr[b] <= sent_addr[sent_read];
+      buffer_tag[b] <= sent_tag[sent_read];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        buffer_busy[b] <= 1'b0;
+      end else if (buffer_load[b]) begin
+        buffer_busy[b] <= 1'b1;
+      end else if (fill_release[b]) begin
+        buffer_busy[b] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_read <= 2'd0;
+      fill_done_valid <= 1'b0;
+      fill_done_buffer <= 1'b0;
+    end else begin
+      if (fill_valid) begin
+        sent_read <= sent_read + 2'd1;
+      end
+      fill_done_valid <= fill_valid;
+      fill_done_buffer <= fill_select;
+    end
+  end
+
+  assign fill_done_tag = buffer_tag[fill_done_buffer];
+
+  // grant one read-return credit per free buffer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grants <= 2'd2;
+      fill_credit <= 1'b0;
+    end else begin
+      fill_credit <= (grants != 2'd0);
+      grants <= grants - 2'(grants != 2'd0) + 2'(fill_release[0]) + 2'(fill_release[1]);
+    end
+  end
+
+  // line bus register
+  always_comb begin
+    case (line_source)
+      SOURCE_FILL0:   line_next = fill_buffer_line[0];
+      SOURCE_FILL1:   line_next = fill_buffer_line[1];
+      SOURCE_VICTIM0: line_next = victim_line[0];
+      SOURCE_VICTIM1: line_next = victim_line[1];
+      default:        line_next = 512'd0;
+    endcase
+  end
+
+  koala_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_data <= line_next;
+  end
+
+endmodule

@@ -1,0 +1,716 @@
+// Koala-MIE top
+module koala_mie (
+  input  logic         clk,
+  input  logic         axi_clk,
+  input  logic         rst_n,
+  input  logic         axi_rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+  input  logic [8:0]   scan_in,
+  output logic [8:0]   scan_out,
+
+  // west request port
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [32:0]  req_addr,
+  input  logic         req_update,
+  input  logic [7:0]   req_id,
+
+  // AXI4-Lite register port
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [11:0]  s_axi_awaddr,
+  input  logic [2:0]   s_axi_awprot,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  output logic [1:0]   s_axi_bresp,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  input  logic [11:0]  s_axi_araddr,
+  input  logic [2:0]   s_axi_arprot,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+
+  // east counter port
+  output logic         ctr_valid,
+  output logic [63:0]  ctr_value,
+  output logic [7:0]   ctr_id,
+  output logic         ctr_fail,
+
+  // east fetch, read return and writeback ports
+  output logic         fetch_valid,
+  output logic [32:0]  fetch_addr,
+  input  logic         fetch_credit,
+  input  logic         fill_valid,
+  input  logic [511:0] fill_data,
+  output logic         fill_credit,
+  output logic         wb_valid,
+  output logic [32:0]  wb_addr,
+  output logic [511:0] wb_data,
+  input  logic         wb_credit
+);
+
+  // released resets
+  logic core_released_n;
+  logic axi_released_n;
+  logic top_rst_n;
+  logic mac_rst_n;
+  logic [3:0] bank_rst_n;
+
+  // configuration and status
+  logic [32:0]  cfg_region_base;
+  logic [32:0]  cfg_region_size;
+  logic [32:0]  cfg_tree_base;
+  logic [63:0]  key_hash;
+  logic [127:0] key_cipher;
+  logic         init_start;
+  logic         status_enabled;
+  logic         status_init_busy;
+
+  // event counts
+  logic count_verify;
+  logic count_update;
+  logic count_fail;
+  logic count_miss;
+  logic count_transition;
+  logic count_overflow;
+
+  // router to banks
+  logic [3:0]  bank_req_valid;
+  logic [2:0]  bank_req_op;
+  logic [5:0]  bank_req_set;
+  logic [20:0] bank_req_tag;
+  logic [6:0]  bank_req_minor;
+  logic [7:0]  bank_req_id;
+  logic        bank_req_internal;
+  logic        bank_req_replay;
+  logic        bank_req_first;
+  logic [4:0]  bank_req_joins;
+  logic        bank_req_dirty;
+  logic        bank_req_pin;
+  logic        direct_valid;
+  logic [7:0]  direct_id;
+  logic        direct_update;
+
+  // sequencer injection
+  logic        seq_full;
+  logic        inj_valid;
+  logic        inj_ready;
+  logic [2:0]  inj_op;
+  logic [2:0]  inj_level;
+  logic [25:0] inj_index;
+  logic [6:0]  inj_minor;
+  logic [7:0]  inj_id;
+  logic        inj_internal;
+  logic        inj_replay;
+  logic        inj_first;
+  logic [4:0]  inj_joins;
+  logic        inj_dirty;
+  logic        inj_pin;
+  logic        inj_complete;
+  logic        inj_update;
+
+  // bank outputs
+  logic [3:0]         bank_rsp_valid;
+  logic [3:0][1:0]    bank_rsp_status;
+  logic [3:0][1:0]    bank_rsp_event;
+  logic [3:0][2:0]    bank_rsp_op;
+  logic [3:0]         bank_rsp_internal;
+  logic [3:0]         bank_rsp_replay;
+  logic [3:0][7:0]    bank_rsp_id;
+  logic [3:0][5:0]    bank_rsp_set;
+  logic [3:0][20:0]   bank_rsp_tag;
+  logic [3:0][6:0]    bank_rsp_minor;
+  logic [3:0][63:0]   bank_rsp_counter;
+  logic [3:0]         bank_victim_valid;
+  logic [3:0]         bank_victim_kind;
+  logic [3:0][5:0]    bank_victim_set;
+  logic [3:0][20:0]   bank_victim_tag;
+  logic [3:0][511:0]  bank_victim_data;
+  logic [3:0]         bank_seq_done_valid;
+  logic [3:0][5:0]    bank_seq_done_set;
+  logic [3:0][20:0]   bank_seq_done_tag;
+  logic [4:0][7:0]    bank_scan_in;
+  logic [3:0][7:0]    bank_scan_out;
+  logic               seq_overflow_ok;
+
+  // line bus and MAC partition
+  logic [511:0] line_data;
+  logic         mac_in_valid;
+  logic [32:0]  mac_in_addr;
+  logic [63:0]  mac_in_counter;
+  logic [4:0]   mac_in_ctx;
+  logic         mac_in_credit;
+  logic         mac_out_valid;
+  logic [63:0]  mac_out_mac;
+  logic         mac_out_match;
+  logic [4:0]   mac_out_ctx;
+  logic [7:0]   mac_scan_out;
+
+  // sequencer and fill station
+  logic         fetch_push;
+  logic [32:0]  fetch_push_addr;
+  logic [4:0]   fetch_push_tag;
+  logic         fetch_push_ready;
+  logic         fill_done_valid;
+  logic         fill_done_buffer;
+  logic [4:0]   fill_done_tag;
+  logic [1:0]   fill_release;
+  logic [1:0][32:0]  fill_buffer_addr;
+  logic [1:0][511:0] fill_buffer_line;
+  logic         line_load;
+  logic [2:0]   line_source;
+
+  // sequencer and writeback station
+  logic [3:0][32:0]  level_base;
+  logic              init_push;
+  logic [32:0]       init_push_addr;
+  logic [1:0]        victim_busy;
+  logic [1:0]        victim_update_request;
+  logic [1:0][2:0]   victim_level;
+  logic [1:0][25:0]  victim_index;
+  logic [1:0]        victim_update_grant;
+  logic              victim_update_done;
+  logic              victim_update_buffer;
+  logic [63:0]       victim_update_counter;
+  logic              victim_overflow_valid;
+  logic [2:0]        victim_overflow_level;
+  logic [25:0]       victim_overflow_index;
+  logic [63:0]       victim_overflow_counter;
+  logic [1:0]        victim_mac_request;
+  logic [1:0][32:0]  victim_addr;
+  logic [1:0][63:0]  victim_counter;
+  logic [1:0]        victim_mac_grant;
+  logic              victim_mac_done;
+  logic              victim_mac_buffer;
+  logic [63:0]       victim_mac_value;
+  logic [1:0]        victim_drop;
+  logic [1:0]        victim_pin;
+  logic [32:0]       station_query_addr;
+  logic [1:0]        station_match;
+  logic [1:0][511:0] victim_line;
+  logic [1:0]        overflow_full;
+  logic [1:0]        overflow_release;
+  logic [1:0][447:0] overflow_line;
+  logic              wb_fill_request;
+  logic              wb_fill_buffer;
+  logic [32:0]       wb_fill_addr;
+  logic [63:0]       wb_fill_mac;
+  logic              wb_fill_grant;
+  logic              wb_idle;
+
+  // reset synchronizers
+  koala_reset_sync u_core_reset_sync (
+    .clk          (clk),
+    .reset_n      (rst_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (core_released_n)
+  );
+
+  koala_reset_sync u_axi_reset_sync (
+    .clk          (axi_clk),
+    .reset_n      (axi_rst_n),
+    .test_mode    (test_mode),
+    .reset_sync_n (axi_released_n)
+  );
+
+  // register the released core reset once per partition
+  always_ff @(posedge clk) begin
+    top_rst_n <= core_released_n;
+    mac_rst_n <= core_released_n;
+    bank_rst_n <= {4{core_released_n}};
+  end
+
+  // Scan stitching inserts the chains, so the RTL only joins the partitions.
+  assign scan_out = 9'd0;
+  assign bank_scan_in[0] = scan_in[7:0];
+
+  koala_router u_router (
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .req_valid         (req_valid),
+    .req_addr          (req_addr),
+    .req_update        (req_update),
+    .req_id            (req_id),
+    .req_ready         (req_ready),
+    .cfg_enabled       (status_enabled),
+    .cfg_region_base   (cfg_region_base),
+    .cfg_region_size   (cfg_region_size),
+    .inj_valid         (inj_valid),
+    .inj_ready         (inj_ready),
+    .inj_op            (inj_op),
+    .inj_level         (inj_level),
+    .inj_index         (inj_index),
+    .inj_minor         (inj_minor),
+    .inj_id            (inj_id),
+    .inj_internal      (inj_internal),
+    .inj_replay        (inj_replay),
+    .inj_first         (inj_first),
+    .inj_joins         (inj_joins),
+    .inj_dirty         (inj_dirty),
+    .inj_pin           (inj_pin),
+    .inj_complete      (inj_complete),
+    .inj_update        (inj_update),
+    .seq_full          (seq_full),
+    .bank_req_valid    (bank_req_valid),
+    .bank_req_op       (bank_req_op),
+    .bank_req_set      (bank_req_set),
+    .bank_req_tag      (bank_req_tag),
+    .bank_req_minor    (bank_req_minor),
+    .bank_req_id       (bank_req_id),
+    .bank_req_internal (bank_req_internal),
+    .bank_req_replay   (bank_req_replay),
+    .bank_req_first    (bank_req_first),
+    .bank_req_joins    (bank_req_joins),
+    .bank_req_dirty    (bank_req_dirty),
+    .bank_req_pin      (bank_req_pin),
+    .direct_valid      (direct_valid),
+    .direct_id         (direct_id),
+    .direct_update     (direct_update)
+  );
+
+  // four address-interleaved banks
+  koala_bank u_bank0 (
+    .clk             (clk),
+    .rst_n           (bank_rst_n[0]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (bank_scan_in[0]),
+    .scan_out        (bank_scan_out[0]),
+    .req_valid       (bank_req_valid[0]),
+    .req_op          (bank_req_op),
+    .req_set         (bank_req_set),
+    .req_tag         (bank_req_tag),
+    .req_minor       (bank_req_minor),
+    .req_id          (bank_req_id),
+    .req_internal    (bank_req_internal),
+    .req_replay      (bank_req_replay),
+    .req_first       (bank_req_first),
+    .req_joins       (bank_req_joins),
+    .req_dirty       (bank_req_dirty),
+    .req_pin         (bank_req_pin),
+    .line_data       (line_data),
+    .seq_overflow_ok (seq_overflow_ok),
+    .rsp_valid       (bank_rsp_valid[0]),
+    .rsp_status      (bank_rsp_status[0]),
+    .rsp_event       (bank_rsp_event[0]),
+    .rsp_op          (bank_rsp_op[0]),
+    .rsp_internal    (bank_rsp_internal[0]),
+    .rsp_replay      (bank_rsp_replay[0]),
+    .rsp_id          (bank_rsp_id[0]),
+    .rsp_set         (bank_rsp_set[0]),
+    .rsp_tag         (bank_rsp_tag[0]),
+    .rsp_minor       (bank_rsp_minor[0]),
+    .rsp_counter     (bank_rsp_counter[0]),
+    .victim_valid    (bank_victim_valid[0]),
+    .victim_kind     (bank_victim_kind[0]),
+    .victim_set      (bank_victim_set[0]),
+    .victim_tag      (bank_victim_tag[0]),
+    .victim_data     (bank_victim_data[0]),
+    .seq_done_valid  (bank_seq_done_valid[0]),
+    .seq_done_set    (bank_seq_done_set[0]),
+    .seq_done_tag    (bank_seq_done_tag[0])
+  );
+
+  koala_bank u_bank1 (
+    .clk             (clk),
+    .rst_n           (bank_rst_n[1]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (bank_scan_in[1]),
+    .scan_out        (bank_scan_out[1]),
+    .req_valid       (bank_req_valid[1]),
+    .req_op          (bank_req_op),
+    .req_set         (bank_req_set),
+    .req_tag         (bank_req_tag),
+    .req_minor       (bank_req_minor),
+    .req_id          (bank_req_id),
+    .req_internal    (bank_req_internal),
+    .req_replay      (bank_req_replay),
+    .req_first       (bank_req_first),
+    .req_joins       (bank_req_joins),
+    .req_dirty       (bank_req_dirty),
+    .req_pin         (bank_req_pin),
+    .line_data       (line_data),
+    .seq_overflow_ok (seq_overflow_ok),
+    .rsp_valid       (bank_rsp_valid[1]),
+    .rsp_status      (bank_rsp_status[1]),
+    .rsp_event       (bank_rsp_event[1]),
+    .rsp_op          (bank_rsp_op[1]),
+    .rsp_internal    (bank_rsp_internal[1]),
+    .rsp_replay      (bank_rsp_replay[1]),
+    .rsp_id          (bank_rsp_id[1]),
+    .rsp_set         (bank_rsp_set[1]),
+    .rsp_tag         (bank_rsp_tag[1]),
+    .rsp_minor       (bank_rsp_minor[1]),
+    .rsp_counter     (bank_rsp_counter[1]),
+    .victim_valid    (bank_victim_valid[1]),
+    .victim_kind     (bank_victim_kind[1]),
+    .victim_set      (bank_victim_set[1]),
+    .victim_tag      (bank_victim_tag[1]),
+    .victim_data     (bank_victim_data[1]),
+    .seq_done_valid  (bank_seq_done_valid[1]),
+    .seq_done_set    (bank_seq_done_set[1]),
+    .seq_done_tag    (bank_seq_done_tag[1])
+  );
+
+  koala_bank u_bank2 (
+    .clk             (clk),
+    .rst_n           (bank_rst_n[2]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (bank_scan_in[2]),
+    .scan_out        (bank_scan_out[2]),
+    .req_valid       (bank_req_valid[2]),
+    .req_op          (bank_req_op),
+    .req_set         (bank_req_set),
+    .req_tag         (bank_req_tag),
+    .req_minor       (bank_req_minor),
+    .req_id          (bank_req_id),
+    .req_internal    (bank_req_internal),
+    .req_replay      (bank_req_replay),
+    .req_first       (bank_req_first),
+    .req_joins       (bank_req_joins),
+    .req_dirty       (bank_req_dirty),
+    .req_pin         (bank_req_pin),
+    .line_data       (line_data),
+    .seq_overflow_ok (seq_overflow_ok),
+    .rsp_valid       (bank_rsp_valid[2]),
+    .rsp_status      (bank_rsp_status[2]),
+    .rsp_event       (bank_rsp_event[2]),
+    .rsp_op          (bank_rsp_op[2]),
+    .rsp_internal    (bank_rsp_internal[2]),
+    .rsp_replay      (bank_rsp_replay[2]),
+    .rsp_id          (bank_rsp_id[2]),
+    .rsp_set         (bank_rsp_set[2]),
+    .rsp_tag         (bank_rsp_tag[2]),
+    .rsp_minor       (bank_rsp_minor[2]),
+    .rsp_counter     (bank_rsp_counter[2]),
+    .victim_valid    (bank_victim_valid[2]),
+    .victim_kind     (bank_victim_kind[2]),
+    .victim_set      (bank_victim_set[2]),
+    .victim_tag      (bank_victim_tag[2]),
+    .victim_data     (bank_victim_data[2]),
+    .seq_done_valid  (bank_seq_done_valid[2]),
+    .seq_done_set    (bank_seq_done_set[2]),
+    .seq_done_tag    (bank_seq_done_tag[2])
+  );
+
+  koala_bank u_bank3 (
+    .clk             (clk),
+    .rst_n           (bank_rst_n[3]),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .scan_in         (bank_scan_in[3]),
+    .scan_out        (bank_scan_out[3]),
+    .req_valid       (bank_req_valid[3]),
+    .req_op          (bank_req_op),
+    .req_set         (bank_req_set),
+    .req_tag         (bank_req_tag),
+    .req_minor       (bank_req_minor),
+    .req_id          (bank_req_id),
+    .req_internal    (bank_req_internal),
+    .req_replay      (bank_req_replay),
+    .req_first       (bank_req_first),
+    .req_joins       (bank_req_joins),
+    .req_dirty       (bank_req_dirty),
+    .req_pin         (bank_req_pin),
+    .line_data       (line_data),
+    .seq_overflow_ok (seq_overflow_ok),
+    .rsp_valid       (bank_rsp_valid[3]),
+    .rsp_status      (bank_rsp_status[3]),
+    .rsp_event       (bank_rsp_event[3]),
+    .rsp_op          (bank_rsp_op[3]),
+    .rsp_internal    (bank_rsp_internal[3]),
+    .rsp_replay      (bank_rsp_replay[3]),
+    .rsp_id          (bank_rsp_id[3]),
+    .rsp_set         (bank_rsp_set[3]),
+    .rsp_tag         (bank_rsp_tag[3]),
+    .rsp_minor       (bank_rsp_minor[3]),
+    .rsp_counter     (bank_rsp_counter[3]),
+    .victim_valid    (bank_victim_valid[3]),
+    .victim_kind     (bank_victim_kind[3]),
+    .victim_set      (bank_victim_set[3]),
+    .victim_tag      (bank_victim_tag[3]),
+    .victim_data     (bank_victim_data[3]),
+    .seq_done_valid  (bank_seq_done_valid[3]),
+    .seq_done_set    (bank_seq_done_set[3]),
+    .seq_done_tag    (bank_seq_done_tag[3])
+  );
+
+  // chain each bank into the next, and the last into the MAC partition
+  for (genvar k = 0; k < 4; k++) begin : g_scan
+    assign bank_scan_in[k + 1] = bank_scan_out[k];
+  end
+
+  koala_mac u_mac (
+    .clk            (clk),
+    .rst_n          (mac_rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (bank_scan_in[4]),
+    .scan_out       (mac_scan_out),
+    .key_hash       (key_hash),
+    .key_cipher     (key_cipher),
+    .line_data      (line_data),
+    .mac_in_valid   (mac_in_valid),
+    .mac_in_addr    (mac_in_addr),
+    .mac_in_counter (mac_in_counter),
+    .mac_in_ctx     (mac_in_ctx),
+    .mac_in_credit  (mac_in_credit),
+    .mac_out_valid  (mac_out_valid),
+    .mac_out_mac    (mac_out_mac),
+    .mac_out_match  (mac_out_match),
+    .mac_out_ctx    (mac_out_ctx)
+  );
+
+  koala_response_merge u_merge (
+    .clk               (clk),
+    .rst_n             (top_rst_n),
+    .bank_rsp_valid    (bank_rsp_valid),
+    .bank_rsp_status   (bank_rsp_status),
+    .bank_rsp_op       (bank_rsp_op),
+    .bank_rsp_internal (bank_rsp_internal),
+    .bank_rsp_id       (bank_rsp_id),
+    .bank_rsp_counter  (bank_rsp_counter),
+    .direct_valid      (direct_valid),
+    .direct_id         (direct_id),
+    .direct_update     (direct_update),
+    .seq_fail_valid    (1'b0),
+    .seq_fail_id       (8'd0),
+    .seq_fail_update   (1'b0),
+    .ctr_valid         (ctr_valid),
+    .ctr_value         (ctr_value),
+    .ctr_id            (ctr_id),
+    .ctr_fail          (ctr_fail),
+    .count_verify      (count_verify),
+    .count_update      (count_update),
+    .count_fail        (count_fail)
+  );
+
+  koala_axi_regs u_axi_regs (
+    .axi_clk          (axi_clk),
+    .axi_rst_n        (axi_released_n),
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awprot     (s_axi_awprot),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arprot     (s_axi_arprot),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .cfg_region_base  (cfg_region_base),
+    .cfg_region_size  (cfg_region_size),
+    .cfg_tree_base    (cfg_tree_base),
+    .key_hash         (key_hash),
+    .key_cipher       (key_cipher),
+    .init_start       (init_start),
+    .status_enabled   (status_enabled),
+    .status_init_busy (status_init_busy),
+    .count_verify     (count_verify),
+    .count_update     (count_update),
+    .count_miss       (count_miss),
+    .count_fail       (count_fail),
+    .count_transition (count_transition),
+    .count_overflow   (count_overflow)
+  );
+
+  koala_sequencer u_sequencer (
+    .clk                     (clk),
+    .rst_n                   (top_rst_n),
+    .scan_en                 (scan_en),
+    .cfg_region_base         (cfg_region_base),
+    .cfg_region_size         (cfg_region_size),
+    .cfg_tree_base           (cfg_tree_base),
+    .init_start              (init_start),
+    .status_enabled          (status_enabled),
+    .status_init_busy        (status_init_busy),
+    .level_base              (level_base),
+    .seq_full                (seq_full),
+    .inj_valid               (inj_valid),
+    .inj_ready               (inj_ready),
+    .inj_op                  (inj_op),
+    .inj_level               (inj_level),
+    .inj_index               (inj_index),
+    .inj_minor               (inj_minor),
+    .inj_id                  (inj_id),
+    .inj_internal            (inj_internal),
+    .inj_replay              (inj_replay),
+    .inj_first               (inj_first),
+    .inj_joins               (inj_joins),
+    .inj_dirty               (inj_dirty),
+    .inj_pin                 (inj_pin),
+    .inj_complete            (inj_complete),
+    .inj_update              (inj_update),
+    .bank_rsp_valid          (bank_rsp_valid),
+    .bank_rsp_status         (bank_rsp_status),
+    .bank_rsp_event          (bank_rsp_event),
+    .bank_rsp_op             (bank_rsp_op),
+    .bank_rsp_internal       (bank_rsp_internal),
+    .bank_rsp_replay         (bank_rsp_replay),
+    .bank_rsp_id             (bank_rsp_id),
+    .bank_rsp_set            (bank_rsp_set),
+    .bank_rsp_tag            (bank_rsp_tag),
+    .bank_rsp_minor          (bank_rsp_minor),
+    .bank_rsp_counter        (bank_rsp_counter),
+    .bank_seq_done_valid     (bank_seq_done_valid),
+    .bank_seq_done_set       (bank_seq_done_set),
+    .bank_seq_done_tag       (bank_seq_done_tag),
+    .seq_overflow_ok         (seq_overflow_ok),
+    .mac_in_valid            (mac_in_valid),
+    .mac_in_addr             (mac_in_addr),
+    .mac_in_counter          (mac_in_counter),
+    .mac_in_ctx              (mac_in_ctx),
+    .mac_in_credit           (mac_in_credit),
+    .mac_out_valid           (mac_out_valid),
+    .mac_out_mac             (mac_out_mac),
+    .mac_out_match           (mac_out_match),
+    .mac_out_ctx             (mac_out_ctx),
+    .fetch_push              (fetch_push),
+    .fetch_push_addr         (fetch_push_addr),
+    .fetch_push_tag          (fetch_push_tag),
+    .fetch_push_ready        (fetch_push_ready),
+    .fill_done_valid         (fill_done_valid),
+    .fill_done_buffer        (fill_done_buffer),
+    .fill_done_tag           (fill_done_tag),
+    .fill_buffer_addr        (fill_buffer_addr),
+    .fill_release            (fill_release),
+    .line_load               (line_load),
+    .line_source             (line_source),
+    .init_push               (init_push),
+    .init_push_addr          (init_push_addr),
+    .victim_busy             (victim_busy),
+    .victim_update_request   (victim_update_request),
+    .victim_level            (victim_level),
+    .victim_index            (victim_index),
+    .victim_update_grant     (victim_update_grant),
+    .victim_update_done      (victim_update_done),
+    .victim_update_buffer    (victim_update_buffer),
+    .victim_update_counter   (victim_update_counter),
+    .victim_overflow_valid   (victim_overflow_valid),
+    .victim_overflow_level   (victim_overflow_level),
+    .victim_overflow_index   (victim_overflow_index),
+    .victim_overflow_counter (victim_overflow_counter),
+    .victim_mac_request      (victim_mac_request),
+    .victim_addr             (victim_addr),
+    .victim_counter          (victim_counter),
+    .victim_mac_grant        (victim_mac_grant),
+    .victim_mac_done         (victim_mac_done),
+    .victim_mac_buffer       (victim_mac_buffer),
+    .victim_mac_value        (victim_mac_value),
+    .victim_drop             (victim_drop),
+    .victim_pin              (victim_pin),
+    .station_query_addr      (station_query_addr),
+    .station_match           (station_match),
+    .overflow_full           (overflow_full),
+    .overflow_release        (overflow_release),
+    .overflow_line           (overflow_line),
+    .wb_fill_request         (wb_fill_request),
+    .wb_fill_buffer          (wb_fill_buffer),
+    .wb_fill_addr            (wb_fill_addr),
+    .wb_fill_mac             (wb_fill_mac),
+    .wb_fill_grant           (wb_fill_grant),
+    .wb_idle                 (wb_idle),
+    .count_transition        (count_transition),
+    .count_overflow          (count_overflow)
+  );
+
+  koala_fill_station u_fill_station (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
+    .fetch_push       (fetch_push),
+    .fetch_push_addr  (fetch_push_addr),
+    .fetch_push_tag   (fetch_push_tag),
+    .fetch_push_ready (fetch_push_ready),
+    .fetch_valid      (fetch_valid),
+    .fetch_addr       (fetch_addr),
+    .fetch_credit     (fetch_credit),
+    .fill_valid       (fill_valid),
+    .fill_data        (fill_data),
+    .fill_credit      (fill_credit),
+    .fill_done_valid  (fill_done_valid),
+    .fill_done_buffer (fill_done_buffer),
+    .fill_done_tag    (fill_done_tag),
+    .fill_buffer_addr (fill_buffer_addr),
+    .fill_buffer_line (fill_buffer_line),
+    .fill_release     (fill_release),
+    .victim_line      (victim_line),
+    .line_load        (line_load),
+    .line_source      (line_source),
+    .line_data        (line_data),
+    .count_miss       (count_miss)
+  );
+
+  koala_writeback_station u_writeback_station (
+    .clk                     (clk),
+    .rst_n                   (top_rst_n),
+    .scan_en                 (scan_en),
+    .level_base              (level_base),
+    .bank_victim_valid       (bank_victim_valid),
+    .bank_victim_kind        (bank_victim_kind),
+    .bank_victim_set         (bank_victim_set),
+    .bank_victim_tag         (bank_victim_tag),
+    .bank_victim_data        (bank_victim_data),
+    .init_push               (init_push),
+    .init_push_addr          (init_push_addr),
+    .victim_busy             (victim_busy),
+    .victim_update_request   (victim_update_request),
+    .victim_level            (victim_level),
+    .victim_index            (victim_index),
+    .victim_update_grant     (victim_update_grant),
+    .victim_update_done      (victim_update_done),
+    .victim_update_buffer    (victim_update_buffer),
+    .victim_update_counter   (victim_update_counter),
+    .victim_overflow_valid   (victim_overflow_valid),
+    .victim_overflow_level   (victim_overflow_level),
+    .victim_overflow_index   (victim_overflow_index),
+    .victim_overflow_counter (victim_overflow_counter),
+    .victim_mac_request      (victim_mac_request),
+    .victim_addr             (victim_addr),
+    .victim_counter          (victim_counter),
+    .victim_mac_grant        (victim_mac_grant),
+    .victim_mac_done         (victim_mac_done),
+    .victim_mac_buffer       (victim_mac_buffer),
+    .victim_mac_value        (victim_mac_value),
+    .victim_drop             (victim_drop),
+    .victim_pin              (victim_pin),
+    .station_query_addr      (station_query_addr),
+    .station_match           (station_match),
+    .victim_line             (victim_line),
+    .overflow_full           (overflow_full),
+    .overflow_release        (overflow_release),
+    .overflow_line           (overflow_line),
+    .fill_buffer_line        (fill_buffer_line),
+    .wb_fill_request         (wb_fill_request),
+    .wb_fill_buffer          (wb_fill_buffer),
+    .wb_fill_addr            (wb_fill_addr),
+    .wb_fill_mac             (wb_fill_mac),
+    .wb_fill_grant           (wb_fill_grant),
+    .wb_idle                 (wb_idle),
+    .wb_valid                (wb_valid),
+    .wb_addr                 (wb_addr),
+    .wb_data                 (wb_data),
+    .wb_credit               (wb_credit)
+  );
+
+endmodule

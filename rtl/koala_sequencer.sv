@@ -1,0 +1,1588 @@
+// Miss, eviction and overflow sequencer
+module koala_sequencer
+  import koala_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  // configuration and status
+  input  logic [32:0]       cfg_region_base,
+  input  logic [32:0]       cfg_region_size,
+  input  logic [32:0]       cfg_tree_base,
+  input  logic              init_start,
+  output logic              status_enabled,
+  output logic              status_init_busy,
+  output logic [3:0][32:0]  level_base,
+
+  // router injection
+  output logic              seq_full,
+  output logic              inj_valid,
+  input  logic              inj_ready,
+  output logic [2:0]        inj_op,
+  output logic [2:0]        inj_level,
+  output logic [25:0]       inj_index,
+  output logic [6:0]        inj_minor,
+  output logic [7:0]        inj_id,
+  output logic              inj_internal,
+  output logic              inj_replay,
+  output logic              inj_first,
+  output logic [4:0]        inj_joins,
+  output logic              inj_dirty,
+  output logic              inj_pin,
+  output logic              inj_complete,
+  output logic              inj_update,
+
+  // bank responses and events
+  input  logic [3:0]        bank_rsp_valid,
+  input  logic [3:0][1:0]   bank_rsp_status,
+  input  logic [3:0][1:0]   bank_rsp_event,
+  input  logic [3:0][2:0]   bank_rsp_op,
+  input  logic [3:0]        bank_rsp_internal,
+  input  logic [3:0]        bank_rsp_replay,
+  input  logic [3:0][7:0]   bank_rsp_id,
+  input  logic [3:0][5:0]   bank_rsp_set,
+  input  logic [3:0][20:0]  bank_rsp_tag,
+  input  logic [3:0][6:0]   bank_rsp_minor,
+  input  logic [3:0][63:0]  bank_rsp_counter,
+  input  logic [3:0]        bank_seq_done_valid,
+  input  logic [3:0][5:0]   bank_seq_done_set,
+  input  logic [3:0][20:0]  bank_seq_done_tag,
+  output logic              seq_overflow_ok,
+
+  // MAC partition
+  output logic              mac_in_valid,
+  output logic [32:0]       mac_in_addr,
+  output logic [63:0]       mac_in_counter,
+  output logic [4:0]        mac_in_ctx,
+  input  logic              mac_in_credit,
+  input  logic              mac_out_valid,
+  input  logic [63:0]       mac_out_mac,
+  input  logic              mac_out_match,
+  input  logic [4:0]        mac_out_ctx,
+
+  // fill station
+  output logic              fetch_push,
+  output logic [32:0]       fetch_push_addr,
+  output logic [4:0]        fetch_push_tag,
+  input  logic              fetch_push_ready,
+  input  logic              fill_done_valid,
+  input  logic              fill_done_buffer,
+  input  logic [4:0]        fill_done_tag,
+  input  logic [1:0][32:0]  fill_buffer_addr,
+  output logic [1:0]        fill_release,
+  output logic              line_load,
+  output logic [2:0]        line_source,
+
+  // writeback station
+  output logic              init_push,
+  output logic [32:0]       init_push_addr,
+  input  logic [1:0]        victim_busy,
+  input  logic [1:0]        victim_update_request,
+  input  logic [1:0][2:0]   victim_level,
+  input  logic [1:0][25:0]  victim_index,
+  output logic [1:0]        victim_update_grant,
+  output logic              victim_update_done,
+  output logic              victim_update_buffer,
+  output logic [63:0]       victim_update_counter,
+  output logic              victim_overflow_valid,
+  output logic [2:0]        victim_overflow_level,
+  output logic [25:0]       victim_overflow_index,
+  output logic [63:0]       victim_overflow_counter,
+  input  logic [1:0]        victim_mac_request,
+  input  logic [1:0][32:0]  victim_addr,
+  input  logic [1:0][63:0]  victim_counter,
+  output logic [1:0]        victim_mac_grant,
+  output logic              victim_mac_done,
+  output logic              victim_mac_buffer,
+  output logic [63:0]       victim_mac_value,
+  output logic [1:0]        victim_drop,
+  output logic [1:0]        victim_pin,
+  output logic [32:0]       station_query_addr,
+  input  logic [1:0]        station_match,
+  input  logic [1:0]        overflow_full,
+  output logic [1:0]        overflow_release,
+  input  logic [1:0][447:0] overflow_line,
+  output logic              wb_fill_request,
+  output logic              wb_fill_buffer,
+  output logic [32:0]       wb_fill_addr,
+  output logic [63:0]       wb_fill_mac,
+  input  logic              wb_fill_grant,
+  input  logic              wb_idle,
+
+  output logic              count_transition,
+  output logic              count_overflow
+);
+
+  // table sizes and list elements
+  localparam int NODES = 10;
+  localparam int QUEUE = 16;
+  localparam int WALK_BASE = 16;
+  localparam int VICTIM_BASE = 26;
+  localparam int TOUCH_BASE = 28;
+  localparam int ELEMENTS = 30;
+  localparam logic [4:0] NIL = 5'd31;
+
+  // A free count seen in one cycle still meets the responses of the next eleven cycles, so seq_full keeps that many entries.
+  localparam int QUEUE_WINDOW = 11;
+
+  // node entries kept from west misses: one walk to level 3 plus two overflows
+  localparam int WEST_RESERVE = 6;
+  localparam logic [3:0] RESTART_DELAY = 4'd15;
+
+  // internal request contexts in req_id[7:5]
+  localparam logic [2:0] CONTEXT_WALK = 3'd0;
+  localparam logic [2:0] CONTEXT_VICTIM = 3'd1;
+  localparam logic [2:0] CONTEXT_TOUCH = 3'd2;
+  localparam logic [2:0] CONTEXT_INSTALL = 3'd3;
+  localparam logic [2:0] CONTEXT_RELEASE = 3'd4;
+  localparam logic [2:0] CONTEXT_ROOT = 3'd5;
+
+  // MAC contexts in ctx[4:3]
+  localparam logic [1:0] MAC_FILL = 2'd0;
+  localparam logic [1:0] MAC_VICTIM = 2'd1;
+
+  localparam logic [2:0] SOURCE_ZERO = 3'd4;
+
+  typedef enum logic [3:0] {
+    NODE_WALK,
+    NODE_FETCH,
+    NODE_FETCHING,
+    NODE_FILL,
+    NODE_CHECK,
+    NODE_CHECKING,
+    NODE_INSTALL,
+    NODE_INSTALLING,
+    NODE_HELD,
+    NODE_FAIL
+  } node_state_t;
+
+  typedef struct packed {
+    logic        valid;
+    node_state_t state;
+    logic [2:0]  level;
+    logic [25:0] index;
+    logic [1:0]  source;
+    logic        dirty;
+    logic        walk_sent;
+    logic [4:0]  head;
+    logic [4:0]  tail;
+    logic [4:0]  next;
+    logic [4:0]  uncounted;
+    logic [4:0]  sent;
+    logic [4:0]  install_joins;
+    logic        first;
+    logic        broken;
+    logic        overflow;
+    logic        done_seen;
+    logic [3:0]  timer;
+  } node_t;
+
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_ADDRESS,
+    FETCH_LOOKUP
+  } fetch_state_t;
+
+  // node table and request queue
+  node_t                   node [NODES];
+  node_t                   node_n [NODES];
+  logic [63:0]             node_counter [NODES];
+  logic [NODES-1:0]        counter_write;
+  logic [4:0]              element_next [ELEMENTS];
+  logic [4:0]              element_next_n [ELEMENTS];
+  logic [QUEUE-1:0]        queue_valid;
+  logic [QUEUE-1:0]        queue_valid_n;
+  logic [QUEUE-1:0]        queue_update;
+  logic [7:0]              queue_id [QUEUE];
+  logic [6:0]              queue_minor [QUEUE];
+  logic [25:0]             queue_index [QUEUE];
+  logic [QUEUE-1:0]        queue_counted;
+  logic [QUEUE-1:0]        queue_counted_n;
+  logic                    queue_write;
+  logic [3:0]              queue_slot;
+  logic [4:0]              orphan_head;
+  logic [4:0]              orphan_tail;
+  logic [4:0]              orphan_head_n;
+  logic [4:0]              orphan_tail_n;
+  logic [QUEUE-1:0]        orphan_lead;
+  logic [QUEUE-1:0]        orphan_lead_n;
+  logic [4:0]              orphan_link [QUEUE];
+  logic [4:0]              orphan_link_n [QUEUE];
+  logic [4:0]              chain_last [QUEUE];
+  logic [4:0]              chain_last_n [QUEUE];
+  logic [4:0]              chain_size [QUEUE];
+  logic [4:0]              chain_size_n [QUEUE];
+
+  // retries of internal requests that joined a node without an entry
+  logic [NODES-1:0]        walk_retry;
+  logic [NODES-1:0]        walk_retry_n;
+  logic [1:0]              touch_busy;
+  logic [1:0]              touch_busy_n;
+  logic [1:0]              touch_retry;
+  logic [1:0]              touch_retry_n;
+  logic [1:0][2:0]         touch_level;
+  logic [1:0][25:0]        touch_index;
+  logic [3:0]              retry_timer;
+
+  // resource counters
+  logic [3:0]              reserved;
+  logic [3:0]              reserved_n;
+  logic [1:0]              installs_out;
+  logic [1:0]              installs_out_n;
+  logic [1:0]              mac_credits;
+  logic                    line_locked;
+  logic [2:0]              lock_count;
+  logic [1:0]              victim_pinned;
+  logic [1:0]              victim_pinned_n;
+  logic [1:0][3:0]         fill_entry;
+  logic [3:0]              free_nodes;
+  logic [4:0]              free_queue;
+
+  // registered bank response
+  logic                    response_valid;
+  logic [1:0]              response_status;
+  logic [1:0]              response_event;
+  logic [2:0]              response_op;
+  logic                    response_internal;
+  logic                    response_replay;
+  logic [7:0]              response_id;
+  logic [6:0]              response_minor;
+  logic [63:0]             response_counter;
+  logic [2:0]              response_level;
+  logic [25:0]             response_index;
+  logic                    done_valid;
+  logic [2:0]              done_level;
+  logic [25:0]             done_index;
+
+  // fetch address pipeline
+  fetch_state_t            fetch_state;
+  fetch_state_t            fetch_state_n;
+  logic [3:0]              fetch_entry;
+  logic [3:0]              fetch_entry_n;
+  logic [32:0]             fetch_address;
+
+  // tree initialization
+  logic [3:0][25:0]        level_count;
+  logic                    root_request;
+  logic                    root_grant;
+  logic                    root_done;
+
+  // overflow engine
+  logic                    engine_touch_request;
+  logic [2:0]              engine_touch_level;
+  logic [25:0]             engine_touch_index;
+  logic                    engine_touch_grant;
+  logic                    engine_touch_result;
+  logic                    engine_touch_miss;
+  logic                    engine_station_request;
+  logic [32:0]             engine_station_addr;
+  logic                    engine_station_grant;
+  logic                    engine_fetch_request;
+  logic [32:0]             engine_fetch_addr;
+  logic                    engine_fetch_grant;
+  logic                    engine_fill;
+  logic                    engine_mac_request;
+  logic                    engine_mac_buffer;
+  logic                    engine_mac_new;
+  logic [63:0]             engine_mac_counter;
+  logic                    engine_mac_grant;
+  logic                    engine_mac_result;
+  logic                    engine_wb_request;
+  logic                    engine_wb_buffer;
+  logic [63:0]             engine_wb_mac;
+  logic [1:0]              engine_fill_release;
+  logic                    engine_release_request;
+  logic [3:0]              engine_release_entry;
+  logic                    engine_release_grant;
+  logic                    engine_busy;
+  logic                    overflow_event;
+  logic [3:0]              overflow_entry;
+
+  // injection choice
+  logic                    inject_load;
+  logic                    inject_any;
+  logic [2:0]              inject_op;
+  logic [2:0]              inject_level;
+  logic [25:0]             inject_index;
+  logic [6:0]              inject_minor;
+  logic [7:0]              inject_id;
+  logic                    inject_internal;
+  logic                    inject_replay;
+  logic                    inject_first;
+  logic [4:0]              inject_joins;
+  logic                    inject_dirty;
+  logic                    inject_pin;
+  logic                    inject_complete;
+  logic                    inject_update;
+  logic                    inject_reserve;
+  logic                    line_free;
+  logic                    line_take;
+  logic [2:0]              line_take_source;
+  logic                    mac_take;
+  logic [32:0]             mac_take_addr;
+  logic [63:0]             mac_take_counter;
+  logic [4:0]              mac_take_ctx;
+  logic [2:0]              mac_take_source;
+  logic                    mac_stage_valid;
+  logic [32:0]             mac_stage_addr;
+  logic [63:0]             mac_stage_counter;
+  logic [4:0]              mac_stage_ctx;
+  logic                    inject_clk;
+  logic                    stage_clk;
+  logic                    mac_clk;
+
+  // merge the bank responses, at most one is valid
+  always_ff @(posedge clk) begin
+    logic [5:0]  set;
+    logic [20:0] tag;
+    logic [1:0]  bank;
+    logic [7:0]  hash;
+    set = 6'd0;
+    tag = 21'd0;
+    bank = 2'd0;
+    response_status <= 2'd0;
+    response_event <= 2'd0;
+    response_op <= 3'd0;
+    response_internal <= 1'b0;
+    response_replay <= 1'b0;
+    response_id <= 8'd0;
+    response_minor <= 7'd0;
+    response_counter <= 64'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (bank_rsp_valid[k]) begin
+        set = bank_rsp_set[k];
+        tag = bank_rsp_tag[k];
+        bank = 2'(k);
+        response_status <= bank_rsp_status[k];
+        response_event <= bank_rsp_event[k];
+        response_op <= bank_rsp_op[k];
+        response_internal <= bank_rsp_internal[k];
+        response_replay <= bank_rsp_replay[k];
+        response_id <= bank_rsp_id[k];
+        response_minor <= bank_rsp_minor[k];
+        response_counter <= bank_rsp_counter[k];
+      end
+    end
+    hash = {set, bank} ^ level_hash(tag[20:18]);
+    response_level <= tag[20:18];
+    response_index <= {tag[17:0], hash};
+  end
+
+  always_ff @(posedge clk) begin
+    logic [5:0]  set;
+    logic [20:0] tag;
+    logic [1:0]  bank;
+    logic [7:0]  hash;
+    set = 6'd0;
+    tag = 21'd0;
+    bank = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (bank_seq_done_valid[k]) begin
+        set = bank_seq_done_set[k];
+        tag = bank_seq_done_tag[k];
+        bank = 2'(k);
+      end
+    end
+    hash = {set, bank} ^ level_hash(tag[20:18]);
+    done_level <= tag[20:18];
+    done_index <= {tag[17:0], hash};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      done_valid <= 1'b0;
+      count_transition <= 1'b0;
+      count_overflow <= 1'b0;
+    end else begin
+      response_valid <= |bank_rsp_valid;
+      done_valid <= |bank_seq_done_valid;
+      count_transition <= response_valid && response_status == STATUS_HIT && response_event == EVENT_TRANSITION;
+      count_overflow <= response_valid && response_status == STATUS_HIT && response_event == EVENT_OVERFLOW;
+    end
+  end
+
+  // tree geometry and initialization
+  koala_seq_init u_init (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg_region_size  (cfg_region_size),
+    .cfg_tree_base    (cfg_tree_base),
+    .init_start       (init_start),
+    .level_base       (level_base),
+    .level_count      (level_count),
+    .victim_busy      (victim_busy),
+    .init_push        (init_push),
+    .init_push_addr   (init_push_addr),
+    .wb_idle          (wb_idle),
+    .root_request     (root_request),
+    .root_grant       (root_grant),
+    .root_done        (root_done),
+    .status_enabled   (status_enabled),
+    .status_init_busy (status_init_busy)
+  );
+
+  // overflow re-MAC
+  koala_seq_overflow u_overflow (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .level_base         (level_base),
+    .level_count        (level_count),
+    .region_base        (cfg_region_base),
+    .event_valid        (overflow_event),
+    .event_level        (response_level),
+    .event_index        (response_index),
+    .event_slot         (response_minor),
+    .event_major        (response_counter[63:8]),
+    .event_entry        (overflow_entry),
+    .overflow_full      (overflow_full),
+    .overflow_release   (overflow_release),
+    .overflow_line      (overflow_line),
+    .touch_request      (engine_touch_request),
+    .touch_level        (engine_touch_level),
+    .touch_index        (engine_touch_index),
+    .touch_grant        (engine_touch_grant),
+    .touch_result_valid (engine_touch_result),
+    .touch_result_miss  (engine_touch_miss),
+    .touch_result_slot  (response_index[6:0]),
+    .station_request    (engine_station_request),
+    .station_addr       (engine_station_addr),
+    .station_grant      (engine_station_grant),
+    .station_match      (station_match),
+    .fetch_request      (engine_fetch_request),
+    .fetch_addr         (engine_fetch_addr),
+    .fetch_grant        (engine_fetch_grant),
+    .fill_valid         (engine_fill),
+    .fill_buffer        (fill_done_buffer),
+    .mac_request        (engine_mac_request),
+    .mac_buffer         (engine_mac_buffer),
+    .mac_new            (engine_mac_new),
+    .mac_counter        (engine_mac_counter),
+    .mac_grant          (engine_mac_grant),
+    .mac_result_valid   (engine_mac_result),
+    .mac_result_buffer  (mac_out_ctx[0]),
+    .mac_result_match   (mac_out_match),
+    .mac_result_value   (mac_out_mac),
+    .wb_request         (engine_wb_request),
+    .wb_buffer          (engine_wb_buffer),
+    .wb_mac             (engine_wb_mac),
+    .wb_grant           (wb_fill_grant),
+    .fill_release       (engine_fill_release),
+    .release_request    (engine_release_request),
+    .release_entry      (engine_release_entry),
+    .release_grant      (engine_release_grant),
+    .busy               (engine_busy)
+  );
+
+  assign wb_fill_request = engine_wb_request;
+  assign wb_fill_buffer = engine_wb_buffer;
+  assign wb_fill_addr = fill_buffer_addr[engine_wb_buffer];
+  assign wb_fill_mac = engine_wb_mac;
+
+  // lookups on the registered table
+  logic             response_found;
+  logic [3:0]       response_entry;
+  logic             has_free;
+  logic [3:0]       free_entry;
+  logic [4:0]       margin;
+  logic             orphan_found;
+  logic [3:0]       orphan_entry;
+  logic             lead_found;
+  logic [3:0]       lead;
+  logic [NODES-1:0] done_match;
+  logic [NODES-1:0] child_of_response;
+  logic [NODES-1:0] victim_copy;
+
+  always_comb begin
+    free_nodes = 4'd0;
+    for (int e = 0; e < NODES; e++) begin
+      free_nodes += 4'(!node[e].valid);
+    end
+    free_queue = 5'd0;
+    for (int q = 0; q < QUEUE; q++) begin
+      free_queue += 5'(!queue_valid[q]);
+    end
+    has_free = 1'b0;
+    free_entry = 4'd0;
+    for (int e = NODES - 1; e >= 0; e--) begin
+      if (!node[e].valid) begin
+        has_free = 1'b1;
+        free_entry = 4'(e);
+      end
+    end
+    lead_found = 1'b0;
+    lead = 4'd0;
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_valid[q] && orphan_lead[q] && queue_index[q] == response_index) begin
+        lead_found = 1'b1;
+        lead = 4'(q);
+      end
+    end
+    response_found = 1'b0;
+    response_entry = 4'd0;
+    orphan_found = 1'b0;
+    orphan_entry = 4'd0;
+    for (int e = 0; e < NODES; e++) begin
+      if (node[e].valid && node[e].level == response_level && node[e].index == response_index) begin
+        response_found = 1'b1;
+        response_entry = 4'(e);
+      end
+      if (node[e].valid && node[e].level == 3'd0 && node[e].index == queue_index[orphan_head[3:0]]) begin
+        orphan_found = 1'b1;
+        orphan_entry = 4'(e);
+      end
+      done_match[e] = done_valid && node[e].valid && node[e].level == done_level && node[e].index == done_index;
+      child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
+                          && (node[e].index[25:7] == response_index[18:0]) && (response_index[25:19] == 7'd0);
+      victim_copy[e] = node[e].valid && node[e].level == victim_level[response_id[0]]
+                    && node[e].index == victim_index[response_id[0]];
+    end
+  end
+
+  assign margin = 5'(free_nodes) - 5'(reserved);
+  assign line_free = !line_locked || (lock_count == 3'd1);
+  assign inject_load = !inj_valid || inj_ready;
+
+  // response decode
+  logic        response_hit;
+  logic        response_join;
+  logic        response_miss;
+  logic [2:0]  context_kind;
+  logic [3:0]  context_index;
+  logic [4:0]  context_element;
+  logic        internal_answer;
+  logic        install_done;
+  logic        install_refused;
+  logic        retried;
+  logic        replay_listed;
+  logic        remove_response;
+  logic        break_response;
+  logic        deliver;
+  logic        deliver_walk;
+  logic        west_queued;
+  logic        internal_queued;
+  logic        chain_append;
+  logic        lead_create;
+  logic        walk_retry_set;
+  logic        touch_retry_set;
+  logic        table_busy;
+
+  // one append and one allocation a cycle
+  logic        append_valid;
+  logic [3:0]  append_entry;
+  logic [4:0]  append_element;
+  logic [4:0]  append_last;
+  logic [4:0]  append_count;
+  logic        alloc_valid;
+  logic [2:0]  alloc_level;
+  logic [25:0] alloc_index;
+  logic        alloc_element_valid;
+  logic [4:0]  alloc_element;
+  logic [4:0]  alloc_last;
+  logic [4:0]  alloc_count;
+  logic        alloc_miss;
+  logic        alloc_overflow;
+  logic        orphan_pop;
+
+  always_comb begin
+    response_hit = response_valid && response_status == STATUS_HIT;
+    response_join = response_valid && response_status == STATUS_JOIN;
+    response_miss = response_valid && response_status == STATUS_MISS;
+    context_kind = response_id[7:5];
+    context_index = response_id[3:0];
+    case (context_kind)
+      CONTEXT_VICTIM: context_element = 5'(VICTIM_BASE) + 5'(context_index[0]);
+      CONTEXT_TOUCH:  context_element = 5'(TOUCH_BASE) + 5'(context_index[0]);
+      default:        context_element = 5'(WALK_BASE) + 5'(context_index);
+    endcase
+
+    internal_answer = response_valid && response_internal && response_op != OP_INSTALL && response_op != OP_RELEASE;
+    install_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_INSTALL;
+    install_refused = install_done && response_status == STATUS_NO_WAY;
+    root_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_ROOT
+             && response_hit;
+
+    // retried internal requests sit in no list
+    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_index])
+                                    || (context_kind == CONTEXT_TOUCH && touch_retry[context_index[0]]));
+    replay_listed = response_valid && response_replay && !retried && response_found;
+    remove_response = replay_listed && response_hit;
+    break_response = replay_listed && !response_hit;
+
+    deliver = internal_answer && response_hit;
+    deliver_walk = deliver && context_kind == CONTEXT_WALK;
+    victim_update_done = deliver && context_kind == CONTEXT_VICTIM;
+    victim_update_buffer = context_index[0];
+    victim_update_counter = response_counter;
+    engine_touch_result = internal_answer && !response_replay && context_kind == CONTEXT_TOUCH;
+    engine_touch_miss = engine_touch_result && response_miss;
+
+    west_queued = response_valid && !response_internal && !response_replay && (response_miss || response_join);
+    internal_queued = internal_answer && !response_replay && (response_miss || response_join)
+                   && !(context_kind == CONTEXT_TOUCH && response_miss);
+
+    queue_write = west_queued;
+    queue_slot = 4'd0;
+    for (int q = QUEUE - 1; q >= 0; q--) begin
+      if (!queue_valid[q]) begin
+        queue_slot = 4'(q);
+      end
+    end
+
+    append_valid = 1'b0;
+    append_entry = response_entry;
+    append_element = context_element;
+    append_last = context_element;
+    append_count = 5'(response_miss);
+    alloc_valid = 1'b0;
+    alloc_level = response_level;
+    alloc_index = response_index;
+    alloc_element_valid = 1'b1;
+    alloc_element = context_element;
+    alloc_last = context_element;
+    alloc_count = 5'(response_miss);
+    alloc_miss = response_miss;
+    chain_append = 1'b0;
+    lead_create = 1'b0;
+    alloc_overflow = 1'b0;
+    walk_retry_set = 1'b0;
+    touch_retry_set = 1'b0;
+
+    // An internal request that joined a node without an entry is retried alone, except an update, whose refused overflow needs a release.
+    if (internal_queued) begin
+      if (response_found) begin
+        append_valid = 1'b1;
+      end else if (response_miss || context_kind == CONTEXT_VICTIM) begin
+        alloc_valid = 1'b1;
+      end else if (context_kind == CONTEXT_WALK) begin
+        walk_retry_set = 1'b1;
+      end else begin
+        touch_retry_set = 1'b1;
+      end
+    end
+
+    // A leaf has at most one orphan, and its later requests chain behind it, so a leaf never has an orphan and an entry at once.
+    if (west_queued) begin
+      append_element = 5'(queue_slot);
+      append_last = 5'(queue_slot);
+      alloc_element = 5'(queue_slot);
+      alloc_last = 5'(queue_slot);
+      if (lead_found) begin
+        chain_append = 1'b1;
+      end else if (response_found) begin
+        append_valid = 1'b1;
+      end else if (orphan_head == NIL && has_free && margin > 5'(WEST_RESERVE)) begin
+        alloc_valid = 1'b1;
+      end else begin
+        lead_create = 1'b1;
+      end
+    end
+
+    // an overflow holds its node until every child is re-MACed
+    overflow_event = response_hit && response_event == EVENT_OVERFLOW;
+    overflow_entry = response_found ? response_entry : free_entry;
+    victim_overflow_valid = overflow_event;
+    victim_overflow_level = response_level;
+    victim_overflow_index = response_index;
+    victim_overflow_counter = {response_counter[63:8], 8'd0};
+    if (overflow_event && !response_found) begin
+      alloc_valid = 1'b1;
+      alloc_overflow = 1'b1;
+      alloc_element_valid = 1'b0;
+    end
+
+    table_busy = append_valid || alloc_valid || west_queued;
+
+    // move the oldest orphan and its chain into a new entry
+    orphan_pop = 1'b0;
+    if (!table_busy && orphan_head != NIL) begin
+      if (orphan_found) begin
+        append_valid = 1'b1;
+        append_entry = orphan_entry;
+        append_element = orphan_head;
+        append_last = chain_last[orphan_head[3:0]];
+        append_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
+        orphan_pop = 1'b1;
+      end else if (has_free && margin > 5'(WEST_RESERVE)) begin
+        alloc_valid = 1'b1;
+        alloc_level = 3'd0;
+        alloc_index = queue_index[orphan_head[3:0]];
+        alloc_element = orphan_head;
+        alloc_last = chain_last[orphan_head[3:0]];
+        alloc_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
+        alloc_miss = !queue_counted[orphan_head[3:0]];
+        orphan_pop = 1'b1;
+      end
+    end
+  end
+
+  // element links after this cycle's append or allocation
+  always_comb begin
+    element_next_n = element_next;
+    if (append_valid) begin
+      element_next_n[append_last] = NIL;
+      if (node[append_entry].head != NIL) begin
+        element_next_n[node[append_entry].tail] = append_element;
+      end
+    end
+    if (alloc_valid && alloc_element_valid) begin
+      element_next_n[alloc_last] = NIL;
+    end
+    if (chain_append) begin
+      element_next_n[5'(queue_slot)] = NIL;
+      element_next_n[chain_last[lead]] = 5'(queue_slot);
+    end
+    if (lead_create) begin
+      element_next_n[5'(queue_slot)] = NIL;
+    end
+  end
+
+  // fetch address pipeline: pick, add, then look up the writeback station
+  logic       fetch_pick_valid;
+  logic [3:0] fetch_pick;
+  logic       fetch_station;
+  logic       fetch_pushed;
+
+  always_comb begin
+    fetch_pick_valid = 1'b0;
+    fetch_pick = 4'd0;
+    for (int e = NODES - 1; e >= 0; e--) begin
+      if (node[e].valid && node[e].state == NODE_FETCH) begin
+        fetch_pick_valid = 1'b1;
+        fetch_pick = 4'(e);
+      end
+    end
+    fetch_state_n = fetch_state;
+    fetch_entry_n = fetch_entry;
+    fetch_station = 1'b0;
+    fetch_pushed = 1'b0;
+    fetch_push = 1'b0;
+    fetch_push_addr = fetch_address;
+    fetch_push_tag = {1'b0, fetch_entry};
+    station_query_addr = fetch_address;
+    engine_station_grant = 1'b0;
+    engine_fetch_grant = 1'b0;
+    case (fetch_state)
+      FETCH_IDLE: begin
+        if (fetch_pick_valid) begin
+          fetch_entry_n = fetch_pick;
+          fetch_state_n = FETCH_ADDRESS;
+        end
+      end
+      FETCH_ADDRESS: begin
+        fetch_state_n = FETCH_LOOKUP;
+      end
+      default: begin
+        if (node[fetch_entry].state != NODE_FETCHING) begin
+          fetch_state_n = FETCH_IDLE;
+        end else if (station_match != 2'b00) begin
+          fetch_station = 1'b1;
+          fetch_state_n = FETCH_IDLE;
+        end else if (fetch_push_ready) begin
+          fetch_pushed = 1'b1;
+          fetch_push = 1'b1;
+          fetch_state_n = FETCH_IDLE;
+        end
+      end
+    endcase
+
+    // the overflow engine takes the lookup port and the fetch queue when they are idle
+    if (fetch_state != FETCH_LOOKUP) begin
+      station_query_addr = engine_station_addr;
+      engine_station_grant = engine_station_request;
+      if (engine_fetch_request && fetch_push_ready) begin
+        engine_fetch_grant = 1'b1;
+        fetch_push = 1'b1;
+        fetch_push_addr = engine_fetch_addr;
+        fetch_push_tag = 5'b10000;
+      end
+    end
+  end
+
+  // choose one operation for the router
+  typedef enum logic [3:0] {
+    INJECT_NONE,
+    INJECT_COMPLETE,
+    INJECT_ROOT,
+    INJECT_INSTALL,
+    INJECT_RELEASE,
+    INJECT_REPLAY,
+    INJECT_VICTIM,
+    INJECT_WALK,
+    INJECT_RETRY_WALK,
+    INJECT_RETRY_TOUCH,
+    INJECT_TOUCH
+  } inject_kind_t;
+
+  inject_kind_t inject_kind;
+  logic [3:0]   inject_entry;
+  logic [4:0]   inject_element;
+  logic         inject_victim;
+  logic         inject_touch_slot;
+  logic [NODES-1:0] want_complete;
+  logic [NODES-1:0] want_install;
+  logic [NODES-1:0] want_release;
+  logic [NODES-1:0] want_replay;
+  logic [NODES-1:0] want_walk;
+  logic [NODES-1:0] want_retry;
+  logic [NODES-1:0] want_sweep;
+  logic [1:0]       want_victim;
+  logic             install_room;
+
+  function automatic logic [3:0] first_set(input logic [NODES-1:0] wants);
+    logic [3:0] index;
+    index = 4'd0;
+    for (int e = NODES - 1; e >= 0; e--) begin
+      if (wants[e]) begin
+        index = 4'(e);
+      end
+    end
+    return index;
+  endfunction
+
+  always_comb begin
+    logic [2:0] parent_level;
+    for (int e = 0; e < NODES; e++) begin
+      parent_level = node[e].level + 3'd1;
+      want_complete[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head < 5'(QUEUE);
+      want_sweep[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head >= 5'(QUEUE);
+      want_install[e] = node[e].valid && node[e].state == NODE_INSTALL;
+      want_release[e] = node[e].valid && node[e].state == NODE_HELD && node[e].sent == 5'd0
+                     && ((node[e].overflow && engine_release_request && engine_release_entry == 4'(e))
+                         || (!node[e].overflow && node[e].broken && seq_overflow_ok
+                             && (node[e].timer == 4'd0 || node[e].done_seen)));
+      want_replay[e] = node[e].valid && node[e].state == NODE_HELD && !node[e].broken && !node[e].overflow
+                    && node[e].next != NIL;
+      want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent
+                  && margin >= ((parent_level == ROOT_LEVEL) ? 5'd0 : 5'd4 - 5'(parent_level));
+      want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
+    end
+    for (int v = 0; v < 2; v++) begin
+      parent_level = victim_level[v] + 3'd1;
+      want_victim[v] = victim_update_request[v]
+                    && margin >= ((parent_level == ROOT_LEVEL) ? 5'd1 : 5'd4 - 5'(parent_level));
+    end
+    install_room = (2'(!victim_busy[0]) + 2'(!victim_busy[1])) > installs_out;
+
+    inject_kind = INJECT_NONE;
+    inject_entry = 4'd0;
+    if (inject_load) begin
+      if (want_complete != '0) begin
+        inject_kind = INJECT_COMPLETE;
+        inject_entry = first_set(want_complete);
+      end else if (root_request && line_free) begin
+        inject_kind = INJECT_ROOT;
+      end else if (want_install != '0 && line_free && install_room) begin
+        inject_kind = INJECT_INSTALL;
+        inject_entry = first_set(want_install);
+      end else if (want_release != '0) begin
+        inject_kind = INJECT_RELEASE;
+        inject_entry = first_set(want_release);
+      end else if (want_replay != '0) begin
+        inject_kind = INJECT_REPLAY;
+        inject_entry = first_set(want_replay);
+      end else if (want_victim != 2'b00) begin
+        inject_kind = INJECT_VICTIM;
+      end else if (want_walk != '0) begin
+        inject_kind = INJECT_WALK;
+        inject_entry = first_set(want_walk);
+      end else if (retry_timer == 4'd0 && want_retry != '0) begin
+        inject_kind = INJECT_RETRY_WALK;
+        inject_entry = first_set(want_retry);
+      end else if (retry_timer == 4'd0 && touch_retry != 2'b00) begin
+        inject_kind = INJECT_RETRY_TOUCH;
+      end else if (engine_touch_request && touch_busy != 2'b11) begin
+        inject_kind = INJECT_TOUCH;
+      end
+    end
+    inject_victim = !want_victim[0];
+    inject_touch_slot = (inject_kind == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
+    inject_element = node[inject_entry].next;
+  end
+
+  // fields of the chosen operation
+  always_comb begin
+    logic [4:0] element;
+    element = inject_element;
+    inject_any = inject_kind != INJECT_NONE;
+    inject_op = OP_VERIFY;
+    inject_level = node[inject_entry].level;
+    inject_index = node[inject_entry].index;
+    inject_minor = node[inject_entry].index[6:0];
+    inject_id = 8'd0;
+    inject_internal = 1'b1;
+    inject_replay = 1'b0;
+    inject_first = 1'b0;
+    inject_joins = 5'd0;
+    inject_dirty = 1'b0;
+    inject_pin = 1'b0;
+    inject_complete = 1'b0;
+    inject_update = 1'b0;
+    inject_reserve = 1'b0;
+    line_take = 1'b0;
+    line_take_source = SOURCE_ZERO;
+    root_grant = 1'b0;
+    engine_release_grant = 1'b0;
+    engine_touch_grant = 1'b0;
+    victim_update_grant = 2'b00;
+
+    case (inject_kind)
+      INJECT_COMPLETE: begin
+        inject_complete = 1'b1;
+        inject_internal = 1'b0;
+        inject_id = queue_id[node[inject_entry].head[3:0]];
+        inject_update = queue_update[node[inject_entry].head[3:0]];
+      end
+      INJECT_ROOT: begin
+        inject_op = OP_INSTALL;
+        inject_level = ROOT_LEVEL;
+        inject_index = 26'd0;
+        inject_pin = 1'b1;
+        inject_id = {CONTEXT_ROOT, 5'd0};
+        line_take = 1'b1;
+        root_grant = 1'b1;
+      end
+      INJECT_INSTALL: begin
+        inject_op = OP_INSTALL;
+        inject_joins = node[inject_entry].uncounted;
+        inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
+        inject_id = {CONTEXT_INSTALL, 1'b0, inject_entry};
+        line_take = 1'b1;
+        line_take_source = {1'b0, node[inject_entry].source};
+      end
+      INJECT_RELEASE: begin
+        inject_op = OP_RELEASE;
+        inject_id = {CONTEXT_RELEASE, 1'b0, inject_entry};
+        engine_release_grant = node[inject_entry].overflow;
+      end
+      INJECT_REPLAY: begin
+        inject_replay = 1'b1;
+        inject_first = node[inject_entry].first;
+        inject_joins = node[inject_entry].first ? node[inject_entry].uncounted : 5'd0;
+        if (element < 5'(QUEUE)) begin
+          inject_op = queue_update[element[3:0]] ? OP_UPDATE : OP_VERIFY;
+          inject_minor = queue_minor[element[3:0]];
+          inject_id = queue_id[element[3:0]];
+          inject_internal = 1'b0;
+        end else if (element < 5'(VICTIM_BASE)) begin
+          inject_minor = node[4'(element - 5'(WALK_BASE))].index[6:0];
+          inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
+        end else if (element < 5'(TOUCH_BASE)) begin
+          inject_op = OP_UPDATE;
+          inject_minor = victim_index[element[0]][6:0];
+          inject_id = {CONTEXT_VICTIM, 4'd0, element[0]};
+        end else begin
+          inject_op = OP_TOUCH;
+          inject_minor = 7'd0;
+          inject_id = {CONTEXT_TOUCH, 4'd0, element[0]};
+        end
+      end
+      INJECT_VICTIM: begin
+        inject_op = OP_UPDATE;
+        inject_level = victim_level[inject_victim] + 3'd1;
+        inject_index = 26'(victim_index[inject_victim][25:7]);
+        inject_minor = victim_index[inject_victim][6:0];
+        inject_id = {CONTEXT_VICTIM, 4'd0, inject_victim};
+        inject_reserve = 1'b1;
+        victim_update_grant[inject_victim] = 1'b1;
+      end
+      INJECT_WALK, INJECT_RETRY_WALK: begin
+        inject_level = node[inject_entry].level + 3'd1;
+        inject_index = 26'(node[inject_entry].index[25:7]);
+        inject_id = {CONTEXT_WALK, 1'b0, inject_entry};
+        inject_reserve = (inject_kind == INJECT_WALK);
+        inject_replay = (inject_kind == INJECT_RETRY_WALK);
+      end
+      INJECT_RETRY_TOUCH: begin
+        inject_replay = 1'b1;
+        inject_op = OP_TOUCH;
+        inject_level = touch_level[inject_touch_slot];
+        inject_index = touch_index[inject_touch_slot];
+        inject_minor = 7'd0;
+        inject_id = {CONTEXT_TOUCH, 4'd0, inject_touch_slot};
+      end
+      INJECT_TOUCH: begin
+        inject_op = OP_TOUCH;
+        inject_level = engine_touch_level;
+        inject_index = engine_touch_index;
+        inject_minor = 7'd0;
+        inject_id = {CONTEXT_TOUCH, 4'd0, inject_touch_slot};
+        engine_touch_grant = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // MAC passes: fill checks first, then victims, then the overflow engine
+  logic       mac_fill;
+  logic [3:0] mac_entry;
+
+  always_comb begin
+    logic [NODES-1:0] want_check;
+    for (int e = 0; e < NODES; e++) begin
+      want_check[e] = node[e].valid && node[e].state == NODE_CHECK;
+    end
+    mac_entry = first_set(want_check);
+    mac_fill = 1'b0;
+    mac_take = 1'b0;
+    mac_take_source = 3'd0;
+    mac_take_addr = 33'd0;
+    mac_take_counter = 64'd0;
+    mac_take_ctx = 5'd0;
+    victim_mac_grant = 2'b00;
+    engine_mac_grant = 1'b0;
+    if (mac_credits != 2'd0 && line_free && !line_take) begin
+      if (want_check != '0) begin
+        mac_take = 1'b1;
+        mac_fill = 1'b1;
+        mac_take_addr = fill_buffer_addr[node[mac_entry].source[0]];
+        mac_take_counter = node_counter[mac_entry];
+        mac_take_ctx = {MAC_FILL, 2'b00, node[mac_entry].source[0]};
+        mac_take_source = {2'b00, node[mac_entry].source[0]};
+      end else if (victim_mac_request != 2'b00) begin
+        mac_take = 1'b1;
+        mac_take_addr = victim_addr[!victim_mac_request[0]];
+        mac_take_counter = victim_counter[!victim_mac_request[0]];
+        mac_take_ctx = {MAC_VICTIM, 2'b00, !victim_mac_request[0]};
+        mac_take_source = {2'b01, !victim_mac_request[0]};
+        victim_mac_grant[!victim_mac_request[0]] = 1'b1;
+      end else if (engine_mac_request) begin
+        mac_take = 1'b1;
+        mac_take_addr = fill_buffer_addr[engine_mac_buffer];
+        mac_take_counter = engine_mac_counter;
+        mac_take_ctx = {1'b1, engine_mac_new, 2'b00, engine_mac_buffer};
+        mac_take_source = {2'b00, engine_mac_buffer};
+        engine_mac_grant = 1'b1;
+      end
+    end
+  end
+
+  // sweep the non-west elements of a failed node, one a cycle
+  logic       sweep_valid;
+  logic [3:0] sweep_entry;
+  logic [4:0] sweep_element;
+
+  assign sweep_valid = want_sweep != '0;
+  assign sweep_entry = first_set(want_sweep);
+  assign sweep_element = node[sweep_entry].head;
+
+  always_comb begin
+    victim_drop = 2'b00;
+    if (sweep_valid && sweep_element >= 5'(VICTIM_BASE) && sweep_element < 5'(TOUCH_BASE)) begin
+      victim_drop[sweep_element[0]] = 1'b1;
+    end
+  end
+
+  // successors of the heads that leave their lists, and of the replayed element
+  logic [4:0] response_successor;
+  logic [4:0] complete_successor;
+  logic [4:0] sweep_successor;
+  logic [4:0] replay_successor;
+
+  assign response_successor = element_next_n[node[response_entry].head];
+  assign complete_successor = element_next_n[node[inject_entry].head];
+  assign sweep_successor = element_next_n[sweep_element];
+  assign replay_successor = element_next_n[inject_element];
+
+  // next state of every entry
+  always_comb begin
+    logic        append_here;
+    logic        remove_here;
+    logic [4:0]  successor;
+    logic        inject_here;
+    logic        replay_here;
+    logic        restart_here;
+    logic        install_here;
+    logic        consumed;
+    logic        installed;
+    logic        refused;
+    logic        broken_here;
+    logic        served_here;
+    logic        walk_here;
+    node_state_t state;
+
+    counter_write = '0;
+    for (int e = 0; e < NODES; e++) begin
+      node_n[e] = node[e];
+      inject_here = inject_entry == 4'(e);
+      append_here = append_valid && append_entry == 4'(e);
+      served_here = remove_response && response_entry == 4'(e);
+      broken_here = break_response && response_entry == 4'(e);
+      remove_here = served_here || (inject_kind == INJECT_COMPLETE && inject_here)
+                 || (sweep_valid && sweep_entry == 4'(e));
+      successor = served_here ? response_successor
+                : (inject_kind == INJECT_COMPLETE && inject_here) ? complete_successor : sweep_successor;
+      replay_here = inject_kind == INJECT_REPLAY && inject_here;
+      restart_here = inject_kind == INJECT_RELEASE && inject_here;
+      install_here = inject_kind == INJECT_INSTALL && inject_here;
+      walk_here = inject_kind == INJECT_WALK && inject_here;
+      installed = install_done && !install_refused && context_index == 4'(e);
+      refused = install_refused && context_index == 4'(e);
+      consumed = install_here || (replay_here && node[e].first);
+
+      // list
+      if (append_here && node[e].head == NIL) begin
+        node_n[e].head = append_element;
+      end else if (remove_here) begin
+        node_n[e].head = successor;
+      end
+      if (append_here) begin
+        node_n[e].tail = append_last;
+      end else if (remove_here && successor == NIL) begin
+        node_n[e].tail = NIL;
+      end
+      if (installed || restart_here) begin
+        node_n[e].next = node_n[e].head;
+      end else if (replay_here) begin
+        node_n[e].next = replay_successor;
+      end else if (append_here && node[e].next == NIL) begin
+        node_n[e].next = append_element;
+      end
+
+      // replay rounds
+      node_n[e].sent = node[e].sent + 5'(replay_here) - 5'(served_here || broken_here);
+      node_n[e].uncounted = (consumed ? 5'd0 : node[e].uncounted) + (append_here ? append_count : 5'd0)
+                          + (refused ? node[e].install_joins : 5'd0);
+      if (install_here) begin
+        node_n[e].install_joins = node[e].uncounted;
+      end
+      if (installed || restart_here) begin
+        node_n[e].first = 1'b1;
+      end else if (replay_here) begin
+        node_n[e].first = 1'b0;
+      end
+      if (broken_here) begin
+        node_n[e].broken = 1'b1;
+      end else if (restart_here) begin
+        node_n[e].broken = 1'b0;
+      end
+      if (overflow_event && response_found && response_entry == 4'(e)) begin
+        node_n[e].overflow = 1'b1;
+      end else if (restart_here) begin
+        node_n[e].overflow = 1'b0;
+      end
+      if (done_match[e]) begin
+        node_n[e].done_seen = 1'b1;
+      end else if (restart_here) begin
+        node_n[e].done_seen = 1'b0;
+      end
+      if (broken_here) begin
+        node_n[e].timer = RESTART_DELAY;
+      end else if (node[e].timer != 4'd0) begin
+        node_n[e].timer = node[e].timer - 4'd1;
+      end
+
+      // walk, fetch, check and install
+      state = node[e].state;
+      if (walk_here) begin
+        node_n[e].walk_sent = 1'b1;
+      end
+      if (deliver_walk && context_index == 4'(e)) begin
+        state = NODE_FETCH;
+        node_n[e].walk_sent = 1'b0;
+        counter_write[e] = 1'b1;
+      end
+      if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == 4'(e)) begin
+        state = NODE_FETCHING;
+      end
+      if (fetch_entry == 4'(e) && fetch_station) begin
+        state = NODE_INSTALL;
+        node_n[e].source = {1'b1, station_match[1]};
+        node_n[e].dirty = 1'b1;
+      end
+      if (fetch_entry == 4'(e) && fetch_pushed) begin
+        state = NODE_FILL;
+      end
+      if (fill_done_valid && !fill_done_tag[4] && fill_done_tag[3:0] == 4'(e)) begin
+        state = NODE_CHECK;
+        node_n[e].source = {1'b0, fill_done_buffer};
+      end
+      if (mac_fill && mac_entry == 4'(e)) begin
+        state = NODE_CHECKING;
+      end
+      if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == 4'(e)) begin
+        state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
+      end
+      if (install_here) begin
+        state = NODE_INSTALLING;
+      end
+      if (installed) begin
+        state = NODE_HELD;
+      end
+      if (refused) begin
+        state = NODE_INSTALL;
+      end
+      if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
+          && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
+        state = NODE_FAIL;
+      end
+
+      // Children whose fetch is not out yet look up the new counter; those already fetched are installed dirty.
+      if (overflow_event && child_of_response[e]) begin
+        if (state == NODE_FETCH || state == NODE_FETCHING) begin
+          state = NODE_WALK;
+          node_n[e].walk_sent = 1'b0;
+        end else if (state != NODE_WALK && state != NODE_HELD && state != NODE_FAIL) begin
+          node_n[e].dirty = 1'b1;
+        end
+      end
+      node_n[e].state = state;
+
+      // A parent update for a victim gives the counter that a pending copy of the victim must be checked under.
+      if (victim_update_done && victim_copy[e] && (state == NODE_FETCH || state == NODE_FETCHING)) begin
+        counter_write[e] = 1'b1;
+      end
+
+      // a new entry
+      if (alloc_valid && free_entry == 4'(e)) begin
+        node_n[e] = '0;
+        node_n[e].valid = 1'b1;
+        node_n[e].level = alloc_level;
+        node_n[e].index = alloc_index;
+        node_n[e].head = alloc_element_valid ? alloc_element : NIL;
+        node_n[e].tail = alloc_element_valid ? alloc_last : NIL;
+        node_n[e].next = alloc_element_valid ? alloc_element : NIL;
+        node_n[e].uncounted = alloc_element_valid ? alloc_count : 5'd0;
+        node_n[e].state = (alloc_miss && !alloc_overflow) ? NODE_WALK : NODE_HELD;
+        node_n[e].broken = !alloc_miss && !alloc_overflow;
+        node_n[e].overflow = alloc_overflow;
+        node_n[e].timer = RESTART_DELAY;
+      end
+
+      // retire a drained entry
+      if (node_n[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
+          && ((node_n[e].state == NODE_HELD && !node_n[e].overflow) || node_n[e].state == NODE_FAIL)) begin
+        node_n[e].valid = 1'b0;
+      end
+    end
+  end
+
+  // queue, orphans, retries and resource counters
+  always_comb begin
+    queue_valid_n = queue_valid;
+    queue_counted_n = queue_counted;
+    orphan_head_n = orphan_head;
+    orphan_tail_n = orphan_tail;
+    orphan_lead_n = orphan_lead;
+    orphan_link_n = orphan_link;
+    chain_last_n = chain_last;
+    chain_size_n = chain_size;
+    walk_retry_n = walk_retry;
+    touch_busy_n = touch_busy;
+    touch_retry_n = touch_retry;
+    reserved_n = reserved;
+    installs_out_n = installs_out;
+    victim_pinned_n = victim_pinned;
+    fill_release = engine_fill_release;
+
+    if (queue_write) begin
+      queue_valid_n[queue_slot] = 1'b1;
+      queue_counted_n[queue_slot] = response_join;
+    end
+    if (remove_response && node[response_entry].head < 5'(QUEUE)) begin
+      queue_valid_n[node[response_entry].head[3:0]] = 1'b0;
+    end
+    if (inject_kind == INJECT_COMPLETE) begin
+      queue_valid_n[node[inject_entry].head[3:0]] = 1'b0;
+    end
+
+    // orphan list, one lead per leaf
+    if (chain_append) begin
+      chain_last_n[lead] = 5'(queue_slot);
+      chain_size_n[lead] = chain_size[lead] + 5'd1;
+    end
+    if (lead_create) begin
+      orphan_lead_n[queue_slot] = 1'b1;
+      orphan_link_n[queue_slot] = NIL;
+      chain_last_n[queue_slot] = 5'(queue_slot);
+      chain_size_n[queue_slot] = 5'd1;
+      if (orphan_tail == NIL) begin
+        orphan_head_n = 5'(queue_slot);
+      end else begin
+        orphan_link_n[orphan_tail[3:0]] = 5'(queue_slot);
+      end
+      orphan_tail_n = 5'(queue_slot);
+    end
+    if (orphan_pop) begin
+      orphan_lead_n[orphan_head[3:0]] = 1'b0;
+      orphan_head_n = orphan_link[orphan_head[3:0]];
+      if (orphan_link[orphan_head[3:0]] == NIL) begin
+        orphan_tail_n = NIL;
+      end
+    end
+
+    // retries and touch slots
+    if (walk_retry_set) begin
+      walk_retry_n[context_index] = 1'b1;
+    end
+    if (deliver_walk) begin
+      walk_retry_n[context_index] = 1'b0;
+    end
+    if (touch_retry_set) begin
+      touch_retry_n[context_index[0]] = 1'b1;
+    end
+    if ((deliver || engine_touch_miss) && context_kind == CONTEXT_TOUCH) begin
+      touch_busy_n[context_index[0]] = 1'b0;
+      touch_retry_n[context_index[0]] = 1'b0;
+    end
+    if (inject_kind == INJECT_TOUCH) begin
+      touch_busy_n[inject_touch_slot] = 1'b1;
+    end
+    if (sweep_valid && sweep_element >= 5'(TOUCH_BASE)) begin
+      touch_busy_n[sweep_element[0]] = 1'b0;
+    end
+    for (int e = 0; e < NODES; e++) begin
+      if (!node_n[e].valid) begin
+        walk_retry_n[e] = 1'b0;
+      end
+    end
+
+    // reservations end at the first answer
+    reserved_n = reserved + 4'(inject_reserve)
+               - 4'(internal_answer && !response_replay && (context_kind == CONTEXT_WALK || context_kind == CONTEXT_VICTIM));
+
+    // installs in flight, and victims pinned by an install from the writeback station
+    installs_out_n = installs_out + 2'(inject_kind == INJECT_INSTALL) - 2'(install_done);
+    if (fetch_station) begin
+      victim_pinned_n[station_match[1]] = 1'b1;
+    end
+    if (install_done && !install_refused) begin
+      if (node[context_index].source[1]) begin
+        victim_pinned_n[node[context_index].source[0]] = 1'b0;
+      end else begin
+        fill_release[node[context_index].source[0]] = 1'b1;
+      end
+    end
+    if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && !mac_out_match) begin
+      fill_release[mac_out_ctx[0]] = 1'b1;
+    end
+  end
+
+  // results for the stations and the overflow engine
+  always_comb begin
+    victim_mac_done = mac_out_valid && mac_out_ctx[4:3] == MAC_VICTIM;
+    victim_mac_buffer = mac_out_ctx[0];
+    victim_mac_value = mac_out_mac;
+    engine_mac_result = mac_out_valid && mac_out_ctx[4];
+    engine_fill = fill_done_valid && fill_done_tag[4];
+  end
+
+  // table registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < NODES; e++) begin
+        node[e] <= '0;
+      end
+      queue_valid <= '0;
+      orphan_head <= NIL;
+      orphan_tail <= NIL;
+      orphan_lead <= '0;
+      walk_retry <= '0;
+      touch_busy <= 2'b00;
+      touch_retry <= 2'b00;
+      reserved <= 4'd0;
+      installs_out <= 2'd0;
+      victim_pinned <= 2'b00;
+      fetch_state <= FETCH_IDLE;
+      retry_timer <= 4'd0;
+    end else begin
+      node <= node_n;
+      queue_valid <= queue_valid_n;
+      orphan_head <= orphan_head_n;
+      orphan_tail <= orphan_tail_n;
+      orphan_lead <= orphan_lead_n;
+      walk_retry <= walk_retry_n;
+      touch_busy <= touch_busy_n;
+      touch_retry <= touch_retry_n;
+      reserved <= reserved_n;
+      installs_out <= installs_out_n;
+      victim_pinned <= victim_pinned_n;
+      fetch_state <= fetch_state_n;
+      retry_timer <= retry_timer - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    element_next <= element_next_n;
+    orphan_link <= orphan_link_n;
+    chain_last <= chain_last_n;
+    chain_size <= chain_size_n;
+    queue_counted <= queue_counted_n;
+    fetch_entry <= fetch_entry_n;
+    if (fill_done_valid && !fill_done_tag[4]) begin
+      fill_entry[fill_done_buffer] <= fill_done_tag[3:0];
+    end
+    if (fetch_state == FETCH_ADDRESS) begin
+      fetch_address <= level_base[node[fetch_entry].level[1:0]] + 33'(node[fetch_entry].index);
+    end
+    if (engine_touch_grant) begin
+      touch_level[touch_busy[0]] <= engine_touch_level;
+      touch_index[touch_busy[0]] <= engine_touch_index;
+    end
+  end
+
+  assign victim_pin = victim_pinned;
+
+  // queued requests
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    logic        queue_clk;
+    logic        update_q;
+    logic [7:0]  id_q;
+    logic [6:0]  minor_q;
+    logic [25:0] index_q;
+
+    koala_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_write && queue_slot == 4'(q)),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      update_q <= (response_op == OP_UPDATE);
+      id_q <= response_id;
+      minor_q <= response_minor;
+      index_q <= response_index;
+    end
+
+    assign queue_update[q] = update_q;
+    assign queue_id[q] = id_q;
+    assign queue_minor[q] = minor_q;
+    assign queue_index[q] = index_q;
+  end
+
+  // parent counters
+  for (genvar e = 0; e < NODES; e++) begin : g_counter
+    logic        counter_clk;
+    logic [63:0] counter_q;
+
+    koala_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counter_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      counter_q <= response_counter;
+    end
+
+    assign node_counter[e] = counter_q;
+  end
+
+  // injection register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inj_valid <= 1'b0;
+    end else if (inject_load) begin
+      inj_valid <= inject_any;
+    end
+  end
+
+  koala_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inject_load && inject_any),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
+    inj_op <= inject_op;
+    inj_level <= inject_level;
+    inj_index <= inject_index;
+    inj_minor <= inject_minor;
+    inj_id <= inject_id;
+    inj_internal <= inject_internal;
+    inj_replay <= inject_replay;
+    inj_first <= inject_first;
+    inj_joins <= inject_joins;
+    inj_dirty <= inject_dirty;
+    inj_pin <= inject_pin;
+    inj_complete <= inject_complete;
+    inj_update <= inject_update;
+  end
+
+  // The line bus holds an install's line until the install's cycle 5.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_locked <= 1'b0;
+      lock_count <= 3'd0;
+    end else begin
+      if (line_take) begin
+        line_locked <= 1'b1;
+        lock_count <= 3'd0;
+      end else if (inj_valid && inj_ready && inj_op == OP_INSTALL && !inj_complete) begin
+        lock_count <= 3'd5;
+      end else if (lock_count == 3'd1) begin
+        line_locked <= 1'b0;
+        lock_count <= 3'd0;
+      end else if (lock_count != 3'd0) begin
+        lock_count <= lock_count - 3'd1;
+      end
+    end
+  end
+
+  // The line bus loads one cycle after the choice, so the MAC request waits one cycle in a stage register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_load <= 1'b0;
+      mac_stage_valid <= 1'b0;
+      mac_in_valid <= 1'b0;
+      mac_credits <= 2'd2;
+    end else begin
+      line_load <= line_take || mac_take;
+      mac_stage_valid <= mac_take;
+      mac_in_valid <= mac_stage_valid;
+      mac_credits <= mac_credits + 2'(mac_in_credit) - 2'(mac_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_take) begin
+      line_source <= line_take_source;
+    end else if (mac_take) begin
+      line_source <= mac_take_source;
+    end
+  end
+
+  koala_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (mac_take),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    mac_stage_addr <= mac_take_addr;
+    mac_stage_counter <= mac_take_counter;
+    mac_stage_ctx <= mac_take_ctx;
+  end
+
+  koala_clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (mac_stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (mac_clk)
+  );
+
+  always_ff @(posedge mac_clk) begin
+    mac_in_addr <= mac_stage_addr;
+    mac_in_counter <= mac_stage_counter;
+    mac_in_ctx <= mac_stage_ctx;
+  end
+
+  // flow control towards the router and the banks
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_full <= 1'b1;
+      seq_overflow_ok <= 1'b0;
+    end else begin
+      seq_full <= (free_queue < 5'(QUEUE_WINDOW));
+      seq_overflow_ok <= (overflow_full == 2'b00) && !engine_busy && (5'(free_nodes) >= 5'(reserved) + 5'd2);
+    end
+  end
+
+endmodule

@@ -1,0 +1,365 @@
+// Victim and overflow buffers and writeback port
+module koala_writeback_station
+  import koala_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [3:0][32:0]  level_base,
+
+  // bank victim ports
+  input  logic [3:0]        bank_victim_valid,
+  input  logic [3:0]        bank_victim_kind,
+  input  logic [3:0][5:0]   bank_victim_set,
+  input  logic [3:0][20:0]  bank_victim_tag,
+  input  logic [3:0][511:0] bank_victim_data,
+
+  // tree initialization
+  input  logic              init_push,
+  input  logic [32:0]       init_push_addr,
+
+  // victim control from the sequencer
+  output logic [1:0]        victim_busy,
+  output logic [1:0]        victim_update_request,
+  output logic [1:0][2:0]   victim_level,
+  output logic [1:0][25:0]  victim_index,
+  input  logic [1:0]        victim_update_grant,
+  input  logic              victim_update_done,
+  input  logic              victim_update_buffer,
+  input  logic [63:0]       victim_update_counter,
+  input  logic              victim_overflow_valid,
+  input  logic [2:0]        victim_overflow_level,
+  input  logic [25:0]       victim_overflow_index,
+  input  logic [63:0]       victim_overflow_counter,
+  output logic [1:0]        victim_mac_request,
+  output logic [1:0][32:0]  victim_addr,
+  output logic [1:0][63:0]  victim_counter,
+  input  logic [1:0]        victim_mac_grant,
+  input  logic              victim_mac_done,
+  input  logic              victim_mac_buffer,
+  input  logic [63:0]       victim_mac_value,
+  input  logic [1:0]        victim_drop,
+  input  logic [1:0]        victim_pin,
+  input  logic [32:0]       station_query_addr,
+  output logic [1:0]        station_match,
+  output logic [1:0][511:0] victim_line,
+
+  // overflow copies
+  output logic [1:0]        overflow_full,
+  input  logic [1:0]        overflow_release,
+  output logic [1:0][447:0] overflow_line,
+
+  // writeback of re-MACed fill buffers
+  input  logic [1:0][511:0] fill_buffer_line,
+  input  logic              wb_fill_request,
+  input  logic              wb_fill_buffer,
+  input  logic [32:0]       wb_fill_addr,
+  input  logic [63:0]       wb_fill_mac,
+  output logic              wb_fill_grant,
+  output logic              wb_idle,
+
+  // east writeback port
+  output logic              wb_valid,
+  output logic [32:0]       wb_addr,
+  output logic [511:0]      wb_data,
+  input  logic              wb_credit
+);
+
+  typedef enum logic [2:0] {
+    VICTIM_FREE,
+    VICTIM_UPDATE,
+    VICTIM_UPDATE_WAIT,
+    VICTIM_MAC,
+    VICTIM_MAC_WAIT,
+    VICTIM_WRITE,
+    VICTIM_PINNED
+  } victim_state_t;
+
+  victim_state_t [1:0] state;
+  logic [1:0]          stale;
+  logic [1:0]          address_pending;
+  logic [1:0]          from_init;
+  logic                older;
+
+  // merged bank victim
+  logic         capture_valid;
+  logic         capture_kind;
+  logic [1:0]   capture_bank;
+  logic [5:0]   capture_set;
+  logic [20:0]  capture_tag;
+  logic [511:0] capture_data;
+  logic [2:0]   capture_level;
+  logic [7:0]   capture_hash;
+  logic         capture_victim;
+  logic         capture_select;
+  logic [1:0]   victim_load;
+  logic [1:0]   init_load;
+  logic [1:0]   mac_load;
+  logic [1:0]   parent_hit;
+  logic         overflow_write;
+  logic [1:0]   overflow_load;
+
+  // writeback arbitration
+  logic [2:0]   wb_credits;
+  logic [1:0]   write_ready;
+  logic [1:0]   write_pick;
+  logic         write_any;
+  logic         fill_pick;
+  logic         wb_clk;
+
+  // merge the four victim ports, at most one is valid
+  always_comb begin
+    capture_valid = |bank_victim_valid;
+    capture_kind = 1'b0;
+    capture_bank = 2'd0;
+    capture_set = 6'd0;
+    capture_tag = 21'd0;
+    capture_data = 512'd0;
+    for (int k = 0; k < 4; k++) begin
+      capture_kind |= bank_victim_valid[k] & bank_victim_kind[k];
+      capture_bank |= {2{bank_victim_valid[k]}} & 2'(k);
+      capture_set |= {6{bank_victim_valid[k]}} & bank_victim_set[k];
+      capture_tag |= {21{bank_victim_valid[k]}} & bank_victim_tag[k];
+      capture_data |= {512{bank_victim_valid[k]}} & bank_victim_data[k];
+    end
+  end
+
+  // recover the node from bank, set and tag
+  assign capture_level = capture_tag[20:18];
+  assign capture_hash = {capture_set, capture_bank} ^ level_hash(capture_level);
+  assign capture_victim = capture_valid && !capture_kind;
+  assign capture_select = (state[0] != VICTIM_FREE);
+
+  for (genvar v = 0; v < 2; v++) begin : g_victim
+    logic upper_clk;
+    logic lower_clk;
+    logic upper_load;
+    logic lower_load;
+    logic node_clk;
+    logic address_clk;
+    logic counter_clk;
+    logic update_here;
+
+    assign victim_load[v] = capture_victim && (capture_select == 1'(v));
+    assign init_load[v] = init_push && (capture_select == 1'(v));
+    assign mac_load[v] = victim_mac_done && (victim_mac_buffer == 1'(v));
+    assign upper_load = victim_load[v] || init_load[v];
+    assign lower_load = upper_load || mac_load[v];
+
+    koala_clock_gate u_upper_gate (
+      .clk         (clk),
+      .enable      (upper_load),
+      .test_enable (scan_en),
+      .gated_clk   (upper_clk)
+    );
+
+    koala_clock_gate u_lower_gate (
+      .clk         (clk),
+      .enable      (lower_load),
+      .test_enable (scan_en),
+      .gated_clk   (lower_clk)
+    );
+
+    // The merged victim is zero in every cycle without a bank victim, which gives the zero line of an initial node.
+    always_ff @(posedge upper_clk) begin
+      victim_line[v][511:64] <= capture_data[511:64];
+    end
+
+    always_ff @(posedge lower_clk) begin
+      victim_line[v][63:0] <= mac_load[v] ? victim_mac_value : capture_data[63:0];
+    end
+
+    // node and line address
+    koala_clock_gate u_node_gate (
+      .clk         (clk),
+      .enable      (victim_load[v]),
+      .test_enable (scan_en),
+      .gated_clk   (node_clk)
+    );
+
+    always_ff @(posedge node_clk) begin
+      victim_level[v] <= capture_level;
+      victim_index[v] <= {capture_tag[17:0], capture_hash};
+    end
+
+    koala_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (init_load[v] || address_pending[v]),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      victim_addr[v] <= init_load[v] ? init_push_addr : level_base[victim_level[v][1:0]] + 33'(victim_index[v]);
+    end
+
+    assign parent_hit[v] = victim_overflow_valid && !from_init[v]
+                        && (victim_level[v] + 3'd1 == victim_overflow_level)
+                        && (victim_index[v][25:7] == victim_overflow_index[18:0])
+                        && (victim_overflow_index[25:19] == 7'd0);
+
+    // parent counter
+    assign update_here = victim_update_done && victim_update_buffer == 1'(v);
+
+    koala_clock_gate u_counter_gate (
+      .clk         (clk),
+      .enable      (init_load[v] || update_here || parent_hit[v]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      if (init_load[v]) begin
+        victim_counter[v] <= 64'd0;
+      end else if (update_here) begin
+        victim_counter[v] <= victim_update_counter;
+      end else begin
+        victim_counter[v] <= victim_overflow_counter;
+      end
+    end
+
+    // A victim whose MAC is in flight when its parent overflows gets the old counter's MAC back, so it is marked stale and MACed again.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[v] <= VICTIM_FREE;
+        stale[v] <= 1'b0;
+        address_pending[v] <= 1'b0;
+        from_init[v] <= 1'b0;
+      end else begin
+        address_pending[v] <= victim_load[v];
+        if (victim_load[v]) begin
+          state[v] <= VICTIM_UPDATE;
+          stale[v] <= 1'b0;
+          from_init[v] <= 1'b0;
+        end else if (init_load[v]) begin
+          state[v] <= VICTIM_MAC;
+          stale[v] <= 1'b0;
+          from_init[v] <= 1'b1;
+        end else if (victim_drop[v] || (state[v] == VICTIM_PINNED && !victim_pin[v])) begin
+          state[v] <= victim_pin[v] ? VICTIM_PINNED : VICTIM_FREE;
+        end else if (write_pick[v]) begin
+          state[v] <= victim_pin[v] ? VICTIM_PINNED : VICTIM_FREE;
+        end else if (victim_update_grant[v]) begin
+          state[v] <= VICTIM_UPDATE_WAIT;
+        end else if (victim_update_done && victim_update_buffer == 1'(v)) begin
+          state[v] <= VICTIM_MAC;
+        end else if (victim_mac_grant[v]) begin
+          state[v] <= VICTIM_MAC_WAIT;
+        end else if (parent_hit[v] && state[v] == VICTIM_MAC_WAIT && !mac_load[v]) begin
+          stale[v] <= 1'b1;
+        end else if (parent_hit[v] && (state[v] == VICTIM_MAC_WAIT || state[v] == VICTIM_WRITE)) begin
+          state[v] <= VICTIM_MAC;
+          stale[v] <= 1'b0;
+        end else if (mac_load[v]) begin
+          state[v] <= stale[v] ? VICTIM_MAC : VICTIM_WRITE;
+          stale[v] <= 1'b0;
+        end
+      end
+    end
+
+    assign victim_busy[v] = (state[v] != VICTIM_FREE);
+    assign victim_update_request[v] = (state[v] == VICTIM_UPDATE);
+    assign victim_mac_request[v] = (state[v] == VICTIM_MAC) && !address_pending[v];
+    assign write_ready[v] = (state[v] == VICTIM_WRITE);
+  end
+
+  // age of the two victims
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= 1'b0;
+    end else if (victim_load[0] || init_load[0]) begin
+      older <= victim_busy[1];
+    end else if (victim_load[1] || init_load[1]) begin
+      older <= !victim_busy[0];
+    end
+  end
+
+  // answer a fetch from the younger copy when both hold the line
+  always_comb begin
+    logic [1:0] hit;
+    for (int v = 0; v < 2; v++) begin
+      hit[v] = victim_busy[v] && !from_init[v] && !address_pending[v]
+            && (victim_addr[v] == station_query_addr);
+    end
+    station_match = hit;
+    if (hit == 2'b11) begin
+      station_match = older ? 2'b01 : 2'b10;
+    end
+  end
+
+  // overflow copies, taken in turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_write <= 1'b0;
+      overflow_full <= 2'b00;
+    end else begin
+      if (capture_valid && capture_kind) begin
+        overflow_write <= !overflow_write;
+      end
+      overflow_full <= (overflow_full | overflow_load) & ~overflow_release;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_overflow
+    logic overflow_clk;
+
+    assign overflow_load[b] = capture_valid && capture_kind && (overflow_write == 1'(b));
+
+    koala_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (overflow_load[b]),
+      .test_enable (scan_en),
+      .gated_clk   (overflow_clk)
+    );
+
+    always_ff @(posedge overflow_clk) begin
+      overflow_line[b] <= capture_data[511:64];
+    end
+  end
+
+  // write back the older victim first, and never overtake a copy of the same line
+  always_comb begin
+    write_pick = 2'b00;
+    if (wb_credits != 3'd0) begin
+      if (write_ready[older] ) begin
+        write_pick[older] = 1'b1;
+      end else if (write_ready[!older]
+                   && !(victim_busy[older] && victim_addr[older] == victim_addr[!older])) begin
+        write_pick[!older] = 1'b1;
+      end
+    end
+  end
+
+  assign write_any = |write_pick;
+  assign fill_pick = (wb_credits != 3'd0) && !write_any && wb_fill_request;
+  assign wb_fill_grant = fill_pick;
+  assign wb_idle = (victim_busy == 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_credits <= 3'd4;
+    end else begin
+      wb_valid <= write_any || fill_pick;
+      wb_credits <= wb_credits + 3'(wb_credit) - 3'(write_any || fill_pick);
+    end
+  end
+
+  koala_clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (write_any || fill_pick),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    if (write_any) begin
+      wb_addr <= victim_addr[write_pick[1]];
+      wb_data <= victim_line[write_pick[1]];
+    end else if (fill_pick) begin
+      wb_addr <= wb_fill_addr;
+      wb_data <= {fill_buffer_line[wb_fill_buffer][511:64], wb_fill_mac};
+    end
+  end
+
+endmodule
