@@ -256,7 +256,10 @@ Operations:
 * **release** clears the block that an overflow set on the node.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
-held. A verify, update or touch that is not a replay and reaches a held way
+held. The sequencer sends the first replay of an install's round only after
+the install's answer. A new block also turns the request in cycle 3 into a
+join, and every replay answered join breaks its round. A clean update
+register is not displaced while a request to its node is in cycles 3 to 7. A verify, update or touch that is not a replay and reaches a held way
 is answered *join*, and the hold count goes up by one. A replay is served,
 and the count goes down by one, unless the way is blocked or the round is
 broken: then it is answered *join*, the count is unchanged, and the round is
@@ -424,7 +427,7 @@ Offset  Name                  Type  Function
         ``_3`` at 0x04C
 0x050   ``VERIFY_COUNT``      RO    verify completions
 0x054   ``UPDATE_COUNT``      RO    update completions
-0x058   ``MISS_COUNT``        RO    node fetches issued
+0x058   ``MISS_COUNT``        RO    fetches issued, overflow children included
 0x05C   ``FAIL_COUNT``        RO    completions with ``ctr_fail``
 0x060   ``TRANSITION_COUNT``  RO    format transitions
 0x064   ``OVERFLOW_COUNT``    RO    overflows
@@ -443,9 +446,9 @@ and its MAC (parent counter 0) through the writeback port, installs the root
 with zero counters, and then sets ``ENABLED``. Register writes made while the
 engine is enabled change the registers but not the core's copy. Writes to
 read-only words are ignored with OKAY, and ``CTRL`` reads 0. ``region_size``
-is at most 2^33 minus 128. INIT takes about 9 cycles a node, so the largest region (2^33 minus 128
-lines, 67,637,279 nodes) takes about 0.68 s, and a region of 2^20 lines (8,258
-nodes) about 83 us. INIT does not check the region, and a ``region_size`` of
+is at most 2^33 minus 128. INIT takes about 11 cycles a node, limited by the MAC partition, so the
+largest region (2^33 minus 128 lines, 67,637,279 nodes) takes about 0.83 s,
+and a region of 2^20 lines (8,258 nodes) about 0.1 ms. INIT does not check the region, and a ``region_size`` of
 0 or one beyond these limits gives undefined results. The 32-bit
 counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
 ``UPDATE_COUNT`` count every completion of their kind, failed ones included.
@@ -467,8 +470,9 @@ path failed its MAC check. A failed update changes nothing.
 
 The router gives the sequencer's operations priority over west requests.
 ``req_ready`` falls while the sequencer's request queue (16 entries) has fewer
-free entries than the 8 requests that can be in flight behind it, so a stream
-into a cold node waits at the west port rather than overflowing the queue.
+than 11 free entries, the most answers that can still arrive from operations
+already issued, so a stream into a cold node waits at the west port rather
+than overflowing the queue.
 
 Requests to the same leaf node complete in the order of acceptance. Requests
 to different leaf nodes may complete in any order; ``ctr_id`` tells them apart.
@@ -484,7 +488,10 @@ node's entry in the pending table, or creates the entry and looks up the
 parent counter by an internal verify of the parent through the router. A
 parent miss walks up the tree. The root always hits. A fetch is issued only
 when the node's parent counter is known, so every line that returns can be
-checked at once and the fill buffers never wait on one another. A returned
+checked at once and the fill buffers never wait on one another. The pending
+table has 10 entries. After a level is installed, the counter for the next
+level down comes from an internal verify that was queued on the installed
+node and is replayed with its other requests. A returned
 line goes through the MAC partition under its parent counter and, on a match,
 is installed with the number of requests queued on it, after which the
 sequencer replays them in order.
@@ -500,7 +507,8 @@ are freed and nothing is installed.
 
 A dirty victim goes to the writeback station. The sequencer updates the
 victim's parent counter by an internal update, has the MAC computed under the
-new counter, and writes the line back. The sequencer issues an install only
+new counter, and writes the line back. A dirty victim whose parent fails its
+MAC check is dropped. The sequencer issues an install only
 while the station can take a victim.
 
 A format transition blocks its node for 128 / ``REPACK_WIDTH`` cycles. An
