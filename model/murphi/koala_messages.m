@@ -1395,6 +1395,7 @@ invariant "writeback credits conserved"
 invariant "read-return credits conserved"
   fillUsed + memFillCredits = FILL_BUFFERS & fillUsed = FillBuffersHeld();
 
+-- a reset ends every request, so the deadlock check applies after the last one
 liveness "deadlock: every request completes"
   resets > 0 | forall r: RequestId do !req[r].busy end;
 

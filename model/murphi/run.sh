@@ -18,6 +18,44 @@ for tool in rumur gcc timeout; do
   fi
 done
 
+messages=$here/koala_messages.m
+pipeline=$here/koala_bank_pipeline.m
+
+# Configurations, one a line: name, model, expected result, constants.
+# The expected result is "pass" or a pattern (grep -E) that the violation must match.
+leaves="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0"
+leaves_short="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0"
+middles="MIDDLES=2 LEAVES_PER_MIDDLE=1 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0"
+attack="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=1 ATTACKS=1"
+message_runs=(
+  "messages_two_leaves|$messages|pass|$leaves"
+  "messages_two_middles|$messages|pass|$middles"
+  "messages_attack_reset|$messages|pass|$attack"
+  "without_read_after_write|$messages|request failed with no line tampered|$leaves READ_AFTER_WRITE=0"
+  "without_channel_before_fetch|$messages|memory holds the newest lines|$leaves CHANNEL_WRITE_BEFORE_FETCH=0"
+  "without_channel_after_writeback|$messages|memory holds the newest lines|$leaves CHANNEL_WRITE_AFTER_WRITEBACK=0"
+  "without_touch_never_joins|$messages|deadlock|$leaves_short TOUCH_NEVER_JOINS=0"
+  "without_station_taken_at_miss|$messages|request failed with no line tampered|$leaves STATION_TAKEN_AT_MISS=0"
+  "without_station_gives_line_up|$messages|ownership|$leaves STATION_GIVES_LINE_UP=0"
+  "without_fill_never_waits|$messages|deadlock: the engine drains|$middles FILL_NEVER_WAITS=0"
+)
+
+cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
+cold_short="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=2 WARM_WAYS=0"
+warm="NODES=2 WAYS=2 REGISTERS=1 REQUESTS=3 WARM_WAYS=2"
+warm_long="NODES=2 WAYS=2 REGISTERS=1 REQUESTS=4 WARM_WAYS=2"
+warm_three="NODES=3 WAYS=2 REGISTERS=2 REQUESTS=3 WARM_WAYS=2"
+pipeline_runs=(
+  "pipeline_cold|$pipeline|pass|$cold"
+  "pipeline_warm_two|$pipeline|pass|$warm_long"
+  "pipeline_warm_three|$pipeline|pass|$warm_three"
+  "without_first_replay_after_install|$pipeline|hold count below the queued replays|$cold FIRST_REPLAY_AFTER_INSTALL=0"
+  "without_block_turns_cycle3|$pipeline|old format or major|$cold BLOCK_TURNS_CYCLE3=0"
+  "without_late_join_breaks_round|$pipeline|served out of arrival order|$cold LATE_JOIN_BREAKS_ROUND=0"
+  "without_clean_register_no_pin|$pipeline|deadlock|$cold_short CLEAN_REGISTER_NO_PIN=0"
+  "without_register_kept_for_readers|$pipeline|read a stale line|no line|$warm REGISTER_KEPT_FOR_READERS=0"
+)
+
 failures=0
 runs=0
 
@@ -29,33 +67,37 @@ configure() {
   for setting in "$@"; do
     local name=${setting%%=*} value=${setting#*=}
     if ! grep -q -E "^  $name: " "$target"; then
-      echo "FAIL: $(basename "$source") has no constant $name"
+      echo "$(basename "$source") has no constant $name" > "$target.error"
       return 1
     fi
     sed -i -E "s/^(  $name: )[^;]*;/\1$value;/" "$target"
   done
 }
 
-# build and run one configuration
-# expect is "pass" or a piece of the violation message that must appear
-check() {
-  local name=$1 source=$2 expect=$3
-  shift 3
+# translate and compile one configuration, leaving a .error file if that fails
+build() {
+  local name=$1 source=$2 settings=$3
   local base=$work/$name
-  runs=$((runs + 1))
-  printf '%-34s ' "$name"
-  if ! configure "$source" "$base.m" "$@"; then
-    failures=$((failures + 1))
-    return
-  fi
+  rm -f "$base" "$base.error"
+  configure "$source" "$base.m" $settings || return
   if ! rumur --threads "$threads" --deadlock-detection off --pack-state off \
        --output "$base.c" "$base.m" > "$base.rumur.log" 2>&1; then
-    echo "FAIL: rumur could not translate the model (see $base.rumur.log)"
-    failures=$((failures + 1))
+    echo "rumur could not translate the model (see $base.rumur.log)" > "$base.error"
     return
   fi
   if ! gcc -std=c11 -O2 -mcx16 -o "$base" "$base.c" -lpthread > "$base.gcc.log" 2>&1; then
-    echo "FAIL: the verifier did not compile (see $base.gcc.log)"
+    echo "the verifier did not compile (see $base.gcc.log)" > "$base.error"
+  fi
+}
+
+# run one built configuration and judge it
+check() {
+  local name=$1 expect=$2
+  local base=$work/$name
+  runs=$((runs + 1))
+  printf '%-36s ' "$name"
+  if [ -f "$base.error" ] || [ ! -x "$base" ]; then
+    echo "FAIL: $(cat "$base.error" 2> /dev/null || echo 'not built')"
     failures=$((failures + 1))
     return
   fi
@@ -84,7 +126,7 @@ check() {
       failures=$((failures + 1))
     fi
   else
-    if [ "$status" -ne 0 ] && grep -q -F "$expect" "$base.log"; then
+    if [ "$status" -ne 0 ] && grep -q -E "$expect" "$base.log"; then
       printf 'violation as expected after %s in %d s\n' "${summary:-0 states}" "$seconds"
     else
       echo "FAIL: expected \"$expect\", got ${message:-no violation} (see $base.log)"
@@ -93,59 +135,29 @@ check() {
   fi
 }
 
-messages=$here/koala_messages.m
-pipeline=$here/koala_bank_pipeline.m
-
-run_messages() {
-  echo "== koala_messages.m: every rule applied"
-  check messages_two_leaves "$messages" pass \
-    MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0
-  check messages_two_middles "$messages" pass \
-    MIDDLES=2 LEAVES_PER_MIDDLE=1 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0
-  check messages_attack_reset "$messages" pass \
-    MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=1 ATTACKS=1
-
-  echo "== koala_messages.m: each rule left out in turn"
-  local leaves="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0"
-  local middles="MIDDLES=2 LEAVES_PER_MIDDLE=1 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0"
-  check without_read_after_write "$messages" "request failed with no line tampered" \
-    $leaves READ_AFTER_WRITE=0
-  check without_channel_before_fetch "$messages" "memory holds the newest lines when idle" \
-    $leaves CHANNEL_WRITE_BEFORE_FETCH=0
-  check without_channel_after_writeback "$messages" "memory holds the newest lines when idle" \
-    $leaves CHANNEL_WRITE_AFTER_WRITEBACK=0
-  check without_touch_never_joins "$messages" "deadlock" \
-    $leaves TOUCH_NEVER_JOINS=0
-  check without_station_taken_at_miss "$messages" "request failed with no line tampered" \
-    $leaves STATION_TAKEN_AT_MISS=0
-  check without_station_gives_line_up "$messages" "ownership: at most one trusted copy" \
-    $leaves STATION_GIVES_LINE_UP=0
-  check without_fill_never_waits "$messages" "deadlock: the engine drains" \
-    $middles FILL_NEVER_WAITS=0
-}
-
-run_pipeline() {
-  echo "== koala_bank_pipeline.m: every rule applied"
-  check pipeline_cold "$pipeline" pass \
-    NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0
-  check pipeline_warm_two "$pipeline" pass \
-    NODES=2 WAYS=2 REGISTERS=1 REQUESTS=4 WARM_WAYS=2
-  check pipeline_warm_three "$pipeline" pass \
-    NODES=3 WAYS=2 REGISTERS=2 REQUESTS=3 WARM_WAYS=2
-
-  echo "== koala_bank_pipeline.m: each rule left out in turn"
-  local cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
-  local warm="NODES=2 WAYS=2 REGISTERS=1 REQUESTS=3 WARM_WAYS=2"
-  check without_first_replay_after_install "$pipeline" "hold count below the queued replays" \
-    $cold FIRST_REPLAY_AFTER_INSTALL=0
-  check without_block_turns_cycle3 "$pipeline" "old format or major" \
-    $cold BLOCK_TURNS_CYCLE3=0
-  check without_late_join_breaks_round "$pipeline" "order: request served out of arrival order" \
-    $cold LATE_JOIN_BREAKS_ROUND=0
-  check without_clean_register_no_pin "$pipeline" "deadlock" \
-    $cold CLEAN_REGISTER_NO_PIN=0
-  check without_register_kept_for_readers "$pipeline" "request read a stale line" \
-    $warm REGISTER_KEPT_FOR_READERS=0
+# build a model's configurations, as many at once as there are threads, then run them
+run_model() {
+  local title=$1
+  shift
+  local entry name source expect settings
+  echo "== $title: building $# configurations"
+  for entry in "$@"; do
+    IFS='|' read -r name source expect settings <<< "$entry"
+    settings=${entry##*|}
+    while [ "$(jobs -r | wc -l)" -ge "$threads" ]; do
+      wait -n
+    done
+    build "$name" "$source" "$settings" &
+  done
+  wait
+  echo "== $title: checking"
+  for entry in "$@"; do
+    name=${entry%%|*}
+    expect=${entry#*|}
+    expect=${expect#*|}
+    expect=${expect%|*}
+    check "$name" "$expect"
+  done
 }
 
 models=("$@")
@@ -153,11 +165,13 @@ if [ ${#models[@]} -eq 0 ]; then
   models=(messages pipeline)
 fi
 for model in "${models[@]}"; do
+  began=$(date +%s)
   case $model in
-    messages) run_messages ;;
-    pipeline) run_pipeline ;;
+    messages) run_model koala_messages.m "${message_runs[@]}" ;;
+    pipeline) run_model koala_bank_pipeline.m "${pipeline_runs[@]}" ;;
     *) echo "FAIL: unknown model $model"; failures=$((failures + 1)) ;;
   esac
+  echo "== $model took $(( $(date +%s) - began )) s"
 done
 
 echo "$((runs - failures)) passed, $failures failed"

@@ -1,0 +1,490 @@
+Koala-MIE protocol models
+=========================
+
+Two Murphi models check the parts of the engine whose main job is ordering and
+ownership. ``model/murphi/koala_messages.m`` covers the messages between the
+engine and the memory side: walks, fetches, read returns, evictions with their
+parent updates, overflow re-MACs, credits, tampering and core reset.
+``model/murphi/koala_bank_pipeline.m`` follows one bank cycle by cycle from
+cycle 2 to cycle 8, with the tables that its hold check reads in cycle 3 and
+that cycle 7 writes. Both were written from the specification before the RTL.
+
+Every protocol rule that a model depends on is a named constant set to 1. The
+check script runs each model with all rules applied, then leaves each rule out
+in turn and expects the counterexample that the rule prevents. A rule that the
+specification does not yet state is listed under the findings below with the
+change it needs.
+
+Running the checks
+------------------
+
+The models need Rumur (Debian package ``rumur``) and GCC. Run
+
+.. code-block:: sh
+
+   model/murphi/run.sh              # both models
+   model/murphi/run.sh pipeline     # one model
+
+The Makefile's ``model`` target runs the same script. The script translates each configuration with Rumur,
+compiles the verifier with ``-O2 -mcx16``, runs it with two threads and prints
+one line per configuration. It stops a verifier after 300 s, writes its files
+to ``build/murphi`` and ends with a count of passed and failed checks. It exits
+with status 1 if a configuration that applies every rule finds an error, or if
+a configuration that leaves a rule out does not find the expected one. The
+thread count and the work folder can be changed with ``MODEL_THREADS`` and
+``MODEL_BUILD``. These checks do not run in CI.
+
+A configuration passes when every invariant and assertion holds in every
+reachable state, and when from every reachable state a state can be reached in
+which every request has completed and nothing is left in flight. The second
+condition is the deadlock check. It also catches a livelock from which no
+path leads out.
+
+Message model
+-------------
+
+The model contains the engine, the memory side and an attacker on the memory
+bus. Each step is one message or one table update, so the bank's pipeline is a
+single step here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Contents
+   * - tree
+     - the root on chip and pinned, ``MIDDLES`` nodes below it, and
+       ``LEAVES_PER_MIDDLE`` leaves below each. Every node has two slots, and
+       each leaf slot protects one line. A counter has a major of 0 to 3 and a
+       minor of 0 or 1. An increment overflows when the minor is 1 and may
+       overflow earlier, which stands for a line whose format is full.
+   * - cache
+     - one set of two ways besides the root, with dirty, held and blocked
+       state, and a queue of waiting operations for each node
+   * - sequencer
+     - pending entries that look up the parent counter, fetch, check and
+       install, requests replayed in order, internal verifies, updates and
+       touches, one overflow at a time with the re-MAC of every other child
+   * - stations
+     - two fill buffers, two fetch credits, one writeback buffer and two
+       writeback credits
+   * - memory side
+     - a line store in which each line carries the counter that it was MACed
+       under, fetches served and returned in order against read-return
+       credits, writebacks applied in order, and the channel's write of a
+       protected line after each update answer
+   * - attacker
+     - once after each INIT, records a line and puts it back later, or
+       corrupts a line
+   * - reset
+     - a core reset clears both sides and everything in flight. INIT writes
+       every node under new keys through the writeback port before the engine
+       is enabled. The deadlock check applies after the last reset, since a
+       reset ends every request.
+
+A read return that no walk or re-MAC is waiting for is an error, and so is a
+credit beyond the count that the specification gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - ownership
+     - each node has at most one trusted copy in the cache, in a checked fill
+       buffer or in the writeback station
+   * - data
+     - a line that passes its check is the newest version of its node. Until
+       the attacker acts, no line in memory passes its check under the newest
+       counter unless it is the newest version, or a newer copy is on chip or
+       being written, and when everything is idle, memory holds the newest
+       version of every node that is not cached and every protected line
+       carries its current counter.
+       Every counter answered equals that of a reference that applies the
+       requests to each leaf in acceptance order. A request fails only after
+       the attacker has acted.
+   * - order
+     - requests to one leaf complete in acceptance order
+   * - deadlock
+     - from every state, a state with every request completed and the engine
+       drained is reachable
+
+.. list-table:: Message model configurations
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - Configuration
+     - Tree
+     - Requests
+     - What it adds
+   * - ``messages_two_leaves``
+     - 1 middle, 2 leaves
+     - 3, 2 at a time
+     - walks that meet at a shared parent, an overflow of the middle node
+       with a leaf to re-MAC, leaf overflows with protected lines to re-MAC
+   * - ``messages_two_middles``
+     - 2 middles, 1 leaf each
+     - 2, 2 at a time
+     - victims whose parent is no longer cached, a root overflow with a
+       middle node to re-MAC
+   * - ``messages_attack_reset``
+     - 1 middle, 2 leaves
+     - 2 per INIT
+     - the attacker, and one core reset at any point followed by INIT
+
+The model leaves out the formats, so a transition is only a delay and is not
+modeled. It has one fully associative set, so it cannot show a set that fills
+while other sets are free. The MAC partition is a single step with no buffers
+of its own, and credits come back at once. The request queue depth and the
+flow control on ``req_ready`` are not modeled. The channel holds at most one
+write of each protected line in flight. A larger tree or a third request in
+the two-middle tree runs past the five-minute limit. The two-middle tree
+with three requests was run once outside the script (see the run figures).
+
+Bank pipeline model
+-------------------
+
+The model is one set of one bank. Each Murphi step is one clock: every stage
+from cycle 2 to cycle 8 does its work on the state as it stood at the start of
+the cycle, and the router then puts at most one operation into cycle 2. The
+operations are verify, update, install and release. In any cycle the router
+may take the west request or a sequencer operation, or leave the slot empty,
+which covers the sequencer's priority together with any sequencer latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Contents
+   * - ways
+     - valid, node, dirty, hold count, overflow block, repack timer, register
+       wait and broken round, and the data SRAM line of each way
+   * - update registers
+     - node, way, line and whether the line has been written back. A register
+       writes back in a cycle without a data read at cycle 4 and without an
+       install write at cycle 5.
+   * - router
+     - one operation a cycle, from the west input register or the sequencer,
+       the slot after an install left empty, installs at least four slots
+       apart, and ``req_overflow_ok`` on at most one update in flight while
+       the overflow buffer is free
+   * - sequencer
+     - a pending entry per node whose fetch and check end after any delay,
+       the late-miss count, a queue per node replayed in rounds with
+       ``req_first`` and ``req_joins``, and release after an overflow's
+       re-MAC or after an overflow was held back
+   * - events
+     - an update at cycle 7 may take a transition or an overflow. A
+       transition blocks its node for two cycles.
+
+A line is a version number, the count of updates applied to it. The repack is
+shortened to two cycles, because a shorter block leaves more interleavings
+open. The real repack takes 128 / ``REPACK_WIDTH`` + 4 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - order
+     - requests to one node are served in arrival order, and a replay is
+       served only at the head of its queue
+   * - data
+     - every served request reads the newest version of its node, and its
+       counter counts every earlier update. No request that passed its hold
+       check before a block set on its node is served after it, so none uses
+       an old format or major. A victim line carries every update. An update
+       is never applied to a way that has been given to another node, and a
+       register is never written back over another node.
+   * - holds
+     - a served replay finds a hold count above zero, and a replay never
+       misses
+   * - deadlock
+     - from every state, a state with every request served, every queue
+       empty, every hold count zero and no block is reachable
+
+.. list-table:: Pipeline model configurations
+   :header-rows: 1
+   :widths: 26 14 10 12 38
+
+   * - Configuration
+     - Nodes, ways
+     - Registers
+     - Requests
+     - What it adds
+   * - ``pipeline_cold``
+     - 2 in 1
+     - 1
+     - 3
+     - misses, late misses, installs over a victim, first replays
+   * - ``pipeline_warm_two``
+     - 2 in 2, cached
+     - 1
+     - 4
+     - back-to-back updates and verifies, displacement, register waits,
+       two overflows close together
+   * - ``pipeline_warm_three``
+     - 3 in 2, two cached
+     - 2
+     - 3
+     - two registers shared by three nodes, with misses and evictions
+
+The model leaves out the formats and the rank correction of the update
+registers, the touch operation, the pinned root, the 8-entry table of hold
+counts and blocks with its limit on installs, the MAC and fill path, the
+other banks and the response merge.
+
+Decisions the specification left open
+-------------------------------------
+
+Writing the models took these decisions. The specification should state each
+of them.
+
+* The walk checks a fetched line under the parent counter it looked up, not
+  under the parent's counter when the line returns.
+* The router issues requests to one leaf in acceptance order.
+* A replay that was served at cycle 3 and then held back at cycle 7 gives its
+  count back, so the rule that the hold count goes up by one holds for a
+  replay as well as for a new request.
+* A parent update dropped by an overflow (the specification, section Misses,
+  evictions, transitions and overflow) may already have joined the blocked
+  parent and been counted there. The sequencer must still replay it once, as
+  a verify, or the parent's hold count never returns to zero. The message
+  model's queues carry no counts, so this rule is argued, not checked.
+
+Findings
+--------
+
+The models apply six rules that the specification already states: a fetch
+returns a line written back before it (DR-21), the channel completes its write
+of a protected line before the engine's fetch of it (DR-22), touch is served
+whatever the hold count (DR-15), ``req_overflow_ok`` goes to one update at a
+time (DR-16), a child in the writeback station takes the new counter of an
+overflowed parent (DR-32), and a dirty victim whose parent fails its check is
+dropped. Keeping that victim would hold its writeback buffer for good and stop
+every later install. Leaving out any of the first three gives a
+failure in the message model. A first version of the pipeline model that
+followed the earlier single ``seq_overflow_ok`` let two overflows through two
+slots apart, as DR-16 found. The message model passes with and without the
+rule of DR-32.
+
+The other rules are missing from the specification or wrong in it. Each row
+gives the counterexample as a bench case and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - ID
+     - Counterexample and bench case
+     - Change to the specification
+   * - PM-1
+     - Leaf L answers an update of slot 0 with {0, 1}. An update of slot 1
+       overflows L, and the re-MAC fetches protected line D0 after the
+       channel's write of it, MACs it under {1, 0} and writes it back. After
+       release, an update of slot 0 answers {1, 1}, and the channel's write of
+       D0 under {1, 1} lands before the re-MAC's writeback, which overwrites
+       it. D0 then fails every check.
+     - The memory side applies the channel's write of a protected line after
+       every writeback of that line that the engine sent before it answered
+       the update whose counter the write carries.
+   * - PM-2
+     - Leaf B is updated and evicted, and waits in the writeback station for
+       its parent update. A verify of B misses and its walk reads the
+       parent's counter for B, {0, 0}, just before the victim's parent update
+       raises it to {0, 1}. The victim is written back under {0, 1} and leaves
+       the station, so the walk's fetch reads B from memory, checks it under
+       {0, 0} and fails the verify with nothing tampered.
+     - A miss of a node that is in the writeback station takes the line from
+       the station when the pending entry is made, without a parent lookup.
+   * - PM-3
+     - A miss answered from the station installs B dirty while the station
+       still holds and writes back its own copy, so B has two trusted copies.
+       If B is updated and evicted again, the two copies take parent counters
+       in either order and the older line can reach memory under the newer
+       counter.
+     - Answering from the station moves the line. The station drops its copy
+       and discards the result of a parent update already issued for it.
+   * - PM-4
+     - With two middle nodes, leaf B1 is evicted dirty while its parent A1 is
+       no longer cached, and fills the writeback station. B1's parent update
+       misses, and A1 is fetched and checked, but its install waits for the
+       station to take a victim, which waits for A1. When both ways hold
+       dirty lines, letting installs into clean ways go first does not help.
+       This is DR-14.
+     - A fill buffer never waits on the cache. A checked line that cannot be
+       installed is dropped and looked up again, unless station victims wait
+       on it. Then their parent updates are applied to the line in the fill
+       buffer (an overflow there re-MACs the children as for a cached node),
+       and once a victim has left, the updated line moves to the writeback
+       station as a dirty victim itself. A chain of such moves ends at the
+       root, which always hits.
+   * - PM-5
+     - Verifies V0 and V1 to a cold node N, three slots apart, both miss. The
+       install of N is issued with ``req_joins`` 1 while V1's miss is still in
+       the pipeline. The first replay, sent two slots later, carries
+       ``req_joins`` 0, so V0 uses up the count and V1's replay finds it at
+       zero, where a new request would be served ahead of V1.
+     - The first replay after an install is sent only after the install's
+       response, with ``req_joins`` equal to the misses of that node that came
+       back between the install's issue and its response. Responses come back
+       in issue order, so by then every such miss has come back.
+   * - PM-6
+     - Replay U0 takes a transition at its cycle 7. Replay V1 of the same node,
+       issued four slots after U0, is at cycle 3 in that cycle. The block is
+       not yet set, and V1 is not past cycle 3, so it is served and reads the
+       line during the repack.
+     - A blocking update turns into a join every younger request to its node
+       that has passed cycle 2, including the one at cycle 3 in the same
+       cycle.
+   * - PM-7
+     - Replays U0, V1 and V2 of one node are issued at slots 0, 4 and 7. U0
+       takes a transition, which turns V1 into a join. The repack ends before
+       V2 reaches cycle 3, and the round is not broken, so V2 is served before
+       V1. The same happens when a replayed update is answered join at cycle 7
+       for want of a register or of ``req_overflow_ok``.
+     - A replay answered join after its cycle 3, turned into a join by a
+       blocking update or answered join at cycle 7, breaks the round.
+   * - PM-8
+     - With one free register, U(A), U(B) and V(A) are issued in consecutive
+       slots (with the design's two registers, U(A), U(B), U(C), V(A)). V(A)
+       passes cycle 3 before U(A) loads A into a register, so it reads A's
+       old line at cycle 4. The register writes A back and is clean, and U(B)
+       displaces it at its cycle 7. At V(A)'s cycle 7 no register holds A, and
+       V(A) answers A's old counter. If V(A) is one slot later, it matches the
+       register at cycle 3 and skips its data read, and at cycle 7 it finds
+       no line at all.
+     - A clean register is not displaced while a request to its node is
+       between cycles 3 and 7. An update that finds no other register joins
+       and waits for a register, as the specification already states.
+   * - PM-9
+     - One way, one register. An update of A loads A into the register. A
+       verify of B misses, and B's install finds no victim, because A's way is
+       held in a register. No other update comes to the bank, so the register
+       keeps A and the install answers no free way for ever. In the design
+       this needs a set whose other ways are pinned or held.
+     - Only a register that has not written its line back keeps its way from
+       being a victim. Evicting a way whose register is clean frees the
+       register.
+
+Run figures
+-----------
+
+The figures below come from ``model/murphi/run.sh`` with two threads on the
+shared build machine. A configuration that leaves a rule out stops at its
+first violation, so its counts vary from run to run. Building the ten message
+configurations took about two minutes of the message model's 194 s, and the
+pipeline model took 252 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 18 10 16
+
+   * - Configuration
+     - States
+     - Rules fired
+     - Time (s)
+     - Result
+   * - ``messages_two_leaves``
+     - 1,088,991
+     - 3,617,218
+     - 49
+     - pass
+   * - ``messages_two_middles``
+     - 74,542
+     - 205,603
+     - 3
+     - pass
+   * - ``messages_attack_reset``
+     - 970,740
+     - 4,295,247
+     - 36
+     - pass
+   * - ``without_read_after_write``
+     - 1,794
+     - 4,233
+     - 0
+     - fails, as expected
+   * - ``without_channel_before_fetch``
+     - 47,738
+     - 138,074
+     - 0
+     - fails, as expected
+   * - ``without_channel_after_writeback``
+     - 250,726
+     - 776,329
+     - 4
+     - fails, as expected (PM-1)
+   * - ``without_touch_never_joins``
+     - 21,321
+     - 54,463
+     - 0
+     - deadlock, as expected
+   * - ``without_station_taken_at_miss``
+     - 45,568
+     - 120,390
+     - 0
+     - fails, as expected (PM-2)
+   * - ``without_station_gives_line_up``
+     - 53,172
+     - 156,751
+     - 0
+     - fails, as expected (PM-3)
+   * - ``without_fill_never_waits``
+     - 64,926
+     - 176,699
+     - 3
+     - deadlock, as expected (PM-4)
+   * - ``pipeline_cold``
+     - 316,697
+     - 531,983
+     - 10
+     - pass
+   * - ``pipeline_warm_two``
+     - 1,945,691
+     - 3,374,683
+     - 127
+     - pass
+   * - ``pipeline_warm_three``
+     - 1,315,076
+     - 2,158,347
+     - 89
+     - pass
+   * - ``without_first_replay_after_install``
+     - 796
+     - 1,032
+     - 0
+     - fails, as expected (PM-5)
+   * - ``without_block_turns_cycle3``
+     - 9,114
+     - 12,566
+     - 0
+     - fails, as expected (PM-6)
+   * - ``without_late_join_breaks_round``
+     - 64,621
+     - 106,528
+     - 0
+     - fails, as expected (PM-7)
+   * - ``without_clean_register_no_pin``
+     - 8,091
+     - 11,797
+     - 0
+     - deadlock, as expected (PM-9)
+   * - ``without_register_kept_for_readers``
+     - 4,716
+     - 6,235
+     - 0
+     - fails, as expected (PM-8)
+
+Two runs of the message model took too long for the script and were made once
+by hand. The two-middle tree with three requests and every rule applied
+passed after 21,333,558 states and 78,196,726 rules fired in 2,022 s on one
+thread. The same tree with installs into clean ways
+allowed without room in the station, and the fill-buffer rule of PM-4 left
+out, deadlocked after 14,957,270 states and 54,082,706 rules fired in 1,116 s
+on two threads: both ways held dirty lines, and the parent of the station's
+victim could not be installed.
