@@ -1,0 +1,2073 @@
+// Koala-MIE top-level testbench
+`timescale 1ns/1ps
+
+module koala_tb;
+
+  import koala_pkg::*;
+  import koala_tb_pkg::*;
+
+  // Alias the package types here, so the bench builds in any file order.
+  typedef koala_tb_pkg::line_t line_t;
+  typedef koala_tb_pkg::address_t address_t;
+  typedef koala_tb_pkg::word_t word_t;
+  typedef koala_tb_pkg::node_t node_t;
+  typedef koala_tb_pkg::geometry_t geometry_t;
+  typedef koala_tb_reference_pkg::koala_tb_reference koala_tb_reference;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_REGION_BASE_LO = 12'h010;
+  localparam logic [11:0] REG_REGION_BASE_HI = 12'h014;
+  localparam logic [11:0] REG_REGION_SIZE_LO = 12'h018;
+  localparam logic [11:0] REG_REGION_SIZE_HI = 12'h01C;
+  localparam logic [11:0] REG_TREE_BASE_LO = 12'h020;
+  localparam logic [11:0] REG_TREE_BASE_HI = 12'h024;
+  localparam logic [11:0] REG_KEY_HASH_0 = 12'h030;
+  localparam logic [11:0] REG_KEY_CIPHER_0 = 12'h040;
+  localparam logic [11:0] REG_VERIFY_COUNT = 12'h050;
+  localparam logic [11:0] REG_UPDATE_COUNT = 12'h054;
+  localparam logic [11:0] REG_MISS_COUNT = 12'h058;
+  localparam logic [11:0] REG_FAIL_COUNT = 12'h05C;
+  localparam logic [11:0] REG_TRANSITION_COUNT = 12'h060;
+  localparam logic [11:0] REG_OVERFLOW_COUNT = 12'h064;
+
+  localparam logic [31:0] ID_VALUE = 32'h4B4D4945;
+  localparam logic [1:0] RESPONSE_OKAY = 2'b00;
+  localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+
+  // STATUS bits
+  localparam int STATUS_ENABLED = 0;
+  localparam int STATUS_INIT_BUSY = 1;
+  localparam int STATUS_HASH_KEY_VALID = 2;
+  localparam int STATUS_CIPHER_KEY_VALID = 3;
+  localparam int STATUS_CORE_RESET = 4;
+
+  // reset lengths and checks
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES = 8;
+  localparam int RESET_GRACE_SAMPLES = 2;
+  localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int STALL_CYCLES = 4000;
+  localparam int ERROR_LIMIT = 40;
+
+  // regions, in lines
+  localparam address_t SMALL_REGION_BASE = 33'h0_8000_0000;
+  localparam address_t TREE_BASE = 33'h1_0000_0000;
+  localparam longint LARGE_LEAVES = 1152;
+  localparam address_t LARGE_REGION_SIZE = 33'(LARGE_LEAVES * 128);
+
+  // overflow region, with a partly filled last L1 node
+  localparam longint OVERFLOW_LEAVES = 1100;
+  localparam longint OVERFLOW_PARENT = 8;
+
+  // workload
+  localparam int WORKLOAD_WINDOW = 4000;
+  localparam int WORKLOAD_REQUESTS = 4800;
+
+  typedef struct {
+    address_t address;
+    bit update;
+  } request_t;
+
+  typedef struct {
+    logic [7:0] id;
+    address_t address;
+    bit update;
+    bit expect_fail;
+    word_t expect_value;
+    longint leaf;
+    int event_kind;
+    node_t prior;
+    longint accept_cycle;
+  } outstanding_t;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  // west request
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [32:0] req_addr = '0;
+  logic req_update = 1'b0;
+  logic [7:0] req_id = '0;
+
+  // registers
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // east ports
+  logic ctr_valid;
+  logic [63:0] ctr_value;
+  logic [7:0] ctr_id;
+  logic ctr_fail;
+  logic fetch_valid;
+  logic [32:0] fetch_addr;
+  logic fetch_credit;
+  logic fill_valid;
+  logic [511:0] fill_data;
+  logic fill_credit;
+  logic wb_valid;
+  logic [32:0] wb_addr;
+  logic [511:0] wb_data;
+  logic wb_credit;
+
+  // scan held off
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  koala_mie dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_addr      (req_addr),
+    .req_update    (req_update),
+    .req_id        (req_id),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .ctr_valid     (ctr_valid),
+    .ctr_value     (ctr_value),
+    .ctr_id        (ctr_id),
+    .ctr_fail      (ctr_fail),
+    .fetch_valid   (fetch_valid),
+    .fetch_addr    (fetch_addr),
+    .fetch_credit  (fetch_credit),
+    .fill_valid    (fill_valid),
+    .fill_data     (fill_data),
+    .fill_credit   (fill_credit),
+    .wb_valid      (wb_valid),
+    .wb_addr       (wb_addr),
+    .wb_data       (wb_data),
+    .wb_credit     (wb_credit)
+  );
+
+  koala_tb_axi u_axi (
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp)
+  );
+
+  koala_tb_memory u_memory (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fetch_valid  (fetch_valid),
+    .fetch_addr   (fetch_addr),
+    .fetch_credit (fetch_credit),
+    .fill_valid   (fill_valid),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .wb_valid     (wb_valid),
+    .wb_addr      (wb_addr),
+    .wb_data      (wb_data),
+    .wb_credit    (wb_credit)
+  );
+
+  koala_tb_reference reference = new();
+
+  // request driver and scoreboard state
+  longint cycle = 0;
+  longint progress_cycle = 0;
+  bit finish_requested = 1'b0;
+  event core_sampled;
+  request_t request_queue [$];
+  int request_gap_percent = 0;
+  bit presenting = 1'b0;
+  request_t presented;
+  logic [7:0] presented_id;
+  logic [7:0] free_ids [$];
+  outstanding_t outstanding [int];
+  int leaf_order [longint][$];
+  int core_reset_samples = 0;
+  longint writeback_seen [address_t];
+
+  // counts since the last core reset
+  longint accepted_count = 0;
+  longint total_accepted = 0;
+  longint verify_completions = 0;
+  longint update_completions = 0;
+  longint fail_completions = 0;
+  longint fetch_count = 0;
+  longint node_fetch_count = 0;
+  longint writeback_count = 0;
+
+  // throughput window
+  bit measuring = 1'b0;
+  longint measure_completions = 0;
+  int measure_latency = 0;
+  int latency_histogram [int];
+
+  // register shadow
+  logic [31:0] shadow_region_base_lo = '0;
+  logic [31:0] shadow_region_base_hi = '0;
+  logic [31:0] shadow_region_size_lo = '0;
+  logic [31:0] shadow_region_size_hi = '0;
+  logic [31:0] shadow_tree_base_lo = '0;
+  logic [31:0] shadow_tree_base_hi = '0;
+  logic [31:0] shadow_key_hash [2] = '{default: '0};
+  logic [31:0] shadow_key_cipher [4] = '{default: '0};
+  logic [7:0] hash_bytes_written = '0;
+  logic [15:0] cipher_bytes_written = '0;
+
+  string test_name = "workload";
+  bit trace = 1'b0;
+
+  // generate clocks with aligned rising edges
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_period_ns = period_ns;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+      if (clk)
+        axi_clk = ~axi_clk;
+    end
+  end
+
+  // Drive between edges and sample just before the next rising edge.
+  always begin
+    @(negedge clk);
+    drive_request();
+    #(0.4 * period_ns);
+    sample_core();
+    -> core_sampled;
+  end
+
+  function void release_ids();
+    free_ids.delete();
+    for (int id = 0; id < 256; id++)
+      if (!(presenting && presented_id == 8'(id)))
+        free_ids.push_back(8'(id));
+  endfunction
+
+  task automatic drive_request();
+    if (!presenting && request_queue.size() != 0 && free_ids.size() != 0
+        && $urandom_range(99) >= request_gap_percent) begin
+      presented = request_queue.pop_front();
+      presented_id = free_ids.pop_front();
+      presenting = 1'b1;
+    end
+    req_valid = presenting;
+    req_addr = presenting ? presented.address : '0;
+    req_update = presenting ? presented.update : 1'b0;
+    req_id = presenting ? presented_id : '0;
+  endtask
+
+  // drop what a core reset ends
+  function void core_reset_seen();
+    outstanding.delete();
+    leaf_order.delete();
+    release_ids();
+    reference.clear();
+    hash_bytes_written = '0;
+    cipher_bytes_written = '0;
+    accepted_count = 0;
+    verify_completions = 0;
+    update_completions = 0;
+    fail_completions = 0;
+    fetch_count = 0;
+    node_fetch_count = 0;
+    writeback_count = 0;
+  endfunction
+
+  task automatic sample_core();
+    string message;
+    int level;
+    longint index;
+    cycle++;
+    if (cycle == WATCHDOG_CYCLES) begin
+      bench_error($sformatf("watchdog: the run did not end within %0d cycles", WATCHDOG_CYCLES));
+      finish_requested = 1'b1;
+    end
+    if (error_count >= ERROR_LIMIT && !finish_requested) begin
+      $display("%s: stopped after %0d errors", test_name, error_count);
+      finish_requested = 1'b1;
+    end
+    if (finish_requested) begin
+      if (stuck_step != "")
+        report_stuck();
+      finish_run();
+    end
+
+    // track the core reset
+    if (!rst_n) begin
+      core_reset_samples++;
+      if (core_reset_samples == 1)
+        core_reset_seen();
+    end else begin
+      core_reset_samples = 0;
+    end
+    if (!rst_n && core_reset_samples > RESET_GRACE_SAMPLES) begin
+      if (req_valid && req_ready)
+        bench_error("a request is accepted while rst_n is asserted");
+      if (ctr_valid || fetch_valid || wb_valid || fill_credit)
+        bench_error("an east output is valid while rst_n is asserted");
+    end
+
+    if ((req_valid && req_ready) || ctr_valid || fetch_valid || fill_valid || wb_valid || fill_credit || fetch_credit
+        || wb_credit)
+      progress_cycle = cycle;
+
+    // drop requests taken during a reset
+    if (req_valid && req_ready) begin
+      if (rst_n)
+        accept_request();
+      else
+        free_ids.push_back(presented_id);
+      presenting = 1'b0;
+    end
+    if (!rst_n)
+      return;
+
+    if (ctr_valid) begin
+      if (trace)
+        $display("%0d complete ID %0d fail %0d counter %h", cycle, ctr_id, ctr_fail, ctr_value);
+      complete_request(ctr_id, ctr_value, ctr_fail);
+    end
+
+    if (fetch_valid) begin
+      if (trace)
+        $display("%0d fetch %h", cycle, fetch_addr);
+      fetch_count++;
+      locate_node(reference.geometry, fetch_addr, level, index);
+      if (level >= 0)
+        node_fetch_count++;
+      message = reference.check_fetch(fetch_addr);
+      if (message != "")
+        bench_error(message);
+    end
+
+    if (wb_valid) begin
+      if (trace)
+        $display("%0d writeback %h", cycle, wb_addr);
+      writeback_count++;
+      if (writeback_seen.exists(wb_addr))
+        writeback_seen[wb_addr]++;
+      else
+        writeback_seen[wb_addr] = 1;
+      message = reference.check_writeback(wb_addr, wb_data);
+      if (message != "")
+        bench_error(message);
+    end
+  endtask
+
+  function void accept_request();
+    outstanding_t entry;
+    entry.id = presented_id;
+    entry.address = presented.address;
+    entry.update = presented.update;
+    entry.accept_cycle = cycle;
+    reference.accept(presented.address, presented.update, entry.expect_fail, entry.expect_value, entry.leaf,
+                     entry.event_kind, entry.prior);
+    outstanding[int'(presented_id)] = entry;
+    if (trace)
+      $display("%0d accept ID %0d %s %h leaf %0d expect fail %0d counter %h", cycle, presented_id,
+               presented.update ? "update" : "verify", presented.address, entry.leaf, entry.expect_fail,
+               entry.expect_value);
+    if (entry.leaf >= 0)
+      leaf_order[entry.leaf].push_back(int'(presented_id));
+    accepted_count++;
+    total_accepted++;
+  endfunction
+
+  function void complete_request(input logic [7:0] id, input word_t value, input bit fail);
+    outstanding_t entry;
+    int latency;
+    string message;
+    if (!outstanding.exists(int'(id))) begin
+      bench_error($sformatf("completion with ID %0d, which no accepted request holds", id));
+      return;
+    end
+    entry = outstanding[int'(id)];
+    outstanding.delete(int'(id));
+    free_ids.push_back(id);
+
+    // check same-leaf order
+    if (entry.leaf >= 0) begin
+      if (leaf_order[entry.leaf][0] != int'(id)) begin
+        bench_error($sformatf("request ID %0d to leaf %0d completes ahead of ID %0d, accepted before it", id,
+                              entry.leaf, leaf_order[entry.leaf][0]));
+        for (int position = 0; position < leaf_order[entry.leaf].size(); position++)
+          if (leaf_order[entry.leaf][position] == int'(id)) begin
+            leaf_order[entry.leaf].delete(position);
+            break;
+          end
+      end else begin
+        void'(leaf_order[entry.leaf].pop_front());
+      end
+      if (leaf_order[entry.leaf].size() == 0)
+        leaf_order.delete(entry.leaf);
+    end
+
+    // check counter or fail
+    if (fail != entry.expect_fail)
+      bench_error($sformatf("%s of %h (ID %0d) completes with fail %0d, expected %0d (counter %h)",
+                            entry.update ? "update" : "verify", entry.address, id, fail, entry.expect_fail, value));
+    else if (!fail && value != entry.expect_value)
+      bench_error($sformatf("%s of %h (ID %0d) returns counter %h, expected %h", entry.update ? "update" : "verify",
+                            entry.address, id, value, entry.expect_value));
+    else if (fail && value != '0)
+      bench_error($sformatf("failed request ID %0d returns counter %h, expected 0", id, value));
+
+    // count and time the completion
+    latency = int'(cycle - entry.accept_cycle) - 1;
+    if (entry.update)
+      update_completions++;
+    else
+      verify_completions++;
+    if (fail)
+      fail_completions++;
+    if (measuring) begin
+      measure_completions++;
+      if (latency > measure_latency)
+        measure_latency = latency;
+    end
+    if (latency_histogram.exists(latency))
+      latency_histogram[latency]++;
+    else
+      latency_histogram[latency] = 1;
+
+    // write the line as the channel does
+    if (entry.update && !entry.expect_fail && !fail) begin
+      message = reference.complete_update(entry.address, entry.expect_value, entry.event_kind, entry.prior);
+      if (message != "")
+        bench_error(message);
+    end
+  endfunction
+
+  // requests by leaf and slot
+  function address_t line_of(input longint leaf, input int slot);
+    return line_address(reference.geometry, leaf, slot);
+  endfunction
+
+  function address_t node_of(input int level, input longint index);
+    return node_address(reference.geometry, level, index);
+  endfunction
+
+  function void send(input address_t address, input bit update);
+    request_t request;
+    request.address = address;
+    request.update = update;
+    request_queue.push_back(request);
+  endfunction
+
+  function void send_leaf(input longint leaf, input int slot, input bit update);
+    send(line_of(leaf, slot), update);
+  endfunction
+
+  function longint writebacks_of(input address_t address);
+    return writeback_seen.exists(address) ? writeback_seen[address] : 0;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(core_sampled);
+  endtask
+
+  // End the run at a failed wait, because nothing later can pass.
+  string stuck_step = "";
+  string stuck_cause = "";
+
+  task automatic stuck(input string what, input string cause);
+    stuck_step = what;
+    stuck_cause = cause;
+    finish_requested = 1'b1;
+    forever
+      @(core_sampled);
+  endtask
+
+  function void report_stuck();
+    string waiting;
+    int shown;
+    waiting = "";
+    shown = 0;
+    foreach (outstanding[id]) begin
+      if (shown < 8)
+        waiting = {waiting, $sformatf(" %0d:%h", id, outstanding[id].address)};
+      shown++;
+    end
+    bench_error($sformatf("%s: %s, %0d requests queued and %0d outstanding (ID:line%s), %s, %0d re-MAC writebacks due",
+                          stuck_step, stuck_cause, request_queue.size() + int'(presenting), outstanding.num(), waiting,
+                          u_memory.describe(), reference.lines_due()));
+  endfunction
+
+  task automatic wait_requests(input int limit, input string what);
+    int waited;
+    waited = 0;
+    progress_cycle = cycle;
+    while (request_queue.size() != 0 || presenting || outstanding.num() != 0) begin
+      @(core_sampled);
+      waited++;
+      if (cycle - progress_cycle > longint'(STALL_CYCLES))
+        stuck(what, "no handshake on any port for the stall limit");
+      if (waited > limit)
+        stuck(what, "still busy at the step's limit");
+    end
+  endtask
+
+  // wait for idle west and east ports
+  task automatic wait_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    wait_requests(limit, what);
+    while (reference.lines_due() != 0 || !u_memory.idle() || u_memory.cycle - u_memory.last_activity_cycle < 100) begin
+      @(core_sampled);
+      waited++;
+      if (cycle - progress_cycle > longint'(STALL_CYCLES))
+        stuck(what, "east ports quiet for the stall limit with work left");
+      if (waited > limit)
+        stuck(what, "east ports still busy at the step's limit");
+    end
+  endtask
+
+  // Register transfers go through the driver's queue and are checked in one process, which keeps
+  // the compiled bench small.
+  logic [1:0] expected_responses [longint];
+  longint checked_transfers = 0;
+
+  always begin
+    @(u_axi.sample_point);
+    while (checked_transfers < u_axi.served) begin
+      checked_transfers++;
+      check_transfer(checked_transfers);
+    end
+  end
+
+  function void check_transfer(input longint ticket);
+    logic [11:0] address;
+    address = u_axi.history[ticket].address;
+    if (u_axi.aborts[ticket])
+      return;
+    if (u_axi.responses[ticket] != expected_responses[ticket])
+      bench_error($sformatf("%s of register %h answers %0d, expected %0d", u_axi.history[ticket].write ? "write" : "read",
+                            address, u_axi.responses[ticket], expected_responses[ticket]));
+    if (u_axi.history[ticket].write && expected_responses[ticket] == RESPONSE_OKAY)
+      shadow_write(address, u_axi.history[ticket].data, u_axi.history[ticket].strobe);
+  endfunction
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF, input logic [1:0] expected = RESPONSE_OKAY);
+    longint ticket;
+    ticket = u_axi.submit(1'b1, address, data, strobe, int'($urandom_range(2)));
+    expected_responses[ticket] = expected;
+    while (checked_transfers < ticket)
+      @(u_axi.sample_point);
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data,
+                               input logic [1:0] expected = RESPONSE_OKAY);
+    longint ticket;
+    ticket = u_axi.submit(1'b0, address, '0, '0, 0);
+    expected_responses[ticket] = expected;
+    while (checked_transfers < ticket)
+      @(u_axi.sample_point);
+    data = u_axi.read_data[ticket];
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string what,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) != (expected & mask))
+      bench_error($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, data, expected, mask));
+  endtask
+
+  function logic [31:0] merge_strobe(input logic [31:0] old_value, input logic [31:0] data, input logic [3:0] strobe);
+    logic [31:0] merged;
+    merged = old_value;
+    for (int lane = 0; lane < 4; lane++)
+      if (strobe[lane])
+        merged[8 * lane +: 8] = data[8 * lane +: 8];
+    return merged;
+  endfunction
+
+  function void shadow_write(input logic [11:0] byte_address, input logic [31:0] data, input logic [3:0] strobe);
+    logic [11:0] address;
+    address = {byte_address[11:2], 2'b00};
+    case (address)
+      REG_REGION_BASE_LO: shadow_region_base_lo = merge_strobe(shadow_region_base_lo, data, strobe);
+      REG_REGION_BASE_HI: shadow_region_base_hi = merge_strobe(shadow_region_base_hi, data, strobe);
+      REG_REGION_SIZE_LO: shadow_region_size_lo = merge_strobe(shadow_region_size_lo, data, strobe);
+      REG_REGION_SIZE_HI: shadow_region_size_hi = merge_strobe(shadow_region_size_hi, data, strobe);
+      REG_TREE_BASE_LO: shadow_tree_base_lo = merge_strobe(shadow_tree_base_lo, data, strobe);
+      REG_TREE_BASE_HI: shadow_tree_base_hi = merge_strobe(shadow_tree_base_hi, data, strobe);
+      default: begin
+        if (address >= REG_KEY_HASH_0 && address < REG_KEY_HASH_0 + 8) begin
+          shadow_key_hash[(address - REG_KEY_HASH_0) / 4] =
+              merge_strobe(shadow_key_hash[(address - REG_KEY_HASH_0) / 4], data, strobe);
+          hash_bytes_written[4 * ((address - REG_KEY_HASH_0) / 4) +: 4] |= strobe;
+        end
+        if (address >= REG_KEY_CIPHER_0 && address < REG_KEY_CIPHER_0 + 16) begin
+          shadow_key_cipher[(address - REG_KEY_CIPHER_0) / 4] =
+              merge_strobe(shadow_key_cipher[(address - REG_KEY_CIPHER_0) / 4], data, strobe);
+          cipher_bytes_written[4 * ((address - REG_KEY_CIPHER_0) / 4) +: 4] |= strobe;
+        end
+      end
+    endcase
+  endfunction
+
+  function void clear_shadow();
+    shadow_region_base_lo = '0;
+    shadow_region_base_hi = '0;
+    shadow_region_size_lo = '0;
+    shadow_region_size_hi = '0;
+    shadow_tree_base_lo = '0;
+    shadow_tree_base_hi = '0;
+  endfunction
+
+  function address_t shadow_region_base();
+    return {shadow_region_base_hi[0], shadow_region_base_lo};
+  endfunction
+
+  function address_t shadow_region_size();
+    return {shadow_region_size_hi[0], shadow_region_size_lo[31:7], 7'b0};
+  endfunction
+
+  function address_t shadow_tree_base();
+    return {shadow_tree_base_hi[0], shadow_tree_base_lo};
+  endfunction
+
+  function word_t shadow_hash_key();
+    return {shadow_key_hash[1], shadow_key_hash[0]};
+  endfunction
+
+  function logic [127:0] shadow_cipher_key();
+    return {shadow_key_cipher[3], shadow_key_cipher[2], shadow_key_cipher[1], shadow_key_cipher[0]};
+  endfunction
+
+  function logic [31:0] expected_status_keys();
+    logic [31:0] status;
+    status = '0;
+    status[STATUS_HASH_KEY_VALID] = &hash_bytes_written;
+    status[STATUS_CIPHER_KEY_VALID] = &cipher_bytes_written;
+    return status;
+  endfunction
+
+  // configuration
+  task automatic write_region(input address_t base, input address_t size, input address_t tree);
+    register_write(REG_REGION_BASE_LO, base[31:0]);
+    register_write(REG_REGION_BASE_HI, {31'b0, base[32]});
+    register_write(REG_REGION_SIZE_LO, size[31:0]);
+    register_write(REG_REGION_SIZE_HI, {31'b0, size[32]});
+    register_write(REG_TREE_BASE_LO, tree[31:0]);
+    register_write(REG_TREE_BASE_HI, {31'b0, tree[32]});
+  endtask
+
+  task automatic write_keys(input word_t hash, input logic [127:0] cipher);
+    for (int word = 0; word < 2; word++)
+      register_write(REG_KEY_HASH_0 + 12'(4 * word), hash[32 * word +: 32]);
+    for (int word = 0; word < 4; word++)
+      register_write(REG_KEY_CIPHER_0 + 12'(4 * word), cipher[32 * word +: 32]);
+  endtask
+
+  task automatic write_random_keys();
+    write_keys({$urandom, $urandom}, {$urandom, $urandom, $urandom, $urandom});
+  endtask
+
+  function longint tree_nodes(input address_t size);
+    geometry_t geometry;
+    geometry = make_geometry('0, size, '0);
+    return geometry.count[0] + geometry.count[1] + geometry.count[2] + geometry.count[3];
+  endfunction
+
+  // run INIT with the reference on the written setup
+  task automatic initialize(input string what);
+    logic [31:0] status;
+    int polls;
+    int poll_limit;
+    string message;
+    longint start;
+    reference.set_region(shadow_region_base(), shadow_region_size(), shadow_tree_base());
+    reference.set_keys(shadow_hash_key(), shadow_cipher_key());
+    reference.start_init();
+    start = cycle;
+    register_write(REG_CTRL, 32'h1);
+    hash_bytes_written = '0;
+    cipher_bytes_written = '0;
+    poll_limit = int'(tree_nodes(shadow_region_size()) * 2) + 100;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+      if (polls > poll_limit) begin
+        bench_error($sformatf("%s: INIT of %0d nodes does not set ENABLED", what, tree_nodes(shadow_region_size())));
+        break;
+      end
+    end while (!status[STATUS_ENABLED]);
+    message = reference.finish_init();
+    if (message != "")
+      bench_error($sformatf("%s: %s", what, message));
+    $display("%s: INIT of %0d nodes done in %0d cycles", what, tree_nodes(shadow_region_size()), cycle - start);
+  endtask
+
+  task automatic setup_region(input address_t base, input address_t size, input address_t tree, input string what);
+    write_region(base, size, tree);
+    write_random_keys();
+    initialize(what);
+  endtask
+
+  // assert resets at drive points
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_axi_reset(input int cycles);
+    @(u_axi.drive_point);
+    axi_rst_n = 1'b0;
+    repeat (cycles - 1) @(u_axi.drive_point);
+
+    // drop valids held through the reset one cycle before it ends
+    if (u_axi.hold_through_reset)
+      u_axi.idle_channels();
+    @(u_axi.drive_point);
+    axi_rst_n = 1'b1;
+    clear_shadow();
+  endtask
+
+  task automatic pulse_both_resets();
+    @(u_axi.drive_point);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (AXI_RESET_CYCLES) @(u_axi.drive_point);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    clear_shadow();
+  endtask
+
+  // wait for the core to leave reset
+  task automatic wait_core_ready(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      register_read(REG_STATUS, status);
+      polls++;
+      if (polls > 50) begin
+        bench_error($sformatf("%s: STATUS still shows CORE_RESET", what));
+        break;
+      end
+    end while (status[STATUS_CORE_RESET]);
+  endtask
+
+  // leaf in the same bank and set
+  function longint set_mate(input longint leaf, input int mate);
+    return (leaf & 255) + 256 * mate;
+  endfunction
+
+  // verify every leaf of a range
+  task automatic verify_sweep(input longint first, input longint count, input string what);
+    for (longint leaf = first; leaf < first + count; leaf++)
+      send_leaf(leaf, int'($urandom_range(127)), 1'b0);
+    wait_quiet(60000, what);
+  endtask
+
+  function void random_traffic(input int count, input longint leaves, input int update_percent);
+    for (int index = 0; index < count; index++)
+      send_leaf(longint'($urandom_range(int'(leaves) - 1)), int'($urandom_range(127)),
+                $urandom_range(99) < update_percent);
+  endfunction
+
+  function void start_measure();
+    measure_completions = 0;
+    measure_latency = 0;
+    measuring = 1'b1;
+  endfunction
+
+  // check PRINCE against published vectors
+  function void check_prince_vectors();
+    word_t plain [5];
+    word_t key0 [5];
+    word_t key1 [5];
+    word_t cipher [5];
+    word_t result;
+    int matched;
+    plain = '{64'h0000000000000000, 64'hFFFFFFFFFFFFFFFF, 64'h0000000000000000, 64'h0000000000000000,
+              64'h0123456789ABCDEF};
+    key0 = '{64'h0000000000000000, 64'h0000000000000000, 64'hFFFFFFFFFFFFFFFF, 64'h0000000000000000,
+             64'h0000000000000000};
+    key1 = '{64'h0000000000000000, 64'h0000000000000000, 64'h0000000000000000, 64'hFFFFFFFFFFFFFFFF,
+             64'hFEDCBA9876543210};
+    cipher = '{64'h818665AA0D02DFDA, 64'h604AE6CA03C20ADA, 64'h9FB51935FC3DF524, 64'h78A54CBE737BB7EF,
+               64'hAE25AD3CA8FA9CCF};
+    matched = 0;
+    for (int vector = 0; vector < 5; vector++) begin
+      result = prince_encrypt(plain[vector], key0[vector], key1[vector]);
+      if (result == cipher[vector])
+        matched++;
+      else
+        bench_error($sformatf("reference PRINCE of %h gives %h, published %h", plain[vector], result,
+                              cipher[vector]));
+    end
+    $display("reference: %0d of 5 PRINCE vectors match", matched);
+  endfunction
+
+  task automatic finish_run();
+    int fastest;
+    int slowest;
+    fastest = 0;
+    slowest = 0;
+    void'(latency_histogram.first(fastest));
+    void'(latency_histogram.last(slowest));
+    $display("%s: %0d requests accepted, %0d fetches, %0d fills, %0d writebacks, latency %0d to %0d cycles, %0d at %0d",
+             test_name, total_accepted, u_memory.fetch_count, u_memory.fill_count, u_memory.writeback_count, fastest,
+             slowest, latency_histogram.exists(fastest) ? latency_histogram[fastest] : 0, fastest);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // workload run
+  task automatic test_workload();
+    int update_slot [8];
+    int leaf;
+    longint window_start;
+    setup_region(SMALL_REGION_BASE, 8 * 128, TREE_BASE, "workload");
+
+    // warm up every leaf
+    for (longint index = 0; index < 8; index++)
+      send_leaf(index, 0, 1'b0);
+    wait_quiet(5000, "workload warm-up");
+    $display("workload: warm-up done at cycle %0d", cycle);
+
+    // stream hits, two leaves per bank, updates spread over the slots
+    update_slot = '{default: 0};
+    for (int index = 0; index < WORKLOAD_REQUESTS; index++) begin
+      leaf = int'($urandom_range(7));
+      if ($urandom_range(1) == 1) begin
+        send_leaf(longint'(leaf), update_slot[leaf], 1'b1);
+        update_slot[leaf] = (update_slot[leaf] + 1) % 128;
+      end else begin
+        send_leaf(longint'(leaf), int'($urandom_range(127)), 1'b0);
+      end
+    end
+
+    // measure once the pipeline is full
+    wait_cycles(400);
+    window_start = cycle;
+    start_measure();
+    wait_cycles(WORKLOAD_WINDOW);
+    measuring = 1'b0;
+    $display("workload: %0d completions in %0d cycles from cycle %0d", measure_completions, WORKLOAD_WINDOW,
+             window_start);
+    $display("FIGURE hit_counters_per_kcycle %0d", measure_completions * 1000 / longint'(WORKLOAD_WINDOW));
+    $display("FIGURE hit_latency_cycles %0d", measure_latency);
+    wait_quiet(20000, "workload drain");
+    verify_sweep(0, 8, "workload sweep");
+  endtask
+
+  // miss run
+  task automatic test_miss();
+    longint crowded [5];
+    longint leaf;
+    crowded = '{71, 327, 583, 839, 1095};
+    setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "miss");
+
+    // DR-01 walk five cold leaves of bank 3, set 17
+    foreach (crowded[index])
+      send_leaf(crowded[index], index, 1'b0);
+    foreach (crowded[index])
+      send_leaf(crowded[index], index, 1'b1);
+    wait_quiet(20000, "miss DR-01");
+    $display("miss: five cold leaves of one set done at cycle %0d", cycle);
+
+    // DR-07 DR-20 stream into a filling node
+    for (int stream = 0; stream < 4; stream++) begin
+      leaf = 400 + 97 * stream;
+      for (int index = 0; index < 120; index++)
+        send_leaf(leaf, int'($urandom_range(127)), $urandom_range(1) == 1);
+      wait_quiet(20000, "miss DR-07");
+    end
+
+    // stream into two cold siblings
+    for (int index = 0; index < 120; index++)
+      send_leaf(longint'(1030 + index % 2), int'($urandom_range(127)), $urandom_range(1) == 1);
+    wait_quiet(20000, "miss sibling streams");
+    $display("miss: streams into filling nodes done at cycle %0d", cycle);
+
+    // DR-25 mix misses with hits, with idle cycles between requests
+    request_gap_percent = 25;
+    random_traffic(400, LARGE_LEAVES, 30);
+    wait_quiet(60000, "miss random");
+    request_gap_percent = 0;
+    foreach (crowded[index])
+      send_leaf(crowded[index], index, 1'b0);
+    verify_sweep(400, 4, "miss sweep");
+  endtask
+
+  // evict run
+  task automatic test_evict();
+    longint bases [4];
+    longint order [5];
+    longint writebacks_before;
+    longint everyone [$];
+    bases = '{3, 40, 77, 100};
+    setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "evict");
+
+    // prepare victims in each format
+    for (int step = 0; step < 7; step++)
+      for (int slot = 0; slot < 8; slot++)
+        send_leaf(3, slot, 1'b1);
+    send_leaf(3, 0, 1'b1);
+    for (int step = 0; step < 8; step++)
+      send_leaf(259, 5, 1'b1);
+    wait_quiet(20000, "evict formats");
+
+    // slow the writeback credits
+    u_memory.set_profile(8, 30, 30, 90, 0);
+    writebacks_before = writeback_count;
+    for (int round = 0; round < 6; round++) begin
+      foreach (bases[set]) begin
+        for (int mate = 0; mate < 5; mate++)
+          order[mate] = bases[set] + 256 * mate;
+        order.shuffle();
+        foreach (order[mate])
+          send_leaf(order[mate], int'($urandom_range(127)), 1'b1);
+
+        // DR-08 DR-17 re-reference the victims at once
+        foreach (order[mate])
+          send_leaf(order[mate], int'($urandom_range(127)), $urandom_range(1) == 1);
+      end
+      wait_quiet(40000, "evict round");
+      $display("evict: round %0d done at cycle %0d, %0d writebacks", round, cycle, writeback_count - writebacks_before);
+    end
+    if (writeback_count - writebacks_before < 24)
+      bench_error($sformatf("evict: only %0d writebacks, the rounds did not force dirty evictions",
+                            writeback_count - writebacks_before));
+
+    // DR-14 evict a parent of dirty leaves
+    for (longint leaf = 300; leaf < 304; leaf++)
+      send_leaf(leaf, int'($urandom_range(127)), 1'b1);
+    for (int mate = 0; mate < 5; mate++)
+      send_leaf(set_mate(69, mate), int'($urandom_range(127)), 1'b1);
+    wait_quiet(40000, "evict parent set");
+    for (longint leaf = 300; leaf < 304; leaf++)
+      for (int mate = 0; mate < 5; mate++)
+        if (set_mate(leaf, mate) != leaf)
+          send_leaf(set_mate(leaf, mate), int'($urandom_range(127)), $urandom_range(1) == 1);
+    wait_quiet(40000, "evict children of an evicted parent");
+
+    // DR-14 DR-26 write every leaf once
+    u_memory.set_profile(8, 30, 2, 12, 0);
+    for (longint leaf = 0; leaf < LARGE_LEAVES; leaf++)
+      everyone.push_back(leaf);
+    everyone.shuffle();
+    foreach (everyone[index])
+      send_leaf(everyone[index], int'($urandom_range(127)), 1'b1);
+    random_traffic(200, LARGE_LEAVES, 50);
+    wait_quiet(80000, "evict writes over the region");
+    $display("evict: writes over the region done at cycle %0d, %0d writebacks", cycle, writeback_count - writebacks_before);
+
+    // read the victims back
+    foreach (bases[set])
+      for (int mate = 0; mate < 5; mate++)
+        send_leaf(bases[set] + 256 * mate, int'($urandom_range(127)), 1'b0);
+    wait_quiet(40000, "evict sweep");
+  endtask
+
+  // send a burst to one node
+  function void send_burst(input longint leaf, input int first_slot, input int second_slot);
+    send_leaf(leaf, first_slot, 1'b1);
+    send_leaf(leaf, first_slot, 1'b1);
+    send_leaf(leaf, first_slot, 1'b0);
+    send_leaf(leaf, second_slot, 1'b1);
+    send_leaf(leaf, first_slot, 1'b0);
+    send_leaf(leaf, second_slot, 1'b0);
+    send_leaf(leaf, first_slot, 1'b1);
+    send_leaf(leaf, second_slot, 1'b0);
+    send_leaf(leaf, first_slot, 1'b0);
+  endfunction
+
+  function void expect_format(input longint leaf, input logic [7:0] format, input string what);
+    if (reference.node_state(0, leaf).format != format)
+      bench_error($sformatf("format: %s leaves leaf %0d in format %0d, not %0d", what, leaf,
+                            reference.node_state(0, leaf).format, format));
+  endfunction
+
+  // measure an update rotation
+  task automatic measure_rotation(input longint leaves [], input int count, input string what);
+    for (int index = 0; index < count; index++)
+      send_leaf(leaves[index % leaves.size()], (index / leaves.size()) % 128, 1'b1);
+    wait_cycles(100);
+    start_measure();
+    wait_cycles(600);
+    measuring = 1'b0;
+    $display("format: %s gives %0d counters per kcycle", what, measure_completions * 1000 / 600);
+    wait_quiet(20000, what);
+  endtask
+
+  // format run
+  task automatic test_format();
+    longint rotation [];
+    setup_region(SMALL_REGION_BASE, 16 * 128, TREE_BASE, "format");
+    for (longint leaf = 0; leaf < 16; leaf++)
+      send_leaf(leaf, 0, 1'b0);
+    wait_quiet(5000, "format warm-up");
+
+    // DR-06 burst in the uniform format
+    send_burst(3, 7, 8);
+    send_burst(3, 7, 100);
+    wait_quiet(5000, "format uniform burst");
+    expect_format(3, FORMAT_UNIFORM, "the uniform burst");
+
+    // move leaf 1 to base-plus-delta
+    for (int step = 0; step < 7; step++)
+      for (int slot = 0; slot < 8; slot++)
+        send_leaf(1, slot, 1'b1);
+    send_leaf(1, 0, 1'b1);
+    wait_quiet(5000, "format to base-plus-delta");
+    expect_format(1, FORMAT_BASE_DELTA, "group 0 at 8 and 7");
+
+    // DR-06 burst in base-plus-delta
+    send_burst(1, 8, 9);
+    wait_quiet(5000, "format base-plus-delta burst");
+    expect_format(1, FORMAT_BASE_DELTA, "the base-plus-delta burst");
+
+    // move leaf 1 to zero-compressed
+    for (int step = 0; step < 3; step++)
+      send_leaf(1, 0, 1'b1);
+    wait_quiet(5000, "format base-plus-delta to zero-compressed");
+    expect_format(1, FORMAT_ZERO_COMPRESSED, "a group span of 4");
+
+    // move leaf 2 to zero-compressed
+    for (int step = 0; step < 8; step++)
+      send_leaf(2, 5, 1'b1);
+    wait_quiet(5000, "format uniform to zero-compressed");
+    expect_format(2, FORMAT_ZERO_COMPRESSED, "one minor at 8");
+
+    // DR-06 DR-19 burst with zero-compressed insertions
+    send_leaf(2, 40, 1'b1);
+    send_leaf(2, 3, 1'b1);
+    send_leaf(2, 40, 1'b1);
+    send_leaf(2, 40, 1'b0);
+    send_leaf(2, 1, 1'b1);
+    send_leaf(2, 3, 1'b1);
+    send_leaf(2, 3, 1'b0);
+    send_leaf(2, 5, 1'b0);
+    send_leaf(2, 5, 1'b1);
+    send_leaf(2, 1, 1'b0);
+    send_leaf(2, 0, 1'b1);
+    send_leaf(2, 2, 1'b1);
+    send_leaf(2, 1, 1'b0);
+    send_burst(2, 4, 6);
+    wait_quiet(5000, "format zero-compressed burst");
+    expect_format(2, FORMAT_ZERO_COMPRESSED, "the zero-compressed burst");
+
+    // burst through a transition
+    for (int step = 0; step < 6; step++)
+      send_leaf(5, 9, 1'b1);
+    wait_quiet(5000, "format preload");
+    send_burst(5, 9, 10);
+    send_burst(5, 9, 12);
+    wait_quiet(5000, "format burst through a transition");
+    expect_format(5, FORMAT_ZERO_COMPRESSED, "the burst through a transition");
+    $display("format: %0d transitions at cycle %0d", reference.transitions, cycle);
+    if (reference.transitions != 4)
+      bench_error($sformatf("format: the reference counts %0d transitions, the test makes 4", reference.transitions));
+
+    // DR-09 DR-18 compare two- and three-node rotations
+    rotation = '{0, 4};
+    measure_rotation(rotation, 1000, "two-node update rotation in bank 0");
+    rotation = '{0, 4, 8};
+    measure_rotation(rotation, 900, "three-node update rotation in bank 0");
+    verify_sweep(0, 16, "format sweep");
+  endtask
+
+  // Update the set mates as well, so each leaf leaves its bank's update registers and can be a victim.
+  task automatic evict_leaves(input longint leaves [$], input string what);
+    longint seen [$];
+    bit pending;
+    int waited;
+    foreach (leaves[index]) begin
+      seen.push_back(writebacks_of(node_of(0, leaves[index])));
+      send_leaf(leaves[index], int'($urandom_range(127)), 1'b1);
+    end
+    for (int round = 0; round < 8; round++) begin
+      foreach (leaves[index])
+        if (writebacks_of(node_of(0, leaves[index])) == seen[index])
+          for (int mate = 0; mate < 5; mate++)
+            if (set_mate(leaves[index], mate) != leaves[index]
+                && set_mate(leaves[index], mate) < reference.geometry.count[0])
+              send_leaf(set_mate(leaves[index], mate), int'($urandom_range(127)), 1'b1);
+      wait_requests(20000, what);
+      waited = 0;
+      do begin
+        @(core_sampled);
+        waited++;
+        pending = 1'b0;
+        foreach (leaves[index])
+          if (writebacks_of(node_of(0, leaves[index])) == seen[index])
+            pending = 1'b1;
+      end while (pending && waited < 300);
+      if (!pending)
+        return;
+    end
+    bench_error($sformatf("%s: some leaves are not written back after eight rounds", what));
+  endtask
+
+  // overflow run
+  task automatic test_overflow();
+    longint leaves [$];
+    longint seen;
+    node_t parent;
+    setup_region(SMALL_REGION_BASE, 33'(OVERFLOW_LEAVES * 128), TREE_BASE, "overflow");
+
+    // bring slot 0 of leaf 10 to 255
+    for (int slot = 20; slot < 30; slot++)
+      send_leaf(10, slot, 1'b1);
+    for (int step = 0; step < 255; step++)
+      send_leaf(10, 0, 1'b1);
+
+    // give leaf 11 32 nonzero minors
+    for (int step = 0; step < 8; step++)
+      send_leaf(11, 0, 1'b1);
+    for (int slot = 3; slot < 34; slot++)
+      send_leaf(11, slot, 1'b1);
+    wait_quiet(20000, "overflow preload");
+
+    // DR-02 DR-16 overflow both leaves back to back
+    send_leaf(10, 0, 1'b1);
+    send_leaf(11, 34, 1'b1);
+    send_leaf(10, 20, 1'b0);
+    send_leaf(10, 21, 1'b1);
+    send_leaf(11, 34, 1'b0);
+    send_leaf(10, 0, 1'b0);
+    send_leaf(11, 5, 1'b1);
+    send_leaf(10, 50, 1'b1);
+    send_leaf(10, 21, 1'b0);
+    send_leaf(10, 22, 1'b1);
+    send_leaf(11, 0, 1'b0);
+    wait_quiet(20000, "overflow by value and by count");
+    $display("overflow: overflows by value and by count done at cycle %0d", cycle);
+    if (reference.overflows != 2)
+      bench_error($sformatf("overflow: the reference counts %0d overflows, the test makes 2", reference.overflows));
+
+    // overflow leaf 10 again
+    for (int step = 0; step < 7; step++)
+      send_leaf(10, 0, 1'b1);
+    for (int slot = 60; slot < 88; slot++)
+      send_leaf(10, slot, 1'b1);
+    wait_quiet(20000, "overflow second preload");
+    send_leaf(10, 89, 1'b1);
+    send_leaf(10, 90, 1'b0);
+    wait_quiet(20000, "overflow second by count");
+    if (reference.overflows != 3)
+      bench_error($sformatf("overflow: the reference counts %0d leaf overflows, the test makes 3",
+                            reference.overflows));
+    $display("overflow: second overflow of leaf 10 done at cycle %0d", cycle);
+
+    // DR-23 move L1 node 8 to zero-compressed
+    for (int round = 0; round < 8; round++) begin
+      leaves = '{OVERFLOW_PARENT * 128};
+      evict_leaves(leaves, "overflow parent build-up");
+    end
+
+    // fill L1 node 8 to 32 nonzero minors
+    leaves = {};
+    for (longint leaf = OVERFLOW_PARENT * 128 + 1; leaf < OVERFLOW_PARENT * 128 + 32; leaf++)
+      leaves.push_back(leaf);
+    evict_leaves(leaves, "overflow parent fill");
+    wait_quiet(20000, "overflow parent fill");
+    parent = reference.node_state(1, OVERFLOW_PARENT);
+    $display("overflow: L1 node %0d holds %0d nonzero minors in format %0d at cycle %0d", OVERFLOW_PARENT,
+             nonzero_count(parent.minors), parent.format, cycle);
+
+    // use up the writeback credits
+    u_memory.hold_writeback_credits = 1'b1;
+    for (longint leaf = 300; leaf < 308 && u_memory.engine_writeback_credits > 0; leaf++) begin
+      seen = writebacks_of(node_of(0, leaf));
+      send_leaf(leaf, 0, 1'b1);
+      for (int mate = 0; mate < 5; mate++)
+        if (set_mate(leaf, mate) != leaf)
+          send_leaf(set_mate(leaf, mate), 0, 1'b1);
+      for (int waited = 0; waited < 400 && u_memory.engine_writeback_credits > 0
+           && writebacks_of(node_of(0, leaf)) == seen; waited++)
+        @(core_sampled);
+    end
+    $display("overflow: engine holds %0d writeback credits at cycle %0d", u_memory.engine_writeback_credits, cycle);
+
+    // DR-02 DR-32 overflow L1 node 8 with a child in the station
+    send_leaf(OVERFLOW_PARENT * 128 + 1, 77, 1'b1);
+    for (int mate = 0; mate < 4; mate++)
+      send_leaf(set_mate(OVERFLOW_PARENT * 128 + 1, mate), 0, 1'b1);
+    wait_cycles(600);
+    send_leaf(OVERFLOW_PARENT * 128 + 32, 78, 1'b1);
+    for (int mate = 0; mate < 4; mate++)
+      send_leaf(set_mate(OVERFLOW_PARENT * 128 + 32, mate), 0, 1'b1);
+    wait_cycles(1200);
+    u_memory.hold_writeback_credits = 1'b0;
+
+    // DR-15 wait for the re-MAC
+    wait_quiet(60000, "overflow of L1 node 8");
+    $display("overflow: %0d overflows of inner nodes seen at cycle %0d", reference.internal_overflows, cycle);
+    if (reference.internal_overflows != 1)
+      bench_error($sformatf("overflow: %0d overflows of inner nodes seen, the test makes 1",
+                            reference.internal_overflows));
+
+    // verify every child
+    verify_sweep(OVERFLOW_PARENT * 128, OVERFLOW_LEAVES - OVERFLOW_PARENT * 128, "overflow sweep of L1 node 8");
+    verify_sweep(10, 2, "overflow sweep of leaves 10 and 11");
+  endtask
+
+  // corrupt one node line
+  function line_t tampered_line(input line_t line, input int kind, input address_t other);
+    line_t changed;
+    changed = line;
+    case (kind)
+      0: changed[17] = ~changed[17];
+      1: changed[300] = ~changed[300];
+      2: changed[70] = ~changed[70];
+      default: changed = memory_read(other);
+    endcase
+    return changed;
+  endfunction
+
+  function void send_leaves(input longint leaves [$]);
+    foreach (leaves[index]) begin
+      send_leaf(leaves[index], int'($urandom_range(127)), 1'b1);
+      send_leaf(leaves[index], int'($urandom_range(127)), 1'b0);
+    end
+  endfunction
+
+  // tamper run
+  task automatic test_tamper();
+    line_t original;
+    line_t replayed;
+    line_t newest;
+    line_t first_line;
+    address_t node;
+    longint victims [$];
+    longint others [$];
+    setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "tamper");
+    first_line = memory_read(node_of(0, 2));
+
+    // DR-03 tamper level 3
+    node = node_of(3, 0);
+    original = memory_read(node);
+    memory_write(node, tampered_line(original, 0, '0));
+    reference.poison(3, 0);
+    victims = '{5, 600, 1000, 1001};
+    send_leaves(victims);
+    wait_quiet(20000, "tamper level 3");
+    $display("tamper: level 3 done at cycle %0d, %0d fails", cycle, fail_completions);
+
+    // DR-03 tamper level 2
+    memory_write(node, original);
+    reference.cure(3, 0);
+    node = node_of(2, 0);
+    original = memory_read(node);
+    memory_write(node, tampered_line(original, 1, '0));
+    reference.poison(2, 0);
+    send_leaves(victims);
+    wait_quiet(20000, "tamper level 2");
+    $display("tamper: level 2 done at cycle %0d, %0d fails", cycle, fail_completions);
+
+    // DR-03 tamper level 1
+    memory_write(node, original);
+    reference.cure(2, 0);
+    node = node_of(1, 5);
+    original = memory_read(node);
+    memory_write(node, tampered_line(original, 2, '0));
+    reference.poison(1, 5);
+    victims = '{640, 641, 700};
+    others = '{10, 11, 300};
+    send_leaves(victims);
+    send_leaves(others);
+    wait_quiet(20000, "tamper level 1");
+    $display("tamper: level 1 done at cycle %0d, %0d fails", cycle, fail_completions);
+
+    // DR-03 tamper level 0
+    memory_write(node, original);
+    reference.cure(1, 5);
+    node = node_of(0, 900);
+    original = memory_read(node);
+    memory_write(node, tampered_line(original, 3, node_of(0, 901)));
+    reference.poison(0, 900);
+    victims = '{900};
+    others = '{640, 12, 901, 902};
+    send_leaves(victims);
+    send_leaves(others);
+    wait_quiet(20000, "tamper level 0");
+    memory_write(node, original);
+    reference.cure(0, 900);
+
+    // send traffic that must complete
+    victims = '{900, 5, 600, 1000, 640, 700};
+    send_leaves(victims);
+    random_traffic(100, LARGE_LEAVES, 30);
+    wait_quiet(40000, "tamper recovery");
+    $display("tamper: recovery traffic done at cycle %0d, %0d fails", cycle, fail_completions);
+
+    // DR-05 replay after an update
+    node = node_of(0, 300);
+    replayed = memory_read(node);
+    victims = '{300};
+    evict_leaves(victims, "tamper replay eviction");
+    wait_quiet(20000, "tamper replay eviction");
+    newest = memory_read(node);
+    memory_write(node, replayed);
+    reference.poison(0, 300);
+    send_leaves(victims);
+    wait_quiet(20000, "tamper replay after update");
+    memory_write(node, newest);
+    reference.cure(0, 300);
+    send_leaves(victims);
+    wait_quiet(20000, "tamper replay restored");
+    $display("tamper: replay after update done at cycle %0d", cycle);
+
+    // DR-05 replay after a core reset
+    replayed = memory_read(node_of(0, 0));
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("tamper core reset");
+    victims = '{0, 2};
+    send_leaves(victims);
+    wait_requests(2000, "tamper requests after core reset");
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(300);
+    expect_register(REG_STATUS, 32'h0, "tamper INIT with keys cleared by the core reset", 32'h3);
+    write_region(SMALL_REGION_BASE, 8 * 128, TREE_BASE);
+    write_random_keys();
+    initialize("tamper re-INIT");
+    memory_write(node_of(0, 0), replayed);
+    memory_write(node_of(0, 2), first_line);
+    reference.poison(0, 0);
+    reference.poison(0, 2);
+    send_leaves(victims);
+    wait_quiet(20000, "tamper replay after core reset");
+    $display("tamper: replay after core reset done at cycle %0d", cycle);
+
+    // restore both lines as INIT wrote them
+    for (longint leaf = 0; leaf < 3; leaf += 2) begin
+      original = '0;
+      original[63:0] = reference.mac(original, node_of(0, leaf), '0);
+      memory_write(node_of(0, leaf), original);
+      reference.cure(0, leaf);
+    end
+    send_leaves(victims);
+    random_traffic(60, 8, 40);
+    wait_quiet(20000, "tamper final traffic");
+  endtask
+
+  // hold credits and fills in bursts
+  task automatic toggle_holds(input int cycles);
+    int elapsed;
+    int span;
+    elapsed = 0;
+    while (elapsed < cycles) begin
+      span = int'($urandom_range(150, 20));
+      u_memory.hold_fetch_credits = $urandom_range(2) == 0;
+      u_memory.hold_writeback_credits = $urandom_range(2) == 0;
+      u_memory.hold_fills = $urandom_range(2) == 0;
+      wait_cycles(span);
+      elapsed += span;
+    end
+    u_memory.hold_fetch_credits = 1'b0;
+    u_memory.hold_writeback_credits = 1'b0;
+    u_memory.hold_fills = 1'b0;
+  endtask
+
+  function void colliding_traffic(input int count, input int update_percent);
+    for (int index = 0; index < count; index++)
+      send_leaf(longint'($urandom_range(15)) * 7 + 256 * longint'($urandom_range(4)), int'($urandom_range(127)),
+                $urandom_range(99) < update_percent);
+  endfunction
+
+  // credits run
+  task automatic test_credits();
+    setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "credits");
+
+    // slow memory and credits
+    u_memory.set_profile(60, 120, 30, 80, 0);
+    colliding_traffic(150, 40);
+    wait_quiet(60000, "credits slow");
+    $display("credits: slow memory done at cycle %0d", cycle);
+
+    // hold credits and fills in bursts
+    u_memory.set_profile(2, 10, 1, 4, 0);
+    fork
+      toggle_holds(4000);
+    join_none
+    colliding_traffic(300, 40);
+    wait_cycles(4000);
+    wait_quiet(60000, "credits bursty");
+    $display("credits: bursty credits done at cycle %0d", cycle);
+
+    // back-pressure on read return
+    u_memory.set_profile(4, 20, 2, 10, 80);
+    colliding_traffic(150, 40);
+    wait_quiet(60000, "credits fill gaps");
+
+    // return credits one at a time
+    u_memory.set_profile(4, 20, 150, 200, 0);
+    colliding_traffic(80, 50);
+    wait_quiet(60000, "credits one at a time");
+    $display("credits: credit starvation done at cycle %0d", cycle);
+
+    u_memory.set_profile(8, 30, 2, 12, 0);
+    for (int leaf = 0; leaf < 16; leaf++)
+      for (int mate = 0; mate < 5; mate++)
+        send_leaf(longint'(leaf) * 7 + 256 * mate, int'($urandom_range(127)), 1'b0);
+    wait_quiet(60000, "credits sweep");
+  endtask
+
+  // read-back masks
+  function logic [31:0] read_mask(input logic [11:0] address);
+    case (address)
+      REG_REGION_BASE_HI, REG_REGION_SIZE_HI, REG_TREE_BASE_HI: return 32'h0000_0001;
+      REG_REGION_SIZE_LO: return 32'hFFFF_FF80;
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  function logic [31:0] shadow_read(input logic [11:0] address);
+    case (address)
+      REG_REGION_BASE_LO: return shadow_region_base_lo;
+      REG_REGION_BASE_HI: return shadow_region_base_hi & read_mask(address);
+      REG_REGION_SIZE_LO: return shadow_region_size_lo & read_mask(address);
+      REG_REGION_SIZE_HI: return shadow_region_size_hi & read_mask(address);
+      REG_TREE_BASE_LO: return shadow_tree_base_lo;
+      REG_TREE_BASE_HI: return shadow_tree_base_hi & read_mask(address);
+      default: return '0;
+    endcase
+  endfunction
+
+  task automatic check_read_write_registers(input string what);
+    logic [11:0] registers [6];
+    registers = '{REG_REGION_BASE_LO, REG_REGION_BASE_HI, REG_REGION_SIZE_LO, REG_REGION_SIZE_HI, REG_TREE_BASE_LO,
+                  REG_TREE_BASE_HI};
+    foreach (registers[index])
+      expect_register(registers[index], shadow_read(registers[index]), what);
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    expect_register(REG_VERIFY_COUNT, 32'(verify_completions), {what, " VERIFY_COUNT"});
+    expect_register(REG_UPDATE_COUNT, 32'(update_completions), {what, " UPDATE_COUNT"});
+    register_read(REG_MISS_COUNT, value);
+    if (value != 32'(fetch_count) && value != 32'(node_fetch_count))
+      bench_error($sformatf("%s: MISS_COUNT %0d, expected %0d fetches (%0d of nodes)", what, value, fetch_count,
+                            node_fetch_count));
+    expect_register(REG_FAIL_COUNT, 32'(fail_completions), {what, " FAIL_COUNT"});
+    expect_register(REG_TRANSITION_COUNT, 32'(reference.transitions + reference.internal_transitions),
+                    {what, " TRANSITION_COUNT"});
+    expect_register(REG_OVERFLOW_COUNT, 32'(reference.overflows + reference.internal_overflows),
+                    {what, " OVERFLOW_COUNT"});
+  endtask
+
+  // axi run
+  task automatic test_axi();
+    logic [11:0] registers [6];
+    logic [11:0] unmapped [10];
+    logic [31:0] value;
+    registers = '{REG_REGION_BASE_LO, REG_REGION_BASE_HI, REG_REGION_SIZE_LO, REG_REGION_SIZE_HI, REG_TREE_BASE_LO,
+                  REG_TREE_BASE_HI};
+    unmapped = '{12'h00C, 12'h028, 12'h02C, 12'h038, 12'h03C, 12'h068, 12'h06C, 12'h100, 12'h800, 12'hFFC};
+
+    // check identity and reset values
+    expect_register(REG_ID, ID_VALUE, "axi ID");
+    expect_register(REG_STATUS, 32'h0, "axi STATUS after reset");
+    check_read_write_registers("axi reset values");
+    expect_register(REG_CTRL, 32'h0, "axi CTRL reads 0");
+    for (int word = 0; word < 2; word++)
+      expect_register(REG_KEY_HASH_0 + 12'(4 * word), 32'h0, "axi KEY_HASH after reset");
+    for (int word = 0; word < 4; word++)
+      expect_register(REG_KEY_CIPHER_0 + 12'(4 * word), 32'h0, "axi KEY_CIPHER after reset");
+    check_counters("axi counters after reset");
+
+    // write and read back
+    foreach (registers[index]) begin
+      register_write(registers[index], 32'hFFFF_FFFF);
+      expect_register(registers[index], shadow_read(registers[index]), "axi all ones");
+      register_write(registers[index], $urandom);
+      expect_register(registers[index], shadow_read(registers[index]), "axi random value");
+    end
+
+    // byte strobes
+    register_write(REG_REGION_BASE_LO, 32'h1122_3344);
+    register_write(REG_REGION_BASE_LO, 32'hAABB_CCDD, 4'b0101);
+    expect_register(REG_REGION_BASE_LO, 32'h11BB_33DD, "axi wstrb 0101");
+    register_write(REG_REGION_BASE_LO, 32'h5566_7788, 4'b0000);
+    expect_register(REG_REGION_BASE_LO, 32'h11BB_33DD, "axi wstrb 0000");
+    register_write(REG_TREE_BASE_LO, 32'hCAFE_F00D, 4'b1000);
+    expect_register(REG_TREE_BASE_LO, shadow_tree_base_lo, "axi wstrb 1000");
+    register_write(REG_REGION_SIZE_LO, 32'hFFFF_FFFF, 4'b0001);
+    expect_register(REG_REGION_SIZE_LO, shadow_region_size_lo & 32'hFFFF_FF80, "axi wstrb on REGION_SIZE_LO");
+
+    // ignore address bits [1:0]
+    register_write(REG_TREE_BASE_LO + 12'h3, 32'h0F1E_2D3C);
+    expect_register(REG_TREE_BASE_LO + 12'h1, 32'h0F1E_2D3C, "axi unaligned address");
+    $display("axi: read-write registers and strobes done at cycle %0d", cycle);
+
+    // check unmapped words
+    foreach (unmapped[index]) begin
+      register_read(unmapped[index], value, RESPONSE_SLVERR);
+      if (value != 32'h0)
+        bench_error($sformatf("axi: unmapped read of %h returns %h, expected 0", unmapped[index], value));
+      register_write(unmapped[index], $urandom, 4'hF, RESPONSE_SLVERR);
+    end
+    check_read_write_registers("axi after unmapped writes");
+
+    // write read-only words
+    register_write(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "axi ID after a write");
+    register_write(REG_VERIFY_COUNT, 32'h1234);
+    expect_register(REG_VERIFY_COUNT, 32'h0, "axi VERIFY_COUNT after a write");
+    register_write(REG_STATUS, 32'h1F);
+    expect_register(REG_STATUS, 32'h0, "axi STATUS after a write");
+
+    // DR-27 check key validity by byte
+    register_write(REG_KEY_HASH_0, $urandom);
+    expect_register(REG_STATUS, 32'h0, "axi STATUS after half the hash key");
+    register_write(REG_KEY_HASH_0 + 12'h4, $urandom, 4'b0110);
+    expect_register(REG_STATUS, 32'h0, "axi STATUS after two more bytes of the hash key");
+    register_write(REG_KEY_HASH_0 + 12'h4, $urandom, 4'b1001);
+    expect_register(REG_STATUS, expected_status_keys(), "axi STATUS after the hash key");
+    for (int word = 0; word < 3; word++)
+      register_write(REG_KEY_CIPHER_0 + 12'(4 * word), $urandom);
+    expect_register(REG_STATUS, expected_status_keys(), "axi STATUS after three cipher words");
+    register_write(REG_KEY_CIPHER_0 + 12'hC, $urandom);
+    expect_register(REG_STATUS, expected_status_keys(), "axi STATUS after the cipher key");
+    register_write(REG_KEY_HASH_0, $urandom);
+    expect_register(REG_STATUS, expected_status_keys(), "axi STATUS after a key word is rewritten");
+    for (int word = 0; word < 2; word++)
+      expect_register(REG_KEY_HASH_0 + 12'(4 * word), 32'h0, "axi KEY_HASH reads 0");
+    for (int word = 0; word < 4; word++)
+      expect_register(REG_KEY_CIPHER_0 + 12'(4 * word), 32'h0, "axi KEY_CIPHER reads 0");
+    $display("axi: SLVERR and key-valid rules done at cycle %0d", cycle);
+
+    // try INIT without both keys
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("axi core reset");
+    write_region(SMALL_REGION_BASE, 256 * 128, TREE_BASE);
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(200);
+    expect_register(REG_STATUS, 32'h0, "axi INIT without keys");
+    for (int word = 0; word < 2; word++)
+      register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(200);
+    expect_register(REG_STATUS, expected_status_keys(), "axi INIT with the hash key only");
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("axi core reset");
+    for (int word = 0; word < 4; word++)
+      register_write(REG_KEY_CIPHER_0 + 12'(4 * word), $urandom);
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(200);
+    expect_register(REG_STATUS, expected_status_keys(), "axi INIT with the cipher key only");
+
+    // write CTRL without strobes
+    for (int word = 0; word < 2; word++)
+      register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
+    register_write(REG_CTRL, 32'h1, 4'b0000);
+    wait_cycles(200);
+    expect_register(REG_STATUS, expected_status_keys(), "axi CTRL write without strobes");
+
+    // start INIT and try a second
+    reference.set_region(shadow_region_base(), shadow_region_size(), shadow_tree_base());
+    reference.set_keys(shadow_hash_key(), shadow_cipher_key());
+    reference.start_init();
+    register_write(REG_CTRL, 32'h1);
+    hash_bytes_written = '0;
+    cipher_bytes_written = '0;
+    expect_register(REG_STATUS, 32'(1) << STATUS_INIT_BUSY, "axi STATUS while initializing");
+    send_leaf(0, 1, 1'b1);
+    send_leaf(5, 2, 1'b0);
+    wait_requests(20000, "axi requests while INIT runs");
+    write_random_keys();
+    register_write(REG_CTRL, 32'h1);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        register_read(REG_STATUS, value);
+        polls++;
+      end while (!value[STATUS_ENABLED] && polls < 1000);
+      begin
+        string message;
+        message = reference.finish_init();
+        if (message != "")
+          bench_error({"axi INIT: ", message});
+      end
+    end
+    expect_register(REG_STATUS, expected_status_keys() | 32'h1, "axi STATUS after INIT");
+    $display("axi: INIT rules done at cycle %0d", cycle);
+
+    // try INIT and region writes while enabled
+    register_write(REG_CTRL, 32'h1);
+    register_write(REG_REGION_BASE_LO, SMALL_REGION_BASE[31:0] + 32'h1_0000);
+    wait_cycles(300);
+    expect_register(REG_STATUS, expected_status_keys() | 32'h1, "axi INIT while enabled");
+    send_leaf(0, 0, 1'b0);
+    send_leaf(255, 127, 1'b1);
+    send(SMALL_REGION_BASE + 33'h1_0000 + 33'(256 * 128), 1'b0);
+    wait_quiet(5000, "axi region copy");
+
+    // check the event counters
+    random_traffic(200, 256, 40);
+    for (int step = 0; step < 8; step++)
+      send_leaf(7, 9, 1'b1);
+    send(SMALL_REGION_BASE - 33'd1, 1'b1);
+    send(SMALL_REGION_BASE - 33'd2, 1'b0);
+    wait_quiet(20000, "axi counter traffic");
+    check_counters("axi counters");
+
+    // overflow a leaf by count
+    for (int step = 0; step < 4; step++)
+      send_leaf(7, 9, 1'b1);
+    for (int slot = 20; slot < 51; slot++)
+      send_leaf(7, slot, 1'b1);
+    send_leaf(7, 51, 1'b1);
+    wait_quiet(20000, "axi overflow");
+    check_counters("axi counters after an overflow");
+    $display("axi: counters done at cycle %0d", cycle);
+
+    // check a core reset from the registers
+    fork
+      pulse_core_reset(80);
+    join_none
+    wait_cycles(8);
+    expect_register(REG_STATUS, 32'h10, "axi STATUS in a core reset", 32'h10);
+    for (int word = 0; word < 2; word++)
+      register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
+    hash_bytes_written = '0;
+    wait_cycles(80);
+    wait_core_ready("axi core reset");
+    expect_register(REG_STATUS, 32'h0, "axi STATUS after a core reset");
+    check_counters("axi counters after a core reset");
+    check_read_write_registers("axi registers after a core reset");
+  endtask
+
+  // reset_core run
+  task automatic test_reset_core();
+    int waited;
+    setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_core");
+
+    // DR-04 reset the core with fetches out
+    random_traffic(300, 64, 40);
+    waited = 0;
+    while (u_memory.reads.size() == 0 && waited < 2000) begin
+      @(core_sampled);
+      waited++;
+    end
+    pulse_core_reset(CORE_RESET_CYCLES);
+    $display("reset_core: core reset with %0d requests queued at cycle %0d", request_queue.size(), cycle);
+    wait_requests(20000, "reset_core requests after the reset");
+    wait_core_ready("reset_core");
+    expect_register(REG_STATUS, 32'h0, "reset_core STATUS after a core reset");
+    check_read_write_registers("reset_core region registers kept");
+    check_counters("reset_core counters after the reset");
+
+    // stay disabled until keys and INIT
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(200);
+    expect_register(REG_STATUS, 32'h0, "reset_core INIT without new keys");
+    random_traffic(20, 64, 50);
+    wait_requests(2000, "reset_core requests while disabled");
+    write_random_keys();
+    initialize("reset_core re-INIT");
+    random_traffic(300, 64, 40);
+    wait_quiet(40000, "reset_core traffic after INIT");
+    $display("reset_core: traffic after re-INIT done at cycle %0d", cycle);
+
+    // reset the core during INIT
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("reset_core");
+    write_random_keys();
+    reference.set_region(shadow_region_base(), shadow_region_size(), shadow_tree_base());
+    reference.set_keys(shadow_hash_key(), shadow_cipher_key());
+    reference.start_init();
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(150);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("reset_core");
+    expect_register(REG_STATUS, 32'h0, "reset_core STATUS after a reset in INIT");
+    write_random_keys();
+    initialize("reset_core INIT after a reset in INIT");
+
+    // reset at random points of traffic
+    for (int trial = 0; trial < 3; trial++) begin
+      random_traffic(200, 64, 40);
+      wait_cycles(int'($urandom_range(400, 30)));
+      pulse_core_reset(CORE_RESET_CYCLES);
+      wait_requests(20000, "reset_core trial");
+      wait_core_ready("reset_core trial");
+      write_random_keys();
+      initialize("reset_core trial re-INIT");
+    end
+    random_traffic(200, 64, 40);
+    wait_quiet(40000, "reset_core final traffic");
+  endtask
+
+  bit background_traffic = 1'b0;
+
+  task automatic run_background_traffic(input longint leaves);
+    while (background_traffic) begin
+      if (request_queue.size() < 8)
+        random_traffic(8, leaves, 40);
+      wait_cycles(4);
+    end
+  endtask
+
+  // reset_axi run
+  task automatic test_reset_axi();
+    logic [31:0] value;
+    setup_region(SMALL_REGION_BASE, 16 * 128, TREE_BASE, "reset_axi");
+    write_random_keys();
+    background_traffic = 1'b1;
+    fork
+      run_background_traffic(16);
+    join_none
+
+    // reset in each cycle of a write
+    for (int offset = 0; offset < 6; offset++) begin
+      fork
+        register_write(REG_TREE_BASE_LO, 32'h1234_5678 + 32'(offset));
+        begin
+          repeat (offset) @(u_axi.drive_point);
+          pulse_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+
+      // access in the first cycle after
+      expect_register(REG_ID, ID_VALUE, "reset_axi first access");
+      expect_register(REG_STATUS, expected_status_keys() | 32'h1, "reset_axi engine and key flags kept");
+      check_read_write_registers("reset_axi registers cleared");
+    end
+    $display("reset_axi: resets in a write transfer done at cycle %0d", cycle);
+
+    // reset in each cycle of a read
+    for (int offset = 0; offset < 4; offset++) begin
+      fork
+        register_read(REG_ID, value);
+        begin
+          repeat (offset) @(u_axi.drive_point);
+          pulse_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      expect_register(REG_STATUS, expected_status_keys() | 32'h1, "reset_axi engine and key flags kept");
+    end
+
+    // hold valids through a reset
+    u_axi.hold_through_reset = 1'b1;
+    fork
+      register_write(REG_REGION_BASE_LO, 32'h0BAD_0BAD);
+      pulse_axi_reset(AXI_RESET_CYCLES);
+    join
+    fork
+      register_read(REG_ID, value);
+      pulse_axi_reset(AXI_RESET_CYCLES);
+    join
+    u_axi.hold_through_reset = 1'b0;
+    check_read_write_registers("reset_axi registers after held valids");
+
+    // try INIT while enabled
+    write_random_keys();
+    register_write(REG_CTRL, 32'h1);
+    wait_cycles(200);
+    expect_register(REG_STATUS, 32'h1, "reset_axi INIT while enabled", 32'h3);
+    background_traffic = 1'b0;
+    wait_quiet(40000, "reset_axi traffic");
+    verify_sweep(0, 16, "reset_axi sweep");
+  endtask
+
+  bit status_loop_stop = 1'b0;
+  bit status_loop_running = 1'b0;
+
+  task automatic run_status_loop();
+    logic [31:0] value;
+    status_loop_running = 1'b1;
+    while (!status_loop_stop)
+      register_read(REG_STATUS, value);
+    status_loop_running = 1'b0;
+  endtask
+
+  // reset_both run
+  task automatic test_reset_both();
+    for (int trial = 0; trial < 3; trial++) begin
+      write_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE);
+      write_random_keys();
+      if (trial == 0) begin
+        reference.set_region(shadow_region_base(), shadow_region_size(), shadow_tree_base());
+        reference.set_keys(shadow_hash_key(), shadow_cipher_key());
+        reference.start_init();
+        register_write(REG_CTRL, 32'h1);
+        wait_cycles(int'($urandom_range(400, 20)));
+      end else begin
+        initialize("reset_both");
+        random_traffic(300, 64, 40);
+        status_loop_stop = 1'b0;
+        fork
+          run_status_loop();
+        join_none
+        wait_cycles(int'($urandom_range(600, 20)));
+      end
+      pulse_both_resets();
+      status_loop_stop = 1'b1;
+      while (status_loop_running)
+        @(core_sampled);
+      $display("reset_both: trial %0d reset at cycle %0d", trial, cycle);
+      wait_requests(20000, "reset_both requests after the reset");
+      wait_core_ready("reset_both");
+      expect_register(REG_ID, ID_VALUE, "reset_both ID");
+      expect_register(REG_STATUS, 32'h0, "reset_both STATUS");
+      check_read_write_registers("reset_both registers cleared");
+      check_counters("reset_both counters");
+      wait_cycles(100);
+    end
+    setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_both");
+    random_traffic(300, 64, 40);
+    wait_quiet(40000, "reset_both final traffic");
+  endtask
+
+  // request the region's edges
+  task automatic check_edges(input address_t base, input address_t size, input string what);
+    address_t lines [6];
+    lines = '{base, base + size - 33'd1, base - 33'd1, base + size, base + 33'd127, base + 33'd128};
+    foreach (lines[index]) begin
+      send(lines[index], 1'b0);
+      send(lines[index], 1'b1);
+      send(lines[index], 1'b0);
+    end
+    wait_quiet(20000, what);
+    $display("%s: edges done at cycle %0d, %0d fails", what, cycle, fail_completions);
+  endtask
+
+  // region run
+  task automatic test_region();
+    // request with the engine disabled
+    send(SMALL_REGION_BASE, 1'b0);
+    send(SMALL_REGION_BASE, 1'b1);
+    send(33'h0, 1'b1);
+    wait_requests(2000, "region before INIT");
+
+    // use an unaligned base
+    setup_region(33'h1_2345_6781, 4 * 128, 33'h0_0000_0100, "region unaligned");
+    check_edges(33'h1_2345_6781, 4 * 128, "region unaligned");
+
+    // end the region at the top
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("region");
+    send(33'h1_FFFF_FE00, 1'b0);
+    setup_region(33'h1_FFFF_FE00, 4 * 128, 33'h0_4000_0000, "region top");
+    check_edges(33'h1_FFFF_FE00, 4 * 128, "region top");
+
+    // start the region at 0
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("region");
+    setup_region(33'h0, 4 * 128, 33'h1_0000_0000, "region zero");
+    check_edges(33'h0, 4 * 128, "region zero");
+
+    // wrap the tree addresses
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("region");
+    setup_region(33'h1000, 8 * 128, 33'h1_FFFF_FFFB, "region wrapping tree");
+    check_edges(33'h1000, 8 * 128, "region wrapping tree");
+    random_traffic(100, 8, 50);
+    wait_quiet(20000, "region wrapping tree traffic");
+
+    // request after a core reset
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("region");
+    send(33'h1000, 1'b0);
+    send(33'h1000, 1'b1);
+    wait_requests(2000, "region after a core reset");
+  endtask
+
+  // Give each run its own process, which keeps every compiled process small.
+  event start_run;
+  string run_names [12] = '{"workload", "miss", "evict", "format", "overflow", "tamper", "credits", "axi", "reset_core",
+                            "reset_axi", "reset_both", "region"};
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    release_ids();
+    check_prince_vectors();
+    if (!(test_name inside {run_names})) begin
+      bench_error($sformatf("unknown test %s", test_name));
+      finish_requested = 1'b1;
+    end
+
+    // assert both resets from time 0
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
+    @(u_axi.drive_point);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_core_ready("reset");
+    $display("%s: out of reset at cycle %0d", test_name, cycle);
+    -> start_run;
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "miss") begin
+      test_miss();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "evict") begin
+      test_evict();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "format") begin
+      test_format();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "overflow") begin
+      test_overflow();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "tamper") begin
+      test_tamper();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "credits") begin
+      test_credits();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "axi") begin
+      test_axi();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_axi") begin
+      test_reset_axi();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "region") begin
+      test_region();
+      finish_requested = 1'b1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,45 @@
+#!/bin/sh
+# Build the top-level testbench once and run every bench run
+set -u
+cd "$(dirname "$0")/.."
+
+build=build/bench/run
+period=1.111
+runs="workload miss evict format overflow tamper credits axi reset_core reset_axi reset_both region"
+mkdir -p "$build"
+
+# build as the sign-off bench check does, with unknown start values
+echo "building the bench in $build"
+rtl="rtl/koala_pkg.sv $(ls rtl/*.sv | grep -v '/koala_pkg.sv$')"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --x-initial unique --x-assign unique --top-module koala_tb -Mdir "$build/obj" \
+    $rtl rtl/macros/*.sv tb/models/*.sv tb/*.sv > "$build/build.log" 2>&1; then
+  echo "the bench does not build, see $build/build.log"
+  exit 1
+fi
+
+# run each, judged by its last line before the simulator's own report
+passed=0
+failed=0
+for run in $runs; do
+  log="$build/$run.log"
+  start=$(date +%s.%N)
+  "$build/obj/Vkoala_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | grep -v '^FIGURE ' | grep -v '^ *$' | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
+    passed=$((passed + 1))
+    verdict=pass
+  else
+    failed=$((failed + 1))
+    verdict=FAIL
+  fi
+  printf '%-11s %s in %.1f s' "$run" "$verdict" "$seconds"
+  grep '^FIGURE ' "$log" | tr '\n' ' ' | sed 's/^/  /'
+  echo
+  if [ "$verdict" = FAIL ]; then
+    grep -m 1 '^ERROR' "$log" | cut -c 1-200 | sed 's/^/            /'
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
