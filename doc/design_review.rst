@@ -290,3 +290,91 @@ are not yet in the design and stand in the specification's open items.
        MACed under the new counter, written back, and its parent update is
        dropped, so the node's minor for it stays 0.
      - bench run ``overflow`` (a child in the writeback station)
+
+Findings of the protocol models
+-------------------------------
+
+The Murphi models of ``doc/protocol_model.rst`` found these cases. Each has
+its cycle-by-cycle counterexample there. Rows marked open are rules that the
+RTL does not yet follow, or follows only in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PM-1
+     - After a leaf overflow, the engine's re-MAC writeback of a protected
+       line was overtaken by the channel's newer write of it, and the line
+       then failed every check.
+     - serious
+     - Open, with DR-22. The memory side must apply the channel's write after
+       any engine writeback of that line sent before the counter was
+       returned.
+     - message model (rule left out)
+   * - PM-2
+     - A walk read its parent counter just before a station victim's parent
+       update raised it; the victim left and the walk's fetch failed with
+       nothing tampered.
+     - serious
+     - Stated in the specification; no directed test yet shows that the RTL
+       follows it. A miss takes the line from the station when its pending entry is made,
+       without a parent lookup (the sequencer checks the station before every
+       fetch).
+     - message model; bench run ``evict``
+   * - PM-3
+     - A line answered from the station left two trusted copies.
+     - serious
+     - Open in part. The station must give up its copy and discard a parent
+       update already issued for it.
+     - message model
+   * - PM-4
+     - A station victim's parent missed, and the parent's install waited for
+       station room that waited on that parent. Clean-way installs first did
+       not help.
+     - serious
+     - Open, with DR-14. Planned: a checked line that cannot be installed is
+       dropped and looked up again, or applies the queued parent updates
+       itself and moves to the station.
+     - message model (long run)
+   * - PM-5
+     - A miss answered after the install was issued was left out of the first
+       replay's count when that replay went before the install's answer.
+     - serious
+     - Stated in the specification; no directed test yet shows that the RTL
+       follows it. The first replay waits for the install's answer.
+     - pipeline model; bench run ``miss``
+   * - PM-6
+     - A request in cycle 3 in the same cycle as a blocking update's cycle 7
+       slipped through and read during the repack.
+     - serious
+     - Stated in the specification; no directed test yet shows that the RTL
+       follows it. Joins for a new block include the request in cycle 3.
+     - pipeline model; bank unit test
+   * - PM-7
+     - A replay turned into a join by a block, or by a missing register or
+       overflow permission, did not break the round, and a later replay
+       overtook it.
+     - serious
+     - Stated in the specification; no directed test yet shows that the RTL
+       follows it. Every replay answered join breaks its round.
+     - pipeline model; bank unit test
+   * - PM-8
+     - Two updates and a verify of the first node on consecutive slots: the
+       verify answered the old counter, or found no line.
+     - serious
+     - Stated in the specification; no directed test yet shows that the RTL
+       follows it. A clean register is not displaced while a request to its node is in
+       cycles 3 to 7.
+     - pipeline model; bench run ``format``
+   * - PM-9
+     - With ways in update registers never victims, an install could wait for
+       ever when no further update came to the bank.
+     - serious
+     - Open. Planned: only a register that has not written back protects its
+       way, and evicting the way frees a clean register.
+     - pipeline model
