@@ -10,7 +10,6 @@
     "rtl/koala_clock_gate.sv",
     "rtl/koala_fill_station.sv",
     "rtl/koala_format_count.sv",
-    "rtl/koala_format_decode.sv",
     "rtl/koala_gf64_hash.sv",
     "rtl/koala_mac.sv",
     "rtl/koala_mac_input.sv",

@@ -5,12 +5,11 @@
     "rtl/koala_sram_data.sv",
     "rtl/koala_sram_tag.sv",
     "rtl/koala_clock_gate.sv",
-    "rtl/koala_sync.sv",
     "rtl/koala_bank.sv",
     "rtl/koala_bank_holds.sv",
     "rtl/koala_bank_lookup.sv",
     "rtl/koala_bank_store.sv",
-    "rtl/koala_format_decode.sv",
+    "rtl/koala_format_count.sv",
     "rtl/koala_minor_update.sv",
     "rtl/koala_repack.sv"
   ],
@@ -32,7 +31,6 @@
       "rtl/koala_pkg.sv",
       "rtl/koala_axi_regs.sv",
       "rtl/koala_fill_station.sv",
-      "rtl/koala_format_count.sv",
       "rtl/koala_gf64_hash.sv",
       "rtl/koala_mac.sv",
       "rtl/koala_mac_input.sv",
@@ -44,6 +42,7 @@
       "rtl/koala_seq_init.sv",
       "rtl/koala_seq_overflow.sv",
       "rtl/koala_sequencer.sv",
+      "rtl/koala_sync.sv",
       "rtl/koala_writeback_station.sv",
       "tb/koala_tb_pkg.sv",
       "tb/koala_tb_reference_pkg.sv",

@@ -2,10 +2,7 @@
   "top": "koala_mac",
   "files": [
     "rtl/koala_pkg.sv",
-    "rtl/koala_sram_data.sv",
-    "rtl/koala_sram_tag.sv",
     "rtl/koala_clock_gate.sv",
-    "rtl/koala_sync.sv",
     "rtl/koala_gf64_hash.sv",
     "rtl/koala_mac.sv",
     "rtl/koala_mac_input.sv",
@@ -34,7 +31,6 @@
       "rtl/koala_bank_store.sv",
       "rtl/koala_fill_station.sv",
       "rtl/koala_format_count.sv",
-      "rtl/koala_format_decode.sv",
       "rtl/koala_mie.sv",
       "rtl/koala_minor_update.sv",
       "rtl/koala_repack.sv",
@@ -44,6 +40,9 @@
       "rtl/koala_seq_init.sv",
       "rtl/koala_seq_overflow.sv",
       "rtl/koala_sequencer.sv",
+      "rtl/koala_sram_data.sv",
+      "rtl/koala_sram_tag.sv",
+      "rtl/koala_sync.sv",
       "rtl/koala_writeback_station.sv",
       "tb/koala_tb_pkg.sv",
       "tb/koala_tb_reference_pkg.sv",

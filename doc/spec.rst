@@ -127,7 +127,8 @@ bank   ``koala_bank_lookup``        tag SRAMs, way compare, per-way state (valid
                                     dirty, pin, hold count, block), PLRU, victim choice
 bank   ``koala_bank_store``         data SRAMs, line register, two update registers,
                                     fill install and victim read-out
-bank   ``koala_format_decode``      extracts one minor in any format (two stages)
+bank   ``koala_format_count``       counts the nonzero minors below a slot, for the
+                                    zero-compressed rank (cycles 5 and 6)
 bank   ``koala_minor_update``       increments one minor in place, flags a transition
                                     or overflow
 bank   ``koala_repack``             re-encodes a line in the densest format,

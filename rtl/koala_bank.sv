@@ -102,7 +102,6 @@ module koala_bank #(
   logic        s7_valid;
   request_t    s7;
   lookup_t     s7_lookup;
-  logic [1:0]  s7_correction;
   logic [55:0] s7_major;
 
   logic        s8_valid;
@@ -259,15 +258,25 @@ module koala_bank #(
 
   // cycle 7, holds, update loop and repack
 
-  logic [7:0]   decoded_minor;
-  logic [7:0]   decoded_count;
+  logic [383:0] field_q;
+  logic         field_base_delta;
+  logic         field_zero_compressed;
+  logic [7:0][4:0] partial_q;
+  logic [15:0][3:0] nonzero_partial_q;
+  logic [1:0][391:0] register_lines;
+  logic         from_field;
+  logic         from_register;
+  logic         rebase_pending_read;
+  logic [6:0]   rebase_slot_read;
+  logic [7:0]   first_count;
+  logic         loop_full;
   logic         loop_hit;
   logic         loop_owned;
   logic         loop_register;
   logic [511:0] loop_line;
   logic [7:0]   loop_nonzero;
   logic         loop_write;
-  logic [511:0] loop_next;
+  logic [391:0] loop_next;
   logic [7:0]   loop_next_nonzero;
   logic         victim_load;
   logic         register_available;
@@ -301,7 +310,7 @@ module koala_bank #(
   logic         broken;
   logic         hold_join;
 
-  logic [7:0]   register_minor;
+  logic [7:0]   minor;
   logic [7:0]   next_minor;
   logic [383:0] next_field;
   logic         fits;
@@ -310,7 +319,6 @@ module koala_bank #(
   logic         overflow;
   logic         insertion;
   logic         became_nonzero;
-  logic [5:0]   rank;
 
   logic         wants_update;
   logic         usable;
@@ -325,11 +333,14 @@ module koala_bank #(
   logic         apply_overflow;
   logic         hold_update;
   logic [5:0]   hold_count;
+  logic [5:0]   count_joined;
+  logic [5:0]   count_served;
+  logic         hold_held;
   logic         hold_broken;
   logic         insert_event;
 
   logic [55:0]  major;
-  logic [7:0]   verify_minor;
+  logic [63:0]  counter;
 
   koala_bank_store u_store (
     .clk                  (clk),
@@ -358,8 +369,16 @@ module koala_bank #(
     .install_set          (s5.set),
     .install_way          (s5_lookup.way),
     .line_data            (line_data),
+    .five_loads           (s5_valid && s5_lookup.loads),
+    .five_set             (s5.set),
+    .five_way             (s5_lookup.way),
     .decode_advance       (s5_data || s5_victim_read),
     .decode_slot          (s5.minor),
+    .field_q              (field_q),
+    .field_base_delta     (field_base_delta),
+    .field_zero_compressed (field_zero_compressed),
+    .partial_q            (partial_q),
+    .nonzero_partial_q    (nonzero_partial_q),
     .load                 (s6_valid && s6_lookup.loads),
     .load_register        (s6_lookup.update_register),
     .load_set             (s6.set),
@@ -371,18 +390,25 @@ module koala_bank #(
                            s6_lookup.victim_held),
     .six_victim_register  (s6_lookup.victim_register),
     .line_major           (line_major),
-    .decoded_minor        (decoded_minor),
-    .decoded_count        (decoded_count),
+    .register_lines       (register_lines),
+    .from_field           (from_field),
+    .from_register        (from_register),
+    .rebase_pending_read  (rebase_pending_read),
+    .rebase_slot_read     (rebase_slot_read),
+    .first_count          (first_count),
     .loop_hit             (loop_hit),
     .loop_owned           (loop_owned),
     .loop_register        (loop_register),
     .loop_line            (loop_line),
+    .loop_full            (loop_full),
     .loop_nonzero         (loop_nonzero),
     .loop_first           (s7_lookup.loads),
     .victim_from_register (s7_valid && s7_lookup.install_ok && s7_lookup.victim &&
                            s7_lookup.victim_held),
     .loop_write           (loop_write),
     .loop_next            (loop_next),
+    .rebase               (apply_overflow),
+    .rebase_slot          (s7.minor),
     .loop_next_nonzero    (loop_next_nonzero),
     .repack_start         (repack_start),
     .victim_load          (victim_load),
@@ -402,9 +428,6 @@ module koala_bank #(
   always_ff @(posedge clk) begin
     s6_correction <= 2'(insert_event && s5.set == s7.set && s5_lookup.way == s7_lookup.way &&
                         s7.minor < s5.minor);
-    s7_correction <= s6_correction +
-                     2'(insert_event && s6.set == s7.set && s6_lookup.way == s7_lookup.way &&
-                        s7.minor < s6.minor);
     s7_major <= line_major;
   end
 
@@ -424,6 +447,8 @@ module koala_bank #(
     .query_set          (s3.set),
     .held_ways          (held_ways),
     .room               (hold_room),
+    .next_set           (s6.set),
+    .next_way           (s6_lookup.way),
     .lookup_set         (s7.set),
     .lookup_way         (s7_lookup.way),
     .found              (found),
@@ -433,6 +458,7 @@ module koala_bank #(
     .update             (hold_update),
     .update_tag         (s7.tag),
     .update_count       (hold_count),
+    .update_held        (hold_held),
     .update_broken      (hold_broken),
     .set_transition     (apply_transition),
     .set_overflow       (apply_overflow || overflow_refused),
@@ -453,20 +479,32 @@ module koala_bank #(
   assign first_replay = s7.replay && s7.first;
   assign count = (found ? found_count : 6'd0) + (first_replay ? 6'(s7.joins) : 6'd0);
   assign broken = found && found_broken && !(first_replay && !blocked);
-  assign hold_join = access && (s7.replay ? (blocked || broken) : (count != 6'd0 || blocked));
+  assign hold_join = access && (s7.replay ? (blocked || broken) :
+                                            (blocked || (found && found_count != 6'd0)));
 
   // run the update loop
-  assign rank = decoded_count[5:0] + 6'(s7_correction);
-
   koala_minor_update u_update (
-    .format_tag             (loop_line[127:120]),
-    .minor_field            (loop_line[511:128]),
+    .clk                    (clk),
+    .field                  (field_q),
+    .field_base_delta       (field_base_delta),
+    .field_zero_compressed  (field_zero_compressed),
+    .registers              (register_lines),
+    .from_field             (from_field),
+    .from_register          (from_register),
+    .partial                (partial_q),
+    .nonzero_partial        (nonzero_partial_q),
+    .correction             (s6_correction),
+    .read_slot              (s6.minor),
+    .same_node              (s6.set == s7.set && s6_lookup.way == s7_lookup.way),
+    .rebased                (rebase_pending_read),
+    .rebase_slot            (rebase_slot_read),
     .slot                   (s7.minor),
-    .rank                   (rank),
+    .minor_field            (loop_line[511:128]),
+    .full                   (loop_full),
     .nonzero_count          (loop_nonzero),
     .write                  (apply_fit),
-    .rebase                 (apply_overflow),
-    .minor                  (register_minor),
+    .count                  (first_count),
+    .minor                  (minor),
     .next_minor             (next_minor),
     .next_field             (next_field),
     .fits                   (fits),
@@ -495,27 +533,38 @@ module koala_bank #(
   assign hold_update = s7_valid && (((access || is_release) && s7_lookup.hit) ||
                                     (is_install && s7_lookup.install_ok));
 
+  // choose the new hold count last by the join
+  assign count_joined = s7.replay ? count : count + 6'd1;
+  assign count_served = (s7.replay && count != 6'd0) ? count - 6'd1 : count;
+
+  always_comb begin
+    if (is_install)
+      hold_held = s7.joins != 5'd0;
+    else if (is_release)
+      hold_held = found && found_count != 6'd0;
+    else if (joined)
+      hold_held = count_joined != 6'd0;
+    else
+      hold_held = count_served != 6'd0;
+  end
+
   always_comb begin
     if (is_install)
       hold_count = 6'(s7.joins);
     else if (is_release)
       hold_count = found ? found_count : 6'd0;
     else if (joined)
-      hold_count = s7.replay ? count : count + 6'd1;
-    else if (s7.replay && count != 6'd0)
-      hold_count = count - 6'd1;
+      hold_count = count_joined;
     else
-      hold_count = count;
+      hold_count = count_served;
   end
 
   assign hold_broken = is_install ? 1'b0 : is_release ? (found && found_broken) :
                        (joined && s7.replay) ? 1'b1 : broken;
 
   // write the register and victim
-  assign loop_write = apply_fit || apply_overflow;
-  assign loop_next = apply_overflow ?
-                     {next_field, FORMAT_UNIFORM, loop_line[119:64] + 56'd1, loop_line[63:0]} :
-                     {next_field, loop_line[127:0]};
+  assign loop_write = apply_fit;
+  assign loop_next = {next_field, loop_line[127:120]};
   assign loop_next_nonzero = apply_overflow ? 8'd1 :
                              loop_nonzero + 8'(apply_fit && became_nonzero);
   assign repack_start = apply_transition;
@@ -559,9 +608,11 @@ module koala_bank #(
     settle_entry <= repack_entry;
   end
 
-  // form the response
+  // Form the response. The counter is chosen by the update check alone and cleared unless the
+  // request is served, which keeps the join logic to a single gate.
   assign major = loop_hit ? loop_line[119:64] : s7_major;
-  assign verify_minor = loop_hit ? register_minor : decoded_minor;
+  assign counter = (is_update && overflow) ? {major + 56'd1, 8'd1} :
+                   {major, is_update ? next_minor : minor};
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -593,17 +644,13 @@ module koala_bank #(
     else
       s8_event <= EVENT_NONE;
 
-    if (apply_overflow)
-      s8_counter <= {major + 56'd1, 8'd1};
-    else if (served && is_update)
-      s8_counter <= {major, next_minor};
-    else if (served && is_verify)
-      s8_counter <= {major, verify_minor};
+    if (served && (is_update || is_verify))
+      s8_counter <= counter;
     else
       s8_counter <= '0;
 
     s8_victim_kind <= apply_overflow;
-    s8_victim_tag <= apply_overflow ? s7.tag : s7_lookup.victim_tag;
+    s8_victim_tag <= is_install ? s7_lookup.victim_tag : s7.tag;
   end
 
   // cycle 8, response and victim registers

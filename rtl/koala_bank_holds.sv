@@ -11,6 +11,10 @@ module koala_bank_holds #(
   output logic [3:0]            held_ways,
   output logic                  room,
 
+  // cycle 6, the next lookup
+  input  logic [5:0]            next_set,
+  input  logic [1:0]            next_way,
+
   // lookup and update, cycle 7
   input  logic [5:0]            lookup_set,
   input  logic [1:0]            lookup_way,
@@ -21,6 +25,7 @@ module koala_bank_holds #(
   input  logic                  update,
   input  logic [20:0]           update_tag,
   input  logic [5:0]            update_count,
+  input  logic                  update_held,
   input  logic                  update_broken,
   input  logic                  set_transition,
   input  logic                  set_overflow,
@@ -54,6 +59,11 @@ module koala_bank_holds #(
   logic [ENTRIES-1:0]            wait_repack;
   logic [ENTRIES-1:0]            done_pending;
 
+  logic [ENTRIES-1:0]            node_hits;
+  logic [ENTRIES-1:0]            next_hits;
+  logic [ENTRIES-1:0]            next_hits_q;
+  logic [ENTRIES-1:0]            found_hot;
+  logic [ENTRIES-1:0]            free_hot;
   logic [INDEX_BITS-1:0]         found_index;
   logic                          free_found;
   logic [INDEX_BITS-1:0]         free_index;
@@ -85,31 +95,55 @@ module koala_bank_holds #(
 
   assign room = free_count >= (INDEX_BITS+1)'(INSTALL_RESERVE);
 
-  // look up the node
+  // Compare the next node in cycle 6. An entry taken in this cycle gets the node of this
+  // cycle's lookup.
   always_comb begin
-    found = 1'b0;
-    found_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_valid[e] && entry_set[e] == lookup_set && entry_way[e] == lookup_way) begin
-        found = 1'b1;
-        found_index = INDEX_BITS'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write[e] && !entry_valid[e])
+        next_hits[e] = lookup_set == next_set && lookup_way == next_way;
+      else
+        next_hits[e] = entry_set[e] == next_set && entry_way[e] == next_way;
+    end
+  end
+
+  always_ff @(posedge clk)
+    next_hits_q <= next_hits;
+
+  // look up the node, the lowest entry first
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      node_hits[e] = entry_valid[e] && next_hits_q[e];
+    for (int e = 0; e < ENTRIES; e++) begin
+      found_hot[e] = node_hits[e];
+      free_hot[e] = !entry_valid[e];
+      for (int k = 0; k < e; k++) begin
+        if (node_hits[k])
+          found_hot[e] = 1'b0;
+        if (!entry_valid[k])
+          free_hot[e] = 1'b0;
       end
     end
   end
 
-  assign found_count = entry_count[found_index];
-  assign found_blocked = block_transition[found_index] || block_overflow[found_index] ||
-                         wait_register[found_index] || wait_repack[found_index];
-  assign found_broken = entry_broken[found_index];
+  assign found = |node_hits;
+  assign free_found = !(&entry_valid);
 
   always_comb begin
-    free_found = 1'b0;
+    found_index = '0;
     free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!entry_valid[e]) begin
-        free_found = 1'b1;
-        free_index = INDEX_BITS'(e);
+    found_count = '0;
+    found_blocked = 1'b0;
+    found_broken = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (found_hot[e]) begin
+        found_index = found_index | INDEX_BITS'(e);
+        found_count = found_count | entry_count[e];
+        found_blocked = found_blocked | block_transition[e] | block_overflow[e] |
+                        wait_register[e] | wait_repack[e];
+        found_broken = found_broken | entry_broken[e];
       end
+      if (free_hot[e])
+        free_index = free_index | INDEX_BITS'(e);
     end
   end
 
@@ -130,7 +164,7 @@ module koala_bank_holds #(
   // compute the next entry state
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      write[e] = update && (found || free_found) && update_index == INDEX_BITS'(e);
+      write[e] = update && (found ? found_hot[e] : free_hot[e]);
       next_count[e] = write[e] ? update_count : entry_count[e];
       next_broken[e] = write[e] ? update_broken : entry_broken[e];
       next_transition[e] = (block_transition[e] || (write[e] && set_transition)) &&
@@ -144,7 +178,8 @@ module koala_bank_holds #(
                      (transition_done && transition_index == INDEX_BITS'(e)) ||
                      (wait_register[e] && register_available) ||
                      (wait_repack[e] && repack_idle);
-      next_valid[e] = next_count[e] != 6'd0 || next_transition[e] || next_overflow[e] ||
+      next_valid[e] = (write[e] ? update_held : entry_count[e] != 6'd0) || next_transition[e] ||
+                      next_overflow[e] ||
                       next_wait_register[e] || next_wait_repack[e] || next_done[e];
     end
   end

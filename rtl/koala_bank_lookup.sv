@@ -41,6 +41,17 @@ module koala_bank_lookup (
   logic [1:0][5:0]   pin_set;
   logic [1:0][1:0]   pin_way;
 
+  logic [5:0]        state_set;
+  logic [63:0]       set_hot;
+  logic              install_q;
+  logic [7:0]        install_bit_q;
+  logic              install_dirty_q;
+  logic              install_pin_q;
+  logic              pin_slot_q;
+  logic              mark_q;
+  logic [7:0]        mark_bit_q;
+  logic [3:0]        mark_ways;
+
   logic [3:0][27:0]  tag_read;
   logic              tag_write;
   logic [5:0]        tag_address;
@@ -77,10 +88,35 @@ module koala_bank_lookup (
     );
   end
 
+  // Read the way state through a decoded copy of the set, which keeps the wide selects off
+  // the set register that the other units share.
+  always_ff @(posedge clk)
+    state_set <= req_set;
+
+  always_comb begin
+    for (int e = 0; e < 64; e++)
+      set_hot[e] = state_set == 6'(e);
+  end
+
+  always_comb begin
+    set_valid = '0;
+    set_dirty = mark_ways;
+    set_plru = '0;
+    for (int e = 0; e < 64; e++) begin
+      set_valid = set_valid | (way_valid[4*e +: 4] & {4{set_hot[e]}});
+      set_dirty = set_dirty | (way_dirty[4*e +: 4] & {4{set_hot[e]}});
+      set_plru = set_plru | (plru[e] & {3{set_hot[e]}});
+    end
+  end
+
+  // take a dirty mark that is still on its way
+  always_comb begin
+    mark_ways = '0;
+    if (mark_q && mark_bit_q[7:2] == state_set)
+      mark_ways[mark_bit_q[1:0]] = 1'b1;
+  end
+
   // compare the tags
-  assign set_valid = way_valid[4*set +: 4];
-  assign set_dirty = way_dirty[4*set +: 4];
-  assign set_plru = plru[set];
 
   for (genvar w = 0; w < 4; w++) begin : g_hit
     assign hits[w] = set_valid[w] && tag_read[w][20:0] == tag;
@@ -147,6 +183,25 @@ module koala_bank_lookup (
   assign install_bit = {set, install_way};
   assign mark_bit = {mark_set, mark_way};
 
+  // An install marks its way one cycle late, and so does an update or touch, whose mark the
+  // install check takes from the flops above until it lands. The router leaves the next issue slot empty, so
+  // no lookup reads the set in between.
+  always_ff @(posedge clk) begin
+    install_q <= install_ok;
+    install_bit_q <= install_bit;
+    install_dirty_q <= install_dirty;
+    install_pin_q <= install_ok && install_pin;
+    pin_slot_q <= pin_slot;
+    mark_bit_q <= mark_bit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      mark_q <= 1'b0;
+    else
+      mark_q <= mark_dirty;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       way_valid <= '0;
@@ -156,17 +211,17 @@ module koala_bank_lookup (
     end else begin
       if (touch)
         plru[set] <= next_plru;
-      if (install_ok) begin
-        way_valid[install_bit] <= 1'b1;
-        way_dirty[install_bit] <= install_dirty;
+      if (install_q) begin
+        way_valid[install_bit_q] <= 1'b1;
+        way_dirty[install_bit_q] <= install_dirty_q;
       end
-      if (install_ok && install_pin) begin
-        pin_valid[pin_slot] <= 1'b1;
-        pin_set[pin_slot] <= set;
-        pin_way[pin_slot] <= install_way;
+      if (install_pin_q) begin
+        pin_valid[pin_slot_q] <= 1'b1;
+        pin_set[pin_slot_q] <= install_bit_q[7:2];
+        pin_way[pin_slot_q] <= install_bit_q[1:0];
       end
-      if (mark_dirty)
-        way_dirty[mark_bit] <= 1'b1;
+      if (mark_q)
+        way_dirty[mark_bit_q] <= 1'b1;
     end
   end
 

@@ -33,8 +33,16 @@ module koala_bank_store (
   input  logic [5:0]   install_set,
   input  logic [1:0]   install_way,
   input  logic [511:0] line_data,
+  input  logic         five_loads,
+  input  logic [5:0]   five_set,
+  input  logic [1:0]   five_way,
   input  logic         decode_advance,
   input  logic [6:0]   decode_slot,
+  output logic [383:0] field_q,
+  output logic         field_base_delta,
+  output logic         field_zero_compressed,
+  output logic [7:0][4:0] partial_q,
+  output logic [15:0][3:0] nonzero_partial_q,
 
   // cycle 6
   input  logic         load,
@@ -47,19 +55,26 @@ module koala_bank_store (
   input  logic         six_victim_held,
   input  logic         six_victim_register,
   output logic [55:0]  line_major,
+  output logic [1:0][391:0] register_lines,
+  output logic         from_field,
+  output logic         from_register,
+  output logic         rebase_pending_read,
+  output logic [6:0]   rebase_slot_read,
 
   // cycle 7
-  output logic [7:0]   decoded_minor,
-  output logic [7:0]   decoded_count,
+  input  logic [7:0]   first_count,
   output logic         loop_hit,
   output logic         loop_owned,
   output logic         loop_register,
   output logic [511:0] loop_line,
+  output logic         loop_full,
   output logic [7:0]   loop_nonzero,
   input  logic         loop_first,
   input  logic         victim_from_register,
   input  logic         loop_write,
-  input  logic [511:0] loop_next,
+  input  logic [391:0] loop_next,
+  input  logic         rebase,
+  input  logic [6:0]   rebase_slot,
   input  logic [7:0]   loop_next_nonzero,
   input  logic         repack_start,
   input  logic         victim_load,
@@ -128,14 +143,33 @@ module koala_bank_store (
 
   logic                header_clk;
   logic [127:0]        header_q;
-  logic [383:0]        field_q;
   logic [511:0]        covered_line;
   logic [7:0]          decode_tag;
   logic [127:0]        decode_map;
+  logic [383:0]        read_field;
+  logic                base_delta;
+  logic                zero_compressed;
+  logic [127:0]        below_slot;
+  logic [127:0]        counted;
+  logic [7:0][4:0]     partial;
+  logic                sram_base_delta;
+  logic [127:0]        uniform_nonzero;
+  logic [127:0]        base_delta_nonzero;
+  logic [127:0]        nonzero_flags;
+  logic [15:0][3:0]    nonzero_partial;
+  logic [1:0]          kept_valid;
+  logic [1:0]          five_holds;
 
   logic [1:0]          load_here;
   logic [1:0]          repack_here;
   logic [1:0]          write_here;
+  logic [1:0]          rebase_at;
+  logic [1:0]          rebase_here;
+  logic                rebase_pending;
+  logic                rebase_register;
+  logic [6:0]          rebase_slot_q;
+  logic [383:0]        rebase_field;
+  logic [119:0]        rebase_head;
   logic [391:0]        load_field;
   logic [1:0]          field_clk;
   logic [1:0]          head_clk;
@@ -222,8 +256,10 @@ module koala_bank_store (
   assign loop_select_ok = (loop_hit || !victim_from_register) && data_valid[loop_select] &&
                           !repacking[loop_select];
 
-  assign loop_line = line[loop_select];
-  assign loop_nonzero = loop_first ? decoded_count : nonzero[loop_select];
+  // A write-through in the cycle of a late rebase sends the rebased line.
+  assign loop_line = rebase_here[loop_select] ? {rebase_field, koala_pkg::FORMAT_UNIFORM, rebase_head} :
+                                                line[loop_select];
+  assign loop_nonzero = loop_first ? first_count : nonzero[loop_register];
 
   // A dirty register is written through whenever the SRAMs are idle. The line goes as it
   // stood before this cycle's update, which keeps the update loop off the SRAM pins.
@@ -266,17 +302,51 @@ module koala_bank_store (
   assign decode_tag = covered_q ? covered_line[127:120] : sram_read[127:120];
   assign decode_map = covered_q ? covered_line[255:128] : sram_read[255:128];
 
-  koala_format_decode u_decode (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .advance     (decode_advance),
-    .format_tag  (decode_tag),
-    .minor_field ({sram_read[511:256], decode_map}),
-    .slot        (decode_slot),
-    .field_q     (field_q),
-    .minor       (decoded_minor),
-    .count       (decoded_count)
-  );
+  // flag the minors to count
+  assign base_delta = decode_tag == koala_pkg::FORMAT_BASE_DELTA;
+  assign zero_compressed = decode_tag == koala_pkg::FORMAT_ZERO_COMPRESSED;
+
+  assign read_field = {sram_read[511:256], decode_map};
+
+  // count the map below the slot
+  always_comb begin
+    for (int i = 0; i < 128; i++)
+      below_slot[i] = 7'(i) < decode_slot;
+  end
+
+  assign counted = decode_map & below_slot;
+
+  for (genvar c = 0; c < 8; c++) begin : g_count
+    koala_format_count #(
+      .WIDTH (16)
+    ) u_count (
+      .bits  (counted[16*c +: 16]),
+      .count (partial[c])
+    );
+  end
+
+  // Count the nonzero minors for a later transition check. Only a line read from the SRAMs
+  // is loaded into a register, so its own tag selects the format.
+  assign sram_base_delta = sram_read[127:120] == koala_pkg::FORMAT_BASE_DELTA;
+
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      uniform_nonzero[i] = |sram_read[128 + 3*i +: 3];
+      base_delta_nonzero[i] = (|sram_read[128 + 24*(i/8) +: 8]) |
+                              (|sram_read[128 + 24*(i/8) + 8 + 2*(i%8) +: 2]);
+    end
+  end
+
+  assign nonzero_flags = sram_base_delta ? base_delta_nonzero : uniform_nonzero;
+
+  for (genvar c = 0; c < 16; c++) begin : g_nonzero
+    koala_format_count #(
+      .WIDTH (8)
+    ) u_count (
+      .bits  (nonzero_flags[8*c +: 8]),
+      .count (nonzero_partial[c])
+    );
+  end
 
   koala_clock_gate u_header_gate (
     .clk         (clk),
@@ -285,8 +355,14 @@ module koala_bank_store (
     .gated_clk   (header_clk)
   );
 
-  always_ff @(posedge header_clk)
+  always_ff @(posedge header_clk) begin
     header_q <= sram_read[127:0];
+    field_q <= read_field;
+    field_base_delta <= base_delta;
+    field_zero_compressed <= zero_compressed;
+    partial_q <= partial;
+    nonzero_partial_q <= nonzero_partial;
+  end
 
   assign line_major = header_q[119:64];
 
@@ -296,6 +372,8 @@ module koala_bank_store (
       load_here[r] = load && load_register == 1'(r);
       repack_here[r] = repack_taken && repack_register == 1'(r);
       write_here[r] = loop_write && loop_register == 1'(r);
+      rebase_at[r] = rebase && loop_register == 1'(r);
+      rebase_here[r] = rebase_pending && rebase_register == 1'(r);
     end
   end
 
@@ -335,7 +413,7 @@ module koala_bank_store (
 
       if (write_through && loop_select == 1'(r))
         next_dirty[r] = 1'b0;
-      if (write_here[r])
+      if (write_here[r] || rebase_at[r])
         next_dirty[r] = 1'b1;
 
       if (repack_here[r]) begin
@@ -378,44 +456,93 @@ module koala_bank_store (
   // bring a repack result in over the load path
   assign load_field = load ? {field_q, header_q[127:120]} : {repack_field, repack_tag};
 
+  // An overflow rebases its register one cycle late, from flops, so that the overflow check
+  // stays off the wide register inputs. The node is blocked from the overflow on, and its
+  // release is answered after the overflow response, so no request uses the register before
+  // the rebase but the cycle 6 read, which takes the rebased values from the update unit.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      rebase_pending <= 1'b0;
+    else
+      rebase_pending <= rebase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rebase) begin
+      rebase_register <= loop_register;
+      rebase_slot_q <= rebase_slot;
+    end
+  end
+
+  always_comb begin
+    rebase_field = '0;
+    rebase_field[3*rebase_slot_q] = 1'b1;
+  end
+
+  assign rebase_head = {line_head[rebase_register][119:64] + 56'd1, line_head[rebase_register][63:0]};
+  assign rebase_slot_read = rebase_slot_q;
+  assign rebase_pending_read = rebase_pending && !from_field && rebase_register == from_register;
+
   // gate the register lines
   for (genvar r = 0; r < 2; r++) begin : g_line
     koala_clock_gate u_field_gate (
       .clk         (clk),
-      .enable      (load_here[r] || repack_here[r] || write_here[r]),
+      .enable      (load_here[r] || repack_here[r] || write_here[r] || rebase_here[r]),
       .test_enable (scan_en),
       .gated_clk   (field_clk[r])
     );
 
     koala_clock_gate u_head_gate (
       .clk         (clk),
-      .enable      (load_here[r] || write_here[r]),
+      .enable      (load_here[r] || rebase_here[r]),
       .test_enable (scan_en),
       .gated_clk   (head_clk[r])
     );
 
     always_ff @(posedge field_clk[r]) begin
-      if (load_here[r] || repack_here[r])
+      if (rebase_here[r])
+        line_field[r] <= {rebase_field, koala_pkg::FORMAT_UNIFORM};
+      else if (load_here[r] || repack_here[r])
         line_field[r] <= load_field;
       else
-        line_field[r] <= loop_next[511:120];
+        line_field[r] <= loop_next;
     end
 
     always_ff @(posedge head_clk[r]) begin
-      if (load_here[r])
-        line_head[r] <= header_q[119:0];
+      if (rebase_here[r])
+        line_head[r] <= rebase_head;
       else
-        line_head[r] <= loop_next[119:0];
+        line_head[r] <= header_q[119:0];
     end
 
     assign line[r] = {line_field[r], line_head[r]};
+    assign register_lines[r] = line_field[r];
   end
 
-  // match the next cycle's node
+  // The cycle 6 read takes the register that will hold the node, or the decoded line when the
+  // node is loaded in cycle 6 or held nowhere. Both are known in cycle 5.
   always_comb begin
     for (int r = 0; r < 2; r++)
-      next_match[r] = six_valid && next_data_valid[r] && next_data_set[r] == six_set &&
+      five_holds[r] = kept_valid[r] && next_data_set[r] == five_set && next_data_way[r] == five_way;
+  end
+
+  always_ff @(posedge clk) begin
+    from_field <= five_loads || !(|five_holds);
+    from_register <= five_holds[1];
+  end
+
+  // Flag a full zero-compressed line from the register itself, which already holds the
+  // previous update.
+  assign loop_full = |line_field[loop_register][391:384];
+
+  // Match the next cycle's node. An install never evicts a way with an operation in cycles 4
+  // to 7, so the register that holds such a node stays valid, and the eviction is left out.
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      kept_valid[r] = data_valid[r] || load_here[r];
+      next_match[r] = six_valid && kept_valid[r] && next_data_set[r] == six_set &&
                       next_data_way[r] == six_way;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -40,12 +40,15 @@ module koala_repack #(
   logic [7:0]                                 value_q;
   logic [WIDTH-1:0][7:0]                      minors_q;
   logic [WIDTH-1:0]                           nonzero_q;
+  logic [WIDTH-1:0][COUNT_BITS-1:0]           zeros_below_q;
+  logic [COUNT_BITS-1:0]                      nonzero_count_q;
 
   logic                                       decoding;
   logic                                       encoding;
   logic [CHUNK_BITS-1:0]                      chunk;
   logic [WIDTH-1:0][7:0]                      minors;
   logic [WIDTH-1:0]                           nonzero;
+  logic [WIDTH-1:0]                           counted;
   logic [CHUNK_BITS-1:0]                      base_delta_bits;
   logic [CHUNK_BITS-1:0]                      encoded;
   logic [WIDTH-1:0][COUNT_BITS-1:0]           zeros_below;
@@ -62,20 +65,22 @@ module koala_repack #(
   assign decoding = active && step < STEP_BITS'(STEPS);
   assign encoding = active && step != '0;
 
+  // The step returns to zero at the end of a pass, so a start sets only the active flag.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
       result_valid <= 1'b0;
       step <= '0;
-    end else if (start && !busy) begin
-      active <= 1'b1;
-      step <= '0;
     end else if (active) begin
-      step <= step + 1'b1;
       if (step == STEP_BITS'(STEPS)) begin
         active <= 1'b0;
         result_valid <= 1'b1;
+        step <= '0;
+      end else begin
+        step <= step + 1'b1;
       end
+    end else if (start && !busy) begin
+      active <= 1'b1;
     end else if (result_taken) begin
       result_valid <= 1'b0;
     end
@@ -103,10 +108,12 @@ module koala_repack #(
     end else begin
       work <= {encoded, work[383:CHUNK_BITS]};
       minors_q <= minors;
-      nonzero_q <= decoding ? nonzero : '0;
+      nonzero_q <= counted;
+      zeros_below_q <= zeros_below;
+      nonzero_count_q <= nonzero_count;
       if (encoding) begin
         packed_slots <= packed_slots | (256'(compacted) << (8 * pointer[4:0]));
-        pointer <= pointer + 6'(nonzero_count);
+        pointer <= pointer + 6'(nonzero_count_q);
       end
     end
   end
@@ -122,29 +129,39 @@ module koala_repack #(
         minors[j] = 8'(chunk[3*j +: 3]);
       if (slot_q == 7'({step, MEMBER_BITS'(j)}))
         minors[j] = value_q;
-      nonzero[j] = minors[j] != 8'd0;
     end
   end
 
-  // encode base-plus-delta groups
+  // Flag the nonzero minors from the fields themselves, without the base-plus-delta sum. A
+  // sum is zero when both parts are, or when it wraps to 256.
+  always_comb begin
+    for (int j = 0; j < WIDTH; j++) begin
+      logic [7:0] base;
+      logic [1:0] delta;
+      base = chunk[24*(j/8) +: 8];
+      delta = chunk[24*(j/8) + 8 + 2*(j%8) +: 2];
+      if (slot_q == 7'({step, MEMBER_BITS'(j)}))
+        nonzero[j] = value_q != 8'd0;
+      else if (source_base_delta_q)
+        nonzero[j] = ((|base) | (|delta)) && !(delta != 2'd0 && base == 8'd0 - 8'(delta));
+      else
+        nonzero[j] = |chunk[3*j +: 3];
+    end
+  end
+
+  // encode base-plus-delta groups around their smallest minor
   for (genvar q = 0; q < GROUPS; q++) begin : g_group
-    logic [7:0] lowest;
-    logic [7:0] base;
+    logic [3:0][7:0] pair_low;
+    logic [1:0][7:0] quad_low;
+    logic [7:0]      base;
 
     always_comb begin
-      for (int j = 0; j < 8; j++) begin
-        lowest[j] = 1'b1;
-        for (int k = 0; k < 8; k++) begin
-          if (k < j && minors_q[8*q + k] <= minors_q[8*q + j])
-            lowest[j] = 1'b0;
-          if (k > j && minors_q[8*q + k] < minors_q[8*q + j])
-            lowest[j] = 1'b0;
-        end
-      end
-      base = '0;
-      for (int j = 0; j < 8; j++)
-        if (lowest[j])
-          base = base | minors_q[8*q + j];
+      for (int j = 0; j < 4; j++)
+        pair_low[j] = minors_q[8*q + 2*j] < minors_q[8*q + 2*j + 1] ? minors_q[8*q + 2*j] :
+                                                                      minors_q[8*q + 2*j + 1];
+      for (int j = 0; j < 2; j++)
+        quad_low[j] = pair_low[2*j] < pair_low[2*j + 1] ? pair_low[2*j] : pair_low[2*j + 1];
+      base = quad_low[0] < quad_low[1] ? quad_low[0] : quad_low[1];
     end
 
     assign base_delta_bits[24*q +: 8] = base;
@@ -156,20 +173,29 @@ module koala_repack #(
   // place the map bits
   assign encoded = target_zero_compressed_q ? CHUNK_BITS'(nonzero_q) : base_delta_bits;
 
-  // count the zeros below each minor
+  // Count the zeros below each minor while decoding, so that the encode step starts from
+  // registered shifts.
+  assign counted = decoding ? nonzero : '0;
+
   always_comb begin
     for (int j = 0; j < WIDTH; j++) begin
       zeros_below[j] = '0;
       for (int k = 0; k < WIDTH; k++)
         if (k < j)
-          zeros_below[j] = zeros_below[j] + COUNT_BITS'(!nonzero_q[k]);
+          zeros_below[j] = zeros_below[j] + COUNT_BITS'(!counted[k]);
     end
-    nonzero_count = COUNT_BITS'(WIDTH) - zeros_below[WIDTH-1] - COUNT_BITS'(!nonzero_q[WIDTH-1]);
   end
+
+  koala_format_count #(
+    .WIDTH (WIDTH)
+  ) u_count (
+    .bits  (counted),
+    .count (nonzero_count)
+  );
 
   assign level_value[0] = minors_q;
   assign level_valid[0] = nonzero_q;
-  assign level_shift[0] = zeros_below;
+  assign level_shift[0] = zeros_below_q;
 
   // Each level moves a minor down by one bit of its zero count. Minors never collide, because
   // the zero count grows by at most the distance between two minors.

@@ -24,6 +24,11 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 10   koala_mac   4_1        +59.9     0           +7.95      --        --   52.0%  20,852  5 min   mac_placement.rst
 11   koala_mie   synthesis  --        --          --         --        --   --     --      30 min  top_placement.rst
 12   koala_mie   3_5        -901      -1,776,244  --         --        --   82.6%  69,902  15 min  top_placement.rst
+13   koala_bank  3_5        -151      -79,016     --         --        --   54.6%  --      11 min  bank_timing.rst
+14   koala_bank  3_5        -155      -62,839     --         --        --   53.7%  46,636  12 min  bank_timing.rst
+15   koala_bank  3_5        -154      -55,436     --         --        --   53.9%  46,978  11 min  bank_timing.rst
+16   koala_bank  3_5        -74.0     -711        --         --        --   54.5%  47,916  10 min  bank_timing.rst
+17   koala_bank  3_5        -18.4     -78         --         --        --   54.4%  47,491  9 min   bank_timing.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
