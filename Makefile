@@ -41,17 +41,20 @@ signoff-function:
 
 -include flow/flow.mk
 
-# CI: the function checks, the bank to global placement with its gate and
-# floorplan check, and the early sign-off run of every level
+# CI: the function checks, the bank to global placement with its gate, then
+# to detailed placement for the floorplan check, and the early sign-off run
+# of every level
 ci: model-test unit signoff-function ci-flow ci-early
 
 BANK_GP := build/flow/koala_bank/results/asap7/koala_bank/base/3_3_place_gp.odb
+BANK_PLACED := build/flow/koala_bank/results/asap7/koala_bank/base/3_place.odb
 MAC_SYNTH := build/flow/koala_mac/results/asap7/koala_mac/base/1_2_yosys.v
 TOP_SYNTH := build/flow/koala_mie/results/asap7/koala_mie/base/1_2_yosys.v
 
 ci-flow:
 	$(MAKE) -f flow/flow.mk bank-place-check FLOW_CORES=8
-	openroad -no_splash -python -exit scripts/check_floorplan.py --level koala_bank --odb $(BANK_GP)
+	$(MAKE) -f flow/flow.mk bank-place FLOW_CORES=8
+	openroad -no_splash -python -exit scripts/check_floorplan.py --level koala_bank --odb $(BANK_PLACED)
 
 ci-early:
 	$(MAKE) -f flow/flow.mk mac-synth mie-synth FLOW_CORES=4
