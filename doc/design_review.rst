@@ -378,3 +378,55 @@ RTL does not yet follow, or follows only in part.
      - Open. Planned: only a register that has not written back protects its
        way, and evicting the way frees a clean register.
      - pipeline model
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements, with nothing run, gave
+five cases. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A leaf overflow gives 127 data lines new counters, but their data stays
+       encrypted under the old ones, so the channel decrypts garbage although
+       every MAC matches.
+     - serious
+     - Open, with DR-22. A re-encryption step with the channel (old and new
+       counter of each child, MAC over the re-encrypted line) is needed.
+     - not yet covered
+   * - SR-2
+     - Dirty victims whose parents were evicted fill the writeback station,
+       each parent install evicts another, and the engine hangs.
+     - serious
+     - Open, as DR-14 and PM-4.
+     - not yet covered
+   * - SR-3
+     - A channel write of line X still in flight when a sibling overflows the
+       leaf: the re-MAC checks the old X under the new counter and fails it,
+       and the write then lands under a counter the leaf no longer gives.
+     - serious
+     - Open, as DR-22 and PM-1. The specification states the channel's rule;
+       no test shows it yet.
+     - message model (rule left out)
+   * - SR-4
+     - The first overflow checks data lines that were never written, and a
+       failed child check had no defined outcome.
+     - serious
+     - A child that fails its check is neither re-MACed nor written back, and
+       the overflow goes on.
+     - bench run ``overflow`` (children never written fail and stay failing)
+   * - SR-5
+     - A verify one cycle behind an overflowing update passed the hold check
+       before the block existed and answered the new counter.
+     - serious
+     - Requests to the node that are younger than the blocking update are
+       answered join and replayed after the block.
+     - bank unit test (younger requests behind transitions and overflows)
