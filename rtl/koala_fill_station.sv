@@ -23,7 +23,6 @@ module koala_fill_station (
   output logic              fill_done_buffer,
   output logic [4:0]        fill_done_tag,
   output logic [1:0][32:0]  fill_buffer_addr,
-  output logic [1:0][511:0] fill_buffer_line,
   input  logic [1:0]        fill_release,
 
   // line bus to the banks and the MAC partition
@@ -31,6 +30,10 @@ module koala_fill_station (
   input  logic              line_load,
   input  logic [2:0]        line_source,
   output logic [511:0]      line_data,
+
+  // shared line select for the writeback register
+  input  logic [2:0]        wb_source,
+  output logic [511:0]      station_line,
 
   output logic              count_miss
 );
@@ -61,7 +64,8 @@ module koala_fill_station (
   logic [1:0][4:0]  buffer_tag;
   logic [1:0]       grants;
   logic             fill_select;
-  logic [511:0]     line_next;
+  logic [1:0][511:0] fill_buffer_line;
+  logic [2:0]       station_source;
   logic             line_clk;
   logic             fetch_clk;
 
@@ -212,17 +216,20 @@ module koala_fill_station (
     end
   end
 
-  // line bus register
+  // One multiplexer feeds the line bus and the writeback register, and the writeback station yields the cycle of a line load.
+  assign station_source = line_load ? line_source : wb_source;
+
   always_comb begin
-    case (line_source)
-      SOURCE_FILL0:   line_next = fill_buffer_line[0];
-      SOURCE_FILL1:   line_next = fill_buffer_line[1];
-      SOURCE_VICTIM0: line_next = victim_line[0];
-      SOURCE_VICTIM1: line_next = victim_line[1];
-      default:        line_next = 512'd0;
+    case (station_source)
+      SOURCE_FILL0:   station_line = fill_buffer_line[0];
+      SOURCE_FILL1:   station_line = fill_buffer_line[1];
+      SOURCE_VICTIM0: station_line = victim_line[0];
+      SOURCE_VICTIM1: station_line = victim_line[1];
+      default:        station_line = 512'd0;
     endcase
   end
 
+  // line bus register
   koala_clock_gate u_line_gate (
     .clk         (clk),
     .enable      (line_load),
@@ -231,7 +238,7 @@ module koala_fill_station (
   );
 
   always_ff @(posedge line_clk) begin
-    line_data <= line_next;
+    line_data <= station_line;
   end
 
 endmodule

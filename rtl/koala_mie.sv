@@ -163,9 +163,10 @@ module koala_mie (
   logic [4:0]   fill_done_tag;
   logic [1:0]   fill_release;
   logic [1:0][32:0]  fill_buffer_addr;
-  logic [1:0][511:0] fill_buffer_line;
   logic         line_load;
   logic [2:0]   line_source;
+  logic [2:0]   wb_source;
+  logic [511:0] station_line;
 
   // sequencer and writeback station
   logic [3:0][32:0]  level_base;
@@ -652,12 +653,13 @@ module koala_mie (
     .fill_done_buffer (fill_done_buffer),
     .fill_done_tag    (fill_done_tag),
     .fill_buffer_addr (fill_buffer_addr),
-    .fill_buffer_line (fill_buffer_line),
     .fill_release     (fill_release),
     .victim_line      (victim_line),
     .line_load        (line_load),
     .line_source      (line_source),
     .line_data        (line_data),
+    .wb_source        (wb_source),
+    .station_line     (station_line),
     .count_miss       (count_miss)
   );
 
@@ -700,13 +702,15 @@ module koala_mie (
     .overflow_full           (overflow_full),
     .overflow_release        (overflow_release),
     .overflow_line           (overflow_line),
-    .fill_buffer_line        (fill_buffer_line),
     .wb_fill_request         (wb_fill_request),
     .wb_fill_buffer          (wb_fill_buffer),
     .wb_fill_addr            (wb_fill_addr),
     .wb_fill_mac             (wb_fill_mac),
     .wb_fill_grant           (wb_fill_grant),
     .wb_idle                 (wb_idle),
+    .line_load               (line_load),
+    .wb_source               (wb_source),
+    .station_line            (station_line),
     .wb_valid                (wb_valid),
     .wb_addr                 (wb_addr),
     .wb_data                 (wb_data),

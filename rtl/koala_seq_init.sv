@@ -2,6 +2,7 @@
 module koala_seq_init (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [32:0]      cfg_region_size,
   input  logic [32:0]      cfg_tree_base,
   input  logic             init_start,
@@ -38,10 +39,15 @@ module koala_seq_init (
   init_state_t state;
   logic [2:0]  step;
   logic [25:0] count_next;
-  logic [26:0] remaining;
+  logic [32:0] base_next;
+  logic [32:0] push_next;
+  logic [32:0] tree_end;
+  logic        geometry_load;
+  logic        geometry_clk;
 
-  // The next level has one node per 128 nodes of this one, rounded up.
-  assign count_next = 26'((27'(level_count[step[1:0] - 2'd2]) + 27'd127) >> 7);
+  // The next level has one node per 128 nodes of this one, rounded up, and starts where it ends.
+  assign count_next = 26'((27'(level_count[3]) + 27'd127) >> 7);
+  assign base_next = level_base[3] + 33'(level_count[3]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,10 +74,7 @@ module koala_seq_init (
         end
 
         INIT_WRITE: begin
-          if (init_push && remaining == 27'd1) begin
-            state <= INIT_DRAIN;
-          end
-          if (remaining == 27'd0) begin
+          if (init_push && push_next == tree_end) begin
             state <= INIT_DRAIN;
           end
         end
@@ -102,36 +105,36 @@ module koala_seq_init (
     end
   end
 
-  // level counts and bases
-  always_ff @(posedge clk) begin
-    if (state == INIT_GEOMETRY) begin
-      case (step)
-        3'd1: begin
-          level_count[0] <= cfg_region_size[32:7];
-          level_base[0] <= cfg_tree_base;
-        end
-        3'd2, 3'd3, 3'd4: begin
-          level_count[step[1:0] - 2'd1] <= count_next;
-          level_base[step[1:0] - 2'd1] <= level_base[step[1:0] - 2'd2] + 33'(level_count[step[1:0] - 2'd2]);
-        end
-        default: begin
-        end
-      endcase
-    end
+  // Levels enter at index 3 and move down one place a step, so level 0 ends at index 0.
+  assign geometry_load = (state == INIT_GEOMETRY) && (step != 3'd0) && (step != 3'd5);
+
+  koala_clock_gate u_geometry_gate (
+    .clk         (clk),
+    .enable      (geometry_load),
+    .test_enable (scan_en),
+    .gated_clk   (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    level_count[2:0] <= level_count[3:1];
+    level_base[2:0] <= level_base[3:1];
+    level_count[3] <= (step == 3'd1) ? cfg_region_size[32:7] : count_next;
+    level_base[3] <= (step == 3'd1) ? cfg_tree_base : base_next;
   end
 
-  // Levels are contiguous, so the writes walk one address range.
+  // Levels are contiguous and every level holds a node, so the writes walk one address range up to the end of level 3.
+  assign push_next = init_push_addr + 33'd1;
+
   always_ff @(posedge clk) begin
     if (state == INIT_GEOMETRY && step == 3'd5) begin
       init_push_addr <= level_base[0];
-      remaining <= 27'(level_count[0]) + 27'(level_count[1]) + 27'(level_count[2]) + 27'(level_count[3]);
+      tree_end <= base_next;
     end else if (init_push) begin
-      init_push_addr <= init_push_addr + 33'd1;
-      remaining <= remaining - 27'd1;
+      init_push_addr <= push_next;
     end
   end
 
-  assign init_push = (state == INIT_WRITE) && (remaining != 27'd0) && (victim_busy != 2'b11);
+  assign init_push = (state == INIT_WRITE) && (victim_busy != 2'b11);
   assign root_request = (state == INIT_ROOT);
 
 endmodule

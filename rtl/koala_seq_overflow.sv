@@ -128,6 +128,8 @@ module koala_seq_overflow (
   logic              node_clk;
   logic              child_clk;
   logic              scan_take;
+  logic [32:0]       child_base;
+  logic [32:0]       child_offset;
 
   // fetches sent, in fill order
   logic [3:0][7:0]   sent_minor;
@@ -375,13 +377,13 @@ module koala_seq_overflow (
     .gated_clk   (child_clk)
   );
 
+  // A leaf's children are protected lines, the others nodes one level down.
+  assign child_base = (level == 3'd0) ? region_base : level_base[level[1:0] - 2'd1];
+  assign child_offset = (level == 3'd0) ? {index[25:0], scan[6:0]} : 33'({index[18:0], scan[6:0]});
+
   always_ff @(posedge child_clk) begin
     old_minor <= decoded_minor;
-    if (level == 3'd0) begin
-      fetch_addr <= region_base + {index[25:0], scan[6:0]};
-    end else begin
-      fetch_addr <= level_base[level[1:0] - 2'd1] + 33'({index[18:0], scan[6:0]});
-    end
+    fetch_addr <= child_base + child_offset;
   end
 
   assign station_request = (child == CHILD_LOOKUP);

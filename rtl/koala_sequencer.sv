@@ -332,8 +332,11 @@ module koala_sequencer
   logic                    stage_clk;
   logic                    mac_clk;
 
-  // merge the bank responses, at most one is valid
-  always_ff @(posedge clk) begin
+  // node of the arriving bank response
+  logic [2:0]  incoming_level;
+  logic [25:0] incoming_index;
+
+  always_comb begin
     logic [5:0]  set;
     logic [20:0] tag;
     logic [1:0]  bank;
@@ -341,6 +344,20 @@ module koala_sequencer
     set = 6'd0;
     tag = 21'd0;
     bank = 2'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (bank_rsp_valid[k]) begin
+        set = bank_rsp_set[k];
+        tag = bank_rsp_tag[k];
+        bank = 2'(k);
+      end
+    end
+    hash = {set, bank} ^ level_hash(tag[20:18]);
+    incoming_level = tag[20:18];
+    incoming_index = {tag[17:0], hash};
+  end
+
+  // merge the bank responses, at most one is valid
+  always_ff @(posedge clk) begin
     response_status <= 2'd0;
     response_event <= 2'd0;
     response_op <= 3'd0;
@@ -351,9 +368,6 @@ module koala_sequencer
     response_counter <= 64'd0;
     for (int k = 0; k < 4; k++) begin
       if (bank_rsp_valid[k]) begin
-        set = bank_rsp_set[k];
-        tag = bank_rsp_tag[k];
-        bank = 2'(k);
         response_status <= bank_rsp_status[k];
         response_event <= bank_rsp_event[k];
         response_op <= bank_rsp_op[k];
@@ -364,9 +378,8 @@ module koala_sequencer
         response_counter <= bank_rsp_counter[k];
       end
     end
-    hash = {set, bank} ^ level_hash(tag[20:18]);
-    response_level <= tag[20:18];
-    response_index <= {tag[17:0], hash};
+    response_level <= incoming_level;
+    response_index <= incoming_index;
   end
 
   always_ff @(posedge clk) begin
@@ -407,6 +420,7 @@ module koala_sequencer
   koala_seq_init u_init (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_region_size  (cfg_region_size),
     .cfg_tree_base    (cfg_tree_base),
     .init_start       (init_start),
@@ -491,6 +505,9 @@ module koala_sequencer
   logic [3:0]       orphan_entry;
   logic             lead_found;
   logic [3:0]       lead;
+  logic [NODES-1:0] response_match;
+  logic [QUEUE-1:0] lead_match;
+  logic [25:0]      orphan_index;
   logic [NODES-1:0] done_match;
   logic [NODES-1:0] child_of_response;
   logic [NODES-1:0] victim_copy;
@@ -515,7 +532,7 @@ module koala_sequencer
     lead_found = 1'b0;
     lead = 4'd0;
     for (int q = 0; q < QUEUE; q++) begin
-      if (queue_valid[q] && orphan_lead[q] && queue_index[q] == response_index) begin
+      if (queue_valid[q] && orphan_lead[q] && lead_match[q]) begin
         lead_found = 1'b1;
         lead = 4'(q);
       end
@@ -525,11 +542,11 @@ module koala_sequencer
     orphan_found = 1'b0;
     orphan_entry = 4'd0;
     for (int e = 0; e < NODES; e++) begin
-      if (node[e].valid && node[e].level == response_level && node[e].index == response_index) begin
+      if (node[e].valid && response_match[e]) begin
         response_found = 1'b1;
         response_entry = 4'(e);
       end
-      if (node[e].valid && node[e].level == 3'd0 && node[e].index == queue_index[orphan_head[3:0]]) begin
+      if (node[e].valid && node[e].level == 3'd0 && node[e].index == orphan_index) begin
         orphan_found = 1'b1;
         orphan_entry = 4'(e);
       end
@@ -708,7 +725,7 @@ module koala_sequencer
       end else if (has_free && margin > 5'(WEST_RESERVE)) begin
         alloc_valid = 1'b1;
         alloc_level = 3'd0;
-        alloc_index = queue_index[orphan_head[3:0]];
+        alloc_index = orphan_index;
         alloc_element = orphan_head;
         alloc_last = chain_last[orphan_head[3:0]];
         alloc_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
@@ -1082,10 +1099,22 @@ module koala_sequencer
   logic [4:0] sweep_successor;
   logic [4:0] replay_successor;
 
-  assign response_successor = element_next_n[node[response_entry].head];
-  assign complete_successor = element_next_n[node[inject_entry].head];
-  assign sweep_successor = element_next_n[sweep_element];
-  assign replay_successor = element_next_n[inject_element];
+  // Of this cycle's link writes only an append behind a tail can touch an element already in a list, so the
+  // successors take the registered links and forward that one write instead of reading the updated array.
+  logic       forward_valid;
+  logic [4:0] forward_tail;
+
+  assign forward_valid = append_valid && node[append_entry].head != NIL;
+  assign forward_tail = node[append_entry].tail;
+
+  function automatic logic [4:0] successor_of(input logic [4:0] element);
+    return (forward_valid && forward_tail == element) ? append_element : element_next[element];
+  endfunction
+
+  assign response_successor = successor_of(node[response_entry].head);
+  assign complete_successor = successor_of(node[inject_entry].head);
+  assign sweep_successor = successor_of(sweep_element);
+  assign replay_successor = successor_of(inject_element);
 
   // next state of every entry
   always_comb begin
@@ -1371,11 +1400,18 @@ module koala_sequencer
   end
 
   // table registers
+  // Only the valid bits of the node table take the reset, since every field is written when an entry is allocated.
   always_ff @(posedge clk) begin
+    node <= node_n;
     if (!rst_n) begin
       for (int e = 0; e < NODES; e++) begin
-        node[e] <= '0;
+        node[e].valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       queue_valid <= '0;
       orphan_head <= NIL;
       orphan_tail <= NIL;
@@ -1389,7 +1425,6 @@ module koala_sequencer
       fetch_state <= FETCH_IDLE;
       retry_timer <= 4'd0;
     end else begin
-      node <= node_n;
       queue_valid <= queue_valid_n;
       orphan_head <= orphan_head_n;
       orphan_tail <= orphan_tail_n;
@@ -1425,6 +1460,34 @@ module koala_sequencer
   end
 
   assign victim_pin = victim_pinned;
+
+  // Compare the arriving response with the table one cycle ahead, taking this cycle's allocation and queue write
+  // into account, so the lookups at the head of the table update start from flops.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NODES; e++) begin
+      if (alloc_valid && free_entry == 4'(e)) begin
+        response_match[e] <= (alloc_level == incoming_level) && (alloc_index == incoming_index);
+      end else begin
+        response_match[e] <= (node[e].level == incoming_level) && (node[e].index == incoming_index);
+      end
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      if (queue_write && queue_slot == 4'(q)) begin
+        lead_match[q] <= (response_index == incoming_index);
+      end else begin
+        lead_match[q] <= (queue_index[q] == incoming_index);
+      end
+    end
+  end
+
+  // keep the node index of the oldest orphan at hand
+  always_ff @(posedge clk) begin
+    if (lead_create && orphan_tail == NIL) begin
+      orphan_index <= response_index;
+    end else if (orphan_pop) begin
+      orphan_index <= queue_index[orphan_link[orphan_head[3:0]][3:0]];
+    end
+  end
 
   // queued requests
   for (genvar q = 0; q < QUEUE; q++) begin : g_queue

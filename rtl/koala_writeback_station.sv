@@ -50,13 +50,17 @@ module koala_writeback_station
   output logic [1:0][447:0] overflow_line,
 
   // writeback of re-MACed fill buffers
-  input  logic [1:0][511:0] fill_buffer_line,
   input  logic              wb_fill_request,
   input  logic              wb_fill_buffer,
   input  logic [32:0]       wb_fill_addr,
   input  logic [63:0]       wb_fill_mac,
   output logic              wb_fill_grant,
   output logic              wb_idle,
+
+  // shared line select in the fill station
+  input  logic              line_load,
+  output logic [2:0]        wb_source,
+  input  logic [511:0]      station_line,
 
   // east writeback port
   output logic              wb_valid,
@@ -106,6 +110,8 @@ module koala_writeback_station
   logic         write_any;
   logic         fill_pick;
   logic         wb_clk;
+  logic         pending_buffer;
+  logic [32:0]  pending_addr;
 
   // merge the four victim ports, at most one is valid
   always_comb begin
@@ -190,7 +196,7 @@ module koala_writeback_station
     );
 
     always_ff @(posedge address_clk) begin
-      victim_addr[v] <= init_load[v] ? init_push_addr : level_base[victim_level[v][1:0]] + 33'(victim_index[v]);
+      victim_addr[v] <= init_load[v] ? init_push_addr : pending_addr;
     end
 
     assign parent_hit[v] = victim_overflow_valid && !from_init[v]
@@ -263,6 +269,10 @@ module koala_writeback_station
     assign write_ready[v] = (state[v] == VICTIM_WRITE);
   end
 
+  // Only one buffer loads a victim in a cycle, so both share one address adder.
+  assign pending_buffer = address_pending[1];
+  assign pending_addr = level_base[victim_level[pending_buffer][1:0]] + 33'(victim_index[pending_buffer]);
+
   // age of the two victims
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,7 +330,7 @@ module koala_writeback_station
   // write back the older victim first, and never overtake a copy of the same line
   always_comb begin
     write_pick = 2'b00;
-    if (wb_credits != 3'd0) begin
+    if (wb_credits != 3'd0 && !line_load) begin
       if (write_ready[older] ) begin
         write_pick[older] = 1'b1;
       end else if (write_ready[!older]
@@ -331,7 +341,8 @@ module koala_writeback_station
   end
 
   assign write_any = |write_pick;
-  assign fill_pick = (wb_credits != 3'd0) && !write_any && wb_fill_request;
+  assign fill_pick = (wb_credits != 3'd0) && !line_load && !write_any && wb_fill_request;
+  assign wb_source = write_any ? {2'b01, write_pick[1]} : {2'b00, wb_fill_buffer};
   assign wb_fill_grant = fill_pick;
   assign wb_idle = (victim_busy == 2'b00);
 
@@ -353,13 +364,9 @@ module koala_writeback_station
   );
 
   always_ff @(posedge wb_clk) begin
-    if (write_any) begin
-      wb_addr <= victim_addr[write_pick[1]];
-      wb_data <= victim_line[write_pick[1]];
-    end else if (fill_pick) begin
-      wb_addr <= wb_fill_addr;
-      wb_data <= {fill_buffer_line[wb_fill_buffer][511:64], wb_fill_mac};
-    end
+    wb_addr <= write_any ? victim_addr[write_pick[1]] : wb_fill_addr;
+    wb_data[511:64] <= station_line[511:64];
+    wb_data[63:0] <= write_any ? station_line[63:0] : wb_fill_mac;
   end
 
 endmodule

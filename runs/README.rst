@@ -29,6 +29,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 15   koala_bank  3_5        -154      -55,436     --         --        --   53.9%  46,978  11 min  bank_timing.rst
 16   koala_bank  3_5        -74.0     -711        --         --        --   54.5%  47,916  10 min  bank_timing.rst
 17   koala_bank  3_5        -18.4     -78         --         --        --   54.4%  47,491  9 min   bank_timing.rst
+18   koala_mie   synthesis  --        --          --         --        --   --     56,658  2 min   top_closure.rst
+19   koala_mie   3_5        -1,159    -2,160,288  --         --        --   82.7%  68,937  16 min  top_closure.rst
+20   koala_mie   3_3        --        --          --         --        --   --     54,326  13 min  top_closure.rst
+21   koala_mie   3_5        -1,090    -1,828,560  --         --        --   82.4%  65,024  16 min  top_closure.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -37,3 +41,5 @@ the built tree. Runs 8 and 10 reached 3_5 with +75.0 ps and +73.4 ps.
 
 Run 11 was stopped after 30 minutes in synthesis, on combinational loops in
 the sequencer. The top's utilization counts the five partitions.
+Run 20 was stopped in global placement, whose overflow rose again from 0.19
+to 0.67 after iteration 2,400.

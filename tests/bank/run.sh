@@ -16,7 +16,6 @@ sources=(
   "$rtl/macros/fakeram_256x128.sv"
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
   "$rtl/koala_format_count.sv"
-  "$rtl/koala_format_decode.sv"
   "$rtl/koala_minor_update.sv"
   "$rtl/koala_repack.sv"
   "$rtl/koala_bank_lookup.sv"

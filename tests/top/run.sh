@@ -4,29 +4,20 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/top/smoke
-stubs=$root/build/top/stubs
 mkdir -p "$build"
 
-# use the bank, MAC and top units from rtl/, and a stand-in only for a unit that is not there yet
+# collect the RTL and the SRAM models
 sources=("$root/rtl/koala_pkg.sv")
 for file in "$root"/rtl/*.sv "$root"/rtl/macros/*.sv; do
   name=$(basename "$file")
   [ "$name" = koala_pkg.sv ] && continue
-  if [ ! -f "$root/rtl/koala_bank.sv" ] && [[ "$name" == koala_bank_* ]]; then
-    continue
-  fi
   sources+=("$file")
 done
-for unit in koala_bank koala_router koala_response_merge koala_axi_regs koala_format_decode koala_mac; do
+for unit in koala_bank koala_router koala_response_merge koala_axi_regs koala_mac; do
   if [ ! -f "$root/rtl/$unit.sv" ]; then
-    if [ -f "$stubs/$unit.sv" ]; then
-      echo "smoke: $unit is not in rtl/, using the stand-in in build/top/stubs"
-      sources+=("$stubs/$unit.sv")
-    else
-      echo "smoke: $unit is missing"
-      echo "0 passed, 1 failed"
-      exit 1
-    fi
+    echo "smoke: $unit is missing"
+    echo "0 passed, 1 failed"
+    exit 1
   fi
 done
 sources+=("$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tests/top/koala_mie_smoke.sv")
