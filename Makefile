@@ -43,7 +43,7 @@ signoff-function:
 
 # CI: the function checks, the bank to global placement with its gate, then
 # to detailed placement for the floorplan check, and the early sign-off run
-# of every level
+# of every level; the top synthesizes against the partitions' placed views
 ci: model-test unit signoff-function ci-flow ci-early
 
 BANK_GP := build/flow/koala_bank/results/asap7/koala_bank/base/3_3_place_gp.odb
@@ -57,7 +57,9 @@ ci-flow:
 	openroad -no_splash -python -exit scripts/check_floorplan.py --level koala_bank --odb $(BANK_PLACED)
 
 ci-early:
-	$(MAKE) -f flow/flow.mk mac-synth mie-synth FLOW_CORES=4
+	$(MAKE) -f flow/flow.mk mac-place FLOW_CORES=8
+	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4
+	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4
 	signoff run signoff/koala_bank.toml -j 4 --early $(BANK_GP) --out build/signoff/koala_bank.early
 	signoff run signoff/koala_mac.toml -j 4 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
 	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
