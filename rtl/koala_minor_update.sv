@@ -287,18 +287,24 @@ module koala_minor_update (
     end
   end
 
-  // rebase a group that loses its only minimum
+  // Rebase a group that loses its only minimum. The member and group writes below go through
+  // decoded loops, because Yosys reads a variable part-select write as a shift by a negative
+  // amount, which Verilator evaluates wrongly in the netlist simulation.
   always_comb begin
     next_group = group;
     if (!base_delta) begin
-      next_group[3*member +: 3] = next_minor[2:0];
+      for (int j = 0; j < 8; j++)
+        if (3'(j) == member)
+          next_group[3*j +: 3] = next_minor[2:0];
     end else if (unique_minimum) begin
       next_group[7:0] = base + 8'd1;
       for (int j = 0; j < 8; j++)
         if (3'(j) != member)
           next_group[8 + 2*j +: 2] = deltas[j] - 2'd1;
     end else begin
-      next_group[8 + 2*member +: 2] = deltas[member] + 2'd1;
+      for (int j = 0; j < 8; j++)
+        if (3'(j) == member)
+          next_group[8 + 2*j +: 2] = deltas[j] + 2'd1;
     end
   end
 
@@ -325,7 +331,9 @@ module koala_minor_update (
           next_field[128 + 8*k +: 8] = shifted_minors[k];
       end
     end else begin
-      next_field[24*group_index +: 24] = next_group;
+      for (int g = 0; g < 16; g++)
+        if (4'(g) == group_index)
+          next_field[24*g +: 24] = next_group;
     end
   end
 
