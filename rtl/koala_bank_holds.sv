@@ -232,9 +232,19 @@ module koala_bank_holds #(
     end
   end
 
+  // The table check starts with the first reset, because the table holds
+  // random values until then. The flag only feeds the check, so synthesis
+  // removes it.
+  logic table_checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      table_checked <= 1'b1;
+  end
+
   // check that a new entry was found
   always_ff @(posedge clk) begin
-    if (reset_n && update && !found && !free_found)
+    if (table_checked && reset_n && update && !found && !free_found)
       assert (update_count == 6'd0 && !update_broken && !set_transition && !set_overflow &&
               !set_wait_register && !set_wait_repack)
         else $error("hold table full");
