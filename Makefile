@@ -40,6 +40,7 @@ signoff-function:
 	signoff run signoff/koala_mie.early.toml --only lock,design,bench --out build/signoff/koala_mie.function
 
 -include flow/flow.mk
+include scripts/own_checks.mk
 
 # CI: the function checks, the bank to global placement with its gate, then
 # to detailed placement for the floorplan check, and the early sign-off run
@@ -58,11 +59,30 @@ ci-flow:
 
 ci-early:
 	$(MAKE) -f flow/flow.mk mac-place FLOW_CORES=8
-	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4
+	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4 ABSTRACT_STAGE=3_place
 	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4
 	signoff run signoff/koala_bank.toml -j 4 --early $(BANK_GP) --out build/signoff/koala_bank.early
 	signoff run signoff/koala_mac.toml -j 4 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
 	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
+
+# Full build of every level from synthesis to GDS, then sign-off of each
+# level with its own output folder and the project's own checks. A level that
+# fails does not stop the others; the target fails at the end.
+SIGNOFF_LEVELS := koala_bank koala_mac koala_mie
+signoff:
+	$(MAKE) -f flow/flow.mk bank-finish FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "== signoff $$level"; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
+	done; \
+	echo "== own checks"; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-check-cases || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -219,3 +219,164 @@ read return     ``fill_*``       ``clk``      390 ps        390 ps
 writeback       ``wb_*``         ``clk``      390 ps        390 ps
 scan            ``scan_*``       shift        2.0 ns        2.0 ns
 ==============  ===============  ===========  ============  =============
+
+Own sign-off checks
+-------------------
+
+The command ``signoff`` judges each level on its own. A few targets of the
+specification lie across the levels or outside its checks, and the scripts
+below measure them. ``make own-checks`` runs them all in turn on the final
+views, keeps each one's log under ``build/own_checks/logs``, and prints a
+verdict for each: ``PASS``, ``FAIL``, or ``N/A`` for a check with nothing to
+measure. It fails when any check fails.
+Each script prints its progress and its figures (``FIGURE name value``) as it
+runs, and ends with a ``PASS`` or ``FAIL`` line. A script that misses an
+input, a report section or a line that it cannot read fails.
+
+The checks read the final views of each level: the netlist and parasitics
+that ``signoff`` wrote (``build/signoff/<level>/layout/final.v`` and
+``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``) and the flow's
+``6_final.odb``. ``OWN_NETLIST_bank=<file>`` (and ``_mac``, ``_mie``) takes
+another netlist of a level, such as the flow's ``6_final.v``. To run the
+checks on a level before it is routed, write its views from an earlier
+database first. The parasitics are then estimated from placement, and one file
+serves both corners::
+
+   make own-views OWN_VIEW_STAGE=3_place OWN_VIEW_STAGE_mac=4_cts
+   make own-checks OWN_VIEWS=build/own_checks/views
+
+``make own-check-cases`` runs every script once on a small bad input under
+``tests/cases/``, and passes only when each script fails on it.
+
+Flat timing
+~~~~~~~~~~~
+
+``scripts/flat_timing.tcl`` times the whole hierarchy in ``sta``, one mode
+and one corner for each session. It reads the top's netlist and links
+``u_bank0`` to ``u_bank3`` and ``u_mac`` to the partitions' own netlists, then
+reads the top's SPEF and each partition's SPEF once for each of its instances
+(``read_spef -path``). The slow corner uses the SS libraries and the fast
+corner the FF libraries, of every threshold voltage. The constraints are the
+top's ``koala_mie.sdc`` and ``koala_mie_scan.sdc`` with ``SIGNOFF_MODE`` set
+to the mode, and the clocks are propagated. Cells and nets are derated by 5%
+early and late, and the SRAMs, which have only a typical view, by 10%.
+
+OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and
+would leave every register behind a gate untimed in the shift mode. In that
+mode the session therefore holds the SE pins of the scan flops at 1 in place
+of the ``scan_en`` port, and leaves the gates' SE pins free.
+
+The check fails when setup or hold WNS is negative, when a flop or SRAM clock
+pin sees no clock, or when a driver with a load has no parasitics, which shows
+a SPEF that was not applied. The worst 20
+paths of each group go to ``build/own_checks/flat/<check>_<mode>_<corner>.rpt``.
+
+=================================  ==========================================
+Target                             Session
+=================================  ==========================================
+``flat-timing-func-slow``          func mode, SS, also writes the clock sinks
+``flat-timing-func-fast``          func mode, FF, also writes the clock sinks
+``flat-timing-shift-slow``         shift mode, SS
+``flat-timing-shift-fast``         shift mode, FF
+=================================  ==========================================
+
+At full size (276,000 instances) a session takes about 8 minutes and 7 GB.
+You can also give the files to the script directly as ``FLAT_TOP``,
+``FLAT_BANK``, ``FLAT_MAC``, ``FLAT_TOP_SPEF``, ``FLAT_BANK_SPEF`` and
+``FLAT_MAC_SPEF``, with ``FLAT_MODE``, ``FLAT_CORNER`` and ``FLAT_OUT``.
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the func mode, the flat session writes the late and early arrival of the
+rising edge of ``clk`` at every flop and SRAM clock pin to
+``clock_sinks_<corner>.csv``. ``scripts/clock_latency.py`` (target
+``clock-latency``) reads the file of each corner and writes the hand-off
+report ``build/own_checks/flat/koala_mie_clock.rpt``. The report gives the
+insertion delay (the late arrival) and the skew (the spread of the late
+arrivals) of the whole core domain, of each partition instance, of the four
+data and the four tag SRAMs of each bank, and of the top's own flops. The
+check fails when any pin of the core domain sees more than the specification's
+595 ps, or when the core domain's skew exceeds its 100 ps, at either corner. The groups are given so
+that you can see where a miss lies, and carry no limit of their own.
+
+Hold buffer area
+~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffer_area.py`` reads a level's final database and adds up
+the area of the buffers that ``repair_timing`` inserted for hold, which it
+names ``hold<N>``. It divides that by the area of every standard cell, with
+taps, fillers, decaps and macros left out. The specification's limit is 10%
+for each level.
+The script also reads the flow's logs and fails when they report hold buffers
+but the database holds none by that name. Targets: ``hold-buffers-bank``,
+``hold-buffers-mac`` and ``hold-buffers-mie``.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.py`` counts a level's standard cells in the final
+database by threshold voltage, from the suffix of the master's name (``_SL``
+for SLVT). Taps, fillers, decaps and macros are left out. The specification's
+limit is 25% of the cells of each level. Targets: ``slvt-share-bank``, ``slvt-share-mac`` and
+``slvt-share-mie``.
+
+Clock-pin slew
+~~~~~~~~~~~~~~
+
+A clock-pin slew limit applies only where a constraint file limits the
+transition on clock paths (``set_max_transition -clock_path``).
+``scripts/clock_slew.py`` (target ``clock-slew``) searches every SDC under
+``flow/`` for it. None of the current files sets one, so the script says so
+and ends with ``N/A`` without measuring. Every flat timing session writes the
+slew at each pin along the clock paths to the flops and SRAMs (buffers, clock
+gates, muxes and clock pins) to ``clock_pins_<mode>_<corner>.csv``. Once a
+limit is set, the script holds every pin of all four sessions to the tightest
+limit found, and fails where one is over or a session's file is missing.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/scan_shift.py`` traces every chain of a level's netlist from
+``scan_in`` to ``scan_out``, through buffers, inverters and, at the top, the
+partitions' chains, and prints each chain's length and whether ``scan_out``
+is inverted. Every ASAP7 scan flop (SDFH) has only QN, so each flop inverts,
+and a chain of odd length inverts ``scan_in``. The script then simulates the
+netlist in Icarus with the kit's cell models, the clock gate model in
+``tb/models`` and the SRAM models in ``rtl/macros``. ``scan_en`` and
+``test_mode`` are 1, ``rst_n`` and ``axi_rst_n`` are held at 1, and both
+clocks run at 5.0 ns. A random pattern as long as each chain is shifted in and
+then out, and every bit must appear at ``scan_out`` exactly the chain's length
+later, with the chain's polarity. A flop that is on no chain fails the check
+as well. The register outputs in the copied models are given 1 ns of delay, so
+that a flop behind a longer clock buffer chain does not take the data that its
+neighbour has just shifted.
+
+=====================  ======  =====================
+Target                 Chains  Netlists
+=====================  ======  =====================
+``scan-shift-bank``    8       bank
+``scan-shift-mac``     8       MAC
+``scan-shift-mie``     9       top, bank and MAC
+=====================  ======  =====================
+
+On the placed databases, the bank's chains hold 634 or 635 flops, the MAC's
+253 or 254, and the top's core chains about 4,010 (1,219 of the top's own,
+then each bank's and the MAC's chain of the same number). Chain 8 holds the
+193 flops of the register domain. Icarus shifts the bank in about 3 minutes,
+the MAC in under one and the whole top, partitions included, in about 85.
+
+Four-state reset simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/control_x.py`` compiles ``koala_mie`` with the testbench
+``scripts/control_x_tb.sv`` in Icarus (``iverilog -g2012``, four-state). The
+testbench holds ``rst_n`` for 16 ``clk`` cycles and ``axi_rst_n`` for 8
+``axi_clk`` cycles, releases both, reads the ``ID`` register and sends one
+verify to the disabled engine, and runs 400 cycles in all. In every cycle
+after the release, none of the control outputs may be unknown:
+``req_ready``, ``ctr_valid``, ``fetch_valid``, ``wb_valid``, ``fill_credit``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
+``s_axi_rvalid``. The register read and the failed verify must each complete
+once. Target ``control-x-rtl`` simulates the RTL, and ``control-x-netlist``
+the final netlists of all three levels with the kit's cell models.

@@ -47,6 +47,7 @@ export POST_RESIZE_TCL = $(KOALA_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(KOALA_SCRIPTS)/supply_connect.tcl
 
 # clock tree, with the SDC sourced again once latencies exist
+export PRE_CTS_TCL = $(KOALA_SCRIPTS)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KOALA_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 8

@@ -16,11 +16,13 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 flow_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/base
 
 # stages of each level, each saved as a database by the flow
-FLOW_STAGES := synth floorplan place cts
+FLOW_STAGES := synth floorplan place cts route finish
 FLOW_TARGETS := $(foreach level,$(FLOW_LEVELS),$(addprefix $(level)-,$(FLOW_STAGES)))
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):
+	python3 flow/scripts/stage_stamp.py check koala_$(firstword $(subst -, ,$@))
 	$(call flow_make,$(firstword $(subst -, ,$@))) $(lastword $(subst -, ,$@))
+	python3 flow/scripts/stage_stamp.py record koala_$(firstword $(subst -, ,$@))
 
 # Restart a level at one step and bring a stage up to date, for example
 #   make -f flow/flow.mk flow-from LEVEL=bank STEP=3_3_place_gp STAGE=place
@@ -50,23 +52,26 @@ $(FLOW_CHECKS): %-check:
 	openroad -no_splash -python -exit scripts/check_floorplan.py \
 	  --level koala_$* --odb $(call flow_results,$*)/3_place.odb
 
-# picture of a placed level for the run records
+# picture of a level for the run records, placed or routed, for example
+#   make -f flow/flow.mk mac-picture PICTURE_STAGE=6_final
+PICTURE_STAGE ?= 3_place
 FLOW_PICTURES := $(addsuffix -picture,$(FLOW_LEVELS))
 .PHONY: $(FLOW_PICTURES)
 $(FLOW_PICTURES): %-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call flow_results,$*)/3_place.odb \
-	  PICTURE_PNG=runs/koala_$*_placed.png openroad -no_splash -exit flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call flow_results,$*)/$(PICTURE_STAGE).odb \
+	  PICTURE_PNG=runs/koala_$*_$(PICTURE_STAGE).png openroad -no_splash -exit flow/scripts/picture.tcl
 
-# Partition abstracts for the top from the placed database, one session per
-# corner because several loaded corners give every view the slow clock to
-# output. The fast view gets a library name of its own, or the top, which
-# reads both views, keeps only the first.
-PARTITION_ABSTRACTS := $(addsuffix -abstract,bank mac)
-.PHONY: $(PARTITION_ABSTRACTS)
-$(PARTITION_ABSTRACTS): %-abstract:
-	$(call flow_make,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_make,$*) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	sed -i '1s/^library (koala_$*)/library (koala_$*_fast)/' $(call flow_results,$*)/koala_$*_fast.lib
+# Partition views for the top, one session per corner because several loaded
+# corners give every view the slow clock to output. CI writes them from the
+# placed database, the full build from the routed one.
+ABSTRACT_STAGE ?= 6_final
+LEVEL_ABSTRACTS := $(addsuffix -abstract,$(FLOW_LEVELS))
+.PHONY: $(LEVEL_ABSTRACTS)
+$(LEVEL_ABSTRACTS): %-abstract:
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=fast
 
 # The top places the partitions as abstracts, so they come first.
 .PHONY: mie-partitions
@@ -79,3 +84,19 @@ bank-place-check:
 	$(call flow_make,bank) 3_3_place_gp
 	$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_check.tcl \
 	  RUN_LOG_NAME_STEM=place_check CHECK_ODB=3_3_place_gp.odb
+
+# Hand-off views of every routed level under build/views: GDS, LEF, one
+# Liberty view per corner, netlist, SPEF and the constraints of both modes.
+.PHONY: views
+views: mie-abstract
+	@for level in $(FLOW_LEVELS); do \
+	  results=$$(echo "$(call flow_results,LEVEL)" | sed "s/LEVEL/$$level/g"); \
+	  out=build/views/koala_$$level; \
+	  mkdir -p $$out; \
+	  for file in 6_final.gds 6_final.v 6_final.spef koala_$$level.lef koala_$${level}_slow.lib \
+	    koala_$${level}_fast.lib koala_$${level}_slow.insertion; do \
+	    cp $$results/$$file $$out/ || exit 1; \
+	  done; \
+	  cp flow/koala_$$level/*.sdc $$out/; \
+	  echo "views of koala_$$level in $$out"; \
+	done

@@ -22,6 +22,11 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low"
 
+# SRAM power from the specification, every macro active
+[power]
+macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram7_64x28 = 1.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
@@ -29,6 +34,13 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
+
+# Every partition has the same test ports. The bank's resets arrive from the
+# top's synchronizers, so it has nothing for test_mode to select.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's test ports are common to both partition types, and the bank's resets are bypassed at the top's synchronizers"
 
 # partition port budgets, one set per partition type, from the mean clock
 # arrival: an input gets half of the period inside, an output 30%

@@ -30,4 +30,4 @@ export SCAN_DOMAINS = clk 8
 export SCAN_EDGE = south
 
 # SRAM clock pins join the register tree after it is built
-export PRE_CTS_TCL = $(KOALA_SCRIPTS)/sram_clock_detach.tcl
+export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/sram_clock_attach.tcl

@@ -34,7 +34,14 @@ set_timing_derate -early 0.90 -cell_delay $srams
 set_timing_derate -late 1.10 -cell_delay $srams
 
 # boundary electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock port undriven. A driver there would add its
+# delay to every arc of the view, where the top's own tree buffer drives the pin.
+if {[info exists ::koala_timing_view]} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # Partition inputs get half of the period inside and outputs 30%, from the

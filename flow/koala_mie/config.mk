@@ -34,3 +34,11 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_EDGE = west
 export SCAN_TAIL = u_mac
+
+# clock tree
+# The partitions' clock pins leave the net before the tree is built and are
+# hung on it afterwards, each early by its partition's own insertion delay.
+export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/partition_clock_attach.tcl
+# An ICGx1 drives its branch across the band too slowly, so every clock gate is
+# resized before the tree is built.
+export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R

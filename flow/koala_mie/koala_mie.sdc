@@ -25,6 +25,16 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
   # The tester holds both resets inactive while it shifts.
   set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
+} else {
+  # The flow holds test_mode at 0. It only selects the synchronizers' reset
+  # bypass, whose shift paths sign-off times at the 5.0 ns shift clock.
+  set_case_analysis 0 [get_ports test_mode]
+  # scan_en stays free so that the scan paths get hold repair. It is constant
+  # in func and switches only under the 5.0 ns shift clock, so the flow gives
+  # its setup paths four core periods (4.44 ns), less than sign-off's shift
+  # mode allows them.
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # on-chip variation

@@ -1,13 +1,16 @@
-# Layout picture of a placed level
+# Layout picture of a level
 
 read_db $::env(PICTURE_ODB)
 
-# show cells, macros, pins and supply straps, without signal routing
+# Show cells, macros, pins and supply straps. Signal wires hide the cells, so
+# of a routed level only the clock wires are shown.
 set options {
   {Nets/Signal false}
-  {Nets/Clock false}
   {Instances/Physical/* false}
   {{Misc/Scale bar} true}
+}
+if {![string match 6_* [file tail $::env(PICTURE_ODB)]]} {
+  lappend options {Nets/Clock false}
 }
 set arguments {}
 foreach option $options {

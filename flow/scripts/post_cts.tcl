@@ -1,15 +1,16 @@
 # Timing repair after the clock tree
 
-# SRAM clock pins back on the tree
-if {[info exists ::koala_sram_clocks]} {
-  source $::env(KOALA_SCRIPTS)/sram_clock_attach.tcl
-}
-
 # read the constraints again so that port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(KOALA_SDC)
 read_sdc $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro clock pins back on the tree
+if {[llength $::koala_block_clocks] > 0} {
+  source $::env(KOALA_CLOCK_ATTACH)
+}
 estimate_parasitics -placement
 
 # repair setup and hold against the propagated clocks

@@ -1,0 +1,117 @@
+First routing of the partitions
+===============================
+
+These runs took ``koala_mac`` and ``koala_bank`` from their placed databases
+(flow runs 10 and 17) through the clock tree, routing, fill and GDS, and ran
+the sign-off command on the MAC partition. They also replaced the first way of
+hanging the bank's SRAM clock pins on the tree, and found what makes the top's
+tree slow.
+
+The MAC partition's tree
+------------------------
+
+The skew of 140 ps recorded after the MAC's first tree (flow run 10) was a
+misreading. ``report_clock_latency`` over both corners set the fast corner's
+earliest arrival against the slow corner's latest. Read one corner at a time,
+the registers' late arrivals at the slow corner lie within 24 ps:
+
+.. code-block:: text
+
+   (top)      193 registers   331.1   342.8
+   u_hash     131 registers   331.9   338.3
+   u_input   1311 registers   329.8   353.8
+   u_prince   396 registers   332.1   350.8
+
+About 120 ps of that insertion delay was the BUFx2 driving cell that the
+constraints put on the clock port, which drives the BUFx24 at the root with a
+slow edge. The top's own tree drives the partition's clock pin, so the timing
+views are now written with no driver on the clock port, and each view comes
+with the registers' mean insertion delay (``koala_mac_slow.insertion``). From
+the routed MAC, with extracted wires, that is 240 to 273 ps (mean 253) at the
+slow corner and 149 to 182 ps (mean 162) at the fast one. Sign-off needs the
+driving cell on every input, so the constraint file keeps it and leaves it out
+only when ``abstract.tcl`` reads it for a view.
+
+The MAC routed cleanly at the first attempt: no global-routing overflow
+(29.8% of the M2 to M6 resources), 4,224 detailed-routing violations after
+the first pass and none after the fifth, 18 minutes from the tree to the
+routed database at 6 threads. The final report gives a WNS of +37.6 ps.
+
+The sign-off run of the routed MAC (``signoff run signoff/koala_mac.toml``)
+passed 25 checks, among them slack (setup +52.1 ps, hold +0.9 ps), equiv,
+lvs, drc, routing, ir, power, coverage and mutants. It failed two:
+
+* ``gatesim``, because the bank's hold-table assertion fired in the first
+  cycles of every gate-level run with a random start, before the reset had
+  reached the bank. The check now starts with the first reset.
+* ``record``, because ``runs/signoff.csv`` had no row for the level yet.
+
+The bank's SRAM clock pins
+--------------------------
+
+The bank takes its eight SRAM clock pins off the clock net before the tree is
+built and hangs them back on it afterwards, so that they arrive with the
+registers. The first script hung each on the clock net whose driver was
+nearest the macro's origin. That picked two nets of the clock-gate tree, which
+arrive about 100 ps early, and two heavily loaded leaves that arrived 80 ps
+late:
+
+.. code-block:: text
+
+   u_store/g_data[0].u_data/u_ram/clk  arr 480.7  net clknet_leaf_45_clk_regs
+   u_store/g_data[1].u_data/u_ram/clk  arr 292.2  net clknet_1_0__leaf_clk
+   u_store/g_data[2].u_data/u_ram/clk  arr 300.5  net clknet_1_1__leaf_clk
+   u_store/g_data[3].u_data/u_ram/clk  arr 478.3  net clknet_leaf_61_clk_regs
+
+``sram_clock_attach.tcl`` now gives every SRAM a clock buffer of its own
+beside its clock pin, so that the macro's pin load stays off the registers'
+leaves, and feeds it from the net, among those one and two levels above the
+register leaves nearest the pin, that brings the pin closest to the
+registers' mean arrival. Each candidate is tried and measured.
+
+==============================  ============  ============  ============
+Bank tree, slow corner          Nearest leaf  Own buffer    Own buffer,
+                                                            two levels
+==============================  ============  ============  ============
+registers' mean arrival         --            390.8 ps      390.8 ps
+tag SRAM clock pins             401 to 411    392 to 396    392 to 396
+data SRAM clock pins            292 to 481    419 to 466    383 to 433
+hold buffers after repair       3,830         3,172         2,243
+setup WNS after repair          +0.1 ps       -0.8 ps       -0.3 ps
+==============================  ============  ============  ============
+
+These figures still include the clock port's driving cell. From the placed
+bank with the new SRAM hanging and no driver on the port, the registers and
+SRAM pins arrive at 252 to 309 ps (mean 272) at the slow corner and 163 to
+221 ps at the fast one.
+
+The bank routed with no global-routing overflow (32.5% of the resources) and
+a WNS of -46.9 ps at global route, from the tree of the last column.
+
+The top's tree
+--------------
+
+A first tree of the top (from a placement of the top RTL as it was being
+reduced, with the partitions' clock pins taken off the net) clocks the top's
+own registers at 406 to 574 ps at the slow corner, 168 ps apart. The latest
+path shows the two causes:
+
+.. code-block:: text
+
+   60.1   60.1 ^ clk (in)
+   42.6  102.7 ^ wire25610/Y (BUFx6f_ASAP7_75t_L)
+   45.5  148.2 ^ wire25609/Y (BUFx6f_ASAP7_75t_L)
+   53.2  201.4 ^ clkbuf_0_clk/Y (BUFx24_ASAP7_75t_L)
+   ...
+   96.6  365.2 ^ u_writeback_station/g_victim[0].u_upper_gate/u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The port reaches the tree's root at the middle of the die through two
+repeaters, 148 ps that every register shares, and an ICGx1 takes 97 ps, with
+a 185 ps slew, to drive its branch's first buffer. Every clock gate is now
+resized to ICGx4 before the tree is built (``clock_prepare.tcl``).
+
+A script that delayed the early register leaves with buffers in front of
+their leaf buffers was tried on the bank and dropped: in three rounds it added
+432 buffers and the spread of the leaves' mean arrivals went from 46.0 to
+49.5 ps, because a BUFx2 in front of a BUFx24 delays by more than the 30 ps
+step that it assumed, so that leaves overshot and became the latest.

@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+# Scan shift simulation of a netlist
+
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+CHAINS = {"koala_bank": 8, "koala_mac": 8, "koala_mie": 9}
+PARTITIONS = ("koala_bank", "koala_mac")
+SHIFT_PERIOD_NS = 5.0
+
+
+class Failure(Exception):
+    pass
+
+
+def fail(message):
+    raise Failure(message)
+
+
+# netlist reading
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    return re.sub(r"//[^\n]*", " ", text)
+
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d+'[bhd][0-9a-fA-FxzXZ]+|[{},]")
+
+
+def split_name(token):
+    if token.startswith("\\"):
+        return token[1:], None
+    found = re.match(r"([A-Za-z_][A-Za-z0-9_$]*)\s*(?:\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\])?$", token)
+    if not found:
+        fail(f"cannot read net '{token}'")
+    name, high, low = found.groups()
+    if high is None:
+        return name, None
+    if low is None:
+        return f"{name}[{high}]", None
+    return name, (int(high), int(low))
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.widths = {}
+        self.instances = []
+        self.assigns = []
+
+    def bits(self, name, select=None):
+        if select is None and name not in self.widths:
+            return [name]
+        high, low = select if select else self.widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+
+    def expand(self, expression):
+        result = []
+        for token in TOKEN.findall(expression):
+            if token in "{},":
+                continue
+            if re.match(r"\d+'", token):
+                width = int(token.split("'")[0])
+                result.extend(["<constant>"] * width)
+                continue
+            name, select = split_name(token)
+            result.extend(self.bits(name, select))
+        return result
+
+
+def read_netlist(path):
+    if not os.path.isfile(path):
+        fail(f"no netlist {path}")
+    text = strip_comments(open(path).read())
+    modules = {}
+    for found in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\)\s*;(.*?)\bendmodule", text, re.S):
+        module = Module(found.group(1).lstrip("\\"))
+        for statement in found.group(3).split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            declaration = re.match(r"(input|output|inout|wire)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
+            if declaration:
+                kind, high, low, names = declaration.groups()
+                for name in names.replace(",", " ").split():
+                    name = name.lstrip("\\")
+                    if high is not None:
+                        module.widths[name] = (int(high), int(low))
+                    if kind != "wire":
+                        module.ports[name] = kind
+                continue
+            assign = re.match(r"assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
+            if assign:
+                module.assigns.append((assign.group(1), assign.group(2)))
+                continue
+            instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if not instance:
+                fail(f"{path}: cannot read statement '{statement[:80]}'")
+            cell, name, body = instance.groups()
+            pins = {pin: expression for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body)}
+            module.instances.append((cell, name.lstrip("\\"), pins))
+        modules[module.name] = module
+    if not modules:
+        fail(f"{path}: no module")
+    return modules
+
+
+# chain tracing
+
+def is_buffer(cell):
+    return re.match(r"(BUF|HB)[^_]*_ASAP7_75t_", cell) is not None
+
+
+def is_inverter(cell):
+    return re.match(r"INV[^_]*_ASAP7_75t_", cell) is not None
+
+
+def is_scan_flop(cell):
+    return cell.startswith("SDFH")
+
+
+class Level:
+    """Connectivity of one module, enough to follow scan chains forward."""
+
+    def __init__(self, module, library):
+        self.module = module
+        self.library = library
+        self.loads = {}
+        for cell, name, pins in module.instances:
+            child = library.get(cell)
+            for pin, expression in pins.items():
+                nets = module.expand(expression)
+                if child is not None:
+                    width = child.widths.get(pin)
+                    indices = range(width[0], width[1] - 1, -1) if width else [None]
+                    if len(nets) != len(indices):
+                        fail(f"{module.name}: {name}.{pin} has {len(nets)} bits, {cell} declares {len(indices)}")
+                    for net, index in zip(nets, indices):
+                        label = pin if index is None else f"{pin}[{index}]"
+                        self.loads.setdefault(net, []).append((cell, name, label, pins))
+                elif len(nets) == 1:
+                    self.loads.setdefault(nets[0], []).append((cell, name, pin, pins))
+        for target, source in module.assigns:
+            for bit_target, bit_source in zip(module.expand(target), module.expand(source)):
+                self.loads.setdefault(bit_source, []).append(("assign", bit_target, "A", {"Y": bit_target}))
+        self.outputs = set(module.bits("scan_out")) if "scan_out" in module.ports else set()
+
+    def net_of(self, cell, pins, pin):
+        child = self.library.get(cell)
+        if cell == "assign":
+            return pins["Y"]
+        if child is not None:
+            base, index = re.match(r"(\w+)(?:\[(\d+)\])?$", pin).groups()
+            nets = self.module.expand(pins[base])
+            width = child.widths.get(base)
+            if width is None:
+                return nets[0]
+            return nets[width[0] - int(index)]
+        if pin not in pins:
+            return None
+        nets = self.module.expand(pins[pin])
+        return nets[0] if nets else None
+
+    def trace(self, start, memo):
+        """Follow one chain from a net to an output port: flops, inversions, port, segments."""
+        flops = 0
+        inversions = 0
+        segments = []
+        net = start
+        visited = set()
+        while net not in visited:
+            visited.add(net)
+            if net in self.outputs:
+                return flops, inversions, net, segments
+            steps = []
+            pending = [(net, 0)]
+            seen = set()
+            while pending:
+                current, inverted = pending.pop()
+                if current in seen:
+                    continue
+                seen.add(current)
+                if current in self.outputs and current != net:
+                    steps.append(("port", current, inverted, None))
+                for cell, name, pin, pins in self.loads.get(current, []):
+                    if cell == "assign" or (is_buffer(cell) and pin == "A"):
+                        pending.append((self.net_of(cell, pins, "Y"), inverted))
+                    elif is_inverter(cell) and pin == "A":
+                        pending.append((self.net_of(cell, pins, "Y"), inverted + 1))
+                    elif is_scan_flop(cell) and pin == "SI":
+                        steps.append(("flop", self.net_of(cell, pins, "QN"), inverted, name))
+                    elif cell in self.library and pin.startswith("scan_in["):
+                        steps.append(("partition", (cell, name, pin, pins), inverted, name))
+            if len(steps) != 1:
+                where = f"after {flops} flops from {start}"
+                if not steps:
+                    fail(f"{self.module.name}: chain from {start} ends {where} at net {net}")
+                fail(f"{self.module.name}: chain from {start} branches {where}: {[step[3] or step[1] for step in steps]}")
+            kind, target, inverted, _ = steps[0]
+            inversions += inverted
+            if kind == "port":
+                return flops, inversions, target, segments
+            if kind == "flop":
+                flops += 1
+                inversions += 1
+                net = target
+                continue
+            cell, name, pin, pins = target
+            if cell not in memo:
+                memo[cell] = (Level(self.library[cell], self.library), {})
+            inner_level, inner = memo[cell]
+            if pin not in inner:
+                inner[pin] = inner_level.trace(pin, memo)
+            inner_flops, inner_inversions, inner_port, _ = inner[pin]
+            segments.append((name, inner_flops))
+            flops += inner_flops
+            inversions += inner_inversions
+            net = self.net_of(cell, pins, inner_port)
+        fail(f"{self.module.name}: chain from {start} runs in a loop at net {net}")
+
+
+# simulation
+
+def cell_models(out, suffixes):
+    """Write the kit's cell models for each threshold voltage in use."""
+    source = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
+    files = sorted(name for name in os.listdir(source) if re.match(r"asap7sc7p5t_\w+_RVT_TT_\d+\.v$", name))
+    if len(files) != 5:
+        fail(f"found {len(files)} of the 5 cell model files in {source}")
+    text = ""
+    for name in files:
+        body = open(os.path.join(source, name)).read()
+        if "_SEQ_" in name:
+            # Give every register output 1 ns. In zero delay a flop behind a
+            # longer clock buffer chain would take the data that its
+            # neighbour has just shifted.
+            body = re.sub(r"^(\s*)buf \((Q|QN), ", r"\1buf #1 (\2, ", body, flags=re.M)
+            body = re.sub(r"module ICGx1_ASAP7_75t_R .*?endmodule", "", body, flags=re.S)
+        text += body + "\n"
+    gate = open(os.path.join(ROOT, "tb/models/ICGx1_ASAP7_75t_R.sv")).read()
+    paths = []
+    for suffix in sorted(suffixes):
+        path = os.path.join(out, f"cells_{suffix}.v")
+        with open(path, "w") as handle:
+            handle.write(text.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{suffix} ").replace("_ASAP7_75t_R(", f"_ASAP7_75t_{suffix}("))
+        paths.append(path)
+        gate_path = os.path.join(out, f"clock_gate_{suffix}.sv")
+        with open(gate_path, "w") as handle:
+            handle.write(gate.replace("ICGx1_ASAP7_75t_R", f"ICGx1_ASAP7_75t_{suffix}"))
+        paths.append(gate_path)
+    return paths
+
+
+def testbench(path, module, chains, seed):
+    """Shift a random pattern through every chain and compare it at scan_out."""
+    rng = random.Random(seed)
+    longest = max(chain["flops"] for chain in chains)
+    patterns = [[rng.randint(0, 1) for _ in range(chain["flops"])] for chain in chains]
+    cycles = 2 * longest + 2
+    count = len(chains)
+    lines = ["`timescale 1ns/10ps", "module scan_shift_tb;", ""]
+    for name, kind in module.ports.items():
+        width = module.widths.get(name)
+        span = f" [{width[0]}:{width[1]}]" if width else ""
+        lines.append(f"  {'wire' if kind == 'output' else 'reg'}{span} {name};")
+    lines += ["", f"  {module.name} dut ("]
+    lines.append(",\n".join(f"    .{name}({name})" for name in module.ports))
+    lines += ["  );", ""]
+    lines.append(f"  integer cycle, chain, errors [0:{count - 1}], checked [0:{count - 1}];")
+    lines.append(f"  reg expected;")
+    lines.append(f"  reg pattern [0:{count - 1}][0:{longest - 1}];")
+    lines.append(f"  integer length [0:{count - 1}];")
+    lines.append(f"  reg inverted [0:{count - 1}];")
+    lines += ["", "  initial begin"]
+    for name, kind in module.ports.items():
+        if kind != "input":
+            continue
+        value = "1'b1" if name in ("scan_en", "test_mode", "rst_n", "axi_rst_n") else "'0"
+        lines.append(f"    {name} = {value};")
+    for index, chain in enumerate(chains):
+        lines.append(f"    length[{index}] = {chain['flops']}; inverted[{index}] = {chain['inverted']};")
+        lines.append(f"    errors[{index}] = 0; checked[{index}] = 0;")
+        for bit, value in enumerate(patterns[index]):
+            lines.append(f"    pattern[{index}][{bit}] = {value};")
+    half = SHIFT_PERIOD_NS / 2
+    clocks = [name for name in ("clk", "axi_clk") if name in module.ports]
+    lines += [
+        f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
+        f"      for (chain = 0; chain < {count}; chain = chain + 1) begin",
+        "        if (cycle < length[chain])",
+        "          scan_in[chain] = pattern[chain][cycle];",
+        "        else",
+        "          scan_in[chain] = 1'b0;",
+        "      end",
+        f"      #{half};",
+        f"      for (chain = 0; chain < {count}; chain = chain + 1) begin",
+        "        if (cycle >= length[chain] && cycle < 2 * length[chain]) begin",
+        "          expected = pattern[chain][cycle - length[chain]] ^ inverted[chain];",
+        "          checked[chain] = checked[chain] + 1;",
+        "          if (scan_out[chain] !== expected) begin",
+        "            if (errors[chain] < 5)",
+        "              $display(\"MISMATCH chain %0d bit %0d: scan_out %b, expected %b\", chain, cycle - length[chain], scan_out[chain], expected);",
+        "            errors[chain] = errors[chain] + 1;",
+        "          end",
+        "        end",
+        "      end",
+    ]
+    lines += [f"      {clock} = 1'b1;" for clock in clocks]
+    lines.append(f"      #{half};")
+    lines += [f"      {clock} = 1'b0;" for clock in clocks]
+    lines += [
+        "      if (cycle % 500 == 0)",
+        "      begin",
+        f"        $display(\"shifted %0d of {cycles} cycles\", cycle);",
+        "        $fflush;",
+        "      end",
+        "    end",
+        f"    for (chain = 0; chain < {count}; chain = chain + 1)",
+        "      $display(\"CHAIN %0d length %0d checked %0d errors %0d\", chain, length[chain], checked[chain], errors[chain]);",
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="scan shift simulation of a netlist")
+    parser.add_argument("--level", required=True, choices=sorted(CHAINS))
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--bank", help="bank netlist, for the top")
+    parser.add_argument("--mac", help="MAC netlist, for the top")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--trace-only", action="store_true", help="trace the chains and stop")
+    arguments = parser.parse_args()
+
+    # read the netlists
+    files = [arguments.netlist]
+    if arguments.level == "koala_mie":
+        if not arguments.bank or not arguments.mac:
+            fail("the top needs --bank and --mac netlists")
+        files += [arguments.bank, arguments.mac]
+    library = {}
+    for path in files:
+        print(f"Reading {path}")
+        for name, module in read_netlist(path).items():
+            if name in library:
+                fail(f"module {name} is defined twice")
+            library[name] = module
+    for name in [arguments.level] + (list(PARTITIONS) if arguments.level == "koala_mie" else []):
+        if name not in library:
+            fail(f"no module {name} in {' '.join(files)}")
+    top = library[arguments.level]
+    for port in ("scan_in", "scan_out", "scan_en", "test_mode", "clk"):
+        if port not in top.ports:
+            fail(f"{top.name} has no port {port}")
+    count = CHAINS[arguments.level]
+    if top.widths.get("scan_in") != (count - 1, 0) or top.widths.get("scan_out") != (count - 1, 0):
+        fail(f"{top.name} does not have {count} scan inputs and outputs")
+
+    # trace every chain
+    level = Level(top, {name: module for name, module in library.items() if name in PARTITIONS and name != top.name})
+    chains = []
+    memo = {}
+    for index in range(count):
+        flops, inversions, port, segments = level.trace(f"scan_in[{index}]", memo)
+        if port != f"scan_out[{index}]":
+            fail(f"chain {index} ends at {port}")
+        if flops == 0:
+            fail(f"chain {index} holds no flop")
+        inverted = inversions % 2
+        through = "".join(f", {name} {length}" for name, length in segments)
+        print(f"Chain {index}: {flops} flops, {inversions} inversions, scan_out {'inverted' if inverted else 'true'}{through}")
+        chains.append({"flops": flops, "inverted": inverted, "own": flops - sum(length for _, length in segments)})
+    in_netlist = sum(1 for cell, _, _ in top.instances if is_scan_flop(cell))
+    on_chains = sum(chain["own"] for chain in chains)
+    print(f"Scan flops of {top.name}: {in_netlist}, on its chains: {on_chains}")
+    if on_chains != in_netlist:
+        fail(f"{in_netlist - on_chains} scan flops of {top.name} are on no chain")
+    if arguments.trace_only:
+        return 0
+
+    # simulate
+    os.makedirs(arguments.out, exist_ok=True)
+    suffixes = set()
+    for module in library.values():
+        for cell, _, _ in module.instances:
+            found = re.search(r"_ASAP7_75t_([A-Z]+)$", cell)
+            if found:
+                suffixes.add(found.group(1))
+    models = cell_models(arguments.out, suffixes)
+    bench = os.path.join(arguments.out, "scan_shift_tb.v")
+    testbench(bench, top, chains, arguments.seed)
+    image = os.path.join(arguments.out, "scan_shift.vvp")
+    srams = [os.path.join(ROOT, "rtl/macros", name) for name in sorted(os.listdir(os.path.join(ROOT, "rtl/macros")))]
+    command = ["iverilog", "-g2012", "-o", image, "-s", "scan_shift_tb", bench] + files + models + srams
+    print("Compiling with iverilog")
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print("\n".join(result.stderr.splitlines()[:20]))
+        fail("iverilog failed")
+    print(f"Simulating {2 * max(chain['flops'] for chain in chains) + 2} shift cycles")
+    simulation = subprocess.Popen(["vvp", "-n", image], stdout=subprocess.PIPE, text=True)
+    results = {}
+    for line in simulation.stdout:
+        print("  " + line.rstrip(), flush=True)
+        found = re.match(r"CHAIN (\d+) length (\d+) checked (\d+) errors (\d+)", line)
+        if found:
+            results[int(found.group(1))] = tuple(int(value) for value in found.groups()[1:])
+    simulation.wait()
+    if simulation.returncode != 0:
+        fail(f"vvp exited with {simulation.returncode}")
+
+    # judge every chain
+    failures = 0
+    for index, chain in enumerate(chains):
+        if index not in results:
+            fail(f"no result line for chain {index}")
+        length, checked, errors = results[index]
+        if checked != chain["flops"] or errors:
+            print(f"FAIL scan shift {top.name} chain {index}: {errors} of {checked} bits wrong")
+            failures += 1
+        else:
+            print(f"PASS scan shift {top.name} chain {index}: {checked} bits through {length} flops")
+    if failures:
+        print(f"FAIL scan shift {top.name}: {failures} of {count} chains")
+        return 1
+    print(f"PASS scan shift {top.name}: {count} chains")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Failure as error:
+        print(f"FAIL scan shift: {error}")
+        sys.exit(1)
