@@ -9,7 +9,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit bench signoff-function ci ci-flow ci-early views signoff clean
+.PHONY: all rtl model model-test unit bench signoff-function ci ci-physical ci-flow ci-early views signoff clean
 
 all: rtl bench
 
@@ -29,7 +29,7 @@ model-test:
 
 # unit testbenches
 unit:
-	@set -e; for script in tests/*/run.sh; do echo "== $$script"; bash $$script; done
+	@set -e; for script in tests/*/run.sh tests/bank/run_netlist.sh; do echo "== $$script"; bash $$script; done
 
 # top-level testbench on the RTL
 bench:
@@ -37,15 +37,24 @@ bench:
 
 # sign-off function checks at the top
 signoff-function:
-	signoff run signoff/koala_mie.early.toml --only lock,design,bench --out build/signoff/koala_mie.function
+	signoff run signoff/koala_mie.early.toml -j 6 --only lock,design,bench,mutants --out build/signoff/koala_mie.function
 
 -include flow/flow.mk
 include scripts/own_checks.mk
 
-# CI: the function checks, the bank to global placement with its gate, then
-# to detailed placement for the floorplan check, and the early sign-off run
-# of every level; the top synthesizes against the partitions' placed views
-ci: model-test unit signoff-function ci-flow ci-early
+# CI: the reference model and unit tests, the project's own checks on their
+# failing cases, then the function checks with the
+# mutant analysis beside the flow: the bank to global placement with its
+# gate, then to detailed placement for the floorplan check, and the early
+# sign-off run of every level, where the top synthesizes against the
+# partitions' placed views
+ci: model-test unit own-check-cases
+	$(MAKE) -j2 signoff-function ci-physical
+
+# the flow gates and early sign-off runs, beside the function checks
+ci-physical:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
 
 BANK_GP := build/flow/koala_bank/results/asap7/koala_bank/base/3_3_place_gp.odb
 BANK_PLACED := build/flow/koala_bank/results/asap7/koala_bank/base/3_place.odb

@@ -81,9 +81,27 @@ mie-partitions: bank-place mac-place bank-abstract mac-abstract
 # macros and supplies
 .PHONY: bank-place-check
 bank-place-check:
+	python3 flow/scripts/stage_stamp.py check koala_bank
 	$(call flow_make,bank) 3_3_place_gp
+	python3 flow/scripts/stage_stamp.py record koala_bank
 	$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_check.tcl \
 	  RUN_LOG_NAME_STEM=place_check CHECK_ODB=3_3_place_gp.odb
+
+# Timing ECO of a routed level (eco_timing.tcl). It writes the fill stage of
+# the variant eco, whose final report and GDS the flow then makes, for
+# example make -f flow/flow.mk bank-eco
+LEVEL_ECOS := $(addsuffix -eco,$(FLOW_LEVELS))
+.PHONY: $(LEVEL_ECOS)
+$(LEVEL_ECOS): %-eco:
+	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
+	  KOALA_ECO_RESULTS=$(CURDIR)/build/flow/koala_$*/results/asap7/koala_$*/eco
+	$(call flow_make,$*) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# IR-drop sources of the top at its bumps, for signoff/koala_mie.toml
+.PHONY: mie-bump-sources
+mie-bump-sources:
+	openroad -no_splash -python -exit flow/scripts/bump_sources.py \
+	  --odb $(call flow_results,mie)/6_final.odb --out signoff/koala_mie.power.toml
 
 # Hand-off views of every routed level under build/views: GDS, LEF, one
 # Liberty view per corner, netlist, SPEF and the constraints of both modes.

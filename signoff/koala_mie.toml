@@ -1,5 +1,5 @@
 name = "koala_mie"
-include = ["signoff/koala_mie.limits.toml", "signoff/koala_mie.common.toml"]
+include = ["signoff/koala_mie.limits.toml", "signoff/koala_mie.common.toml", "signoff/koala_mie.power.toml"]
 
 # partition views from their own runs
 [[macro]]

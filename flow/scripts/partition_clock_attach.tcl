@@ -110,14 +110,15 @@ utl::info FLW 953 [format "Top register clock pins arrive at %.1f ps on average.
 
 # Give each partition a clock buffer of its own just outside its edge nearest
 # the clock pin, and aim the pin at the top's mean arrival less the
-# partition's own insertion delay. The buffer is fed from a net of the top's
-# tree, never the port's own net, since the port has only a small driver.
-# The nets are ranked by a predicted arrival (the driver's arrival, the
-# buffer and the wire to it), corrected after each measured try, and the best
-# that is not late is padded with delay buffers up to the target.
+# partition's own insertion delay. A launch buffer beside the driver of a net
+# of the top's tree drives the long wire to it, so that the tree's net sees
+# only one local load. The port's own net is never used, since the port has
+# only a small driver. The nets are ranked by a predicted arrival (the
+# driver's arrival, both buffers and the wire), corrected after each measured
+# try, and the best that is not late is padded with delay buffers.
 set buffer_delay 35.0
 set wire_delay_per_um 0.25
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
 set index 0
 foreach entry $::koala_block_clocks {
   lassign $entry inst_name net_name
@@ -139,6 +140,11 @@ foreach entry $::koala_block_clocks {
   $leaf_net setSigType CLOCK
   [$buffer findITerm Y] connect $leaf_net
   $clock_pin connect $leaf_net
+  set launch [new_buffer $block $tree_master "clkbuf_partition_${index}_launch" $x $y]
+  set launch_net [odb::dbNet_create $block "clknet_partition_${index}_launch"]
+  $launch_net setSigType CLOCK
+  [$launch findITerm Y] connect $launch_net
+  connect_input $buffer $launch_net
 
   set insertion [partition_insertion [[$inst getMaster] getName]]
   set target [expr {$register_mean - $insertion}]
@@ -151,36 +157,38 @@ foreach entry $::koala_block_clocks {
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($units)}]
     set arrival [get_property [sta_pin $driver] arrival_max_rise]
-    lappend candidates [list $net [expr {$arrival + $wire_delay_per_um * $distance}]]
+    lappend candidates [list $net [expr {$arrival + $wire_delay_per_um * $distance}] $driver_x $driver_y]
   }
 
   # try four nets, correcting the prediction by the last measured error
-  set correction $buffer_delay
+  set correction [expr {2 * $buffer_delay}]
   set tried {}
   set best NULL
   for {set try 0} {$try < 4} {incr try} {
     set ranked {}
     foreach candidate $candidates {
-      lassign $candidate net predicted
+      lassign $candidate net predicted driver_x driver_y
       if {[lsearch -exact $tried $net] >= 0} {
         continue
       }
-      lappend ranked [list [expr {abs($predicted + $correction - $target)}] $net $predicted]
+      lappend ranked [list [expr {abs($predicted + $correction - $target)}] $net $predicted $driver_x $driver_y]
     }
-    lassign [lindex [lsort -real -index 0 $ranked] 0] -> net predicted
+    lassign [lindex [lsort -real -index 0 $ranked] 0] -> net predicted driver_x driver_y
     lappend tried $net
-    connect_input $buffer $net
+    connect_input $launch $net
+    $launch setLocation $driver_x $driver_y
     set arrival [clock_arrival $clock_pin]
     set correction [expr {$arrival - $predicted}]
     set late [expr {$arrival > $target + 10.0}]
     if {$best eq "NULL" || ($best_late && !$late) ||
         ($best_late == $late && abs($arrival - $target) < abs($best_arrival - $target))} {
-      set best $net
+      set best [list $net $driver_x $driver_y]
       set best_arrival $arrival
       set best_late $late
     }
   }
-  connect_input $buffer $best
+  connect_input $launch [lindex $best 0]
+  $launch setLocation [lindex $best 1] [lindex $best 2]
 
   # pad an early pin with delay buffers in front of its own buffer
   set pads 0

@@ -1,0 +1,74 @@
+# Timing ECO on the routed database
+
+# Read the routed level with its extracted wires and the level's own
+# constraints, as sign-off reads them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(KOALA_SDC)
+read_sdc $::env(SCAN_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair setup with a small margin by sizing and threshold swaps alone, on
+# the extracted wires, and keep hold at its margin from the last repair.
+# Buffering and buffer removal would rebuild nets from a global route that a
+# routed database lacks (RSZ-0074, or a crash). Cells whose master and place
+# stay as they were are locked during legalization, so that only resized
+# cells move, and the incremental global route reroutes only the nets of
+# cells that changed.
+remove_fillers
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  odb::dbWire_destroy [$net getWire]
+}
+utl::info FLW 971 "Removed the wires of [dict size $touched] nets around changed cells."
+global_route -end_incremental
+
+# route what changed, then fill and connect supplies again
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# hand the result to the flow's final report and GDS as this variant's fill stage
+file mkdir $::env(KOALA_ECO_RESULTS)
+write_db $::env(KOALA_ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(KOALA_ECO_RESULTS)/6_1_fill.sdc
+file copy -force $::env(KOALA_ECO_RESULTS)/6_1_fill.sdc $::env(KOALA_ECO_RESULTS)/5_route.sdc
