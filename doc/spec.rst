@@ -117,9 +117,10 @@ top    ``koala_sequencer``          pending and held node table, request queue, 
                                     walk, fill check and install, eviction with parent
                                     update, overflow re-MAC, tree initialization
 top    ``koala_fill_station``       fetch queue and fetch credits, fill order, two fill
-                                    buffers and read-return credits
-top    ``koala_writeback_station``  victim and overflow line buffers, writeback port
-                                    and credits
+                                    buffers and read-return credits, line register
+                                    for the line bus and the writeback port
+top    ``koala_writeback_station``  two victim buffers, the overflow copy, writeback
+                                    port and credits
 top    ``koala_response_merge``     merges bank responses and completions onto the
                                     east counter port
 top    ``koala_axi_regs``           AXI4-Lite slave, registers, key and region copies
@@ -490,9 +491,9 @@ parent counter by an internal verify of the parent through the router. A
 parent miss walks up the tree. The root always hits. A fetch is issued only
 when the node's parent counter is known, so every line that returns can be
 checked at once and the fill buffers never wait on one another. The pending
-table has 10 entries. After a level is installed, the counter for the next
-level down comes from an internal verify that was queued on the installed
-node and is replayed with its other requests. A returned
+table has 6 entries, derived below. After a level is installed, the counter
+for the next level down comes from an internal verify that was queued on the
+installed node and is replayed with its other requests. A returned
 line goes through the MAC partition under its parent counter and, on a match,
 is installed with the number of requests queued on it, after which the
 sequencer replays them in order.
@@ -535,6 +536,91 @@ engine has returned before it serves a later engine fetch of that line. A
 leaf overflow changes the counters of data lines that stay encrypted under
 their old counters; re-encryption through the channel is not yet specified
 (open item DR-22).
+
+The re-MAC visits the children in slot order, one at a time. A child node is
+touched, and only a child that missed is looked up in the writeback station
+and fetched. Every child of a leaf is fetched. A touch takes about 12 cycles,
+so a node whose children are all cached is released after about 1,500
+cycles, and one whose children are all fetched after about 2,300, the time of
+two MAC passes for each of 127 children.
+
+Overflow token. The router gives the right to overflow as a token to exactly
+one update in flight. It grants the token at the issue of an update while the
+sequencer's permit is set and no token was granted in the last 10 cycles,
+which is the time the permit needs to reflect a token's outcome. The permit
+is set while the overflow copy is free, the re-MAC is idle, and at least two
+pending entries are free beyond those reserved. While a node whose update
+was refused waits for its release, only replayed updates are granted the
+token, so the refused update gets it when it is replayed. The bank reads its
+overflow permission through one register in its cycle 7, so the router
+drives it in the update's cycle 6, four cycles after the bank request.
+Because the router issues at most one operation a cycle, exactly one
+operation is in cycle 7 over the four banks, and the permission applies to
+that operation alone. An update without the token that would overflow is
+answered *join* with ``rsp_event`` 2, as the bank partition ports describe.
+
+Sequencer and station sizes
+---------------------------
+
+Every size below follows from what can be outstanding at once.
+
+=========================  ======  ==================================================
+Resource                   Size    Derivation
+=========================  ======  ==================================================
+pending table              6       4 for one walk, 1 for an overflowed node, 1 for a
+                                   second leaf in the second fill buffer
+request queue              16      11 for the answers of operations already issued,
+                                   5 for west misses waiting behind pending nodes
+fetch queue                4       one entry from the push to the read return, as
+                                   many as the fetch credits
+fill buffers               2       the read-return credits
+victim buffers             2       one victim and one more for an install that its
+                                   parent's walk needs
+overflow copy              1       one overflow token
+writeback register         0       the line register drives ``wb_data``
+MAC request register       1       one request between the choice and
+                                   ``mac_in_valid``
+=========================  ======  ==================================================
+
+Pending table. A walk holds at most four entries at once, the missed leaf and
+its three ancestors at levels 1 to 3, because the root is pinned and always
+hits. A node that overflowed holds one entry until its re-MAC ends, and the
+token lets only one node overflow at a time. The sixth entry lets a second
+leaf miss use the second fill buffer while the first walk goes on. A west
+miss takes an entry only while more than four are free beyond those
+reserved, which keeps the three ancestors of a walk and the overflowed node
+available. The parent lookup of a node at level L is sent only while at
+least 3 - L entries are free beyond those reserved, and the same holds for
+the parent update of a victim, so a walk that has started can always finish.
+Each such lookup reserves an entry until its first answer. With four entries
+a cold walk whose installs evict dirty leaves stops for good: the victims
+wait for three free entries, and the walk's next level waits for a victim
+buffer.
+
+Fetch queue. A fetch keeps its entry from the sequencer's push until its line
+returns, so at most four fetches are outstanding, which is also the number of
+fetch credits. Unsent entries wait for a credit, and sent ones wait for
+their lines in fetch order.
+
+Victim buffers. An install is issued only while a victim buffer is free for
+it. A victim waits in its buffer for its parent update, which can miss, and
+the walk that brings in the parent installs lines that can evict another
+dirty victim, so a second buffer is kept for it.
+
+Writeback port. The line register that drives ``line_data`` also drives
+``wb_data``, so the writeback port has no line register of its own. A
+writeback loads the line register in a cycle in which no line load is due
+and no install holds the line bus (from the install's cycle 2 to its cycle
+5), and ``wb_valid`` is 1 in the next cycle. The MAC partition samples
+``line_data`` one cycle after the line register loads, so a writeback may
+load it in that cycle. The MAC request ports load one cycle after the
+choice of a MAC pass, together with the line register, from a registered
+record of that choice.
+
+Station lookup. A fetch first looks up its address in the writeback station,
+which answers one cycle later from a register. The station writes no victim
+back in the cycle of a lookup or of its answer, so a victim that answers is
+still there when the sequencer pins it for the install.
 
 Clocks, resets and modes
 ------------------------

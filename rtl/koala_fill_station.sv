@@ -25,15 +25,15 @@ module koala_fill_station (
   output logic [1:0][32:0]  fill_buffer_addr,
   input  logic [1:0]        fill_release,
 
-  // line bus to the banks and the MAC partition
+  // line register for the banks, the MAC partition and the writeback port
   input  logic [1:0][511:0] victim_line,
   input  logic              line_load,
   input  logic [2:0]        line_source,
-  output logic [511:0]      line_data,
-
-  // shared line select for the writeback register
+  input  logic              wb_load,
   input  logic [2:0]        wb_source,
-  output logic [511:0]      station_line,
+  input  logic              wb_mac_select,
+  input  logic [63:0]       wb_mac,
+  output logic [511:0]      line_data,
 
   output logic              count_miss
 );
@@ -43,20 +43,17 @@ module koala_fill_station (
   localparam logic [2:0] SOURCE_VICTIM0 = 3'd2;
   localparam logic [2:0] SOURCE_VICTIM1 = 3'd3;
 
-  // fetch queue, waiting for a fetch credit
+  // Each fetch keeps its entry from the push to its read return: unsent entries wait for a fetch credit, sent ones
+  // for their line, which returns in fetch order.
   logic [3:0][32:0] queue_addr;
   logic [3:0][4:0]  queue_tag;
   logic [1:0]       queue_write;
-  logic [1:0]       queue_read;
-  logic [2:0]       queue_count;
+  logic [1:0]       queue_send;
+  logic [1:0]       queue_return;
+  logic [2:0]       queue_held;
+  logic [2:0]       queue_unsent;
   logic             queue_pop;
   logic [2:0]       fetch_credits;
-
-  // fetches sent, in the order of their read returns
-  logic [3:0][32:0] sent_addr;
-  logic [3:0][4:0]  sent_tag;
-  logic [1:0]       sent_write;
-  logic [1:0]       sent_read;
 
   // fill buffers and read-return credits
   logic [1:0]       buffer_busy;
@@ -66,20 +63,18 @@ module koala_fill_station (
   logic             fill_select;
   logic [1:0][511:0] fill_buffer_line;
   logic [2:0]       station_source;
+  logic [511:0]     station_line;
   logic             line_clk;
   logic             fetch_clk;
 
   // accept fetches
-  assign fetch_push_ready = (queue_count != 3'd4);
-  assign queue_pop = (queue_count != 3'd0) && (fetch_credits != 3'd0);
+  assign fetch_push_ready = (queue_held != 3'd4);
+  assign queue_pop = (queue_unsent != 3'd0) && (fetch_credits != 3'd0);
 
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic        queue_clk;
-    logic        sent_clk;
     logic [32:0] queue_addr_q;
     logic [4:0]  queue_tag_q;
-    logic [32:0] sent_addr_q;
-    logic [4:0]  sent_tag_q;
 
     koala_clock_gate u_queue_gate (
       .clk         (clk),
@@ -95,37 +90,27 @@ module koala_fill_station (
 
     assign queue_addr[i] = queue_addr_q;
     assign queue_tag[i] = queue_tag_q;
-
-    // fetches sent, waiting for their read returns
-    koala_clock_gate u_sent_gate (
-      .clk         (clk),
-      .enable      (queue_pop && sent_write == 2'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (sent_clk)
-    );
-
-    always_ff @(posedge sent_clk) begin
-      sent_addr_q <= queue_addr[queue_read];
-      sent_tag_q <= queue_tag[queue_read];
-    end
-
-    assign sent_addr[i] = sent_addr_q;
-    assign sent_tag[i] = sent_tag_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_send <= 2'd0;
+      queue_return <= 2'd0;
+      queue_held <= 3'd0;
+      queue_unsent <= 3'd0;
     end else begin
       if (fetch_push) begin
         queue_write <= queue_write + 2'd1;
       end
       if (queue_pop) begin
-        queue_read <= queue_read + 2'd1;
+        queue_send <= queue_send + 2'd1;
       end
-      queue_count <= queue_count + 3'(fetch_push) - 3'(queue_pop);
+      if (fill_valid) begin
+        queue_return <= queue_return + 2'd1;
+      end
+      queue_held <= queue_held + 3'(fetch_push) - 3'(fill_valid);
+      queue_unsent <= queue_unsent + 3'(fetch_push) - 3'(queue_pop);
     end
   end
 
@@ -134,13 +119,9 @@ module koala_fill_station (
     if (!rst_n) begin
       fetch_valid <= 1'b0;
       fetch_credits <= 3'd4;
-      sent_write <= 2'd0;
     end else begin
       fetch_valid <= queue_pop;
       fetch_credits <= fetch_credits + 3'(fetch_credit) - 3'(queue_pop);
-      if (queue_pop) begin
-        sent_write <= sent_write + 2'd1;
-      end
     end
   end
 
@@ -152,7 +133,7 @@ module koala_fill_station (
   );
 
   always_ff @(posedge fetch_clk) begin
-    fetch_addr <= queue_addr[queue_read];
+    fetch_addr <= queue_addr[queue_send];
   end
 
   assign count_miss = fetch_valid;
@@ -174,8 +155,8 @@ module koala_fill_station (
 
     always_ff @(posedge gated_clk) begin
       fill_buffer_line[b] <= fill_data;
-      fill_buffer_addr[b] <= sent_addr[sent_read];
-      buffer_tag[b] <= sent_tag[sent_read];
+      fill_buffer_addr[b] <= queue_addr[queue_return];
+      buffer_tag[b] <= queue_tag[queue_return];
     end
 
     always_ff @(posedge clk) begin
@@ -191,13 +172,9 @@ module koala_fill_station (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_read <= 2'd0;
       fill_done_valid <= 1'b0;
       fill_done_buffer <= 1'b0;
     end else begin
-      if (fill_valid) begin
-        sent_read <= sent_read + 2'd1;
-      end
       fill_done_valid <= fill_valid;
       fill_done_buffer <= fill_select;
     end
@@ -216,7 +193,8 @@ module koala_fill_station (
     end
   end
 
-  // One multiplexer feeds the line bus and the writeback register, and the writeback station yields the cycle of a line load.
+  // One multiplexer and one register serve the line bus and the writeback port. A writeback waits for a cycle in which
+  // no line load is due and no install holds the line.
   assign station_source = line_load ? line_source : wb_source;
 
   always_comb begin
@@ -229,16 +207,17 @@ module koala_fill_station (
     endcase
   end
 
-  // line bus register
+  // line register, with the new MAC of a re-MACed child
   koala_clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_load),
+    .enable      (line_load || wb_load),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );
 
   always_ff @(posedge line_clk) begin
-    line_data <= station_line;
+    line_data[511:64] <= station_line[511:64];
+    line_data[63:0] <= (wb_load && wb_mac_select) ? wb_mac : station_line[63:0];
   end
 
 endmodule

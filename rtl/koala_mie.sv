@@ -139,6 +139,8 @@ module koala_mie (
   logic [4:0][7:0]    bank_scan_in;
   logic [3:0][7:0]    bank_scan_out;
   logic               seq_overflow_ok;
+  logic               overflow_permit;
+  logic               overflow_replay_only;
 
   // line bus and MAC partition
   logic [511:0] line_data;
@@ -165,8 +167,10 @@ module koala_mie (
   logic [1:0][32:0]  fill_buffer_addr;
   logic         line_load;
   logic [2:0]   line_source;
+  logic         line_free;
+  logic         wb_load;
   logic [2:0]   wb_source;
-  logic [511:0] station_line;
+  logic         wb_mac_select;
 
   // sequencer and writeback station
   logic [3:0][32:0]  level_base;
@@ -194,11 +198,12 @@ module koala_mie (
   logic [1:0]        victim_drop;
   logic [1:0]        victim_pin;
   logic [32:0]       station_query_addr;
+  logic              station_lookup;
   logic [1:0]        station_match;
   logic [1:0][511:0] victim_line;
-  logic [1:0]        overflow_full;
-  logic [1:0]        overflow_release;
-  logic [1:0][447:0] overflow_line;
+  logic              overflow_full;
+  logic              overflow_release;
+  logic [447:0]      overflow_line;
   logic              wb_fill_request;
   logic              wb_fill_buffer;
   logic [32:0]       wb_fill_addr;
@@ -227,6 +232,9 @@ module koala_mie (
     mac_rst_n <= core_released_n;
     bank_rst_n <= {4{core_released_n}};
   end
+
+  // The line register also drives the writeback port.
+  assign wb_data = line_data;
 
   // Scan stitching inserts the chains, so the RTL only joins the partitions.
   assign scan_out = 9'd0;
@@ -259,6 +267,9 @@ module koala_mie (
     .inj_complete      (inj_complete),
     .inj_update        (inj_update),
     .seq_full          (seq_full),
+    .overflow_permit      (overflow_permit),
+    .overflow_replay_only (overflow_replay_only),
+    .seq_overflow_ok      (seq_overflow_ok),
     .bank_req_valid    (bank_req_valid),
     .bank_req_op       (bank_req_op),
     .bank_req_set      (bank_req_set),
@@ -576,7 +587,8 @@ module koala_mie (
     .bank_seq_done_valid     (bank_seq_done_valid),
     .bank_seq_done_set       (bank_seq_done_set),
     .bank_seq_done_tag       (bank_seq_done_tag),
-    .seq_overflow_ok         (seq_overflow_ok),
+    .overflow_permit         (overflow_permit),
+    .overflow_replay_only    (overflow_replay_only),
     .mac_in_valid            (mac_in_valid),
     .mac_in_addr             (mac_in_addr),
     .mac_in_counter          (mac_in_counter),
@@ -597,6 +609,7 @@ module koala_mie (
     .fill_release            (fill_release),
     .line_load               (line_load),
     .line_source             (line_source),
+    .line_free               (line_free),
     .init_push               (init_push),
     .init_push_addr          (init_push_addr),
     .victim_busy             (victim_busy),
@@ -621,6 +634,7 @@ module koala_mie (
     .victim_drop             (victim_drop),
     .victim_pin              (victim_pin),
     .station_query_addr      (station_query_addr),
+    .station_lookup          (station_lookup),
     .station_match           (station_match),
     .overflow_full           (overflow_full),
     .overflow_release        (overflow_release),
@@ -657,9 +671,11 @@ module koala_mie (
     .victim_line      (victim_line),
     .line_load        (line_load),
     .line_source      (line_source),
-    .line_data        (line_data),
+    .wb_load          (wb_load),
     .wb_source        (wb_source),
-    .station_line     (station_line),
+    .wb_mac_select    (wb_mac_select),
+    .wb_mac           (wb_fill_mac),
+    .line_data        (line_data),
     .count_miss       (count_miss)
   );
 
@@ -697,6 +713,7 @@ module koala_mie (
     .victim_drop             (victim_drop),
     .victim_pin              (victim_pin),
     .station_query_addr      (station_query_addr),
+    .station_lookup          (station_lookup),
     .station_match           (station_match),
     .victim_line             (victim_line),
     .overflow_full           (overflow_full),
@@ -705,15 +722,15 @@ module koala_mie (
     .wb_fill_request         (wb_fill_request),
     .wb_fill_buffer          (wb_fill_buffer),
     .wb_fill_addr            (wb_fill_addr),
-    .wb_fill_mac             (wb_fill_mac),
     .wb_fill_grant           (wb_fill_grant),
     .wb_idle                 (wb_idle),
+    .line_free               (line_free),
     .line_load               (line_load),
+    .wb_load                 (wb_load),
     .wb_source               (wb_source),
-    .station_line            (station_line),
+    .wb_mac_select           (wb_mac_select),
     .wb_valid                (wb_valid),
     .wb_addr                 (wb_addr),
-    .wb_data                 (wb_data),
     .wb_credit               (wb_credit)
   );
 

@@ -35,6 +35,11 @@ module koala_router
   input  logic        inj_update,
   input  logic        seq_full,
 
+  // overflow token
+  input  logic        overflow_permit,
+  input  logic        overflow_replay_only,
+  output logic        seq_overflow_ok,
+
   // bank request register
   output logic [3:0]  bank_req_valid,
   output logic [2:0]  bank_req_op,
@@ -56,6 +61,13 @@ module koala_router
 );
 
   localparam int DIRECT_STAGES = 7;
+
+  // The bank registers seq_overflow_ok once and reads it in cycle 7, so the token bit reaches the port four cycles
+  // after the bank request.
+  localparam int TOKEN_STAGES = 4;
+
+  // A token's outcome is in the sequencer's permit ten cycles after the grant.
+  localparam logic [3:0] TOKEN_HOLD = 4'd10;
 
   // west input register and skid entry
   logic        head_valid;
@@ -89,6 +101,12 @@ module koala_router
   logic        issue_west_bank;
   logic        issue_inj_direct;
   logic        issue_west_direct;
+
+  // overflow token
+  logic                  issue_update;
+  logic                  token_grant;
+  logic [3:0]            token_timer;
+  logic [TOKEN_STAGES:0] token_line;
 
   // direct completion delay line, stage 0 is the issue register
   logic [DIRECT_STAGES:0]      direct_line_valid;
@@ -125,6 +143,27 @@ module koala_router
   assign issue_inj_direct = inj_go && inj_complete;
   assign issue_west_bank = west_go && west_in_region;
   assign issue_west_direct = west_go && !west_in_region;
+
+  // Grant the overflow token to exactly one update in flight, and only to a replay while a refused overflow waits.
+  assign issue_update = (issue_inj_bank && inj_op == OP_UPDATE) || (issue_west_bank && head_update);
+  assign token_grant = issue_update && overflow_permit && token_timer == 4'd0
+                    && (!overflow_replay_only || (inj_valid && inj_replay));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_timer <= 4'd0;
+      token_line <= '0;
+    end else begin
+      if (token_grant) begin
+        token_timer <= TOKEN_HOLD;
+      end else if (token_timer != 4'd0) begin
+        token_timer <= token_timer - 4'd1;
+      end
+      token_line <= {token_line[TOKEN_STAGES-1:0], token_grant};
+    end
+  end
+
+  assign seq_overflow_ok = token_line[TOKEN_STAGES];
 
   // west skid control
   always_ff @(posedge clk) begin

@@ -15,10 +15,10 @@ module koala_seq_overflow (
   input  logic [55:0]       event_major,
   input  logic [3:0]        event_entry,
 
-  // old lines in the writeback station
-  input  logic [1:0]        overflow_full,
-  output logic [1:0]        overflow_release,
-  input  logic [1:0][447:0] overflow_line,
+  // old line in the writeback station
+  input  logic              overflow_full,
+  output logic              overflow_release,
+  input  logic [447:0]      overflow_line,
 
   // touches of cached children
   output logic              touch_request,
@@ -27,7 +27,6 @@ module koala_seq_overflow (
   input  logic              touch_grant,
   input  logic              touch_result_valid,
   input  logic              touch_result_miss,
-  input  logic [6:0]        touch_result_slot,
 
   // writeback station lookup
   output logic              station_request,
@@ -47,6 +46,8 @@ module koala_seq_overflow (
   output logic              mac_buffer,
   output logic              mac_new,
   output logic [63:0]       mac_counter,
+  input  logic              counter_new,
+  input  logic              counter_buffer,
   input  logic              mac_grant,
   input  logic              mac_result_valid,
   input  logic              mac_result_buffer,
@@ -67,18 +68,20 @@ module koala_seq_overflow (
   output logic              busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     PHASE_IDLE,
     PHASE_START,
-    PHASE_TOUCH,
-    PHASE_TOUCH_WAIT,
-    PHASE_FETCH,
+    PHASE_SCAN,
     PHASE_RELEASE
   } phase_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CHILD_SCAN,
+    CHILD_TOUCH,
+    CHILD_TOUCH_WAIT,
+    CHILD_TAKE,
     CHILD_LOOKUP,
+    CHILD_ANSWER,
     CHILD_PUSH
   } child_t;
 
@@ -91,15 +94,8 @@ module koala_seq_overflow (
     BUFFER_WRITE
   } buffer_t;
 
-  // events waiting for the engine, in the order of their old lines
-  logic [1:0]        info_valid;
-  logic [1:0][2:0]   info_level;
-  logic [1:0][25:0]  info_index;
-  logic [1:0][6:0]   info_slot;
-  logic [1:0][55:0]  info_major;
-  logic [1:0][3:0]   info_entry;
-  logic              info_write;
-  logic              info_read;
+  // The overflow token lets one update overflow at a time, and only while the engine is idle.
+  logic              event_pending;
 
   phase_t            phase;
   child_t            child;
@@ -108,10 +104,7 @@ module koala_seq_overflow (
   logic [6:0]        slot;
   logic [55:0]       major_new;
   logic [55:0]       major_old;
-  logic [127:0]      needs;
-  logic [7:0]        next_slot;
   logic [7:0]        limit;
-  logic [7:0]        touches_out;
   logic [32:0]       remaining;
   logic [7:0]        scan;
   logic [4:0]        rank;
@@ -120,10 +113,12 @@ module koala_seq_overflow (
   logic [383:0]      old_field;
   logic [7:0]        old_format;
   logic [23:0]       old_group;
-  logic [2:0]        uniform_word [128];
+  logic              old_present;
   logic [23:0]       group_word [16];
   logic [7:0]        packed_word [32];
+  logic [2:0]        uniform_word [8];
   logic [1:0]        delta_word [8];
+  logic              eligible;
   logic              scan_step;
   logic              node_clk;
   logic              child_clk;
@@ -145,73 +140,35 @@ module koala_seq_overflow (
   logic [1:0]        write_ready;
   logic              all_free;
 
-  // record events
-  for (genvar i = 0; i < 2; i++) begin : g_info
-    logic        info_clk;
-    logic [2:0]  level_q;
-    logic [25:0] index_q;
-    logic [6:0]  slot_q;
-    logic [55:0] major_q;
-    logic [3:0]  entry_q;
-
-    koala_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (event_valid && info_write == 1'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (info_clk)
-    );
-
-    always_ff @(posedge info_clk) begin
-      level_q <= event_level;
-      index_q <= event_index;
-      slot_q <= event_slot;
-      major_q <= event_major;
-      entry_q <= event_entry;
-    end
-
-    assign info_level[i] = level_q;
-    assign info_index[i] = index_q;
-    assign info_slot[i] = slot_q;
-    assign info_major[i] = major_q;
-    assign info_entry[i] = entry_q;
-  end
-
+  // record the event
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      info_valid <= 2'b00;
-      info_write <= 1'b0;
-    end else begin
-      if (event_valid) begin
-        info_write <= !info_write;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (event_valid && info_write == 1'(i)) begin
-          info_valid[i] <= 1'b1;
-        end else if (phase == PHASE_RELEASE && release_grant && info_read == 1'(i)) begin
-          info_valid[i] <= 1'b0;
-        end
-      end
+      event_pending <= 1'b0;
+    end else if (event_valid) begin
+      event_pending <= 1'b1;
+    end else if (phase == PHASE_IDLE && overflow_full) begin
+      event_pending <= 1'b0;
     end
   end
-
-  // children of the node
-  assign remaining = 33'(level_count[level[1:0] - 2'd1]) - {index[25:0], 7'd0};
-  assign major_old = overflow_line[info_read][55:0];
 
   koala_clock_gate u_node_gate (
     .clk         (clk),
-    .enable      (phase == PHASE_IDLE),
+    .enable      (event_valid),
     .test_enable (scan_en),
     .gated_clk   (node_clk)
   );
 
   always_ff @(posedge node_clk) begin
-    level <= info_level[info_read];
-    index <= info_index[info_read];
-    slot <= info_slot[info_read];
-    major_new <= info_major[info_read];
-    release_entry <= info_entry[info_read];
+    level <= event_level;
+    index <= event_index;
+    slot <= event_slot;
+    major_new <= event_major;
+    release_entry <= event_entry;
   end
+
+  // children of the node
+  assign remaining = 33'(level_count[level[1:0] - 2'd1]) - {index[25:0], 7'd0};
+  assign major_old = overflow_line[55:0];
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_START) begin
@@ -228,89 +185,50 @@ module koala_seq_overflow (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      info_read <= 1'b0;
-      next_slot <= 8'd0;
-      touches_out <= 8'd0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
-          if (info_valid[info_read] && overflow_full[info_read]) begin
+          if (event_pending && overflow_full) begin
             phase <= PHASE_START;
           end
         end
 
-        // A leaf's children are protected lines, which are never cached.
         PHASE_START: begin
-          next_slot <= 8'd0;
-          phase <= (level == 3'd0) ? PHASE_FETCH : PHASE_TOUCH;
+          phase <= PHASE_SCAN;
         end
 
-        PHASE_TOUCH: begin
-          if (next_slot >= limit) begin
-            phase <= PHASE_TOUCH_WAIT;
-          end else if (next_slot[6:0] == slot || touch_grant) begin
-            next_slot <= next_slot + 8'd1;
-          end
-        end
-
-        PHASE_TOUCH_WAIT: begin
-          if (touches_out == 8'd0) begin
-            phase <= PHASE_FETCH;
-          end
-        end
-
-        PHASE_FETCH: begin
+        PHASE_SCAN: begin
           if (scan[7] && child == CHILD_SCAN && sent_count == 3'd0 && all_free) begin
             phase <= PHASE_RELEASE;
           end
         end
 
-        PHASE_RELEASE: begin
+        default: begin
           if (release_grant) begin
             phase <= PHASE_IDLE;
-            info_read <= !info_read;
           end
         end
-
-        default: begin
-          phase <= PHASE_IDLE;
-        end
       endcase
-
-      touches_out <= touches_out + 8'(touch_grant) - 8'(touch_result_valid);
     end
   end
 
-  assign busy = (phase != PHASE_IDLE) || (info_valid != 2'b00);
+  assign busy = (phase != PHASE_IDLE) || event_pending;
   assign release_request = (phase == PHASE_RELEASE);
+  assign overflow_release = (phase == PHASE_RELEASE) && release_grant;
 
-  for (genvar b = 0; b < 2; b++) begin : g_release
-    assign overflow_release[b] = (phase == PHASE_RELEASE) && release_grant && (info_read == 1'(b));
-  end
-
-  // touch every child but the updated one
-  assign touch_request = (phase == PHASE_TOUCH) && (next_slot < limit) && (next_slot[6:0] != slot);
+  // Visit the children one at a time in slot order. A child node is touched first and fetched only when it is
+  // not cached. A leaf's children are protected lines, which are never cached, so each is fetched.
+  assign eligible = ({1'b0, scan[6:0]} < limit) && !scan[7] && (scan[6:0] != slot);
+  assign touch_request = (phase == PHASE_SCAN) && (child == CHILD_TOUCH);
   assign touch_level = level - 3'd1;
-  assign touch_index = {index[18:0], next_slot[6:0]};
-
-  // children that missed, or every child of a leaf
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_START) begin
-      needs <= (level == 3'd0) ? ~(128'd1 << slot) : 128'd0;
-    end else if (touch_result_valid && touch_result_miss) begin
-      needs[touch_result_slot] <= 1'b1;
-    end
-  end
+  assign touch_index = {index[18:0], scan[6:0]};
 
   // Children are visited in slot order, so the rank of a zero-compressed minor is a running count of the map.
-  assign old_format = overflow_line[info_read][63:56];
-  assign old_field = overflow_line[info_read][447:64];
+  assign old_format = overflow_line[63:56];
+  assign old_field = overflow_line[447:64];
 
-  // split the minor field into words, so that each select is a plain multiplexer
+  // Select the 24-bit group of the slot once: it holds the slot's uniform minor as well as its base and deltas.
   always_comb begin
-    for (int i = 0; i < 128; i++) begin
-      uniform_word[i] = old_field[3*i +: 3];
-    end
     for (int g = 0; g < 16; g++) begin
       group_word[g] = old_field[24*g +: 24];
     end
@@ -319,20 +237,23 @@ module koala_seq_overflow (
     end
     old_group = group_word[scan[6:3]];
     for (int j = 0; j < 8; j++) begin
+      uniform_word[j] = old_group[3*j +: 3];
       delta_word[j] = old_group[8 + 2*j +: 2];
     end
+    old_present = old_field[9'(scan[6:0])];
     if (old_format == 8'd2) begin
-      decoded_minor = old_field[9'(scan[6:0])] ? packed_word[rank] : 8'd0;
+      decoded_minor = old_present ? packed_word[rank] : 8'd0;
     end else if (old_format == 8'd1) begin
       decoded_minor = old_group[7:0] + 8'(delta_word[scan[2:0]]);
     end else begin
-      decoded_minor = 8'(uniform_word[scan[6:0]]);
+      decoded_minor = 8'(uniform_word[scan[2:0]]);
     end
   end
 
-  assign scan_step = (phase == PHASE_FETCH) && (child == CHILD_SCAN) && !scan[7]
-                  && (!needs[scan[6:0]] || sent_count != 3'd4);
-  assign scan_take = scan_step && needs[scan[6:0]];
+  assign scan_take = (phase == PHASE_SCAN) && (child == CHILD_TAKE) && (sent_count != 3'd4);
+  assign scan_step = scan_take
+                  || ((phase == PHASE_SCAN) && (child == CHILD_SCAN) && !scan[7] && !eligible)
+                  || ((child == CHILD_TOUCH_WAIT) && touch_result_valid && !touch_result_miss);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -345,10 +266,28 @@ module koala_seq_overflow (
         rank <= 5'd0;
       end else if (scan_step) begin
         scan <= scan + 8'd1;
-        rank <= rank + 5'(old_field[9'(scan[6:0])]);
+        rank <= rank + 5'(old_present);
       end
       case (child)
         CHILD_SCAN: begin
+          if (phase == PHASE_SCAN && eligible) begin
+            child <= (level == 3'd0) ? CHILD_TAKE : CHILD_TOUCH;
+          end
+        end
+
+        CHILD_TOUCH: begin
+          if (touch_grant) begin
+            child <= CHILD_TOUCH_WAIT;
+          end
+        end
+
+        CHILD_TOUCH_WAIT: begin
+          if (touch_result_valid) begin
+            child <= touch_result_miss ? CHILD_TAKE : CHILD_SCAN;
+          end
+        end
+
+        CHILD_TAKE: begin
           if (scan_take) begin
             child <= (level == 3'd0) ? CHILD_PUSH : CHILD_LOOKUP;
           end
@@ -357,8 +296,13 @@ module koala_seq_overflow (
         // a child in the writeback station was re-MACed there at the overflow
         CHILD_LOOKUP: begin
           if (station_grant) begin
-            child <= (station_match != 2'b00) ? CHILD_SCAN : CHILD_PUSH;
+            child <= CHILD_ANSWER;
           end
+        end
+
+        // the station answers one cycle after the lookup
+        CHILD_ANSWER: begin
+          child <= (station_match != 2'b00) ? CHILD_SCAN : CHILD_PUSH;
         end
 
         default: begin
@@ -503,7 +447,8 @@ module koala_seq_overflow (
     end
   end
 
-  assign mac_counter = mac_new ? {major_new, 8'd0} : {major_old, buffer_minor[mac_buffer]};
+  // The counter follows the sequencer's registered choice, one cycle after the grant.
+  assign mac_counter = counter_new ? {major_new, 8'd0} : {major_old, buffer_minor[counter_buffer]};
 
   assign wb_request = write_ready[0] || write_ready[1];
   assign wb_buffer = !write_ready[0];

@@ -48,7 +48,10 @@ module koala_sequencer
   input  logic [3:0]        bank_seq_done_valid,
   input  logic [3:0][5:0]   bank_seq_done_set,
   input  logic [3:0][20:0]  bank_seq_done_tag,
-  output logic              seq_overflow_ok,
+
+  // overflow token in the router
+  output logic              overflow_permit,
+  output logic              overflow_replay_only,
 
   // MAC partition
   output logic              mac_in_valid,
@@ -73,6 +76,7 @@ module koala_sequencer
   output logic [1:0]        fill_release,
   output logic              line_load,
   output logic [2:0]        line_source,
+  output logic              line_free,
 
   // writeback station
   output logic              init_push,
@@ -99,10 +103,11 @@ module koala_sequencer
   output logic [1:0]        victim_drop,
   output logic [1:0]        victim_pin,
   output logic [32:0]       station_query_addr,
+  output logic              station_lookup,
   input  logic [1:0]        station_match,
-  input  logic [1:0]        overflow_full,
-  output logic [1:0]        overflow_release,
-  input  logic [1:0][447:0] overflow_line,
+  input  logic              overflow_full,
+  output logic              overflow_release,
+  input  logic [447:0]      overflow_line,
   output logic              wb_fill_request,
   output logic              wb_fill_buffer,
   output logic [32:0]       wb_fill_addr,
@@ -115,19 +120,19 @@ module koala_sequencer
 );
 
   // table sizes and list elements
-  localparam int NODES = 10;
+  localparam int NODES = 6;
   localparam int QUEUE = 16;
-  localparam int WALK_BASE = 16;
-  localparam int VICTIM_BASE = 26;
-  localparam int TOUCH_BASE = 28;
-  localparam int ELEMENTS = 30;
+  localparam int WALK_BASE = QUEUE;
+  localparam int VICTIM_BASE = WALK_BASE + NODES;
+  localparam int TOUCH_BASE = VICTIM_BASE + 2;
+  localparam int ELEMENTS = TOUCH_BASE + 2;
   localparam logic [4:0] NIL = 5'd31;
 
   // A free count seen in one cycle still meets the responses of the next eleven cycles, so seq_full keeps that many entries.
   localparam int QUEUE_WINDOW = 11;
 
-  // node entries kept from west misses: one walk to level 3 plus two overflows
-  localparam int WEST_RESERVE = 6;
+  // node entries kept from west misses: the three ancestors of a leaf walk and one overflow
+  localparam int WEST_RESERVE = 4;
   localparam logic [3:0] RESTART_DELAY = 4'd15;
 
   // internal request contexts in req_id[7:5]
@@ -181,7 +186,8 @@ module koala_sequencer
   typedef enum logic [1:0] {
     FETCH_IDLE,
     FETCH_ADDRESS,
-    FETCH_LOOKUP
+    FETCH_LOOKUP,
+    FETCH_DECIDE
   } fetch_state_t;
 
   // node table and request queue
@@ -316,7 +322,6 @@ module koala_sequencer
   logic                    inject_complete;
   logic                    inject_update;
   logic                    inject_reserve;
-  logic                    line_free;
   logic                    line_take;
   logic [2:0]              line_take_source;
   logic                    mac_take;
@@ -325,11 +330,7 @@ module koala_sequencer
   logic [4:0]              mac_take_ctx;
   logic [2:0]              mac_take_source;
   logic                    mac_stage_valid;
-  logic [32:0]             mac_stage_addr;
-  logic [63:0]             mac_stage_counter;
-  logic [4:0]              mac_stage_ctx;
   logic                    inject_clk;
-  logic                    stage_clk;
   logic                    mac_clk;
 
   // node of the arriving bank response
@@ -460,7 +461,6 @@ module koala_sequencer
     .touch_grant        (engine_touch_grant),
     .touch_result_valid (engine_touch_result),
     .touch_result_miss  (engine_touch_miss),
-    .touch_result_slot  (response_index[6:0]),
     .station_request    (engine_station_request),
     .station_addr       (engine_station_addr),
     .station_grant      (engine_station_grant),
@@ -474,6 +474,8 @@ module koala_sequencer
     .mac_buffer         (engine_mac_buffer),
     .mac_new            (engine_mac_new),
     .mac_counter        (engine_mac_counter),
+    .counter_new        (mac_new_q),
+    .counter_buffer     (mac_buffer_q),
     .mac_grant          (engine_mac_grant),
     .mac_result_valid   (engine_mac_result),
     .mac_result_buffer  (mac_out_ctx[0]),
@@ -500,6 +502,7 @@ module koala_sequencer
   logic [3:0]       response_entry;
   logic             has_free;
   logic [3:0]       free_entry;
+  logic [NODES-1:0] free_vector;
   logic [4:0]       margin;
   logic             orphan_found;
   logic [3:0]       orphan_entry;
@@ -521,14 +524,8 @@ module koala_sequencer
     for (int q = 0; q < QUEUE; q++) begin
       free_queue += 5'(!queue_valid[q]);
     end
-    has_free = 1'b0;
-    free_entry = 4'd0;
-    for (int e = NODES - 1; e >= 0; e--) begin
-      if (!node[e].valid) begin
-        has_free = 1'b1;
-        free_entry = 4'(e);
-      end
-    end
+    has_free = free_vector != '0;
+    free_entry = first_set(free_vector);
     lead_found = 1'b0;
     lead = 4'd0;
     for (int q = 0; q < QUEUE; q++) begin
@@ -558,7 +555,35 @@ module koala_sequencer
     end
   end
 
-  assign margin = 5'(free_nodes) - 5'(reserved);
+  // Free entries come from flops as well: those free last cycle and not allocated then. An entry retired last
+  // cycle joins one cycle later, which the margin below leaves out in the same way.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_vector <= '1;
+    end else begin
+      for (int e = 0; e < NODES; e++) begin
+        free_vector[e] <= !node[e].valid && !(alloc_valid && free_entry == 4'(e));
+      end
+    end
+  end
+
+  // Take the margin of free entries from flops. It is last cycle's margin less that cycle's allocation and
+  // reservation, which is never more than the true margin, since entries freed since then are only left out.
+  logic [4:0] margin_q;
+  logic [1:0] margin_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      margin_q <= 5'd0;
+      margin_taken <= 2'd0;
+    end else begin
+      margin_q <= (5'(free_nodes) > 5'(reserved)) ? 5'(free_nodes) - 5'(reserved) : 5'd0;
+      margin_taken <= 2'(alloc_valid) + 2'(inject_reserve);
+    end
+  end
+
+  assign margin = (margin_q > 5'(margin_taken)) ? margin_q - 5'(margin_taken) : 5'd0;
   assign line_free = !line_locked || (lock_count == 3'd1);
   assign inject_load = !inj_valid || inj_ready;
 
@@ -756,7 +781,7 @@ module koala_sequencer
     end
   end
 
-  // fetch address pipeline: pick, add, then look up the writeback station
+  // fetch address pipeline: pick, add, look up the writeback station, then decide on its registered answer
   logic       fetch_pick_valid;
   logic [3:0] fetch_pick;
   logic       fetch_station;
@@ -791,6 +816,9 @@ module koala_sequencer
       FETCH_ADDRESS: begin
         fetch_state_n = FETCH_LOOKUP;
       end
+      FETCH_LOOKUP: begin
+        fetch_state_n = FETCH_DECIDE;
+      end
       default: begin
         if (node[fetch_entry].state != NODE_FETCHING) begin
           fetch_state_n = FETCH_IDLE;
@@ -801,14 +829,18 @@ module koala_sequencer
           fetch_pushed = 1'b1;
           fetch_push = 1'b1;
           fetch_state_n = FETCH_IDLE;
+        end else begin
+          fetch_state_n = FETCH_LOOKUP;
         end
       end
     endcase
 
-    // the overflow engine takes the lookup port and the fetch queue when they are idle
+    // the overflow engine takes the lookup port and the fetch queue when the pipeline leaves them free
     if (fetch_state != FETCH_LOOKUP) begin
       station_query_addr = engine_station_addr;
       engine_station_grant = engine_station_request;
+    end
+    if (fetch_state != FETCH_DECIDE) begin
       if (engine_fetch_request && fetch_push_ready) begin
         engine_fetch_grant = 1'b1;
         fetch_push = 1'b1;
@@ -817,6 +849,8 @@ module koala_sequencer
       end
     end
   end
+
+  assign station_lookup = (fetch_state == FETCH_LOOKUP) || engine_station_grant;
 
   // choose one operation for the router
   typedef enum logic [3:0] {
@@ -835,6 +869,22 @@ module koala_sequencer
 
   inject_kind_t inject_kind;
   logic [3:0]   inject_entry;
+
+  // The choice is made from the table's flops one cycle ahead, and applied only if it still holds then.
+  inject_kind_t choice_kind;
+  inject_kind_t choice_kind_q;
+  logic [3:0]   choice_entry;
+  logic [3:0]   choice_entry_q;
+  logic         choice_holds;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      choice_kind_q <= INJECT_NONE;
+    end else begin
+      choice_kind_q <= choice_kind;
+    end
+    choice_entry_q <= choice_entry;
+  end
   logic [4:0]   inject_element;
   logic         inject_victim;
   logic         inject_touch_slot;
@@ -868,7 +918,7 @@ module koala_sequencer
       want_install[e] = node[e].valid && node[e].state == NODE_INSTALL;
       want_release[e] = node[e].valid && node[e].state == NODE_HELD && node[e].sent == 5'd0
                      && ((node[e].overflow && engine_release_request && engine_release_entry == 4'(e))
-                         || (!node[e].overflow && node[e].broken && seq_overflow_ok
+                         || (!node[e].overflow && node[e].broken && overflow_permit
                              && (node[e].timer == 4'd0 || node[e].done_seen)));
       want_replay[e] = node[e].valid && node[e].state == NODE_HELD && !node[e].broken && !node[e].overflow
                     && node[e].next != NIL;
@@ -883,39 +933,54 @@ module koala_sequencer
     end
     install_room = (2'(!victim_busy[0]) + 2'(!victim_busy[1])) > installs_out;
 
-    inject_kind = INJECT_NONE;
-    inject_entry = 4'd0;
-    if (inject_load) begin
-      if (want_complete != '0) begin
-        inject_kind = INJECT_COMPLETE;
-        inject_entry = first_set(want_complete);
-      end else if (root_request && line_free) begin
-        inject_kind = INJECT_ROOT;
-      end else if (want_install != '0 && line_free && install_room) begin
-        inject_kind = INJECT_INSTALL;
-        inject_entry = first_set(want_install);
-      end else if (want_release != '0) begin
-        inject_kind = INJECT_RELEASE;
-        inject_entry = first_set(want_release);
-      end else if (want_replay != '0) begin
-        inject_kind = INJECT_REPLAY;
-        inject_entry = first_set(want_replay);
-      end else if (want_victim != 2'b00) begin
-        inject_kind = INJECT_VICTIM;
-      end else if (want_walk != '0) begin
-        inject_kind = INJECT_WALK;
-        inject_entry = first_set(want_walk);
-      end else if (retry_timer == 4'd0 && want_retry != '0) begin
-        inject_kind = INJECT_RETRY_WALK;
-        inject_entry = first_set(want_retry);
-      end else if (retry_timer == 4'd0 && touch_retry != 2'b00) begin
-        inject_kind = INJECT_RETRY_TOUCH;
-      end else if (engine_touch_request && touch_busy != 2'b11) begin
-        inject_kind = INJECT_TOUCH;
-      end
+    choice_kind = INJECT_NONE;
+    choice_entry = 4'd0;
+    if (want_complete != '0) begin
+      choice_kind = INJECT_COMPLETE;
+      choice_entry = first_set(want_complete);
+    end else if (root_request && line_free) begin
+      choice_kind = INJECT_ROOT;
+    end else if (want_install != '0 && line_free && install_room) begin
+      choice_kind = INJECT_INSTALL;
+      choice_entry = first_set(want_install);
+    end else if (want_release != '0) begin
+      choice_kind = INJECT_RELEASE;
+      choice_entry = first_set(want_release);
+    end else if (want_replay != '0) begin
+      choice_kind = INJECT_REPLAY;
+      choice_entry = first_set(want_replay);
+    end else if (want_victim != 2'b00) begin
+      choice_kind = INJECT_VICTIM;
+    end else if (want_walk != '0) begin
+      choice_kind = INJECT_WALK;
+      choice_entry = first_set(want_walk);
+    end else if (retry_timer == 4'd1 && want_retry != '0) begin
+      choice_kind = INJECT_RETRY_WALK;
+      choice_entry = first_set(want_retry);
+    end else if (retry_timer == 4'd1 && touch_retry != 2'b00) begin
+      choice_kind = INJECT_RETRY_TOUCH;
+    end else if (engine_touch_request && touch_busy != 2'b11) begin
+      choice_kind = INJECT_TOUCH;
     end
+
+    // apply last cycle's choice if it still holds
+    case (choice_kind_q)
+      INJECT_COMPLETE:    choice_holds = want_complete[choice_entry_q];
+      INJECT_ROOT:        choice_holds = root_request && line_free;
+      INJECT_INSTALL:     choice_holds = want_install[choice_entry_q] && line_free && install_room;
+      INJECT_RELEASE:     choice_holds = want_release[choice_entry_q];
+      INJECT_REPLAY:      choice_holds = want_replay[choice_entry_q];
+      INJECT_VICTIM:      choice_holds = want_victim != 2'b00;
+      INJECT_WALK:        choice_holds = want_walk[choice_entry_q];
+      INJECT_RETRY_WALK:  choice_holds = retry_timer == 4'd0 && want_retry[choice_entry_q];
+      INJECT_RETRY_TOUCH: choice_holds = retry_timer == 4'd0 && touch_retry != 2'b00;
+      INJECT_TOUCH:       choice_holds = engine_touch_request && touch_busy != 2'b11;
+      default:            choice_holds = 1'b0;
+    endcase
+    inject_kind = (inject_load && choice_holds) ? choice_kind_q : INJECT_NONE;
+    inject_entry = choice_entry_q;
     inject_victim = !want_victim[0];
-    inject_touch_slot = (inject_kind == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
+    inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
     inject_element = node[inject_entry].next;
   end
 
@@ -945,7 +1010,8 @@ module koala_sequencer
     engine_touch_grant = 1'b0;
     victim_update_grant = 2'b00;
 
-    case (inject_kind)
+    // The fields follow the registered choice, and only the grants wait for it to hold.
+    case (choice_kind_q)
       INJECT_COMPLETE: begin
         inject_complete = 1'b1;
         inject_internal = 1'b0;
@@ -1031,11 +1097,29 @@ module koala_sequencer
       default: begin
       end
     endcase
+    if (!inject_any) begin
+      inject_reserve = 1'b0;
+      line_take = 1'b0;
+      root_grant = 1'b0;
+      engine_release_grant = 1'b0;
+      engine_touch_grant = 1'b0;
+      victim_update_grant = 2'b00;
+    end
   end
 
   // MAC passes: fill checks first, then victims, then the overflow engine
+  localparam logic [1:0] PASS_FILL = 2'd0;
+  localparam logic [1:0] PASS_VICTIM = 2'd1;
+  localparam logic [1:0] PASS_ENGINE = 2'd2;
+
   logic       mac_fill;
   logic [3:0] mac_entry;
+  logic [1:0] mac_pass;
+  logic       mac_buffer;
+  logic [1:0] mac_pass_q;
+  logic [3:0] mac_entry_q;
+  logic       mac_buffer_q;
+  logic       mac_new_q;
 
   always_comb begin
     logic [NODES-1:0] want_check;
@@ -1045,36 +1129,57 @@ module koala_sequencer
     mac_entry = first_set(want_check);
     mac_fill = 1'b0;
     mac_take = 1'b0;
-    mac_take_source = 3'd0;
-    mac_take_addr = 33'd0;
-    mac_take_counter = 64'd0;
-    mac_take_ctx = 5'd0;
+    mac_pass = PASS_FILL;
+    mac_buffer = node[mac_entry].source[0];
     victim_mac_grant = 2'b00;
     engine_mac_grant = 1'b0;
     if (mac_credits != 2'd0 && line_free && !line_take) begin
       if (want_check != '0) begin
         mac_take = 1'b1;
         mac_fill = 1'b1;
-        mac_take_addr = fill_buffer_addr[node[mac_entry].source[0]];
-        mac_take_counter = node_counter[mac_entry];
-        mac_take_ctx = {MAC_FILL, 2'b00, node[mac_entry].source[0]};
-        mac_take_source = {2'b00, node[mac_entry].source[0]};
       end else if (victim_mac_request != 2'b00) begin
         mac_take = 1'b1;
-        mac_take_addr = victim_addr[!victim_mac_request[0]];
-        mac_take_counter = victim_counter[!victim_mac_request[0]];
-        mac_take_ctx = {MAC_VICTIM, 2'b00, !victim_mac_request[0]};
-        mac_take_source = {2'b01, !victim_mac_request[0]};
+        mac_pass = PASS_VICTIM;
+        mac_buffer = !victim_mac_request[0];
         victim_mac_grant[!victim_mac_request[0]] = 1'b1;
       end else if (engine_mac_request) begin
         mac_take = 1'b1;
-        mac_take_addr = fill_buffer_addr[engine_mac_buffer];
-        mac_take_counter = engine_mac_counter;
-        mac_take_ctx = {1'b1, engine_mac_new, 2'b00, engine_mac_buffer};
-        mac_take_source = {2'b00, engine_mac_buffer};
+        mac_pass = PASS_ENGINE;
+        mac_buffer = engine_mac_buffer;
         engine_mac_grant = 1'b1;
       end
     end
+    mac_take_source = {1'b0, mac_pass == PASS_VICTIM, mac_buffer};
+  end
+
+  // Record the choice, and form the request from it one cycle later out of flops.
+  always_ff @(posedge clk) begin
+    if (mac_take) begin
+      mac_pass_q <= mac_pass;
+      mac_entry_q <= mac_entry;
+      mac_buffer_q <= mac_buffer;
+      mac_new_q <= engine_mac_new;
+    end
+  end
+
+  always_comb begin
+    case (mac_pass_q)
+      PASS_VICTIM: begin
+        mac_take_addr = victim_addr[mac_buffer_q];
+        mac_take_counter = victim_counter[mac_buffer_q];
+        mac_take_ctx = {MAC_VICTIM, 2'b00, mac_buffer_q};
+      end
+      PASS_ENGINE: begin
+        mac_take_addr = fill_buffer_addr[mac_buffer_q];
+        mac_take_counter = engine_mac_counter;
+        mac_take_ctx = {1'b1, mac_new_q, 2'b00, mac_buffer_q};
+      end
+      default: begin
+        mac_take_addr = fill_buffer_addr[mac_buffer_q];
+        mac_take_counter = node_counter[mac_entry_q];
+        mac_take_ctx = {MAC_FILL, 2'b00, mac_buffer_q};
+      end
+    endcase
   end
 
   // sweep the non-west elements of a failed node, one a cycle
@@ -1265,10 +1370,11 @@ module koala_sequencer
         counter_write[e] = 1'b1;
       end
 
-      // a new entry
-      if (alloc_valid && free_entry == 4'(e)) begin
+      // A free entry takes the fields of this cycle's allocation whether or not it is chosen, so only its valid
+      // bit waits for the allocation decision.
+      if (!node[e].valid) begin
         node_n[e] = '0;
-        node_n[e].valid = 1'b1;
+        node_n[e].valid = alloc_valid && free_entry == 4'(e);
         node_n[e].level = alloc_level;
         node_n[e].index = alloc_index;
         node_n[e].head = alloc_element_valid ? alloc_element : NIL;
@@ -1281,8 +1387,8 @@ module koala_sequencer
         node_n[e].timer = RESTART_DELAY;
       end
 
-      // retire a drained entry
-      if (node_n[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
+      // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
+      if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
           && ((node_n[e].state == NODE_HELD && !node_n[e].overflow) || node_n[e].state == NODE_FAIL)) begin
         node_n[e].valid = 1'b0;
       end
@@ -1547,7 +1653,7 @@ module koala_sequencer
 
   koala_clock_gate u_inject_gate (
     .clk         (clk),
-    .enable      (inject_load && inject_any),
+    .enable      (inject_load && choice_kind_q != INJECT_NONE),
     .test_enable (scan_en),
     .gated_clk   (inject_clk)
   );
@@ -1588,7 +1694,7 @@ module koala_sequencer
     end
   end
 
-  // The line bus loads one cycle after the choice, so the MAC request waits one cycle in a stage register.
+  // The line bus loads one cycle after the choice, and the MAC request ports with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_load <= 1'b0;
@@ -1611,19 +1717,6 @@ module koala_sequencer
     end
   end
 
-  koala_clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (mac_take),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    mac_stage_addr <= mac_take_addr;
-    mac_stage_counter <= mac_take_counter;
-    mac_stage_ctx <= mac_take_ctx;
-  end
-
   koala_clock_gate u_mac_gate (
     .clk         (clk),
     .enable      (mac_stage_valid),
@@ -1632,19 +1725,29 @@ module koala_sequencer
   );
 
   always_ff @(posedge mac_clk) begin
-    mac_in_addr <= mac_stage_addr;
-    mac_in_counter <= mac_stage_counter;
-    mac_in_ctx <= mac_stage_ctx;
+    mac_in_addr <= mac_take_addr;
+    mac_in_counter <= mac_take_counter;
+    mac_in_ctx <= mac_take_ctx;
   end
 
-  // flow control towards the router and the banks
+  // flow control and the overflow permit towards the router
+  logic [NODES-1:0] waiting_release;
+
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      waiting_release[e] = node[e].valid && node[e].state == NODE_HELD && node[e].broken && !node[e].overflow;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_full <= 1'b1;
-      seq_overflow_ok <= 1'b0;
+      overflow_permit <= 1'b0;
+      overflow_replay_only <= 1'b0;
     end else begin
       seq_full <= (free_queue < 5'(QUEUE_WINDOW));
-      seq_overflow_ok <= (overflow_full == 2'b00) && !engine_busy && (5'(free_nodes) >= 5'(reserved) + 5'd2);
+      overflow_permit <= !overflow_full && !engine_busy && (5'(free_nodes) >= 5'(reserved) + 5'd2);
+      overflow_replay_only <= (waiting_release != '0);
     end
   end
 

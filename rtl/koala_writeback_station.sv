@@ -41,31 +41,32 @@ module koala_writeback_station
   input  logic [1:0]        victim_drop,
   input  logic [1:0]        victim_pin,
   input  logic [32:0]       station_query_addr,
+  input  logic              station_lookup,
   output logic [1:0]        station_match,
   output logic [1:0][511:0] victim_line,
 
-  // overflow copies
-  output logic [1:0]        overflow_full,
-  input  logic [1:0]        overflow_release,
-  output logic [1:0][447:0] overflow_line,
+  // overflow copy
+  output logic              overflow_full,
+  input  logic              overflow_release,
+  output logic [447:0]      overflow_line,
 
   // writeback of re-MACed fill buffers
   input  logic              wb_fill_request,
   input  logic              wb_fill_buffer,
   input  logic [32:0]       wb_fill_addr,
-  input  logic [63:0]       wb_fill_mac,
   output logic              wb_fill_grant,
   output logic              wb_idle,
 
-  // shared line select in the fill station
+  // line register in the fill station, which also drives wb_data
+  input  logic              line_free,
   input  logic              line_load,
+  output logic              wb_load,
   output logic [2:0]        wb_source,
-  input  logic [511:0]      station_line,
+  output logic              wb_mac_select,
 
   // east writeback port
   output logic              wb_valid,
   output logic [32:0]       wb_addr,
-  output logic [511:0]      wb_data,
   input  logic              wb_credit
 );
 
@@ -100,8 +101,8 @@ module koala_writeback_station
   logic [1:0]   init_load;
   logic [1:0]   mac_load;
   logic [1:0]   parent_hit;
-  logic         overflow_write;
-  logic [1:0]   overflow_load;
+  logic         overflow_load;
+  logic         overflow_clk;
 
   // writeback arbitration
   logic [2:0]   wb_credits;
@@ -109,6 +110,7 @@ module koala_writeback_station
   logic [1:0]   write_pick;
   logic         write_any;
   logic         fill_pick;
+  logic         line_open;
   logic         wb_clk;
   logic         pending_buffer;
   logic [32:0]  pending_addr;
@@ -284,53 +286,63 @@ module koala_writeback_station
     end
   end
 
-  // answer a fetch from the younger copy when both hold the line
+  // Answer a lookup one cycle later from a register, the younger copy when both hold the line. No victim is
+  // written back in the cycle of a lookup or of its answer, so a matched victim is still here when the
+  // sequencer pins it.
+  logic [1:0] station_hit;
+  logic       lookup_answer;
+
   always_comb begin
-    logic [1:0] hit;
     for (int v = 0; v < 2; v++) begin
-      hit[v] = victim_busy[v] && !from_init[v] && !address_pending[v]
-            && (victim_addr[v] == station_query_addr);
-    end
-    station_match = hit;
-    if (hit == 2'b11) begin
-      station_match = older ? 2'b01 : 2'b10;
+      station_hit[v] = victim_busy[v] && !from_init[v] && !address_pending[v]
+                    && (victim_addr[v] == station_query_addr);
     end
   end
 
-  // overflow copies, taken in turn
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow_write <= 1'b0;
-      overflow_full <= 2'b00;
+      lookup_answer <= 1'b0;
     end else begin
-      if (capture_valid && capture_kind) begin
-        overflow_write <= !overflow_write;
-      end
-      overflow_full <= (overflow_full | overflow_load) & ~overflow_release;
+      lookup_answer <= station_lookup;
+    end
+    if (station_hit == 2'b11) begin
+      station_match <= older ? 2'b01 : 2'b10;
+    end else begin
+      station_match <= station_hit;
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_overflow
-    logic overflow_clk;
+  // The overflow token lets one update overflow at a time, so one copy is enough.
+  assign overflow_load = capture_valid && capture_kind;
 
-    assign overflow_load[b] = capture_valid && capture_kind && (overflow_write == 1'(b));
-
-    koala_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (overflow_load[b]),
-      .test_enable (scan_en),
-      .gated_clk   (overflow_clk)
-    );
-
-    always_ff @(posedge overflow_clk) begin
-      overflow_line[b] <= capture_data[511:64];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_full <= 1'b0;
+    end else if (overflow_load) begin
+      overflow_full <= 1'b1;
+    end else if (overflow_release) begin
+      overflow_full <= 1'b0;
     end
   end
+
+  koala_clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow_load),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk) begin
+    overflow_line <= capture_data[511:64];
+  end
+
+  // A writeback loads the line register at once, so it waits while an install holds the line or a load is due.
+  assign line_open = line_free && !line_load && !station_lookup && !lookup_answer;
 
   // write back the older victim first, and never overtake a copy of the same line
   always_comb begin
     write_pick = 2'b00;
-    if (wb_credits != 3'd0 && !line_load) begin
+    if (wb_credits != 3'd0 && line_open) begin
       if (write_ready[older] ) begin
         write_pick[older] = 1'b1;
       end else if (write_ready[!older]
@@ -341,8 +353,10 @@ module koala_writeback_station
   end
 
   assign write_any = |write_pick;
-  assign fill_pick = (wb_credits != 3'd0) && !line_load && !write_any && wb_fill_request;
+  assign fill_pick = (wb_credits != 3'd0) && line_open && !write_any && wb_fill_request;
   assign wb_source = write_any ? {2'b01, write_pick[1]} : {2'b00, wb_fill_buffer};
+  assign wb_load = write_any || fill_pick;
+  assign wb_mac_select = !write_any;
   assign wb_fill_grant = fill_pick;
   assign wb_idle = (victim_busy == 2'b00);
 
@@ -365,8 +379,6 @@ module koala_writeback_station
 
   always_ff @(posedge wb_clk) begin
     wb_addr <= write_any ? victim_addr[write_pick[1]] : wb_fill_addr;
-    wb_data[511:64] <= station_line[511:64];
-    wb_data[63:0] <= write_any ? station_line[63:0] : wb_fill_mac;
   end
 
 endmodule

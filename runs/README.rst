@@ -33,6 +33,13 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 19   koala_mie   3_5        -1,159    -2,160,288  --         --        --   82.7%  68,937  16 min  top_closure.rst
 20   koala_mie   3_3        --        --          --         --        --   --     54,326  13 min  top_closure.rst
 21   koala_mie   3_5        -1,090    -1,828,560  --         --        --   82.4%  65,024  16 min  top_closure.rst
+22   koala_mie   3_5        -641      -934,686    --         --        --   81.2%  54,513  17 min  top_size.rst
+23   koala_mie   3_5        -658      -817,352    --         --        --   80.7%  52,516  16 min  top_size.rst
+24   koala_mie   3_5        -687      -547,976    --         --        --   80.6%  51,661  15 min  top_size.rst
+25   koala_mie   3_5        -659      -806,501    --         --        --   80.8%  53,001  13 min  top_size.rst
+26   koala_mie   3_5        -660      -884,301    --         --        --   80.7%  52,808  14 min  top_size.rst
+27   koala_mie   3_5        -369      -140,216    --         --        --   80.7%  52,310  14 min  top_size.rst
+28   koala_mie   3_5        -335      -55,267     --         --        --   80.7%  52,656  14 min  top_size.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -43,3 +50,6 @@ Run 11 was stopped after 30 minutes in synthesis, on combinational loops in
 the sequencer. The top's utilization counts the five partitions.
 Run 20 was stopped in global placement, whose overflow rose again from 0.19
 to 0.67 after iteration 2,400.
+The bank abstract was written again during runs 25 and 26, and runs 27 and
+28 also read the top's constraints with ``test_mode`` and ``scan_en`` held at
+0, so runs 27 and 28 compare only with each other.

@@ -61,6 +61,9 @@ module koala_tb;
   // overflow region, with a partly filled last L1 node
   localparam longint OVERFLOW_LEAVES = 1100;
   localparam longint OVERFLOW_PARENT = 8;
+  localparam longint OVERFLOW_CHILD = OVERFLOW_PARENT * 128 + 36;
+  localparam longint OVERFLOW_TRIGGER = OVERFLOW_PARENT * 128 + 32;
+  localparam longint OVERFLOW_OTHER = 52;
 
   // workload
   localparam int WORKLOAD_WINDOW = 4000;
@@ -520,6 +523,11 @@ module koala_tb;
     send(line_of(leaf, slot), update);
   endfunction
 
+  function void verify_leaf(input longint leaf);
+    for (int slot = 0; slot < 128; slot++)
+      send_leaf(leaf, slot, 1'b0);
+  endfunction
+
   function longint writebacks_of(input address_t address);
     return writeback_seen.exists(address) ? writeback_seen[address] : 0;
   endfunction
@@ -924,6 +932,7 @@ module koala_tb;
     $display("FIGURE hit_latency_cycles %0d", measure_latency);
     wait_quiet(20000, "workload drain");
     verify_sweep(0, 8, "workload sweep");
+    check_counters("workload counters");
   endtask
 
   // miss run
@@ -941,6 +950,14 @@ module koala_tb;
     wait_quiet(20000, "miss DR-01");
     $display("miss: five cold leaves of one set done at cycle %0d", cycle);
 
+    // hold five nodes of set 17 at once in banks 0 to 2, with requests joined on each
+    for (int round = 0; round < 3; round++)
+      for (int mate = 0; mate < 5; mate++)
+        for (longint bank = 0; bank < 3; bank++)
+          send_leaf(68 + bank + 256 * mate, mate + round, round == 1);
+    wait_quiet(20000, "miss held nodes in every bank");
+    $display("miss: held nodes in every bank done at cycle %0d", cycle);
+
     // DR-07 DR-20 stream into a filling node
     for (int stream = 0; stream < 4; stream++) begin
       leaf = 400 + 97 * stream;
@@ -955,6 +972,14 @@ module koala_tb;
     wait_quiet(20000, "miss sibling streams");
     $display("miss: streams into filling nodes done at cycle %0d", cycle);
 
+    // stream into three cold leaves of each bank at once, so later requests join three held nodes of a bank
+    for (int index = 0; index < 30; index++)
+      for (longint bank = 0; bank < 4; bank++)
+        for (longint leaf = 600 + bank; leaf < 612; leaf += 4)
+          send_leaf(leaf, int'($urandom_range(127)), $urandom_range(1) == 1);
+    wait_quiet(20000, "miss streams in every bank");
+    $display("miss: streams into three leaves of every bank done at cycle %0d", cycle);
+
     // DR-25 mix misses with hits, with idle cycles between requests
     request_gap_percent = 25;
     random_traffic(400, LARGE_LEAVES, 30);
@@ -963,6 +988,70 @@ module koala_tb;
     foreach (crowded[index])
       send_leaf(crowded[index], index, 1'b0);
     verify_sweep(400, 4, "miss sweep");
+    check_counters("miss counters");
+  endtask
+
+  // Wait until a leaf is written back, or the engine has no writeback credit left.
+  task automatic wait_writeback(input longint leaf, input longint seen, input string what);
+    int waited;
+    waited = 0;
+    while (writebacks_of(node_of(0, leaf)) == seen && waited < 2000) begin
+      @(core_sampled);
+      waited++;
+    end
+    if (waited >= 2000)
+      bench_error($sformatf("%s: leaf %0d is not written back", what, leaf));
+  endtask
+
+  // Evict a dirty leaf with clean installs of its four set mates, one at a time, so the leaf is the oldest of the five.
+  task automatic evict_clean(input longint leaf);
+    send_leaf(leaf, int'($urandom_range(127)), 1'b1);
+    wait_requests(5000, "evict a leaf with clean mates");
+    for (int mate = 0; mate < 5; mate++)
+      if (set_mate(leaf, mate) != leaf && set_mate(leaf, mate) < reference.geometry.count[0]) begin
+        send_leaf(set_mate(leaf, mate), int'($urandom_range(127)), 1'b0);
+        wait_requests(5000, "evict a leaf with clean mates");
+      end
+  endtask
+
+  // leaves of unused sets for credit use, away from the inner nodes' sets
+  longint spare_leaves [$] = '{29, 30, 31, 32, 33, 34, 35, 36, 37, 38, 39, 48, 49, 50, 51, 52, 53, 54, 55, 56, 57};
+
+  // Hold the writeback credits and write back dirty leaves until the engine has none.
+  task automatic use_writeback_credits();
+    longint leaf;
+    longint seen;
+    u_memory.hold_writeback_credits = 1'b1;
+    while (u_memory.engine_writeback_credits > 0 && spare_leaves.size() != 0) begin
+      leaf = spare_leaves.pop_front();
+      seen = writebacks_of(node_of(0, leaf));
+      evict_clean(leaf);
+      wait_writeback(leaf, seen, "evict credits");
+    end
+    if (u_memory.engine_writeback_credits != 0)
+      bench_error($sformatf("evict: the engine still holds %0d writeback credits", u_memory.engine_writeback_credits));
+  endtask
+
+  // PM-2 take evicted leaves back while they wait in the writeback station for a credit
+  task automatic station_steps();
+    longint seen;
+    for (longint leaf = 20; leaf < 24; leaf++) begin
+      use_writeback_credits();
+      seen = writebacks_of(node_of(0, leaf));
+      evict_clean(leaf);
+      wait_cycles(50);
+      if (writebacks_of(node_of(0, leaf)) != seen)
+        bench_error($sformatf("evict: leaf %0d is written back without a writeback credit", leaf));
+      send_leaf(leaf, 7, 1'b0);
+      send_leaf(leaf, 7, 1'b1);
+      send_leaf(leaf, 9, 1'b1);
+      wait_requests(5000, "evict a leaf from the station");
+      u_memory.hold_writeback_credits = 1'b0;
+      wait_quiet(5000, "evict station");
+    end
+    for (longint leaf = 20; leaf < 24; leaf++)
+      verify_leaf(leaf);
+    wait_quiet(20000, "evict station sweep");
   endtask
 
   // evict run
@@ -1005,6 +1094,9 @@ module koala_tb;
       bench_error($sformatf("evict: only %0d writebacks, the rounds did not force dirty evictions",
                             writeback_count - writebacks_before));
 
+    station_steps();
+    $display("evict: leaves taken from the writeback station at cycle %0d", cycle);
+
     // DR-14 evict a parent of dirty leaves
     for (longint leaf = 300; leaf < 304; leaf++)
       send_leaf(leaf, int'($urandom_range(127)), 1'b1);
@@ -1033,6 +1125,7 @@ module koala_tb;
       for (int mate = 0; mate < 5; mate++)
         send_leaf(bases[set] + 256 * mate, int'($urandom_range(127)), 1'b0);
     wait_quiet(40000, "evict sweep");
+    check_counters("evict counters");
   endtask
 
   // send a burst to one node
@@ -1066,10 +1159,171 @@ module koala_tb;
     wait_quiet(20000, what);
   endtask
 
+  // leaves of the per-bank format steps, leaf FIRST + b in bank b
+  localparam longint SPREAD_LEAF = 16;
+  localparam longint LIMIT_LEAF = 20;
+  localparam longint LIMIT_GAP_LEAF = 24;
+  localparam longint FLUSH_LEAF = 28;
+  localparam longint BOUNDARY_LEAF = 36;
+  localparam longint FORMAT_LEAVES = 44;
+
+  int flush_slot = 0;
+
+  // Update two other leaves of the bank twice each, so a leaf leaves the update registers and is read from the data
+  // SRAMs next.
+  function void flush_bank(input int bank);
+    for (int round = 0; round < 2; round++) begin
+      send_leaf(FLUSH_LEAF + bank, flush_slot, 1'b1);
+      send_leaf(FLUSH_LEAF + 4 + bank, flush_slot, 1'b1);
+      flush_slot = (flush_slot + 1) % 128;
+    end
+  endfunction
+
+  function void check_counter(input longint leaf, input int slot, input logic [63:0] expected, input string what);
+    if (node_counter(reference.node_state(0, leaf), slot) != expected)
+      bench_error($sformatf("format: %s leaves slot %0d of leaf %0d at %h in the reference, the test makes %h", what,
+                            slot, leaf, node_counter(reference.node_state(0, leaf), slot), expected));
+  endfunction
+
+  // Spread 24 minors over the leaf, with slot 14 of every 16-minor chunk above an odd number of zeros, then move it to
+  // zero-compressed and insert below them up to 33 nonzero minors.
+  task automatic spread_steps();
+    int spread [$];
+    int inserts [9];
+    spread = '{3, 14, 15, 19, 30, 31};
+    for (int chunk = 2; chunk < 8; chunk++) begin
+      spread.push_back(16 * chunk + 3);
+      spread.push_back(16 * chunk + 14);
+      spread.push_back(16 * chunk + 15);
+    end
+    inserts = '{2, 1, 0, 13, 12, 11, 10, 9, 8};
+
+    // set each spread slot to a value from 1 to 7
+    foreach (spread[index])
+      for (int bank = 0; bank < 4; bank++)
+        repeat (1 + (index + bank) % 7)
+          send_leaf(SPREAD_LEAF + bank, spread[index], 1'b1);
+    wait_quiet(10000, "format spread");
+    for (int bank = 0; bank < 4; bank++)
+      flush_bank(bank);
+    wait_quiet(5000, "format spread flush");
+
+    // push slot 3 to 8 from the SRAMs, a transition to zero-compressed
+    for (int bank = 0; bank < 4; bank++) begin
+      repeat (8 - int'(reference.node_state(0, SPREAD_LEAF + bank).minors[3]))
+        send_leaf(SPREAD_LEAF + bank, 3, 1'b1);
+
+      // SR-5 follow the transition in the next slot
+      send_leaf(SPREAD_LEAF + bank, 14, 1'b1);
+      send_leaf(SPREAD_LEAF + bank, 3, 1'b0);
+    end
+    wait_quiet(5000, "format spread transition");
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_format(SPREAD_LEAF + bank, FORMAT_ZERO_COMPRESSED, "a spread leaf with slot 3 at 8");
+      verify_leaf(SPREAD_LEAF + bank);
+    end
+    wait_quiet(5000, "format spread verify");
+
+    // insert below the packed minors, in pairs from the SRAMs and back to back
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        flush_bank(bank);
+        send_leaf(SPREAD_LEAF + bank, inserts[2 * pair], 1'b1);
+        send_leaf(SPREAD_LEAF + bank, inserts[2 * pair + 1], 1'b1);
+        send_leaf(SPREAD_LEAF + bank, inserts[2 * pair], 1'b0);
+      end
+      wait_quiet(5000, "format insertions");
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_format(SPREAD_LEAF + bank, FORMAT_ZERO_COMPRESSED, "32 nonzero minors");
+      verify_leaf(SPREAD_LEAF + bank);
+    end
+    wait_quiet(5000, "format insertions verify");
+
+    // overflow by count with a 33rd nonzero minor
+    for (int bank = 0; bank < 4; bank++) begin
+      flush_bank(bank);
+      send_leaf(SPREAD_LEAF + bank, inserts[8], 1'b1);
+      send_leaf(SPREAD_LEAF + bank, 40, 1'b0);
+    end
+    wait_quiet(40000, "format spread overflow");
+    for (int bank = 0; bank < 4; bank++)
+      check_counter(SPREAD_LEAF + bank, inserts[8], {56'd1, 8'd1}, "the 33rd nonzero minor");
+  endtask
+
+  // Give a uniform leaf 32 or 33 nonzero minors, with group 3 full, and push slot 24 to 8 from the SRAMs, so the
+  // nonzero count of the line read decides between zero-compressed and an overflow.
+  task automatic boundary_steps();
+    int values [8];
+    values = '{1, 2, 3, 1, 2, 3, 1, 2};
+    for (int bank = 0; bank < 4; bank++) begin
+      for (longint leaf = BOUNDARY_LEAF + bank; leaf < BOUNDARY_LEAF + 8; leaf += 4) begin
+        for (int member = 0; member < 8; member++)
+          repeat (values[member])
+            send_leaf(leaf, 24 + member, 1'b1);
+        for (int slot = 40; slot < 64; slot++)
+          send_leaf(leaf, slot, 1'b1);
+        if (leaf >= BOUNDARY_LEAF + 4)
+          send_leaf(leaf, 100, 1'b1);
+      end
+      flush_bank(bank);
+    end
+    wait_quiet(5000, "format boundary spread");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (longint leaf = BOUNDARY_LEAF + bank; leaf < BOUNDARY_LEAF + 8; leaf += 4)
+        repeat (7)
+          send_leaf(leaf, 24, 1'b1);
+      wait_quiet(20000, "format boundary transition");
+      expect_format(BOUNDARY_LEAF + bank, FORMAT_ZERO_COMPRESSED, "32 nonzero minors and slot 24 at 8");
+      check_counter(BOUNDARY_LEAF + 4 + bank, 24, {56'd1, 8'd1}, "33 nonzero minors and slot 24 at 8");
+    end
+  endtask
+
+  // Bring group 0 of a base-plus-delta leaf to 254 and overflow it by value, back to back and with a gap.
+  task automatic limit_steps();
+    for (int round = 0; round < 254; round++)
+      for (int member = 0; member < 8; member++)
+        for (int bank = 0; bank < 4; bank++) begin
+          send_leaf(LIMIT_LEAF + bank, member, 1'b1);
+          send_leaf(LIMIT_GAP_LEAF + bank, member, 1'b1);
+        end
+    wait_quiet(20000, "format limit climb");
+    for (int bank = 0; bank < 4; bank++) begin
+      expect_format(LIMIT_LEAF + bank, FORMAT_BASE_DELTA, "group 0 at 254");
+      flush_bank(bank);
+    end
+    wait_quiet(5000, "format limit flush");
+
+    // reach 255 and go past it in the next slot
+    for (int bank = 0; bank < 4; bank++) begin
+      send_leaf(LIMIT_LEAF + bank, 5, 1'b1);
+      send_leaf(LIMIT_LEAF + bank, 5, 1'b1);
+      send_leaf(LIMIT_LEAF + bank, 5, 1'b0);
+    end
+    wait_quiet(20000, "format limit back to back");
+
+    // reach 255, then go past it from the SRAMs
+    for (int bank = 0; bank < 4; bank++) begin
+      send_leaf(LIMIT_GAP_LEAF + bank, 6, 1'b1);
+      send_leaf(LIMIT_GAP_LEAF + bank, 7, 1'b0);
+      flush_bank(bank);
+    end
+    wait_quiet(5000, "format limit at 255");
+    for (int bank = 0; bank < 4; bank++)
+      send_leaf(LIMIT_GAP_LEAF + bank, 6, 1'b1);
+    wait_quiet(20000, "format limit from the SRAMs");
+    for (int bank = 0; bank < 4; bank++) begin
+      check_counter(LIMIT_LEAF + bank, 5, {56'd1, 8'd1}, "an update past 255");
+      check_counter(LIMIT_GAP_LEAF + bank, 6, {56'd1, 8'd1}, "an update past 255");
+      verify_leaf(LIMIT_LEAF + bank);
+    end
+    wait_quiet(5000, "format limit verify");
+  endtask
+
   // format run
   task automatic test_format();
     longint rotation [];
-    setup_region(SMALL_REGION_BASE, 16 * 128, TREE_BASE, "format");
+    setup_region(SMALL_REGION_BASE, 33'(FORMAT_LEAVES * 128), TREE_BASE, "format");
     for (longint leaf = 0; leaf < 16; leaf++)
       send_leaf(leaf, 0, 1'b0);
     wait_quiet(5000, "format warm-up");
@@ -1141,6 +1395,15 @@ module koala_tb;
     rotation = '{0, 4, 8};
     measure_rotation(rotation, 900, "three-node update rotation in bank 0");
     verify_sweep(0, 16, "format sweep");
+
+    // repeat the transitions and limits in every bank
+    spread_steps();
+    $display("format: zero-compressed steps in every bank done at cycle %0d", cycle);
+    boundary_steps();
+    $display("format: nonzero counts at the zero-compressed limit in every bank done at cycle %0d", cycle);
+    limit_steps();
+    $display("format: base-plus-delta limits in every bank done at cycle %0d", cycle);
+    check_counters("format counters");
   endtask
 
   // Update the set mates as well, so each leaf leaves its bank's update registers and can be a victim.
@@ -1232,39 +1495,45 @@ module koala_tb;
       evict_leaves(leaves, "overflow parent build-up");
     end
 
-    // fill L1 node 8 to 32 nonzero minors
+    // fill L1 node 8 to 32 nonzero minors, the last child from a set of clean mates
     leaves = {};
-    for (longint leaf = OVERFLOW_PARENT * 128 + 1; leaf < OVERFLOW_PARENT * 128 + 32; leaf++)
+    for (longint leaf = OVERFLOW_PARENT * 128 + 1; leaf < OVERFLOW_PARENT * 128 + 31; leaf++)
       leaves.push_back(leaf);
     evict_leaves(leaves, "overflow parent fill");
+    seen = writebacks_of(node_of(0, OVERFLOW_CHILD));
+    evict_clean(OVERFLOW_CHILD);
+    wait_writeback(OVERFLOW_CHILD, seen, "overflow parent fill");
     wait_quiet(20000, "overflow parent fill");
     parent = reference.node_state(1, OVERFLOW_PARENT);
     $display("overflow: L1 node %0d holds %0d nonzero minors in format %0d at cycle %0d", OVERFLOW_PARENT,
              nonzero_count(parent.minors), parent.format, cycle);
 
-    // use up the writeback credits
-    u_memory.hold_writeback_credits = 1'b1;
-    for (longint leaf = 300; leaf < 308 && u_memory.engine_writeback_credits > 0; leaf++) begin
-      seen = writebacks_of(node_of(0, leaf));
-      send_leaf(leaf, 0, 1'b1);
-      for (int mate = 0; mate < 5; mate++)
-        if (set_mate(leaf, mate) != leaf)
-          send_leaf(set_mate(leaf, mate), 0, 1'b1);
-      for (int waited = 0; waited < 400 && u_memory.engine_writeback_credits > 0
-           && writebacks_of(node_of(0, leaf)) == seen; waited++)
-        @(core_sampled);
-    end
-    $display("overflow: engine holds %0d writeback credits at cycle %0d", u_memory.engine_writeback_credits, cycle);
+    // DR-32 park a leaf of another parent and then a child in the two victim buffers
+    spare_leaves = '{44, 45, 46, 47, 48, 49, 50, 51};
+    use_writeback_credits();
+    evict_clean(OVERFLOW_OTHER);
+    evict_clean(OVERFLOW_CHILD);
+    $display("overflow: victim buffers hold leaves %0d and %0d at cycle %0d", OVERFLOW_OTHER, OVERFLOW_CHILD, cycle);
 
-    // DR-02 DR-32 overflow L1 node 8 with a child in the station
-    send_leaf(OVERFLOW_PARENT * 128 + 1, 77, 1'b1);
-    for (int mate = 0; mate < 4; mate++)
-      send_leaf(set_mate(OVERFLOW_PARENT * 128 + 1, mate), 0, 1'b1);
+    // DR-02 DR-32 free the older buffer with one credit, and overflow L1 node 8 by a 33rd child
+    send_leaf(OVERFLOW_TRIGGER, 78, 1'b1);
+    wait_cycles(300);
+    u_memory.hold_writeback_credits = 1'b0;
+    wait_cycles(1);
+    u_memory.hold_writeback_credits = 1'b1;
+    wait_requests(5000, "overflow trigger install");
+    for (int mate = 0; mate < 3; mate++) begin
+      send_leaf(set_mate(OVERFLOW_TRIGGER, mate), 0, 1'b0);
+      wait_requests(5000, "overflow trigger eviction");
+    end
+
+    // ask for cold children of L1 node 8 with the install that evicts the trigger and overflows the node
+    send_leaf(set_mate(OVERFLOW_TRIGGER, 3), 0, 1'b0);
+    for (longint leaf = OVERFLOW_PARENT * 128 + 57; leaf < OVERFLOW_PARENT * 128 + 76; leaf += 4) begin
+      send_leaf(leaf, 3, 1'b0);
+      send_leaf(leaf, 4, 1'b1);
+    end
     wait_cycles(600);
-    send_leaf(OVERFLOW_PARENT * 128 + 32, 78, 1'b1);
-    for (int mate = 0; mate < 4; mate++)
-      send_leaf(set_mate(OVERFLOW_PARENT * 128 + 32, mate), 0, 1'b1);
-    wait_cycles(1200);
     u_memory.hold_writeback_credits = 1'b0;
 
     // DR-15 wait for the re-MAC
@@ -1277,6 +1546,7 @@ module koala_tb;
     // verify every child
     verify_sweep(OVERFLOW_PARENT * 128, OVERFLOW_LEAVES - OVERFLOW_PARENT * 128, "overflow sweep of L1 node 8");
     verify_sweep(10, 2, "overflow sweep of leaves 10 and 11");
+    check_counters("overflow counters");
   endtask
 
   // corrupt one node line
@@ -1416,6 +1686,7 @@ module koala_tb;
     send_leaves(victims);
     random_traffic(60, 8, 40);
     wait_quiet(20000, "tamper final traffic");
+    check_counters("tamper counters");
   endtask
 
   // hold credits and fills in bursts
@@ -1478,6 +1749,7 @@ module koala_tb;
       for (int mate = 0; mate < 5; mate++)
         send_leaf(longint'(leaf) * 7 + 256 * mate, int'($urandom_range(127)), 1'b0);
     wait_quiet(60000, "credits sweep");
+    check_counters("credits counters");
   endtask
 
   // read-back masks
@@ -1707,6 +1979,20 @@ module koala_tb;
     check_read_write_registers("axi registers after a core reset");
   endtask
 
+  // Move a leaf to zero-compressed and give it a 33rd nonzero minor, which overflows it with 32 written children
+  // of different old counters.
+  task automatic overflow_by_count(input longint leaf);
+    for (int step = 0; step < 8; step++)
+      send_leaf(leaf, 0, 1'b1);
+    for (int slot = 1; slot < 32; slot++)
+      repeat (1 + slot % 3)
+        send_leaf(leaf, slot, 1'b1);
+    send_leaf(leaf, 32, 1'b1);
+    wait_requests(5000, "reset_core overflow by count");
+    if (reference.overflows == 0)
+      bench_error("reset_core: the leaf does not overflow");
+  endtask
+
   // reset_core run
   task automatic test_reset_core();
     int waited;
@@ -1753,6 +2039,17 @@ module koala_tb;
     expect_register(REG_STATUS, 32'h0, "reset_core STATUS after a reset in INIT");
     write_random_keys();
     initialize("reset_core INIT after a reset in INIT");
+
+    // reset the core in the middle of a leaf's re-MAC, then re-MAC a leaf of the new tree
+    overflow_by_count(5);
+    wait_cycles(300);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("reset_core in a re-MAC");
+    write_random_keys();
+    initialize("reset_core INIT after a reset in a re-MAC");
+    overflow_by_count(6);
+    wait_quiet(40000, "reset_core re-MAC after a reset in a re-MAC");
+    $display("reset_core: re-MAC after a reset in a re-MAC done at cycle %0d", cycle);
 
     // reset at random points of traffic
     for (int trial = 0; trial < 3; trial++) begin
@@ -1816,6 +2113,7 @@ module koala_tb;
       join
       expect_register(REG_STATUS, expected_status_keys() | 32'h1, "reset_axi engine and key flags kept");
     end
+    $display("reset_axi: resets in a read transfer done at cycle %0d", cycle);
 
     // hold valids through a reset
     u_axi.hold_through_reset = 1'b1;
@@ -1849,6 +2147,53 @@ module koala_tb;
     while (!status_loop_stop)
       register_read(REG_STATUS, value);
     status_loop_running = 1'b0;
+  endtask
+
+  // Count the cycles from the release of a core reset to req_ready, in the functional or the test mode.
+  task automatic core_release_cycles(input bit test, output int cycles);
+    test_mode = test;
+    pulse_core_reset(CORE_RESET_CYCLES);
+    cycles = 0;
+    while (!req_ready && cycles < 200) begin
+      @(core_sampled);
+      cycles++;
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // Count the AXI cycles from the release of an AXI reset to the acceptance of a read offered at once.
+  task automatic axi_release_cycles(input bit test, output int cycles);
+    logic [31:0] value;
+    test_mode = test;
+    pulse_axi_reset(AXI_RESET_CYCLES);
+    cycles = 0;
+    fork
+      expect_register(REG_ID, ID_VALUE, "reset_both ID after a release");
+      while (!(s_axi_arvalid && s_axi_arready) && cycles < 100) begin
+        @(u_axi.sample_point);
+        cycles++;
+      end
+    join
+    test_mode = 1'b0;
+  endtask
+
+  // The test mode bypasses both two-stage reset synchronizers, so each release reaches the flops two cycles earlier.
+  task automatic check_reset_bypass();
+    int functional;
+    int bypassed;
+    core_release_cycles(1'b0, functional);
+    core_release_cycles(1'b1, bypassed);
+    $display("reset_both: req_ready rises %0d cycles after the core release, %0d in the test mode", functional, bypassed);
+    if (functional - bypassed != 2)
+      bench_error($sformatf("reset_both: the test mode moves req_ready by %0d cycles after a core reset, not 2",
+                            functional - bypassed));
+    axi_release_cycles(1'b0, functional);
+    axi_release_cycles(1'b1, bypassed);
+    $display("reset_both: a read is accepted %0d AXI cycles after the AXI release, %0d in the test mode", functional,
+             bypassed);
+    if (functional - bypassed != 2)
+      bench_error($sformatf("reset_both: the test mode moves the read by %0d AXI cycles after an AXI reset, not 2",
+                            functional - bypassed));
   endtask
 
   // reset_both run
@@ -1887,6 +2232,8 @@ module koala_tb;
     setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_both");
     random_traffic(300, 64, 40);
     wait_quiet(40000, "reset_both final traffic");
+    check_counters("reset_both counters after traffic");
+    check_reset_bypass();
   endtask
 
   // request the region's edges

@@ -11,7 +11,7 @@ mkdir -p "$build"
 # build as the sign-off bench check does, with unknown start values
 echo "building the bench in $build"
 rtl="rtl/koala_pkg.sv $(ls rtl/*.sv | grep -v '/koala_pkg.sv$')"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
     --x-initial unique --x-assign unique --top-module koala_tb -Mdir "$build/obj" \
     $rtl rtl/macros/*.sv tb/models/*.sv tb/*.sv > "$build/build.log" 2>&1; then
   echo "the bench does not build, see $build/build.log"

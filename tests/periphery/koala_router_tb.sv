@@ -31,6 +31,9 @@ module koala_router_tb;
   logic        inj_complete = 1'b0;
   logic        inj_update = 1'b0;
   logic        seq_full = 1'b0;
+  logic        overflow_permit = 1'b0;
+  logic        overflow_replay_only = 1'b0;
+  logic        seq_overflow_ok;
   logic [3:0]  bank_req_valid;
   logic [2:0]  bank_req_op;
   logic [5:0]  bank_req_set;
@@ -74,6 +77,9 @@ module koala_router_tb;
     .inj_complete      (inj_complete),
     .inj_update        (inj_update),
     .seq_full          (seq_full),
+    .overflow_permit      (overflow_permit),
+    .overflow_replay_only (overflow_replay_only),
+    .seq_overflow_ok      (seq_overflow_ok),
     .bank_req_valid    (bank_req_valid),
     .bank_req_op       (bank_req_op),
     .bank_req_set      (bank_req_set),
@@ -126,6 +132,10 @@ module koala_router_tb;
   logic [9:0]  took_flags[16];
   logic        took_complete[16];
   logic        took_update[16];
+  logic        seen_permit[16];
+  logic        seen_replay_only[16];
+  int          last_token = -100;
+  int          tokens = 0;
 
   // statistics of the current phase
   int issued_bank = 0;
@@ -316,6 +326,27 @@ module koala_router_tb;
     took_flags[index] = {inj_internal, inj_replay, inj_first, inj_joins, inj_dirty, inj_pin};
     took_complete[index] = inj_complete;
     took_update[index] = inj_update;
+    seen_permit[index] = overflow_permit;
+    seen_replay_only[index] = overflow_replay_only;
+
+    // The token bit reaches the banks four slots after its update was issued.
+    if (rst_n && seq_overflow_ok) begin
+      tokens++;
+      if (seen_valid[(sample - 4) % 16] == 4'd0 || seen_op[(sample - 4) % 16] != OP_UPDATE) begin
+        report_error("overflow token without an update four slots earlier");
+      end
+      if (!seen_permit[(sample - 5) % 16]) begin
+        report_error("overflow token granted without the permit");
+      end
+      if (seen_replay_only[(sample - 5) % 16]
+          && !(took_inj[(sample - 5) % 16] && took_flags[(sample - 5) % 16][8])) begin
+        report_error("overflow token given to an update that is not a replay");
+      end
+      if (sample - last_token < 10) begin
+        report_error($sformatf("second overflow token %0d slots after the first", sample - last_token));
+      end
+      last_token = sample;
+    end
 
     if (rst_n && sample > last_reset_sample + 1) begin
       if (inj_ready != !(bank_req_valid != 4'd0 && bank_req_op == OP_INSTALL)) begin
@@ -385,6 +416,8 @@ module koala_router_tb;
         end
       end
       seq_full <= ($urandom_range(99) < full_rate);
+      overflow_permit <= ($urandom_range(99) < 70);
+      overflow_replay_only <= ($urandom_range(99) < 20);
     end
   end
 
@@ -405,10 +438,12 @@ module koala_router_tb;
     drive_random = 1'b0;
     @(posedge clk);
     seq_full <= 1'b0;
-    while (req_valid && !req_ready) @(posedge clk);
-    req_valid <= 1'b0;
+
+    // end the injection first, since west requests wait behind it
     while (inj_valid && !inj_ready) @(posedge clk);
     inj_valid <= 1'b0;
+    while (req_valid && !req_ready) @(posedge clk);
+    req_valid <= 1'b0;
     drain();
   endtask
 
@@ -689,6 +724,44 @@ module koala_router_tb;
     if (slot != 1) report_error($sformatf("first request taken %0d cycles after reset", slot));
     drain();
     if (issued_bank != 1) report_error("request after reset not issued");
+    end_phase();
+
+    // one overflow token in flight in a stream of updates
+    begin_phase("overflow_token");
+    overflow_permit <= 1'b1;
+    overflow_replay_only <= 1'b0;
+    repeat (12) @(posedge clk);
+    tokens = 0;
+    req_valid <= 1'b1;
+    req_update <= 1'b1;
+    req_addr <= cfg_region_base;
+    repeat (100) @(posedge clk);
+    req_valid <= 1'b0;
+    drain();
+    if (tokens != 10) report_error($sformatf("%0d tokens in 100 update slots", tokens));
+    overflow_replay_only <= 1'b1;
+    tokens = 0;
+    repeat (20) send_west(cfg_region_base, 1'b1);
+    drain();
+    if (tokens != 0) report_error("token given to a west update while a replay waits");
+    repeat (3) begin
+      inj_valid <= 1'b1;
+      inj_op <= OP_UPDATE;
+      inj_replay <= 1'b1;
+      inj_complete <= 1'b0;
+      @(posedge clk);
+      inj_valid <= 1'b0;
+      repeat (12) @(posedge clk);
+    end
+    inj_replay <= 1'b0;
+    drain();
+    if (tokens != 3) report_error($sformatf("%0d tokens for 3 replayed updates", tokens));
+    overflow_replay_only <= 1'b0;
+    overflow_permit <= 1'b0;
+    tokens = 0;
+    repeat (20) send_west(cfg_region_base, 1'b1);
+    drain();
+    if (tokens != 0) report_error("token granted without the permit");
     end_phase();
 
     // random mix

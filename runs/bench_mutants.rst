@@ -1,0 +1,164 @@
+Top testbench against the surviving mutants
+===========================================
+
+The mutant analysis of the top (``signoff run signoff/koala_mie.early.toml
+--only mutants``) draws 30 mutants over all modules and 20 in control logic
+and runs the twelve bench runs on each. On the RTL as it stood, the bench
+caught 16 of the 30 and 11 of the 20, against bars of 26 and 14:
+
+.. code-block:: text
+
+   fail all: 53.333 % (at least 85), 16 of 30 caught (0 others proved equivalent, 1 set aside)
+   fail control: 55 % (at least 70), 11 of 20 caught (2 others proved equivalent)
+
+Most survivors in the bank partition were not weak checks but missing
+stimulus in one instance. A mutant sits in one of ``u_bank0`` to ``u_bank3``,
+and the format run drove its base-plus-delta, zero-compressed and limit cases
+through leaves of banks 1 to 3 only, with no minor ever at 255 in
+base-plus-delta, no zero-compressed line above 24 nonzero minors and no
+nonzero count at the zero-compressed limit. In the top, no run ever asked for
+a leaf while its line waited in the writeback station, the reset bypass of
+the test mode was never used, and only the ``axi`` run compared the event
+counters with the reference after traffic.
+
+Changes
+-------
+
+Every new check compares the engine with the reference model or with a rule
+of the specification.
+
+==============  ============================================================
+Run             Added stimulus and checks
+==============  ============================================================
+``format``      Repeats the transitions in every bank: 24 minors spread so
+                that slot 14 of each 16-minor repack chunk sits above an odd
+                number of zeros, a transition to zero-compressed read from
+                the data SRAMs followed in the next slot by an update, pairs
+                of insertions below 24 packed minors up to 32, and the 33rd
+                nonzero minor. A uniform leaf with 32 and one with 33 nonzero
+                minors (group 3 full) take slot 24 to 8 from the SRAMs, which
+                gives zero-compressed and an overflow. Group 0 of a
+                base-plus-delta leaf is raised to 254 and then past 255, once
+                in back-to-back slots and once from the SRAMs. Every leaf is
+                read back in full, and the event counters are compared.
+``miss``        Holds five nodes of set 17 at once in banks 0 to 2, and
+                streams into three cold leaves of every bank at once.
+``evict``       Uses up the writeback credits with dirty leaves evicted by
+                clean installs of their set mates, then evicts one leaf a
+                bank and asks for it while its line waits in the station
+                (the PM-2 case); each leaf is read back in full.
+``overflow``    Parks a leaf of another parent in victim buffer 0 and a child
+                of L1 node 8 in buffer 1, frees buffer 0 with a single
+                credit, and overflows L1 node 8 with a 33rd child while the
+                parked child waits to be written (DR-32); cold children of
+                node 8 are requested during the overflow.
+``reset_core``  Resets the core in the middle of a leaf's re-MAC, then
+                re-MACs a leaf of the new tree whose 32 children have
+                different old counters.
+``reset_both``  Measures the release of each reset to ``req_ready`` and to
+                the acceptance of a read, in the functional and the test
+                mode. The test mode bypasses the two-stage synchronizers, so
+                both must move by exactly two cycles of their clock.
+all runs        ``workload``, ``miss``, ``evict``, ``format``, ``overflow``,
+                ``tamper``, ``credits`` and ``reset_both`` end by comparing
+                the six event counters with the reference.
+==============  ============================================================
+
+Results
+-------
+
+=======================================  ==========  ==========
+Figure                                   Before      After
+=======================================  ==========  ==========
+mutants, all (bar 26 of 30)              16          21
+mutants, control (bar 14 of 20)          11          15
+line coverage (bar 90%)                  96.4%       97.6%
+branch coverage (bar 90%)                94.1%       95.8%
+bench, 12 runs (limit 40 s)              15.4 s      17.0 s
+=======================================  ==========  ==========
+
+The coverage figures come from ``--only coverage`` before and after the
+change. The RTL of the top units changed between the two runs, so the line
+count moved from 2,324 to 2,356.
+
+Both mutant runs use the same draw, with ``-j 3`` for the second. The
+control bar is met, and the draw over all modules stays five short:
+
+.. code-block:: text
+
+   fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 15 of 20 caught (2 others proved equivalent)
+
+The bench time is the sum of the twelve runs of ``tb/run.sh``.
+
+Survivors
+---------
+
+==================================================  ================================================================
+Survivor (instance, signal)                         Outcome
+==================================================  ================================================================
+3, 104 ``at_limit`` (``u_bank3``, ``u_bank2``)      caught by ``format``: base-plus-delta minor past 255
+101 ``last_at_limit`` (``u_bank0``)                 caught by ``format``: 255 and past it in back-to-back slots
+103 ``transition`` (``u_bank1``)                    caught by ``format``: ``TRANSITION_COUNT`` against the reference
+6 ``zeros_below_q`` (``u_bank2`` repack)            caught by ``format``: read-back after the spread transition
+30 ``rank_above[22]`` (``u_bank3``)                 caught by ``format``: insertions below 24 packed minors
+17 ``g_nonzero[3]`` count (``u_bank2``)             caught by ``format``: 32 and 33 nonzero minors from the SRAMs
+25 reset bypass in test mode                        caught by ``reset_both``: release moves by two cycles
+93 ``!table_busy`` in ``alloc_count``               caught by ``format`` (it survived the first run)
+7 lost reset of ``loop_hit`` (``u_bank1``)          not caught: ``s6_valid`` is reset, so ``loop_hit`` clears in the
+                                                    first cycle of any reset of the specified length
+28 ``stale`` in the write branch                    not caught: ``stale`` is 0 whenever a victim is written, so no
+                                                    reachable state shows it
+10 ``OVERFLOW_COUNT`` bit 24                        not caught: needs 2^24 overflows
+24 level hash bit in ``done_index``                 not caught: a missed ``seq_done`` only lets the restart timer
+                                                    release the node, a few cycles later, with the same results
+96 ``entry_broken[2]`` (``u_bank2``)                not caught: each round on that entry serves one replay, so order
+                                                    and counters hold and only the rate falls
+9 PLRU bit 2 (``u_bank0``)                          not caught: it changes which way is evicted after accesses to
+                                                    one pair; the specification names PLRU without its tree order,
+                                                    so the bench does not judge the victim
+8 ``next_hits``, 98 ``found_hot``                   not caught: they need a fifth (8) or a later (98) hold entry of
+                                                    one bank (``u_bank2``, ``u_bank3``) made in the cycle before a
+                                                    request to the same node
+1 ``stale`` in buffer 1                             not caught: ``overflow`` overflows L1 node 8 while its child
+                                                    waits in buffer 1 to be written, but the mutant needs the
+                                                    child's MAC in flight then, a window of about 17 cycles
+27, 29, 102 ``counter_write``, ``victim_copy``      not caught: they need a pending copy of a victim in the fetch
+                                                    state when the victim's parent update lands (PM-2)
+109 pending child at an overflow                    not caught: the cold children requested during the overflow of
+                                                    L1 node 8 were not in a fetch state at the event
+97 lost reset of ``sent_read``                      not caught: the reset in a re-MAC did not leave the two fetch
+                                                    pointers apart
+==================================================  ================================================================
+
+Not reached
+-----------
+
+These lines and branches stay uncovered in all runs:
+
+* The ``wstrb[0]`` = 0 arm of the three ``_HI`` registers
+  (``koala_axi_regs`` lines 209 to 213). It is reachable with a write of
+  strobe ``4'b1110`` to those words and is left for a later change of the
+  ``axi`` run.
+* The fourth status arm of ``koala_bank`` (line 633), taken only by an
+  operation code 5 to 7, which the router never issues.
+* The re-MAC of an inner node with a full set of 128 children
+  (``koala_seq_overflow`` line 177). The only inner overflow in the bench is
+  of L1 node 8, the partial last node of its level (DR-23).
+* A child found in the writeback station by the re-MAC's own lookup, the
+  station's answer to a fetch while the install from it is still in flight
+  (the pinned state), a parent overflow while a victim's MAC is in flight
+  (the stale flag), and both victim buffers holding one address. Each needs
+  two internal events within a few cycles of each other, which the ports
+  cannot place.
+* In the sequencer: retried walks and touches, an orphan found with an entry,
+  a refused install, a victim dropped because its parent failed, a pending
+  child of a node that overflows, and the parent counter rewritten for a
+  pending copy of a victim. These are races of the same kind.
+
+Not run
+-------
+
+The bench on the synthesized and final netlists (``gatesim``) was not run for
+this change. The mutant analysis also runs every bench run on the RTL as Yosys
+reads it with no mutant on, and all twelve passed there.
