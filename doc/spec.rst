@@ -192,49 +192,49 @@ Bank partition ports
 Every bank output comes from a flop. Every bank input reaches a flop or an
 SRAM pin through at most a mux.
 
-==================  =====  ====  ================================================
-Port                Dir    Bits  Meaning
-==================  =====  ====  ================================================
-``clk``             in     1     core clock
-``rst_n``           in     1     synchronous reset, registered once at the top
-``scan_en``         in     1     scan shift enable
-``test_mode``       in     1     test mode
-``scan_in``         in     8     scan chain inputs
-``scan_out``        out    8     scan chain outputs
-``req_valid``       in     1     operation valid (cycle 2)
-``req_op``          in     3     0 verify, 1 update, 2 touch, 3 install, 4 release
-``req_set``         in     6     set index
-``req_tag``         in     21    tag ``{level, index[25:8]}``
-``req_minor``       in     7     minor slot (verify, update)
-``req_id``          in     8     request ID, or the sequencer's context when internal
-``req_internal``    in     1     response goes to the sequencer only
-``req_replay``      in     1     replay of a queued request
-``req_first``       in     1     first replay of a round
-``req_joins``       in     5     install: queued requests; first replay: added count
-``req_dirty``       in     1     install: line is dirty
-``req_pin``         in     1     install: way is pinned (root)
-``req_overflow_ok`` in     1     update: the update may overflow
-``line_data``       in     512   line to install, sampled in the install's cycle 5
-``rsp_valid``       out    1     response (cycle 8)
-``rsp_status``      out    2     0 hit or done, 1 miss, 2 join, 3 no free way
-``rsp_event``       out    2     0 none, 1 format transition, 2 overflow
-``rsp_op``          out    3     operation that this answers
-``rsp_internal``    out    1     copied from the request
-``rsp_replay``      out    1     copied from the request
-``rsp_id``          out    8     copied from the request
-``rsp_set``         out    6     copied from the request
-``rsp_tag``         out    21    copied from the request
-``rsp_minor``       out    7     copied from the request
-``rsp_counter``     out    64    counter ``{major, minor}`` (hit)
-``victim_valid``    out    1     victim or overflow copy (cycle 8)
-``victim_kind``     out    1     0 dirty eviction, 1 line as it was before an overflow
-``victim_set``      out    6     victim's set
-``victim_tag``      out    21    victim's tag
-``victim_data``     out    512   victim line
-``seq_done_valid``  out    1     a block that the bank set itself has ended
-``seq_done_set``    out    6     its set
-``seq_done_tag``    out    21    its tag
-==================  =====  ====  ================================================
+====================  =====  ====  ================================================
+Port                  Dir    Bits  Meaning
+====================  =====  ====  ================================================
+``clk``               in     1     core clock
+``rst_n``             in     1     synchronous reset, registered once at the top
+``scan_en``           in     1     scan shift enable
+``test_mode``         in     1     test mode
+``scan_in``           in     8     scan chain inputs
+``scan_out``          out    8     scan chain outputs
+``req_valid``         in     1     operation valid (cycle 2)
+``req_op``            in     3     0 verify, 1 update, 2 touch, 3 install, 4 release
+``req_set``           in     6     set index
+``req_tag``           in     21    tag ``{level, index[25:8]}``
+``req_minor``         in     7     minor slot (verify, update)
+``req_id``            in     8     request ID, or the sequencer's context when internal
+``req_internal``      in     1     response goes to the sequencer only
+``req_replay``        in     1     replay of a queued request
+``req_first``         in     1     first replay of a round
+``req_joins``         in     5     install: queued requests; first replay: added count
+``req_dirty``         in     1     install: line is dirty
+``req_pin``           in     1     install: way is pinned (root)
+``seq_overflow_ok``   in     1     the operation in cycle 7 may overflow (a level)
+``line_data``         in     512   line to install, sampled in the install's cycle 5
+``rsp_valid``         out    1     response (cycle 8)
+``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way
+``rsp_event``         out    2     0 none, 1 format transition, 2 overflow
+``rsp_op``            out    3     operation that this answers
+``rsp_internal``      out    1     copied from the request
+``rsp_replay``        out    1     copied from the request
+``rsp_id``            out    8     copied from the request
+``rsp_set``           out    6     copied from the request
+``rsp_tag``           out    21    copied from the request
+``rsp_minor``         out    7     copied from the request
+``rsp_counter``       out    64    counter ``{major, minor}`` (hit)
+``victim_valid``      out    1     victim or overflow copy (cycle 8)
+``victim_kind``       out    1     0 dirty eviction, 1 line as it was before an overflow
+``victim_set``        out    6     victim's set
+``victim_tag``        out    21    victim's tag
+``victim_data``       out    512   victim line
+``seq_done_valid``    out    1     a block that the bank set itself has ended
+``seq_done_set``      out    6     its set
+``seq_done_tag``      out    21    its tag
+====================  =====  ====  ================================================
 
 Operations:
 
@@ -280,12 +280,14 @@ uses the node's old format or old major.
 
 Overflow copy. An update that overflows writes the line as it was before the
 update to ``victim_*`` with kind 1 in cycle 8. The bank lets an update
-overflow only when its ``req_overflow_ok`` is 1. The router sets that bit on
-at most one update in flight, and only while the writeback station's overflow
-buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
+overflow only when ``seq_overflow_ok`` was 1 in the cycle before its cycle 7.
+The port is a level that the bank registers once. The router drives it four
+cycles after the update's request, when that update is the only operation in
+cycle 7 over the four banks, so the level belongs to one update in flight, and
+only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
 without being applied, the hold count goes up by one, and the node is blocked
 until the sequencer sends release. The sequencer then replays it with
-``req_overflow_ok`` set.
+``seq_overflow_ok`` set for it.
 
 Update registers. An update hit moves its node's line into one of two update
 registers, where each later request to that node takes its minor in cycle 7.
@@ -625,12 +627,12 @@ still there when the sequencer pins it for the install.
 Clocks, resets and modes
 ------------------------
 
-=========== ========= ============ ===================================================
-Clock       Port      Period       Domain
-=========== ========= ============ ===================================================
-``clk``     ``clk``   1.111 ns     core: every bank, MAC and top unit but the AXI slave
-``axi_clk`` ``axi_clk`` 2.222 ns   AXI slave and its registers
-=========== ========= ============ ===================================================
+=========== =========== ============ ===================================================
+Clock       Port        Period       Domain
+=========== =========== ============ ===================================================
+``clk``     ``clk``     1.111 ns     core: every bank, MAC and top unit but the AXI slave
+``axi_clk`` ``axi_clk`` 2.222 ns     AXI slave and its registers
+=========== =========== ============ ===================================================
 
 The clocks are synchronous with aligned rising edges, so paths between them
 are timed as synchronous and no synchronizer sits between them.

@@ -5,7 +5,7 @@ Each row is one run of the flow at the slow corner (SS, 0.63 V, 100 C) with
 5% derates and 33 ps of setup uncertainty. The placement target is a WNS no
 worse than -56 ps (5% of the 1.111 ns period). Clocks are ideal up to
 detailed placement (3_5), so hold, congestion and DRC figures only exist for
-later stages, and no run has reached global routing yet. Utilization counts
+later stages. Utilization counts
 cells and macros over the core. The records explain the runs that decided
 something.
 
@@ -40,6 +40,12 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 26   koala_mie   3_5        -660      -884,301    --         --        --   80.7%  52,808  14 min  top_size.rst
 27   koala_mie   3_5        -369      -140,216    --         --        --   80.7%  52,310  14 min  top_size.rst
 28   koala_mie   3_5        -335      -55,267     --         --        --   80.7%  52,656  14 min  top_size.rst
+29   koala_mac   6_final    +37.6     0           +7.95      0         0    --     23,550  25 min  first_routing.rst
+30   koala_bank  4_1        +0.1      --          +7.89      --        --   --     --      5 min   first_routing.rst
+31   koala_bank  4_1        -0.8      --          +7.86      --        --   --     --      9 min   first_routing.rst
+32   koala_bank  4_1        -0.3      --          +7.75      --        --   --     --      9 min   first_routing.rst
+33   koala_bank  6_final    -16.0     -47         +3.64      0         2    --     --      60 min  first_routing.rst
+34   koala_mie   4_1        --        --          --         --        --   --     --      --      first_routing.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -51,5 +57,11 @@ the sequencer. The top's utilization counts the five partitions.
 Run 20 was stopped in global placement, whose overflow rose again from 0.19
 to 0.67 after iteration 2,400.
 The bank abstract was written again during runs 25 and 26, and runs 27 and
-28 also read the top's constraints with ``test_mode`` and ``scan_en`` held at
-0, so runs 27 and 28 compare only with each other.
+28 also read the top's constraints with ``test_mode`` held at 0 and four
+periods for the setup paths from ``scan_en``, so runs 27 and 28 compare only
+with each other.
+Rows 29 and 33 give the flow's final report, with overflow at global route
+and DRC as the detailed router's count. Run 29 started from run 10's
+placement, and runs 30 to 32 from run 17's. Run 33 is run 32's tree routed.
+Run 34 is a series of clock trees of the top, from the placements of runs
+25 and 26, each stopped once the partitions' clock pins were hung.

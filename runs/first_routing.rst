@@ -32,7 +32,7 @@ slow corner and 149 to 182 ps (mean 162) at the fast one. Sign-off needs the
 driving cell on every input, so the constraint file keeps it and leaves it out
 only when ``abstract.tcl`` reads it for a view.
 
-The MAC routed cleanly at the first attempt: no global-routing overflow
+The MAC routed cleanly at the first attempt (flow run 29): no global-routing overflow
 (29.8% of the M2 to M6 resources), 4,224 detailed-routing violations after
 the first pass and none after the fifth, 18 minutes from the tree to the
 routed database at 6 threads. The final report gives a WNS of +37.6 ps.
@@ -70,7 +70,8 @@ register leaves nearest the pin, that brings the pin closest to the
 registers' mean arrival. Each candidate is tried and measured.
 
 ==============================  ============  ============  ============
-Bank tree, slow corner          Nearest leaf  Own buffer    Own buffer,
+Bank tree, slow corner          Run 30,       Run 31,       Run 32,
+                                nearest leaf  own buffer    own buffer,
                                                             two levels
 ==============================  ============  ============  ============
 registers' mean arrival         --            390.8 ps      390.8 ps
@@ -85,13 +86,29 @@ bank with the new SRAM hanging and no driver on the port, the registers and
 SRAM pins arrive at 252 to 309 ps (mean 272) at the slow corner and 163 to
 221 ps at the fast one.
 
-The bank routed with no global-routing overflow (32.5% of the resources) and
-a WNS of -46.9 ps at global route, from the tree of the last column.
+The bank routed from the tree of run 32 (flow run 33) with no global-routing
+overflow (32.5% of the resources) and a WNS of -46.9 ps at global route. The
+detailed router took 46 minutes at 8 threads, from 13,814 violations after
+the first pass to 2 after the last. Both are metal spacing on M4 where a read
+data net leaves a tag SRAM's pin:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_lookup/g_tag\[0\].u_tag/u_ram net:u_lookup/tag_read\[56\]
+     bbox = (66.2440, 15.1200) - (66.2800, 15.1680) on Layer M4
+
+The sign-off run of the routed bank passed 22 checks and failed slack (setup
+-16.0 ps at the slow corner on 8 endpoints from ``u_store/from_register`` to
+``u_update/at_limit_read``), routing (the two markers), ir (1.55% on VDD and
+1.39% on VSS at the tag SRAM ``g_tag[2]``, against 1%), mutants (18 of 30 with
+the bench of that time), structure (``test_mode`` unread, now allowed with its
+reason) and record.
 
 The top's tree
 --------------
 
-A first tree of the top (from a placement of the top RTL as it was being
+A first tree of the top (flow run 34, from a placement of the top RTL as it was being
 reduced, with the partitions' clock pins taken off the net) clocks the top's
 own registers at 406 to 574 ps at the slow corner, 168 ps apart. The latest
 path shows the two causes:
@@ -109,6 +126,28 @@ The port reaches the tree's root at the middle of the die through two
 repeaters, 148 ps that every register shares, and an ICGx1 takes 97 ps, with
 a 185 ps slew, to drive its branch's first buffer. Every clock gate is now
 resized to ICGx4 before the tree is built (``clock_prepare.tcl``).
+
+The partitions' clock pins leave the net before the top's tree is built and
+are hung on it afterwards by ``partition_clock_attach.tcl``, each aimed at the
+top registers' mean arrival (477.0 ps in these trees) less the partition's
+own mean insertion delay. Fed straight from the port's net, whose driver is
+the BUFx2 of the constraints, five BUFx24 inputs slowed the whole tree by
+230 ps, so the port's net is never used. In the last tree each partition pin
+has a buffer beside it, driven over the band by a launch buffer beside the
+chosen tree net, and an early pin is padded with delay buffers:
+
+=========  ===========  ===========  ==========
+Partition  Target (ps)  Pin (ps)     Pads
+=========  ===========  ===========  ==========
+u_bank0    207.7        213.2        3
+u_bank1    207.7        242.7        0
+u_bank2    207.7        211.4        1
+u_bank3    207.7        294.2        0
+u_mac      223.8        216.8        0
+=========  ===========  ===========  ==========
+
+``u_bank3`` lies farthest from the tree's root, and no net of the tree reaches
+it early enough, so its registers arrive about 87 ps after the top's.
 
 A script that delayed the early register leaves with buffers in front of
 their leaf buffers was tried on the bank and dropped: in three rounds it added
