@@ -68,8 +68,8 @@ ci-flow:
 
 ci-early:
 	$(MAKE) -f flow/flow.mk mac-place FLOW_CORES=8
-	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4 ABSTRACT_STAGE=3_place
-	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4
+	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4 ABSTRACT_STAGE=3_place BANK_VARIANT=base
+	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4 BANK_VARIANT=base
 	signoff run signoff/koala_bank.toml -j 4 --early $(BANK_GP) --out build/signoff/koala_bank.early
 	signoff run signoff/koala_mac.toml -j 4 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
 	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
@@ -80,6 +80,7 @@ ci-early:
 SIGNOFF_LEVELS := koala_bank koala_mac koala_mie
 signoff:
 	$(MAKE) -f flow/flow.mk bank-finish FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk bank-eco FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)

@@ -63,14 +63,17 @@ $(FLOW_PICTURES): %-picture:
 
 # Partition views for the top, one session per corner because several loaded
 # corners give every view the slow clock to output. CI writes them from the
-# placed database, the full build from the routed one.
+# placed database, the full build from the routed one, the bank's after its
+# timing ECO.
 ABSTRACT_STAGE ?= 6_final
+export BANK_VARIANT ?= eco
+abstract_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),base)
 LEVEL_ABSTRACTS := $(addsuffix -abstract,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ABSTRACTS)
 $(LEVEL_ABSTRACTS): %-abstract:
-	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	$(call flow_make,$*) FLOW_VARIANT=$(call abstract_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=slow
-	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	$(call flow_make,$*) FLOW_VARIANT=$(call abstract_variant,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=fast
 
 # The top places the partitions as abstracts, so they come first.

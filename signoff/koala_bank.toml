@@ -3,8 +3,8 @@ design = "designs/koala_bank.json"
 
 [files]
 synth = "build/flow/koala_bank/results/asap7/koala_bank/base/1_2_yosys.v"
-odb = "build/flow/koala_bank/results/asap7/koala_bank/base/6_final.odb"
-gds = "build/flow/koala_bank/results/asap7/koala_bank/base/6_final.gds"
+odb = "build/flow/koala_bank/results/asap7/koala_bank/eco/6_final.odb"
+gds = "build/flow/koala_bank/results/asap7/koala_bank/eco/6_final.gds"
 
 # functional mode, scan controls held off
 [[mode]]

@@ -4,9 +4,9 @@ include = ["signoff/koala_mie.limits.toml", "signoff/koala_mie.common.toml", "si
 # partition views from their own runs
 [[macro]]
 name = "koala_bank"
-lef = "build/flow/koala_bank/results/asap7/koala_bank/base/koala_bank.lef"
-gds = "build/flow/koala_bank/results/asap7/koala_bank/base/6_final.gds"
-lib = { slow = "build/flow/koala_bank/results/asap7/koala_bank/base/koala_bank_slow.lib", fast = "build/flow/koala_bank/results/asap7/koala_bank/base/koala_bank_fast.lib" }
+lef = "build/flow/koala_bank/results/asap7/koala_bank/eco/koala_bank.lef"
+gds = "build/flow/koala_bank/results/asap7/koala_bank/eco/6_final.gds"
+lib = { slow = "build/flow/koala_bank/results/asap7/koala_bank/eco/koala_bank_slow.lib", fast = "build/flow/koala_bank/results/asap7/koala_bank/eco/koala_bank_fast.lib" }
 
 [[macro]]
 name = "koala_mac"

@@ -7,8 +7,11 @@ export SDC_FILE = $(KOALA_FLOW)/koala_mie/koala_mie.sdc
 export SCAN_SDC = $(KOALA_FLOW)/koala_mie/koala_mie_scan.sdc
 
 # partition abstracts, one timing view per corner, each written alone
+# The bank's views come from its timing ECO (variant eco), or from base where
+# no ECO was run, as in CI.
 PARTITIONS = koala_bank koala_mac
-partition_view = $(KOALA_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/$(1)$(2)
+BANK_VARIANT ?= eco
+partition_view = $(KOALA_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(if $(filter koala_bank,$(1)),$(BANK_VARIANT),base)/$(1)$(2)
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),.lef))
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
 
@@ -42,3 +45,11 @@ export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/partition_clock_attach.tcl
 # An ICGx1 drives its branch across the band too slowly, so every clock gate is
 # resized before the tree is built.
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
+
+# timing repair
+# The top still misses its clock by about 140 ps after the tree, and repair of
+# 5% of 1,255 failing endpoints ran over 2,300 iterations without moving the
+# worst slack. Repair only the worst endpoint after the tree, and leave out
+# the repair after global routing, until the RTL closes the gap.
+export TNS_END_PERCENT = 0
+export SKIP_INCREMENTAL_REPAIR = 1

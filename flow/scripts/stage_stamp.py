@@ -28,7 +28,8 @@ def level_inputs(level):
 def view_files(level):
     views = []
     for partition in PARTITION_VIEWS.get(level, []):
-        results = ROOT / "build" / "flow" / partition / "results" / "asap7" / partition / "base"
+        variant = os.environ.get("BANK_VARIANT", "eco") if partition == "koala_bank" else "base"
+        results = ROOT / "build" / "flow" / partition / "results" / "asap7" / partition / variant
         for suffix in (".lef", "_slow.lib", "_fast.lib"):
             views.append(results / f"{partition}{suffix}")
     return views
