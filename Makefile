@@ -9,7 +9,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit bench signoff-function ci ci-physical ci-flow ci-early views signoff clean
+.PHONY: all rtl model model-test unit review bench signoff-function ci ci-physical ci-flow ci-early views signoff clean
 
 all: rtl bench
 
@@ -31,6 +31,22 @@ model-test:
 unit:
 	@set -e; for script in tests/*/run.sh tests/bank/run_netlist.sh; do echo "== $$script"; bash $$script; done
 
+# Directed cases of the design-review findings. The cases listed in
+# tests/review/misses must fail, as known misses; every other case must pass.
+review:
+	@mkdir -p build/review_cases
+	@bash tests/review/run.sh > build/review_cases/review.log 2>&1; cat build/review_cases/review.log; \
+	status=0; \
+	for name in $$(awk '$$2 == "pass" {print $$1}' build/review_cases/review.log); do \
+	  if grep -q "^$$name " tests/review/misses; then echo "review: $$name passes but is listed as a miss"; status=1; fi; \
+	done; \
+	for name in $$(awk '$$2 == "FAIL" {print $$1}' build/review_cases/review.log); do \
+	  if grep -q "^$$name " tests/review/misses; then echo "review: known miss $$(grep "^$$name " tests/review/misses)"; \
+	  else echo "review: $$name fails and is not listed"; status=1; fi; \
+	done; \
+	grep -q "passed, .* failed$$" build/review_cases/review.log || { echo "review: no result line"; status=1; }; \
+	exit $$status
+
 # top-level testbench on the RTL
 bench:
 	bash tb/run.sh
@@ -49,7 +65,7 @@ include scripts/own_checks.mk
 # sign-off run of every level, where the top synthesizes against the
 # partitions' placed views
 ci: model-test unit own-check-cases
-	$(MAKE) -j2 signoff-function ci-physical
+	$(MAKE) -j3 signoff-function ci-physical review
 
 # the flow gates and early sign-off runs, beside the function checks
 ci-physical:

@@ -430,3 +430,105 @@ five cases. Each held for the plan.
      - Requests to the node that are younger than the blocking update are
        answered join and replayed after the block.
      - bank unit test (younger requests behind transitions and overflows)
+
+Review of the resized top
+-------------------------
+
+The top's sequencer and stations were resized from what can be outstanding
+(``doc/spec.rst``, *Sequencer and station sizes*). A review that saw only the
+requirements and a one-page statement of that change worked eleven cases
+through it. Each case was then checked against the specification and the
+RTL, and where it could happen, a directed case in ``tests/review/`` drives
+it from the ports. Four of those cases fail and stand in
+``tests/review/misses``. No fix has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR-1
+     - A walk's installs evict two dirty leaves whose parents miss, so both
+       victim buffers are held. The next install and the parents' installs
+       each need a free victim buffer, and the victims wait for exactly those
+       installs.
+     - serious
+     - Open. An install may take the last free victim buffer only when it
+       installs a parent that a waiting victim needs.
+     - ``tests/review`` case ``tr1`` (fails, deadlock)
+   * - TR-2
+     - Two cold walks leave two free entries in the pending table. The
+       victims of their installs need three free entries for their parent
+       updates, and the walks' next installs wait for a victim buffer.
+     - serious
+     - Open. Reserve a walk's whole remaining need at its first lookup and
+       keep entries that only a victim's parent update may take, or give
+       victim updates a path that needs no entry.
+     - ``tests/review`` case ``tr2`` (fails, deadlock)
+   * - TR-3
+     - A second update refused during a re-MAC would find no free entry.
+     - moderate
+     - None needed. A refused west update waits in the request queue, and a
+       refused victim update uses the entry that it reserved.
+     - ``tests/review`` case ``tr3`` (passes)
+   * - TR-4
+     - The overflow permit checks for two free entries but reserves none,
+       and an allocation with no free entry is dropped without notice.
+     - serious
+     - Open. Reserve the permit's entries with the token. Found by reading
+       the RTL only.
+     - not yet covered (the case needs a region over 2^21 lines)
+   * - TR-5
+     - With four fetches out and both fill buffers holding re-MACed children
+       that wait for the writeback port, a walk's fetch finds the fetch queue
+       full and retries the station lookup every two cycles. A writeback
+       waits while a lookup is open, so the port never opens.
+     - serious
+     - Open. Hold the fetch in its decide step, without a new lookup, until
+       the queue has room.
+     - ``tests/review`` case ``tr5`` (fails, deadlock)
+   * - TR-6
+     - A dirty child evicted before its slot is visited would be checked
+       against the old counter and fail on untampered data.
+     - serious
+     - None needed. Cached children are touched first, and an evicted child
+       keeps its parent update in its victim buffer until release.
+     - ``tests/review`` case ``tr6`` (passes)
+   * - TR-7
+     - A leaf fetched on its miss would wait in a fill buffer for its parent's
+       counter and block the parent's return.
+     - serious
+     - None needed. A fetch is issued only once its parent's counter is
+       known.
+     - ``tests/review`` case ``tr7`` (passes)
+   * - TR-8
+     - Fetching the children of a leaf overflow one at a time takes longer
+       than the specification's 2,300 cycles.
+     - moderate
+     - Open. Up to four child fetches are in flight, but each fill buffer
+       holds its child through both MAC passes: 2,960 cycles at a read
+       latency of 60 and 6,696 at 200.
+     - ``tests/review`` case ``tr8`` (fails against 2,530 cycles)
+   * - TR-9
+     - The top's own logic is 44,495 cells against the specification's
+       24,000 and the sign-off limit of 36,000.
+     - moderate
+     - Open, in ``signoff/pending``.
+     - flow run 28
+   * - TR-10
+     - The worst placed path started at ``test_mode``, which is constant in
+       func, and hid the real worst path.
+     - minor
+     - The flow holds ``test_mode`` at 0 by case analysis. The placed worst
+       slack is -335 ps (open).
+     - flow runs 27 and 28
+   * - TR-11
+     - The bank port table named ``req_overflow_ok``, which the bank does not
+       have.
+     - minor
+     - The table gives ``seq_overflow_ok`` and its timing.
+     - ``doc/spec.rst``

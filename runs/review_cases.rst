@@ -1,0 +1,194 @@
+Directed cases for the sequencer and station sizes
+==================================================
+
+The review of the changed sequencer and station plan reported eight failing
+cases for the function (TR-1 to TR-8). Each was checked against the
+specification (sections "Misses, evictions, transitions and overflow" and
+"Sequencer and station sizes") and against the RTL of ``koala_sequencer``,
+``koala_seq_overflow``, ``koala_fill_station``, ``koala_writeback_station``
+and ``koala_router``. Where the case can happen, a directed test in
+``tests/review`` drives it from the ports of ``koala_mie`` and checks the
+specification's outcome: every accepted request completes exactly once with
+the right counter, within a stated cycle bound, and without ``ctr_fail`` on
+untampered data.
+
+You run the cases with ``tests/review/run.sh``. It builds the bench with
+Verilator (about 3 minutes), runs three cases at a time and ends with an
+``N passed, M failed`` line. ``CASES="tr1 tr5"`` picks cases, and arguments
+such as ``+verbose`` (a trace of the ports) go to every case. Each case programs the region and keys, runs INIT and then
+sets up the cache state that it needs through ordinary requests. Some cases
+also store node lines in the memory model that a run of updates would have
+left there (one minor at 255, in the zero-compressed format, with the MAC
+under the parent's counter), computed with the bench package's MAC. Every
+case first checks that a line written by INIT carries the bench's MAC. When a
+case sees no progress, it prints the sequencer and station state.
+
+Results
+-------
+
+The whole script takes about 4 minutes with the build (3 min 47 s and
+4 min 15 s in two runs) and 24 s to 27 s on a reused build, with cases of
+1 s to 21 s run three at a time. Three cases pass and four
+fail, and the failing cases stay in. Cases ``tr3``, ``tr6`` and ``tr7`` cover
+findings that do not apply, to confirm the outcome that the RTL gives.
+
+======  =========================  ======  ===========================================
+Case    Finding                    Result  Outcome
+======  =========================  ======  ===========================================
+tr1     TR-1, applies              FAIL    deadlock, a cold leaf never completes
+tr2     TR-2, applies              FAIL    deadlock, two cold leaves never complete
+tr3     TR-3, does not apply       pass    refused overflows wait in the request queue
+(none)  TR-4, applies              --      not built, see below
+tr5     TR-5, class applies        FAIL    deadlock in a re-MAC, by another path
+tr6     TR-6, does not apply       pass    no ``ctr_fail``, child counter correct
+tr7     TR-7, does not apply       pass    every fetch follows its parent's fetch
+tr8     TR-8, in part              FAIL    2,960 cycles against about 2,300
+======  =========================  ======  ===========================================
+
+Findings
+--------
+
+TR-1 applies. An install is issued while one victim buffer is free
+(``install_room``), and nothing keeps the second buffer for the install that
+a waiting victim's parent needs. Case ``tr1`` uses 17 level 1 nodes. It
+fills the set of level 1 node 0 and the set of level 2 node 0 with dirty
+leaves, evicts the parents of those leaves with clean leaves under other
+parents, and then verifies leaf 5. The installs of level 2 node 0 and level 1
+node 0 evict two dirty leaves. Their parent updates miss, and the parents'
+lines wait for a victim buffer, as does leaf 5's own line:
+
+.. code-block:: text
+
+   [51003] tr1 stuck: free entries 3, reserved 0, victim buffers busy 11, fill buffers busy 11, overflow engine busy 0
+   [51003] tr1 stuck: MAC credits 2, line locked 0, installs out 0, fetch pipeline 0, victim states 2 2, writeback credits 4
+   [51007] tr1 stuck: entry 0 valid 1 state 6 level 0 index 5
+   [51007] tr1 stuck: entry 2 valid 1 state 3 level 1 index 2
+   [51007] tr1 stuck: entry 3 valid 1 state 6 level 1 index 3
+   [51007] FAIL: cold leaf 5 completes once without ctr_fail
+
+Both victims wait for their parent updates (state 2), level 1 node 3 and
+leaf 5 wait to be installed (state 6), and level 1 node 2 cannot return
+because both fill buffers are held. A cold walk takes about 400 cycles, and
+the bound is 20,000.
+
+TR-2 applies, and it needs neither the parents' misses of TR-1 nor a third
+walk. Case ``tr2`` uses 8 level 1 nodes, fills the sets of level 3 node 0
+(0xD5) and level 2 node 0 (0x8E) with dirty leaves whose parents stay cached,
+and sends two cold leaves under level 1 nodes 0 and 2 back to back. The two
+walks hold four entries. The installs of level 3 node 0 and level 2 node 0
+put both dirty leaves into the victim buffers, and a leaf's parent update is
+sent only while three entries are free beyond those reserved. Two are free,
+so the victims wait for entries and both level 1 installs wait for a victim
+buffer:
+
+.. code-block:: text
+
+   [33489] tr2 stuck: free entries 2, reserved 0, victim buffers busy 11, fill buffers busy 11, overflow engine busy 0
+   [33489] tr2 stuck: MAC credits 2, line locked 0, installs out 0, fetch pipeline 0, victim states 1 1, writeback credits 4
+   [33493] tr2 stuck: entry 2 valid 1 state 6 level 1 index 0
+   [33493] tr2 stuck: entry 3 valid 1 state 6 level 1 index 2
+   [33493] FAIL: first cold leaf completes once without ctr_fail
+
+TR-3 does not apply. A refused west update takes no table entry. When no
+entry is free beyond the west reserve, it waits as an orphan in the request
+queue, and a refused victim update uses the entry that it reserved at its
+issue. Case ``tr3`` overflows leaf 16, starts a cold walk that holds four
+entries (one entry is then free, as in the finding) and updates two more
+leaves whose minors are at 255. All four requests complete with the expected
+counters (``{1, 1}`` for the three overflows).
+
+TR-4 applies from the RTL. The permit tests ``free_nodes >= reserved + 2``
+but reserves nothing, and neither an overflow's allocation nor the allocation
+behind a reserved lookup checks for a free entry. With no entry free, the
+allocation is dropped, so a walk stops, or the overflow engine waits for
+the release of an entry that does not hold its node. The failing case needs
+two lookups of different nodes that both miss, one from a level 1 node
+(needs 2 free) and one from a level 2 node (needs 1 free), reserved within
+the 10 cycles after the token's grant. In a tree with one level 2 node the
+second lookup finds the first one's entry, so the case needs a region of
+more than 2^21 lines. Its INIT takes about 183,000 cycles, about a minute in
+this build, and the grant and the two misses must fall within about 10
+cycles of each other, which needs a sweep of start times. No test was
+built, so TR-4 is unchecked.
+
+TR-5 describes a real class of deadlock, and case ``tr5`` ends in one, but
+by another path than the finding's. The case stores level 1 nodes 1 and 2
+with the minors of dirty leaves 176 and 305 at 255, overflows leaf 16, and
+during its re-MAC evicts leaf 176 and sends three more cold leaves. The
+eviction's parent update is refused as described. The other cold leaves wait
+as orphans, because a west miss takes an entry only with five free, so the
+finding's two waiting fills never formed. After the re-MAC the refused update
+is replayed, overflows level 1 node 1, and that node's re-MAC stops at slot 6:
+
+.. code-block:: text
+
+   [37123] tr5 stuck: re-MAC phase 2 child 3 slot 6 buffers 5 5, fetches out 4
+   [37123] tr5 stuck: fetch queue held 4 unsent 0, fetch credits 0, fill buffer tags 10 10, memory side fill credits 0 reads 4
+   [37123] tr5 stuck: fetch pipeline 3, station lookup 0, answer 1, writeback port open 0, re-MAC writeback request 1
+   [37124] tr5 stuck: fetch pipeline 2, station lookup 1, answer 0, writeback port open 0, re-MAC writeback request 1
+   [37127] tr5 stuck: entry 0 valid 1 state 2 level 0 index 1073
+
+Both fill buffers hold re-MACed children that wait for the writeback port.
+The fetch queue holds four of the engine's fetches, whose lines need those
+buffers. Leaf 1073's fetch finds the queue full in the decide step and goes
+back to the station lookup, and this repeats every two cycles. A writeback
+waits while a lookup or its answer is in progress (``line_open``), so the
+port never opens and nothing frees. Any cold walk that reaches its fetch while
+a re-MAC has four fetches out and both buffers waiting to write can start this
+loop. A fix must let the writeback port win over a repeated lookup, for
+example by holding the fetch pipeline in its decide step without a new lookup
+until the queue has room.
+
+TR-6 does not apply. The RTL keeps the touch pass. A child evicted during the
+re-MAC keeps its parent update in its victim buffer until the release, since
+the overflowed node is blocked. Its slot's station lookup then matches, so it
+is not fetched. Case ``tr6`` overflows level 1 node 1 through a victim update,
+evicts dirty child 228 (slot 100) by the time the visit is at slot 7, and
+then verifies the child, the trigger leaf and a sibling, and the child again
+after it was fetched from memory. All return the right counter without
+``ctr_fail``. The child's victim buffer stays busy for the whole re-MAC, as
+the finding warns (``+verbose`` trace):
+
+.. code-block:: text
+
+   [16731] tr6: evict leaf 228 during the re-MAC, visit at slot 0
+   [16868] tr6: leaf 228 evicted, visit at slot 7
+   [19691] tr6: re-MAC ended
+   [19724] writeback 0000004e4
+
+TR-7 does not apply. An entry enters the fetch state only when its parent's
+counter arrives (``deliver_walk``), and the overflow engine checks under the
+counter of the overflow copy, so no returned line waits for a counter. Case
+``tr7`` sends four cold leaves under level 1 nodes 0, 2, 4 and 6 at a read
+latency of 200 cycles. All complete with counter 0, and every node's fetch
+follows its parent's.
+
+TR-8 applies in part. The engine keeps up to four child fetches in flight
+and uses both fill buffers, so its time is not the finding's
+127 x (32 + L). It is still longer than the specification's "about 2,300"
+cycles, because each fill buffer holds a child through both MAC passes (17
+cycles each, with waits for the MAC) and its writeback, so the two buffers
+give about one child every 23 cycles. At a read latency of L cycles above about 80, the four fetch credits
+limit it instead. Case ``tr8`` stores the 128 protected lines of leaf 0 with
+valid MACs and measures the time from the overflowing update to the
+completion of a verify queued behind it. It checks the time against the
+specification's figure plus 10%, and all 127 writebacks against their MACs
+under ``{1, 0}``:
+
+==============  ===========  ===================  ===================
+Read latency    Re-MAC       Finding's estimate   Specification
+==============  ===========  ===================  ===================
+24 cycles       2,924        7,100                about 2,300
+60 cycles       2,960        11,700               about 2,300
+200 cycles      6,696        29,500               about 2,300
+==============  ===========  ===================  ===================
+
+Open items
+----------
+
+The specification's claim that a started walk can always finish does not
+hold in the RTL (cases ``tr1``, ``tr2``, ``tr5``). Its victim buffer and
+pending table sizes, its re-MAC time and the fetch pipeline's retry need to
+change, and the design review table needs rows for TR-1 to TR-8. TR-4 has
+no test. Only the read latencies in the table were tried, with writeback
+credits returned 3 cycles after each writeback.
