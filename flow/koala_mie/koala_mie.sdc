@@ -30,11 +30,12 @@ if {$mode eq "func"} {
   # bypass, whose shift paths sign-off times at the 5.0 ns shift clock.
   set_case_analysis 0 [get_ports test_mode]
   # scan_en stays free so that the scan paths get hold repair. It is constant
-  # in func and switches only under the 5.0 ns shift clock, so the flow gives
-  # its setup paths four core periods (4.44 ns), less than sign-off's shift
-  # mode allows them.
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  # in func and switches only under the 5.0 ns shift clock, at which sign-off
+  # times its paths, so the flow leaves out only their setup check at the
+  # functional periods. A multicycle of four core periods did the same for the
+  # core registers, but moved the hold edge of the AXI registers by a whole
+  # period, and hold repair then buffered 5,405 scan enable pins.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # on-chip variation
