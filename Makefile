@@ -27,9 +27,10 @@ model:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# unit testbenches
+# unit testbenches (the review's directed cases run under make review)
 unit:
-	@set -e; for script in tests/*/run.sh tests/bank/run_netlist.sh; do echo "== $$script"; bash $$script; done
+	@set -e; for script in $(filter-out tests/review/run.sh,$(wildcard tests/*/run.sh)) tests/bank/run_netlist.sh; do \
+	  echo "== $$script"; bash $$script; done
 
 # Directed cases of the design-review findings. The cases listed in
 # tests/review/misses must fail, as known misses; every other case must pass.
