@@ -154,3 +154,37 @@ their leaf buffers was tried on the bank and dropped: in three rounds it added
 432 buffers and the spread of the leaves' mean arrivals went from 46.0 to
 49.5 ps, because a BUFx2 in front of a BUFx24 delays by more than the 30 ps
 step that it assumed, so that leaves overshot and became the latest.
+
+The bank's timing ECO
+---------------------
+
+``eco_timing.tcl`` reads the routed bank with its extracted wires and the
+bank's own constraints, as sign-off does, and repairs setup with a 10 ps
+margin by sizing and threshold swaps alone (flow run 35). Buffering and
+buffer removal rebuild nets from a global route, which the routed database
+does not hold, and the first tries stopped on that:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_update/place8309/Y' and net 'u_update/net8300' at grid (94905, 19665):
+   found route to 2 pins, expected 4
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+With the incremental global route opened before the repair and buffering
+left out, 47 cells were resized (13 up, 34 to LVT) and 45 moved by at most
+3.5 um. The script's count of nets to reroute came out 0, although cells
+changed, so the detailed router went over the whole design again: 690
+violations after its second pass and the same 2 spacing markers after its
+last, in 48 minutes at 4 threads.
+
+=====================================  ============  ============
+Bank, slow corner                      Run 33        Run 35
+=====================================  ============  ============
+setup WNS, flow's final report         -16.0 ps      +3.2 ps
+setup TNS, flow's final report         -47 ps        0
+setup, sign-off                        -16.0 ps      passes
+routing markers                        2             2
+=====================================  ============  ============

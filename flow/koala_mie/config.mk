@@ -47,9 +47,10 @@ export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/partition_clock_attach.tcl
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
 # timing repair
-# The top still misses its clock by about 140 ps after the tree, and repair of
-# 5% of 1,255 failing endpoints ran over 2,300 iterations without moving the
-# worst slack. Repair only the worst endpoint after the tree, and leave out
-# the repair after global routing, until the RTL closes the gap.
-export TNS_END_PERCENT = 0
+# The top misses its clock by 250 to 300 ps after the tree. Setup repair of 5%
+# of its 1,255 failing endpoints ran over 2,300 iterations without moving the
+# worst slack, and of the worst endpoint alone over 480. Repair only hold after
+# the tree, and leave out the repair after global routing, until the RTL
+# closes the gap.
+export KOALA_CTS_HOLD_ONLY = 1
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -13,8 +13,13 @@ if {[llength $::koala_block_clocks] > 0} {
 }
 estimate_parasitics -placement
 
-# repair setup and hold against the propagated clocks
-repair_timing_helper
+# Repair setup and hold against the propagated clocks, or hold alone where the
+# level asks for it.
+if {[info exists ::env(KOALA_CTS_HOLD_ONLY)]} {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect
