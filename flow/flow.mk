@@ -6,8 +6,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_LEVELS := mac bank mie
 
 # The platform assigns DONT_USE_CELLS itself, so DFFHQx4, which has no scan
-# twin, is barred from make's command line.
-flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# twin, is barred from make's command line. The flow's own makefile runs one
+# job at a time, since its stage rules break when make runs them in parallel.
+flow_make = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/koala_$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/flow/koala_$(1) \
   NUM_CORES=$(FLOW_CORES) \
