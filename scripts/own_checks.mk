@@ -8,8 +8,11 @@ OWN_THREADS ?= 2
 OWN_PYTHON ?= python3
 OWN_FLOW_HOME ?= /opt/orfs/flow
 
-own_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/base
-own_logs = build/flow/koala_$(1)/logs/asap7/koala_$(1)/base
+# the bank's final database is the one after its timing ECO
+BANK_VARIANT ?= eco
+own_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),base)
+own_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/$(call own_variant,$(1))
+own_logs = build/flow/koala_$(1)/logs/asap7/koala_$(1)/$(call own_variant,$(1))
 
 # Final views of each level: signoff's own netlist and parasitics, and the
 # flow's routed database. OWN_NETLIST_<level> names another netlist (the

@@ -1,0 +1,29 @@
+name,figure,value
+koala_bank,bench_hit_counters_per_kcycle,1000
+koala_bank,bench_hit_latency_cycles,10
+koala_bank,cell_area_um2,6153.78
+koala_bank,core_area_um2,21607.6
+koala_bank,die_area_um2,22247.9
+koala_bank,excepted_endpoints,0
+koala_bank,exceptions,2
+koala_bank,hold_slack_ns,0.003089
+koala_bank,period_ns,1.111
+koala_bank,power_mw,47.9974
+koala_bank,setup_slack_ns,0.003161
+koala_bank,synth_cells,47305
+koala_bank,timed_endpoints,23028
+koala_bank,wire_length_um,422875
+koala_mac,bench_hit_counters_per_kcycle,1000
+koala_mac,bench_hit_latency_cycles,10
+koala_mac,cell_area_um2,3088.58
+koala_mac,core_area_um2,5511.24
+koala_mac,die_area_um2,5912.48
+koala_mac,excepted_endpoints,0
+koala_mac,exceptions,2
+koala_mac,hold_slack_ns,0.00092
+koala_mac,period_ns,1.111
+koala_mac,power_mw,0.890967
+koala_mac,setup_slack_ns,0.052144
+koala_mac,synth_cells,20397
+koala_mac,timed_endpoints,8306
+koala_mac,wire_length_um,130265
