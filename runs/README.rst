@@ -47,6 +47,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 33   koala_bank  6_final    -16.0     -47         +3.64      0         2    --     --      60 min  first_routing.rst
 34   koala_mie   4_1        --        --          --         --        --   --     --      --      first_routing.rst
 35   koala_bank  6_final    +3.2      0           +3.64      --        2    --     --      48 min  first_routing.rst
+36   koala_mie   5_1        -617      --          +6.38      69,812    --   80.6%  --      35 min  first_routing.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -67,4 +68,5 @@ placement, and runs 30 to 32 from run 17's. Run 33 is run 32's tree routed.
 Run 34 is a series of clock trees of the top, from the placements of runs
 25 and 26, each stopped once the partitions' clock pins were hung. Run 35 is
 the timing ECO of run 33 (variant eco), whose hold figure is from before the
-ECO, which repaired setup only.
+ECO, which repaired setup only. Run 36 gives the figures after the tree and
+the overflow of the first global-routing pass, which was stopped.

@@ -188,3 +188,87 @@ setup TNS, flow's final report         -47 ps        0
 setup, sign-off                        -16.0 ps      passes
 routing markers                        2             2
 =====================================  ============  ============
+
+The top's first tree and route
+------------------------------
+
+The top was built from synthesis at the RTL of flow run 28 on its own
+checkout (flow run 36). The first clock tree showed two faults of the flow's
+constraints and repair, both fixed before the tree was built again from the
+same placement:
+
+* The flow gave the setup paths from ``scan_en`` four core periods with a
+  multicycle. For the AXI-domain scan flops that moved the hold edge by a
+  period, and hold repair after the tree had buffered 6,379 pins at a worst
+  hold slack of -2,652 ps (``u_axi_regs/tree_base[18]``) when the run was
+  stopped. The flow now leaves out only the setup check of ``scan_en``. The
+  placed database's stage constraints still held the two multicycle lines,
+  which were taken out of run 36's ``3_place.sdc`` before its tree was built
+  again; a build from synthesis no longer writes them.
+* Setup repair after the tree ran over 2,300 iterations at -142 ps when it
+  repaired 5% of the 1,255 failing endpoints, and over 480 when it repaired
+  the worst alone. The top now repairs only hold after the tree, and skips
+  the repair after global routing, while its RTL misses the clock.
+
+After the tree, the top's own core registers arrive at 436 to 557 ps at the
+slow corner (late arrivals, placement parasitics), 121 ps apart, and the
+fill station's line registers last. Hold repair inserted 10,963 buffers at
+5,214 failing endpoints, most of them inputs of the two banks whose clock pins
+were hung late. Setup is at -617 ps and hold at +6.4 ps after the tree.
+Adding each partition's own spread of insertion delays to its pin's arrival
+gives core-domain arrivals from about 436 ps to about 628 ps (``u_bank3``),
+an estimate that flat timing has not yet confirmed: the 100 ps skew and the
+595 ps insertion delay are both missed.
+
+Global routing of the top did not converge. After the first pass the
+congestion report listed more than 20,000 overflowing edges (its limit),
+69,812 tracks over in all, and the router was still in its eighth of 30
+extra iterations after 12 minutes, when the run was stopped. The overflow
+lies in the band between the two rows of banks, around the MAC slab:
+
+=====================  ================
+Region (um, 40 x 40)   Tracks over
+=====================  ================
+x 160, y 200           13,245
+x 120, y 200           11,937
+x 120, y 160           9,185
+x 160, y 160           8,757
+x 80, y 200            5,830
+=====================  ================
+
+The nets there are the banks' 512-bit victim and line buses, the sequencer's
+logic and the scan chains. The partitions take M1 to M6 over their whole
+area, so the band's 102 um carry every bus of the four banks and the MAC on
+M2 to M6, beside the top's own logic at 81% utilization. The band must grow,
+or the top's logic move out of it, before the top can be routed. Detailed
+routing, fill, GDS and the top's sign-off were not run.
+
+Flat timing estimate
+--------------------
+
+``scripts/flat_timing.tcl`` and ``scripts/clock_latency.py`` were run on the
+partitions' sign-off netlists with their extracted SPEF (runs 29 and 35) and
+on the top after its tree (run 36) with wires estimated from placement, in
+mode func at both corners. With the top unrouted, the figures are estimates:
+
+.. code-block:: text
+
+   FIGURE flat_setup_wns_ps_func_slow -617.4
+   FIGURE flat_hold_wns_ps_func_slow 7.9
+   FIGURE flat_setup_wns_ps_func_fast 167.8
+   FIGURE flat_hold_wns_ps_func_fast -7.9
+
+   corner   group                 sinks   min ps   max ps  skew ps
+   slow     core domain           30012    436.1    646.3    210.2
+   slow     u_bank0                5081    473.3    536.9     63.6
+   slow     u_bank1                5081    533.9    597.5     63.6
+   slow     u_bank2                5081    459.4    523.0     63.6
+   slow     u_bank3                5081    582.7    646.3     63.6
+   slow     u_mac                  2031    485.0    519.7     34.7
+   slow     top flops              7657    436.1    557.2    121.1
+   fast     core domain           30012    270.0    423.1    153.2
+
+The late pins of ``u_bank1`` and ``u_bank3`` and the top's own 121 ps spread
+make the skew, and ``u_bank3`` alone breaks the 595 ps insertion delay. The
+shift mode was not run flat. Hold buffers are 9.68% of the top's cell area
+after its tree (10,963 cells, 799.2 of 8,252.5 um2).
