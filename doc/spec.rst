@@ -599,6 +599,14 @@ a cold walk whose installs evict dirty leaves stops for good: the victims
 wait for three free entries, and the walk's next level waits for a victim
 buffer.
 
+These rules are not yet enough. Two cold walks can leave two free entries
+while both victims' parent updates wait for three, two dirty victims whose
+parents miss can hold both victim buffers while the installs that they wait
+for need one, and a fetch that finds the fetch queue full keeps the station
+lookup open so that no writeback leaves. Each of these stops the engine
+(design review TR-1, TR-2 and TR-5), and the sizes and rules here will change
+to remove them.
+
 Fetch queue. A fetch keeps its entry from the sequencer's push until its line
 returns, so at most four fetches are outstanding, which is also the number of
 fetch credits. Unsent entries wait for a credit, and sent ones wait for
