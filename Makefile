@@ -54,14 +54,14 @@ bench:
 
 # sign-off function checks at the top
 signoff-function:
-	signoff run signoff/koala_mie.early.toml -j 6 --only lock,design,bench,mutants --out build/signoff/koala_mie.function
+	signoff run signoff/koala_mie.early.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/koala_mie.function
 
 -include flow/flow.mk
 include scripts/own_checks.mk
 
 # CI: the reference model and unit tests, the project's own checks on their
 # failing cases, then the function checks with the
-# mutant analysis beside the flow: the bank to global placement with its
+# mutant analysis and coverage beside the flow: the bank to global placement with its
 # gate, then to detailed placement for the floorplan check, and the early
 # sign-off run of every level, where the top synthesizes against the
 # partitions' placed views
