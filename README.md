@@ -46,7 +46,7 @@ in the table.
 | cells, `koala_mac` | about 20,000 (limit 60,000) | 20,397 synthesized | MAC sign-off run |
 | core-clock insertion delay | at most 595 ps, flat | 646.3 ps at `u_bank3` (open; estimate, top unrouted) | `make clock-latency` on flow runs 29, 35 and 36 |
 | core-clock skew | at most 100 ps, flat | 210.2 ps slow, 153.2 ps fast (open; estimate) | same run |
-| flat setup and hold, both corners | met | setup -617.4 ps (slow), hold -7.9 ps (fast) in func (open; estimate); shift not run | `make flat-timing-func-*` on the same views |
+| flat setup and hold, both corners | met | setup -617.4 ps (func, slow), hold -7.9 ps (func, fast) and -10.2 ps (shift, fast) (open; estimate) | `make flat-timing-*` on the same views |
 | hold buffers | at most 10% of cell area | MAC 4.16%, bank 3.09%, top 9.68% after its tree | `make hold-buffers-*` on flow runs 29, 35 and 36 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
 | static IR drop | 2% top, 1% partition | MAC passes; bank 1.55% at its tag SRAMs (open); top not run | sign-off runs |
