@@ -30,11 +30,11 @@ in the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | `signoff run signoff/koala_mac.toml`, bench check |
+| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI's `signoff run --only lock,design,bench,mutants,coverage` at commit 50fa12f |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
-| bench | every run passes | 12 of 12 on the RTL and on the Yosys reading | same run, and `make bench` |
-| mutants at the top | 85% caught, 70% in control logic | 21 of 30 (70%), control 15 of 20 (75%) (open) | `signoff run --only mutants`, runs/bench_mutants.rst |
-| coverage | 90% lines and branches | 97.6% lines, 95.8% branches | `signoff run --only coverage`, runs/bench_mutants.rst |
+| bench | every run passes | 12 of 12 on the RTL and on the Yosys reading | same run |
+| mutants at the top | 85% caught, 70% in control logic | 21 of 30 (70%), control 15 of 20 (75%) (open) | same run |
+| coverage | 90% lines and branches | 97.6% lines, 95.8% branches | same run |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` at commit bed030f, flow run 29 |
 | `koala_bank` sign-off | SIGNOFF PASS | 23 checks pass; mutants 18 of 30, routing (2 spacing markers) and IR (1.55%) open | `signoff run signoff/koala_bank.toml` at commit bed030f, flow run 35 |
 | `koala_mie` sign-off | SIGNOFF PASS | not run: global routing overflows by 69,812 tracks (open) | flow run 36, commits 9db7301 (to placement) and 22ba610 (tree) |
@@ -95,6 +95,7 @@ describes.
 | `make signoff` | rebuilds every level to GDS, with the bank's ECO, and runs `signoff` on each level and the project's own checks (hours) |
 | `make views` | collects the hand-off views of every routed level under `build/views` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
-| `make ci` | the CI checks; `.ci/run` installs what they need and calls it |
+| `make review` | the directed cases of the design review, with their known misses |
+| `make ci` | the CI checks (25 minutes at commit 50fa12f); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
