@@ -77,10 +77,13 @@ their rising edges coincide every other core cycle. No synchronizer sits
 between the domains, and paths between them are timed as synchronous. Any skew
 between the two pins therefore comes out of the clock uncertainty.
 
-Inside the block, the core clock reaches every flop and SRAM clock pin with at
-most 595 ps of insertion delay and at most 100 ps of skew, across the top and
-the partitions together. The flat run's clock report gives the measured
-figures. The clocks in shift mode are given under Scan.
+Inside the block, the core clock must reach every flop and SRAM clock pin with
+at most 595 ps of insertion delay and at most 100 ps of skew, across the top
+and the partitions together. The top's tree drives each partition's clock pin
+early by that partition's own insertion delay, which comes with the
+partition's timing views. The flat run's clock report gives the measured
+figures; until the top is routed they are estimates, and they still miss both
+targets. The clocks in shift mode are given under Scan.
 
 Resets
 ------
