@@ -31,3 +31,8 @@ export SCAN_EDGE = south
 
 # SRAM clock pins join the register tree after it is built
 export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/sram_clock_attach.tcl
+
+# Repair slew with a margin. Extracted wires after routing were up to 18%
+# slower than the estimates that repair_design works from, and 51 pins broke
+# the 320 ps limit at sign-off (flow run 43).
+export SLEW_MARGIN = 25
