@@ -26,9 +26,11 @@ if {$mode eq "func"} {
   # The tester holds both resets inactive while it shifts.
   set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 } else {
-  # The flow holds test_mode at 0. It only selects the synchronizers' reset
-  # bypass, whose shift paths sign-off times at the 5.0 ns shift clock.
-  set_case_analysis 0 [get_ports test_mode]
+  # test_mode only selects the reset synchronizers' bypass, and sign-off times
+  # it and the resets behind it in each mode. The flow leaves it free and times
+  # none of their paths. Held at 0, its net was left unbuffered across the
+  # band (1.72 ns of slew at the slow corner, flow run 42).
+  set_false_path -from [get_ports {test_mode rst_n axi_rst_n}]
   # scan_en stays free so that the scan paths get hold repair. It is constant
   # in func and switches only under the 5.0 ns shift clock, at which sign-off
   # times its paths, so the flow leaves out only their setup check at the
