@@ -781,5 +781,8 @@ are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
 synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` are held at 1.
 Capture cycles run with ``scan_en`` 0 and ``test_mode`` 1 and are not timed as
 a mode of their own. Every flop is on a scan chain. Each partition has
-8 chains. The top joins them into 8 core chains (top segment, then ``u_bank0``
-to ``u_bank3``, then ``u_mac``) and one chain for the AXI domain.
+8 chains. The top joins them into 8 core chains (``u_bank0`` to ``u_bank3``,
+then ``u_mac``, then the top's own segment) and one chain for the AXI domain.
+The partitions come first because the RTL joins them from ``scan_in``, so
+their scan inputs are the same in the RTL, the synthesized netlist and the
+layout.

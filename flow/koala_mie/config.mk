@@ -35,7 +35,9 @@ export MACRO_PLACEMENT_TCL = $(KOALA_FLOW)/koala_mie/macros.tcl
 export PDN_TCL = $(KOALA_SCRIPTS)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 
-# core chains run through the top's own flops first, then the partitions
+# Core chains run through the partitions first, as the RTL joins them from the
+# scan inputs, and then through the top's own flops, so that the partitions'
+# scan inputs stay as synthesized.
 export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_EDGE = west
 export SCAN_TAIL = u_mac
@@ -44,6 +46,10 @@ export SCAN_TAIL = u_mac
 # The partitions' clock pins leave the net before the tree is built and are
 # hung on it afterwards, each early by its partition's own insertion delay.
 export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/partition_clock_attach.tcl
+# The tree builder splits sinks by count, and a leaf of AXI registers spread
+# over 177 um broke the clock slew limit (flow run 42). Far sinks get leaves of
+# their own after the tree is built.
+export KOALA_LEAF_SPLIT = $(KOALA_SCRIPTS)/clock_leaf_split.tcl
 # An ICGx1 drives its branch across the band too slowly, so every clock gate is
 # resized before the tree is built.
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R

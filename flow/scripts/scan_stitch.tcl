@@ -3,8 +3,8 @@
 # SCAN_DOMAINS lists each clock port with its number of chains, in chain order
 # ("clk 8", or "clk 8 axi_clk 1" at the top). SCAN_EDGE is the edge that holds
 # the scan ports, and every chain leaves it and returns to it. At the top,
-# SCAN_TAIL names the partition whose scan_out ends each chain that already runs
-# through partitions.
+# SCAN_TAIL names the last partition of each chain that already runs through
+# partitions, and the top's own flops follow it.
 set block [ord::get_db_block]
 set edge $::env(SCAN_EDGE)
 set domains $::env(SCAN_DOMAINS)
@@ -133,16 +133,22 @@ foreach {port count} $domains {
     }
     set order [loop_order $flops $edge]
 
-    # head at the scan input port
+    # Start after the last partition where the scan input already feeds the
+    # partitions, as the RTL joins them, so that their scan inputs stay as
+    # synthesized. Otherwise start at the scan input port.
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set head [$scan_in getNet]
     if {$head eq "NULL"} {
       set head [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $head
     }
-    set through {}
-    foreach iterm [$head getITerms] {
-      lappend through $iterm
+    if {[llength [$head getITerms]] > 0} {
+      set tail_pin [[$block findInst $tail_instance] findITerm "scan_out\[$chain\]"]
+      set head [$tail_pin getNet]
+      if {$head eq "NULL"} {
+        set head [odb::dbNet_create $block "${tail_instance}_scan_out\[$chain\]"]
+        $tail_pin connect $head
+      }
     }
 
     # link the flops
@@ -150,14 +156,6 @@ foreach {port count} $domains {
     foreach inst $order {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
-    }
-
-    # hand the chain on to the partitions that the input already fed
-    if {[llength $through] > 0} {
-      foreach iterm $through {
-        $iterm connect $net
-      }
-      set net [[[$block findInst $tail_instance] findITerm "scan_out\[$chain\]"] getNet]
     }
 
     # tail at the scan output port
