@@ -186,8 +186,12 @@ The block has one supply domain, with the supply pins ``VDD`` and ``VSS`` on
 M9. Each partition has its own grid up to M6, with its supply pins on M6. The
 top joins them with M7 straps under a mesh on M8 and M9. The IR analysis
 assumes that the SoC feeds M9 from a bump array with one ``VDD`` and one
-``VSS`` bump every 40 um in each direction. If your bump pitch is coarser, the
-static drop must be analysed again.
+``VSS`` bump every 40 um in each direction, each on a 16 um square pad that
+feeds every M9 strap of its net under it. The M8 and M9 straps are 2.0 um wide
+at an 8 um pitch, so each pad covers two straps of its net. Over the banks the
+top's M7 straps stand twice as dense as elsewhere, because the top routes no
+signal across a partition. If your bump pitch is coarser or your pads are
+smaller, the static drop must be analysed again.
 
 The static IR drop is at most 3% of the supply on each rail. The drops of the
 two levels add, and the limit is shared out as 2% for the top and 1% inside a
