@@ -58,10 +58,16 @@ export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
 # The top misses its clock by 250 to 300 ps after the tree. Setup repair of 5%
 # of its 1,255 failing endpoints ran over 2,300 iterations without moving the
 # worst slack, and of the worst endpoint alone over 480. Repair only hold after
-# the tree, and leave out the repair after global routing, until the RTL
-# closes the gap.
+# the tree and after global routing, until the RTL closes the gap. Without the
+# repair after global routing, hold missed by 48 ps at the fast corner and 384
+# pins broke the slew limit (flow run 42).
 export KOALA_CTS_HOLD_ONLY = 1
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
+# Extracted slews and loads after routing came out above the estimates that
+# repair works from: 384 pins over the slew limit and 9 over the load limit
+# (flow run 42).
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
 
 # global routing
 # A line bus bit that feeds both west banks and the MAC runs straight across
