@@ -38,8 +38,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 # top's M7 straps and M8 and M9 straps of 1.6 um every 20 um its pins dropped
 # 5.3% (flow run 42). An estimate on run 42's floorplan gave 1.0% with these
 # straps and with each bump's pad feeding the straps under it.
+# The west banks stand 0.64 um inside the core's edge, and without a halo to
+# cover that sliver pdngen could not repair the M6 channel left there.
 define_pdn_grid -name banks -voltage_domains CORE -macro \
-  -cells {koala_bank} -halo {0 0 0 0}
+  -cells {koala_bank} -halo {0.64 0 0 0}
 add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid banks -layers {M7 M8}
