@@ -351,8 +351,15 @@ Scan shift simulation
 partitions' chains, and prints each chain's length and whether ``scan_out``
 is inverted. Every ASAP7 scan flop (SDFH) has only QN, so each flop inverts,
 and a chain of odd length inverts ``scan_in``. The script then simulates the
-netlist in Icarus with the kit's cell models, the clock gate model in
-``tb/models`` and the SRAM models in ``rtl/macros``. ``scan_en`` and
+netlist with the SRAM models in ``rtl/macros``, in Icarus with the kit's cell
+models and the clock gate model in ``tb/models``, or in Verilator with cell
+models that ``scripts/liberty_cells.py`` writes from the kit's typical Liberty
+files for the cells that the netlists use. Verilator is the default for the
+top and Icarus for a partition; ``SCAN_SIMULATOR=icarus`` or ``verilator``
+chooses one for every level. Verilator has no unknown value, so its binary
+runs twice, with every undriven net and every flop starting at 0 and then at
+1, and both runs must agree bit for bit. An unknown that reads the same either
+way therefore passes Verilator where Icarus would flag it. ``scan_en`` and
 ``test_mode`` are 1, ``rst_n`` and ``axi_rst_n`` are held at 1, and both
 clocks run at 5.0 ns. A random pattern as long as each chain is shifted in and
 then out, and every bit must appear at ``scan_out`` exactly the chain's length
@@ -370,10 +377,12 @@ Target                 Chains  Netlists
 =====================  ======  =====================
 
 On the placed databases, the bank's chains hold 634 or 635 flops, the MAC's
-253 or 254, and the top's core chains about 4,010 (1,219 of the top's own,
-then each bank's and the MAC's chain of the same number). Chain 8 holds the
-193 flops of the register domain. Icarus shifts the bank in about 3 minutes,
-the MAC in under one and the whole top, partitions included, in about 85.
+253 or 254, and the top's core chains about 3,750 (each bank's and the MAC's
+chain of the same number, then about 960 of the top's own). Chain 8 holds the
+193 flops of the register domain. Icarus shifts the bank in about 2 minutes,
+the MAC in under one and the whole top, partitions included, in about 90.
+Verilator takes about 2.5 minutes for the top at ``OWN_THREADS=4``, most of it
+compiling. A time-out, a compile error or a missing model fails the check.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

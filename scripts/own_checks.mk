@@ -70,11 +70,14 @@ clock-slew:
 	  --pins $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN_OUT)/flat/clock_pins_$(mode)_$(corner).csv))
 
 # scan shift through every chain of each level's netlist
+# SCAN_SIMULATOR=icarus or verilator overrides the script's choice
+# (Verilator for the top, Icarus for a partition).
 OWN_SCAN := $(addprefix scan-shift-,$(OWN_LEVELS))
 .PHONY: $(OWN_SCAN)
 $(OWN_SCAN): scan-shift-%:
 	FLOW_HOME=$(OWN_FLOW_HOME) $(OWN_PYTHON) scripts/scan_shift.py --level koala_$* \
-	  --netlist $(call own_netlist,$*) --out $(OWN_OUT)/scan/koala_$* \
+	  --netlist $(call own_netlist,$*) --out $(OWN_OUT)/scan/koala_$* --jobs $(OWN_THREADS) \
+	  $(if $(SCAN_SIMULATOR),--simulator $(SCAN_SIMULATOR)) \
 	  $(if $(filter mie,$*),--bank $(call own_netlist,bank) --mac $(call own_netlist,mac))
 
 # four-state reset check of the top's RTL and netlist
@@ -158,9 +161,19 @@ case-clock-slew:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/clock_slew.py --root tests/cases/clock_slew \
 	  --pins tests/cases/clock_slew/clock_pins_func_slow.csv)
 
+# Run a scan case that must fail, and require the line of the broken chain.
+scan_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out"; \
+  if [ $$status -ne 0 ] && echo "$$out" | grep -q '^$(2)'; then echo "CASE PASS $@: the check failed as it must, at '$(2)'"; \
+  else echo "CASE FAIL $@: no '$(2)'"; exit 1; fi
+scan_case = FLOW_HOME=$(OWN_FLOW_HOME) $(OWN_PYTHON) scripts/scan_shift.py --level koala_mac \
+  --netlist tests/cases/scan_shift_$(1)_mac.v --simulator $(2) --out $(OWN_OUT)/cases/scan_shift_$(1)_$(2)
+
+# a flop with SE tied low, and a flop whose SE is undriven, in each simulator
 case-scan-shift:
-	@$(call own_expect_fail,FLOW_HOME=$(OWN_FLOW_HOME) $(OWN_PYTHON) scripts/scan_shift.py --level koala_mac \
-	  --netlist tests/cases/scan_shift_bad_mac.v --out $(OWN_OUT)/cases/scan_shift)
+	@$(call scan_expect_fail,$(call scan_case,bad,icarus),FAIL scan shift koala_mac chain 5:)
+	@$(call scan_expect_fail,$(call scan_case,bad,verilator),FAIL scan shift koala_mac chain 5:)
+	@$(call scan_expect_fail,$(call scan_case,floating,icarus),FAIL scan shift koala_mac chain 3:)
+	@$(call scan_expect_fail,$(call scan_case,floating,verilator),FAIL scan shift koala_mac chain 3:)
 
 case-control-x:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/control_x.py --netlist tests/cases/control_x_bad_top.sv \
