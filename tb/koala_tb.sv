@@ -250,6 +250,7 @@ module koala_tb;
   int leaf_order [longint][$];
   int core_reset_samples = 0;
   longint writeback_seen [address_t];
+  longint fetch_seen [address_t];
 
   // counts since the last core reset
   longint accepted_count = 0;
@@ -399,6 +400,10 @@ module koala_tb;
       if (trace)
         $display("%0d fetch %h", cycle, fetch_addr);
       fetch_count++;
+      if (fetch_seen.exists(fetch_addr))
+        fetch_seen[fetch_addr]++;
+      else
+        fetch_seen[fetch_addr] = 1;
       locate_node(reference.geometry, fetch_addr, level, index);
       if (level >= 0)
         node_fetch_count++;
@@ -528,6 +533,10 @@ module koala_tb;
   function void verify_leaf(input longint leaf);
     for (int slot = 0; slot < 128; slot++)
       send_leaf(leaf, slot, 1'b0);
+  endfunction
+
+  function longint fetches_of(input address_t address);
+    return fetch_seen.exists(address) ? fetch_seen[address] : 0;
   endfunction
 
   function longint writebacks_of(input address_t address);
@@ -944,6 +953,21 @@ module koala_tb;
     crowded = '{71, 327, 583, 839, 1095};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "miss");
 
+    // Miss leaf 0 right behind leaf 1 in a cold tree, so that leaf 0 waits without an entry while entries of index 0
+    // are pending at levels 1 to 3.
+    send_leaf(1, 0, 1'b1);
+    wait_cycles(40);
+    send_leaf(0, 0, 1'b1);
+    send_leaf(0, 1, 1'b0);
+    send_leaf(1, 0, 1'b0);
+    wait_quiet(20000, "miss leaf without an entry");
+
+    // read both leaves again, which fetches any that was never installed
+    send_leaf(0, 0, 1'b0);
+    send_leaf(1, 0, 1'b0);
+    wait_quiet(20000, "miss leaf without an entry");
+    $display("miss: leaf 0 behind the walk of leaf 1 done at cycle %0d", cycle);
+
     // DR-01 walk five cold leaves of bank 3, set 17
     foreach (crowded[index])
       send_leaf(crowded[index], index, 1'b0);
@@ -1056,6 +1080,45 @@ module koala_tb;
     wait_quiet(20000, "evict station sweep");
   endtask
 
+  // Fill set 0 of every bank with four leaves, use the third and then the first twice, and install a fifth. A tree
+  // PLRU over four ways never evicts either of the two ways used last, so both leaves must still hit.
+  task automatic plru_steps();
+    longint kept [$];
+    longint seen [$];
+    for (int mate = 0; mate < 4; mate++) begin
+      for (longint bank = 0; bank < 4; bank++)
+        send_leaf(set_mate(bank, mate), 0, 1'b0);
+      wait_quiet(10000, "evict PLRU fill");
+    end
+    for (longint bank = 0; bank < 4; bank++)
+      send_leaf(set_mate(bank, 2), 1, 1'b0);
+    wait_quiet(10000, "evict PLRU use");
+    repeat (2) begin
+      for (longint bank = 0; bank < 4; bank++)
+        send_leaf(set_mate(bank, 0), 1, 1'b0);
+      wait_quiet(10000, "evict PLRU use");
+    end
+
+    // install the fifth leaf, then ask for the two used last
+    for (longint bank = 0; bank < 4; bank++) begin
+      kept.push_back(set_mate(bank, 2));
+      kept.push_back(set_mate(bank, 0));
+    end
+    foreach (kept[index])
+      seen.push_back(fetches_of(node_of(0, kept[index])));
+    for (longint bank = 0; bank < 4; bank++)
+      send_leaf(set_mate(bank, 4), 0, 1'b0);
+    wait_quiet(10000, "evict PLRU install");
+    foreach (kept[index])
+      send_leaf(kept[index], 2, 1'b0);
+    wait_quiet(10000, "evict PLRU check");
+    foreach (kept[index])
+      if (fetches_of(node_of(0, kept[index])) != seen[index])
+        bench_error($sformatf("evict: leaf %0d, one of the two used last in its set, was evicted by a fifth leaf",
+                              kept[index]));
+    $display("evict: PLRU choice in set 0 of every bank done at cycle %0d", cycle);
+  endtask
+
   // evict run
   task automatic test_evict();
     longint bases [5];
@@ -1065,6 +1128,7 @@ module koala_tb;
     longint everyone [$];
     bases = '{3, 40, 77, 100, 128};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "evict");
+    plru_steps();
 
     // prepare victims in each format
     for (int step = 0; step < 7; step++)

@@ -1,0 +1,155 @@
+Top testbench against the top-level mutants
+===========================================
+
+The mutant analysis of the top (``signoff run signoff/koala_mie.early.toml
+--only mutants``) draws 30 mutants over all modules and 20 in control logic
+and runs the twelve bench runs on each. The bars are 26 of 30 and 14 of 20.
+Every figure below comes from that draw, which depends only on the RTL, so the
+same mutants were judged before and after this change.
+
+Starting point
+--------------
+
+The last recorded analysis (run 42) caught 21 of 30 and 15 of 20. Its
+verdicts do not match the bench of this commit: run against the same drawn
+netlist, that bench already caught
+mutant 8 (``next_hits`` in ``u_bank2``) and mutant 9 (PLRU bit 2 in
+``u_bank0``) in ``evict`` and mutant 97 (``found_hot`` in ``u_bank3``) in
+``format``. The bench therefore started from 23 of 30 and 16 of 20. Mutant 9
+was caught only by a stall of the update bursts, which the unmutated engine
+also reaches with other seeds (see the last section).
+
+Changes
+-------
+
+Both new checks compare the engine with the reference model or with a rule of
+the specification.
+
+==========  =================================================================
+Run         Added stimulus and check
+==========  =================================================================
+``miss``    Right after INIT, leaf 1 misses and, 40 cycles later, leaf 0
+            misses behind it. Leaf 0 finds no free entry and waits without
+            one while the walk of leaf 1 holds entries for L1, L2 and L3 node
+            0. Both leaves are read again afterwards, which fetches a leaf
+            whose requests were served against another node. The counters
+            and fail flags are checked by the reference.
+``evict``   Set 0 of every bank is filled with four leaves one at a time,
+            the third leaf is used once and the first twice, and a fifth leaf
+            is installed. A four-way tree PLRU never evicts either of the two
+            ways used last, so neither leaf may be fetched again when both
+            are read afterwards.
+==========  =================================================================
+
+The ``miss`` step adds about 800 cycles and the ``evict`` step about 2,100.
+
+Results
+-------
+
+=======================================  ==============  ==============
+Figure                                   Before          After
+=======================================  ==============  ==============
+mutants, all (bar 26 of 30)              21 (run 42)     23
+mutants, control (bar 14 of 20)          15 (run 42)     17
+bench, 12 runs (limit 40 s)              19.4 s          16.4 s
+=======================================  ==============  ==============
+
+The after column comes from ``signoff run signoff/koala_mie.early.toml --only
+mutants -j 3`` on this bench, which took 1,292 s. The control bar passes, so
+the report prints only the draw over all modules, and its table of mutants
+lists 17 of the 20 in control logic as caught (2 more proved equivalent):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1292 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The bench times are the sums of the run times that ``tb/run.sh`` prints, for
+the old and the new bench on the same machine under different load, so the
+difference is load and not the change.
+
+Survivors
+---------
+
+====================================================  ==============================================================
+Mutant (instance, signal)                             Outcome
+====================================================  ==============================================================
+9 PLRU bit 2 (``u_bank0``)                            caught by ``evict``: leaf 512, one of the two ways used last,
+                                                      is evicted by the fifth leaf
+111 ``orphan_entry`` level compare stuck at 1         caught by ``miss``: the orphan of leaf 0 joins the entry of L1
+                                                      node 0, the update is applied to L1 node 0, and the next
+                                                      fetch of leaf 0 fails its check
+8 ``next_hits``, 97 ``found_hot``                     caught by the existing ``evict`` and ``format`` bursts
+1 ``stale`` of victim buffer 1                        not caught. The victim's MAC must be in flight when its parent
+                                                      overflows. The sequencer issues the install that evicts the
+                                                      trigger only once the victim's parent update is done, so the
+                                                      overflow lands about one MAC latency later, at the edge of the
+                                                      window. Even in the window, the victim is written with the old
+                                                      MAC and then written again with the new one, or re-MACed by the
+                                                      overflow, so memory ends correct and no port shows it.
+7 lost reset of ``loop_hit`` (``u_bank1``)            not reachable: ``loop_hit`` is loaded every cycle from
+                                                      ``s6_valid``, which the reset clears, so it is 0 after the first
+                                                      of the 16 reset cycles
+10 ``OVERFLOW_COUNT`` bit 24                          not reachable in a bench: needs 2^24 overflows
+28 ``stale`` after a write                            not reachable: ``stale`` is 0 in the write state, because it is
+                                                      set only while waiting for a MAC and cleared on its result
+24 level hash bit 5 in ``done_index``                 equivalent up to latency: no ``seq_done_*`` matches its entry, so
+                                                      a broken node is released by the 15-cycle restart timer instead.
+                                                      The format run shows no slower completion, and the
+                                                      specification gives no bound that it breaks.
+95 ``entry_broken[2]`` (``u_bank2``)                  equivalent up to latency: every round on that hold entry serves
+                                                      one replay, so order and counters hold
+27 ``counter_write`` state, 29 ``victim_copy``        not reached. A pending copy of a victim must learn its parent
+level bit (entry 2)                                   counter before the victim's parent update lands. The copy exists
+                                                      only after the victim's eviction, its lookup of the parent goes
+                                                      out after the victim's update, which has priority, and both
+                                                      queue in order on a held parent, so the copy always reads the
+                                                      new counter.
+101 ``victim_copy`` level compare stuck at 1          not caught: needs an entry of another level with the victim's
+                                                      index (L1 node k for leaf k) in a fetch state when the victim's
+                                                      parent update lands, and then a fetch of that node from memory.
+                                                      Those states last a few cycles unless the fetch queue is full,
+                                                      and no stimulus was built for it.
+108 ``state == NODE_FETCH`` inverted                  not caught: the children of L1 node 8 wait in the fill and the
+                                                      install states at its overflow. The mutant sends them back to the
+                                                      walk, but the fill and the MAC result move them on, and the
+                                                      re-MAC rewrites their lines. A child held in the sequencer at the
+                                                      overflow would be fetched again while cached and fail, but a
+                                                      stream that kept one held across the overflow was not found.
+====================================================  ==============================================================
+
+The bar over all modules is therefore out of reach of this bench. Of the
+seven survivors in that draw, three are unreachable, one changes only latency,
+two need an order of events that the sequencer does not produce, and one
+leaves no trace at the ports.
+
+A stall in the update bursts
+----------------------------
+
+With other seeds, the ``evict`` run stops in its update bursts with ten
+requests outstanding, the memory side idle and every credit back with the
+engine. The bench of the previous commit stops the same way with ``+seed=10``
+and ``+seed=11``, and the new one with ``+seed=5``. Seeds 2 to 4 and 6 to 11
+pass with the new bench, and so do seeds 2 to 10 of ``miss``. Every accepted
+request must complete, so this is an engine stall. It may be the open case
+PM-9 of the design review (an install that waits for ever for a way held in an
+update register), which was not confirmed:
+
+.. code-block:: text
+
+   ERROR at 104042.500 ns: evict update bursts: no handshake on any port for the stall limit,
+   6 requests queued and 10 outstanding (ID:line 36:080004880 43:08000c880 51:08001ca80
+   58:080014a80 63:080014880 69:08000c680 71:08000c880 78:080004880), memory side: 0 reads due,
+   0 fill credits, engine holds 4 fetch and 4 writeback credits, 0 re-MAC writebacks due
+   BENCH FAIL
+
+To repeat it, run the bench binary that ``tb/run.sh`` builds with
+``+test=evict +seed=5 +period_ns=1.111``. The bench runs keep the default seed,
+so the stall does not show in the bench check or the mutant analysis.
+
+Not run
+-------
+
+Coverage and the bench on netlists (``gatesim``) were not run for this change.
+The attempts on mutants 1 and 108 used scratch copies of the RTL with trace
+prints, which are not part of the bench.
