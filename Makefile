@@ -9,7 +9,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit review bench signoff-function ci ci-physical ci-flow ci-early views signoff clean
+.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-physical ci-flow ci-early views signoff clean
 
 all: rtl bench
 
@@ -52,6 +52,11 @@ review:
 bench:
 	bash tb/run.sh
 
+# The bench's random runs under more seeds. The runs listed in tb/misses must
+# fail, as known misses; every other run must pass.
+seeds: bench
+	bash tb/seeds.sh
+
 # sign-off function checks at the top
 signoff-function:
 	signoff run signoff/koala_mie.early.toml -j 6 --only lock,design,bench,mutants,coverage --out build/signoff/koala_mie.function
@@ -66,7 +71,7 @@ include scripts/own_checks.mk
 # sign-off run of every level, where the top synthesizes against the
 # partitions' placed views
 ci: model-test unit own-check-cases
-	$(MAKE) -j3 signoff-function ci-physical review
+	$(MAKE) -j3 signoff-function ci-physical review seeds
 
 # the flow gates and early sign-off runs, beside the function checks
 ci-physical:
