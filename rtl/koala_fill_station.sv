@@ -185,13 +185,22 @@ module koala_fill_station (
   assign fill_busy = buffer_busy;
 
   // grant one read-return credit per free buffer
+  // The releases arrive late, so they only select among counts formed ahead.
+  logic [1:0] grants_left;
+
+  assign grants_left = grants - 2'(grants != 2'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grants <= 2'd2;
       fill_credit <= 1'b0;
     end else begin
       fill_credit <= (grants != 2'd0);
-      grants <= grants - 2'(grants != 2'd0) + 2'(fill_release[0]) + 2'(fill_release[1]);
+      case (fill_release)
+        2'b00:   grants <= grants_left;
+        2'b11:   grants <= grants_left + 2'd2;
+        default: grants <= grants_left + 2'd1;
+      endcase
     end
   end
 

@@ -380,6 +380,63 @@ module koala_seq_overflow (
     end
   end
 
+  // next state of a re-MAC fill buffer
+  function automatic buffer_t buffer_next(input buffer_t state, input logic granted, input logic fill_here,
+                                          input logic result_here, input logic match, input logic write_here);
+    buffer_t next;
+    next = state;
+    case (state)
+      BUFFER_FREE: begin
+        if (fill_here) begin
+          next = BUFFER_CHECK;
+        end
+      end
+      BUFFER_CHECK: begin
+        if (granted) begin
+          next = BUFFER_EARLY;
+        end
+      end
+      BUFFER_EARLY: begin
+        if (result_here && !match) begin
+          next = granted ? BUFFER_DISCARD : BUFFER_FREE;
+        end else if (result_here) begin
+          next = granted ? BUFFER_NEW_WAIT : BUFFER_NEW;
+        end else if (granted) begin
+          next = BUFFER_BOTH;
+        end
+      end
+      BUFFER_BOTH: begin
+        if (result_here) begin
+          next = match ? BUFFER_NEW_WAIT : BUFFER_DISCARD;
+        end
+      end
+      BUFFER_DISCARD: begin
+        if (result_here) begin
+          next = BUFFER_FREE;
+        end
+      end
+      BUFFER_NEW: begin
+        if (granted) begin
+          next = BUFFER_NEW_WAIT;
+        end
+      end
+      BUFFER_NEW_WAIT: begin
+        if (result_here) begin
+          next = BUFFER_WRITE;
+        end
+      end
+      BUFFER_WRITE: begin
+        if (write_here) begin
+          next = BUFFER_FREE;
+        end
+      end
+      default: begin
+        next = BUFFER_FREE;
+      end
+    endcase
+    return next;
+  endfunction
+
   // Each filled child is checked under the old counter and MACed under the new one, and the second pass follows the
   // first without waiting for its result, so a fill buffer is held for about one MAC latency less. The new MAC of a
   // child that fails its check is dropped when it returns.
@@ -389,59 +446,22 @@ module koala_seq_overflow (
 
     assign result_here = mac_result_valid && (mac_result_buffer == 1'(b));
 
+    // Form the next state with and without a MAC grant, since the grant arrives last.
+    logic granted;
+    logic fill_here;
+    logic write_here;
+
+    assign granted = mac_grant && mac_buffer == 1'(b);
+    assign fill_here = fill_valid && fill_buffer == 1'(b);
+    assign write_here = wb_grant && wb_buffer == 1'(b);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_state[b] <= BUFFER_FREE;
+      end else if (granted) begin
+        buffer_state[b] <= buffer_next(buffer_state[b], 1'b1, fill_here, result_here, mac_result_match, write_here);
       end else begin
-        case (buffer_state[b])
-          BUFFER_FREE: begin
-            if (fill_valid && fill_buffer == 1'(b)) begin
-              buffer_state[b] <= BUFFER_CHECK;
-            end
-          end
-          BUFFER_CHECK: begin
-            if (mac_grant && mac_buffer == 1'(b)) begin
-              buffer_state[b] <= BUFFER_EARLY;
-            end
-          end
-          BUFFER_EARLY: begin
-            if (result_here && !mac_result_match) begin
-              buffer_state[b] <= (mac_grant && mac_buffer == 1'(b)) ? BUFFER_DISCARD : BUFFER_FREE;
-            end else if (result_here) begin
-              buffer_state[b] <= (mac_grant && mac_buffer == 1'(b)) ? BUFFER_NEW_WAIT : BUFFER_NEW;
-            end else if (mac_grant && mac_buffer == 1'(b)) begin
-              buffer_state[b] <= BUFFER_BOTH;
-            end
-          end
-          BUFFER_BOTH: begin
-            if (result_here) begin
-              buffer_state[b] <= mac_result_match ? BUFFER_NEW_WAIT : BUFFER_DISCARD;
-            end
-          end
-          BUFFER_DISCARD: begin
-            if (result_here) begin
-              buffer_state[b] <= BUFFER_FREE;
-            end
-          end
-          BUFFER_NEW: begin
-            if (mac_grant && mac_buffer == 1'(b)) begin
-              buffer_state[b] <= BUFFER_NEW_WAIT;
-            end
-          end
-          BUFFER_NEW_WAIT: begin
-            if (result_here) begin
-              buffer_state[b] <= BUFFER_WRITE;
-            end
-          end
-          BUFFER_WRITE: begin
-            if (wb_grant && wb_buffer == 1'(b)) begin
-              buffer_state[b] <= BUFFER_FREE;
-            end
-          end
-          default: begin
-            buffer_state[b] <= BUFFER_FREE;
-          end
-        endcase
+        buffer_state[b] <= buffer_next(buffer_state[b], 1'b0, fill_here, result_here, mac_result_match, write_here);
       end
     end
 

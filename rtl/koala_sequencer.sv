@@ -201,6 +201,11 @@ module koala_sequencer
     FETCH_WAIT
   } fetch_state_t;
 
+  // a node as the bank names it, tag and set with its bank
+  function automatic logic [28:0] node_key(input logic [2:0] level, input logic [25:0] index);
+    return {level, index[25:8], index[7:0] ^ level_hash(level)};
+  endfunction
+
   // node table and request queue
   node_t                   node [NODES];
   node_t                   node_n [NODES];
@@ -218,6 +223,7 @@ module koala_sequencer
   logic [QUEUE-1:0]        queue_counted_n;
   logic                    queue_write;
   logic [3:0]              queue_slot;
+  logic [QUEUE-1:0]        slot_first;
   logic [4:0]              orphan_head;
   logic [4:0]              orphan_tail;
   logic [4:0]              orphan_head_n;
@@ -225,6 +231,7 @@ module koala_sequencer
   logic [QUEUE-1:0]        orphan_lead;
   logic [QUEUE-1:0]        orphan_lead_n;
   logic [4:0]              orphan_link [QUEUE];
+  logic [4:0]              orphan_second;
   logic [4:0]              orphan_link_n [QUEUE];
   logic [4:0]              chain_last [QUEUE];
   logic [4:0]              chain_last_n [QUEUE];
@@ -269,8 +276,7 @@ module koala_sequencer
   logic [2:0]              response_level;
   logic [25:0]             response_index;
   logic                    done_valid;
-  logic [2:0]              done_level;
-  logic [25:0]             done_index;
+  logic [28:0]             done_key;
 
   // fetch address pipeline
   fetch_state_t            fetch_state;
@@ -278,6 +284,8 @@ module koala_sequencer
   logic [3:0]              fetch_entry;
   logic [3:0]              fetch_entry_n;
   logic [32:0]             fetch_address;
+  logic [1:0]              fetch_level;
+  logic [25:0]             fetch_index;
 
   // tree initialization
   logic [3:0][25:0]        level_count;
@@ -352,7 +360,14 @@ module koala_sequencer
   // node of the arriving bank response
   logic [2:0]  incoming_level;
   logic [25:0] incoming_index;
+  logic [28:0] incoming_key;
+  logic [25:0] incoming_leaf;
   logic [2:0]  incoming_entry;
+  logic [1:0]  incoming_status;
+  logic [2:0]  incoming_op;
+  logic        incoming_internal;
+  logic        incoming_replay;
+  logic [2:0]  incoming_context;
 
   always_comb begin
     logic [5:0]  set;
@@ -363,17 +378,28 @@ module koala_sequencer
     tag = 21'd0;
     bank = 2'd0;
     incoming_entry = 3'd0;
+    incoming_status = 2'd0;
+    incoming_op = 3'd0;
+    incoming_internal = 1'b0;
+    incoming_replay = 1'b0;
+    incoming_context = 3'd0;
+    // At most one bank answers, so the fields merge as a flat OR instead of a chain of multiplexers.
     for (int k = 0; k < 4; k++) begin
-      if (bank_rsp_valid[k]) begin
-        set = bank_rsp_set[k];
-        tag = bank_rsp_tag[k];
-        bank = 2'(k);
-        incoming_entry = bank_rsp_id[k][2:0];
-      end
+      set |= {6{bank_rsp_valid[k]}} & bank_rsp_set[k];
+      tag |= {21{bank_rsp_valid[k]}} & bank_rsp_tag[k];
+      bank |= {2{bank_rsp_valid[k]}} & 2'(k);
+      incoming_entry |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][2:0];
+      incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
+      incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
+      incoming_internal |= bank_rsp_valid[k] && bank_rsp_internal[k];
+      incoming_replay |= bank_rsp_valid[k] && bank_rsp_replay[k];
+      incoming_context |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][7:5];
     end
     hash = {set, bank} ^ level_hash(tag[20:18]);
     incoming_level = tag[20:18];
     incoming_index = {tag[17:0], hash};
+    incoming_key = {tag, set, bank};
+    incoming_leaf = {tag[17:0], set, bank};
   end
 
   // merge the bank responses, at most one is valid
@@ -413,7 +439,6 @@ module koala_sequencer
     logic [5:0]  set;
     logic [20:0] tag;
     logic [1:0]  bank;
-    logic [7:0]  hash;
     set = 6'd0;
     tag = 21'd0;
     bank = 2'd0;
@@ -424,9 +449,43 @@ module koala_sequencer
         bank = 2'(k);
       end
     end
-    hash = {set, bank} ^ level_hash(tag[20:18]);
-    done_level <= tag[20:18];
-    done_index <= {tag[17:0], hash};
+    done_key <= {tag, set, bank};
+  end
+
+  // Decode the response as it arrives, so that the table update starts from flops.
+  logic response_hit;
+  logic response_join;
+  logic response_miss;
+  logic internal_answer;
+  logic install_done;
+  logic west_queued;
+  logic internal_queued;
+
+  always_ff @(posedge clk) begin
+    logic arriving;
+    logic waiting;
+    logic answer;
+    arriving = |bank_rsp_valid;
+    waiting = incoming_status == STATUS_MISS || incoming_status == STATUS_JOIN;
+    answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE;
+    if (!rst_n) begin
+      response_hit <= 1'b0;
+      response_join <= 1'b0;
+      response_miss <= 1'b0;
+      internal_answer <= 1'b0;
+      install_done <= 1'b0;
+      west_queued <= 1'b0;
+      internal_queued <= 1'b0;
+    end else begin
+      response_hit <= arriving && incoming_status == STATUS_HIT;
+      response_join <= arriving && incoming_status == STATUS_JOIN;
+      response_miss <= arriving && incoming_status == STATUS_MISS;
+      internal_answer <= answer;
+      install_done <= arriving && incoming_internal && incoming_op == OP_INSTALL && incoming_context == CONTEXT_INSTALL;
+      west_queued <= arriving && !incoming_internal && !incoming_replay && waiting;
+      internal_queued <= answer && !incoming_replay && waiting
+                      && !(incoming_context == CONTEXT_TOUCH && incoming_status == STATUS_MISS);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -537,12 +596,12 @@ module koala_sequencer
   logic             has_free;
   logic [3:0]       free_entry;
   logic [NODES-1:0] free_vector;
-  logic [4:0]       margin;
   logic             orphan_found;
   logic [3:0]       orphan_entry;
   logic             lead_found;
   logic [3:0]       lead;
   logic [NODES-1:0] response_match;
+  logic [NODES-1:0] orphan_match;
   logic [QUEUE-1:0] lead_match;
   logic [25:0]      orphan_index;
   logic [NODES-1:0] done_match;
@@ -577,11 +636,11 @@ module koala_sequencer
         response_found = 1'b1;
         response_entry = 4'(e);
       end
-      if (node[e].valid && node[e].level == 3'd0 && node[e].index == orphan_index) begin
+      if (node[e].valid && orphan_match[e]) begin
         orphan_found = 1'b1;
         orphan_entry = 4'(e);
       end
-      done_match[e] = done_valid && node[e].valid && node[e].level == done_level && node[e].index == done_index;
+      done_match[e] = done_valid && node[e].valid && node_key(node[e].level, node[e].index) == done_key;
       child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
                           && (node[e].index[25:7] == response_index[18:0]) && (response_index[25:19] == 7'd0);
       victim_copy[e] = node[e].valid && node[e].level == victim_level[response_id[0]]
@@ -604,32 +663,33 @@ module koala_sequencer
 
   // Take the margin of free entries from flops. It is last cycle's margin less that cycle's allocation and
   // reservation, which is never more than the true margin, since entries freed since then are only left out.
-  logic [4:0] margin_q;
   logic [1:0] margin_taken;
+
+  // Keep the margin as thresholds, so that a test of margin > k is one lookup of bit k + margin_taken.
+  logic [7:0] margin_over;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      margin_q <= 5'd0;
       margin_taken <= 2'd0;
+      margin_over <= '0;
     end else begin
-      margin_q <= (5'(free_nodes) > 5'(reserved)) ? 5'(free_nodes) - 5'(reserved) : 5'd0;
       margin_taken <= 2'(alloc_valid) + 2'(inject_reserve);
+      for (int k = 0; k < 8; k++) begin
+        margin_over[k] <= 5'(free_nodes) > 5'(reserved) + 5'(k);
+      end
     end
   end
 
-  assign margin = (margin_q > 5'(margin_taken)) ? margin_q - 5'(margin_taken) : 5'd0;
+  function automatic logic margin_above(input logic [2:0] threshold);
+    return margin_over[threshold + 3'(margin_taken)];
+  endfunction
   assign line_free = !line_locked || (lock_count == 3'd1);
   assign inject_load = !inj_valid || inj_ready;
 
   // response decode
-  logic        response_hit;
-  logic        response_join;
-  logic        response_miss;
   logic [2:0]  context_kind;
   logic [3:0]  context_index;
   logic [4:0]  context_element;
-  logic        internal_answer;
-  logic        install_done;
   logic        install_refused;
   logic        retried;
   logic        replay_listed;
@@ -637,8 +697,6 @@ module koala_sequencer
   logic        break_response;
   logic        deliver;
   logic        deliver_walk;
-  logic        west_queued;
-  logic        internal_queued;
   logic        chain_append;
   logic        lead_create;
   logic        walk_retry_set;
@@ -668,9 +726,7 @@ module koala_sequencer
   logic        orphan_pop;
 
   always_comb begin
-    response_hit = response_valid && response_status == STATUS_HIT;
-    response_join = response_valid && response_status == STATUS_JOIN;
-    response_miss = response_valid && response_status == STATUS_MISS;
+    logic lower_full;
     context_kind = response_id[7:5];
     context_index = response_id[3:0];
     case (context_kind)
@@ -679,8 +735,6 @@ module koala_sequencer
       default:        context_element = 5'(WALK_BASE) + 5'(context_index);
     endcase
 
-    internal_answer = response_valid && response_internal && response_op != OP_INSTALL && response_op != OP_RELEASE;
-    install_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_INSTALL;
     install_refused = install_done && response_status == STATUS_NO_WAY;
     root_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_ROOT
              && response_hit;
@@ -701,10 +755,6 @@ module koala_sequencer
     engine_touch_result = internal_answer && !response_replay && context_kind == CONTEXT_TOUCH;
     engine_touch_miss = engine_touch_result && response_miss;
 
-    west_queued = response_valid && !response_internal && !response_replay && (response_miss || response_join);
-    internal_queued = internal_answer && !response_replay && (response_miss || response_join)
-                   && !(context_kind == CONTEXT_TOUCH && response_miss);
-
     queue_write = west_queued;
     queue_slot = 4'd0;
     for (int q = QUEUE - 1; q >= 0; q--) begin
@@ -712,6 +762,14 @@ module koala_sequencer
         queue_slot = 4'(q);
       end
     end
+
+    // the same choice as a one-hot vector for the queue's clock gates
+    lower_full = 1'b1;
+    for (int q = 0; q < QUEUE; q++) begin
+      slot_first[q] = !queue_valid[q] && lower_full;
+      lower_full &= queue_valid[q];
+    end
+    slot_first[0] |= lower_full;
 
     append_valid = 1'b0;
     append_entry = response_entry;
@@ -763,7 +821,7 @@ module koala_sequencer
         chain_append = 1'b1;
       end else if (response_found) begin
         append_valid = 1'b1;
-      end else if (orphan_head == NIL && has_free && margin > 5'(WEST_RESERVE)) begin
+      end else if (orphan_head == NIL && has_free && margin_above(3'(WEST_RESERVE))) begin
         alloc_valid = 1'b1;
       end else begin
         lead_create = 1'b1;
@@ -779,8 +837,8 @@ module koala_sequencer
     victim_overflow_counter = {response_counter[63:8], 8'd0};
     // The overflowed node takes an entry on the terms of a west miss. Without one, its joined requests wait in entries
     // of their own and the re-MAC sends the release itself.
-    overflow_listed = response_found || (margin > 5'(WEST_RESERVE));
-    if (overflow_event && !response_found && margin > 5'(WEST_RESERVE)) begin
+    overflow_listed = response_found || margin_above(3'(WEST_RESERVE));
+    if (overflow_event && !response_found && margin_above(3'(WEST_RESERVE))) begin
       alloc_valid = 1'b1;
       alloc_overflow = 1'b1;
       alloc_element_valid = 1'b0;
@@ -798,7 +856,7 @@ module koala_sequencer
         append_last = chain_last[orphan_head[3:0]];
         append_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
         orphan_pop = 1'b1;
-      end else if (has_free && margin > 5'(WEST_RESERVE)) begin
+      end else if (has_free && margin_above(3'(WEST_RESERVE))) begin
         alloc_valid = 1'b1;
         alloc_level = 3'd0;
         alloc_index = orphan_index;
@@ -812,23 +870,46 @@ module koala_sequencer
   end
 
   // element links after this cycle's append or allocation
+  // Decode every candidate address from flops and let the late choice only select, so that the links do not wait
+  // for the address of the chosen write.
+  logic [4:0] orphan_last;
+
+  assign orphan_last = chain_last[orphan_head[3:0]];
+
   always_comb begin
-    element_next_n = element_next;
-    if (append_valid) begin
-      element_next_n[append_last] = NIL;
-      if (node[append_entry].head != NIL) begin
-        element_next_n[node[append_entry].tail] = append_element;
+    logic last_here;
+    logic tail_here;
+    for (int x = 0; x < ELEMENTS; x++) begin
+      if (orphan_pop) begin
+        last_here = orphan_last == 5'(x);
+      end else if (west_queued) begin
+        last_here = 5'(queue_slot) == 5'(x);
+      end else begin
+        last_here = context_element == 5'(x);
       end
-    end
-    if (alloc_valid && alloc_element_valid) begin
-      element_next_n[alloc_last] = NIL;
-    end
-    if (chain_append) begin
-      element_next_n[5'(queue_slot)] = NIL;
-      element_next_n[chain_last[lead]] = 5'(queue_slot);
-    end
-    if (lead_create) begin
-      element_next_n[5'(queue_slot)] = NIL;
+      tail_here = 1'b0;
+      for (int e = 0; e < NODES; e++) begin
+        tail_here |= append_entry == 4'(e) && node[e].head != NIL && node[e].tail == 5'(x);
+      end
+      element_next_n[x] = element_next[x];
+      if (append_valid && last_here) begin
+        element_next_n[x] = NIL;
+      end
+      if (append_valid && tail_here) begin
+        element_next_n[x] = append_element;
+      end
+      if (alloc_valid && alloc_element_valid && last_here) begin
+        element_next_n[x] = NIL;
+      end
+      if (chain_append && 5'(queue_slot) == 5'(x)) begin
+        element_next_n[x] = NIL;
+      end
+      if (chain_append && chain_last[lead] == 5'(x)) begin
+        element_next_n[x] = 5'(queue_slot);
+      end
+      if (lead_create && 5'(queue_slot) == 5'(x)) begin
+        element_next_n[x] = NIL;
+      end
     end
   end
 
@@ -953,7 +1034,7 @@ module koala_sequencer
     INJECT_TOUCH
   } inject_kind_t;
 
-  inject_kind_t inject_kind;
+  logic         inject_fire;
   logic [3:0]   inject_entry;
 
   // The choice is made from the table's flops one cycle ahead, and applied only if it still holds then.
@@ -961,7 +1042,10 @@ module koala_sequencer
   inject_kind_t choice_kind_q;
   logic [3:0]   choice_entry;
   logic [3:0]   choice_entry_q;
-  logic         choice_holds;
+  logic [INJECT_TOUCH:0] holds;
+  logic [INJECT_TOUCH:0] fire;
+  logic         install_waiting;
+  logic         install_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1006,10 +1090,9 @@ module koala_sequencer
   // Every install claims a victim buffer until its answer, and a pinned victim claims one for its own install. An
   // ordinary install leaves one more free unless no victim waits for an install, so that the install a waiting victim
   // needs always finds one. A victim whose parent update joined a held or blocked node waits for no install.
-  logic [1:0] free_victims;
-  logic [2:0] victim_claims;
-  logic       victims_settled;
-  logic [1:0] victim_parked;
+  logic [NODES-1:0] station_install;
+  logic             victims_settled;
+  logic [1:0]       victim_parked;
 
   always_ff @(posedge clk) begin
     for (int v = 0; v < 2; v++) begin
@@ -1022,16 +1105,38 @@ module koala_sequencer
   end
 
   always_comb begin
-    free_victims = 2'(!victim_busy[0]) + 2'(!victim_busy[1]);
-    victim_claims = 3'(installs_out);
+    logic       free_two;
+    logic       free_one;
+    logic       free_none;
+    logic       station_some;
+    logic       station_two_plus;
+    logic       station_three_plus;
+    logic       claims_none;
+    logic       claims_up_to_one;
+    logic       claims_up_to_two;
+
+    // count the claims only as far as the two victim buffers need
+    station_some = 1'b0;
+    station_two_plus = 1'b0;
+    station_three_plus = 1'b0;
     for (int e = 0; e < NODES; e++) begin
-      victim_claims += 3'(node[e].valid && node[e].state == NODE_INSTALL && node[e].source[1]);
+      station_install[e] = node[e].valid && node[e].state == NODE_INSTALL && node[e].source[1];
+      station_three_plus |= station_two_plus && station_install[e];
+      station_two_plus |= station_some && station_install[e];
+      station_some |= station_install[e];
     end
+    claims_none = installs_out == 2'd0 && !station_some;
+    claims_up_to_one = (installs_out == 2'd0 && !station_two_plus) || (installs_out == 2'd1 && !station_some);
+    claims_up_to_two = (installs_out == 2'd0 && !station_three_plus) || (installs_out == 2'd1 && !station_two_plus)
+                    || (installs_out == 2'd2 && !station_some);
+    free_two = !victim_busy[0] && !victim_busy[1];
+    free_one = victim_busy[0] != victim_busy[1];
+    free_none = victim_busy[0] && victim_busy[1];
     victims_settled = (!victim_busy[0] || ((victim_settled[0] || victim_parked[0]) && !victim_pinned[0]))
                    && (!victim_busy[1] || ((victim_settled[1] || victim_parked[1]) && !victim_pinned[1]));
-    urgent_room = 3'(free_victims) > victim_claims;
-    ordinary_room = (3'(free_victims) >= victim_claims + 3'd2) || (urgent_room && victims_settled);
-    station_room = 3'(free_victims) >= victim_claims;
+    urgent_room = (free_two && claims_up_to_one) || (free_one && claims_none);
+    ordinary_room = (free_two && claims_none) || (urgent_room && victims_settled);
+    station_room = (free_two && claims_up_to_two) || (free_one && claims_up_to_one) || (free_none && claims_none);
   end
 
   always_comb begin
@@ -1060,12 +1165,12 @@ module koala_sequencer
       // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit.
       // Only the walk of a node that a waiting victim needs may look up without one, at the retry pace.
       want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent
-                  && ((parent_level == ROOT_LEVEL) || margin >= 5'd5 - 5'(parent_level));
+                  && ((parent_level == ROOT_LEVEL) || margin_above(3'd4 - parent_level));
       want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && node[e].urgent;
       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
     end
     for (int v = 0; v < 2; v++) begin
-      want_victim[v] = victim_update_request[v] && margin >= 5'(VICTIM_RESERVE);
+      want_victim[v] = victim_update_request[v] && margin_above(3'(VICTIM_RESERVE) - 3'd1);
     end
     want_engine_release = engine_release_request && !engine_release_listed;
 
@@ -1106,24 +1211,37 @@ module koala_sequencer
       choice_kind = INJECT_TOUCH;
     end
 
+    // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
+    install_waiting = node[choice_entry_q[2:0]].valid && node[choice_entry_q[2:0]].state == NODE_INSTALL && line_free;
+    if (node[choice_entry_q[2:0]].source[1]) begin
+      install_room = station_room;
+    end else if (node[choice_entry_q[2:0]].urgent) begin
+      install_room = urgent_room;
+    end else begin
+      install_room = ordinary_room;
+    end
+
     // apply last cycle's choice if it still holds
-    case (choice_kind_q)
-      INJECT_COMPLETE:    choice_holds = want_complete[choice_entry_q];
-      INJECT_ROOT:        choice_holds = root_request && line_free;
-      INJECT_INSTALL:     choice_holds = want_install[choice_entry_q[2:0]] && line_free;
-      INJECT_RELEASE:     choice_holds = want_release[choice_entry_q];
-      INJECT_REPLAY:      choice_holds = want_replay[choice_entry_q];
-      INJECT_VICTIM:      choice_holds = want_victim != 2'b00;
-      INJECT_ENGINE_RELEASE: choice_holds = want_engine_release;
-      INJECT_MEND:        choice_holds = mend_pending;
-      INJECT_WALK:        choice_holds = want_walk[choice_entry_q];
-      INJECT_PROBE:       choice_holds = retry_timer == 4'd0 && want_probe[choice_entry_q[2:0]];
-      INJECT_RETRY_WALK:  choice_holds = retry_timer == 4'd0 && want_retry[choice_entry_q];
-      INJECT_RETRY_TOUCH: choice_holds = retry_timer == 4'd0 && touch_retry != 2'b00;
-      INJECT_TOUCH:       choice_holds = engine_touch_request && touch_busy != 2'b11;
-      default:            choice_holds = 1'b0;
-    endcase
-    inject_kind = (inject_load && choice_holds) ? choice_kind_q : INJECT_NONE;
+    holds = '0;
+    holds[INJECT_COMPLETE] = want_complete[choice_entry_q];
+    holds[INJECT_ROOT] = root_request && line_free;
+    holds[INJECT_INSTALL] = install_waiting && install_room;
+    holds[INJECT_RELEASE] = want_release[choice_entry_q];
+    holds[INJECT_REPLAY] = want_replay[choice_entry_q];
+    holds[INJECT_VICTIM] = want_victim != 2'b00;
+    holds[INJECT_ENGINE_RELEASE] = want_engine_release;
+    holds[INJECT_MEND] = mend_pending;
+    holds[INJECT_WALK] = want_walk[choice_entry_q];
+    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q[2:0]];
+    holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
+    holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
+    holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
+
+    // Grant each kind on its own, so that only an install waits for the victim buffers.
+    for (int k = 0; k <= INJECT_TOUCH; k++) begin
+      fire[k] = inject_load && choice_kind_q == inject_kind_t'(k) && holds[k];
+    end
+    inject_fire = fire != '0;
     inject_entry = choice_entry_q;
     inject_victim = !want_victim[0];
     inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
@@ -1134,7 +1252,7 @@ module koala_sequencer
   always_comb begin
     logic [4:0] element;
     element = inject_element;
-    inject_any = inject_kind != INJECT_NONE;
+    inject_any = inject_fire;
     inject_op = OP_VERIFY;
     inject_level = node[inject_entry].level;
     inject_index = node[inject_entry].index;
@@ -1170,28 +1288,28 @@ module koala_sequencer
         inject_index = 26'd0;
         inject_pin = 1'b1;
         inject_id = {CONTEXT_ROOT, 5'd0};
-        line_take = 1'b1;
-        root_grant = 1'b1;
+        line_take = fire[INJECT_ROOT];
+        root_grant = fire[INJECT_ROOT];
       end
       INJECT_INSTALL: begin
         inject_op = OP_INSTALL;
         inject_joins = node[inject_entry].uncounted;
         inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
         inject_id = {CONTEXT_INSTALL, 1'b0, inject_entry};
-        line_take = 1'b1;
+        line_take = fire[INJECT_INSTALL];
         line_take_source = {1'b0, node[inject_entry].source};
       end
       INJECT_RELEASE: begin
         inject_op = OP_RELEASE;
         inject_id = {CONTEXT_RELEASE, 1'b0, inject_entry};
-        engine_release_grant = node[inject_entry].overflow;
+        engine_release_grant = fire[INJECT_RELEASE] && node[inject_entry].overflow;
       end
       INJECT_ENGINE_RELEASE: begin
         inject_op = OP_RELEASE;
         inject_level = engine_release_level;
         inject_index = engine_release_index;
         inject_id = {CONTEXT_RELEASE, 5'd0};
-        engine_release_grant = 1'b1;
+        engine_release_grant = fire[INJECT_ENGINE_RELEASE];
       end
 
       // A first replay that adds one join and is served mends the round that retried lookups broke during the block,
@@ -1233,15 +1351,15 @@ module koala_sequencer
         inject_index = 26'(victim_index[inject_victim][25:7]);
         inject_minor = victim_index[inject_victim][6:0];
         inject_id = {CONTEXT_VICTIM, 4'd0, inject_victim};
-        inject_reserve = 1'b1;
-        victim_update_grant[inject_victim] = 1'b1;
+        inject_reserve = fire[INJECT_VICTIM];
+        victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
       end
       INJECT_WALK, INJECT_PROBE, INJECT_RETRY_WALK: begin
         inject_level = node[inject_entry].level + 3'd1;
         inject_index = 26'(node[inject_entry].index[25:7]);
         inject_id = {CONTEXT_WALK, 1'b0, inject_entry};
-        inject_reserve = (inject_kind == INJECT_WALK) && (node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL);
-        inject_replay = (inject_kind == INJECT_RETRY_WALK);
+        inject_reserve = fire[INJECT_WALK] && node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL;
+        inject_replay = fire[INJECT_RETRY_WALK];
       end
       INJECT_RETRY_TOUCH: begin
         inject_replay = 1'b1;
@@ -1257,19 +1375,11 @@ module koala_sequencer
         inject_index = engine_touch_index;
         inject_minor = 7'd0;
         inject_id = {CONTEXT_TOUCH, 4'd0, inject_touch_slot};
-        engine_touch_grant = 1'b1;
+        engine_touch_grant = fire[INJECT_TOUCH];
       end
       default: begin
       end
     endcase
-    if (!inject_any) begin
-      inject_reserve = 1'b0;
-      line_take = 1'b0;
-      root_grant = 1'b0;
-      engine_release_grant = 1'b0;
-      engine_touch_grant = 1'b0;
-      victim_update_grant = 2'b00;
-    end
   end
 
   // MAC passes: fill checks first, then victims, then the overflow engine
@@ -1374,22 +1484,24 @@ module koala_sequencer
   logic [4:0] sweep_successor;
   logic [4:0] replay_successor;
 
-  // Of this cycle's link writes only an append behind a tail can touch an element already in a list, so the
-  // successors take the registered links and forward that one write instead of reading the updated array.
-  logic       forward_valid;
-  logic [4:0] forward_tail;
+  // Of this cycle's link writes only an append behind a tail can touch an element already in a list, and only in
+  // the list that is appended to. The successors therefore read the registered links, and each entry forwards the
+  // appended element when its own tail is the element that leaves.
+  assign response_successor = element_next[node[response_entry].head];
+  assign complete_successor = element_next[node[inject_entry].head];
+  assign sweep_successor = element_next[sweep_element];
+  assign replay_successor = element_next[inject_element];
 
-  assign forward_valid = append_valid && node[append_entry].head != NIL;
-  assign forward_tail = node[append_entry].tail;
+  // replays in flight one up and one down, ready before the late selects
+  logic [4:0] sent_more [NODES];
+  logic [4:0] sent_less [NODES];
 
-  function automatic logic [4:0] successor_of(input logic [4:0] element);
-    return (forward_valid && forward_tail == element) ? append_element : element_next[element];
-  endfunction
-
-  assign response_successor = successor_of(node[response_entry].head);
-  assign complete_successor = successor_of(node[inject_entry].head);
-  assign sweep_successor = successor_of(sweep_element);
-  assign replay_successor = successor_of(inject_element);
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      sent_more[e] = node[e].sent + 5'd1;
+      sent_less[e] = node[e].sent - 5'd1;
+    end
+  end
 
   // next state of every entry
   always_comb begin
@@ -1408,6 +1520,8 @@ module koala_sequencer
     logic        walk_here;
     logic        answer_here;
     logic        urgent_child;
+    logic [4:0]  joins_added;
+    logic [4:0]  joins_kept;
     node_state_t state;
 
     counter_write = '0;
@@ -1417,14 +1531,17 @@ module koala_sequencer
       append_here = append_valid && append_entry == 4'(e);
       served_here = remove_response && response_entry == 4'(e);
       broken_here = break_response && response_entry == 4'(e);
-      remove_here = served_here || (inject_kind == INJECT_COMPLETE && inject_here)
+      remove_here = served_here || (fire[INJECT_COMPLETE] && inject_here)
                  || (sweep_valid && sweep_entry == 4'(e));
       successor = served_here ? response_successor
-                : (inject_kind == INJECT_COMPLETE && inject_here) ? complete_successor : sweep_successor;
-      replay_here = inject_kind == INJECT_REPLAY && inject_here;
-      restart_here = inject_kind == INJECT_RELEASE && inject_here;
-      install_here = inject_kind == INJECT_INSTALL && inject_here;
-      walk_here = (inject_kind == INJECT_WALK || inject_kind == INJECT_PROBE) && inject_here;
+                : (fire[INJECT_COMPLETE] && inject_here) ? complete_successor : sweep_successor;
+      if (append_here && node[e].head != NIL && node[e].tail == node[e].head) begin
+        successor = append_element;
+      end
+      replay_here = fire[INJECT_REPLAY] && inject_here;
+      restart_here = fire[INJECT_RELEASE] && inject_here;
+      install_here = fire[INJECT_INSTALL] && inject_here;
+      walk_here = (fire[INJECT_WALK] || fire[INJECT_PROBE]) && inject_here;
       answer_here = internal_answer && !response_replay && context_kind == CONTEXT_WALK && context_index == 4'(e);
       installed = install_done && !install_refused && context_index == 4'(e);
       refused = install_refused && context_index == 4'(e);
@@ -1444,15 +1561,22 @@ module koala_sequencer
       if (installed || restart_here) begin
         node_n[e].next = node_n[e].head;
       end else if (replay_here) begin
-        node_n[e].next = replay_successor;
+        node_n[e].next = (append_here && node[e].head != NIL && node[e].tail == node[e].next) ? append_element
+                       : replay_successor;
       end else if (append_here && node[e].next == NIL) begin
         node_n[e].next = append_element;
       end
 
       // replay rounds
-      node_n[e].sent = node[e].sent + 5'(replay_here) - 5'(served_here || broken_here);
-      node_n[e].uncounted = (consumed ? 5'd0 : node[e].uncounted) + (append_here ? append_count : 5'd0)
-                          + (refused ? node[e].install_joins : 5'd0);
+      if (replay_here && !(served_here || broken_here)) begin
+        node_n[e].sent = sent_more[e];
+      end else if (!replay_here && (served_here || broken_here)) begin
+        node_n[e].sent = sent_less[e];
+      end
+      // An install and a first replay are never refused in the same cycle, so the late choice only selects the sum.
+      joins_added = append_here ? append_count : 5'd0;
+      joins_kept = node[e].uncounted + (refused ? node[e].install_joins : 5'd0);
+      node_n[e].uncounted = consumed ? joins_added : joins_kept + joins_added;
       if (install_here) begin
         node_n[e].install_joins = node[e].uncounted;
       end
@@ -1533,14 +1657,8 @@ module koala_sequencer
         state = NODE_CHECK;
         node_n[e].source = {1'b0, fill_done_buffer};
       end
-      if (mac_fill && mac_entry == 4'(e)) begin
-        state = NODE_CHECKING;
-      end
       if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == 4'(e)) begin
         state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
-      end
-      if (install_here) begin
-        state = NODE_INSTALLING;
       end
       if (installed) begin
         state = NODE_HELD;
@@ -1570,6 +1688,14 @@ module koala_sequencer
       end
       node_n[e].state = state;
 
+      // The MAC and install grants come last, and they only move an entry that no other event moved this cycle.
+      if (mac_fill && mac_entry == 4'(e) && state == NODE_CHECK) begin
+        node_n[e].state = NODE_CHECKING;
+      end
+      if (install_here && state == NODE_INSTALL) begin
+        node_n[e].state = NODE_INSTALLING;
+      end
+
       // A parent update for a victim gives the counter that a pending copy of the victim must be checked under.
       if (victim_update_done && victim_copy[e] && (state == NODE_FETCH || state == NODE_FETCHING)) begin
         counter_write[e] = 1'b1;
@@ -1595,7 +1721,7 @@ module koala_sequencer
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
       if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
-          && ((node_n[e].state == NODE_HELD && !node_n[e].overflow) || node_n[e].state == NODE_FAIL)) begin
+          && ((state == NODE_HELD && !node_n[e].overflow) || state == NODE_FAIL)) begin
         node_n[e].valid = 1'b0;
       end
     end
@@ -1626,7 +1752,7 @@ module koala_sequencer
     if (remove_response && node[response_entry].head < 5'(QUEUE)) begin
       queue_valid_n[node[response_entry].head[3:0]] = 1'b0;
     end
-    if (inject_kind == INJECT_COMPLETE) begin
+    if (fire[INJECT_COMPLETE]) begin
       queue_valid_n[node[inject_entry].head[3:0]] = 1'b0;
     end
 
@@ -1649,8 +1775,8 @@ module koala_sequencer
     end
     if (orphan_pop) begin
       orphan_lead_n[orphan_head[3:0]] = 1'b0;
-      orphan_head_n = orphan_link[orphan_head[3:0]];
-      if (orphan_link[orphan_head[3:0]] == NIL) begin
+      orphan_head_n = orphan_second;
+      if (orphan_second == NIL) begin
         orphan_tail_n = NIL;
       end
     end
@@ -1669,7 +1795,7 @@ module koala_sequencer
       touch_busy_n[context_index[0]] = 1'b0;
       touch_retry_n[context_index[0]] = 1'b0;
     end
-    if (inject_kind == INJECT_TOUCH) begin
+    if (fire[INJECT_TOUCH]) begin
       touch_busy_n[inject_touch_slot] = 1'b1;
     end
     if (sweep_valid && sweep_element >= 5'(TOUCH_BASE)) begin
@@ -1687,7 +1813,7 @@ module koala_sequencer
                     && ((context_kind == CONTEXT_WALK && response_backed) || context_kind == CONTEXT_VICTIM));
 
     // installs in flight, and victims pinned by an install from the writeback station
-    installs_out_n = installs_out + 2'(inject_kind == INJECT_INSTALL) - 2'(install_done);
+    installs_out_n = installs_out + 2'(fire[INJECT_INSTALL]) - 2'(install_done);
     if (fetch_station) begin
       victim_pinned_n[station_match[1]] = 1'b1;
     end
@@ -1754,9 +1880,9 @@ module koala_sequencer
       victim_pinned <= victim_pinned_n;
       fetch_state <= fetch_state_n;
       retry_timer <= retry_timer - 4'd1;
-      if (inject_kind == INJECT_ENGINE_RELEASE) begin
+      if (fire[INJECT_ENGINE_RELEASE]) begin
         mend_pending <= 1'b1;
-      end else if (inject_kind == INJECT_MEND) begin
+      end else if (fire[INJECT_MEND]) begin
         mend_pending <= 1'b0;
       end
     end
@@ -1772,8 +1898,11 @@ module koala_sequencer
     if (fill_done_valid && !fill_done_tag[4]) begin
       fill_entry[fill_done_buffer] <= fill_done_tag[3:0];
     end
+    // The node of a pending entry stays put, so its address operands are taken one cycle before the add.
+    fetch_level <= node[fetch_entry_n].level[1:0];
+    fetch_index <= node[fetch_entry_n].index;
     if (fetch_state == FETCH_ADDRESS) begin
-      fetch_address <= level_base[node[fetch_entry].level[1:0]] + 33'(node[fetch_entry].index);
+      fetch_address <= level_base[fetch_level] + 33'(fetch_index);
     end
     if (engine_touch_grant) begin
       touch_level[touch_busy[0]] <= engine_touch_level;
@@ -1785,29 +1914,65 @@ module koala_sequencer
 
   // Compare the arriving response with the table one cycle ahead, taking this cycle's allocation and queue write
   // into account, so the lookups at the head of the table update start from flops.
+  // The bank fields arrive late from across the band, so they are compared unhashed against hashed table keys. A
+  // queued request is a leaf, whose hash is zero, and an allocation takes either the response's node or the oldest
+  // orphan's.
+  logic [28:0] response_key;
+  logic [28:0] orphan_key;
+
+  assign response_key = node_key(response_level, response_index);
+  assign orphan_key = node_key(3'd0, orphan_index);
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < NODES; e++) begin
       if (alloc_valid && free_entry == 4'(e)) begin
-        response_match[e] <= (alloc_level == incoming_level) && (alloc_index == incoming_index);
+        response_match[e] <= orphan_pop ? orphan_key == incoming_key : response_key == incoming_key;
       end else begin
-        response_match[e] <= (node[e].level == incoming_level) && (node[e].index == incoming_index);
+        response_match[e] <= node_key(node[e].level, node[e].index) == incoming_key;
       end
     end
     for (int q = 0; q < QUEUE; q++) begin
       if (queue_write && queue_slot == 4'(q)) begin
-        lead_match[q] <= (response_index == incoming_index);
+        lead_match[q] <= response_index == incoming_leaf;
       end else begin
-        lead_match[q] <= (queue_index[q] == incoming_index);
+        lead_match[q] <= queue_index[q] == incoming_leaf;
       end
     end
   end
 
   // keep the node index of the oldest orphan at hand
+  logic [25:0] orphan_follower;
+
+  // Keep the link of the oldest orphan in a register of its own, which saves one lookup in the links.
+  always_ff @(posedge clk) begin
+    orphan_second <= orphan_link_n[orphan_head_n[3:0]];
+  end
+
+  assign orphan_follower = queue_index[orphan_second[3:0]];
+
   always_ff @(posedge clk) begin
     if (lead_create && orphan_tail == NIL) begin
       orphan_index <= response_index;
     end else if (orphan_pop) begin
-      orphan_index <= queue_index[orphan_link[orphan_head[3:0]][3:0]];
+      orphan_index <= orphan_follower;
+    end
+  end
+
+  // Compare the next oldest orphan with the table one cycle ahead. Entries change their node only when allocated, and
+  // a new orphan comes in a cycle without an allocation, so its match is the response's own.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NODES; e++) begin
+      if (lead_create && orphan_tail == NIL) begin
+        orphan_match[e] <= response_match[e] && response_level == 3'd0;
+      end else if (orphan_pop) begin
+        if (alloc_valid && free_entry == 4'(e)) begin
+          orphan_match[e] <= orphan_index == orphan_follower;
+        end else begin
+          orphan_match[e] <= node[e].level == 3'd0 && node[e].index == orphan_follower;
+        end
+      end else if (alloc_valid && free_entry == 4'(e)) begin
+        orphan_match[e] <= response_level == 3'd0 && response_index == orphan_index;
+      end
     end
   end
 
@@ -1821,7 +1986,7 @@ module koala_sequencer
 
     koala_clock_gate u_gate (
       .clk         (clk),
-      .enable      (queue_write && queue_slot == 4'(q)),
+      .enable      (queue_write && slot_first[q]),
       .test_enable (scan_en),
       .gated_clk   (queue_clk)
     );
@@ -1840,19 +2005,44 @@ module koala_sequencer
   end
 
   // parent counters
+  // Write a counter one cycle after its answer, so that each gate enable comes from a flop. A node reads its counter
+  // only in its check, several cycles after its fetch.
+  logic [NODES-1:0] counter_write_q;
+  logic [63:0]      counter_held;
+  logic             held_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_write_q <= '0;
+    end else begin
+      counter_write_q <= counter_write;
+    end
+  end
+
+  koala_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (response_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    counter_held <= response_counter;
+  end
+
   for (genvar e = 0; e < NODES; e++) begin : g_counter
     logic        counter_clk;
     logic [63:0] counter_q;
 
     koala_clock_gate u_gate (
       .clk         (clk),
-      .enable      (counter_write[e]),
+      .enable      (counter_write_q[e]),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
 
     always_ff @(posedge counter_clk) begin
-      counter_q <= response_counter;
+      counter_q <= counter_held;
     end
 
     assign node_counter[e] = counter_q;
