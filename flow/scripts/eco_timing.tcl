@@ -13,12 +13,11 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair setup with a small margin by sizing and threshold swaps alone, on
-# the extracted wires, and keep hold at its margin from the last repair.
-# Buffering and buffer removal would rebuild nets from a global route that a
-# routed database lacks (RSZ-0074, or a crash). Cells whose master and place
-# stay as they were are locked during legalization, so that only resized
-# cells move, and the incremental global route reroutes only the nets of
-# cells that changed.
+# the extracted wires, then hold. Setup buffering and buffer removal would
+# rebuild nets from a global route that a routed database lacks (RSZ-0074, or
+# a crash). Cells whose master and place stay as they were are locked during
+# legalization, so that only new and resized cells move, and the incremental
+# global route reroutes only the nets of cells that changed.
 remove_fillers
 set block [ord::get_db_block]
 set before [dict create]
@@ -27,6 +26,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+
+# Repair hold with buffers at the flow's margin. Each buffer splits a net, whose
+# old wire is removed below because the new buffer's input sits on it. After
+# routing, the bank's write data into a data SRAM missed hold by 9.7 ps at the
+# fast corner (flow run 44).
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -62,8 +67,10 @@ foreach net [dict values $touched] {
 utl::info FLW 971 "Removed the wires of [dict size $touched] nets around changed cells."
 global_route -end_incremental
 
-# route what changed, then fill and connect supplies again
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Route what changed, then fill and connect supplies again. Two spacing
+# markers at the tag SRAMs' pins stay from the full route whatever the number
+# of iterations (64 in flow run 44), so ten are enough.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 10 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
