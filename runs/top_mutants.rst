@@ -144,7 +144,8 @@ update register), which was not confirmed:
    BENCH FAIL
 
 To repeat it, run the bench binary that ``tb/run.sh`` builds with
-``+test=evict +seed=5 +period_ns=1.111``. The bench runs keep the default seed,
+``+test=evict_stall +seed=5 +period_ns=1.111`` (the form of ``evict`` that this
+section describes). The bench runs keep the default seed,
 so the stall does not show in the bench check or the mutant analysis.
 
 Not run
@@ -153,3 +154,86 @@ Not run
 Coverage and the bench on netlists (``gatesim``) were not run for this change.
 The attempts on mutants 1 and 108 used scratch copies of the RTL with trace
 prints, which are not part of the bench.
+
+Bank mutants
+------------
+
+The bank's mutant analysis (``signoff run signoff/koala_bank.toml --only
+mutants``) runs the twelve bench runs on the top with mutants drawn in the
+bank's RTL. Run 44 caught 24 of 30 over all modules (bar 26) and 15 of 20 in
+control logic (bar 14). Its six survivors of the draw over all modules were
+each tested alone on the drawn netlist of run 44, with the bench built against
+it, before and after the change.
+
+====================================================  ==============================================================
+Mutant                                                Outcome
+====================================================  ==============================================================
+0 ``rsp_*`` loaded without ``s8_valid``               not reachable at the top's ports. The fields change only in
+                                                      cycles without a response, and the response merge and the
+                                                      sequencer read them only with ``rsp_valid``.
+11 ``way_dirty`` bit 131 (set 32, way 3)              caught by ``evict``. The mutant inverts that dirty bit at every
+                                                      dirty mark in the bank. Set 32 of every bank is now filled
+                                                      with verified leaves, a leaf of set 33 is updated, and the leaf
+                                                      in way 3 is evicted. A clean victim must not be written back.
+14 ``update_at_seven`` without the hit                not caught. A missing update in cycle 7 only keeps a clean update
+                                                      register from being displaced for one cycle. The update that
+                                                      wanted it joins and is replayed, so counters and order hold,
+                                                      and the specification bounds the latency only while at most two
+                                                      nodes of a bank take updates.
+21 ``busy_ways`` without cycle 5                      caught by ``evict``. A fifth leaf is installed into a full set
+                                                      while verifies of three of its leaves fill every bank slot. The
+                                                      stream starts as the line returns, in each of the three orders,
+                                                      so the install meets every order of the ways in cycles 4 to 6.
+                                                      The three leaves must never be fetched again.
+22 ``done_pending`` of hold entry 6 never cleared     not caught. The entry then reports its block end for ever, which
+                                                      also hides the end of entry 7. The sequencer releases such a
+                                                      node by its 15-cycle restart timer, so only latency changes.
+                                                      Both entries stay valid, so their ways are never victims, but
+                                                      no eviction of those two burst leaves could be arranged in time.
+28 new hold entry 5 not matched by the next lookup    not caught. New rounds of two updates of one line back to back
+                                                      reach entry 5 with the next request on the same node, yet every
+                                                      counter and the order still match the reference.
+====================================================  ==============================================================
+
+The new steps compare only with the reference model and with rules of the
+specification (a clean victim is not written back, and ways hit in cycles 4
+to 7 are never victims). They add about 2,000 cycles to ``evict`` and about
+200 to each burst of ``format`` and ``evict``.
+
+=======================================  ==============  ==============
+Figure                                   Before          After
+=======================================  ==============  ==============
+mutants, all (bar 26 of 30)              24 (run 44)     26
+mutants, control (bar 14 of 20)          15 (run 44)     15
+bench, 12 runs (limit 40 s)              16.4 s          15.6 s
+=======================================  ==============  ==============
+
+The after column comes from ``signoff run signoff/koala_bank.toml --only
+mutants -j 3`` on the final bench, which took 466 s. Mutants 11 and 21 are
+caught in ``evict``, and the survivors over all modules are 0, 14, 22 and 28:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 466 s
+
+An earlier state of the bench, which did not yet mark a way dirty before the
+set 32 steps, caught 25 of 30 (506 s). The bench time is the sum of the run
+times that ``tb/run.sh`` prints. The 16.4 s of the previous section was
+measured under another load.
+
+The update-burst stall of the previous section no longer shows in ``evict``,
+which passes with seeds 2 to 22. The stall is not fixed, only not reached, so
+the bench keeps the earlier form of the run as ``+test=evict_stall`` (without
+the dirty mark, the second PLRU set, the busy-way installs and the double
+updates). It is not one of the twelve bench runs, and ``tb/seeds.sh`` runs it
+with seeds 2 to 12: with seed 5 it stalls as before and is listed in
+``tb/misses``. An intermediate state of this bench also stopped the same way
+with ``+seed=13`` and ``+seed=18``:
+
+.. code-block:: text
+
+   ERROR at 106098.588 ns: evict update bursts: no handshake on any port for the stall limit,
+   5 requests queued and 11 outstanding (ID:line 62:080004600 66:080004800 76:080004800 ...),
+   memory side: 0 reads due, 0 fill credits, engine holds 4 fetch and 4 writeback credits, 0 re-MAC writebacks due
+
+Coverage and ``gatesim`` were not run for this change.

@@ -1080,34 +1080,51 @@ module koala_tb;
     wait_quiet(20000, "evict station sweep");
   endtask
 
-  // Fill set 0 of every bank with four leaves, use the third and then the first twice, and install a fifth. A tree
-  // PLRU over four ways never evicts either of the two ways used last, so both leaves must still hit.
-  task automatic plru_steps();
+  // Fill one set of every bank with four leaves, use the third and then the first twice, and install a fifth. A tree
+  // PLRU over four ways never evicts either of the two ways used last, so both leaves must still hit. The fourth leaf
+  // fills way 3 and is the victim. None of the five is updated, so none may be written back, while an update to a
+  // leaf of the next set marks another way dirty.
+  task automatic plru_steps(input longint first_leaf);
     longint kept [$];
     longint seen [$];
+    longint clean [$];
+    longint written [$];
+    for (longint bank = 0; bank < 4; bank++)
+      for (int mate = 0; mate < 5; mate++) begin
+        clean.push_back(set_mate(first_leaf + bank, mate));
+        written.push_back(writebacks_of(node_of(0, set_mate(first_leaf + bank, mate))));
+      end
     for (int mate = 0; mate < 4; mate++) begin
       for (longint bank = 0; bank < 4; bank++)
-        send_leaf(set_mate(bank, mate), 0, 1'b0);
+        send_leaf(set_mate(first_leaf + bank, mate), 0, 1'b0);
       wait_quiet(10000, "evict PLRU fill");
     end
+
+    // mark a way of the next set dirty in every bank
+    if (!evict_stall_case) begin
+      for (longint bank = 0; bank < 4; bank++)
+        send_leaf(first_leaf + 4 + bank, 0, 1'b1);
+      wait_quiet(10000, "evict PLRU mark");
+    end
+
     for (longint bank = 0; bank < 4; bank++)
-      send_leaf(set_mate(bank, 2), 1, 1'b0);
+      send_leaf(set_mate(first_leaf + bank, 2), 1, 1'b0);
     wait_quiet(10000, "evict PLRU use");
     repeat (2) begin
       for (longint bank = 0; bank < 4; bank++)
-        send_leaf(set_mate(bank, 0), 1, 1'b0);
+        send_leaf(set_mate(first_leaf + bank, 0), 1, 1'b0);
       wait_quiet(10000, "evict PLRU use");
     end
 
     // install the fifth leaf, then ask for the two used last
     for (longint bank = 0; bank < 4; bank++) begin
-      kept.push_back(set_mate(bank, 2));
-      kept.push_back(set_mate(bank, 0));
+      kept.push_back(set_mate(first_leaf + bank, 2));
+      kept.push_back(set_mate(first_leaf + bank, 0));
     end
     foreach (kept[index])
       seen.push_back(fetches_of(node_of(0, kept[index])));
     for (longint bank = 0; bank < 4; bank++)
-      send_leaf(set_mate(bank, 4), 0, 1'b0);
+      send_leaf(set_mate(first_leaf + bank, 4), 0, 1'b0);
     wait_quiet(10000, "evict PLRU install");
     foreach (kept[index])
       send_leaf(kept[index], 2, 1'b0);
@@ -1116,8 +1133,52 @@ module koala_tb;
       if (fetches_of(node_of(0, kept[index])) != seen[index])
         bench_error($sformatf("evict: leaf %0d, one of the two used last in its set, was evicted by a fifth leaf",
                               kept[index]));
-    $display("evict: PLRU choice in set 0 of every bank done at cycle %0d", cycle);
+
+    // give a wrongly dirty victim time to reach the writeback port
+    if (!evict_stall_case) begin
+      wait_cycles(400);
+      foreach (clean[index])
+        if (writebacks_of(node_of(0, clean[index])) != written[index])
+          bench_error($sformatf("evict: leaf %0d was only verified, but is written back", clean[index]));
+    end
+    $display("evict: PLRU choice in set %0d of every bank done at cycle %0d", first_leaf / 4, cycle);
   endtask
+
+  // Install a fifth leaf into a full set while a stream of verifies hits three of its ways in every bank slot. Ways hit
+  // by operations in cycles 4 to 7 are never victims, so the fourth way must be replaced and the three leaves must
+  // never be fetched again. Each trial starts the stream in another order, so the install meets each order of the
+  // three ways in cycles 4 to 6.
+  task automatic busy_way_steps();
+    localparam longint FIRST = 161;
+    longint seen [3];
+    longint fifth;
+    for (int mate = 0; mate < 4; mate++) begin
+      send_leaf(set_mate(FIRST, mate), 0, 1'b0);
+      wait_quiet(10000, "evict busy way fill");
+    end
+    for (int mate = 0; mate < 3; mate++)
+      seen[mate] = fetches_of(node_of(0, set_mate(FIRST, mate)));
+    for (int trial = 0; trial < 3; trial++) begin
+      fifth = set_mate(FIRST, trial == 1 ? 3 : 4);
+      send_leaf(fifth, trial, 1'b0);
+
+      // start the stream as the line returns, so the install meets it at a fixed offset
+      for (int wait_count = 0; wait_count < 5000 && !fill_valid; wait_count++)
+        @(core_sampled);
+      for (int step = 0; step < 300; step++)
+        send_leaf(set_mate(FIRST, (step + trial) % 3), step % 128, 1'b0);
+      wait_quiet(10000, "evict busy way trial");
+    end
+    for (int mate = 0; mate < 3; mate++)
+      if (fetches_of(node_of(0, set_mate(FIRST, mate))) != seen[mate])
+        bench_error($sformatf("evict: leaf %0d, hit in every bank slot, was evicted by an install",
+                              set_mate(FIRST, mate)));
+    $display("evict: installs among busy ways done at cycle %0d", cycle);
+  endtask
+
+  // The evict run as it stood before the dirty-mark, busy-way and double-update steps. With seed 5 its update
+  // bursts stall, which the full run no longer reaches, so it stays as a known miss of tb/seeds.sh.
+  bit evict_stall_case;
 
   // evict run
   task automatic test_evict();
@@ -1128,7 +1189,11 @@ module koala_tb;
     longint everyone [$];
     bases = '{3, 40, 77, 100, 128};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "evict");
-    plru_steps();
+    plru_steps(0);
+    if (!evict_stall_case) begin
+      plru_steps(128);
+      busy_way_steps();
+    end
 
     // prepare victims in each format
     for (int step = 0; step < 7; step++)
@@ -1512,6 +1577,16 @@ module koala_tb;
         send_leaf(leaves[index], round, 1'b1);
       foreach (leaves[index])
         send_leaf(leaves[index], round, 1'b0);
+      wait_quiet(10000, what);
+    end
+
+    // follow each update at once with another update of its line, which must join the hold entry made in the cycle
+    // before, while the earlier updates of the burst still hold the lower entries
+    for (int round = 12; round < (evict_stall_case ? 12 : 14); round++) begin
+      foreach (leaves[index]) begin
+        send_leaf(leaves[index], round, 1'b1);
+        send_leaf(leaves[index], round + 2, 1'b1);
+      end
       wait_quiet(10000, what);
     end
 
@@ -2549,7 +2624,8 @@ module koala_tb;
     void'($urandom(seed));
     release_ids();
     check_prince_vectors();
-    if (!(test_name inside {run_names})) begin
+    evict_stall_case = test_name == "evict_stall";
+    if (!(test_name inside {run_names}) && !evict_stall_case) begin
       bench_error($sformatf("unknown test %s", test_name));
       finish_requested = 1'b1;
     end
@@ -2584,7 +2660,7 @@ module koala_tb;
 
   initial begin
     @(start_run);
-    if (test_name == "evict") begin
+    if (test_name == "evict" || evict_stall_case) begin
       test_evict();
       finish_requested = 1'b1;
     end

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 build=build/bench/run
 bench=$build/obj/Vkoala_tb
-runs=${SEED_RUNS:-"miss evict"}
+runs=${SEED_RUNS:-"miss evict evict_stall"}
 seeds=${SEEDS:-"2 3 4 5 6 7 8 9 10 11 12"}
 if [ ! -x "$bench" ]; then
   echo "no bench in $bench: run make bench first"
