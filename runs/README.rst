@@ -55,6 +55,13 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 41   koala_bank  6_final    -5.2      -10         -3.12      0         2    56%    --      100 min top_routing.rst
 42   koala_mie   6_final    -516.6    -193,982    -48.03     0         0    66%    44,790  145 min top_routing.rst
 43   koala_bank  6_final    +12.2     0           -5.38      --        2    56%    --      45 min  top_routing.rst
+44   koala_bank  6_final    -14.3     -233        -9.66      0         2    56%    47,107  87 min  top_second_pass.rst
+45   koala_mie   5_1        -579.2    -165,034    +6.16      0         --   --     44,790  75 min  top_second_pass.rst
+46   koala_mie   3_5        -203.3    -10,525     --         --        --   --     45,027  24 min  seq_timing.rst
+47   koala_mie   3_5        -157.4    -3,432      --         --        --   --     46,019  24 min  seq_timing.rst
+48   koala_mie   3_5        -147.1    -11,581     --         --        --   --     46,203  24 min  seq_timing.rst
+49   koala_mie   5_2        -285.9    -113,269    +5.78      0         --   --     46,203  138 min top_second_pass.rst
+50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min  top_second_pass.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -84,4 +91,15 @@ outside the flow, after one pass (runs 38 and 39) or ten (run 40). Run 42
 is the top with the deadlock fixes, from synthesis to its final report, with
 the bank views of run 35 and the MAC views of run 29. Run 43 is the timing
 ECO of run 41 (variant eco). The hold figures of rows 41 to 43 are the flow's
-final report at the fast corner.
+final report at the fast corner. Run 44 is the bank with its clock pin at the
+east end of the pin edge, and its hold figure is the flow's final report at
+the fast corner. Run 45 is a trial of the top's new flow settings on the RTL
+of run 42 with the bank views of run 43; its WNS, TNS and hold are after the
+tree, and it was stopped in detailed routing. Runs 46 to 48 retime the
+sequencer and stop after detailed placement, with the partition views of run
+42. Run 50 is the timing ECO of run 44 (variant eco) with hold repair and one
+threshold swap; its hold figure is the flow's final report at the fast
+corner before the swap, and sign-off passes hold after it. Run 49 is the top
+on the retimed RTL; it placed at -38.8 ps (TNS -893 ps), its row gives the
+slack on the global route's parasitics, and its detailed route was killed for
+want of memory in the fourth pass.
