@@ -656,3 +656,85 @@ The findings below were worked out by hand, and directed cases in
      - Open. Place a fixed input buffer at each clock pin, and count the run
        in the insertion budget.
      - flat clock latency of flow run 42
+
+Review of the second physical pass
+----------------------------------
+
+The scan chain order, the bank's clock pin at the east end of its edge, the
+top's denser power mesh with the bump pad model, and the clock leaf split
+were reviewed from the requirements and a description of the changes alone.
+The findings were worked out by reasoning; none has been reproduced by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The RTL ties ``scan_out`` to 0 while the layout drives it from the
+       last flop of each chain, so an output comparison fails whenever that
+       flop holds 1.
+     - serious
+     - Not a fault here: ``scan_out`` is listed under ``[[inserted]]`` and is
+       not compared, and the AXI chain has its own ports (``scan_in[8]``,
+       ``scan_out[8]``).
+     - equiv of the top's sign-off run (flow run 42 noted the outputs that
+       were not compared); not yet run on the new order
+   * - R3-2
+     - A chain link from one partition's ``scan_out`` to the next
+       partition's first flop is short and can miss hold at FF by up to the
+       flat skew between the partitions.
+     - moderate
+     - Open. Measure shift-mode hold flat at FF; add lockup latches or hold
+       buffers on the links that miss.
+     - flat timing in shift mode (flow run 42's views); not yet run on run 49
+   * - R3-3
+     - Test control is not stated: clock-gate test enables, the AXI clock
+       during shift, SRAM bypass, and ``test_mode`` timed through the reset
+       bypass at the functional clock.
+     - moderate
+     - Partly not a fault: the gates' test enable is ``scan_en``, ``axi_clk``
+       is its own port, and the flow false-paths ``test_mode``, which
+       sign-off holds by case analysis in each mode. Coverage around the
+       SRAMs is not measured (no ATPG is run).
+     - scan shift simulation of every chain (flow run 42)
+   * - R3-4
+     - One early offset per partition clock pin, taken at the slow corner,
+       drifts at FF because the top's chain is mostly cell delay and the
+       bank's tree is partly wire and SRAM load.
+     - moderate
+     - Open. Compare the insertion delays of each partition's views per
+       corner and the flat skew at FF; build the chains to match at both
+       corners if they differ.
+     - flat clock latency at both corners; not yet run on run 49
+   * - R3-5
+     - A sink moved off its leaf after the tree arrives later by the chain's
+       delay, which spends skew and hold margin against its former
+       siblings.
+     - moderate
+     - Open. Measure the moved sinks' arrivals flat; prefer a smaller sink
+       cluster diameter for the tree if they stand out (15 pins moved in
+       flow run 49, 14 of them AXI registers).
+     - flat clock latency; not yet run on run 49
+   * - R3-6
+     - The IR result rests on bumps every 40 um and a 16 um pad spreading the
+       current over the straps, which a coarser bump map would not give; no
+       electromigration check at the via stacks or the SRAM supply pins.
+     - serious
+     - Open. The 40 um bump pitch is the plan's; the integration notes state
+       the pitch and pad that the analysis assumes, and the SoC's bump map
+       must confirm them. A run with one source per bump and a current
+       density check of the via stacks remain to be done.
+     - sign-off IR of the top (flow run 42, old grid); not yet run on run 49
+   * - R3-7
+     - Only the banks' power is stated for the grid; the MAC partition and
+       the top's own cells, and scan shift activity, are not analysed.
+     - moderate
+     - Partly open: sign-off's IR check takes every instance's power from the
+       workload (202.5 mW in all in flow run 42), but shift-mode IR is not
+       analysed.
+     - sign-off IR (flow run 42); shift mode not run

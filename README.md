@@ -84,8 +84,8 @@ and the design-review and model findings marked open in
 sign-off on the retimed RTL (run 49 stopped for want of memory), its setup
 after the tree (the writeback station's line gates, enabled from the banks'
 `victim_valid`), its size, the southern banks' clock pins (about 70 ps late),
-the review findings TR-15 to TR-20 (four reproduced) and the `evict_stall`
-stall, the bank's IR drop at its tag SRAMs and two spacing markers at their
+the review findings TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the
+review of this pass, and the `evict_stall` stall, the bank's IR drop at its tag SRAMs and two spacing markers at their
 pins, the mutant bar at the top, `make rtl`'s lint warnings, and DR-14,
 DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
 
