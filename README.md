@@ -53,7 +53,7 @@ that each row names.
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
 | bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 42 | `make bench` at commit 5f9991f; the top's sign-off of run 42 |
 | bench under more seeds | every run passes | `miss` and `evict` pass with seeds 2 to 12; `evict_stall` with seed 5 stalls (open, `tb/misses`) | `make seeds` at commit 5f9991f |
-| mutants at the top | 85% caught, 70% in control logic | TOP_MUTANTS | TOP_MUTANTS_RUN |
+| mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 50 at commit 5f9991f |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
 | design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
