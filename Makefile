@@ -106,6 +106,7 @@ signoff:
 	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(THREADS)
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff $$level"; \

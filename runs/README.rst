@@ -60,7 +60,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 46   koala_mie   3_5        -203.3    -10,525     --         --        --   --     45,027  24 min  seq_timing.rst
 47   koala_mie   3_5        -157.4    -3,432      --         --        --   --     46,019  24 min  seq_timing.rst
 48   koala_mie   3_5        -147.1    -11,581     --         --        --   --     46,203  24 min  seq_timing.rst
-49   koala_mie   5_2        -285.9    -113,269    +5.78      0         --   --     46,203  138 min top_second_pass.rst
+49   koala_mie   6_final    -291.9    -141,821    -23.87     0         0    --     46,203  229 min top_third_pass.rst
 50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min  top_second_pass.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
@@ -100,6 +100,8 @@ sequencer and stop after detailed placement, with the partition views of run
 42. Run 50 is the timing ECO of run 44 (variant eco) with hold repair and one
 threshold swap; its hold figure is the flow's final report at the fast
 corner before the swap, and sign-off passes hold after it. Run 49 is the top
-on the retimed RTL; it placed at -38.8 ps (TNS -893 ps), its row gives the
-slack on the global route's parasitics, and its detailed route was killed for
-want of memory in the fourth pass.
+on the retimed RTL; it placed at -38.8 ps (TNS -893 ps) and read -285.9 ps
+on the global route's parasitics. Its first detailed route was killed for want
+of memory in the fourth pass, and the second, from the saved global route,
+ended without violations; its row gives the flow's final report, with hold at
+the fast corner.

@@ -29,16 +29,16 @@ koala_mac,timed_endpoints,8306
 koala_mac,wire_length_um,130265
 koala_mie,bench_hit_counters_per_kcycle,1000
 koala_mie,bench_hit_latency_cycles,10
-koala_mie,cell_area_um2,8464.46
+koala_mie,cell_area_um2,8636.45
 koala_mie,core_area_um2,156151
 koala_mie,die_area_um2,157880
 koala_mie,excepted_endpoints,8
 koala_mie,exceptions,5
-koala_mie,hold_slack_ns,-0.045669
+koala_mie,hold_slack_ns,-0.018428
 koala_mie,max_delays_ns,0.555
 koala_mie,period_ns,1.111
-koala_mie,power_mw,202.508
-koala_mie,setup_slack_ns,-0.516637
-koala_mie,synth_cells,44785
-koala_mie,timed_endpoints,39339
-koala_mie,wire_length_um,1.23998e+06
+koala_mie,power_mw,202.216
+koala_mie,setup_slack_ns,-0.292355
+koala_mie,synth_cells,46198
+koala_mie,timed_endpoints,39817
+koala_mie,wire_length_um,1.24118e+06

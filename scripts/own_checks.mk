@@ -8,11 +8,13 @@ OWN_THREADS ?= 2
 OWN_PYTHON ?= python3
 OWN_FLOW_HOME ?= /opt/orfs/flow
 
-# the bank's final database is the one after its timing ECO
+# The bank's and the top's final databases are those after their timing
+# ECOs. The flow writes every stage's log, the ECO's too, under base.
 BANK_VARIANT ?= eco
-own_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),base)
+MIE_VARIANT ?= eco
+own_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),$(if $(filter mie,$(1)),$(MIE_VARIANT),base))
 own_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/$(call own_variant,$(1))
-own_logs = build/flow/koala_$(1)/logs/asap7/koala_$(1)/$(call own_variant,$(1))
+own_logs = build/flow/koala_$(1)/logs/asap7/koala_$(1)/base
 
 # Final views of each level: signoff's own netlist and parasitics, and the
 # flow's routed database. OWN_NETLIST_<level> names another netlist (the
@@ -109,6 +111,7 @@ own-checks:
 # Views of every level from a database before routing, for own-checks
 # OWN_VIEWS=build/own_checks/views: a netlist, a copy of the database and
 # parasitics estimated from placement (the same file serves both corners).
+# Stages before the ECO lie under base: give BANK_VARIANT=base MIE_VARIANT=base.
 OWN_VIEW_STAGE ?= 3_place
 own_view_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz,\

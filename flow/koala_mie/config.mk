@@ -69,6 +69,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
 
+# timing ECO on the routed database (make -f flow/flow.mk mie-eco)
+# Five buffers still broke the slew limit by up to 18 ps after routing, and
+# 1,544 endpoints missed setup (flow run 49). The ECO repairs slew and load,
+# and bounds the setup sizing.
+export KOALA_ECO_DESIGN = 1
+export KOALA_ECO_SETUP_ITERATIONS = 3000
+
 # global routing
 # A line bus bit that feeds both west banks and the MAC runs straight across
 # the slab, where global routing has no layer, and needs many passes to go

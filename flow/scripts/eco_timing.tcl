@@ -25,7 +25,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
+
+# Repair slew and load where the level asks for it. The top's final report
+# had five buffers up to 18 ps over the slew limit (flow run 49).
+if {[env_var_equals KOALA_ECO_DESIGN 1]} {
+  repair_design -verbose
+}
+
+# Bound the setup work on a level with many failing endpoints.
+set setup_limits {}
+if {[env_var_exists_and_non_empty KOALA_ECO_SETUP_ITERATIONS]} {
+  lappend setup_limits -max_iterations $::env(KOALA_ECO_SETUP_ITERATIONS)
+}
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  {*}$setup_limits -verbose
 
 # Repair hold with buffers at the flow's margin. Each buffer splits a net, whose
 # old wire is removed below because the new buffer's input sits on it. After
@@ -65,7 +78,15 @@ foreach net [dict values $touched] {
   odb::dbWire_destroy [$net getWire]
 }
 utl::info FLW 971 "Removed the wires of [dict size $touched] nets around changed cells."
-global_route -end_incremental
+
+# Let a level whose full global route was allowed congestion leave the rest
+# to the detailed router here too. After the top's setup sizing, the rerouted
+# nets overflowed the band (GRT-0116, flow run 51).
+set congestion {}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
+  lappend congestion -allow_congestion
+}
+global_route -end_incremental {*}$congestion
 
 # Route what changed, then fill and connect supplies again. Two spacing
 # markers at the tag SRAMs' pins stay from the full route whatever the number

@@ -3,9 +3,12 @@
 read_db $::env(PICTURE_ODB)
 
 # Show cells, macros, pins and supply straps. Signal wires hide the cells, so
-# of a routed level only the clock wires are shown.
+# of a routed level only the clock wires are shown. The top's M8 and M9 mesh
+# covers half of the die, so it is left out too.
 set options {
   {Nets/Signal false}
+  {Layers/M8 false}
+  {Layers/M9 false}
   {Instances/Physical/* false}
   {{Misc/Scale bar} true}
 }
