@@ -69,7 +69,8 @@ $(FLOW_PICTURES): %-picture:
 # one, the bank's after its timing ECO.
 ABSTRACT_STAGE ?= 6_final
 export BANK_VARIANT ?= eco
-abstract_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),base)
+MIE_VARIANT ?= eco
+abstract_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),$(if $(filter mie,$(1)),$(MIE_VARIANT),base))
 LEVEL_ABSTRACTS := $(addsuffix -abstract,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ABSTRACTS)
 $(LEVEL_ABSTRACTS): %-abstract:
@@ -116,11 +117,13 @@ mie-bump-sources:
 	  --odb $(call flow_results,mie)/6_final.odb --out signoff/koala_mie.power.toml
 
 # Hand-off views of every routed level under build/views: GDS, LEF, one
-# Liberty view per corner, netlist, SPEF and the constraints of both modes.
+# Liberty view per corner, netlist, SPEF and the constraints of both modes,
+# from the bank's and the top's ECO variants.
 .PHONY: views
 views: mie-abstract
 	@for level in $(FLOW_LEVELS); do \
-	  results=$$(echo "$(call flow_results,LEVEL)" | sed "s/LEVEL/$$level/g"); \
+	  variant=$$(case $$level in bank) echo $(BANK_VARIANT);; mie) echo $(MIE_VARIANT);; *) echo base;; esac); \
+	  results=build/flow/koala_$$level/results/asap7/koala_$$level/$$variant; \
 	  out=build/views/koala_$$level; \
 	  mkdir -p $$out; \
 	  for file in 6_final.gds 6_final.v 6_final.spef koala_$$level.lef koala_$${level}_slow.lib \

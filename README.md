@@ -12,24 +12,21 @@ clock from the top `koala_mie`, four instances of the bank partition
 
 <img src="runs/koala_mie_6_final.png" alt="Routed top level" width="260">
 
-The picture shows the routed top (flow run 42): two rows of banks, the band
+The picture shows the routed top (flow run 49): two rows of banks, the band
 of top logic between them with the MAC slab at its west end, and the east
-strip. `runs/koala_mie_5_1_grt.png` shows run 49's global route with the new
-power mesh.
+strip, with the clock wires and the supply straps up to M7.
 
 ## Status
 
-Every level has been taken to GDS and through a full `signoff` run, and the
-top has been taken a second time as far as its global route. `koala_mac`
-passes. `koala_bank` (flow run 50) passes every check but routing and IR
-drop, which stay open with two spacing markers at its tag SRAMs and 1.62% of
-drop on VSS. `koala_mie` failed its only full sign-off run (flow run 42) on
-timing, IR drop, slew and the RTL comparison, among others. Run 49 took the
-top again on the retimed RTL, the bank's run-44 views and new grid, clock and
-repair settings: it placed at -38.8 ps, within the specification's -56 ps,
-and routed globally without overflow, but its detailed route was killed for
-want of memory, so it has no routed database or sign-off run yet. The design
-is not signed off.
+Every level has been taken to GDS and through a full `signoff` run, the top
+on the RTL of this commit. `koala_mac` passes. `koala_bank` (flow run 50)
+passes every check but routing and IR drop, which stay open with two spacing
+markers at its tag SRAMs and 1.62% of drop on VSS. `koala_mie` (flow run 49)
+fails: its structure, crossings, equivalence, IR drop, routing, DRC, LVS and
+bench on the routed netlist pass, and setup (-292.4 ps), hold (-18.4 ps at
+FF), five slew pins, port-register skew, the RTL comparison, its size, the
+mutant bar and the levels check stay open in `signoff/pending`. The design is
+not signed off.
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
@@ -42,9 +39,9 @@ bank and 147.96 by 39.96 um for the MAC partition.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
-recorded with `--record` (the top's run 42, the bank's run 43 and the MAC's
-run 29); the sign-off runs of this pass are quoted in
-`runs/top_second_pass.rst`. The figures below come from the commits and runs
+recorded with `--record` (the top's run 49, the bank's run 43 and the MAC's
+run 29); the later sign-off runs are quoted in `runs/top_second_pass.rst`
+and `runs/top_third_pass.rst`. The figures below come from the commits and runs
 that each row names.
 
 | target | specification | measured | run |
@@ -59,10 +56,10 @@ that each row names.
 | design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them slack, electrical, mutants, DRC and LVS; routing (2 spacing markers at the tag SRAMs' pins) and IR (VSS 1.62%) open | `signoff run signoff/koala_bank.toml` on flow run 50 at commit 5f9991f |
-| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass, among them routing, DRC, LVS, the bench on the routed netlist and coverage; slack, electrical, clock slew, IR drop, the RTL and netlist comparisons and the levels check fail; mutants and size open. Run 49 has no routed database yet. | `signoff run signoff/koala_mie.toml` on flow run 42 (RTL of commit 34689f2) |
+| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup, `koala_mac` | met at SS | +52.1 ps | MAC sign-off run |
 | setup and hold, `koala_bank` | met at SS and FF | setup +12.4 ps at SS, hold +2.6 ps at FF (one cell swapped to RVT after the ECO) | bank sign-off run on flow run 50 |
-| setup and hold, `koala_mie` | met at SS and FF | setup -516.6 ps at SS, hold -45.7 ps at FF (run 42, open); -285.9 ps and +5.78 ps on run 49's global route | top sign-off run on flow run 42; flow run 49 |
+| setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
 | placed setup | WNS no worse than -56 ps at 3_5 | top -38.8 ps, bank -7.2 ps, MAC +73.4 ps | flow runs 49, 44 and 10 |
 | cells, top's own logic | about 12,000 (limit 36,000) | 46,203 synthesized (open) | flow run 49 |
 | cells, `koala_bank` | about 20,000 (limit 60,000 synthesized) | 47,107 synthesized | flow run 44 |
@@ -72,7 +69,7 @@ that each row names.
 | flat setup and hold, both corners | met | setup -516.6 ps (func, SS), hold -55.8 ps (func, FF); shift setup -1,094.5 ps from `scan_en` to the banks' clock gates (open) | `make flat-timing-*` on the same views |
 | hold buffers | at most 10% of cell area | MAC 4.16%, bank 3.09%, top 7.28% | `make hold-buffers-*` on flow runs 29, 35 and 42 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
-| static IR drop | 2% top, 1% partition | MAC passes; bank VDD passes, VSS 1.62% (open); top 5.29% VDD, 5.48% VSS inside `u_bank2` (open, run 42; the grid of run 49 is not yet measured) | sign-off runs on flow runs 29, 50 and 42 |
+| static IR drop | 2% top, 1% partition | top and MAC pass; bank VDD passes, VSS 1.62% (open) | sign-off runs on flow runs 49, 29 and 50 |
 | scan shift | every chain of every level | passes: top 9 chains (Verilator in 152 s, Icarus in about 90 minutes), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 42, 35 and 29 |
 | no unknown control output after reset | none | 0 unknown cycles on the netlist; the RTL cannot be compiled by Icarus (open) | `make control-x-netlist` on the same netlists |
 | Murphi models | no violation, no deadlock | 18 passed, 0 failed | `make model` |
@@ -80,14 +77,14 @@ that each row names.
 
 Open items stand in `signoff/pending`, `tests/review/misses`, `tb/misses`
 and the design-review and model findings marked open in
-`doc/design_review.rst`. The main ones are the top's detailed route and
-sign-off on the retimed RTL (run 49 stopped for want of memory), its setup
-after the tree (the writeback station's line gates, enabled from the banks'
-`victim_valid`), its size, the southern banks' clock pins (about 70 ps late),
-the review findings TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the
-review of this pass, and the `evict_stall` stall, the bank's IR drop at its tag SRAMs and two spacing markers at their
-pins, the mutant bar at the top, `make rtl`'s lint warnings, and DR-14,
-DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
+`doc/design_review.rst`. The main ones are the top's setup, from the banks'
+`victim_valid` into the writeback station's line gates and merge, and its
+hold into `u_mac`, its port-register skew, its size, the southern banks'
+clock pins (about 70 ps late), the flat clock targets, the review findings
+TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the second pass's review,
+the `evict_stall` stall, the bank's IR drop at its tag SRAMs and two spacing
+markers at their pins, the mutant bar at the top, `make rtl`'s lint
+warnings, and DR-14, DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
 
 ## Documents
 
