@@ -682,8 +682,8 @@ The findings were worked out by reasoning; none has been reproduced by a run.
      - Not a fault here: ``scan_out`` is listed under ``[[inserted]]`` and is
        not compared, and the AXI chain has its own ports (``scan_in[8]``,
        ``scan_out[8]``).
-     - equiv of the top's sign-off run (flow run 42 noted the outputs that
-       were not compared); not yet run on the new order
+     - equiv of the top's sign-off run on flow run 49, which passes with
+       the scan outputs not compared
    * - R3-2
      - A chain link from one partition's ``scan_out`` to the next
        partition's first flop is short and can miss hold at FF by up to the
@@ -691,7 +691,10 @@ The findings were worked out by reasoning; none has been reproduced by a run.
      - moderate
      - Open. Measure shift-mode hold flat at FF; add lockup latches or hold
        buffers on the links that miss.
-     - flat timing in shift mode (flow run 42's views); not yet run on run 49
+     - flat timing in shift mode at FF on flow runs 49, 50 and 29: the 40
+       worst hold paths are functional paths into ``u_mac`` and one into
+       ``u_bank3`` (-28.1 ps worst), and the chain links among them meet by
+       6.3 ps or more; the other links were not listed
    * - R3-3
      - Test control is not stated: clock-gate test enables, the AXI clock
        during shift, SRAM bypass, and ``test_mode`` timed through the reset
@@ -710,7 +713,9 @@ The findings were worked out by reasoning; none has been reproduced by a run.
      - Open. Compare the insertion delays of each partition's views per
        corner and the flat skew at FF; build the chains to match at both
        corners if they differ.
-     - flat clock latency at both corners; not yet run on run 49
+     - flat clock latency on flow run 49: ``u_bank3``'s flops start 65.9 ps
+       after ``u_bank0``'s at SS and 45.2 ps after them at FF, so the offsets
+       drift between the corners as described
    * - R3-5
      - A sink moved off its leaf after the tree arrives later by the chain's
        delay, which spends skew and hold margin against its former
@@ -719,7 +724,8 @@ The findings were worked out by reasoning; none has been reproduced by a run.
      - Open. Measure the moved sinks' arrivals flat; prefer a smaller sink
        cluster diameter for the tree if they stand out (15 pins moved in
        flow run 49, 14 of them AXI registers).
-     - flat clock latency; not yet run on run 49
+     - not measured: the flat run of flow run 49 reports groups, not the
+       moved sinks
    * - R3-6
      - The IR result rests on bumps every 40 um and a 16 um pad spreading the
        current over the straps, which a coarser bump map would not give; no
@@ -729,12 +735,13 @@ The findings were worked out by reasoning; none has been reproduced by a run.
        the pitch and pad that the analysis assumes, and the SoC's bump map
        must confirm them. A run with one source per bump and a current
        density check of the via stacks remain to be done.
-     - sign-off IR of the top (flow run 42, old grid); not yet run on run 49
+     - sign-off IR of the top on flow run 49 passes with sources on each
+       bump's pad; the bump map and the current density check remain
    * - R3-7
      - Only the banks' power is stated for the grid; the MAC partition and
        the top's own cells, and scan shift activity, are not analysed.
      - moderate
      - Partly open: sign-off's IR check takes every instance's power from the
-       workload (202.5 mW in all in flow run 42), but shift-mode IR is not
+       workload (202.2 mW in all in flow run 49), but shift-mode IR is not
        analysed.
-     - sign-off IR (flow run 42); shift mode not run
+     - sign-off IR on flow run 49, which passes; shift mode not run

@@ -79,3 +79,86 @@ Port-register skew fails at one fill-station line register, clocked at
 567.8 ps against a mean of 444.8 ps at the far end of the fill station's
 gated line tree (450 to 608 ps), and at six AXI registers. Hold misses by
 18.4 ps at the fast corner from ``u_axi_regs/key_hash`` into ``u_mac``.
+
+The project's own checks ran on the same sign-off views (``make -f
+scripts/own_checks.mk own-checks MIE_VARIANT=base``), with the bank's run 50
+and the MAC's run 29:
+
+==========================  ===================================================
+Check                       Result on flow runs 49, 50 and 29
+==========================  ===================================================
+flat timing, func, SS       setup -295.3 ps (TNS -147,661.7 ps), hold -0.2 ps
+flat timing, func, FF       setup +158.6 ps, hold -28.1 ps (TNS -4,628.6 ps)
+flat timing, shift, SS      setup -376.8 ps (TNS -5,015.8 ps), hold -0.2 ps
+flat timing, shift, FF      setup +1,076.2 ps, hold -28.1 ps
+clock insertion and skew    634.1 ps at ``u_bank3``'s data SRAM 2 and 183.5 ps
+                            of skew at SS, 440.8 ps and 164.3 ps at FF
+hold buffers                bank 4.34%, MAC 4.16%, top 7.55% of cell area
+SLVT share                  0% at every level
+scan shift                  bank 8 chains, MAC 8, top 9 (3,766 to 3,772 bits a
+                            core chain, 193 in the AXI chain), all pass
+four-state reset check      netlist passes; the RTL cannot be compiled by Icarus
+==========================  ===================================================
+
+Against run 42, flat setup improved from -516.6 ps, shift setup from
+-1,094.5 ps, insertion from 695.6 ps and skew from 252.7 ps, and flat hold
+at FF from -55.8 ps.
+
+Bank with its tag block moved (run 52)
+--------------------------------------
+
+Both of the bank's open items came from the tag SRAM block's geometry. The
+block's halo ran from 8.12 to 22.12 um, and pdngen ends the core's M5 straps
+51 nm outside a halo, so a rail within 74 nm of its edge gets no strap via.
+The ground rails at 8.10 and 22.14 um lay 20 nm outside it. The upper one was
+fed only every 21.6 um, and the clock buffers on it dropped 1.62% (the power
+rails, 0.29 um away, kept their vias, so VDD passed). The two M4 markers were
+fixed geometry: the tag rows abutted at 15.12 um, which left each upper
+SRAM's ``rd_out[0]`` pin 48 nm from the lower SRAM's obstruction, where the
+rules want 72 nm.
+
+The block now sits 8.136 um above the core's edge, with one M4 track between
+its rows, and ``koala_bank/pdn.tcl`` adds two M5 strap pairs in the tag
+channel, 2.7 um either side of the core's pair in its middle. An analysis
+outside sign-off, with sign-off's source model, read:
+
+============================================  ======  ======
+Database                                      VSS     VDD
+============================================  ======  ======
+run 44, after the tree                        1.54%   0.63%
+block moved only, after the tree              0.92%   0.62%
+block moved and channel straps, after the ECO 0.65%   0.61%
+============================================  ======  ======
+
+Run 52 took the bank from its floorplan to its ECO on the netlist of run 44.
+The router ended without violations in its seventh pass (run 44 kept two
+markers through 64 passes). The ECO resized 25 cells, added 246 hold buffers
+and routed clean in its fourth pass, and the threshold swap of ``eco_swap.tcl``
+was applied. The ECO's ``global_route -end_incremental`` stopped at first on
+an overflow of 2 on one M2 edge (GRT-0116), so it now allows congestion and
+leaves it to the detailed router.
+
+========================  ====================  ====================
+Stage                     Run 44 setup / hold   Run 52 setup / hold
+========================  ====================  ====================
+detailed placement        -7.15 / --            -16.44 / --
+after the tree            -1.98 / +7.23         -12.08 / +7.34
+global route              -2.08 / +6.94         -14.51 / +7.75
+routed                    -14.31 / -9.53        -27.41 / -6.43
+after the ECO             +11.8 (run 50)        +9.55
+========================  ====================  ====================
+
+``signoff run signoff/koala_bank.toml -j 4 --record`` on run 52 passed in 36
+minutes, and the pending rows of the bank's routing and IR were removed:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1475 s
+   PASS  routing      6 of 6 items passed, 1092 s
+   PASS  slack        36 of 36 items passed, 1002 s
+   PASS  mutants      2 of 2 items passed, 2162 s
+   SIGNOFF PASS koala_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup is +9.5 ps at SS and hold +5.3 ps at FF (run 50: +12.4 ps and
++2.6 ps), and the mutants are 26 of 30 (2 more proved equivalent) and 15 of
+20 in control logic. The top has not been signed off with this bank yet.

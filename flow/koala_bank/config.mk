@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export DIE_AREA = 0 0 142.56 156.06
 export CORE_AREA = 1.08 1.08 141.48 154.98
 export MACRO_PLACEMENT_TCL = $(KOALA_FLOW)/koala_bank/macros.tcl
-export PDN_TCL = $(KOALA_SCRIPTS)/pdn_partition.tcl
+export PDN_TCL = $(KOALA_FLOW)/koala_bank/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
 # about 1,300 pins share the south edge, one on every M5 track

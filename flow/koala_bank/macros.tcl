@@ -56,11 +56,24 @@ if {[llength $tags] != 4} {
 set tag_width [width_of [lindex $tags 0]]
 set tag_height [height_of [lindex $tags 0]]
 set tag_channel 10.0
-set tag_row 8.0
 set columns [list [expr {$middle - $tag_channel / 2 - $tag_width}] [expr {$middle + $tag_channel / 2}]]
+
+# Keep the ground rails next to the block clear of the halo's edges. pdngen
+# ends the core's straps 51 nm outside the halo, so a rail closer than 74 nm
+# to an edge gets no strap via over the block. At 8.0 um the ground rails at
+# 8.10 and 22.14 um lay 20 nm outside it, the upper one was fed only at
+# 21.6 um intervals, and the clock buffers on it dropped 1.62% (flow run 50).
+# At 8.136 um the nearest rails are 116 and 146 nm out, and the rail at
+# 22.14 um falls inside the halo.
+set tag_row 8.136
+
+# Leave one M4 track between the rows. Abutted, the upper SRAM's rd_out[0]
+# pin lies 48 nm from the lower SRAM's M4 obstruction, which as a wide shape
+# needs 72 nm, and the router kept that marker in both pairs (flow run 44).
+set tag_gap 0.048
 foreach inst $tags index {0 1 2 3} {
   set x [lindex $columns [expr {$index % 2}]]
-  set y [expr {$bottom + $tag_row + ($index / 2) * $tag_height}]
+  set y [expr {$bottom + $tag_row + ($index / 2) * ($tag_height + $tag_gap)}]
   set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }

@@ -32,6 +32,13 @@ if {[env_var_equals KOALA_ECO_DESIGN 1]} {
   repair_design -verbose
 }
 
+# Keep the registers where the level asks for it. At the top, a resized scan
+# flop rerouted the whole scan enable net, and the router then found a scan
+# enable pin without an access point (DRT-1231, flow run 51).
+if {[env_var_equals KOALA_ECO_KEEP_REGISTERS 1]} {
+  set_dont_touch [all_registers]
+}
+
 # Bound the setup work on a level with many failing endpoints.
 set setup_limits {}
 if {[env_var_exists_and_non_empty KOALA_ECO_SETUP_ITERATIONS]} {
@@ -44,6 +51,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buff
 # old wire is removed below because the new buffer's input sits on it. After
 # routing, the bank's write data into a data SRAM missed hold by 9.7 ps at the
 # fast corner (flow run 44).
+if {[env_var_equals KOALA_ECO_KEEP_REGISTERS 1]} {
+  unset_dont_touch [all_registers]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set unchanged {}
@@ -79,14 +89,10 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 971 "Removed the wires of [dict size $touched] nets around changed cells."
 
-# Let a level whose full global route was allowed congestion leave the rest
-# to the detailed router here too. After the top's setup sizing, the rerouted
-# nets overflowed the band (GRT-0116, flow run 51).
-set congestion {}
-if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0} {
-  lappend congestion -allow_congestion
-}
-global_route -end_incremental {*}$congestion
+# Leave the few overflows of the rerouted nets to the detailed router. The
+# top's band and one M2 edge of the bank overflowed here (GRT-0116, flow runs
+# 51 and 52).
+global_route -end_incremental -allow_congestion
 
 # Route what changed, then fill and connect supplies again. Two spacing
 # markers at the tag SRAMs' pins stay from the full route whatever the number

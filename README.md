@@ -19,13 +19,14 @@ strip, with the clock wires and the supply straps up to M7.
 ## Status
 
 Every level has been taken to GDS and through a full `signoff` run, the top
-on the RTL of this commit. `koala_mac` passes. `koala_bank` (flow run 50)
-passes every check but routing and IR drop, which stay open with two spacing
-markers at its tag SRAMs and 1.62% of drop on VSS. `koala_mie` (flow run 49)
+on the RTL of this commit. `koala_mac` passes. `koala_bank` passes on flow run 52,
+whose tag SRAM block was moved to clear its spacing markers and its ground
+rails' missing vias. `koala_mie` (flow run 49)
 fails: its structure, crossings, equivalence, IR drop, routing, DRC, LVS and
 bench on the routed netlist pass, and setup (-292.4 ps), hold (-18.4 ps at
 FF), five slew pins, port-register skew, the RTL comparison, its size, the
-mutant bar and the levels check stay open in `signoff/pending`. The design is
+mutant bar and the levels check stay open in `signoff/pending`. The top's
+sign-off read the bank of run 50, before that fix. The design is
 not signed off.
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
@@ -39,7 +40,7 @@ bank and 147.96 by 39.96 um for the MAC partition.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
-recorded with `--record` (the top's run 49, the bank's run 43 and the MAC's
+recorded with `--record` (the top's run 49, the bank's run 52 and the MAC's
 run 29); the later sign-off runs are quoted in `runs/top_second_pass.rst`
 and `runs/top_third_pass.rst`. The figures below come from the commits and runs
 that each row names.
@@ -48,30 +49,30 @@ that each row names.
 |---|---|---|---|
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
-| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 42 | `make bench` at commit 5f9991f; the top's sign-off of run 42 |
+| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit 5f9991f; the top's sign-off of run 49 |
 | bench under more seeds | every run passes | `miss` and `evict` pass with seeds 2 to 12; `evict_stall` with seed 5 stalls (open, `tb/misses`) | `make seeds` at commit 5f9991f |
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
-| mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 50 at commit 5f9991f |
+| mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
 | design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
-| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, among them slack, electrical, mutants, DRC and LVS; routing (2 spacing markers at the tag SRAMs' pins) and IR (VSS 1.62%) open | `signoff run signoff/koala_bank.toml` on flow run 50 at commit 5f9991f |
+| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_bank.toml` on flow run 52 (`runs/top_third_pass.rst`) |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup, `koala_mac` | met at SS | +52.1 ps | MAC sign-off run |
-| setup and hold, `koala_bank` | met at SS and FF | setup +12.4 ps at SS, hold +2.6 ps at FF (one cell swapped to RVT after the ECO) | bank sign-off run on flow run 50 |
+| setup and hold, `koala_bank` | met at SS and FF | setup +9.5 ps at SS, hold +5.3 ps at FF | bank sign-off run on flow run 52 |
 | setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
 | placed setup | WNS no worse than -56 ps at 3_5 | top -38.8 ps, bank -7.2 ps, MAC +73.4 ps | flow runs 49, 44 and 10 |
 | cells, top's own logic | about 12,000 (limit 36,000) | 46,203 synthesized (open) | flow run 49 |
 | cells, `koala_bank` | about 20,000 (limit 60,000 synthesized) | 47,107 synthesized | flow run 44 |
 | cells, `koala_mac` | about 20,000 (limit 60,000) | 20,397 synthesized | MAC sign-off run |
-| core-clock insertion delay | at most 595 ps, flat | 695.6 ps at `u_bank3` at SS (open); run 49's tree hangs the southern banks' pins 65 and 72 ps late, the northern ones within 6 ps | `make clock-latency` on the sign-off views of flow runs 29, 35 and 42; flow run 49 |
-| core-clock skew | at most 100 ps, flat | 252.7 ps at SS, 191.3 ps at FF (open) | same flat run |
-| flat setup and hold, both corners | met | setup -516.6 ps (func, SS), hold -55.8 ps (func, FF); shift setup -1,094.5 ps from `scan_en` to the banks' clock gates (open) | `make flat-timing-*` on the same views |
-| hold buffers | at most 10% of cell area | MAC 4.16%, bank 3.09%, top 7.28% | `make hold-buffers-*` on flow runs 29, 35 and 42 |
+| core-clock insertion delay | at most 595 ps, flat | 634.1 ps at `u_bank3`'s data SRAM 2 at SS (open); run 49's tree hangs the southern banks' pins 65 and 72 ps late, the northern ones within 6 ps | `make clock-latency` on the sign-off views of flow runs 49, 50 and 29 |
+| core-clock skew | at most 100 ps, flat | 183.5 ps at SS, 164.3 ps at FF (open) | same flat run |
+| flat setup and hold, both corners | met | setup -295.3 ps (func, SS), hold -28.1 ps (func and shift, FF); shift setup -376.8 ps at SS (open) | `make flat-timing-*` on the same views |
+| hold buffers | at most 10% of cell area | MAC 4.16%, bank 4.34%, top 7.55% | `make hold-buffers-*` on flow runs 29, 50 and 49 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
-| static IR drop | 2% top, 1% partition | top and MAC pass; bank VDD passes, VSS 1.62% (open) | sign-off runs on flow runs 49, 29 and 50 |
-| scan shift | every chain of every level | passes: top 9 chains (Verilator in 152 s, Icarus in about 90 minutes), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 42, 35 and 29 |
-| no unknown control output after reset | none | 0 unknown cycles on the netlist; the RTL cannot be compiled by Icarus (open) | `make control-x-netlist` on the same netlists |
+| static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
+| scan shift | every chain of every level | passes: top 9 chains (Verilator), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 49, 50 and 29 |
+| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the netlist; the RTL cannot be compiled by Icarus (open) | `make control-x-netlist` on the same netlists |
 | Murphi models | no violation, no deadlock | 18 passed, 0 failed | `make model` |
 | reference model | | 56 passed | `make model-test` |
 
@@ -82,8 +83,8 @@ and the design-review and model findings marked open in
 hold into `u_mac`, its port-register skew, its size, the southern banks'
 clock pins (about 70 ps late), the flat clock targets, the review findings
 TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the second pass's review,
-the `evict_stall` stall, the bank's IR drop at its tag SRAMs and two spacing
-markers at their pins, the mutant bar at the top, `make rtl`'s lint
+the `evict_stall` stall, the top's sign-off with the bank of run 52, the
+mutant bar at the top, `make rtl`'s lint
 warnings, and DR-14, DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
 
 ## Documents
