@@ -51,8 +51,15 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buff
 # old wire is removed below because the new buffer's input sits on it. After
 # routing, the bank's write data into a data SRAM missed hold by 9.7 ps at the
 # fast corner (flow run 44).
+# Keep the scan enable nets whole where the level asks for it. The router
+# twice found a scan enable pin without an access point (DRT-1231, flow run
+# 51) once the ECO had rerouted that net.
 if {[env_var_equals KOALA_ECO_KEEP_REGISTERS 1]} {
   unset_dont_touch [all_registers]
+  set scan_nets [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */SE]]
+  if {[llength $scan_nets] > 0} {
+    set_dont_touch $scan_nets
+  }
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
