@@ -62,6 +62,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 48   koala_mie   3_5        -147.1    -11,581     --         --        --   --     46,203  24 min  seq_timing.rst
 49   koala_mie   6_final    -291.9    -141,821    -23.87     0         0    --     46,203  229 min top_third_pass.rst
 50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min  top_second_pass.rst
+51   koala_mie   eco        -10.6     -19         -12.4      --        --   --     --      --      top_third_pass.rst
 52   koala_bank  6_final    +9.55     0           -1.41      --        0    56%    --      95 min  top_third_pass.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
@@ -105,7 +106,9 @@ on the retimed RTL; it placed at -38.8 ps (TNS -893 ps) and read -285.9 ps
 on the global route's parasitics. Its first detailed route was killed for want
 of memory in the fourth pass, and the second, from the saved global route,
 ended without violations; its row gives the flow's final report, with hold at
-the fast corner. Run 52 is the bank with its tag block moved and the tag
+the fast corner. Run 51 is the timing ECO of run 49 (variant eco); its row gives the ECO's own
+analysis after setup sizing and hold repair with the bank views of run 50, and
+its detailed route has not finished. Run 52 is the bank with its tag block moved and the tag
 channel's straps, from its floorplan on the netlist of run 44 to its timing
 ECO and threshold swap; its row gives the final report after the ECO, whose
 hold figure sign-off reads as +5.3 ps at the fast corner.

@@ -162,3 +162,49 @@ minutes, and the pending rows of the bank's routing and IR were removed:
 Setup is +9.5 ps at SS and hold +5.3 ps at FF (run 50: +12.4 ps and
 +2.6 ps), and the mutants are 26 of 30 (2 more proved equivalent) and 15 of
 20 in control logic. The top has not been signed off with this bank yet.
+
+Timing ECO of the top (run 51)
+------------------------------
+
+The flow repaired only hold after the top's tree and global route, since
+setup repair had once run thousands of iterations without moving the worst
+slack. On the routed database with its extracted wires, ``eco_timing.tcl``
+(``make -f flow/flow.mk mie-eco``) sized for setup with buffering left out,
+and the worst slack fell to -10.6 ps in its own analysis:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1630 endpoints with setup violations.
+       0* |  0 |   0 | 0 | 0 |  0 | +0.0% | -292.355 | -16311.7 | -142305.6 | 1630 | u_writeback_station/g_victim\[1\].u_upper_gate/u_icg/ENA
+    final |  0 | 473 | 0 | 0 | 26 | +0.0% |  -10.574 | -14127.8 |     -19.4 |    2 | u_writeback_station/g_victim\[0\].u_lower_gate/u_icg/ENA
+   [INFO RSZ-0051] Resized 473 instances: 165 up, 0 up match, 0 down, 308 VT
+
+Most of the gain came from threshold swaps to LVT on the paths from the
+banks' ``victim_valid``. Hold repair then took the fast corner's TNS from
+-3,449.6 ps to -22.9 ps with 18 buffers, and left one endpoint,
+``u_bank3/line_data[323]``, at -12.4 ps.
+
+The detailed route of the ECO did not finish. The attempts were:
+
+=======  ==============================================================  ===================================================
+Attempt  Change                                                          Outcome
+=======  ==============================================================  ===================================================
+1        the ECO as written                                              ``global_route -end_incremental`` stopped on the
+                                                                         rerouted nets' overflow (GRT-0116)
+2        congestion allowed at the end of the incremental route          stopped by the memory guard at 1.47 GB free,
+                                                                         beside the top's and the bank's runs
+3        the same, alone at 12 threads                                   6,756 violations after the first pass, 776 after
+                                                                         the second, then DRT-1231 on
+                                                                         ``u_axi_regs/r_valid_q/SE``
+4        registers kept during setup sizing (483 cells, -10.6 ps)        hold repair stopped (RSZ-3009) with the
+                                                                         registers still kept
+5        registers released before hold repair                           6,666 and 784 violations, then DRT-1231 on the
+                                                                         same pin
+6        scan enable nets kept during hold repair, with the bank views   setup -31.6 ps after 611 cells were sized, hold
+         of run 52                                                       met with 740 buffers (+7.8 ps against the 8 ps
+                                                                         margin); detailed route running at the time of
+                                                                         this record
+=======  ==============================================================  ===================================================
+
+The pin is a scan enable input, so the router reached it only because the
+ECO had rerouted that net.

@@ -19,15 +19,20 @@ strip, with the clock wires and the supply straps up to M7.
 ## Status
 
 Every level has been taken to GDS and through a full `signoff` run, the top
-on the RTL of this commit. `koala_mac` passes. `koala_bank` passes on flow run 52,
-whose tag SRAM block was moved to clear its spacing markers and its ground
-rails' missing vias. `koala_mie` (flow run 49)
-fails: its structure, crossings, equivalence, IR drop, routing, DRC, LVS and
-bench on the routed netlist pass, and setup (-292.4 ps), hold (-18.4 ps at
-FF), five slew pins, port-register skew, the RTL comparison, its size, the
-mutant bar and the levels check stay open in `signoff/pending`. The top's
-sign-off read the bank of run 50, before that fix. The design is
-not signed off.
+on the RTL of this commit. `koala_mac` passes (flow run 29). `koala_bank`
+passes on flow run 52, whose tag SRAM block was moved to clear its spacing
+markers and its ground rails' missing vias. `koala_mie` fails on flow run 49:
+its structure, crossings, equivalence, IR drop, routing, DRC, LVS and bench
+on the routed netlist pass, and setup (-292.4 ps), hold (-18.4 ps at FF),
+five slew pins, port-register skew, the RTL comparison, its size, the mutant
+bar and the levels check stay open in `signoff/pending`. That sign-off read
+the bank of run 50, before its fix. The design is not signed off.
+
+A timing ECO of the routed top (flow run 51) sized and swapped thresholds on
+483 cells and took setup from -292.4 ps to -10.6 ps in its own analysis
+(-31.6 ps on 611 cells with the bank views of run 52), but its detailed route
+stopped twice on a scan enable pin without an access point
+(`runs/top_third_pass.rst`), so it has no routed database or sign-off yet.
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
