@@ -108,7 +108,7 @@ of memory in the fourth pass, and the second, from the saved global route,
 ended without violations; its row gives the flow's final report, with hold at
 the fast corner. Run 51 is the timing ECO of run 49 (variant eco); its row gives the ECO's own
 analysis after setup sizing and hold repair with the bank views of run 50, and
-its detailed route has not finished. Run 52 is the bank with its tag block moved and the tag
+its detailed route stopped on DRT-1231 in every attempt. Run 52 is the bank with its tag block moved and the tag
 channel's straps, from its floorplan on the netlist of run 44 to its timing
 ECO and threshold swap; its row gives the final report after the ECO, whose
 hold figure sign-off reads as +5.3 ps at the fast corner.

@@ -202,9 +202,16 @@ Attempt  Change                                                          Outcome
                                                                          same pin
 6        scan enable nets kept during hold repair, with the bank views   setup -31.6 ps after 611 cells were sized, hold
          of run 52                                                       met with 740 buffers (+7.8 ps against the 8 ps
-                                                                         margin); detailed route running at the time of
-                                                                         this record
+                                                                         margin); 7,488 and 856 violations, then
+                                                                         DRT-1231 on the same pin
 =======  ==============================================================  ===================================================
 
-The pin is a scan enable input, so the router reached it only because the
-ECO had rerouted that net.
+The pin is a scan enable input. Keeping the scan enable nets out of hold
+repair did not help, so the router does not reach it through a rerouted
+scan enable net but through the second pass's rip-up of the region around
+it, where the ECO's moved or new cells presumably leave the pin no access.
+The ECO writes no database when its route stops, so the neighbours of
+``u_axi_regs/r_valid_q`` after the ECO have not been inspected. The next
+attempt should either keep the cells around that flop in place or destroy
+and reroute the wires of every net in the region, as the detailed router's
+error leaves it.

@@ -31,7 +31,7 @@ the bank of run 50, before its fix. The design is not signed off.
 A timing ECO of the routed top (flow run 51) sized and swapped thresholds on
 483 cells and took setup from -292.4 ps to -10.6 ps in its own analysis
 (-31.6 ps on 611 cells with the bank views of run 52), but its detailed route
-stopped twice on a scan enable pin without an access point
+stopped three times on a scan enable pin without an access point
 (`runs/top_third_pass.rst`), so it has no routed database or sign-off yet.
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
