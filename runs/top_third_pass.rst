@@ -214,4 +214,5 @@ The ECO writes no database when its route stops, so the neighbours of
 ``u_axi_regs/r_valid_q`` after the ECO have not been inspected. The next
 attempt should either keep the cells around that flop in place or destroy
 and reroute the wires of every net in the region, as the detailed router's
-error leaves it.
+error leaves it. Neither kept registers nor kept scan enable nets helped, so
+both were taken out of ``eco_timing.tcl`` again.

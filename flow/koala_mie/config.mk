@@ -72,10 +72,9 @@ export CAP_MARGIN = 15
 # timing ECO on the routed database (make -f flow/flow.mk mie-eco)
 # Five buffers still broke the slew limit by up to 18 ps after routing, and
 # 1,544 endpoints missed setup (flow run 49). The ECO repairs slew and load,
-# bounds the setup sizing and leaves the registers as they are.
+# and bounds the setup sizing.
 export KOALA_ECO_DESIGN = 1
 export KOALA_ECO_SETUP_ITERATIONS = 3000
-export KOALA_ECO_KEEP_REGISTERS = 1
 
 # global routing
 # A line bus bit that feeds both west banks and the MAC runs straight across

@@ -32,13 +32,6 @@ if {[env_var_equals KOALA_ECO_DESIGN 1]} {
   repair_design -verbose
 }
 
-# Keep the registers where the level asks for it. At the top, a resized scan
-# flop rerouted the whole scan enable net, and the router then found a scan
-# enable pin without an access point (DRT-1231, flow run 51).
-if {[env_var_equals KOALA_ECO_KEEP_REGISTERS 1]} {
-  set_dont_touch [all_registers]
-}
-
 # Bound the setup work on a level with many failing endpoints.
 set setup_limits {}
 if {[env_var_exists_and_non_empty KOALA_ECO_SETUP_ITERATIONS]} {
@@ -51,16 +44,6 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering -skip_buff
 # old wire is removed below because the new buffer's input sits on it. After
 # routing, the bank's write data into a data SRAM missed hold by 9.7 ps at the
 # fast corner (flow run 44).
-# Keep the scan enable nets whole where the level asks for it. The router
-# twice found a scan enable pin without an access point (DRT-1231, flow run
-# 51) once the ECO had rerouted that net.
-if {[env_var_equals KOALA_ECO_KEEP_REGISTERS 1]} {
-  unset_dont_touch [all_registers]
-  set scan_nets [get_nets -quiet -of_objects [get_pins -quiet -hierarchical */SE]]
-  if {[llength $scan_nets] > 0} {
-    set_dont_touch $scan_nets
-  }
-}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set unchanged {}
