@@ -207,12 +207,16 @@ Attempt  Change                                                          Outcome
 =======  ==============================================================  ===================================================
 
 The pin is a scan enable input. Keeping the scan enable nets out of hold
-repair did not help, so the router does not reach it through a rerouted
-scan enable net but through the second pass's rip-up of the region around
-it, where the ECO's moved or new cells presumably leave the pin no access.
-The ECO writes no database when its route stops, so the neighbours of
-``u_axi_regs/r_valid_q`` after the ECO have not been inspected. The next
-attempt should either keep the cells around that flop in place or destroy
-and reroute the wires of every net in the region, as the detailed router's
-error leaves it. Neither kept registers nor kept scan enable nets helped, so
-both were taken out of ``eco_timing.tcl`` again.
+repair did not help, so the router reaches it in the second pass's rip-up of
+the region around it rather than through a rerouted scan enable net. A copy
+of the ECO that stopped before the detailed route and wrote its database
+(outside the flow) showed no moved or new cell beside
+``u_axi_regs/r_valid_q`` (171.50, 244.08 um): the nearest changes are
+``place21879``, resized from BUFx5 to BUFx6f four rows below, and the hold
+buffer ``hold35918`` 2.2 um below and 3.3 um to the west, and the other
+differences are fillers, which the ECO removes. The pin therefore loses its
+access to the wires that the first passes of the ECO's route left around it,
+not to a cell. Destroying the wires of the nets around that pin before the
+route, as the known trap of an ECO's route on a routed block suggests, is
+left for the next attempt. Neither kept registers nor kept scan enable nets
+helped, so both were taken out of ``eco_timing.tcl`` again.
