@@ -128,6 +128,6 @@ describes.
 | `make views` | collects the hand-off views of every routed level under `build/views` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
-| `make ci` | the CI checks (38 minutes at commit 20ef610, which passes, beside a top ECO run); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks (32 minutes at commit 37f2c21, which passes); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
