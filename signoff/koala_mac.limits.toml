@@ -27,3 +27,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.033]
+
+# outline at RTL freeze from 52% utilization, 147.96 x 39.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 5913

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the top's own estimate of 12,000 cells
-cells = 24000
+# twice the top's own planned size, corrected at RTL freeze from 12,000 to
+# 46,000 cells: the sequencer's node table and about 3,000 bits of line storage
+cells = 92000
 
 # top share of the 3% static drop, partitions take the other 1%
 [limits]
@@ -106,3 +107,8 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 11
+
+# outline at RTL freeze, 347.44 x 454.41 um
+[[goal]]
+figure = "die_area_um2"
+max = 157881
