@@ -194,12 +194,17 @@ East edge:
      - in
      - 1
      - ``clk``
-     - one read return, in fetch order, uses one read-return credit
+     - one read return
    * - ``fill_data``
      - in
      - 512
      - ``clk``
      - returned line
+   * - ``fill_reencrypt``
+     - in
+     - 1
+     - ``clk``
+     - 1 for a re-encryption return, 0 for the return of a fetch
    * - ``fill_credit``
      - out
      - 1
@@ -209,17 +214,32 @@ East edge:
      - out
      - 1
      - ``clk``
-     - one line writeback, uses one writeback credit
+     - one line writeback or hand-off, uses one writeback credit
    * - ``wb_addr``
      - out
      - 33
      - ``clk``
-     - line address of the writeback
+     - line address of the writeback or hand-off
    * - ``wb_data``
      - out
      - 512
      - ``clk``
-     - line to write
+     - line to write, or line to re-encrypt
+   * - ``wb_reencrypt``
+     - out
+     - 1
+     - ``clk``
+     - 1 for a hand-off, which the memory side must not write
+   * - ``wb_old_counter``
+     - out
+     - 64
+     - ``clk``
+     - hand-off only: counter under which ``wb_data`` is encrypted
+   * - ``wb_new_counter``
+     - out
+     - 64
+     - ``clk``
+     - hand-off only: counter under which the line is to be encrypted
    * - ``wb_credit``
      - in
      - 1
@@ -315,9 +335,9 @@ requests can meet on one address or resource.
        ``REPACK_WIDTH`` cycles) and then complete in acceptance order.
    * - Requests to a leaf that overflowed
      - The overflowing update completes at once with ``{major + 1, 1}``.
-       Requests to the leaf that are accepted after it wait until every other
-       line of the leaf has been re-MACed under its new counter, and then
-       complete in acceptance order.
+       Requests to the leaf that are accepted after it wait until the
+       leaf overflow exchange has ended, and then complete in acceptance
+       order.
    * - Requests below a node of level 1 or above that overflowed
      - A leaf that is in the node cache goes on hitting. A walk that needs the
        overflowed node's counter waits until its re-MAC ends. The order
@@ -366,10 +386,14 @@ edge of ``clk`` after the accepting edge.
    * - Format transition
      - 128 / ``REPACK_WIDTH`` cycles
      - the node is blocked while the repack runs, 8 cycles at a width of 16
-   * - Overflow re-MAC
+   * - Node overflow
      - about 18 cycles a child
-     - a child that must be fetched takes two MAC passes, and 127 children
-       take about 2,300 cycles
+     - a node of level 1 or above, whose children that must be fetched take
+       two MAC passes, so 127 of them take about 2,300 cycles
+   * - Leaf overflow
+     - about (45 + R) / 2 cycles a child
+     - R is the channel's return latency of a hand-off, and the fill buffers
+       set the pace, as *Leaf overflow exchange* derives
    * - ``INIT``
      - about 9 cycles a node
      - one MAC pass for each node of levels 0 to 3
@@ -379,10 +403,12 @@ itself a pass through the banks and can miss in turn. Then come the memory
 latency of the fetch, one MAC pass of the returned line, its install, and a
 replay of the queued requests through the banks. The engine issues the fetches
 for all missing levels of a walk at once, but holds 4 fetch credits and 2 fill
-buffers after reset, and checks one line every 9 cycles. An overflowed node's
-children cost different amounts. A cached child is only marked dirty, a child
-in the writeback station takes one MAC pass, and any other child is fetched,
-checked under its old counter, MACed under its new one and written back.
+buffers after reset, and checks one line every 9 cycles. The children of an
+overflowed node of level 1 or above cost different amounts. A cached child is
+only marked dirty, a child in the writeback station takes one MAC pass, and
+any other child is fetched, checked under its old counter, MACed under its new
+one and written back. The children of a leaf go through the exchange with the
+channel that *Leaf overflow exchange* gives.
 
 ``INIT`` writes all nodes of levels 0 to 3. The number of nodes follows from
 the region size as the specification's tree addressing gives it.
@@ -403,7 +429,9 @@ The engine reads and writes 512-bit lines in the node format of the
 specification, with the MAC in bits [63:0]. It fetches a node that a request
 or its own walk needs, once the node's parent counter is known. During the
 overflow of a node it fetches each child that is neither cached nor in its
-writeback station. For a leaf these children are protected lines. It writes
+writeback station. For a leaf these children are the protected lines whose
+counter is not 0, which it hands to the channel for re-encryption before it
+writes them back. It writes
 back the nodes of levels 0 to 3 during ``INIT``, dirty victims under their
 parent's new counter, and re-MACed children during an overflow. A fetch of an
 address that is still in the writeback station is answered from the station
@@ -434,27 +462,203 @@ each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and
    * - writeback
      - ``wb_credit``, to the engine
      - the engine holds 4
-     - ``wb_valid`` uses one, ``wb_credit`` returns one
+     - ``wb_valid`` uses one, for a writeback or a hand-off, and
+       ``wb_credit`` returns one
    * - read return
      - ``fill_credit``, to the memory side
      - the memory side holds none, and the engine then grants 2, one for
        each fill buffer
-     - ``fill_valid`` uses one, and the engine grants one more each time it
-       frees a fill buffer
+     - ``fill_valid`` with ``fill_reencrypt`` at 0 uses one, and the engine
+       grants one more each time it frees a fill buffer
+   * - re-encryption return
+     - none
+     - no hand-off is outstanding
+     - each hand-off that the memory side takes entitles it to exactly one
+       ``fill_valid`` with ``fill_reencrypt`` at 1
 
 The engine sends a fetch or a writeback only while it holds a credit for it,
 at most one of each a cycle. The memory side can return credits late, hold
 read-return credits, and send read returns back to back while it holds
 credits. It must keep these rules:
 
-* Send ``fill_valid`` only while it holds a read-return credit.
-* Return lines in the order of their fetches, because a read return carries
-  no address or tag.
+* Send ``fill_valid`` with ``fill_reencrypt`` at 0 only while it holds a
+  read-return credit.
+* Return fetched lines in the order of their fetches, because a read return
+  carries no address.
 * Return a fetch or writeback credit only for a transfer that it has taken.
 * Answer a fetch that follows a writeback of the same address with the
   written line.
 * Complete every channel write of a protected line whose counter the engine
   has returned before it serves a later fetch of that line by the engine.
+
+The rules of the re-encryption exchange follow in the next section.
+
+Leaf overflow exchange
+~~~~~~~~~~~~~~~~~~~~~~
+
+A leaf overflow gives every other line of the leaf the counter
+``{major + 1, 0}``. The channel has encrypted those lines under their old
+counters, so the engine has the channel re-encrypt each of them under its new
+counter before it writes the line back with a new MAC. The exchange uses the
+fetch, read-return and writeback ports and four signals of its own:
+``wb_reencrypt``, ``wb_old_counter``, ``wb_new_counter`` and
+``fill_reencrypt``. An overflow of a node of level 1 or above changes no
+encrypted data and uses no hand-off. Note that the RTL does not follow this
+section yet. It writes each checked child back with a new MAC over the line as
+fetched (design review, finding DR-22).
+
+The engine takes the children of the leaf in slot order. It leaves out the
+line whose update overflowed the leaf, because the channel writes that line
+under ``{major + 1, 1}``. It also leaves out every line whose old counter is
+0, because every write of the channel follows an update, so such a line has
+never been written since ``INIT``. Each other child goes through these
+messages in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - Step
+     - Port
+     - Content
+     - Credit
+   * - fetch
+     - ``fetch_*``
+     - the child's line address
+     - one fetch credit
+   * - fetch return
+     - ``fill_*``, ``fill_reencrypt`` 0
+     - the line as stored, checked by the engine under the old counter
+       ``{major, minor}``
+     - one read-return credit
+   * - hand-off
+     - ``wb_*``, ``wb_reencrypt`` 1
+     - ``wb_addr`` the child's address, ``wb_data`` the line as fetched,
+       ``wb_old_counter`` ``{major, minor}``, ``wb_new_counter``
+       ``{major + 1, 0}``
+     - one writeback credit
+   * - re-encryption return
+     - ``fill_*``, ``fill_reencrypt`` 1
+     - bits [511:64] of the hand-off decrypted under the old counter and
+       encrypted under the new one, bits [63:0] unused
+     - none, one return per hand-off
+   * - writeback
+     - ``wb_*``, ``wb_reencrypt`` 0
+     - bits [511:64] of the return, with its MAC under the new counter in
+       bits [63:0]
+     - one writeback credit
+
+The engine sends the hand-off only after the fetched line has passed its
+check, and computes the new MAC over the returned line, which it trusts
+because the channel is on chip. A channel that does not encrypt returns bits
+[511:64] unchanged. A child holds one fill buffer from its fetch return to its
+writeback, and the buffer waits for the re-encryption return while the hand-off
+is at the channel. At most two children are therefore in the exchange at once,
+and at most two hand-offs are outstanding. Up to four fetches of later children
+can be outstanding beside them, as the fetch credits allow. Hand-offs and
+writebacks share the four writeback credits with victims and with each other,
+and walks share the fetch queue and the fill buffers with the exchange, in
+fetch order. Once the writeback of the last child has been sent, the leaf is
+released and the requests that waited for it complete.
+
+A child that fails its check under the old counter is neither handed off nor
+written back, and the exchange goes on with the next child. Its stored MAC then
+fails under the new counter as well, so every later read of the line fails
+until the channel writes it again. This is how a line that was tampered with
+ends, and also a line that the channel never wrote but whose leaf has
+overflowed before.
+
+The channel must keep these rules for the exchange:
+
+* Never write a hand-off to memory, and never answer a fetch with one.
+* Answer every hand-off that it takes with exactly one re-encryption return,
+  in the order of the hand-offs. The order of re-encryption returns against
+  fetch returns is free.
+* Send a re-encryption return without waiting for a read-return credit, for
+  a fetch return or for a completion on ``ctr_*``. Requests to the leaf wait
+  for the exchange to end, and the engine keeps a fill buffer for each return.
+* Apply every engine writeback of a protected line before any channel write
+  of that line whose counter arrived after the writeback was sent.
+* Decrypt and check a channel read of a protected line on the line as it
+  stood when its counter arrived on ``ctr_*``. A read is open from the first
+  to the last of its verify request, its counter, its data request and its
+  data. When an engine writeback of the line on ``wb_*`` falls while the read
+  is open, the channel can keep this rule by doing the read again, verify
+  included.
+
+This table gives the outcome where the exchange meets other traffic on one
+line or resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - What meets the exchange
+     - Outcome
+   * - A channel write of a child whose counter the engine returned before the
+       overflowing update
+     - The memory side completes it before it serves the exchange's fetch of
+       the line, so the exchange checks and re-encrypts the written line.
+   * - A channel update of a child accepted after the overflowing update
+     - It waits until the leaf is released and then returns
+       ``{major + 1, 1}`` or higher. The channel's write under that counter
+       is applied after the exchange's writeback of the line.
+   * - A channel write of the line whose update overflowed the leaf
+     - The exchange leaves that line out, and the order between the write and
+       the exchange is free.
+   * - A channel read of a child
+     - A verify accepted after the overflowing update waits until the leaf is
+       released and returns ``{major + 1, 0}``. A read that is open when the
+       exchange's writeback of the line is sent is done again, as the last
+       rule above gives it.
+   * - A child that fails its check, or whose old counter is 0
+     - The line is not rewritten, and the exchange goes on.
+   * - Walks and victims of other nodes
+     - They go on during the exchange and share the fetch queue, the fill
+       buffers and the writeback port with it. Their order against the
+       exchange's messages is free, and they lengthen it.
+   * - An overflow of another node
+     - It waits until this leaf is released, as *Ordering* gives it.
+   * - A core reset
+     - Everything in flight ends, and the channel, which shares ``rst_n``,
+       drops the hand-offs that it holds and sends no re-encryption return
+       after the reset. While ``rst_n`` is asserted the channel sees no
+       transfer from the engine, and after it no hand-off is outstanding.
+       Memory can hold some children under their new counters and others
+       under their old ones, but the reset ends the protected contents, so
+       this state is never used.
+   * - A reset of the AXI domain alone
+     - The exchange goes on, and the channel sees no change.
+
+The time of a leaf overflow follows from the channel's return latency ``R``,
+counted from the cycle of a hand-off's ``wb_valid`` to the cycle of its
+``fill_valid``, and the read latency ``F`` of a fetch. Without contention a
+child holds its fill buffer for about 45 + ``R`` cycles:
+
+* 20 cycles for the check pass (1 to choose the pass, 1 to load the line
+  register, 17 in the MAC partition and 1 to register the result);
+* 2 cycles to send the hand-off, then ``R`` until the return;
+* 20 cycles for the pass under the new counter, and 2 to send the writeback;
+* 1 cycle until the memory side can use the read-return credit.
+
+Two fill buffers take one child every (45 + ``R``) / 2 cycles. The MAC
+partition spends 18 of them, two passes at one line every 9 cycles, so the
+fill buffers and not the MAC rate set the pace for every ``R``. The four fetch
+credits keep the fetches ahead while ``F`` is at most four child periods, and
+above that a child takes ``F`` / 4 cycles. An overflow with ``W`` children to
+re-encrypt thus takes about ``F + W * max((45 + R) / 2, F / 4)`` cycles. A
+child that fails its check holds its buffer for about 22 cycles. These figures
+are derived from the pipeline counts above and have not been measured.
+
+==========  ==========  ================  =========================
+``F``       ``R``       Cycles a child    127 children, in cycles
+==========  ==========  ================  =========================
+24          10          27.5              about 3,500
+24          20          32.5              about 4,150
+24          40          42.5              about 5,400
+24          80          62.5              about 8,000
+200         20          50                about 6,550
+==========  ==========  ================  =========================
 
 Register slave
 --------------
