@@ -117,10 +117,11 @@ top    ``koala_sequencer``          pending and held node table, request queue, 
                                     walk, fill check and install, eviction with parent
                                     update, overflow re-MAC, tree initialization
 top    ``koala_fill_station``       fetch queue and fetch credits, fill order, two fill
-                                    buffers and read-return credits, line register
-                                    for the line bus and the writeback port
+                                    buffers and read-return credits, hand-off record,
+                                    line register for the line bus and the writeback
+                                    port
 top    ``koala_writeback_station``  two victim buffers, the overflow copy, writeback
-                                    port and credits
+                                    port and credits, hand-offs
 top    ``koala_response_merge``     merges bank responses and completions onto the
                                     east counter port
 top    ``koala_axi_regs``           AXI4-Lite slave, registers, key and region copies
@@ -376,10 +377,14 @@ Port                Dir   Bits Meaning
 ``fetch_credit``    in    1    one fetch credit returned
 ``fill_valid``      in    1    read return, in fetch order
 ``fill_data``       in    512  line
+``fill_reencrypt``  in    1    re-encryption return, which uses no credit
 ``fill_credit``     out   1    one read-return credit granted
-``wb_valid``        out   1    writeback
+``wb_valid``        out   1    writeback or hand-off
 ``wb_addr``         out   33   line address
 ``wb_data``         out   512  line
+``wb_reencrypt``    out   1    hand-off of a leaf's child for re-encryption
+``wb_old_counter``  out   64   hand-off: the child's counter before the overflow
+``wb_new_counter``  out   64   hand-off: ``{major + 1, 0}``
 ``wb_credit``       in    1    one writeback credit returned
 =================== ===== ==== ================================================
 
@@ -387,7 +392,10 @@ Input and output delays at the pins are the specification's: ``req_*`` 500 ps
 each way on ``clk``, ``s_axi_*`` 1.1 ns each way on ``axi_clk``, ``ctr_*``,
 ``fetch_*``, ``fill_*`` and ``wb_*`` 390 ps each way, and ``scan_*`` 2.0 ns
 each way in shift. Minimum delays are 0, the driver is ``BUFx2_ASAP7_75t_R``
-and the load 5 fF.
+and the load 5 fF. Like ``wb_valid`` and ``wb_addr``, the outputs
+``wb_reencrypt``, ``wb_old_counter`` and ``wb_new_counter`` come straight from
+the writeback station's port registers, and ``fill_reencrypt`` goes straight
+into the fill station's input register with ``fill_valid`` and ``fill_data``.
 
 Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
 credits. Each cycle in which a credit signal is 1 passes one credit, usable
@@ -398,7 +406,9 @@ for a transfer it has taken, and applies writebacks to one address in
 credit. The engine pulses ``fill_credit`` once for each free fill buffer
 (two after reset) and once again each time a fill buffer is freed. The memory
 side sends ``fill_valid`` only while it holds a credit, and returns lines in
-the order of their fetches.
+the order of their fetches. A re-encryption return (``fill_reencrypt`` 1)
+uses no credit, because the fill buffer of its hand-off waits for it, and
+such returns come in the order of their hand-offs.
 
 Registers
 ---------
@@ -520,36 +530,79 @@ A format transition blocks its node for 128 / ``REPACK_WIDTH`` + 4 cycles.
 ``REPACK_WIDTH`` is 16, so the block lasts 12 cycles. The bank synthesized to
 about 30,000 cells at 16, 27,600 at 8 and 33,700 at 32 in a first generic
 mapping, and to 47,313 in the flow at 16 (flow run 17), so no width brings it
-near the planned 20,000 and the faster width was kept. An
-overflow answers the update with ``{major + 1, 1}`` and blocks the node until
-every child but the updated one is re-MACed under its new counter: a child in
-the node cache is touched (marked dirty), a child in the writeback station is
-MACed there under its new counter and its pending parent update is dropped (a
-child evicted during the re-MAC is handled the same way), and every other child is fetched, checked
-under its old counter, MACed under its new counter and written back. Only
-slots with a child are walked: slot ``s`` of node ``n`` at level L has a
-child when ``128 n + s`` is below ``count(L-1)`` (for a leaf, below
-``region_size``). The
-sequencer then sends release and replays the node's queue. A child that fails
-its check under its old counter is neither re-MACed nor written back, and the
-overflow goes on, so its stored MAC fails under the new counter as well. A
-protected line that the channel has never written therefore keeps failing.
-The channel must complete every write of a protected line whose counter the
-engine has returned before it serves a later engine fetch of that line. A
-leaf overflow changes the counters of data lines that stay encrypted under
-their old counters; re-encryption through the channel is not yet specified
-(open item DR-22).
+near the planned 20,000 and the faster width was kept.
 
-The re-MAC visits the children in slot order, one at a time. A child node is
-touched, and only a child that missed is looked up in the writeback station
-and fetched. Every child of a leaf is fetched. A touch takes about 12 cycles,
-so a node whose children are all cached is released after about 1,500
-cycles, and one whose children are all fetched after about 2,300, the time of
-two MAC passes for each of 127 children. The pass under the new counter
-follows the check pass of the same child without waiting for the check's
-result, and its result is dropped when the check fails. Above a read latency of
-about 80 cycles the four fetch credits limit the re-MAC instead (about 6,700
-cycles at 200).
+An overflow answers the update with ``{major + 1, 1}`` and blocks the node
+until every child but the updated one carries its new counter. The sequencer
+then sends release and replays the node's queue. Only slots with a child are
+walked: slot ``s`` of node ``n`` at level L has a child when ``128 n + s`` is
+below ``count(L-1)`` (for a leaf, below ``region_size``). A child that fails
+its check under its old counter is neither re-MACed nor written back, and the
+overflow goes on, so its stored MAC fails under the new counter as well. The
+channel must complete every write of a protected line whose counter the
+engine has returned before it serves a later engine fetch of that line.
+
+Node overflow. The children of a node of level 1 or above are nodes. A child
+in the node cache is touched (marked dirty), a child in the writeback station
+is MACed there under its new counter and its pending parent update is dropped
+(a child evicted during the re-MAC is handled the same way), and every other
+child is fetched, checked under its old counter, MACed under its new counter
+and written back. The re-MAC visits the children in slot order, one at a time.
+A child is touched, and only a child that missed is looked up in the writeback
+station and fetched. A touch takes about 12 cycles, so a node whose children
+are all cached is released after about 1,500 cycles, and one whose children
+are all fetched after about 2,300, the time of two MAC passes for each of 127
+children. The pass under the new counter follows the check pass of the same
+child without waiting for the check's result, and its result is dropped when
+the check fails. Above a read latency of about 80 cycles the four fetch
+credits limit the re-MAC instead (about 6,700 cycles at 200).
+
+Leaf overflow. The children of a leaf are protected lines, which the channel
+has encrypted under their counters and which are never cached or in the
+writeback station. The overflow unit runs the exchange of the interface
+document (*Leaf overflow exchange*) on each of them, so that the channel
+re-encrypts the line under its new counter before the engine MACs it and
+writes it back. It visits the slots in order and skips the updated slot and
+every slot whose old counter is 0 (the old major and the old minor both 0),
+since such a line has never been written since ``INIT``. Every other child is
+fetched, and its old minor, decoded from the overflow copy at the fetch, goes
+with the fetch to its fill buffer. Each fill buffer then takes its child
+through these steps:
+
+================  ========================================================
+Buffer step       Ends when
+================  ========================================================
+check             the check pass is chosen, ahead of every pass under a new
+                  counter
+check result      the result returns; a mismatch frees the buffer and grants
+                  a read-return credit, a match goes on
+hand-off          the writeback station sends the hand-off, which loads the
+                  line register from the buffer and the port registers with
+                  ``{major, minor}`` and ``{major + 1, 0}``
+return            the re-encryption return is loaded into this buffer
+new pass          the pass under ``{major + 1, 0}`` is chosen
+new result        the result returns and is kept as the child's MAC
+write             the writeback station sends the line with that MAC; the
+                  buffer is freed and a read-return credit granted
+================  ========================================================
+
+The pass under the new counter cannot start early as it does for a node,
+because it needs the returned line. The fill station keeps a hand-off record
+of two entries, the buffers of the hand-offs at the channel in hand-off order.
+It loads a re-encryption return into the buffer at the head of the record and
+a fetch return into the buffer that the fill order gives. A buffer in the
+return step holds no line, is not given back to a waiting fetch and gets no
+read-return credit, so the return always finds room. The writeback station
+sends hand-offs and writebacks of children as it sends other writebacks,
+behind its victims, each with a writeback credit. The leaf is released once
+every slot is visited, no fetch of the overflow is outstanding and both
+buffers are free, which is after the last writeback has been sent. A child
+takes about (45 + R) / 2 cycles, where R is the channel's return latency, as
+the interface document derives with the time of a whole leaf overflow.
+
+Note that the RTL does not yet follow the leaf overflow. It still re-MACs a
+leaf's children like a node's, over the line as fetched, which leaves the data
+encrypted under the old counters (design review, finding DR-22).
 
 Overflow token. The router gives the right to overflow as a token to exactly
 one update in flight. It grants the token at the issue of an update while the
@@ -580,11 +633,15 @@ request queue              16      11 for the answers of operations already issu
                                    5 for west misses waiting behind pending nodes
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
-fill buffers               2       the read-return credits
+fill buffers               2       the read-return credits; a leaf's child keeps
+                                   one from its fetch return to its writeback
+hand-off record            2       one entry for each fill buffer that a hand-off
+                                   holds
 victim buffers             2       one victim and one more for the install of the
                                    parent that it waits for
 overflow copy              1       one overflow token
-writeback register         0       the line register drives ``wb_data``
+writeback register         0       the line register drives ``wb_data``, and a
+                                   hand-off's counters load the port registers
 MAC request register       1       one request between the choice and
                                    ``mac_in_valid``
 =========================  ======  ==================================================
@@ -654,7 +711,10 @@ the same resource:
 * A walk waits for victims and read returns. A read return waits for a fill
   buffer, which a waiting line gives back.
 * The re-MAC waits for read returns, the MAC partition and the writeback port,
-  and a victim whose parent is blocked by it waits for its release.
+  and a victim whose parent is blocked by it waits for its release. A leaf's
+  re-MAC also waits for re-encryption returns, which need no credit and find
+  their buffer kept, and which the channel sends without waiting for the
+  engine.
 
 No wait therefore closes a cycle. The argument needs the victim's grandparent
 to be cached when its parent misses, so that the victim waits for a single
