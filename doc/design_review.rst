@@ -213,10 +213,13 @@ are not yet in the design and stand in the specification's open items.
        The re-MAC fetched D before the channel's write of D landed, failed it,
        and the write then landed under a counter the leaf no longer gave.
      - serious
-     - Open. The channel must complete every write whose counter was
-       returned before it serves the engine's fetch of that line; the leaf
-       overflow also changes counters of data that the channel must
-       re-encrypt, which needs an interface to the encryption engine.
+     - Open. The channel completes every write whose counter was returned
+       before it serves the engine's fetch of that line. Planned: the leaf
+       overflow exchange, in which each checked child is handed to the
+       channel on the writeback port with its old and new counters
+       (``wb_reencrypt``, ``wb_old_counter``, ``wb_new_counter``), comes back
+       re-encrypted on the read-return port (``fill_reencrypt``, no credit)
+       and is MACed under its new counter before its writeback.
      - not yet covered
    * - DR-23
      - An overflow of a node of a small tree walked slots without a child and
@@ -312,10 +315,12 @@ RTL does not yet follow, or follows only in part.
        line was overtaken by the channel's newer write of it, and the line
        then failed every check.
      - serious
-     - Open, with DR-22. The memory side must apply the channel's write after
-       any engine writeback of that line sent before the counter was
-       returned.
-     - message model (rule left out)
+     - Open, with DR-22. Planned: the memory side applies every engine
+       writeback of a protected line before any channel write of that line
+       whose counter arrived after the writeback was sent. The leaf stays
+       blocked until the exchange's last writeback has been sent, so every
+       later counter of a child arrives after that child's writeback.
+     - not yet covered (the message model fails with the rule left out)
    * - PM-2
      - A walk read its parent counter just before a station victim's parent
        update raised it; the victim left and the walk's fetch failed with
@@ -399,8 +404,11 @@ five cases. Each held for the plan.
        encrypted under the old ones, so the channel decrypts garbage although
        every MAC matches.
      - serious
-     - Open, with DR-22. A re-encryption step with the channel (old and new
-       counter of each child, MAC over the re-encrypted line) is needed.
+     - Open, with DR-22. Planned: the leaf overflow exchange hands each child
+       that passes its check under the old counter to the channel with its
+       old and new counters, and MACs the re-encrypted line that the channel
+       returns under the new counter before it writes it back. A child that
+       fails its check is neither handed off nor written back.
      - not yet covered
    * - SR-2
      - Dirty victims whose parents were evicted fill the writeback station,
@@ -413,9 +421,13 @@ five cases. Each held for the plan.
        leaf: the re-MAC checks the old X under the new counter and fails it,
        and the write then lands under a counter the leaf no longer gives.
      - serious
-     - Open, as DR-22 and PM-1. The specification states the channel's rule;
-       no test shows it yet.
-     - message model (rule left out)
+     - Open, as DR-22 and PM-1. The channel completes a write whose counter
+       was returned before it serves the exchange's fetch of the line, so the
+       exchange checks and re-encrypts the written line. Planned: a write
+       whose update arrives during the exchange waits for the release and is
+       applied after the exchange's writeback, and a channel read that is
+       open when that writeback is sent is done again.
+     - not yet covered (the message model fails with the rule left out)
    * - SR-4
      - The first overflow checks data lines that were never written, and a
        failed child check had no defined outcome.

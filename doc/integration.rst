@@ -135,8 +135,11 @@ must keep these rules:
 
 The engine fetches and writes tree nodes at their node line addresses. During
 the overflow of a leaf node it also fetches protected lines of that leaf and
-writes them back with a new MAC and with bits [511:64] unchanged. Treat these
-as ordinary reads and writes of the lines.
+writes them back with a new MAC. The interface document specifies, in its
+section *Leaf overflow exchange*, how the channel re-encrypts these lines in
+between and the further rules that the memory side must keep. The RTL does
+not follow that section yet, and writes the lines back with bits [511:64]
+unchanged.
 
 Protected lines
 ---------------
@@ -151,9 +154,9 @@ protected line therefore has no valid MAC until the channel writes it, and a
 read before that fails its check.
 
 A leaf overflow changes the counter of every other line of the leaf to
-``{major + 1, 0}``, and the engine rewrites only the MACs of those lines. Note
-that the specification does not yet define how the encryption engine learns of
-these new counters (finding DR-22 of the design review). A channel that
+``{major + 1, 0}``. Until the RTL follows the leaf overflow exchange, the
+engine rewrites only the MACs of those lines and the channel learns nothing of
+their new counters (finding DR-22 of the design review), so a channel that
 encrypts under the counter must treat this as open.
 
 Scan
