@@ -757,3 +757,108 @@ The findings were worked out by reasoning; none has been reproduced by a run.
        workload (202.2 mW in all in flow run 49), but shift-mode IR is not
        analysed.
      - sign-off IR on flow run 49, which passes; shift mode not run
+
+Review of the leaf overflow exchange
+------------------------------------
+
+The leaf overflow exchange was reviewed from the requirements, the plan and a
+one-page statement of the exchange before its RTL was written. Each finding
+was then checked against the specification and the RTL. The specification
+was fixed where a finding held, and ``tests/review`` drives the exchange from
+the ports in cases ``tr8`` and ``re1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RE-1
+     - A child's counter {M, k} answered just before the overflowing update
+       waits in the response merge, and the exchange's fetch of that child
+       leaves first. The memory side serves the line under {M, k - 1}, the
+       check fails, and the channel's write under {M, k} is lost.
+     - serious
+     - Not a fault. The response merge has no queue, so every bank answer
+       leaves ``ctr_*`` two cycles after its bank response, and requests to
+       one node complete in arrival order. The first fetch of the exchange
+       waits for the overflow copy, several cycles after the overflowing
+       update's own answer. The interface document now states this order.
+     - ``tests/review`` cases ``re1`` (the updated child is the first
+       fetch) and ``tr8``, which check that the first child fetch follows
+       the answers (pass)
+   * - RE-2
+     - A channel that completes its operations in order holds a write of
+       child c behind a read that misses, while the memory side holds the
+       exchange's fetch of c behind that write, and the read's fetch return
+       waits behind the fetch of c.
+     - serious
+     - The rule that orders a channel write before the engine's fetch now
+       says that the write is completed without waiting for a completion, a
+       fetch return or a read-return credit, in the interface document and
+       the integration notes.
+     - not covered; a rule of the channel, which the bench's channel model
+       keeps because it writes at once
+   * - RE-3
+     - A second overflow during a long exchange keeps a copy or its victims
+       in the writeback station, installs wait for victim buffers, checked
+       lines hold both fill buffers, and the exchange's next read return
+       finds no buffer.
+     - serious
+     - Not a fault. The overflow copy has its own buffer, and an update that
+       would overflow while the token is taken is refused and answered
+       *join*, so it rebases nothing and takes no copy. Victims whose parent
+       update is refused wait in the victim buffers, and a checked line that
+       waits for a victim buffer gives its fill buffer back while the
+       exchange waits for a read return. The interface document now states
+       this outcome.
+     - ``tests/review`` cases ``tr3`` (an update refused during a re-MAC)
+       and ``tr18`` (a checked line gives its buffer back during a re-MAC);
+       no case runs a refused overflow during a leaf exchange
+   * - RE-4
+     - A hand-off is never written, so a memory side that returns a
+       writeback credit when the line is written never returns it, and after
+       four hand-offs every writeback stops.
+     - moderate
+     - The interface document now requires the credit of a hand-off to be
+       returned once the hand-off is taken, as for a writeback.
+     - ``tests/review`` cases ``tr8`` and ``re1`` and the bench, whose
+       channel models return hand-off credits like writeback credits
+   * - RE-5
+     - Four fetches of the exchange ahead of a miss of another node make
+       that miss wait for four child periods instead of its read latency.
+     - minor
+     - Kept, and the interface document gives the added wait. The same four
+       fetches keep the exchange at its buffer pace up to a read latency of
+       four child periods. Two fetches ahead would raise the time of 127
+       children at a read latency of 200 from the 6,742 cycles that ``tr8``
+       measures to about 12,900 by the specification's formula, while four
+       delay a miss only where its read latency is below four child
+       periods.
+     - not measured
+   * - RE-6
+     - The rule for channel reads says a writeback "falls" while a read is
+       open, and no rule orders a read that opens after an engine writeback
+       was sent. A read served ahead of the queued writeback returns the old
+       line, which fails under {M + 1, 0}.
+     - minor
+     - The memory side applies every engine writeback of a protected line
+       before any channel read of the line that opens after the writeback
+       was sent, and a read is done again when the memory side applies the
+       writeback while the read is open.
+     - not covered; a rule of the channel
+   * - RE-7
+     - The hand-off adds 130 pins where 2 would do, since
+       ``wb_data[63:0]`` can carry the old counter and the channel can form
+       the new one with an increment.
+     - minor
+     - Kept. The hand-off gives the channel both counters, so it
+       re-encrypts from one given counter to another as it encrypts under
+       ``ctr_value``, and needs to know neither the split of a counter into
+       major and minor nor what an overflow does. The 1,300 east pins fit the
+       edge, and the counter registers add about 120 flops (a generic
+       synthesis of the top's own logic, before and after the exchange).
+     - ``flow/koala_mie/koala_mie.sdc`` constrains the new ports

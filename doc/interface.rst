@@ -490,6 +490,9 @@ credits. It must keep these rules:
   written line.
 * Complete every channel write of a protected line whose counter the engine
   has returned before it serves a later fetch of that line by the engine.
+  Complete such a write without waiting for a completion on ``ctr_*``, a
+  fetch return or a read-return credit, because the fetch that it holds back
+  can be the one that a waiting completion needs.
 
 The rules of the re-encryption exchange follow in the next section.
 
@@ -550,7 +553,10 @@ messages in order:
 
 The engine sends the hand-off only after the fetched line has passed its
 check, and computes the new MAC over the returned line, which it trusts
-because the channel is on chip. A channel that does not encrypt returns bits
+because the channel is on chip. The hand-off carries both counters, although
+the new one follows from the old, so that the channel re-encrypts from one
+given counter to another as it encrypts under ``ctr_value``, and needs to know
+neither how a counter splits into major and minor nor what an overflow does. A channel that does not encrypt returns bits
 [511:64] unchanged. A child holds one fill buffer from its fetch return to its
 writeback, and the buffer waits for the re-encryption return while the hand-off
 is at the channel. At most two children are therefore in the exchange at once,
@@ -558,7 +564,12 @@ and at most two hand-offs are outstanding. Up to four fetches of later children
 can be outstanding beside them, as the fetch credits allow. Hand-offs and
 writebacks share the four writeback credits with victims and with each other,
 and walks share the fetch queue and the fill buffers with the exchange, in
-fetch order. Once the writeback of the last child has been sent, the leaf is
+fetch order. The engine sends the first fetch of the exchange only after the
+answer of the overflowing update has left ``ctr_*``. Requests to one node
+complete in arrival order and a bank answer reaches ``ctr_*`` without
+waiting, so every counter of the leaf that the engine returned before the
+overflow has been sent by then, and the first rule of the previous section
+orders the channel's write of it before the exchange's fetch. Once the writeback of the last child has been sent, the leaf is
 released and the requests that waited for it complete.
 
 A child that fails its check under the old counter is neither handed off nor
@@ -577,14 +588,18 @@ The channel must keep these rules for the exchange:
 * Send a re-encryption return without waiting for a read-return credit, for
   a fetch return or for a completion on ``ctr_*``. Requests to the leaf wait
   for the exchange to end, and the engine keeps a fill buffer for each return.
+* Return the writeback credit of a hand-off as for a writeback, once the
+  hand-off is taken. A hand-off is never written, so its credit must not wait
+  for a write. The channel holds at most two hand-offs.
 * Apply every engine writeback of a protected line before any channel write
-  of that line whose counter arrived after the writeback was sent.
+  of that line whose counter arrived after the writeback was sent, and before
+  any channel read of that line that opens after the writeback was sent.
 * Decrypt and check a channel read of a protected line on the line as it
   stood when its counter arrived on ``ctr_*``. A read is open from the first
   to the last of its verify request, its counter, its data request and its
-  data. When an engine writeback of the line on ``wb_*`` falls while the read
-  is open, the channel can keep this rule by doing the read again, verify
-  included.
+  data. When the memory side applies an engine writeback of the line while
+  the read is open, the channel can keep this rule by doing the read again,
+  verify included.
 
 This table gives the outcome where the exchange meets other traffic on one
 line or resource.
@@ -616,9 +631,17 @@ line or resource.
    * - Walks and victims of other nodes
      - They go on during the exchange and share the fetch queue, the fill
        buffers and the writeback port with it. Their order against the
-       exchange's messages is free, and they lengthen it.
+       exchange's messages is free, and they lengthen it. A fetch of another
+       node can return behind up to four fetches of the exchange, which take
+       their fill buffers about one child period apart, so a miss can take up
+       to about ``4 * (48 + R) / 2`` cycles when ``F`` is shorter than that.
    * - An overflow of another node
-     - It waits until this leaf is released, as *Ordering* gives it.
+     - The update that would cause it is refused and answered *join*, so the
+       node keeps its counters and takes no overflow copy. It waits until this
+       leaf is released, as *Ordering* gives it. A victim whose parent update
+       is refused stays in its victim buffer, and a checked line that waits
+       for that buffer gives its fill buffer back when the exchange waits for
+       a read return.
    * - A core reset
      - Everything in flight ends, and the channel, which shares ``rst_n``,
        drops the hand-offs that it holds and sends no re-encryption return
