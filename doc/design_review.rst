@@ -213,14 +213,14 @@ are not yet in the design and stand in the specification's open items.
        The re-MAC fetched D before the channel's write of D landed, failed it,
        and the write then landed under a counter the leaf no longer gave.
      - serious
-     - Open. The channel completes every write whose counter was returned
-       before it serves the engine's fetch of that line. Planned: the leaf
-       overflow exchange, in which each checked child is handed to the
-       channel on the writeback port with its old and new counters
-       (``wb_reencrypt``, ``wb_old_counter``, ``wb_new_counter``), comes back
-       re-encrypted on the read-return port (``fill_reencrypt``, no credit)
-       and is MACed under its new counter before its writeback.
-     - not yet covered
+     - The channel completes every write whose counter was returned before
+       it serves the engine's fetch of that line. The leaf overflow exchange
+       hands each checked child to the channel on the writeback port with its
+       old and new counters (``wb_reencrypt``, ``wb_old_counter``,
+       ``wb_new_counter``), takes it back re-encrypted on the read-return
+       port (``fill_reencrypt``, no credit) and MACs it under its new counter
+       before its writeback.
+     - ``tests/review`` cases ``re1`` and ``tr8`` (pass)
    * - DR-23
      - An overflow of a node of a small tree walked slots without a child and
        re-MACed other nodes of the tree, or lines past its end.
@@ -315,12 +315,14 @@ RTL does not yet follow, or follows only in part.
        line was overtaken by the channel's newer write of it, and the line
        then failed every check.
      - serious
-     - Open, with DR-22. Planned: the memory side applies every engine
-       writeback of a protected line before any channel write of that line
-       whose counter arrived after the writeback was sent. The leaf stays
-       blocked until the exchange's last writeback has been sent, so every
-       later counter of a child arrives after that child's writeback.
-     - not yet covered (the message model fails with the rule left out)
+     - The memory side applies every engine writeback of a protected line
+       before any channel write of that line whose counter arrived after the
+       writeback was sent. The leaf stays blocked until the exchange's last
+       writeback has been sent, so every later counter of a child arrives
+       after that child's writeback.
+     - ``tests/review`` case ``tr8`` (the verify queued behind the overflow
+       completes after every writeback); the channel's side is not covered
+       (the message model fails with the rule left out)
    * - PM-2
      - A walk read its parent counter just before a station victim's parent
        update raised it; the victim left and the walk's fetch failed with
@@ -404,12 +406,14 @@ five cases. Each held for the plan.
        encrypted under the old ones, so the channel decrypts garbage although
        every MAC matches.
      - serious
-     - Open, with DR-22. Planned: the leaf overflow exchange hands each child
-       that passes its check under the old counter to the channel with its
-       old and new counters, and MACs the re-encrypted line that the channel
-       returns under the new counter before it writes it back. A child that
-       fails its check is neither handed off nor written back.
-     - not yet covered
+     - The leaf overflow exchange hands each child that passes its check
+       under the old counter to the channel with its old and new counters,
+       and MACs the re-encrypted line that the channel returns under the new
+       counter before it writes it back. A child that fails its check is
+       neither handed off nor written back.
+     - ``tests/review`` cases ``tr8`` and ``re1`` (pass); the bench's
+       channel model returns bits [511:64] unchanged, so no run checks a
+       real re-encryption yet
    * - SR-2
      - Dirty victims whose parents were evicted fill the writeback station,
        each parent install evicts another, and the engine hangs.
@@ -421,13 +425,15 @@ five cases. Each held for the plan.
        leaf: the re-MAC checks the old X under the new counter and fails it,
        and the write then lands under a counter the leaf no longer gives.
      - serious
-     - Open, as DR-22 and PM-1. The channel completes a write whose counter
-       was returned before it serves the exchange's fetch of the line, so the
-       exchange checks and re-encrypts the written line. Planned: a write
-       whose update arrives during the exchange waits for the release and is
-       applied after the exchange's writeback, and a channel read that is
-       open when that writeback is sent is done again.
-     - not yet covered (the message model fails with the rule left out)
+     - As DR-22 and PM-1. The channel completes a write whose counter was
+       returned before it serves the exchange's fetch of the line, so the
+       exchange checks and re-encrypts the written line. A write whose update
+       arrives during the exchange waits for the release and is applied after
+       the exchange's writeback, and a channel read that is open when the
+       memory side applies that writeback is done again.
+     - ``tests/review`` case ``re1`` (the write before the overflow is
+       checked and handed off); the channel's rules are not covered (the
+       message model fails with the rule left out)
    * - SR-4
      - The first overflow checks data lines that were never written, and a
        failed child check had no defined outcome.
@@ -532,7 +538,11 @@ made.
      - The pass under the new counter follows the check pass without waiting
        for its result: 2,346 cycles at a read latency of 24 and 2,382 at 60
        (2,924 and 2,960 before). At 200 the fetch credits limit it (6,676).
-     - ``tests/review`` case ``tr8`` (passes against 2,530 cycles)
+       The leaf overflow exchange then replaced this re-MAC for leaves, and
+       its time follows the interface document's *Leaf overflow exchange*.
+     - ``tests/review`` case ``tr8`` (3,792 cycles at a read latency of 60
+       and a return latency of 10, against the specification's time with
+       10% margin, 4,117 cycles; passes)
    * - TR-9
      - The top's own logic is 44,495 cells against the specification's
        24,000 and the sign-off limit of 36,000.

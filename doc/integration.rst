@@ -6,7 +6,7 @@ Koala-MIE is a hard block, one for each DDR5 channel, built in ASAP7 for a
 the register bus, and its east edge faces the channel's memory side. The block
 is a rectangle about 1.3 times as tall as it is wide, with the long edges on
 the west and east. It has 180 pins on the west edge, gathered at the middle of
-the edge, and 1,170 pins spread along the east edge. The ports, registers and
+the edge, and 1,300 pins spread along the east edge. The ports, registers and
 their behaviour are given in the document Koala-MIE interface.
 
 Levels and views
@@ -104,7 +104,9 @@ Reset          Minimum length          Drive it from
 
 ``rst_n`` must also reset the east partner, so that the memory side's queues
 and credit counters reset with the engine and nothing is in flight on the east
-ports when the reset ends. A read return carries no tag. A memory side that
+ports when the reset ends. The memory side also drops any hand-off that it
+holds and sends no re-encryption return after the reset. A read return carries
+no tag. A memory side that
 kept old fetches or credits across a core reset would therefore pair its lines
 with the wrong fetches. A core reset also clears the keys and ends the
 protected contents. Software must then wait for ``STATUS.CORE_RESET`` to read
@@ -131,15 +133,16 @@ must keep these rules:
 * Answer a fetch that follows a writeback of the same address with the
   written line.
 * Complete every channel write of a protected line whose counter the engine
-  has returned before it serves a later fetch of that line by the engine.
+  has returned before it serves a later fetch of that line by the engine, and
+  without waiting for a completion, a fetch return or a read-return credit.
 
 The engine fetches and writes tree nodes at their node line addresses. During
 the overflow of a leaf node it also fetches protected lines of that leaf and
-writes them back with a new MAC. The interface document specifies, in its
-section *Leaf overflow exchange*, how the channel re-encrypts these lines in
-between and the further rules that the memory side must keep. The RTL does
-not follow that section yet, and writes the lines back with bits [511:64]
-unchanged.
+writes them back with a new MAC. In between it hands each line to the
+channel for re-encryption on the writeback port and takes it back on the
+read-return port. The interface document specifies this, and the further
+rules that the memory side must keep, in its section *Leaf overflow
+exchange*.
 
 Protected lines
 ---------------
@@ -154,10 +157,9 @@ protected line therefore has no valid MAC until the channel writes it, and a
 read before that fails its check.
 
 A leaf overflow changes the counter of every other line of the leaf to
-``{major + 1, 0}``. Until the RTL follows the leaf overflow exchange, the
-engine rewrites only the MACs of those lines and the channel learns nothing of
-their new counters (finding DR-22 of the design review), so a channel that
-encrypts under the counter must treat this as open.
+``{major + 1, 0}``. The channel re-encrypts each of those lines that it has
+written when the engine hands it over with ``wb_reencrypt``, and the engine
+then writes the line back with its MAC under the new counter.
 
 Scan
 ----

@@ -391,7 +391,7 @@ edge of ``clk`` after the accepting edge.
      - a node of level 1 or above, whose children that must be fetched take
        two MAC passes, so 127 of them take about 2,300 cycles
    * - Leaf overflow
-     - about (45 + R) / 2 cycles a child
+     - about (48 + R) / 2 cycles a child
      - R is the channel's return latency of a hand-off, and the fill buffers
        set the pace, as *Leaf overflow exchange* derives
    * - ``INIT``
@@ -506,9 +506,7 @@ counter before it writes the line back with a new MAC. The exchange uses the
 fetch, read-return and writeback ports and four signals of its own:
 ``wb_reencrypt``, ``wb_old_counter``, ``wb_new_counter`` and
 ``fill_reencrypt``. An overflow of a node of level 1 or above changes no
-encrypted data and uses no hand-off. Note that the RTL does not follow this
-section yet. It writes each checked child back with a new MAC over the line as
-fetched (design review, finding DR-22).
+encrypted data and uses no hand-off.
 
 The engine takes the children of the leaf in slot order. It leaves out the
 line whose update overflowed the leaf, because the channel writes that line
@@ -656,31 +654,36 @@ line or resource.
 The time of a leaf overflow follows from the channel's return latency ``R``,
 counted from the cycle of a hand-off's ``wb_valid`` to the cycle of its
 ``fill_valid``, and the read latency ``F`` of a fetch. Without contention a
-child holds its fill buffer for about 45 + ``R`` cycles:
+child holds its fill buffer for 48 + ``R`` cycles:
 
-* 20 cycles for the check pass (1 to choose the pass, 1 to load the line
-  register, 17 in the MAC partition and 1 to register the result);
-* 2 cycles to send the hand-off, then ``R`` until the return;
-* 20 cycles for the pass under the new counter, and 2 to send the writeback;
-* 1 cycle until the memory side can use the read-return credit.
+* 23 cycles from its fetch return to the ``wb_valid`` of its hand-off, for the
+  check pass (to choose the pass, load the line register, 17 cycles in the MAC
+  partition and the result) and for sending the hand-off;
+* ``R`` cycles until the re-encryption return;
+* 23 cycles from the return to the ``wb_valid`` of its writeback, for the pass
+  under the new counter and for sending the writeback;
+* 2 cycles until the buffer takes the next read return.
 
-Two fill buffers take one child every (45 + ``R``) / 2 cycles. The MAC
+Two fill buffers take one child every (48 + ``R``) / 2 cycles. The MAC
 partition spends 18 of them, two passes at one line every 9 cycles, so the
 fill buffers and not the MAC rate set the pace for every ``R``. The four fetch
 credits keep the fetches ahead while ``F`` is at most four child periods, and
 above that a child takes ``F`` / 4 cycles. An overflow with ``W`` children to
-re-encrypt thus takes about ``F + W * max((45 + R) / 2, F / 4)`` cycles. A
-child that fails its check holds its buffer for about 22 cycles. These figures
-are derived from the pipeline counts above and have not been measured.
+re-encrypt thus takes about ``F + W * max((48 + R) / 2, F / 4)`` cycles. A
+child that fails its check holds its buffer for about 23 cycles. The table
+gives the time from the overflowing update's answer to the answer of a verify
+queued behind it, for 127 children, as the review case ``tr8`` measures it
+(``tests/review``, with ``+fill_latency`` and ``+return_latency``).
 
 ==========  ==========  ================  =========================
 ``F``       ``R``       Cycles a child    127 children, in cycles
 ==========  ==========  ================  =========================
-24          10          27.5              about 3,500
-24          20          32.5              about 4,150
-24          40          42.5              about 5,400
-24          80          62.5              about 8,000
-200         20          50                about 6,550
+24          10          29                3,756
+24          20          34                4,396
+24          40          44                5,676
+24          80          64                8,236
+60          10          29                3,792
+200         20          50                6,742
 ==========  ==========  ================  =========================
 
 Register slave

@@ -577,8 +577,8 @@ check             the check pass is chosen, ahead of every pass under a new
 check result      the result returns; a mismatch frees the buffer and grants
                   a read-return credit, a match goes on
 hand-off          the writeback station sends the hand-off, which loads the
-                  line register from the buffer and the port registers with
-                  ``{major, minor}`` and ``{major + 1, 0}``
+                  line register from the buffer and the port register
+                  ``wb_old_counter`` with ``{major, minor}``
 return            the re-encryption return is loaded into this buffer
 new pass          the pass under ``{major + 1, 0}`` is chosen
 new result        the result returns and is kept as the child's MAC
@@ -587,22 +587,29 @@ write             the writeback station sends the line with that MAC; the
 ================  ========================================================
 
 The pass under the new counter cannot start early as it does for a node,
-because it needs the returned line. The fill station keeps a hand-off record
-of two entries, the buffers of the hand-offs at the channel in hand-off order.
-It loads a re-encryption return into the buffer at the head of the record and
-a fetch return into the buffer that the fill order gives. A buffer in the
-return step holds no line, is not given back to a waiting fetch and gets no
-read-return credit, so the return always finds room. The writeback station
+because it needs the returned line. The major of ``wb_old_counter`` comes from
+the overflow copy. ``wb_new_counter`` loads ``{major + 1, 0}`` at the overflow
+event and holds it through the exchange, since no other overflow is taken
+before the release. The first fetch follows the overflow copy into the
+station, several cycles after the overflowing update's answer has left
+``ctr_*``.
+
+The fill station keeps a hand-off record of two entries, the buffers of the
+hand-offs at the channel in hand-off order. A fill buffer that loads the line
+register for the writeback port without a new MAC is a hand-off, and its
+buffer joins the record. The fill station loads a re-encryption return into
+the buffer at the head of the record, which keeps the address and tag of its
+fetch, and a fetch return into the buffer that the fill order gives. It
+reports a re-encryption return to the overflow unit with a tag of its own
+(``5'b10001``, beside ``5'b10000`` for the overflow unit's fetches). A buffer in
+the return step holds no line, is not given back to a waiting fetch and gets
+no read-return credit, so the return always finds room. The writeback station
 sends hand-offs and writebacks of children as it sends other writebacks,
 behind its victims, each with a writeback credit. The leaf is released once
 every slot is visited, no fetch of the overflow is outstanding and both
 buffers are free, which is after the last writeback has been sent. A child
-takes about (45 + R) / 2 cycles, where R is the channel's return latency, as
-the interface document derives with the time of a whole leaf overflow.
-
-Note that the RTL does not yet follow the leaf overflow. It still re-MACs a
-leaf's children like a node's, over the line as fetched, which leaves the data
-encrypted under the old counters (design review, finding DR-22).
+takes about (48 + R) / 2 cycles, where R is the channel's return latency, as
+the interface document gives it with the time of a whole leaf overflow.
 
 Overflow token. The router gives the right to overflow as a token to exactly
 one update in flight. It grants the token at the issue of an update while the

@@ -1,5 +1,7 @@
 // Fetch queue, fill buffers and line bus
-module koala_fill_station (
+module koala_fill_station
+  import koala_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
@@ -16,6 +18,7 @@ module koala_fill_station (
   input  logic              fetch_credit,
   input  logic              fill_valid,
   input  logic [511:0]      fill_data,
+  input  logic              fill_reencrypt,
   output logic              fill_credit,
 
   // filled buffers
@@ -59,6 +62,8 @@ module koala_fill_station (
   // fill buffers and read-return credits
   logic [1:0]       buffer_busy;
   logic [1:0]       buffer_load;
+  logic [1:0]       buffer_fetched;
+  logic             fetch_return;
   logic [1:0][4:0]  buffer_tag;
   logic [1:0]       grants;
   logic             fill_select;
@@ -67,6 +72,13 @@ module koala_fill_station (
   logic [511:0]     station_line;
   logic             line_clk;
   logic             fetch_clk;
+
+  // hand-offs at the channel, in hand-off order
+  logic [1:0]       record_valid;
+  logic             record_first;
+  logic             record_head;
+  logic             handoff;
+  logic             done_return;
 
   // accept fetches
   assign fetch_push_ready = (queue_held != 3'd4);
@@ -107,10 +119,10 @@ module koala_fill_station (
       if (queue_pop) begin
         queue_send <= queue_send + 2'd1;
       end
-      if (fill_valid) begin
+      if (fetch_return) begin
         queue_return <= queue_return + 2'd1;
       end
-      queue_held <= queue_held + 3'(fetch_push) - 3'(fill_valid);
+      queue_held <= queue_held + 3'(fetch_push) - 3'(fetch_return);
       queue_unsent <= queue_unsent + 3'(fetch_push) - 3'(queue_pop);
     end
   end
@@ -139,13 +151,18 @@ module koala_fill_station (
 
   assign count_miss = fetch_valid;
 
-  // capture a read return in a free buffer
+  // Capture a fetch return in a free buffer, and a re-encryption return in the buffer of the oldest hand-off, which
+  // keeps the address and tag of its fetch.
+  assign fetch_return = fill_valid && !fill_reencrypt;
   assign fill_select = buffer_busy[0];
-  assign buffer_load[0] = fill_valid && !fill_select;
-  assign buffer_load[1] = fill_valid && fill_select;
+  assign buffer_fetched[0] = fetch_return && !fill_select;
+  assign buffer_fetched[1] = fetch_return && fill_select;
+  assign buffer_load[0] = fill_reencrypt ? fill_valid && !record_head : buffer_fetched[0];
+  assign buffer_load[1] = fill_reencrypt ? fill_valid && record_head : buffer_fetched[1];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic gated_clk;
+    logic fetch_gated_clk;
 
     koala_clock_gate u_gate (
       .clk         (clk),
@@ -154,8 +171,18 @@ module koala_fill_station (
       .gated_clk   (gated_clk)
     );
 
+    koala_clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (buffer_fetched[b]),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_gated_clk)
+    );
+
     always_ff @(posedge gated_clk) begin
       fill_buffer_line[b] <= fill_data;
+    end
+
+    always_ff @(posedge fetch_gated_clk) begin
       fill_buffer_addr[b] <= queue_addr[queue_return];
       buffer_tag[b] <= queue_tag[queue_return];
     end
@@ -175,14 +202,38 @@ module koala_fill_station (
     if (!rst_n) begin
       fill_done_valid <= 1'b0;
       fill_done_buffer <= 1'b0;
+      done_return <= 1'b0;
     end else begin
       fill_done_valid <= fill_valid;
-      fill_done_buffer <= fill_select;
+      fill_done_buffer <= fill_reencrypt ? record_head : fill_select;
+      done_return <= fill_valid && fill_reencrypt;
     end
   end
 
-  assign fill_done_tag = buffer_tag[fill_done_buffer];
+  assign fill_done_tag = done_return ? TAG_ENGINE_RETURN : buffer_tag[fill_done_buffer];
   assign fill_busy = buffer_busy;
+
+  // A fill buffer that loads the line register for the writeback port without a new MAC is a hand-off.
+  assign handoff = wb_load && !wb_source[1] && !wb_mac_select;
+  assign record_head = record_valid[1] && (!record_valid[0] || record_first);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 2'b00;
+      record_first <= 1'b0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (handoff && wb_source[0] == 1'(b)) begin
+          record_valid[b] <= 1'b1;
+        end else if (fill_valid && fill_reencrypt && record_head == 1'(b)) begin
+          record_valid[b] <= 1'b0;
+        end
+      end
+      if (handoff) begin
+        record_first <= record_valid[!wb_source[0]] ? !wb_source[0] : wb_source[0];
+      end
+    end
+  end
 
   // grant one read-return credit per free buffer
   // The releases arrive late, so they only select among counts formed ahead.

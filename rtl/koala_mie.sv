@@ -49,10 +49,14 @@ module koala_mie (
   input  logic         fetch_credit,
   input  logic         fill_valid,
   input  logic [511:0] fill_data,
+  input  logic         fill_reencrypt,
   output logic         fill_credit,
   output logic         wb_valid,
   output logic [32:0]  wb_addr,
   output logic [511:0] wb_data,
+  output logic         wb_reencrypt,
+  output logic [63:0]  wb_old_counter,
+  output logic [63:0]  wb_new_counter,
   input  logic         wb_credit
 );
 
@@ -208,6 +212,8 @@ module koala_mie (
   logic [447:0]      overflow_line;
   logic              wb_fill_request;
   logic              wb_fill_buffer;
+  logic              wb_fill_handoff;
+  logic [7:0]        wb_fill_minor;
   logic [32:0]       wb_fill_addr;
   logic [63:0]       wb_fill_mac;
   logic              wb_fill_grant;
@@ -645,6 +651,8 @@ module koala_mie (
     .overflow_line           (overflow_line),
     .wb_fill_request         (wb_fill_request),
     .wb_fill_buffer          (wb_fill_buffer),
+    .wb_fill_handoff         (wb_fill_handoff),
+    .wb_fill_minor           (wb_fill_minor),
     .wb_fill_addr            (wb_fill_addr),
     .wb_fill_mac             (wb_fill_mac),
     .wb_fill_grant           (wb_fill_grant),
@@ -666,6 +674,7 @@ module koala_mie (
     .fetch_credit     (fetch_credit),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
+    .fill_reencrypt   (fill_reencrypt),
     .fill_credit      (fill_credit),
     .fill_done_valid  (fill_done_valid),
     .fill_done_buffer (fill_done_buffer),
@@ -727,6 +736,8 @@ module koala_mie (
     .overflow_line           (overflow_line),
     .wb_fill_request         (wb_fill_request),
     .wb_fill_buffer          (wb_fill_buffer),
+    .wb_fill_handoff         (wb_fill_handoff),
+    .wb_fill_minor           (wb_fill_minor),
     .wb_fill_addr            (wb_fill_addr),
     .wb_fill_grant           (wb_fill_grant),
     .wb_idle                 (wb_idle),
@@ -737,6 +748,9 @@ module koala_mie (
     .wb_mac_select           (wb_mac_select),
     .wb_valid                (wb_valid),
     .wb_addr                 (wb_addr),
+    .wb_reencrypt            (wb_reencrypt),
+    .wb_old_counter          (wb_old_counter),
+    .wb_new_counter          (wb_new_counter),
     .wb_credit               (wb_credit)
   );
 

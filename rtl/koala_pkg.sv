@@ -42,6 +42,10 @@ package koala_pkg;
   localparam logic VICTIM_EVICTION = 1'b0;
   localparam logic VICTIM_OVERFLOW = 1'b1;
 
+  // fill tags of the overflow unit, beside the pending entries 0 to 5
+  localparam logic [4:0] TAG_ENGINE_FETCH = 5'b10000;
+  localparam logic [4:0] TAG_ENGINE_RETURN = 5'b10001;
+
   // tree levels
   localparam logic [2:0] ROOT_LEVEL = 3'd4;
 

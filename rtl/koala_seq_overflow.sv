@@ -40,6 +40,7 @@ module koala_seq_overflow (
   output logic [32:0]       fetch_addr,
   input  logic              fetch_grant,
   input  logic              fill_valid,
+  input  logic              return_valid,
   input  logic              fill_buffer,
 
   // MAC passes, old counter check then new counter
@@ -55,9 +56,11 @@ module koala_seq_overflow (
   input  logic              mac_result_match,
   input  logic [63:0]       mac_result_value,
 
-  // writeback of re-MACed children
+  // hand-offs and writebacks of re-MACed children
   output logic              wb_request,
   output logic              wb_buffer,
+  output logic              wb_handoff,
+  output logic [7:0]        wb_minor,
   output logic [63:0]       wb_mac,
   input  logic              wb_grant,
   output logic [1:0]        fill_release,
@@ -90,7 +93,7 @@ module koala_seq_overflow (
     CHILD_PUSH
   } child_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     BUFFER_FREE,
     BUFFER_CHECK,
     BUFFER_EARLY,
@@ -98,7 +101,9 @@ module koala_seq_overflow (
     BUFFER_NEW,
     BUFFER_NEW_WAIT,
     BUFFER_DISCARD,
-    BUFFER_WRITE
+    BUFFER_WRITE,
+    BUFFER_HANDOFF,
+    BUFFER_RETURN
   } buffer_t;
 
   // The overflow token lets one update overflow at a time, and only while the engine is idle.
@@ -126,6 +131,9 @@ module koala_seq_overflow (
   logic [2:0]        uniform_word [8];
   logic [1:0]        delta_word [8];
   logic              eligible;
+  logic              leaf;
+  logic              major_zero;
+  logic              never_written;
   logic              scan_step;
   logic              node_clk;
   logic              child_clk;
@@ -145,6 +153,7 @@ module koala_seq_overflow (
   logic [1:0]        check_ready;
   logic [1:0]        new_ready;
   logic [1:0]        write_ready;
+  logic [1:0]        handoff_ready;
   logic              all_free;
 
   // record the event
@@ -182,8 +191,11 @@ module koala_seq_overflow (
   assign remaining = 33'(level_count[level[1:0] - 2'd1]) - {index[25:0], 7'd0};
   assign major_old = overflow_line[55:0];
 
+  assign leaf = (level == 3'd0);
+
   always_ff @(posedge clk) begin
     if (phase == PHASE_START) begin
+      major_zero <= (major_old == 56'd0);
       if (level == 3'd0) begin
         limit <= 8'd128;
       end else if (remaining > 33'd128) begin
@@ -230,8 +242,10 @@ module koala_seq_overflow (
   assign overflow_release = (phase == PHASE_RELEASE) && release_grant;
 
   // Visit the children one at a time in slot order. A child node is touched first and fetched only when it is
-  // not cached. A leaf's children are protected lines, which are never cached, so each is fetched.
-  assign eligible = ({1'b0, scan[6:0]} < limit) && !scan[7] && (scan[6:0] != slot);
+  // not cached. A leaf's children are protected lines, which are never cached, so each is fetched, except a line
+  // whose old counter is 0, which the channel has not written since INIT.
+  assign never_written = leaf && major_zero && (decoded_minor == 8'd0);
+  assign eligible = ({1'b0, scan[6:0]} < limit) && !scan[7] && (scan[6:0] != slot) && !never_written;
   assign touch_request = (phase == PHASE_SCAN) && (child == CHILD_TOUCH);
   assign touch_level = level - 3'd1;
   assign touch_index = {index[18:0], scan[6:0]};
@@ -382,7 +396,8 @@ module koala_seq_overflow (
 
   // next state of a re-MAC fill buffer
   function automatic buffer_t buffer_next(input buffer_t state, input logic granted, input logic fill_here,
-                                          input logic result_here, input logic match, input logic write_here);
+                                          input logic result_here, input logic match, input logic write_here,
+                                          input logic return_here);
     buffer_t next;
     next = state;
     case (state)
@@ -399,6 +414,8 @@ module koala_seq_overflow (
       BUFFER_EARLY: begin
         if (result_here && !match) begin
           next = granted ? BUFFER_DISCARD : BUFFER_FREE;
+        end else if (result_here && leaf) begin
+          next = BUFFER_HANDOFF;
         end else if (result_here) begin
           next = granted ? BUFFER_NEW_WAIT : BUFFER_NEW;
         end else if (granted) begin
@@ -430,6 +447,16 @@ module koala_seq_overflow (
           next = BUFFER_FREE;
         end
       end
+      BUFFER_HANDOFF: begin
+        if (write_here) begin
+          next = BUFFER_RETURN;
+        end
+      end
+      BUFFER_RETURN: begin
+        if (return_here) begin
+          next = BUFFER_NEW;
+        end
+      end
       default: begin
         next = BUFFER_FREE;
       end
@@ -439,7 +466,8 @@ module koala_seq_overflow (
 
   // Each filled child is checked under the old counter and MACed under the new one, and the second pass follows the
   // first without waiting for its result, so a fill buffer is held for about one MAC latency less. The new MAC of a
-  // child that fails its check is dropped when it returns.
+  // child that fails its check is dropped when it returns. A leaf's child is handed to the channel after its check
+  // instead, and its second pass waits for the re-encrypted line in the same buffer.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic result_here;
     logic mac_clk;
@@ -450,18 +478,22 @@ module koala_seq_overflow (
     logic granted;
     logic fill_here;
     logic write_here;
+    logic return_here;
 
     assign granted = mac_grant && mac_buffer == 1'(b);
     assign fill_here = fill_valid && fill_buffer == 1'(b);
     assign write_here = wb_grant && wb_buffer == 1'(b);
+    assign return_here = return_valid && fill_buffer == 1'(b);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         buffer_state[b] <= BUFFER_FREE;
       end else if (granted) begin
-        buffer_state[b] <= buffer_next(buffer_state[b], 1'b1, fill_here, result_here, mac_result_match, write_here);
+        buffer_state[b] <= buffer_next(buffer_state[b], 1'b1, fill_here, result_here, mac_result_match, write_here,
+                                       return_here);
       end else begin
-        buffer_state[b] <= buffer_next(buffer_state[b], 1'b0, fill_here, result_here, mac_result_match, write_here);
+        buffer_state[b] <= buffer_next(buffer_state[b], 1'b0, fill_here, result_here, mac_result_match, write_here,
+                                       return_here);
       end
     end
 
@@ -483,12 +515,13 @@ module koala_seq_overflow (
     end
 
     assign check_ready[b] = (buffer_state[b] == BUFFER_CHECK);
-    assign new_ready[b] = (buffer_state[b] == BUFFER_EARLY) || (buffer_state[b] == BUFFER_NEW);
+    assign new_ready[b] = (buffer_state[b] == BUFFER_EARLY && !leaf) || (buffer_state[b] == BUFFER_NEW);
     assign write_ready[b] = (buffer_state[b] == BUFFER_WRITE);
+    assign handoff_ready[b] = (buffer_state[b] == BUFFER_HANDOFF);
     assign fill_release[b] = (result_here && buffer_state[b] == BUFFER_EARLY && !mac_result_match
                               && !(mac_grant && mac_buffer == 1'(b)))
                           || (result_here && buffer_state[b] == BUFFER_DISCARD)
-                          || (wb_grant && wb_buffer == 1'(b));
+                          || (write_here && buffer_state[b] == BUFFER_WRITE);
   end
 
   assign all_free = (buffer_state[0] == BUFFER_FREE) && (buffer_state[1] == BUFFER_FREE);
@@ -511,8 +544,11 @@ module koala_seq_overflow (
   // The counter follows the sequencer's registered choice, one cycle after the grant.
   assign mac_counter = counter_new ? {major_new, 8'd0} : {major_old, buffer_minor[counter_buffer]};
 
-  assign wb_request = write_ready[0] || write_ready[1];
-  assign wb_buffer = !write_ready[0];
+  // one writeback port request at a time, hand-offs and writebacks alike
+  assign wb_request = (write_ready != 2'b00) || (handoff_ready != 2'b00);
+  assign wb_buffer = !(write_ready[0] || handoff_ready[0]);
+  assign wb_handoff = handoff_ready[wb_buffer];
+  assign wb_minor = buffer_minor[wb_buffer];
   assign wb_mac = buffer_mac[wb_buffer];
 
 endmodule

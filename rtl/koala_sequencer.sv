@@ -112,6 +112,8 @@ module koala_sequencer
   input  logic [447:0]      overflow_line,
   output logic              wb_fill_request,
   output logic              wb_fill_buffer,
+  output logic              wb_fill_handoff,
+  output logic [7:0]        wb_fill_minor,
   output logic [32:0]       wb_fill_addr,
   output logic [63:0]       wb_fill_mac,
   input  logic              wb_fill_grant,
@@ -307,6 +309,7 @@ module koala_sequencer
   logic [32:0]             engine_fetch_addr;
   logic                    engine_fetch_grant;
   logic                    engine_fill;
+  logic                    engine_return;
   logic                    engine_mac_request;
   logic                    engine_mac_buffer;
   logic                    engine_mac_new;
@@ -315,6 +318,8 @@ module koala_sequencer
   logic                    engine_mac_result;
   logic                    engine_wb_request;
   logic                    engine_wb_buffer;
+  logic                    engine_wb_handoff;
+  logic [7:0]              engine_wb_minor;
   logic [63:0]             engine_wb_mac;
   logic [1:0]              engine_fill_release;
   logic                    engine_release_request;
@@ -558,6 +563,7 @@ module koala_sequencer
     .fetch_addr         (engine_fetch_addr),
     .fetch_grant        (engine_fetch_grant),
     .fill_valid         (engine_fill),
+    .return_valid       (engine_return),
     .fill_buffer        (fill_done_buffer),
     .mac_request        (engine_mac_request),
     .mac_buffer         (engine_mac_buffer),
@@ -572,6 +578,8 @@ module koala_sequencer
     .mac_result_value   (mac_out_mac),
     .wb_request         (engine_wb_request),
     .wb_buffer          (engine_wb_buffer),
+    .wb_handoff         (engine_wb_handoff),
+    .wb_minor           (engine_wb_minor),
     .wb_mac             (engine_wb_mac),
     .wb_grant           (wb_fill_grant),
     .fill_release       (engine_fill_release),
@@ -587,6 +595,8 @@ module koala_sequencer
 
   assign wb_fill_request = engine_wb_request;
   assign wb_fill_buffer = engine_wb_buffer;
+  assign wb_fill_handoff = engine_wb_handoff;
+  assign wb_fill_minor = engine_wb_minor;
   assign wb_fill_addr = fill_buffer_addr[engine_wb_buffer];
   assign wb_fill_mac = engine_wb_mac;
 
@@ -1009,7 +1019,7 @@ module koala_sequencer
         engine_fetch_grant = 1'b1;
         fetch_push = 1'b1;
         fetch_push_addr = engine_fetch_addr;
-        fetch_push_tag = 5'b10000;
+        fetch_push_tag = TAG_ENGINE_FETCH;
       end
     end
   end
@@ -1838,7 +1848,9 @@ module koala_sequencer
     victim_mac_buffer = mac_out_ctx[0];
     victim_mac_value = mac_out_mac;
     engine_mac_result = mac_out_valid && mac_out_ctx[4];
-    engine_fill = fill_done_valid && fill_done_tag[4];
+    // Bit 0 tells the overflow unit's two tags apart.
+    engine_fill = fill_done_valid && fill_done_tag[4] && !fill_done_tag[0];
+    engine_return = fill_done_valid && fill_done_tag[4] && fill_done_tag[0];
   end
 
   // table registers

@@ -51,9 +51,11 @@ module koala_writeback_station
   input  logic              overflow_release,
   output logic [447:0]      overflow_line,
 
-  // writeback of re-MACed fill buffers
+  // hand-offs and writebacks of re-MACed fill buffers
   input  logic              wb_fill_request,
   input  logic              wb_fill_buffer,
+  input  logic              wb_fill_handoff,
+  input  logic [7:0]        wb_fill_minor,
   input  logic [32:0]       wb_fill_addr,
   output logic              wb_fill_grant,
   output logic              wb_idle,
@@ -68,6 +70,9 @@ module koala_writeback_station
   // east writeback port
   output logic              wb_valid,
   output logic [32:0]       wb_addr,
+  output logic              wb_reencrypt,
+  output logic [63:0]       wb_old_counter,
+  output logic [63:0]       wb_new_counter,
   input  logic              wb_credit
 );
 
@@ -104,6 +109,7 @@ module koala_writeback_station
   logic [1:0]   parent_hit;
   logic         overflow_load;
   logic         overflow_clk;
+  logic         new_counter_clk;
 
   // writeback arbitration
   logic [2:0]   wb_credits;
@@ -358,16 +364,18 @@ module koala_writeback_station
   assign fill_pick = (wb_credits != 3'd0) && line_open && !write_any && wb_fill_request;
   assign wb_source = write_any ? {2'b01, write_pick[1]} : {2'b00, wb_fill_buffer};
   assign wb_load = write_any || fill_pick;
-  assign wb_mac_select = !write_any;
+  assign wb_mac_select = !write_any && !wb_fill_handoff;
   assign wb_fill_grant = fill_pick;
   assign wb_idle = (victim_busy == 2'b00);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
+      wb_reencrypt <= 1'b0;
       wb_credits <= 3'd4;
     end else begin
       wb_valid <= write_any || fill_pick;
+      wb_reencrypt <= fill_pick && wb_fill_handoff;
       wb_credits <= wb_credits + 3'(wb_credit) - 3'(write_any || fill_pick);
     end
   end
@@ -379,8 +387,23 @@ module koala_writeback_station
     .gated_clk   (wb_clk)
   );
 
+  // The old counter loads with every writeback and matters only for a hand-off. Its major is the overflow copy's.
   always_ff @(posedge wb_clk) begin
     wb_addr <= write_any ? victim_addr[write_pick[1]] : wb_fill_addr;
+    wb_old_counter <= {overflow_line[55:0], wb_fill_minor};
+  end
+
+  // The new counter loads at the overflow event and holds through the exchange, since the next overflow waits for
+  // the release.
+  koala_clock_gate u_new_counter_gate (
+    .clk         (clk),
+    .enable      (victim_overflow_valid),
+    .test_enable (scan_en),
+    .gated_clk   (new_counter_clk)
+  );
+
+  always_ff @(posedge new_counter_clk) begin
+    wb_new_counter <= victim_overflow_counter;
   end
 
 endmodule

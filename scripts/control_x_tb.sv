@@ -6,7 +6,7 @@ module control_x_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int RUN_CYCLES = 400;
-  localparam int CONTROLS = 10;
+  localparam int CONTROLS = 11;
 
   logic clk;
   logic axi_clk;
@@ -49,18 +49,22 @@ module control_x_tb;
   logic fetch_credit;
   logic fill_valid;
   logic [511:0] fill_data;
+  logic fill_reencrypt;
   wire  fill_credit;
   wire  wb_valid;
   wire  [32:0] wb_addr;
   wire  [511:0] wb_data;
+  wire  wb_reencrypt;
+  wire  [63:0] wb_old_counter;
+  wire  [63:0] wb_new_counter;
   logic wb_credit;
 
   koala_mie dut (.*);
 
   // control outputs, in the order of the names below
-  wire [CONTROLS-1:0] controls = {req_ready, ctr_valid, fetch_valid, wb_valid, fill_credit,
+  wire [CONTROLS-1:0] controls = {req_ready, ctr_valid, fetch_valid, wb_valid, wb_reencrypt, fill_credit,
     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
-  string names [CONTROLS] = '{"req_ready", "ctr_valid", "fetch_valid", "wb_valid", "fill_credit",
+  string names [CONTROLS] = '{"req_ready", "ctr_valid", "fetch_valid", "wb_valid", "wb_reencrypt", "fill_credit",
     "s_axi_awready", "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid"};
 
   // clocks with aligned rising edges, axi_clk at half the rate
@@ -140,6 +144,7 @@ module control_x_tb;
     fetch_credit = 1'b0;
     fill_valid = 1'b0;
     fill_data = '0;
+    fill_reencrypt = 1'b0;
     wb_credit = 1'b0;
     $display("holding rst_n for %0d cycles and axi_rst_n for %0d axi_clk cycles", CORE_RESET_CYCLES, AXI_RESET_CYCLES);
     repeat (CORE_RESET_CYCLES > 2 * AXI_RESET_CYCLES ? CORE_RESET_CYCLES : 2 * AXI_RESET_CYCLES) @(posedge clk);

@@ -133,10 +133,14 @@ module koala_tb;
   logic fetch_credit;
   logic fill_valid;
   logic [511:0] fill_data;
+  logic fill_reencrypt;
   logic fill_credit;
   logic wb_valid;
   logic [32:0] wb_addr;
   logic [511:0] wb_data;
+  logic wb_reencrypt;
+  logic [63:0] wb_old_counter;
+  logic [63:0] wb_new_counter;
   logic wb_credit;
 
   // scan held off
@@ -186,12 +190,16 @@ module koala_tb;
     .fetch_addr    (fetch_addr),
     .fetch_credit  (fetch_credit),
     .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
-    .fill_credit   (fill_credit),
-    .wb_valid      (wb_valid),
-    .wb_addr       (wb_addr),
-    .wb_data       (wb_data),
-    .wb_credit     (wb_credit)
+    .fill_data      (fill_data),
+    .fill_reencrypt (fill_reencrypt),
+    .fill_credit    (fill_credit),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
+    .wb_credit      (wb_credit)
   );
 
   koala_tb_axi u_axi (
@@ -225,12 +233,14 @@ module koala_tb;
     .fetch_addr   (fetch_addr),
     .fetch_credit (fetch_credit),
     .fill_valid   (fill_valid),
-    .fill_data    (fill_data),
-    .fill_credit  (fill_credit),
-    .wb_valid     (wb_valid),
-    .wb_addr      (wb_addr),
-    .wb_data      (wb_data),
-    .wb_credit    (wb_credit)
+    .fill_data      (fill_data),
+    .fill_reencrypt (fill_reencrypt),
+    .fill_credit    (fill_credit),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_credit      (wb_credit)
   );
 
   koala_tb_reference reference = new();
@@ -412,7 +422,8 @@ module koala_tb;
         bench_error(message);
     end
 
-    if (wb_valid) begin
+    // A hand-off is not written, and the writeback that follows its return is checked.
+    if (wb_valid && !wb_reencrypt) begin
       if (trace)
         $display("%0d writeback %h", cycle, wb_addr);
       writeback_count++;

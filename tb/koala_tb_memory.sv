@@ -9,10 +9,12 @@ module koala_tb_memory (
   output logic         fetch_credit,
   output logic         fill_valid,
   output logic [511:0] fill_data,
+  output logic         fill_reencrypt,
   input  logic         fill_credit,
   input  logic         wb_valid,
   input  logic [32:0]  wb_addr,
   input  logic [511:0] wb_data,
+  input  logic         wb_reencrypt,
   output logic         wb_credit
 );
 
@@ -37,6 +39,7 @@ module koala_tb_memory (
   int writeback_credit_delay_min = 2;
   int writeback_credit_delay_max = 12;
   int fill_gap_percent = 0;
+  int return_latency = 12;
   bit hold_fetch_credits = 1'b0;
   bit hold_writeback_credits = 1'b0;
   bit hold_fills = 1'b0;
@@ -44,6 +47,8 @@ module koala_tb_memory (
   // protocol state
   longint cycle = 0;
   read_t reads [$];
+  read_t returns [$];
+  logic [511:0] return_lines [$];
   longint fetch_credit_due [$];
   longint writeback_credit_due [$];
   int engine_fetch_credits = FETCH_CREDITS;
@@ -54,12 +59,14 @@ module koala_tb_memory (
   longint fetch_count = 0;
   longint fill_count = 0;
   longint writeback_count = 0;
+  longint handoff_count = 0;
   longint last_activity_cycle = 0;
 
   initial begin
     fetch_credit = 1'b0;
     fill_valid = 1'b0;
     fill_data = '0;
+    fill_reencrypt = 1'b0;
     wb_credit = 1'b0;
   end
 
@@ -80,12 +87,14 @@ module koala_tb_memory (
   endfunction
 
   function bit idle();
-    return reads.size() == 0 && fetch_credit_due.size() == 0 && writeback_credit_due.size() == 0;
+    return reads.size() == 0 && returns.size() == 0 && fetch_credit_due.size() == 0 && writeback_credit_due.size() == 0;
   endfunction
 
   // the east partner resets with the core, so nothing stays in flight
   function void clear();
     reads.delete();
+    returns.delete();
+    return_lines.delete();
     fetch_credit_due.delete();
     writeback_credit_due.delete();
     engine_fetch_credits = FETCH_CREDITS;
@@ -110,6 +119,7 @@ module koala_tb_memory (
     wb_credit <= 1'b0;
     fill_valid <= 1'b0;
     fill_data <= '0;
+    fill_reencrypt <= 1'b0;
     if (!rst_n)
       return;
 
@@ -123,8 +133,16 @@ module koala_tb_memory (
       wb_credit <= 1'b1;
     end
 
-    // return lines in fetch order while holding a fill credit
-    if (!hold_fills && reads.size() != 0 && due(reads[0].ready_cycle) && fill_credits > 0
+    // Answer hand-offs in order without a credit, with bits [511:64] as they came, as a channel that does not
+    // encrypt. Otherwise return lines in fetch order while holding a fill credit.
+    if (returns.size() != 0 && due(returns[0].ready_cycle)) begin
+      fill_valid <= 1'b1;
+      fill_reencrypt <= 1'b1;
+      fill_data <= return_lines[0];
+      void'(returns.pop_front());
+      void'(return_lines.pop_front());
+      last_activity_cycle = cycle;
+    end else if (!hold_fills && reads.size() != 0 && due(reads[0].ready_cycle) && fill_credits > 0
         && $urandom_range(99) >= fill_gap_percent) begin
       fill_valid <= 1'b1;
       fill_data <= memory_read(reads[0].address);
@@ -164,14 +182,23 @@ module koala_tb_memory (
                               fill_credits, FILL_BUFFERS));
     end
 
+    if (wb_valid && wb_reencrypt) begin
+      read.address = wb_addr;
+      read.ready_cycle = cycle + longint'(return_latency);
+      returns.push_back(read);
+      return_lines.push_back({wb_data[511:64], 64'd0});
+      handoff_count++;
+    end
     if (wb_valid) begin
       engine_writeback_credits--;
       if (engine_writeback_credits < 0)
         bench_error($sformatf("writeback of %h without a writeback credit", wb_addr));
-      memory_write(wb_addr, wb_data);
+      if (!wb_reencrypt)
+        memory_write(wb_addr, wb_data);
       writeback_credit_due.push_back(cycle + longint'($urandom_range(writeback_credit_delay_max,
                                                                      writeback_credit_delay_min)));
-      writeback_count++;
+      if (!wb_reencrypt)
+        writeback_count++;
       last_activity_cycle = cycle;
     end
     if (wb_credit)

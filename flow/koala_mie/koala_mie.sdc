@@ -68,8 +68,9 @@ set_output_delay -max 1100 {*}[at_mean_arrival axi_clk] $axi_outputs
 set_output_delay -min 0 {*}[at_mean_arrival axi_clk] $axi_outputs
 
 # east counter, fetch, read return and writeback
-set east_inputs [get_ports {fetch_credit fill_valid fill_data[*] wb_credit}]
-set east_outputs [get_ports {ctr_* fetch_valid fetch_addr[*] fill_credit wb_valid wb_addr[*] wb_data[*]}]
+set east_inputs [get_ports {fetch_credit fill_valid fill_data[*] fill_reencrypt wb_credit}]
+set east_outputs [get_ports {ctr_* fetch_valid fetch_addr[*] fill_credit wb_valid wb_addr[*] wb_data[*]
+  wb_reencrypt wb_old_counter[*] wb_new_counter[*]}]
 set_input_delay -max 390 {*}[at_mean_arrival clk] $east_inputs
 set_input_delay -min 0 {*}[at_mean_arrival clk] $east_inputs
 set_output_delay -max 390 {*}[at_mean_arrival clk] $east_outputs

@@ -50,10 +50,14 @@ module koala_mie (
   input  logic         fetch_credit,
   input  logic         fill_valid,
   input  logic [511:0] fill_data,
+  input  logic         fill_reencrypt,
   output logic         fill_credit,
   output logic         wb_valid,
   output logic [32:0]  wb_addr,
   output logic [511:0] wb_data,
+  output logic         wb_reencrypt,
+  output logic [63:0]  wb_old_counter,
+  output logic [63:0]  wb_new_counter,
   input  logic         wb_credit
 );
 
@@ -106,6 +110,9 @@ module koala_mie (
   assign wb_valid = 1'b0;
   assign wb_addr = '0;
   assign wb_data = '0;
+  assign wb_reencrypt = 1'b0;
+  assign wb_old_counter = '0;
+  assign wb_new_counter = '0;
   assign s_axi_awready = 1'b0;
   assign s_axi_wready = 1'b0;
   assign s_axi_bvalid = 1'b0;

@@ -46,10 +46,14 @@ module koala_review_cases;
   logic         fetch_credit = 1'b0;
   logic         fill_valid = 1'b0;
   logic [511:0] fill_data = '0;
+  logic         fill_reencrypt = 1'b0;
   logic         fill_credit;
   logic         wb_valid;
   logic [32:0]  wb_addr;
   logic [511:0] wb_data;
+  logic         wb_reencrypt;
+  logic [63:0]  wb_old_counter;
+  logic [63:0]  wb_new_counter;
   logic         wb_credit = 1'b0;
 
   always #(CLK_HALF) clk = !clk;
@@ -96,12 +100,16 @@ module koala_review_cases;
     .fetch_addr    (fetch_addr),
     .fetch_credit  (fetch_credit),
     .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
-    .fill_credit   (fill_credit),
-    .wb_valid      (wb_valid),
-    .wb_addr       (wb_addr),
-    .wb_data       (wb_data),
-    .wb_credit     (wb_credit)
+    .fill_data      (fill_data),
+    .fill_reencrypt (fill_reencrypt),
+    .fill_credit    (fill_credit),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
+    .wb_credit      (wb_credit)
   );
 
   // keys and tree placement
@@ -130,8 +138,20 @@ module koala_review_cases;
     end
   endtask
 
-  // memory side with a chosen read latency
+  // Memory side with a chosen read latency. It answers each hand-off return_latency cycles after its wb_valid with bits
+  // [511:64] unchanged, as a channel that does not encrypt, and with bits [63:0] inverted, which the engine must not use.
   int           fill_latency = 24;
+  int           return_latency = 10;
+  logic [511:0] return_queue [$];
+  longint       return_due [$];
+  int           handoffs = 0;
+  logic [32:0]  handoff_log_addr [$];
+  logic [63:0]  handoff_log_old [$];
+  logic [63:0]  handoff_log_new [$];
+  longint       handoff_log_cycle [$];
+  longint       return_log_cycle [$];
+  longint       fetch_log_cycle [$];
+  longint       wb_log_cycle [$];
   logic [511:0] memory [logic [32:0]];
   logic [32:0]  fetch_queue [$];
   longint       fetch_due [$];
@@ -149,21 +169,33 @@ module koala_review_cases;
   always @(posedge clk) begin
     fetch_credit <= 1'b0;
     fill_valid <= 1'b0;
+    fill_reencrypt <= 1'b0;
     wb_credit <= 1'b0;
     if (!rst_n) begin
       fill_credits = 0;
       fetch_queue.delete();
       fetch_due.delete();
       wb_credit_delay.delete();
+      return_queue.delete();
+      return_due.delete();
     end
     if (fill_credit) fill_credits++;
     if (fetch_valid) begin
       fetch_queue.push_back(fetch_addr);
       fetch_due.push_back(cycle + fill_latency);
       fetches++;
-      if (logging) fetch_log.push_back(fetch_addr);
+      if (logging) begin
+        fetch_log.push_back(fetch_addr);
+        fetch_log_cycle.push_back(cycle);
+      end
     end
-    if (fetch_queue.size() != 0 && fetch_due[0] <= cycle && fill_credits > 0 && !fill_hold) begin
+    if (return_queue.size() != 0 && return_due[0] <= cycle) begin
+      fill_valid <= 1'b1;
+      fill_reencrypt <= 1'b1;
+      fill_data <= return_queue[0];
+      void'(return_queue.pop_front());
+      void'(return_due.pop_front());
+    end else if (fetch_queue.size() != 0 && fetch_due[0] <= cycle && fill_credits > 0 && !fill_hold) begin
       fill_valid <= 1'b1;
       fill_data <= memory.exists(fetch_queue[0]) ? memory[fetch_queue[0]] : 512'd0;
       void'(fetch_queue.pop_front());
@@ -171,13 +203,26 @@ module koala_review_cases;
       fill_credits--;
       fetch_credit <= 1'b1;
     end
-    if (wb_valid) begin
+    if (fill_valid && fill_reencrypt && logging) return_log_cycle.push_back(cycle);
+    if (wb_valid && wb_reencrypt) begin
+      return_queue.push_back({wb_data[511:64], ~wb_data[63:0]});
+      return_due.push_back(cycle + return_latency - 1);
+      handoffs++;
+      wb_credit_delay.push_back(3);
+      if (logging) begin
+        handoff_log_addr.push_back(wb_addr);
+        handoff_log_old.push_back(wb_old_counter);
+        handoff_log_new.push_back(wb_new_counter);
+        handoff_log_cycle.push_back(cycle);
+      end
+    end else if (wb_valid) begin
       memory[wb_addr] = wb_data;
       writebacks++;
       wb_credit_delay.push_back(3);
       if (logging) begin
         wb_log_addr.push_back(wb_addr);
         wb_log_data.push_back(wb_data);
+        wb_log_cycle.push_back(cycle);
       end
     end
     if (wb_credit_delay.size() != 0 && !wb_hold) begin
@@ -214,8 +259,8 @@ module koala_review_cases;
       if (req_valid && req_ready) $display("[%0d] request id %0d addr %h update %0d", cycle, req_id, req_addr, req_update);
       if (ctr_valid) $display("[%0d] counter id %0d value %h fail %0d", cycle, ctr_id, ctr_value, ctr_fail);
       if (fetch_valid) $display("[%0d] fetch %h", cycle, fetch_addr);
-      if (fill_valid) $display("[%0d] fill", cycle);
-      if (wb_valid) $display("[%0d] writeback %h", cycle, wb_addr);
+      if (fill_valid) $display("[%0d] fill%s", cycle, fill_reencrypt ? ", re-encryption return" : "");
+      if (wb_valid) $display("[%0d] %s %h", cycle, wb_reencrypt ? "hand-off" : "writeback", wb_addr);
     end
   end
 
@@ -319,12 +364,19 @@ module koala_review_cases;
     memory[node_address(geometry, level, index)] = node_line(zero_node(), level, index, parent_counter);
   endtask
 
+  // bits [511:64] of a protected line as the bench stores it
+  function automatic logic [447:0] stored_payload(input logic [32:0] address);
+    logic [447:0] payload;
+    for (int word = 0; word < 7; word++) payload[64 * word +: 64] = {address[31:0], 32'(word + 1)} ^ 64'h5A5A_0F0F_C3C3_9696;
+    return payload;
+  endfunction
+
   // Store a protected line with its MAC under the leaf's counter.
   task automatic store_data(input longint leaf, input int slot, input logic [63:0] counter);
     logic [511:0] line;
     logic [32:0]  address;
     address = line_address(geometry, leaf, slot);
-    for (int word = 1; word < 8; word++) line[64 * word +: 64] = {address[31:0], 32'(word)} ^ 64'h5A5A_0F0F_C3C3_9696;
+    line[511:64] = stored_payload(address);
     line[63:0] = line_mac(line, address, counter, KEY_HASH, KEY_CIPHER);
     memory[address] = line;
   endtask
@@ -828,19 +880,32 @@ module koala_review_cases;
     check("every fetch follows its parent's", ordered);
   endtask
 
-  // TR-8: re-MAC of a leaf whose 127 other children are all fetched, at a read latency of 60 cycles
+  // TR-8: leaf overflow exchange of 127 children, at a read latency of 60 cycles
   task automatic run_tr8();
     longint duration;
+    longint first_fetch;
     int found;
+    int period;
+    int limit;
+    int return_cycles;
     bit good;
+    bit ordered;
+    longint returned [logic [32:0]];
+    node_t leaf;
     fill_latency = 60;
     void'($value$plusargs("fill_latency=%d", fill_latency));
-    $display("%s: INIT with 1 level 1 node, read latency %0d cycles", case_name, fill_latency);
+    void'($value$plusargs("return_latency=%d", return_latency));
+    $display("%s: INIT with 1 level 1 node, read latency %0d cycles, return latency %0d cycles", case_name,
+             fill_latency, return_latency);
     initialize(33'd8192);
 
-    // leaf 0 with minor 7 at 255, and every protected line under it
-    store_full_minor(0, 0, 7, 64'd0);
-    for (int s = 0; s < 128; s++) store_data(0, s, (s == 7) ? 64'd255 : 64'd0);
+    // Leaf 0 with major 1 and minor 7 at 255 gives every child a counter that is not 0, so all 127 are handed off.
+    leaf = zero_node();
+    leaf.major = 56'd1;
+    leaf.format = FORMAT_ZERO_COMPRESSED;
+    leaf.minors[7] = 8'd255;
+    memory[node_address(geometry, 0, 0)] = node_line(leaf, 0, 0, 64'd0);
+    for (int s = 0; s < 128; s++) store_data(0, s, (s == 7) ? 64'h1FF : 64'h100);
     cache_leaf(0, 1, 8'd1);
     check("setup requests complete", failed == 0);
 
@@ -849,25 +914,101 @@ module koala_review_cases;
     send(leaf_line(0, 7), 1'b1, 8'd200);
     send(leaf_line(0, 1), 1'b0, 8'd201);
     wait_done(8'd201, 20000);
-    expect_done(8'd200, 64'h101, "overflow of leaf 0");
-    expect_done(8'd201, 64'h100, "verify queued behind the overflow");
+    expect_done(8'd200, 64'h201, "overflow of leaf 0");
+    expect_done(8'd201, 64'h200, "verify queued behind the overflow");
     duration = done_cycle[201] - done_cycle[200];
+    return_cycles = 0;
+    foreach (return_log_cycle[r]) begin
+      if (r < handoff_log_cycle.size() && return_log_cycle[r] - handoff_log_cycle[r] > return_cycles)
+        return_cycles = int'(return_log_cycle[r] - handoff_log_cycle[r]);
+    end
     $display("FIGURE remac_cycles %0d", duration);
-    $display("[%0d] %s: release after %0d cycles, %0d fetches, %0d writebacks", cycle, case_name, duration,
-             fetch_log.size(), wb_log_addr.size());
-    check("re-MAC of 127 fetched children ends within 2,530 cycles", duration <= 2530);
+    $display("FIGURE return_cycles %0d", return_cycles);
+    $display("[%0d] %s: release after %0d cycles, %0d fetches, %0d hand-offs, %0d writebacks", cycle, case_name,
+             duration, fetch_log.size(), handoff_log_addr.size(), wb_log_addr.size());
 
-    // every other child is written back under the new counter
+    // The specification's time, F + W * max((48 + R) / 2, F / 4), with 10% margin.
+    period = (48 + return_cycles) / 2;
+    if (fill_latency / 4 > period) period = fill_latency / 4;
+    limit = (fill_latency + 127 * period) * 11 / 10;
+    check($sformatf("exchange of 127 children ends within %0d cycles", limit), duration <= limit);
+
+    // The first fetch of the exchange follows the overflowing update's answer.
+    first_fetch = fetch_log_cycle.size() != 0 ? fetch_log_cycle[0] : 0;
+    check("first child fetch after the overflowing update's answer", first_fetch > done_cycle[200]);
+
+    // every other child is handed off in slot order with both counters
+    good = handoff_log_addr.size() == 127;
+    foreach (handoff_log_addr[h]) begin
+      if (handoff_log_addr[h] != leaf_line(0, h < 7 ? h : h + 1) || handoff_log_old[h] != 64'h100
+          || handoff_log_new[h] != 64'h200) good = 0;
+    end
+    check("127 hand-offs in slot order with counters {1, 0} and {2, 0}", good);
+
+    // Returns come in hand-off order, so the return of each child is known by its address.
+    foreach (handoff_log_addr[h]) begin
+      if (h < return_log_cycle.size()) returned[handoff_log_addr[h]] = return_log_cycle[h];
+    end
+
+    // every other child is written back under the new counter, after its own return
     found = 0;
     good = 1;
+    ordered = 1;
     foreach (wb_log_addr[w]) begin
       if (wb_log_addr[w] >= leaf_line(0, 0) && wb_log_addr[w] < leaf_line(1, 0)) begin
         found++;
-        if (wb_log_data[w][63:0] != line_mac(wb_log_data[w], wb_log_addr[w], 64'h100, KEY_HASH, KEY_CIPHER)) good = 0;
+        if (wb_log_data[w][511:64] != stored_payload(wb_log_addr[w])) good = 0;
+        if (wb_log_data[w][63:0] != line_mac(wb_log_data[w], wb_log_addr[w], 64'h200, KEY_HASH, KEY_CIPHER)) good = 0;
+        if (!returned.exists(wb_log_addr[w]) || wb_log_cycle[w] <= returned[wb_log_addr[w]]) ordered = 0;
       end
     end
     check("127 protected lines written back", found == 127);
-    check("every written line carries its MAC under {1, 0}", good);
+    check("every written line carries the returned bits and its MAC under {2, 0}", good);
+    check("every writeback follows its re-encryption return", ordered);
+  endtask
+
+  // RE-1: the first child of a leaf exchange was updated just before the overflowing update, and slots with counter
+  // 0 are skipped, so its fetch is the exchange's first. A second child fails its check.
+  task automatic run_re1();
+    bit good;
+    fill_latency = 24;
+    $display("%s: INIT with 1 level 1 node", case_name);
+    initialize(33'd8192);
+
+    // leaf 0 with minor 9 at 255
+    store_full_minor(0, 0, 9, 64'd0);
+    cache_leaf(0, 1, 8'd1);
+    check("setup requests complete", failed == 0);
+
+    // The channel writes slot 5 under {0, 1} and slot 6 under {0, 1} as well, but slot 6 is stored under a counter
+    // that the leaf never gave, as a tampered line would be.
+    store_data(0, 5, 64'd1);
+    store_data(0, 6, 64'd2);
+    logging = 1;
+    send(leaf_line(0, 6), 1'b1, 8'd10);
+    send(leaf_line(0, 5), 1'b1, 8'd11);
+    send(leaf_line(0, 9), 1'b1, 8'd12);
+    send(leaf_line(0, 5), 1'b0, 8'd13);
+    wait_done(8'd13, 20000);
+    expect_done(8'd10, 64'd1, "update of slot 6");
+    expect_done(8'd11, 64'd1, "update of slot 5 before the overflow");
+    expect_done(8'd12, 64'h101, "overflow of leaf 0");
+    expect_done(8'd13, 64'h100, "verify of slot 5 queued behind the overflow");
+    repeat (100) @(posedge clk);
+
+    // Only slots 5 and 6 have a counter that is not 0, and only slot 5 passes its check.
+    check("two protected lines fetched, slots 5 and 6",
+          fetch_log.size() == 2 && fetch_log[0] == leaf_line(0, 5) && fetch_log[1] == leaf_line(0, 6));
+    check("first child fetch after the answers of both earlier updates",
+          fetch_log_cycle.size() != 0 && fetch_log_cycle[0] > done_cycle[11] && fetch_log_cycle[0] > done_cycle[12]);
+    check("one hand-off, slot 5 with counters {0, 1} and {1, 0}",
+          handoff_log_addr.size() == 1 && handoff_log_addr[0] == leaf_line(0, 5)
+          && handoff_log_old[0] == 64'h001 && handoff_log_new[0] == 64'h100);
+    good = wb_log_addr.size() == 1 && wb_log_addr[0] == leaf_line(0, 5);
+    if (good) good = wb_log_data[0][63:0] == line_mac(wb_log_data[0], wb_log_addr[0], 64'h100, KEY_HASH, KEY_CIPHER);
+    check("one writeback, slot 5 with its MAC under {1, 0}", good);
+    access(0, 6, 1'b0, 8'd14, 5000);
+    expect_done(8'd14, 64'h100, "verify of slot 6 after the release");
   endtask
 
   // TR-15: two ordinary installs in flight evict dirty leaves whose level 1 parents miss
@@ -1232,7 +1373,7 @@ module koala_review_cases;
 
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [5:0] later_start = '0;
+  bit [6:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -1277,6 +1418,12 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[6]);
+    run_re1();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -1304,6 +1451,7 @@ module koala_review_cases;
       "tr6": run_tr6();
       "tr7": run_tr7();
       "tr8": run_tr8();
+      "re1": run_later(6);
       "tr15": run_later(0);
       "tr16": run_later(1);
       "tr17": run_later(2);

@@ -48,6 +48,9 @@ module koala_mie_smoke;
   logic         wb_valid;
   logic [32:0]  wb_addr;
   logic [511:0] wb_data;
+  logic         wb_reencrypt;
+  logic [63:0]  wb_old_counter;
+  logic [63:0]  wb_new_counter;
   logic         wb_credit = 1'b0;
 
   always #(CLK_HALF) clk = !clk;
@@ -94,12 +97,16 @@ module koala_mie_smoke;
     .fetch_addr    (fetch_addr),
     .fetch_credit  (fetch_credit),
     .fill_valid    (fill_valid),
-    .fill_data     (fill_data),
-    .fill_credit   (fill_credit),
-    .wb_valid      (wb_valid),
-    .wb_addr       (wb_addr),
-    .wb_data       (wb_data),
-    .wb_credit     (wb_credit)
+    .fill_data      (fill_data),
+    .fill_reencrypt (1'b0),
+    .fill_credit    (fill_credit),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
+    .wb_credit      (wb_credit)
   );
 
   // results
