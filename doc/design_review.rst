@@ -640,10 +640,13 @@ The findings below were worked out by hand, and directed cases in
        back, changes the counter before a fetch or refetch, so an untampered
        line fails its check and its requests complete with ``ctr_fail``.
      - serious
-     - Open. Read the parent counter after the station lookup and again
-       before every refetch, and on a mismatch read it once more before
-       failing.
-     - ``tests/review`` case ``tr18`` (fails on the refetch after the overflow; a known miss)
+     - A line that its parent's overflow marked dirty after its fetch walks
+       again when it gives its fill buffer back, instead of being fetched
+       again under the counter that it was checked under. Its lookup joins the
+       blocked parent and its fetch reads the line that the re-MAC wrote. A
+       sibling's parent update changes only the sibling's counter, which a
+       pending copy of that sibling takes while it waits for its fetch.
+     - ``tests/review`` case ``tr18`` (passes)
    * - TR-19
      - A dirty child evicted during its parent's re-MAC sends a parent update
        that joins the blocked parent. The re-MAC then MACs the child in the

@@ -692,7 +692,10 @@ An urgent fetch is picked first.
 Fill buffers. A checked line holds its fill buffer until its install. When
 both fill buffers hold lines and an urgent fetch or the re-MAC waits for a
 read return, a line that may not be installed yet gives its buffer back and
-is fetched again.
+is fetched again. A line whose parent overflowed after its fetch has a stale
+parent counter, and the re-MAC writes the line back under the new one, so it
+walks again instead. Its lookup joins the blocked parent, and its fetch
+follows the release and reads the line that the re-MAC wrote.
 
 Fetch queue. A fetch keeps its entry from the sequencer's push until its line
 returns, so at most four fetches are outstanding, which is also the number of

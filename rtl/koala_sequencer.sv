@@ -1681,9 +1681,12 @@ module koala_sequencer
         state = NODE_FAIL;
       end
 
-      // A checked line that may not be installed gives its fill buffer back to a fetch that others wait for.
+      // A checked line that may not be installed gives its fill buffer back to a fetch that others wait for. A line
+      // marked dirty by its parent's overflow was checked under the old counter, and the re-MAC rewrites it under the
+      // new one, so it walks again and its fetch waits for the release.
       if (give_back_valid && give_back_entry == 4'(e)) begin
-        state = NODE_FETCH;
+        state = node[e].dirty ? NODE_WALK : NODE_FETCH;
+        node_n[e].dirty = 1'b0;
       end
 
       // Children whose fetch is not out yet look up the new counter; those already fetched are installed dirty.
