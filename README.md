@@ -36,10 +36,13 @@ stopped three times on a scan enable pin without an access point
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
-runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22, and
-directed cases reproduce TR-15, TR-16 (deadlocks), TR-18 (a false fail) and
-TR-20; the testbench's `evict_stall` run with seed 5 stalls the engine's
-update bursts. The die and partition outlines are derived in `doc/spec.rst`
+runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22.
+Directed cases reproduce TR-15, TR-16 (deadlocks) and TR-20, and TR-18 (a
+false fail) is fixed. The testbench's `evict_stall` run with seed 5 stalls the
+engine's update bursts. The leaf overflow exchange, in which the channel
+re-encrypts a leaf's lines under their new counters, added four east ports
+and 130 pins (commit a336118). No flow run has built it yet, so every flow
+and sign-off figure below is from the design before it. The die and partition outlines are derived in `doc/spec.rst`
 under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
 bank and 147.96 by 39.96 um for the MAC partition.
 
@@ -59,7 +62,7 @@ that each row names.
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
-| design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
+| design review cases | every case passes | 12 of 15; tr15, tr16 and tr20 fail (open) | `make review` at commit 041895f |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_bank.toml` on flow run 52 (`runs/top_third_pass.rst`) |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
@@ -87,10 +90,10 @@ and the design-review and model findings marked open in
 `victim_valid` into the writeback station's line gates and merge, and its
 hold into `u_mac`, its port-register skew, its size, the southern banks'
 clock pins (about 70 ps late), the flat clock targets, the review findings
-TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the second pass's review,
+TR-15 to TR-20 (three reproduced), R3-2 to R3-7 of the second pass's review,
 the `evict_stall` stall, the top's sign-off with the bank of run 52, the
 mutant bar at the top, `make rtl`'s lint
-warnings, and DR-14, DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
+warnings, and DR-14, DR-28, PM-3, PM-4 and PM-9.
 
 ## Documents
 
