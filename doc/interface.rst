@@ -554,21 +554,22 @@ check, and computes the new MAC over the returned line, which it trusts
 because the channel is on chip. The hand-off carries both counters, although
 the new one follows from the old, so that the channel re-encrypts from one
 given counter to another as it encrypts under ``ctr_value``, and needs to know
-neither how a counter splits into major and minor nor what an overflow does. A channel that does not encrypt returns bits
-[511:64] unchanged. A child holds one fill buffer from its fetch return to its
-writeback, and the buffer waits for the re-encryption return while the hand-off
-is at the channel. At most two children are therefore in the exchange at once,
-and at most two hand-offs are outstanding. Up to four fetches of later children
-can be outstanding beside them, as the fetch credits allow. Hand-offs and
-writebacks share the four writeback credits with victims and with each other,
-and walks share the fetch queue and the fill buffers with the exchange, in
-fetch order. The engine sends the first fetch of the exchange only after the
-answer of the overflowing update has left ``ctr_*``. Requests to one node
-complete in arrival order and a bank answer reaches ``ctr_*`` without
-waiting, so every counter of the leaf that the engine returned before the
-overflow has been sent by then, and the first rule of the previous section
-orders the channel's write of it before the exchange's fetch. Once the writeback of the last child has been sent, the leaf is
-released and the requests that waited for it complete.
+neither how a counter splits into major and minor nor what an overflow does. A
+channel that does not encrypt returns bits [511:64] unchanged. A child holds
+one fill buffer from its fetch return to its writeback, and the buffer waits
+for the re-encryption return while the hand-off is at the channel. At most two
+children are therefore in the exchange at once, and at most two hand-offs are
+outstanding. Up to four fetches of later children can be outstanding beside
+them, as the fetch credits allow. Hand-offs and writebacks share the four
+writeback credits with victims and with each other, and walks share the fetch
+queue and the fill buffers with the exchange, in fetch order. The engine sends
+the first fetch of the exchange only after the answer of the overflowing
+update has left ``ctr_*``. Requests to one node complete in arrival order and
+a bank answer reaches ``ctr_*`` without waiting, so every counter of the leaf
+that the engine returned before the overflow has been sent by then, and the
+last rule of the previous section orders the channel's write of it before the
+exchange's fetch. Once the writeback of the last child has been sent, the leaf
+is released and the requests that waited for it complete.
 
 A child that fails its check under the old counter is neither handed off nor
 written back, and the exchange goes on with the next child. Its stored MAC then
@@ -622,8 +623,8 @@ line or resource.
    * - A channel read of a child
      - A verify accepted after the overflowing update waits until the leaf is
        released and returns ``{major + 1, 0}``. A read that is open when the
-       exchange's writeback of the line is sent is done again, as the last
-       rule above gives it.
+       memory side applies the exchange's writeback of the line is done
+       again, as the last rule above gives it.
    * - A child that fails its check, or whose old counter is 0
      - The line is not rewritten, and the exchange goes on.
    * - Walks and victims of other nodes
