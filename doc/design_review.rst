@@ -872,6 +872,10 @@ the ports in cases ``tr8`` and ``re1``.
        re-encrypts from one given counter to another as it encrypts under
        ``ctr_value``, and needs to know neither the split of a counter into
        major and minor nor what an overflow does. The 1,300 east pins fit the
-       edge, and the counter registers add about 120 flops (a generic
-       synthesis of the top's own logic, before and after the exchange).
-     - ``flow/koala_mie/koala_mie.sdc`` constrains the new ports
+       edge. The whole exchange adds 404 cells to the top's own logic, 46,607
+       against 46,203, with 128 counter flops among them (``make -f
+       flow/flow.mk mie-synth`` at commits 041895f, with the fix of TR-18,
+       and 2154bc6).
+     - ``flow/koala_mie/koala_mie.sdc`` constrains the new ports, and
+       ``signoff run signoff/koala_mie.early.toml --early`` on that
+       synthesized netlist passes its sdc, constrained and exceptions checks
