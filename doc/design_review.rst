@@ -213,11 +213,14 @@ are not yet in the design and stand in the specification's open items.
        The re-MAC fetched D before the channel's write of D landed, failed it,
        and the write then landed under a counter the leaf no longer gave.
      - serious
-     - Open. The channel must complete every write whose counter was
-       returned before it serves the engine's fetch of that line; the leaf
-       overflow also changes counters of data that the channel must
-       re-encrypt, which needs an interface to the encryption engine.
-     - not yet covered
+     - The channel completes every write whose counter was returned before
+       it serves the engine's fetch of that line. The leaf overflow exchange
+       hands each checked child to the channel on the writeback port with its
+       old and new counters (``wb_reencrypt``, ``wb_old_counter``,
+       ``wb_new_counter``), takes it back re-encrypted on the read-return
+       port (``fill_reencrypt``, no credit) and MACs it under its new counter
+       before its writeback.
+     - ``tests/review`` cases ``re1`` and ``tr8`` (pass)
    * - DR-23
      - An overflow of a node of a small tree walked slots without a child and
        re-MACed other nodes of the tree, or lines past its end.
@@ -312,10 +315,14 @@ RTL does not yet follow, or follows only in part.
        line was overtaken by the channel's newer write of it, and the line
        then failed every check.
      - serious
-     - Open, with DR-22. The memory side must apply the channel's write after
-       any engine writeback of that line sent before the counter was
-       returned.
-     - message model (rule left out)
+     - The memory side applies every engine writeback of a protected line
+       before any channel write of that line whose counter arrived after the
+       writeback was sent. The leaf stays blocked until the exchange's last
+       writeback has been sent, so every later counter of a child arrives
+       after that child's writeback.
+     - ``tests/review`` case ``tr8`` (the verify queued behind the overflow
+       completes after every writeback); the channel's side is not covered
+       (the message model fails with the rule left out)
    * - PM-2
      - A walk read its parent counter just before a station victim's parent
        update raised it; the victim left and the walk's fetch failed with
@@ -399,9 +406,14 @@ five cases. Each held for the plan.
        encrypted under the old ones, so the channel decrypts garbage although
        every MAC matches.
      - serious
-     - Open, with DR-22. A re-encryption step with the channel (old and new
-       counter of each child, MAC over the re-encrypted line) is needed.
-     - not yet covered
+     - The leaf overflow exchange hands each child that passes its check
+       under the old counter to the channel with its old and new counters,
+       and MACs the re-encrypted line that the channel returns under the new
+       counter before it writes it back. A child that fails its check is
+       neither handed off nor written back.
+     - ``tests/review`` cases ``tr8`` and ``re1`` (pass); the bench's
+       channel model returns bits [511:64] unchanged, so no run checks a
+       real re-encryption yet
    * - SR-2
      - Dirty victims whose parents were evicted fill the writeback station,
        each parent install evicts another, and the engine hangs.
@@ -413,9 +425,15 @@ five cases. Each held for the plan.
        leaf: the re-MAC checks the old X under the new counter and fails it,
        and the write then lands under a counter the leaf no longer gives.
      - serious
-     - Open, as DR-22 and PM-1. The specification states the channel's rule;
-       no test shows it yet.
-     - message model (rule left out)
+     - As DR-22 and PM-1. The channel completes a write whose counter was
+       returned before it serves the exchange's fetch of the line, so the
+       exchange checks and re-encrypts the written line. A write whose update
+       arrives during the exchange waits for the release and is applied after
+       the exchange's writeback, and a channel read that is open when the
+       memory side applies that writeback is done again.
+     - ``tests/review`` case ``re1`` (the write before the overflow is
+       checked and handed off); the channel's rules are not covered (the
+       message model fails with the rule left out)
    * - SR-4
      - The first overflow checks data lines that were never written, and a
        failed child check had no defined outcome.
@@ -520,7 +538,11 @@ made.
      - The pass under the new counter follows the check pass without waiting
        for its result: 2,346 cycles at a read latency of 24 and 2,382 at 60
        (2,924 and 2,960 before). At 200 the fetch credits limit it (6,676).
-     - ``tests/review`` case ``tr8`` (passes against 2,530 cycles)
+       The leaf overflow exchange then replaced this re-MAC for leaves, and
+       its time follows the interface document's *Leaf overflow exchange*.
+     - ``tests/review`` case ``tr8`` (3,792 cycles at a read latency of 60
+       and a return latency of 10, against the specification's time with
+       10% margin, 4,117 cycles; passes)
    * - TR-9
      - The top's own logic is 44,495 cells against the specification's
        24,000 and the sign-off limit of 36,000.
@@ -618,10 +640,13 @@ The findings below were worked out by hand, and directed cases in
        back, changes the counter before a fetch or refetch, so an untampered
        line fails its check and its requests complete with ``ctr_fail``.
      - serious
-     - Open. Read the parent counter after the station lookup and again
-       before every refetch, and on a mismatch read it once more before
-       failing.
-     - ``tests/review`` case ``tr18`` (fails on the refetch after the overflow; a known miss)
+     - A line that its parent's overflow marked dirty after its fetch walks
+       again when it gives its fill buffer back, instead of being fetched
+       again under the counter that it was checked under. Its lookup joins the
+       blocked parent and its fetch reads the line that the re-MAC wrote. A
+       sibling's parent update changes only the sibling's counter, which a
+       pending copy of that sibling takes while it waits for its fetch.
+     - ``tests/review`` case ``tr18`` (passes)
    * - TR-19
      - A dirty child evicted during its parent's re-MAC sends a parent update
        that joins the blocked parent. The re-MAC then MACs the child in the
@@ -745,3 +770,112 @@ The findings were worked out by reasoning; none has been reproduced by a run.
        workload (202.2 mW in all in flow run 49), but shift-mode IR is not
        analysed.
      - sign-off IR on flow run 49, which passes; shift mode not run
+
+Review of the leaf overflow exchange
+------------------------------------
+
+The leaf overflow exchange was reviewed from the requirements, the plan and a
+one-page statement of the exchange before its RTL was written. Each finding
+was then checked against the specification and the RTL. The specification
+was fixed where a finding held, and ``tests/review`` drives the exchange from
+the ports in cases ``tr8`` and ``re1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RE-1
+     - A child's counter {M, k} answered just before the overflowing update
+       waits in the response merge, and the exchange's fetch of that child
+       leaves first. The memory side serves the line under {M, k - 1}, the
+       check fails, and the channel's write under {M, k} is lost.
+     - serious
+     - Not a fault. The response merge has no queue, so every bank answer
+       leaves ``ctr_*`` two cycles after its bank response, and requests to
+       one node complete in arrival order. The first fetch of the exchange
+       waits for the overflow copy, several cycles after the overflowing
+       update's own answer. The interface document now states this order.
+     - ``tests/review`` cases ``re1`` (the updated child is the first
+       fetch) and ``tr8``, which check that the first child fetch follows
+       the answers (pass)
+   * - RE-2
+     - A channel that completes its operations in order holds a write of
+       child c behind a read that misses, while the memory side holds the
+       exchange's fetch of c behind that write, and the read's fetch return
+       waits behind the fetch of c.
+     - serious
+     - The rule that orders a channel write before the engine's fetch now
+       says that the write is completed without waiting for a completion, a
+       fetch return or a read-return credit, in the interface document and
+       the integration notes.
+     - not covered; a rule of the channel, which the bench's channel model
+       keeps because it writes at once
+   * - RE-3
+     - A second overflow during a long exchange keeps a copy or its victims
+       in the writeback station, installs wait for victim buffers, checked
+       lines hold both fill buffers, and the exchange's next read return
+       finds no buffer.
+     - serious
+     - Not a fault. The overflow copy has its own buffer, and an update that
+       would overflow while the token is taken is refused and answered
+       *join*, so it rebases nothing and takes no copy. Victims whose parent
+       update is refused wait in the victim buffers, and a checked line that
+       waits for a victim buffer gives its fill buffer back while the
+       exchange waits for a read return. The interface document now states
+       this outcome.
+     - ``tests/review`` cases ``tr3`` (an update refused during a re-MAC)
+       and ``tr18`` (a checked line gives its buffer back during a re-MAC);
+       no case runs a refused overflow during a leaf exchange
+   * - RE-4
+     - A hand-off is never written, so a memory side that returns a
+       writeback credit when the line is written never returns it, and after
+       four hand-offs every writeback stops.
+     - moderate
+     - The interface document now requires the credit of a hand-off to be
+       returned once the hand-off is taken, as for a writeback.
+     - ``tests/review`` cases ``tr8`` and ``re1`` and the bench, whose
+       channel models return hand-off credits like writeback credits
+   * - RE-5
+     - Four fetches of the exchange ahead of a miss of another node make
+       that miss wait for four child periods instead of its read latency.
+     - minor
+     - Kept, and the interface document gives the added wait. The same four
+       fetches keep the exchange at its buffer pace up to a read latency of
+       four child periods. Two fetches ahead would raise the time of 127
+       children at a read latency of 200 from the 6,742 cycles that ``tr8``
+       measures to about 12,900 by the specification's formula, while four
+       delay a miss only where its read latency is below four child
+       periods.
+     - not measured
+   * - RE-6
+     - The rule for channel reads says a writeback "falls" while a read is
+       open, and no rule orders a read that opens after an engine writeback
+       was sent. A read served ahead of the queued writeback returns the old
+       line, which fails under {M + 1, 0}.
+     - minor
+     - The memory side applies every engine writeback of a protected line
+       before any channel read of the line that opens after the writeback
+       was sent, and a read is done again when the memory side applies the
+       writeback while the read is open.
+     - not covered; a rule of the channel
+   * - RE-7
+     - The hand-off adds 130 pins where 2 would do, since
+       ``wb_data[63:0]`` can carry the old counter and the channel can form
+       the new one with an increment.
+     - minor
+     - Kept. The hand-off gives the channel both counters, so it
+       re-encrypts from one given counter to another as it encrypts under
+       ``ctr_value``, and needs to know neither the split of a counter into
+       major and minor nor what an overflow does. The 1,300 east pins fit the
+       edge. The whole exchange adds 404 cells to the top's own logic, 46,607
+       against 46,203, with 128 counter flops among them (``make -f
+       flow/flow.mk mie-synth`` at commits 041895f, with the fix of TR-18,
+       and 2154bc6).
+     - ``flow/koala_mie/koala_mie.sdc`` constrains the new ports, and
+       ``signoff run signoff/koala_mie.early.toml --early`` on that
+       synthesized netlist passes its sdc, constrained and exceptions checks
