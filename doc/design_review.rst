@@ -828,9 +828,10 @@ the ports in cases ``tr8`` and ``re1``.
        waits for a victim buffer gives its fill buffer back while the
        exchange waits for a read return. The interface document now states
        this outcome.
-     - ``tests/review`` cases ``tr3`` (an update refused during a re-MAC)
-       and ``tr18`` (a checked line gives its buffer back during a re-MAC);
-       no case runs a refused overflow during a leaf exchange
+     - ``tests/review`` cases ``tr3`` (two overflows refused during a leaf
+       exchange, and a cold walk beside it), ``tr5`` (victims and cold walks
+       during a leaf exchange) and ``tr18`` (a checked line gives its buffer
+       back during a re-MAC), which pass
    * - RE-4
      - A hand-off is never written, so a memory side that returns a
        writeback credit when the line is written never returns it, and after

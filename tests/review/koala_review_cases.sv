@@ -359,6 +359,18 @@ module koala_review_cases;
     memory[node_address(geometry, level, index)] = node_line(node, level, index, parent_counter);
   endtask
 
+  // Store a leaf with major 1 and one minor at 255, and every protected line under it, so that its overflow hands
+  // all 127 other lines to the channel and the exchange lasts.
+  task automatic store_written_leaf(input longint index, input int slot);
+    node_t node;
+    node = zero_node();
+    node.major = 56'd1;
+    node.format = FORMAT_ZERO_COMPRESSED;
+    node.minors[slot] = 8'd255;
+    memory[node_address(geometry, 0, index)] = node_line(node, 0, index, 64'd0);
+    for (int s = 0; s < 128; s++) store_data(index, s, (s == slot) ? 64'h1FF : 64'h100);
+  endtask
+
   // Store a zero node under a given parent counter.
   task automatic store_zero(input int level, input longint index, input logic [63:0] parent_counter);
     memory[node_address(geometry, level, index)] = node_line(zero_node(), level, index, parent_counter);
@@ -655,8 +667,8 @@ module koala_review_cases;
     $display("%s: INIT with 8 level 1 nodes", case_name);
     initialize(33'(8 * 128 * 128));
 
-    // leaves 16, 130 and 260 with one minor at 255
-    store_full_minor(0, 16, 3, 64'd0);
+    // leaves 16, 130 and 260 with one minor at 255, and every line under leaf 16 written
+    store_written_leaf(16, 3);
     store_full_minor(0, 130, 4, 64'd0);
     store_full_minor(0, 260, 5, 64'd0);
 
@@ -682,12 +694,13 @@ module koala_review_cases;
     repeat (150) @(posedge clk);
     $display("[%0d] %s: free entries %0d, overflow engine busy %0d", cycle, case_name,
              dut.u_sequencer.free_nodes, dut.u_sequencer.engine_busy);
+    check("the exchange of leaf 16 still runs when leaves 130 and 260 overflow", dut.u_sequencer.engine_busy);
     send(leaf_line(130, 4), 1'b1, 8'd202);
     send(leaf_line(260, 5), 1'b1, 8'd203);
     $display("[%0d] %s: waiting up to 30000 cycles for the four requests", cycle, case_name);
     wait_all(8'd200, 4, 30000);
     if (done_count[203] == 0) show_state("tr3 stuck");
-    expect_done(8'd200, 64'h101, "overflow of leaf 16");
+    expect_done(8'd200, 64'h201, "overflow of leaf 16");
     expect_done(8'd201, 64'd0, "cold leaf 521");
     expect_done(8'd202, 64'h101, "refused overflow of leaf 130");
     expect_done(8'd203, 64'h101, "refused overflow of leaf 260");
@@ -702,8 +715,8 @@ module koala_review_cases;
     $display("%s: INIT with 8 level 1 nodes", case_name);
     initialize(33'(8 * 128 * 128));
 
-    // leaf 16 with one minor at 255, cached
-    store_full_minor(0, 16, 3, 64'd0);
+    // leaf 16 with one minor at 255 and every line under it written, cached
+    store_written_leaf(16, 3);
     $display("[%0d] %s: cache leaf 16 and level 1 nodes 3, 5 and 7", cycle, case_name);
     id = 1;
     cache_leaf(16, 0, 8'(id++));
@@ -742,9 +755,9 @@ module koala_review_cases;
     wait_all(8'd200, 4, 30000);
     if (done_count[203] == 0) show_state("tr4 stuck");
     expect_done(8'd200, 64'd0, "cold leaf 521");
-    expect_done(8'd201, 64'h101, "overflow of leaf 16");
-    expect_done(8'd202, 64'h100, "verify of leaf 16 behind the overflow");
-    expect_done(8'd203, 64'h101, "update of leaf 16 behind the overflow");
+    expect_done(8'd201, 64'h201, "overflow of leaf 16");
+    expect_done(8'd202, 64'h200, "verify of leaf 16 behind the overflow");
+    expect_done(8'd203, 64'h201, "update of leaf 16 behind the overflow");
   endtask
 
   // TR-5: victims whose parent updates are refused during a re-MAC, and fills that wait for them
@@ -760,8 +773,8 @@ module koala_review_cases;
     store_full_minor(1, 2, 49, 64'd0);
     store_zero(0, 305, 64'd255);
 
-    // leaf 16 with one minor at 255
-    store_full_minor(0, 16, 3, 64'd0);
+    // leaf 16 with one minor at 255 and every line under it written
+    store_written_leaf(16, 3);
 
     // dirty leaves 176 and 305, each the oldest of a full set
     $display("[%0d] %s: dirty leaves 176 and 305 in full sets", cycle, case_name);
@@ -782,10 +795,11 @@ module koala_review_cases;
     send(leaf_line(8'h31 + 256 * 4, 0), 1'b0, 8'd202);
     send(leaf_line(3 * 128 + 8'h50, 0), 1'b0, 8'd203);
     send(leaf_line(5 * 128 + 8'h51, 0), 1'b0, 8'd204);
+    check("the exchange of leaf 16 still runs when the cold leaves are sent", dut.u_sequencer.engine_busy);
     $display("[%0d] %s: waiting up to 20000 cycles for the five requests", cycle, case_name);
     wait_all(8'd200, 5, 20000);
     if (done_count[204] == 0 || done_count[203] == 0) show_state("tr5 stuck");
-    expect_done(8'd200, 64'h101, "overflow of leaf 16");
+    expect_done(8'd200, 64'h201, "overflow of leaf 16");
     expect_done(8'd201, 64'd0, "leaf evicting 176");
     expect_done(8'd202, 64'd0, "leaf evicting 305");
     expect_done(8'd203, 64'd0, "cold leaf 464");
@@ -1373,7 +1387,7 @@ module koala_review_cases;
 
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [6:0] later_start = '0;
+  bit [9:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -1424,6 +1438,24 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[7]);
+    run_tr3();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[8]);
+    run_tr4();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[9]);
+    run_tr5();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -1445,9 +1477,9 @@ module koala_review_cases;
     case (case_name)
       "tr1": run_tr1();
       "tr2": run_tr2();
-      "tr3": run_tr3();
-      "tr4": run_tr4();
-      "tr5": run_tr5();
+      "tr3": run_later(7);
+      "tr4": run_later(8);
+      "tr5": run_later(9);
       "tr6": run_tr6();
       "tr7": run_tr7();
       "tr8": run_tr8();
