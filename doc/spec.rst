@@ -394,8 +394,9 @@ each way on ``clk``, ``s_axi_*`` 1.1 ns each way on ``axi_clk``, ``ctr_*``,
 each way in shift. Minimum delays are 0, the driver is ``BUFx2_ASAP7_75t_R``
 and the load 5 fF. Like ``wb_valid`` and ``wb_addr``, the outputs
 ``wb_reencrypt``, ``wb_old_counter`` and ``wb_new_counter`` come straight from
-the writeback station's port registers, and ``fill_reencrypt`` goes straight
-into the fill station's input register with ``fill_valid`` and ``fill_data``.
+the writeback station's port registers. Like ``fill_valid``, the input
+``fill_reencrypt`` passes one multiplexer to the clock gates of the fill
+buffers, which take ``fill_data`` straight from the pins.
 
 Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
 credits. Each cycle in which a credit signal is 1 passes one credit, usable
