@@ -777,8 +777,9 @@ Review of the leaf overflow exchange
 The leaf overflow exchange was reviewed from the requirements, the plan and a
 one-page statement of the exchange before its RTL was written. Each finding
 was then checked against the specification and the RTL. The specification
-was fixed where a finding held, and ``tests/review`` drives the exchange from
-the ports in cases ``tr8`` and ``re1``.
+was fixed where a finding held. ``tests/review`` drives the exchange from the
+ports in cases ``tr8`` and ``re1``, and runs other traffic beside it in cases
+``tr3`` to ``tr5``.
 
 .. list-table::
    :header-rows: 1
