@@ -777,8 +777,9 @@ Review of the leaf overflow exchange
 The leaf overflow exchange was reviewed from the requirements, the plan and a
 one-page statement of the exchange before its RTL was written. Each finding
 was then checked against the specification and the RTL. The specification
-was fixed where a finding held, and ``tests/review`` drives the exchange from
-the ports in cases ``tr8`` and ``re1``.
+was fixed where a finding held. ``tests/review`` drives the exchange from the
+ports in cases ``tr8`` and ``re1``, and runs other traffic beside it in cases
+``tr3`` to ``tr5``.
 
 .. list-table::
    :header-rows: 1
@@ -828,9 +829,10 @@ the ports in cases ``tr8`` and ``re1``.
        waits for a victim buffer gives its fill buffer back while the
        exchange waits for a read return. The interface document now states
        this outcome.
-     - ``tests/review`` cases ``tr3`` (an update refused during a re-MAC)
-       and ``tr18`` (a checked line gives its buffer back during a re-MAC);
-       no case runs a refused overflow during a leaf exchange
+     - ``tests/review`` cases ``tr3`` (two overflows refused during a leaf
+       exchange, and a cold walk beside it), ``tr5`` (victims and cold walks
+       during a leaf exchange) and ``tr18`` (a checked line gives its buffer
+       back during a re-MAC), which pass
    * - RE-4
      - A hand-off is never written, so a memory side that returns a
        writeback credit when the line is written never returns it, and after
