@@ -138,6 +138,17 @@ module koala_tb;
   logic [32:0] wb_addr;
   logic [511:0] wb_data;
   logic wb_credit;
+  logic fill_reencrypt;
+  logic wb_reencrypt;
+  logic [63:0] wb_old_counter;
+  logic [63:0] wb_new_counter;
+
+  // Tie the exchange off where the engine has no ports for it.
+`ifndef KOALA_TB_LEAF_EXCHANGE
+  assign wb_reencrypt = 1'b0;
+  assign wb_old_counter = '0;
+  assign wb_new_counter = '0;
+`endif
 
   // scan held off
   logic scan_en = 1'b0;
@@ -191,6 +202,12 @@ module koala_tb;
     .wb_valid      (wb_valid),
     .wb_addr       (wb_addr),
     .wb_data       (wb_data),
+`ifdef KOALA_TB_LEAF_EXCHANGE
+    .fill_reencrypt (fill_reencrypt),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
+`endif
     .wb_credit     (wb_credit)
   );
 
@@ -226,10 +243,14 @@ module koala_tb;
     .fetch_credit (fetch_credit),
     .fill_valid   (fill_valid),
     .fill_data    (fill_data),
+    .fill_reencrypt (fill_reencrypt),
     .fill_credit  (fill_credit),
     .wb_valid     (wb_valid),
     .wb_addr      (wb_addr),
     .wb_data      (wb_data),
+    .wb_reencrypt (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
     .wb_credit    (wb_credit)
   );
 
@@ -412,7 +433,9 @@ module koala_tb;
         bench_error(message);
     end
 
-    if (wb_valid) begin
+    if (wb_valid && wb_reencrypt && trace)
+      $display("%0d hand-off %h from counter %h to %h", cycle, wb_addr, wb_old_counter, wb_new_counter);
+    if (wb_valid && !wb_reencrypt) begin
       if (trace)
         $display("%0d writeback %h", cycle, wb_addr);
       writeback_count++;
@@ -502,13 +525,21 @@ module koala_tb;
     else
       latency_histogram[latency] = 1;
 
-    // write the line as the channel does
+    // write or read the line as the channel does
     if (entry.update && !entry.expect_fail && !fail) begin
       message = reference.complete_update(entry.address, entry.expect_value, entry.event_kind, entry.prior);
       if (message != "")
         bench_error(message);
+      u_memory.channel_write(entry.address, value, entry.event_kind == EVENT_KIND_OVERFLOW);
     end
+    if (!entry.update)
+      u_memory.channel_read(entry.address, value, fail);
   endfunction
+
+  // send the channel's repeated reads
+  always @(core_sampled)
+    while (u_memory.rereads.size() != 0)
+      send(u_memory.rereads.pop_front(), 1'b0);
 
   // requests by leaf and slot
   function address_t line_of(input longint leaf, input int slot);
@@ -897,6 +928,7 @@ module koala_tb;
     $display("%s: %0d requests accepted, %0d fetches, %0d fills, %0d writebacks, latency %0d to %0d cycles, %0d at %0d",
              test_name, total_accepted, u_memory.fetch_count, u_memory.fill_count, u_memory.writeback_count, fastest,
              slowest, latency_histogram.exists(fastest) ? latency_histogram[fastest] : 0, fastest);
+    $display("%s: %s", test_name, u_memory.channel_summary());
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2622,6 +2654,8 @@ module koala_tb;
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
     void'($urandom(seed));
+    u_memory.reference = reference;
+    channel_key = {channel_mix(64'(seed)), channel_mix(~64'(seed))};
     release_ids();
     check_prince_vectors();
     evict_stall_case = test_name == "evict_stall";

@@ -432,4 +432,43 @@ package koala_tb_pkg;
     memory_lines[address] = line;
   endfunction
 
+  // Build with KOALA_TB_LEAF_EXCHANGE once the engine has the ports of the leaf overflow exchange.
+`ifdef KOALA_TB_LEAF_EXCHANGE
+  localparam bit LEAF_EXCHANGE = 1'b1;
+`else
+  localparam bit LEAF_EXCHANGE = 1'b0;
+`endif
+
+  // key of the channel's stand-in cipher
+  logic [127:0] channel_key = '0;
+
+  function automatic word_t channel_mix(input word_t value);
+    word_t mixed;
+    mixed = (value ^ (value >> 30)) * 64'hBF58476D1CE4E5B9;
+    mixed = (mixed ^ (mixed >> 27)) * 64'h94D049BB133111EB;
+    return mixed ^ (mixed >> 31);
+  endfunction
+
+  // Each step is a bijection, so two counters of one line never give the same stream.
+  function automatic logic [447:0] channel_stream(input address_t address, input word_t counter);
+    logic [447:0] stream;
+    word_t seed;
+    seed = channel_mix(channel_key[63:0] ^ counter);
+    seed = channel_mix(seed ^ {31'b0, address} ^ channel_key[127:64]);
+    for (int word = 0; word < 7; word++)
+      stream[64 * word +: 64] = channel_mix(seed + 64'h9E3779B97F4A7C15 * 64'(word + 1));
+    return stream;
+  endfunction
+
+  // encrypt or decrypt line bits [511:64], since bits [63:0] hold the MAC
+  function automatic logic [447:0] channel_cipher(input logic [447:0] payload, input address_t address,
+                                                  input word_t counter);
+    return payload ^ channel_stream(address, counter);
+  endfunction
+
+  function automatic logic [447:0] channel_reencrypt(input logic [447:0] payload, input address_t address,
+                                                     input word_t old_counter, input word_t new_counter);
+    return channel_cipher(channel_cipher(payload, address, old_counter), address, new_counter);
+  endfunction
+
 endpackage

@@ -25,6 +25,7 @@ package koala_tb_reference_pkg;
     bit init_pending [address_t];
     bit leaf_overflowed [longint];
     expectation_t line_expectations [address_t][$];
+    bit exchange_fetches_due [address_t];
     word_t node_expectations [address_t][$];
     bit early_remac [int][address_t];
 
@@ -60,6 +61,7 @@ package koala_tb_reference_pkg;
       init_pending.delete();
       leaf_overflowed.delete();
       line_expectations.delete();
+      exchange_fetches_due.delete();
       node_expectations.delete();
       early_remac.delete();
       transitions = 0;
@@ -147,44 +149,46 @@ package koala_tb_reference_pkg;
       value = node_counter(after, slot);
     endfunction
 
-    // write the line as the channel does
+    // Take an update's completion just before the channel writes the line.
     function string complete_update(input address_t address, input word_t counter, input int event_kind,
                                     input node_t prior);
       string message;
-      line_t line;
       message = "";
       if (line_expectations.exists(address) && line_expectations[address].size() != 0)
         message = $sformatf("line %h is written by the channel while its re-MAC writeback is still due", address);
       if (event_kind == EVENT_KIND_OVERFLOW)
         expect_line_remac(leaf_of(geometry, address), slot_of(geometry, address), prior);
-      for (int word = 2; word < 16; word++)
-        line[32 * word +: 32] = $urandom;
-      line[63:0] = '0;
-      line[63:0] = mac(line, address, counter);
-      memory_write(address, line);
       return message;
     endfunction
 
-    // expect every valid child but the trigger under {major + 1, 0}
+    // Expect every valid child but the trigger under {major + 1, 0}, re-encrypted by the channel where the engine
+    // has the exchange.
     function void expect_line_remac(input longint leaf, input int trigger, input node_t prior);
       address_t address;
       line_t line;
       expectation_t expectation;
+      word_t old_counter;
       bit valid;
       for (int slot = 0; slot < 128; slot++) begin
         if (slot == trigger)
           continue;
         address = line_address(geometry, leaf, slot);
+        old_counter = {prior.major, prior.minors[slot]};
+        if (LEAF_EXCHANGE && old_counter != '0)
+          exchange_fetches_due[address] = 1'b1;
         if (line_expectations.exists(address) && line_expectations[address].size() != 0) begin
           valid = 1'b1;
           expectation.payload = line_expectations[address][$].payload;
+          old_counter = line_expectations[address][$].counter;
         end else begin
           line = memory_read(address);
-          valid = mac(line, address, {prior.major, prior.minors[slot]}) == line[63:0];
+          valid = mac(line, address, old_counter) == line[63:0];
           expectation.payload = line[511:64];
         end
         if (valid) begin
           expectation.counter = {prior.major + 56'd1, 8'd0};
+          if (LEAF_EXCHANGE)
+            expectation.payload = channel_reencrypt(expectation.payload, address, old_counter, expectation.counter);
           line_expectations[address].push_back(expectation);
         end
       end
@@ -195,7 +199,7 @@ package koala_tb_reference_pkg;
       count = 0;
       foreach (line_expectations[address])
         count += line_expectations[address].size();
-      return count;
+      return count + exchange_fetches_due.num();
     endfunction
 
     function string check_fetch(input address_t address);
