@@ -2642,6 +2642,76 @@ module koala_tb;
     wait_requests(2000, "region after a core reset");
   endtask
 
+  // leaf of the reencrypt run, its trigger slot by count and its slot taken to 255
+  localparam longint REENCRYPT_LEAF = 5;
+  localparam int REENCRYPT_TRIGGER = 40;
+  localparam int REENCRYPT_VALUE_SLOT = 7;
+
+  // Read every line of a leaf back, and check that the channel read each line that it wrote.
+  task automatic read_back(input longint leaf, input string what);
+    longint checked;
+    int written;
+    checked = u_memory.channel_reads;
+    written = 0;
+    for (int slot = 0; slot < 128; slot++)
+      if (u_memory.channel_lines.exists(line_of(leaf, slot)))
+        written++;
+    verify_leaf(leaf);
+    wait_quiet(40000, what);
+    if (u_memory.channel_reads - checked < longint'(written))
+      bench_error($sformatf("%s: the channel checked %0d reads of leaf %0d, which holds %0d written lines", what,
+                            u_memory.channel_reads - checked, leaf, written));
+    $display("%s: %0d written lines of leaf %0d read back at cycle %0d", what, written, leaf, cycle);
+  endtask
+
+  function void expect_overflows(input int count, input string what);
+    if (reference.overflows != count)
+      bench_error($sformatf("%s: the reference counts %0d leaf overflows, the test makes %0d", what,
+                            reference.overflows, count));
+  endfunction
+
+  // reencrypt run
+  task automatic test_reencrypt();
+    longint leaf;
+    leaf = REENCRYPT_LEAF;
+    setup_region(SMALL_REGION_BASE, 16 * 128, TREE_BASE, "reencrypt");
+    u_memory.stale_reads_are_errors = 1'b1;
+    u_memory.set_channel_profile(0, 200, 4, 60);
+
+    // write slots 0 to 31, slot 0 eight times, which moves the leaf to zero-compressed
+    for (int step = 0; step < 8; step++)
+      send_leaf(leaf, 0, 1'b1);
+    for (int slot = 1; slot < 32; slot++)
+      send_leaf(leaf, slot, 1'b1);
+    for (int slot = 1; slot < 4; slot++)
+      send_leaf(leaf, slot, 1'b1);
+    wait_quiet(20000, "reencrypt writes");
+    if (reference.node_state(0, leaf).format != FORMAT_ZERO_COMPRESSED)
+      bench_error($sformatf("reencrypt: leaf %0d is in format %0d after the writes", leaf,
+                            reference.node_state(0, leaf).format));
+    read_back(leaf, "reencrypt before the overflows");
+
+    // Overflow the leaf by a 33rd nonzero minor, behind reads whose data comes late and ahead of writes.
+    for (int slot = 0; slot < 4; slot++)
+      send_leaf(leaf, slot, 1'b0);
+    send_leaf(leaf, REENCRYPT_TRIGGER, 1'b1);
+    send_leaf(leaf, 0, 1'b0);
+    send_leaf(leaf, 2, 1'b1);
+    send_leaf(leaf, REENCRYPT_TRIGGER, 1'b1);
+    send_leaf(leaf, 31, 1'b0);
+    wait_quiet(40000, "reencrypt overflow by count");
+    expect_overflows(1, "reencrypt overflow by count");
+    read_back(leaf, "reencrypt after the overflow by count");
+
+    // overflow by value, over lines that the first overflow re-encrypted
+    for (int step = 0; step < 256; step++)
+      send_leaf(leaf, REENCRYPT_VALUE_SLOT, 1'b1);
+    wait_quiet(60000, "reencrypt overflow by value");
+    expect_overflows(2, "reencrypt overflow by value");
+    read_back(leaf, "reencrypt after the overflow by value");
+    check_counters("reencrypt counters");
+  endtask
+
   // Give each run its own process, which keeps every compiled process small.
   event start_run;
   string run_names [12] = '{"workload", "miss", "evict", "format", "overflow", "tamper", "credits", "axi", "reset_core",
@@ -2659,7 +2729,7 @@ module koala_tb;
     release_ids();
     check_prince_vectors();
     evict_stall_case = test_name == "evict_stall";
-    if (!(test_name inside {run_names}) && !evict_stall_case) begin
+    if (!(test_name inside {run_names}) && !evict_stall_case && test_name != "reencrypt") begin
       bench_error($sformatf("unknown test %s", test_name));
       finish_requested = 1'b1;
     end
@@ -2768,6 +2838,14 @@ module koala_tb;
     @(start_run);
     if (test_name == "region") begin
       test_region();
+      finish_requested = 1'b1;
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (test_name == "reencrypt") begin
+      test_reencrypt();
       finish_requested = 1'b1;
     end
   end
