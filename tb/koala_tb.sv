@@ -2666,7 +2666,6 @@ module koala_tb;
     longint leaf;
     leaf = REENCRYPT_LEAF;
     setup_region(SMALL_REGION_BASE, 16 * 128, TREE_BASE, "reencrypt");
-    u_memory.stale_reads_are_errors = 1'b1;
     u_memory.set_channel_profile(0, 200, 4, 60);
 
     // write slots 0 to 31, slot 0 eight times, which moves the leaf to zero-compressed

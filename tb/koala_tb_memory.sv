@@ -80,10 +80,6 @@ module koala_tb_memory (
   int return_latency_min = 4;
   int return_latency_max = 30;
 
-  // Without the exchange ports the engine cannot have a line re-encrypted, so only a run that asks for it
-  // fails such a read.
-  bit stale_reads_are_errors = LEAF_EXCHANGE;
-
   // protocol state
   longint cycle = 0;
   read_t reads [$];
@@ -95,7 +91,6 @@ module koala_tb_memory (
 
   // channel state
   channel_line_t channel_lines [address_t];
-  bit stale_lines [address_t];
   channel_read_t open_reads [$];
   address_t rereads [$];
   int rereads_due [address_t];
@@ -113,7 +108,6 @@ module koala_tb_memory (
   longint channel_writes = 0;
   longint channel_reads = 0;
   longint channel_rereads = 0;
-  longint stale_reads = 0;
   longint handoff_count = 0;
   longint return_count = 0;
 
@@ -152,8 +146,8 @@ module koala_tb_memory (
   endfunction
 
   function string channel_summary();
-    return {$sformatf("channel wrote %0d lines, checked %0d reads (%0d done again, %0d of lines under an old counter)",
-                      channel_writes, channel_reads, channel_rereads, stale_reads),
+    return {$sformatf("channel wrote %0d lines, checked %0d reads (%0d done again)", channel_writes, channel_reads,
+                      channel_rereads),
             $sformatf(", %0d hand-offs, %0d re-encryption returns", handoff_count, return_count)};
   endfunction
 
@@ -171,7 +165,6 @@ module koala_tb_memory (
     engine_writeback_credits = WRITEBACK_CREDITS;
     fill_credits = 0;
     channel_lines.delete();
-    stale_lines.delete();
     open_reads.delete();
     rereads.delete();
     rereads_due.delete();
@@ -254,7 +247,6 @@ module koala_tb_memory (
     line[63:0] = reference.mac(line, address, counter);
     memory_write(address, line);
     channel_lines[address] = written;
-    stale_lines.delete(address);
     channel_writes++;
   endfunction
 
@@ -297,15 +289,6 @@ module koala_tb_memory (
     if (plain == read.plain)
       return;
 
-    // a line that the engine re-MACed without the exchange
-    if (stale_lines.exists(read.address)
-        && channel_cipher(line[511:64], read.address, written_counter) == read.plain) begin
-      stale_reads++;
-      if (stale_reads_are_errors)
-        bench_error($sformatf("channel read of line %h under counter %h: wrong plaintext, still encrypted under %h",
-                              read.address, read.counter, written_counter));
-      return;
-    end
     bench_error($sformatf("channel read of line %h under counter %h: plaintext not as written under %h", read.address,
                           read.counter, written_counter));
   endfunction
@@ -375,14 +358,8 @@ module koala_tb_memory (
 
   // check an engine writeback of a protected line
   function void take_line_writeback();
-    if (LEAF_EXCHANGE) begin
-      if (!count_down(returns_sent, wb_addr))
-        bench_error($sformatf("writeback of protected line %h without its re-encryption return", wb_addr));
-    end else if (channel_lines.exists(wb_addr)
-                 && wb_data[511:64] == channel_cipher(channel_lines[wb_addr].plain, wb_addr,
-                                                      channel_lines[wb_addr].counter)) begin
-      stale_lines[wb_addr] = 1'b1;
-    end
+    if (!count_down(returns_sent, wb_addr))
+      bench_error($sformatf("writeback of protected line %h without its re-encryption return", wb_addr));
   endfunction
 
   // drive between edges, sample just before the next rising edge
@@ -454,7 +431,7 @@ module koala_tb_memory (
       reads.push_back(read);
       fetch_credit_due.push_back(cycle + longint'($urandom_range(fetch_credit_delay_max, fetch_credit_delay_min)));
       if (protected_line(fetch_addr)) begin
-        if (LEAF_EXCHANGE && !reference.exchange_fetches_due.exists(fetch_addr))
+        if (!reference.exchange_fetches_due.exists(fetch_addr))
           bench_error($sformatf("fetch of line %h, which no leaf overflow has due (old counter 0, trigger or fetched)",
                                 fetch_addr));
         reference.exchange_fetches_due.delete(fetch_addr);

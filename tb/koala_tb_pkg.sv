@@ -432,8 +432,6 @@ package koala_tb_pkg;
     memory_lines[address] = line;
   endfunction
 
-  localparam bit LEAF_EXCHANGE = 1'b1;
-
   // key of the channel's stand-in cipher
   logic [127:0] channel_key = '0;
 

@@ -174,7 +174,7 @@ package koala_tb_reference_pkg;
           continue;
         address = line_address(geometry, leaf, slot);
         old_counter = {prior.major, prior.minors[slot]};
-        if (LEAF_EXCHANGE && old_counter != '0)
+        if (old_counter != '0)
           exchange_fetches_due[address] = 1'b1;
         if (line_expectations.exists(address) && line_expectations[address].size() != 0) begin
           valid = 1'b1;
@@ -187,8 +187,7 @@ package koala_tb_reference_pkg;
         end
         if (valid) begin
           expectation.counter = {prior.major + 56'd1, 8'd0};
-          if (LEAF_EXCHANGE)
-            expectation.payload = channel_reencrypt(expectation.payload, address, old_counter, expectation.counter);
+          expectation.payload = channel_reencrypt(expectation.payload, address, old_counter, expectation.counter);
           line_expectations[address].push_back(expectation);
         end
       end
