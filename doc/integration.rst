@@ -279,6 +279,9 @@ The check fails when setup or hold WNS is negative, when a flop or SRAM clock
 pin sees no clock, or when a driver with a load has no parasitics, which shows
 a SPEF that was not applied. The worst 20
 paths of each group go to ``build/own_checks/flat/<check>_<mode>_<corner>.rpt``.
+With ``FLAT_PORTS=1`` the session also writes the boundary times of every
+partition port to ``ports_<mode>_<corner>.csv``, from which the partition
+port budgets are derived.
 
 =================================  ==========================================
 Target                             Session

@@ -245,6 +245,112 @@ if {$mode eq "func"} {
   puts "Wrote $written clock sinks to $latency_file"
 }
 
+# Write the boundary times of every partition port for port_budgets.py when
+# FLAT_PORTS is 1. Hierarchical pins have no timing vertex, so an input is
+# timed at its first cells inside the partition and an output at the
+# partition's own driver. Both count from the partition's mean clock arrival,
+# taken over its flops as at_mean_arrival takes it in the partition's session.
+if {[info exists ::env(FLAT_PORTS)] && $::env(FLAT_PORTS) eq "1"} {
+  set period_ps [expr {[get_property [get_clocks clk] period]}]
+  set port_file $::env(FLAT_OUT)/ports_$tag.csv
+  set out [open $port_file w]
+  puts $out "instance,module,port,direction,mean_ps,arrival_max_ps,arrival_min_ps,required_max_ps,required_min_ps,far_end"
+  set written 0
+  foreach {instance module} $instances {
+
+    # find the partition's mean clock arrival
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      set name [get_full_name $pin]
+      if {![string match $instance/* $name]} {
+        continue
+      }
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match fakeram* $master] || [string match ICG* $master]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+      set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+      if {$early eq "NULL" || $late eq "NULL"} {
+        continue
+      }
+      set total [expr {$total + ([$early arrival] + [$late arrival]) * 0.5e12}]
+      incr count
+    }
+    if {$count == 0} {
+      fail "$instance has no clocked flop"
+      continue
+    }
+    set mean [expr {$total / $count}]
+    puts [format "  %s: mean clock arrival %.1f ps over %d flops" $instance $mean $count]
+
+    # time each port at its leaf pins
+    foreach boundary [get_pins $instance/*] {
+      set port [string range [get_full_name $boundary] [string length $instance/] end]
+      set direction [get_property $boundary direction]
+      if {$port eq "clk"} {
+        continue
+      }
+      set scan_port [expr {[string match scan_* $port] || $port eq "test_mode"}]
+      if {$scan_port != ($mode eq "shift")} {
+        continue
+      }
+      set inside {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet $instance/$port]] {
+        if {![get_property $pin is_hierarchical]} {
+          lappend inside $pin
+        }
+      }
+      set far {}
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $boundary]] {
+        if {[get_full_name $pin] ne [get_full_name $boundary]} {
+          lappend far [get_full_name $pin]
+        }
+      }
+      set arrival_max -1e30
+      set arrival_min 1e30
+      set required_max 1e30
+      set required_min -1e30
+      set want [expr {$direction eq "input" ? "input" : "output"}]
+      foreach pin $inside {
+        if {[get_property $pin direction] ne $want} {
+          continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        foreach edge {rise fall} {
+          set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+          set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+          if {$late eq "NULL" || $early eq "NULL"} {
+            continue
+          }
+          set late_ps [expr {[$late arrival] * 1e12}]
+          set early_ps [expr {[$early arrival] * 1e12}]
+          set arrival_max [expr {max($arrival_max, $late_ps)}]
+          set arrival_min [expr {min($arrival_min, $early_ps)}]
+          set setup_slack [get_property $pin slack_max_$edge]
+          set hold_slack [get_property $pin slack_min_$edge]
+          if {abs($setup_slack) < 1e6} {
+            set required_max [expr {min($required_max, $late_ps + $setup_slack)}]
+          }
+          if {abs($hold_slack) < 1e6} {
+            set required_min [expr {max($required_min, $early_ps - $hold_slack)}]
+          }
+        }
+      }
+      set values {}
+      foreach value [list $arrival_max $arrival_min $required_max $required_min] {
+        lappend values [expr {abs($value) > 1e29 ? "" : [format %.2f $value]}]
+      }
+      puts $out [format "%s,%s,%s,%s,%.2f,%s,%s" $instance $module $port $direction $mean [join $values ,] [join $far " "]]
+      incr written
+    }
+  }
+  close $out
+  puts [format "Wrote %d partition ports to %s (period %.1f ps)" $written $port_file $period_ps]
+}
+
 if {$failures > 0} {
   puts "FAIL flat timing $mode $corner: $failures problems"
   exit 1
