@@ -38,12 +38,24 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's test ports are common to both partition types, and the MAC has nothing for test_mode to select"
 
-# partition port budgets, one set per partition type, from the mean clock
-# arrival: an input gets half of the period inside, an output 30%
+# partition port budgets, one set per partition type and port group, from the
+# top's flat timing of flow run 49 (the MAC's constraints give the same
+# figures, in percent of the period from the mean clock arrival)
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+input_pct = [1.6, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.4, 6.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
 input_pct = [5, 40]
-output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -53,6 +65,38 @@ input_pct = [5, 40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+[[timing.port]]
+name = "mac_in_*"
+input_pct = [-1.7, 28.5]
+output_pct = [12.4, 26.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "line_*"
+input_pct = [5.4, 62.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "key_*"
+input_pct = [-2.3, 17.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [13.0, 39.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "mac_out_*"
+output_pct = [3.2, 81.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# every other port
 [[timing.port]]
 name = "*"
 input_pct = [5, 50]

@@ -44,23 +44,29 @@ if {[info exists ::koala_timing_view]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
-# Partition inputs get half of the period inside and outputs 30%, from the
-# mean clock arrival, so every input budget is 50% and every output budget 70%.
-# The top drives every input from a flop, so at least its clock to output and
-# the wire to the pin (5% of the period) pass before an input changes.
-set functional_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if {![string match scan_* [get_full_name $port]] && [get_full_name $port] ne "test_mode"} {
-    lappend functional_inputs $port
+# port budgets
+# Each group's input and output delays are the top's share of the period in
+# flat timing (flow run 49 with the banks of run 50), the worst of the four
+# banks, as {minimum maximum} in percent of the period from the mean clock
+# arrival. The integration notes derive them under Port budgets. The response
+# and victim outputs are capped where the bank keeps its fastest output path,
+# and the top must take back the rest.
+set port_budgets {
+  req_    input  -1.2 50.1
+  line_   input  -3.8 67.1
+  seq_    input  -0.6 41.2
+  rst_n   input  10.5 61.3
+  rsp_    output  3.3 83.8
+  victim_ output  8.2 83.8
+  seq_    output  5.5 75.1
+}
+foreach {prefix direction minimum maximum} $port_budgets {
+  set ports [get_ports -filter "direction == $direction" ${prefix}*]
+  if {$direction eq "input"} {
+    set_input_delay -max [expr {$maximum / 100.0 * $period}] {*}[at_mean_arrival clk] $ports
+    set_input_delay -min [expr {$minimum / 100.0 * $period}] {*}[at_mean_arrival clk] $ports
+  } else {
+    set_output_delay -max [expr {$maximum / 100.0 * $period}] {*}[at_mean_arrival clk] $ports
+    set_output_delay -min [expr {$minimum / 100.0 * $period}] {*}[at_mean_arrival clk] $ports
   }
 }
-set functional_outputs {}
-foreach port [all_outputs] {
-  if {![string match scan_* [get_full_name $port]]} {
-    lappend functional_outputs $port
-  }
-}
-set_input_delay -max [expr {0.5 * $period}] {*}[at_mean_arrival clk] $functional_inputs
-set_input_delay -min [expr {0.05 * $period}] {*}[at_mean_arrival clk] $functional_inputs
-set_output_delay -max [expr {0.7 * $period}] {*}[at_mean_arrival clk] $functional_outputs
-set_output_delay -min 0 {*}[at_mean_arrival clk] $functional_outputs

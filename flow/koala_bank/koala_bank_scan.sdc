@@ -3,13 +3,19 @@
 source /opt/signoff/sdc.tcl
 
 # scan ports
-# The scan ports get 40% of the period outside, which is 2.0 ns at the 5.0 ns
-# shift clock. The flow reads this file at the functional period. Scan inputs
-# come from the top's chain flops, so 5% of the period passes before they change.
+# The scan chain ports get the top's share of the shift period in flat timing
+# (flow run 49 with the banks of run 50, shift mode), the worst of every placement, in
+# percent of the period from the mean clock arrival. The integration notes
+# derive them under Partition port budgets. scan_en and test_mode are constant
+# in each mode and keep 40% of the period, with 5% before they change. The flow
+# reads this file at the functional period.
 set scan_period [get_property [get_clocks clk] period]
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set scan_controls [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -max [expr {0.4 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
-set_input_delay -min [expr {0.05 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
-set_output_delay -max [expr {0.4 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
-set_output_delay -min 0 {*}[at_mean_arrival clk] $scan_outputs
+set_input_delay -max [expr {0.4 * $scan_period}] {*}[at_mean_arrival clk] $scan_controls
+set_input_delay -min [expr {0.05 * $scan_period}] {*}[at_mean_arrival clk] $scan_controls
+set_input_delay -max [expr {50.1 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
+set_input_delay -min [expr {0.5 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
+set_output_delay -max [expr {9.6 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
+set_output_delay -min [expr {0.4 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
