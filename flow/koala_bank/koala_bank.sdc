@@ -48,9 +48,9 @@ set_load 5 [all_outputs]
 # Each group's input and output delays are the top's share of the period in
 # flat timing (flow run 49 with the banks of run 50), the worst of the four
 # banks, as {minimum maximum} in percent of the period from the mean clock
-# arrival. The integration notes derive them under Port budgets. The response
-# and victim outputs are capped where the bank keeps its fastest output path,
-# and the top must take back the rest.
+# arrival. The integration notes derive them under Partition port budgets.
+# The response and victim outputs are capped where the bank keeps its fastest
+# output path, and the top must take back the rest.
 set port_budgets {
   req_    input  -1.2 50.1
   line_   input  -3.8 67.1

@@ -42,8 +42,9 @@ set_load 5 [all_outputs]
 # Each group's input and output delays are the top's share of the period in
 # flat timing (flow run 49 with the MAC of run 29), as {minimum maximum} in
 # percent of the period from the mean clock arrival. The integration notes
-# derive them under Port budgets. The MAC outputs are capped where the
-# partition keeps its fastest output path, and the top must take back the rest.
+# derive them under Partition port budgets. The MAC outputs are capped where
+# the partition keeps its fastest output path, and the top must take back the
+# rest.
 set port_budgets {
   mac_in_  input  -1.7 28.5
   line_    input   5.4 62.4
