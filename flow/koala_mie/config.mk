@@ -68,6 +68,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
 # (flow run 42).
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 15
+# Nets are buffered before global routing wherever a driver reaches a load
+# over more than 110 um of wire. The band's line bus nets run about 140 um from
+# their buffer to each row of banks, and about 2.5 times that in all (7.0 kohm
+# of extracted wire at 20 ohm per um, flow run 49). BUFx4, the weaker of the
+# buffers that repair chose there, slews by 3.58 ps per fF at SS, and M4 and M5
+# carry about 20 ohm and 0.18 fF per um. Such a net with L um to its farthest
+# load slews by about 3.58 x 0.18 x 2.5 L + 1.1 x 20 x 0.18 L^2 / 1000 ps,
+# which reaches the 240 ps that the slew margin leaves of the 320 ps limit at
+# L = 116 um.
+export KOALA_MAX_WIRE_LENGTH = 110
 
 # timing ECO on the routed database (make -f flow/flow.mk mie-eco)
 # Five buffers still broke the slew limit by up to 18 ps after routing, and
