@@ -112,3 +112,8 @@ its detailed route stopped on DRT-1231 in every attempt. Run 52 is the bank with
 channel's straps, from its floorplan on the netlist of run 44 to its timing
 ECO and threshold swap; its row gives the final report after the ECO, whose
 hold figure sign-off reads as +5.3 ps at the fast corner.
+
+Two records analyse the databases of runs 49 and 51 outside the flow:
+``top_band_slew.rst`` the band's long nets that broke the slew limit, and
+``top_eco_pin_access.rst`` the scan enable pin on which the ECO's route
+stopped.

@@ -220,3 +220,7 @@ not to a cell. Destroying the wires of the nets around that pin before the
 route, as the known trap of an ECO's route on a routed block suggests, is
 left for the next attempt. Neither kept registers nor kept scan enable nets
 helped, so both were taken out of ``eco_timing.tcl`` again.
+
+The run record *Scan enable pin without access in the top's ECO route* gives
+the cause, a wire end of the scan enable net on the pin's own shape on a
+gcell line, and the step that now reroutes such nets.

@@ -84,6 +84,12 @@ utl::info FLW 971 "Removed the wires of [dict size $touched] nets around changed
 # 51 and 52).
 global_route -end_incremental -allow_congestion
 
+# Reroute the nets whose wires end on a pin on a gcell line. The top's route
+# stopped three times in its third pass on u_axi_regs/r_valid_q/SE (DRT-1231,
+# flow run 51), whose scan enable wire ended on the pin's own M2 shape on the
+# gcell line x = 172.71 um, 9 nm east of its access point.
+source $::env(KOALA_SCRIPTS)/eco_pin_wires.tcl
+
 # Route what changed, then fill and connect supplies again. Two spacing
 # markers at the tag SRAMs' pins stay from the full route whatever the number
 # of iterations (64 in flow run 44), so ten are enough.
