@@ -33,6 +33,13 @@ A timing ECO of the routed top (flow run 51) sized and swapped thresholds on
 (-31.6 ps on 611 cells with the bank views of run 52), but its detailed route
 stopped three times on a scan enable pin without an access point
 (`runs/top_third_pass.rst`), so it has no routed database or sign-off yet.
+The cause was a wire end left on the pin's own shape on a gcell line, and the
+ECO now reroutes every such net before its route (`runs/top_eco_pin_access.rst`).
+The ECO has not been run again since. The top's flow now also buffers long nets
+across the band before global routing (`runs/top_band_slew.rst`), and the
+partitions' port budgets are set per group from the flat timing of run 49
+(`doc/integration.rst`), against which the bank of run 52 and the MAC of run
+29 miss setup and hold in an analysis outside sign-off (`signoff/pending`).
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
