@@ -69,6 +69,7 @@ module koala_bank #(
     logic [1:0]  way;
     logic        install_ok;
     logic        victim;
+    logic        replace;
     logic [20:0] victim_tag;
     logic        victim_held;
     logic        victim_register;
@@ -207,6 +208,7 @@ module koala_bank #(
     s3_lookup.way = (s3.op == OP_INSTALL) ? install_way : hit_way;
     s3_lookup.install_ok = install_ok;
     s3_lookup.victim = victim;
+    s3_lookup.replace = replace;
     s3_lookup.victim_tag = lookup_victim_tag;
     s3_lookup.victim_held = evict_held;
     s3_lookup.victim_register = evict_register;
@@ -248,13 +250,14 @@ module koala_bank #(
   logic        s6_data;
   logic [55:0] line_major;
 
-  assign s4_data = s4_valid && (s4.op == OP_VERIFY || s4.op == OP_UPDATE) && s4_lookup.hit &&
-                   !s4_lookup.no_register;
-  assign s5_data = s5_valid && (s5.op == OP_VERIFY || s5.op == OP_UPDATE) && s5_lookup.hit &&
-                   !s5_lookup.no_register;
+  assign s4_data = s4_valid && (s4.op == OP_VERIFY || s4.op == OP_LOOKUP || s4.op == OP_UPDATE) &&
+                   s4_lookup.hit && !s4_lookup.no_register;
+  assign s5_data = s5_valid && (s5.op == OP_VERIFY || s5.op == OP_LOOKUP || s5.op == OP_UPDATE) &&
+                   s5_lookup.hit && !s5_lookup.no_register;
   assign s5_victim_read = s5_valid && s5_lookup.install_ok && s5_lookup.victim &&
                           !s5_lookup.victim_held;
-  assign s6_data = s6_valid && (s6.op == OP_VERIFY || s6.op == OP_UPDATE) && s6_lookup.hit;
+  assign s6_data = s6_valid && (s6.op == OP_VERIFY || s6.op == OP_LOOKUP || s6.op == OP_UPDATE) &&
+                   s6_lookup.hit;
 
   // cycle 7, holds, update loop and repack
 
@@ -297,6 +300,8 @@ module koala_bank #(
   logic         is_touch;
   logic         is_install;
   logic         is_release;
+  logic         is_unlink;
+  logic         clean_eviction;
   logic         access;
 
   logic         found;
@@ -431,11 +436,12 @@ module koala_bank #(
     s7_major <= line_major;
   end
 
-  assign is_verify = s7.op == OP_VERIFY;
+  assign is_verify = s7.op == OP_VERIFY || s7.op == OP_LOOKUP;
   assign is_update = s7.op == OP_UPDATE;
   assign is_touch = s7.op == OP_TOUCH;
   assign is_install = s7.op == OP_INSTALL;
   assign is_release = s7.op == OP_RELEASE;
+  assign is_unlink = s7.op == OP_UNLINK;
   assign access = is_verify || is_update || is_touch;
 
   // look up holds and rounds
@@ -570,6 +576,8 @@ module koala_bank #(
   assign repack_start = apply_transition;
   assign victim_load = apply_overflow || (s7_valid && s7_lookup.install_ok && s7_lookup.victim);
   assign mark_dirty = served && (is_update || is_touch);
+  assign clean_eviction = s7_valid && is_install && s7_lookup.install_ok && s7_lookup.replace &&
+                          !s7_lookup.victim;
 
   // re-encode after a transition
   koala_repack #(
@@ -626,11 +634,16 @@ module koala_bank #(
 
   always_ff @(posedge clk) begin
     s8 <= s7;
-    if ((access || is_release) && !s7_lookup.hit)
+
+    // An install that replaced a clean line names it in place of its own tag.
+    if (clean_eviction)
+      s8.tag <= s7_lookup.victim_tag;
+
+    if ((access || is_release || is_unlink) && !s7_lookup.hit)
       s8_status <= STATUS_MISS;
     else if (is_install && !s7_lookup.install_ok)
       s8_status <= STATUS_NO_WAY;
-    else if (!access && !is_install && !is_release)
+    else if (!access && !is_install && !is_release && !is_unlink)
       s8_status <= STATUS_MISS;
     else if (joined)
       s8_status <= STATUS_JOIN;
@@ -641,6 +654,8 @@ module koala_bank #(
       s8_event <= EVENT_TRANSITION;
     else if (apply_overflow)
       s8_event <= EVENT_OVERFLOW;
+    else if (clean_eviction)
+      s8_event <= EVENT_CLEAN_VICTIM;
     else
       s8_event <= EVENT_NONE;
 

@@ -51,6 +51,15 @@ module koala_bank_lookup (
   logic              mark_q;
   logic [7:0]        mark_bit_q;
   logic [3:0]        mark_ways;
+  logic [255:0]      child_high;
+  logic [3:0]        set_high;
+  logic [3:0][7:0]   way_count;
+  logic [3:0]        set_parent;
+  logic [7:0]        hit_count;
+  logic [7:0]        child_next;
+  logic              child_write;
+  logic [1:0]        write_way;
+  logic [6:0]        write_count;
 
   logic [3:0][27:0]  tag_read;
   logic              tag_write;
@@ -73,17 +82,20 @@ module koala_bank_lookup (
   logic [1:0]        touch_way;
   logic [2:0]        next_plru;
 
-  // read and write the tags
-  assign tag_write = install_ok;
+  // Read and write the tags. A lookup or unlink rewrites its way's tag word with the new
+  // child count in cycle 3, as an install does, so the router leaves the next slot empty.
+  assign tag_write = install_ok || child_write;
   assign tag_address = tag_write ? set : req_set;
+  assign write_way = install_ok ? install_way : hit_way;
+  assign write_count = install_ok ? 7'd0 : child_next[6:0];
 
   for (genvar w = 0; w < 4; w++) begin : g_tag
     koala_sram_tag u_tag (
       .clk        (clk),
       .enable     (req_valid || tag_write),
-      .write      (tag_write && install_way == 2'(w)),
+      .write      (tag_write && write_way == 2'(w)),
       .address    (tag_address),
-      .write_data ({7'd0, tag}),
+      .write_data ({write_count, tag}),
       .read_data  (tag_read[w])
     );
   end
@@ -102,10 +114,12 @@ module koala_bank_lookup (
     set_valid = '0;
     set_dirty = mark_ways;
     set_plru = '0;
+    set_high = '0;
     for (int e = 0; e < 64; e++) begin
       set_valid = set_valid | (way_valid[4*e +: 4] & {4{set_hot[e]}});
       set_dirty = set_dirty | (way_dirty[4*e +: 4] & {4{set_hot[e]}});
       set_plru = set_plru | (plru[e] & {3{set_hot[e]}});
+      set_high = set_high | (child_high[4*e +: 4] & {4{set_hot[e]}});
     end
   end
 
@@ -131,6 +145,18 @@ module koala_bank_lookup (
         hit_way = 2'(w);
   end
 
+  // Count the children of each way, the low seven bits in the spare bits of its tag word and
+  // the high bit in a flop. A lookup that hits raises the count and an unlink lowers it, both
+  // in cycle 3 whether or not the request joins later, and the count of a new line is zero.
+  for (genvar w = 0; w < 4; w++) begin : g_count
+    assign way_count[w] = {set_high[w], tag_read[w][27:21]};
+    assign set_parent[w] = way_count[w] != 8'd0;
+  end
+
+  assign hit_count = way_count[hit_way];
+  assign child_write = valid && hit && (op == OP_LOOKUP || op == OP_UNLINK);
+  assign child_next = (op == OP_LOOKUP) ? hit_count + 8'd1 : hit_count - 8'd1;
+
   // choose the install way
   always_comb begin
     pinned = '0;
@@ -139,7 +165,7 @@ module koala_bank_lookup (
         pinned[pin_way[e]] = 1'b1;
   end
 
-  assign eligible = set_valid & ~pinned & ~held_ways & ~busy_ways;
+  assign eligible = set_valid & ~pinned & ~held_ways & ~busy_ways & ~set_parent;
   assign found = !(&set_valid) || (|eligible);
   assign go_right = (|eligible[3:2]) && (set_plru[0] || !(|eligible[1:0]));
 
@@ -167,7 +193,7 @@ module koala_bank_lookup (
 
   // point the PLRU away from the way used
   assign touch = install_ok ||
-                 (valid && hit && (op == OP_VERIFY || op == OP_UPDATE || op == OP_TOUCH));
+                 (valid && hit && (op == OP_VERIFY || op == OP_LOOKUP || op == OP_UPDATE || op == OP_TOUCH));
   assign touch_way = install_ok ? install_way : hit_way;
 
   always_comb begin
@@ -208,7 +234,10 @@ module koala_bank_lookup (
       way_dirty <= '0;
       plru <= '0;
       pin_valid <= '0;
+      child_high <= '0;
     end else begin
+      if (tag_write)
+        child_high[{set, write_way}] <= install_ok ? 1'b0 : child_next[7];
       if (touch)
         plru[set] <= next_plru;
       if (install_q) begin

@@ -26,6 +26,8 @@ package koala_pkg;
   localparam logic [2:0] OP_TOUCH = 3'd2;
   localparam logic [2:0] OP_INSTALL = 3'd3;
   localparam logic [2:0] OP_RELEASE = 3'd4;
+  localparam logic [2:0] OP_LOOKUP = 3'd5;
+  localparam logic [2:0] OP_UNLINK = 3'd6;
 
   // bank response status
   localparam logic [1:0] STATUS_HIT = 2'd0;
@@ -37,6 +39,7 @@ package koala_pkg;
   localparam logic [1:0] EVENT_NONE = 2'd0;
   localparam logic [1:0] EVENT_TRANSITION = 2'd1;
   localparam logic [1:0] EVENT_OVERFLOW = 2'd2;
+  localparam logic [1:0] EVENT_CLEAN_VICTIM = 2'd3;
 
   // victim kinds
   localparam logic VICTIM_EVICTION = 1'b0;

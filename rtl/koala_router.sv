@@ -80,7 +80,7 @@ module koala_router
   logic [7:0]  skid_id;
   logic        ready_q;
 
-  // install bubble
+  // bubble after a tag write
   logic        inj_ready_q;
   logic        bubble_valid;
   logic [1:0]  bubble_bank;
@@ -205,7 +205,8 @@ module koala_router
         bank_req_valid[bank] <= (issue_inj_bank && inj_hash[1:0] == 2'(bank))
                              || (issue_west_bank && west_bank == 2'(bank));
       end
-      inj_ready_q <= !(issue_inj_bank && inj_op == OP_INSTALL);
+      inj_ready_q <= !(issue_inj_bank && (inj_op == OP_INSTALL || inj_op == OP_LOOKUP ||
+                                          inj_op == OP_UNLINK));
     end
     bubble_bank <= inj_hash[1:0];
   end

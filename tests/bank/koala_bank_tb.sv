@@ -111,6 +111,7 @@ module koala_bank_tb #(
   bit           node_dirty [NODES];
   bit           node_pinned [NODES];
   int           node_last_served [NODES];
+  int           node_children [NODES];
 
   // Joined and missed requests wait in a queue per node, as in the sequencer.
   int           queue [NODES][$];
@@ -202,6 +203,7 @@ module koala_bank_tb #(
     node_dirty[n] = 1'b0;
     node_pinned[n] = 1'b0;
     node_last_served[n] = -1;
+    node_children[n] = 0;
     queue[n].delete();
     round_active[n] = 1'b0;
     round_broken[n] = 1'b0;
@@ -252,23 +254,32 @@ module koala_bank_tb #(
 
   // ------------------------------------------------------------------ response check
 
-  // an install into a full set without a victim evicted one of its clean nodes
-  function automatic void mark_clean_victim(input int n);
+  // An install that replaced a clean line names it by its tag, and one that names none found the set not full.
+  task automatic check_clean_eviction(input int n);
+    int v;
     int resident;
+    if (rsp_event === EVENT_CLEAN_VICTIM) begin
+      v = find_node(rsp_set, rsp_tag);
+      if (v < 0 || node_cached[v] == 0 || node_dirty[v] || node_pinned[v] || node_children[v] != 0) begin
+        fail($sformatf("install of node %0d names a clean victim that cannot be one", n));
+        return;
+      end
+      checks++;
+      node_cached[v] = 0;
+      return;
+    end
     resident = 0;
     for (int m = 0; m < node_total; m++)
       if (m != n && node_set[m] == node_set[n] && node_cached[m] != 0)
         resident++;
-    if (resident < 4)
-      return;
-    for (int m = 0; m < node_total; m++)
-      if (m != n && node_set[m] == node_set[n] && node_cached[m] != 0 && !node_dirty[m])
-        node_cached[m] = 2;
-  endfunction
+    if (resident >= 4)
+      fail($sformatf("install of node %0d into a full set names no victim", n));
+  endtask
 
   task automatic check_copy(input issue_t item);
     if (rsp_op !== item.op || rsp_id !== item.id || rsp_set !== node_set[item.node] ||
-        rsp_tag !== node_tag[item.node] || rsp_minor !== item.minor ||
+        (rsp_tag !== node_tag[item.node] && !(item.op == OP_INSTALL && rsp_event === EVENT_CLEAN_VICTIM)) ||
+        rsp_minor !== item.minor ||
         rsp_replay !== item.replay || rsp_internal !== item.id[0])
       fail($sformatf("response fields do not copy the request (op %0d id %0d)", item.op, item.id));
   endtask
@@ -282,6 +293,8 @@ module koala_bank_tb #(
     end
     if (node_pinned[v])
       fail("pinned node evicted");
+    if (node_children[v] != 0)
+      fail($sformatf("node %0d evicted with %0d cached children", v, node_children[v]));
     if (victim_kind !== VICTIM_EVICTION)
       fail("eviction victim has the wrong kind");
     if (victim_data !== node_line(v))
@@ -303,7 +316,9 @@ module koala_bank_tb #(
     node_last_served[n] = store[item.request].order;
     dequeue(n, item.request);
     count_served++;
-    if (item.op == OP_VERIFY) begin
+    if (item.op == OP_VERIFY || item.op == OP_LOOKUP) begin
+      if (item.op == OP_LOOKUP)
+        node_children[n]++;
       expected = {node_major[n], 8'(node_minors[n][item.minor])};
       if (rsp_counter !== expected || rsp_event !== EVENT_NONE)
         fail($sformatf("verify node %0d slot %0d: counter %h, expected %h", n, item.minor,
@@ -367,7 +382,7 @@ module koala_bank_tb #(
       if (victim_valid)
         check_victim_eviction();
       else
-        mark_clean_victim(n);
+        check_clean_eviction(n);
       node_cached[n] = 1;
       node_dirty[n] = item.dirty;
       node_pinned[n] = item.pin;
@@ -383,6 +398,16 @@ module koala_bank_tb #(
 
     if (victim_valid && !(item.op == OP_UPDATE && rsp_event == EVENT_OVERFLOW))
       fail("victim without an install or overflow");
+
+    // an unlink lowers the child count of a cached node and never joins
+    if (item.op == OP_UNLINK) begin
+      if (rsp_status !== (node_cached[n] == 0 ? STATUS_MISS : STATUS_HIT))
+        fail($sformatf("unlink status %0d for node %0d cached %0d", rsp_status, n, node_cached[n]));
+      else if (rsp_status === STATUS_HIT)
+        node_children[n]--;
+      checks++;
+      return;
+    end
 
     if (item.op == OP_RELEASE) begin
       if (node_cached[n] != 2 && rsp_status !== (node_cached[n] == 0 ? STATUS_MISS : STATUS_HIT))
@@ -413,6 +438,12 @@ module koala_bank_tb #(
         count_joins++;
         if (forbid_joins)
           fail($sformatf("unexpected join on node %0d", n));
+
+        // a lookup counts its child when it hits, and its replay is a plain verify
+        if (item.op == OP_LOOKUP) begin
+          node_children[n]++;
+          store[item.request].op = OP_VERIFY;
+        end
         if (node_cached[n] == 0)
           fail("join on a node that is not cached");
         node_cached[n] = 1;
@@ -588,8 +619,8 @@ module koala_bank_tb #(
       line_data = {16{$urandom}};
     if (random_overflow_ok)
       seq_overflow_ok = $urandom_range(0, 9) != 0;
-    // the slot after an install stays empty
-    if (in_flight.size() != 0 && in_flight[in_flight.size()-1].op == OP_INSTALL &&
+    // the slot after an install, lookup or unlink stays empty
+    if (in_flight.size() != 0 && in_flight[in_flight.size()-1].op inside {OP_INSTALL, OP_LOOKUP, OP_UNLINK} &&
         in_flight[in_flight.size()-1].cycle == cycle - 1)
       return;
     if (engine_pick(item)) begin
@@ -642,6 +673,10 @@ module koala_bank_tb #(
     item.dirty = dirty;
     item.pin = pin;
     plan.push_back(item);
+  endfunction
+
+  function automatic void unlink(input int n);
+    plan.push_back(blank_issue(n, OP_UNLINK));
   endfunction
 
   function automatic void gap(input int count);
@@ -1241,6 +1276,100 @@ module koala_bank_tb #(
     finish_test("installs refused with no free way or pin", start);
   endtask
 
+  // A way with a cached child is never a victim, and an unlink ends one child. The install
+  // response names every clean line that it replaced.
+  task automatic test_children();
+    int start;
+    int nodes [7];
+    minor_list_t minors;
+    start = errors;
+    reset_bank();
+    for (int k = 0; k < 7; k++) begin
+      random_uniform(minors, 5);
+      nodes[k] = add_node(6'd30, 21'h7400 + 21'(k), minors, UNIFORM);
+    end
+    for (int k = 0; k < 4; k++)
+      install(nodes[k], 1'b0, 1'b0);
+    drain("children fill");
+
+    // give three ways a child, one of them two, back to back
+    access(nodes[0], OP_LOOKUP, 1);
+    access(nodes[1], OP_LOOKUP, 2);
+    access(nodes[2], OP_LOOKUP, 3);
+    access(nodes[2], OP_LOOKUP, 4);
+    drain("lookups");
+
+    // the only way without a child is replaced, twice over
+    install(nodes[4], 1'b0, 1'b0);
+    drain("install beside parents");
+    if (node_cached[nodes[3]] != 0 || node_cached[nodes[4]] != 1)
+      fail("install did not replace the only way without a child");
+    install(nodes[3], 1'b1, 1'b0);
+    drain("second install beside parents");
+    if (node_cached[nodes[4]] != 0 || node_cached[nodes[3]] != 1)
+      fail("second install did not replace the only way without a child");
+
+    // a lookup and an unlink back to back on one way, then end two children
+    access(nodes[3], OP_LOOKUP, 5);
+    unlink(nodes[3]);
+    unlink(nodes[0]);
+    unlink(nodes[2]);
+    drain("unlinks");
+
+    // nodes 0, 1 and 3 keep the set, node 2 still has a child
+    install(nodes[5], 1'b1, 1'b0);
+    drain("install after unlinks");
+    install(nodes[6], 1'b0, 1'b0);
+    drain("second install after unlinks");
+    if (node_cached[nodes[1]] != 1 || node_cached[nodes[2]] != 1)
+      fail("a way with a child was replaced");
+    if (count_no_way != 0 || node_cached[nodes[5]] != 1 || node_cached[nodes[6]] != 1 ||
+        node_cached[nodes[0]] != 0 || node_cached[nodes[3]] != 0)
+      fail("installs did not replace the two ways whose children were unlinked");
+
+    // an unlink of a node that is not cached misses
+    unlink(nodes[4]);
+    drain("unlink miss");
+    finish_test("child counts keep parents, unlinks end them, clean victims named", start);
+  endtask
+
+  // A way in an update register is a victim, clean or dirty, so an install into a set whose
+  // other ways are held still finds a way without a further update.
+  task automatic test_register_victim();
+    int start;
+    int nodes [5];
+    minor_list_t minors;
+    start = errors;
+    reset_bank();
+    for (int k = 0; k < 5; k++) begin
+      random_uniform(minors, 3);
+      nodes[k] = add_node(6'd31, 21'h7500 + 21'(k), minors, UNIFORM);
+    end
+
+    // three ways held by queues that are never replayed, the fourth in a register
+    for (int k = 0; k < 3; k++) begin
+      install(nodes[k], 1'b0, 1'b0);
+      plan[plan.size()-1].joins = 1;
+    end
+    install(nodes[3], 1'b0, 1'b0);
+    drain("held ways");
+    access(nodes[3], OP_UPDATE, 6);
+    drain("register load");
+    gap(40);
+    settle();
+    install(nodes[4], 1'b0, 1'b0);
+    drain("install over the register");
+    if (count_no_way != 0 || node_cached[nodes[4]] != 1 || node_cached[nodes[3]] != 0)
+      fail("install did not replace the way in an update register");
+    if (count_victims != 1)
+      fail("the updated line did not leave as a dirty victim");
+
+    // the register is free again, so an update of a held node finds one
+    access(nodes[4], OP_UPDATE, 7);
+    drain("update after the eviction");
+    finish_test("install replaces a way in an update register", start);
+  endtask
+
   // requests queued at install, joins during the round, a late miss, a broken round
   task automatic test_holds();
     int start;
@@ -1368,6 +1497,8 @@ module koala_bank_tb #(
     test_overflows();
     test_installs();
     test_no_way();
+    test_children();
+    test_register_victim();
     test_holds();
     test_random(11, 3000);
     test_random(23, 3000);
