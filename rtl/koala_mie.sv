@@ -199,6 +199,11 @@ module koala_mie (
   logic [63:0]       victim_mac_value;
   logic [1:0]        victim_drop;
   logic [1:0]        victim_pin;
+  logic              clean_valid;
+  logic [2:0]        clean_level;
+  logic [25:0]       clean_index;
+  logic [1:0]        victim_unlink_request;
+  logic [1:0]        victim_unlink_grant;
   logic [32:0]       station_query_addr;
   logic              station_lookup;
   logic [1:0]        station_match;
@@ -637,6 +642,11 @@ module koala_mie (
     .victim_mac_value        (victim_mac_value),
     .victim_drop             (victim_drop),
     .victim_pin              (victim_pin),
+    .clean_valid             (clean_valid),
+    .clean_level             (clean_level),
+    .clean_index             (clean_index),
+    .victim_unlink_request   (victim_unlink_request),
+    .victim_unlink_grant     (victim_unlink_grant),
     .station_query_addr      (station_query_addr),
     .station_lookup          (station_lookup),
     .station_match           (station_match),
@@ -718,6 +728,11 @@ module koala_mie (
     .victim_mac_value        (victim_mac_value),
     .victim_drop             (victim_drop),
     .victim_pin              (victim_pin),
+    .clean_valid             (clean_valid),
+    .clean_level             (clean_level),
+    .clean_index             (clean_index),
+    .victim_unlink_request   (victim_unlink_request),
+    .victim_unlink_grant     (victim_unlink_grant),
     .station_query_addr      (station_query_addr),
     .station_lookup          (station_lookup),
     .station_match           (station_match),

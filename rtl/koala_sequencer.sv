@@ -104,6 +104,11 @@ module koala_sequencer
   output logic [63:0]       victim_mac_value,
   output logic [1:0]        victim_drop,
   output logic [1:0]        victim_pin,
+  output logic              clean_valid,
+  output logic [2:0]        clean_level,
+  output logic [25:0]       clean_index,
+  input  logic [1:0]        victim_unlink_request,
+  output logic [1:0]        victim_unlink_grant,
   output logic [32:0]       station_query_addr,
   output logic              station_lookup,
   input  logic [1:0]        station_match,
@@ -147,6 +152,7 @@ module koala_sequencer
   localparam logic [2:0] CONTEXT_INSTALL = 3'd3;
   localparam logic [2:0] CONTEXT_RELEASE = 3'd4;
   localparam logic [2:0] CONTEXT_ROOT = 3'd5;
+  localparam logic [2:0] CONTEXT_UNLINK = 3'd6;
 
   // MAC contexts in ctx[4:3]
   localparam logic [1:0] MAC_FILL = 2'd0;
@@ -191,6 +197,8 @@ module koala_sequencer
     logic        parent_known;
     logic [3:0]  parent_entry;
     logic        fetch_hold;
+    logic        linked;
+    logic        unlink_due;
   } node_t;
 
   typedef enum logic [2:0] {
@@ -364,6 +372,7 @@ module koala_sequencer
   logic [25:0] incoming_leaf;
   logic [2:0]  incoming_entry;
   logic [1:0]  incoming_status;
+  logic [1:0]  incoming_event;
   logic [2:0]  incoming_op;
   logic        incoming_internal;
   logic        incoming_replay;
@@ -379,6 +388,7 @@ module koala_sequencer
     bank = 2'd0;
     incoming_entry = 3'd0;
     incoming_status = 2'd0;
+    incoming_event = 2'd0;
     incoming_op = 3'd0;
     incoming_internal = 1'b0;
     incoming_replay = 1'b0;
@@ -390,6 +400,7 @@ module koala_sequencer
       bank |= {2{bank_rsp_valid[k]}} & 2'(k);
       incoming_entry |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][2:0];
       incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
+      incoming_event |= {2{bank_rsp_valid[k]}} & bank_rsp_event[k];
       incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
       incoming_internal |= bank_rsp_valid[k] && bank_rsp_internal[k];
       incoming_replay |= bank_rsp_valid[k] && bank_rsp_replay[k];
@@ -401,6 +412,11 @@ module koala_sequencer
     incoming_key = {tag, set, bank};
     incoming_leaf = {tag[17:0], set, bank};
   end
+
+  // An install that replaced a clean line names that node, and the station keeps it until its parent's count is lowered.
+  assign clean_valid = (|bank_rsp_valid) && incoming_op == OP_INSTALL && incoming_event == EVENT_CLEAN_VICTIM;
+  assign clean_level = incoming_level;
+  assign clean_index = incoming_index;
 
   // merge the bank responses, at most one is valid
   always_ff @(posedge clk) begin
@@ -467,7 +483,8 @@ module koala_sequencer
     logic answer;
     arriving = |bank_rsp_valid;
     waiting = incoming_status == STATUS_MISS || incoming_status == STATUS_JOIN;
-    answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE;
+    answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE
+          && incoming_op != OP_UNLINK;
     if (!rst_n) begin
       response_hit <= 1'b0;
       response_join <= 1'b0;
@@ -697,6 +714,7 @@ module koala_sequencer
   logic        break_response;
   logic        deliver;
   logic        deliver_walk;
+  logic        lookup_counted;
   logic        chain_append;
   logic        lead_create;
   logic        walk_retry_set;
@@ -748,6 +766,8 @@ module koala_sequencer
     break_response = replay_listed && !response_hit;
 
     deliver = internal_answer && response_hit;
+    lookup_counted = response_valid && response_internal && response_op == OP_LOOKUP && context_kind == CONTEXT_WALK
+                  && (response_hit || response_join);
     deliver_walk = deliver && context_kind == CONTEXT_WALK;
     victim_update_done = deliver && context_kind == CONTEXT_VICTIM;
     victim_update_buffer = context_index[0];
@@ -1020,6 +1040,7 @@ module koala_sequencer
   typedef enum logic [3:0] {
     INJECT_NONE,
     INJECT_COMPLETE,
+    INJECT_UNLINK,
     INJECT_ROOT,
     INJECT_INSTALL,
     INJECT_RELEASE,
@@ -1036,6 +1057,9 @@ module koala_sequencer
 
   logic         inject_fire;
   logic [3:0]   inject_entry;
+  logic         unlink_victim;
+  logic [3:0]   unlink_entry;
+  logic         unlink_entry_grant;
 
   // The choice is made from the table's flops one cycle ahead, and applied only if it still holds then.
   inject_kind_t choice_kind;
@@ -1067,6 +1091,7 @@ module koala_sequencer
   logic [NODES-1:0] want_retry;
   logic [NODES-1:0] want_sweep;
   logic [NODES-1:0] want_give_back;
+  logic [NODES-1:0] want_unlink;
   logic [1:0]       want_victim;
   logic             want_engine_release;
   logic             mend_pending;
@@ -1152,6 +1177,7 @@ module koala_sequencer
       parent_level = node[e].level + 3'd1;
       want_complete[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head < 5'(QUEUE);
       want_sweep[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head >= 5'(QUEUE);
+      want_unlink[e] = node[e].valid && node[e].linked && (node[e].state == NODE_FAIL || node[e].unlink_due);
       install_allowed[e] = node[e].source[1] ? station_room : node[e].urgent ? urgent_room : ordinary_room;
       want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e];
       want_give_back[e] = node[e].valid && node[e].state == NODE_INSTALL && !node[e].source[1] && !install_allowed[e]
@@ -1162,11 +1188,13 @@ module koala_sequencer
                              && (node[e].timer == 4'd0 || node[e].done_seen)));
       want_replay[e] = node[e].valid && node[e].state == NODE_HELD && !node[e].broken && !node[e].overflow
                     && node[e].next != NIL;
-      // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit.
-      // Only the walk of a node that a waiting victim needs may look up without one, at the retry pace.
-      want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent
-                  && ((parent_level == ROOT_LEVEL) || margin_above(3'd4 - parent_level));
-      want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && node[e].urgent;
+      // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit. A
+      // node that holds its parent's count finds the parent cached and reserves none. Only the walk of a node that a
+      // waiting victim needs may look up without one, at the retry pace.
+      want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                  && ((parent_level == ROOT_LEVEL) || node[e].linked || margin_above(3'd4 - parent_level));
+      want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                   && node[e].urgent;
       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
     end
     for (int v = 0; v < 2; v++) begin
@@ -1179,6 +1207,8 @@ module koala_sequencer
     if (want_complete != '0) begin
       choice_kind = INJECT_COMPLETE;
       choice_entry = first_set(want_complete);
+    end else if (victim_unlink_request != 2'b00 || want_unlink != '0) begin
+      choice_kind = INJECT_UNLINK;
     end else if (root_request && line_free) begin
       choice_kind = INJECT_ROOT;
     end else if (want_install != '0 && line_free) begin
@@ -1224,6 +1254,7 @@ module koala_sequencer
     // apply last cycle's choice if it still holds
     holds = '0;
     holds[INJECT_COMPLETE] = want_complete[choice_entry_q];
+    holds[INJECT_UNLINK] = victim_unlink_request != 2'b00 || want_unlink != '0;
     holds[INJECT_ROOT] = root_request && line_free;
     holds[INJECT_INSTALL] = install_waiting && install_room;
     holds[INJECT_RELEASE] = want_release[choice_entry_q];
@@ -1244,6 +1275,8 @@ module koala_sequencer
     inject_fire = fire != '0;
     inject_entry = choice_entry_q;
     inject_victim = !want_victim[0];
+    unlink_victim = !victim_unlink_request[0];
+    unlink_entry = first_set(want_unlink);
     inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
     inject_element = node[inject_entry].next;
   end
@@ -1273,6 +1306,8 @@ module koala_sequencer
     engine_release_grant = 1'b0;
     engine_touch_grant = 1'b0;
     victim_update_grant = 2'b00;
+    victim_unlink_grant = 2'b00;
+    unlink_entry_grant = 1'b0;
 
     // The fields follow the registered choice, and only the grants wait for it to hold.
     case (choice_kind_q)
@@ -1281,6 +1316,22 @@ module koala_sequencer
         inject_internal = 1'b0;
         inject_id = queue_id[node[inject_entry].head[3:0]];
         inject_update = queue_update[node[inject_entry].head[3:0]];
+      end
+      // Lower the child count of the parent of a victim that left, or of a node that failed its check.
+      INJECT_UNLINK: begin
+        inject_op = OP_UNLINK;
+        inject_id = {CONTEXT_UNLINK, 5'd0};
+        if (victim_unlink_request != 2'b00) begin
+          inject_level = victim_level[unlink_victim] + 3'd1;
+          inject_index = 26'(victim_index[unlink_victim][25:7]);
+          inject_minor = victim_index[unlink_victim][6:0];
+          victim_unlink_grant[unlink_victim] = fire[INJECT_UNLINK];
+        end else begin
+          inject_level = node[unlink_entry[2:0]].level + 3'd1;
+          inject_index = 26'(node[unlink_entry[2:0]].index[25:7]);
+          inject_minor = node[unlink_entry[2:0]].index[6:0];
+          unlink_entry_grant = fire[INJECT_UNLINK];
+        end
       end
       INJECT_ROOT: begin
         inject_op = OP_INSTALL;
@@ -1333,6 +1384,7 @@ module koala_sequencer
           inject_id = queue_id[element[3:0]];
           inject_internal = 1'b0;
         end else if (element < 5'(VICTIM_BASE)) begin
+          inject_op = node[3'(element - 5'(WALK_BASE))].linked ? OP_VERIFY : OP_LOOKUP;
           inject_minor = node[4'(element - 5'(WALK_BASE))].index[6:0];
           inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
         end else if (element < 5'(TOUCH_BASE)) begin
@@ -1355,10 +1407,12 @@ module koala_sequencer
         victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
       end
       INJECT_WALK, INJECT_PROBE, INJECT_RETRY_WALK: begin
+        inject_op = node[inject_entry[2:0]].linked ? OP_VERIFY : OP_LOOKUP;
         inject_level = node[inject_entry].level + 3'd1;
         inject_index = 26'(node[inject_entry].index[25:7]);
         inject_id = {CONTEXT_WALK, 1'b0, inject_entry};
-        inject_reserve = fire[INJECT_WALK] && node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL;
+        inject_reserve = fire[INJECT_WALK] && node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL
+                      && !node[inject_entry[2:0]].linked;
         inject_replay = fire[INJECT_RETRY_WALK];
       end
       INJECT_RETRY_TOUCH: begin
@@ -1615,6 +1669,16 @@ module koala_sequencer
         node_n[e].urgent = 1'b1;
       end
 
+      // A lookup that hits counts its node as a child of the parent, even when it joins there. A node that fails its
+      // check, or whose install finds no way, gives the count back with an unlink.
+      if (lookup_counted && context_index == 4'(e)) begin
+        node_n[e].linked = 1'b1;
+      end
+      if (unlink_entry_grant && unlink_entry == 4'(e)) begin
+        node_n[e].linked = 1'b0;
+        node_n[e].unlink_due = 1'b0;
+      end
+
       // walk, fetch, check and install
       state = node[e].state;
       if (walk_here) begin
@@ -1663,8 +1727,14 @@ module koala_sequencer
       if (installed) begin
         state = NODE_HELD;
       end
+      // An install that finds no way gives its line and its parent's count back and looks the parent up again, so a
+      // checked child never keeps its parent from being the victim that it needs.
       if (refused) begin
-        state = NODE_INSTALL;
+        state = NODE_WALK;
+        node_n[e].walk_sent = 1'b0;
+        node_n[e].parent_known = 1'b0;
+        node_n[e].dirty = 1'b0;
+        node_n[e].unlink_due = node[e].linked;
       end
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
           && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
@@ -1721,7 +1791,7 @@ module koala_sequencer
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
       if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
-          && ((state == NODE_HELD && !node_n[e].overflow) || state == NODE_FAIL)) begin
+          && ((state == NODE_HELD && !node_n[e].overflow) || (state == NODE_FAIL && !node_n[e].linked))) begin
         node_n[e].valid = 1'b0;
       end
     end
@@ -1817,7 +1887,7 @@ module koala_sequencer
     if (fetch_station) begin
       victim_pinned_n[station_match[1]] = 1'b1;
     end
-    if (install_done && !install_refused) begin
+    if (install_done) begin
       if (node[context_index].source[1]) begin
         victim_pinned_n[node[context_index].source[0]] = 1'b0;
       end else begin

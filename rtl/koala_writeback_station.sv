@@ -14,6 +14,11 @@ module koala_writeback_station
   input  logic [3:0][20:0]  bank_victim_tag,
   input  logic [3:0][511:0] bank_victim_data,
 
+  // clean evictions, named by the install's response
+  input  logic              clean_valid,
+  input  logic [2:0]        clean_level,
+  input  logic [25:0]       clean_index,
+
   // tree initialization
   input  logic              init_push,
   input  logic [32:0]       init_push_addr,
@@ -41,6 +46,8 @@ module koala_writeback_station
   input  logic [63:0]       victim_mac_value,
   input  logic [1:0]        victim_drop,
   input  logic [1:0]        victim_pin,
+  output logic [1:0]        victim_unlink_request,
+  input  logic [1:0]        victim_unlink_grant,
   input  logic [32:0]       station_query_addr,
   input  logic              station_lookup,
   output logic [1:0]        station_match,
@@ -78,7 +85,8 @@ module koala_writeback_station
     VICTIM_MAC,
     VICTIM_MAC_WAIT,
     VICTIM_WRITE,
-    VICTIM_PINNED
+    VICTIM_PINNED,
+    VICTIM_UNLINK
   } victim_state_t;
 
   victim_state_t [1:0] state;
@@ -99,6 +107,8 @@ module koala_writeback_station
   logic         capture_victim;
   logic         capture_select;
   logic [1:0]   victim_load;
+  logic [1:0]   dirty_load;
+  logic [1:0]   clean_load;
   logic [1:0]   init_load;
   logic [1:0]   mac_load;
   logic [1:0]   parent_hit;
@@ -149,10 +159,12 @@ module koala_writeback_station
     logic counter_clk;
     logic update_here;
 
-    assign victim_load[v] = capture_victim && (capture_select == 1'(v));
+    assign dirty_load[v] = capture_victim && (capture_select == 1'(v));
+    assign clean_load[v] = clean_valid && (capture_select == 1'(v));
+    assign victim_load[v] = dirty_load[v] || clean_load[v];
     assign init_load[v] = init_push && (capture_select == 1'(v));
     assign mac_load[v] = victim_mac_done && (victim_mac_buffer == 1'(v));
-    assign upper_load = victim_load[v] || init_load[v];
+    assign upper_load = dirty_load[v] || init_load[v];
     assign lower_load = upper_load || mac_load[v];
 
     koala_clock_gate u_upper_gate (
@@ -187,8 +199,13 @@ module koala_writeback_station
     );
 
     always_ff @(posedge node_clk) begin
-      victim_level[v] <= capture_level;
-      victim_index[v] <= {capture_tag[17:0], capture_hash};
+      if (clean_load[v]) begin
+        victim_level[v] <= clean_level;
+        victim_index[v] <= clean_index;
+      end else begin
+        victim_level[v] <= capture_level;
+        victim_index[v] <= {capture_tag[17:0], capture_hash};
+      end
     end
 
     koala_clock_gate u_address_gate (
@@ -228,6 +245,7 @@ module koala_writeback_station
     end
 
     // A victim whose MAC is in flight when its parent overflows gets the old counter's MAC back, so it is marked stale and MACed again.
+    // A victim that leaves, written back, taken by an install or clean, first has its parent's child count lowered.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[v] <= VICTIM_FREE;
@@ -235,19 +253,27 @@ module koala_writeback_station
         address_pending[v] <= 1'b0;
         from_init[v] <= 1'b0;
       end else begin
-        address_pending[v] <= victim_load[v];
-        if (victim_load[v]) begin
+        address_pending[v] <= dirty_load[v];
+        if (dirty_load[v]) begin
           state[v] <= VICTIM_UPDATE;
+          stale[v] <= 1'b0;
+          from_init[v] <= 1'b0;
+        end else if (clean_load[v]) begin
+          state[v] <= VICTIM_UNLINK;
           stale[v] <= 1'b0;
           from_init[v] <= 1'b0;
         end else if (init_load[v]) begin
           state[v] <= VICTIM_MAC;
           stale[v] <= 1'b0;
           from_init[v] <= 1'b1;
-        end else if (victim_drop[v] || (state[v] == VICTIM_PINNED && !victim_pin[v])) begin
+        end else if (victim_unlink_grant[v]) begin
+          state[v] <= VICTIM_FREE;
+        end else if (victim_drop[v]) begin
           state[v] <= victim_pin[v] ? VICTIM_PINNED : VICTIM_FREE;
+        end else if (state[v] == VICTIM_PINNED && !victim_pin[v]) begin
+          state[v] <= VICTIM_UNLINK;
         end else if (write_pick[v]) begin
-          state[v] <= victim_pin[v] ? VICTIM_PINNED : VICTIM_FREE;
+          state[v] <= victim_pin[v] ? VICTIM_PINNED : from_init[v] ? VICTIM_FREE : VICTIM_UNLINK;
         end else if (victim_update_grant[v]) begin
           state[v] <= VICTIM_UPDATE_WAIT;
         end else if (victim_update_done && victim_update_buffer == 1'(v)) begin
@@ -267,7 +293,9 @@ module koala_writeback_station
     end
 
     assign victim_busy[v] = (state[v] != VICTIM_FREE);
-    assign victim_settled[v] = (state[v] == VICTIM_MAC) || (state[v] == VICTIM_MAC_WAIT) || (state[v] == VICTIM_WRITE);
+    assign victim_settled[v] = (state[v] == VICTIM_MAC) || (state[v] == VICTIM_MAC_WAIT) || (state[v] == VICTIM_WRITE)
+                            || (state[v] == VICTIM_UNLINK);
+    assign victim_unlink_request[v] = (state[v] == VICTIM_UNLINK);
     assign victim_update_request[v] = (state[v] == VICTIM_UPDATE);
     assign victim_mac_request[v] = (state[v] == VICTIM_MAC) && !address_pending[v];
     assign write_ready[v] = (state[v] == VICTIM_WRITE);
@@ -296,7 +324,7 @@ module koala_writeback_station
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
-      station_hit[v] = victim_busy[v] && !from_init[v] && !address_pending[v]
+      station_hit[v] = victim_busy[v] && state[v] != VICTIM_UNLINK && !from_init[v] && !address_pending[v]
                     && (victim_addr[v] == station_query_addr);
     end
   end
@@ -348,7 +376,8 @@ module koala_writeback_station
       if (write_ready[older] ) begin
         write_pick[older] = 1'b1;
       end else if (write_ready[!older]
-                   && !(victim_busy[older] && victim_addr[older] == victim_addr[!older])) begin
+                   && !(victim_busy[older] && state[older] != VICTIM_UNLINK
+                        && victim_addr[older] == victim_addr[!older])) begin
         write_pick[!older] = 1'b1;
       end
     end
