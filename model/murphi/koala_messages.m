@@ -32,7 +32,9 @@ const
   STATION_TAKEN_AT_MISS: 1;
   STATION_GIVES_LINE_UP: 1;
   INSTALL_ROOM_FOR_DIRTY_ONLY: 0;
-  FILL_NEVER_WAITS: 1;
+  FILL_NEVER_WAITS: 0;
+  INCLUSION: 1;
+  REFUSED_INSTALL_DROPS: 1;
 
   -- line numbering
   ROOT: 0;
@@ -400,6 +402,27 @@ end;
 function ReMacPending(n: NodeId): boolean;
 begin
   return ovf.busy & ovf.node = Parent(n) & ovf.trigger != SlotOf(n);
+end;
+
+-- A node with a child in the cache or the writeback station, or with a child whose parent
+-- lookup was served and that is not yet installed, is never a victim.
+function HasLiveChild(n: NodeId): boolean;
+begin
+  for c: NodeId do
+    if c != ROOT then
+      if Parent(c) = n
+         & (cache[c].present | StationHolds(c)
+            | pend[c].state = PendReady | pend[c].state = PendFetching | pend[c].state = PendChecked) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function Evictable(v: NodeId): boolean;
+begin
+  return v != ROOT & cache[v].present & !Held(v) & (INCLUSION = 0 | !HasLiveChild(v));
 end;
 
 function StationHasRoom(): boolean;
@@ -1074,7 +1097,7 @@ begin
     return INSTALL_ROOM_FOR_DIRTY_ONLY = 1 | StationHasRoom();
   end;
   return exists v: NodeId do
-    v != ROOT & cache[v].present & !Held(v)
+    Evictable(v)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[v].dirty))
   end;
 end;
@@ -1105,7 +1128,7 @@ end;
 ruleset n: NodeId; victim: NodeId do
   rule "install over a victim"
     pend[n].state = PendChecked & !ReMacOf(n) & CachedCount() = WAYS
-    & victim != ROOT & cache[victim].present & !Held(victim)
+    & Evictable(victim)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[victim].dirty))
   ==>
   var s: StationId;
@@ -1133,11 +1156,12 @@ end;
 
 -- A fill buffer never waits on the cache: a line that cannot be installed is
 -- dropped and looked up again, or serves its waiting parent updates itself and
--- then moves to the writeback station.
+-- then moves to the writeback station. With inclusion only the first is kept,
+-- so that a checked child no longer keeps its parent from being a victim.
 
 ruleset n: NodeId do
   rule "drop a checked line that cannot be installed"
-    FILL_NEVER_WAITS = 1 & pend[n].state = PendChecked
+    (FILL_NEVER_WAITS = 1 | (INCLUSION = 1 & REFUSED_INSTALL_DROPS = 1)) & pend[n].state = PendChecked
     & !pend[n].fromStation & !pend[n].modified & !InstallPossible()
   ==>
   begin
@@ -1379,6 +1403,12 @@ invariant "data: memory holds the newest lines when idle"
 
 invariant "data: leaf counters match the reference"
   phase = Enabled -> forall l: LeafId do latest[l] = ref[l] end;
+
+invariant "inclusion: the parent of every dirty node is cached"
+  (INCLUSION = 1 & phase = Enabled) ->
+  forall n: NodeId do
+    (n != ROOT & ((cache[n].present & cache[n].dirty) | StationHolds(n))) -> cache[Parent(n)].present
+  end;
 
 invariant "pending node is not cached"
   forall n: NodeId do pend[n].state != PendNone -> !cache[n].present end;

@@ -37,7 +37,9 @@ message_runs=(
   "without_touch_never_joins|$messages|deadlock|$leaves_short TOUCH_NEVER_JOINS=0"
   "without_station_taken_at_miss|$messages|request failed with no line tampered|$leaves STATION_TAKEN_AT_MISS=0"
   "without_station_gives_line_up|$messages|ownership|$leaves STATION_GIVES_LINE_UP=0"
-  "without_fill_never_waits|$messages|deadlock: the engine drains|$middles FILL_NEVER_WAITS=0"
+  "without_inclusion|$messages|deadlock: the engine drains|$middles INCLUSION=0"
+  "without_refused_install_drops|$messages|deadlock|$middles REFUSED_INSTALL_DROPS=0"
+  "fill_never_waits_instead|$messages|pass|$middles INCLUSION=0 FILL_NEVER_WAITS=1"
 )
 
 cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
