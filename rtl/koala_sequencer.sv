@@ -198,6 +198,7 @@ module koala_sequencer
     logic [3:0]  parent_entry;
     logic        fetch_hold;
     logic        linked;
+    logic        shallow;
     logic        unlink_due;
   } node_t;
 
@@ -700,6 +701,19 @@ module koala_sequencer
   function automatic logic margin_above(input logic [2:0] threshold);
     return margin_over[threshold + 3'(margin_taken)];
   endfunction
+
+  // A leaf miss may also take an entry while more than one is free, when no other entry can still need a new one. A
+  // walk node needs none once its lookup is queued behind a pending parent or it holds its parent's count. Such a
+  // shallow leaf looks up its parent without a reserved entry until the margin allows one.
+  logic [NODES-1:0] needs_entry;
+  logic             shallow_room;
+
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      needs_entry[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].linked && !node[e].parent_known;
+    end
+    shallow_room = margin_above(3'd1) && needs_entry == '0 && reserved == 4'd0;
+  end
   assign line_free = !line_locked || (lock_count == 3'd1);
   assign inject_load = !inj_valid || inj_ready;
 
@@ -723,6 +737,7 @@ module koala_sequencer
   logic        walk_linked;
   logic [3:0]  walk_parent;
   logic        alloc_urgent;
+  logic        alloc_shallow;
   logic        touch_retry_set;
   logic        table_busy;
 
@@ -830,6 +845,7 @@ module koala_sequencer
     walk_linked = internal_queued && context_kind == CONTEXT_WALK && (response_found || (response_miss && !walk_unbacked));
     walk_parent = response_found ? response_entry : free_entry;
     alloc_urgent = internal_queued && context_kind == CONTEXT_VICTIM;
+    alloc_shallow = !margin_above(3'(WEST_RESERVE));
 
     // A leaf has at most one orphan, and its later requests chain behind it, so a leaf never has an orphan and an entry at once.
     if (west_queued) begin
@@ -841,7 +857,7 @@ module koala_sequencer
         chain_append = 1'b1;
       end else if (response_found) begin
         append_valid = 1'b1;
-      end else if (orphan_head == NIL && has_free && margin_above(3'(WEST_RESERVE))) begin
+      end else if (orphan_head == NIL && has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
         alloc_valid = 1'b1;
       end else begin
         lead_create = 1'b1;
@@ -876,7 +892,7 @@ module koala_sequencer
         append_last = chain_last[orphan_head[3:0]];
         append_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
         orphan_pop = 1'b1;
-      end else if (has_free && margin_above(3'(WEST_RESERVE))) begin
+      end else if (has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
         alloc_valid = 1'b1;
         alloc_level = 3'd0;
         alloc_index = orphan_index;
@@ -1189,12 +1205,12 @@ module koala_sequencer
       want_replay[e] = node[e].valid && node[e].state == NODE_HELD && !node[e].broken && !node[e].overflow
                     && node[e].next != NIL;
       // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit. A
-      // node that holds its parent's count finds the parent cached and reserves none. Only the walk of a node that a
-      // waiting victim needs may look up without one, at the retry pace.
+      // node that holds its parent's count finds the parent cached and reserves none. The walk of a node that a
+      // waiting victim needs, and of a shallow leaf, may look up without one, at the retry pace.
       want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
                   && ((parent_level == ROOT_LEVEL) || node[e].linked || margin_above(3'd4 - parent_level));
       want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
-                   && node[e].urgent;
+                   && (node[e].urgent || node[e].shallow);
       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
     end
     for (int v = 0; v < 2; v++) begin
@@ -1787,6 +1803,7 @@ module koala_sequencer
         node_n[e].overflow = alloc_overflow;
         node_n[e].timer = RESTART_DELAY;
         node_n[e].urgent = alloc_urgent;
+        node_n[e].shallow = alloc_shallow;
       end
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
