@@ -1122,34 +1122,40 @@ module koala_review_cases;
     expect_done(8'd204, 64'd1, "evicted leaf 321 keeps counter 1");
   endtask
 
+  // Store level 1 node 1 with the minor of leaf 133 (slot 5) at 255, make leaves 228 and 133, and with second_child
+  // also 165, dirty and each the oldest of a full set, then evict 133, whose parent update overflows the node.
+  task automatic prepare_level1_overflow(inout int id, input bit second_child);
+    fill_latency = 60;
+    $display("%s: INIT with 10 level 1 nodes", case_name);
+    initialize(33'(10 * 128 * 128));
+    store_full_minor(1, 1, 5, 64'd0);
+    store_zero(0, 133, 64'd255);
+
+    $display("[%0d] %s: dirty leaves 228%s and 133 in full sets", cycle, case_name, second_child ? ", 165" : "");
+    id = 1;
+    dirty_leaf(228, 9, 8'(id++), 64'd1);
+    for (int k = 1; k <= 3; k++) cache_leaf(8'hE4 + 256 * k, 0, 8'(id++));
+    if (second_child) begin
+      dirty_leaf(165, 9, 8'(id++), 64'd1);
+      for (int k = 1; k <= 3; k++) cache_leaf(8'hA5 + 256 * k, 0, 8'(id++));
+    end
+    dirty_leaf(133, 9, 8'(id++), 64'd1);
+    for (int k = 1; k <= 3; k++) cache_leaf(8'h85 + 256 * k, 0, 8'(id++));
+    check("setup requests complete", failed == 0);
+
+    $display("[%0d] %s: evict leaf 133, which overflows level 1 node 1", cycle, case_name);
+    access(8'h85 + 256 * 4, 0, 1'b0, 8'd200, 5000);
+    expect_done(8'd200, 64'd0, "leaf evicting 133");
+    check("level 1 node 1 overflows", dut.u_sequencer.engine_busy);
+  endtask
+
   // TR-19: a dirty child evicted during its parent's re-MAC, and the parent's hold afterwards
   task automatic run_tr19();
     int id;
     int mark;
     longint start;
     bit refetched;
-    fill_latency = 60;
-    $display("%s: INIT with 10 level 1 nodes", case_name);
-    initialize(33'(10 * 128 * 128));
-
-    // level 1 node 1 with the minor of leaf 133 (slot 5) at 255
-    store_full_minor(1, 1, 5, 64'd0);
-    store_zero(0, 133, 64'd255);
-
-    // dirty child 228 and trigger 133, each the oldest of a full set
-    $display("[%0d] %s: dirty leaves 228 and 133 in full sets", cycle, case_name);
-    id = 1;
-    dirty_leaf(228, 9, 8'(id++), 64'd1);
-    for (int k = 1; k <= 3; k++) cache_leaf(8'hE4 + 256 * k, 0, 8'(id++));
-    dirty_leaf(133, 9, 8'(id++), 64'd1);
-    for (int k = 1; k <= 3; k++) cache_leaf(8'h85 + 256 * k, 0, 8'(id++));
-    check("setup requests complete", failed == 0);
-
-    // evict the trigger, whose parent update overflows level 1 node 1
-    $display("[%0d] %s: evict leaf 133, which overflows level 1 node 1", cycle, case_name);
-    access(8'h85 + 256 * 4, 0, 1'b0, 8'd200, 5000);
-    expect_done(8'd200, 64'd0, "leaf evicting 133");
-    check("level 1 node 1 overflows", dut.u_sequencer.engine_busy);
+    prepare_level1_overflow(id, 1'b0);
 
     // evict the dirty child during the re-MAC, so its parent update joins the blocked parent
     $display("[%0d] %s: evict leaf 228 during the re-MAC, visit at slot %0d", cycle, case_name,
@@ -1173,8 +1179,11 @@ module koala_review_cases;
     $display("[%0d] %s: cold leaf 201 took %0d cycles", cycle, case_name, done_cycle[202] - start);
     check("cold leaf 201 completes within 400 cycles", done_count[202] == 1 && done_cycle[202] - start <= 400);
 
-    // evict the parent with four leaves in its set 0x46, then walk through it again
-    $display("[%0d] %s: evict level 1 node 1", cycle, case_name);
+    // Evict the parent's last cached child, leaf 201, with four leaves in its set 0xC9, since a way with a cached
+    // child is never a victim. Then evict the parent with four leaves in its set 0x46 and walk through it again.
+    $display("[%0d] %s: evict leaf 201, then level 1 node 1", cycle, case_name);
+    for (int k = 1; k <= 4; k++) cache_leaf(8'hC9 + 256 * k, 0, 8'(id++));
+    repeat (100) @(posedge clk);
     for (int k = 0; k <= 3; k++) cache_leaf(8'h46 + 256 * k, 0, 8'(id++));
     repeat (300) @(posedge clk);
     show_holds_bank2("tr19 after the evictions", 17);
@@ -1230,9 +1239,282 @@ module koala_review_cases;
     check("leaf 404 is fetched before the first walk reaches its leaf", second >= 0 && first >= 0 && second < first);
   endtask
 
+  // Use up the writeback credits with four dirty evictions from set 0x90, and hold their return.
+  task automatic use_up_writeback_credits(inout int id);
+    int waited;
+    for (int k = 0; k <= 3; k++) dirty_leaf(8'h90 + 256 * k, 1, 8'(id++), 64'd1);
+    wb_hold = 1;
+    for (int k = 4; k <= 7; k++) cache_leaf(8'h90 + 256 * k, 0, 8'(id++));
+    waited = 0;
+    while ((dut.u_writeback_station.wb_credits != 3'd0 || dut.u_writeback_station.victim_busy != 2'b00)
+           && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("setup requests complete", failed == 0);
+    check("writeback credits used up", dut.u_writeback_station.wb_credits == 3'd0);
+  endtask
+
+  // TR-13: two fetches whose lines wait in the station while no victim buffer is free for their installs
+  task automatic run_tr13();
+    int id;
+    int waited;
+    bit both_pinned;
+    $display("%s: INIT with 17 level 1 nodes", case_name);
+    initialize(33'(17 * 128 * 128));
+
+    // dirty leaves 85 and 102, each the oldest of a full set
+    $display("[%0d] %s: dirty leaves 85 and 102 in full sets", cycle, case_name);
+    id = 1;
+    dirty_leaf(8'h55, 2, 8'(id++), 64'd1);
+    for (int k = 1; k <= 3; k++) cache_leaf(8'h55 + 256 * k, 0, 8'(id++));
+    dirty_leaf(8'h66, 3, 8'(id++), 64'd1);
+    for (int k = 1; k <= 3; k++) cache_leaf(8'h66 + 256 * k, 0, 8'(id++));
+
+    use_up_writeback_credits(id);
+
+    // evict both leaves, so that both victim buffers wait for a credit
+    $display("[%0d] %s: evict leaves 85 and 102 into the station", cycle, case_name);
+    access(8'h55 + 256 * 4, 0, 1'b0, 8'd200, 5000);
+    expect_done(8'd200, 64'd0, "leaf evicting 85");
+    access(8'h66 + 256 * 4, 0, 1'b0, 8'd201, 5000);
+    expect_done(8'd201, 64'd0, "leaf evicting 102");
+    repeat (100) @(posedge clk);
+    check("both victim buffers hold a victim", dut.u_writeback_station.victim_busy == 2'b11);
+
+    // ask for both lines back to back, and watch the victim pins for 600 cycles
+    $display("[%0d] %s: verify leaves 85 and 102 while both wait in the station", cycle, case_name);
+    send(leaf_line(8'h55, 2), 1'b0, 8'd202);
+    send(leaf_line(8'h66, 3), 1'b0, 8'd203);
+    both_pinned = 0;
+    repeat (600) begin
+      @(posedge clk);
+      both_pinned |= dut.u_sequencer.victim_pinned == 2'b11;
+    end
+    $display("[%0d] %s: writeback credits returned", cycle, case_name);
+    wb_hold = 0;
+    wait_all(8'd202, 2, 20000);
+    if (done_count[202] == 0 || done_count[203] == 0) show_state("tr13 stuck");
+    expect_done(8'd202, 64'd1, "leaf 85 after the station");
+    expect_done(8'd203, 64'd1, "leaf 102 after the station");
+    check("the two victim buffers are never pinned at once", !both_pinned);
+  endtask
+
+  // TR-14: children evicted during a re-MAC fill the station while cold walks wait for installs
+  task automatic run_tr14();
+    int id;
+    prepare_level1_overflow(id, 1'b1);
+
+    // evict both children and start two cold walks during the re-MAC
+    $display("[%0d] %s: evict leaves 228 and 165, cold leaves 300 and 560, re-MAC at slot %0d", cycle, case_name,
+             dut.u_sequencer.u_overflow.scan);
+    watching = 1;
+    send(leaf_line(8'hE4 + 256 * 4, 0), 1'b0, 8'd201);
+    send(leaf_line(8'hA5 + 256 * 4, 0), 1'b0, 8'd202);
+    send(leaf_line(300, 1), 1'b0, 8'd203);
+    send(leaf_line(560, 1), 1'b0, 8'd204);
+    wait_all(8'd201, 4, 20000);
+    if (done_count[204] == 0) show_state("tr14 stuck");
+    expect_done(8'd201, 64'd0, "leaf evicting 228");
+    expect_done(8'd202, 64'd0, "leaf evicting 165");
+    expect_done(8'd203, 64'd0, "cold leaf 300");
+    expect_done(8'd204, 64'd0, "cold leaf 560");
+    wait_done(8'd204, 1);
+    for (int wait_cycle = 0; wait_cycle < 20000 && dut.u_sequencer.engine_busy; wait_cycle++) @(posedge clk);
+    check("the re-MAC ends", !dut.u_sequencer.engine_busy);
+    repeat (300) @(posedge clk);
+
+    // the children and the trigger keep their counters, now under their parent's new counter
+    access(228, 9, 1'b0, 8'd205, 5000);
+    expect_done(8'd205, 64'd1, "child 228 after the re-MAC");
+    access(165, 9, 1'b0, 8'd206, 5000);
+    expect_done(8'd206, 64'd1, "child 165 after the re-MAC");
+    access(133, 9, 1'b0, 8'd207, 5000);
+    expect_done(8'd207, 64'd1, "trigger 133 after the re-MAC");
+  endtask
+
+  // TR-20 with inclusion: a second leaf miss during a four-level walk from a cold cache takes an entry
+  task automatic run_shallow();
+    int waited;
+    int entry;
+    bit orphaned;
+    fill_latency = 60;
+    $display("%s: INIT with 8 level 1 nodes", case_name);
+    initialize(33'(8 * 128 * 128));
+
+    // After INIT only the root is cached, so leaf 5 walks all four levels.
+    $display("[%0d] %s: cold leaf 5 walks four levels", cycle, case_name);
+    logging = 1;
+    send(leaf_line(5, 3), 1'b0, 8'd200);
+    waited = 0;
+    while (dut.u_sequencer.free_nodes > 4'd2 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("[%0d] %s: the walk holds %0d entries, reserved %0d", cycle, case_name,
+             6 - dut.u_sequencer.free_nodes, dut.u_sequencer.reserved);
+    check("the walk holds four entries", dut.u_sequencer.free_nodes == 4'd2);
+
+    // a second leaf under level 1 node 3, which is not cached either
+    send(leaf_line(3 * 128 + 20, 0), 1'b0, 8'd201);
+    orphaned = 0;
+    entry = -1;
+    for (int wait_cycle = 0; wait_cycle < 40 && entry < 0; wait_cycle++) begin
+      @(posedge clk);
+      entry = entry_of(0, 404);
+      orphaned |= dut.u_sequencer.orphan_head != 5'd31;
+    end
+    $display("[%0d] %s: leaf 404 has entry %0d, waited in the request queue %0d, free entries %0d", cycle, case_name,
+             entry, orphaned, dut.u_sequencer.free_nodes);
+    check("leaf 404 takes the last entry but the victims' one", entry >= 0 && dut.u_sequencer.free_nodes == 4'd1);
+    check("leaf 404 never waits in the request queue", !orphaned);
+    wait_all(8'd200, 2, 20000);
+    if (done_count[200] == 0 || done_count[201] == 0) show_state("shallow stuck");
+    expect_done(8'd200, 64'd0, "cold leaf 5");
+    expect_done(8'd201, 64'd0, "second leaf 404");
+  endtask
+
+  // Count the answers of victims' parent updates, and those that missed.
+  int victim_updates = 0;
+  int victim_update_misses = 0;
+
+  always @(posedge clk) begin
+    if (dut.u_sequencer.internal_answer && !dut.u_sequencer.response_replay
+        && dut.u_sequencer.context_kind == 3'd1) begin
+      victim_updates++;
+      if (dut.u_sequencer.response_miss) victim_update_misses++;
+    end
+  end
+
+  // DR-14, PM-4 and SR-2: each install evicts a dirty leaf whose parent the setup tried to evict
+  task automatic run_incl();
+    int spares [4] = '{10, 12, 14, 16};
+    int sets [3] = '{8'h20, 8'h31, 8'h66};
+    int id;
+    int mark;
+    int updates_before;
+    bit refetched;
+    fill_latency = 60;
+    $display("%s: INIT with 17 level 1 nodes", case_name);
+    initialize(33'(17 * 128 * 128));
+
+    // cache the spare parents through leaves in unused sets
+    $display("[%0d] %s: cache level 1 nodes 10, 12, 14 and 16", cycle, case_name);
+    id = 1;
+    foreach (spares[h]) cache_leaf(spares[h] * 128 + 32 + spares[h], 0, 8'(id++));
+
+    // Four dirty leaves under level 1 nodes 2, 4, 6 and 8 in each of sets 0x20, 0x31 and 0x66, which hold no node
+    // of a higher level.
+    $display("[%0d] %s: dirty leaves in sets 0x20, 0x31 and 0x66", cycle, case_name);
+    foreach (sets[h]) begin
+      for (int k = 1; k <= 4; k++) dirty_leaf(sets[h] + 256 * k, 1, 8'(id++), 64'd1);
+    end
+
+    // Fill the set of every level 1 node 1 to 8 with clean leaves under the spare parents. Without inclusion this
+    // evicts the parents of the dirty leaves.
+    $display("[%0d] %s: fill the sets of level 1 nodes 1 to 8", cycle, case_name);
+    for (int p = 1; p <= 8; p++) begin
+      for (int k = 5; k <= 8; k++) cache_leaf((p ^ 8'h47) + 256 * k, 0, 8'(id++));
+    end
+    check("setup requests complete", failed == 0);
+
+    // Twelve cold leaves under the spare parents, three at a time, so that each install evicts a dirty leaf.
+    $display("[%0d] %s: twelve cold leaves into the three sets of dirty leaves", cycle, case_name);
+    logging = 1;
+    mark = fetch_log.size();
+    updates_before = victim_updates;
+    for (int k = 5; k <= 8; k++) begin
+      foreach (sets[h]) send(leaf_line(sets[h] + 256 * k, 3), 1'b0, 8'(100 + 3 * (k - 5) + h));
+    end
+    $display("[%0d] %s: waiting up to 30000 cycles for them", cycle, case_name);
+    wait_all(8'd100, 12, 30000);
+    if (done_count[111] == 0) show_state("incl stuck");
+    for (int k = 0; k < 12; k++) expect_done(8'(100 + k), 64'd0, $sformatf("cold leaf %0d", k));
+    $display("[%0d] %s: %0d victim parent updates, %0d missed", cycle, case_name, victim_updates - updates_before,
+             victim_update_misses);
+    check("every install evicted a dirty leaf", victim_updates - updates_before >= 12);
+    check("no parent update of a victim missed", victim_update_misses == 0);
+    refetched = 0;
+    for (int f = mark; f < fetch_log.size(); f++) begin
+      for (int p = 0; p <= 8; p++) refetched |= fetch_log[f] == node_address(geometry, 1, p);
+    end
+    check("no parent of a dirty leaf was fetched again", !refetched);
+
+    // every evicted dirty leaf keeps its counter
+    foreach (sets[h]) begin
+      for (int k = 1; k <= 4; k++) begin
+        access(sets[h] + 256 * k, 1, 1'b0, 8'(150 + 10 * h + k), 5000);
+        expect_done(8'(150 + 10 * h + k), 64'd1, $sformatf("dirty leaf %0d", sets[h] + 256 * k));
+      end
+    end
+  endtask
+
+  // PM-3: a victim answered from the station, updated and evicted again while its first copy still waits
+  task automatic run_pm3();
+    int id;
+    int waited;
+    int mark;
+    int written;
+    bit fetched;
+    logic [32:0] target;
+    $display("%s: INIT with 17 level 1 nodes", case_name);
+    initialize(33'(17 * 128 * 128));
+    target = node_address(geometry, 0, 8'h55);
+
+    // dirty leaf 0x55 in a full set, then four dirty evictions that use up the writeback credits
+    $display("[%0d] %s: dirty leaf 85, and four writebacks that use up the credits", cycle, case_name);
+    id = 1;
+    dirty_leaf(8'h55, 2, 8'(id++), 64'd1);
+    for (int k = 1; k <= 3; k++) cache_leaf(8'h55 + 256 * k, 0, 8'(id++));
+    use_up_writeback_credits(id);
+
+    // evict leaf 85, which then waits in the station for a credit
+    $display("[%0d] %s: evict leaf 85 into the station", cycle, case_name);
+    logging = 1;
+    access(8'h55 + 256 * 4, 0, 1'b0, 8'd200, 5000);
+    expect_done(8'd200, 64'd0, "leaf evicting 85");
+    repeat (100) @(posedge clk);
+
+    // take it back from the station, update it, and evict it again
+    $display("[%0d] %s: update leaf 85 from the station, then evict it again", cycle, case_name);
+    mark = fetch_log.size();
+    access(8'h55, 2, 1'b1, 8'd201, 5000);
+    expect_done(8'd201, 64'd2, "update of leaf 85 answered from the station");
+    fetched = 0;
+    for (int f = mark; f < fetch_log.size(); f++) fetched |= fetch_log[f] == target;
+    check("leaf 85 is taken from the station, not fetched", !fetched);
+    // four installs into its set replace every way, leaf 85 among them
+    for (int k = 5; k <= 8; k++) begin
+      access(8'h55 + 256 * k, 0, 1'b0, 8'(205 + k), 5000);
+      expect_done(8'(205 + k), 64'd0, $sformatf("leaf %0d evicting 85 again", 8'h55 + 256 * k));
+    end
+    repeat (200) @(posedge clk);
+    $display("[%0d] %s: victim states %0d %0d, writebacks of leaf 85 so far %0d", cycle, case_name,
+             dut.u_writeback_station.state[0], dut.u_writeback_station.state[1], wb_log_addr.size());
+
+    // return the credits, then read leaf 85 back from memory
+    wb_hold = 0;
+    waited = 0;
+    while (dut.u_writeback_station.victim_busy != 2'b00 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("the station drains", dut.u_writeback_station.victim_busy == 2'b00);
+    written = 0;
+    foreach (wb_log_addr[w]) if (wb_log_addr[w] == target) written++;
+    $display("[%0d] %s: leaf 85 written back %0d times", cycle, case_name, written);
+    check("both copies of leaf 85 are written back", written == 2);
+    mark = fetch_log.size();
+    access(8'h55, 2, 1'b0, 8'd203, 5000);
+    expect_done(8'd203, 64'd2, "leaf 85 read back from memory");
+    fetched = 0;
+    for (int f = mark; f < fetch_log.size(); f++) fetched |= fetch_log[f] == target;
+    check("leaf 85 is fetched from memory", fetched);
+  endtask
+
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [5:0] later_start = '0;
+  bit [10:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -1277,6 +1559,36 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[6]);
+    run_incl();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[7]);
+    run_pm3();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[8]);
+    run_tr13();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[9]);
+    run_tr14();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[10]);
+    run_shallow();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -1310,6 +1622,11 @@ module koala_review_cases;
       "tr18": run_later(3);
       "tr19": run_later(4);
       "tr20": run_later(5);
+      "incl": run_later(6);
+      "pm3": run_later(7);
+      "tr13": run_later(8);
+      "tr14": run_later(9);
+      "shallow": run_later(10);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);
