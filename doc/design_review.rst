@@ -151,11 +151,15 @@ are not yet in the design and stand in the specification's open items.
        need their parent fetched and installed, but installs wait for a free
        victim buffer. The fill buffers fill and every miss hangs.
      - serious
-     - Open. Planned: inclusion, so a way with a cached child is never a
-       victim and every parent update on eviction hits (a child count per way,
-       raised by a walk's parent lookup and lowered by the eviction's parent
-       update).
-     - bench run ``evict`` (random writes over more leaves than the cache)
+     - Inclusion. Each bank way counts the children that walks looked up
+       through it (the lookup operation) and that have not left (the unlink
+       operation, sent when a victim buffer frees, a fetched node fails its
+       check or an install finds no way), and a way with a count is never a
+       victim. Every victim's parent update therefore hits or joins.
+     - ``tests/review`` case ``incl`` (twelve installs that each evict a dirty
+       leaf whose parent the setup tried to evict: no parent update misses);
+       bench run ``evict``; bank unit test (child counts); message model
+       (``without_inclusion`` deadlocks)
    * - DR-15
      - An overflow's touch of a cached child that is itself blocked joined and
        kept joining, so the overflow never ended and the child was never
@@ -329,18 +333,25 @@ RTL does not yet follow, or follows only in part.
    * - PM-3
      - A line answered from the station left two trusted copies.
      - serious
-     - Open in part. The station must give up its copy and discard a parent
-       update already issued for it.
-     - message model
+     - Settled in the specification (*Station copies*). The engine takes the
+       line only after the victim's parent update is done, so no update is in
+       flight to discard. It keeps the station's copy, writes the older copy
+       of an address first, and memory ends with the newer copy. The message
+       model gives the copy up instead.
+     - ``tests/review`` case ``pm3`` (a line taken from the station, updated
+       and evicted again while its first copy waits for a credit, reads back
+       from memory with its newest counter); message model
+       (``without_station_gives_line_up``)
    * - PM-4
      - A station victim's parent missed, and the parent's install waited for
        station room that waited on that parent. Clean-way installs first did
        not help.
      - serious
-     - Open, with DR-14. Planned: a checked line that cannot be installed is
-       dropped and looked up again, or applies the queued parent updates
-       itself and moves to the station.
-     - message model (long run)
+     - Fixed by inclusion, as DR-14, so a victim never waits for an install.
+       The message model keeps the earlier fill-buffer rule as an alternative
+       that also passes.
+     - message model (``without_inclusion`` deadlocks,
+       ``fill_never_waits_instead`` passes); ``tests/review`` case ``incl``
    * - PM-5
      - A miss answered after the install was issued was left out of the first
        replay's count when that replay went before the install's answer.
@@ -375,9 +386,22 @@ RTL does not yet follow, or follows only in part.
      - With ways in update registers never victims, an install could wait for
        ever when no further update came to the bank.
      - serious
-     - Open. Planned: only a register that has not written back protects its
-       way, and evicting the way frees a clean register.
-     - pipeline model
+     - Settled in the specification. No register keeps its way from being a
+       victim: a way in an update register is evicted like any other, its line
+       is read from the register, and the register is freed. Only ways in
+       cycles 4 to 7 are kept (DR-17).
+     - bank unit test (an install into a set whose other ways are held
+       replaces the way in an update register); pipeline model
+       (``without_clean_register_no_pin``)
+   * - PM-10
+     - With inclusion, two middle nodes fill both ways, and each counts a
+       leaf that was looked up through it and is checked or being fetched.
+       Neither leaf's install finds a victim, and neither count ends.
+     - serious
+     - An install that finds no way gives its line and its parent's count
+       back and looks the parent up again.
+     - message model (``without_refused_install_drops`` deadlocks); bank
+       unit test (child counts); bench run ``evict``
 
 Second review of the plan
 -------------------------
@@ -406,8 +430,8 @@ five cases. Each held for the plan.
      - Dirty victims whose parents were evicted fill the writeback station,
        each parent install evicts another, and the engine hangs.
      - serious
-     - Open, as DR-14 and PM-4.
-     - not yet covered
+     - Fixed by inclusion, as DR-14 and PM-4.
+     - ``tests/review`` case ``incl``; bench run ``evict``
    * - SR-3
      - A channel write of line X still in flight when a sibling overflows the
        leaf: the re-MAC checks the old X under the new counter and fails it,
@@ -462,7 +486,8 @@ made.
      - An ordinary install leaves a victim buffer free while a victim may
        wait for an install. Only an urgent install (the parent of a waiting
        victim, or a node that its walk waits for) or an install from the
-       station takes the last one. Open for deeper walks, see TR-12.
+       station takes the last one. With inclusion no victim waits for an
+       install (TR-12).
      - ``tests/review`` case ``tr1`` (passes)
    * - TR-2
      - Two cold walks leave two free entries in the pending table. The
@@ -546,9 +571,9 @@ made.
        line whose parent misses, and that walk needs entries beyond the one
        kept for victims, which walks blocked on the victim buffers can hold.
      - serious
-     - Open. A proof needs the top to read the counter from a checked line
-       without installing it, or the bank to refuse a dirty eviction.
-     - not covered
+     - Fixed by inclusion: a victim's parent is cached, so no victim waits
+       for a walk or an install.
+     - ``tests/review`` cases ``tr16`` and ``incl``
    * - TR-13
      - Two fetches that both find their lines in the station pin both victim
        buffers, and neither install finds a free buffer.
@@ -556,7 +581,8 @@ made.
      - A fetch takes a line from the station only from a victim whose parent
        update is done and while a buffer is free for the install. Otherwise
        it looks again at the next retry tick.
-     - not covered
+     - ``tests/review`` case ``tr13`` (two lines asked for while both wait in
+       the station: the buffers are never pinned together, and both complete)
    * - TR-14
      - Children evicted during a re-MAC fill both victim buffers while they
        wait for the release, checked lines that wait to be installed hold both
@@ -564,7 +590,8 @@ made.
      - serious
      - A checked line that may not be installed gives its fill buffer back
        while the re-MAC or an urgent fetch waits, and is fetched again.
-     - not covered
+     - ``tests/review`` case ``tr14`` (two children evicted and two walks
+       started during a re-MAC: all complete and the re-MAC ends)
 
 Review of the deadlock rules and the moved MAC slab
 ---------------------------------------------------
@@ -589,10 +616,9 @@ The findings below were worked out by hand, and directed cases in
        leaves whose L1 parents miss, and the parents' urgent installs wait for
        a buffer that only those victims free.
      - serious
-     - Open. Count an install's own claim as a victim that may wait until its
-       answer shows no dirty victim, so an ordinary install needs its claim
-       and one more free buffer, and give one rule for station installs.
-     - ``tests/review`` case ``tr15`` (fails, deadlock; a known miss)
+     - Fixed by inclusion: the parents of the dirty leaves stay cached, so
+       both victims' parent updates hit and neither waits for an install.
+     - ``tests/review`` case ``tr15`` (passes)
    * - TR-16
      - TR-12 is reachable: a victim waits for its L1 parent while the L2
        node also misses, and the L2 node's urgent install takes the last
@@ -600,18 +626,20 @@ The findings below were worked out by hand, and directed cases in
        entries, the L2 node's urgent lookup misses, takes no entry and is
        never fetched.
      - serious
-     - Open. Keep the parent of every dirty cached or stationed node
-       resident (a count of dirty children per way that bars it as a victim),
-       so a victim's parent update always hits.
-     - ``tests/review`` case ``tr16`` (fails, deadlock with a single walk; a known miss)
+     - Fixed by inclusion, which counts every child in the cache, in the
+       station or checked and waiting, not only dirty ones, since a clean
+       child can become dirty after its parent was evicted.
+     - ``tests/review`` case ``tr16`` (passes)
    * - TR-17
      - A stream of verifies to one cold leaf fills the 16-entry request queue
        (5 waiting and 11 answers), and the walk's parent lookups at L2 and L3
        need two more queue entries.
      - serious
-     - Open. Keep internal lookups in their pending entries and victims'
-       parent updates in their victim records, or size the queue for them.
-     - ``tests/review`` case ``tr17`` (passes: the walk's lookups take no queue entry)
+     - Not a fault in the engine. Walk lookups are elements of their pending
+       entries and victims' parent updates elements of their victim buffers,
+       so neither takes a request queue entry, as the specification states
+       (*Sequencer and station sizes*).
+     - ``tests/review`` case ``tr17`` (passes)
    * - TR-18
      - A walk's parent counter is read once. A sibling's parent update, or an
        overflow of the parent while the checked line gave its fill buffer
@@ -628,17 +656,27 @@ The findings below were worked out by hand, and directed cases in
        station and drops the update, so the join is never replayed and the
        parent's hold count stays above zero for good.
      - moderate
-     - Open. Replay a dropped update as a replay that only lowers the count,
-       or send no parent update to a node under re-MAC.
-     - ``tests/review`` case ``tr19`` (passes: the join is replayed after the release)
+     - Not a fault in the engine. The re-MAC drops only the update's result,
+       while its join stays in the parent's queue and is replayed after the
+       release, which brings the hold count back to zero.
+     - ``tests/review`` case ``tr19`` (passes; it evicts the parent's last
+       cached child first, then shows that the parent is evicted and fetched
+       again)
    * - TR-20
      - During a four-level walk a second leaf miss finds two free entries and
        is refused by the rule of more than four free, so misses queue and
        ``req_ready`` falls for hits too.
      - minor
-     - Open. Correct the derivation of the sixth entry, or admit a second
-       leaf at a lower threshold.
-     - ``tests/review`` case ``tr20`` (fails; a known miss)
+     - A leaf miss also takes an entry while more than one is free and no
+       other entry can still need a new one. That shallow leaf looks its parent
+       up without a reservation until the margin allows one. With inclusion a
+       four-level walk means that nothing below its level 3 node is cached,
+       so in a tree with one level 3 node the second leaf's parent misses as
+       well and is fetched after the first walk's ancestors.
+     - ``tests/review`` case ``shallow`` (the second leaf takes an entry and
+       never waits in the request queue); case ``tr20`` stays a known miss,
+       since its setup caches the second leaf's parent, which inclusion now
+       keeps from coexisting with a four-level walk
    * - TR-21
      - The 147.96 um slab reaches past the seam of the west bank pair, so it
        lies under both west banks' pin edges, and the lanes beside it carry
@@ -656,6 +694,34 @@ The findings below were worked out by hand, and directed cases in
      - Open. Place a fixed input buffer at each clock pin, and count the run
        in the insertion budget.
      - flat clock latency of flow run 42
+
+Findings while adding inclusion
+-------------------------------
+
+The message model's case of inclusion is PM-10 above. The case below was found
+by reasoning about the bank's sets. It has no directed case, since it needs a
+region of more than 256 level 1 nodes and traffic that the engine does not make
+by itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IN-1
+     - With more than 256 level 1 nodes, four nodes of levels 1 to 3 can share
+       a set and all count cached children. Every install into that set is
+       refused until one of those children is evicted, which only an install
+       into the child's own set does, so a request whose node maps there waits
+       for other traffic.
+     - moderate
+     - Open. Stated in the specification as the limit of inclusion. A fix
+       needs the engine to evict a parent's cached children itself.
+     - not covered
 
 Review of the second physical pass
 ----------------------------------

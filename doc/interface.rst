@@ -412,8 +412,12 @@ once that victim's parent update is done, and does not appear on
 written back first, so a line can appear on ``fetch_*`` after its own
 writeback. A checked line that cannot be installed yet gives its fill buffer
 back when both fill buffers are taken and an urgent fetch or the overflow
-waits for one, so a node can be fetched more than once, and each fetch is
-counted in ``MISS_COUNT``.
+waits for one. A checked line whose install finds no way, because every way of
+its set is pinned, held, in use or keeps a cached child, is given back as well.
+A node can therefore be fetched more than once, and each fetch is counted in
+``MISS_COUNT``. A node of levels 1 to 3 stays cached while any of its children
+is cached, checked or in the writeback station, so it is fetched again only
+after every such child has left.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and

@@ -9,7 +9,9 @@ parent updates, overflow re-MACs, credits, tampering and core reset.
 cycle 2 to cycle 8, with the tables that its hold check reads in cycle 3 and
 that cycle 7 writes. Both were written from the specification before the RTL.
 
-Every protocol rule that a model depends on is a named constant set to 1. The
+Every protocol rule that a model depends on is a named constant set to 1,
+except the fill-buffer rule of PM-4, which inclusion replaced and which one
+configuration turns on in its place. The
 check script runs each model with all rules applied, then leaves each rule out
 in turn and expects the counterexample that the rule prevents. A rule that the
 specification does not yet state is listed under the findings below with the
@@ -61,7 +63,10 @@ single step here.
        overflow earlier, which stands for a line whose format is full.
    * - cache
      - one set of two ways besides the root, with dirty, held and blocked
-       state, and a queue of waiting operations for each node
+       state, and a queue of waiting operations for each node. Inclusion is
+       read from the state instead of a count: a node with a child that is
+       cached, in the writeback station, or looked up and not yet installed is
+       never a victim
    * - sequencer
      - pending entries that look up the parent counter, fetch, check and
        install, requests replayed in order, internal verifies, updates and
@@ -107,6 +112,9 @@ credit beyond the count that the specification gives.
        the attacker has acted.
    * - order
      - requests to one leaf complete in acceptance order
+   * - inclusion
+     - the parent of every dirty cached node and of every node in the
+       writeback station is cached
    * - deadlock
      - from every state, a state with every request completed and the engine
        drained is reachable
@@ -234,7 +242,8 @@ open. The real repack takes 128 / ``REPACK_WIDTH`` + 4 cycles.
      - two registers shared by three nodes, with misses and evictions
 
 The model leaves out the formats and the rank correction of the update
-registers, the touch operation, the pinned root, the 8-entry table of hold
+registers, the touch, lookup and unlink operations with the child counts, the
+pinned root, the 8-entry table of hold
 counts and blocks with its limit on installs, the MAC and fill path, the
 other banks and the response merge.
 
@@ -258,6 +267,14 @@ of them.
 
 Findings
 --------
+
+The message model applies inclusion (``INCLUSION``) and the drop of a checked
+line that cannot be installed (``REFUSED_INSTALL_DROPS``), as the
+specification states them under *Inclusion*. Without inclusion the
+two-middle tree deadlocks as PM-4 describes, and without the drop it deadlocks
+as PM-10 describes. The fill-buffer rule that PM-4 first proposed
+(``FILL_NEVER_WAITS``) is off, and one configuration checks it in place of
+inclusion, where it also passes.
 
 The models apply six rules that the specification already states: a fetch
 returns a line written back before it (DR-21), the channel completes its write
@@ -316,13 +333,13 @@ gives the counterexample as a bench case and the change.
        station to take a victim, which waits for A1. When both ways hold
        dirty lines, letting installs into clean ways go first does not help.
        This is DR-14.
-     - A fill buffer never waits on the cache. A checked line that cannot be
-       installed is dropped and looked up again, unless station victims wait
-       on it. Then their parent updates are applied to the line in the fill
-       buffer (an overflow there re-MACs the children as for a cached node),
-       and once a victim has left, the updated line moves to the writeback
-       station as a dirty victim itself. A chain of such moves ends at the
-       root, which always hits.
+     - Inclusion: the parent of every cached, stationed or checked node stays
+       cached, so a victim's parent update never misses. The model also holds
+       the first proposal, in which a fill buffer never waits on the cache:
+       a checked line that cannot be installed is dropped and looked up
+       again, unless station victims wait on it, whose parent updates are
+       then applied to the line in the fill buffer, which moves to the
+       writeback station. Either passes, and the engine follows inclusion.
    * - PM-5
      - Verifies V0 and V1 to a cold node N, three slots apart, both miss. The
        install of N is issued with ``req_joins`` 1 while V1's miss is still in
@@ -369,16 +386,24 @@ gives the counterexample as a bench case and the change.
        this needs a set whose other ways are pinned or held.
      - Only a register that has not written its line back keeps its way from
        being a victim. Evicting a way whose register is clean frees the
-       register.
+       register. The engine goes further and keeps no way for a register: a
+       dirty register gives the victim's line, and either kind is freed.
+   * - PM-10
+     - With inclusion, middle nodes A1 and A2 fill both ways. Leaves B1 and B2
+       miss, their lookups are served, and B2 is checked while B1 is fetched.
+       A1 and A2 each count a child that is not installed, so B2 finds no
+       victim, and B1 will not either.
+     - An install that finds no way gives its line and its parent's count
+       back, and the node looks its parent up again.
 
 Run figures
 -----------
 
-The figures below come from ``model/murphi/run.sh`` with two threads on the
-shared build machine. A configuration that leaves a rule out stops at its
-first violation, so its counts vary from run to run. Building the ten message
-configurations took about two minutes of the message model's 194 s, and the
-pipeline model took 252 s in all.
+The figures below come from ``make model`` (``model/murphi/run.sh``) with two
+threads on the shared build machine, which passed 20 of 20 configurations. A
+configuration that leaves a rule out stops at its first violation, so its
+counts vary from run to run. The message model's twelve configurations took
+277 s with their builds, and the pipeline model's eight took 295 s.
 
 .. list-table::
    :header-rows: 1
@@ -390,83 +415,93 @@ pipeline model took 252 s in all.
      - Time (s)
      - Result
    * - ``messages_two_leaves``
-     - 1,088,991
-     - 3,617,218
-     - 49
+     - 596,397
+     - 1,958,406
+     - 34
      - pass
    * - ``messages_two_middles``
-     - 74,542
-     - 205,603
+     - 51,651
+     - 143,651
      - 3
      - pass
    * - ``messages_attack_reset``
-     - 970,740
-     - 4,295,247
-     - 36
+     - 921,260
+     - 4,092,279
+     - 45
      - pass
    * - ``without_read_after_write``
-     - 1,794
-     - 4,233
+     - 1,710
+     - 4,020
      - 0
      - fails, as expected
    * - ``without_channel_before_fetch``
-     - 47,738
-     - 138,074
+     - 19,478
+     - 49,231
      - 0
      - fails, as expected
    * - ``without_channel_after_writeback``
-     - 250,726
-     - 776,329
-     - 4
+     - 133,173
+     - 397,336
+     - 2
      - fails, as expected (PM-1)
    * - ``without_touch_never_joins``
-     - 21,321
-     - 54,463
+     - 20,392
+     - 52,351
      - 0
      - deadlock, as expected
    * - ``without_station_taken_at_miss``
-     - 45,568
-     - 120,390
-     - 0
+     - 146,050
+     - 454,522
+     - 2
      - fails, as expected (PM-2)
    * - ``without_station_gives_line_up``
-     - 53,172
-     - 156,751
+     - 16,324
+     - 41,853
      - 0
      - fails, as expected (PM-3)
-   * - ``without_fill_never_waits``
+   * - ``without_inclusion``
      - 64,926
      - 176,699
      - 3
      - deadlock, as expected (PM-4)
+   * - ``without_refused_install_drops``
+     - 49,955
+     - 137,763
+     - 3
+     - deadlock, as expected (PM-10)
+   * - ``fill_never_waits_instead``
+     - 74,542
+     - 205,603
+     - 4
+     - pass
    * - ``pipeline_cold``
      - 316,697
      - 531,983
-     - 10
+     - 12
      - pass
    * - ``pipeline_warm_two``
      - 1,945,691
      - 3,374,683
-     - 127
+     - 138
      - pass
    * - ``pipeline_warm_three``
      - 1,315,076
      - 2,158,347
-     - 89
+     - 101
      - pass
    * - ``without_first_replay_after_install``
-     - 796
-     - 1,032
+     - 4,325
+     - 6,279
      - 0
      - fails, as expected (PM-5)
    * - ``without_block_turns_cycle3``
-     - 9,114
-     - 12,566
+     - 16,136
+     - 24,293
      - 0
      - fails, as expected (PM-6)
    * - ``without_late_join_breaks_round``
-     - 64,621
-     - 106,528
+     - 98,877
+     - 161,686
      - 0
      - fails, as expected (PM-7)
    * - ``without_clean_register_no_pin``
@@ -475,16 +510,16 @@ pipeline model took 252 s in all.
      - 0
      - deadlock, as expected (PM-9)
    * - ``without_register_kept_for_readers``
-     - 4,716
-     - 6,235
+     - 4,319
+     - 5,675
      - 0
      - fails, as expected (PM-8)
 
 Two runs of the message model took too long for the script and were made once
-by hand. The two-middle tree with three requests and every rule applied
-passed after 21,333,558 states and 78,196,726 rules fired in 2,022 s on one
-thread. The same tree with installs into clean ways
-allowed without room in the station, and the fill-buffer rule of PM-4 left
-out, deadlocked after 14,957,270 states and 54,082,706 rules fired in 1,116 s
+by hand, before inclusion, with the fill-buffer rule of PM-4 in its place. The
+two-middle tree with three requests and every rule applied passed after
+21,333,558 states and 78,196,726 rules fired in 2,022 s on one thread. The
+same tree with installs into clean ways allowed without room in the station,
+and the fill-buffer rule of PM-4 left out, deadlocked after 14,957,270 states and 54,082,706 rules fired in 1,116 s
 on two threads: both ways held dirty lines, and the parent of the station's
 victim could not be installed.

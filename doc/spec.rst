@@ -125,7 +125,7 @@ top    ``koala_response_merge``     merges bank responses and completions onto t
                                     east counter port
 top    ``koala_axi_regs``           AXI4-Lite slave, registers, key and region copies
 bank   ``koala_bank_lookup``        tag SRAMs, way compare, per-way state (valid,
-                                    dirty, pin, hold count, block), PLRU, victim choice
+                                    dirty, pin, child count), PLRU, victim choice
 bank   ``koala_bank_store``         data SRAMs, line register, two update registers,
                                     fill install and victim read-out
 bank   ``koala_format_count``       counts the nonzero minors below a slot, for the
@@ -150,14 +150,15 @@ Bank and set selection
 A node at level L with index n is hashed as ``h = n[7:0] xor (L * 8'h47)``
 (8-bit product): L0 0x00, L1 0x47, L2 0x8E, L3 0xD5, L4 0x1C. The bank is
 ``h[1:0]`` and the set is ``h[7:2]``. The tag is ``{L[2:0], n[25:8]}``, 21
-bits, stored in bits [20:0] of the tag word with bits [27:21] zero. The
-root (L4, index 0) lives in bank 0, set 7.
+bits, stored in bits [20:0] of the tag word. Bits [27:21] hold the low
+seven bits of the way's child count. The root (L4, index 0) lives in bank 0,
+set 7.
 
 Each bank holds 64 sets of 4 ways. The tag of way ``w`` is in tag SRAM ``w``
 at the set index. Quarter ``q`` (line bits [128q+127:128q]) of the line in way
 ``w`` of set ``s`` is in data SRAM ``q`` at address ``{w, s}``. Valid, dirty,
-pin, hold count, block and PLRU state are flops, so a reset clears the cache
-in one cycle.
+pin, hold count, block and PLRU state and the high bit of each child count
+are flops, so a reset clears the cache in one cycle.
 
 Hit pipeline
 ------------
@@ -202,7 +203,8 @@ Port                  Dir    Bits  Meaning
 ``scan_in``           in     8     scan chain inputs
 ``scan_out``          out    8     scan chain outputs
 ``req_valid``         in     1     operation valid (cycle 2)
-``req_op``            in     3     0 verify, 1 update, 2 touch, 3 install, 4 release
+``req_op``            in     3     0 verify, 1 update, 2 touch, 3 install, 4 release,
+                                   5 lookup, 6 unlink
 ``req_set``           in     6     set index
 ``req_tag``           in     21    tag ``{level, index[25:8]}``
 ``req_minor``         in     7     minor slot (verify, update)
@@ -217,13 +219,15 @@ Port                  Dir    Bits  Meaning
 ``line_data``         in     512   line to install, sampled in the install's cycle 5
 ``rsp_valid``         out    1     response (cycle 8)
 ``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way
-``rsp_event``         out    2     0 none, 1 format transition, 2 overflow
+``rsp_event``         out    2     0 none, 1 format transition, 2 overflow, 3 clean
+                                   line replaced (install)
 ``rsp_op``            out    3     operation that this answers
 ``rsp_internal``      out    1     copied from the request
 ``rsp_replay``        out    1     copied from the request
 ``rsp_id``            out    8     copied from the request
 ``rsp_set``           out    6     copied from the request
-``rsp_tag``           out    21    copied from the request
+``rsp_tag``           out    21    copied from the request, or the replaced line's
+                                   tag when ``rsp_event`` is 3
 ``rsp_minor``         out    7     copied from the request
 ``rsp_counter``       out    64    counter ``{major, minor}`` (hit)
 ``victim_valid``      out    1     victim or overflow copy (cycle 8)
@@ -241,20 +245,31 @@ Operations:
 * **verify** returns the counter of slot ``req_minor`` of the node.
 * **update** increments slot ``req_minor`` and returns the new counter.
   ``rsp_event`` flags a transition or an overflow.
+* **lookup** is a verify that the sequencer sends for the parent of a node
+  that it walks. When it hits in cycle 3, it also raises the child count of
+  the parent's way by one, whether it is served or answered join, so the
+  sequencer sends its replays and retries as verifies.
+* **unlink** lowers the child count of the node's way by one in cycle 3 and
+  answers hit, or miss when the node is not cached. Like touch, it is served
+  whatever the way's hold count or block, and it never joins.
 * **touch** marks the node dirty if it is cached (hit) and answers hit or miss.
   It is served whatever the way's hold count or block. The sequencer uses it
   on the cached children of an overflowed node.
 * **install** writes ``line_data`` into a free or victim way of the set and
   writes the tag. The way is chosen from flops at cycle 3: an invalid way
   first, else the PLRU way among ways that are not pinned, held, blocked,
-  held in an update register, or hit by an operation in cycles 4 to 7.
+  hit by an operation in cycles 4 to 7, or counting a child.
   With none left the answer is status 3 and nothing changes. A valid dirty
-  victim is read out and appears on ``victim_*`` (kind 0) in cycle 8. The way
+  victim is read out and appears on ``victim_*`` (kind 0) in cycle 8. When
+  the victim's line is in an update register, it is read from the register,
+  and the register is freed. The install's answer names a clean line that it
+  replaced with ``rsp_event`` 3 and that line's tag on ``rsp_tag``. The way
   is valid, dirty as ``req_dirty``, pinned as ``req_pin``, with a hold count of
   ``req_joins``. The router leaves the bank's next issue slot empty after an
-  install. There is one line bus, and the top holds ``line_data`` from the
-  install's cycle 2 to its cycle 5, so installs to any banks are at least four
-  slots apart.
+  install, a lookup or an unlink, since each writes the tag SRAMs in its
+  cycle 3, when the next slot's tags would be read. There is one line bus,
+  and the top holds ``line_data`` from the install's cycle 2 to its cycle 5,
+  so installs to any banks are at least four slots apart.
 * **release** clears the block that an overflow set on the node.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
@@ -270,6 +285,16 @@ count and, when the way is not blocked, mends the round. Held and blocked
 ways are never victims. Hold counts and blocks live in a table of 8 entries
 per bank. An install with ``req_joins`` above 0 answers status 3 while fewer
 than 4 entries are free, and a bank holds at most two pinned ways.
+
+Child counts. Each way keeps an 8-bit count of the children of its node that
+the sequencer has looked up and not yet unlinked, and a way whose count is not
+zero is never a victim. The low seven bits of the count sit in the spare bits
+of the way's tag word and the high bit in a flop, so 256 flops and one adder
+hold every count of a bank. A lookup or unlink reads the count with the tags
+in cycle 2 and writes the tag word back with the new count in cycle 3, as an
+install writes a tag, and an install writes a count of zero. A node has 128
+children, each counted once for its walk or cached copy and once more for a
+copy in the writeback station, so the count stays below 256.
 
 Blocks. An update that overflows blocks its node until the sequencer sends
 release. An update that takes a format transition blocks its node while the
@@ -516,6 +541,31 @@ new counter, and writes the line back. A dirty victim whose parent fails its
 MAC check is dropped. The sequencer issues an install only
 while a victim buffer is free for it, as the sizes below describe.
 
+Inclusion. The parent of every node but the root that is cached, in the
+writeback station or checked and waiting for its install stays cached, so a victim's parent
+update always hits, or joins a held or blocked parent. A walk looks up each
+parent with the lookup operation, which counts the child in the parent's way
+(see the bank's child counts). The count of a child ends with an unlink to its
+parent in these cases:
+
+* a victim buffer frees, after its writeback, after the install that took its
+  line, or for a clean line that an install replaced, which the buffer holds
+  only until the unlink is sent;
+* a fetched node fails its MAC check;
+* an install finds no way. The node then gives its line back and looks its
+  parent up again, so that a checked child never keeps its own parent from
+  being the victim that the child's install needs.
+
+A node whose parent overflowed looks up the new counter with a plain verify,
+since its count is still held. The root is counted like any other node and is
+never a victim anyway. Inclusion leaves one limit: a set whose four ways all
+hold nodes with cached children, or pinned, held or blocked ways, refuses
+every install until one of those children is evicted by an install into the
+child's own set, and nothing in the engine evicts those children on its own
+(design review IN-1). With at most 256 level 1 nodes (4,194,304 lines) a set
+holds at most one node of each level, so every set keeps a way for a leaf and
+the limit cannot arise.
+
 A format transition blocks its node for 128 / ``REPACK_WIDTH`` + 4 cycles.
 ``REPACK_WIDTH`` is 16, so the block lasts 12 cycles. The bank synthesized to
 about 30,000 cells at 16, 27,600 at 8 and 33,700 at 32 in a first generic
@@ -574,15 +624,15 @@ Every size below follows from what can be outstanding at once.
 =========================  ======  ==================================================
 Resource                   Size    Derivation
 =========================  ======  ==================================================
-pending table              6       4 for one walk, 1 for the parent of a victim, 1 for
-                                   a second leaf in the second fill buffer
+pending table              6       4 for one walk, 1 for the parent update of a victim
+                                   that joins a held node, 1 for a shallow leaf
 request queue              16      11 for the answers of operations already issued,
                                    5 for west misses waiting behind pending nodes
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
 fill buffers               2       the read-return credits
-victim buffers             2       one victim and one more for the install of the
-                                   parent that it waits for
+victim buffers             2       one for a victim and one for the next install's
+                                   victim
 overflow copy              1       one overflow token
 writeback register         0       the line register drives ``wb_data``
 MAC request register       1       one request between the choice and
@@ -594,10 +644,17 @@ its three ancestors at levels 1 to 3, because the root is pinned and always
 hits. The parent lookup of a node at level L reserves an entry for the parent
 until its first answer. It is sent only while at least 4 - L entries are free
 beyond those reserved, which covers the rest of the walk and one entry kept
-for victims. A lookup of the root reserves nothing. A west miss takes an entry
-only while more than four are free beyond those reserved, which still lets a
-second leaf miss take the sixth entry and use the second fill buffer while the
-first walk goes on.
+for victims. A lookup of the root reserves nothing, and neither does the
+lookup of a node that still holds its parent's count, since that parent is
+cached. A west miss takes an entry while more than four are free beyond those
+reserved. It also takes one while more than one is free, no lookup holds a
+reservation, and every other node that walks either holds its parent's count
+or waits behind a pending parent, so that no other entry can still need a new
+one. Such a shallow leaf looks its parent up without a reserved entry at the
+retry pace until the margin allows a reserved lookup, and a miss of that
+lookup takes no entry. A second leaf miss during a four-level walk therefore
+waits in an entry of its own instead of the request queue, and uses the
+second fill buffer once its parent is cached (design review TR-20).
 The parent update of a victim needs one free entry and reserves it until its
 first answer, and since no walk takes the last free entry, a victim never
 waits for a walk to end. An overflowed node takes an entry on the terms of a
@@ -607,10 +664,12 @@ replay with one join, which mends the round that retried lookups broke during
 the block and leaves the hold count as it was. Every allocation is thus
 backed by a free entry, and none is dropped.
 
-Victim buffers. An install may evict a dirty line, so it claims a free victim
-buffer from its issue to its answer. A victim whose line an install takes from
-the station keeps a claim for that install as well. Three kinds of install
-differ in what they leave free:
+Victim buffers. An install may evict a line, so it claims a free victim
+buffer from its issue to its answer. A dirty victim keeps its buffer until its
+writeback and its unlink, a clean one only until its unlink. A victim whose
+line an install takes from the station keeps a claim for that install as well.
+Three kinds of install differ in what they leave free. With inclusion no
+victim waits for an install, so these rules only order the installs:
 
 * An ordinary install leaves one buffer beyond the claims free while a victim
   in the station may wait for an install. A victim stops counting once its
@@ -625,10 +684,10 @@ The lookup of an urgent node may also be sent without a reserved entry, at the
 retry pace. A miss of such a lookup takes no entry and is sent again later.
 An urgent fetch is picked first.
 
-Fill buffers. A checked line holds its fill buffer until its install. When
-both fill buffers hold lines and an urgent fetch or the re-MAC waits for a
-read return, a line that may not be installed yet gives its buffer back and
-is fetched again.
+Fill buffers. A checked line holds its fill buffer until its install, or
+until its install finds no way. When both fill buffers hold lines and an
+urgent fetch or the re-MAC waits for a read return, a line that may not be
+installed yet gives its buffer back and is fetched again.
 
 Fetch queue. A fetch keeps its entry from the sequencer's push until its line
 returns, so at most four fetches are outstanding, which is also the number of
@@ -640,29 +699,23 @@ a writeback.
 Progress. You can follow each wait to a step that ends it without waiting for
 the same resource:
 
-* A victim waits for its parent update. The update needs the one entry that
-  walks leave free. When the parent is cached, the victim then needs only the
-  MAC partition and the writeback port, which always drain. When the update
-  joins a held or blocked parent, it waits for replays, a repack or a re-MAC,
-  none of which needs an install.
-* When the parent misses, the victim waits for the parent's urgent walk, whose
-  lookup, fetch and install need no entry and no buffer that an ordinary walk
-  holds. After the parent's install the victim's update is replayed.
-* An ordinary install leaves a buffer free while a victim may wait for an
-  install, so a second such victim can only come from an urgent install,
-  which is followed by the end of the first one.
-* A walk waits for victims and read returns. A read return waits for a fill
-  buffer, which a waiting line gives back.
+* A victim waits for its parent update. Its parent is cached by inclusion, so
+  the update hits, or joins a held or blocked parent and waits for replays, a
+  repack or a re-MAC, none of which needs an install. The victim then needs
+  only the MAC partition, the writeback port and one issue slot for its
+  unlink, which always drain.
+* An install waits for a victim buffer, which every victim frees in this way,
+  and for a way. An install that finds no way gives its fill buffer and its
+  parent's count back, so a checked line never holds either while it waits.
+* A walk waits for entries, read returns and installs. A read return waits for
+  a fill buffer, which an install, a refusal or a give-back frees.
 * The re-MAC waits for read returns, the MAC partition and the writeback port,
   and a victim whose parent is blocked by it waits for its release.
 
-No wait therefore closes a cycle. The argument needs the victim's grandparent
-to be cached when its parent misses, so that the victim waits for a single
-install. When the parent and the grandparent both miss, the urgent walk takes
-entries beyond the victims' one and installs more than one node, each of
-which can evict a further dirty line whose parent misses. That case goes on
-only while the walks that hold the table can finish, and it is not proven
-free of deadlock (design review TR-12).
+No wait therefore closes a cycle. A victim never waits for an install, so the
+case of a victim whose parent and grandparent both miss (design review TR-12)
+cannot arise. The one wait without a bound is an install into a set whose ways
+all count children, which the section on inclusion above describes.
 
 Writeback port. The line register that drives ``line_data`` also drives
 ``wb_data``, so the writeback port has no line register of its own. A
@@ -682,6 +735,18 @@ busy until that install, so a fetch takes the line only from a victim whose
 parent update is done and while a victim buffer is free for the install.
 Otherwise the node waits for the next retry tick (16 cycles) and looks again,
 and once the victim has been written back its line is fetched from memory.
+
+Station copies. A line taken from the station stays in its victim buffer and
+is still MACed and written back, so for a while the line has two trusted
+copies, the installed one, which is dirty, and the station's. The line is
+taken only after the victim's parent update is done, so no update of the
+parent is in flight for the station's copy, and that copy is sealed under the
+parent's counter of that time. A later eviction of the installed copy takes a
+newer counter from its own parent update. The station writes the older of two
+copies of one address back first, a lookup that finds both takes the younger
+one, and the memory side applies writebacks to one address in order, so memory
+ends with the newer copy under the newer counter. The station's copy costs one
+writeback, and the message model gives it up instead (design review PM-3).
 
 Floorplan
 ---------
