@@ -36,10 +36,15 @@ stopped three times on a scan enable pin without an access point
 
 The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
-runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22, and
-directed cases reproduce TR-15, TR-16 (deadlocks), TR-18 (a false fail) and
-TR-20; the testbench's `evict_stall` run with seed 5 stalls the engine's
-update bursts. The die and partition outlines are derived in `doc/spec.rst`
+runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22. The
+parent of every cached, stationed or checked node now stays cached, through a
+child count in each bank way (commits 6770270 and c8ea4b3), so a victim's
+parent update always hits. That removed the deadlocks TR-12, TR-15, TR-16 and
+DR-14 and the stall of the testbench's `evict_stall` run with seed 5. The
+bank has not been synthesized since its child counts were added (256 flops,
+an adder and the tag write of a lookup or unlink). The directed cases of TR-18
+and TR-20 stay known misses, since their setups no longer reach their cases
+under inclusion (`tests/review/misses`). The die and partition outlines are derived in `doc/spec.rst`
 under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
 bank and 147.96 by 39.96 um for the MAC partition.
 
@@ -54,12 +59,12 @@ that each row names.
 |---|---|---|---|
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
-| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit 5f9991f; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss` and `evict` pass with seeds 2 to 12; `evict_stall` with seed 5 stalls (open, `tb/misses`) | `make seeds` at commit 5f9991f |
+| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit 69b4364; the top's sign-off of run 49 |
+| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit 69b4364 |
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
-| design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
+| design review cases | every case passes | 17 of 19; tr18 and tr20 fail (open) | `make review` at commit 69b4364 |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_bank.toml` on flow run 52 (`runs/top_third_pass.rst`) |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
@@ -87,10 +92,10 @@ and the design-review and model findings marked open in
 `victim_valid` into the writeback station's line gates and merge, and its
 hold into `u_mac`, its port-register skew, its size, the southern banks'
 clock pins (about 70 ps late), the flat clock targets, the review findings
-TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the second pass's review,
-the `evict_stall` stall, the top's sign-off with the bank of run 52, the
-mutant bar at the top, `make rtl`'s lint
-warnings, and DR-14, DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
+TR-18 and TR-20 (their cases), R3-2 to R3-7 of the second pass's review,
+IN-1 (a set whose four ways all count children), the top's sign-off with the
+bank of run 52, the mutant bar at the top, `make rtl`'s lint warnings, and
+DR-22, DR-28 and PM-1.
 
 ## Documents
 
