@@ -128,6 +128,7 @@ module koala_sequencer
 
   // table sizes and list elements
   localparam int NODES = 6;
+  localparam int ENTRY_BITS = $clog2(NODES);
   localparam int QUEUE = 16;
   localparam int WALK_BASE = QUEUE;
   localparam int VICTIM_BASE = WALK_BASE + NODES;
@@ -159,6 +160,9 @@ module koala_sequencer
   localparam logic [1:0] MAC_VICTIM = 2'd1;
 
   localparam logic [2:0] SOURCE_ZERO = 3'd4;
+
+  // a pending table entry
+  typedef logic [ENTRY_BITS-1:0] entry_t;
 
   typedef enum logic [3:0] {
     NODE_WALK,
@@ -195,7 +199,7 @@ module koala_sequencer
     logic        urgent;
     logic        backed;
     logic        parent_known;
-    logic [3:0]  parent_entry;
+    entry_t      parent_entry;
     logic        fetch_hold;
     logic        linked;
     logic        shallow;
@@ -268,7 +272,7 @@ module koala_sequencer
   logic [2:0]              lock_count;
   logic [1:0]              victim_pinned;
   logic [1:0]              victim_pinned_n;
-  logic [1:0][3:0]         fill_entry;
+  entry_t [1:0]            fill_entry;
   logic [3:0]              free_nodes;
   logic [4:0]              free_queue;
 
@@ -290,8 +294,8 @@ module koala_sequencer
   // fetch address pipeline
   fetch_state_t            fetch_state;
   fetch_state_t            fetch_state_n;
-  logic [3:0]              fetch_entry;
-  logic [3:0]              fetch_entry_n;
+  entry_t                  fetch_entry;
+  entry_t                  fetch_entry_n;
   logic [32:0]             fetch_address;
   logic [1:0]              fetch_level;
   logic [25:0]             fetch_index;
@@ -336,7 +340,7 @@ module koala_sequencer
   logic                    engine_busy;
   logic                    overflow_listed;
   logic                    overflow_event;
-  logic [3:0]              overflow_entry;
+  entry_t                  overflow_entry;
 
   // injection choice
   logic                    inject_load;
@@ -557,7 +561,7 @@ module koala_sequencer
     .event_index        (response_index),
     .event_slot         (response_minor),
     .event_major        (response_counter[63:8]),
-    .event_entry        (overflow_entry),
+    .event_entry        ({1'b0, overflow_entry}),
     .event_listed       (overflow_listed),
     .overflow_full      (overflow_full),
     .overflow_release   (overflow_release),
@@ -610,12 +614,12 @@ module koala_sequencer
 
   // lookups on the registered table
   logic             response_found;
-  logic [3:0]       response_entry;
+  entry_t           response_entry;
   logic             has_free;
-  logic [3:0]       free_entry;
+  entry_t           free_entry;
   logic [NODES-1:0] free_vector;
   logic             orphan_found;
-  logic [3:0]       orphan_entry;
+  entry_t           orphan_entry;
   logic             lead_found;
   logic [3:0]       lead;
   logic [NODES-1:0] response_match;
@@ -646,17 +650,17 @@ module koala_sequencer
       end
     end
     response_found = 1'b0;
-    response_entry = 4'd0;
+    response_entry = '0;
     orphan_found = 1'b0;
-    orphan_entry = 4'd0;
+    orphan_entry = '0;
     for (int e = 0; e < NODES; e++) begin
       if (node[e].valid && response_match[e]) begin
         response_found = 1'b1;
-        response_entry = 4'(e);
+        response_entry = entry_t'(e);
       end
       if (node[e].valid && orphan_match[e]) begin
         orphan_found = 1'b1;
-        orphan_entry = 4'(e);
+        orphan_entry = entry_t'(e);
       end
       done_match[e] = done_valid && node[e].valid && node_key(node[e].level, node[e].index) == done_key;
       child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
@@ -674,7 +678,7 @@ module koala_sequencer
       free_vector <= '1;
     end else begin
       for (int e = 0; e < NODES; e++) begin
-        free_vector[e] <= !node[e].valid && !(alloc_valid && free_entry == 4'(e));
+        free_vector[e] <= !node[e].valid && !(alloc_valid && free_entry == entry_t'(e));
       end
     end
   end
@@ -720,6 +724,7 @@ module koala_sequencer
   // response decode
   logic [2:0]  context_kind;
   logic [3:0]  context_index;
+  entry_t      context_entry;
   logic [4:0]  context_element;
   logic        install_refused;
   logic        retried;
@@ -735,7 +740,7 @@ module koala_sequencer
   logic        walk_reprobe;
   logic        walk_unbacked;
   logic        walk_linked;
-  logic [3:0]  walk_parent;
+  entry_t      walk_parent;
   logic        alloc_urgent;
   logic        alloc_shallow;
   logic        touch_retry_set;
@@ -743,7 +748,7 @@ module koala_sequencer
 
   // one append and one allocation a cycle
   logic        append_valid;
-  logic [3:0]  append_entry;
+  entry_t      append_entry;
   logic [4:0]  append_element;
   logic [4:0]  append_last;
   logic [4:0]  append_count;
@@ -762,6 +767,7 @@ module koala_sequencer
     logic lower_full;
     context_kind = response_id[7:5];
     context_index = response_id[3:0];
+    context_entry = response_id[ENTRY_BITS-1:0];
     case (context_kind)
       CONTEXT_VICTIM: context_element = 5'(VICTIM_BASE) + 5'(context_index[0]);
       CONTEXT_TOUCH:  context_element = 5'(TOUCH_BASE) + 5'(context_index[0]);
@@ -773,7 +779,7 @@ module koala_sequencer
              && response_hit;
 
     // retried internal requests sit in no list
-    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_index])
+    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_entry])
                                     || (context_kind == CONTEXT_TOUCH && touch_retry[context_index[0]]));
     replay_listed = response_valid && response_replay && !retried && response_found
                  && !(response_internal && context_kind == CONTEXT_RELEASE);
@@ -925,7 +931,7 @@ module koala_sequencer
       end
       tail_here = 1'b0;
       for (int e = 0; e < NODES; e++) begin
-        tail_here |= append_entry == 4'(e) && node[e].head != NIL && node[e].tail == 5'(x);
+        tail_here |= append_entry == entry_t'(e) && node[e].head != NIL && node[e].tail == 5'(x);
       end
       element_next_n[x] = element_next[x];
       if (append_valid && last_here) begin
@@ -951,7 +957,7 @@ module koala_sequencer
 
   // fetch address pipeline: pick, add, look up the writeback station, then decide on its registered answer
   logic       fetch_pick_valid;
-  logic [3:0] fetch_pick;
+  entry_t     fetch_pick;
   logic       fetch_station;
   logic       fetch_pushed;
   logic       fetch_defer;
@@ -959,18 +965,18 @@ module koala_sequencer
   // pick urgent nodes first, and leave a node that waits for a victim to settle alone until the retry tick
   always_comb begin
     logic       urgent_valid;
-    logic [3:0] urgent_pick;
+    entry_t     urgent_pick;
     fetch_pick_valid = 1'b0;
-    fetch_pick = 4'd0;
+    fetch_pick = '0;
     urgent_valid = 1'b0;
-    urgent_pick = 4'd0;
+    urgent_pick = '0;
     for (int e = NODES - 1; e >= 0; e--) begin
       if (node[e].valid && node[e].state == NODE_FETCH && !node[e].fetch_hold) begin
         fetch_pick_valid = 1'b1;
-        fetch_pick = 4'(e);
+        fetch_pick = entry_t'(e);
         if (node[e].urgent) begin
           urgent_valid = 1'b1;
-          urgent_pick = 4'(e);
+          urgent_pick = entry_t'(e);
         end
       end
     end
@@ -984,7 +990,7 @@ module koala_sequencer
     fetch_pushed = 1'b0;
     fetch_push = 1'b0;
     fetch_push_addr = fetch_address;
-    fetch_push_tag = {1'b0, fetch_entry};
+    fetch_push_tag = {2'b00, fetch_entry};
     station_query_addr = fetch_address;
     engine_station_grant = 1'b0;
     engine_fetch_grant = 1'b0;
@@ -1021,7 +1027,7 @@ module koala_sequencer
 
       // A full fetch queue is waited out without a new lookup, so that the writeback port stays open.
       FETCH_WAIT: begin
-        if (node[fetch_entry[2:0]].state != NODE_FETCHING) begin
+        if (node[fetch_entry].state != NODE_FETCHING) begin
           fetch_state_n = FETCH_IDLE;
         end else if (fetch_push_ready) begin
           fetch_pushed = 1'b1;
@@ -1072,16 +1078,16 @@ module koala_sequencer
   } inject_kind_t;
 
   logic         inject_fire;
-  logic [3:0]   inject_entry;
+  entry_t       inject_entry;
   logic         unlink_victim;
-  logic [3:0]   unlink_entry;
+  entry_t       unlink_entry;
   logic         unlink_entry_grant;
 
   // The choice is made from the table's flops one cycle ahead, and applied only if it still holds then.
   inject_kind_t choice_kind;
   inject_kind_t choice_kind_q;
-  logic [3:0]   choice_entry;
-  logic [3:0]   choice_entry_q;
+  entry_t       choice_entry;
+  entry_t       choice_entry_q;
   logic [INJECT_TOUCH:0] holds;
   logic [INJECT_TOUCH:0] fire;
   logic         install_waiting;
@@ -1117,12 +1123,12 @@ module koala_sequencer
   logic             station_room;
   logic             fill_contended;
 
-  function automatic logic [3:0] first_set(input logic [NODES-1:0] wants);
-    logic [3:0] index;
-    index = 4'd0;
+  function automatic entry_t first_set(input logic [NODES-1:0] wants);
+    entry_t index;
+    index = '0;
     for (int e = NODES - 1; e >= 0; e--) begin
       if (wants[e]) begin
-        index = 4'(e);
+        index = entry_t'(e);
       end
     end
     return index;
@@ -1219,7 +1225,7 @@ module koala_sequencer
     want_engine_release = engine_release_request && !engine_release_listed;
 
     choice_kind = INJECT_NONE;
-    choice_entry = 4'd0;
+    choice_entry = '0;
     if (want_complete != '0) begin
       choice_kind = INJECT_COMPLETE;
       choice_entry = first_set(want_complete);
@@ -1258,10 +1264,10 @@ module koala_sequencer
     end
 
     // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
-    install_waiting = node[choice_entry_q[2:0]].valid && node[choice_entry_q[2:0]].state == NODE_INSTALL && line_free;
-    if (node[choice_entry_q[2:0]].source[1]) begin
+    install_waiting = node[choice_entry_q].valid && node[choice_entry_q].state == NODE_INSTALL && line_free;
+    if (node[choice_entry_q].source[1]) begin
       install_room = station_room;
-    end else if (node[choice_entry_q[2:0]].urgent) begin
+    end else if (node[choice_entry_q].urgent) begin
       install_room = urgent_room;
     end else begin
       install_room = ordinary_room;
@@ -1279,7 +1285,7 @@ module koala_sequencer
     holds[INJECT_ENGINE_RELEASE] = want_engine_release;
     holds[INJECT_MEND] = mend_pending;
     holds[INJECT_WALK] = want_walk[choice_entry_q];
-    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q[2:0]];
+    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q];
     holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
     holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
     holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
@@ -1343,9 +1349,9 @@ module koala_sequencer
           inject_minor = victim_index[unlink_victim][6:0];
           victim_unlink_grant[unlink_victim] = fire[INJECT_UNLINK];
         end else begin
-          inject_level = node[unlink_entry[2:0]].level + 3'd1;
-          inject_index = 26'(node[unlink_entry[2:0]].index[25:7]);
-          inject_minor = node[unlink_entry[2:0]].index[6:0];
+          inject_level = node[unlink_entry].level + 3'd1;
+          inject_index = 26'(node[unlink_entry].index[25:7]);
+          inject_minor = node[unlink_entry].index[6:0];
           unlink_entry_grant = fire[INJECT_UNLINK];
         end
       end
@@ -1362,13 +1368,13 @@ module koala_sequencer
         inject_op = OP_INSTALL;
         inject_joins = node[inject_entry].uncounted;
         inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
-        inject_id = {CONTEXT_INSTALL, 1'b0, inject_entry};
+        inject_id = {CONTEXT_INSTALL, 2'b00, inject_entry};
         line_take = fire[INJECT_INSTALL];
         line_take_source = {1'b0, node[inject_entry].source};
       end
       INJECT_RELEASE: begin
         inject_op = OP_RELEASE;
-        inject_id = {CONTEXT_RELEASE, 1'b0, inject_entry};
+        inject_id = {CONTEXT_RELEASE, 2'b00, inject_entry};
         engine_release_grant = fire[INJECT_RELEASE] && node[inject_entry].overflow;
       end
       INJECT_ENGINE_RELEASE: begin
@@ -1400,8 +1406,8 @@ module koala_sequencer
           inject_id = queue_id[element[3:0]];
           inject_internal = 1'b0;
         end else if (element < 5'(VICTIM_BASE)) begin
-          inject_op = node[3'(element - 5'(WALK_BASE))].linked ? OP_VERIFY : OP_LOOKUP;
-          inject_minor = node[4'(element - 5'(WALK_BASE))].index[6:0];
+          inject_op = node[entry_t'(element - 5'(WALK_BASE))].linked ? OP_VERIFY : OP_LOOKUP;
+          inject_minor = node[entry_t'(element - 5'(WALK_BASE))].index[6:0];
           inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
         end else if (element < 5'(TOUCH_BASE)) begin
           inject_op = OP_UPDATE;
@@ -1423,12 +1429,12 @@ module koala_sequencer
         victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
       end
       INJECT_WALK, INJECT_PROBE, INJECT_RETRY_WALK: begin
-        inject_op = node[inject_entry[2:0]].linked ? OP_VERIFY : OP_LOOKUP;
+        inject_op = node[inject_entry].linked ? OP_VERIFY : OP_LOOKUP;
         inject_level = node[inject_entry].level + 3'd1;
         inject_index = 26'(node[inject_entry].index[25:7]);
-        inject_id = {CONTEXT_WALK, 1'b0, inject_entry};
-        inject_reserve = fire[INJECT_WALK] && node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL
-                      && !node[inject_entry[2:0]].linked;
+        inject_id = {CONTEXT_WALK, 2'b00, inject_entry};
+        inject_reserve = fire[INJECT_WALK] && node[inject_entry].level + 3'd1 != ROOT_LEVEL
+                      && !node[inject_entry].linked;
         inject_replay = fire[INJECT_RETRY_WALK];
       end
       INJECT_RETRY_TOUCH: begin
@@ -1458,11 +1464,11 @@ module koala_sequencer
   localparam logic [1:0] PASS_ENGINE = 2'd2;
 
   logic       mac_fill;
-  logic [3:0] mac_entry;
+  entry_t     mac_entry;
   logic [1:0] mac_pass;
   logic       mac_buffer;
   logic [1:0] mac_pass_q;
-  logic [3:0] mac_entry_q;
+  entry_t     mac_entry_q;
 
   always_comb begin
     logic [NODES-1:0] want_check;
@@ -1527,7 +1533,7 @@ module koala_sequencer
 
   // sweep the non-west elements of a failed node, one a cycle
   logic       sweep_valid;
-  logic [3:0] sweep_entry;
+  entry_t     sweep_entry;
   logic [4:0] sweep_element;
 
   assign sweep_valid = want_sweep != '0;
@@ -1536,7 +1542,7 @@ module koala_sequencer
 
   // give back one fill buffer a cycle
   logic       give_back_valid;
-  logic [3:0] give_back_entry;
+  entry_t     give_back_entry;
 
   assign give_back_valid = want_give_back != '0;
   assign give_back_entry = first_set(want_give_back);
@@ -1597,12 +1603,12 @@ module koala_sequencer
     counter_write = '0;
     for (int e = 0; e < NODES; e++) begin
       node_n[e] = node[e];
-      inject_here = inject_entry == 4'(e);
-      append_here = append_valid && append_entry == 4'(e);
-      served_here = remove_response && response_entry == 4'(e);
-      broken_here = break_response && response_entry == 4'(e);
+      inject_here = inject_entry == entry_t'(e);
+      append_here = append_valid && append_entry == entry_t'(e);
+      served_here = remove_response && response_entry == entry_t'(e);
+      broken_here = break_response && response_entry == entry_t'(e);
       remove_here = served_here || (fire[INJECT_COMPLETE] && inject_here)
-                 || (sweep_valid && sweep_entry == 4'(e));
+                 || (sweep_valid && sweep_entry == entry_t'(e));
       successor = served_here ? response_successor
                 : (fire[INJECT_COMPLETE] && inject_here) ? complete_successor : sweep_successor;
       if (append_here && node[e].head != NIL && node[e].tail == node[e].head) begin
@@ -1660,7 +1666,7 @@ module koala_sequencer
       end else if (restart_here) begin
         node_n[e].broken = 1'b0;
       end
-      if (overflow_event && response_found && response_entry == 4'(e)) begin
+      if (overflow_event && response_found && response_entry == entry_t'(e)) begin
         node_n[e].overflow = 1'b1;
       end else if (restart_here) begin
         node_n[e].overflow = 1'b0;
@@ -1679,7 +1685,7 @@ module koala_sequencer
       // A node that a waiting victim needs, and every node that its walk waits for, is urgent.
       urgent_child = 1'b0;
       for (int c = 0; c < NODES; c++) begin
-        urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == 4'(e);
+        urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == entry_t'(e);
       end
       if (urgent_child || (append_here && internal_queued && context_kind == CONTEXT_VICTIM)) begin
         node_n[e].urgent = 1'b1;
@@ -1690,7 +1696,7 @@ module koala_sequencer
       if (lookup_counted && context_index == 4'(e)) begin
         node_n[e].linked = 1'b1;
       end
-      if (unlink_entry_grant && unlink_entry == 4'(e)) begin
+      if (unlink_entry_grant && unlink_entry == entry_t'(e)) begin
         node_n[e].linked = 1'b0;
         node_n[e].unlink_due = 1'b0;
       end
@@ -1718,18 +1724,18 @@ module koala_sequencer
       if (retry_timer == 4'd0) begin
         node_n[e].fetch_hold = 1'b0;
       end
-      if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == 4'(e)) begin
+      if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == entry_t'(e)) begin
         state = NODE_FETCHING;
       end
-      if (fetch_entry == 4'(e) && fetch_station) begin
+      if (fetch_entry == entry_t'(e) && fetch_station) begin
         state = NODE_INSTALL;
         node_n[e].source = {1'b1, station_match[1]};
         node_n[e].dirty = 1'b1;
       end
-      if (fetch_entry == 4'(e) && fetch_pushed) begin
+      if (fetch_entry == entry_t'(e) && fetch_pushed) begin
         state = NODE_FILL;
       end
-      if (fetch_entry == 4'(e) && fetch_defer) begin
+      if (fetch_entry == entry_t'(e) && fetch_defer) begin
         state = NODE_FETCH;
         node_n[e].fetch_hold = 1'b1;
       end
@@ -1737,7 +1743,7 @@ module koala_sequencer
         state = NODE_CHECK;
         node_n[e].source = {1'b0, fill_done_buffer};
       end
-      if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == 4'(e)) begin
+      if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == entry_t'(e)) begin
         state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
       end
       if (installed) begin
@@ -1758,7 +1764,7 @@ module koala_sequencer
       end
 
       // A checked line that may not be installed gives its fill buffer back to a fetch that others wait for.
-      if (give_back_valid && give_back_entry == 4'(e)) begin
+      if (give_back_valid && give_back_entry == entry_t'(e)) begin
         state = NODE_FETCH;
       end
 
@@ -1775,7 +1781,7 @@ module koala_sequencer
       node_n[e].state = state;
 
       // The MAC and install grants come last, and they only move an entry that no other event moved this cycle.
-      if (mac_fill && mac_entry == 4'(e) && state == NODE_CHECK) begin
+      if (mac_fill && mac_entry == entry_t'(e) && state == NODE_CHECK) begin
         node_n[e].state = NODE_CHECKING;
       end
       if (install_here && state == NODE_INSTALL) begin
@@ -1791,7 +1797,7 @@ module koala_sequencer
       // bit waits for the allocation decision.
       if (!node[e].valid) begin
         node_n[e] = '0;
-        node_n[e].valid = alloc_valid && free_entry == 4'(e);
+        node_n[e].valid = alloc_valid && free_entry == entry_t'(e);
         node_n[e].level = alloc_level;
         node_n[e].index = alloc_index;
         node_n[e].head = alloc_element_valid ? alloc_element : NIL;
@@ -1870,10 +1876,10 @@ module koala_sequencer
 
     // retries and touch slots
     if (walk_retry_set) begin
-      walk_retry_n[context_index] = 1'b1;
+      walk_retry_n[context_entry] = 1'b1;
     end
     if (deliver_walk) begin
-      walk_retry_n[context_index] = 1'b0;
+      walk_retry_n[context_entry] = 1'b0;
     end
     if (touch_retry_set) begin
       touch_retry_n[context_index[0]] = 1'b1;
@@ -1905,17 +1911,17 @@ module koala_sequencer
       victim_pinned_n[station_match[1]] = 1'b1;
     end
     if (install_done) begin
-      if (node[context_index].source[1]) begin
-        victim_pinned_n[node[context_index].source[0]] = 1'b0;
+      if (node[context_entry].source[1]) begin
+        victim_pinned_n[node[context_entry].source[0]] = 1'b0;
       end else begin
-        fill_release[node[context_index].source[0]] = 1'b1;
+        fill_release[node[context_entry].source[0]] = 1'b1;
       end
     end
     if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && !mac_out_match) begin
       fill_release[mac_out_ctx[0]] = 1'b1;
     end
     if (give_back_valid) begin
-      fill_release[node[give_back_entry[2:0]].source[0]] = 1'b1;
+      fill_release[node[give_back_entry].source[0]] = 1'b1;
     end
   end
 
@@ -1983,7 +1989,7 @@ module koala_sequencer
     queue_counted <= queue_counted_n;
     fetch_entry <= fetch_entry_n;
     if (fill_done_valid && !fill_done_tag[4]) begin
-      fill_entry[fill_done_buffer] <= fill_done_tag[3:0];
+      fill_entry[fill_done_buffer] <= fill_done_tag[2:0];
     end
     // The node of a pending entry stays put, so its address operands are taken one cycle before the add.
     fetch_level <= node[fetch_entry_n].level[1:0];
@@ -2012,7 +2018,7 @@ module koala_sequencer
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NODES; e++) begin
-      if (alloc_valid && free_entry == 4'(e)) begin
+      if (alloc_valid && free_entry == entry_t'(e)) begin
         response_match[e] <= orphan_pop ? orphan_key == incoming_key : response_key == incoming_key;
       end else begin
         response_match[e] <= node_key(node[e].level, node[e].index) == incoming_key;
@@ -2052,12 +2058,12 @@ module koala_sequencer
       if (lead_create && orphan_tail == NIL) begin
         orphan_match[e] <= response_match[e] && response_level == 3'd0;
       end else if (orphan_pop) begin
-        if (alloc_valid && free_entry == 4'(e)) begin
+        if (alloc_valid && free_entry == entry_t'(e)) begin
           orphan_match[e] <= orphan_index == orphan_follower;
         end else begin
           orphan_match[e] <= node[e].level == 3'd0 && node[e].index == orphan_follower;
         end
-      end else if (alloc_valid && free_entry == 4'(e)) begin
+      end else if (alloc_valid && free_entry == entry_t'(e)) begin
         orphan_match[e] <= response_level == 3'd0 && response_index == orphan_index;
       end
     end
