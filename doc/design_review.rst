@@ -181,8 +181,8 @@ are not yet in the design and stand in the specification's open items.
        to 7, so the increment was lost or a later register write-back
        overwrote the installed line.
      - serious
-     - Ways hit in cycles 4 to 7 or held in an update register are not
-       victims; a victim in an update register is read from there.
+     - Ways hit in cycles 4 to 7 are not victims. A victim in an update
+       register is read from there, and the register is freed (PM-9).
      - bank unit test; bench run ``evict``
    * - DR-18
      - Update registers never drained while every slot read the data SRAMs,
