@@ -416,8 +416,8 @@ waits for one. A checked line whose install finds no way, because every way of
 its set is pinned, held, in use or keeps a cached child, is given back as well.
 A node can therefore be fetched more than once, and each fetch is counted in
 ``MISS_COUNT``. A node of levels 1 to 3 stays cached while any of its children
-is cached, checked or in the writeback station, so it is fetched again only
-after every such child has left.
+is cached, in the writeback station, or being fetched after a walk looked the
+node up, so it is fetched again only after every such child has left.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and
