@@ -104,6 +104,11 @@ module koala_sequencer
   output logic [63:0]       victim_mac_value,
   output logic [1:0]        victim_drop,
   output logic [1:0]        victim_pin,
+  output logic              clean_valid,
+  output logic [2:0]        clean_level,
+  output logic [25:0]       clean_index,
+  input  logic [1:0]        victim_unlink_request,
+  output logic [1:0]        victim_unlink_grant,
   output logic [32:0]       station_query_addr,
   output logic              station_lookup,
   input  logic [1:0]        station_match,
@@ -125,6 +130,7 @@ module koala_sequencer
 
   // table sizes and list elements
   localparam int NODES = 6;
+  localparam int ENTRY_BITS = $clog2(NODES);
   localparam int QUEUE = 16;
   localparam int WALK_BASE = QUEUE;
   localparam int VICTIM_BASE = WALK_BASE + NODES;
@@ -149,12 +155,16 @@ module koala_sequencer
   localparam logic [2:0] CONTEXT_INSTALL = 3'd3;
   localparam logic [2:0] CONTEXT_RELEASE = 3'd4;
   localparam logic [2:0] CONTEXT_ROOT = 3'd5;
+  localparam logic [2:0] CONTEXT_UNLINK = 3'd6;
 
   // MAC contexts in ctx[4:3]
   localparam logic [1:0] MAC_FILL = 2'd0;
   localparam logic [1:0] MAC_VICTIM = 2'd1;
 
   localparam logic [2:0] SOURCE_ZERO = 3'd4;
+
+  // a pending table entry
+  typedef logic [ENTRY_BITS-1:0] entry_t;
 
   typedef enum logic [3:0] {
     NODE_WALK,
@@ -191,8 +201,11 @@ module koala_sequencer
     logic        urgent;
     logic        backed;
     logic        parent_known;
-    logic [3:0]  parent_entry;
+    entry_t      parent_entry;
     logic        fetch_hold;
+    logic        linked;
+    logic        shallow;
+    logic        unlink_due;
   } node_t;
 
   typedef enum logic [2:0] {
@@ -261,7 +274,7 @@ module koala_sequencer
   logic [2:0]              lock_count;
   logic [1:0]              victim_pinned;
   logic [1:0]              victim_pinned_n;
-  logic [1:0][3:0]         fill_entry;
+  entry_t [1:0]            fill_entry;
   logic [3:0]              free_nodes;
   logic [4:0]              free_queue;
 
@@ -283,8 +296,8 @@ module koala_sequencer
   // fetch address pipeline
   fetch_state_t            fetch_state;
   fetch_state_t            fetch_state_n;
-  logic [3:0]              fetch_entry;
-  logic [3:0]              fetch_entry_n;
+  entry_t                  fetch_entry;
+  entry_t                  fetch_entry_n;
   logic [32:0]             fetch_address;
   logic [1:0]              fetch_level;
   logic [25:0]             fetch_index;
@@ -332,7 +345,7 @@ module koala_sequencer
   logic                    engine_busy;
   logic                    overflow_listed;
   logic                    overflow_event;
-  logic [3:0]              overflow_entry;
+  entry_t                  overflow_entry;
 
   // injection choice
   logic                    inject_load;
@@ -369,6 +382,7 @@ module koala_sequencer
   logic [25:0] incoming_leaf;
   logic [2:0]  incoming_entry;
   logic [1:0]  incoming_status;
+  logic [1:0]  incoming_event;
   logic [2:0]  incoming_op;
   logic        incoming_internal;
   logic        incoming_replay;
@@ -384,6 +398,7 @@ module koala_sequencer
     bank = 2'd0;
     incoming_entry = 3'd0;
     incoming_status = 2'd0;
+    incoming_event = 2'd0;
     incoming_op = 3'd0;
     incoming_internal = 1'b0;
     incoming_replay = 1'b0;
@@ -395,6 +410,7 @@ module koala_sequencer
       bank |= {2{bank_rsp_valid[k]}} & 2'(k);
       incoming_entry |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][2:0];
       incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
+      incoming_event |= {2{bank_rsp_valid[k]}} & bank_rsp_event[k];
       incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
       incoming_internal |= bank_rsp_valid[k] && bank_rsp_internal[k];
       incoming_replay |= bank_rsp_valid[k] && bank_rsp_replay[k];
@@ -406,6 +422,11 @@ module koala_sequencer
     incoming_key = {tag, set, bank};
     incoming_leaf = {tag[17:0], set, bank};
   end
+
+  // An install that replaced a clean line names that node, and the station keeps it until its parent's count is lowered.
+  assign clean_valid = (|bank_rsp_valid) && incoming_op == OP_INSTALL && incoming_event == EVENT_CLEAN_VICTIM;
+  assign clean_level = incoming_level;
+  assign clean_index = incoming_index;
 
   // merge the bank responses, at most one is valid
   always_ff @(posedge clk) begin
@@ -472,7 +493,8 @@ module koala_sequencer
     logic answer;
     arriving = |bank_rsp_valid;
     waiting = incoming_status == STATUS_MISS || incoming_status == STATUS_JOIN;
-    answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE;
+    answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE
+          && incoming_op != OP_UNLINK;
     if (!rst_n) begin
       response_hit <= 1'b0;
       response_join <= 1'b0;
@@ -544,7 +566,7 @@ module koala_sequencer
     .event_index        (response_index),
     .event_slot         (response_minor),
     .event_major        (response_counter[63:8]),
-    .event_entry        (overflow_entry),
+    .event_entry        ({1'b0, overflow_entry}),
     .event_listed       (overflow_listed),
     .overflow_full      (overflow_full),
     .overflow_release   (overflow_release),
@@ -602,12 +624,12 @@ module koala_sequencer
 
   // lookups on the registered table
   logic             response_found;
-  logic [3:0]       response_entry;
+  entry_t           response_entry;
   logic             has_free;
-  logic [3:0]       free_entry;
+  entry_t           free_entry;
   logic [NODES-1:0] free_vector;
   logic             orphan_found;
-  logic [3:0]       orphan_entry;
+  entry_t           orphan_entry;
   logic             lead_found;
   logic [3:0]       lead;
   logic [NODES-1:0] response_match;
@@ -638,17 +660,17 @@ module koala_sequencer
       end
     end
     response_found = 1'b0;
-    response_entry = 4'd0;
+    response_entry = '0;
     orphan_found = 1'b0;
-    orphan_entry = 4'd0;
+    orphan_entry = '0;
     for (int e = 0; e < NODES; e++) begin
       if (node[e].valid && response_match[e]) begin
         response_found = 1'b1;
-        response_entry = 4'(e);
+        response_entry = entry_t'(e);
       end
       if (node[e].valid && orphan_match[e]) begin
         orphan_found = 1'b1;
-        orphan_entry = 4'(e);
+        orphan_entry = entry_t'(e);
       end
       done_match[e] = done_valid && node[e].valid && node_key(node[e].level, node[e].index) == done_key;
       child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
@@ -666,7 +688,7 @@ module koala_sequencer
       free_vector <= '1;
     end else begin
       for (int e = 0; e < NODES; e++) begin
-        free_vector[e] <= !node[e].valid && !(alloc_valid && free_entry == 4'(e));
+        free_vector[e] <= !node[e].valid && !(alloc_valid && free_entry == entry_t'(e));
       end
     end
   end
@@ -693,12 +715,26 @@ module koala_sequencer
   function automatic logic margin_above(input logic [2:0] threshold);
     return margin_over[threshold + 3'(margin_taken)];
   endfunction
+
+  // A leaf miss may also take an entry while more than one is free, when no other entry can still need a new one. A
+  // walk node needs none once its lookup is queued behind a pending parent or it holds its parent's count. Such a
+  // shallow leaf looks up its parent without a reserved entry until the margin allows one.
+  logic [NODES-1:0] needs_entry;
+  logic             shallow_room;
+
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      needs_entry[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].linked && !node[e].parent_known;
+    end
+    shallow_room = margin_above(3'd1) && needs_entry == '0 && reserved == 4'd0;
+  end
   assign line_free = !line_locked || (lock_count == 3'd1);
   assign inject_load = !inj_valid || inj_ready;
 
   // response decode
   logic [2:0]  context_kind;
   logic [3:0]  context_index;
+  entry_t      context_entry;
   logic [4:0]  context_element;
   logic        install_refused;
   logic        retried;
@@ -707,20 +743,22 @@ module koala_sequencer
   logic        break_response;
   logic        deliver;
   logic        deliver_walk;
+  logic        lookup_counted;
   logic        chain_append;
   logic        lead_create;
   logic        walk_retry_set;
   logic        walk_reprobe;
   logic        walk_unbacked;
   logic        walk_linked;
-  logic [3:0]  walk_parent;
+  entry_t      walk_parent;
   logic        alloc_urgent;
+  logic        alloc_shallow;
   logic        touch_retry_set;
   logic        table_busy;
 
   // one append and one allocation a cycle
   logic        append_valid;
-  logic [3:0]  append_entry;
+  entry_t      append_entry;
   logic [4:0]  append_element;
   logic [4:0]  append_last;
   logic [4:0]  append_count;
@@ -739,6 +777,7 @@ module koala_sequencer
     logic lower_full;
     context_kind = response_id[7:5];
     context_index = response_id[3:0];
+    context_entry = response_id[ENTRY_BITS-1:0];
     case (context_kind)
       CONTEXT_VICTIM: context_element = 5'(VICTIM_BASE) + 5'(context_index[0]);
       CONTEXT_TOUCH:  context_element = 5'(TOUCH_BASE) + 5'(context_index[0]);
@@ -750,7 +789,7 @@ module koala_sequencer
              && response_hit;
 
     // retried internal requests sit in no list
-    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_index])
+    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_entry])
                                     || (context_kind == CONTEXT_TOUCH && touch_retry[context_index[0]]));
     replay_listed = response_valid && response_replay && !retried && response_found
                  && !(response_internal && context_kind == CONTEXT_RELEASE);
@@ -758,6 +797,8 @@ module koala_sequencer
     break_response = replay_listed && !response_hit;
 
     deliver = internal_answer && response_hit;
+    lookup_counted = response_valid && response_internal && response_op == OP_LOOKUP && context_kind == CONTEXT_WALK
+                  && (response_hit || response_join);
     deliver_walk = deliver && context_kind == CONTEXT_WALK;
     victim_update_done = deliver && context_kind == CONTEXT_VICTIM;
     victim_update_buffer = context_index[0];
@@ -820,6 +861,7 @@ module koala_sequencer
     walk_linked = internal_queued && context_kind == CONTEXT_WALK && (response_found || (response_miss && !walk_unbacked));
     walk_parent = response_found ? response_entry : free_entry;
     alloc_urgent = internal_queued && context_kind == CONTEXT_VICTIM;
+    alloc_shallow = !margin_above(3'(WEST_RESERVE));
 
     // A leaf has at most one orphan, and its later requests chain behind it, so a leaf never has an orphan and an entry at once.
     if (west_queued) begin
@@ -831,7 +873,7 @@ module koala_sequencer
         chain_append = 1'b1;
       end else if (response_found) begin
         append_valid = 1'b1;
-      end else if (orphan_head == NIL && has_free && margin_above(3'(WEST_RESERVE))) begin
+      end else if (orphan_head == NIL && has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
         alloc_valid = 1'b1;
       end else begin
         lead_create = 1'b1;
@@ -866,7 +908,7 @@ module koala_sequencer
         append_last = chain_last[orphan_head[3:0]];
         append_count = queue_counted[orphan_head[3:0]] ? 5'd0 : chain_size[orphan_head[3:0]];
         orphan_pop = 1'b1;
-      end else if (has_free && margin_above(3'(WEST_RESERVE))) begin
+      end else if (has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
         alloc_valid = 1'b1;
         alloc_level = 3'd0;
         alloc_index = orphan_index;
@@ -899,7 +941,7 @@ module koala_sequencer
       end
       tail_here = 1'b0;
       for (int e = 0; e < NODES; e++) begin
-        tail_here |= append_entry == 4'(e) && node[e].head != NIL && node[e].tail == 5'(x);
+        tail_here |= append_entry == entry_t'(e) && node[e].head != NIL && node[e].tail == 5'(x);
       end
       element_next_n[x] = element_next[x];
       if (append_valid && last_here) begin
@@ -925,7 +967,7 @@ module koala_sequencer
 
   // fetch address pipeline: pick, add, look up the writeback station, then decide on its registered answer
   logic       fetch_pick_valid;
-  logic [3:0] fetch_pick;
+  entry_t     fetch_pick;
   logic       fetch_station;
   logic       fetch_pushed;
   logic       fetch_defer;
@@ -933,18 +975,18 @@ module koala_sequencer
   // pick urgent nodes first, and leave a node that waits for a victim to settle alone until the retry tick
   always_comb begin
     logic       urgent_valid;
-    logic [3:0] urgent_pick;
+    entry_t     urgent_pick;
     fetch_pick_valid = 1'b0;
-    fetch_pick = 4'd0;
+    fetch_pick = '0;
     urgent_valid = 1'b0;
-    urgent_pick = 4'd0;
+    urgent_pick = '0;
     for (int e = NODES - 1; e >= 0; e--) begin
       if (node[e].valid && node[e].state == NODE_FETCH && !node[e].fetch_hold) begin
         fetch_pick_valid = 1'b1;
-        fetch_pick = 4'(e);
+        fetch_pick = entry_t'(e);
         if (node[e].urgent) begin
           urgent_valid = 1'b1;
-          urgent_pick = 4'(e);
+          urgent_pick = entry_t'(e);
         end
       end
     end
@@ -958,7 +1000,7 @@ module koala_sequencer
     fetch_pushed = 1'b0;
     fetch_push = 1'b0;
     fetch_push_addr = fetch_address;
-    fetch_push_tag = {1'b0, fetch_entry};
+    fetch_push_tag = {2'b00, fetch_entry};
     station_query_addr = fetch_address;
     engine_station_grant = 1'b0;
     engine_fetch_grant = 1'b0;
@@ -995,7 +1037,7 @@ module koala_sequencer
 
       // A full fetch queue is waited out without a new lookup, so that the writeback port stays open.
       FETCH_WAIT: begin
-        if (node[fetch_entry[2:0]].state != NODE_FETCHING) begin
+        if (node[fetch_entry].state != NODE_FETCHING) begin
           fetch_state_n = FETCH_IDLE;
         end else if (fetch_push_ready) begin
           fetch_pushed = 1'b1;
@@ -1030,6 +1072,7 @@ module koala_sequencer
   typedef enum logic [3:0] {
     INJECT_NONE,
     INJECT_COMPLETE,
+    INJECT_UNLINK,
     INJECT_ROOT,
     INJECT_INSTALL,
     INJECT_RELEASE,
@@ -1045,13 +1088,16 @@ module koala_sequencer
   } inject_kind_t;
 
   logic         inject_fire;
-  logic [3:0]   inject_entry;
+  entry_t       inject_entry;
+  logic         unlink_victim;
+  entry_t       unlink_entry;
+  logic         unlink_entry_grant;
 
   // The choice is made from the table's flops one cycle ahead, and applied only if it still holds then.
   inject_kind_t choice_kind;
   inject_kind_t choice_kind_q;
-  logic [3:0]   choice_entry;
-  logic [3:0]   choice_entry_q;
+  entry_t       choice_entry;
+  entry_t       choice_entry_q;
   logic [INJECT_TOUCH:0] holds;
   logic [INJECT_TOUCH:0] fire;
   logic         install_waiting;
@@ -1077,6 +1123,7 @@ module koala_sequencer
   logic [NODES-1:0] want_retry;
   logic [NODES-1:0] want_sweep;
   logic [NODES-1:0] want_give_back;
+  logic [NODES-1:0] want_unlink;
   logic [1:0]       want_victim;
   logic             want_engine_release;
   logic             mend_pending;
@@ -1086,12 +1133,12 @@ module koala_sequencer
   logic             station_room;
   logic             fill_contended;
 
-  function automatic logic [3:0] first_set(input logic [NODES-1:0] wants);
-    logic [3:0] index;
-    index = 4'd0;
+  function automatic entry_t first_set(input logic [NODES-1:0] wants);
+    entry_t index;
+    index = '0;
     for (int e = NODES - 1; e >= 0; e--) begin
       if (wants[e]) begin
-        index = 4'(e);
+        index = entry_t'(e);
       end
     end
     return index;
@@ -1162,6 +1209,7 @@ module koala_sequencer
       parent_level = node[e].level + 3'd1;
       want_complete[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head < 5'(QUEUE);
       want_sweep[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head >= 5'(QUEUE);
+      want_unlink[e] = node[e].valid && node[e].linked && (node[e].state == NODE_FAIL || node[e].unlink_due);
       install_allowed[e] = node[e].source[1] ? station_room : node[e].urgent ? urgent_room : ordinary_room;
       want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e];
       want_give_back[e] = node[e].valid && node[e].state == NODE_INSTALL && !node[e].source[1] && !install_allowed[e]
@@ -1172,11 +1220,13 @@ module koala_sequencer
                              && (node[e].timer == 4'd0 || node[e].done_seen)));
       want_replay[e] = node[e].valid && node[e].state == NODE_HELD && !node[e].broken && !node[e].overflow
                     && node[e].next != NIL;
-      // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit.
-      // Only the walk of a node that a waiting victim needs may look up without one, at the retry pace.
-      want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent
-                  && ((parent_level == ROOT_LEVEL) || margin_above(3'd4 - parent_level));
-      want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && node[e].urgent;
+      // A lookup reserves an entry for its parent only while the rest of the walk and the victims' entry still fit. A
+      // node that holds its parent's count finds the parent cached and reserves none. The walk of a node that a
+      // waiting victim needs, and of a shallow leaf, may look up without one, at the retry pace.
+      want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                  && ((parent_level == ROOT_LEVEL) || node[e].linked || margin_above(3'd4 - parent_level));
+      want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                   && (node[e].urgent || node[e].shallow);
       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
     end
     for (int v = 0; v < 2; v++) begin
@@ -1185,10 +1235,12 @@ module koala_sequencer
     want_engine_release = engine_release_request && !engine_release_listed;
 
     choice_kind = INJECT_NONE;
-    choice_entry = 4'd0;
+    choice_entry = '0;
     if (want_complete != '0) begin
       choice_kind = INJECT_COMPLETE;
       choice_entry = first_set(want_complete);
+    end else if (victim_unlink_request != 2'b00 || want_unlink != '0) begin
+      choice_kind = INJECT_UNLINK;
     end else if (root_request && line_free) begin
       choice_kind = INJECT_ROOT;
     end else if (want_install != '0 && line_free) begin
@@ -1222,10 +1274,10 @@ module koala_sequencer
     end
 
     // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
-    install_waiting = node[choice_entry_q[2:0]].valid && node[choice_entry_q[2:0]].state == NODE_INSTALL && line_free;
-    if (node[choice_entry_q[2:0]].source[1]) begin
+    install_waiting = node[choice_entry_q].valid && node[choice_entry_q].state == NODE_INSTALL && line_free;
+    if (node[choice_entry_q].source[1]) begin
       install_room = station_room;
-    end else if (node[choice_entry_q[2:0]].urgent) begin
+    end else if (node[choice_entry_q].urgent) begin
       install_room = urgent_room;
     end else begin
       install_room = ordinary_room;
@@ -1234,6 +1286,7 @@ module koala_sequencer
     // apply last cycle's choice if it still holds
     holds = '0;
     holds[INJECT_COMPLETE] = want_complete[choice_entry_q];
+    holds[INJECT_UNLINK] = victim_unlink_request != 2'b00 || want_unlink != '0;
     holds[INJECT_ROOT] = root_request && line_free;
     holds[INJECT_INSTALL] = install_waiting && install_room;
     holds[INJECT_RELEASE] = want_release[choice_entry_q];
@@ -1242,7 +1295,7 @@ module koala_sequencer
     holds[INJECT_ENGINE_RELEASE] = want_engine_release;
     holds[INJECT_MEND] = mend_pending;
     holds[INJECT_WALK] = want_walk[choice_entry_q];
-    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q[2:0]];
+    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q];
     holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
     holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
     holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
@@ -1254,6 +1307,8 @@ module koala_sequencer
     inject_fire = fire != '0;
     inject_entry = choice_entry_q;
     inject_victim = !want_victim[0];
+    unlink_victim = !victim_unlink_request[0];
+    unlink_entry = first_set(want_unlink);
     inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
     inject_element = node[inject_entry].next;
   end
@@ -1283,6 +1338,8 @@ module koala_sequencer
     engine_release_grant = 1'b0;
     engine_touch_grant = 1'b0;
     victim_update_grant = 2'b00;
+    victim_unlink_grant = 2'b00;
+    unlink_entry_grant = 1'b0;
 
     // The fields follow the registered choice, and only the grants wait for it to hold.
     case (choice_kind_q)
@@ -1291,6 +1348,22 @@ module koala_sequencer
         inject_internal = 1'b0;
         inject_id = queue_id[node[inject_entry].head[3:0]];
         inject_update = queue_update[node[inject_entry].head[3:0]];
+      end
+      // Lower the child count of the parent of a victim that left, or of a node that failed its check.
+      INJECT_UNLINK: begin
+        inject_op = OP_UNLINK;
+        inject_id = {CONTEXT_UNLINK, 5'd0};
+        if (victim_unlink_request != 2'b00) begin
+          inject_level = victim_level[unlink_victim] + 3'd1;
+          inject_index = 26'(victim_index[unlink_victim][25:7]);
+          inject_minor = victim_index[unlink_victim][6:0];
+          victim_unlink_grant[unlink_victim] = fire[INJECT_UNLINK];
+        end else begin
+          inject_level = node[unlink_entry].level + 3'd1;
+          inject_index = 26'(node[unlink_entry].index[25:7]);
+          inject_minor = node[unlink_entry].index[6:0];
+          unlink_entry_grant = fire[INJECT_UNLINK];
+        end
       end
       INJECT_ROOT: begin
         inject_op = OP_INSTALL;
@@ -1305,13 +1378,13 @@ module koala_sequencer
         inject_op = OP_INSTALL;
         inject_joins = node[inject_entry].uncounted;
         inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
-        inject_id = {CONTEXT_INSTALL, 1'b0, inject_entry};
+        inject_id = {CONTEXT_INSTALL, 2'b00, inject_entry};
         line_take = fire[INJECT_INSTALL];
         line_take_source = {1'b0, node[inject_entry].source};
       end
       INJECT_RELEASE: begin
         inject_op = OP_RELEASE;
-        inject_id = {CONTEXT_RELEASE, 1'b0, inject_entry};
+        inject_id = {CONTEXT_RELEASE, 2'b00, inject_entry};
         engine_release_grant = fire[INJECT_RELEASE] && node[inject_entry].overflow;
       end
       INJECT_ENGINE_RELEASE: begin
@@ -1343,7 +1416,8 @@ module koala_sequencer
           inject_id = queue_id[element[3:0]];
           inject_internal = 1'b0;
         end else if (element < 5'(VICTIM_BASE)) begin
-          inject_minor = node[4'(element - 5'(WALK_BASE))].index[6:0];
+          inject_op = node[entry_t'(element - 5'(WALK_BASE))].linked ? OP_VERIFY : OP_LOOKUP;
+          inject_minor = node[entry_t'(element - 5'(WALK_BASE))].index[6:0];
           inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
         end else if (element < 5'(TOUCH_BASE)) begin
           inject_op = OP_UPDATE;
@@ -1365,10 +1439,12 @@ module koala_sequencer
         victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
       end
       INJECT_WALK, INJECT_PROBE, INJECT_RETRY_WALK: begin
+        inject_op = node[inject_entry].linked ? OP_VERIFY : OP_LOOKUP;
         inject_level = node[inject_entry].level + 3'd1;
         inject_index = 26'(node[inject_entry].index[25:7]);
-        inject_id = {CONTEXT_WALK, 1'b0, inject_entry};
-        inject_reserve = fire[INJECT_WALK] && node[inject_entry[2:0]].level + 3'd1 != ROOT_LEVEL;
+        inject_id = {CONTEXT_WALK, 2'b00, inject_entry};
+        inject_reserve = fire[INJECT_WALK] && node[inject_entry].level + 3'd1 != ROOT_LEVEL
+                      && !node[inject_entry].linked;
         inject_replay = fire[INJECT_RETRY_WALK];
       end
       INJECT_RETRY_TOUCH: begin
@@ -1398,11 +1474,11 @@ module koala_sequencer
   localparam logic [1:0] PASS_ENGINE = 2'd2;
 
   logic       mac_fill;
-  logic [3:0] mac_entry;
+  entry_t     mac_entry;
   logic [1:0] mac_pass;
   logic       mac_buffer;
   logic [1:0] mac_pass_q;
-  logic [3:0] mac_entry_q;
+  entry_t     mac_entry_q;
 
   always_comb begin
     logic [NODES-1:0] want_check;
@@ -1467,7 +1543,7 @@ module koala_sequencer
 
   // sweep the non-west elements of a failed node, one a cycle
   logic       sweep_valid;
-  logic [3:0] sweep_entry;
+  entry_t     sweep_entry;
   logic [4:0] sweep_element;
 
   assign sweep_valid = want_sweep != '0;
@@ -1476,7 +1552,7 @@ module koala_sequencer
 
   // give back one fill buffer a cycle
   logic       give_back_valid;
-  logic [3:0] give_back_entry;
+  entry_t     give_back_entry;
 
   assign give_back_valid = want_give_back != '0;
   assign give_back_entry = first_set(want_give_back);
@@ -1537,12 +1613,12 @@ module koala_sequencer
     counter_write = '0;
     for (int e = 0; e < NODES; e++) begin
       node_n[e] = node[e];
-      inject_here = inject_entry == 4'(e);
-      append_here = append_valid && append_entry == 4'(e);
-      served_here = remove_response && response_entry == 4'(e);
-      broken_here = break_response && response_entry == 4'(e);
+      inject_here = inject_entry == entry_t'(e);
+      append_here = append_valid && append_entry == entry_t'(e);
+      served_here = remove_response && response_entry == entry_t'(e);
+      broken_here = break_response && response_entry == entry_t'(e);
       remove_here = served_here || (fire[INJECT_COMPLETE] && inject_here)
-                 || (sweep_valid && sweep_entry == 4'(e));
+                 || (sweep_valid && sweep_entry == entry_t'(e));
       successor = served_here ? response_successor
                 : (fire[INJECT_COMPLETE] && inject_here) ? complete_successor : sweep_successor;
       if (append_here && node[e].head != NIL && node[e].tail == node[e].head) begin
@@ -1600,7 +1676,7 @@ module koala_sequencer
       end else if (restart_here) begin
         node_n[e].broken = 1'b0;
       end
-      if (overflow_event && response_found && response_entry == 4'(e)) begin
+      if (overflow_event && response_found && response_entry == entry_t'(e)) begin
         node_n[e].overflow = 1'b1;
       end else if (restart_here) begin
         node_n[e].overflow = 1'b0;
@@ -1619,10 +1695,20 @@ module koala_sequencer
       // A node that a waiting victim needs, and every node that its walk waits for, is urgent.
       urgent_child = 1'b0;
       for (int c = 0; c < NODES; c++) begin
-        urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == 4'(e);
+        urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == entry_t'(e);
       end
       if (urgent_child || (append_here && internal_queued && context_kind == CONTEXT_VICTIM)) begin
         node_n[e].urgent = 1'b1;
+      end
+
+      // A lookup that hits counts its node as a child of the parent, even when it joins there. A node that fails its
+      // check, or whose install finds no way, gives the count back with an unlink.
+      if (lookup_counted && context_index == 4'(e)) begin
+        node_n[e].linked = 1'b1;
+      end
+      if (unlink_entry_grant && unlink_entry == entry_t'(e)) begin
+        node_n[e].linked = 1'b0;
+        node_n[e].unlink_due = 1'b0;
       end
 
       // walk, fetch, check and install
@@ -1648,18 +1734,18 @@ module koala_sequencer
       if (retry_timer == 4'd0) begin
         node_n[e].fetch_hold = 1'b0;
       end
-      if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == 4'(e)) begin
+      if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == entry_t'(e)) begin
         state = NODE_FETCHING;
       end
-      if (fetch_entry == 4'(e) && fetch_station) begin
+      if (fetch_entry == entry_t'(e) && fetch_station) begin
         state = NODE_INSTALL;
         node_n[e].source = {1'b1, station_match[1]};
         node_n[e].dirty = 1'b1;
       end
-      if (fetch_entry == 4'(e) && fetch_pushed) begin
+      if (fetch_entry == entry_t'(e) && fetch_pushed) begin
         state = NODE_FILL;
       end
-      if (fetch_entry == 4'(e) && fetch_defer) begin
+      if (fetch_entry == entry_t'(e) && fetch_defer) begin
         state = NODE_FETCH;
         node_n[e].fetch_hold = 1'b1;
       end
@@ -1667,14 +1753,20 @@ module koala_sequencer
         state = NODE_CHECK;
         node_n[e].source = {1'b0, fill_done_buffer};
       end
-      if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == 4'(e)) begin
+      if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == entry_t'(e)) begin
         state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
       end
       if (installed) begin
         state = NODE_HELD;
       end
+      // An install that finds no way gives its line and its parent's count back and looks the parent up again, so a
+      // checked child never keeps its parent from being the victim that it needs.
       if (refused) begin
-        state = NODE_INSTALL;
+        state = NODE_WALK;
+        node_n[e].walk_sent = 1'b0;
+        node_n[e].parent_known = 1'b0;
+        node_n[e].dirty = 1'b0;
+        node_n[e].unlink_due = node[e].linked;
       end
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
           && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
@@ -1684,7 +1776,7 @@ module koala_sequencer
       // A checked line that may not be installed gives its fill buffer back to a fetch that others wait for. A line
       // marked dirty by its parent's overflow was checked under the old counter, and the re-MAC rewrites it under the
       // new one, so it walks again and its fetch waits for the release.
-      if (give_back_valid && give_back_entry == 4'(e)) begin
+      if (give_back_valid && give_back_entry == entry_t'(e)) begin
         state = node[e].dirty ? NODE_WALK : NODE_FETCH;
         node_n[e].dirty = 1'b0;
       end
@@ -1702,7 +1794,7 @@ module koala_sequencer
       node_n[e].state = state;
 
       // The MAC and install grants come last, and they only move an entry that no other event moved this cycle.
-      if (mac_fill && mac_entry == 4'(e) && state == NODE_CHECK) begin
+      if (mac_fill && mac_entry == entry_t'(e) && state == NODE_CHECK) begin
         node_n[e].state = NODE_CHECKING;
       end
       if (install_here && state == NODE_INSTALL) begin
@@ -1718,7 +1810,7 @@ module koala_sequencer
       // bit waits for the allocation decision.
       if (!node[e].valid) begin
         node_n[e] = '0;
-        node_n[e].valid = alloc_valid && free_entry == 4'(e);
+        node_n[e].valid = alloc_valid && free_entry == entry_t'(e);
         node_n[e].level = alloc_level;
         node_n[e].index = alloc_index;
         node_n[e].head = alloc_element_valid ? alloc_element : NIL;
@@ -1730,11 +1822,12 @@ module koala_sequencer
         node_n[e].overflow = alloc_overflow;
         node_n[e].timer = RESTART_DELAY;
         node_n[e].urgent = alloc_urgent;
+        node_n[e].shallow = alloc_shallow;
       end
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
       if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
-          && ((state == NODE_HELD && !node_n[e].overflow) || state == NODE_FAIL)) begin
+          && ((state == NODE_HELD && !node_n[e].overflow) || (state == NODE_FAIL && !node_n[e].linked))) begin
         node_n[e].valid = 1'b0;
       end
     end
@@ -1796,10 +1889,10 @@ module koala_sequencer
 
     // retries and touch slots
     if (walk_retry_set) begin
-      walk_retry_n[context_index] = 1'b1;
+      walk_retry_n[context_entry] = 1'b1;
     end
     if (deliver_walk) begin
-      walk_retry_n[context_index] = 1'b0;
+      walk_retry_n[context_entry] = 1'b0;
     end
     if (touch_retry_set) begin
       touch_retry_n[context_index[0]] = 1'b1;
@@ -1830,18 +1923,18 @@ module koala_sequencer
     if (fetch_station) begin
       victim_pinned_n[station_match[1]] = 1'b1;
     end
-    if (install_done && !install_refused) begin
-      if (node[context_index].source[1]) begin
-        victim_pinned_n[node[context_index].source[0]] = 1'b0;
+    if (install_done) begin
+      if (node[context_entry].source[1]) begin
+        victim_pinned_n[node[context_entry].source[0]] = 1'b0;
       end else begin
-        fill_release[node[context_index].source[0]] = 1'b1;
+        fill_release[node[context_entry].source[0]] = 1'b1;
       end
     end
     if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && !mac_out_match) begin
       fill_release[mac_out_ctx[0]] = 1'b1;
     end
     if (give_back_valid) begin
-      fill_release[node[give_back_entry[2:0]].source[0]] = 1'b1;
+      fill_release[node[give_back_entry].source[0]] = 1'b1;
     end
   end
 
@@ -1911,7 +2004,7 @@ module koala_sequencer
     queue_counted <= queue_counted_n;
     fetch_entry <= fetch_entry_n;
     if (fill_done_valid && !fill_done_tag[4]) begin
-      fill_entry[fill_done_buffer] <= fill_done_tag[3:0];
+      fill_entry[fill_done_buffer] <= fill_done_tag[2:0];
     end
     // The node of a pending entry stays put, so its address operands are taken one cycle before the add.
     fetch_level <= node[fetch_entry_n].level[1:0];
@@ -1940,7 +2033,7 @@ module koala_sequencer
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NODES; e++) begin
-      if (alloc_valid && free_entry == 4'(e)) begin
+      if (alloc_valid && free_entry == entry_t'(e)) begin
         response_match[e] <= orphan_pop ? orphan_key == incoming_key : response_key == incoming_key;
       end else begin
         response_match[e] <= node_key(node[e].level, node[e].index) == incoming_key;
@@ -1980,12 +2073,12 @@ module koala_sequencer
       if (lead_create && orphan_tail == NIL) begin
         orphan_match[e] <= response_match[e] && response_level == 3'd0;
       end else if (orphan_pop) begin
-        if (alloc_valid && free_entry == 4'(e)) begin
+        if (alloc_valid && free_entry == entry_t'(e)) begin
           orphan_match[e] <= orphan_index == orphan_follower;
         end else begin
           orphan_match[e] <= node[e].level == 3'd0 && node[e].index == orphan_follower;
         end
-      end else if (alloc_valid && free_entry == 4'(e)) begin
+      end else if (alloc_valid && free_entry == entry_t'(e)) begin
         orphan_match[e] <= response_level == 3'd0 && response_index == orphan_index;
       end
     end
