@@ -312,7 +312,7 @@ requests can meet on one address or resource.
    * - Requests to a leaf whose format is changing
      - The update that causes the transition completes normally. Requests to
        the leaf that are accepted after it wait for the repack (128 /
-       ``REPACK_WIDTH`` cycles) and then complete in acceptance order.
+       ``REPACK_WIDTH`` + 4 cycles) and then complete in acceptance order.
    * - Requests to a leaf that overflowed
      - The overflowing update completes at once with ``{major + 1, 1}``.
        Requests to the leaf that are accepted after it wait until every other
@@ -364,8 +364,9 @@ edge of ``clk`` after the accepting edge.
      - one line every 9 cycles
      - shared by fills, victims, overflow re-MACs and ``INIT``
    * - Format transition
-     - 128 / ``REPACK_WIDTH`` cycles
-     - the node is blocked while the repack runs, 8 cycles at a width of 16
+     - 128 / ``REPACK_WIDTH`` + 4 cycles
+     - the node is blocked while the repack runs and its line is written,
+       20 cycles at a width of 8
    * - Overflow re-MAC
      - about 18 cycles a child
      - a child that must be fetched takes two MAC passes, and 127 children

@@ -1,6 +1,6 @@
 // Bank partition
 module koala_bank #(
-  parameter int REPACK_WIDTH = 16
+  parameter int REPACK_WIDTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,

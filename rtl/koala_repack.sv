@@ -1,6 +1,6 @@
 // Line re-encoder for format transitions
 module koala_repack #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 8
 ) (
   input  logic         clk,
   input  logic         reset_n,

@@ -2,7 +2,7 @@
 
 // Bank partition unit testbench
 module koala_bank_tb #(
-  parameter int REPACK_WIDTH = 16
+  parameter int REPACK_WIDTH = 8
 );
 
   import koala_pkg::*;
@@ -1077,6 +1077,9 @@ module koala_bank_tb #(
       if (node_tag[n] >= 21'h4001 && node_tag[n] <= 21'h4003 && node_cached[n] != 0)
         fail("transitioned node was not evicted");
     $display("  seq_done came at most %0d cycles after a transition response", done_delay_worst);
+    if (done_delay_worst > 128 / REPACK_WIDTH + 4)
+      fail($sformatf("a transition blocked its node for %0d cycles, more than 128 / %0d + 4",
+                     done_delay_worst, REPACK_WIDTH));
     finish_test("format transitions, younger requests behind them, lines read back", start);
   endtask
 
