@@ -177,8 +177,8 @@ Cycle  Level  Step
 6      bank   second half of the rank count, registered
 7      bank   minor extracted, or incremented in an update register; counter formed
 8      bank   response register (``rsp_*``), victim register (``victim_*``)
-9      top    response merge register
-10     top    east output register (``ctr_*``)
+9      top    bank output registers, one for each bank, and the direct completion
+10     top    response merge into the east output register (``ctr_*``)
 =====  =====  ===================================================================
 
 The router issues at most one operation a cycle, to one bank. Every operation
@@ -186,11 +186,23 @@ that a bank accepts produces exactly one response on ``rsp_*`` exactly seven
 cycles later (cycle 8), so at most one bank response, and at most one victim,
 appears in any cycle over all four banks. A bank never refuses an operation.
 
+The top registers every bank output but ``victim_data`` once, in cycle 9,
+before the response merge, the sequencer, the writeback station and any
+clock-gate enable use it. The response merge takes the registered responses
+and the router's direct completions, which the router delays to the same
+cycle, and merges them straight into the east output register. The sequencer
+and the writeback station therefore see a bank response or a victim one
+cycle after the bank sends it, and every other sequencer delay in this
+specification counts from that registered copy.
+
 Bank partition ports
 --------------------
 
-Every bank output comes from a flop. Every bank input reaches a flop or an
-SRAM pin through at most a mux.
+Every bank output comes straight from a flop. Every bank input reaches a flop
+or an SRAM pin through at most a mux. ``victim_data`` takes its line one cycle before ``victim_valid`` and
+holds it until the bank's next victim. The bank keeps its victims at least
+three cycles apart, so the top reads the line in the cycle after
+``victim_valid`` without a register of its own.
 
 ====================  =====  ====  ================================================
 Port                  Dir    Bits  Meaning
@@ -287,7 +299,9 @@ cycle 7 over the four banks, so the level belongs to one update in flight, and
 only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
 without being applied, the hold count goes up by one, and the node is blocked
 until the sequencer sends release. The sequencer then replays it with
-``seq_overflow_ok`` set for it.
+``seq_overflow_ok`` set for it. An overflow is refused in the same way when
+it would put its copy on the victim port within two cycles of another victim
+of the bank, before or after it.
 
 Update registers. An update hit moves its node's line into one of two update
 registers, where each later request to that node takes its minor in cycle 7.
@@ -327,7 +341,10 @@ Port                Dir   Bits Meaning
 The partition has two input buffers. The top starts with two credits after
 reset and sends a line only while it holds a credit. Lines are processed in
 order, one every 9 cycles. With the partition idle, ``mac_out_valid`` comes 17
-cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. The
+cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. Every
+output comes straight from a flop. The top registers each output once more
+before the sequencer and the stations use it, so they see the result 18
+cycles and the credit 11 cycles after ``mac_in_valid``. The
 hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
 balanced XOR tree over a table of the key's powers, and PRINCE is registered
 after every two rounds because three stages missed the clock at the slow
@@ -555,8 +572,9 @@ cycles at 200).
 
 Overflow token. The router gives the right to overflow as a token to exactly
 one update in flight. It grants the token at the issue of an update while the
-sequencer's permit is set and no token was granted in the last 10 cycles,
-which is the time the permit needs to reflect a token's outcome. The permit
+sequencer's permit is set and no token was granted in the last 11 cycles,
+which is the time the permit needs to reflect a token's outcome through the
+top's registered bank response and victim. The permit
 is set while the overflow copy is free and the re-MAC has ended, its release
 included. While a node whose update
 was refused waits for its release, only replayed updates are granted the
@@ -578,8 +596,8 @@ Resource                   Size    Derivation
 =========================  ======  ==================================================
 pending table              6       4 for one walk, 1 for the parent of a victim, 1 for
                                    a second leaf in the second fill buffer
-request queue              16      11 for the answers of operations already issued,
-                                   5 for west misses waiting behind pending nodes
+request queue              16      12 for the answers of operations already issued,
+                                   4 for west misses waiting behind pending nodes
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
 fill buffers               2       the read-return credits

@@ -110,6 +110,7 @@ module koala_bank #(
   logic [1:0]  s8_event;
   logic [63:0] s8_counter;
   logic        s8_victim;
+  logic        s9_victim;
   logic        s8_victim_kind;
   logic [20:0] s8_victim_tag;
 
@@ -517,7 +518,10 @@ module koala_bank #(
 
   // An update is applied only in a register that its node still owns, with the repack unit
   // free for a transition and the victim port free for an overflow copy. Otherwise it joins.
-  assign victim_conflict = s8_victim || (s6_valid && s6_lookup.install_ok && s6_lookup.victim);
+  // The top reads victim_data one cycle after victim_valid, so victims stay three cycles apart.
+  assign victim_conflict = s8_victim || s9_victim ||
+                           (s6_valid && s6_lookup.install_ok && s6_lookup.victim) ||
+                           (s5_valid && s5_lookup.install_ok && s5_lookup.victim);
   assign wants_update = s7_valid && is_update && s7_lookup.hit && !hold_join;
   assign usable = wants_update && loop_hit && loop_owned;
   assign register_join = wants_update && !(loop_hit && loop_owned);
@@ -618,9 +622,11 @@ module koala_bank #(
     if (!reset_n_q) begin
       s8_valid <= 1'b0;
       s8_victim <= 1'b0;
+      s9_victim <= 1'b0;
     end else begin
       s8_valid <= s7_valid;
       s8_victim <= victim_load;
+      s9_victim <= s8_victim;
     end
   end
 

@@ -59,6 +59,7 @@ module koala_fill_station (
   // fill buffers and read-return credits
   logic [1:0]       buffer_busy;
   logic [1:0]       buffer_load;
+  logic [1:0]       buffer_open;
   logic [1:0][4:0]  buffer_tag;
   logic [1:0]       grants;
   logic             fill_select;
@@ -144,12 +145,18 @@ module koala_fill_station (
   assign buffer_load[0] = fill_valid && !fill_select;
   assign buffer_load[1] = fill_valid && fill_select;
 
+  // Open the gate of the buffer that the next read return goes to, so that the enable comes from flops and
+  // not from fill_valid. That buffer takes fill_data in every cycle until the return, and a free buffer is
+  // never read, since every release comes with or after the last read of its line.
+  assign buffer_open[0] = !buffer_busy[0];
+  assign buffer_open[1] = buffer_busy[0] && !buffer_busy[1];
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic gated_clk;
 
     koala_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_load[b]),
+      .enable      (buffer_open[b]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -116,7 +116,27 @@ module koala_mie (
   logic        inj_complete;
   logic        inj_update;
 
-  // bank outputs
+  // bank outputs, as the banks drive them
+  logic [3:0]         port_rsp_valid;
+  logic [3:0][1:0]    port_rsp_status;
+  logic [3:0][1:0]    port_rsp_event;
+  logic [3:0][2:0]    port_rsp_op;
+  logic [3:0]         port_rsp_internal;
+  logic [3:0]         port_rsp_replay;
+  logic [3:0][7:0]    port_rsp_id;
+  logic [3:0][5:0]    port_rsp_set;
+  logic [3:0][20:0]   port_rsp_tag;
+  logic [3:0][6:0]    port_rsp_minor;
+  logic [3:0][63:0]   port_rsp_counter;
+  logic [3:0]         port_victim_valid;
+  logic [3:0]         port_victim_kind;
+  logic [3:0][5:0]    port_victim_set;
+  logic [3:0][20:0]   port_victim_tag;
+  logic [3:0]         port_seq_done_valid;
+  logic [3:0][5:0]    port_seq_done_set;
+  logic [3:0][20:0]   port_seq_done_tag;
+
+  // bank outputs, registered at the top
   logic [3:0]         bank_rsp_valid;
   logic [3:0][1:0]    bank_rsp_status;
   logic [3:0][1:0]    bank_rsp_event;
@@ -148,12 +168,19 @@ module koala_mie (
   logic [32:0]  mac_in_addr;
   logic [63:0]  mac_in_counter;
   logic [4:0]   mac_in_ctx;
+  logic [7:0]   mac_scan_out;
+
+  // MAC outputs, as the partition drives them and registered at the top
+  logic         port_mac_in_credit;
+  logic         port_mac_out_valid;
+  logic [63:0]  port_mac_out_mac;
+  logic         port_mac_out_match;
+  logic [4:0]   port_mac_out_ctx;
   logic         mac_in_credit;
   logic         mac_out_valid;
   logic [63:0]  mac_out_mac;
   logic         mac_out_match;
   logic [4:0]   mac_out_ctx;
-  logic [7:0]   mac_scan_out;
 
   // sequencer and fill station
   logic         fetch_push;
@@ -311,25 +338,25 @@ module koala_mie (
     .req_pin         (bank_req_pin),
     .line_data       (line_data),
     .seq_overflow_ok (seq_overflow_ok),
-    .rsp_valid       (bank_rsp_valid[0]),
-    .rsp_status      (bank_rsp_status[0]),
-    .rsp_event       (bank_rsp_event[0]),
-    .rsp_op          (bank_rsp_op[0]),
-    .rsp_internal    (bank_rsp_internal[0]),
-    .rsp_replay      (bank_rsp_replay[0]),
-    .rsp_id          (bank_rsp_id[0]),
-    .rsp_set         (bank_rsp_set[0]),
-    .rsp_tag         (bank_rsp_tag[0]),
-    .rsp_minor       (bank_rsp_minor[0]),
-    .rsp_counter     (bank_rsp_counter[0]),
-    .victim_valid    (bank_victim_valid[0]),
-    .victim_kind     (bank_victim_kind[0]),
-    .victim_set      (bank_victim_set[0]),
-    .victim_tag      (bank_victim_tag[0]),
+    .rsp_valid       (port_rsp_valid[0]),
+    .rsp_status      (port_rsp_status[0]),
+    .rsp_event       (port_rsp_event[0]),
+    .rsp_op          (port_rsp_op[0]),
+    .rsp_internal    (port_rsp_internal[0]),
+    .rsp_replay      (port_rsp_replay[0]),
+    .rsp_id          (port_rsp_id[0]),
+    .rsp_set         (port_rsp_set[0]),
+    .rsp_tag         (port_rsp_tag[0]),
+    .rsp_minor       (port_rsp_minor[0]),
+    .rsp_counter     (port_rsp_counter[0]),
+    .victim_valid    (port_victim_valid[0]),
+    .victim_kind     (port_victim_kind[0]),
+    .victim_set      (port_victim_set[0]),
+    .victim_tag      (port_victim_tag[0]),
     .victim_data     (bank_victim_data[0]),
-    .seq_done_valid  (bank_seq_done_valid[0]),
-    .seq_done_set    (bank_seq_done_set[0]),
-    .seq_done_tag    (bank_seq_done_tag[0])
+    .seq_done_valid  (port_seq_done_valid[0]),
+    .seq_done_set    (port_seq_done_set[0]),
+    .seq_done_tag    (port_seq_done_tag[0])
   );
 
   koala_bank u_bank1 (
@@ -353,25 +380,25 @@ module koala_mie (
     .req_pin         (bank_req_pin),
     .line_data       (line_data),
     .seq_overflow_ok (seq_overflow_ok),
-    .rsp_valid       (bank_rsp_valid[1]),
-    .rsp_status      (bank_rsp_status[1]),
-    .rsp_event       (bank_rsp_event[1]),
-    .rsp_op          (bank_rsp_op[1]),
-    .rsp_internal    (bank_rsp_internal[1]),
-    .rsp_replay      (bank_rsp_replay[1]),
-    .rsp_id          (bank_rsp_id[1]),
-    .rsp_set         (bank_rsp_set[1]),
-    .rsp_tag         (bank_rsp_tag[1]),
-    .rsp_minor       (bank_rsp_minor[1]),
-    .rsp_counter     (bank_rsp_counter[1]),
-    .victim_valid    (bank_victim_valid[1]),
-    .victim_kind     (bank_victim_kind[1]),
-    .victim_set      (bank_victim_set[1]),
-    .victim_tag      (bank_victim_tag[1]),
+    .rsp_valid       (port_rsp_valid[1]),
+    .rsp_status      (port_rsp_status[1]),
+    .rsp_event       (port_rsp_event[1]),
+    .rsp_op          (port_rsp_op[1]),
+    .rsp_internal    (port_rsp_internal[1]),
+    .rsp_replay      (port_rsp_replay[1]),
+    .rsp_id          (port_rsp_id[1]),
+    .rsp_set         (port_rsp_set[1]),
+    .rsp_tag         (port_rsp_tag[1]),
+    .rsp_minor       (port_rsp_minor[1]),
+    .rsp_counter     (port_rsp_counter[1]),
+    .victim_valid    (port_victim_valid[1]),
+    .victim_kind     (port_victim_kind[1]),
+    .victim_set      (port_victim_set[1]),
+    .victim_tag      (port_victim_tag[1]),
     .victim_data     (bank_victim_data[1]),
-    .seq_done_valid  (bank_seq_done_valid[1]),
-    .seq_done_set    (bank_seq_done_set[1]),
-    .seq_done_tag    (bank_seq_done_tag[1])
+    .seq_done_valid  (port_seq_done_valid[1]),
+    .seq_done_set    (port_seq_done_set[1]),
+    .seq_done_tag    (port_seq_done_tag[1])
   );
 
   koala_bank u_bank2 (
@@ -395,25 +422,25 @@ module koala_mie (
     .req_pin         (bank_req_pin),
     .line_data       (line_data),
     .seq_overflow_ok (seq_overflow_ok),
-    .rsp_valid       (bank_rsp_valid[2]),
-    .rsp_status      (bank_rsp_status[2]),
-    .rsp_event       (bank_rsp_event[2]),
-    .rsp_op          (bank_rsp_op[2]),
-    .rsp_internal    (bank_rsp_internal[2]),
-    .rsp_replay      (bank_rsp_replay[2]),
-    .rsp_id          (bank_rsp_id[2]),
-    .rsp_set         (bank_rsp_set[2]),
-    .rsp_tag         (bank_rsp_tag[2]),
-    .rsp_minor       (bank_rsp_minor[2]),
-    .rsp_counter     (bank_rsp_counter[2]),
-    .victim_valid    (bank_victim_valid[2]),
-    .victim_kind     (bank_victim_kind[2]),
-    .victim_set      (bank_victim_set[2]),
-    .victim_tag      (bank_victim_tag[2]),
+    .rsp_valid       (port_rsp_valid[2]),
+    .rsp_status      (port_rsp_status[2]),
+    .rsp_event       (port_rsp_event[2]),
+    .rsp_op          (port_rsp_op[2]),
+    .rsp_internal    (port_rsp_internal[2]),
+    .rsp_replay      (port_rsp_replay[2]),
+    .rsp_id          (port_rsp_id[2]),
+    .rsp_set         (port_rsp_set[2]),
+    .rsp_tag         (port_rsp_tag[2]),
+    .rsp_minor       (port_rsp_minor[2]),
+    .rsp_counter     (port_rsp_counter[2]),
+    .victim_valid    (port_victim_valid[2]),
+    .victim_kind     (port_victim_kind[2]),
+    .victim_set      (port_victim_set[2]),
+    .victim_tag      (port_victim_tag[2]),
     .victim_data     (bank_victim_data[2]),
-    .seq_done_valid  (bank_seq_done_valid[2]),
-    .seq_done_set    (bank_seq_done_set[2]),
-    .seq_done_tag    (bank_seq_done_tag[2])
+    .seq_done_valid  (port_seq_done_valid[2]),
+    .seq_done_set    (port_seq_done_set[2]),
+    .seq_done_tag    (port_seq_done_tag[2])
   );
 
   koala_bank u_bank3 (
@@ -437,30 +464,63 @@ module koala_mie (
     .req_pin         (bank_req_pin),
     .line_data       (line_data),
     .seq_overflow_ok (seq_overflow_ok),
-    .rsp_valid       (bank_rsp_valid[3]),
-    .rsp_status      (bank_rsp_status[3]),
-    .rsp_event       (bank_rsp_event[3]),
-    .rsp_op          (bank_rsp_op[3]),
-    .rsp_internal    (bank_rsp_internal[3]),
-    .rsp_replay      (bank_rsp_replay[3]),
-    .rsp_id          (bank_rsp_id[3]),
-    .rsp_set         (bank_rsp_set[3]),
-    .rsp_tag         (bank_rsp_tag[3]),
-    .rsp_minor       (bank_rsp_minor[3]),
-    .rsp_counter     (bank_rsp_counter[3]),
-    .victim_valid    (bank_victim_valid[3]),
-    .victim_kind     (bank_victim_kind[3]),
-    .victim_set      (bank_victim_set[3]),
-    .victim_tag      (bank_victim_tag[3]),
+    .rsp_valid       (port_rsp_valid[3]),
+    .rsp_status      (port_rsp_status[3]),
+    .rsp_event       (port_rsp_event[3]),
+    .rsp_op          (port_rsp_op[3]),
+    .rsp_internal    (port_rsp_internal[3]),
+    .rsp_replay      (port_rsp_replay[3]),
+    .rsp_id          (port_rsp_id[3]),
+    .rsp_set         (port_rsp_set[3]),
+    .rsp_tag         (port_rsp_tag[3]),
+    .rsp_minor       (port_rsp_minor[3]),
+    .rsp_counter     (port_rsp_counter[3]),
+    .victim_valid    (port_victim_valid[3]),
+    .victim_kind     (port_victim_kind[3]),
+    .victim_set      (port_victim_set[3]),
+    .victim_tag      (port_victim_tag[3]),
     .victim_data     (bank_victim_data[3]),
-    .seq_done_valid  (bank_seq_done_valid[3]),
-    .seq_done_set    (bank_seq_done_set[3]),
-    .seq_done_tag    (bank_seq_done_tag[3])
+    .seq_done_valid  (port_seq_done_valid[3]),
+    .seq_done_set    (port_seq_done_set[3]),
+    .seq_done_tag    (port_seq_done_tag[3])
   );
 
   // chain each bank into the next, and the last into the MAC partition
   for (genvar k = 0; k < 4; k++) begin : g_scan
     assign bank_scan_in[k + 1] = bank_scan_out[k];
+  end
+
+  // Register every bank output that fans out at the top, so that the merges, the sequencer and the gate
+  // enables start from top flops. The victim line itself is not registered: the bank holds it until its
+  // next victim, at least two cycles later, so the station still reads it in the cycle after victim_valid.
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      bank_rsp_valid <= '0;
+      bank_victim_valid <= '0;
+      bank_seq_done_valid <= '0;
+    end else begin
+      bank_rsp_valid <= port_rsp_valid;
+      bank_victim_valid <= port_victim_valid;
+      bank_seq_done_valid <= port_seq_done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_rsp_status <= port_rsp_status;
+    bank_rsp_event <= port_rsp_event;
+    bank_rsp_op <= port_rsp_op;
+    bank_rsp_internal <= port_rsp_internal;
+    bank_rsp_replay <= port_rsp_replay;
+    bank_rsp_id <= port_rsp_id;
+    bank_rsp_set <= port_rsp_set;
+    bank_rsp_tag <= port_rsp_tag;
+    bank_rsp_minor <= port_rsp_minor;
+    bank_rsp_counter <= port_rsp_counter;
+    bank_victim_kind <= port_victim_kind;
+    bank_victim_set <= port_victim_set;
+    bank_victim_tag <= port_victim_tag;
+    bank_seq_done_set <= port_seq_done_set;
+    bank_seq_done_tag <= port_seq_done_tag;
   end
 
   koala_mac u_mac (
@@ -477,12 +537,29 @@ module koala_mie (
     .mac_in_addr    (mac_in_addr),
     .mac_in_counter (mac_in_counter),
     .mac_in_ctx     (mac_in_ctx),
-    .mac_in_credit  (mac_in_credit),
-    .mac_out_valid  (mac_out_valid),
-    .mac_out_mac    (mac_out_mac),
-    .mac_out_match  (mac_out_match),
-    .mac_out_ctx    (mac_out_ctx)
+    .mac_in_credit  (port_mac_in_credit),
+    .mac_out_valid  (port_mac_out_valid),
+    .mac_out_mac    (port_mac_out_mac),
+    .mac_out_match  (port_mac_out_match),
+    .mac_out_ctx    (port_mac_out_ctx)
   );
+
+  // register the MAC outputs before the sequencer and the stations
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      mac_in_credit <= 1'b0;
+      mac_out_valid <= 1'b0;
+    end else begin
+      mac_in_credit <= port_mac_in_credit;
+      mac_out_valid <= port_mac_out_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mac_out_mac <= port_mac_out_mac;
+    mac_out_match <= port_mac_out_match;
+    mac_out_ctx <= port_mac_out_ctx;
+  end
 
   koala_response_merge u_merge (
     .clk               (clk),

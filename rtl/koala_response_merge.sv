@@ -40,13 +40,6 @@ module koala_response_merge
   logic [7:0]  merged_id;
   logic        merged_update;
 
-  // merge register
-  logic        merge_valid;
-  logic [63:0] merge_value;
-  logic [7:0]  merge_id;
-  logic        merge_fail;
-  logic        merge_update;
-
   // pick hits of west requests
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -72,21 +65,8 @@ module koala_response_merge
     end
   end
 
-  // register the merge, cycle 9
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      merge_valid <= 1'b0;
-      merge_fail <= 1'b0;
-    end else begin
-      merge_valid <= any_valid;
-      merge_fail <= fail_valid;
-    end
-    merge_value <= merged_value;
-    merge_id <= merged_id;
-    merge_update <= merged_update;
-  end
-
-  // register the east port and the event pulses, cycle 10
+  // Register the east port and the event pulses, cycle 10. The bank responses and the direct
+  // completions arrive registered in cycle 9, so the merge runs straight from top flops.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctr_valid <= 1'b0;
@@ -95,14 +75,14 @@ module koala_response_merge
       count_update <= 1'b0;
       count_fail <= 1'b0;
     end else begin
-      ctr_valid <= merge_valid;
-      ctr_fail <= merge_fail;
-      count_verify <= merge_valid && !merge_update;
-      count_update <= merge_valid && merge_update;
-      count_fail <= merge_valid && merge_fail;
+      ctr_valid <= any_valid;
+      ctr_fail <= fail_valid;
+      count_verify <= any_valid && !merged_update;
+      count_update <= any_valid && merged_update;
+      count_fail <= fail_valid;
     end
-    ctr_value <= merge_value;
-    ctr_id <= merge_id;
+    ctr_value <= merged_value;
+    ctr_id <= merged_id;
   end
 
 endmodule

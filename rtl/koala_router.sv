@@ -60,14 +60,16 @@ module koala_router
   output logic        direct_update
 );
 
-  localparam int DIRECT_STAGES = 7;
+  // Direct completions meet the bank responses in the top's response register, cycle 9.
+  localparam int DIRECT_STAGES = 8;
 
   // The bank registers seq_overflow_ok once and reads it in cycle 7, so the token bit reaches the port four cycles
   // after the bank request.
   localparam int TOKEN_STAGES = 4;
 
-  // A token's outcome is in the sequencer's permit ten cycles after the grant.
-  localparam logic [3:0] TOKEN_HOLD = 4'd10;
+  // A token's outcome is in the sequencer's permit eleven cycles after the grant, since the top registers
+  // the bank's response and victim once before the sequencer and the writeback station see them.
+  localparam logic [3:0] TOKEN_HOLD = 4'd11;
 
   // west input register and skid entry
   logic        head_valid;
@@ -239,7 +241,7 @@ module koala_router
     end
   end
 
-  // issue and delay direct completions to the bank response cycle
+  // issue and delay direct completions to the registered bank response cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       direct_line_valid <= '0;

@@ -130,8 +130,8 @@ module koala_sequencer
   localparam int ELEMENTS = TOUCH_BASE + 2;
   localparam logic [4:0] NIL = 5'd31;
 
-  // A free count seen in one cycle still meets the responses of the next eleven cycles, so seq_full keeps that many entries.
-  localparam int QUEUE_WINDOW = 11;
+  // A free count seen in one cycle still meets the responses of the next twelve cycles, so seq_full keeps that many entries.
+  localparam int QUEUE_WINDOW = 12;
 
   // node entries kept from west misses: the three ancestors of a leaf walk and the victims' entry
   localparam int WEST_RESERVE = 4;

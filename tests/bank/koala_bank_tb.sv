@@ -441,6 +441,17 @@ module koala_bank_tb #(
     endcase
   endtask
 
+  // The top reads victim_data in the cycle after victim_valid, so the line must still be there.
+  logic         victim_before = 1'b0;
+  logic [511:0] victim_data_before;
+
+  always @(negedge clk) begin
+    if (rst_n && victim_before && (victim_valid === 1'b1 || victim_data !== victim_data_before))
+      fail("victim_data did not hold for the cycle after victim_valid");
+    victim_before = rst_n && victim_valid === 1'b1;
+    victim_data_before = victim_data;
+  end
+
   // sample the outputs just after they settle
   always @(negedge clk) begin
     int n;

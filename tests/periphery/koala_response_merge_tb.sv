@@ -62,7 +62,7 @@ module koala_response_merge_tb;
   int    completions = 0;
   int    dropped = 0;
 
-  // expected east port two samples after the inputs
+  // expected east port one sample after the inputs
   logic        expect_valid[4];
   logic [63:0] expect_value[4];
   logic [7:0]  expect_id[4];
@@ -114,27 +114,28 @@ module koala_response_merge_tb;
     sample++;
     now = sample % 4;
 
-    // compare the east port with the inputs of two samples ago
+    // Compare the east port with the inputs of the sample before. The inputs are the top's registered
+    // bank responses, so the merge adds one register.
     reset_samples = rst_n ? 0 : reset_samples + 1;
     if (!rst_n) begin
       if (reset_samples > 1 && {ctr_valid, ctr_fail, count_verify, count_update, count_fail} !== 5'd0) begin
         report_error("valid during reset");
       end
     end else if (sample > 3) begin
-      if (ctr_valid != expect_valid[(sample + 2) % 4]) begin
-        report_error($sformatf("ctr_valid %b, expected %b", ctr_valid, expect_valid[(sample + 2) % 4]));
+      if (ctr_valid != expect_valid[(sample + 3) % 4]) begin
+        report_error($sformatf("ctr_valid %b, expected %b", ctr_valid, expect_valid[(sample + 3) % 4]));
       end else if (ctr_valid) begin
         completions++;
-        if (ctr_value != expect_value[(sample + 2) % 4] || ctr_id != expect_id[(sample + 2) % 4]
-            || ctr_fail != expect_fail[(sample + 2) % 4]) begin
+        if (ctr_value != expect_value[(sample + 3) % 4] || ctr_id != expect_id[(sample + 3) % 4]
+            || ctr_fail != expect_fail[(sample + 3) % 4]) begin
           report_error($sformatf("got value %h id %0d fail %b, expected %h id %0d fail %b", ctr_value, ctr_id,
-                                 ctr_fail, expect_value[(sample + 2) % 4], expect_id[(sample + 2) % 4],
-                                 expect_fail[(sample + 2) % 4]));
+                                 ctr_fail, expect_value[(sample + 3) % 4], expect_id[(sample + 3) % 4],
+                                 expect_fail[(sample + 3) % 4]));
         end
       end
-      if (count_verify != (expect_valid[(sample + 2) % 4] && !expect_update[(sample + 2) % 4])
-          || count_update != (expect_valid[(sample + 2) % 4] && expect_update[(sample + 2) % 4])
-          || count_fail != (expect_valid[(sample + 2) % 4] && expect_fail[(sample + 2) % 4])) begin
+      if (count_verify != (expect_valid[(sample + 3) % 4] && !expect_update[(sample + 3) % 4])
+          || count_update != (expect_valid[(sample + 3) % 4] && expect_update[(sample + 3) % 4])
+          || count_fail != (expect_valid[(sample + 3) % 4] && expect_fail[(sample + 3) % 4])) begin
         report_error($sformatf("event pulses %b%b%b", count_verify, count_update, count_fail));
       end
     end
@@ -325,6 +326,8 @@ module koala_response_merge_tb;
     drive_random = 1'b1;
     repeat (20) @(posedge clk);
     drive_random = 1'b0;
+    bank_rsp_valid <= '0;
+    seq_fail_valid <= 1'b0;
     direct_valid <= 1'b1;
     repeat (2) @(posedge clk);
     rst_n <= 1'b0;

@@ -4,6 +4,11 @@
 module koala_router_tb;
   import koala_pkg::*;
 
+  // A direct completion leaves the router in the cycle of the top's registered bank responses, eight
+  // cycles after its issue slot, and overflow tokens are at least twelve slots apart.
+  localparam int DIRECT_DELAY = 8;
+  localparam int TOKEN_SPACING = 12;
+
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
 
@@ -342,7 +347,7 @@ module koala_router_tb;
           && !(took_inj[(sample - 5) % 16] && took_flags[(sample - 5) % 16][8])) begin
         report_error("overflow token given to an update that is not a replay");
       end
-      if (sample - last_token < 10) begin
+      if (sample - last_token < TOKEN_SPACING) begin
         report_error($sformatf("second overflow token %0d slots after the first", sample - last_token));
       end
       last_token = sample;
@@ -354,8 +359,8 @@ module koala_router_tb;
       end
     end
 
-    if (rst_n && sample > last_reset_sample + 8) begin
-      check_slot(sample - 7);
+    if (rst_n && sample > last_reset_sample + DIRECT_DELAY + 1) begin
+      check_slot(sample - DIRECT_DELAY);
     end
 
     if (rst_n && req_valid && req_ready) begin
@@ -738,7 +743,7 @@ module koala_router_tb;
     repeat (100) @(posedge clk);
     req_valid <= 1'b0;
     drain();
-    if (tokens != 10) report_error($sformatf("%0d tokens in 100 update slots", tokens));
+    if (tokens != (100 + TOKEN_SPACING - 1) / TOKEN_SPACING) report_error($sformatf("%0d tokens in 100 update slots", tokens));
     overflow_replay_only <= 1'b1;
     tokens = 0;
     repeat (20) send_west(cfg_region_base, 1'b1);
