@@ -166,7 +166,7 @@ func     0            0              900 MHz and 450 MHz
 shift    1            1              200 MHz on both pins
 =======  ===========  =============  ==============================
 
-All flops are on the 9 chains. Chains 0 to 7 (``scan_in[7:0]`` to
+All flops but the key registers are on the 9 chains. Chains 0 to 7 (``scan_in[7:0]`` to
 ``scan_out[7:0]``) hold the core domain, and each runs through the top's
 segment, then ``u_bank0`` to ``u_bank3``, then ``u_mac``. Chain 8 holds the
 register domain on ``axi_clk``. Each clock gate is a ``koala_clock_gate`` with
@@ -174,10 +174,14 @@ register domain on ``axi_clk``. Each clock gate is a ``koala_clock_gate`` with
 ``test_mode`` at 1 the reset synchronizers are bypassed, and the tester controls
 ``rst_n`` and ``axi_rst_n`` directly.
 
-Note that the key flops are on the core chains and nothing clears them when
-``test_mode`` rises, so shifting a running part unloads its keys (finding DR-28
-of the design review, still open). Assert ``rst_n`` in functional mode before
-you enter shift mode on a part that holds keys.
+The key registers are the exception to full scan. The core's copy of both
+keys, the AXI write data register and the key registers before and in the
+MAC partition are plain flops off the chains, and they clear at every clock
+edge at which ``test_mode`` or ``scan_en`` is 1. The first shift clock
+therefore clears them, and no chain ever holds a key bit, whichever of the
+two pins your tester raises first (finding DR-28 of the design review). Their
+stuck-at faults are not covered by scan. After a test, assert ``rst_n`` and
+write both keys again before the engine is used.
 
 Power
 -----

@@ -614,7 +614,8 @@ Bit    ``STATUS`` field        Meaning                                     Core 
 Keys and INIT
 ~~~~~~~~~~~~~
 
-The keys are held in the core domain only and cannot be read. A key becomes
+The keys are held in the core domain only and cannot be read, and they are
+cleared while ``test_mode`` or ``scan_en`` is 1 (see Test pins). A key becomes
 valid once every byte of it has been written, counting only the bytes whose
 strobe was set. Any value is accepted, zero included. Because a key write that
 arrives while the core is in reset is dropped, wait until
@@ -693,3 +694,23 @@ shift mode both are 1, and the scan chains, clocks and reset bypass are as the
 integration notes give them. With ``test_mode`` at 1 the reset synchronizers
 are bypassed, and ``rst_n`` and ``axi_rst_n`` reach the flops straight from the
 pins.
+
+No key bit reaches a scan chain. The key registers (the core's copy of both
+keys, the AXI write data register and the key registers at and in the MAC
+partition) are off the chains and are cleared at every ``clk`` or ``axi_clk``
+edge at which ``test_mode`` or ``scan_en`` is 1. After a test the keys are
+zero while both key-valid flags may still read 1, so you must assert
+``rst_n``, write both keys and give ``INIT`` again before you send requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - While ``test_mode`` or ``scan_en`` is 1
+   * - core copy of ``k_hash`` and ``k_cipher``
+     - cleared to 0 at each ``clk`` edge, off the scan chains
+   * - AXI write data register
+     - cleared to 0 at each ``axi_clk`` edge, off the scan chains
+   * - key registers before and in the MAC partition
+     - cleared to 0 at each ``clk`` edge, off the scan chains

@@ -324,8 +324,9 @@ Port                Dir   Bits Meaning
 ``clk``, ``rst_n``, in         as for the bank
 ``scan_*``,
 ``test_mode``
-``key_hash``        in    64   ``k_hash``, stable while the engine is enabled
-``key_cipher``      in    128  ``k_cipher``, stable while the engine is enabled
+``key_hash``        in    64   ``k_hash``, stable while the engine is enabled,
+                               0 while ``test_mode`` or ``scan_en`` is 1
+``key_cipher``      in    128  ``k_cipher``, as ``key_hash``
 ``line_data``       in    512  line, sampled with ``mac_in_valid``
 ``mac_in_valid``    in    1    start a MAC of ``line_data``
 ``mac_in_addr``     in    33   child line address ``A``
@@ -344,7 +345,9 @@ order, one every 9 cycles. With the partition idle, ``mac_out_valid`` comes 17
 cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. Every
 output comes straight from a flop. The top registers each output once more
 before the sequencer and the stations use it, so they see the result 18
-cycles and the credit 11 cycles after ``mac_in_valid``. The
+cycles and the credit 11 cycles after ``mac_in_valid``. The partition
+registers both keys at its input. These key registers are off the scan
+chains and clear while ``test_mode`` or ``scan_en`` is 1. The
 hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
 balanced XOR tree over a table of the key's powers, and PRINCE is registered
 after every two rounds because three stages missed the clock at the slow
@@ -800,9 +803,22 @@ In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
 are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
 synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` are held at 1.
 Capture cycles run with ``scan_en`` 0 and ``test_mode`` 1 and are not timed as
-a mode of their own. Every flop is on a scan chain. Each partition has
-8 chains. The top joins them into 8 core chains (``u_bank0`` to ``u_bank3``,
+a mode of their own. Every flop but the key registers is on a scan chain. Each
+partition has 8 chains. The top joins them into 8 core chains (``u_bank0`` to ``u_bank3``,
 then ``u_mac``, then the top's own segment) and one chain for the AXI domain.
 The partitions come first because the RTL joins them from ``scan_in``, so
 their scan inputs are the same in the RTL, the synthesized netlist and the
 layout.
+
+No key bit can be shifted out. The key registers are the core's copy of
+``k_hash`` and ``k_cipher`` in the register slave, the AXI write data
+register (which holds the last key word written), the top's key register
+before the MAC partition and the partition's own key register. They are kept
+off the scan chains and cleared in every cycle in which ``test_mode`` or
+``scan_en`` is 1, so the first shift clock clears them and a capture in
+either pin's test state only ever sees zero keys. Shift mode therefore ends
+the protected contents as a core reset does, but without clearing the
+key-valid flags, and you must assert ``rst_n`` and write both keys again
+before the engine is used after a test. The clear is synchronous, so a
+part that enters shift mode without a clock edge still holds its keys, but
+in flops that no chain reaches.

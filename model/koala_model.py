@@ -498,6 +498,18 @@ class KoalaEngine:
         self.hash_words_written = set()
         self.cipher_words_written = set()
 
+    # Test mode
+
+    def enter_test_mode(self):
+        # Shift mode clears every key register and leaves the rest of the state to the tester,
+        # so the model treats the engine as disabled until a core reset and new keys.
+        self.k_hash = 0
+        self.k_cipher = 0
+        self.key_hash = 0
+        self.key_cipher = 0
+        self.enabled = False
+        self.tree = None
+
     # Registers
 
     def hash_key_valid(self):

@@ -385,6 +385,23 @@ def test_region_and_enable_rules():
     assert engine.update(3) == (1, False)
 
 
+def test_test_mode_clears_keys():
+    engine = make_engine()
+    assert engine.verify(line_address(0, 0)) == (0, False)
+
+    # clear the keys and stop the engine
+    engine.enter_test_mode()
+    assert (engine.k_hash, engine.k_cipher, engine.key_hash, engine.key_cipher) == (0, 0, 0, 0)
+    assert engine.verify(line_address(0, 0)) == km.FAILED
+
+    # take INIT again only after a core reset and both keys
+    engine.reset_core()
+    engine.write_register(km.REG_CTRL, 1)
+    assert not engine.enabled
+    assert engine.configure(REGION_BASE, REGION_SIZE, TREE_BASE, K_HASH, K_CIPHER)
+    assert engine.verify(line_address(0, 0)) == (0, False)
+
+
 def test_register_map():
     engine = km.KoalaEngine()
     assert engine.read_register(km.REG_ID) == (0x4B4D4945, "OKAY")

@@ -4,6 +4,8 @@ module koala_axi_regs (
   input  logic         axi_rst_n,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
 
   // AXI4-Lite slave
   input  logic         s_axi_awvalid,
@@ -190,8 +192,17 @@ module koala_axi_regs (
       aw_word <= s_axi_awaddr[11:2];
     end
     if (w_take) begin
-      w_data <= s_axi_wdata;
       w_strobe <= s_axi_wstrb;
+    end
+  end
+
+  // The data register holds the last key word written, so it is a key register: it stays off the
+  // scan chains and clears while test_mode or scan_en is 1.
+  always_ff @(posedge axi_clk) begin
+    if (test_mode || scan_en) begin
+      w_data <= '0;
+    end else if (w_take) begin
+      w_data <= s_axi_wdata;
     end
   end
 
@@ -287,8 +298,10 @@ module koala_axi_regs (
     end
   end
 
+  // Clear the keys while test_mode or scan_en is 1. The key flops stay off the scan chains, so the clear
+  // acts in the first shift cycle, and a capture with either pin high only ever sees zero keys.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || test_mode || scan_en) begin
       key_hash <= '0;
       key_cipher <= '0;
     end else if (write_event && !keys_locked) begin

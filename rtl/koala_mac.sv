@@ -35,16 +35,23 @@ module koala_mac (
   // Scan stitching inserts the chains, so the RTL leaves the outputs at 0.
   assign scan_out = 8'd0;
 
-  // register reset and keys at the boundary
+  // register the reset at the boundary
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
 
   assign reset = !reset_n;
 
+  // Register the keys at the boundary. These flops stay off the scan chains and clear while test_mode
+  // or scan_en is 1.
   always_ff @(posedge clk) begin
-    hash_key <= key_hash;
-    cipher_key <= key_cipher;
+    if (test_mode || scan_en) begin
+      hash_key <= '0;
+      cipher_key <= '0;
+    end else begin
+      hash_key <= key_hash;
+      cipher_key <= key_cipher;
+    end
   end
 
   // buffer lines and issue blocks

@@ -182,6 +182,10 @@ module koala_mie (
   logic         mac_out_match;
   logic [4:0]   mac_out_ctx;
 
+  // keys at the MAC boundary
+  logic [63:0]  mac_key_hash;
+  logic [127:0] mac_key_cipher;
+
   // sequencer and fill station
   logic         fetch_push;
   logic [32:0]  fetch_push_addr;
@@ -523,6 +527,18 @@ module koala_mie (
     bank_seq_done_tag <= port_seq_done_tag;
   end
 
+  // Register the keys at the MAC boundary. Like every key register, these flops stay off the scan chains
+  // and clear while test_mode or scan_en is 1, so that no shift or capture in test ever sees a key.
+  always_ff @(posedge clk) begin
+    if (test_mode || scan_en) begin
+      mac_key_hash <= '0;
+      mac_key_cipher <= '0;
+    end else begin
+      mac_key_hash <= key_hash;
+      mac_key_cipher <= key_cipher;
+    end
+  end
+
   koala_mac u_mac (
     .clk            (clk),
     .rst_n          (mac_rst_n),
@@ -530,8 +546,8 @@ module koala_mie (
     .test_mode      (test_mode),
     .scan_in        (bank_scan_in[4]),
     .scan_out       (mac_scan_out),
-    .key_hash       (key_hash),
-    .key_cipher     (key_cipher),
+    .key_hash       (mac_key_hash),
+    .key_cipher     (mac_key_cipher),
     .line_data      (line_data),
     .mac_in_valid   (mac_in_valid),
     .mac_in_addr    (mac_in_addr),
@@ -590,6 +606,8 @@ module koala_mie (
     .axi_rst_n        (axi_released_n),
     .clk              (clk),
     .rst_n            (top_rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),

@@ -2,6 +2,7 @@
 # Floorplan and scan check of a placed level
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -281,15 +282,24 @@ def check_macros(check, block, level):
     check.result("macro placement and orientation", problems, detail)
 
 
-def check_scan(check, block, target):
+def check_scan(check, block, target, keep_off):
     problems = []
     scan_flops = {}
+    kept = 0
     for inst in block.getInsts():
         name = inst.getMaster().getName()
+        key = any(fnmatch.fnmatchcase(inst.getName(), pattern) for pattern in keep_off)
         if name.startswith("SDFH"):
             scan_flops[inst.getName()] = inst
+            if key:
+                problems.append(f"{inst.getName()} is a key register on a scan chain")
         elif name.startswith(("DFFHQ", "DFFLQ", "SDFL")):
-            problems.append(f"{inst.getName()} ({name}) is not a scan flop")
+            if key:
+                kept += 1
+            else:
+                problems.append(f"{inst.getName()} ({name}) is not a scan flop")
+    if keep_off and kept == 0:
+        problems.append(f"no key register off the chains matches {' '.join(keep_off)}")
     for inst in scan_flops.values():
         if source_port(inst.findITerm("SE")) != "scan_en":
             problems.append(f"{inst.getName()}/SE is not driven from scan_en")
@@ -334,7 +344,8 @@ def check_scan(check, block, target):
         if counts and max(counts) - min(counts) > max(2, 0.02 * max(counts)):
             problems.append(f"{port} chains are unbalanced: {counts}")
     summary = ", ".join(f"{port} {counts}" for port, counts in lengths.items())
-    check.result("scan flops and chains", problems, f"{len(scan_flops)} scan flops, chains {summary}")
+    check.result("scan flops and chains", problems,
+                 f"{len(scan_flops)} scan flops, {kept} key flops off the chains, chains {summary}")
 
 
 def main():
@@ -360,7 +371,7 @@ def main():
     check_keepouts(check, block, settings)
     check_pins(check, block, target)
     check_macros(check, block, args.level)
-    check_scan(check, block, target)
+    check_scan(check, block, target, settings.get("SCAN_KEEP_OFF", "").split())
 
     if check.failures:
         print(f"FLOORPLAN CHECK FAIL: {check.failures} of 6 checks failed")

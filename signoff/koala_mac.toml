@@ -31,13 +31,6 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
-# Every partition has the same test ports. The MAC has no reset or clock that
-# test_mode would select, so it leaves the input unread.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's test ports are common to both partition types, and the MAC has nothing for test_mode to select"
-
 # partition port budgets, one set per partition type, from the mean clock
 # arrival: an input gets half of the period inside, an output 30%
 [[timing.port]]

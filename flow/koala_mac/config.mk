@@ -18,3 +18,6 @@ export MAX_ROUTING_LAYER = M6
 # scan chains leave and rejoin the west edge
 export SCAN_DOMAINS = clk 8
 export SCAN_EDGE = west
+
+# key registers, kept off the chains
+export SCAN_KEEP_OFF = hash_key* cipher_key*

@@ -42,6 +42,9 @@ export SCAN_DOMAINS = clk 8 axi_clk 1
 export SCAN_EDGE = west
 export SCAN_TAIL = u_mac
 
+# key registers, kept off the chains
+export SCAN_KEEP_OFF = u_axi_regs/key_hash* u_axi_regs/key_cipher* u_axi_regs/w_data* mac_key_hash* mac_key_cipher*
+
 # clock tree
 # The partitions' clock pins leave the net before the tree is built and are
 # hung on it afterwards, each early by its partition's own insertion delay.

@@ -209,11 +209,13 @@ module koala_mac_tb;
   logic         mac_out_match;
   logic [4:0]   mac_out_ctx;
 
+  logic         test_mode = 1'b0;
+
   koala_mac u_mac (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (scan_out),
     .key_hash       (key_hash),
@@ -296,7 +298,9 @@ module koala_mac_tb;
     mac_in_addr = {$urandom(), 1'b0} ^ 33'($urandom());
     mac_in_counter = random64();
     mac_in_ctx = 5'($urandom());
-    mac = prince_reference(hash_reference(line, mac_in_addr, mac_in_counter, key_hash), key_cipher);
+    // the partition holds its keys at zero while test_mode is 1
+    mac = prince_reference(hash_reference(line, mac_in_addr, mac_in_counter, test_mode ? 64'd0 : key_hash),
+                           test_mode ? 128'd0 : key_cipher);
     line[63:0] = mac;
     if ($urandom_range(99, 0) < corrupt_percent) begin
       flip = $urandom_range(63, 0);
@@ -610,6 +614,16 @@ module koala_mac_tb;
     key_hash = {64{1'b1}};
     key_cipher = {128{1'b1}};
     test_full_rate(30, 0);
+
+    $display("test: koala_mac under test_mode, with its keys cleared");
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    test_full_rate(20, 0);
+    @(negedge clk);
+    test_mode = 1'b0;
+    repeat (2) @(negedge clk);
+    test_full_rate(20, 0);
 
     test_resets();
 

@@ -54,11 +54,16 @@ module koala_axi_regs_tb;
   logic         status_init_busy = 1'b0;
   logic [5:0]   count_pulse = '0;
 
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+
   koala_axi_regs dut (
     .axi_clk          (axi_clk),
     .axi_rst_n        (axi_rst_n),
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),
@@ -798,6 +803,36 @@ module koala_axi_regs_tb;
     end
     status_enabled <= 1'b0;
     status_init_busy <= 1'b0;
+    end_phase();
+
+    // clear the keys on either test pin, keep them clear after it falls, and take new keys
+    begin_phase("test_pins");
+    for (int pin = 0; pin < 2; pin++) begin
+      core_reset(16);
+      model_hash = '0;
+      model_cipher = '0;
+      repeat (4) @(posedge clk);
+      write_keys();
+      repeat (4) @(posedge clk);
+      if (key_hash !== model_hash || key_cipher !== model_cipher) report_error("keys not written");
+      @(posedge clk);
+      if (pin == 0) test_mode <= 1'b1;
+      else scan_en <= 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      if (key_hash !== '0 || key_cipher !== '0) begin
+        report_error($sformatf("keys not cleared with %s at 1", pin == 0 ? "test_mode" : "scan_en"));
+      end
+      test_mode <= 1'b0;
+      scan_en <= 1'b0;
+      repeat (4) @(posedge clk);
+      if (key_hash !== '0 || key_cipher !== '0) report_error("keys not zero after the test pin fell");
+      model_hash = '0;
+      model_cipher = '0;
+      write_keys();
+      repeat (4) @(posedge clk);
+      if (key_hash !== model_hash || key_cipher !== model_cipher) report_error("keys not written after the test");
+    end
     end_phase();
 
     $display("axi_regs: %0d passed, %0d failed", passed, failed);
