@@ -65,12 +65,13 @@ signoff-function:
 include scripts/own_checks.mk
 
 # CI: the reference model and unit tests, the project's own checks on their
-# failing cases, then the function checks with the
+# failing cases and the clock-gate enable check of the RTL, then the function
+# checks with the
 # mutant analysis and coverage beside the flow: the bank to global placement with its
 # gate, then to detailed placement for the floorplan check, and the early
 # sign-off run of every level, where the top synthesizes against the
 # partitions' placed views
-ci: model-test unit own-check-cases
+ci: model-test unit own-check-cases gate-enables
 	$(MAKE) -j3 signoff-function ci-physical review seeds
 
 # the flow gates and early sign-off runs, beside the function checks

@@ -82,6 +82,12 @@ $(OWN_SCAN): scan-shift-%:
 	  $(if $(SCAN_SIMULATOR),--simulator $(SCAN_SIMULATOR)) \
 	  $(if $(filter mie,$*),--bank $(call own_netlist,bank) --mac $(call own_netlist,mac))
 
+# every clock-gate enable of the top's RTL starts at registers, with no port
+# or partition output in its cone
+.PHONY: gate-enables
+gate-enables:
+	$(OWN_PYTHON) scripts/gate_enables.py --top koala_mie --out $(OWN_OUT)/gate_enables
+
 # four-state reset check of the top's RTL and netlist
 .PHONY: control-x-rtl control-x-netlist
 control-x-rtl:
@@ -93,7 +99,8 @@ control-x-netlist:
 # Every check in turn, going on past a failure, with a verdict for each and
 # its log under $(OWN_OUT)/logs. A check with nothing to measure reads N/A.
 # The flat runs come before clock-latency and clock-slew, which read their files.
-OWN_CHECKS ?= $(OWN_FLAT) clock-latency $(OWN_HOLD) $(OWN_SLVT) clock-slew $(OWN_SCAN) control-x-rtl control-x-netlist
+OWN_CHECKS ?= $(OWN_FLAT) clock-latency $(OWN_HOLD) $(OWN_SLVT) clock-slew $(OWN_SCAN) gate-enables \
+  control-x-rtl control-x-netlist
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(OWN_OUT)/logs; rm -f $(OWN_OUT)/verdicts; \
@@ -134,7 +141,7 @@ own_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | grep -v 'Warning
   else echo "CASE FAIL $@: the check did not fail"; exit 1; fi
 
 OWN_CASES := case-flat-timing case-clock-latency case-hold-buffers case-slvt-share case-clock-slew \
-  case-scan-shift case-control-x
+  case-scan-shift case-gate-enables case-control-x
 .PHONY: own-check-cases $(OWN_CASES)
 own-check-cases: $(OWN_CASES)
 
@@ -177,6 +184,12 @@ case-scan-shift:
 	@$(call scan_expect_fail,$(call scan_case,bad,verilator),FAIL scan shift koala_mac chain 5:)
 	@$(call scan_expect_fail,$(call scan_case,floating,icarus),FAIL scan shift koala_mac chain 3:)
 	@$(call scan_expect_fail,$(call scan_case,floating,verilator),FAIL scan shift koala_mac chain 3:)
+
+# a gate enabled from a port and one enabled from a partition output
+case-gate-enables:
+	@$(call own_expect_fail,$(OWN_PYTHON) scripts/gate_enables.py --top gate_enable_bad \
+	  --files tests/cases/gate_enable_bad.sv rtl/koala_clock_gate.sv --blackbox gate_enable_part \
+	  --out $(OWN_OUT)/cases/gate_enables)
 
 case-control-x:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/control_x.py --netlist tests/cases/control_x_bad_top.sv \
