@@ -260,8 +260,13 @@ are not yet in the design and stand in the specification's open items.
      - The keys sit on scan chains, so shift mode on a running part shifts them
        out.
      - minor
-     - Open. Planned: clear the key flops when ``test_mode`` rises.
-     - not yet covered
+     - Every key register, the AXI write data register among them, is kept off
+       the chains and cleared while ``test_mode`` or ``scan_en`` is 1. Clearing
+       on ``test_mode`` alone would leave a shift with ``scan_en`` only, and a
+       capture from a shifted-in state under the real keys.
+     - scan key check (``make scan-keys-mie``), which fails on the routed
+       netlist of flow run 49, where the keys are on the chains; it must be
+       run again on the next top netlist
    * - DR-29
      - ``axi_clk`` is a second pin, and no skew between the two clock pins is
        budgeted.

@@ -183,6 +183,11 @@ two pins your tester raises first (finding DR-28 of the design review). Their
 stuck-at faults are not covered by scan. After a test, assert ``rst_n`` and
 write both keys again before the engine is used.
 
+The scan key check of the project writes both keys over AXI in functional
+mode, enters shift mode with both pins at once, unloads every chain, and
+repeats this with the inverted keys. A chain bit that differs between the two
+runs fails the check.
+
 Power
 -----
 

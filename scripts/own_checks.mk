@@ -82,6 +82,15 @@ $(OWN_SCAN): scan-shift-%:
 	  $(if $(SCAN_SIMULATOR),--simulator $(SCAN_SIMULATOR)) \
 	  $(if $(filter mie,$*),--bank $(call own_netlist,bank) --mac $(call own_netlist,mac))
 
+# Key bits on the top's chains: both keys written over AXI, then shift mode
+# at once and every chain unloaded, once with the keys and once inverted.
+# The routed netlist of flow run 49, whose keys are on the chains, fails it.
+.PHONY: scan-keys-mie
+scan-keys-mie:
+	FLOW_HOME=$(OWN_FLOW_HOME) $(OWN_PYTHON) scripts/scan_shift.py --level koala_mie --keys \
+	  --netlist $(call own_netlist,mie) --out $(OWN_OUT)/scan_keys/koala_mie --jobs $(OWN_THREADS) \
+	  --bank $(call own_netlist,bank) --mac $(call own_netlist,mac)
+
 # every clock-gate enable of the top's RTL starts at registers, with no port
 # or partition output in its cone
 .PHONY: gate-enables
@@ -99,8 +108,8 @@ control-x-netlist:
 # Every check in turn, going on past a failure, with a verdict for each and
 # its log under $(OWN_OUT)/logs. A check with nothing to measure reads N/A.
 # The flat runs come before clock-latency and clock-slew, which read their files.
-OWN_CHECKS ?= $(OWN_FLAT) clock-latency $(OWN_HOLD) $(OWN_SLVT) clock-slew $(OWN_SCAN) gate-enables \
-  control-x-rtl control-x-netlist
+OWN_CHECKS ?= $(OWN_FLAT) clock-latency $(OWN_HOLD) $(OWN_SLVT) clock-slew $(OWN_SCAN) scan-keys-mie \
+  gate-enables control-x-rtl control-x-netlist
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(OWN_OUT)/logs; rm -f $(OWN_OUT)/verdicts; \
