@@ -52,12 +52,12 @@ West edge:
      - in
      - 1
      -
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, 0 in functional mode; 1 clears the key registers
    * - ``test_mode``
      - in
      - 1
      -
-     - test mode, 0 in functional mode
+     - test mode, 0 in functional mode; 1 clears the key registers
    * - ``scan_in``
      - in
      - 9
