@@ -38,8 +38,12 @@ The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
 the sequencer was retimed for the top's placed timing (commit e5d977e, flow
 runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22, and
 directed cases reproduce TR-15, TR-16 (deadlocks), TR-18 (a false fail) and
-TR-20; the testbench's `evict_stall` run with seed 5 stalls the engine's
-update bursts. The die and partition outlines are derived in `doc/spec.rst`
+TR-20; the testbench's update bursts stall in the `evict` run with seed 12
+and the `evict_stall` run with seeds 11 and 12. Since then the top registers every
+partition output before it fans out, `REPACK_WIDTH` is 8 and the key
+registers are off the scan chains (commits f6f073b, 9a821d9 and a9b2bb2).
+No netlist has been built from that RTL yet, so the flow and sign-off
+figures below come from the RTL before it. The die and partition outlines are derived in `doc/spec.rst`
 under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
 bank and 147.96 by 39.96 um for the MAC partition.
 
@@ -54,8 +58,8 @@ that each row names.
 |---|---|---|---|
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
-| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit 5f9991f; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss` and `evict` pass with seeds 2 to 12; `evict_stall` with seed 5 stalls (open, `tb/misses`) | `make seeds` at commit 5f9991f |
+| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit d1a09fe; the top's sign-off of run 49 |
+| bench under more seeds | every run passes | `miss` passes with seeds 2 to 12; `evict` with seed 12 and `evict_stall` with seeds 11 and 12 stall (open, `tb/misses`) | `make seeds` at commit d1a09fe |
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
@@ -89,7 +93,7 @@ and the design-review and model findings marked open in
 hold into `u_mac`, its port-register skew, its size, the southern banks'
 clock pins (about 70 ps late), the flat clock targets, the review findings
 TR-15 to TR-20 (four reproduced), R3-2 to R3-7 of the second pass's review,
-the `evict_stall` stall, the top's sign-off with the bank of run 52, the
+the update-burst stall, the top's sign-off with the bank of run 52, the
 mutant bar at the top, `make rtl`'s lint
 warnings, and DR-14, DR-22, DR-28, PM-1, PM-3, PM-4 and PM-9.
 
