@@ -39,13 +39,15 @@ the sequencer was retimed for the top's placed timing (commit e5d977e, flow
 runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22, and
 directed cases reproduce TR-15, TR-16 (deadlocks), TR-18 (a false fail) and
 TR-20; the testbench's update bursts stall in the `evict` run with seed 12
-and the `evict_stall` run with seeds 11 and 12. Since then the top registers every
-partition output before it fans out, `REPACK_WIDTH` is 8 and the key
-registers are off the scan chains (commits f6f073b, 9a821d9 and a9b2bb2).
-No netlist has been built from that RTL yet, so the flow and sign-off
-figures below come from the RTL before it. The die and partition outlines are derived in `doc/spec.rst`
-under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
-bank and 147.96 by 39.96 um for the MAC partition.
+and the `evict_stall` run with seeds 11 and 12. After that the top came to
+register every partition output before it fans out, `REPACK_WIDTH` became 8
+and the key registers left the scan chains (commits f6f073b, 9a821d9 and
+a9b2bb2). No netlist has been built from that RTL yet, so the flow and
+sign-off figures below come from the RTL before it, and the bench figures
+that name commit d1a09fe from the new one. The die and partition outlines
+are derived in `doc/spec.rst` under *Floorplan*: 347.44 by 454.41 um for the
+top, 142.56 by 156.06 um for a bank and 147.96 by 39.96 um for the MAC
+partition.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
