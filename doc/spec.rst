@@ -539,10 +539,10 @@ while a victim buffer is free for it, as the sizes below describe.
 A format transition blocks its node for 128 / ``REPACK_WIDTH`` + 4 cycles.
 ``REPACK_WIDTH`` is 8, so the block lasts 20 cycles. The bank synthesized to
 about 30,000 cells at 16, 27,600 at 8 and 33,700 at 32 in a first generic
-mapping, and to 47,313 in the flow at 16 (flow run 17). No width brings it
-near the first estimate of 20,000, so the planned size was raised to 43,000
-cells, the estimate at 8, and 8 is the width in the accepted range of 8 to 32
-nearest that size. An
+mapping, and to 47,313 in the flow at 16 (flow run 17) and 43,927 at 8 (flow
+run 53). No width brings it near the first estimate of 20,000, so the planned
+size was raised to 43,000 cells, the estimate at 8, and 8 is the width in the
+accepted range of 8 to 32 nearest that size. An
 overflow answers the update with ``{major + 1, 1}`` and blocks the node until
 every child but the updated one is re-MACed under its new counter: a child in
 the node cache is touched (marked dirty), a child in the writeback station is

@@ -1,0 +1,79 @@
+Partition boundaries, REPACK_WIDTH 8 and keys off the chains
+=============================================================
+
+Flow run 49 missed setup by 292 ps at SS on paths that started at
+``u_bank2/victim_valid``, spent 446 ps inside the bank's abstract and then
+fanned out at the top to the writeback station's 512-bit merge and to the
+enables of its line clock gates (899 endpoints), and on the bank responses
+into the sequencer's response registers. Hold missed by 18 ps at FF from
+``u_axi_regs/key_hash`` into ``u_mac``. The RTL was changed as the plan's
+corrections at RTL freeze ask for the partition boundaries, and two short
+runs checked the partitions that the change rebuilds. No top netlist has
+been built from it yet.
+
+RTL change
+----------
+
+The top registers each bank's ``rsp_*``, ``victim_valid``, ``victim_kind``,
+``victim_set``, ``victim_tag`` and ``seq_done_*``, and each MAC output, once
+before anything at the top uses it. The response merge takes the registered
+responses straight into the east output register, so the hit latency stays
+at 10 cycles. The sequencer and the writeback station see every bank
+response, victim and MAC result one cycle later than before.
+
+=======================================  ========  =====  ========================
+Count                                    Before    After  Where
+=======================================  ========  =====  ========================
+hit latency (cycles)                     10        10     bench figure
+bank response at the sequencer (cycle)   8         9      top register
+MAC result to the sequencer (cycles)     17        18     top register
+MAC credit to the sequencer (cycles)     10        11     top register
+router direct completion stages          7         8      ``DIRECT_STAGES``
+overflow token hold (cycles)             10        11     ``TOKEN_HOLD``
+queue entries kept for answers           11        12     ``QUEUE_WINDOW``
+bank victims at least apart (cycles)     2         3      bank ``victim_conflict``
+format transition block (cycles)         12        20     ``REPACK_WIDTH`` 8
+=======================================  ========  =====  ========================
+
+``victim_data`` is not registered at the top. The bank holds it until its
+next victim and now refuses an overflow copy within two cycles of another
+victim, so the station still reads it in the cycle after the registered
+``victim_valid``. The fill buffers' gates open on the buffer that the next
+read return goes to, so no gate enable at the top depends on ``fill_valid``.
+``make gate-enables`` traces every one of the top's 50 gate enables back to
+registers, where before this change 9 began at partition outputs and 2 at
+``fill_valid``.
+
+The key path into ``u_mac`` now starts at a top register at the boundary
+(``mac_key_hash``, ``mac_key_cipher``). That register is one of the key
+registers that clear in test and stay off the chains (``runs/scan_keys.rst``).
+
+Runs
+----
+
+Run 53 synthesized the bank at ``REPACK_WIDTH`` 8 with
+``make -f flow/flow.mk bank-synth FLOW_CORES=3``. It has 43,927 cells
+against 47,115 at 16 (flow run 44), and the repack unit 5,681 against 8,597.
+The synthesized area is 10,744 um2 against 11,060 um2, which puts the bank
+near 51% of its fixed core, within the few percent of 53% that the outline
+allows.
+
+Run 54 took the MAC partition through synthesis and floorplan. The scan
+swap kept its two key registers off the chains:
+
+.. code-block:: text
+
+   [INFO FLW-0902] Replaced 1839 flops with scan flops.
+   [INFO FLW-0904] Kept 192 key flops off the scan chains.
+
+The MAC synthesized to 20,946 cells, 549 more than the 20,397 of flow run 29,
+for the clear of its key registers.
+
+What was not run
+----------------
+
+No placement, clock tree or routing was run on the new RTL, and the top was
+not synthesized, so the top's setup and hold after the change are not
+measured. The patterns of ``SCAN_KEEP_OFF`` at the top were checked against
+the flop names of flow run 49 only, and ``scan_swap.tcl`` stops with an
+error if one of them matches no flop.
