@@ -265,8 +265,9 @@ are not yet in the design and stand in the specification's open items.
        on ``test_mode`` alone would leave a shift with ``scan_en`` only, and a
        capture from a shifted-in state under the real keys.
      - scan key check (``make scan-keys-mie``), which fails on the routed
-       netlist of flow run 49, where the keys are on the chains; it must be
-       run again on the next top netlist
+       netlist of flow run 49, where the keys are on the chains, and passes
+       on the placed netlist of flow run 55; it must be run again on the
+       next routed top
    * - DR-29
      - ``axi_clk`` is a second pin, and no skew between the two clock pins is
        budgeted.

@@ -7,9 +7,9 @@ fanned out at the top to the writeback station's 512-bit merge and to the
 enables of its line clock gates (899 endpoints), and on the bank responses
 into the sequencer's response registers. Hold missed by 18 ps at FF from
 ``u_axi_regs/key_hash`` into ``u_mac``. The RTL was changed as the plan's
-corrections at RTL freeze ask for the partition boundaries, and two short
-runs checked the partitions that the change rebuilds. No top netlist has
-been built from it yet.
+corrections at RTL freeze ask for the partition boundaries, and three short
+runs checked the levels that the change rebuilds. No level of the new RTL
+has been routed yet.
 
 RTL change
 ----------
@@ -58,8 +58,9 @@ The synthesized area is 10,744 um2 against 11,060 um2, which puts the bank
 near 51% of its fixed core, within the few percent of 53% that the outline
 allows.
 
-Run 54 took the MAC partition through synthesis and floorplan. The scan
-swap kept its two key registers off the chains:
+Run 54 took the MAC partition through synthesis, floorplan and the first
+global placement, where the chains are stitched. The scan swap kept its two
+key registers off the chains:
 
 .. code-block:: text
 
@@ -67,13 +68,24 @@ swap kept its two key registers off the chains:
    [INFO FLW-0904] Kept 192 key flops off the scan chains.
 
 The MAC synthesized to 20,946 cells, 549 more than the 20,397 of flow run 29,
-for the clear of its key registers.
+for the clear of its key registers, and its 8 chains hold 229 or 230 flops.
+
+Run 55 took the top the same way, with the partition views of flow runs 52
+and 29 copied into its build folder, since the partitions' ports did not
+change. It synthesized to 48,420 cells against 46,203 for flow run 49, for
+the boundary registers and the clears. The scan swap kept 416 key flops off
+the chains and replaced 8,488, against 8,016 scan flops before. The top's
+own segment of each core chain holds 1,040 or 1,041 flops, and the AXI chain
+161, which were 193 before the write data register left it.
+
+.. code-block:: text
+
+   [INFO FLW-0902] Replaced 8488 flops with scan flops.
+   [INFO FLW-0904] Kept 416 key flops off the scan chains.
 
 What was not run
 ----------------
 
-No placement, clock tree or routing was run on the new RTL, and the top was
-not synthesized, so the top's setup and hold after the change are not
-measured. The patterns of ``SCAN_KEEP_OFF`` at the top were checked against
-the flop names of flow run 49 only, and ``scan_swap.tcl`` stops with an
-error if one of them matches no flop.
+No detailed placement, clock tree or routing was run on the new RTL, so the
+top's setup and hold after the change are not measured, and the bank was not
+placed at ``REPACK_WIDTH`` 8.

@@ -49,16 +49,34 @@ Every one of the 416 key flops of that netlist is on a chain, and nothing
 else on the chains follows the keys. The write data register had not been
 counted as a key register before this run.
 
-Fix and what is still open
---------------------------
+Flow run 55
+-----------
 
 The RTL now keeps these registers, and the new key register at the MAC
 boundary, off the chains and clears them in every cycle in which
 ``test_mode`` or ``scan_en`` is 1 (``SCAN_KEEP_OFF`` in the level's flow
-settings). No netlist of the top has been built from that RTL yet, so the
-check has not passed on any netlist. It must be run again on the next routed
-top, where it should find no key bit, and ``signoff/pending`` keeps it open
-until then.
+settings). Flow runs 54 and 55 took the MAC partition and the top of that
+RTL to their first global placement, where the chains are stitched. The
+check ran on netlists written from those databases, without tap cells, with
+the bank's sign-off netlist of flow run 52:
+
+.. code-block:: text
+
+   read_db .../koala_mie/base/3_1_place_gp_skip_io.odb
+   write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} .../views_new/koala_mie.v
+   (the same for koala_mac)
+   make scan-keys-mie OWN_NETLIST_mie=.../views_new/koala_mie.v \
+     OWN_NETLIST_bank=.../signoff/koala_bank/layout/final.v \
+     OWN_NETLIST_mac=.../views_new/koala_mac.v
+
+.. code-block:: text
+
+   PASS scan keys koala_mie chain 8: no key bit in 161 bits
+   PASS scan keys koala_mie: no key bit on any of 9 chains
+
+Verilator compiled it in 232 s, and both runs again read ``STATUS 0000000c``. The placed netlist has no clock
+tree, hold buffers or routing, so the check must be run again on the next
+routed top, and ``signoff/pending`` keeps it open until then.
 
 The first version of the bench stopped the functional clocks with ``clk``
 high, so the first shift edge was lost and every bit came out one cycle late.
