@@ -199,10 +199,10 @@ Bank partition ports
 --------------------
 
 Every bank output comes straight from a flop. Every bank input reaches a flop
-or an SRAM pin through at most a mux. ``victim_data`` takes its line one cycle before ``victim_valid`` and
-holds it until the bank's next victim. The bank keeps its victims at least
-three cycles apart, so the top reads the line in the cycle after
-``victim_valid`` without a register of its own.
+or an SRAM pin through at most a mux. ``victim_data`` takes its line one
+cycle before ``victim_valid`` and holds it until the bank's next victim. The
+bank keeps its victims at least three cycles apart, so the top reads the line
+in the cycle after ``victim_valid`` without a register of its own.
 
 ====================  =====  ====  ================================================
 Port                  Dir    Bits  Meaning
@@ -804,19 +804,19 @@ are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
 synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` are held at 1.
 Capture cycles run with ``scan_en`` 0 and ``test_mode`` 1 and are not timed as
 a mode of their own. Every flop but the key registers is on a scan chain. Each
-partition has 8 chains. The top joins them into 8 core chains (``u_bank0`` to ``u_bank3``,
-then ``u_mac``, then the top's own segment) and one chain for the AXI domain.
-The partitions come first because the RTL joins them from ``scan_in``, so
-their scan inputs are the same in the RTL, the synthesized netlist and the
-layout.
+partition has 8 chains. The top joins them into 8 core chains (``u_bank0`` to
+``u_bank3``, then ``u_mac``, then the top's own segment) and one chain for the
+AXI domain. The partitions come first because the RTL joins them from
+``scan_in``, so their scan inputs are the same in the RTL, the synthesized
+netlist and the layout.
 
 No key bit can be shifted out. The key registers are the core's copy of
 ``k_hash`` and ``k_cipher`` in the register slave, the AXI write data
 register (which holds the last key word written), the top's key register
 before the MAC partition and the partition's own key register. They are kept
 off the scan chains and cleared in every cycle in which ``test_mode`` or
-``scan_en`` is 1, so the first shift clock clears them and a capture in
-either pin's test state only ever sees zero keys. Shift mode therefore ends
+``scan_en`` is 1, so the first shift clock clears them and every capture from
+a shifted-in state sees zero keys. Shift mode therefore ends
 the protected contents as a core reset does, but without clearing the
 key-valid flags, and you must assert ``rst_n`` and write both keys again
 before the engine is used after a test. The clear is synchronous, so a
