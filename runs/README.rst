@@ -66,7 +66,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 52   koala_bank  6_final    +9.55     0           -1.41      --        0    56%    --      95 min  top_third_pass.rst
 53   koala_bank  synthesis  --        --          --         --        --   --     43,927  2 min   boundary_rtl.rst
 54   koala_mac   3_1        --        --          --         --        --   --     20,946  4 min   boundary_rtl.rst
-55   koala_mie   3_1        --        --          --         --        --   --     48,420  5 min   boundary_rtl.rst
+55   koala_mie   3_5        -284.4    -21,083     --         --        --   --     --      25 min  boundary_rtl.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -115,8 +115,8 @@ its detailed route stopped on DRT-1231 in every attempt. Run 52 is the bank with
 channel's straps, from its floorplan on the netlist of run 44 to its timing
 ECO and threshold swap; its row gives the final report after the ECO, whose
 hold figure sign-off reads as +5.3 ps at the fast corner. Run 53 is the bank's
-synthesis at ``REPACK_WIDTH`` 8. Runs 54 and 55 take the MAC partition and
-the top, on the bank and MAC views of runs 52 and 29, through synthesis,
-floorplan and the first global placement with its scan stitching, with the
-key registers kept off the chains. All three are on the RTL of commit
-eab104c.
+synthesis at ``REPACK_WIDTH`` 8. Run 54 takes the MAC partition through
+synthesis, floorplan and the first global placement with its scan stitching,
+and run 55 the top, on the bank and MAC views of runs 52 and 29, to detailed
+placement, both with the key registers kept off the chains. All three are on
+the RTL of commit eab104c, and run 55 used 3 threads where run 49 used 8.

@@ -83,9 +83,39 @@ own segment of each core chain holds 1,040 or 1,041 flops, and the AXI chain
    [INFO FLW-0902] Replaced 8488 flops with scan flops.
    [INFO FLW-0904] Kept 416 key flops off the scan chains.
 
+Run 55 then went on to detailed placement (``make -f flow/flow.mk
+mie-place FLOW_CORES=3``), with ideal clocks and wires estimated from
+placement. No violating path starts at a partition output or at one of the
+new boundary registers any more, but the sequencer's own paths got worse:
+
+.. code-block:: text
+
+   detailed place report_wns
+   wns max -284.44
+   Startpoint: u_sequencer/node[503]$_SDFF_PN0_
+   Endpoint: u_sequencer/walk_retry[0]$_SDFF_PN0_
+
+========================  ===========  ===========
+Figure at 3_5             Flow run 49  Flow run 55
+========================  ===========  ===========
+WNS                       -38.8 ps     -284.4 ps
+TNS                       -0.89 ns     -21.08 ns
+violating endpoints       --           344
+========================  ===========  ===========
+
+Of the 344 violating endpoints (``report_checks -format summary`` on
+``3_place.odb``), 330 start at the sequencer's node table and 11 at its
+registered choice, 2 are line bus bits of ``u_fill_station`` and 1 is a scan
+input. The sequencer synthesized to nearly the same size as on run 49
+(20,241 cells against 20,209), and the worst path of both runs is the same
+one, from ``u_sequencer/node`` to ``walk_retry``, 50 gates long, so the placement rather than the logic moved it. The top's own logic
+gained about 2,400 cells, which the placer now has to fit into the band with
+the sequencer. This is the sequencer's timing, which the deadlock work
+changes as well, and it was not pursued here.
+
 What was not run
 ----------------
 
-No detailed placement, clock tree or routing was run on the new RTL, so the
-top's setup and hold after the change are not measured, and the bank was not
-placed at ``REPACK_WIDTH`` 8.
+No clock tree or routing was run on the new RTL, so the top's setup and hold
+with real clocks and parasitics are not measured, and the bank was not placed
+at ``REPACK_WIDTH`` 8.
