@@ -179,8 +179,8 @@ Cycle  Level  Step
 6      bank   second half of the rank count, registered
 7      bank   minor extracted, or incremented in an update register; counter formed
 8      bank   response register (``rsp_*``), victim register (``victim_*``)
-9      top    response merge register
-10     top    east output register (``ctr_*``)
+9      top    bank output registers, one for each bank, and the direct completion
+10     top    response merge into the east output register (``ctr_*``)
 =====  =====  ===================================================================
 
 The router issues at most one operation a cycle, to one bank. Every operation
@@ -188,11 +188,23 @@ that a bank accepts produces exactly one response on ``rsp_*`` exactly seven
 cycles later (cycle 8), so at most one bank response, and at most one victim,
 appears in any cycle over all four banks. A bank never refuses an operation.
 
+The top registers every bank output but ``victim_data`` once, in cycle 9,
+before the response merge, the sequencer, the writeback station and any
+clock-gate enable use it. The response merge takes the registered responses
+and the router's direct completions, which the router delays to the same
+cycle, and merges them straight into the east output register. The sequencer
+and the writeback station therefore see a bank response or a victim one
+cycle after the bank sends it, and every other sequencer delay in this
+specification counts from that registered copy.
+
 Bank partition ports
 --------------------
 
-Every bank output comes from a flop. Every bank input reaches a flop or an
-SRAM pin through at most a mux.
+Every bank output comes straight from a flop. Every bank input reaches a flop
+or an SRAM pin through at most a mux. ``victim_data`` takes its line one
+cycle before ``victim_valid`` and holds it until the bank's next victim. The
+bank keeps its victims at least three cycles apart, so the top reads the line
+in the cycle after ``victim_valid`` without a register of its own.
 
 ====================  =====  ====  ================================================
 Port                  Dir    Bits  Meaning
@@ -313,7 +325,9 @@ cycle 7 over the four banks, so the level belongs to one update in flight, and
 only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
 without being applied, the hold count goes up by one, and the node is blocked
 until the sequencer sends release. The sequencer then replays it with
-``seq_overflow_ok`` set for it.
+``seq_overflow_ok`` set for it. An overflow is refused in the same way when
+it would put its copy on the victim port within two cycles of another victim
+of the bank, before or after it.
 
 Update registers. An update hit moves its node's line into one of two update
 registers, where each later request to that node takes its minor in cycle 7.
@@ -336,8 +350,9 @@ Port                Dir   Bits Meaning
 ``clk``, ``rst_n``, in         as for the bank
 ``scan_*``,
 ``test_mode``
-``key_hash``        in    64   ``k_hash``, stable while the engine is enabled
-``key_cipher``      in    128  ``k_cipher``, stable while the engine is enabled
+``key_hash``        in    64   ``k_hash``, stable while the engine is enabled,
+                               0 while ``test_mode`` or ``scan_en`` is 1
+``key_cipher``      in    128  ``k_cipher``, as ``key_hash``
 ``line_data``       in    512  line, sampled with ``mac_in_valid``
 ``mac_in_valid``    in    1    start a MAC of ``line_data``
 ``mac_in_addr``     in    33   child line address ``A``
@@ -353,7 +368,12 @@ Port                Dir   Bits Meaning
 The partition has two input buffers. The top starts with two credits after
 reset and sends a line only while it holds a credit. Lines are processed in
 order, one every 9 cycles. With the partition idle, ``mac_out_valid`` comes 17
-cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. The
+cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. Every
+output comes straight from a flop. The top registers each output once more
+before the sequencer and the stations use it, so they see the result 18
+cycles and the credit 11 cycles after ``mac_in_valid``. The partition
+registers both keys at its input. These key registers are off the scan
+chains and clear while ``test_mode`` or ``scan_en`` is 1. The
 hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
 balanced XOR tree over a table of the key's powers, and PRINCE is registered
 after every two rounds because three stages missed the clock at the slow
@@ -578,10 +598,12 @@ holds at most one node of each level, so every set keeps a way for a leaf and
 the limit cannot arise.
 
 A format transition blocks its node for 128 / ``REPACK_WIDTH`` + 4 cycles.
-``REPACK_WIDTH`` is 16, so the block lasts 12 cycles. The bank synthesized to
+``REPACK_WIDTH`` is 8, so the block lasts 20 cycles. The bank synthesized to
 about 30,000 cells at 16, 27,600 at 8 and 33,700 at 32 in a first generic
-mapping, and to 47,313 in the flow at 16 (flow run 17), so no width brings it
-near the planned 20,000 and the faster width was kept.
+mapping, and to 47,313 in the flow at 16 (flow run 17) and 43,927 at 8 (flow
+run 53). No width brings it near the first estimate of 20,000, so the planned
+size was raised to 43,000 cells, the estimate at 8, and 8 is the width in the
+accepted range of 8 to 32 nearest that size.
 
 An overflow answers the update with ``{major + 1, 1}`` and blocks the node
 until every child but the updated one carries its new counter. The sequencer
@@ -664,8 +686,9 @@ the interface document gives it with the time of a whole leaf overflow.
 
 Overflow token. The router gives the right to overflow as a token to exactly
 one update in flight. It grants the token at the issue of an update while the
-sequencer's permit is set and no token was granted in the last 10 cycles,
-which is the time the permit needs to reflect a token's outcome. The permit
+sequencer's permit is set and no token was granted in the last 11 cycles,
+which is the time the permit needs to reflect a token's outcome through the
+top's registered bank response and victim. The permit
 is set while the overflow copy is free and the re-MAC has ended, its release
 included. While a node whose update
 was refused waits for its release, only replayed updates are granted the
@@ -687,8 +710,8 @@ Resource                   Size    Derivation
 =========================  ======  ==================================================
 pending table              6       4 for one walk, 1 for the parent update of a victim
                                    that joins a held node, 1 for a shallow leaf
-request queue              16      11 for the answers of operations already issued,
-                                   5 for west misses waiting behind pending nodes
+request queue              16      12 for the answers of operations already issued,
+                                   4 for west misses waiting behind pending nodes
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
 fill buffers               2       the read-return credits; a leaf's child keeps
@@ -917,9 +940,22 @@ In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
 are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
 synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` are held at 1.
 Capture cycles run with ``scan_en`` 0 and ``test_mode`` 1 and are not timed as
-a mode of their own. Every flop is on a scan chain. Each partition has
-8 chains. The top joins them into 8 core chains (``u_bank0`` to ``u_bank3``,
-then ``u_mac``, then the top's own segment) and one chain for the AXI domain.
-The partitions come first because the RTL joins them from ``scan_in``, so
-their scan inputs are the same in the RTL, the synthesized netlist and the
-layout.
+a mode of their own. Every flop but the key registers is on a scan chain. Each
+partition has 8 chains. The top joins them into 8 core chains (``u_bank0`` to
+``u_bank3``, then ``u_mac``, then the top's own segment) and one chain for the
+AXI domain. The partitions come first because the RTL joins them from
+``scan_in``, so their scan inputs are the same in the RTL, the synthesized
+netlist and the layout.
+
+No key bit can be shifted out. The key registers are the core's copy of
+``k_hash`` and ``k_cipher`` in the register slave, the AXI write data
+register (which holds the last key word written), the top's key register
+before the MAC partition and the partition's own key register. They are kept
+off the scan chains and cleared in every cycle in which ``test_mode`` or
+``scan_en`` is 1, so the first shift clock clears them and every capture from
+a shifted-in state sees zero keys. Shift mode therefore ends
+the protected contents as a core reset does, but without clearing the
+key-valid flags, and you must assert ``rst_n`` and write both keys again
+before the engine is used after a test. The clear is synchronous, so a
+part that enters shift mode without a clock edge still holds its keys, but
+in flops that no chain reaches.

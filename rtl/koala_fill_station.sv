@@ -64,6 +64,8 @@ module koala_fill_station
   logic [1:0]       buffer_load;
   logic [1:0]       buffer_fetched;
   logic             fetch_return;
+  logic [1:0]       buffer_open;
+  logic [1:0]       return_open;
   logic [1:0][4:0]  buffer_tag;
   logic [1:0]       grants;
   logic             fill_select;
@@ -160,20 +162,31 @@ module koala_fill_station
   assign buffer_load[0] = fill_reencrypt ? fill_valid && !record_head : buffer_fetched[0];
   assign buffer_load[1] = fill_reencrypt ? fill_valid && record_head : buffer_fetched[1];
 
+  // Open the gates of the buffers that the next read returns go to, so that the enables come from flops and
+  // not from fill_valid: the free buffer that takes the next fetch return, and the buffer of the oldest
+  // hand-off, which takes its re-encryption return. Such a buffer takes fill_data in every cycle until its
+  // return. A free buffer is never read, since every release comes with or after the last read of its line,
+  // and a handed-off line is read only by the hand-off itself, which loads the line register in the cycle in
+  // which its record is set.
+  assign buffer_open[0] = !buffer_busy[0];
+  assign buffer_open[1] = buffer_busy[0] && !buffer_busy[1];
+  assign return_open[0] = record_valid[0] && !record_head;
+  assign return_open[1] = record_valid[1] && record_head;
+
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic gated_clk;
     logic fetch_gated_clk;
 
     koala_clock_gate u_gate (
       .clk         (clk),
-      .enable      (buffer_load[b]),
+      .enable      (buffer_open[b] || return_open[b]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     koala_clock_gate u_fetch_gate (
       .clk         (clk),
-      .enable      (buffer_fetched[b]),
+      .enable      (buffer_open[b]),
       .test_enable (scan_en),
       .gated_clk   (fetch_gated_clk)
     );

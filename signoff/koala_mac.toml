@@ -31,13 +31,6 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
-# Every partition has the same test ports. The MAC has no reset or clock that
-# test_mode would select, so it leaves the input unread.
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's test ports are common to both partition types, and the MAC has nothing for test_mode to select"
-
 # partition port budgets, one set per partition type and port group, from the
 # top's flat timing of flow run 49 (the MAC's constraints give the same
 # figures, in percent of the period from the mean clock arrival)

@@ -2,7 +2,7 @@
 
 // Bank partition unit testbench
 module koala_bank_tb #(
-  parameter int REPACK_WIDTH = 16
+  parameter int REPACK_WIDTH = 8
 );
 
   import koala_pkg::*;
@@ -471,6 +471,17 @@ module koala_bank_tb #(
       default: fail("status 3 for an access");
     endcase
   endtask
+
+  // The top reads victim_data in the cycle after victim_valid, so the line must still be there.
+  logic         victim_before = 1'b0;
+  logic [511:0] victim_data_before;
+
+  always @(negedge clk) begin
+    if (rst_n && victim_before && (victim_valid === 1'b1 || victim_data !== victim_data_before))
+      fail("victim_data did not hold for the cycle after victim_valid");
+    victim_before = rst_n && victim_valid === 1'b1;
+    victim_data_before = victim_data;
+  end
 
   // sample the outputs just after they settle
   always @(negedge clk) begin
@@ -1112,6 +1123,9 @@ module koala_bank_tb #(
       if (node_tag[n] >= 21'h4001 && node_tag[n] <= 21'h4003 && node_cached[n] != 0)
         fail("transitioned node was not evicted");
     $display("  seq_done came at most %0d cycles after a transition response", done_delay_worst);
+    if (done_delay_worst > 128 / REPACK_WIDTH + 4)
+      fail($sformatf("a transition blocked its node for %0d cycles, more than 128 / %0d + 4",
+                     done_delay_worst, REPACK_WIDTH));
     finish_test("format transitions, younger requests behind them, lines read back", start);
   endtask
 
