@@ -32,18 +32,34 @@ write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner \
   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 
-# Record the tree's insertion delay at the register and SRAM clock pins. The
-# top's tree drives the partition's clock pin early by the mean.
-set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival ne ""} {
-    lappend arrivals $arrival
+# Record the tree's insertion delay at the register and SRAM clock pins, over
+# all of them and for each kind of sink. The top's clock budget reads the
+# first line's span, and each later line gives one group (flops, or one SRAM
+# master).
+proc insertion_line {name pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
   }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [format "%s %d min %.1f mean %.1f max %.1f" $name [llength $arrivals] \
+    [lindex $arrivals 0] $mean [lindex $arrivals end]]
 }
-set arrivals [lsort -real $arrivals]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+set sinks [all_registers -clock_pins]
+set groups [dict create]
+foreach pin $sinks {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set group [expr {[string match fakeram* $master] ? $master : "flops"}]
+  dict lappend groups $group $pin
+}
 set report [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.insertion w]
-puts $report [format "pins %d min %.1f mean %.1f max %.1f" [llength $arrivals] \
-  [lindex $arrivals 0] $mean [lindex $arrivals end]]
+puts $report [insertion_line pins $sinks]
+foreach group [lsort [dict keys $groups]] {
+  puts $report [insertion_line $group [dict get $groups $group]]
+}
 close $report
