@@ -49,6 +49,9 @@ export POST_RESIZE_TCL = $(KOALA_SCRIPTS)/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(KOALA_SCRIPTS)/supply_connect.tcl
 
 # clock tree, with the SDC sourced again once latencies exist
+# A level's own trunk (KOALA_CLOCK_TRUNK) runs in the first hook, after the
+# macro clock pins leave the net, and its attach script (KOALA_CLOCK_ATTACH)
+# in the second, before timing repair.
 export PRE_CTS_TCL = $(KOALA_SCRIPTS)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(KOALA_SCRIPTS)/post_cts.tcl

@@ -43,13 +43,14 @@ export SCAN_EDGE = west
 export SCAN_TAIL = u_mac
 
 # clock tree
-# The partitions' clock pins leave the net before the tree is built and are
-# hung on it afterwards, each early by its partition's own insertion delay.
-export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/partition_clock_attach.tcl
-# The tree builder splits sinks by count, and a leaf of AXI registers spread
-# over 177 um broke the clock slew limit (flow run 42). Far sinks get leaves of
-# their own after the tree is built.
-export KOALA_LEAF_SPLIT = $(KOALA_SCRIPTS)/clock_leaf_split.tcl
+# The partitions' clock pins leave the net before the tree is built. The
+# trunk script builds the trunk to the band's middle, the branches to the
+# partition pins and one tap for each interface's port registers, each clock
+# gate and each 50 um tile of other registers, and gives the tree builder only
+# the nets below the taps. After the tree, the budget script pads every
+# branch to its arrival in the clock budget.
+export KOALA_CLOCK_TRUNK = $(KOALA_FLOW)/koala_mie/clock_trunk.tcl
+export KOALA_CLOCK_ATTACH = $(KOALA_FLOW)/koala_mie/clock_budget.tcl
 # An ICGx1 drives its branch across the band too slowly, so every clock gate is
 # resized before the tree is built.
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R

@@ -17,3 +17,8 @@ if {[info exists ::env(KOALA_CLOCK_GATE)]} {
 }
 
 source $::env(KOALA_SCRIPTS)/macro_clock_detach.tcl
+
+# the level's own clock trunk, where it has one
+if {[info exists ::env(KOALA_CLOCK_TRUNK)]} {
+  source $::env(KOALA_CLOCK_TRUNK)
+}

@@ -12,11 +12,6 @@ if {[llength $::koala_block_clocks] > 0} {
   source $::env(KOALA_CLOCK_ATTACH)
 }
 
-# far sinks off shared leaves, where the level asks for it
-if {[info exists ::env(KOALA_LEAF_SPLIT)]} {
-  source $::env(KOALA_LEAF_SPLIT)
-  detailed_placement
-}
 estimate_parasitics -placement
 
 # Repair setup and hold against the propagated clocks, or hold alone where the
