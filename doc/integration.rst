@@ -79,13 +79,81 @@ between the two pins therefore comes out of the clock uncertainty.
 
 Inside the block, the core clock must reach every flop and SRAM clock pin with
 at most 595 ps of insertion delay and at most 100 ps of skew, across the top
-and the partitions together. The top's tree drives each partition's clock pin
-early by that partition's own insertion delay, which comes with the
-partition's timing views. The flat run's clock report gives the measured
-figures. On the routed top they still miss both targets, because the two
-banks whose clock pins face the east end of the band are hung about 110 and
-180 ps late (see the run record of the top's routing). The clocks in shift
-mode are given under Scan.
+and the partitions together. The top's tree is laid out by the flow's own
+scripts rather than left to stock clock tree synthesis. A trunk runs from the
+``clk`` pin, which stands just above the MAC slab, to a hub at the middle of
+the band beside the MAC partition's clock pin. From the hub, one branch goes
+to each seam between two banks, where one buffer drives both banks' clock
+pins, one goes to the MAC partition's clock pin, and one goes to each 50 um
+square of the top's own logic. Each square's branch feeds the taps in it: one
+tap for the ungated port registers of each interface, each clock gate, and
+one tap for the other registers of the square. The tree builder then builds
+only the nets below the taps. After it, every branch is padded with buffers
+so that the top's registers arrive together and each partition's pin arrives
+early by the partition's own insertion delay, as the clock budget below
+gives. The clocks in shift mode are given under Scan.
+
+Clock budget
+~~~~~~~~~~~~
+
+Each partition's insertion delay is measured on its own routed database when
+its views are written (``flow/scripts/abstract.tcl``, run by ``make -f
+flow/flow.mk bank-abstract`` and ``mac-abstract``). It runs from the
+partition's clock pin to every flop and SRAM clock pin, with extracted wires
+and without derating, and it is written beside the timing views as
+``<level>_<corner>.insertion``. The figures come from bank flow run 52 and
+MAC flow run 29.
+
+==============================  ======  ========  ========  ========  ========
+Sinks                           Count   SS min    SS max    FF min    FF max
+==============================  ======  ========  ========  ========  ========
+bank flops                      5,073   246.3     313.6     159.4     224.4
+bank tag SRAMs                  4       273.4     280.0     184.4     191.9
+bank data SRAMs                 4       272.9     298.1     191.8     213.1
+MAC flops                       2,031   240.1     273.2     148.8     181.9
+==============================  ======  ========  ========  ========  ========
+
+All figures are in ps. A bank's own sinks span 67.3 ps at SS, which leaves
+the top 32.7 ps of the 100 ps for its own spread and the error of each
+branch.
+
+``flow/koala_mie/clock_budget.tcl`` sets one target for the mean arrival of
+the top's own registers, and aims each partition's pin at that target less
+the middle of the partition's span at SS. A bank's pin must therefore arrive
+280.0 ps before the target and the MAC partition's pin 256.7 ps before it.
+The target is the latest arrival that any branch reaches without pads, so
+that no branch has to be made faster. Every register clock of the top other
+than ``clk`` (``axi_clk``) is held to the same target, because its paths to
+the core domain are timed as synchronous. The arrivals are those of the slow
+corner with 5% derating, on the wires estimated from placement. The budget
+holds at the slow corner only. At FF a bank's span is centered 191.9 ps
+after its pin and the MAC's 165.4 ps, so the flat figures at FF are checked
+on their own.
+
+In flow run 56 the target was 527.8 ps, set by the bank branches, which need
+no pad. The branches landed as below, from the budget script's report in the
+tree step's log.
+
+=============================  ============  ==========  ================  =====
+Branch                         Sinks         Budget      Arrival           Pads
+=============================  ============  ==========  ================  =====
+bank pins, two seams           2 pins each   247.9       246.9 and 247.9   0
+MAC partition pin              1 pin         271.2       276.2             3
+``req`` port registers         87            527.8       518.9             8
+``ctr`` port registers         74            527.8       520.2             6
+``fill`` port registers        9             527.8       538.4             9
+``fetch`` port registers       4             527.8       535.3             9
+``wb`` port registers          4             527.8       537.5             9
+``rst`` port registers         3             527.8       528.6             12
+50 clock gates                 29 to 550     527.8       517.3 to 538.1    355
+9 squares of other registers   2,309         527.8       521.1 to 533.7    70
+``axi_clk`` tree               195           527.8       528.9             14
+=============================  ============  ==========  ================  =====
+
+Arrivals are in ps. A gate's sinks are the registers behind it, and its
+arrival is their mean. The port registers behind a gate, such as the fill
+station's line registers, belong to that gate's tree. The flat figures of
+this run are in the run record of the top's clock tree.
 
 Resets
 ------

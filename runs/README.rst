@@ -64,6 +64,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min  top_second_pass.rst
 51   koala_mie   eco        -10.6     -19         -12.4      --        --   --     --      --      top_third_pass.rst
 52   koala_bank  6_final    +9.55     0           -1.41      --        0    56%    --      95 min  top_third_pass.rst
+53   koala_mie   3_5        -66.3     -440        --         --        --   66%    --      31 min  top_clock_tree.rst
+54   koala_mie   4_1        --        --          --         --        --   --     --      --      top_clock_tree.rst
+55   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min  top_clock_tree.rst
+56   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -112,3 +116,10 @@ its detailed route stopped on DRT-1231 in every attempt. Run 52 is the bank with
 channel's straps, from its floorplan on the netlist of run 44 to its timing
 ECO and threshold swap; its row gives the final report after the ECO, whose
 hold figure sign-off reads as +5.3 ps at the fast corner.
+Run 53 places run 49's netlist again from its global placement without pins,
+with the core clock pin moved beside the MAC slab. Run 54 is a series of
+seven clock trees of the top outside the flow, on the placements of runs 49
+and 53, each stopped after the clock budget without hold repair. Runs 55 and
+56 are the top's tree step on run 53's placement with the designed trunk and
+taps; their WNS and hold are the flow's after hold repair, and their TNS was
+not reported.
