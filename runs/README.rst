@@ -67,6 +67,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 53   koala_bank  synthesis  --        --          --         --        --   --     43,927  2 min   boundary_rtl.rst
 54   koala_mac   3_1        --        --          --         --        --   --     20,946  4 min   boundary_rtl.rst
 55   koala_mie   3_5        -284.4    -21,083     --         --        --   --     --      25 min  boundary_rtl.rst
+56   koala_mie   3_5        -66.3     -440        --         --        --   66%    --      31 min  top_clock_tree.rst
+57   koala_mie   4_1        --        --          --         --        --   --     --      --      top_clock_tree.rst
+58   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min  top_clock_tree.rst
+59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -120,6 +124,14 @@ synthesis, floorplan and the first global placement with its scan stitching,
 and run 55 the top, on the bank and MAC views of runs 52 and 29, to detailed
 placement, both with the key registers kept off the chains. All three are on
 the RTL of commit eab104c, and run 55 used 3 threads where run 49 used 8.
+
+Run 56 places run 49's netlist again from its global placement without pins,
+with the core clock pin moved beside the MAC slab. Run 57 is a series of
+seven clock trees of the top outside the flow, on the placements of runs 49
+and 56, each stopped after the clock budget without hold repair. Runs 58 and
+59 are the top's tree step on run 56's placement with the designed trunk and
+taps; their WNS and hold are the flow's after hold repair, and their TNS was
+not reported.
 
 Two records analyse the databases of runs 49 and 51 outside the flow:
 ``top_band_slew.rst`` the band's long nets that broke the slew limit, and
