@@ -17,7 +17,7 @@ all: rtl bench
 rtl:
 	@mkdir -p build/lint
 	$(VERILATOR) --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module koala_mie $(RTL) $(MACRO_MODELS)
+	  --top-module koala_mie scripts/lint_waivers.vlt $(RTL) $(MACRO_MODELS)
 
 # protocol model check (outside CI)
 model:

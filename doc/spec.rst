@@ -959,3 +959,13 @@ key-valid flags, and you must assert ``rst_n`` and write both keys again
 before the engine is used after a test. The clear is synchronous, so a
 part that enters shift mode without a clock edge still holds its keys, but
 in flops that no chain reaches.
+
+Clock gates are used only through ``koala_clock_gate``, whose ICG latches
+``enable`` or ``scan_en`` while ``clk`` is low. Several nets both enable a
+gate and feed the D inputs of flops in the same clock (for example the victim
+loads of the writeback station and the buffer loads of the fill station and
+the MAC partition). This is safe because each such net comes from flops of
+``clk`` or is the static ``scan_en``, and the latch passes its value at the
+same rising edge at which the flops sample it. No such net is a reset, and no
+net is used as both a synchronous and an asynchronous reset. ``make rtl``
+lists these nets by name in its waivers.

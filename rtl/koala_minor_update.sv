@@ -164,7 +164,7 @@ module koala_minor_update (
   // extract the minor
   assign read_group = source[24*read_slot[6:3] +: 24];
   assign read_member = read_slot[2:0];
-  assign read_present = source[read_slot];
+  assign read_present = source[9'(read_slot)];
   assign read_packed = source[128 + 8*rank_read[4:0] +: 8];
 
   always_comb begin
@@ -326,7 +326,7 @@ module koala_minor_update (
   always_comb begin
     next_field = minor_field;
     if (zero_compressed) begin
-      next_field[slot] = 1'b1;
+      next_field[9'(slot)] = 1'b1;
       for (int k = 0; k < 32; k++) begin
         if (rank_hot[k])
           next_field[128 + 8*k +: 8] = packed_write;

@@ -36,7 +36,8 @@ module koala_seq_init (
     INIT_DONE
   } init_state_t;
 
-  init_state_t state;
+  // Synthesis keeps this encoding, so that the netlist's state register matches the RTL's.
+  (* fsm_encoding = "none" *) init_state_t state;
   logic [2:0]  step;
   logic [25:0] count_next;
   logic [32:0] base_next;

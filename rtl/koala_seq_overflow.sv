@@ -67,7 +67,7 @@ module koala_seq_overflow (
 
   // release of the node once every child is done
   output logic              release_request,
-  output logic [3:0]        release_entry,
+  (* fsm_encoding = "none" *) output logic [3:0] release_entry,
   output logic              release_listed,
   output logic [2:0]        release_level,
   output logic [25:0]       release_index,
@@ -110,7 +110,8 @@ module koala_seq_overflow (
   logic              event_pending;
 
   phase_t            phase;
-  child_t            child;
+  // Synthesis keeps this encoding, so that the netlist's state register matches the RTL's.
+  (* fsm_encoding = "none" *) child_t child;
   logic [2:0]        level;
   logic [25:0]       index;
   logic [6:0]        slot;

@@ -294,7 +294,8 @@ module koala_sequencer
   logic [28:0]             done_key;
 
   // fetch address pipeline
-  fetch_state_t            fetch_state;
+  // Synthesis keeps these encodings, so that the netlist's state registers match the RTL's.
+  (* fsm_encoding = "none" *) fetch_state_t fetch_state;
   fetch_state_t            fetch_state_n;
   entry_t                  fetch_entry;
   entry_t                  fetch_entry_n;
@@ -1477,7 +1478,7 @@ module koala_sequencer
   entry_t     mac_entry;
   logic [1:0] mac_pass;
   logic       mac_buffer;
-  logic [1:0] mac_pass_q;
+  (* fsm_encoding = "none" *) logic [1:0] mac_pass_q;
   entry_t     mac_entry_q;
 
   always_comb begin
