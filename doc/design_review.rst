@@ -224,7 +224,9 @@ are not yet in the design and stand in the specification's open items.
        ``wb_new_counter``), takes it back re-encrypted on the read-return
        port (``fill_reencrypt``, no credit) and MACs it under its new counter
        before its writeback.
-     - ``tests/review`` cases ``re1`` and ``tr8`` (pass)
+     - ``tests/review`` cases ``re1`` and ``tr8`` (pass); bench run
+       ``reencrypt`` (pass), whose channel model encrypts every line under its
+       counter and reads every line of an overflowed leaf back as written
    * - DR-23
      - An overflow of a node of a small tree walked slots without a child and
        re-MACed other nodes of the tree, or lines past its end.
@@ -441,9 +443,10 @@ five cases. Each held for the plan.
        and MACs the re-encrypted line that the channel returns under the new
        counter before it writes it back. A child that fails its check is
        neither handed off nor written back.
-     - ``tests/review`` cases ``tr8`` and ``re1`` (pass); the bench's
-       channel model returns bits [511:64] unchanged, so no run checks a
-       real re-encryption yet
+     - ``tests/review`` cases ``tr8`` and ``re1`` (pass); bench run
+       ``reencrypt`` (pass), which writes 32 lines of one leaf under a keyed
+       stand-in cipher, overflows the leaf twice and reads every line back as
+       the plaintext written
    * - SR-2
      - Dirty victims whose parents were evicted fill the writeback station,
        each parent install evicts another, and the engine hangs.
