@@ -66,6 +66,24 @@ module koala_tb;
   localparam longint OVERFLOW_CHILD = OVERFLOW_PARENT * 128 + 36;
   localparam longint OVERFLOW_TRIGGER = OVERFLOW_PARENT * 128 + 32;
   localparam longint OVERFLOW_OTHER = 52;
+  localparam longint TIMED_OVERFLOW_LEAF = 100;
+
+  // cycle counts of the specification, in the bench's latency count
+  localparam int HIT_LATENCY = 10;
+  localparam int REPACK_WIDTH = 16;
+  localparam int TRANSITION_BLOCK = 128 / REPACK_WIDTH + 4;
+
+  // A request that joins a transition's block completes after the block and a second pass of the pipeline. The
+  // specification gives no figure for the time from the block's end to the replay's issue, so the bench allows
+  // 4 cycles, the value that the RTL takes, to catch a replay that waits for the sequencer's retry instead.
+  localparam int REPLAY_ISSUE_CYCLES = 4;
+  localparam int TRANSITION_REPLAY_LIMIT = 2 * HIT_LATENCY + TRANSITION_BLOCK + REPLAY_ISSUE_CYCLES;
+  localparam int FILL_BUFFERS = 2;
+  localparam int MAC_CYCLES = 9;
+
+  // The specification gives about 2,300 cycles for the re-MAC of a leaf whose lines are all fetched. The bench
+  // allows 10% above it with a fast memory side.
+  localparam int REMAC_LIMIT = 2530;
 
   // workload
   localparam int WORKLOAD_WINDOW = 4000;
@@ -86,14 +104,15 @@ module koala_tb;
     int event_kind;
     node_t prior;
     longint accept_cycle;
+    longint serial;
   } outstanding_t;
 
   // clocks and resets
   real period_ns = 1.111;
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
 
   // west request
   logic req_valid = 1'b0;
@@ -237,6 +256,7 @@ module koala_tb;
 
   // request driver and scoreboard state
   longint cycle = 0;
+  longint core_release_cycle = 0;
   longint progress_cycle = 0;
   bit finish_requested = 1'b0;
   event core_sampled;
@@ -247,6 +267,7 @@ module koala_tb;
   logic [7:0] presented_id;
   logic [7:0] free_ids [$];
   outstanding_t outstanding [int];
+  longint overflow_serial [longint];
   int leaf_order [longint][$];
   int core_reset_samples = 0;
   longint writeback_seen [address_t];
@@ -267,6 +288,10 @@ module koala_tb;
   longint measure_completions = 0;
   int measure_latency = 0;
   int latency_histogram [int];
+
+  // latencies of timed requests, by acceptance number
+  bit timing_requests = 1'b0;
+  int timed_latency [longint];
 
   // register shadow
   logic [31:0] shadow_region_base_lo = '0;
@@ -327,6 +352,7 @@ module koala_tb;
   // drop what a core reset ends
   function void core_reset_seen();
     outstanding.delete();
+    overflow_serial.delete();
     leaf_order.delete();
     release_ids();
     reference.clear();
@@ -366,6 +392,8 @@ module koala_tb;
       if (core_reset_samples == 1)
         core_reset_seen();
     end else begin
+      if (core_reset_samples != 0)
+        core_release_cycle = cycle;
       core_reset_samples = 0;
     end
     if (!rst_n && core_reset_samples > RESET_GRACE_SAMPLES) begin
@@ -432,9 +460,12 @@ module koala_tb;
     entry.address = presented.address;
     entry.update = presented.update;
     entry.accept_cycle = cycle;
+    entry.serial = total_accepted;
     reference.accept(presented.address, presented.update, entry.expect_fail, entry.expect_value, entry.leaf,
                      entry.event_kind, entry.prior);
     outstanding[int'(presented_id)] = entry;
+    if (entry.event_kind == EVENT_KIND_OVERFLOW)
+      overflow_serial[entry.leaf] = entry.serial;
     if (trace)
       $display("%0d accept ID %0d %s %h leaf %0d expect fail %0d counter %h", cycle, presented_id,
                presented.update ? "update" : "verify", presented.address, entry.leaf, entry.expect_fail,
@@ -484,6 +515,18 @@ module koala_tb;
     else if (fail && value != '0)
       bench_error($sformatf("failed request ID %0d returns counter %h, expected 0", id, value));
 
+    // A request accepted after an overflow of its leaf completes only once every re-MAC writeback of the leaf's
+    // lines has been seen, and then no more of its lines may be fetched.
+    if (entry.leaf >= 0 && !fail && overflow_serial.exists(entry.leaf) && entry.serial > overflow_serial[entry.leaf])
+    begin
+      if (reference.leaf_lines_due(entry.leaf) != 0)
+        bench_error($sformatf("%s of %h (ID %0d) completes with %0d re-MAC writebacks of its overflowed leaf still due",
+                              entry.update ? "update" : "verify", entry.address, id,
+                              reference.leaf_lines_due(entry.leaf)));
+      overflow_serial.delete(entry.leaf);
+      reference.end_remac(entry.leaf);
+    end
+
     // count and time the completion
     latency = int'(cycle - entry.accept_cycle) - 1;
     if (entry.update)
@@ -501,6 +544,8 @@ module koala_tb;
       latency_histogram[latency]++;
     else
       latency_histogram[latency] = 1;
+    if (timing_requests)
+      timed_latency[entry.serial] = latency;
 
     // write the line as the channel does
     if (entry.update && !entry.expect_fail && !fail) begin
@@ -600,6 +645,55 @@ module koala_tb;
         stuck(what, "east ports quiet for the stall limit with work left");
       if (waited > limit)
         stuck(what, "east ports still busy at the step's limit");
+    end
+    check_idle(what);
+  endtask
+
+  // An idle engine out of reset takes requests and has granted a read-return credit for every fill buffer.
+  task automatic check_idle(input string what);
+    if (!rst_n || cycle - core_release_cycle < 50)
+      return;
+    if (!req_ready)
+      bench_error($sformatf("%s: req_ready is 0 in an idle engine", what));
+    if (u_memory.fill_credits != FILL_BUFFERS)
+      bench_error($sformatf("%s: the memory side holds %0d read-return credits in an idle engine, not %0d", what,
+                            u_memory.fill_credits, FILL_BUFFERS));
+  endtask
+
+  // Send requests into an idle engine and return the latency of each, in the order sent.
+  task automatic timed_requests(input request_t requests [$], input string what, output int latencies [$]);
+    longint first;
+    wait_quiet(20000, what);
+    first = total_accepted;
+    timing_requests = 1'b1;
+    foreach (requests[index])
+      request_queue.push_back(requests[index]);
+    wait_quiet(20000, what);
+    timing_requests = 1'b0;
+    latencies = {};
+    foreach (requests[index]) begin
+      latencies.push_back(timed_latency.exists(first + index) ? timed_latency[first + index] : -1);
+      timed_latency.delete(first + index);
+    end
+  endtask
+
+  function request_t leaf_request(input longint leaf, input int slot, input bit update);
+    request_t request;
+    request.address = line_of(leaf, slot);
+    request.update = update;
+    return request;
+  endfunction
+
+  // A lone verify and a lone update of a cached leaf complete at the hit latency.
+  task automatic check_hit_latency(input longint leaf, input int slot, input string what);
+    request_t requests [$];
+    int latencies [$];
+    for (int step = 0; step < 3; step++) begin
+      requests = '{leaf_request(leaf, slot, step == 1)};
+      timed_requests(requests, what, latencies);
+      if (latencies[0] != HIT_LATENCY)
+        bench_error($sformatf("%s: a lone %s hit of leaf %0d completes after %0d cycles, not %0d", what,
+                              step == 1 ? "update" : "verify", leaf, latencies[0], HIT_LATENCY));
     end
   endtask
 
@@ -789,6 +883,111 @@ module koala_tb;
     initialize(what);
   endtask
 
+  // image node kinds
+  localparam int IMAGE_UNIFORM = 0;
+  localparam int IMAGE_BASE_DELTA = 1;
+  localparam int IMAGE_ZERO_COMPRESSED = 2;
+  localparam int IMAGE_NEAR_COUNT = 3;
+  localparam int IMAGE_NEAR_VALUE = 4;
+
+  // nodes of the next image that sit one update from an overflow, by node key, with the slot for IMAGE_NEAR_VALUE
+  int image_near_count [int];
+  int image_near_value [int];
+
+  // Draw a node state with a random major. Uniform leaf minors stay at most 3, base-plus-delta groups span at most
+  // 2, and inner nodes hold few nonzero minors, so random traffic rarely overflows them. IMAGE_NEAR_COUNT holds 32
+  // nonzero minors in the zero-compressed format, so the first update of a zero slot overflows it, and
+  // IMAGE_NEAR_VALUE holds 255 in one slot.
+  function automatic node_t image_node(input int kind, input int level, input int children, input int near_slot);
+    node_t node;
+    int slots [$];
+    int count;
+    node = zero_node();
+    node.major = 56'({$urandom, $urandom});
+    case (kind)
+      IMAGE_BASE_DELTA, IMAGE_NEAR_VALUE: begin
+        node.format = FORMAT_BASE_DELTA;
+        for (int group = 0; group < 16; group++) begin
+          logic [7:0] base;
+          base = 8'($urandom_range(240, 8));
+          if (kind == IMAGE_NEAR_VALUE && group == near_slot / 8)
+            base = 8'd253;
+          for (int member = 0; member < 8; member++)
+            node.minors[8 * group + member] = base + 8'($urandom_range(2));
+          node.minors[8 * group + $urandom_range(7)] = base;
+        end
+        if (kind == IMAGE_NEAR_VALUE)
+          node.minors[near_slot] = 8'd255;
+      end
+      IMAGE_ZERO_COMPRESSED, IMAGE_NEAR_COUNT: begin
+        node.format = FORMAT_ZERO_COMPRESSED;
+        for (int slot = 0; slot < children; slot++)
+          slots.push_back(slot);
+        slots.shuffle();
+        count = kind == IMAGE_NEAR_COUNT ? 32 : children < 128 || level != 0 ? int'($urandom_range(10, 4))
+              : int'($urandom_range(28, 8));
+        for (int index = 0; index < count && index < slots.size(); index++)
+          node.minors[slots[index]] = 8'($urandom_range(240, 1));
+      end
+      default: begin
+        if (level == 0)
+          for (int slot = 0; slot < children; slot++)
+            node.minors[slot] = 8'($urandom_range(3));
+      end
+    endcase
+    return node;
+  endfunction
+
+  // Write line data under a line's counter, as the channel does.
+  function void write_protected_line(input address_t address, input word_t counter);
+    line_t line;
+    for (int word = 2; word < 16; word++)
+      line[32 * word +: 32] = $urandom;
+    line[63:0] = '0;
+    line[63:0] = reference.mac(line, address, counter);
+    memory_write(address, line);
+  endfunction
+
+  // Rewrite one node in memory with a drawn state and its MAC under its parent's counter in the reference. A leaf
+  // near an overflow also gets all 128 lines written under their counters, so its re-MAC has lines to check and
+  // rewrite. The node must not be cached or in the writeback station.
+  function void preload_node(input int level, input longint index, input int kind, input int near_slot);
+    node_t node;
+    longint children;
+    line_t line;
+    children = level == 0 ? 128 : reference.geometry.count[level - 1] - 128 * index;
+    if (children > 128)
+      children = 128;
+    node = image_node(kind, level, int'(children), near_slot);
+    line = encode_node(node);
+    line[63:0] = reference.mac(line, node_of(level, index), reference.parent_counter(level, index));
+    memory_write(node_of(level, index), line);
+    reference.preload(level, index, node);
+    if (level == 0 && kind >= IMAGE_NEAR_COUNT)
+      for (int slot = 0; slot < 128; slot++)
+        write_protected_line(line_of(index, slot), node_counter(node, slot));
+  endfunction
+
+  // Replace the tree that INIT wrote by an image from the reference, top level first, so that every node carries
+  // its MAC under its parent's counter in the image.
+  function void preload_image();
+    int kind;
+    int key;
+    for (int level = 3; level >= 0; level--)
+      for (longint index = 0; index < reference.geometry.count[level]; index++) begin
+        key = node_key(level, index);
+        kind = level == 0 ? int'($urandom_range(2)) : $urandom_range(1) == 1 ? IMAGE_ZERO_COMPRESSED : IMAGE_UNIFORM;
+        if (image_near_count.exists(key))
+          kind = IMAGE_NEAR_COUNT;
+        if (image_near_value.exists(key))
+          kind = IMAGE_NEAR_VALUE;
+        preload_node(level, index, kind, image_near_value.exists(key) ? image_near_value[key] : 0);
+      end
+    image_near_count.delete();
+    image_near_value.delete();
+    $display("image: %0d nodes rewritten with random majors and formats", tree_nodes(reference.geometry.region_size));
+  endfunction
+
   // assert resets at drive points
   task automatic pulse_core_reset(input int cycles);
     @(negedge clk);
@@ -818,6 +1017,235 @@ module koala_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     clear_shadow();
+  endtask
+
+  // Return at the first sample at which a register transfer is offered.
+  task automatic wait_transfer_offered(input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(core_sampled);
+      waited++;
+    end while (!(s_axi_awvalid || s_axi_wvalid || s_axi_arvalid) && waited < 200);
+    if (waited >= 200)
+      bench_error($sformatf("%s: no register transfer is offered", what));
+  endtask
+
+  // Assert the AXI reset at the next clk negedge, in either half of an AXI cycle, for exactly 8 AXI cycles.
+  task automatic axi_reset_now();
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    repeat (2 * AXI_RESET_CYCLES) @(negedge clk);
+    axi_rst_n = 1'b1;
+    clear_shadow();
+  endtask
+
+  // Assert both resets at the next clk negedge for exactly 16 core and 8 AXI cycles.
+  task automatic both_resets_now();
+    @(negedge clk);
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    clear_shadow();
+  endtask
+
+  // Assert a reset in the given clk cycle of the next register transfer, counted from the first cycle in which it
+  // is offered: 0 core, 1 AXI, 2 both.
+  task automatic reset_in_transfer(input int which, input int offset, input string what);
+    wait_transfer_offered(what);
+    repeat (offset) @(negedge clk);
+    case (which)
+      0: pulse_core_reset(CORE_RESET_CYCLES);
+      1: axi_reset_now();
+      default: both_resets_now();
+    endcase
+  endtask
+
+  // Offer a verify through a core reset. In the first cycle after the release req_ready must still be 0, and once
+  // accepted the verify fails, because the reset disabled the engine.
+  task automatic core_reset_with_request(input string what);
+    logic [31:0] status;
+    fork
+      pulse_core_reset(CORE_RESET_CYCLES);
+    join_none
+    wait_cycles(4);
+    send_leaf(0, 0, 1'b0);
+    @(posedge rst_n);
+    @(core_sampled);
+    if (!req_valid)
+      bench_error($sformatf("%s: no request is offered in the first cycle after the core reset", what));
+    if (req_ready)
+      bench_error($sformatf("%s: req_ready is 1 in the first cycle after the release of rst_n", what));
+    register_read(REG_STATUS, status);
+    if ((status & ~(32'(1) << STATUS_CORE_RESET)) != 32'h0)
+      bench_error($sformatf("%s: STATUS reads %h right after a core reset", what, status));
+    wait_requests(2000, what);
+    if (fail_completions != 1)
+      bench_error($sformatf("%s: %0d failed completions after the core reset, expected the one verify", what,
+                            fail_completions));
+    wait_core_ready(what);
+  endtask
+
+  // Queue a register transfer during an AXI reset, so that it is offered in the first AXI cycle after the release,
+  // and check that it is taken: a read of ID, a write and read back of TREE_BASE_LO, and a key word.
+  task automatic axi_reset_with_access(input int kind, input string what);
+    logic [31:0] value;
+    bit offered;
+    u_axi.offer_at_release = 1'b1;
+    fork
+      pulse_axi_reset(AXI_RESET_CYCLES);
+      begin
+        wait_cycles(6);
+        case (kind)
+          0: register_read(REG_ID, value);
+          1: register_write(REG_TREE_BASE_LO, 32'h0ACE_0000 + 32'(cycle));
+          default: register_write(REG_KEY_HASH_0 + 12'h4, $urandom);
+        endcase
+      end
+      begin
+        @(posedge axi_rst_n);
+        @(u_axi.sample_point);
+        offered = s_axi_arvalid || s_axi_awvalid || s_axi_wvalid;
+      end
+    join
+    u_axi.offer_at_release = 1'b0;
+    if (!offered)
+      bench_error($sformatf("%s: the queued transfer is not offered in the first AXI cycle after the release", what));
+    if (kind == 0 && value != ID_VALUE)
+      bench_error($sformatf("%s: ID reads %h in the first AXI cycle after the release", what, value));
+    check_read_write_registers(what);
+    expect_register(REG_STATUS, expected_status_keys() | (reference.enabled ? 32'h1 : 32'h0), what, 32'hF);
+  endtask
+
+  localparam int TRANSFER_OFFSETS = 12;
+
+  // Write the last hash key word with a core reset, or both resets, in the given cycle of the write. The key-valid
+  // flags come back cleared.
+  task automatic reset_in_key_write(input int which, input int offset, input string what);
+    register_write(REG_KEY_HASH_0, $urandom);
+    fork
+      register_write(REG_KEY_HASH_0 + 12'h4, $urandom);
+      reset_in_transfer(which, offset, what);
+    join
+    wait_core_ready(what);
+    hash_bytes_written = '0;
+    expect_register(REG_STATUS, 32'h0, $sformatf("%s after a reset in cycle %0d of a key write", what, offset));
+  endtask
+
+  // Assert a core reset in each clk cycle of a key write and of a STATUS read, which cross from the AXI domain to
+  // the core and back, and in each cycle of the CTRL write that starts INIT. The key write is dropped or cleared, each
+  // bit of the read holds its value before the reset or in it, and an INIT started before the reset is abandoned.
+  task automatic core_reset_transfer_steps(input string what);
+    logic [31:0] value;
+    for (int offset = 0; offset < TRANSFER_OFFSETS; offset++) begin
+      reset_in_key_write(0, offset, what);
+
+      // STATUS read
+      for (int word = 0; word < 2; word++)
+        register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
+      fork
+        register_read(REG_STATUS, value);
+        reset_in_transfer(0, offset, what);
+      join
+      if ((value & ~((32'(1) << STATUS_HASH_KEY_VALID) | (32'(1) << STATUS_CORE_RESET))) != 32'h0)
+        bench_error($sformatf("%s: STATUS read in cycle %0d of a core reset returns %h", what, offset, value));
+      wait_core_ready(what);
+      hash_bytes_written = '0;
+
+      // CTRL write of INIT
+      write_random_keys();
+      reference.set_region(shadow_region_base(), shadow_region_size(), shadow_tree_base());
+      reference.set_keys(shadow_hash_key(), shadow_cipher_key());
+      reference.start_init();
+      fork
+        register_write(REG_CTRL, 32'h1);
+        reset_in_transfer(0, offset, what);
+      join
+      wait_core_ready(what);
+      hash_bytes_written = '0;
+      cipher_bytes_written = '0;
+      wait_cycles(100);
+      expect_register(REG_STATUS, 32'h0, {what, " after a core reset in the INIT write"});
+    end
+    $display("%s: core resets in each cycle of key, STATUS and INIT transfers done at cycle %0d", what, cycle);
+  endtask
+
+  // Assert an AXI reset in each clk cycle of the write of the last hash key word. The write is taken or dropped as a
+  // whole, which the key-valid flag shows, and the key that INIT then copies must be the one the bench wrote.
+  task automatic axi_reset_transfer_steps(input string what);
+    logic [31:0] status;
+    logic [31:0] data;
+    for (int offset = 0; offset < TRANSFER_OFFSETS; offset++) begin
+      write_region(SMALL_REGION_BASE, 4 * 128, TREE_BASE);
+      for (int word = 0; word < 4; word++)
+        register_write(REG_KEY_CIPHER_0 + 12'(4 * word), $urandom);
+      register_write(REG_KEY_HASH_0, $urandom);
+      data = $urandom;
+      fork
+        register_write(REG_KEY_HASH_0 + 12'h4, data);
+        reset_in_transfer(1, offset, what);
+      join
+      register_read(REG_STATUS, status);
+      if (status[STATUS_HASH_KEY_VALID] && hash_bytes_written[7:4] != 4'hF)
+        shadow_write(REG_KEY_HASH_0 + 12'h4, data, 4'hF);
+      if (!status[STATUS_HASH_KEY_VALID] && hash_bytes_written[7:4] == 4'hF)
+        bench_error($sformatf("%s: a key write answered OKAY in cycle %0d of an AXI reset is not taken", what,
+                              offset));
+      if (!status[STATUS_HASH_KEY_VALID])
+        register_write(REG_KEY_HASH_0 + 12'h4, $urandom);
+      write_region(SMALL_REGION_BASE, 4 * 128, TREE_BASE);
+      initialize(what);
+      random_traffic(12, 4, 50);
+      wait_quiet(10000, what);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      wait_core_ready(what);
+    end
+    $display("%s: AXI resets in each cycle of a key write done at cycle %0d", what, cycle);
+  endtask
+
+  // Assert both resets in each clk cycle of a key write. Both domains come back cleared.
+  task automatic both_reset_transfer_steps(input string what);
+    for (int offset = 0; offset < TRANSFER_OFFSETS; offset++) begin
+      write_region(SMALL_REGION_BASE, 4 * 128, TREE_BASE);
+      reset_in_key_write(2, offset, what);
+      check_read_write_registers({what, " after both resets in a key write"});
+    end
+    $display("%s: both resets in each cycle of a key write done at cycle %0d", what, cycle);
+  endtask
+
+  // Offer a verify and a read of ID through both resets. In the first cycle after the release the verify still
+  // waits for req_ready and the read is offered, and both are then served.
+  task automatic both_resets_with_access(input string what);
+    logic [31:0] value;
+    bit offered;
+    u_axi.offer_at_release = 1'b1;
+    fork
+      both_resets_now();
+      begin
+        wait_cycles(4);
+        send_leaf(0, 0, 1'b0);
+        register_read(REG_ID, value);
+      end
+      begin
+        @(posedge rst_n);
+        @(core_sampled);
+        if (!req_valid || req_ready)
+          bench_error($sformatf("%s: in the first cycle after both resets req_valid is %0d and req_ready %0d", what,
+                                req_valid, req_ready));
+        @(u_axi.sample_point);
+        offered = s_axi_arvalid;
+      end
+    join
+    u_axi.offer_at_release = 1'b0;
+    if (!offered)
+      bench_error($sformatf("%s: the queued read is not offered in the first AXI cycle after both resets", what));
+    if (value != ID_VALUE)
+      bench_error($sformatf("%s: ID reads %h in the first AXI cycle after both resets", what, value));
+    wait_requests(2000, what);
+    wait_core_ready(what);
+    expect_register(REG_STATUS, 32'h0, {what, " after both resets"});
   endtask
 
   // wait for the core to leave reset
@@ -911,6 +1339,8 @@ module koala_tb;
     int update_slot [8];
     int leaf;
     longint window_start;
+    longint fetches_before;
+    longint writebacks_before;
     setup_region(SMALL_REGION_BASE, 8 * 128, TREE_BASE, "workload");
 
     // warm up every leaf
@@ -934,6 +1364,8 @@ module koala_tb;
     // measure once the pipeline is full
     wait_cycles(400);
     window_start = cycle;
+    fetches_before = u_memory.fetch_count;
+    writebacks_before = u_memory.writeback_count;
     start_measure();
     wait_cycles(WORKLOAD_WINDOW);
     measuring = 1'b0;
@@ -941,6 +1373,17 @@ module koala_tb;
              window_start);
     $display("FIGURE hit_counters_per_kcycle %0d", measure_completions * 1000 / longint'(WORKLOAD_WINDOW));
     $display("FIGURE hit_latency_cycles %0d", measure_latency);
+
+    // hold the window to the hit figures, with no fetch or writeback among cached leaves
+    if (measure_completions != longint'(WORKLOAD_WINDOW))
+      bench_error($sformatf("workload: %0d completions in %0d cycles of hits, not one a cycle", measure_completions,
+                            WORKLOAD_WINDOW));
+    if (measure_latency != HIT_LATENCY)
+      bench_error($sformatf("workload: hits complete after up to %0d cycles, not %0d", measure_latency,
+                            HIT_LATENCY));
+    if (u_memory.fetch_count != fetches_before || u_memory.writeback_count != writebacks_before)
+      bench_error($sformatf("workload: %0d fetches and %0d writebacks while every node is cached",
+                            u_memory.fetch_count - fetches_before, u_memory.writeback_count - writebacks_before));
     wait_quiet(20000, "workload drain");
     verify_sweep(0, 8, "workload sweep");
     check_counters("workload counters");
@@ -952,6 +1395,11 @@ module koala_tb;
     longint leaf;
     crowded = '{71, 327, 583, 839, 1095};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "miss");
+
+    // overflow two of the streamed leaves
+    image_near_count[node_key(0, 497)] = 1;
+    image_near_count[node_key(0, 1031)] = 1;
+    preload_image();
 
     // Miss leaf 0 right behind leaf 1 in a cold tree, so that leaf 0 waits without an entry while entries of index 0
     // are pending at levels 1 to 3.
@@ -1316,7 +1764,8 @@ module koala_tb;
   localparam longint BURST_LEAF = 96;
   localparam int BURST_NODES = 12;
   localparam longint COLD_LEAF = BURST_LEAF + 4 * BURST_NODES;
-  localparam longint FORMAT_LEAVES = COLD_LEAF + 4;
+  localparam longint TIMING_LEAF = COLD_LEAF + 4;
+  localparam longint FORMAT_LEAVES = TIMING_LEAF + 4;
 
   int flush_slot = 0;
 
@@ -1615,6 +2064,33 @@ module koala_tb;
     wait_quiet(10000, "format cold leaves after the blocks");
   endtask
 
+  // Time a transition in every bank. The update that takes it completes at the hit latency. A verify of the node
+  // accepted right after it waits for the block and is then replayed, and a verify of another cached leaf of the
+  // bank is not held up.
+  task automatic transition_timing_steps();
+    request_t requests [$];
+    int latencies [$];
+    for (int bank = 0; bank < 4; bank++) begin
+      raise_slots(TIMING_LEAF + bank, 0, 0, 7);
+      send_leaf(FLUSH_LEAF + bank, 0, 1'b0);
+      requests = '{leaf_request(TIMING_LEAF + bank, 0, 1'b1), leaf_request(TIMING_LEAF + bank, 0, 1'b0),
+                   leaf_request(FLUSH_LEAF + bank, 1, 1'b0), leaf_request(TIMING_LEAF + bank, 9, 1'b0)};
+      timed_requests(requests, "format transition timing", latencies);
+      $display("format: transition in bank %0d, latencies %0d, %0d, %0d and %0d cycles", bank, latencies[0],
+               latencies[1], latencies[2], latencies[3]);
+      expect_format(TIMING_LEAF + bank, FORMAT_ZERO_COMPRESSED, "slot 0 at 8");
+      if (latencies[0] != HIT_LATENCY || latencies[2] != HIT_LATENCY)
+        bench_error($sformatf("format: a transition and a hit beside it in bank %0d take %0d and %0d cycles, not %0d",
+                              bank, latencies[0], latencies[2], HIT_LATENCY));
+
+      // the verify was accepted one cycle after the transition
+      if (1 + latencies[1] < HIT_LATENCY + TRANSITION_BLOCK || 1 + latencies[1] > TRANSITION_REPLAY_LIMIT)
+        bench_error($sformatf("format: a verify behind a transition in bank %0d completes %0d cycles after it, %s",
+                              bank, 1 + latencies[1], $sformatf("not in %0d to %0d", HIT_LATENCY + TRANSITION_BLOCK,
+                                                                 TRANSITION_REPLAY_LIMIT)));
+    end
+  endtask
+
   // format run
   task automatic test_format();
     longint rotation [];
@@ -1702,6 +2178,8 @@ module koala_tb;
     $display("format: lone transitions in every bank done at cycle %0d", cycle);
     hold_table_steps();
     $display("format: cold leaves after the hold table steps done at cycle %0d", cycle);
+    transition_timing_steps();
+    check_hit_latency(TIMING_LEAF, 3, "format hit latency");
     check_counters("format counters");
   endtask
 
@@ -1745,6 +2223,8 @@ module koala_tb;
     int waited;
     node_t parent;
     setup_region(SMALL_REGION_BASE, 33'(OVERFLOW_LEAVES * 128), TREE_BASE, "overflow");
+    for (longint bank = 0; bank < 4; bank++)
+      preload_node(0, TIMED_OVERFLOW_LEAF + bank, IMAGE_NEAR_COUNT, 0);
 
     // bring slot 0 of leaf 10 to 255
     for (int slot = 20; slot < 30; slot++)
@@ -1857,7 +2337,38 @@ module koala_tb;
     // verify every child
     verify_sweep(OVERFLOW_PARENT * 128, OVERFLOW_LEAVES - OVERFLOW_PARENT * 128, "overflow sweep of L1 node 8");
     verify_sweep(10, 2, "overflow sweep of leaves 10 and 11");
+    overflow_timing_steps();
     check_counters("overflow counters");
+  endtask
+
+  // Overflow a leaf of the image in every bank from an idle engine. The overflowing update completes at the hit
+  // latency, and the verify behind it only after the leaf's re-MAC.
+  task automatic overflow_timing_steps();
+    request_t requests [$];
+    int latencies [$];
+    int zero_slot;
+    for (int bank = 0; bank < 4; bank++) begin
+      send_leaf(TIMED_OVERFLOW_LEAF + bank, 0, 1'b0);
+      zero_slot = 0;
+      while (reference.node_state(0, TIMED_OVERFLOW_LEAF + bank).minors[zero_slot] != 8'd0)
+        zero_slot++;
+      requests = '{leaf_request(TIMED_OVERFLOW_LEAF + bank, zero_slot, 1'b1),
+                   leaf_request(TIMED_OVERFLOW_LEAF + bank, (zero_slot + 1) % 128, 1'b0)};
+      timed_requests(requests, "overflow timing", latencies);
+      if (latencies[0] != HIT_LATENCY)
+        bench_error($sformatf("overflow: the overflowing update of leaf %0d completes after %0d cycles, not %0d",
+                              TIMED_OVERFLOW_LEAF + bank, latencies[0], HIT_LATENCY));
+      $display("overflow: leaf %0d overflows at the hit latency, the verify behind it completes after %0d cycles",
+               TIMED_OVERFLOW_LEAF + bank, latencies[1]);
+
+      // Each of the 127 other lines takes two MAC passes at one line every 9 cycles, about 2,300 cycles in all.
+      if (1 + latencies[1] < 127 * 2 * MAC_CYCLES || 1 + latencies[1] > REMAC_LIMIT)
+        bench_error($sformatf("overflow: the re-MAC of leaf %0d ends %0d cycles after its overflow, not in %0d to %0d",
+                              TIMED_OVERFLOW_LEAF + bank, 1 + latencies[1], 127 * 2 * MAC_CYCLES, REMAC_LIMIT));
+    end
+    if (reference.overflows != 7)
+      bench_error($sformatf("overflow: the reference counts %0d leaf overflows, the test makes 7",
+                            reference.overflows));
   endtask
 
   // corrupt one node line
@@ -2027,6 +2538,11 @@ module koala_tb;
   // credits run
   task automatic test_credits();
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "credits");
+
+    // overflow one leaf, and level 1 node 2 at the eviction of leaf 291
+    image_near_count[node_key(0, 63)] = 1;
+    image_near_value[node_key(1, 2)] = 35;
+    preload_image();
 
     // slow memory and credits
     u_memory.set_profile(60, 120, 30, 80, 0);
@@ -2309,6 +2825,8 @@ module koala_tb;
     int waited;
     longint fills;
     setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_core");
+    image_near_count[node_key(0, 7)] = 1;
+    preload_image();
 
     // DR-04 reset the core with fetches out
     random_traffic(300, 64, 40);
@@ -2381,6 +2899,13 @@ module koala_tb;
       write_random_keys();
       initialize("reset_core trial re-INIT");
     end
+
+    // resets against single accesses and register transfers
+    wait_quiet(40000, "reset_core trials");
+    core_reset_with_request("reset_core first request");
+    core_reset_transfer_steps("reset_core");
+    write_random_keys();
+    initialize("reset_core final INIT");
     random_traffic(200, 64, 40);
     wait_quiet(40000, "reset_core final traffic");
   endtask
@@ -2448,6 +2973,11 @@ module koala_tb;
     u_axi.hold_through_reset = 1'b0;
     check_read_write_registers("reset_axi registers after held valids");
 
+    // offer a read, a write and a key write in the first AXI cycle after a reset
+    for (int kind = 0; kind < 3; kind++)
+      axi_reset_with_access(kind, "reset_axi first access");
+    $display("reset_axi: accesses in the first cycle after a reset done at cycle %0d", cycle);
+
     // try INIT while enabled
     write_random_keys();
     register_write(REG_CTRL, 32'h1);
@@ -2456,6 +2986,9 @@ module koala_tb;
     background_traffic = 1'b0;
     wait_quiet(40000, "reset_axi traffic");
     verify_sweep(0, 16, "reset_axi sweep");
+    pulse_core_reset(CORE_RESET_CYCLES);
+    wait_core_ready("reset_axi");
+    axi_reset_transfer_steps("reset_axi");
   endtask
 
   bit status_loop_stop = 1'b0;
@@ -2554,6 +3087,8 @@ module koala_tb;
     wait_quiet(40000, "reset_both final traffic");
     check_counters("reset_both counters after traffic");
     check_reset_bypass();
+    both_resets_with_access("reset_both first access");
+    both_reset_transfer_steps("reset_both");
   endtask
 
   // request the region's edges
@@ -2630,17 +3165,43 @@ module koala_tb;
       finish_requested = 1'b1;
     end
 
-    // assert both resets from time 0
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES + 4) @(negedge clk);
-    @(u_axi.drive_point);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+    start_resets();
     wait_core_ready("reset");
     $display("%s: out of reset at cycle %0d", test_name, cycle);
     -> start_run;
   end
+
+  // Reset from the start state at the minimum lengths. The reset runs start from random flop and SRAM contents
+  // (+verilator+rand+reset+2). reset_core resets the core alone while the register domain still holds its start
+  // state, then the register domain alone. reset_axi releases the core first and the register domain 8 AXI cycles
+  // later. Every other run asserts both from time 0 and releases both after exactly 16 core and 8 AXI cycles.
+  task automatic start_resets();
+    rst_n = 1'b0;
+    axi_rst_n = test_name == "reset_core";
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    if (test_name == "reset_core") begin
+      repeat (4) @(negedge clk);
+      axi_rst_n = 1'b0;
+      repeat (2 * AXI_RESET_CYCLES) @(negedge clk);
+    end else if (test_name == "reset_axi") begin
+      repeat (2 * AXI_RESET_CYCLES) @(negedge clk);
+    end
+    axi_rst_n = 1'b1;
+    if (test_name inside {"reset_core", "reset_axi", "reset_both"})
+      check_start_cleared();
+  endtask
+
+  // Both resets clear every trace of the start state.
+  task automatic check_start_cleared();
+    wait_core_ready("start");
+    expect_register(REG_STATUS, 32'h0, "start STATUS after the resets");
+    check_read_write_registers("start registers after the resets");
+    check_counters("start counters after the resets");
+    if (u_memory.fill_credits != FILL_BUFFERS)
+      bench_error($sformatf("start: the engine grants %0d read-return credits after the resets, not %0d",
+                            u_memory.fill_credits, FILL_BUFFERS));
+  endtask
 
   initial begin
     @(start_run);

@@ -52,6 +52,7 @@ module koala_tb_axi (
 
   // hold valids through a reset
   bit hold_through_reset = 1'b0;
+  bit offer_at_release = 1'b0;
 
   initial begin
     s_axi_awvalid = 1'b0;
@@ -104,19 +105,25 @@ module koala_tb_axi (
     return submitted;
   endfunction
 
+  // With offer_at_release set, a transfer queued during a reset is offered as the reset ends, in the first cycle
+  // after it. Otherwise it starts at once and is dropped by the reset.
   always begin
     transfer_t transfer;
     logic [31:0] data;
     logic [1:0] response;
     bit aborted;
+    bit at_release;
     while (transfers.size() == 0)
       @(sample_point);
     transfer = transfers.pop_front();
     data = '0;
+    at_release = offer_at_release && !axi_rst_n;
+    if (at_release)
+      @(posedge axi_rst_n);
     if (transfer.write)
-      write(transfer.address, transfer.data, transfer.strobe, transfer.order, response, aborted);
+      write(transfer.address, transfer.data, transfer.strobe, transfer.order, at_release, response, aborted);
     else
-      read(transfer.address, data, response, aborted);
+      read(transfer.address, at_release, data, response, aborted);
     served++;
     read_data[served] = data;
     responses[served] = response;
@@ -133,7 +140,7 @@ module koala_tb_axi (
 
   // order 0 sends address and data together, 1 address first, 2 data first
   task automatic write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                       input int order, output logic [1:0] response, output bit aborted);
+                       input int order, input bit at_release, output logic [1:0] response, output bit aborted);
     bit address_done;
     bit data_done;
     int address_wait;
@@ -150,7 +157,8 @@ module koala_tb_axi (
     response = 2'b11;
     aborted = 1'b0;
     cycles = 0;
-    @(drive_point);
+    if (!at_release)
+      @(drive_point);
     forever begin
       s_axi_awvalid = !address_done && address_wait == 0;
       s_axi_awaddr = address;
@@ -194,8 +202,8 @@ module koala_tb_axi (
     end
   endtask
 
-  task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
-                      output bit aborted);
+  task automatic read(input logic [11:0] address, input bit at_release, output logic [31:0] data,
+                      output logic [1:0] response, output bit aborted);
     bit address_done;
     int ready_wait;
     int cycles;
@@ -207,7 +215,8 @@ module koala_tb_axi (
     response = 2'b11;
     aborted = 1'b0;
     cycles = 0;
-    @(drive_point);
+    if (!at_release)
+      @(drive_point);
     forever begin
       s_axi_arvalid = !address_done;
       s_axi_araddr = address;

@@ -21,6 +21,8 @@ package koala_tb_reference_pkg;
 
     node_t nodes [int];
     node_t history [longint][$];
+    longint history_dropped [longint];
+    longint written_version [longint];
     bit poisoned [int];
     bit init_pending [address_t];
     bit leaf_overflowed [longint];
@@ -56,6 +58,8 @@ package koala_tb_reference_pkg;
     function void clear();
       nodes.delete();
       history.delete();
+      history_dropped.delete();
+      written_version.delete();
       poisoned.delete();
       init_pending.delete();
       leaf_overflowed.delete();
@@ -92,6 +96,34 @@ package koala_tb_reference_pkg;
       if (nodes.exists(key))
         return nodes[key];
       return zero_node();
+    endfunction
+
+    // take a node state from a memory image, as if the engine had written the node
+    function void preload(input int level, input longint index, input node_t state);
+      nodes[node_key(level, index)] = state;
+    endfunction
+
+    // counter of a node under its parent, where the root above level 3 holds the counters INIT gave it
+    function word_t parent_counter(input int level, input longint index);
+      return node_counter(node_state(level + 1, index >> 7), int'(index & 127));
+    endfunction
+
+    // re-MAC writebacks still due for the lines of one leaf
+    function int leaf_lines_due(input longint leaf);
+      address_t address;
+      int count;
+      count = 0;
+      for (int slot = 0; slot < 128; slot++) begin
+        address = line_address(geometry, leaf, slot);
+        if (line_expectations.exists(address))
+          count += line_expectations[address].size();
+      end
+      return count;
+    endfunction
+
+    // a later request to the leaf has completed, so its re-MAC has ended and fetches no more of its lines
+    function void end_remac(input longint leaf);
+      leaf_overflowed.delete(leaf);
     endfunction
 
     function void poison(input int level, input longint index);
@@ -133,11 +165,15 @@ package koala_tb_reference_pkg;
       end
       after = increment_node(prior, slot, event_kind);
       nodes[node_key(0, leaf)] = after;
-      if (!history.exists(leaf))
+      if (!history.exists(leaf)) begin
         history[leaf].push_back(prior);
+        history_dropped[leaf] = 0;
+      end
       history[leaf].push_back(after);
-      if (history[leaf].size() > 256)
+      if (history[leaf].size() > 256) begin
         void'(history[leaf].pop_front());
+        history_dropped[leaf]++;
+      end
       if (event_kind == EVENT_KIND_TRANSITION)
         transitions++;
       if (event_kind == EVENT_KIND_OVERFLOW) begin
@@ -258,12 +294,18 @@ package koala_tb_reference_pkg;
                        data[63:0], line_expectations[address][0].counter);
     endfunction
 
+    // A leaf's writeback holds a state that the leaf had, no older than that of its previous writeback, because
+    // memory applies writebacks in order and an older line would no longer match its parent's counter.
     function bit matches_history(input longint leaf, input node_t node);
+      longint oldest;
       if (!history.exists(leaf))
-        return node == zero_node();
-      for (int entry = 0; entry < history[leaf].size(); entry++)
-        if (history[leaf][entry] == node)
+        return node == node_state(0, leaf);
+      oldest = written_version.exists(leaf) ? written_version[leaf] - history_dropped[leaf] : 0;
+      for (longint entry = history[leaf].size() - 1; entry >= 0 && entry >= oldest; entry--)
+        if (history[leaf][entry] == node) begin
+          written_version[leaf] = history_dropped[leaf] + entry;
           return 1'b1;
+        end
       return 1'b0;
     endfunction
 
@@ -285,7 +327,8 @@ package koala_tb_reference_pkg;
         return $sformatf("writeback of L%0d node %0d at %h is not a valid encoding (tag %h)", level, index, address,
                          data[127:120]);
       if (level == 0 && !matches_history(index, decode_node(data)))
-        return $sformatf("writeback of leaf %0d holds counters that the leaf never had", index);
+        return $sformatf("writeback of leaf %0d holds counters that the leaf never had, or older than its last writeback",
+                         index);
 
       // re-MAC under a parent overflow already seen
       if (node_expectations.exists(address)) begin

@@ -18,13 +18,20 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# run each, judged by its last line before the simulator's own report
+# Run each with the plusargs of design.json, judged by its last line before the simulator's own report. The reset
+# runs start from random flop and SRAM contents under a fixed seed.
 passed=0
 failed=0
 for run in $runs; do
   log="$build/$run.log"
+  case $run in
+    reset_core) start_state="+verilator+rand+reset+2 +verilator+seed+3" ;;
+    reset_axi) start_state="+verilator+rand+reset+2 +verilator+seed+4" ;;
+    reset_both) start_state="+verilator+rand+reset+2 +verilator+seed+5" ;;
+    *) start_state="+verilator+seed+1" ;;
+  esac
   start=$(date +%s.%N)
-  "$build/obj/Vkoala_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  "$build/obj/Vkoala_tb" "+test=$run" $start_state "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^FIGURE ' | grep -v '^ *$' | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
