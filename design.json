@@ -72,9 +72,9 @@
       "+test=tamper",
       "+test=credits",
       "+test=axi",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=reset_axi +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
       "+test=region"
     ]
   },

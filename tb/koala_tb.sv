@@ -889,6 +889,7 @@ module koala_tb;
   localparam int IMAGE_ZERO_COMPRESSED = 2;
   localparam int IMAGE_NEAR_COUNT = 3;
   localparam int IMAGE_NEAR_VALUE = 4;
+  localparam int IMAGE_MAJOR_ONLY = 5;
 
   // nodes of the next image that sit one update from an overflow, by node key, with the slot for IMAGE_NEAR_VALUE
   int image_near_count [int];
@@ -929,10 +930,12 @@ module koala_tb;
         for (int index = 0; index < count && index < slots.size(); index++)
           node.minors[slots[index]] = 8'($urandom_range(240, 1));
       end
-      default: begin
+      IMAGE_UNIFORM: begin
         if (level == 0)
           for (int slot = 0; slot < children; slot++)
             node.minors[slot] = 8'($urandom_range(3));
+      end
+      default: begin
       end
     endcase
     return node;
@@ -969,14 +972,17 @@ module koala_tb;
   endfunction
 
   // Replace the tree that INIT wrote by an image from the reference, top level first, so that every node carries
-  // its MAC under its parent's counter in the image.
-  function void preload_image();
+  // its MAC under its parent's counter in the image. Without random minors every node keeps the zero minors of
+  // INIT under a random major, so the run's own steps meet the formats that they expect.
+  function void preload_image(input bit random_minors);
     int kind;
     int key;
     for (int level = 3; level >= 0; level--)
       for (longint index = 0; index < reference.geometry.count[level]; index++) begin
         key = node_key(level, index);
         kind = level == 0 ? int'($urandom_range(2)) : $urandom_range(1) == 1 ? IMAGE_ZERO_COMPRESSED : IMAGE_UNIFORM;
+        if (!random_minors)
+          kind = IMAGE_MAJOR_ONLY;
         if (image_near_count.exists(key))
           kind = IMAGE_NEAR_COUNT;
         if (image_near_value.exists(key))
@@ -985,7 +991,8 @@ module koala_tb;
       end
     image_near_count.delete();
     image_near_value.delete();
-    $display("image: %0d nodes rewritten with random majors and formats", tree_nodes(reference.geometry.region_size));
+    $display("image: %0d nodes rewritten with random majors%s", tree_nodes(reference.geometry.region_size),
+             random_minors ? " and minors" : "");
   endfunction
 
   // assert resets at drive points
@@ -1134,6 +1141,16 @@ module koala_tb;
     expect_register(REG_STATUS, 32'h0, $sformatf("%s after a reset in cycle %0d of a key write", what, offset));
   endtask
 
+  // Read STATUS with the hash key valid and a core reset, or both resets, in the given cycle of the read.
+  task automatic reset_in_status_read(input int which, input int offset, input string what, output logic [31:0] value);
+    for (int word = 0; word < 2; word++)
+      register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
+    fork
+      register_read(REG_STATUS, value);
+      reset_in_transfer(which, offset, what);
+    join
+  endtask
+
   // Assert a core reset in each clk cycle of a key write and of a STATUS read, which cross from the AXI domain to
   // the core and back, and in each cycle of the CTRL write that starts INIT. The key write is dropped or cleared, each
   // bit of the read holds its value before the reset or in it, and an INIT started before the reset is abandoned.
@@ -1143,12 +1160,7 @@ module koala_tb;
       reset_in_key_write(0, offset, what);
 
       // STATUS read
-      for (int word = 0; word < 2; word++)
-        register_write(REG_KEY_HASH_0 + 12'(4 * word), $urandom);
-      fork
-        register_read(REG_STATUS, value);
-        reset_in_transfer(0, offset, what);
-      join
+      reset_in_status_read(0, offset, what, value);
       if ((value & ~((32'(1) << STATUS_HASH_KEY_VALID) | (32'(1) << STATUS_CORE_RESET))) != 32'h0)
         bench_error($sformatf("%s: STATUS read in cycle %0d of a core reset returns %h", what, offset, value));
       wait_core_ready(what);
@@ -1198,21 +1210,35 @@ module koala_tb;
       write_region(SMALL_REGION_BASE, 4 * 128, TREE_BASE);
       initialize(what);
       random_traffic(12, 4, 50);
+
+      // cut a STATUS read with the engine running, which goes on serving
+      fork
+        register_read(REG_STATUS, status);
+        reset_in_transfer(1, offset, what);
+      join
+      expect_register(REG_STATUS, 32'h1, $sformatf("%s after an AXI reset in cycle %0d of a STATUS read", what,
+                                                   offset));
+      random_traffic(12, 4, 50);
       wait_quiet(10000, what);
       pulse_core_reset(CORE_RESET_CYCLES);
       wait_core_ready(what);
     end
-    $display("%s: AXI resets in each cycle of a key write done at cycle %0d", what, cycle);
+    $display("%s: AXI resets in each cycle of a key write and a STATUS read done at cycle %0d", what, cycle);
   endtask
 
-  // Assert both resets in each clk cycle of a key write. Both domains come back cleared.
+  // Assert both resets in each clk cycle of a key write and of a STATUS read. Both domains come back cleared.
   task automatic both_reset_transfer_steps(input string what);
+    logic [31:0] value;
     for (int offset = 0; offset < TRANSFER_OFFSETS; offset++) begin
       write_region(SMALL_REGION_BASE, 4 * 128, TREE_BASE);
       reset_in_key_write(2, offset, what);
       check_read_write_registers({what, " after both resets in a key write"});
+      reset_in_status_read(2, offset, what, value);
+      wait_core_ready(what);
+      hash_bytes_written = '0;
+      expect_register(REG_STATUS, 32'h0, $sformatf("%s after both resets in cycle %0d of a STATUS read", what, offset));
     end
-    $display("%s: both resets in each cycle of a key write done at cycle %0d", what, cycle);
+    $display("%s: both resets in each cycle of a key write and a STATUS read done at cycle %0d", what, cycle);
   endtask
 
   // Offer a verify and a read of ID through both resets. In the first cycle after the release the verify still
@@ -1342,6 +1368,7 @@ module koala_tb;
     longint fetches_before;
     longint writebacks_before;
     setup_region(SMALL_REGION_BASE, 8 * 128, TREE_BASE, "workload");
+    preload_image(1'b0);
 
     // warm up every leaf
     for (longint index = 0; index < 8; index++)
@@ -1399,7 +1426,7 @@ module koala_tb;
     // overflow two of the streamed leaves
     image_near_count[node_key(0, 497)] = 1;
     image_near_count[node_key(0, 1031)] = 1;
-    preload_image();
+    preload_image(1'b1);
 
     // Miss leaf 0 right behind leaf 1 in a cold tree, so that leaf 0 waits without an entry while entries of index 0
     // are pending at levels 1 to 3.
@@ -1637,6 +1664,11 @@ module koala_tb;
     longint everyone [$];
     bases = '{3, 40, 77, 100, 128};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "evict");
+
+    // overflow level 2 node 0 when level 1 node 2 is written back, and level 3 node 0 when level 2 node 0 is
+    image_near_value[node_key(2, 0)] = 2;
+    image_near_value[node_key(3, 0)] = 0;
+    preload_image(1'b0);
     plru_steps(0);
     if (!evict_stall_case) begin
       plru_steps(128);
@@ -1714,7 +1746,8 @@ module koala_tb;
           leaves.push_back(4 * set + bank + 256 * mate);
       update_bursts(leaves, "evict update bursts");
     end
-    $display("evict: update bursts over set mates done at cycle %0d", cycle);
+    $display("evict: update bursts over set mates done at cycle %0d, %0d overflows of inner nodes", cycle,
+             reference.internal_overflows);
     check_counters("evict counters");
   endtask
 
@@ -1765,7 +1798,9 @@ module koala_tb;
   localparam int BURST_NODES = 12;
   localparam longint COLD_LEAF = BURST_LEAF + 4 * BURST_NODES;
   localparam longint TIMING_LEAF = COLD_LEAF + 4;
-  localparam longint FORMAT_LEAVES = TIMING_LEAF + 4;
+  localparam int SWEEP_OFFSETS = 6;
+  localparam longint SWEEP_LEAF = TIMING_LEAF + 4;
+  localparam longint FORMAT_LEAVES = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
 
   int flush_slot = 0;
 
@@ -2091,6 +2126,32 @@ module koala_tb;
     end
   endtask
 
+  // Follow a transition with a verify of its node 1 to 11 cycles later, with hits of the other banks between them.
+  // However late the verify joins the block, it completes within the limit after the transition.
+  task automatic transition_sweep_steps();
+    request_t requests [$];
+    int latencies [$];
+    longint leaf;
+    int offset;
+    for (int trial = 0; trial < SWEEP_OFFSETS; trial++)
+      for (int bank = 0; bank < 4; bank++) begin
+        leaf = SWEEP_LEAF + 4 * trial + bank;
+        offset = 1 + 2 * trial;
+        raise_slots(leaf, 0, 0, 7);
+        requests = '{leaf_request(leaf, 0, 1'b1)};
+        for (int filler = 1; filler < offset; filler++)
+          requests.push_back(leaf_request(FLUSH_LEAF + (bank + 1 + filler % 3) % 4, filler, 1'b0));
+        requests.push_back(leaf_request(leaf, 5, 1'b0));
+        timed_requests(requests, "format transition sweep", latencies);
+        if (offset + latencies[offset] > TRANSITION_REPLAY_LIMIT)
+          bench_error($sformatf("format: a verify %0d cycles behind a transition in bank %0d completes %0d cycles %s",
+                                offset, bank, offset + latencies[offset],
+                                $sformatf("after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+        $display("format: verify %0d cycles behind a transition in bank %0d completes %0d cycles after it", offset,
+                 bank, offset + latencies[offset]);
+      end
+  endtask
+
   // format run
   task automatic test_format();
     longint rotation [];
@@ -2179,6 +2240,7 @@ module koala_tb;
     hold_table_steps();
     $display("format: cold leaves after the hold table steps done at cycle %0d", cycle);
     transition_timing_steps();
+    transition_sweep_steps();
     check_hit_latency(TIMING_LEAF, 3, "format hit latency");
     check_counters("format counters");
   endtask
@@ -2401,6 +2463,7 @@ module koala_tb;
     longint victims [$];
     longint others [$];
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "tamper");
+    preload_image(1'b0);
     first_line = memory_read(node_of(0, 2));
 
     // DR-03 tamper level 3
@@ -2542,7 +2605,7 @@ module koala_tb;
     // overflow one leaf, and level 1 node 2 at the eviction of leaf 291
     image_near_count[node_key(0, 63)] = 1;
     image_near_value[node_key(1, 2)] = 35;
-    preload_image();
+    preload_image(1'b1);
 
     // slow memory and credits
     u_memory.set_profile(60, 120, 30, 80, 0);
@@ -2826,7 +2889,7 @@ module koala_tb;
     longint fills;
     setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_core");
     image_near_count[node_key(0, 7)] = 1;
-    preload_image();
+    preload_image(1'b1);
 
     // DR-04 reset the core with fetches out
     random_traffic(300, 64, 40);
@@ -3171,9 +3234,9 @@ module koala_tb;
     -> start_run;
   end
 
-  // Reset from the start state at the minimum lengths. The reset runs start from random flop and SRAM contents
-  // (+verilator+rand+reset+2). reset_core resets the core alone while the register domain still holds its start
-  // state, then the register domain alone. reset_axi releases the core first and the register domain 8 AXI cycles
+  // Reset from the start state at the minimum lengths. tb/run.sh starts the reset runs from random flop and SRAM
+  // contents (+verilator+rand+reset+2). reset_core resets the core alone while the register domain still holds its
+  // start state, then the register domain alone. reset_axi releases the core first and the register domain 8 AXI cycles
   // later. Every other run asserts both from time 0 and releases both after exactly 16 core and 8 AXI cycles.
   task automatic start_resets();
     rst_n = 1'b0;

@@ -309,6 +309,24 @@ package koala_tb_reference_pkg;
       return 1'b0;
     endfunction
 
+    // An inner node holds the counters that the writebacks of its children gave it, and at most one more update for
+    // each of the two victim buffers, whose own writebacks may still be due. A major one ahead is an overflow whose
+    // trigger has not been written back yet.
+    function bit inner_matches(input int level, input longint index, input node_t node);
+      node_t expected;
+      int ahead;
+      expected = node_state(level, index);
+      if (node.major != expected.major)
+        return node.major == expected.major + 56'd1;
+      ahead = 0;
+      for (int slot = 0; slot < 128; slot++) begin
+        if (node.minors[slot] < expected.minors[slot])
+          return 1'b0;
+        ahead += int'(node.minors[slot] - expected.minors[slot]);
+      end
+      return ahead <= 2;
+    endfunction
+
     function string check_node_writeback(input address_t address, input line_t data, input int level,
                                          input longint index);
       int parent_key;
@@ -327,8 +345,11 @@ package koala_tb_reference_pkg;
         return $sformatf("writeback of L%0d node %0d at %h is not a valid encoding (tag %h)", level, index, address,
                          data[127:120]);
       if (level == 0 && !matches_history(index, decode_node(data)))
-        return $sformatf("writeback of leaf %0d holds counters that the leaf never had, or older than its last writeback",
-                         index);
+        return $sformatf("writeback of leaf %0d holds counters that the leaf never had, or older than %s", index,
+                         "its last writeback");
+      if (level > 0 && !inner_matches(level, index, decode_node(data)))
+        return $sformatf("writeback of L%0d node %0d holds counters that its children's writebacks do not explain",
+                         level, index);
 
       // re-MAC under a parent overflow already seen
       if (node_expectations.exists(address)) begin

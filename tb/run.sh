@@ -18,8 +18,8 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   exit 1
 fi
 
-# Run each with the plusargs of design.json, judged by its last line before the simulator's own report. The reset
-# runs start from random flop and SRAM contents under a fixed seed.
+# Run each, judged by its last line before the simulator's own report. The reset runs start from random flop and
+# SRAM contents under a fixed seed, as the sign-off's netlist runs do from seeds of their own.
 passed=0
 failed=0
 for run in $runs; do
