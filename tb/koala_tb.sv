@@ -1665,10 +1665,13 @@ module koala_tb;
     bases = '{3, 40, 77, 100, 128};
     setup_region(SMALL_REGION_BASE, LARGE_REGION_SIZE, TREE_BASE, "evict");
 
-    // overflow level 2 node 0 when level 1 node 2 is written back, and level 3 node 0 when level 2 node 0 is
-    image_near_value[node_key(2, 0)] = 2;
-    image_near_value[node_key(3, 0)] = 0;
-    preload_image(1'b0);
+    // Overflow level 2 node 0 when level 1 node 2 is written back, and level 3 node 0 when level 2 node 0 is. The
+    // known miss evict_stall keeps the tree of INIT, so its stimulus stays as it was when it was listed.
+    if (!evict_stall_case) begin
+      image_near_value[node_key(2, 0)] = 2;
+      image_near_value[node_key(3, 0)] = 0;
+      preload_image(1'b0);
+    end
     plru_steps(0);
     if (!evict_stall_case) begin
       plru_steps(128);
