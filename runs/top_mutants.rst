@@ -237,3 +237,113 @@ with ``+seed=13`` and ``+seed=18``:
    memory side: 0 reads due, 0 fill credits, engine holds 4 fetch and 4 writeback credits, 0 re-MAC writebacks due
 
 Coverage and ``gatesim`` were not run for this change.
+
+Checks against the specification and the reset cases
+-----------------------------------------------------
+
+Because the RTL keeps changing, this pass adds checks that judge whole
+classes of faults against figures and rules of the specification, and the
+reset cases that the requirements list, rather than a test for each survivor.
+
+=======================  ============================================================
+Check                    Runs and rule
+=======================  ============================================================
+hit figures              ``workload`` completes one hit a cycle in its window, each
+                         10 cycles after acceptance, with no fetch or writeback.
+                         ``format`` times lone verify and update hits at 10 cycles.
+transition timing        ``format``, every bank: the transitioning update and a hit of
+                         another leaf take 10 cycles, and a verify of the node 1 to 11
+                         cycles behind the update completes 22 to 36 cycles after it
+                         (the 12-cycle block, a second pass and 4 cycles allowed for
+                         the replay's issue, which the specification does not give).
+re-MAC timing and order  ``overflow``, every bank: a leaf overflow from an idle engine
+                         completes in 10 cycles, and its re-MAC ends 2,286 (two MAC
+                         passes for each of 127 lines) to 2,530 cycles after it. In
+                         every run, a request accepted after an overflow of its leaf
+                         completes only after every re-MAC writeback of the leaf, and
+                         no line of the leaf is fetched after that.
+idle engine              At every quiet point ``req_ready`` is 1 and the memory side
+                         holds both read-return credits.
+writebacks               A leaf's writeback is never older than its previous one. An
+                         inner node's holds the counters that its children's writebacks
+                         gave it, with at most two updates still to be seen.
+tree image               After INIT, ``miss``, ``credits`` and ``reset_core`` rewrite the
+                         tree with random 56-bit majors, minors and formats, MACed from
+                         the top down, and ``workload``, ``evict`` and ``tamper`` with
+                         random majors. Nodes one update from an overflow add leaf
+                         overflows to ``miss``, ``credits``, ``reset_core`` and
+                         ``overflow``, a level 1 overflow to ``credits`` and level 2 and
+                         level 3 overflows to ``evict``.
+=======================  ============================================================
+
+The reset cases are steps of the three reset runs. ``tb/run.sh`` starts those
+runs from random flop and SRAM contents (``+verilator+rand+reset+2``), and
+``tb/seeds.sh`` runs them under seeds 2 to 12.
+
+=======================================  ================================================
+Case                                     Step
+=======================================  ================================================
+minimum length from a random start,      every run: both resets for exactly 16 and 8
+alone and together                       cycles; ``reset_core``: the core alone while the
+                                         AXI domain holds its start state, then the AXI
+                                         domain alone; ``reset_axi``: the AXI domain
+                                         released 8 AXI cycles after the core. STATUS,
+                                         registers, counters and credits must be clear.
+access in the first cycle after          a verify offered through a core reset and
+each reset                               through both, with ``req_ready`` still 0 in that
+                                         cycle; a read of ID, a register write and a key
+                                         write offered in the first AXI cycle after an
+                                         AXI reset and after both
+each cycle of a transfer between         the core reset, the AXI reset and both in each
+the clocks                               of 12 clk cycles of a key write and a STATUS
+                                         read, and the core reset in the CTRL write of
+                                         INIT. A key write cut by the AXI reset must be
+                                         taken or dropped whole, and the key that INIT
+                                         then copies must match the bench's.
+=======================================  ================================================
+
+Every new check passes on the unmutated RTL. The analysis judged the same
+draw as before and a second draw (``--seed 2``) with the bench before and
+after the change. The bench before is commit 43f5f80.
+
+=======================================  ==========  ==========
+Figure                                   Before      After
+=======================================  ==========  ==========
+mutants, all (bar 26 of 30)              23          23
+mutants, control (bar 14 of 20)          16          16
+second draw, all                         22          22
+second draw, control                     19          19
+bench, 12 runs (limit 40 s)              25.3 s      24.8 s
+=======================================  ==========  ==========
+
+The first column of the first draw is the analysis recorded above (1,292 s),
+which judged the same RTL and bench. The other figures come from ``signoff
+run signoff/koala_mie.early.toml --only mutants -j 3`` on the bench of commit
+18afa21, with ``--seed 2`` for the second draw. The runs took 1,489 s for the first draw and 1,268 s and
+1,290 s for the second. The bench times are sums of what ``tb/run.sh``
+prints on a machine shared with other runs.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1489 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+
+No survivor of either draw fell to the new checks, and the bar over all
+modules stays out of reach. In the first draw mutants 7, 10 and 28 are
+unreachable and 1 shows at no port (see above). Mutants 26 and 29 stop the
+counter write of a pending copy of a victim, which the copy's own lookup
+always makes after the victim's parent update. Mutant 17 breaks the match of
+a bank's block end in the sequencer, and the node is then released by the
+15-cycle restart timer. Its verify behind a transition still completes 36
+cycles after the transition at every offset, as in the unmutated engine, so
+the sweep cannot tell them apart. In the second draw, mutant 0 changes bit 12
+of an entry's index, which needs a region of more than 4,096 leaves, and the
+others (hold and PLRU state of ``u_bank0`` and ``u_bank2``, a nonzero flag of
+a uniform line, the sequencer's response match by level, its fill tag and
+list end) were not studied.
+
+With the new stimulus, ``evict`` stalls in its update bursts with seeds 5
+and 9, as ``evict_stall`` does with seed 5, and both seeds are listed in
+``tb/misses``. ``evict_stall`` keeps the tree of INIT, so its stimulus is
+unchanged and it still stalls with seed 5. Coverage and ``gatesim`` were not
+run for this change.

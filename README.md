@@ -55,8 +55,8 @@ that each row names.
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
 | bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit 5f9991f; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss` and `evict` pass with seeds 2 to 12; `evict_stall` with seed 5 stalls (open, `tb/misses`) | `make seeds` at commit 5f9991f |
-| mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
+| bench under more seeds | every run passes | `miss` and the three reset runs (from random start contents) pass with seeds 2 to 12; `evict` with seeds 5 and 9 and `evict_stall` with seed 5 stall (open, `tb/misses`) | `make seeds` at commit 690d51c |
+| mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%); 22 of 30 and 19 of 20 in the draw of `--seed 2` | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 18afa21 (`runs/top_mutants.rst`) |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
 | design review cases | every case passes | 10 of 14; tr15, tr16, tr18 and tr20 fail (open) | `make review` in CI at commit 89c1ad1 |
@@ -121,7 +121,7 @@ describes.
 | `make model-test` | tests the Python reference model |
 | `make unit` | runs the unit testbenches under `tests/`, the bank's also on its Yosys reading |
 | `make bench` | runs every run of the top-level testbench on the RTL |
-| `make seeds` | runs the bench's `miss`, `evict` and `evict_stall` runs with seeds 2 to 12, with the known misses of `tb/misses` |
+| `make seeds` | runs the bench's `miss`, `evict`, `evict_stall` and reset runs with seeds 2 to 12, the reset runs from random start contents, with the known misses of `tb/misses` |
 | `make model` | runs the Murphi models (outside CI) |
 | `make -f flow/flow.mk mac-place bank-place` | places the partitions (see `flow/README.rst`) |
 | `make signoff` | rebuilds every level to GDS, with the bank's ECO, and runs `signoff` on each level and the project's own checks (hours) |
