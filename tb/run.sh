@@ -21,14 +21,21 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 
 # Run each, judged by its last line before the simulator's own report. A run listed in tb/misses with seed 1
-# must fail, as a known miss.
+# must fail, as a known miss. The reset runs start from random flop and SRAM contents under a fixed seed, as the
+# sign-off's netlist runs do from seeds of their own.
 passed=0
 failed=0
 missed=0
 for run in $runs; do
   log="$build/$run.log"
+  case $run in
+    reset_core) start_state="+verilator+rand+reset+2 +verilator+seed+3" ;;
+    reset_axi) start_state="+verilator+rand+reset+2 +verilator+seed+4" ;;
+    reset_both) start_state="+verilator+rand+reset+2 +verilator+seed+5" ;;
+    *) start_state="+verilator+seed+1" ;;
+  esac
   start=$(date +%s.%N)
-  "$build/obj/Vkoala_tb" +verilator+seed+1 "+test=$run" "+period_ns=$period" > "$log" 2>&1
+  "$build/obj/Vkoala_tb" "+test=$run" $start_state "+period_ns=$period" > "$log" 2>&1
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^FIGURE ' | grep -v '^ *$' | tail -n 1)
   listed=$(grep "^$run 1 " tb/misses || true)

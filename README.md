@@ -134,7 +134,7 @@ describes.
 | `make model-test` | tests the Python reference model |
 | `make unit` | runs the unit testbenches under `tests/`, the bank's also on its Yosys reading |
 | `make bench` | runs every run of the top-level testbench on the RTL, with the known misses of `tb/misses` |
-| `make seeds` | runs the bench's `miss`, `evict` and `evict_stall` runs with seeds 2 to 12, with the known misses of `tb/misses` |
+| `make seeds` | runs the bench's `miss`, `evict`, `evict_stall` and reset runs with seeds 2 to 12, the reset runs from random start contents, with the known misses of `tb/misses` |
 | `make model` | runs the Murphi models (outside CI) |
 | `make -f flow/flow.mk mac-place bank-place` | places the partitions (see `flow/README.rst`) |
 | `make signoff` | rebuilds every level to GDS, with the bank's ECO, and runs `signoff` on each level and the project's own checks (hours) |
