@@ -339,7 +339,11 @@ from a register). When an update finds both registers holding other nodes and
 cannot displace one, it is answered *join* without being applied, counted,
 and its node is blocked until a register is free, which the bank reports on
 ``seq_done_*``. Each bank has its own ``seq_done_*`` port and the sequencer
-takes all four in one cycle.
+takes all four in one cycle. The top registers ``seq_done_*``, and the
+sequencer issues the first replay of the node's queue at most 5 cycles after
+the bank reports the end of a block, so a request that joined a transition's
+block completes at most 2 x 10 + 128 / ``REPACK_WIDTH`` + 4 + 5 cycles after
+the transition (45 cycles at a width of 8).
 
 MAC partition ports
 -------------------

@@ -70,20 +70,21 @@ module koala_tb;
 
   // cycle counts of the specification, in the bench's latency count
   localparam int HIT_LATENCY = 10;
-  localparam int REPACK_WIDTH = 16;
+  localparam int REPACK_WIDTH = 8;
   localparam int TRANSITION_BLOCK = 128 / REPACK_WIDTH + 4;
 
-  // A request that joins a transition's block completes after the block and a second pass of the pipeline. The
-  // specification gives no figure for the time from the block's end to the replay's issue, so the bench allows
-  // 4 cycles, the value that the RTL takes, to catch a replay that waits for the sequencer's retry instead.
-  localparam int REPLAY_ISSUE_CYCLES = 4;
+  // A request that joins a transition's block completes after the block and a second pass of the pipeline, and its
+  // replay is issued at most 5 cycles after the block's end, so a replay that waits for the sequencer's retry
+  // fails.
+  localparam int REPLAY_ISSUE_CYCLES = 5;
   localparam int TRANSITION_REPLAY_LIMIT = 2 * HIT_LATENCY + TRANSITION_BLOCK + REPLAY_ISSUE_CYCLES;
   localparam int FILL_BUFFERS = 2;
   localparam int MAC_CYCLES = 9;
 
-  // The specification gives about 2,300 cycles for the re-MAC of a leaf whose lines are all fetched. The bench
-  // allows 10% above it with a fast memory side.
-  localparam int REMAC_LIMIT = 2530;
+  // A leaf overflow hands each written child to the channel. The specification gives a child (48 + R) / 2 cycles
+  // of the two fill buffers, R being the channel's return latency, and two MAC passes of 9 cycles as the floor.
+  // The bench allows 10% above the slowest return and the read latency of the first fetch.
+  localparam int EXCHANGE_CHILD_CYCLES = 48;
 
   // workload
   localparam int WORKLOAD_WINDOW = 4000;
@@ -963,14 +964,11 @@ module koala_tb;
     return node;
   endfunction
 
-  // Write line data under a line's counter, as the channel does.
+  // Write line data under a line's counter through the channel model, so that a later leaf overflow hands the
+  // line off with the counter that the channel encrypted it under. The line's node is not blocked, since the image
+  // is written with the engine idle.
   function void write_protected_line(input address_t address, input word_t counter);
-    line_t line;
-    for (int word = 2; word < 16; word++)
-      line[32 * word +: 32] = $urandom;
-    line[63:0] = '0;
-    line[63:0] = reference.mac(line, address, counter);
-    memory_write(address, line);
+    u_memory.channel_write(address, counter, 1'b1);
   endfunction
 
   // Rewrite one node in memory with a drawn state and its MAC under its parent's counter in the reference. A leaf
@@ -2435,10 +2433,15 @@ module koala_tb;
     request_t requests [$];
     int latencies [$];
     int zero_slot;
+    int children;
+    int low;
+    int high;
+    node_t prior;
     for (int bank = 0; bank < 4; bank++) begin
       send_leaf(TIMED_OVERFLOW_LEAF + bank, 0, 1'b0);
+      prior = reference.node_state(0, TIMED_OVERFLOW_LEAF + bank);
       zero_slot = 0;
-      while (reference.node_state(0, TIMED_OVERFLOW_LEAF + bank).minors[zero_slot] != 8'd0)
+      while (prior.minors[zero_slot] != 8'd0)
         zero_slot++;
       requests = '{leaf_request(TIMED_OVERFLOW_LEAF + bank, zero_slot, 1'b1),
                    leaf_request(TIMED_OVERFLOW_LEAF + bank, (zero_slot + 1) % 128, 1'b0)};
@@ -2449,10 +2452,17 @@ module koala_tb;
       $display("overflow: leaf %0d overflows at the hit latency, the verify behind it completes after %0d cycles",
                TIMED_OVERFLOW_LEAF + bank, latencies[1]);
 
-      // Each of the 127 other lines takes two MAC passes at one line every 9 cycles, about 2,300 cycles in all.
-      if (1 + latencies[1] < 127 * 2 * MAC_CYCLES || 1 + latencies[1] > REMAC_LIMIT)
-        bench_error($sformatf("overflow: the re-MAC of leaf %0d ends %0d cycles after its overflow, not in %0d to %0d",
-                              TIMED_OVERFLOW_LEAF + bank, 1 + latencies[1], 127 * 2 * MAC_CYCLES, REMAC_LIMIT));
+      // Every other written line is exchanged with the channel.
+      children = 0;
+      for (int slot = 0; slot < 128; slot++)
+        if (slot != zero_slot && {prior.major, prior.minors[slot]} != '0)
+          children++;
+      low = children * 2 * MAC_CYCLES;
+      high = u_memory.read_latency_max
+           + (children * (EXCHANGE_CHILD_CYCLES + u_memory.return_latency_max) / 2) * 11 / 10;
+      if (1 + latencies[1] < low || 1 + latencies[1] > high)
+        bench_error($sformatf("overflow: the exchange of leaf %0d (%0d children) ends %0d cycles after its overflow, not in %0d to %0d",
+                              TIMED_OVERFLOW_LEAF + bank, children, 1 + latencies[1], low, high));
     end
     if (reference.overflows != 7)
       bench_error($sformatf("overflow: the reference counts %0d leaf overflows, the test makes 7",
