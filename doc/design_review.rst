@@ -680,7 +680,11 @@ The findings below were worked out by hand, and directed cases in
        blocked parent and its fetch reads the line that the re-MAC wrote. A
        sibling's parent update changes only the sibling's counter, which a
        pending copy of that sibling takes while it waits for its fetch.
-     - ``tests/review`` case ``tr18`` (passes)
+     - ``tests/review`` case ``tr18`` (a leaf that waits for a victim buffer
+       after its check when its level 1 parent overflows is marked dirty,
+       gives its fill buffer back to the re-MAC, walks again and is fetched
+       after the re-MAC wrote it, and its verify completes without
+       ``ctr_fail``)
    * - TR-19
      - A dirty child evicted during its parent's re-MAC sends a parent update
        that joins the blocked parent. The re-MAC then MACs the child in the
@@ -703,11 +707,15 @@ The findings below were worked out by hand, and directed cases in
        up without a reservation until the margin allows one. With inclusion a
        four-level walk means that nothing below its level 3 node is cached,
        so in a tree with one level 3 node the second leaf's parent misses as
-       well and is fetched after the first walk's ancestors.
-     - ``tests/review`` case ``shallow`` (the second leaf takes an entry and
-       never waits in the request queue); case ``tr20`` stays a known miss,
-       since its setup caches the second leaf's parent, which inclusion now
-       keeps from coexisting with a four-level walk
+       well and is fetched after the first walk's ancestors. A cached parent
+       beside a four-level walk needs a second level 3 node, which a region
+       of more than 2^28 lines has.
+     - ``tests/review`` cases ``shallow`` (the second leaf takes an entry and
+       never waits in the request queue) and ``tr20`` (in a region of 2^28 +
+       128 lines, a leaf under cached level 1 node 3 takes an entry beside a
+       walk from level 3 node 1 and is fetched before that walk's leaf). INIT
+       of that region writes 2,113,669 nodes, about 23 million cycles, so the
+       case moves INIT's write address past the nodes that it never uses.
    * - TR-21
      - The 147.96 um slab reaches past the seam of the west bank pair, so it
        lies under both west banks' pin edges, and the lanes beside it carry

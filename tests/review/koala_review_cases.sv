@@ -1181,100 +1181,148 @@ module koala_review_cases;
     check("verifies of leaf 5 complete in order", ordered);
   endtask
 
-  // TR-18: a checked child gives its fill buffer back after its parent overflowed and is fetched again
+  // Watch leaf 256 of TR-18 at the overflow of its parent and at a give-back, between clock edges.
+  bit          tr18_watch = 0;
+  longint      tr18_overflow_cycle = -1;
+  int          tr18_state_at_overflow = -1;
+  bit          tr18_dirty_after_overflow = 0;
+  longint      tr18_give_back_cycle = -1;
+  bit          tr18_give_back_dirty = 0;
+  bit          tr18_overflow_seen_last = 0;
+
+  always @(negedge clk) begin
+    int entry;
+    if (tr18_watch) begin
+      entry = entry_of(0, 256);
+      if (tr18_overflow_seen_last && entry >= 0) tr18_dirty_after_overflow = dut.u_sequencer.node[entry].dirty;
+      tr18_overflow_seen_last = 0;
+      if (dut.u_sequencer.overflow_event && tr18_overflow_cycle < 0) begin
+        tr18_overflow_cycle = cycle;
+        tr18_overflow_seen_last = 1;
+        if (entry >= 0) tr18_state_at_overflow = int'(dut.u_sequencer.node[entry].state);
+      end
+      if (dut.u_sequencer.give_back_valid && tr18_give_back_cycle < 0
+          && dut.u_sequencer.node[dut.u_sequencer.give_back_entry].level == 3'd0
+          && dut.u_sequencer.node[dut.u_sequencer.give_back_entry].index == 26'd256) begin
+        tr18_give_back_cycle = cycle;
+        tr18_give_back_dirty = dut.u_sequencer.node[dut.u_sequencer.give_back_entry].dirty;
+      end
+    end
+  end
+
+  // TR-18: a checked leaf whose parent overflows after its fetch gives its fill buffer back and walks again
   task automatic run_tr18();
     int id;
-    int entry;
     int waited;
-    bit gave_back;
+    int fetches_of_leaf;
+    longint rewrite_cycle;
+    longint refetch_cycle;
+    logic [32:0] leaf_address;
     $display("%s: INIT with 17 level 1 nodes", case_name);
     initialize(33'(17 * 128 * 128));
+    leaf_address = node_address(geometry, 0, 256);
 
     // level 1 node 2 with the minor of leaf 321 (slot 65) at 255, and that leaf under it
     store_full_minor(1, 2, 65, 64'd0);
     store_zero(0, 321, 64'd255);
 
-    // dirty leaf 778 under level 1 node 6, the oldest of set 0x0A
-    $display("[%0d] %s: dirty leaf 778, the oldest of a full set", cycle, case_name);
+    // Fill set 0x41 with dirty leaf 321 first, so that it is the next victim there.
+    $display("[%0d] %s: dirty leaf 321, the oldest of a full set 0x41", cycle, case_name);
     id = 1;
-    cache_leaf(1322, 0, 8'(id++));
-    dirty_leaf(778, 7, 8'(id++), 64'd1);
-    cache_leaf(10, 0, 8'(id++));
-    cache_leaf(522, 0, 8'(id++));
-    cache_leaf(1034, 0, 8'(id++));
-
-    // dirty leaf 321 in set 0x41, where it is the next victim once level 1 node 6 is evicted
-    $display("[%0d] %s: dirty leaf 321 in the set of level 1 node 6, which is evicted", cycle, case_name);
     dirty_leaf(321, 9, 8'(id++), 64'd1);
     cache_leaf(65, 0, 8'(id++));
     cache_leaf(577, 0, 8'(id++));
     cache_leaf(1089, 0, 8'(id++));
-    cache_leaf(65, 1, 8'(id++));
 
-    // Use up the writeback credits with four dirty evictions, and hold their return.
+    // Fill set 0x55 with dirty leaf 85 first. Leaf 1365 also caches level 1 node 10 for leaf 1345 later.
+    $display("[%0d] %s: dirty leaf 85, the oldest of a full set 0x55", cycle, case_name);
+    dirty_leaf(85, 2, 8'(id++), 64'd1);
+    cache_leaf(597, 0, 8'(id++));
+    cache_leaf(1109, 0, 8'(id++));
+    cache_leaf(1365, 0, 8'(id++));
+
     $display("[%0d] %s: four dirty evictions, writeback credits held", cycle, case_name);
-    for (int k = 0; k <= 3; k++) dirty_leaf(8'h90 + 256 * k, 1, 8'(id++), 64'd1);
-    wb_hold = 1;
-    for (int k = 4; k <= 7; k++) cache_leaf(8'h90 + 256 * k, 0, 8'(id++));
-    waited = 0;
-    while ((dut.u_writeback_station.victim_busy != 2'b00 || dut.u_writeback_station.wb_credits != 3'd0) && waited < 2000) begin
-      @(posedge clk);
-      waited++;
-    end
-    check("setup requests complete", failed == 0);
-    check("writeback credits used up", dut.u_writeback_station.wb_credits == 3'd0);
+    use_up_writeback_credits(id);
 
-    // Leaf 1290 evicts 778, whose parent misses; leaf 256 (slot 0 of level 1 node 2) follows.
-    $display("[%0d] %s: leaf 1290 evicts 778, then cold leaf 256", cycle, case_name);
-    watching = 1;
+    // Evict leaf 85 into the station, where it waits for a writeback credit.
+    $display("[%0d] %s: leaf 1621 evicts leaf 85, which waits for a writeback credit", cycle, case_name);
+    cache_leaf(1621, 0, 8'(id++));
+    repeat (40) @(posedge clk);
+    check("setup requests complete", failed == 0);
+    check("one victim buffer holds leaf 85",
+          dut.u_writeback_station.victim_busy == 2'b01 || dut.u_writeback_station.victim_busy == 2'b10);
+
+    // Leaf 1345 evicts leaf 321, whose parent update overflows level 1 node 2 while leaf 256 is fetched and checked.
+    $display("[%0d] %s: leaf 1345 evicts 321, cold leaf 256 of level 1 node 2 right behind it", cycle, case_name);
     logging = 1;
-    send(leaf_line(1290, 0), 1'b0, 8'd200);
-    repeat (20) @(posedge clk);
+    tr18_watch = 1;
+    send(leaf_line(1345, 0), 1'b0, 8'd200);
     send(leaf_line(256, 3), 1'b0, 8'd201);
 
-    // wait for the overflow of level 1 node 2, and note where leaf 256 stands
+    // wait for the overflow, then for the give-back
     waited = 0;
-    while (!dut.u_sequencer.engine_busy && waited < 3000) begin
+    while (tr18_overflow_cycle < 0 && waited < 2000) begin
       @(posedge clk);
       waited++;
     end
-    check("level 1 node 2 overflows", dut.u_sequencer.engine_busy);
-    entry = entry_of(0, 256);
-    if (entry >= 0) begin
-      $display("[%0d] %s: overflow, leaf 256 in entry %0d state %0d dirty %0d counter %h", cycle, case_name, entry,
-               dut.u_sequencer.node[entry].state, dut.u_sequencer.node[entry].dirty,
-               dut.u_sequencer.node_counter[entry]);
-    end else begin
-      $display("[%0d] %s: overflow, leaf 256 has no entry", cycle, case_name);
-    end
-
-    // Return the writeback credits 200 cycles later, and note whether leaf 256 gave its fill buffer back.
-    gave_back = 0;
-    for (int wait_cycle = 0; wait_cycle < 200; wait_cycle++) begin
+    repeat (2) @(posedge clk);
+    $display("[%0d] %s: overflow at cycle %0d, leaf 256 then in state %0d, dirty after it %0d", cycle, case_name,
+             tr18_overflow_cycle, tr18_state_at_overflow, tr18_dirty_after_overflow);
+    check("level 1 node 2 overflows", tr18_overflow_cycle >= 0 && dut.u_sequencer.engine_busy);
+    check("leaf 256 was fetched before the overflow", tr18_state_at_overflow >= 3 && tr18_state_at_overflow <= 6);
+    check("the overflow marks leaf 256 dirty", tr18_dirty_after_overflow);
+    waited = 0;
+    while (tr18_give_back_cycle < 0 && waited < 2000) begin
       @(posedge clk);
-      if (dut.u_sequencer.give_back_valid && dut.u_sequencer.node[dut.u_sequencer.give_back_entry[2:0]].index == 26'd256
-          && dut.u_sequencer.node[dut.u_sequencer.give_back_entry[2:0]].level == 3'd0 && !gave_back) begin
-        gave_back = 1;
-        $display("[%0d] %s: leaf 256 gives its fill buffer back, re-MAC at slot %0d", cycle, case_name,
-                 dut.u_sequencer.u_overflow.scan);
-      end
+      waited++;
     end
-    $display("[%0d] %s: writeback credits returned, leaf 256 gave its buffer back %0d", cycle, case_name, gave_back);
+    $display("[%0d] %s: leaf 256 gave its fill buffer back at cycle %0d, dirty %0d, re-MAC at slot %0d", cycle,
+             case_name, tr18_give_back_cycle, tr18_give_back_dirty, dut.u_sequencer.u_overflow.scan);
+    check("leaf 256 gives its fill buffer back while marked dirty", tr18_give_back_cycle >= 0 && tr18_give_back_dirty);
+
+    // Return the writeback credits, so the victims and the re-MAC drain.
+    repeat (100) @(posedge clk);
+    $display("[%0d] %s: writeback credits returned", cycle, case_name);
     wb_hold = 0;
 
     $display("[%0d] %s: waiting up to 20000 cycles for both", cycle, case_name);
     wait_all(8'd200, 2, 20000);
     if (done_count[200] == 0 || done_count[201] == 0) show_state("tr18 stuck");
-    expect_done(8'd200, 64'd0, "leaf 1290 evicting 778");
-    expect_done(8'd201, 64'd0, "cold leaf 256 of the overflowed node");
+    expect_done(8'd200, 64'd0, "leaf 1345 evicting 321");
+    expect_done(8'd201, 64'd0, "leaf 256 of the overflowed node");
+
+    // The re-MAC rewrote leaf 256 under the new counter, and its one fetch after the give-back came after that.
+    rewrite_cycle = -1;
+    foreach (wb_log_addr[w]) begin
+      if (wb_log_addr[w] == leaf_address && rewrite_cycle < 0) begin
+        rewrite_cycle = wb_log_cycle[w];
+        check("the re-MAC writes leaf 256 under counter 100", wb_log_data[w] == node_line(zero_node(), 0, 256, 64'h100));
+      end
+    end
+    fetches_of_leaf = 0;
+    refetch_cycle = -1;
+    foreach (fetch_log[f]) begin
+      if (fetch_log[f] == leaf_address && fetch_log_cycle[f] > tr18_give_back_cycle) begin
+        fetches_of_leaf++;
+        if (refetch_cycle < 0) refetch_cycle = fetch_log_cycle[f];
+      end
+    end
+    $display("[%0d] %s: leaf 256 rewritten at cycle %0d, fetched %0d times after the give-back, first at cycle %0d",
+             cycle, case_name, rewrite_cycle, fetches_of_leaf, refetch_cycle);
+    check("leaf 256 is fetched again after the give-back", fetches_of_leaf >= 1);
+    check("that fetch follows the re-MAC's writeback of leaf 256", rewrite_cycle >= 0 && refetch_cycle > rewrite_cycle);
+
+    // Every line keeps its counter after the re-MAC.
     while (dut.u_sequencer.engine_busy) @(posedge clk);
     repeat (300) @(posedge clk);
     access(256, 3, 1'b0, 8'd202, 5000);
     expect_done(8'd202, 64'd0, "leaf 256 after the re-MAC");
-    access(778, 7, 1'b0, 8'd203, 5000);
-    expect_done(8'd203, 64'd1, "evicted leaf 778 keeps counter 1");
-    access(321, 9, 1'b0, 8'd204, 5000);
-    expect_done(8'd204, 64'd1, "evicted leaf 321 keeps counter 1");
+    access(321, 9, 1'b0, 8'd203, 5000);
+    expect_done(8'd203, 64'd1, "evicted leaf 321 keeps counter 1");
+    access(85, 2, 1'b0, 8'd204, 5000);
+    expect_done(8'd204, 64'd1, "evicted leaf 85 keeps counter 1");
+    access(300, 0, 1'b0, 8'd205, 5000);
+    expect_done(8'd205, 64'd0, "cold leaf 300 under the new counter");
   endtask
 
   // Store level 1 node 1 with the minor of leaf 133 (slot 5) at 255, make leaves 228 and 133, and with second_child
@@ -1353,44 +1401,73 @@ module koala_review_cases;
     expect_done(8'd204, 64'd1, "child 228 after the re-MAC");
   endtask
 
-  // TR-20: a second leaf miss during a four-level walk
+  // first logged fetch of an address, or -1
+  function automatic int fetch_index(input logic [32:0] address);
+    foreach (fetch_log[f]) if (fetch_log[f] == address) return f;
+    return -1;
+  endfunction
+
+  // Move the INIT write address from one node to a later one once INIT reaches it. The force holds until the write
+  // at the new address has been pushed, so INIT then goes on from there. The nodes that INIT skips stay unwritten in
+  // the memory model, so a case that fetches one fails its check.
+  task automatic skip_init(input logic [32:0] from, input logic [32:0] to);
+    while (!(dut.u_sequencer.u_init.status_init_busy && dut.u_sequencer.u_init.init_push_addr == from)) @(negedge clk);
+    force dut.u_sequencer.u_init.init_push_addr = to;
+    while (!dut.u_sequencer.u_init.init_push) @(negedge clk);
+    @(negedge clk);
+    release dut.u_sequencer.u_init.init_push_addr;
+    $display("[%0d] %s: INIT skipped from %h to %h", cycle, case_name, from, to);
+  endtask
+
+  // TR-20: a second leaf miss during a four-level walk, in a tree with two level 3 nodes
   task automatic run_tr20();
+    localparam longint FAR_LEAF = 64'd2097152;
     int id;
+    int top;
+    int middle;
+    int low;
     int first;
     int second;
+    logic [32:0] region_size;
     fill_latency = 60;
-    $display("%s: INIT with 8 level 1 nodes", case_name);
-    initialize(33'(8 * 128 * 128));
+
+    // Under inclusion a leaf's parent is cached only while its level 3 node is, so a four-level walk and a cached
+    // parent beside it need two level 3 nodes, which takes more than 2^28 lines. INIT of all 2,113,669 nodes would take
+    // about 23 million cycles, so INIT writes leaves 0 to 511, leaf 2097152, level 1 nodes 0 to 15 and 16384, and
+    // every node of levels 2 and 3.
+    region_size = 33'h1000_0080;
+    geometry = make_geometry(REGION, region_size, TREE);
+    $display("%s: INIT with %0d level 1 nodes and %0d level 3 nodes", case_name, geometry.count[1], geometry.count[3]);
+    check("the tree has two level 3 nodes", geometry.count[3] == 2);
+    fork
+      begin
+        skip_init(node_address(geometry, 0, 512), node_address(geometry, 0, FAR_LEAF));
+        skip_init(node_address(geometry, 1, 16), node_address(geometry, 1, 16384));
+      end
+    join_none
+    initialize(region_size);
+    check("INIT writes the far leaf", memory.exists(node_address(geometry, 0, FAR_LEAF)));
+    check("INIT writes level 3 node 1", memory.exists(node_address(geometry, 3, 1)));
+
+    // Cache level 1 node 3 under level 3 node 0. Leaf 2097152 lies under level 3 node 1, which stays uncached.
+    $display("[%0d] %s: cache level 1 node 3 through leaf 419", cycle, case_name);
     id = 1;
-    prepare_cold_walk(id);
+    cache_leaf(3 * 128 + 32 + 3, 0, 8'(id++));
+    check("setup requests complete", failed == 0);
 
-    // start the walk of leaf 5, and wait until it holds four entries
-    $display("[%0d] %s: cold leaf 5 under uncached level 1 node 0", cycle, case_name);
-    logging = 1;
-    send(leaf_line(5, 3), 1'b0, 8'd200);
-    for (int wait_cycle = 0; wait_cycle < 400 && dut.u_sequencer.free_nodes > 4'd2; wait_cycle++) @(posedge clk);
-    $display("[%0d] %s: the walk holds %0d entries, reserved %0d", cycle, case_name,
-             6 - dut.u_sequencer.free_nodes, dut.u_sequencer.reserved);
+    // Walk from the far leaf, and send leaf 404 beside the walk.
+    walk_beside(FAR_LEAF, "far leaf");
 
-    // a second leaf under cached level 1 node 3
-    send(leaf_line(3 * 128 + 20, 0), 1'b0, 8'd201);
-    repeat (16) @(posedge clk);
-    $display("[%0d] %s: leaf 404 has an entry %0d, waits in the request queue %0d, free entries %0d", cycle,
-             case_name, entry_of(0, 404) >= 0, dut.u_sequencer.orphan_head != 5'd31, dut.u_sequencer.free_nodes);
-    wait_all(8'd200, 2, 20000);
-    if (done_count[200] == 0 || done_count[201] == 0) show_state("tr20 stuck");
-    expect_done(8'd200, 64'd0, "cold leaf 5");
-    expect_done(8'd201, 64'd0, "second leaf 404");
-
-    // The second leaf's fetch goes out while the first walk goes on, before that walk's own leaf.
-    first = -1;
-    second = -1;
-    foreach (fetch_log[f]) begin
-      if (fetch_log[f] == node_address(geometry, 0, 5) && first < 0) first = f;
-      if (fetch_log[f] == node_address(geometry, 0, 404) && second < 0) second = f;
-    end
-    $display("[%0d] %s: %0d fetches, leaf 5 is fetch %0d, leaf 404 is fetch %0d", cycle, case_name,
-             fetch_log.size(), first, second);
+    // The walk fetches its levels top down, and the second leaf's fetch goes out before the walk's own leaf.
+    top = fetch_index(node_address(geometry, 3, 1));
+    middle = fetch_index(node_address(geometry, 2, 128));
+    low = fetch_index(node_address(geometry, 1, 16384));
+    first = fetch_index(node_address(geometry, 0, FAR_LEAF));
+    second = fetch_index(node_address(geometry, 0, 404));
+    $display("[%0d] %s: %0d fetches, levels 3 to 0 of the walk are fetches %0d %0d %0d %0d, leaf 404 is fetch %0d",
+             cycle, case_name, fetch_log.size(), top, middle, low, first, second);
+    check("the walk fetches level 3 node 1, level 2 node 128, level 1 node 16384 and its leaf in turn",
+          top >= 0 && middle > top && low > middle && first > low);
     check("leaf 404 is fetched before the first walk reaches its leaf", second >= 0 && first >= 0 && second < first);
   endtask
 
@@ -1488,29 +1565,19 @@ module koala_review_cases;
     expect_done(8'd207, 64'd1, "trigger 133 after the re-MAC");
   endtask
 
-  // TR-20 with inclusion: a second leaf miss during a four-level walk from a cold cache takes an entry
-  task automatic run_shallow();
-    int waited;
+  // Start the walk of a cold leaf, and once it holds four entries send leaf 404, whose parent the case chose.
+  task automatic walk_beside(input longint leaf, input string what);
     int entry;
     bit orphaned;
-    fill_latency = 60;
-    $display("%s: INIT with 8 level 1 nodes", case_name);
-    initialize(33'(8 * 128 * 128));
-
-    // After INIT only the root is cached, so leaf 5 walks all four levels.
-    $display("[%0d] %s: cold leaf 5 walks four levels", cycle, case_name);
+    $display("[%0d] %s: cold leaf %0d walks four levels", cycle, case_name, leaf);
     logging = 1;
-    send(leaf_line(5, 3), 1'b0, 8'd200);
-    waited = 0;
-    while (dut.u_sequencer.free_nodes > 4'd2 && waited < 400) begin
-      @(posedge clk);
-      waited++;
-    end
+    send(leaf_line(leaf, 3), 1'b0, 8'd200);
+    for (int wait_cycle = 0; wait_cycle < 400 && dut.u_sequencer.free_nodes > 4'd2; wait_cycle++) @(posedge clk);
     $display("[%0d] %s: the walk holds %0d entries, reserved %0d", cycle, case_name,
              6 - dut.u_sequencer.free_nodes, dut.u_sequencer.reserved);
     check("the walk holds four entries", dut.u_sequencer.free_nodes == 4'd2);
 
-    // a second leaf under level 1 node 3, which is not cached either
+    // a second leaf under level 1 node 3
     send(leaf_line(3 * 128 + 20, 0), 1'b0, 8'd201);
     orphaned = 0;
     entry = -1;
@@ -1524,9 +1591,19 @@ module koala_review_cases;
     check("leaf 404 takes the last entry but the victims' one", entry >= 0 && dut.u_sequencer.free_nodes == 4'd1);
     check("leaf 404 never waits in the request queue", !orphaned);
     wait_all(8'd200, 2, 20000);
-    if (done_count[200] == 0 || done_count[201] == 0) show_state("shallow stuck");
-    expect_done(8'd200, 64'd0, "cold leaf 5");
+    if (done_count[200] == 0 || done_count[201] == 0) show_state($sformatf("%s stuck", case_name));
+    expect_done(8'd200, 64'd0, what);
     expect_done(8'd201, 64'd0, "second leaf 404");
+  endtask
+
+  // TR-20 with inclusion: a second leaf miss during a four-level walk from a cold cache takes an entry
+  task automatic run_shallow();
+    fill_latency = 60;
+    $display("%s: INIT with 8 level 1 nodes", case_name);
+    initialize(33'(8 * 128 * 128));
+
+    // After INIT only the root is cached, so leaf 5 walks all four levels, and level 1 node 3 is not cached either.
+    walk_beside(5, "cold leaf 5");
   endtask
 
   // Count the answers of victims' parent updates, and those that missed.
