@@ -50,8 +50,9 @@ parent update always hits. That removed the deadlocks TR-12, TR-15, TR-16 and
 DR-14 and the stall of the testbench's `evict_stall` run with seed 5. The
 bank has not been synthesized since its child counts were added (256 flops,
 an adder and the tag write of a lookup or unlink). The directed cases of TR-18
-and TR-20 stay known misses, since their setups no longer reach their cases
-under inclusion (`tests/review/misses`). The die and partition outlines are derived in `doc/spec.rst`
+and TR-20 were set up again for inclusion and pass. TR-20's case needs a tree
+with two level 3 nodes, so it runs in a region of 2^28 + 128 lines
+with an INIT shortened to the nodes that it uses. The die and partition outlines are derived in `doc/spec.rst`
 under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
 bank and 147.96 by 39.96 um for the MAC partition.
 
@@ -71,7 +72,7 @@ that each row names.
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
-| design review cases | every case passes | 17 of 19; tr18 and tr20 fail (open) | `make review` at commit d7d1356 |
+| design review cases | every case passes | 20 of 20 | `make review` at commit 4324def |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_bank.toml` on flow run 52 (`runs/top_third_pass.rst`) |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
@@ -99,8 +100,8 @@ and the design-review and model findings marked open in
 `doc/design_review.rst`. The main ones are the top's setup, from the banks'
 `victim_valid` into the writeback station's line gates and merge, and its
 hold into `u_mac`, its port-register skew, its size, the southern banks'
-clock pins (about 70 ps late), the flat clock targets, the review findings
-TR-18 and TR-20 (their cases), R3-2 to R3-7 of the second pass's review,
+clock pins (about 70 ps late), the flat clock targets, R3-2 to R3-7 of the
+second pass's review,
 IN-1 (a set whose four ways all count children), the top's sign-off with the
 bank of run 52, the mutant bar at the top, `make rtl`'s lint warnings, and
 DR-22, DR-28 and PM-1.
