@@ -1140,29 +1140,16 @@ module koala_review_cases;
     end
   endtask
 
-  // Cache level 1 nodes 1, 3, 5 and 7 and evict level 3 node 0 and level 2 node 0, so a leaf under
-  // level 1 node 0 walks all four levels.
-  task automatic prepare_cold_walk(inout int id);
-    $display("[%0d] %s: cache level 1 nodes 1, 3, 5 and 7", cycle, case_name);
-    for (int p = 1; p < 8; p += 2) cache_leaf(p * 128 + 32 + p, 0, 8'(id++));
-    $display("[%0d] %s: evict level 3 node 0 and level 2 node 0", cycle, case_name);
-    for (int k = 0; k <= 3; k++) cache_leaf(8'hD5 + 256 * k, 0, 8'(id++));
-    for (int k = 0; k <= 3; k++) cache_leaf(8'h8E + 256 * k, 0, 8'(id++));
-    check("setup requests complete", failed == 0);
-  endtask
-
   // TR-17: a stream of verifies into one cold leaf that walks four levels
   task automatic run_tr17();
-    int id;
     bit ordered;
     fill_latency = 60;
     $display("%s: INIT with 8 level 1 nodes", case_name);
     initialize(33'(8 * 128 * 128));
 
-    // leaf 5 with minor 3 at 255, so its counters are not all zero
+    // Leaf 5 has minor 3 at 255, so its counters are not all zero. After INIT only the root is cached, so leaf 5
+    // walks all four levels.
     store_full_minor(0, 5, 3, 64'd0);
-    id = 1;
-    prepare_cold_walk(id);
 
     // Send 40 verifies to leaf 5, and note the queue when the walk reaches level 3.
     $display("[%0d] %s: 40 verifies of leaf 5", cycle, case_name);
@@ -1172,6 +1159,7 @@ module koala_review_cases;
     wait_all(8'd100, 40, 20000);
     $display("[%0d] %s: level 3 node 0 seen pending %0d, request queue free then %0d, fewest free while level 2 or 3 pending %0d",
              cycle, case_name, level3_seen, level3_queue_free, pending_queue_free);
+    check("level 3 node 0 is pending during the stream", level3_seen);
     if (done_count[139] == 0) show_state("tr17 stuck");
     for (int k = 0; k < 40; k++) begin
       expect_done(8'(100 + k), (k == 3) ? 64'hFF : 64'd0, $sformatf("verify %0d of leaf 5", k));
