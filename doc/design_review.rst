@@ -512,7 +512,10 @@ made.
        victim, or a node that its walk waits for) or an install from the
        station takes the last one. With inclusion no victim waits for an
        install (TR-12).
-     - ``tests/review`` case ``tr1`` (passes)
+     - ``tests/review`` case ``tr1`` (passes). Under inclusion the dirty
+       leaves keep their parents and level 2 node 0 cached, so the walk
+       installs only level 1 node 0 and its victim's parent is cached. The
+       case no longer reaches the failing case, which inclusion rules out.
    * - TR-2
      - Two cold walks leave two free entries in the pending table. The
        victims of their installs need three free entries for their parent
@@ -522,13 +525,20 @@ made.
        victim takes, so a victim's update needs one entry instead of three.
        An urgent lookup may go without a reserved entry and takes none when it
        misses.
-     - ``tests/review`` case ``tr2`` (passes)
+     - ``tests/review`` case ``tr2`` (passes). Under inclusion level 1 nodes
+       1, 3, 5 and 7 keep level 2 node 0 and level 3 node 0 cached, so each
+       walk takes two entries and evicts none of the dirty leaves, and the
+       case no longer reaches the failing case (open).
    * - TR-3
      - A second update refused during a re-MAC would find no free entry.
      - moderate
      - None needed. A refused west update waits in the request queue, and a
        refused victim update uses the entry that it reserved.
-     - ``tests/review`` case ``tr3`` (passes)
+     - ``tests/review`` case ``tr3`` (passes). Under inclusion the cached
+       leaves keep level 2 node 0 and level 3 node 0 cached, so the cold walk
+       holds two entries, not four, and three were free when the updates of
+       leaves 130 and 260 were sent. A four-level walk beside a cached leaf
+       needs a second level 3 node, as in the case of TR-20 (open).
    * - TR-4
      - The overflow permit checks for two free entries but reserves none,
        and an allocation with no free entry is dropped without notice.
@@ -538,7 +548,10 @@ made.
        sends the release itself, then a first replay with one join that mends
        the round broken by retried lookups. Every allocation is backed.
      - ``tests/review`` case ``tr4`` (overflow while a cold walk holds the
-       table, passes), bench run ``overflow``
+       table, passes), bench run ``overflow``. Under inclusion the cold walk
+       holds two entries, not four, as in ``tr3``. Four entries stay free,
+       which is still not enough for a west miss, so the overflowed leaf
+       still runs without an entry.
    * - TR-5
      - With four fetches out and both fill buffers holding re-MACed children
        that wait for the writeback port, a walk's fetch finds the fetch queue
