@@ -515,7 +515,10 @@ made.
        victim, or a node that its walk waits for) or an install from the
        station takes the last one. With inclusion no victim waits for an
        install (TR-12).
-     - ``tests/review`` case ``tr1`` (passes)
+     - ``tests/review`` case ``tr1`` (passes). Under inclusion the dirty
+       leaves keep their parents and level 2 node 0 cached, so the walk
+       installs only level 1 node 0 and its victim's parent is cached. The
+       case no longer reaches the failing case, which inclusion rules out.
    * - TR-2
      - Two cold walks leave two free entries in the pending table. The
        victims of their installs need three free entries for their parent
@@ -525,13 +528,20 @@ made.
        victim takes, so a victim's update needs one entry instead of three.
        An urgent lookup may go without a reserved entry and takes none when it
        misses.
-     - ``tests/review`` case ``tr2`` (passes)
+     - ``tests/review`` case ``tr2`` (passes). Under inclusion level 1 nodes
+       1, 3, 5 and 7 keep level 2 node 0 and level 3 node 0 cached, so each
+       walk takes two entries and evicts none of the dirty leaves, and the
+       case no longer reaches the failing case (open).
    * - TR-3
      - A second update refused during a re-MAC would find no free entry.
      - moderate
      - None needed. A refused west update waits in the request queue, and a
        refused victim update uses the entry that it reserved.
-     - ``tests/review`` case ``tr3`` (passes)
+     - ``tests/review`` case ``tr3`` (passes). Under inclusion the cached
+       leaves keep level 2 node 0 and level 3 node 0 cached, so the cold walk
+       holds two entries, not four, and three were free when the updates of
+       leaves 130 and 260 were sent. A four-level walk beside a cached leaf
+       needs a second level 3 node, as in the case of TR-20 (open).
    * - TR-4
      - The overflow permit checks for two free entries but reserves none,
        and an allocation with no free entry is dropped without notice.
@@ -541,7 +551,10 @@ made.
        sends the release itself, then a first replay with one join that mends
        the round broken by retried lookups. Every allocation is backed.
      - ``tests/review`` case ``tr4`` (overflow while a cold walk holds the
-       table, passes), bench run ``overflow``
+       table, passes), bench run ``overflow``. Under inclusion the cold walk
+       holds two entries, not four, as in ``tr3``. Four entries stay free,
+       which is still not enough for a west miss, so the overflowed leaf
+       still runs without an entry.
    * - TR-5
      - With four fetches out and both fill buffers holding re-MACed children
        that wait for the writeback port, a walk's fetch finds the fetch queue
@@ -683,7 +696,11 @@ The findings below were worked out by hand, and directed cases in
        blocked parent and its fetch reads the line that the re-MAC wrote. A
        sibling's parent update changes only the sibling's counter, which a
        pending copy of that sibling takes while it waits for its fetch.
-     - ``tests/review`` case ``tr18`` (passes)
+     - ``tests/review`` case ``tr18`` (a leaf that waits for a victim buffer
+       after its check when its level 1 parent overflows is marked dirty,
+       gives its fill buffer back to the re-MAC, walks again and is fetched
+       after the re-MAC wrote it, and its verify completes without
+       ``ctr_fail``)
    * - TR-19
      - A dirty child evicted during its parent's re-MAC sends a parent update
        that joins the blocked parent. The re-MAC then MACs the child in the
@@ -706,11 +723,15 @@ The findings below were worked out by hand, and directed cases in
        up without a reservation until the margin allows one. With inclusion a
        four-level walk means that nothing below its level 3 node is cached,
        so in a tree with one level 3 node the second leaf's parent misses as
-       well and is fetched after the first walk's ancestors.
-     - ``tests/review`` case ``shallow`` (the second leaf takes an entry and
-       never waits in the request queue); case ``tr20`` stays a known miss,
-       since its setup caches the second leaf's parent, which inclusion now
-       keeps from coexisting with a four-level walk
+       well and is fetched after the first walk's ancestors. A cached parent
+       beside a four-level walk needs a second level 3 node, which a region
+       of more than 2^28 lines has.
+     - ``tests/review`` cases ``shallow`` (the second leaf takes an entry and
+       never waits in the request queue) and ``tr20`` (in a region of 2^28 +
+       128 lines, a leaf under cached level 1 node 3 takes an entry beside a
+       walk from level 3 node 1 and is fetched before that walk's leaf). INIT
+       of that region writes 2,113,669 nodes, about 23 million cycles, so the
+       case moves INIT's write address past the nodes that it never uses.
    * - TR-21
      - The 147.96 um slab reaches past the seam of the west bank pair, so it
        lies under both west banks' pin edges, and the lanes beside it carry
