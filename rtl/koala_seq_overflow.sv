@@ -148,7 +148,7 @@ module koala_seq_overflow (
   logic [1:0]        sent_read;
   logic [2:0]        sent_count;
 
-  buffer_t [1:0]     buffer_state;
+  buffer_t           buffer_state [2];
   logic [1:0][7:0]   buffer_minor;
   logic [1:0][63:0]  buffer_mac;
   logic [1:0]        check_ready;
@@ -413,19 +413,25 @@ module koala_seq_overflow (
         end
       end
       BUFFER_EARLY: begin
-        if (result_here && !match) begin
-          next = granted ? BUFFER_DISCARD : BUFFER_FREE;
+        if (result_here && !match && granted) begin
+          next = BUFFER_DISCARD;
+        end else if (result_here && !match) begin
+          next = BUFFER_FREE;
         end else if (result_here && leaf) begin
           next = BUFFER_HANDOFF;
+        end else if (result_here && granted) begin
+          next = BUFFER_NEW_WAIT;
         end else if (result_here) begin
-          next = granted ? BUFFER_NEW_WAIT : BUFFER_NEW;
+          next = BUFFER_NEW;
         end else if (granted) begin
           next = BUFFER_BOTH;
         end
       end
       BUFFER_BOTH: begin
-        if (result_here) begin
-          next = match ? BUFFER_NEW_WAIT : BUFFER_DISCARD;
+        if (result_here && match) begin
+          next = BUFFER_NEW_WAIT;
+        end else if (result_here) begin
+          next = BUFFER_DISCARD;
         end
       end
       BUFFER_DISCARD: begin

@@ -222,8 +222,8 @@ module koala_sequencer
   endfunction
 
   // node table and request queue
-  node_t                   node [NODES];
-  node_t                   node_n [NODES];
+  node_t [NODES-1:0]       node;
+  node_t [NODES-1:0]       node_n;
   logic [63:0]             node_counter [NODES];
   logic [NODES-1:0]        counter_write;
   logic [4:0]              element_next [ELEMENTS];
@@ -277,6 +277,8 @@ module koala_sequencer
   entry_t [1:0]            fill_entry;
   logic [3:0]              free_nodes;
   logic [4:0]              free_queue;
+  logic                    alloc_valid;
+  logic                    urgent_room;
 
   // registered bank response
   logic                    response_valid;
@@ -409,13 +411,13 @@ module koala_sequencer
       set |= {6{bank_rsp_valid[k]}} & bank_rsp_set[k];
       tag |= {21{bank_rsp_valid[k]}} & bank_rsp_tag[k];
       bank |= {2{bank_rsp_valid[k]}} & 2'(k);
-      incoming_entry |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][2:0];
+      incoming_entry |= {3{bank_rsp_valid[k]}} & 3'(bank_rsp_id[k]);
       incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
       incoming_event |= {2{bank_rsp_valid[k]}} & bank_rsp_event[k];
       incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
       incoming_internal |= bank_rsp_valid[k] && bank_rsp_internal[k];
       incoming_replay |= bank_rsp_valid[k] && bank_rsp_replay[k];
-      incoming_context |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][7:5];
+      incoming_context |= {3{bank_rsp_valid[k]}} & 3'(bank_rsp_id[k] >> 5);
     end
     hash = {set, bank} ^ level_hash(tag[20:18]);
     incoming_level = tag[20:18];
@@ -763,7 +765,6 @@ module koala_sequencer
   logic [4:0]  append_element;
   logic [4:0]  append_last;
   logic [4:0]  append_count;
-  logic        alloc_valid;
   logic [2:0]  alloc_level;
   logic [25:0] alloc_index;
   logic        alloc_element_valid;
@@ -1130,7 +1131,6 @@ module koala_sequencer
   logic             mend_pending;
   logic [NODES-1:0] install_allowed;
   logic             ordinary_room;
-  logic             urgent_room;
   logic             station_room;
   logic             fill_contended;
 
@@ -1356,8 +1356,8 @@ module koala_sequencer
         inject_id = {CONTEXT_UNLINK, 5'd0};
         if (victim_unlink_request != 2'b00) begin
           inject_level = victim_level[unlink_victim] + 3'd1;
-          inject_index = 26'(victim_index[unlink_victim][25:7]);
-          inject_minor = victim_index[unlink_victim][6:0];
+          inject_index = 26'(victim_index[unlink_victim] >> 7);
+          inject_minor = 7'(victim_index[unlink_victim]);
           victim_unlink_grant[unlink_victim] = fire[INJECT_UNLINK];
         end else begin
           inject_level = node[unlink_entry].level + 3'd1;
@@ -1422,7 +1422,7 @@ module koala_sequencer
           inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
         end else if (element < 5'(TOUCH_BASE)) begin
           inject_op = OP_UPDATE;
-          inject_minor = victim_index[element[0]][6:0];
+          inject_minor = 7'(victim_index[element[0]]);
           inject_id = {CONTEXT_VICTIM, 4'd0, element[0]};
         end else begin
           inject_op = OP_TOUCH;
@@ -1433,8 +1433,8 @@ module koala_sequencer
       INJECT_VICTIM: begin
         inject_op = OP_UPDATE;
         inject_level = victim_level[inject_victim] + 3'd1;
-        inject_index = 26'(victim_index[inject_victim][25:7]);
-        inject_minor = victim_index[inject_victim][6:0];
+        inject_index = 26'(victim_index[inject_victim] >> 7);
+        inject_minor = 7'(victim_index[inject_victim]);
         inject_id = {CONTEXT_VICTIM, 4'd0, inject_victim};
         inject_reserve = fire[INJECT_VICTIM];
         victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
@@ -1610,10 +1610,11 @@ module koala_sequencer
     logic [4:0]  joins_added;
     logic [4:0]  joins_kept;
     node_state_t state;
+    node_t       entry;
 
     counter_write = '0;
     for (int e = 0; e < NODES; e++) begin
-      node_n[e] = node[e];
+      entry = node[e];
       inject_here = inject_entry == entry_t'(e);
       append_here = append_valid && append_entry == entry_t'(e);
       served_here = remove_response && response_entry == entry_t'(e);
@@ -1636,61 +1637,61 @@ module koala_sequencer
 
       // list
       if (append_here && node[e].head == NIL) begin
-        node_n[e].head = append_element;
+        entry.head = append_element;
       end else if (remove_here) begin
-        node_n[e].head = successor;
+        entry.head = successor;
       end
       if (append_here) begin
-        node_n[e].tail = append_last;
+        entry.tail = append_last;
       end else if (remove_here && successor == NIL) begin
-        node_n[e].tail = NIL;
+        entry.tail = NIL;
       end
       if (installed || restart_here) begin
-        node_n[e].next = node_n[e].head;
+        entry.next = entry.head;
       end else if (replay_here) begin
-        node_n[e].next = (append_here && node[e].head != NIL && node[e].tail == node[e].next) ? append_element
-                       : replay_successor;
+        entry.next = (append_here && node[e].head != NIL && node[e].tail == node[e].next) ? append_element
+                   : replay_successor;
       end else if (append_here && node[e].next == NIL) begin
-        node_n[e].next = append_element;
+        entry.next = append_element;
       end
 
       // replay rounds
       if (replay_here && !(served_here || broken_here)) begin
-        node_n[e].sent = sent_more[e];
+        entry.sent = sent_more[e];
       end else if (!replay_here && (served_here || broken_here)) begin
-        node_n[e].sent = sent_less[e];
+        entry.sent = sent_less[e];
       end
       // An install and a first replay are never refused in the same cycle, so the late choice only selects the sum.
       joins_added = append_here ? append_count : 5'd0;
       joins_kept = node[e].uncounted + (refused ? node[e].install_joins : 5'd0);
-      node_n[e].uncounted = consumed ? joins_added : joins_kept + joins_added;
+      entry.uncounted = consumed ? joins_added : joins_kept + joins_added;
       if (install_here) begin
-        node_n[e].install_joins = node[e].uncounted;
+        entry.install_joins = node[e].uncounted;
       end
       if (installed || restart_here) begin
-        node_n[e].first = 1'b1;
+        entry.first = 1'b1;
       end else if (replay_here) begin
-        node_n[e].first = 1'b0;
+        entry.first = 1'b0;
       end
       if (broken_here) begin
-        node_n[e].broken = 1'b1;
+        entry.broken = 1'b1;
       end else if (restart_here) begin
-        node_n[e].broken = 1'b0;
+        entry.broken = 1'b0;
       end
       if (overflow_event && response_found && response_entry == entry_t'(e)) begin
-        node_n[e].overflow = 1'b1;
+        entry.overflow = 1'b1;
       end else if (restart_here) begin
-        node_n[e].overflow = 1'b0;
+        entry.overflow = 1'b0;
       end
       if (done_match[e]) begin
-        node_n[e].done_seen = 1'b1;
+        entry.done_seen = 1'b1;
       end else if (restart_here) begin
-        node_n[e].done_seen = 1'b0;
+        entry.done_seen = 1'b0;
       end
       if (broken_here) begin
-        node_n[e].timer = RESTART_DELAY;
+        entry.timer = RESTART_DELAY;
       end else if (node[e].timer != 4'd0) begin
-        node_n[e].timer = node[e].timer - 4'd1;
+        entry.timer = node[e].timer - 4'd1;
       end
 
       // A node that a waiting victim needs, and every node that its walk waits for, is urgent.
@@ -1699,63 +1700,67 @@ module koala_sequencer
         urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == entry_t'(e);
       end
       if (urgent_child || (append_here && internal_queued && context_kind == CONTEXT_VICTIM)) begin
-        node_n[e].urgent = 1'b1;
+        entry.urgent = 1'b1;
       end
 
       // A lookup that hits counts its node as a child of the parent, even when it joins there. A node that fails its
       // check, or whose install finds no way, gives the count back with an unlink.
       if (lookup_counted && context_index == 4'(e)) begin
-        node_n[e].linked = 1'b1;
+        entry.linked = 1'b1;
       end
       if (unlink_entry_grant && unlink_entry == entry_t'(e)) begin
-        node_n[e].linked = 1'b0;
-        node_n[e].unlink_due = 1'b0;
+        entry.linked = 1'b0;
+        entry.unlink_due = 1'b0;
       end
 
       // walk, fetch, check and install
       state = node[e].state;
       if (walk_here) begin
-        node_n[e].walk_sent = 1'b1;
-        node_n[e].backed = inject_reserve;
+        entry.walk_sent = 1'b1;
+        entry.backed = inject_reserve;
       end
       if (answer_here) begin
-        node_n[e].backed = 1'b0;
-        node_n[e].parent_known = walk_linked;
-        node_n[e].parent_entry = walk_parent;
+        entry.backed = 1'b0;
+        entry.parent_known = walk_linked;
+        entry.parent_entry = walk_parent;
         if (walk_reprobe) begin
-          node_n[e].walk_sent = 1'b0;
+          entry.walk_sent = 1'b0;
         end
       end
       if (deliver_walk && context_index == 4'(e)) begin
         state = NODE_FETCH;
-        node_n[e].walk_sent = 1'b0;
-        node_n[e].parent_known = 1'b0;
+        entry.walk_sent = 1'b0;
+        entry.parent_known = 1'b0;
         counter_write[e] = 1'b1;
       end
       if (retry_timer == 4'd0) begin
-        node_n[e].fetch_hold = 1'b0;
+        entry.fetch_hold = 1'b0;
       end
       if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == entry_t'(e)) begin
         state = NODE_FETCHING;
       end
       if (fetch_entry == entry_t'(e) && fetch_station) begin
         state = NODE_INSTALL;
-        node_n[e].source = {1'b1, station_match[1]};
-        node_n[e].dirty = 1'b1;
+        entry.source = {1'b1, station_match[1]};
+        entry.dirty = 1'b1;
       end
       if (fetch_entry == entry_t'(e) && fetch_pushed) begin
         state = NODE_FILL;
       end
       if (fetch_entry == entry_t'(e) && fetch_defer) begin
         state = NODE_FETCH;
-        node_n[e].fetch_hold = 1'b1;
+        entry.fetch_hold = 1'b1;
       end
       if (fill_done_valid && !fill_done_tag[4] && fill_done_tag[3:0] == 4'(e)) begin
         state = NODE_CHECK;
-        node_n[e].source = {1'b0, fill_done_buffer};
+        entry.source = {1'b0, fill_done_buffer};
       end
       if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == entry_t'(e)) begin
-        state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
+        if (mac_out_match) begin
+          state = NODE_INSTALL;
+        end else begin
+          state = NODE_FAIL;
+        end
       end
       if (installed) begin
         state = NODE_HELD;
@@ -1764,10 +1769,10 @@ module koala_sequencer
       // checked child never keeps its parent from being the victim that it needs.
       if (refused) begin
         state = NODE_WALK;
-        node_n[e].walk_sent = 1'b0;
-        node_n[e].parent_known = 1'b0;
-        node_n[e].dirty = 1'b0;
-        node_n[e].unlink_due = node[e].linked;
+        entry.walk_sent = 1'b0;
+        entry.parent_known = 1'b0;
+        entry.dirty = 1'b0;
+        entry.unlink_due = node[e].linked;
       end
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
           && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
@@ -1778,28 +1783,32 @@ module koala_sequencer
       // marked dirty by its parent's overflow was checked under the old counter, and the re-MAC rewrites it under the
       // new one, so it walks again and its fetch waits for the release.
       if (give_back_valid && give_back_entry == entry_t'(e)) begin
-        state = node[e].dirty ? NODE_WALK : NODE_FETCH;
-        node_n[e].dirty = 1'b0;
+        if (node[e].dirty) begin
+          state = NODE_WALK;
+        end else begin
+          state = NODE_FETCH;
+        end
+        entry.dirty = 1'b0;
       end
 
       // Children whose fetch is not out yet look up the new counter; those already fetched are installed dirty.
       if (overflow_event && child_of_response[e]) begin
         if (state == NODE_FETCH || state == NODE_FETCHING) begin
           state = NODE_WALK;
-          node_n[e].walk_sent = 1'b0;
-          node_n[e].parent_known = 1'b0;
+          entry.walk_sent = 1'b0;
+          entry.parent_known = 1'b0;
         end else if (state != NODE_WALK && state != NODE_HELD && state != NODE_FAIL) begin
-          node_n[e].dirty = 1'b1;
+          entry.dirty = 1'b1;
         end
       end
-      node_n[e].state = state;
+      entry.state = state;
 
       // The MAC and install grants come last, and they only move an entry that no other event moved this cycle.
       if (mac_fill && mac_entry == entry_t'(e) && state == NODE_CHECK) begin
-        node_n[e].state = NODE_CHECKING;
+        entry.state = NODE_CHECKING;
       end
       if (install_here && state == NODE_INSTALL) begin
-        node_n[e].state = NODE_INSTALLING;
+        entry.state = NODE_INSTALLING;
       end
 
       // A parent update for a victim gives the counter that a pending copy of the victim must be checked under.
@@ -1810,27 +1819,32 @@ module koala_sequencer
       // A free entry takes the fields of this cycle's allocation whether or not it is chosen, so only its valid
       // bit waits for the allocation decision.
       if (!node[e].valid) begin
-        node_n[e] = '0;
-        node_n[e].valid = alloc_valid && free_entry == entry_t'(e);
-        node_n[e].level = alloc_level;
-        node_n[e].index = alloc_index;
-        node_n[e].head = alloc_element_valid ? alloc_element : NIL;
-        node_n[e].tail = alloc_element_valid ? alloc_last : NIL;
-        node_n[e].next = alloc_element_valid ? alloc_element : NIL;
-        node_n[e].uncounted = alloc_element_valid ? alloc_count : 5'd0;
-        node_n[e].state = (alloc_miss && !alloc_overflow) ? NODE_WALK : NODE_HELD;
-        node_n[e].broken = !alloc_miss && !alloc_overflow;
-        node_n[e].overflow = alloc_overflow;
-        node_n[e].timer = RESTART_DELAY;
-        node_n[e].urgent = alloc_urgent;
-        node_n[e].shallow = alloc_shallow;
+        entry = '0;
+        entry.valid = alloc_valid && free_entry == entry_t'(e);
+        entry.level = alloc_level;
+        entry.index = alloc_index;
+        entry.head = alloc_element_valid ? alloc_element : NIL;
+        entry.tail = alloc_element_valid ? alloc_last : NIL;
+        entry.next = alloc_element_valid ? alloc_element : NIL;
+        entry.uncounted = alloc_element_valid ? alloc_count : 5'd0;
+        if (alloc_miss && !alloc_overflow) begin
+          entry.state = NODE_WALK;
+        end else begin
+          entry.state = NODE_HELD;
+        end
+        entry.broken = !alloc_miss && !alloc_overflow;
+        entry.overflow = alloc_overflow;
+        entry.timer = RESTART_DELAY;
+        entry.urgent = alloc_urgent;
+        entry.shallow = alloc_shallow;
       end
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
-      if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
-          && ((state == NODE_HELD && !node_n[e].overflow) || (state == NODE_FAIL && !node_n[e].linked))) begin
-        node_n[e].valid = 1'b0;
+      if (node[e].valid && entry.head == NIL && entry.sent == 5'd0
+          && ((state == NODE_HELD && !entry.overflow) || (state == NODE_FAIL && !entry.linked))) begin
+        entry.valid = 1'b0;
       end
+      node_n[e] = entry;
     end
   end
 
@@ -1841,9 +1855,11 @@ module koala_sequencer
     orphan_head_n = orphan_head;
     orphan_tail_n = orphan_tail;
     orphan_lead_n = orphan_lead;
-    orphan_link_n = orphan_link;
-    chain_last_n = chain_last;
-    chain_size_n = chain_size;
+    for (int q = 0; q < QUEUE; q++) begin
+      orphan_link_n[q] = orphan_link[q];
+      chain_last_n[q] = chain_last[q];
+      chain_size_n[q] = chain_size[q];
+    end
     walk_retry_n = walk_retry;
     touch_busy_n = touch_busy;
     touch_retry_n = touch_retry;
@@ -1952,10 +1968,10 @@ module koala_sequencer
 
   // table registers
   // Only the valid bits of the node table take the reset, since every field is written when an entry is allocated.
-  always_ff @(posedge clk) begin
-    node <= node_n;
-    if (!rst_n) begin
-      for (int e = 0; e < NODES; e++) begin
+  for (genvar e = 0; e < NODES; e++) begin : g_node
+    always_ff @(posedge clk) begin
+      node[e] <= node_n[e];
+      if (!rst_n) begin
         node[e].valid <= 1'b0;
       end
     end
@@ -1998,10 +2014,14 @@ module koala_sequencer
   end
 
   always_ff @(posedge clk) begin
-    element_next <= element_next_n;
-    orphan_link <= orphan_link_n;
-    chain_last <= chain_last_n;
-    chain_size <= chain_size_n;
+    for (int x = 0; x < ELEMENTS; x++) begin
+      element_next[x] <= element_next_n[x];
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      orphan_link[q] <= orphan_link_n[q];
+      chain_last[q] <= chain_last_n[q];
+      chain_size[q] <= chain_size_n[q];
+    end
     queue_counted <= queue_counted_n;
     fetch_entry <= fetch_entry_n;
     if (fill_done_valid && !fill_done_tag[4]) begin

@@ -309,7 +309,7 @@ module koala_writeback_station
 
   // Only one buffer loads a victim in a cycle, so both share one address adder.
   assign pending_buffer = address_pending[1];
-  assign pending_addr = level_base[victim_level[pending_buffer][1:0]] + 33'(victim_index[pending_buffer]);
+  assign pending_addr = level_base[2'(victim_level[pending_buffer])] + 33'(victim_index[pending_buffer]);
 
   // age of the two victims
   always_ff @(posedge clk) begin

@@ -90,7 +90,7 @@ that each row names.
 | static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
 | scan shift | every chain of every level | passes: top 9 chains (Verilator), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 49, 50 and 29 |
 | keys on the scan chains | no key bit on any chain | 416 key bits on 8 of 9 chains of flow run 49; none on the placed netlist of flow run 55 from the new RTL (open until a routed top) | `make scan-keys-mie` on both netlists (`runs/scan_keys.rst`) |
-| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the netlist; the RTL cannot be compiled by Icarus (open) | `make control-x-netlist` on the same netlists |
+| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the RTL and on the netlist | `make control-x-rtl`, and `make control-x-netlist` on the same netlists |
 | Murphi models | no violation, no deadlock | 18 passed, 0 failed | `make model` |
 | reference model | | 56 passed | `make model-test` |
 
