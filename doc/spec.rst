@@ -820,7 +820,10 @@ and no install holds the line bus (from the install's cycle 2 to its cycle
 ``line_data`` one cycle after the line register loads, so a writeback may
 load it in that cycle. The MAC request ports load one cycle after the
 choice of a MAC pass, together with the line register, from a registered
-record of that choice.
+record of that choice. No MAC pass is chosen in a cycle in which the choice
+of the cycle before is an install whose entry still waits for the line bus,
+even when that install then finds no victim buffer free. The MAC pass then
+waits one cycle, so its choice never waits for the victim buffers.
 
 Station lookup. A fetch first looks up its address in the writeback station,
 which answers one cycle later from a register. The station writes no victim

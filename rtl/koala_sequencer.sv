@@ -278,6 +278,8 @@ module koala_sequencer
   logic [3:0]              free_nodes;
   logic [4:0]              free_queue;
   logic                    alloc_valid;
+  logic [2:0]              alloc_level;
+  logic [25:0]             alloc_index;
   logic                    urgent_room;
 
   // registered bank response
@@ -384,6 +386,7 @@ module koala_sequencer
   logic [28:0] incoming_key;
   logic [25:0] incoming_leaf;
   logic [2:0]  incoming_entry;
+  logic [3:0]  incoming_slot;
   logic [1:0]  incoming_status;
   logic [1:0]  incoming_event;
   logic [2:0]  incoming_op;
@@ -400,6 +403,7 @@ module koala_sequencer
     tag = 21'd0;
     bank = 2'd0;
     incoming_entry = 3'd0;
+    incoming_slot = 4'd0;
     incoming_status = 2'd0;
     incoming_event = 2'd0;
     incoming_op = 3'd0;
@@ -412,6 +416,7 @@ module koala_sequencer
       tag |= {21{bank_rsp_valid[k]}} & bank_rsp_tag[k];
       bank |= {2{bank_rsp_valid[k]}} & 2'(k);
       incoming_entry |= {3{bank_rsp_valid[k]}} & 3'(bank_rsp_id[k]);
+      incoming_slot |= {4{bank_rsp_valid[k]}} & 4'(bank_rsp_id[k]);
       incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
       incoming_event |= {2{bank_rsp_valid[k]}} & bank_rsp_event[k];
       incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
@@ -462,6 +467,28 @@ module koala_sequencer
 
   always_ff @(posedge clk) begin
     response_backed <= (incoming_entry < 3'(NODES)) && node[incoming_entry].backed;
+  end
+
+  // Decode the response's list element and entry as it arrives, so that the table update starts from flops.
+  logic [4:0]       context_element;
+  logic [NODES-1:0] context_hit;
+  logic [NODES-1:0] node_valid;
+
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      node_valid[e] = node[e].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (incoming_context)
+      CONTEXT_VICTIM: context_element <= 5'(VICTIM_BASE) + 5'(incoming_slot[0]);
+      CONTEXT_TOUCH:  context_element <= 5'(TOUCH_BASE) + 5'(incoming_slot[0]);
+      default:        context_element <= 5'(WALK_BASE) + 5'(incoming_slot);
+    endcase
+    for (int e = 0; e < NODES; e++) begin
+      context_hit[e] <= incoming_slot == 4'(e);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -641,6 +668,7 @@ module koala_sequencer
   logic [25:0]      orphan_index;
   logic [NODES-1:0] done_match;
   logic [NODES-1:0] child_of_response;
+  logic [NODES-1:0] child_next;
   logic [NODES-1:0] victim_copy;
 
   always_comb begin
@@ -676,10 +704,22 @@ module koala_sequencer
         orphan_entry = entry_t'(e);
       end
       done_match[e] = done_valid && node[e].valid && node_key(node[e].level, node[e].index) == done_key;
-      child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
-                          && (node[e].index[25:7] == response_index[18:0]) && (response_index[25:19] == 7'd0);
+      child_of_response[e] = node[e].valid && child_next[e];
       victim_copy[e] = node[e].valid && node[e].level == victim_level[response_id[0]]
                     && node[e].index == victim_index[response_id[0]];
+    end
+  end
+
+  // Compare every entry with the arriving response one cycle ahead, so that an overflow's children are known from
+  // flops. A free entry takes this cycle's allocation fields, so it is compared with those.
+  always_ff @(posedge clk) begin
+    logic [2:0]  level;
+    logic [25:0] index;
+    for (int e = 0; e < NODES; e++) begin
+      level = node[e].valid ? node[e].level : alloc_level;
+      index = node[e].valid ? node[e].index : alloc_index;
+      child_next[e] <= (level + 3'd1 == incoming_level) && (index[25:7] == incoming_index[18:0])
+                    && (incoming_index[25:19] == 7'd0);
     end
   end
 
@@ -738,7 +778,6 @@ module koala_sequencer
   logic [2:0]  context_kind;
   logic [3:0]  context_index;
   entry_t      context_entry;
-  logic [4:0]  context_element;
   logic        install_refused;
   logic        retried;
   logic        replay_listed;
@@ -765,8 +804,6 @@ module koala_sequencer
   logic [4:0]  append_element;
   logic [4:0]  append_last;
   logic [4:0]  append_count;
-  logic [2:0]  alloc_level;
-  logic [25:0] alloc_index;
   logic        alloc_element_valid;
   logic [4:0]  alloc_element;
   logic [4:0]  alloc_last;
@@ -780,18 +817,13 @@ module koala_sequencer
     context_kind = response_id[7:5];
     context_index = response_id[3:0];
     context_entry = response_id[ENTRY_BITS-1:0];
-    case (context_kind)
-      CONTEXT_VICTIM: context_element = 5'(VICTIM_BASE) + 5'(context_index[0]);
-      CONTEXT_TOUCH:  context_element = 5'(TOUCH_BASE) + 5'(context_index[0]);
-      default:        context_element = 5'(WALK_BASE) + 5'(context_index);
-    endcase
 
     install_refused = install_done && response_status == STATUS_NO_WAY;
     root_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_ROOT
              && response_hit;
 
     // retried internal requests sit in no list
-    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_entry])
+    retried = response_internal && ((context_kind == CONTEXT_WALK && (walk_retry & context_hit & node_valid) != '0)
                                     || (context_kind == CONTEXT_TOUCH && touch_retry[context_index[0]]));
     replay_listed = response_valid && response_replay && !retried && response_found
                  && !(response_internal && context_kind == CONTEXT_RELEASE);
@@ -1166,6 +1198,7 @@ module koala_sequencer
     logic       free_two;
     logic       free_one;
     logic       free_none;
+    logic [2:0] station_count;
     logic       station_some;
     logic       station_two_plus;
     logic       station_three_plus;
@@ -1173,16 +1206,15 @@ module koala_sequencer
     logic       claims_up_to_one;
     logic       claims_up_to_two;
 
-    // count the claims only as far as the two victim buffers need
-    station_some = 1'b0;
-    station_two_plus = 1'b0;
-    station_three_plus = 1'b0;
+    // Count the claims as a sum, since a chain of thresholds across the table adds a gate pair per entry.
+    station_count = 3'd0;
     for (int e = 0; e < NODES; e++) begin
       station_install[e] = node[e].valid && node[e].state == NODE_INSTALL && node[e].source[1];
-      station_three_plus |= station_two_plus && station_install[e];
-      station_two_plus |= station_some && station_install[e];
-      station_some |= station_install[e];
+      station_count = station_count + 3'(station_install[e]);
     end
+    station_some = station_count != 3'd0;
+    station_two_plus = station_count >= 3'd2;
+    station_three_plus = station_count >= 3'd3;
     claims_none = installs_out == 2'd0 && !station_some;
     claims_up_to_one = (installs_out == 2'd0 && !station_two_plus) || (installs_out == 2'd1 && !station_some);
     claims_up_to_two = (installs_out == 2'd0 && !station_three_plus) || (installs_out == 2'd1 && !station_two_plus)
@@ -1475,6 +1507,7 @@ module koala_sequencer
   localparam logic [1:0] PASS_ENGINE = 2'd2;
 
   logic       mac_fill;
+  logic       line_claimed;
   entry_t     mac_entry;
   logic [1:0] mac_pass;
   logic       mac_buffer;
@@ -1493,7 +1526,11 @@ module koala_sequencer
     mac_buffer = node[mac_entry].source[0];
     victim_mac_grant = 2'b00;
     engine_mac_grant = 1'b0;
-    if (mac_credits != 2'd0 && line_free && !line_take) begin
+
+    // Yield the line to a chosen install whose entry still waits, before its victim room is known, because the
+    // room is the latest signal of the cycle and every MAC grant would wait for it.
+    line_claimed = fire[INJECT_ROOT] || (inject_load && choice_kind_q == INJECT_INSTALL && install_waiting);
+    if (mac_credits != 2'd0 && line_free && !line_claimed) begin
       if (want_check != '0) begin
         mac_take = 1'b1;
         mac_fill = 1'b1;
@@ -1630,9 +1667,9 @@ module koala_sequencer
       restart_here = fire[INJECT_RELEASE] && inject_here;
       install_here = fire[INJECT_INSTALL] && inject_here;
       walk_here = (fire[INJECT_WALK] || fire[INJECT_PROBE]) && inject_here;
-      answer_here = internal_answer && !response_replay && context_kind == CONTEXT_WALK && context_index == 4'(e);
-      installed = install_done && !install_refused && context_index == 4'(e);
-      refused = install_refused && context_index == 4'(e);
+      answer_here = internal_answer && !response_replay && context_kind == CONTEXT_WALK && context_hit[e];
+      installed = install_done && !install_refused && context_hit[e];
+      refused = install_refused && context_hit[e];
       consumed = install_here || (replay_here && node[e].first);
 
       // list
@@ -1705,7 +1742,7 @@ module koala_sequencer
 
       // A lookup that hits counts its node as a child of the parent, even when it joins there. A node that fails its
       // check, or whose install finds no way, gives the count back with an unlink.
-      if (lookup_counted && context_index == 4'(e)) begin
+      if (lookup_counted && context_hit[e]) begin
         entry.linked = 1'b1;
       end
       if (unlink_entry_grant && unlink_entry == entry_t'(e)) begin
@@ -1727,7 +1764,7 @@ module koala_sequencer
           entry.walk_sent = 1'b0;
         end
       end
-      if (deliver_walk && context_index == 4'(e)) begin
+      if (deliver_walk && context_hit[e]) begin
         state = NODE_FETCH;
         entry.walk_sent = 1'b0;
         entry.parent_known = 1'b0;
@@ -1860,7 +1897,9 @@ module koala_sequencer
       chain_last_n[q] = chain_last[q];
       chain_size_n[q] = chain_size[q];
     end
-    walk_retry_n = walk_retry;
+    // Drop the retry flag of a retired entry one cycle after it retires, from the registered valid bits, since the
+    // retirement is the last decision of the table update. Every reader masks the flag with the valid bit.
+    walk_retry_n = walk_retry & node_valid;
     touch_busy_n = touch_busy;
     touch_retry_n = touch_retry;
     reserved_n = reserved;
@@ -1923,11 +1962,6 @@ module koala_sequencer
     end
     if (sweep_valid && sweep_element >= 5'(TOUCH_BASE)) begin
       touch_busy_n[sweep_element[0]] = 1'b0;
-    end
-    for (int e = 0; e < NODES; e++) begin
-      if (!node_n[e].valid) begin
-        walk_retry_n[e] = 1'b0;
-      end
     end
 
     // reservations end at the first answer

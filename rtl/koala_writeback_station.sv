@@ -95,6 +95,7 @@ module koala_writeback_station
   } victim_state_t;
 
   victim_state_t [1:0] state;
+  logic [1:0]          busy;
   logic [1:0]          stale;
   logic [1:0]          address_pending;
   logic [1:0]          from_init;
@@ -252,9 +253,12 @@ module koala_writeback_station
 
     // A victim whose MAC is in flight when its parent overflows gets the old counter's MAC back, so it is marked stale and MACed again.
     // A victim that leaves, written back, taken by an install or clean, first has its parent's child count lowered.
+    // Keep busy in a flop of its own beside the state, because state[0] also selects the capture of the 512-bit line
+    // and its buffer tree would delay the sequencer's install choice.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[v] <= VICTIM_FREE;
+        busy[v] <= 1'b0;
         stale[v] <= 1'b0;
         address_pending[v] <= 1'b0;
         from_init[v] <= 1'b0;
@@ -262,43 +266,55 @@ module koala_writeback_station
         address_pending[v] <= dirty_load[v];
         if (dirty_load[v]) begin
           state[v] <= VICTIM_UPDATE;
+          busy[v] <= 1'b1;
           stale[v] <= 1'b0;
           from_init[v] <= 1'b0;
         end else if (clean_load[v]) begin
           state[v] <= VICTIM_UNLINK;
+          busy[v] <= 1'b1;
           stale[v] <= 1'b0;
           from_init[v] <= 1'b0;
         end else if (init_load[v]) begin
           state[v] <= VICTIM_MAC;
+          busy[v] <= 1'b1;
           stale[v] <= 1'b0;
           from_init[v] <= 1'b1;
         end else if (victim_unlink_grant[v]) begin
           state[v] <= VICTIM_FREE;
+          busy[v] <= 1'b0;
         end else if (victim_drop[v]) begin
           state[v] <= victim_pin[v] ? VICTIM_PINNED : VICTIM_FREE;
+          busy[v] <= victim_pin[v];
         end else if (state[v] == VICTIM_PINNED && !victim_pin[v]) begin
           state[v] <= VICTIM_UNLINK;
+          busy[v] <= 1'b1;
         end else if (write_pick[v]) begin
           state[v] <= victim_pin[v] ? VICTIM_PINNED : from_init[v] ? VICTIM_FREE : VICTIM_UNLINK;
+          busy[v] <= victim_pin[v] || !from_init[v];
         end else if (victim_update_grant[v]) begin
           state[v] <= VICTIM_UPDATE_WAIT;
+          busy[v] <= 1'b1;
         end else if (victim_update_done && victim_update_buffer == 1'(v)) begin
           state[v] <= VICTIM_MAC;
+          busy[v] <= 1'b1;
         end else if (victim_mac_grant[v]) begin
           state[v] <= VICTIM_MAC_WAIT;
+          busy[v] <= 1'b1;
         end else if (parent_hit[v] && state[v] == VICTIM_MAC_WAIT && !mac_load[v]) begin
           stale[v] <= 1'b1;
         end else if (parent_hit[v] && (state[v] == VICTIM_MAC_WAIT || state[v] == VICTIM_WRITE)) begin
           state[v] <= VICTIM_MAC;
+          busy[v] <= 1'b1;
           stale[v] <= 1'b0;
         end else if (mac_load[v]) begin
           state[v] <= stale[v] ? VICTIM_MAC : VICTIM_WRITE;
+          busy[v] <= 1'b1;
           stale[v] <= 1'b0;
         end
       end
     end
 
-    assign victim_busy[v] = (state[v] != VICTIM_FREE);
+    assign victim_busy[v] = busy[v];
     assign victim_settled[v] = (state[v] == VICTIM_MAC) || (state[v] == VICTIM_MAC_WAIT) || (state[v] == VICTIM_WRITE)
                             || (state[v] == VICTIM_UNLINK);
     assign victim_unlink_request[v] = (state[v] == VICTIM_UNLINK);
