@@ -67,7 +67,7 @@ that each row names.
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
 | bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit d7d1356; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit d7d1356 |
+| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit 14aa271 |
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
