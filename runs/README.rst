@@ -71,6 +71,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 57   koala_mie   4_1        --        --          --         --        --   --     --      --      top_clock_tree.rst
 58   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min  top_clock_tree.rst
 59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
+60   koala_mie   3_5        -177.9    -1,699      --         --        --   66%    58,653  30 min  seq_retiming.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -132,6 +133,10 @@ and 56, each stopped after the clock budget without hold repair. Runs 58 and
 59 are the top's tree step on run 56's placement with the designed trunk and
 taps; their WNS and hold are the flow's after hold repair, and their TNS was
 not reported.
+
+Run 60 places the top of commit 14aa271, whose sequencer takes its late
+decisions from flops, to detailed placement with the partitions' base views
+and one thread, with synthesis included in its time.
 
 Two records analyse the databases of runs 49 and 51 outside the flow:
 ``top_band_slew.rst`` the band's long nets that broke the slew limit, and
