@@ -127,11 +127,11 @@ Endpoint group                         Endpoints  Slack     Cells
 
 The sequencer's endpoints all start at ``choice_entry_q``, the registered
 choice of an injection, which selects the chosen entry's fields and then
-moves that entry's state. No path starts at ``walk_retry``, the victim state
-or the node table's index compare any more. The line bus paths are the
-wires from the line register at the east end of the band to the far banks,
-which ``seq_timing.rst`` already found and which no logic in the sequencer
-closes.
+moves that entry's state. No violating path ends at ``walk_retry`` or
+starts at the victim state or the node table any more. The line bus paths
+are the wires from the line register at the east end of the band to the far
+banks, which the record on the sequencer's timing at placement (runs 46 to
+48) already found and which no logic in the sequencer closes.
 
 Checks
 ------
