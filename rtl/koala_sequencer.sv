@@ -222,8 +222,8 @@ module koala_sequencer
   endfunction
 
   // node table and request queue
-  node_t                   node [NODES];
-  node_t                   node_n [NODES];
+  node_t [NODES-1:0]       node;
+  node_t [NODES-1:0]       node_n;
   logic [63:0]             node_counter [NODES];
   logic [NODES-1:0]        counter_write;
   logic [4:0]              element_next [ELEMENTS];
@@ -277,6 +277,10 @@ module koala_sequencer
   entry_t [1:0]            fill_entry;
   logic [3:0]              free_nodes;
   logic [4:0]              free_queue;
+  logic                    alloc_valid;
+  logic [2:0]              alloc_level;
+  logic [25:0]             alloc_index;
+  logic                    urgent_room;
 
   // registered bank response
   logic                    response_valid;
@@ -382,6 +386,7 @@ module koala_sequencer
   logic [28:0] incoming_key;
   logic [25:0] incoming_leaf;
   logic [2:0]  incoming_entry;
+  logic [3:0]  incoming_slot;
   logic [1:0]  incoming_status;
   logic [1:0]  incoming_event;
   logic [2:0]  incoming_op;
@@ -398,6 +403,7 @@ module koala_sequencer
     tag = 21'd0;
     bank = 2'd0;
     incoming_entry = 3'd0;
+    incoming_slot = 4'd0;
     incoming_status = 2'd0;
     incoming_event = 2'd0;
     incoming_op = 3'd0;
@@ -409,13 +415,14 @@ module koala_sequencer
       set |= {6{bank_rsp_valid[k]}} & bank_rsp_set[k];
       tag |= {21{bank_rsp_valid[k]}} & bank_rsp_tag[k];
       bank |= {2{bank_rsp_valid[k]}} & 2'(k);
-      incoming_entry |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][2:0];
+      incoming_entry |= {3{bank_rsp_valid[k]}} & 3'(bank_rsp_id[k]);
+      incoming_slot |= {4{bank_rsp_valid[k]}} & 4'(bank_rsp_id[k]);
       incoming_status |= {2{bank_rsp_valid[k]}} & bank_rsp_status[k];
       incoming_event |= {2{bank_rsp_valid[k]}} & bank_rsp_event[k];
       incoming_op |= {3{bank_rsp_valid[k]}} & bank_rsp_op[k];
       incoming_internal |= bank_rsp_valid[k] && bank_rsp_internal[k];
       incoming_replay |= bank_rsp_valid[k] && bank_rsp_replay[k];
-      incoming_context |= {3{bank_rsp_valid[k]}} & bank_rsp_id[k][7:5];
+      incoming_context |= {3{bank_rsp_valid[k]}} & 3'(bank_rsp_id[k] >> 5);
     end
     hash = {set, bank} ^ level_hash(tag[20:18]);
     incoming_level = tag[20:18];
@@ -460,6 +467,28 @@ module koala_sequencer
 
   always_ff @(posedge clk) begin
     response_backed <= (incoming_entry < 3'(NODES)) && node[incoming_entry].backed;
+  end
+
+  // Decode the response's list element and entry as it arrives, so that the table update starts from flops.
+  logic [4:0]       context_element;
+  logic [NODES-1:0] context_hit;
+  logic [NODES-1:0] node_valid;
+
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      node_valid[e] = node[e].valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (incoming_context)
+      CONTEXT_VICTIM: context_element <= 5'(VICTIM_BASE) + 5'(incoming_slot[0]);
+      CONTEXT_TOUCH:  context_element <= 5'(TOUCH_BASE) + 5'(incoming_slot[0]);
+      default:        context_element <= 5'(WALK_BASE) + 5'(incoming_slot);
+    endcase
+    for (int e = 0; e < NODES; e++) begin
+      context_hit[e] <= incoming_slot == 4'(e);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -639,6 +668,7 @@ module koala_sequencer
   logic [25:0]      orphan_index;
   logic [NODES-1:0] done_match;
   logic [NODES-1:0] child_of_response;
+  logic [NODES-1:0] child_next;
   logic [NODES-1:0] victim_copy;
 
   always_comb begin
@@ -674,10 +704,22 @@ module koala_sequencer
         orphan_entry = entry_t'(e);
       end
       done_match[e] = done_valid && node[e].valid && node_key(node[e].level, node[e].index) == done_key;
-      child_of_response[e] = node[e].valid && (node[e].level + 3'd1 == response_level)
-                          && (node[e].index[25:7] == response_index[18:0]) && (response_index[25:19] == 7'd0);
+      child_of_response[e] = node[e].valid && child_next[e];
       victim_copy[e] = node[e].valid && node[e].level == victim_level[response_id[0]]
                     && node[e].index == victim_index[response_id[0]];
+    end
+  end
+
+  // Compare every entry with the arriving response one cycle ahead, so that an overflow's children are known from
+  // flops. A free entry takes this cycle's allocation fields, so it is compared with those.
+  always_ff @(posedge clk) begin
+    logic [2:0]  level;
+    logic [25:0] index;
+    for (int e = 0; e < NODES; e++) begin
+      level = node[e].valid ? node[e].level : alloc_level;
+      index = node[e].valid ? node[e].index : alloc_index;
+      child_next[e] <= (level + 3'd1 == incoming_level) && (index[25:7] == incoming_index[18:0])
+                    && (incoming_index[25:19] == 7'd0);
     end
   end
 
@@ -736,7 +778,6 @@ module koala_sequencer
   logic [2:0]  context_kind;
   logic [3:0]  context_index;
   entry_t      context_entry;
-  logic [4:0]  context_element;
   logic        install_refused;
   logic        retried;
   logic        replay_listed;
@@ -763,9 +804,6 @@ module koala_sequencer
   logic [4:0]  append_element;
   logic [4:0]  append_last;
   logic [4:0]  append_count;
-  logic        alloc_valid;
-  logic [2:0]  alloc_level;
-  logic [25:0] alloc_index;
   logic        alloc_element_valid;
   logic [4:0]  alloc_element;
   logic [4:0]  alloc_last;
@@ -779,18 +817,13 @@ module koala_sequencer
     context_kind = response_id[7:5];
     context_index = response_id[3:0];
     context_entry = response_id[ENTRY_BITS-1:0];
-    case (context_kind)
-      CONTEXT_VICTIM: context_element = 5'(VICTIM_BASE) + 5'(context_index[0]);
-      CONTEXT_TOUCH:  context_element = 5'(TOUCH_BASE) + 5'(context_index[0]);
-      default:        context_element = 5'(WALK_BASE) + 5'(context_index);
-    endcase
 
     install_refused = install_done && response_status == STATUS_NO_WAY;
     root_done = response_valid && response_internal && response_op == OP_INSTALL && context_kind == CONTEXT_ROOT
              && response_hit;
 
     // retried internal requests sit in no list
-    retried = response_internal && ((context_kind == CONTEXT_WALK && walk_retry[context_entry])
+    retried = response_internal && ((context_kind == CONTEXT_WALK && (walk_retry & context_hit & node_valid) != '0)
                                     || (context_kind == CONTEXT_TOUCH && touch_retry[context_index[0]]));
     replay_listed = response_valid && response_replay && !retried && response_found
                  && !(response_internal && context_kind == CONTEXT_RELEASE);
@@ -1130,7 +1163,6 @@ module koala_sequencer
   logic             mend_pending;
   logic [NODES-1:0] install_allowed;
   logic             ordinary_room;
-  logic             urgent_room;
   logic             station_room;
   logic             fill_contended;
 
@@ -1166,6 +1198,7 @@ module koala_sequencer
     logic       free_two;
     logic       free_one;
     logic       free_none;
+    logic [2:0] station_count;
     logic       station_some;
     logic       station_two_plus;
     logic       station_three_plus;
@@ -1173,16 +1206,15 @@ module koala_sequencer
     logic       claims_up_to_one;
     logic       claims_up_to_two;
 
-    // count the claims only as far as the two victim buffers need
-    station_some = 1'b0;
-    station_two_plus = 1'b0;
-    station_three_plus = 1'b0;
+    // Count the claims as a sum, since a chain of thresholds across the table adds a gate pair per entry.
+    station_count = 3'd0;
     for (int e = 0; e < NODES; e++) begin
       station_install[e] = node[e].valid && node[e].state == NODE_INSTALL && node[e].source[1];
-      station_three_plus |= station_two_plus && station_install[e];
-      station_two_plus |= station_some && station_install[e];
-      station_some |= station_install[e];
+      station_count = station_count + 3'(station_install[e]);
     end
+    station_some = station_count != 3'd0;
+    station_two_plus = station_count >= 3'd2;
+    station_three_plus = station_count >= 3'd3;
     claims_none = installs_out == 2'd0 && !station_some;
     claims_up_to_one = (installs_out == 2'd0 && !station_two_plus) || (installs_out == 2'd1 && !station_some);
     claims_up_to_two = (installs_out == 2'd0 && !station_three_plus) || (installs_out == 2'd1 && !station_two_plus)
@@ -1356,8 +1388,8 @@ module koala_sequencer
         inject_id = {CONTEXT_UNLINK, 5'd0};
         if (victim_unlink_request != 2'b00) begin
           inject_level = victim_level[unlink_victim] + 3'd1;
-          inject_index = 26'(victim_index[unlink_victim][25:7]);
-          inject_minor = victim_index[unlink_victim][6:0];
+          inject_index = 26'(victim_index[unlink_victim] >> 7);
+          inject_minor = 7'(victim_index[unlink_victim]);
           victim_unlink_grant[unlink_victim] = fire[INJECT_UNLINK];
         end else begin
           inject_level = node[unlink_entry].level + 3'd1;
@@ -1422,7 +1454,7 @@ module koala_sequencer
           inject_id = {CONTEXT_WALK, 1'b0, 4'(element - 5'(WALK_BASE))};
         end else if (element < 5'(TOUCH_BASE)) begin
           inject_op = OP_UPDATE;
-          inject_minor = victim_index[element[0]][6:0];
+          inject_minor = 7'(victim_index[element[0]]);
           inject_id = {CONTEXT_VICTIM, 4'd0, element[0]};
         end else begin
           inject_op = OP_TOUCH;
@@ -1433,8 +1465,8 @@ module koala_sequencer
       INJECT_VICTIM: begin
         inject_op = OP_UPDATE;
         inject_level = victim_level[inject_victim] + 3'd1;
-        inject_index = 26'(victim_index[inject_victim][25:7]);
-        inject_minor = victim_index[inject_victim][6:0];
+        inject_index = 26'(victim_index[inject_victim] >> 7);
+        inject_minor = 7'(victim_index[inject_victim]);
         inject_id = {CONTEXT_VICTIM, 4'd0, inject_victim};
         inject_reserve = fire[INJECT_VICTIM];
         victim_update_grant[inject_victim] = fire[INJECT_VICTIM];
@@ -1475,6 +1507,7 @@ module koala_sequencer
   localparam logic [1:0] PASS_ENGINE = 2'd2;
 
   logic       mac_fill;
+  logic       line_claimed;
   entry_t     mac_entry;
   logic [1:0] mac_pass;
   logic       mac_buffer;
@@ -1493,7 +1526,11 @@ module koala_sequencer
     mac_buffer = node[mac_entry].source[0];
     victim_mac_grant = 2'b00;
     engine_mac_grant = 1'b0;
-    if (mac_credits != 2'd0 && line_free && !line_take) begin
+
+    // Yield the line to a chosen install whose entry still waits, before its victim room is known, because the
+    // room is the latest signal of the cycle and every MAC grant would wait for it.
+    line_claimed = fire[INJECT_ROOT] || (inject_load && choice_kind_q == INJECT_INSTALL && install_waiting);
+    if (mac_credits != 2'd0 && line_free && !line_claimed) begin
       if (want_check != '0) begin
         mac_take = 1'b1;
         mac_fill = 1'b1;
@@ -1610,10 +1647,11 @@ module koala_sequencer
     logic [4:0]  joins_added;
     logic [4:0]  joins_kept;
     node_state_t state;
+    node_t       entry;
 
     counter_write = '0;
     for (int e = 0; e < NODES; e++) begin
-      node_n[e] = node[e];
+      entry = node[e];
       inject_here = inject_entry == entry_t'(e);
       append_here = append_valid && append_entry == entry_t'(e);
       served_here = remove_response && response_entry == entry_t'(e);
@@ -1629,68 +1667,68 @@ module koala_sequencer
       restart_here = fire[INJECT_RELEASE] && inject_here;
       install_here = fire[INJECT_INSTALL] && inject_here;
       walk_here = (fire[INJECT_WALK] || fire[INJECT_PROBE]) && inject_here;
-      answer_here = internal_answer && !response_replay && context_kind == CONTEXT_WALK && context_index == 4'(e);
-      installed = install_done && !install_refused && context_index == 4'(e);
-      refused = install_refused && context_index == 4'(e);
+      answer_here = internal_answer && !response_replay && context_kind == CONTEXT_WALK && context_hit[e];
+      installed = install_done && !install_refused && context_hit[e];
+      refused = install_refused && context_hit[e];
       consumed = install_here || (replay_here && node[e].first);
 
       // list
       if (append_here && node[e].head == NIL) begin
-        node_n[e].head = append_element;
+        entry.head = append_element;
       end else if (remove_here) begin
-        node_n[e].head = successor;
+        entry.head = successor;
       end
       if (append_here) begin
-        node_n[e].tail = append_last;
+        entry.tail = append_last;
       end else if (remove_here && successor == NIL) begin
-        node_n[e].tail = NIL;
+        entry.tail = NIL;
       end
       if (installed || restart_here) begin
-        node_n[e].next = node_n[e].head;
+        entry.next = entry.head;
       end else if (replay_here) begin
-        node_n[e].next = (append_here && node[e].head != NIL && node[e].tail == node[e].next) ? append_element
-                       : replay_successor;
+        entry.next = (append_here && node[e].head != NIL && node[e].tail == node[e].next) ? append_element
+                   : replay_successor;
       end else if (append_here && node[e].next == NIL) begin
-        node_n[e].next = append_element;
+        entry.next = append_element;
       end
 
       // replay rounds
       if (replay_here && !(served_here || broken_here)) begin
-        node_n[e].sent = sent_more[e];
+        entry.sent = sent_more[e];
       end else if (!replay_here && (served_here || broken_here)) begin
-        node_n[e].sent = sent_less[e];
+        entry.sent = sent_less[e];
       end
       // An install and a first replay are never refused in the same cycle, so the late choice only selects the sum.
       joins_added = append_here ? append_count : 5'd0;
       joins_kept = node[e].uncounted + (refused ? node[e].install_joins : 5'd0);
-      node_n[e].uncounted = consumed ? joins_added : joins_kept + joins_added;
+      entry.uncounted = consumed ? joins_added : joins_kept + joins_added;
       if (install_here) begin
-        node_n[e].install_joins = node[e].uncounted;
+        entry.install_joins = node[e].uncounted;
       end
       if (installed || restart_here) begin
-        node_n[e].first = 1'b1;
+        entry.first = 1'b1;
       end else if (replay_here) begin
-        node_n[e].first = 1'b0;
+        entry.first = 1'b0;
       end
       if (broken_here) begin
-        node_n[e].broken = 1'b1;
+        entry.broken = 1'b1;
       end else if (restart_here) begin
-        node_n[e].broken = 1'b0;
+        entry.broken = 1'b0;
       end
       if (overflow_event && response_found && response_entry == entry_t'(e)) begin
-        node_n[e].overflow = 1'b1;
+        entry.overflow = 1'b1;
       end else if (restart_here) begin
-        node_n[e].overflow = 1'b0;
+        entry.overflow = 1'b0;
       end
       if (done_match[e]) begin
-        node_n[e].done_seen = 1'b1;
+        entry.done_seen = 1'b1;
       end else if (restart_here) begin
-        node_n[e].done_seen = 1'b0;
+        entry.done_seen = 1'b0;
       end
       if (broken_here) begin
-        node_n[e].timer = RESTART_DELAY;
+        entry.timer = RESTART_DELAY;
       end else if (node[e].timer != 4'd0) begin
-        node_n[e].timer = node[e].timer - 4'd1;
+        entry.timer = node[e].timer - 4'd1;
       end
 
       // A node that a waiting victim needs, and every node that its walk waits for, is urgent.
@@ -1699,63 +1737,67 @@ module koala_sequencer
         urgent_child |= node[c].valid && node[c].urgent && node[c].parent_known && node[c].parent_entry == entry_t'(e);
       end
       if (urgent_child || (append_here && internal_queued && context_kind == CONTEXT_VICTIM)) begin
-        node_n[e].urgent = 1'b1;
+        entry.urgent = 1'b1;
       end
 
       // A lookup that hits counts its node as a child of the parent, even when it joins there. A node that fails its
       // check, or whose install finds no way, gives the count back with an unlink.
-      if (lookup_counted && context_index == 4'(e)) begin
-        node_n[e].linked = 1'b1;
+      if (lookup_counted && context_hit[e]) begin
+        entry.linked = 1'b1;
       end
       if (unlink_entry_grant && unlink_entry == entry_t'(e)) begin
-        node_n[e].linked = 1'b0;
-        node_n[e].unlink_due = 1'b0;
+        entry.linked = 1'b0;
+        entry.unlink_due = 1'b0;
       end
 
       // walk, fetch, check and install
       state = node[e].state;
       if (walk_here) begin
-        node_n[e].walk_sent = 1'b1;
-        node_n[e].backed = inject_reserve;
+        entry.walk_sent = 1'b1;
+        entry.backed = inject_reserve;
       end
       if (answer_here) begin
-        node_n[e].backed = 1'b0;
-        node_n[e].parent_known = walk_linked;
-        node_n[e].parent_entry = walk_parent;
+        entry.backed = 1'b0;
+        entry.parent_known = walk_linked;
+        entry.parent_entry = walk_parent;
         if (walk_reprobe) begin
-          node_n[e].walk_sent = 1'b0;
+          entry.walk_sent = 1'b0;
         end
       end
-      if (deliver_walk && context_index == 4'(e)) begin
+      if (deliver_walk && context_hit[e]) begin
         state = NODE_FETCH;
-        node_n[e].walk_sent = 1'b0;
-        node_n[e].parent_known = 1'b0;
+        entry.walk_sent = 1'b0;
+        entry.parent_known = 1'b0;
         counter_write[e] = 1'b1;
       end
       if (retry_timer == 4'd0) begin
-        node_n[e].fetch_hold = 1'b0;
+        entry.fetch_hold = 1'b0;
       end
       if (fetch_state == FETCH_IDLE && fetch_pick_valid && fetch_pick == entry_t'(e)) begin
         state = NODE_FETCHING;
       end
       if (fetch_entry == entry_t'(e) && fetch_station) begin
         state = NODE_INSTALL;
-        node_n[e].source = {1'b1, station_match[1]};
-        node_n[e].dirty = 1'b1;
+        entry.source = {1'b1, station_match[1]};
+        entry.dirty = 1'b1;
       end
       if (fetch_entry == entry_t'(e) && fetch_pushed) begin
         state = NODE_FILL;
       end
       if (fetch_entry == entry_t'(e) && fetch_defer) begin
         state = NODE_FETCH;
-        node_n[e].fetch_hold = 1'b1;
+        entry.fetch_hold = 1'b1;
       end
       if (fill_done_valid && !fill_done_tag[4] && fill_done_tag[3:0] == 4'(e)) begin
         state = NODE_CHECK;
-        node_n[e].source = {1'b0, fill_done_buffer};
+        entry.source = {1'b0, fill_done_buffer};
       end
       if (mac_out_valid && mac_out_ctx[4:3] == MAC_FILL && fill_entry[mac_out_ctx[0]] == entry_t'(e)) begin
-        state = mac_out_match ? NODE_INSTALL : NODE_FAIL;
+        if (mac_out_match) begin
+          state = NODE_INSTALL;
+        end else begin
+          state = NODE_FAIL;
+        end
       end
       if (installed) begin
         state = NODE_HELD;
@@ -1764,10 +1806,10 @@ module koala_sequencer
       // checked child never keeps its parent from being the victim that it needs.
       if (refused) begin
         state = NODE_WALK;
-        node_n[e].walk_sent = 1'b0;
-        node_n[e].parent_known = 1'b0;
-        node_n[e].dirty = 1'b0;
-        node_n[e].unlink_due = node[e].linked;
+        entry.walk_sent = 1'b0;
+        entry.parent_known = 1'b0;
+        entry.dirty = 1'b0;
+        entry.unlink_due = node[e].linked;
       end
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
           && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
@@ -1778,28 +1820,32 @@ module koala_sequencer
       // marked dirty by its parent's overflow was checked under the old counter, and the re-MAC rewrites it under the
       // new one, so it walks again and its fetch waits for the release.
       if (give_back_valid && give_back_entry == entry_t'(e)) begin
-        state = node[e].dirty ? NODE_WALK : NODE_FETCH;
-        node_n[e].dirty = 1'b0;
+        if (node[e].dirty) begin
+          state = NODE_WALK;
+        end else begin
+          state = NODE_FETCH;
+        end
+        entry.dirty = 1'b0;
       end
 
       // Children whose fetch is not out yet look up the new counter; those already fetched are installed dirty.
       if (overflow_event && child_of_response[e]) begin
         if (state == NODE_FETCH || state == NODE_FETCHING) begin
           state = NODE_WALK;
-          node_n[e].walk_sent = 1'b0;
-          node_n[e].parent_known = 1'b0;
+          entry.walk_sent = 1'b0;
+          entry.parent_known = 1'b0;
         end else if (state != NODE_WALK && state != NODE_HELD && state != NODE_FAIL) begin
-          node_n[e].dirty = 1'b1;
+          entry.dirty = 1'b1;
         end
       end
-      node_n[e].state = state;
+      entry.state = state;
 
       // The MAC and install grants come last, and they only move an entry that no other event moved this cycle.
       if (mac_fill && mac_entry == entry_t'(e) && state == NODE_CHECK) begin
-        node_n[e].state = NODE_CHECKING;
+        entry.state = NODE_CHECKING;
       end
       if (install_here && state == NODE_INSTALL) begin
-        node_n[e].state = NODE_INSTALLING;
+        entry.state = NODE_INSTALLING;
       end
 
       // A parent update for a victim gives the counter that a pending copy of the victim must be checked under.
@@ -1810,27 +1856,32 @@ module koala_sequencer
       // A free entry takes the fields of this cycle's allocation whether or not it is chosen, so only its valid
       // bit waits for the allocation decision.
       if (!node[e].valid) begin
-        node_n[e] = '0;
-        node_n[e].valid = alloc_valid && free_entry == entry_t'(e);
-        node_n[e].level = alloc_level;
-        node_n[e].index = alloc_index;
-        node_n[e].head = alloc_element_valid ? alloc_element : NIL;
-        node_n[e].tail = alloc_element_valid ? alloc_last : NIL;
-        node_n[e].next = alloc_element_valid ? alloc_element : NIL;
-        node_n[e].uncounted = alloc_element_valid ? alloc_count : 5'd0;
-        node_n[e].state = (alloc_miss && !alloc_overflow) ? NODE_WALK : NODE_HELD;
-        node_n[e].broken = !alloc_miss && !alloc_overflow;
-        node_n[e].overflow = alloc_overflow;
-        node_n[e].timer = RESTART_DELAY;
-        node_n[e].urgent = alloc_urgent;
-        node_n[e].shallow = alloc_shallow;
+        entry = '0;
+        entry.valid = alloc_valid && free_entry == entry_t'(e);
+        entry.level = alloc_level;
+        entry.index = alloc_index;
+        entry.head = alloc_element_valid ? alloc_element : NIL;
+        entry.tail = alloc_element_valid ? alloc_last : NIL;
+        entry.next = alloc_element_valid ? alloc_element : NIL;
+        entry.uncounted = alloc_element_valid ? alloc_count : 5'd0;
+        if (alloc_miss && !alloc_overflow) begin
+          entry.state = NODE_WALK;
+        end else begin
+          entry.state = NODE_HELD;
+        end
+        entry.broken = !alloc_miss && !alloc_overflow;
+        entry.overflow = alloc_overflow;
+        entry.timer = RESTART_DELAY;
+        entry.urgent = alloc_urgent;
+        entry.shallow = alloc_shallow;
       end
 
       // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
-      if (node[e].valid && node_n[e].head == NIL && node_n[e].sent == 5'd0
-          && ((state == NODE_HELD && !node_n[e].overflow) || (state == NODE_FAIL && !node_n[e].linked))) begin
-        node_n[e].valid = 1'b0;
+      if (node[e].valid && entry.head == NIL && entry.sent == 5'd0
+          && ((state == NODE_HELD && !entry.overflow) || (state == NODE_FAIL && !entry.linked))) begin
+        entry.valid = 1'b0;
       end
+      node_n[e] = entry;
     end
   end
 
@@ -1841,10 +1892,14 @@ module koala_sequencer
     orphan_head_n = orphan_head;
     orphan_tail_n = orphan_tail;
     orphan_lead_n = orphan_lead;
-    orphan_link_n = orphan_link;
-    chain_last_n = chain_last;
-    chain_size_n = chain_size;
-    walk_retry_n = walk_retry;
+    for (int q = 0; q < QUEUE; q++) begin
+      orphan_link_n[q] = orphan_link[q];
+      chain_last_n[q] = chain_last[q];
+      chain_size_n[q] = chain_size[q];
+    end
+    // Drop the retry flag of a retired entry one cycle after it retires, from the registered valid bits, since the
+    // retirement is the last decision of the table update. Every reader masks the flag with the valid bit.
+    walk_retry_n = walk_retry & node_valid;
     touch_busy_n = touch_busy;
     touch_retry_n = touch_retry;
     reserved_n = reserved;
@@ -1908,11 +1963,6 @@ module koala_sequencer
     if (sweep_valid && sweep_element >= 5'(TOUCH_BASE)) begin
       touch_busy_n[sweep_element[0]] = 1'b0;
     end
-    for (int e = 0; e < NODES; e++) begin
-      if (!node_n[e].valid) begin
-        walk_retry_n[e] = 1'b0;
-      end
-    end
 
     // reservations end at the first answer
     reserved_n = reserved + 4'(inject_reserve)
@@ -1952,10 +2002,10 @@ module koala_sequencer
 
   // table registers
   // Only the valid bits of the node table take the reset, since every field is written when an entry is allocated.
-  always_ff @(posedge clk) begin
-    node <= node_n;
-    if (!rst_n) begin
-      for (int e = 0; e < NODES; e++) begin
+  for (genvar e = 0; e < NODES; e++) begin : g_node
+    always_ff @(posedge clk) begin
+      node[e] <= node_n[e];
+      if (!rst_n) begin
         node[e].valid <= 1'b0;
       end
     end
@@ -1998,10 +2048,14 @@ module koala_sequencer
   end
 
   always_ff @(posedge clk) begin
-    element_next <= element_next_n;
-    orphan_link <= orphan_link_n;
-    chain_last <= chain_last_n;
-    chain_size <= chain_size_n;
+    for (int x = 0; x < ELEMENTS; x++) begin
+      element_next[x] <= element_next_n[x];
+    end
+    for (int q = 0; q < QUEUE; q++) begin
+      orphan_link[q] <= orphan_link_n[q];
+      chain_last[q] <= chain_last_n[q];
+      chain_size[q] <= chain_size_n[q];
+    end
     queue_counted <= queue_counted_n;
     fetch_entry <= fetch_entry_n;
     if (fill_done_valid && !fill_done_tag[4]) begin

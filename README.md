@@ -68,7 +68,7 @@ that each row names.
 | hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
 | bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit d7d1356; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit d7d1356 |
+| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit 14aa271 |
 | mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
@@ -91,7 +91,7 @@ that each row names.
 | static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
 | scan shift | every chain of every level | passes: top 9 chains (Verilator), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 49, 50 and 29 |
 | keys on the scan chains | no key bit on any chain | 416 key bits on 8 of 9 chains of flow run 49; none on the placed netlist of flow run 55 from the new RTL (open until a routed top) | `make scan-keys-mie` on both netlists (`runs/scan_keys.rst`) |
-| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the netlist; the RTL cannot be compiled by Icarus (open) | `make control-x-netlist` on the same netlists |
+| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the RTL and on the netlist | `make control-x-rtl`, and `make control-x-netlist` on the same netlists |
 | Murphi models | no violation, no deadlock | 18 passed, 0 failed | `make model` |
 | reference model | | 56 passed | `make model-test` |
 
