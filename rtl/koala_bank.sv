@@ -142,6 +142,22 @@ module koala_bank #(
     s3_pin <= req_pin;
   end
 
+  // End the line bus on a register, since a path from the top straight into the SRAMs' write
+  // data cannot meet both a long wire at SS and their hold at FF. The install's cycle 4 loads
+  // it for the write in cycle 5.
+  logic         line_clk;
+  logic [511:0] install_line;
+
+  koala_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (s4_valid && s4_lookup.install_ok),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk)
+    install_line <= line_data;
+
   // cycle 3, tag compare and way state
 
   logic [3:0]  held_ways;
@@ -374,7 +390,7 @@ module koala_bank #(
     .install_write        (s5_valid && s5_lookup.install_ok),
     .install_set          (s5.set),
     .install_way          (s5_lookup.way),
-    .line_data            (line_data),
+    .install_line         (install_line),
     .five_loads           (s5_valid && s5_lookup.loads),
     .five_set             (s5.set),
     .five_way             (s5_lookup.way),

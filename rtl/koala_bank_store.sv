@@ -32,7 +32,7 @@ module koala_bank_store (
   input  logic         install_write,
   input  logic [5:0]   install_set,
   input  logic [1:0]   install_way,
-  input  logic [511:0] line_data,
+  input  logic [511:0] install_line,
   input  logic         five_loads,
   input  logic [5:0]   five_set,
   input  logic [1:0]   five_way,
@@ -273,7 +273,7 @@ module koala_bank_store (
     sram_write = {4{install_write || write_through}};
     if (install_write) begin
       sram_address = {install_way, install_set};
-      sram_write_data = line_data;
+      sram_write_data = install_line;
     end else if (need_read) begin
       sram_address = {read_way, read_set};
       sram_write_data = loop_line;

@@ -158,6 +158,7 @@ module koala_bank_tb #(
   int           errors;
   int           checks;
   int           last_install_cycle;
+  logic [511:0] pending_line;
   bit           auto_install;
   bit           forbid_joins;
   int           count_served;
@@ -532,7 +533,7 @@ module koala_bank_tb #(
     req_dirty = item.dirty;
     req_pin = item.pin;
     if (item.op == OP_INSTALL) begin
-      line_data = node_line(item.node);
+      pending_line = node_line(item.node);
       last_install_cycle = cycle;
       install_in_flight[item.node] = 1'b1;
       late_misses[item.node] = 0;
@@ -625,8 +626,11 @@ module koala_bank_tb #(
   function automatic void step_driver();
     issue_t item;
     req_valid = 1'b0;
-    // the line is valid only from the install's cycle 2 to its cycle 5
-    if (cycle == last_install_cycle + 4)
+    // Drive the line only in the install's cycle 4, where the bank samples it, and other data
+    // in every other cycle.
+    if (cycle == last_install_cycle + 2)
+      line_data = pending_line;
+    else
       line_data = {16{$urandom}};
     if (random_overflow_ok)
       seq_overflow_ok = $urandom_range(0, 9) != 0;
