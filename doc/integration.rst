@@ -412,6 +412,12 @@ flop. Its sign-off, which passed against the former blanket budgets of 50%
 and 70%, therefore fails on these budgets until the RTL change and the
 repairs of both levels land.
 
+The bank's line inputs now end on its install register, which writes the
+data SRAMs one cycle later, so the line group's own path in the bank runs
+from the pin to a flop instead of to the SRAMs' write data. Flow run 61 gives
+the synthesized bank's slack on that group at both corners. The group's hold
+at FF still has to be repaired inside the bank, in front of the register.
+
 The scan chain ports are budgeted the same way from the flat run in shift
 mode, at the 5.0 ns shift period. Bank 0's scan inputs come straight from the
 top's ``scan_in`` pins behind their 2.0 ns input budget, which sets the bank's

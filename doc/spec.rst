@@ -201,10 +201,13 @@ Bank partition ports
 --------------------
 
 Every bank output comes straight from a flop. Every bank input reaches a flop
-or an SRAM pin through at most a mux. ``victim_data`` takes its line one
-cycle before ``victim_valid`` and holds it until the bank's next victim. The
-bank keeps its victims at least three cycles apart, so the top reads the line
-in the cycle after ``victim_valid`` without a register of its own.
+or an SRAM pin through at most a mux, and every bank input of the line bus
+ends on a flop, the bank's install register. The data SRAMs take the line
+from that register in the next cycle, so no wire of the top reaches an SRAM
+pin. ``victim_data`` takes its line one cycle before ``victim_valid`` and
+holds it until the bank's next victim. The bank keeps its victims at least
+three cycles apart, so the top reads the line in the cycle after
+``victim_valid`` without a register of its own.
 
 ====================  =====  ====  ================================================
 Port                  Dir    Bits  Meaning
@@ -229,7 +232,7 @@ Port                  Dir    Bits  Meaning
 ``req_dirty``         in     1     install: line is dirty
 ``req_pin``           in     1     install: way is pinned (root)
 ``seq_overflow_ok``   in     1     the operation in cycle 7 may overflow (a level)
-``line_data``         in     512   line to install, sampled in the install's cycle 5
+``line_data``         in     512   line to install, registered in the install's cycle 4
 ``rsp_valid``         out    1     response (cycle 8)
 ``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way
 ``rsp_event``         out    2     0 none, 1 format transition, 2 overflow, 3 clean
@@ -282,7 +285,8 @@ Operations:
   install, a lookup or an unlink, since each writes the tag SRAMs in its
   cycle 3, when the next slot's tags would be read. There is one line bus,
   and the top holds ``line_data`` from the install's cycle 2 to its cycle 5,
-  so installs to any banks are at least four slots apart.
+  so installs to any banks are at least four slots apart. The window ends one
+  cycle after the bank registers the line.
 * **release** clears the block that an overflow set on the node.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
