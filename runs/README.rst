@@ -71,6 +71,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 57   koala_mie   4_1        --        --          --         --        --   --     --      --      top_clock_tree.rst
 58   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min  top_clock_tree.rst
 59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
+61   koala_bank  synthesis  --        --          --         --        --   --     46,881  2 min   bank_line_register.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
