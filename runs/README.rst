@@ -73,6 +73,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
 60   koala_mie   3_5        -177.9    -1,699      --         --        --   66%    58,653  30 min  seq_retiming.rst
 61   koala_bank  synthesis  --        --          --         --        --   --     46,881  2 min   bank_line_register.rst
+63   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    --     20,946  60 min  rtl_drop.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after

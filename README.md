@@ -18,93 +18,100 @@ strip, with the clock wires and the supply straps up to M7.
 
 ## Status
 
-Every level has been taken to GDS and through a full `signoff` run, the top
-on the RTL of this commit. `koala_mac` passes (flow run 29). `koala_bank`
-passes on flow run 52, whose tag SRAM block was moved to clear its spacing
-markers and its ground rails' missing vias. `koala_mie` fails on flow run 49:
-its structure, crossings, equivalence, IR drop, routing, DRC, LVS and bench
-on the routed netlist pass, and setup (-292.4 ps), hold (-18.4 ps at FF),
-five slew pins, port-register skew, the RTL comparison, its size, the mutant
-bar and the levels check stay open in `signoff/pending`. That sign-off read
-the bank of run 50, before its fix. The design is not signed off.
+This commit holds the last RTL drop before the partitions and the top are
+built again, and the scripts for the top's clock tree and the partitions'
+port budgets. No level has been routed or signed off on it yet, so the
+design is not signed off. The sign-off figures below are those of the RTL
+before the drop: `koala_mac` passed on flow run 29, `koala_bank` on flow run
+52, and `koala_mie` failed on flow run 49.
 
-A timing ECO of the routed top (flow run 51) sized and swapped thresholds on
-483 cells and took setup from -292.4 ps to -10.6 ps in its own analysis
-(-31.6 ps on 611 cells with the bank views of run 52), but its detailed route
-stopped three times on a scan enable pin without an access point
-(`runs/top_third_pass.rst`), so it has no routed database or sign-off yet.
-The cause was a wire end left on the pin's own shape on a gcell line, and the
-ECO now reroutes every such net before its route (`runs/top_eco_pin_access.rst`).
-The ECO has not been run again since. The top's flow now also buffers long nets
-across the band before global routing (`runs/top_band_slew.rst`), and the
-partitions' port budgets are set per group from the flat timing of run 49
-(`doc/integration.rst`), against which the bank of run 52 and the MAC of run
-29 miss setup and hold in an analysis outside sign-off (`signoff/pending`).
+What the drop changed, each with its reason in its commit and its record:
 
-The RTL was frozen at commit 34689f2. Since then, with reasons from reports,
-the sequencer was retimed for the top's placed timing (commit e5d977e, flow
-runs 46 to 48). A review of the resized sequencer found TR-15 to TR-22. The
-parent of every cached, stationed or checked node now stays cached, through a
-child count in each bank way (commits 6770270 and c8ea4b3), so a victim's
-parent update always hits. That removed the deadlocks TR-12, TR-15, TR-16 and
-DR-14 and the stall of the testbench's `evict_stall` run with seed 5. The
-bank has not been synthesized since its child counts were added (256 flops,
-an adder and the tag write of a lookup or unlink). The directed cases of TR-18
-and TR-20 were set up again for inclusion and pass. TR-20's case needs a tree
-with two level 3 nodes, so it runs in a region of 2^28 + 128 lines
-with an INIT shortened to the nodes that it uses. The die and partition outlines are derived in `doc/spec.rst`
-under *Floorplan*: 347.44 by 454.41 um for the top, 142.56 by 156.06 um for a
-bank and 147.96 by 39.96 um for the MAC partition.
+* Deadlocks. The parent of every cached, stationed or checked node stays
+  cached, through a child count in each bank way, so a victim's parent update
+  always hits. This removes TR-12, TR-15, TR-16, DR-14, PM-4 and SR-2 and the
+  update-burst stall of the `evict` and `evict_stall` runs. An install that
+  finds no way gives its line back and walks again (PM-10).
+* Leaf overflow. A leaf's written children are handed to the channel with
+  their old and new counters and MACed again over the re-encrypted line
+  (four new east ports, `doc/interface.rst`, *Leaf overflow exchange*),
+  reviewed before its RTL (RE-1 to RE-7). This closes DR-22, PM-1, SR-1 and
+  SR-3, and the bench's channel model now encrypts every line and reads every
+  line of an overflowed leaf back as written (run `reencrypt`).
+* TR-18, TR-20, PM-3, PM-9, TR-17 and TR-19 are fixed or settled in the
+  specification, each with a directed case.
+* Keys. No key register is on a scan chain, and every key register clears
+  while `test_mode` or `scan_en` is 1 (DR-28, `runs/scan_keys.rst`).
+* Timing. The top registers every partition output before it fans out, every
+  clock-gate enable at the top starts at registers (`make gate-enables`), the
+  bank registers the line bus at its input, and the sequencer's decisions were
+  retimed (`runs/boundary_rtl.rst`, `runs/bank_line_register.rst`,
+  `runs/seq_retiming.rst`). `REPACK_WIDTH` is 8. The hit latency stays at 10
+  cycles.
+* `make rtl` passes, with the remaining warnings waived by name and reason,
+  and the four-state reset check runs on the RTL in Icarus and passes.
+* Five state registers keep their encoding in synthesis, the cause found for
+  the top's failed RTL comparison (`runs/rtl_comparison.rst`).
+
+The top at this RTL places at -177.9 ps with ideal clocks (flow run 60); the
+worst paths are the line bus from the fill station to the banks, which the
+bank's new input register takes out of the bank. The designed clock tree
+(trunk, matched branches, port-register taps and a written clock budget in
+`doc/integration.rst`) met 582.4 ps of insertion and 73.2 ps of skew at SS,
+and 407.8 ps and 83.2 ps at FF, in the flat check after the tree on run 49's
+netlist (flow run 59, `runs/top_clock_tree.rst`), before routing. The
+partition port budgets are set per port group from the flat timing of run 49
+(`doc/integration.rst`), and long nets across the band are buffered before
+global routing (`runs/top_band_slew.rst`). The cause of the ECO route's stop
+(DRT-1231) was found and the ECO now reroutes such nets, but the ECO has not
+been run again (`runs/top_eco_pin_access.rst`). The MAC partition has been
+routed on this RTL (flow run 63); the bank's run (flow run 62) was started
+with this commit.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
 recorded with `--record` (the top's run 49, the bank's run 52 and the MAC's
-run 29); the later sign-off runs are quoted in `runs/top_second_pass.rst`
-and `runs/top_third_pass.rst`. The figures below come from the commits and runs
-that each row names.
+run 29). Rows that name no commit come from this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | CI at commit 89c1ad1 (`signoff run --only lock,design,bench,mutants,coverage`) |
-| hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | same run |
-| bench | every run passes | 12 of 12 on the RTL; on the routed netlist of flow run 49 | `make bench` at commit d7d1356; the top's sign-off of run 49 |
-| bench under more seeds | every run passes | `miss`, `evict` and `evict_stall` pass with seeds 2 to 12 | `make seeds` at commit 14aa271 |
-| mutants at the top | 85% caught, 70% in control logic | 23 of 30 (76.7%, open), control 16 of 20 (80%) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 5f9991f, and CI at commit 89c1ad1 |
-| mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 15 of 20 | bank sign-off run on flow run 52 |
-| coverage | 90% lines and branches | 97.2% lines, 95.0% branches | CI at commit 89c1ad1 |
-| design review cases | every case passes | 20 of 20 | `make review` at commit 40fd1a6 |
-| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
-| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `signoff run signoff/koala_bank.toml` on flow run 52 (`runs/top_third_pass.rst`) |
-| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 checks pass, among them structure, crossings, equiv, IR, routing, DRC, LVS, gatesim and coverage; equiv and IR fail only on their pending rows, since removed; slack, electrical, clocks, RTL, levels, size and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
-| setup, `koala_mac` | met at SS | +52.1 ps | MAC sign-off run |
-| setup and hold, `koala_bank` | met at SS and FF | setup +9.5 ps at SS, hold +5.3 ps at FF | bank sign-off run on flow run 52 |
+| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | `make bench` |
+| hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | `make bench` |
+| bench | every run passes | 13 of 13 on the RTL | `make bench` |
+| bench under more seeds | every run passes | 66 of 66 | `make seeds` |
+| design review cases | every case passes | 20 of 20 | `make review` |
+| mutants at the top | 85% caught, 70% in control logic | 21 of 30 (open), control 16 of 20, on the drop before the sequencer retiming and the bank's line register | CI at commit 8a88c26 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| mutants in the bank | 85% caught, 70% in control logic | 26 of 30, control 15 of 20 | bank sign-off run on flow run 52 |
+| coverage | 90% lines and branches | 97.7% lines, 96.6% branches | CI at commit 8a88c26 |
+| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
+| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
+| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
-| placed setup | WNS no worse than -56 ps at 3_5 | top -38.8 ps, bank -7.2 ps, MAC +73.4 ps | flow runs 49, 44 and 10 |
-| cells, top's own logic | about 12,000 (limit 36,000) | 46,203 synthesized (open) | flow run 49 |
-| cells, `koala_bank` | about 20,000 (limit 60,000 synthesized) | 47,107 synthesized | flow run 44 |
-| cells, `koala_mac` | about 20,000 (limit 60,000) | 20,397 synthesized | MAC sign-off run |
-| core-clock insertion delay | at most 595 ps, flat | 634.1 ps at `u_bank3`'s data SRAM 2 at SS (open); run 49's tree hangs the southern banks' pins 65 and 72 ps late, the northern ones within 6 ps | `make clock-latency` on the sign-off views of flow runs 49, 50 and 29 |
-| core-clock skew | at most 100 ps, flat | 183.5 ps at SS, 164.3 ps at FF (open) | same flat run |
-| flat setup and hold, both corners | met | setup -295.3 ps (func, SS), hold -28.1 ps (func and shift, FF); shift setup -376.8 ps at SS (open) | `make flat-timing-*` on the same views |
-| hold buffers | at most 10% of cell area | MAC 4.16%, bank 4.34%, top 7.55% | `make hold-buffers-*` on flow runs 29, 50 and 49 |
+| placed setup of the top | no worse than -56 ps at 3_5 | -177.9 ps with ideal clocks (open) | flow run 60 |
+| cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
+| cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2 | flow run 61 |
+| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized | flow run 54 |
+| core-clock insertion delay | at most 595 ps, flat | 582.4 ps at SS, 407.8 ps at FF, after the tree before routing | flat check of flow run 59 on run 49's netlist |
+| core-clock skew | at most 100 ps, flat | 73.2 ps at SS, 83.2 ps at FF, after the tree before routing | same flat check |
+| flat setup and hold, both corners | met | setup -295.3 ps (func, SS), hold -28.1 ps (FF), shift setup -376.8 ps at SS (open), on the RTL before the drop | `make flat-timing-*` on the sign-off views of flow runs 49, 50 and 29 |
+| hold buffers | at most 10% of cell area | MAC 4.16%, bank 4.34%, top 7.55%, on the RTL before the drop | `make hold-buffers-*` on flow runs 29, 50 and 49 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
 | static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
-| scan shift | every chain of every level | passes: top 9 chains (Verilator), bank 8, MAC 8 | `make scan-shift-*` on the sign-off netlists of flow runs 49, 50 and 29 |
-| keys on the scan chains | no key bit on any chain | 416 key bits on 8 of 9 chains of flow run 49; none on the placed netlist of flow run 55 from the new RTL (open until a routed top) | `make scan-keys-mie` on both netlists (`runs/scan_keys.rst`) |
-| no unknown control output after reset | none | 0 unknown cycles in 400 cycles on the RTL and on the netlist | `make control-x-rtl`, and `make control-x-netlist` on the same netlists |
-| Murphi models | no violation, no deadlock | 18 passed, 0 failed | `make model` |
-| reference model | | 56 passed | `make model-test` |
+| scan shift | every chain of every level | passes: top 9 chains, bank 8, MAC 8, on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 49, 50 and 29 |
+| keys on the scan chains | no key bit on any chain | none on the placed netlists of flow runs 54 and 55; 416 on run 49's (open until a routed top) | `make scan-keys-mie` (`runs/scan_keys.rst`) |
+| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on run 49's netlist | `scripts/control_x.py`, `make control-x-netlist` |
+| lint | no warning | passes, with named waivers | `make rtl` |
+| Murphi models | no violation, no deadlock | 20 passed, 0 failed | `make model` at commit 3c841b4 |
+| reference model | | 57 passed | `make model-test` |
 
-Open items stand in `signoff/pending`, `tests/review/misses`, `tb/misses`
-and the design-review and model findings marked open in
-`doc/design_review.rst`. The main ones are the top's setup, from the banks'
-`victim_valid` into the writeback station's line gates and merge, and its
-hold into `u_mac`, its port-register skew, its size, the southern banks'
-clock pins (about 70 ps late), the flat clock targets, R3-2 to R3-7 of the
-second pass's review,
-IN-1 (a set whose four ways all count children), the top's sign-off with the
-bank of run 52, the mutant bar at the top, `make rtl`'s lint warnings, and
-DR-22, DR-28 and PM-1.
+Open items stand in `signoff/pending` and in the findings marked open in
+`doc/design_review.rst`. The main ones are the partitions' and the top's runs
+and sign-off on this RTL, the top's setup and hold, its port-register skew
+and slew, the flat clock targets on a routed top, the RTL comparison, the
+mutant bar at the top, the partition port budgets (derived from run 49, before
+the partition outputs were registered), TR-2 and TR-3 (whose cases no longer
+reach their walks under inclusion), and IN-1 (a set whose four ways all count
+children).
 
 ## Documents
 
@@ -131,7 +138,7 @@ describes.
 
 | command | what it does |
 |---|---|
-| `make rtl` | lints the whole RTL (it fails on 69 warnings, listed in `signoff/pending`) |
+| `make rtl` | lints the whole RTL, with the waivers of `scripts/lint_waivers.vlt` |
 | `make model-test` | tests the Python reference model |
 | `make unit` | runs the unit testbenches under `tests/`, the bank's also on its Yosys reading |
 | `make bench` | runs every run of the top-level testbench on the RTL, with the known misses of `tb/misses` |
