@@ -80,9 +80,9 @@ run 29). Rows that name no commit come from this commit.
 | bench | every run passes | 13 of 13 on the RTL | `make bench` |
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
 | design review cases | every case passes | 20 of 20 | `make review` |
-| mutants at the top | 85% caught, 70% in control logic | 21 of 30 (open), control 16 of 20, on the drop before the sequencer retiming and the bank's line register | CI at commit 8a88c26 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| mutants at the top | 85% caught, 70% in control logic | 22 of 30 (open), control 16 of 20 | CI at commit 4cf3707 (`signoff run --only lock,design,bench,mutants,coverage`) |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30, control 15 of 20 | bank sign-off run on flow run 52 |
-| coverage | 90% lines and branches | 97.7% lines, 96.6% branches | CI at commit 8a88c26 |
+| coverage | 90% lines and branches | 97.6% lines, 96.7% branches | CI at commit 4cf3707 |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
@@ -149,6 +149,6 @@ describes.
 | `make views` | collects the hand-off views of every routed level under `build/views` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
-| `make ci` | the CI checks (32 minutes at commit 37f2c21, which passes); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks (39 minutes at commit 4cf3707 beside two flow runs, which passes); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
