@@ -9,72 +9,74 @@ later stages. Utilization counts
 cells and macros over the core. The records explain the runs that decided
 something.
 
-===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
-Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util   Cells   Time    Record
-===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
-1    koala_mac   synthesis  --        --          --         --        --   --     22,706  1 min   first_synthesis.rst
-2    koala_bank  synthesis  --        --          --         --        --   --     47,210  2 min   first_synthesis.rst
-3    koala_mac   3_5        -22.7     -494        --         --        --   55.4%  25,625  5 min   mac_placement.rst
-4    koala_mac   3_5        -21.4     -518        --         --        --   53.4%  24,811  5 min   mac_placement.rst
-5    koala_bank  3_5        -1,094    -1,993,461  --         --        --   57.3%  55,585  15 min  bank_placement.rst
-6    koala_mac   4_1        +61.3     0           +8.0       --        --   --     --      2 min   mac_clock_tree.rst
-7    koala_bank  3_5        -952      -1,812,599  --         --        --   57.1%  55,123  15 min  bank_placement.rst
-8    koala_mac   4_1        +30.4     0           +8.0       --        --   47.9%  20,780  5 min   mac_placement.rst
-9    koala_bank  3_5        -491      -619,857    --         --        --   54.7%  49,710  11 min  bank_placement.rst
-10   koala_mac   4_1        +59.9     0           +7.95      --        --   52.0%  20,852  5 min   mac_placement.rst
-11   koala_mie   synthesis  --        --          --         --        --   --     --      30 min  top_placement.rst
-12   koala_mie   3_5        -901      -1,776,244  --         --        --   82.6%  69,902  15 min  top_placement.rst
-13   koala_bank  3_5        -151      -79,016     --         --        --   54.6%  --      11 min  bank_timing.rst
-14   koala_bank  3_5        -155      -62,839     --         --        --   53.7%  46,636  12 min  bank_timing.rst
-15   koala_bank  3_5        -154      -55,436     --         --        --   53.9%  46,978  11 min  bank_timing.rst
-16   koala_bank  3_5        -74.0     -711        --         --        --   54.5%  47,916  10 min  bank_timing.rst
-17   koala_bank  3_5        -18.4     -78         --         --        --   54.4%  47,491  9 min   bank_timing.rst
-18   koala_mie   synthesis  --        --          --         --        --   --     56,658  2 min   top_closure.rst
-19   koala_mie   3_5        -1,159    -2,160,288  --         --        --   82.7%  68,937  16 min  top_closure.rst
-20   koala_mie   3_3        --        --          --         --        --   --     54,326  13 min  top_closure.rst
-21   koala_mie   3_5        -1,090    -1,828,560  --         --        --   82.4%  65,024  16 min  top_closure.rst
-22   koala_mie   3_5        -641      -934,686    --         --        --   81.2%  54,513  17 min  top_size.rst
-23   koala_mie   3_5        -658      -817,352    --         --        --   80.7%  52,516  16 min  top_size.rst
-24   koala_mie   3_5        -687      -547,976    --         --        --   80.6%  51,661  15 min  top_size.rst
-25   koala_mie   3_5        -659      -806,501    --         --        --   80.8%  53,001  13 min  top_size.rst
-26   koala_mie   3_5        -660      -884,301    --         --        --   80.7%  52,808  14 min  top_size.rst
-27   koala_mie   3_5        -369      -140,216    --         --        --   80.7%  52,310  14 min  top_size.rst
-28   koala_mie   3_5        -335      -55,267     --         --        --   80.7%  52,656  14 min  top_size.rst
-29   koala_mac   6_final    +37.6     0           +7.95      0         0    --     23,550  25 min  first_routing.rst
-30   koala_bank  4_1        +0.1      --          +7.89      --        --   --     --      5 min   first_routing.rst
-31   koala_bank  4_1        -0.8      --          +7.86      --        --   --     --      9 min   first_routing.rst
-32   koala_bank  4_1        -0.3      --          +7.75      --        --   --     --      9 min   first_routing.rst
-33   koala_bank  6_final    -16.0     -47         +3.64      0         2    --     --      60 min  first_routing.rst
-34   koala_mie   4_1        --        --          --         --        --   --     --      --      first_routing.rst
-35   koala_bank  6_final    +3.2      0           +3.64      --        2    --     --      48 min  first_routing.rst
-36   koala_mie   5_1        -617      --          +6.38      69,812    --   80.6%  --      35 min  first_routing.rst
-37   koala_bank  6_final    --        --          --         --        --   --     --      70 min  top_routing.rst
-38   koala_mie   5_1        -252      -70,259     --         81,130    --   65%    --      40 min  top_routing.rst
-39   koala_mie   5_1        -224      -27,883     --         35,296    --   --     --      25 min  top_routing.rst
-40   koala_mie   5_1        -206      -34,413     --         2,509     --   --     --      30 min  top_routing.rst
-41   koala_bank  6_final    -5.2      -10         -3.12      0         2    56%    --      100 min top_routing.rst
-42   koala_mie   6_final    -516.6    -193,982    -48.03     0         0    66%    44,790  145 min top_routing.rst
-43   koala_bank  6_final    +12.2     0           -5.38      --        2    56%    --      45 min  top_routing.rst
-44   koala_bank  6_final    -14.3     -233        -9.66      0         2    56%    47,107  87 min  top_second_pass.rst
-45   koala_mie   5_1        -579.2    -165,034    +6.16      0         --   --     44,790  75 min  top_second_pass.rst
-46   koala_mie   3_5        -203.3    -10,525     --         --        --   --     45,027  24 min  seq_timing.rst
-47   koala_mie   3_5        -157.4    -3,432      --         --        --   --     46,019  24 min  seq_timing.rst
-48   koala_mie   3_5        -147.1    -11,581     --         --        --   --     46,203  24 min  seq_timing.rst
-49   koala_mie   6_final    -291.9    -141,821    -23.87     0         0    --     46,203  229 min top_third_pass.rst
-50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min  top_second_pass.rst
-51   koala_mie   eco        -10.6     -19         -12.4      --        --   --     --      --      top_third_pass.rst
-52   koala_bank  6_final    +9.55     0           -1.41      --        0    56%    --      95 min  top_third_pass.rst
-53   koala_bank  synthesis  --        --          --         --        --   --     43,927  2 min   boundary_rtl.rst
-54   koala_mac   3_1        --        --          --         --        --   --     20,946  4 min   boundary_rtl.rst
-55   koala_mie   3_5        -284.4    -21,083     --         --        --   --     --      25 min  boundary_rtl.rst
-56   koala_mie   3_5        -66.3     -440        --         --        --   66%    --      31 min  top_clock_tree.rst
-57   koala_mie   4_1        --        --          --         --        --   --     --      --      top_clock_tree.rst
-58   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min  top_clock_tree.rst
-59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min  top_clock_tree.rst
-60   koala_mie   3_5        -177.9    -1,699      --         --        --   66%    58,653  30 min  seq_retiming.rst
-61   koala_bank  synthesis  --        --          --         --        --   --     46,881  2 min   bank_line_register.rst
-63   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    --     20,946  60 min  rtl_drop.rst
-===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  ======  ===================
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
+Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util   Cells   Time     Record
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
+1    koala_mac   synthesis  --        --          --         --        --   --     22,706  1 min    first_synthesis.rst
+2    koala_bank  synthesis  --        --          --         --        --   --     47,210  2 min    first_synthesis.rst
+3    koala_mac   3_5        -22.7     -494        --         --        --   55.4%  25,625  5 min    mac_placement.rst
+4    koala_mac   3_5        -21.4     -518        --         --        --   53.4%  24,811  5 min    mac_placement.rst
+5    koala_bank  3_5        -1,094    -1,993,461  --         --        --   57.3%  55,585  15 min   bank_placement.rst
+6    koala_mac   4_1        +61.3     0           +8.0       --        --   --     --      2 min    mac_clock_tree.rst
+7    koala_bank  3_5        -952      -1,812,599  --         --        --   57.1%  55,123  15 min   bank_placement.rst
+8    koala_mac   4_1        +30.4     0           +8.0       --        --   47.9%  20,780  5 min    mac_placement.rst
+9    koala_bank  3_5        -491      -619,857    --         --        --   54.7%  49,710  11 min   bank_placement.rst
+10   koala_mac   4_1        +59.9     0           +7.95      --        --   52.0%  20,852  5 min    mac_placement.rst
+11   koala_mie   synthesis  --        --          --         --        --   --     --      30 min   top_placement.rst
+12   koala_mie   3_5        -901      -1,776,244  --         --        --   82.6%  69,902  15 min   top_placement.rst
+13   koala_bank  3_5        -151      -79,016     --         --        --   54.6%  --      11 min   bank_timing.rst
+14   koala_bank  3_5        -155      -62,839     --         --        --   53.7%  46,636  12 min   bank_timing.rst
+15   koala_bank  3_5        -154      -55,436     --         --        --   53.9%  46,978  11 min   bank_timing.rst
+16   koala_bank  3_5        -74.0     -711        --         --        --   54.5%  47,916  10 min   bank_timing.rst
+17   koala_bank  3_5        -18.4     -78         --         --        --   54.4%  47,491  9 min    bank_timing.rst
+18   koala_mie   synthesis  --        --          --         --        --   --     56,658  2 min    top_closure.rst
+19   koala_mie   3_5        -1,159    -2,160,288  --         --        --   82.7%  68,937  16 min   top_closure.rst
+20   koala_mie   3_3        --        --          --         --        --   --     54,326  13 min   top_closure.rst
+21   koala_mie   3_5        -1,090    -1,828,560  --         --        --   82.4%  65,024  16 min   top_closure.rst
+22   koala_mie   3_5        -641      -934,686    --         --        --   81.2%  54,513  17 min   top_size.rst
+23   koala_mie   3_5        -658      -817,352    --         --        --   80.7%  52,516  16 min   top_size.rst
+24   koala_mie   3_5        -687      -547,976    --         --        --   80.6%  51,661  15 min   top_size.rst
+25   koala_mie   3_5        -659      -806,501    --         --        --   80.8%  53,001  13 min   top_size.rst
+26   koala_mie   3_5        -660      -884,301    --         --        --   80.7%  52,808  14 min   top_size.rst
+27   koala_mie   3_5        -369      -140,216    --         --        --   80.7%  52,310  14 min   top_size.rst
+28   koala_mie   3_5        -335      -55,267     --         --        --   80.7%  52,656  14 min   top_size.rst
+29   koala_mac   6_final    +37.6     0           +7.95      0         0    --     23,550  25 min   first_routing.rst
+30   koala_bank  4_1        +0.1      --          +7.89      --        --   --     --      5 min    first_routing.rst
+31   koala_bank  4_1        -0.8      --          +7.86      --        --   --     --      9 min    first_routing.rst
+32   koala_bank  4_1        -0.3      --          +7.75      --        --   --     --      9 min    first_routing.rst
+33   koala_bank  6_final    -16.0     -47         +3.64      0         2    --     --      60 min   first_routing.rst
+34   koala_mie   4_1        --        --          --         --        --   --     --      --       first_routing.rst
+35   koala_bank  6_final    +3.2      0           +3.64      --        2    --     --      48 min   first_routing.rst
+36   koala_mie   5_1        -617      --          +6.38      69,812    --   80.6%  --      35 min   first_routing.rst
+37   koala_bank  6_final    --        --          --         --        --   --     --      70 min   top_routing.rst
+38   koala_mie   5_1        -252      -70,259     --         81,130    --   65%    --      40 min   top_routing.rst
+39   koala_mie   5_1        -224      -27,883     --         35,296    --   --     --      25 min   top_routing.rst
+40   koala_mie   5_1        -206      -34,413     --         2,509     --   --     --      30 min   top_routing.rst
+41   koala_bank  6_final    -5.2      -10         -3.12      0         2    56%    --      100 min  top_routing.rst
+42   koala_mie   6_final    -516.6    -193,982    -48.03     0         0    66%    44,790  145 min  top_routing.rst
+43   koala_bank  6_final    +12.2     0           -5.38      --        2    56%    --      45 min   top_routing.rst
+44   koala_bank  6_final    -14.3     -233        -9.66      0         2    56%    47,107  87 min   top_second_pass.rst
+45   koala_mie   5_1        -579.2    -165,034    +6.16      0         --   --     44,790  75 min   top_second_pass.rst
+46   koala_mie   3_5        -203.3    -10,525     --         --        --   --     45,027  24 min   seq_timing.rst
+47   koala_mie   3_5        -157.4    -3,432      --         --        --   --     46,019  24 min   seq_timing.rst
+48   koala_mie   3_5        -147.1    -11,581     --         --        --   --     46,203  24 min   seq_timing.rst
+49   koala_mie   6_final    -291.9    -141,821    -23.87     0         0    --     46,203  229 min  top_third_pass.rst
+50   koala_bank  6_final    +11.8     0           -11.00     --        2    56%    --      30 min   top_second_pass.rst
+51   koala_mie   eco        -10.6     -19         -12.4      --        --   --     --      --       top_third_pass.rst
+52   koala_bank  6_final    +9.55     0           -1.41      --        0    56%    --      95 min   top_third_pass.rst
+53   koala_bank  synthesis  --        --          --         --        --   --     43,927  2 min    boundary_rtl.rst
+54   koala_mac   3_1        --        --          --         --        --   --     20,946  4 min    boundary_rtl.rst
+55   koala_mie   3_5        -284.4    -21,083     --         --        --   --     --      25 min   boundary_rtl.rst
+56   koala_mie   3_5        -66.3     -440        --         --        --   66%    --      31 min   top_clock_tree.rst
+57   koala_mie   4_1        --        --          --         --        --   --     --      --       top_clock_tree.rst
+58   koala_mie   4_1        -259.2    --          -7.48      --        --   --     --      11 min   top_clock_tree.rst
+59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min   top_clock_tree.rst
+60   koala_mie   3_5        -177.9    -1,699      --         --        --   66%    58,653  30 min   seq_retiming.rst
+61   koala_bank  synthesis  --        --          --         --        --   --     46,881  2 min    bank_line_register.rst
+62   koala_bank  5_1        -67.5     --          --         --        --   60%    46,881  --       rtl_drop.rst
+63   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    --     20,946  60 min   rtl_drop.rst
+64   koala_mie   4_1        -101.5    --          +1.36      --        --   --     --      52 min   rtl_drop.rst
+===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
 placement. WNS and TNS of a 4_1 row are after setup and hold repair against

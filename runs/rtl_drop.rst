@@ -41,9 +41,47 @@ Bank partition, flow run 62
 ---------------------------
 
 Run 62 takes the bank with the child counts, the registered line bus and
-``REPACK_WIDTH`` 8 from synthesis to its timing ECO. A first run on the RTL
-before the line register reached detailed routing after its tree at -90.6 ps
-of setup, at ``victim_data`` against the capped victim budget, and -64.7 ps
-of hold at the data SRAMs' ``wd_in``, which hold repair did not change; it
-was stopped when the line register came in. Run 62 was started on this
-commit and had not ended when it landed.
+``REPACK_WIDTH`` 8 from synthesis (``make -f flow/flow.mk bank-finish
+FLOW_CORES=8``). A first run on the RTL before the line register reached
+detailed routing after its tree at -90.6 ps of setup, at ``victim_data``
+against the capped victim budget, and -64.7 ps of hold at the data SRAMs'
+``wd_in``, which hold repair did not change; it was stopped when the line
+register came in. Run 62 placed at -99.0 ps (TNS -35.8 ns) and 56%
+utilization against the outline's 53%, and read -67.5 ps after the repair
+of its global route, at 60%. Its worst endpoints are the new line register
+(``install_line``) against the line group's budget and ``victim_data``
+against the capped victim budget, both set from run 49's flat timing before
+the partition outputs were registered and before the line register existed.
+Its detailed route was still in its first pass when this record was
+written, so it has no final figures, ECO or views yet.
+
+Top, flow run 64
+----------------
+
+Run 64 took the top of this RTL to its clock tree (``make -f flow/flow.mk
+mie-cts FLOW_CORES=4``, 52 minutes) with the designed tree and the bank and
+MAC views of runs 52 and 29, whose ports are those of this RTL. It placed at
+-43.5 ps with ideal clocks (TNS -0.69 ns), within the placement target of
+-56 ps, against -177.9 ps on run 60 before the sequencer's last retiming and
+-284.4 ps on run 55. After the tree and its repair the flow reads -101.5 ps
+of setup and +1.36 ps of hold. The clock budget landed every branch within
+-9.5 to +11.0 ps of its target.
+
+The flat check after the tree, before routing (top wires estimated from
+placement, the routed netlists and SPEF of bank run 52 and MAC run 29;
+``own-views-mie`` with ``OWN_VIEW_STAGE=4_cts``, then
+``flat-timing-func-slow``, ``flat-timing-func-fast`` and ``clock-latency``):
+
+==========================  ==========  ==========
+Figure                      SS          FF
+==========================  ==========  ==========
+insertion (at most 595 ps)  585.2 ps    409.6 ps
+skew (at most 100 ps)       73.2 ps     83.8 ps
+flat setup, func            -343.4 ps   +75.2 ps
+flat hold, func             +7.6 ps     +0.1 ps
+==========================  ==========  ==========
+
+The setup miss at SS is the line bus from ``u_fill_station/line_data`` into
+the data SRAMs of run 52's bank, which has no line register; with the bank
+of this RTL the same wires end on the bank's input flops. The shift mode and
+the routed top were not checked.

@@ -53,20 +53,23 @@ What the drop changed, each with its reason in its commit and its record:
 * Five state registers keep their encoding in synthesis, the cause found for
   the top's failed RTL comparison (`runs/rtl_comparison.rst`).
 
-The top at this RTL places at -177.9 ps with ideal clocks (flow run 60); the
-worst paths are the line bus from the fill station to the banks, which the
-bank's new input register takes out of the bank. The designed clock tree
-(trunk, matched branches, port-register taps and a written clock budget in
-`doc/integration.rst`) met 582.4 ps of insertion and 73.2 ps of skew at SS,
-and 407.8 ps and 83.2 ps at FF, in the flat check after the tree on run 49's
-netlist (flow run 59, `runs/top_clock_tree.rst`), before routing. The
+The top at this RTL places at -43.5 ps with ideal clocks, within the
+placement target, and its designed clock tree (trunk, matched branches,
+port-register taps and a written clock budget in `doc/integration.rst`)
+meets 585.2 ps of insertion and 73.2 ps of skew at SS, and 409.6 ps and 83.8
+ps at FF, in the flat check after the tree, before routing (flow run 64,
+`runs/rtl_drop.rst`). Its flat setup at SS then misses by 343.4 ps on the
+line bus into the data SRAMs of the bank of run 52, which the bank of this
+RTL ends on its new input register instead. The
 partition port budgets are set per port group from the flat timing of run 49
 (`doc/integration.rst`), and long nets across the band are buffered before
 global routing (`runs/top_band_slew.rst`). The cause of the ECO route's stop
 (DRT-1231) was found and the ECO now reroutes such nets, but the ECO has not
 been run again (`runs/top_eco_pin_access.rst`). The MAC partition has been
-routed on this RTL (flow run 63); the bank's run (flow run 62) was started
-with this commit.
+routed on this RTL (flow run 63, -2.29 ps of setup in the flow's final
+report), and the bank's run on it (flow run 62) reached global routing at
+-67.5 ps and 60% utilization against the outline's 53%, against port budgets
+that predate the registered outputs and the line register.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
@@ -87,12 +90,12 @@ run 29). Rows that name no commit come from this commit.
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
-| placed setup of the top | no worse than -56 ps at 3_5 | -177.9 ps with ideal clocks (open) | flow run 60 |
+| placed setup of the top | no worse than -56 ps at 3_5 | -43.5 ps with ideal clocks | flow run 64 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
 | cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2 | flow run 61 |
 | cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized | flow run 54 |
-| core-clock insertion delay | at most 595 ps, flat | 582.4 ps at SS, 407.8 ps at FF, after the tree before routing | flat check of flow run 59 on run 49's netlist |
-| core-clock skew | at most 100 ps, flat | 73.2 ps at SS, 83.2 ps at FF, after the tree before routing | same flat check |
+| core-clock insertion delay | at most 595 ps, flat | 585.2 ps at SS, 409.6 ps at FF, after the tree before routing | flat check of flow run 64 |
+| core-clock skew | at most 100 ps, flat | 73.2 ps at SS, 83.8 ps at FF, after the tree before routing | same flat check |
 | flat setup and hold, both corners | met | setup -295.3 ps (func, SS), hold -28.1 ps (FF), shift setup -376.8 ps at SS (open), on the RTL before the drop | `make flat-timing-*` on the sign-off views of flow runs 49, 50 and 29 |
 | hold buffers | at most 10% of cell area | MAC 4.16%, bank 4.34%, top 7.55%, on the RTL before the drop | `make hold-buffers-*` on flow runs 29, 50 and 49 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
