@@ -73,9 +73,9 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 59   koala_mie   4_1        -261.9    --          -4.27      --        --   --     --      11 min   top_clock_tree.rst
 60   koala_mie   3_5        -177.9    -1,699      --         --        --   66%    58,653  30 min   seq_retiming.rst
 61   koala_bank  synthesis  --        --          --         --        --   --     46,881  2 min    bank_line_register.rst
-62   koala_bank  5_1        -67.5     --          --         --        --   60%    46,881  --       rtl_drop.rst
+62   koala_bank  6_final    -81.1     -21,612     -26.37     --        0    60%    46,881  --       rtl_drop.rst
 63   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    --     20,946  60 min   rtl_drop.rst
-64   koala_mie   4_1        -101.5    --          +1.36      --        --   --     --      52 min   rtl_drop.rst
+64   koala_mie   5_1        -101.5    --          -19.6      0         --   --     --      63 min   rtl_drop.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after

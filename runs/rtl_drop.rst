@@ -52,8 +52,11 @@ of its global route, at 60%. Its worst endpoints are the new line register
 (``install_line``) against the line group's budget and ``victim_data``
 against the capped victim budget, both set from run 49's flat timing before
 the partition outputs were registered and before the line register existed.
-Its detailed route was still in its first pass when this record was
-written, so it has no final figures, ECO or views yet.
+Detailed routing took 47 minutes (19.8 GB) and ended with no violation.
+The flow's final report reads -81.1 ps of setup at SS (TNS -21.6 ns) and
+-26.4 ps of hold, from ``line_data[27]`` into ``install_line[27]`` and at
+``u_store/victim_data``, the same two budget groups. Its timing ECO and
+views were not run.
 
 Top, flow run 64
 ----------------
@@ -80,6 +83,15 @@ skew (at most 100 ps)       73.2 ps     83.8 ps
 flat setup, func            -343.4 ps   +75.2 ps
 flat hold, func             +7.6 ps     +0.1 ps
 ==========================  ==========  ==========
+
+The top's global route on run 64's tree (``flow-steps`` with
+``5_1_grt``) ended with no overflow on any layer (24.9% of the tracks used,
+1.47 m of wire, 11 minutes), where run 49 needed 60 congestion iterations and
+left 2,509 tracks over. The repair after it is hold only at the top
+(``KOALA_CTS_HOLD_ONLY``), so setup stays at the tree's figure; the hold
+repair had brought the hold TNS from about -5 ns to -0.08 ns, with
+``u_fill_station/line_data[53]`` at -19.6 ps, when it was stopped with the
+session.
 
 The setup miss at SS is the line bus from ``u_fill_station/line_data`` into
 the data SRAMs of run 52's bank, which has no line register; with the bank

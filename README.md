@@ -67,9 +67,11 @@ global routing (`runs/top_band_slew.rst`). The cause of the ECO route's stop
 (DRT-1231) was found and the ECO now reroutes such nets, but the ECO has not
 been run again (`runs/top_eco_pin_access.rst`). The MAC partition has been
 routed on this RTL (flow run 63, -2.29 ps of setup in the flow's final
-report), and the bank's run on it (flow run 62) reached global routing at
--67.5 ps and 60% utilization against the outline's 53%, against port budgets
-that predate the registered outputs and the line register.
+report), and the bank's run on it (flow run 62) routed with no violation at -81.1 ps
+of setup and -26.4 ps of hold in the flow's final report, at 60%
+utilization against the outline's 53%, against port budgets that predate the
+registered outputs and the line register. The top's global route on run
+64's tree has no overflow.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
