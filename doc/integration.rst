@@ -526,6 +526,21 @@ check fails when any pin of the core domain sees more than the specification's
 595 ps, or when the core domain's skew exceeds its 100 ps, at either corner. The groups are given so
 that you can see where a miss lies, and carry no limit of their own.
 
+The same target writes the hand-off table
+``build/own_checks/flat/koala_mie_clock_groups.rst`` from both corners. It
+gives the minimum, mean and maximum insertion delay and the skew at SS and
+at FF for the flops of each partition instance, the tag SRAMs and the data
+SRAMs of each bank, and the top's own flops of each unit on each clock
+(``koala_mie`` for the registers of the top's own level). Its header names
+the generator and the run, which you give as ``CLOCK_RUN``, for example
+``make clock-latency CLOCK_RUN='flow run 70'``, and it is committed under
+``runs/`` for the release run. A group without a sink at either corner, a
+group whose sink count differs between the corners, or a missing corner fails
+the check, and no table is written then. The case ``case-clock-groups``
+writes the table from the complete sink files under
+``tests/cases/clock_latency`` and must fail on the same files without the
+response merge's flops.
+
 Hold buffer area
 ~~~~~~~~~~~~~~~~
 

@@ -49,10 +49,13 @@ $(OWN_FLAT): flat-timing-%:
 	sta -no_splash -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl 2>&1 | \
 	  grep -v 'Warning 1212' | tee $(OWN_OUT)/flat/$*.log; exit $${PIPESTATUS[0]}
 
-# clock insertion delay and skew from the functional flat runs' sink files
+# Clock insertion delay and skew from the functional flat runs' sink files,
+# with the table by group for the run records. CLOCK_RUN names the run in the
+# table's header, for example CLOCK_RUN='flow run 70'.
 .PHONY: clock-latency
 clock-latency:
 	$(OWN_PYTHON) scripts/clock_latency.py --report $(OWN_OUT)/flat/koala_mie_clock.rpt \
+	  --table $(OWN_OUT)/flat/koala_mie_clock_groups.rst $(if $(CLOCK_RUN),--run '$(CLOCK_RUN)') \
 	  --sinks $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN_OUT)/flat/clock_sinks_$(corner).csv)
 
 # hold buffer area and SLVT share of each level's database
@@ -149,7 +152,7 @@ own_expect_fail = out=$$($(1) 2>&1); status=$$?; echo "$$out" | grep -v 'Warning
   if [ $$status -ne 0 ] && echo "$$out" | grep -q 'FAIL'; then echo "CASE PASS $@: the check failed as it must"; \
   else echo "CASE FAIL $@: the check did not fail"; exit 1; fi
 
-OWN_CASES := case-flat-timing case-clock-latency case-hold-buffers case-slvt-share case-clock-slew \
+OWN_CASES := case-flat-timing case-clock-latency case-clock-groups case-hold-buffers case-slvt-share case-clock-slew \
   case-scan-shift case-gate-enables case-control-x
 .PHONY: own-check-cases $(OWN_CASES)
 own-check-cases: $(OWN_CASES)
@@ -165,6 +168,17 @@ case-flat-timing:
 case-clock-latency:
 	@$(call own_expect_fail,$(OWN_PYTHON) scripts/clock_latency.py --sinks slow=tests/cases/clock_sinks_late.csv \
 	  --report $(OWN_OUT)/cases/clock_latency.rpt)
+
+# The complete sink files give the table, and the same files without the
+# response merge's flops must fail it.
+clock_groups_case = $(OWN_PYTHON) scripts/clock_latency.py --report $(OWN_OUT)/cases/clock_groups.rpt \
+  --table $(OWN_OUT)/cases/clock_groups.rst --run 'case $(1)' \
+  --sinks slow=tests/cases/clock_latency/sinks_slow$(1).csv fast=tests/cases/clock_latency/sinks_fast$(1).csv
+case-clock-groups:
+	@$(call clock_groups_case,)
+	@rm -f $(OWN_OUT)/cases/clock_groups.rst
+	@$(call own_expect_fail,$(call clock_groups_case,_no_merge))
+	@if [ -e $(OWN_OUT)/cases/clock_groups.rst ]; then echo "CASE FAIL $@: a table was written without u_merge"; exit 1; fi
 
 $(OWN_OUT)/cases/cell_mix.odb: tests/cases/cell_mix.def scripts/case_odb.tcl
 	@mkdir -p $(dir $@)
