@@ -116,20 +116,65 @@ mie-bump-sources:
 	openroad -no_splash -python -exit flow/scripts/bump_sources.py \
 	  --odb $(call flow_results,mie)/6_final.odb --out signoff/koala_mie.power.toml
 
-# Hand-off views of every routed level under build/views: GDS, LEF, one
-# Liberty view per corner, netlist, SPEF and the constraints of both modes,
-# from the bank's and the top's ECO variants.
-.PHONY: views
-views: mie-abstract
-	@for level in $(FLOW_LEVELS); do \
-	  variant=$$(case $$level in bank) echo $(BANK_VARIANT);; mie) echo $(MIE_VARIANT);; *) echo base;; esac); \
-	  results=build/flow/koala_$$level/results/asap7/koala_$$level/$$variant; \
-	  out=build/views/koala_$$level; \
-	  mkdir -p $$out; \
-	  for file in 6_final.gds 6_final.v 6_final.spef koala_$$level.lef koala_$${level}_slow.lib \
-	    koala_$${level}_fast.lib koala_$${level}_slow.insertion; do \
-	    cp $$results/$$file $$out/ || exit 1; \
-	  done; \
-	  cp flow/koala_$$level/*.sdc $$out/; \
-	  echo "views of koala_$$level in $$out"; \
+# Hand-off views of every level under build/views, from the databases that
+# sign-off judged: the bank's and the top's ECO variants and the MAC's base.
+# The abstracts are written again from those databases, one level after the
+# other, since the top's reads the partitions' Liberty views. Sign-off's run
+# of each level (make signoff) gives the netlist and the SS and FF
+# parasitics. A level with any file missing fails before anything is copied.
+VIEWS_OUT ?= build/views
+VIEWS_SIGNOFF ?= build/signoff
+VIEWS_CORNERS := slow typical fast
+VIEWS_MODES := func shift
+views_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/$(call abstract_variant,$(1))
+views_signoff = $(VIEWS_SIGNOFF)/koala_$(1)
+
+# each view as SOURCE=NAME, NAME being the file in the level's views folder
+views_files = $(call views_results,$(1))/6_final.gds=koala_$(1).gds \
+  $(call views_results,$(1))/koala_$(1).lef=koala_$(1).lef \
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_results,$(1))/koala_$(1)_$(corner).lib=koala_$(1)_$(corner).lib) \
+  $(foreach corner,$(VIEWS_CORNERS),$(call views_results,$(1))/koala_$(1)_$(corner).insertion=koala_$(1)_$(corner).insertion) \
+  $(call views_signoff,$(1))/layout/final.v=koala_$(1).v \
+  $(call views_signoff,$(1))/parasitics/SS.spef=koala_$(1)_slow.spef \
+  $(call views_signoff,$(1))/parasitics/FF.spef=koala_$(1)_fast.spef
+
+# The top's constraints are read on its netlist with the partitions' slow
+# Liberty views.
+views_libs = $(if $(filter mie,$(1)),$(call views_results,bank)/koala_bank_slow.lib \
+  $(call views_results,mac)/koala_mac_slow.lib)
+
+VIEW_TARGETS := $(addprefix views-,$(FLOW_LEVELS))
+.PHONY: views $(VIEW_TARGETS)
+views:
+	$(MAKE) -j1 --no-print-directory -f flow/flow.mk $(LEVEL_ABSTRACTS)
+	$(MAKE) -j1 --no-print-directory -f flow/flow.mk $(VIEW_TARGETS)
+
+$(VIEW_TARGETS): views-%:
+	@echo "Views of koala_$* in $(VIEWS_OUT)/koala_$*"
+
+# check every source first
+	@missing=0; \
+	for view in $(call views_files,$*) $(foreach lib,$(call views_libs,$*),$(lib)=); do \
+	  if [ ! -s "$${view%%=*}" ]; then echo "FAIL views koala_$*: no $${view%%=*}"; missing=1; fi; \
+	done; \
+	exit $$missing
+
+# copy the views
+	@mkdir -p $(VIEWS_OUT)/koala_$*
+	@for view in $(call views_files,$*); do \
+	  cp "$${view%%=*}" "$(VIEWS_OUT)/koala_$*/$${view##*=}" || exit 1; \
+	  echo "  $${view##*=} from $${view%%=*}"; \
 	done
+
+# write the constraints of each mode
+	@for mode in $(VIEWS_MODES); do \
+	  FLOW_HOME=$(FLOW_HOME) VIEWS_LEVEL=koala_$* VIEWS_MODE=$$mode \
+	  VIEWS_NETLIST=$(call views_signoff,$*)/layout/final.v \
+	  VIEWS_SPEF=$(call views_signoff,$*)/parasitics/SS.spef \
+	  VIEWS_SDC="flow/koala_$*/koala_$*.sdc flow/koala_$*/koala_$*_scan.sdc" \
+	  VIEWS_LIBS="$(call views_libs,$*)" \
+	  VIEWS_FILE=$(VIEWS_OUT)/koala_$*/koala_$*_$$mode.sdc \
+	  sta -no_splash -exit flow/scripts/views_sdc.tcl || \
+	  { echo "FAIL views koala_$*: no constraints of mode $$mode"; exit 1; }; \
+	done
+	@echo "PASS views koala_$*"

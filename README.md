@@ -151,7 +151,7 @@ describes.
 | `make model` | runs the Murphi models (outside CI) |
 | `make -f flow/flow.mk mac-place bank-place` | places the partitions (see `flow/README.rst`) |
 | `make signoff` | rebuilds every level to GDS, with the bank's ECO, and runs `signoff` on each level and the project's own checks (hours) |
-| `make views` | collects the hand-off views of every routed level under `build/views` |
+| `make views` | writes the abstracts of every level again and collects its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode) under `build/views`, from the databases and sign-off runs of `make signoff` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
 | `make ci` | the CI checks (39 minutes at commit 4cf3707 beside two flow runs, which passes); `.ci/run` installs what they need and calls it |
