@@ -39,27 +39,101 @@ blocks.
      - GF(2^64) hash and PRINCE
      - M1 to M6
 
-M8 and M9 carry only the power mesh. ``make views`` builds the hand-off views
-of each level from its routed database.
+M8 and M9 carry only the power mesh.
 
-=========  ===============================================================
-View       Content
-=========  ===============================================================
-GDS        layout
-LEF        abstract with the outline, pins and routing blockages
-Liberty    timing model, one for the slow corner (SS, 0.63 V, 100 C) and
-           one for the fast corner (FF, 0.77 V, 0 C)
-netlist    routed gate-level Verilog, scan chains included
-SPEF       extracted parasitics, one for each corner
-SDC        constraints, one for each mode (``func`` and ``shift``)
-=========  ===============================================================
+``make views`` builds the hand-off views of every level under
+``build/views/koala_<level>``, after ``make signoff`` has built the levels and
+run sign-off on each. It takes the views from the database that sign-off
+judged, which is the timing ECO's for the bank and the top and the routed one
+for the MAC partition. It writes each level's abstract again from that
+database, one level after the other, and stops with a ``FAIL`` line for every
+file that is missing before it copies anything.
+
+=========  ======================================  ============================================
+View       Files                                   Content
+=========  ======================================  ============================================
+GDS        ``koala_<level>.gds``                   the flow's final layout
+LEF        ``koala_<level>.lef``                   abstract with the outline, pins and routing
+                                                   blockages
+Liberty    ``koala_<level>_slow.lib``,             timing model at SS (0.63 V, 100 C), TT
+           ``_typical.lib``, ``_fast.lib``         (0.70 V, 25 C) and FF (0.77 V, 0 C),
+                                                   without derating
+netlist    ``koala_<level>.v``                     the netlist that sign-off judged, scan
+                                                   chains included
+SPEF       ``koala_<level>_slow.spef``,            sign-off's extraction at SS and at FF
+           ``_fast.spef``
+SDC        ``koala_<level>_func.sdc``,             the level's constraints in each mode,
+           ``_shift.sdc``                          written out on the netlist and its SS
+                                                   parasitics
+clock      ``koala_<level>_<corner>.insertion``    insertion delay of the level's own tree
+                                                   at each corner, by sink group
+=========  ======================================  ============================================
+
+The constraint files of the flow choose the mode and take each port's delay
+from the level's mean clock arrival through the sign-off procedures, so
+``flow/scripts/views_sdc.tcl`` reads them on the netlist in each mode and
+writes them out as plain SDC. Port delays then count from the clock pin of
+one register near the mean arrival, named with ``-reference_pin``.
 
 The SRAM macros have a single typical timing view, which is used at both
 corners. Figures that rest on an SRAM arc are therefore estimates. Setup is
 signed off at the slow corner and hold at both, flat across the levels, with
 5% on-chip variation, 33 ps setup and 8 ps hold uncertainty. With the views you
-also receive each level's database, the partition port budgets, and the flat
-run's insertion delay and skew report for each partition and each SRAM group.
+also receive each level's database, the partition port budgets below, and the
+flat run's insertion delay and skew table for each partition and each SRAM
+group, which ``make clock-latency`` writes (see Own sign-off checks).
+
+Pins
+----
+
+The top's pins stand on its west and east edges, and the north and south
+edges have none. ``flow/koala_mie/pins.tcl`` places them by group. On the
+west edge, the pins sit in the two lanes of the band beside the MAC slab,
+above and below it.
+
+West edge, from north to south:
+
+==============  ==========================================================  =====
+Place           Ports                                                       Pins
+==============  ==========================================================  =====
+north lane      ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,    65
+                ``scan_out[8:0]``, ``req_valid``, ``req_ready``,
+                ``req_addr[32:0]``, ``req_update``, ``req_id[7:0]``
+above the slab  ``clk`` alone, 1 to 4 um above the MAC slab (251.1 um from  1
+                the south edge in flow run 56)
+south lane      ``axi_clk``, ``axi_rst_n``, ``s_axi_*``                     114
+==============  ==========================================================  =====
+
+East edge, spread along the whole edge:
+
+==============  ============================================================  =====
+Interface       Ports                                                         Pins
+==============  ============================================================  =====
+counter         ``ctr_valid``, ``ctr_value[63:0]``, ``ctr_id[7:0]``,          74
+                ``ctr_fail``
+fetch           ``fetch_valid``, ``fetch_addr[32:0]``, ``fetch_credit``        35
+read return     ``fill_valid``, ``fill_data[511:0]``, ``fill_reencrypt``,      515
+                ``fill_credit``
+writeback       ``wb_valid``, ``wb_addr[32:0]``, ``wb_data[511:0]``,           676
+                ``wb_reencrypt``, ``wb_old_counter[63:0]``,
+                ``wb_new_counter[63:0]``, ``wb_credit``
+==============  ============================================================  =====
+
+The partitions' pins face the band. Each edge below is in the partition's
+own frame, before the top mirrors it.
+
+==========  ======  ======================================================  =====
+Partition   Edge    Ports                                                   Pins
+==========  ======  ======================================================  =====
+koala_bank  south   ``clk`` alone at 136 to 141 um from the west end, so    1
+                    that all four clock pins meet at the seam between the
+                    bank columns
+koala_bank  south   every other port, at 0 to 135 um                        1,273
+koala_mac   north   ``line_data[511:0]``, from the north lane               512
+koala_mac   west    ``clk``, ``rst_n``, ``scan_*``, ``test_mode``,            387
+                    ``key_*``, ``mac_in_*``, ``mac_out_*``, which face
+                    east in the top
+==========  ======  ======================================================  =====
 
 Clocks
 ------
@@ -75,7 +149,17 @@ You must derive ``axi_clk`` from the same source as ``clk``, divided by two in
 the SoC's clock controller, and balance the two at the block's pins so that
 their rising edges coincide every other core cycle. No synchronizer sits
 between the domains, and paths between them are timed as synchronous. Any skew
-between the two pins therefore comes out of the clock uncertainty.
+between the two pins therefore comes out of the clock uncertainty (33 ps for
+setup and 8 ps for hold). In shift mode the tester drives both pins at 5.0 ns
+with aligned edges.
+
+The block is timed with each clock pin driven by a ``BUFx2_ASAP7_75t_R``, as
+the constraints' ``set_driving_cell`` and the sign-off settings give it. The
+``clk`` pin drives the first ``BUFx24_ASAP7_75t_L`` of the trunk, placed at
+the pin, and ``axi_clk`` drives its own tree. Your clock must reach each pin
+with an edge no slower than that buffer gives into the pin's load, and within
+the kit's limit of 320 ps at SS. A slower edge adds delay to every sink and
+moves the insertion delay that the clock budget below was built for.
 
 Inside the block, the core clock must reach every flop and SRAM clock pin with
 at most 595 ps of insertion delay and at most 100 ps of skew, across the top
@@ -91,7 +175,7 @@ one tap for the other registers of the square. The tree builder then builds
 only the nets below the taps. After it, every branch is padded with buffers
 so that the top's registers arrive together and each partition's pin arrives
 early by the partition's own insertion delay, as the clock budget below
-gives. The clocks in shift mode are given under Scan.
+gives.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -161,30 +245,42 @@ Resets
 ``rst_n`` resets the core domain and ``axi_rst_n`` the register domain. Both are
 active low, asserted asynchronously and released through a two-stage
 synchronizer inside the block. Every other flop has a synchronous reset, so
-both clocks must run while a reset is asserted.
+both clocks must run while a reset is asserted. The minimum lengths and what
+each reset does are those of *Koala-MIE specification*, section *Clocks,
+resets and modes*, and of *Koala-MIE interface*, section *Resets*, which
+also gives what each reset clears and keeps.
 
-=============  ======================  ========================================
-Reset          Minimum length          Drive it from
-=============  ======================  ========================================
-``rst_n``      16 ``clk`` cycles       the reset of the channel's core domain
-``axi_rst_n``  8 ``axi_clk`` cycles    the reset of the register bus port
-=============  ======================  ========================================
+=============  ====================  ===============================  =================================
+Reset          Minimum length        Drive it from                    Asserted alone
+=============  ====================  ===============================  =================================
+``rst_n``      16 ``clk`` cycles     the reset of the channel's core  Ends the protected contents
+                                     domain                           (cache, keys, ``ENABLED``).
+                                                                      ``req_ready`` is 0 and no east
+                                                                      output is valid, while the
+                                                                      register slave still answers.
+``axi_rst_n``  8 ``axi_clk`` cycles  the reset of the register bus    Ends register access and clears
+                                     port                             the region and tree base
+                                                                      registers. The engine goes on
+                                                                      with its own copy.
+=============  ====================  ===============================  =================================
+
+While a domain is in reset, none of its ports accepts a transfer. A request
+or an AXI transfer offered in the first cycle after the release waits for its
+ready signal.
 
 ``rst_n`` must also reset the east partner, so that the memory side's queues
 and credit counters reset with the engine and nothing is in flight on the east
 ports when the reset ends. The memory side also drops any hand-off that it
 holds and sends no re-encryption return after the reset. A read return carries
-no tag. A memory side that
-kept old fetches or credits across a core reset would therefore pair its lines
-with the wrong fetches. A core reset also clears the keys and ends the
-protected contents. Software must then wait for ``STATUS.CORE_RESET`` to read
-0, write both keys, set the region and tree base if they changed, and give
-``INIT``.
+no tag, so a memory side that kept old fetches or credits across a core reset
+would pair its lines with the wrong fetches. After a core reset, software must
+wait for ``STATUS.CORE_RESET`` to read 0, write both keys, set the region and
+tree base if they changed, and give ``INIT``. Until ``INIT`` ends, every
+request completes with ``ctr_fail``.
 
-``axi_rst_n`` can be asserted alone. It ends register access and clears the
-region and tree base registers, while the engine goes on with its own copy.
 AXI expects the master and the slave of one interface to be reset together, so
-reset the interconnect port that drives ``s_axi_*`` with it.
+reset the interconnect port that drives ``s_axi_*`` with ``axi_rst_n``. When
+both resets are asserted together, each clears its own domain.
 
 Memory side
 -----------
@@ -206,11 +302,8 @@ must keep these rules:
 
 The engine fetches and writes tree nodes at their node line addresses. During
 the overflow of a leaf node it also fetches protected lines of that leaf and
-writes them back with a new MAC. In between it hands each line to the
-channel for re-encryption on the writeback port and takes it back on the
-read-return port. The interface document specifies this, and the further
-rules that the memory side must keep, in its section *Leaf overflow
-exchange*.
+writes them back with a new MAC, as the leaf overflow exchange below
+describes.
 
 Protected lines
 ---------------
@@ -224,10 +317,41 @@ checks it when it reads one. ``INIT`` writes only the tree nodes. A
 protected line therefore has no valid MAC until the channel writes it, and a
 read before that fails its check.
 
+Leaf overflow exchange
+----------------------
+
 A leaf overflow changes the counter of every other line of the leaf to
-``{major + 1, 0}``. The channel re-encrypts each of those lines that it has
-written when the engine hands it over with ``wb_reencrypt``, and the engine
-then writes the line back with its MAC under the new counter.
+``{major + 1, 0}``. The channel has encrypted those lines under their old
+counters, so it must re-encrypt each of them before the engine writes the
+line back with its MAC under the new counter. *Koala-MIE interface*, section
+*Memory ports*, subsection *Leaf overflow exchange*, specifies the exchange,
+the rules that the channel and the memory side must keep in it, its outcome
+where it meets other traffic on one line, and its duration. An overflow of a
+node above the leaves changes no encrypted data and uses no hand-off.
+
+The engine takes the leaf's children in slot order. It leaves out the line
+whose update overflowed the leaf and every line whose old counter is 0, and
+sends each other child through these steps:
+
+=====================  ===========================================  =========================
+Step                   Port and signals                             Credit
+=====================  ===========================================  =========================
+fetch                  ``fetch_*``                                  one fetch credit
+fetch return           ``fill_*`` with ``fill_reencrypt`` at 0,     one read-return credit
+                       checked under the old counter
+hand-off               ``wb_*`` with ``wb_reencrypt`` at 1, with    one writeback credit
+                       ``wb_old_counter`` and ``wb_new_counter``
+re-encryption return   ``fill_*`` with ``fill_reencrypt`` at 1      none
+writeback              ``wb_*`` with ``wb_reencrypt`` at 0, MAC     one writeback credit
+                       under the new counter
+=====================  ===========================================  =========================
+
+The memory side never writes a hand-off, returns its writeback credit as soon
+as it takes it, and answers every hand-off with exactly one re-encryption
+return, in hand-off order, without waiting for a read-return credit. At most
+two hand-offs are outstanding. A child that fails its check under the old
+counter is neither handed off nor written back. The requests to the leaf
+wait until the last child's writeback has been sent.
 
 Scan
 ----
@@ -239,13 +363,39 @@ func     0            0              900 MHz and 450 MHz
 shift    1            1              200 MHz on both pins
 =======  ===========  =============  ==============================
 
-All flops but the key registers are on the 9 chains. Chains 0 to 7 (``scan_in[7:0]`` to
-``scan_out[7:0]``) hold the core domain, and each runs through the top's
-segment, then ``u_bank0`` to ``u_bank3``, then ``u_mac``. Chain 8 holds the
-register domain on ``axi_clk``. Each clock gate is a ``koala_clock_gate`` with
-``scan_en`` as its test enable, and all gates are open while you shift. With
-``test_mode`` at 1 the reset synchronizers are bypassed, and the tester controls
-``rst_n`` and ``axi_rst_n`` directly.
+All flops but the key registers are on the 9 chains. Each partition has 8
+chains of its own, and the top joins chain ``k`` of every partition into its
+core chain ``k``, in the order in which the RTL connects them from
+``scan_in``. The scan ports are timed in shift mode as Port budgets gives
+them.
+
+=======  ================  =================  ===========  =============================================
+Chain    Input             Output             Clock        Segments in shift order
+=======  ================  =================  ===========  =============================================
+0 to 7   ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``      ``u_bank0``, ``u_bank1``, ``u_bank2``,
+                                                           ``u_bank3``, ``u_mac``, then the top's own flops
+8        ``scan_in[8]``    ``scan_out[8]``    ``axi_clk``  the register domain's flops
+=======  ================  =================  ===========  =============================================
+
+The last runs that counted them give the lengths below. ``make
+scan-shift-mie`` traces the chains of the final netlists and prints the
+length of each.
+
+=============================  ===================  ===============================================
+Segment                        Flops per chain      Run
+=============================  ===================  ===============================================
+bank, each instance            about 717            5,737 flops over 8 chains, as synthesized in
+                                                    flow run 61
+MAC                            229 or 230           flow run 54, stitched at global placement
+top's own, chains 0 to 7       1,040 or 1,041       flow run 55, stitched at global placement
+chain 8                        161                  flow run 55
+=============================  ===================  ===============================================
+
+Each clock gate is a ``koala_clock_gate`` with ``scan_en`` as its test
+enable, and all gates are open while you shift. With ``test_mode`` at 1 the
+reset synchronizers are bypassed, and the tester controls ``rst_n`` and
+``axi_rst_n`` directly. Capture cycles run with
+``scan_en`` at 0 and ``test_mode`` at 1.
 
 The key registers are the exception to full scan. The core's copy of both
 keys, the AXI write data register and the key registers before and in the
@@ -276,8 +426,19 @@ signal across a partition. If your bump pitch is coarser or your pads are
 smaller, the static drop must be analysed again.
 
 The static IR drop is at most 3% of the supply on each rail. The drops of the
-two levels add, and the limit is shared out as 2% for the top and 1% inside a
-partition. The analysis takes all SRAMs as active.
+two levels add on the way from a bump to a cell inside a partition, so the
+limit is shared out as 2% for the top and 1% inside a partition, and each
+level's sign-off configuration holds it to its share (``ir_drop_pct`` in
+``signoff/koala_mie.limits.toml`` and in the partitions' limits files). The
+top's analysis feeds its grid at the bumps and draws each partition's power,
+as the partition's own sign-off run gives it, at the partition's M6 supply
+pins. A partition's analysis feeds its grid at those pins. The bump sources
+stand in ``signoff/koala_mie.power.toml``, which ``make -f flow/flow.mk
+mie-bump-sources`` writes from the routed top with
+``flow/scripts/bump_sources.py``. On flow run 49 it found 108 ``VDD`` and 88
+``VSS`` bumps, fed at 1,692 and 1,408 points on 43 straps. The analysis takes
+all SRAMs as active, at the power that the bank's sign-off configuration
+gives them:
 
 =====================  =====  ========  =======
 SRAM                   Count  Each      Total
@@ -286,8 +447,28 @@ SRAM                   Count  Each      Total
 ``fakeram7_64x28``     16     1 mW      16 mW
 =====================  =====  ========  =======
 
-The logic's power comes from the activity of the sustained workload run of
-the testbench.
+The power of the logic comes from the testbench's sustained workload run
+(``+test=workload``, the run that measures the hit throughput). Sign-off's
+power check simulates that run on the level's final netlist at the 1.111 ns
+period, in the ``func`` mode at the typical corner, with its own extracted
+parasitics, and its IR check applies the resulting power of every instance.
+The figures below come from the last sign-off run of each level, on the RTL
+before the last drop. ``make signoff`` gives the release figures
+(``power_mw`` and ``ir_drop_pct`` in
+``build/signoff/koala_<level>/report.json``), and ``signoff run
+signoff/koala_<level>.toml --record`` writes them to ``runs/signoff.csv``.
+
+==============  ===================================  ===========================  ==================================
+Level           Power                                Static IR drop               Run
+==============  ===================================  ===========================  ==================================
+``koala_bank``  47.9 mW                              within 1% (VSS 0.65%, VDD    sign-off of flow run 52
+                                                     0.61% in an analysis with
+                                                     sign-off's source model)
+``koala_mac``   0.89 mW                              within 1%                    sign-off of flow run 29 at commit
+                                                                                  5f9991f
+``koala_mie``   202.2 mW, the partitions included    within 2%                    sign-off of flow run 49 at commit
+                                                                                  eba2462
+==============  ===================================  ===========================  ==================================
 
 Port budgets
 ------------
@@ -442,6 +623,44 @@ top's wire into the partition. The partition's own session adds the delay of
 its model driver (BUFx2) and of its own wire on top, which makes the maximum
 budgets a little pessimistic and the minimum budgets a little optimistic by
 that delay.
+
+What is not signed off
+----------------------
+
+The block is not signed off. No level has been signed off on the current
+RTL. On the RTL before the last drop, ``koala_bank`` passed sign-off on flow
+run 52 and ``koala_mac`` on flow run 29, and ``koala_mie`` failed on flow run
+49. Every open item stands in ``signoff/pending`` with its figure and cause.
+At this commit these are:
+
+========================  ====================================================  ==============================
+Item                      Figure                                                Run
+========================  ====================================================  ==============================
+top setup and hold        Setup -292.4 ps at SS, hold -18.4 ps at FF.           top sign-off of flow run 49
+top slew                  5 pins over the 320 ps limit, the worst at 337.9 ps.  top sign-off of flow run 49
+top port-register skew    ``u_fill_station/line_data[47]`` at 567.8 ps against  top sign-off of flow run 49
+                          a mean of 444.8 ps (at most 55.6 ps) in ``clk``, and
+                          6 AXI port registers in ``axi_clk``.
+top RTL comparison        4,666 of 7,972 registers not matched.                 top sign-off of flow run 49
+top mutants               22 of 30 caught against 26, 16 of 20 in control       CI at commit 4cf3707
+                          logic.
+top partition views       Read with the bank views of flow run 50, whose        top sign-off of flow run 49
+                          routing and IR were open.
+bank port budgets         Setup at SS short by 128.3 ps (``victim_*``), hold    sta on flow run 52
+                          at FF by 77.9 ps (``line_*``).
+MAC port budgets          Setup at SS short by 72.3 ps (``mac_out_*``), hold    sta on flow run 29
+                          at FF by 63.5 ps (``mac_in_*``).
+flat setup and hold       Setup -295.3 ps at SS and hold -28.1 ps at FF. After  flat runs on flow runs 49, 50
+                          the tree of run 64, before routing, setup -343.4 ps   and 29, and on flow run 64
+                          at SS.
+clock insertion and skew  634.1 ps and 183.5 ps at SS. After the tree of run    flat runs on flow runs 49, 50
+                          64, before routing, 585.2 ps and 73.2 ps at SS,       and 29, and on flow run 64
+                          409.6 ps and 83.8 ps at FF.
+keys on the scan chains   416 key bits on run 49's routed netlist, none on the  ``make scan-keys-mie``
+                          placed netlists of runs 54 and 55.
+========================  ====================================================  ==============================
+
+This section is brought up to date with the release run.
 
 Own sign-off checks
 -------------------
