@@ -71,7 +71,7 @@ clock      ``koala_<level>_<corner>.insertion``    insertion delay of the level'
 
 The constraint files of the flow choose the mode and take each port's delay
 from the level's mean clock arrival through the sign-off procedures, so
-``flow/scripts/views_sdc.tcl`` reads them on the netlist in each mode and
+``scripts/views_sdc.tcl`` reads them on the netlist in each mode and
 writes them out as plain SDC. Port delays then count from the clock pin of
 one register near the mean arrival, named with ``-reference_pin``.
 

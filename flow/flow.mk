@@ -174,7 +174,7 @@ $(VIEW_TARGETS): views-%:
 	  VIEWS_SDC="flow/koala_$*/koala_$*.sdc flow/koala_$*/koala_$*_scan.sdc" \
 	  VIEWS_LIBS="$(call views_libs,$*)" \
 	  VIEWS_FILE=$(VIEWS_OUT)/koala_$*/koala_$*_$$mode.sdc \
-	  sta -no_splash -exit flow/scripts/views_sdc.tcl || \
+	  sta -no_splash -exit scripts/views_sdc.tcl || \
 	  { echo "FAIL views koala_$*: no constraints of mode $$mode"; exit 1; }; \
 	done
 	@echo "PASS views koala_$*"
