@@ -59,13 +59,11 @@ export KOALA_CLOCK_ATTACH = $(KOALA_FLOW)/koala_mie/clock_budget.tcl
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
 
 # timing repair
-# The top misses its clock by 250 to 300 ps after the tree. Setup repair of 5%
-# of its 1,255 failing endpoints ran over 2,300 iterations without moving the
-# worst slack, and of the worst endpoint alone over 480. Repair only hold after
-# the tree and after global routing, until the RTL closes the gap. Without the
-# repair after global routing, hold missed by 48 ps at the fast corner and 384
-# pins broke the slew limit (flow run 42).
-export KOALA_CTS_HOLD_ONLY = 1
+# Setup and hold are repaired after the tree and after global routing. The
+# top read -101.5 ps after the designed tree on the drop's RTL (flow run 64),
+# where runs before the sequencer's retiming missed by 250 to 300 ps and
+# repaired hold alone. Without the repair after global routing, hold missed by
+# 48 ps at the fast corner and 384 pins broke the slew limit (flow run 42).
 export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
 # Extracted slews and loads after routing came out above the estimates that
 # repair works from: 384 pins over the slew limit and 9 over the load limit
