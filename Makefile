@@ -9,7 +9,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-physical ci-flow ci-early views signoff clean
+.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-checks ci-physical ci-bank ci-mac ci-top views signoff clean
 
 all: rtl bench
 
@@ -64,37 +64,42 @@ signoff-function:
 -include flow/flow.mk
 include scripts/own_checks.mk
 
-# CI: the reference model and unit tests, the project's own checks on their
-# failing cases and the clock-gate enable check of the RTL, then the function
-# checks with the
-# mutant analysis and coverage beside the flow: the bank to global placement with its
-# gate, then to detailed placement for the floorplan check, and the early
-# sign-off run of every level, where the top synthesizes against the
-# partitions' placed views
-ci: model-test unit own-check-cases gate-enables
-	$(MAKE) -j3 signoff-function ci-physical review seeds
+# CI: every check side by side on the machine's cores. The unit, function
+# and review runs have build folders of their own. The flow takes the bank to
+# global placement with its gate and on to detailed placement for the
+# floorplan check, beside the MAC's placement, and each level's early sign-off
+# runs as soon as its database is there. The top synthesizes against the
+# partitions' placed views last.
+ci:
+	$(MAKE) -j4 ci-checks signoff-function ci-physical review seeds
 
-# the flow gates and early sign-off runs, beside the function checks
+ci-checks:
+	$(MAKE) model-test unit own-check-cases gate-enables
+
+# the flow gates and early sign-off runs
 ci-physical:
-	$(MAKE) ci-flow
-	$(MAKE) ci-early
+	$(MAKE) -j2 ci-bank ci-mac
+	$(MAKE) ci-top
 
 BANK_GP := build/flow/koala_bank/results/asap7/koala_bank/base/3_3_place_gp.odb
 BANK_PLACED := build/flow/koala_bank/results/asap7/koala_bank/base/3_place.odb
 MAC_SYNTH := build/flow/koala_mac/results/asap7/koala_mac/base/1_2_yosys.v
 TOP_SYNTH := build/flow/koala_mie/results/asap7/koala_mie/base/1_2_yosys.v
 
-ci-flow:
-	$(MAKE) -f flow/flow.mk bank-place-check FLOW_CORES=8
-	$(MAKE) -f flow/flow.mk bank-place FLOW_CORES=8
+ci-bank:
+	$(MAKE) -f flow/flow.mk bank-place-check FLOW_CORES=6
+	$(MAKE) -f flow/flow.mk bank-place FLOW_CORES=6
 	openroad -no_splash -python -exit scripts/check_floorplan.py --level koala_bank --odb $(BANK_PLACED)
-
-ci-early:
-	$(MAKE) -f flow/flow.mk mac-place FLOW_CORES=8
-	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=4 ABSTRACT_STAGE=3_place BANK_VARIANT=base
-	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4 BANK_VARIANT=base
+	$(MAKE) -f flow/flow.mk bank-abstract FLOW_CORES=4 ABSTRACT_STAGE=3_place BANK_VARIANT=base
 	signoff run signoff/koala_bank.toml -j 4 --early $(BANK_GP) --out build/signoff/koala_bank.early
-	signoff run signoff/koala_mac.toml -j 4 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
+
+ci-mac:
+	$(MAKE) -f flow/flow.mk mac-place FLOW_CORES=3
+	$(MAKE) -f flow/flow.mk mac-abstract FLOW_CORES=3 ABSTRACT_STAGE=3_place
+	signoff run signoff/koala_mac.toml -j 3 --early $(MAC_SYNTH) --out build/signoff/koala_mac.early
+
+ci-top:
+	$(MAKE) -f flow/flow.mk mie-synth FLOW_CORES=4 BANK_VARIANT=base
 	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
 
 # Full build of every level from synthesis to GDS, then sign-off of each
