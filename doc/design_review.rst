@@ -528,20 +528,45 @@ made.
        victim takes, so a victim's update needs one entry instead of three.
        An urgent lookup may go without a reserved entry and takes none when it
        misses.
-     - ``tests/review`` case ``tr2`` (passes). Under inclusion level 1 nodes
-       1, 3, 5 and 7 keep level 2 node 0 and level 3 node 0 cached, so each
-       walk takes two entries and evicts none of the dirty leaves, and the
-       case no longer reaches the failing case (open).
+     - ``tests/review`` cases ``tr2`` and ``tr2_incl`` (both pass). Under
+       inclusion ``tr2`` no longer reaches the failing case, since level 1
+       nodes 1, 3, 5 and 7 keep level 2 node 0 and level 3 node 0 cached, so
+       each walk takes two entries and evicts none of the dirty leaves. It is
+       kept as a case of two cold walks beside dirty leaves. ``tr2_incl``
+       uses the tree of ``tr20`` and starts a four-level walk from level 3
+       node 1 and a two-level walk under level 1 node 9 back to back, beside
+       23 dirty leaves that fill the six sets the walks install into. The
+       walks hold five entries and leave one free, no reserving lookup is
+       sent with fewer than two entries free beyond the reservations, and the
+       parent update of the first install's victim is sent with the last
+       free entry. All six installs evict dirty leaves, no parent update
+       misses, both leaves complete with the reference model's counters
+       within 670 cycles (``make review``), and every dirty leaf reads back
+       with counter 1. The
+       case's checks fail when only the far walk is sent, and on a copy of
+       the sequencer whose lookups may take the last free entry.
    * - TR-3
      - A second update refused during a re-MAC would find no free entry.
      - moderate
      - None needed. A refused west update waits in the request queue, and a
        refused victim update uses the entry that it reserved.
-     - ``tests/review`` case ``tr3`` (passes). Under inclusion the cached
-       leaves keep level 2 node 0 and level 3 node 0 cached, so the cold walk
-       holds two entries, not four, and three were free when the updates of
-       leaves 130 and 260 were sent. A four-level walk beside a cached leaf
-       needs a second level 3 node, as in the case of TR-20 (open).
+     - ``tests/review`` cases ``tr3`` and ``tr3_incl`` (both pass). Under
+       inclusion the cached leaves of ``tr3`` keep level 2 node 0 and level 3
+       node 0 cached, so its cold walk holds two entries, not four, and three
+       are free when the updates of leaves 130 and 260 are sent. It is
+       kept as a case of two west refusals during an exchange.
+       ``tr3_incl`` uses the tree of ``tr20``. The exchange of leaf 16 holds
+       one entry and a four-level walk from level 3 node 1 holds four. The
+       update of leaf 130 is then refused with one entry free and waits in
+       the request queue without an entry. The walk's first install evicts
+       dirty leaf 468, whose parent update would overflow level 1 node 3. That
+       update is sent with the last free entry, refused, and takes the entry
+       that it reserved, so all six entries are held. After the release both
+       overflows run in turn, every request completes with the reference
+       model's counters, and leaf 468 and a sibling read back under the
+       node's new counter. The case's checks fail when leaf 16 does not
+       overflow, and on a copy of the sequencer whose victim updates reserve
+       no entry.
    * - TR-4
      - The overflow permit checks for two free entries but reserves none,
        and an allocation with no free entry is dropped without notice.
@@ -926,9 +951,10 @@ ports in cases ``tr8`` and ``re1``, and runs other traffic beside it in cases
        exchange waits for a read return. The interface document now states
        this outcome.
      - ``tests/review`` cases ``tr3`` (two overflows refused during a leaf
-       exchange, and a cold walk beside it), ``tr5`` (victims and cold walks
-       during a leaf exchange) and ``tr18`` (a checked line gives its buffer
-       back during a re-MAC), which pass
+       exchange, and a cold walk beside it), ``tr3_incl`` (a victim whose
+       parent update is refused during a leaf exchange waits in its buffer),
+       ``tr5`` (victims and cold walks during a leaf exchange) and ``tr18``
+       (a checked line gives its buffer back during a re-MAC), which pass
    * - RE-4
      - A hand-off is never written, so a memory side that returns a
        writeback credit when the line is written never returns it, and after

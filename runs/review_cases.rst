@@ -369,3 +369,80 @@ The design review table still shows TR-15 to TR-20 as not covered, and its
 latency (24 cycles for ``tr15``, ``tr16`` and ``tr18``, 60 for the others)
 with writeback credits returned 3 cycles after each writeback, apart from the
 holds above.
+
+Cases for inclusion
+-------------------
+
+Under inclusion ``tr2`` and ``tr3`` no longer reach the states of TR-2 and
+TR-3, because their cached leaves keep level 2 node 0 and level 3 node 0
+cached and every cold walk takes two entries. Both stay in, and two cases
+rebuild the states in the tree of ``tr20`` (2^28 + 128 lines, two level 3
+nodes), whose level 3 node 1 stays uncached beside cached leaves. INIT writes
+leaves 0 to 1,279 in ``tr2_incl`` and 0 to 1,023 in ``tr3_incl``. Both cases
+run at a read latency of 60 and take their expected counters from the bench's
+reference model (``koala_tb_reference``), which the review build now
+includes. They watch the pending table and the banks' refused overflows
+through hierarchical probes, as the other cases do, and print each new low of
+free entries with the nodes that hold the table.
+
+========  =======  =======  ======  =============================================
+Case      Finding  Reached  Result  Outcome
+========  =======  =======  ======  =============================================
+tr2_incl  TR-2     yes      pass    five entries held, the victim update takes
+                                    the last, every request completes
+tr3_incl  TR-3     yes      pass    six entries held, the west update waits in
+                                    the queue, every request completes
+========  =======  =======  ======  =============================================
+
+In ``tr2_incl`` 23 dirty leaves fill the six sets that two walks install
+into: a four-level walk from leaf 2,097,152 and a two-level walk from leaf
+1,168 under uncached level 1 node 9. The walks hold five entries, the lookup
+of leaf 1,168 waits for the margin, and the first install's victim sends its
+parent update with the last free entry. All six installs evict a dirty leaf,
+every parent update hits, and both leaves complete 670 cycles after the
+first was sent:
+
+.. code-block:: text
+
+   [21679] tr2_incl: 1 free entries, reserved 0, held by L0/2097152 L0/1168 L1/16384 L2/128 L3/1
+   [21794] tr2_incl: victim parent update sent with 1 free entries, reserved 0, held by L0/2097152 L0/1168 L1/16384 L2/128 L3/1
+   [22295] tr2_incl: 5 reserving walk lookups, 0 sent with fewer than two free beyond the reservations
+   [22295] tr2_incl: 6 victim parent updates answered, 0 missed
+
+In ``tr3_incl`` leaf 16 overflows into a leaf exchange that takes an entry,
+and the walk from leaf 2,097,152 takes four. The update of leaf 130 that
+would overflow it is refused with one entry free and waits in the request
+queue. The walk's first install evicts dirty leaf 468, whose parent update
+would overflow level 1 node 3. It reserves the last entry, is refused, and
+takes that entry, and leaf 468 waits in its victim buffer. After the release
+leaf 130 overflows first, the replayed update of level 1 node 3 is refused
+once more and then overflows it, and the re-MACs end 2,536 cycles after the
+three requests complete:
+
+.. code-block:: text
+
+   [15629] tr3_incl: overflow of level 0 node 130 refused (west), 1 free entries, reserved 0, re-MAC busy 1
+   [15851] tr3_incl: overflow of level 1 node 3 refused (internal), 1 free entries, reserved 1, re-MAC busy 1
+   [15856] tr3_incl: 0 free entries, reserved 0, held by L0/16 L0/2097152 L1/16384 L2/128 L3/1 L1/3
+   [19570] tr3_incl: level 0 node 130 overflows
+   [19719] tr3_incl: level 1 node 3 overflows
+
+Each check that the state was reached was seen to fail on a bad input, in
+builds from scratch copies that were not kept. With only the far walk sent,
+``tr2_incl`` fails the five-entry and last-entry checks. With a sequencer
+whose lookups keep no entry free, the walks hold all six entries and
+``tr2_incl`` fails the five-entry and lookup-margin checks. Without the
+overflow of leaf 16, ``tr3_incl`` fails every refusal check. With a
+sequencer whose victim updates reserve no entry, the reservation count wraps
+to 15, ``tr3_incl`` fails the reservation check and the update of leaf 130
+never completes.
+
+Note that the bank answers a refused overflow with ``rsp_event`` 0, while the
+specification (sections "Bank partition ports" and "Misses, evictions,
+transitions and overflow") says that it is answered *join* with
+``rsp_event`` 2. The sequencer reads only the join, so the cases find
+refusals from the bank's ``overflow_refused`` and do not check the event.
+The difference is not resolved here.
+
+``JOBS=2 make review`` then passes all 22 cases in 7 min 13 s with the build,
+and ``make bench`` passes 13 of 13 runs.

@@ -1407,35 +1407,39 @@ module koala_review_cases;
     $display("[%0d] %s: INIT skipped from %h to %h", cycle, case_name, from, to);
   endtask
 
-  // TR-20: a second leaf miss during a four-level walk, in a tree with two level 3 nodes
-  task automatic run_tr20();
-    localparam longint FAR_LEAF = 64'd2097152;
-    int id;
-    int top;
-    int middle;
-    int low;
-    int first;
-    int second;
-    logic [32:0] region_size;
-    fill_latency = 60;
+  // Under inclusion a leaf's parent is cached only while its level 3 node is, so a four-level walk beside cached
+  // leaves needs two level 3 nodes, which takes more than 2^28 lines. INIT of all 2,113,669 nodes would take about 23
+  // million cycles, so INIT writes leaves 0 to low_leaves - 1, leaf 2097152, level 1 nodes 0 to 15 and 16384, and
+  // every node of levels 2 and 3.
+  localparam longint FAR_LEAF = 64'd2097152;
 
-    // Under inclusion a leaf's parent is cached only while its level 3 node is, so a four-level walk and a cached
-    // parent beside it need two level 3 nodes, which takes more than 2^28 lines. INIT of all 2,113,669 nodes would take
-    // about 23 million cycles, so INIT writes leaves 0 to 511, leaf 2097152, level 1 nodes 0 to 15 and 16384, and
-    // every node of levels 2 and 3.
+  task automatic initialize_wide(input longint low_leaves);
+    logic [32:0] region_size;
     region_size = 33'h1000_0080;
     geometry = make_geometry(REGION, region_size, TREE);
     $display("%s: INIT with %0d level 1 nodes and %0d level 3 nodes", case_name, geometry.count[1], geometry.count[3]);
     check("the tree has two level 3 nodes", geometry.count[3] == 2);
     fork
       begin
-        skip_init(node_address(geometry, 0, 512), node_address(geometry, 0, FAR_LEAF));
+        skip_init(node_address(geometry, 0, low_leaves), node_address(geometry, 0, FAR_LEAF));
         skip_init(node_address(geometry, 1, 16), node_address(geometry, 1, 16384));
       end
     join_none
     initialize(region_size);
     check("INIT writes the far leaf", memory.exists(node_address(geometry, 0, FAR_LEAF)));
     check("INIT writes level 3 node 1", memory.exists(node_address(geometry, 3, 1)));
+  endtask
+
+  // TR-20: a second leaf miss during a four-level walk, in a tree with two level 3 nodes
+  task automatic run_tr20();
+    int id;
+    int top;
+    int middle;
+    int low;
+    int first;
+    int second;
+    fill_latency = 60;
+    initialize_wide(512);
 
     // Cache level 1 node 3 under level 3 node 0. Leaf 2097152 lies under level 3 node 1, which stays uncached.
     $display("[%0d] %s: cache level 1 node 3 through leaf 419", cycle, case_name);
@@ -1732,9 +1736,395 @@ module koala_review_cases;
     check("leaf 85 is fetched from memory", fetched);
   endtask
 
+  // Predict the counters with the bench's reference model, in acceptance order.
+  koala_tb_reference_pkg::koala_tb_reference reference = new();
+  logic [63:0] predicted [256];
+
+  task automatic start_reference();
+    reference.set_region(REGION, geometry.region_size, TREE);
+    reference.set_keys(KEY_HASH, KEY_CIPHER);
+    reference.enabled = 1'b1;
+  endtask
+
+  // Store a node with one minor at 255 and tell the reference about it.
+  task automatic store_full_minor_known(input int level, input longint index, input int slot,
+                                        input logic [63:0] parent_counter);
+    node_t node;
+    store_full_minor(level, index, slot, parent_counter);
+    node = zero_node();
+    node.format = FORMAT_ZERO_COMPRESSED;
+    node.minors[slot] = 8'd255;
+    reference.preload(level, index, node);
+  endtask
+
+  task automatic store_written_leaf_known(input longint index, input int slot);
+    node_t node;
+    store_written_leaf(index, slot);
+    node = zero_node();
+    node.major = 56'd1;
+    node.format = FORMAT_ZERO_COMPRESSED;
+    node.minors[slot] = 8'd255;
+    reference.preload(0, index, node);
+  endtask
+
+  function automatic logic [63:0] predict(input logic [32:0] address, input bit update);
+    bit          fail;
+    logic [63:0] value;
+    longint      leaf;
+    int          event_kind;
+    node_t       prior;
+    reference.accept(address, update, fail, value, leaf, event_kind, prior);
+    return value;
+  endfunction
+
+  // one request whose counter the reference predicts
+  task automatic send_predicted(input longint leaf, input int slot, input bit update, input logic [7:0] id);
+    predicted[id] = predict(leaf_line(leaf, slot), update);
+    send(leaf_line(leaf, slot), update, id);
+  endtask
+
+  task automatic access_predicted(input longint leaf, input int slot, input bit update, input logic [7:0] id,
+                                  input int limit, input string what);
+    send_predicted(leaf, slot, update, id);
+    wait_done(id, limit);
+    expect_done(id, predicted[id], what);
+  endtask
+
+  // Watch the pending table: the fewest free entries with the entries then held, and the margin beyond the
+  // reservations at which victims' parent updates and reserving walk lookups are sent.
+  bit    table_watch = 0;
+  int    fewest_free = 6;
+  string fewest_entries = "";
+  int    fewest_far = 0;
+  int    fewest_near = 0;
+  int    victim_sends = 0;
+  int    victim_sends_last = 0;
+  int    walk_reserves = 0;
+  int    walk_reserves_tight = 0;
+
+  function automatic string describe_entries();
+    string text;
+    text = "";
+    for (int e = 0; e < 6; e++) begin
+      if (dut.u_sequencer.node[e].valid)
+        text = {text, $sformatf(" L%0d/%0d", dut.u_sequencer.node[e].level, dut.u_sequencer.node[e].index)};
+    end
+    return text;
+  endfunction
+
+  always @(negedge clk) begin
+    int margin;
+    if (table_watch) begin
+      margin = int'(dut.u_sequencer.free_nodes) - int'(dut.u_sequencer.reserved);
+      if (int'(dut.u_sequencer.free_nodes) < fewest_free) begin
+        fewest_free = int'(dut.u_sequencer.free_nodes);
+        fewest_entries = describe_entries();
+        fewest_far = far_walk_entries();
+        fewest_near = near_walk_entries();
+        $display("[%0d] %s: %0d free entries, reserved %0d, held by%s", cycle, case_name, fewest_free,
+                 dut.u_sequencer.reserved, fewest_entries);
+      end
+      if (dut.u_sequencer.victim_update_grant != 2'b00) begin
+        victim_sends++;
+        if (margin == 1) victim_sends_last++;
+        $display("[%0d] %s: victim parent update sent with %0d free entries, reserved %0d, held by%s", cycle,
+                 case_name, dut.u_sequencer.free_nodes, dut.u_sequencer.reserved, describe_entries());
+      end else if (dut.u_sequencer.inject_reserve) begin
+        walk_reserves++;
+        if (margin < 2) walk_reserves_tight++;
+      end
+    end
+  end
+
+  // Note every refused overflow at the bank, in its cycle 7, with the node's level and index.
+  typedef struct {
+    longint cycle;
+    int     level;
+    longint index;
+    bit     internal;
+    bit     replay;
+    int     free;
+    int     reserved;
+    bit     engine_busy;
+  } refusal_t;
+
+  bit       refusal_watch = 0;
+  refusal_t refusals [$];
+
+  function automatic void note_refusal(input int bank, input bit refused, input logic [20:0] tag,
+                                       input logic [5:0] set, input bit internal, input bit replay);
+    refusal_t refusal;
+    logic [7:0] key;
+    string source;
+    if (!refused) return;
+    if (internal) source = "internal";
+    else source = "west";
+    if (replay) source = {source, ", replay"};
+    key = {set, 2'(bank)};
+    refusal.cycle = cycle;
+    refusal.level = int'(tag[20:18]);
+    refusal.index = longint'({tag[17:0], key ^ level_hash(tag[20:18])});
+    refusal.internal = internal;
+    refusal.replay = replay;
+    refusal.free = int'(dut.u_sequencer.free_nodes);
+    refusal.reserved = int'(dut.u_sequencer.reserved);
+    refusal.engine_busy = dut.u_sequencer.engine_busy;
+    refusals.push_back(refusal);
+    $display("[%0d] %s: overflow of level %0d node %0d refused (%s), %0d free entries, reserved %0d, re-MAC busy %0d",
+             cycle, case_name, refusal.level, refusal.index, source, refusal.free, refusal.reserved,
+             refusal.engine_busy);
+  endfunction
+
+  int overflows_seen = 0;
+
+  always @(negedge clk) begin
+    if (refusal_watch && dut.u_sequencer.overflow_event) begin
+      overflows_seen++;
+      $display("[%0d] %s: level %0d node %0d overflows", cycle, case_name, dut.u_sequencer.response_level,
+               dut.u_sequencer.response_index);
+    end
+    if (refusal_watch) begin
+      note_refusal(0, dut.u_bank0.overflow_refused, dut.u_bank0.s7.tag, dut.u_bank0.s7.set, dut.u_bank0.s7.internal,
+                   dut.u_bank0.s7.replay);
+      note_refusal(1, dut.u_bank1.overflow_refused, dut.u_bank1.s7.tag, dut.u_bank1.s7.set, dut.u_bank1.s7.internal,
+                   dut.u_bank1.s7.replay);
+      note_refusal(2, dut.u_bank2.overflow_refused, dut.u_bank2.s7.tag, dut.u_bank2.s7.set, dut.u_bank2.s7.internal,
+                   dut.u_bank2.s7.replay);
+      note_refusal(3, dut.u_bank3.overflow_refused, dut.u_bank3.s7.tag, dut.u_bank3.s7.set, dut.u_bank3.s7.internal,
+                   dut.u_bank3.s7.replay);
+    end
+  end
+
+  // first refusal of a node that is not a replay, or -1
+  function automatic int refusal_of(input int level, input longint index);
+    foreach (refusals[r]) begin
+      if (refusals[r].level == level && refusals[r].index == index && !refusals[r].replay) return r;
+    end
+    return -1;
+  endfunction
+
+  // entries held by the walk from the far leaf, and by the walk of leaf 1168 under level 1 node 9
+  localparam longint NEAR_LEAF = 9 * 128 + 8'h10;
+
+  function automatic int far_walk_entries();
+    return int'(entry_of(3, 1) >= 0) + int'(entry_of(2, 128) >= 0) + int'(entry_of(1, 16384) >= 0)
+         + int'(entry_of(0, FAR_LEAF) >= 0);
+  endfunction
+
+  function automatic int near_walk_entries();
+    return int'(entry_of(1, 9) >= 0) + int'(entry_of(0, NEAR_LEAF) >= 0);
+  endfunction
+
+  // TR-2 with inclusion: two cold walks at once, one of four levels from level 3 node 1 and one of two levels under
+  // cached level 2 node 0, whose six installs each evict a dirty leaf
+  task automatic run_tr2_incl();
+    int sets [6] = '{8'hD4, 8'h0E, 8'h47, 8'h00, 8'h4E, 8'h90};
+    int id;
+    int updates_before;
+    int misses_before;
+    bit refetched;
+    fill_latency = 60;
+    initialize_wide(1280);
+    start_reference();
+
+    // Fill the sets that the walks install into with dirty leaves under level 1 nodes 0 to 7: level 3 node 1 (0xD4),
+    // level 2 node 128 (0x0E), level 1 node 16384 (0x47, beside level 1 node 0), the far leaf (0x00), level 1 node 9
+    // (0x4E) and leaf 1168 (0x90). Inclusion keeps levels 1 to 3 of those leaves cached.
+    $display("[%0d] %s: dirty leaves in the six sets that the walks install into", cycle, case_name);
+    id = 1;
+    foreach (sets[h]) begin
+      for (int k = 0; k < (sets[h] == 8'h47 ? 3 : 4); k++) begin
+        predicted[8'(id)] = predict(leaf_line(sets[h] + 256 * k, 1), 1'b1);
+        dirty_leaf(sets[h] + 256 * k, 1, 8'(id), predicted[8'(id)]);
+        id++;
+      end
+    end
+    check("setup requests complete", failed == 0);
+
+    // two cold leaves, back to back
+    $display("[%0d] %s: far leaf %0d and leaf %0d under uncached level 1 node 9, back to back", cycle, case_name,
+             FAR_LEAF, NEAR_LEAF);
+    logging = 1;
+    table_watch = 1;
+    updates_before = victim_updates;
+    misses_before = victim_update_misses;
+    send_predicted(FAR_LEAF, 3, 1'b0, 8'd200);
+    send_predicted(NEAR_LEAF, 3, 1'b0, 8'd201);
+    $display("[%0d] %s: waiting up to 20000 cycles for both", cycle, case_name);
+    wait_all(8'd200, 2, 20000);
+    table_watch = 0;
+    if (done_count[200] == 0 || done_count[201] == 0) show_state("tr2_incl stuck");
+    expect_done(8'd200, predicted[200], "far leaf");
+    expect_done(8'd201, predicted[201], "leaf 1168");
+
+    // The walks hold five entries at most, and every reserving lookup leaves one free for victims.
+    $display("[%0d] %s: fewest free entries %0d, held by%s (%0d of the far walk, %0d of the other)", cycle, case_name,
+             fewest_free, fewest_entries, fewest_far, fewest_near);
+    $display("[%0d] %s: %0d reserving walk lookups, %0d sent with fewer than two free beyond the reservations",
+             cycle, case_name, walk_reserves, walk_reserves_tight);
+    $display("[%0d] %s: %0d victim parent updates sent, %0d of them with exactly one entry free beyond the reservations",
+             cycle, case_name, victim_sends, victim_sends_last);
+    check("the two walks hold five entries together and leave one free",
+          fewest_free == 1 && fewest_far + fewest_near == 5 && fewest_near >= 1);
+    check("no reserving walk lookup is sent with fewer than two entries free beyond the reservations",
+          walk_reserves >= 3 && walk_reserves_tight == 0);
+    check("a victim's parent update is sent with the last free entry", victim_sends_last >= 1);
+    $display("[%0d] %s: %0d victim parent updates answered, %0d missed", cycle, case_name,
+             victim_updates - updates_before, victim_update_misses - misses_before);
+    check("each of the six installs evicts a dirty leaf", victim_updates - updates_before >= 6);
+    check("no parent update of a victim misses", victim_update_misses == misses_before);
+    refetched = 0;
+    foreach (fetch_log[f]) begin
+      for (int p = 0; p < 8; p++) refetched |= fetch_log[f] == node_address(geometry, 1, p);
+    end
+    check("no parent of a dirty leaf is fetched again", !refetched);
+    if (done_count[200] == 0 || done_count[201] == 0) return;
+
+    // every dirty leaf keeps its counter
+    id = 0;
+    foreach (sets[h]) begin
+      for (int k = 0; k < (sets[h] == 8'h47 ? 3 : 4); k++) begin
+        access_predicted(sets[h] + 256 * k, 1, 1'b0, 8'(150 + id), 5000, $sformatf("dirty leaf %0d", sets[h] + 256 * k));
+        id++;
+      end
+    end
+  endtask
+
+  // TR-3 with inclusion: during the exchange of leaf 16, a four-level walk fills the table, a west update of leaf 130
+  // and the parent update of victim 468, whose install is the walk's first, are both refused
+  task automatic run_tr3_incl();
+    localparam longint VICTIM = 468;
+    int  id;
+    int  west;
+    int  internal;
+    int  walk_at_west;
+    int  walk_at_victim;
+    int  waited;
+    bit  queued;
+    bit  entry_taken;
+    bit  parked;
+    fill_latency = 60;
+    initialize_wide(1024);
+    start_reference();
+
+    // Leaf 16 overflows into a long exchange, leaf 130 would overflow, and level 1 node 3 has the minor of leaf 468
+    // (slot 84) at 255, so that leaf's parent update would overflow the node.
+    store_written_leaf_known(16, 3);
+    store_full_minor_known(0, 130, 4, 64'd0);
+    store_full_minor_known(1, 3, 84, 64'd0);
+    store_zero(0, VICTIM, 64'hFF);
+
+    // Cache leaves 16 and 130, and make leaf 468 dirty and the oldest of set 0xD4, where level 3 node 1 installs.
+    $display("[%0d] %s: cache leaves 16 and 130, dirty leaf 468 the oldest of set 0xD4", cycle, case_name);
+    id = 1;
+    cache_leaf(16, 0, 8'(id++));
+    cache_leaf(130, 0, 8'(id++));
+    predicted[8'(id)] = predict(leaf_line(VICTIM, 9), 1'b1);
+    dirty_leaf(VICTIM, 9, 8'(id), predicted[8'(id)]);
+    id++;
+    for (int k = 0; k <= 3; k += 2) cache_leaf(8'hD4 + 256 * k, 0, 8'(id++));
+    cache_leaf(8'hD4 + 256 * 3, 0, 8'(id++));
+    check("setup requests complete", failed == 0);
+
+    // overflow leaf 16, whose exchange takes an entry
+    $display("[%0d] %s: overflow leaf 16", cycle, case_name);
+    logging = 1;
+    table_watch = 1;
+    refusal_watch = 1;
+    send_predicted(16, 3, 1'b1, 8'd200);
+    wait_done(8'd200, 200);
+    repeat (5) @(posedge clk);
+    check("the exchange of leaf 16 runs with an entry of its own",
+          dut.u_sequencer.engine_busy && dut.u_sequencer.u_overflow.release_listed && entry_of(0, 16) >= 0);
+
+    // Walk from the far leaf until the walk holds four entries.
+    $display("[%0d] %s: far leaf walks four levels", cycle, case_name);
+    send_predicted(FAR_LEAF, 3, 1'b0, 8'd201);
+    for (int wait_cycle = 0; wait_cycle < 400 && dut.u_sequencer.free_nodes > 4'd1; wait_cycle++) @(posedge clk);
+    $display("[%0d] %s: %0d free entries, reserved %0d, held by%s", cycle, case_name, dut.u_sequencer.free_nodes,
+             dut.u_sequencer.reserved, describe_entries());
+    check("the walk holds four entries beside the exchange's",
+          far_walk_entries() == 4 && entry_of(0, 16) >= 0);
+
+    // A west update that would overflow leaf 130.
+    $display("[%0d] %s: update of leaf 130 that would overflow it", cycle, case_name);
+    send_predicted(130, 4, 1'b1, 8'd202);
+
+    // Wait for both refusals, and watch the west update wait in the request queue.
+    queued = 0;
+    entry_taken = 0;
+    waited = 0;
+    while ((refusal_of(1, 3) < 0 || refusal_of(0, 130) < 0) && waited < 3000) begin
+      @(negedge clk);
+      if (refusal_of(0, 130) >= 0 && entry_of(0, 130) < 0 && dut.u_sequencer.orphan_head != 5'd31) queued = 1;
+      if (refusal_of(1, 3) >= 0 && entry_of(1, 3) >= 0) entry_taken = 1;
+      if (refusal_of(0, 130) >= 0 && walk_at_west == 0)
+        walk_at_west = far_walk_entries();
+      if (refusal_of(1, 3) >= 0 && walk_at_victim == 0)
+        walk_at_victim = far_walk_entries();
+      waited++;
+    end
+    for (int wait_cycle = 0; wait_cycle < 20; wait_cycle++) begin
+      @(negedge clk);
+      if (entry_of(0, 130) < 0 && dut.u_sequencer.orphan_head != 5'd31) queued = 1;
+      if (entry_of(1, 3) >= 0) entry_taken = 1;
+    end
+
+    // The victim waits in its buffer until the release.
+    repeat (200) @(posedge clk);
+    parked = 0;
+    for (int v = 0; v < 2; v++) begin
+      parked |= dut.u_writeback_station.victim_busy[v] && dut.u_writeback_station.victim_level[v] == 3'd0
+                && dut.u_writeback_station.victim_index[v] == 26'(VICTIM) && dut.u_sequencer.engine_busy;
+    end
+    west = refusal_of(0, 130);
+    internal = refusal_of(1, 3);
+    $display("[%0d] %s: walk entries at the west refusal %0d, at the victim's %0d, fewest free entries %0d, held by%s",
+             cycle, case_name, walk_at_west, walk_at_victim, fewest_free, fewest_entries);
+    check("the update of leaf 130 is refused during the exchange while the table has at most one free entry",
+          west >= 0 && !refusals[west].internal && refusals[west].engine_busy && refusals[west].free <= 1);
+    check("the refused update of leaf 130 waits in the request queue without an entry", queued);
+    check("the parent update of victim 468 is refused during the exchange, with its entry reserved",
+          internal >= 0 && refusals[internal].internal && refusals[internal].engine_busy
+          && refusals[internal].reserved >= 1 && refusals[internal].free >= refusals[internal].reserved);
+    check("the walk holds entries when the victim's update is refused", walk_at_victim >= 1);
+    check("the refused victim update takes an entry for level 1 node 3", entry_taken);
+    check("the table fills, every entry backed", fewest_free == 0);
+    check("victim 468 waits in its buffer during the exchange", parked);
+
+    $display("[%0d] %s: waiting up to 40000 cycles for the three requests", cycle, case_name);
+    wait_all(8'd200, 3, 40000);
+    if (done_count[202] == 0 || done_count[201] == 0) show_state("tr3_incl stuck");
+    expect_done(8'd200, predicted[200], "overflow of leaf 16");
+    expect_done(8'd201, predicted[201], "far leaf");
+    expect_done(8'd202, predicted[202], "refused overflow of leaf 130");
+    if (done_count[202] == 0 || done_count[201] == 0) return;
+
+    // Both refused overflows then run, and the station drains.
+    waited = 0;
+    while ((dut.u_sequencer.engine_busy || dut.u_writeback_station.victim_busy != 2'b00) && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    table_watch = 0;
+    refusal_watch = 0;
+    $display("[%0d] %s: re-MACs ended and the station drained after %0d cycles, %0d overflows", cycle, case_name,
+             waited, overflows_seen);
+    check("the re-MACs end and the station drains", !dut.u_sequencer.engine_busy
+          && dut.u_writeback_station.victim_busy == 2'b00);
+    check("leaf 16, leaf 130 and level 1 node 3 overflow once each", overflows_seen == 3);
+    repeat (300) @(posedge clk);
+
+    // every line keeps its counter
+    access_predicted(VICTIM, 9, 1'b0, 8'd203, 5000, "victim 468 under the new counter of level 1 node 3");
+    access_predicted(400, 0, 1'b0, 8'd204, 5000, "sibling 400 under the new counter of level 1 node 3");
+    access_predicted(130, 4, 1'b0, 8'd205, 5000, "leaf 130 after its overflow");
+    access_predicted(16, 0, 1'b0, 8'd206, 5000, "leaf 16 after its exchange");
+  endtask
+
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [14:0] later_start = '0;
+  bit [16:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -1833,6 +2223,18 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[15]);
+    run_tr2_incl();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[16]);
+    run_tr3_incl();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -1872,6 +2274,8 @@ module koala_review_cases;
       "tr13": run_later(12);
       "tr14": run_later(13);
       "shallow": run_later(14);
+      "tr2_incl": run_later(15);
+      "tr3_incl": run_later(16);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);

@@ -5,16 +5,17 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/review_cases/run
 mkdir -p "$build"
-cases=${CASES:-"tr1 tr2 tr3 tr4 tr5 tr6 tr7 tr8 tr13 tr14 tr15 tr16 tr17 tr18 tr19 tr20 re1 incl pm3 shallow"}
+cases=${CASES:-"tr1 tr2 tr3 tr4 tr5 tr6 tr7 tr8 tr13 tr14 tr15 tr16 tr17 tr18 tr19 tr20 re1 incl pm3 shallow tr2_incl tr3_incl"}
 jobs=${JOBS:-3}
 
-# collect the RTL, the SRAM and cell models and the bench package
+# collect the RTL, the SRAM and cell models and the bench packages
 sources=("$root/rtl/koala_pkg.sv")
 for file in "$root"/rtl/*.sv "$root"/rtl/macros/*.sv; do
   [ "$(basename "$file")" = koala_pkg.sv ] && continue
   sources+=("$file")
 done
-sources+=("$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tb/koala_tb_pkg.sv" "$root/tests/review/koala_review_cases.sv")
+sources+=("$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$root/tb/koala_tb_pkg.sv" "$root/tb/koala_tb_reference_pkg.sv"
+         "$root/tests/review/koala_review_cases.sv")
 
 # rebuild only when a source changed
 digest=$(cat "${sources[@]}" | sha1sum | cut -c1-16)
