@@ -802,6 +802,17 @@ by itself.
      - Open. Stated in the specification as the limit of inclusion. A fix
        needs the engine to evict a parent's cached children itself.
      - not covered
+   * - IN-2
+     - The specification answered a refused overflow *join* with
+       ``rsp_event`` 2, while the bank answers it *join* with ``rsp_event``
+       0, since the event is set only for an update that is served. Found by
+       the cases ``tr3_incl`` and ``tr2_incl``, which had to read the refusal
+       inside the bank.
+     - minor
+     - The specification now gives ``rsp_event`` 0. The sequencer reads
+       only *join* from such a response, so the function is unchanged.
+     - ``tests/review`` case ``tr3_incl`` (refusals during a leaf exchange
+       complete with the reference model's counters)
 
 Review of the second physical pass
 ----------------------------------

@@ -326,8 +326,8 @@ overflow only when ``seq_overflow_ok`` was 1 in the cycle before its cycle 7.
 The port is a level that the bank registers once. The router drives it four
 cycles after the update's request, when that update is the only operation in
 cycle 7 over the four banks, so the level belongs to one update in flight, and
-only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 2
-without being applied, the hold count goes up by one, and the node is blocked
+only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 0
+without being applied, since the event is set only for an update that is served, the hold count goes up by one, and the node is blocked
 until the sequencer sends release. The sequencer then replays it with
 ``seq_overflow_ok`` set for it. An overflow is refused in the same way when
 it would put its copy on the victim port within two cycles of another victim
@@ -706,7 +706,7 @@ drives it in the update's cycle 6, four cycles after the bank request.
 Because the router issues at most one operation a cycle, exactly one
 operation is in cycle 7 over the four banks, and the permission applies to
 that operation alone. An update without the token that would overflow is
-answered *join* with ``rsp_event`` 2, as the bank partition ports describe.
+answered *join* with ``rsp_event`` 0, as the bank partition ports describe.
 
 Sequencer and station sizes
 ---------------------------

@@ -437,12 +437,12 @@ sequencer whose victim updates reserve no entry, the reservation count wraps
 to 15, ``tr3_incl`` fails the reservation check and the update of leaf 130
 never completes.
 
-Note that the bank answers a refused overflow with ``rsp_event`` 0, while the
-specification (sections "Bank partition ports" and "Misses, evictions,
-transitions and overflow") says that it is answered *join* with
-``rsp_event`` 2. The sequencer reads only the join, so the cases find
-refusals from the bank's ``overflow_refused`` and do not check the event.
-The difference is not resolved here.
+Note that the bank answers a refused overflow with ``rsp_event`` 0, where
+the specification (sections "Bank partition ports" and "Misses, evictions,
+transitions and overflow") said ``rsp_event`` 2. The sequencer reads only the
+join, so the cases find refusals from the bank's ``overflow_refused`` and do
+not check the event. The specification now gives ``rsp_event`` 0 (IN-2 in the
+design review).
 
 ``JOBS=2 make review`` then passes all 22 cases in 7 min 13 s with the build,
 and ``make bench`` passes 13 of 13 runs.
