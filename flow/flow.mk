@@ -95,20 +95,16 @@ bank-place-check:
 	$(call flow_make,bank) run RUN_SCRIPT=$(CURDIR)/flow/scripts/place_check.tcl \
 	  RUN_LOG_NAME_STEM=place_check CHECK_ODB=3_3_place_gp.odb
 
-# Timing ECO of a routed level (eco_timing.tcl). It writes the fill stage of
-# the variant eco, whose final report and GDS the flow then makes, for
-# example make -f flow/flow.mk bank-eco. A level with an eco_swap.tcl then
-# swaps the cells that its config.mk lists, and the report and GDS are made
-# again.
+# Timing ECO of a routed level (eco_timing.tcl), with the threshold swaps
+# that the level's KOALA_ECO_SWAPS lists. It writes the fill stage of the
+# variant eco, whose final report and GDS the flow then makes, for example
+# make -f flow/flow.mk bank-eco.
 LEVEL_ECOS := $(addsuffix -eco,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ECOS)
 $(LEVEL_ECOS): %-eco:
 	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
 	  KOALA_ECO_RESULTS=$(CURDIR)/build/flow/koala_$*/results/asap7/koala_$*/eco
 	$(call flow_make,$*) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-	if [ -f flow/koala_$*/eco_swap.tcl ]; then \
-	  $(call flow_make,$*) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/koala_$*/eco_swap.tcl RUN_LOG_NAME_STEM=6_eco_swap && \
-	  $(call flow_make,$*) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds; fi
 
 # IR-drop sources of the top at its bumps, for signoff/koala_mie.toml
 .PHONY: mie-bump-sources

@@ -43,17 +43,17 @@ names = ["test_mode"]
 reason = "the partition's test ports are common to both partition types, and the bank's resets are bypassed at the top's synchronizers"
 
 # partition port budgets, one set per partition type and port group, from the
-# top's flat timing of flow run 49 (the bank's constraints give the same
+# top's flat timing of flow run 67 (the bank's constraints give the same
 # figures, in percent of the period from the mean clock arrival)
 [[timing.port]]
 name = "scan_in*"
-input_pct = [0.5, 50.1]
+input_pct = [-0.1, 48.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0.4, 9.6]
+output_pct = [1.8, 10.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -71,38 +71,38 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "req_*"
-input_pct = [-1.2, 50.1]
+input_pct = [1.9, 45.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "line_*"
-input_pct = [-3.8, 67.1]
+input_pct = [0.5, 66.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "seq_*"
-input_pct = [-0.6, 41.2]
-output_pct = [5.5, 75.1]
+input_pct = [3.9, 31.9]
+output_pct = [1.7, 27.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [10.5, 61.3]
+input_pct = [13.5, 79.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rsp_*"
-output_pct = [3.3, 83.8]
+output_pct = [0.0, 37.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "victim_*"
-output_pct = [8.2, 83.8]
+output_pct = [0.9, 62.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -32,17 +32,17 @@ name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
 # partition port budgets, one set per partition type and port group, from the
-# top's flat timing of flow run 49 (the MAC's constraints give the same
+# top's flat timing of flow run 67 (the MAC's constraints give the same
 # figures, in percent of the period from the mean clock arrival)
 [[timing.port]]
 name = "scan_in*"
-input_pct = [1.6, 8.0]
+input_pct = [1.6, 8.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0.4, 6.1]
+output_pct = [0.1, 1.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
@@ -60,32 +60,32 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "mac_in_*"
-input_pct = [-1.7, 28.5]
-output_pct = [12.4, 26.9]
+input_pct = [1.6, 34.3]
+output_pct = [5.9, 17.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "line_*"
-input_pct = [5.4, 62.4]
+input_pct = [6.5, 56.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "key_*"
-input_pct = [-2.3, 17.1]
+input_pct = [-1.0, 11.9]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "rst_n"
-input_pct = [13.0, 39.2]
+input_pct = [25.3, 67.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
 name = "mac_out_*"
-output_pct = [3.2, 81.2]
+output_pct = [0.3, 8.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

@@ -37,8 +37,6 @@ export KOALA_CLOCK_ATTACH = $(KOALA_SCRIPTS)/sram_clock_attach.tcl
 # the 320 ps limit at sign-off (flow run 43).
 export SLEW_MARGIN = 25
 
-# Threshold swaps after the timing ECO (eco_swap.tcl). Sign-off of flow run
-# 44 found one hold miss of 0.27 ps at the fast corner, from
-# u_store/register_lines[170] into the write data of data SRAM 2, whose last
-# cell before the SRAM's buffer is an LVT AO21 with a fanout of one.
-export KOALA_ECO_SWAPS = u_store/_17549_:AO21x1_ASAP7_75t_R
+# Threshold swaps in the timing ECO (eco_swap.tcl), each as CELL:MASTER. The
+# swap that flow run 44 needed belonged to its netlist, so none is listed.
+export KOALA_ECO_SWAPS =

@@ -1,9 +1,7 @@
 # Threshold swaps on the routed bank
 
 # Swap each listed cell to another threshold flavor of the same size. The
-# footprint and pins stay, so the wires stay as they are, and the flow writes
-# the final report and GDS again from the result.
-read_db $::env(RESULTS_DIR)/6_final.odb
+# footprint and pins stay, so the wires stay as they are.
 set block [ord::get_db_block]
 foreach swap $::env(KOALA_ECO_SWAPS) {
   lassign [split $swap :] name master_name
@@ -19,4 +17,3 @@ foreach swap $::env(KOALA_ECO_SWAPS) {
   $inst swapMaster $master
   utl::info FLW 992 "Swapped $name from [$old getName] to $master_name."
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -46,19 +46,18 @@ set_load 5 [all_outputs]
 
 # port budgets
 # Each group's input and output delays are the top's share of the period in
-# flat timing (flow run 49 with the banks of run 50), the worst of the four
-# banks, as {minimum maximum} in percent of the period from the mean clock
-# arrival. The integration notes derive them under Partition port budgets.
-# The response and victim outputs are capped where the bank keeps its fastest
-# output path, and the top must take back the rest.
+# flat timing (the tree of flow run 67 with its long nets buffered, and the
+# banks of run 65), the worst of the four banks, as {minimum maximum} in
+# percent of the period from the mean clock arrival. The integration notes
+# derive them under Partition port budgets.
 set port_budgets {
-  req_    input  -1.2 50.1
-  line_   input  -3.8 67.1
-  seq_    input  -0.6 41.2
-  rst_n   input  10.5 61.3
-  rsp_    output  3.3 83.8
-  victim_ output  8.2 83.8
-  seq_    output  5.5 75.1
+  req_    input   1.9 45.3
+  line_   input   0.5 66.7
+  seq_    input   3.9 31.9
+  rst_n   input  13.5 79.6
+  rsp_    output  0.0 37.8
+  victim_ output  0.9 62.4
+  seq_    output  1.7 27.5
 }
 foreach {prefix direction minimum maximum} $port_budgets {
   set ports [get_ports -filter "direction == $direction" ${prefix}*]

@@ -4,7 +4,7 @@ source /opt/signoff/sdc.tcl
 
 # scan ports
 # The scan chain ports get the top's share of the shift period in flat timing
-# (flow run 49 with the banks of run 50, shift mode), the worst of every placement, in
+# (the tree of flow run 67 with the banks of run 65, shift mode), the worst of every placement, in
 # percent of the period from the mean clock arrival. The integration notes
 # derive them under Partition port budgets. scan_en and test_mode are constant
 # in each mode and keep 40% of the period, with 5% before they change. The flow
@@ -15,7 +15,7 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -max [expr {0.4 * $scan_period}] {*}[at_mean_arrival clk] $scan_controls
 set_input_delay -min [expr {0.05 * $scan_period}] {*}[at_mean_arrival clk] $scan_controls
-set_input_delay -max [expr {50.1 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
-set_input_delay -min [expr {0.5 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
-set_output_delay -max [expr {9.6 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
-set_output_delay -min [expr {0.4 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
+set_input_delay -max [expr {48.6 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
+set_input_delay -min [expr {-0.1 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_inputs
+set_output_delay -max [expr {10.3 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs
+set_output_delay -min [expr {1.8 / 100.0 * $scan_period}] {*}[at_mean_arrival clk] $scan_outputs

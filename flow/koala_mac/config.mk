@@ -21,3 +21,7 @@ export SCAN_EDGE = west
 
 # key registers, kept off the chains
 export SCAN_KEEP_OFF = hash_key* cipher_key*
+
+# Repair setup with a margin, which the extracted wires take back. The MAC
+# ended 2.29 ps short of its clock after routing without one (flow run 66).
+export SETUP_SLACK_MARGIN = 10

@@ -40,18 +40,17 @@ set_load 5 [all_outputs]
 
 # port budgets
 # Each group's input and output delays are the top's share of the period in
-# flat timing (flow run 49 with the MAC of run 29), as {minimum maximum} in
-# percent of the period from the mean clock arrival. The integration notes
-# derive them under Partition port budgets. The MAC outputs are capped where
-# the partition keeps its fastest output path, and the top must take back the
-# rest.
+# flat timing (the tree of flow run 67 with its long nets buffered, and the
+# MAC of run 66), as {minimum maximum} in percent of the period from the mean
+# clock arrival. The integration notes derive them under Partition port
+# budgets.
 set port_budgets {
-  mac_in_  input  -1.7 28.5
-  line_    input   5.4 62.4
-  key_     input  -2.3 17.1
-  rst_n    input  13.0 39.2
-  mac_in_  output 12.4 26.9
-  mac_out_ output  3.2 81.2
+  mac_in_  input   1.6 34.3
+  line_    input   6.5 56.6
+  key_     input  -1.0 11.9
+  rst_n    input  25.3 67.6
+  mac_in_  output  5.9 17.8
+  mac_out_ output  0.3  8.5
 }
 foreach {prefix direction minimum maximum} $port_budgets {
   set ports [get_ports -filter "direction == $direction" ${prefix}*]

@@ -97,6 +97,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 10
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# swap the cells that the level lists to another threshold flavor
+if {[env_var_exists_and_non_empty KOALA_ECO_SWAPS]} {
+  source $::env(KOALA_FLOW)/$::env(DESIGN_NAME)/eco_swap.tcl
+}
+
 # hand the result to the flow's final report and GDS as this variant's fill stage
 file mkdir $::env(KOALA_ECO_RESULTS)
 write_db $::env(KOALA_ECO_RESULTS)/6_1_fill.odb
