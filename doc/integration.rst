@@ -497,10 +497,13 @@ Partition port budgets
 
 Each partition type is closed on its own against one set of port budgets,
 which holds for all four bank placements. The budgets were set once, per port
-group, from the flat timing of flow run 49 with the banks of run 50 and the
-MAC of run 29. They stand in ``flow/koala_bank/koala_bank.sdc`` and
-``flow/koala_mac/koala_mac.sdc`` as percentages of the period, and the
-partitions' sign-off configurations hold the constraints to the same figures.
+group, from the flat timing of the drop's RTL: the top's clock tree of flow
+run 67 with its long nets buffered as global routing will have them, the
+banks at the clock tree of flow run 65 and the MAC of flow run 66, with every
+wire estimated from placement. They stand in ``flow/koala_bank/koala_bank.sdc``
+and ``flow/koala_mac/koala_mac.sdc`` (scan ports in the ``*_scan.sdc``
+files) as percentages of the period, and the partitions' sign-off
+configurations hold the constraints to the same figures.
 
 The flat session writes the boundary times of every partition port when you
 set ``FLAT_PORTS=1``, and ``scripts/port_budgets.py`` derives the budgets from
@@ -511,7 +514,9 @@ the files of both corners::
      --slow build/own_checks/flat/ports_func_slow.csv --fast build/own_checks/flat/ports_func_fast.csv
 
 The shift mode's figures come the same way from ``flat-timing-shift-slow``
-and ``flat-timing-shift-fast`` with ``--period 5000``.
+and ``flat-timing-shift-fast`` with ``--period 5000``. For a run on databases
+before routing, write their netlists and estimated parasitics first with
+``own-views-<level>`` and ``OWN_VIEW_STAGE``, and pass ``OWN_VIEWS``.
 
 Every figure counts from the partition's mean clock arrival in the flat run,
 the reference that ``at_mean_arrival`` gives the partition's own constraints.
@@ -523,81 +528,47 @@ hold uncertainty less the hold required time there.
 The maximum delay of a group is the largest share of its ports over the four
 banks at SS, rounded up to 0.1% of the period, and the minimum delay is the
 smallest share at FF, rounded down. The partition gets the rest of the
-period.
+period. Every partition output is registered at the top before it fans out,
+so the top's share of an output group is its wire to that register.
 
-Note that the partitions' outputs will all come straight from flops after
-the next RTL change. The outputs' present paths inside the partitions are
-therefore left out of the derivation (``victim_valid`` spends 446 ps inside
-the bank now), and only the top's side of each flat path sets the budget.
-Where the top's share would leave a partition less than its fastest output
-path of today with the setup uncertainty (147 ps of clock to output and
-output buffer in the bank, 175 ps in the MAC), the budget is capped there, and
-the top must take back the excess.
-
-=========  ======  =====  =========  ===================  =========  =========  ===========  ==========
-Bank       Ports   Bank   Top at SS  Worst port at SS     Max delay  Top at FF  Min delay    Bank at SS
-group              ports  (ps)                            (ps, %)    (ps)       (ps, %)      (ps)
-=========  ======  =====  =========  ===================  =========  =========  ===========  ==========
-request    input   56     556        ``req_set[2]``       557, 50.1  -13        -13, -1.2    393
-line       input   512    745        ``line_data[201]``   745, 67.1  -42        -42, -3.8    609
-sequencer  input   1      458        ``seq_overflow_ok``  458, 41.2  -6         -7, -0.6     214
-reset      input   1      681        ``rst_n``            681, 61.3  117        117, 10.5    192
-response   output  116    1,076      ``rsp_valid``        931, 83.8  37         37, 3.3      286
-victim     output  541    1,179      ``victim_valid``     931, 83.8  92         91, 8.2      370
-sequencer  output  28     834        ``seq_done_valid``   834, 75.1  62         61, 5.5      265
-=========  ======  =====  =========  ===================  =========  =========  ===========  ==========
+=========  ======  =====  =========  =======================  =========  =========  ===========  ==========
+Bank       Ports   Bank   Top at SS  Worst port at SS         Max delay  Top at FF  Min delay    Bank at SS
+group              ports  (ps)                                (ps, %)    (ps)       (ps, %)      (ps)
+=========  ======  =====  =========  =======================  =========  =========  ===========  ==========
+request    input   56     503        ``req_pin``              503, 45.3  21         21, 1.9      401
+line       input   512    741        ``line_data[66]``        741, 66.7  6          6, 0.5       441
+sequencer  input   1      354        ``seq_overflow_ok``      354, 31.9  44         43, 3.9      280
+reset      input   1      884        ``rst_n``                884, 79.6  150        150, 13.5    165
+response   output  116    420        ``rsp_counter[57]``      420, 37.8  1          0, 0.0       258
+victim     output  541    693        ``victim_data[72]``      693, 62.4  11         10, 0.9      272
+sequencer  output  28     305        ``seq_done_tag[20]``     306, 27.5  19         19, 1.7      272
+=========  ======  =====  =========  =======================  =========  =========  ===========  ==========
 
 =========  ======  =====  =========  ======================  =========  =========  ===========  ==========
 MAC        Ports   MAC    Top at SS  Worst port at SS        Max delay  Top at FF  Min delay    MAC at SS
 group              ports  (ps)                               (ps, %)    (ps)       (ps, %)      (ps)
 =========  ======  =====  =========  ======================  =========  =========  ===========  ==========
-MAC in     input   103    316        ``mac_in_counter[12]``  317, 28.5  -18        -19, -1.7    421
-line       input   512    693        ``line_data[201]``      693, 62.4  61         60, 5.4      299
-key        input   192    190        ``key_cipher[25]``      190, 17.1  -25        -26, -2.3    237
-reset      input   1      435        ``rst_n``               436, 39.2  145        144, 13.0    187
-MAC in     output  1      298        ``mac_in_credit``       299, 26.9  138        138, 12.4    251
-MAC out    output  71     991        ``mac_out_ctx[4]``      902, 81.2  36         36, 3.2      303
+MAC in     input   103    381        ``mac_in_ctx[4]``       381, 34.3  18         18, 1.6      450
+line       input   512    629        ``line_data[135]``      629, 56.6  73         72, 6.5      195
+key        input   192    132        ``key_cipher[87]``      132, 11.9  -10        -11, -1.0    334
+reset      input   1      750        ``rst_n``               751, 67.6  281        281, 25.3    179
+MAC in     output  1      197        ``mac_in_credit``       198, 17.8  67         66, 5.9      225
+MAC out    output  71     94         ``mac_out_valid``       94, 8.5    4          3, 0.3       220
 =========  ======  =====  =========  ======================  =========  =========  ===========  ==========
 
 The last column is the partition's own worst path of the group in the same
 run. For an input it runs from the pin to the first flop or SRAM pin with its
 setup time and the setup uncertainty, and for an output from the mean clock
-arrival to the pin. An input group misses flat setup where its top share and
-its own path add up to more than the period, and an output group where they
-add up to more than the period less the 33 ps of setup uncertainty. The
-budget then says which side must move:
+arrival to the pin. The banks of run 65 were built against the budgets
+before these, whose line minimum of -3.8% put eight hold buffers in front
+of every line input register, so their line figure of 441 ps is mostly
+those buffers. With the minimum at 0.5% the bank needs none there.
 
-==================  =======  ==========================================================
-Group               Over by  Side that must move
-==================  =======  ==========================================================
-bank victim         471 ps   the top by 248 ps, since ``victim_valid`` fans out to the
-                             writeback station's 512 line gates before a register, and
-                             the bank by 223 ps, to an output flop
-bank response       284 ps   the top by 145 ps, since ``rsp_valid`` and ``rsp_tag``
-                             reach the merge and the sequencer before a register, and
-                             the bank by 139 ps
-bank line           243 ps   the bank, on its line inputs into the data SRAMs' write
-                             data
-MAC out             216 ps   the top by 89 ps (``mac_out_ctx`` and ``mac_out_valid``)
-                             and the MAC by 127 ps
-bank sequencer out  21 ps    the bank (``seq_done_valid``)
-==================  =======  ==========================================================
-
-The bank of flow run 52, timed alone in sta against these budgets on its
-routed netlist and parasitics in the func mode, misses setup at SS by
-128.3 ps at its victim outputs, 124.5 ps at its response outputs and 79.0 ps
-at its line inputs. It misses hold at FF by 77.9 ps at its line inputs,
-47.3 ps at its request inputs and 29.5 ps at its sequencer input, because one
-minimum per group holds the top's earliest launch against the bank's latest
-flop. Its sign-off, which passed against the former blanket budgets of 50%
-and 70%, therefore fails on these budgets until the RTL change and the
-repairs of both levels land.
-
-The bank's line inputs now end on its install register, which writes the
-data SRAMs one cycle later, so the line group's own path in the bank runs
-from the pin to a flop instead of to the SRAMs' write data. Flow run 61 gives
-the synthesized bank's slack on that group at both corners. The group's hold
-at FF still has to be repaired inside the bank, in front of the register.
+The line group's share is the fill station's line register, its clock
+arrival 33 ps after the bank's mean, and about 190 ps of buffered wire
+across the band to the far bank. The reset group's share is the top's reset
+register and its tree to the five partitions, which leaves each partition
+about 190 ps for its own reset tree.
 
 The scan chain ports are budgeted the same way from the flat run in shift
 mode, at the 5.0 ns shift period. Bank 0's scan inputs come straight from the
@@ -612,17 +583,18 @@ and keep 40% of the period.
 Partition   Ports       Top at SS  Max delay         Top at FF  Min delay
                         (ps)       (ps, %)           (ps)       (ps, %)
 ==========  ==========  =========  ================  =========  ===========
-bank        scan_in     2,502      2,505, 50.1       29         25, 0.5
-bank        scan_out    479        480, 9.6          21         20, 0.4
-MAC         scan_in     400        400, 8.0          84         80, 1.6
-MAC         scan_out    301        305, 6.1          24         20, 0.4
+bank        scan_in     2,427      2,430, 48.6       -0.3       -5, -0.1
+bank        scan_out    513        515, 10.3         91         90, 1.8
+MAC         scan_in     406        410, 8.2          85         80, 1.6
+MAC         scan_out    95         95, 1.9           6          5, 0.1
 ==========  ==========  =========  ================  =========  ===========
 
 An input's share is taken at the partition's first cells, so it holds the
 top's wire into the partition. The partition's own session adds the delay of
 its model driver (BUFx2) and of its own wire on top, which makes the maximum
 budgets a little pessimistic and the minimum budgets a little optimistic by
-that delay.
+that delay. The figures rest on wires estimated from placement, before the
+top is routed, and the flat run of the routed levels checks them.
 
 What is not signed off
 ----------------------
