@@ -32,12 +32,17 @@ if {$mode eq "func"} {
   # band (1.72 ns of slew at the slow corner, flow run 42).
   set_false_path -from [get_ports {test_mode rst_n axi_rst_n}]
   # scan_en stays free so that the scan paths get hold repair. It is constant
-  # in func and switches only under the 5.0 ns shift clock, at which sign-off
-  # times its paths, so the flow leaves out only their setup check at the
-  # functional periods. A multicycle of four core periods did the same for the
-  # core registers, but moved the hold edge of the AXI registers by a whole
-  # period, and hold repair then buffered 5,405 scan enable pins.
-  set_false_path -setup -from [get_ports scan_en]
+  # in func and switches only under the 5.0 ns shift clock, so its setup paths
+  # get the shift period less the 2.0 ns input budget, with the clock gates'
+  # setup time and some margin, counted from the functional input delay. A
+  # false path here left the scan enable net to slew repair, which strung 20
+  # buffers of about 150 ps each across the band and missed the flat shift
+  # check by 463.6 ps (flow run 67). A multicycle of four core periods moved
+  # the hold edge of the AXI registers by a whole period, and hold repair then
+  # buffered 5,405 scan enable pins.
+  set scan_enable_budget [expr {5000.0 - 2000.0 - 33.0 - 150.0 - 200.0}]
+  set scan_enable_delay [expr {0.4 * $core_period + $scan_enable_budget}]
+  set_max_delay $scan_enable_delay -from [get_ports scan_en]
 }
 
 # on-chip variation
