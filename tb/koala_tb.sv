@@ -1672,6 +1672,65 @@ module koala_tb;
     $display("evict: installs among busy ways done at cycle %0d", cycle);
   endtask
 
+  // Leaf 11 of bank 3 is the one child of level 1 node 0 that is cached, and its four set mates replace it while it
+  // is clean, which must lower the node's child count to zero. The node's own set is then filled with three leaves
+  // of other parents, and a fifth node is installed there while a stream of verifies hits those three in every
+  // bank slot. The level 1 node is the only way that may be replaced, so the three leaves must never be fetched
+  // again.
+  task automatic uncounted_parent_steps();
+    localparam longint CHILD = 11;
+    localparam longint PARENT_SET_LEAF = 71;
+    longint seen [3];
+    for (int mate = 0; mate < 5; mate++) begin
+      send_leaf(set_mate(CHILD, mate), 0, 1'b0);
+      wait_requests(5000, "evict uncounted parent");
+    end
+    for (int mate = 1; mate < 4; mate++) begin
+      send_leaf(set_mate(PARENT_SET_LEAF, mate), 0, 1'b0);
+      wait_requests(5000, "evict uncounted parent");
+      seen[mate - 1] = fetches_of(node_of(0, set_mate(PARENT_SET_LEAF, mate)));
+    end
+    send_leaf(set_mate(PARENT_SET_LEAF, 4), 0, 1'b0);
+    for (int wait_count = 0; wait_count < 5000 && !fill_valid; wait_count++)
+      @(core_sampled);
+    for (int step = 0; step < 300; step++)
+      send_leaf(set_mate(PARENT_SET_LEAF, 1 + step % 3), step % 128, 1'b0);
+    wait_quiet(10000, "evict uncounted parent");
+    for (int mate = 1; mate < 4; mate++)
+      send_leaf(set_mate(PARENT_SET_LEAF, mate), 1, 1'b0);
+    wait_quiet(10000, "evict uncounted parent");
+    for (int mate = 1; mate < 4; mate++)
+      if (fetches_of(node_of(0, set_mate(PARENT_SET_LEAF, mate))) != seen[mate - 1])
+        bench_error($sformatf("evict: leaf %0d, hit in every bank slot, was replaced beside level 1 node 0 %s",
+                              set_mate(PARENT_SET_LEAF, mate), "after its last child had left"));
+    $display("evict: install beside a level 1 node without children done at cycle %0d", cycle);
+  endtask
+
+  // Park a dirty leaf in the first victim buffer without a writeback credit, and then replace a clean leaf, whose
+  // unlink must take the other buffer. The parked leaf must be written back once the credits return, and read back.
+  task automatic parked_victim_steps();
+    localparam longint PARKED = 12;
+    localparam longint CLEAN_LEAF = 13;
+    longint seen;
+    for (int mate = 0; mate < 4; mate++) begin
+      send_leaf(set_mate(CLEAN_LEAF, mate), 0, 1'b0);
+      wait_requests(5000, "evict parked victim");
+    end
+    use_writeback_credits();
+    seen = writebacks_of(node_of(0, PARKED));
+    evict_clean(PARKED);
+    wait_cycles(100);
+    send_leaf(set_mate(CLEAN_LEAF, 4), 0, 1'b0);
+    wait_requests(5000, "evict parked victim");
+    u_memory.hold_writeback_credits = 1'b0;
+    wait_writeback(PARKED, seen, "evict parked victim");
+    wait_quiet(5000, "evict parked victim");
+    send_leaf(PARKED, 0, 1'b0);
+    send_leaf(PARKED, 1, 1'b0);
+    wait_quiet(5000, "evict parked victim");
+    $display("evict: clean victim beside a parked one done at cycle %0d", cycle);
+  endtask
+
   // The evict run as it stood before the dirty-mark, busy-way and double-update steps. With seed 5 its update
   // bursts stall, which the full run no longer reaches, so it stays as a known miss of tb/seeds.sh.
   bit evict_stall_case;
@@ -1692,6 +1751,7 @@ module koala_tb;
       image_near_value[node_key(2, 0)] = 2;
       image_near_value[node_key(3, 0)] = 0;
       preload_image(1'b0);
+      uncounted_parent_steps();
     end
     plru_steps(0);
     if (!evict_stall_case) begin
@@ -1732,6 +1792,8 @@ module koala_tb;
 
     station_steps();
     $display("evict: leaves taken from the writeback station at cycle %0d", cycle);
+    if (!evict_stall_case)
+      parked_victim_steps();
 
     // DR-14 evict a parent of dirty leaves
     for (longint leaf = 300; leaf < 304; leaf++)
