@@ -1882,6 +1882,7 @@ module koala_tb;
   localparam longint LOW_LEAF = 64;
   localparam longint BURST_LEAF = 96;
   localparam int BURST_NODES = 12;
+  localparam int BURST_PAIR_STEP = 6;
   localparam longint COLD_LEAF = BURST_LEAF + 4 * BURST_NODES;
   localparam longint TIMING_LEAF = COLD_LEAF + 4;
   localparam int SWEEP_OFFSETS = 6;
@@ -2167,6 +2168,22 @@ module koala_tb;
         send_leaf(leaves[index], round, 1'b0);
       end
     wait_quiet(10000, what);
+
+    // Send a burst of updates with one of them followed at once by a verify of its line, the leaves in a new order
+    // each round. The update joins while the earlier updates of the burst hold the lower hold entries, so the verify
+    // must match the entry that the update takes, which held another node before.
+    if (!evict_stall_case)
+      for (int round = 16; round < 20; round++) begin
+        for (int step = 0; step < leaves.size(); step++) begin
+          send_leaf(leaves[(step + round) % leaves.size()], round, 1'b1);
+          if (step == BURST_PAIR_STEP)
+            send_leaf(leaves[(step + round) % leaves.size()], round, 1'b0);
+        end
+        for (int step = 0; step < leaves.size(); step++)
+          if (step != BURST_PAIR_STEP)
+            send_leaf(leaves[(step + round) % leaves.size()], round, 1'b0);
+        wait_quiet(10000, what);
+      end
   endtask
 
   // Fill the hold tables with update bursts, then install cold leaves with queued requests, which needs every ended
