@@ -1887,7 +1887,12 @@ module koala_tb;
   localparam longint TIMING_LEAF = COLD_LEAF + 4;
   localparam int SWEEP_OFFSETS = 6;
   localparam longint SWEEP_LEAF = TIMING_LEAF + 4;
-  localparam longint FORMAT_LEAVES = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
+  localparam longint STAGGER_LEAF = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
+  localparam longint FORMAT_LEAVES = STAGGER_LEAF + 4;
+
+  // transitions of the four banks, this many cycles apart, each with a verify of its node this many cycles behind it
+  localparam int STAGGER_CYCLES = 5;
+  localparam int STAGGER_OFFSET = 9;
 
   int flush_slot = 0;
 
@@ -2255,6 +2260,34 @@ module koala_tb;
       end
   endtask
 
+  // Start a transition in each bank, one every STAGGER_CYCLES cycles, and follow each with a verify of its node
+  // STAGGER_OFFSET cycles later, with hits between them. The four joined verifies wait in the sequencer at the same
+  // time, each in an entry of its own, and each must still complete within the limit after its transition.
+  task automatic transition_stagger_steps();
+    request_t requests [$];
+    int latencies [$];
+    int verify_position;
+    for (int bank = 0; bank < 4; bank++)
+      raise_slots(STAGGER_LEAF + bank, 0, 0, 7);
+    for (int position = 0; position <= 3 * STAGGER_CYCLES + STAGGER_OFFSET; position++)
+      requests.push_back(leaf_request(FLUSH_LEAF + position % 4, position % 128, 1'b0));
+    for (int bank = 0; bank < 4; bank++) begin
+      requests[STAGGER_CYCLES * bank] = leaf_request(STAGGER_LEAF + bank, 0, 1'b1);
+      requests[STAGGER_CYCLES * bank + STAGGER_OFFSET] = leaf_request(STAGGER_LEAF + bank, 6, 1'b0);
+    end
+    timed_requests(requests, "format staggered transitions", latencies);
+    for (int bank = 0; bank < 4; bank++) begin
+      verify_position = STAGGER_CYCLES * bank + STAGGER_OFFSET;
+      expect_format(STAGGER_LEAF + bank, FORMAT_ZERO_COMPRESSED, "a staggered transition");
+      $display("format: staggered transition in bank %0d, its verify completes %0d cycles after it", bank,
+               STAGGER_OFFSET + latencies[verify_position]);
+      if (STAGGER_OFFSET + latencies[verify_position] > TRANSITION_REPLAY_LIMIT)
+        bench_error($sformatf("format: a verify %0d cycles behind a staggered transition in bank %0d completes %0d %s",
+                              STAGGER_OFFSET, bank, STAGGER_OFFSET + latencies[verify_position],
+                              $sformatf("cycles after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+    end
+  endtask
+
   // format run
   task automatic test_format();
     longint rotation [];
@@ -2344,6 +2377,7 @@ module koala_tb;
     $display("format: cold leaves after the hold table steps done at cycle %0d", cycle);
     transition_timing_steps();
     transition_sweep_steps();
+    transition_stagger_steps();
     check_hit_latency(TIMING_LEAF, 3, "format hit latency");
     check_counters("format counters");
   endtask
