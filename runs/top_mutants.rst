@@ -347,3 +347,150 @@ and 9, as ``evict_stall`` does with seed 5, and both seeds are listed in
 ``tb/misses``. ``evict_stall`` keeps the tree of INIT, so its stimulus is
 unchanged and it still stalls with seed 5. Coverage and ``gatesim`` were not
 run for this change.
+
+Survivors of the drop's draw
+----------------------------
+
+The RTL of the last drop gave a new draw. CI at commit 4cf3707 caught 22 of
+30 over all modules and 16 of 20 in control logic, and the analysis on the
+bench of commit 4fb323e, before this change, judged the same draw with the
+same result. Its survivors over all modules were 2, 6, 7, 9, 11, 17, 27 and
+28, and in control logic 92, 97, 100 and 102. While the steps below were
+written, mutants 2, 7, 11 and 17 were run alone on the analysis's drawn
+netlist, with the bench built against it.
+
+=========================  =====================================================  ======
+Run and step               Added stimulus and check                               Mutant
+=========================  =====================================================  ======
+``evict``, first step      Leaf 11, the only cached child of level 1 node 0, is   2
+                           replaced while clean by its four set mates, so the
+                           node's child count must fall to zero. Leaves 327,
+                           583 and 839 then fill the node's set in bank 3, and
+                           leaf 1095 is installed there while a stream of
+                           verifies hits the three leaves in every bank slot.
+                           Only the level 1 node may be replaced, so none of
+                           the three may be fetched again.
+``evict``, after the       Leaf 12 is evicted dirty while the engine holds no     11
+station steps              writeback credit, so it waits in the first victim
+                           buffer. A fifth leaf of a set of clean leaves (13
+                           and its mates) then replaces a clean line, whose
+                           unlink must take the other buffer. Leaf 12 must be
+                           written back once the credits return, and read
+                           back without a failure.
+update bursts of           Four more rounds send the twelve updates of a burst    7
+``format`` and ``evict``   with the seventh followed at once by a verify of its
+                           line, the leaves in a new order each round. The
+                           update joins in a new hold entry while the earlier
+                           ones hold the lower entries, and that entry held
+                           another node last, so the verify must match the new
+                           node to keep its order.
+``format``, after the      A transition in each bank, five cycles apart, each     none
+transition sweep           followed nine cycles later by a verify of its node.
+                           The four joined verifies wait in sequencer entries
+                           0 to 3 at once, and each must complete within the
+                           45 cycles that the specification allows after its
+                           transition.
+=========================  =====================================================  ======
+
+The new steps compare only with the reference model and with rules of the
+specification: a way that counts a child is never a victim and one that
+counts none may be, ways hit in cycles 4 to 7 are never victims, a dirty
+victim is written back under its parent's new counter, and requests to one
+leaf complete in acceptance order. The two ``evict`` steps take about 1,900
+and 3,400 cycles, the burst rounds about 1,400 cycles in each run, and the
+staggered step about 300 cycles.
+
+Mutant 2 keeps bank 3 from naming the clean line that an install replaced,
+so the station never unlinks it and the parent's count stays raised. The
+install of leaf 1095 then finds no way while the stream lasts, takes a way
+of one of the three leaves afterwards, and the next verify fetches that leaf
+again. Mutant 11 puts every clean victim in the first buffer, over the parked
+leaf, which is then never written back: its verifies fail their check under
+the new parent counter. Mutant 7 makes the verify behind the update in hold
+entry 4 of bank 2 compare with the entry's last node, so it is served before
+the update and returns the old counter.
+
+====================================================  ==============================================================
+Survivor                                              Outcome
+====================================================  ==============================================================
+2 clean eviction of ``u_bank3`` never flagged         caught by ``evict``
+7 new hold entry 4 of ``u_bank2`` matched by its      caught by ``format``
+last node
+11 clean victims always in buffer 0                   caught by ``evict``
+6 lost reset of ``loop_hit`` (``u_bank1``)            equivalent at the ports under the specification's reset length.
+                                                      ``loop_hit`` is loaded in every cycle from the cycle 6 match,
+                                                      which needs ``s6_valid``, and the reset clears ``s6_valid`` at
+                                                      its first edge, so ``loop_hit`` is 0 from the second of the 16
+                                                      reset cycles on.
+9 ``OVERFLOW_COUNT`` bit 24 never set                 not reachable in a bench: the counter has no write and needs
+                                                      2^24 overflows
+17 level hash bit 2 in the block-end match            latency only, and not reached. The bit breaks the match of
+                                                      sequencer entry 5 alone. Entry 5 takes a node only while
+                                                      entries 0 to 4 are valid, and a west request, its join or an
+                                                      orphan takes an entry only while more than one is free, so
+                                                      only the parent of a walk or of a victim's parent update,
+                                                      which a reserved entry backs, lands there. Without the match
+                                                      the entry is released by its 15-cycle restart timer, and no
+                                                      figure of the specification bounds that wait for an inner
+                                                      node. The new staggered step catches the same fault in
+                                                      entries 0 to 3.
+27 counter write of a pending copy,                   not reached. The copy must learn its parent counter before the
+28 ``victim_copy`` level compare of entry 3           victim's parent update lands. That update has priority over
+                                                      walk lookups and needs only one free entry beyond those
+                                                      reserved, so the copy's lookup comes after it unless the margin
+                                                      holds the update back while a shallow or urgent copy looks its
+                                                      parent up without a reserved entry. The copy must then also be
+                                                      refused the station's line until the victim is written back.
+                                                      No stimulus was built for that order.
+92 ``response_valid`` stuck at 1                      equivalent. Every use of it is qualified by a registered response
+                                                      field that is cleared in cycles without a response (status,
+                                                      event, internal and replay flags), and the counter register
+                                                      that it gates is read only one cycle after a response.
+97 ``entry_broken[2]`` (``u_bank2``)                  latency only: every round on that hold entry serves one replay,
+                                                      so order and counters hold
+100 ``slot_first`` of one queue slot                  equivalent. The slot's clock gate also opens while it is free
+                                                      and another slot is written, which loads fields that are read
+                                                      only after the slot is written again.
+102 ``emit`` stuck at 1 for ``done_tag``              equivalent at the top's ports. The bank's ``seq_done_set`` and
+                                                      ``seq_done_tag`` then change in cycles without
+                                                      ``seq_done_valid``, and the sequencer reads them only with it.
+====================================================  ==============================================================
+
+=======================================  ==============  ==============
+Figure                                   Before          After
+=======================================  ==============  ==============
+mutants, all (bar 26 of 30)              22              25
+mutants, control (bar 14 of 20)          16              16
+bench, 12 runs (limit 40 s)              25.5 s          24.7 s
+``evict`` on the drawn netlist           83 us, 4.5 s    93 us, 7.7 s
+``format`` on the drawn netlist          79 us, 3.7 s    80 us, 5.2 s
+=======================================  ==============  ==============
+
+Both columns come from ``signoff run signoff/koala_mie.early.toml --only
+mutants -j 3 --out build/signoff/mut``, on the bench of commit 4fb323e
+(1,350 s) and of commit a487455 (1,210 s). The last two rows give the
+simulated time of the unmutated run in each analysis and its run time, a wall
+time before and a CPU time after, against the 12 s of CPU time that the
+analysis allows a run. The bench times are the sums of what ``tb/run.sh``
+prints for the twelve runs, on a machine shared with other runs.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1210 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The bar over all modules is still missed by one. Of the five survivors, two
+are equivalent or unreachable, one changes only latency in an entry that the
+ports reach only through a victim, and two need an order of internal events
+that the bench does not produce.
+
+Each new check was seen to fail on its mutant in the analysis. The staggered
+step catches none of the draw, so it was run on a scratch copy of the RTL
+whose block-end match never fires, outside the repository. Every staggered
+verify then completed 49 cycles after its transition, against the limit of
+45, and the existing sweep failed at its offsets of 7 to 11 cycles.
+
+``make bench`` passes all 13 runs, ``make seeds`` all 66 and ``make review``
+all 20 cases on the unmutated RTL, with ``tb/misses`` and
+``tests/review/misses`` empty. Coverage and ``gatesim`` were not run for this
+change.
