@@ -1672,6 +1672,65 @@ module koala_tb;
     $display("evict: installs among busy ways done at cycle %0d", cycle);
   endtask
 
+  // Leaf 11 of bank 3 is the one child of level 1 node 0 that is cached, and its four set mates replace it while it
+  // is clean, which must lower the node's child count to zero. The node's own set is then filled with three leaves
+  // of other parents, and a fifth node is installed there while a stream of verifies hits those three in every
+  // bank slot. The level 1 node is the only way that may be replaced, so the three leaves must never be fetched
+  // again.
+  task automatic uncounted_parent_steps();
+    localparam longint CHILD = 11;
+    localparam longint PARENT_SET_LEAF = 71;
+    longint seen [3];
+    for (int mate = 0; mate < 5; mate++) begin
+      send_leaf(set_mate(CHILD, mate), 0, 1'b0);
+      wait_requests(5000, "evict uncounted parent");
+    end
+    for (int mate = 1; mate < 4; mate++) begin
+      send_leaf(set_mate(PARENT_SET_LEAF, mate), 0, 1'b0);
+      wait_requests(5000, "evict uncounted parent");
+      seen[mate - 1] = fetches_of(node_of(0, set_mate(PARENT_SET_LEAF, mate)));
+    end
+    send_leaf(set_mate(PARENT_SET_LEAF, 4), 0, 1'b0);
+    for (int wait_count = 0; wait_count < 5000 && !fill_valid; wait_count++)
+      @(core_sampled);
+    for (int step = 0; step < 300; step++)
+      send_leaf(set_mate(PARENT_SET_LEAF, 1 + step % 3), step % 128, 1'b0);
+    wait_quiet(10000, "evict uncounted parent");
+    for (int mate = 1; mate < 4; mate++)
+      send_leaf(set_mate(PARENT_SET_LEAF, mate), 1, 1'b0);
+    wait_quiet(10000, "evict uncounted parent");
+    for (int mate = 1; mate < 4; mate++)
+      if (fetches_of(node_of(0, set_mate(PARENT_SET_LEAF, mate))) != seen[mate - 1])
+        bench_error($sformatf("evict: leaf %0d, hit in every bank slot, was replaced beside level 1 node 0 %s",
+                              set_mate(PARENT_SET_LEAF, mate), "after its last child had left"));
+    $display("evict: install beside a level 1 node without children done at cycle %0d", cycle);
+  endtask
+
+  // Park a dirty leaf in the first victim buffer without a writeback credit, and then replace a clean leaf, whose
+  // unlink must take the other buffer. The parked leaf must be written back once the credits return, and read back.
+  task automatic parked_victim_steps();
+    localparam longint PARKED = 12;
+    localparam longint CLEAN_LEAF = 13;
+    longint seen;
+    for (int mate = 0; mate < 4; mate++) begin
+      send_leaf(set_mate(CLEAN_LEAF, mate), 0, 1'b0);
+      wait_requests(5000, "evict parked victim");
+    end
+    use_writeback_credits();
+    seen = writebacks_of(node_of(0, PARKED));
+    evict_clean(PARKED);
+    wait_cycles(100);
+    send_leaf(set_mate(CLEAN_LEAF, 4), 0, 1'b0);
+    wait_requests(5000, "evict parked victim");
+    u_memory.hold_writeback_credits = 1'b0;
+    wait_writeback(PARKED, seen, "evict parked victim");
+    wait_quiet(5000, "evict parked victim");
+    send_leaf(PARKED, 0, 1'b0);
+    send_leaf(PARKED, 1, 1'b0);
+    wait_quiet(5000, "evict parked victim");
+    $display("evict: clean victim beside a parked one done at cycle %0d", cycle);
+  endtask
+
   // The evict run as it stood before the dirty-mark, busy-way and double-update steps. With seed 5 its update
   // bursts stall, which the full run no longer reaches, so it stays as a known miss of tb/seeds.sh.
   bit evict_stall_case;
@@ -1692,6 +1751,7 @@ module koala_tb;
       image_near_value[node_key(2, 0)] = 2;
       image_near_value[node_key(3, 0)] = 0;
       preload_image(1'b0);
+      uncounted_parent_steps();
     end
     plru_steps(0);
     if (!evict_stall_case) begin
@@ -1732,6 +1792,8 @@ module koala_tb;
 
     station_steps();
     $display("evict: leaves taken from the writeback station at cycle %0d", cycle);
+    if (!evict_stall_case)
+      parked_victim_steps();
 
     // DR-14 evict a parent of dirty leaves
     for (longint leaf = 300; leaf < 304; leaf++)
@@ -1820,11 +1882,17 @@ module koala_tb;
   localparam longint LOW_LEAF = 64;
   localparam longint BURST_LEAF = 96;
   localparam int BURST_NODES = 12;
+  localparam int BURST_PAIR_STEP = 6;
   localparam longint COLD_LEAF = BURST_LEAF + 4 * BURST_NODES;
   localparam longint TIMING_LEAF = COLD_LEAF + 4;
   localparam int SWEEP_OFFSETS = 6;
   localparam longint SWEEP_LEAF = TIMING_LEAF + 4;
-  localparam longint FORMAT_LEAVES = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
+  localparam longint STAGGER_LEAF = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
+  localparam longint FORMAT_LEAVES = STAGGER_LEAF + 4;
+
+  // transitions of the four banks, this many cycles apart, each with a verify of its node this many cycles behind it
+  localparam int STAGGER_CYCLES = 5;
+  localparam int STAGGER_OFFSET = 9;
 
   int flush_slot = 0;
 
@@ -2105,6 +2173,22 @@ module koala_tb;
         send_leaf(leaves[index], round, 1'b0);
       end
     wait_quiet(10000, what);
+
+    // Send a burst of updates with one of them followed at once by a verify of its line, the leaves in a new order
+    // each round. The update joins while the earlier updates of the burst hold the lower hold entries, so the verify
+    // must match the entry that the update takes, which held another node before.
+    if (!evict_stall_case)
+      for (int round = 16; round < 20; round++) begin
+        for (int step = 0; step < leaves.size(); step++) begin
+          send_leaf(leaves[(step + round) % leaves.size()], round, 1'b1);
+          if (step == BURST_PAIR_STEP)
+            send_leaf(leaves[(step + round) % leaves.size()], round, 1'b0);
+        end
+        for (int step = 0; step < leaves.size(); step++)
+          if (step != BURST_PAIR_STEP)
+            send_leaf(leaves[(step + round) % leaves.size()], round, 1'b0);
+        wait_quiet(10000, what);
+      end
   endtask
 
   // Fill the hold tables with update bursts, then install cold leaves with queued requests, which needs every ended
@@ -2174,6 +2258,34 @@ module koala_tb;
         $display("format: verify %0d cycles behind a transition in bank %0d completes %0d cycles after it", offset,
                  bank, offset + latencies[offset]);
       end
+  endtask
+
+  // Start a transition in each bank, one every STAGGER_CYCLES cycles, and follow each with a verify of its node
+  // STAGGER_OFFSET cycles later, with hits between them. The four joined verifies wait in the sequencer at the same
+  // time, each in an entry of its own, and each must still complete within the limit after its transition.
+  task automatic transition_stagger_steps();
+    request_t requests [$];
+    int latencies [$];
+    int verify_position;
+    for (int bank = 0; bank < 4; bank++)
+      raise_slots(STAGGER_LEAF + bank, 0, 0, 7);
+    for (int position = 0; position <= 3 * STAGGER_CYCLES + STAGGER_OFFSET; position++)
+      requests.push_back(leaf_request(FLUSH_LEAF + position % 4, position % 128, 1'b0));
+    for (int bank = 0; bank < 4; bank++) begin
+      requests[STAGGER_CYCLES * bank] = leaf_request(STAGGER_LEAF + bank, 0, 1'b1);
+      requests[STAGGER_CYCLES * bank + STAGGER_OFFSET] = leaf_request(STAGGER_LEAF + bank, 6, 1'b0);
+    end
+    timed_requests(requests, "format staggered transitions", latencies);
+    for (int bank = 0; bank < 4; bank++) begin
+      verify_position = STAGGER_CYCLES * bank + STAGGER_OFFSET;
+      expect_format(STAGGER_LEAF + bank, FORMAT_ZERO_COMPRESSED, "a staggered transition");
+      $display("format: staggered transition in bank %0d, its verify completes %0d cycles after it", bank,
+               STAGGER_OFFSET + latencies[verify_position]);
+      if (STAGGER_OFFSET + latencies[verify_position] > TRANSITION_REPLAY_LIMIT)
+        bench_error($sformatf("format: a verify %0d cycles behind a staggered transition in bank %0d completes %0d %s",
+                              STAGGER_OFFSET, bank, STAGGER_OFFSET + latencies[verify_position],
+                              $sformatf("cycles after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+    end
   endtask
 
   // format run
@@ -2265,6 +2377,7 @@ module koala_tb;
     $display("format: cold leaves after the hold table steps done at cycle %0d", cycle);
     transition_timing_steps();
     transition_sweep_steps();
+    transition_stagger_steps();
     check_hit_latency(TIMING_LEAF, 3, "format hit latency");
     check_counters("format counters");
   endtask
