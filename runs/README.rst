@@ -76,6 +76,9 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 62   koala_bank  6_final    -81.1     -21,612     -26.37     --        0    60%    46,881  --       rtl_drop.rst
 63   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    --     20,946  60 min   rtl_drop.rst
 64   koala_mie   5_1        -101.5    --          -19.6      0         --   --     --      63 min   rtl_drop.rst
+65   koala_bank  4_1        -95.2     --          -7.79      --        --   56%    46,881  28 min   port_budgets.rst
+66   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    59%    20,946  48 min   port_budgets.rst
+67   koala_mie   4_1        -8.22     --          +2.16      --        --   --     --      34 min   port_budgets.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -146,3 +149,12 @@ Two records analyse the databases of runs 49 and 51 outside the flow:
 ``top_band_slew.rst`` the band's long nets that broke the slew limit, and
 ``top_eco_pin_access.rst`` the scan enable pin on which the ECO's route
 stopped.
+
+Runs 65 to 67 rebuild the three levels of the drop on a new machine, with the
+budgets of run 49. Run 65 stops after the bank's tree and run 66 repeats run
+63 to the same figures. Run 67 takes the top to its tree with the
+partitions' views of runs 65 and 66 at their trees, and its flat timing sets
+the port budgets again (``port_budgets.rst``); its row gives the flow's
+figures after the tree, with setup repair at the top for the first time
+since run 42.
+
