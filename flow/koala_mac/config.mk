@@ -25,3 +25,7 @@ export SCAN_KEEP_OFF = hash_key* cipher_key*
 # Repair setup with a margin, which the extracted wires take back. The MAC
 # ended 2.29 ps short of its clock after routing without one (flow run 66).
 export SETUP_SLACK_MARGIN = 10
+
+# Repair slew with a margin. Extracted wires after routing took three PRINCE
+# pins to 331.6 ps against the 320 ps limit at SS (flow run 69).
+export SLEW_MARGIN = 25

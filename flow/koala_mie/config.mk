@@ -11,7 +11,8 @@ export SCAN_SDC = $(KOALA_FLOW)/koala_mie/koala_mie_scan.sdc
 # no ECO was run, as in CI.
 PARTITIONS = koala_bank koala_mac
 BANK_VARIANT ?= eco
-partition_view = $(KOALA_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(if $(filter koala_bank,$(1)),$(BANK_VARIANT),base)/$(1)$(2)
+MAC_VARIANT ?= base
+partition_view = $(KOALA_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(if $(filter koala_bank,$(1)),$(BANK_VARIANT),$(MAC_VARIANT))/$(1)$(2)
 export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),.lef))
 export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
 export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(dir $(call partition_view,$(part),))6_final.gds)
