@@ -1888,11 +1888,17 @@ module koala_tb;
   localparam int SWEEP_OFFSETS = 6;
   localparam longint SWEEP_LEAF = TIMING_LEAF + 4;
   localparam longint STAGGER_LEAF = SWEEP_LEAF + 4 * SWEEP_OFFSETS;
-  localparam longint FORMAT_LEAVES = STAGGER_LEAF + 4;
+  localparam longint TRIPLE_LEAF = STAGGER_LEAF + 4;
+  localparam longint FORMAT_LEAVES = TRIPLE_LEAF + 16;
 
   // transitions of the four banks, this many cycles apart, each with a verify of its node this many cycles behind it
   localparam int STAGGER_CYCLES = 5;
   localparam int STAGGER_OFFSET = 9;
+
+  // positions of the third hold entry step: the joined updates of two other leaves, then the transition
+  localparam int TRIPLE_FIRST_JOIN = 17;
+  localparam int TRIPLE_SECOND_JOIN = 18;
+  localparam int TRIPLE_TRANSITION = 26;
 
   int flush_slot = 0;
 
@@ -2288,6 +2294,48 @@ module koala_tb;
     end
   endtask
 
+  // Start a transition in bank 2 while other nodes of the bank hold the first two hold entries, so that its block
+  // takes the third. A transition of one leaf and a verify joined to it hold the first entry, and two updates of
+  // other leaves sent near the end of that block join and hold the next. Two verifies join the new block, and each
+  // must complete within the limit after its transition, so the second replay of the round must be served too.
+  task automatic third_entry_steps();
+    request_t requests [$];
+    int latencies [$];
+    int position;
+    longint first;
+    longint target;
+    first = TRIPLE_LEAF + 2;
+    target = TRIPLE_LEAF + 10;
+    raise_slots(first, 0, 0, 7);
+    raise_slots(TRIPLE_LEAF + 6, 0, 0, 1);
+    raise_slots(target, 0, 0, 7);
+    raise_slots(TRIPLE_LEAF + 14, 0, 0, 1);
+    send_leaf(FLUSH_LEAF + 2, 0, 1'b0);
+    for (int filler = 0; filler <= TRIPLE_TRANSITION + 3; filler++)
+      requests.push_back(leaf_request(FLUSH_LEAF + filler % 2, filler % 128, 1'b0));
+    requests[0] = leaf_request(first, 0, 1'b1);
+    requests[1] = leaf_request(first, 3, 1'b0);
+    requests[TRIPLE_FIRST_JOIN] = leaf_request(TRIPLE_LEAF + 14, 0, 1'b1);
+    requests[TRIPLE_SECOND_JOIN] = leaf_request(TRIPLE_LEAF + 6, 0, 1'b1);
+    requests[TRIPLE_TRANSITION] = leaf_request(target, 0, 1'b1);
+    requests[TRIPLE_TRANSITION + 1] = leaf_request(target, 4, 1'b0);
+    requests[TRIPLE_TRANSITION + 2] = leaf_request(target, 5, 1'b0);
+    timed_requests(requests, "format third hold entry", latencies);
+    expect_format(target, FORMAT_ZERO_COMPRESSED, "a transition in the third hold entry");
+    if (latencies[TRIPLE_TRANSITION] != HIT_LATENCY)
+      bench_error($sformatf("format: the transition of leaf %0d completes after %0d cycles, not %0d, so it did not %s",
+                            target, latencies[TRIPLE_TRANSITION], HIT_LATENCY, "start a block of its own"));
+    for (int offset = 1; offset <= 2; offset++) begin
+      position = TRIPLE_TRANSITION + offset;
+      $display("format: verify %0d of a transition in the third hold entry completes %0d cycles after it", offset,
+               offset + latencies[position]);
+      if (offset + latencies[position] > TRANSITION_REPLAY_LIMIT)
+        bench_error($sformatf("format: verify %0d of a transition in the third hold entry of bank 2 completes %0d %s",
+                              offset, offset + latencies[position],
+                              $sformatf("cycles after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+    end
+  endtask
+
   // format run
   task automatic test_format();
     longint rotation [];
@@ -2378,6 +2426,7 @@ module koala_tb;
     transition_timing_steps();
     transition_sweep_steps();
     transition_stagger_steps();
+    third_entry_steps();
     check_hit_latency(TIMING_LEAF, 3, "format hit latency");
     check_counters("format counters");
   endtask
