@@ -494,3 +494,117 @@ verify then completed 49 cycles after its transition, against the limit of
 all 20 cases on the unmutated RTL, with ``tb/misses`` and
 ``tests/review/misses`` empty. Coverage and ``gatesim`` were not run for this
 change.
+
+A third hold entry in bank 2
+----------------------------
+
+The analysis of the bench of commit b741190 still caught 25 of 30 over all
+modules and 16 of 20 in control logic, with the same survivors. Mutant 28
+reads bit 2 of entry 3's level as 1 in the ``victim_copy`` compare, so entry 3
+never counts as a pending copy, and mutant 27 drops the counter write of every
+pending copy. Both therefore need the same order of events.
+
+Mutants 27 and 28 were studied on the RTL and with a scratch copy of it,
+outside the repository, that prints every parent update of a victim that finds
+a pending copy. The ``evict`` run meets three such updates, and in each the
+copy is still walking, so it reads the new counter. The copy holds an older
+counter only if its lookup of the parent is served before the update, and the
+RTL allows that only in a narrow order:
+
+* The copy is allocated from the miss of a request to the victim, which enters
+  the bank after the evicting install. The station asks for the update from
+  cycle 10 of that install, before any such miss reaches the table.
+* The bank answers in issue order, and a lookup that is not a replay joins a
+  way with a hold count, so a lookup sent after the update joins behind it in
+  the parent's entry, which the update's join always allocates. A retried
+  lookup, which is a replay, exists only for a lookup that joined a node
+  without an entry.
+* The choice ranks ``INJECT_VICTIM`` above ``INJECT_WALK``, ``INJECT_PROBE``
+  and ``INJECT_RETRY_WALK``, so the copy's lookup goes first only while
+  ``margin_above(0)`` is 0. The copy itself is allocated only while the margin
+  is at least 2 (``shallow_room``), or from a reservation when the victim is
+  an inner node.
+* West allocations and walk reservations stop at a margin of 1, so only the
+  reservation of another victim's update takes it to 0, and that update is
+  chosen first only from buffer 0. The victim must then sit in buffer 1 beside
+  an older victim whose update was never chosen either.
+* While that older victim is unsettled and not parked, ``ordinary_room`` is 0,
+  so the install that evicts the younger victim must already be issued. Both
+  updates must then lose the choice to replays, completions and unlinks in
+  every cycle until the copy is allocated, at least 13 cycles. ``seq_full``
+  keeps only a few west misses waiting, so each run of such operations lasts
+  a few cycles.
+
+Even then the copy must later fetch the line from memory after the victim's
+writeback rather than take it from the station. No stimulus was found that
+holds the two updates back over that window, and none was built, so 27 and 28
+remain survivors. This is an argument from the choice rules, not a proof.
+
+Mutant 17 was left as before. Entry 5 takes only an inner node, from a
+reserved allocation, so the requests that wait on it are internal lookups and
+victim updates, and no figure of the specification bounds what they delay at
+the ports. Mutants 6 and 9 are unchanged.
+
+Control mutant 97 holds ``entry_broken[2]`` of ``u_bank2`` at 1, so in every
+round on hold entry 2 only the first replay is served and each further replay
+waits for another release. The latency grows, but order and counters hold, so
+no earlier step caught it. The new step bounds that latency:
+
+==========  =================================================================
+Run         Added stimulus and check
+==========  =================================================================
+``format``  A transition of leaf 182 with a verify joined to it holds the
+            first hold entry of bank 2. Updates of leaves 194 and 186, sent
+            17 and 18 cycles later, join near the end of that block, and a
+            transition of leaf 190, 26 cycles after the first, takes the third
+            entry. Two verifies of leaf 190 join its block, and each must
+            complete within the 45 cycles that the specification allows after
+            the transition. The transition itself must complete at the hit
+            latency, so that it starts a block of its own.
+==========  =================================================================
+
+In the scratch copy, with the hold table's new entries printed, the
+transition of leaf 190 took entry 2 at transition offsets 24 to 30. On the RTL
+the two verifies complete 41 and 42 cycles after it. With mutant 97 applied
+in the scratch copy the second completes after 57 cycles, and the analysis
+catches 97 in ``format`` with the same figure:
+
+.. code-block:: text
+
+   format: verify 2 of a transition in the third hold entry completes 57 cycles after it
+   ERROR at 81149.756 ns: format: verify 2 of a transition in the third hold entry of bank 2 completes 57 cycles after it, beyond 45
+
+A scratch variant in which the second joining leaf was itself one update from
+a transition put the transition in entry 2 as well, but there the second
+verify completed 46 cycles after the transition on the unmutated RTL, because
+that leaf's release fell between the two replays of the round. The
+specification derives its 45 cycles from the first replay of a node's queue,
+so the bound is not met by a second joined request in that order. The bench
+does not include that variant, and the case is open.
+
+=======================================  ==============  ==============
+Figure                                   Before          After
+=======================================  ==============  ==============
+mutants, all (bar 26 of 30)              25              25
+mutants, control (bar 14 of 20)          16              17
+``format`` on the drawn netlist          80 us, 5.2 s    81 us, 4.8 s
+=======================================  ==============  ==============
+
+Both columns come from ``signoff run signoff/koala_mie.early.toml --only
+mutants -j 3 --out build/signoff/mut``, on the bench of commit b741190
+(1,279 s) and of commit 4708dde (1,202 s). The ``format`` row before is the
+figure of the last section, on the same bench, and after is the CPU time of
+the unmutated run in this analysis.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1202 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The bar over all modules is still missed by one, with survivors 6, 9, 17, 27
+and 28. In control logic the survivors are 92, 100 and 102.
+
+``make bench`` passes all 13 runs, ``make seeds`` all 66 and ``make review``
+all 22 cases on the unmutated RTL, with ``tb/misses`` and
+``tests/review/misses`` empty. Coverage and ``gatesim`` were not run for this
+change.
