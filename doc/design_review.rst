@@ -778,8 +778,8 @@ The findings below were worked out by hand, and directed cases in
 Findings while adding inclusion
 -------------------------------
 
-The message model's case of inclusion is PM-10 above. The case below was found
-by reasoning about the bank's sets. It has no directed case, since it needs a
+The message model's case of inclusion is PM-10 above. IN-1 was found by
+reasoning about the bank's sets. It has no directed case, since it needs a
 region of more than 256 level 1 nodes and traffic that the engine does not make
 by itself.
 
@@ -813,6 +813,17 @@ by itself.
        only *join* from such a response, so the function is unchanged.
      - ``tests/review`` case ``tr3_incl`` (refusals during a leaf exchange
        complete with the reference model's counters)
+   * - IN-3
+     - A transition of leaf 190 takes hold entry 2 of bank 2 while the
+       update of leaf 186, itself one update from a transition, waits for a
+       register in entry 1. Two verifies join the block of leaf 190, and the
+       release of leaf 186 falls between the two replays of their round, so
+       the second completes 46 cycles after the transition, beyond the
+       specification's 45 (review case ``join46``).
+     - minor
+     - Open. The specification derives its bound from the first replay of a
+       node's queue; either the bound or the replay order must change.
+     - ``tests/review`` case ``join46`` (fails, listed miss)
 
 Review of the second physical pass
 ----------------------------------

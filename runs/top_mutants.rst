@@ -580,7 +580,25 @@ verify completed 46 cycles after the transition on the unmutated RTL, because
 that leaf's release fell between the two replays of the round. The
 specification derives its 45 cycles from the first replay of a node's queue,
 so the bound is not met by a second joined request in that order. The bench
-does not include that variant, and the case is open.
+does not include that variant. It is now the case ``join46`` in
+``tests/review``, a listed miss (IN-3 in the design review). The case raises
+leaf 186 to 7 and sends the transition of leaf 190 as request 24 of the burst
+instead of 26, from a tree image of 256 leaves with the bench's reference
+model predicting every counter. Its update of leaf 194 completes at the hit
+latency rather than joining, and leaf 186 waits for a register in entry 1.
+``CASES=join46 JOBS=2 bash tests/review/run.sh`` prints:
+
+.. code-block:: text
+
+   [5189] join46: bank 2 hold entry 2 taken, set 47 way 0, count 0, transition 1, waits for a register 0
+   [5249] join46: verify 1 joined to the transition of leaf 190 completes 41 cycles after it
+   [5249] join46: verify 2 joined to the transition of leaf 190 completes 46 cycles after it
+   [5249] FAIL: verify 2 joined to the transition of leaf 190 completes within 45 cycles of it
+   112 passed, 1 failed
+
+``JOBS=2 make review`` then passes 22 of 23 cases, and ``join46`` fails as
+its listed miss. The case stays open until the specification's bound or the
+replay order changes.
 
 =======================================  ==============  ==============
 Figure                                   Before          After

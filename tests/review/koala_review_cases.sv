@@ -2122,9 +2122,175 @@ module koala_review_cases;
     access_predicted(16, 0, 1'b0, 8'd206, 5000, "leaf 16 after its exchange");
   endtask
 
+  // Present requests back to back while req_ready allows, predicting each counter at its acceptance, and note the
+  // cycle in which each was accepted.
+  task automatic send_burst(input logic [32:0] addresses [$], input bit updates [$], input logic [7:0] first,
+                            output longint accepted_cycle [$]);
+    int accepted = 0;
+    accepted_cycle = {};
+    foreach (addresses[k]) done_count[8'(first + k)] = 0;
+    @(negedge clk);
+    req_valid <= 1'b1;
+    req_addr <= addresses[0];
+    req_update <= updates[0];
+    req_id <= first;
+    while (accepted < addresses.size()) begin
+      @(posedge clk);
+      if (req_ready) begin
+        predicted[8'(first + accepted)] = predict(addresses[accepted], updates[accepted]);
+        accepted_cycle.push_back(cycle);
+        accepted++;
+      end
+      @(negedge clk);
+      if (accepted < addresses.size()) begin
+        req_addr <= addresses[accepted];
+        req_update <= updates[accepted];
+        req_id <= 8'(first + accepted);
+      end
+    end
+    req_valid <= 1'b0;
+  endtask
+
+  // cycles from acceptance to completion, counted as the bench counts the hit latency
+  function automatic int latency_of(input logic [7:0] id, input longint accepted);
+    return int'(done_cycle[id] - accepted) - 1;
+  endfunction
+
+  // Print each new hold entry of bank 2, and note the entry whose block is a transition in the watched set.
+  bit          hold_watch = 0;
+  int          transition_set = -1;
+  int          transition_entry = -1;
+  logic [7:0]  holds_before = '0;
+
+  always @(posedge clk) begin
+    if (hold_watch) begin
+      for (int e = 0; e < 8; e++) begin
+        if (dut.u_bank2.u_holds.entry_valid[e] && !holds_before[e]) begin
+          $display("[%0d] %s: bank 2 hold entry %0d taken, set %0d way %0d, count %0d, transition %0d, waits for a register %0d",
+                   cycle, case_name, e, dut.u_bank2.u_holds.entry_set[e], dut.u_bank2.u_holds.entry_way[e],
+                   dut.u_bank2.u_holds.entry_count[e], dut.u_bank2.u_holds.block_transition[e],
+                   dut.u_bank2.u_holds.wait_register[e]);
+        end
+        if (dut.u_bank2.u_holds.entry_valid[e] && dut.u_bank2.u_holds.block_transition[e]
+            && dut.u_bank2.u_holds.entry_set[e] == 6'(transition_set) && transition_entry < 0)
+          transition_entry = e;
+      end
+    end
+    holds_before = dut.u_bank2.u_holds.entry_valid;
+  end
+
+  // JOIN-46: the bench's third hold entry step, with leaf 186 one update from a transition and the transition of leaf
+  // 190 two requests earlier. The update of 186 waits for a register in hold entry 1 and the transition of 190 takes
+  // entry 2. Every verify joined to a transition must complete within the specification's 45 cycles after it.
+  task automatic run_join46();
+    localparam longint FIRST = 182;
+    localparam longint FIRST_JOIN = 194;
+    localparam longint SECOND_JOIN = 186;
+    localparam longint TARGET = 190;
+    localparam longint FILLER = 28;
+    localparam longint FLUSH = 30;
+    localparam int FIRST_JOIN_AT = 17;
+    localparam int SECOND_JOIN_AT = 18;
+    localparam int TRANSITION_AT = 24;
+    localparam int HIT_LATENCY = 10;
+    localparam int REPLAY_LIMIT = 45;
+    logic [32:0] addresses [$];
+    bit          updates [$];
+    longint      accepted [$];
+    int          id;
+    int          latency;
+    int          after;
+    int          position;
+    initialize(33'(256 * 128));
+    start_reference();
+
+    // cache the filler leaves of banks 0 and 1
+    $display("[%0d] %s: cache leaves 28 and 29, raise slot 0 of leaves 182, 186 and 190 to 7 and of 194 to 1",
+             cycle, case_name);
+    id = 1;
+    cache_leaf(FILLER, 0, 8'(id++));
+    cache_leaf(FILLER + 1, 0, 8'(id++));
+
+    // raise slot 0 one update at a time
+    for (int step = 0; step < 7; step++) access_predicted(FIRST, 0, 1'b1, 8'(id++), 5000, "raise leaf 182");
+    for (int step = 0; step < 7; step++) access_predicted(SECOND_JOIN, 0, 1'b1, 8'(id++), 5000, "raise leaf 186");
+    for (int step = 0; step < 7; step++) access_predicted(TARGET, 0, 1'b1, 8'(id++), 5000, "raise leaf 190");
+    access_predicted(FIRST_JOIN, 0, 1'b1, 8'(id++), 5000, "raise leaf 194");
+    access_predicted(FLUSH, 0, 1'b1, 8'(id++), 5000, "update of leaf 30");
+    check("setup requests complete", failed == 0);
+    repeat (200) @(posedge clk);
+
+    // a lone verify hit, to calibrate the count
+    send_burst('{leaf_line(FILLER, 1)}, '{1'b0}, 8'd90, accepted);
+    wait_done(8'd90, 200);
+    latency = latency_of(8'd90, accepted[0]);
+    $display("[%0d] %s: a lone verify hit completes after %0d cycles", cycle, case_name, latency);
+    check("a lone verify hit completes at the hit latency", done_count[90] == 1 && latency == HIT_LATENCY);
+    repeat (100) @(posedge clk);
+
+    // Transition of leaf 182 with a joined verify, joined updates of 194 and 186 near the end of its block, and the
+    // transition of leaf 190 with two joined verifies. Every other slot is a verify hit in bank 0 or 1.
+    for (int filler = 0; filler <= TRANSITION_AT + 3; filler++) begin
+      addresses.push_back(leaf_line(FILLER + filler % 2, filler % 128));
+      updates.push_back(1'b0);
+    end
+    addresses[0] = leaf_line(FIRST, 0);
+    updates[0] = 1'b1;
+    addresses[1] = leaf_line(FIRST, 3);
+    addresses[FIRST_JOIN_AT] = leaf_line(FIRST_JOIN, 0);
+    updates[FIRST_JOIN_AT] = 1'b1;
+    addresses[SECOND_JOIN_AT] = leaf_line(SECOND_JOIN, 0);
+    updates[SECOND_JOIN_AT] = 1'b1;
+    addresses[TRANSITION_AT] = leaf_line(TARGET, 0);
+    updates[TRANSITION_AT] = 1'b1;
+    addresses[TRANSITION_AT + 1] = leaf_line(TARGET, 4);
+    addresses[TRANSITION_AT + 2] = leaf_line(TARGET, 5);
+    $display("[%0d] %s: send %0d requests back to back", cycle, case_name, addresses.size());
+    logging = 1;
+    transition_set = int'((TARGET / 4) % 64);
+    hold_watch = 1;
+    send_burst(addresses, updates, 8'd100, accepted);
+    wait_all(8'd100, addresses.size(), 2000);
+    repeat (20) @(posedge clk);
+
+    // every request completes once with the reference's counter
+    foreach (addresses[k])
+      expect_done(8'(100 + k), predicted[8'(100 + k)], $sformatf("request %0d of the burst", k));
+    hold_watch = 0;
+    if (failed != 0) return;
+
+    // both transitions start blocks of their own and take the new format
+    check("the transition of leaf 182 completes at the hit latency", latency_of(8'd100, accepted[0]) == HIT_LATENCY);
+    check("the transition of leaf 190 completes at the hit latency",
+          latency_of(8'(100 + TRANSITION_AT), accepted[TRANSITION_AT]) == HIT_LATENCY);
+    check("the transition of leaf 190 takes hold entry 2 of bank 2", transition_entry == 2);
+    check("leaves 182, 186 and 190 are zero-compressed in the reference",
+          reference.node_state(0, FIRST).format == FORMAT_ZERO_COMPRESSED
+          && reference.node_state(0, SECOND_JOIN).format == FORMAT_ZERO_COMPRESSED
+          && reference.node_state(0, TARGET).format == FORMAT_ZERO_COMPRESSED);
+    $display("[%0d] %s: updates of leaves 194 and 186 complete after %0d and %0d cycles", cycle, case_name,
+             latency_of(8'(100 + FIRST_JOIN_AT), accepted[FIRST_JOIN_AT]),
+             latency_of(8'(100 + SECOND_JOIN_AT), accepted[SECOND_JOIN_AT]));
+
+    // each joined verify within the specification's bound after its transition
+    after = int'(accepted[1] - accepted[0]) + latency_of(8'd101, accepted[1]);
+    $display("[%0d] %s: the verify joined to the transition of leaf 182 completes %0d cycles after it", cycle,
+             case_name, after);
+    check($sformatf("the verify joined to the transition of leaf 182 completes within %0d cycles of it",
+                    REPLAY_LIMIT), after <= REPLAY_LIMIT);
+    for (int offset = 1; offset <= 2; offset++) begin
+      position = TRANSITION_AT + offset;
+      after = int'(accepted[position] - accepted[TRANSITION_AT]) + latency_of(8'(100 + position), accepted[position]);
+      $display("[%0d] %s: verify %0d joined to the transition of leaf 190 completes %0d cycles after it", cycle,
+               case_name, offset, after);
+      check($sformatf("verify %0d joined to the transition of leaf 190 completes within %0d cycles of it", offset,
+                      REPLAY_LIMIT), after <= REPLAY_LIMIT);
+    end
+  endtask
+
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [16:0] later_start = '0;
+  bit [17:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -2235,6 +2401,12 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[17]);
+    run_join46();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -2276,6 +2448,7 @@ module koala_review_cases;
       "shallow": run_later(14);
       "tr2_incl": run_later(15);
       "tr3_incl": run_later(16);
+      "join46": run_later(17);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);
