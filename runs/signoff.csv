@@ -15,18 +15,18 @@ koala_bank,timed_endpoints,23028
 koala_bank,wire_length_um,412100
 koala_mac,bench_hit_counters_per_kcycle,1000
 koala_mac,bench_hit_latency_cycles,10
-koala_mac,cell_area_um2,3088.58
+koala_mac,cell_area_um2,3190.13
 koala_mac,core_area_um2,5511.24
 koala_mac,die_area_um2,5912.48
 koala_mac,excepted_endpoints,0
 koala_mac,exceptions,2
-koala_mac,hold_slack_ns,0.00092
+koala_mac,hold_slack_ns,0.002153
 koala_mac,period_ns,1.111
-koala_mac,power_mw,0.890966
-koala_mac,setup_slack_ns,0.052144
-koala_mac,synth_cells,20397
-koala_mac,timed_endpoints,8306
-koala_mac,wire_length_um,130265
+koala_mac,power_mw,0.942718
+koala_mac,setup_slack_ns,0.07079
+koala_mac,synth_cells,20946
+koala_mac,timed_endpoints,7730
+koala_mac,wire_length_um,144267
 koala_mie,bench_hit_counters_per_kcycle,1000
 koala_mie,bench_hit_latency_cycles,10
 koala_mie,cell_area_um2,8636.45
