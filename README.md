@@ -18,12 +18,10 @@ strip, with the clock wires and the supply straps up to M7.
 
 ## Status
 
-This commit holds the last RTL drop before the partitions and the top are
-built again, and the scripts for the top's clock tree and the partitions'
-port budgets. No level has been routed or signed off on it yet, so the
-design is not signed off. The sign-off figures below are those of the RTL
-before the drop: `koala_mac` passed on flow run 29, `koala_bank` on flow run
-52, and `koala_mie` failed on flow run 49.
+The RTL is that of the last drop. On it, `koala_mac` is signed off (SIGNOFF
+PASS on flow run 71). BANKSTATUS The top has been built through global
+routing (flow run 70) and has not been routed in detail or signed off on this
+RTL, so the design as a whole is not signed off.
 
 What the drop changed, each with its reason in its commit and its record:
 
@@ -53,25 +51,21 @@ What the drop changed, each with its reason in its commit and its record:
 * Five state registers keep their encoding in synthesis, the cause found for
   the top's failed RTL comparison (`runs/rtl_comparison.rst`).
 
-The top at this RTL places at -43.5 ps with ideal clocks, within the
-placement target, and its designed clock tree (trunk, matched branches,
-port-register taps and a written clock budget in `doc/integration.rst`)
-meets 585.2 ps of insertion and 73.2 ps of skew at SS, and 409.6 ps and 83.8
-ps at FF, in the flat check after the tree, before routing (flow run 64,
-`runs/rtl_drop.rst`). Its flat setup at SS then misses by 343.4 ps on the
-line bus into the data SRAMs of the bank of run 52, which the bank of this
-RTL ends on its new input register instead. The
-partition port budgets are set per port group from the flat timing of run 49
-(`doc/integration.rst`), and long nets across the band are buffered before
-global routing (`runs/top_band_slew.rst`). The cause of the ECO route's stop
-(DRT-1231) was found and the ECO now reroutes such nets, but the ECO has not
-been run again (`runs/top_eco_pin_access.rst`). The MAC partition has been
-routed on this RTL (flow run 63, -2.29 ps of setup in the flow's final
-report), and the bank's run on it (flow run 62) routed with no violation at -81.1 ps
-of setup and -26.4 ps of hold in the flow's final report, at 60%
-utilization against the outline's 53%, against port budgets that predate the
-registered outputs and the line register. The top's global route on run
-64's tree has no overflow.
+The partition port budgets were set again from the drop's own flat timing
+(the top's tree of flow run 67 with its long nets buffered, `runs/port_budgets.rst`,
+`doc/integration.rst`). The line group's minimum went from -3.8% to 0.5% of
+the period, and the response, victim, sequencer and MAC-out groups, whose
+outputs the top now registers, from 75 to 84% of the period down to 9 to 62%.
+The top repairs setup after its tree and after global routing again, and its
+scan enable net is now timed against the shift period. After global routing
+(run 70, `runs/top_setup_repair.rst`) the top reads -44.3 ps of setup in the
+flow with hold met and no overflow on any layer. The flat check on run 70's
+database, with every wire estimated from placement, meets insertion (586.1
+ps at SS, 395.6 ps at FF) and skew (67.5 and 68.1 ps), and misses setup at
+SS in func by 54.8 ps on the line bus into bank 2's install register and
+hold at SS by 1.8 ps; the shift mode's setup went from -463.6 ps to
++626.1 ps. The insertion delay and skew by partition and SRAM group are in
+`runs/clock_groups_run70.rst`.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
@@ -84,25 +78,26 @@ run 29). Rows that name no commit come from this commit.
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | `make bench` |
 | bench | every run passes | 13 of 13 on the RTL | `make bench` |
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
-| design review cases | every case passes | 20 of 20 | `make review` |
-| mutants at the top | 85% caught, 70% in control logic | 22 of 30 (open), control 16 of 20 | CI at commit 4cf3707 (`signoff run --only lock,design,bench,mutants,coverage`) |
+| design review cases | every case passes | 22 of 23, `join46` a listed miss (IN-3, a joined verify at 46 cycles against 45) | `make review` |
+| mutants at the top | 85% caught, 70% in control logic | 25 of 30 (open), control 17 of 20 | `signoff run signoff/koala_mie.early.toml --only mutants` on the bench of commit 4708dde (`runs/top_mutants.rst`) |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30, control 15 of 20 | bank sign-off run on flow run 52 |
 | coverage | 90% lines and branches | 97.6% lines, 96.7% branches | CI at commit 4cf3707 |
-| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_mac.toml` on flow run 29 at commit 5f9991f |
+| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
 | placed setup of the top | no worse than -56 ps at 3_5 | -43.5 ps with ideal clocks | flow run 64 |
+| setup of the top before detailed routing | nearly met | -44.3 ps after global routing and its repair, hold met, no overflow | flow run 70 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
 | cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2 | flow run 61 |
-| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized | flow run 54 |
-| core-clock insertion delay | at most 595 ps, flat | 585.2 ps at SS, 409.6 ps at FF, after the tree before routing | flat check of flow run 64 |
-| core-clock skew | at most 100 ps, flat | 73.2 ps at SS, 83.8 ps at FF, after the tree before routing | same flat check |
-| flat setup and hold, both corners | met | setup -295.3 ps (func, SS), hold -28.1 ps (FF), shift setup -376.8 ps at SS (open), on the RTL before the drop | `make flat-timing-*` on the sign-off views of flow runs 49, 50 and 29 |
-| hold buffers | at most 10% of cell area | MAC 4.16%, bank 4.34%, top 7.55%, on the RTL before the drop | `make hold-buffers-*` on flow runs 29, 50 and 49 |
+| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow runs 54 and 71 |
+| core-clock insertion delay | at most 595 ps, flat | 586.1 ps at SS, 395.6 ps at FF, after global routing, wires estimated from placement | flat check of flow run 70 (`runs/clock_groups_run70.rst`) |
+| core-clock skew | at most 100 ps, flat | 67.5 ps at SS, 68.1 ps at FF, same estimate | same flat check |
+| flat setup and hold, both corners | met | func setup -54.8 ps at SS and +224.0 ps at FF, hold -1.8 ps at SS and +3.0 ps at FF, shift setup +626.1 ps at SS (open, before detailed routing) | `make flat-timing-*` with `OWN_VIEWS` on flow runs 70, 68 and 71 before routing (`runs/top_setup_repair.rst`) |
+| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71); bank 4.34% and top 7.55% on the RTL before the drop | `make hold-buffers-*` on flow runs 71, 50 and 49 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
 | static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
-| scan shift | every chain of every level | passes: top 9 chains, bank 8, MAC 8, on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 49, 50 and 29 |
+| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71); top 9 chains and bank 8 on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 71, 50 and 49 |
 | keys on the scan chains | no key bit on any chain | none on the placed netlists of flow runs 54 and 55; 416 on run 49's (open until a routed top) | `make scan-keys-mie` (`runs/scan_keys.rst`) |
 | no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on run 49's netlist | `scripts/control_x.py`, `make control-x-netlist` |
 | lint | no warning | passes, with named waivers | `make rtl` |
@@ -110,13 +105,14 @@ run 29). Rows that name no commit come from this commit.
 | reference model | | 57 passed | `make model-test` |
 
 Open items stand in `signoff/pending` and in the findings marked open in
-`doc/design_review.rst`. The main ones are the partitions' and the top's runs
-and sign-off on this RTL, the top's setup and hold, its port-register skew
-and slew, the flat clock targets on a routed top, the RTL comparison, the
-mutant bar at the top, the partition port budgets (derived from run 49, before
-the partition outputs were registered), TR-2 and TR-3 (whose cases no longer
-reach their walks under inclusion), and IN-1 (a set whose four ways all count
-children).
+`doc/design_review.rst`. The main ones are the bank's and the top's sign-off
+on this RTL, the top's detailed routing, ECO and flat timing on extracted
+wires, its port-register skew and slew, the RTL comparison and levels, the
+mutant bar at the top (25 of 30 against 26), IN-1 (a set whose four ways all
+count children refuses installs until a child leaves) and IN-3 (a second
+verify joined to a transition can complete at 46 cycles against the
+specification's 45). TR-2 and TR-3 are reached again under inclusion by the
+cases `tr2_incl` and `tr3_incl`, which pass.
 
 ## Documents
 
