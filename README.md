@@ -81,7 +81,7 @@ run 29). Rows that name no commit come from this commit.
 | design review cases | every case passes | 22 of 23, `join46` a listed miss (IN-3, a joined verify at 46 cycles against 45) | `make review` |
 | mutants at the top | 85% caught, 70% in control logic | 25 of 30 (open), control 17 of 20 | `signoff run signoff/koala_mie.early.toml --only mutants` on the bench of commit 4708dde (`runs/top_mutants.rst`) |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30, control 15 of 20 | bank sign-off run on flow run 52 |
-| coverage | 90% lines and branches | 97.6% lines, 96.7% branches | CI at commit 4cf3707 |
+| coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
@@ -150,6 +150,6 @@ describes.
 | `make views` | writes the abstracts of every level again and collects its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode) under `build/views`, from the databases and sign-off runs of `make signoff` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
-| `make ci` | the CI checks (39 minutes at commit 4cf3707 beside two flow runs, which passes); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks, their parts side by side (30 minutes at commit 385672c beside the bank's ECO and the MAC's sign-off, which passes); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
