@@ -20,6 +20,11 @@ report_worst_slack -min
 # global route reroutes only the nets of cells that changed.
 remove_fillers
 set block [ord::get_db_block]
+
+# Keep to the flow's cells. Without the platform's list, hold repair on the
+# bank's line inputs used HB4xp67 delay cells of 136 ps at SS, and setup fell
+# from -20.5 to -32.7 ps (flow run 68).
+set_dont_use $::env(DONT_USE_CELLS)
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
