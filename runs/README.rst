@@ -79,9 +79,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 65   koala_bank  4_1        -95.2     --          -7.79      --        --   56%    46,881  28 min   port_budgets.rst
 66   koala_mac   6_final    -2.29     -4.52       -0.31      --        0    59%    20,946  48 min   port_budgets.rst
 67   koala_mie   4_1        -8.22     --          +2.16      --        --   --     --      34 min   port_budgets.rst
-69   koala_mac   6_final    +27.66    0           --         --        0    58%    20,946  61 min   top_setup_repair.rst
+68   koala_bank  6_final    -20.46    -69.3       -6.03      --        0    58%    46,881  101 min  partition_closure.rst
+69   koala_mac   6_final    +27.66    0           --         --        0    58%    20,946  61 min   partition_closure.rst
 70   koala_mie   5_1        -44.34    -47.6       met        0         --   --     73,530  80 min   top_setup_repair.rst
-71   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  54 min   top_setup_repair.rst
+71   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  54 min   partition_closure.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -161,9 +162,12 @@ the port budgets again (``port_budgets.rst``); its row gives the flow's
 figures after the tree, with setup repair at the top for the first time
 since run 42.
 
-Runs 68 to 71 are on the budgets that run 67 set. Run 69 is the MAC, whose
-sign-off found three pins over the slew limit, and run 71 the MAC again with
-a slew margin. Run 70 is the top from run 67's tree through global routing
-with the bank views of run 68 at its tree (``top_setup_repair.rst``); its
-hold column says that the repair met its 8 ps margin.
+Runs 68 to 72 are on the budgets that run 67 set. Run 68 is the bank, whose
+row gives the flow's final report before its timing ECO, and run 72 that
+ECO again with the flow's dont-use list (``partition_closure.rst``). Run 69
+is the MAC, whose sign-off found three pins over the slew limit, and run 71
+the MAC again with a slew margin. Run 70 is the top from run 67's tree
+through global routing with the bank views of run 68 at its tree
+(``top_setup_repair.rst``); its hold column says that the repair met its
+8 ps margin.
 

@@ -19,7 +19,7 @@ strip, with the clock wires and the supply straps up to M7.
 ## Status
 
 The RTL is that of the last drop. On it, `koala_mac` is signed off (SIGNOFF
-PASS on flow run 71). BANKSTATUS The top has been built through global
+PASS on flow run 71). `koala_bank` has been built to GDS (flow run 68) with no routing violation, and its sign-off after the timing ECO missed setup at 19 line inputs by up to 36.5 ps, which the ECO caused with delay cells that the flow bars (`runs/partition_closure.rst`). The top has been built through global
 routing (flow run 70) and has not been routed in detail or signed off on this
 RTL, so the design as a whole is not signed off.
 
