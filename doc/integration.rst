@@ -599,10 +599,11 @@ top is routed, and the flat run of the routed levels checks them.
 What is not signed off
 ----------------------
 
-The block is not signed off. No level has been signed off on the current
-RTL. On the RTL before the last drop, ``koala_bank`` passed sign-off on flow
-run 52 and ``koala_mac`` on flow run 29, and ``koala_mie`` failed on flow run
-49. Every open item stands in ``signoff/pending`` with its figure and cause.
+The block is not signed off. On the current RTL, ``koala_bank`` passes
+sign-off on flow run 72 and ``koala_mac`` on flow run 71, and ``koala_mie``
+has been built through global routing (flow run 70) but not routed in detail
+or signed off. The top's figures below are those of flow run 49, on the RTL
+before the last drop. Every open item stands in ``signoff/pending`` with its figure and cause.
 At this commit these are:
 
 ========================  ====================================================  ==============================

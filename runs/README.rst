@@ -83,6 +83,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 69   koala_mac   6_final    +27.66    0           --         --        0    58%    20,946  61 min   partition_closure.rst
 70   koala_mie   5_1        -44.34    -47.6       met        0         --   --     73,530  80 min   top_setup_repair.rst
 71   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  54 min   partition_closure.rst
+72   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  29 min   partition_closure.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after

@@ -77,6 +77,35 @@ cell buys its hold delay at FF with far more delay at SS than a buffer chain
 does, and the line inputs have little setup to spare. The ECO now sets the
 flow's dont-use list before it repairs.
 
+Flow run 72 repeats the ECO on run 68's routed database with that list
+(``make -f flow/flow.mk bank-eco``, 29 minutes). Hold repair met its 8 ps
+margin with 119 buffers, the detailed route of the changed nets ended with
+no violation, and sign-off's timing checks pass:
+
+================================  ==========  ==========
+Figure                            Run 68 ECO  Run 72 ECO
+================================  ==========  ==========
+flow's final setup at SS (ps)     -32.72      +5.90
+flow's final hold at FF (ps)      -2.01       +4.27
+sign-off setup at SS, func        -36.5 ps    met
+endpoints missing setup           19          0
+utilization                       58%         58%
+================================  ==========  ==========
+
+Sign-off of run 72 (``signoff run signoff/koala_bank.toml --record``, 12
+minutes at 14 threads) passes, with setup +5.9 ps at SS and hold +3.8 ps:
+
+.. code-block:: text
+
+   SIGNOFF PASS koala_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks on the same database read hold buffers at 5.69% of the cell
+area (``hold-buffers-bank``), no SLVT cell (``slvt-share-bank``), and all
+8 chains shifted with 717 and 718 bits (``scan-shift-bank``). The bank's
+die area is the goal's 22,248 um2, and it routes at 58% utilization
+against the outline's 53%. A first sign-off run of the ECO's result, before
+its pending slack row was removed, failed only on that row.
+
 Cause of the line group's tight window
 --------------------------------------
 
@@ -88,4 +117,5 @@ ps before the bank's mean clock arrival at SS (``install_line[146]``) to
 (26.9 ps at FF) weighs more against the cells than on the other branches.
 The hold buffers that the late leaves need at FF then cost setup on the
 early ones at SS. A line clock tree balanced to the bank's mean arrival at
-both corners would leave room on both sides.
+both corners would leave room on both sides. Run 72 closes the window with
+buffer chains alone, by 5.9 ps at SS.

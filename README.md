@@ -19,9 +19,10 @@ strip, with the clock wires and the supply straps up to M7.
 ## Status
 
 The RTL is that of the last drop. On it, `koala_mac` is signed off (SIGNOFF
-PASS on flow run 71). `koala_bank` has been built to GDS (flow run 68) with no routing violation, and its sign-off after the timing ECO missed setup at 19 line inputs by up to 36.5 ps, which the ECO caused with delay cells that the flow bars (`runs/partition_closure.rst`). The top has been built through global
-routing (flow run 70) and has not been routed in detail or signed off on this
-RTL, so the design as a whole is not signed off.
+PASS on flow run 71), and so is `koala_bank` (SIGNOFF PASS on flow run 72,
+the timing ECO of run 68, `runs/partition_closure.rst`). The top has been
+built through global routing (flow run 70) and has not been routed in detail
+or signed off on this RTL, so the design as a whole is not signed off.
 
 What the drop changed, each with its reason in its commit and its record:
 
@@ -80,24 +81,24 @@ run 29). Rows that name no commit come from this commit.
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
 | design review cases | every case passes | 22 of 23, `join46` a listed miss (IN-3, a joined verify at 46 cycles against 45) | `make review` |
 | mutants at the top | 85% caught, 70% in control logic | 25 of 30 (open), control 17 of 20 | `signoff run signoff/koala_mie.early.toml --only mutants` on the bench of commit 4708dde (`runs/top_mutants.rst`) |
-| mutants in the bank | 85% caught, 70% in control logic | 26 of 30, control 15 of 20 | bank sign-off run on flow run 52 |
+| mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 16 of 20 | bank sign-off run on flow run 72 |
 | coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
-| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the RTL before the drop | `signoff run signoff/koala_bank.toml` on flow run 52 |
+| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +5.9 ps, hold +3.8 ps | `signoff run signoff/koala_bank.toml --record` on flow run 72 |
 | `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
 | setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
 | placed setup of the top | no worse than -56 ps at 3_5 | -43.5 ps with ideal clocks | flow run 64 |
 | setup of the top before detailed routing | nearly met | -44.3 ps after global routing and its repair, hold met, no overflow | flow run 70 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
-| cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2 | flow run 61 |
+| cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2; placed at 55% and routed at 58% against the outline's 53% | flow runs 61 and 68 |
 | cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow runs 54 and 71 |
 | core-clock insertion delay | at most 595 ps, flat | 586.1 ps at SS, 395.6 ps at FF, after global routing, wires estimated from placement | flat check of flow run 70 (`runs/clock_groups_run70.rst`) |
 | core-clock skew | at most 100 ps, flat | 67.5 ps at SS, 68.1 ps at FF, same estimate | same flat check |
 | flat setup and hold, both corners | met | func setup -54.8 ps at SS and +224.0 ps at FF, hold -1.8 ps at SS and +3.0 ps at FF, shift setup +626.1 ps at SS (open, before detailed routing) | `make flat-timing-*` with `OWN_VIEWS` on flow runs 70, 68 and 71 before routing (`runs/top_setup_repair.rst`) |
-| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71); bank 4.34% and top 7.55% on the RTL before the drop | `make hold-buffers-*` on flow runs 71, 50 and 49 |
+| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72); top 7.55% on the RTL before the drop | `make hold-buffers-*` on flow runs 71, 72 and 49 |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
-| static IR drop | 2% top, 1% partition | top, bank (VSS 0.65%, VDD 0.61%) and MAC pass | sign-off runs on flow runs 49, 52 and 29 |
-| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71); top 9 chains and bank 8 on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 71, 50 and 49 |
+| static IR drop | 2% top, 1% partition | bank and MAC pass on the drop's RTL; top passed on the RTL before it | sign-off runs on flow runs 72, 71 and 49 |
+| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72); top 9 chains on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 71, 72 and 49 |
 | keys on the scan chains | no key bit on any chain | none on the placed netlists of flow runs 54 and 55; 416 on run 49's (open until a routed top) | `make scan-keys-mie` (`runs/scan_keys.rst`) |
 | no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on run 49's netlist | `scripts/control_x.py`, `make control-x-netlist` |
 | lint | no warning | passes, with named waivers | `make rtl` |
@@ -105,8 +106,8 @@ run 29). Rows that name no commit come from this commit.
 | reference model | | 57 passed | `make model-test` |
 
 Open items stand in `signoff/pending` and in the findings marked open in
-`doc/design_review.rst`. The main ones are the bank's and the top's sign-off
-on this RTL, the top's detailed routing, ECO and flat timing on extracted
+`doc/design_review.rst`. The main ones are the top's sign-off on this RTL,
+the top's detailed routing, ECO and flat timing on extracted
 wires, its port-register skew and slew, the RTL comparison and levels, the
 mutant bar at the top (25 of 30 against 26), IN-1 (a set whose four ways all
 count children refuses installs until a child leaves) and IN-3 (a second
