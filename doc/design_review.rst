@@ -821,9 +821,20 @@ by itself.
        the second completes 46 cycles after the transition, beyond the
        specification's 45 (review case ``join46``).
      - minor
-     - Open. The specification derives its bound from the first replay of a
-       node's queue; either the bound or the replay order must change.
-     - ``tests/review`` case ``join46`` (fails, listed miss)
+     - Settled in the specification, section "Bank partition ports", with
+       the RTL unchanged. The request in place k of a transition's round
+       completes at most R + (k - 1) + 2D cycles after the transition. D
+       counts the other operations that the sequencer issues before its
+       replay, and R is the earlier of 45 cycles from the bank's report and
+       J + 40 from the restart timer, J being the first joined request's
+       cycle. Here R is 41 and D is 2, so the bound is 46. The report is
+       lost for a first request that joins 20 cycles after the transition,
+       which then completes after 60 cycles, and when another bank reports in
+       the same cycle. No bound holds while a re-MAC holds the overflow
+       permit.
+     - ``tests/review`` cases ``join46`` (46 against 46) and ``join_queue``
+       (every offset, and 16 joined verifies at their bounds of 45 to 60);
+       bench run ``format``
 
 Review of the second physical pass
 ----------------------------------

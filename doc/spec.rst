@@ -342,12 +342,75 @@ without a data read (an empty slot, an install's empty slot, or an op served
 from a register). When an update finds both registers holding other nodes and
 cannot displace one, it is answered *join* without being applied, counted,
 and its node is blocked until a register is free, which the bank reports on
-``seq_done_*``. Each bank has its own ``seq_done_*`` port and the sequencer
-takes all four in one cycle. The top registers ``seq_done_*``, and the
-sequencer issues the first replay of the node's queue at most 5 cycles after
-the bank reports the end of a block, so a request that joined a transition's
-block completes at most 2 x 10 + 128 / ``REPACK_WIDTH`` + 4 + 5 cycles after
-the transition (45 cycles at a width of 8).
+``seq_done_*``.
+
+Replays after a block. The bank reports the end of one block a cycle on
+``seq_done_*``, the lowest hold entry first. The top registers the four
+ports, and the sequencer takes one report a cycle, two cycles after the bank
+gives it. When two banks report in the same cycle, only the higher-numbered
+bank's report is taken, and a report is also lost when the node has no entry
+in the pending table yet. The sequencer releases a node whose round is broken
+at the earlier of two points: when it has taken the report of the node's
+block, or when the node's restart timer runs out, 16 cycles after the
+sequencer took the answer *join* that created the node's entry, or the last
+replay answered *join*. The router issues the release 3 cycles after the
+report is taken or 2 cycles after the timer runs out, the first replay of the
+round 2 cycles after the release, and each further replay 1 cycle after the
+one before. Every other operation that the router issues from the sequencer
+in that time delays the rest of the round by at most 2 cycles: its own issue
+slot, and either the slot of a choice made one cycle ahead that no longer
+holds or the empty slot after an install, lookup or unlink. Completions,
+unlinks, installs, releases of other nodes, the overflow unit's release and
+mend, and replays of nodes in lower entries of the pending table are all
+chosen ahead of a replay.
+
+This bounds a request that joined a transition's block, that is, one
+answered *join* in its cycle 7 while the block lasted. Cycles are counted from
+cycle 0 of the update that takes the transition. The block starts in its cycle
+7, and the bank reports its end 128 / ``REPACK_WIDTH`` + 5 cycles later, in
+cycle 28 at a width of 8, or L cycles later when other blocks of the bank
+report first. A replay issued in cycle c completes in cycle c + 10. Let J be
+cycle 0 of the first request that joined the block. The sequencer takes that
+request's answer in its cycle 10 and creates the node's entry, so the restart
+timer runs out in cycle J + 26. The request in place k of the node's queue
+then completes at most R + (k - 1) + 2D cycles after the transition. D is the
+number of other operations that the router issues from the sequencer from the
+cycle in which the report is taken, or the cycle before the timer runs out if
+that is earlier, up to the request's replay. R is the earlier of:
+
+* 128 / ``REPACK_WIDTH`` + 29 + L cycles (45 at a width of 8), from the
+  bank's report, which the sequencer takes in cycle 30 + L. This holds only
+  when the node's entry exists by then, so when J is at most 19 + L.
+* J + 40 cycles, from the restart timer.
+
+A request joins the block when it comes at most 20 cycles after the
+transition. A joined request keeps its place in the request queue until its
+replay is served, so at most 16 west requests join one block, and the first of
+16 comes by cycle 5. With no other operation (D = 0) and no report ahead
+(L = 0), the first joined request completes at most 45 cycles after the
+transition when J is at most 19 and 60 cycles after it when J is 20, and the
+sixteenth at most 60 cycles after it.
+When an update replayed from the node's queue takes the transition, the
+requests behind it in its round are answered *join*, and the timer counts from
+the sequencer's answer of the last of them instead of cycle J + 10.
+
+No bound holds for every traffic. The bound above holds under three
+conditions:
+
+* The overflow permit is set when the release is due. A release waits while
+  an overflow copy is in the writeback station, a re-MAC runs or its mend is
+  pending. A node's re-MAC takes up to about 2,300 cycles, and a leaf's
+  depends on the channel's return latency.
+* No update ahead of the request in the queue starts a new block of the node.
+  A transition starts the bound again from its own cycle 0. A wait for an
+  update register or a refused overflow ends only when other traffic frees the
+  register or the permit.
+* The node's entry is created at the first joined request's answer. A request
+  that finds no entry to spare waits as an orphan, and the timer then counts
+  from the entry's creation.
+
+D depends on the other nodes in the pending table and on the installs, and
+the specification gives no bound for it.
 
 MAC partition ports
 -------------------

@@ -446,3 +446,113 @@ design review).
 
 ``JOBS=2 make review`` then passes all 22 cases in 7 min 13 s with the build,
 and ``make bench`` passes 13 of 13 runs.
+
+Replays after a transition's block
+----------------------------------
+
+Case ``join46`` is finding IN-3 of the design review. A transition of leaf
+190 takes hold entry 2 of bank 2, two verifies join its block, and the second
+completed 46 cycles after the transition, where the specification allowed 45.
+The RTL is frozen, so the specification now states the bound that the RTL
+meets (section "Bank partition ports"), and the case checks it.
+
+The sequencer chooses one operation a cycle from its table's flops and
+applies the choice in the next cycle only if it still holds. After a release,
+an install, an unlink or the last replay of a queue, the choice made in the
+same cycle still saw the old state, so the next slot stays empty, and after
+an install, lookup or unlink the router adds its own empty slot. Releases
+rank above replays, and replays go to the lowest entry of the pending table
+first. In ``join46`` the restart timer of leaf 190 ran out one cycle before
+the bank reported the end of its block, so the first verify was replayed at
+once. The report of leaf 186 arrived in between, and leaf 186 sits in entry 1,
+below leaf 190 in entry 2, so its release and its replay went before the
+second verify. Each cost two slots. A scratch build of the case with a trace
+of the router's injections, not kept, shows the order (operation 4 is a
+release, 0 a verify and 1 an update):
+
+.. code-block:: text
+
+   T 5209 bank 2 done set=46 tag=0
+   T 5210 bank 2 done set=47 tag=0
+   T 5211 inj op=4 lvl=0 idx=190 minor=62 id=82 rep=0 first=0 joins=0 cmpl=0
+   T 5213 inj op=0 lvl=0 idx=190 minor=4 id=7d rep=1 first=1 joins=0 cmpl=0
+   T 5214 inj op=4 lvl=0 idx=186 minor=58 id=81 rep=0 first=0 joins=0 cmpl=0
+   T 5216 inj op=1 lvl=0 idx=186 minor=0 id=76 rep=1 first=1 joins=0 cmpl=0
+   T 5218 inj op=0 lvl=0 idx=190 minor=5 id=7e rep=1 first=0 joins=0 cmpl=0
+
+Reading the sequencer for this case found two more ways in which a first
+replay comes later than the 45 cycles. The sequencer takes one block-end
+report a cycle, that of the highest-numbered bank, and drops a report of a
+lower bank in the same cycle, where the specification said that it takes all
+four. It also drops a report of a node that has no entry yet. The entry is
+created in cycle 10 of the first joined request and the report is taken in
+cycle 30 of the transition, so a verify that joins 20 cycles after the
+transition waits for the restart timer and completes after 60 cycles. The
+first was read from the RTL and not reproduced. The second is in the new case
+``join_queue``.
+
+The specification now derives the bound from the report, the restart timer
+and the replay order. The request in place k of the node's queue completes at
+most R + (k - 1) + 2D cycles after the transition. R is the earlier of 45 + L
+cycles from the report, L being the cycles that reports of the same bank
+ahead of it cost, and J + 40 from the timer, J being cycle 0 of the first
+joined request. D counts the other operations that the router issues from
+the sequencer before the replay. The report counts only for J of at most
+19 + L. The bound holds while the overflow permit is set, no update ahead in
+the queue starts a new block and the node's entry is created at its first
+join. The specification states that no bound holds for every traffic.
+
+Both cases watch the transition's issue, the first joined request's issue,
+the bank's report and every injection of the router through hierarchical
+probes, and compute the bound of each joined verify from them.
+
+==========  ======  ===============================================================
+Case        Result  Outcome
+==========  ======  ===============================================================
+join46      pass    verify 1 at 41 cycles (bound 41, J = 1, D = 0), verify 2 at 46
+                    (bound 46, D = 2, the release and replay of leaf 186)
+join_queue  pass    a lone verify at J = 1 to 4 completes at J + 40, at J = 5 to 19
+                    at 45, at J = 20 at 60 (report not taken), at 21 and 22 it hits;
+                    16 verifies from J = 5 complete at 45 to 60, each at its bound
+==========  ======  ===============================================================
+
+``join_queue`` raises slot 0 of 23 leaves of bank 2 to 7 and then runs 22
+trials of a transition and one verify, J growing by one, and a last
+transition with 16 verifies of its leaf from J = 5. Every figure in the table
+equals the bound, so the case also shows that the bound is reached:
+
+.. code-block:: text
+
+   [11326] join_queue: the verify 20 cycles after the transition, replay 1 of leaf 78, completes 60 cycles after the transition (bound 60: first joined request at 20, report not taken, 0 other operations)
+   [11635] join_queue: a lone verify joins the block up to 20 cycles after the transition
+   [11758] join_queue: verify 16 of leaf 90, replay 16 of leaf 90, completes 60 cycles after the transition (bound 60: first joined request at 5, report late by 0, 0 other operations)
+   [5249] join46: verify 2 joined to the transition of leaf 190, replay 2 of leaf 190, completes 46 cycles after the transition (bound 46: first joined request at 1, report late by 0, 2 other operations)
+
+Each check was seen to fail on a scratch copy of the RTL, not kept, with hold
+entry 2 of every bank held broken (mutant 97 of the top's analysis, which
+breaks only bank 2) and the sequencer's block-end match removed. ``join46``
+then fails both verifies of leaf 190, which no longer sit in one round, and
+``join_queue`` fails its trial at J = 6 with 46 cycles against 45.
+
+The bench run ``format`` checks the same bound. Its limit for a joined verify
+is now the earlier of 45 and J + 40, plus a cycle for each verify ahead and
+two for each operation of another node that the step allows. Its sweep,
+staggered and timing steps allow none, and the step of the third hold entry
+allows four, a release and a replay of each of its two joined leaves. The
+figures are unchanged: 41 and 43 cycles for J = 1 and 3, 45 from J = 5, and
+41 and 42 for the two verifies of the third hold entry, against limits of 49
+and 50. With mutant 97 applied to a scratch copy of the RTL as above, the
+``format`` run fails:
+
+.. code-block:: text
+
+   format: verify 2 of a transition in the third hold entry completes 57 cycles after it
+   ERROR at 81501.148 ns: format: verify 2 of a transition in the third hold entry of bank 2 completes 57 cycles after it, beyond 50
+
+``JOBS=2 make review`` passes all 24 cases in 359 s with the build, with
+``tests/review/misses`` empty. After a later change to the cases' printout
+alone, ``CASES="join46 join_queue" JOBS=2 bash tests/review/run.sh`` passes
+both again in 255 s with the build, ``join46`` in 2 s (113 checks) and
+``join_queue`` in 5 s (956 checks). ``make bench`` passes 13 of 13 runs.
+The mutant analysis, the seeds, coverage and ``gatesim`` were not run for
+this change.

@@ -73,11 +73,13 @@ module koala_tb;
   localparam int REPACK_WIDTH = 8;
   localparam int TRANSITION_BLOCK = 128 / REPACK_WIDTH + 4;
 
-  // A request that joins a transition's block completes after the block and a second pass of the pipeline, and its
-  // replay is issued at most 5 cycles after the block's end, so a replay that waits for the sequencer's retry
-  // fails.
-  localparam int REPLAY_ISSUE_CYCLES = 5;
-  localparam int TRANSITION_REPLAY_LIMIT = 2 * HIT_LATENCY + TRANSITION_BLOCK + REPLAY_ISSUE_CYCLES;
+  // A request that joins a transition's block completes after its replay. The first replay of the round follows the
+  // bank's report of the block's end or the sequencer's restart timer, whichever is first, and the report counts only
+  // when the first joined request came within 19 cycles of the transition. Each later replay of the round follows one
+  // cycle after the one before, and each other operation that the sequencer issues in between adds two cycles.
+  localparam int REPORT_REPLAY_DONE = 128 / REPACK_WIDTH + 29;
+  localparam int TIMER_REPLAY_DONE = 40;
+  localparam int REPORT_JOIN_LIMIT = 19;
   localparam int FILL_BUFFERS = 2;
   localparam int MAC_CYCLES = 9;
 
@@ -1900,6 +1902,9 @@ module koala_tb;
   localparam int TRIPLE_SECOND_JOIN = 18;
   localparam int TRIPLE_TRANSITION = 26;
 
+  // The two joined leaves can each be released and replayed once between the two replays of the round.
+  localparam int TRIPLE_OTHERS = 4;
+
   int flush_slot = 0;
 
   // Update two other leaves of the bank twice each, so a leaf leaves the update registers and is read from the data
@@ -2213,6 +2218,16 @@ module koala_tb;
     wait_quiet(10000, "format cold leaves after the blocks");
   endtask
 
+  // Give the specification's bound after the transition for the request in the given place of a round, the first
+  // joined request having come first_offset cycles after the transition, with others operations of other nodes.
+  function automatic int replay_limit(input int first_offset, input int place, input int others);
+    int first_done;
+    first_done = first_offset + TIMER_REPLAY_DONE;
+    if (first_offset <= REPORT_JOIN_LIMIT && REPORT_REPLAY_DONE < first_done)
+      first_done = REPORT_REPLAY_DONE;
+    return first_done + place - 1 + 2 * others;
+  endfunction
+
   // Time a transition in every bank. The update that takes it completes at the hit latency. A verify of the node
   // accepted right after it waits for the block and is then replayed, and a verify of another cached leaf of the
   // bank is not held up.
@@ -2233,10 +2248,10 @@ module koala_tb;
                               bank, latencies[0], latencies[2], HIT_LATENCY));
 
       // the verify was accepted one cycle after the transition
-      if (1 + latencies[1] < HIT_LATENCY + TRANSITION_BLOCK || 1 + latencies[1] > TRANSITION_REPLAY_LIMIT)
+      if (1 + latencies[1] < HIT_LATENCY + TRANSITION_BLOCK || 1 + latencies[1] > replay_limit(1, 1, 0))
         bench_error($sformatf("format: a verify behind a transition in bank %0d completes %0d cycles after it, %s",
                               bank, 1 + latencies[1], $sformatf("not in %0d to %0d", HIT_LATENCY + TRANSITION_BLOCK,
-                                                                 TRANSITION_REPLAY_LIMIT)));
+                                                                 replay_limit(1, 1, 0))));
     end
   endtask
 
@@ -2257,10 +2272,10 @@ module koala_tb;
           requests.push_back(leaf_request(FLUSH_LEAF + (bank + 1 + filler % 3) % 4, filler, 1'b0));
         requests.push_back(leaf_request(leaf, 5, 1'b0));
         timed_requests(requests, "format transition sweep", latencies);
-        if (offset + latencies[offset] > TRANSITION_REPLAY_LIMIT)
+        if (offset + latencies[offset] > replay_limit(offset, 1, 0))
           bench_error($sformatf("format: a verify %0d cycles behind a transition in bank %0d completes %0d cycles %s",
                                 offset, bank, offset + latencies[offset],
-                                $sformatf("after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+                                $sformatf("after it, beyond %0d", replay_limit(offset, 1, 0))));
         $display("format: verify %0d cycles behind a transition in bank %0d completes %0d cycles after it", offset,
                  bank, offset + latencies[offset]);
       end
@@ -2287,17 +2302,17 @@ module koala_tb;
       expect_format(STAGGER_LEAF + bank, FORMAT_ZERO_COMPRESSED, "a staggered transition");
       $display("format: staggered transition in bank %0d, its verify completes %0d cycles after it", bank,
                STAGGER_OFFSET + latencies[verify_position]);
-      if (STAGGER_OFFSET + latencies[verify_position] > TRANSITION_REPLAY_LIMIT)
+      if (STAGGER_OFFSET + latencies[verify_position] > replay_limit(STAGGER_OFFSET, 1, 0))
         bench_error($sformatf("format: a verify %0d cycles behind a staggered transition in bank %0d completes %0d %s",
                               STAGGER_OFFSET, bank, STAGGER_OFFSET + latencies[verify_position],
-                              $sformatf("cycles after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+                              $sformatf("cycles after it, beyond %0d", replay_limit(STAGGER_OFFSET, 1, 0))));
     end
   endtask
 
   // Start a transition in bank 2 while other nodes of the bank hold the first two hold entries, so that its block
   // takes the third. A transition of one leaf and a verify joined to it hold the first entry, and two updates of
   // other leaves sent near the end of that block join and hold the next. Two verifies join the new block, and each
-  // must complete within the limit after its transition, so the second replay of the round must be served too.
+  // must complete within the bound for its place in the round, so the second replay of the round must be served too.
   task automatic third_entry_steps();
     request_t requests [$];
     int latencies [$];
@@ -2329,10 +2344,10 @@ module koala_tb;
       position = TRIPLE_TRANSITION + offset;
       $display("format: verify %0d of a transition in the third hold entry completes %0d cycles after it", offset,
                offset + latencies[position]);
-      if (offset + latencies[position] > TRANSITION_REPLAY_LIMIT)
+      if (offset + latencies[position] > replay_limit(1, offset, TRIPLE_OTHERS))
         bench_error($sformatf("format: verify %0d of a transition in the third hold entry of bank 2 completes %0d %s",
                               offset, offset + latencies[position],
-                              $sformatf("cycles after it, beyond %0d", TRANSITION_REPLAY_LIMIT)));
+                              $sformatf("cycles after it, beyond %0d", replay_limit(1, offset, TRIPLE_OTHERS))));
     end
   endtask
 

@@ -2179,9 +2179,132 @@ module koala_review_cases;
     holds_before = dut.u_bank2.u_holds.entry_valid;
   end
 
+  // Watch the blocks of up to two leaves: the transition's issue to its bank, the first request of the leaf issued
+  // after it, the bank's report of the block's end, and the leaf's releases and replays. Every other operation that
+  // the router issues from the sequencer is noted, since each can delay a round by up to two cycles.
+
+  // cycles of the specification's bound at a width of 8
+  localparam int REPORT_CYCLE = 128 / 8 + 12;
+  localparam int REPORT_TO_DONE = 17;
+  localparam int JOIN_TO_DONE = 40;
+  localparam int TIMER_DUE = 26;
+  localparam int ENTRY_CYCLE = 11;
+  localparam int REPORT_TAKEN = 2;
+
+  bit          replay_watch = 0;
+  longint      watch_leaf [2] = '{-1, -1};
+  longint      transition_issue [2];
+  longint      first_join_issue [2];
+  longint      block_report [2];
+  longint      release_issue [2];
+  longint      replay_issue [2][$];
+  logic [7:0]  replay_id [2][$];
+  longint      other_issue [$];
+
+  task automatic watch_blocks(input longint first, input longint second);
+    watch_leaf = '{first, second};
+    for (int w = 0; w < 2; w++) begin
+      transition_issue[w] = -1;
+      first_join_issue[w] = -1;
+      block_report[w] = -1;
+      release_issue[w] = -1;
+      replay_issue[w] = {};
+      replay_id[w] = {};
+    end
+    other_issue = {};
+    replay_watch = 1;
+  endtask
+
+  always @(posedge clk) begin
+    logic [32:0] offset;
+    bit          own;
+    if (replay_watch) begin
+      offset = dut.u_router.head_addr - REGION;
+      own = 0;
+      for (int w = 0; w < 2; w++) begin
+        if (watch_leaf[w] < 0) continue;
+
+        // west issues of the leaf
+        if (dut.u_router.west_go && longint'(offset[32:7]) == watch_leaf[w]) begin
+          if (dut.u_router.head_update && transition_issue[w] < 0)
+            transition_issue[w] = cycle;
+          else if (transition_issue[w] >= 0 && first_join_issue[w] < 0)
+            first_join_issue[w] = cycle;
+        end
+
+        // the block's end as the bank reports it
+        if (transition_issue[w] >= 0 && block_report[w] < 0 && dut.port_seq_done_valid[watch_leaf[w] % 4]
+            && dut.port_seq_done_set[watch_leaf[w] % 4] == 6'((watch_leaf[w] >> 2) % 64)
+            && dut.port_seq_done_tag[watch_leaf[w] % 4] == 21'(watch_leaf[w] >> 8))
+          block_report[w] = cycle;
+
+        // the leaf's own operations; a release starts a new round
+        if (dut.inj_valid && dut.inj_ready && !dut.inj_complete && dut.inj_level == 3'd0
+            && longint'(dut.inj_index) == watch_leaf[w]) begin
+          own = 1;
+          if (dut.inj_op == OP_RELEASE) begin
+            release_issue[w] = cycle;
+            replay_issue[w] = {};
+            replay_id[w] = {};
+          end else if (dut.inj_replay) begin
+            replay_issue[w].push_back(cycle);
+            replay_id[w].push_back(dut.inj_id);
+          end
+        end
+      end
+      if (dut.inj_valid && dut.inj_ready && !own)
+        other_issue.push_back(cycle);
+    end
+  end
+
+  // The specification's bound for the request in the given place of the last round of a watched leaf, in cycles
+  // after the transition's cycle 0. The release is due at the earlier of the bank's report, when the leaf's entry
+  // exists as the sequencer takes it, and the restart timer. Every other operation that the router issues from one
+  // cycle before then to the replay adds two cycles.
+  function automatic longint replay_bound(input int w, input int place, output int others, output int late);
+    longint report_done;
+    longint join_done;
+    longint due;
+    bit     report_taken;
+    report_taken = block_report[w] >= 0 && first_join_issue[w] + ENTRY_CYCLE <= block_report[w] + REPORT_TAKEN;
+    late = report_taken ? int'(block_report[w] - transition_issue[w]) - REPORT_CYCLE : 1000;
+    report_done = REPORT_CYCLE + late + REPORT_TO_DONE;
+    join_done = first_join_issue[w] - transition_issue[w] + JOIN_TO_DONE;
+    due = first_join_issue[w] + TIMER_DUE;
+    if (report_taken && block_report[w] + 3 < due) due = block_report[w] + 3;
+    others = 0;
+    foreach (other_issue[i])
+      if (other_issue[i] >= due - 1 && other_issue[i] <= replay_issue[w][place - 1]) others++;
+    return (report_done < join_done ? report_done : join_done) + place - 1 + 2 * others;
+  endfunction
+
+  // Check that the request in the given place of the leaf's last round is the given ID, and that it completes
+  // within the bound.
+  task automatic check_replay(input int w, input int place, input logic [7:0] id, input string what);
+    longint after;
+    longint bound;
+    int     others;
+    int     late;
+    after = done_cycle[id] - transition_issue[w];
+    if (replay_issue[w].size() < place || replay_id[w][place - 1] != id) begin
+      $display("[%0d] %s: %s completes %0d cycles after the transition of leaf %0d", cycle, case_name, what, after,
+               watch_leaf[w]);
+      check($sformatf("%s is replay %0d of the last round of leaf %0d", what, place, watch_leaf[w]), 1'b0);
+      return;
+    end
+    bound = replay_bound(w, place, others, late);
+    $display("[%0d] %s: %s, replay %0d of leaf %0d, completes %0d cycles after the transition (bound %0d: %s %0d, %s, %0d %s)",
+             cycle, case_name, what, place, watch_leaf[w], after, bound, "first joined request at",
+             first_join_issue[w] - transition_issue[w],
+             late >= 1000 ? "report not taken" : $sformatf("report late by %0d", late), others, "other operations");
+    check($sformatf("%s completes within the specification's bound after the transition of leaf %0d", what,
+                    watch_leaf[w]), after <= bound);
+  endtask
+
   // JOIN-46: the bench's third hold entry step, with leaf 186 one update from a transition and the transition of leaf
   // 190 two requests earlier. The update of 186 waits for a register in hold entry 1 and the transition of 190 takes
-  // entry 2. Every verify joined to a transition must complete within the specification's 45 cycles after it.
+  // entry 2. The release and the replay of 186 fall between the two replays of 190's round, and every verify joined to
+  // a transition must complete within the specification's bound, which counts them.
   task automatic run_join46();
     localparam longint FIRST = 182;
     localparam longint FIRST_JOIN = 194;
@@ -2193,14 +2316,11 @@ module koala_review_cases;
     localparam int SECOND_JOIN_AT = 18;
     localparam int TRANSITION_AT = 24;
     localparam int HIT_LATENCY = 10;
-    localparam int REPLAY_LIMIT = 45;
     logic [32:0] addresses [$];
     bit          updates [$];
     longint      accepted [$];
     int          id;
     int          latency;
-    int          after;
-    int          position;
     initialize(33'(256 * 128));
     start_reference();
 
@@ -2249,6 +2369,7 @@ module koala_review_cases;
     logging = 1;
     transition_set = int'((TARGET / 4) % 64);
     hold_watch = 1;
+    watch_blocks(FIRST, TARGET);
     send_burst(addresses, updates, 8'd100, accepted);
     wait_all(8'd100, addresses.size(), 2000);
     repeat (20) @(posedge clk);
@@ -2273,24 +2394,119 @@ module koala_review_cases;
              latency_of(8'(100 + SECOND_JOIN_AT), accepted[SECOND_JOIN_AT]));
 
     // each joined verify within the specification's bound after its transition
-    after = int'(accepted[1] - accepted[0]) + latency_of(8'd101, accepted[1]);
-    $display("[%0d] %s: the verify joined to the transition of leaf 182 completes %0d cycles after it", cycle,
-             case_name, after);
-    check($sformatf("the verify joined to the transition of leaf 182 completes within %0d cycles of it",
-                    REPLAY_LIMIT), after <= REPLAY_LIMIT);
-    for (int offset = 1; offset <= 2; offset++) begin
-      position = TRANSITION_AT + offset;
-      after = int'(accepted[position] - accepted[TRANSITION_AT]) + latency_of(8'(100 + position), accepted[position]);
-      $display("[%0d] %s: verify %0d joined to the transition of leaf 190 completes %0d cycles after it", cycle,
-               case_name, offset, after);
-      check($sformatf("verify %0d joined to the transition of leaf 190 completes within %0d cycles of it", offset,
-                      REPLAY_LIMIT), after <= REPLAY_LIMIT);
+    replay_watch = 0;
+    check_replay(0, 1, 8'd101, "the verify joined to the transition of leaf 182");
+    check_replay(1, 1, 8'(100 + TRANSITION_AT + 1), "verify 1 joined to the transition of leaf 190");
+    check_replay(1, 2, 8'(100 + TRANSITION_AT + 2), "verify 2 joined to the transition of leaf 190");
+  endtask
+
+  // JOIN-QUEUE: the bound of the first joined request at every offset from its transition, then a round of as many
+  // joined verifies as the west port lets in, with no other operation for the sequencer, which puts the last of
+  // them at the bound.
+  task automatic run_join_queue();
+    localparam int OFFSETS = 22;
+    localparam longint SWEEP_FIRST = 2;
+    localparam longint QUEUE_LEAF = SWEEP_FIRST + 4 * OFFSETS;
+    localparam longint FILLER = 28;
+    localparam int QUEUE_FIRST = 5;
+    localparam int QUEUE_VERIFIES = 16;
+    localparam int HIT_LATENCY = 10;
+    logic [32:0] addresses [$];
+    bit          updates [$];
+    longint      accepted [$];
+    longint      leaf;
+    int          id;
+    int          latency;
+    int          last_joined;
+    int          place;
+    bit          prefix;
+    initialize(33'(256 * 128));
+    start_reference();
+
+    // cache the fillers and raise slot 0 of every leaf to 7, one update at a time
+    $display("[%0d] %s: cache leaves 28 and 29, raise slot 0 of leaves 2 to %0d of bank 2 to 7", cycle, case_name,
+             QUEUE_LEAF);
+    id = 1;
+    cache_leaf(FILLER, 0, 8'(id++));
+    cache_leaf(FILLER + 1, 0, 8'(id++));
+    for (int trial = 0; trial <= OFFSETS; trial++)
+      for (int step = 0; step < 7; step++)
+        access_predicted(SWEEP_FIRST + 4 * trial, 0, 1'b1, 8'(1 + (id++) % 90), 5000, "raise a leaf of bank 2");
+    check("setup requests complete", failed == 0);
+    if (failed != 0) return;
+    repeat (200) @(posedge clk);
+
+    // a transition followed by one verify of its leaf, the offset growing by one each trial
+    last_joined = 0;
+    prefix = 1;
+    for (int offset = 1; offset <= OFFSETS; offset++) begin
+      leaf = SWEEP_FIRST + 4 * (offset - 1);
+      addresses = {};
+      updates = {};
+      for (int filler = 0; filler <= offset; filler++) begin
+        addresses.push_back(leaf_line(FILLER + filler % 2, filler % 128));
+        updates.push_back(1'b0);
+      end
+      addresses[0] = leaf_line(leaf, 0);
+      updates[0] = 1'b1;
+      addresses[offset] = leaf_line(leaf, 5);
+      watch_blocks(leaf, -1);
+      send_burst(addresses, updates, 8'd100, accepted);
+      wait_all(8'd100, addresses.size(), 2000);
+      repeat (60) @(posedge clk);
+      replay_watch = 0;
+      foreach (addresses[k])
+        expect_done(8'(100 + k), predicted[8'(100 + k)], $sformatf("request %0d of trial %0d", k, offset));
+      if (failed != 0) return;
+      latency = latency_of(8'(100 + offset), accepted[offset]);
+      if (latency == HIT_LATENCY) begin
+        $display("[%0d] %s: the verify %0d cycles after the transition of leaf %0d is a hit", cycle, case_name,
+                 offset, leaf);
+      end else begin
+        if (last_joined != offset - 1) prefix = 0;
+        last_joined = offset;
+        check_replay(0, 1, 8'(100 + offset), $sformatf("the verify %0d cycles after the transition", offset));
+      end
+      repeat (40) @(posedge clk);
     end
+    $display("[%0d] %s: a lone verify joins the block up to %0d cycles after the transition", cycle, case_name,
+             last_joined);
+    check("a lone verify joins at every offset up to the last one that joins", prefix && last_joined > 0);
+    check("a lone verify after the block's end is a hit", last_joined < OFFSETS);
+
+    // a transition and a round of joined verifies, the first late enough that the report sends the release
+    addresses = {};
+    updates = {};
+    for (int position = 0; position < QUEUE_FIRST + QUEUE_VERIFIES; position++) begin
+      addresses.push_back(leaf_line(FILLER + position % 2, position % 128));
+      updates.push_back(1'b0);
+    end
+    addresses[0] = leaf_line(QUEUE_LEAF, 0);
+    updates[0] = 1'b1;
+    for (int k = 0; k < QUEUE_VERIFIES; k++) addresses[QUEUE_FIRST + k] = leaf_line(QUEUE_LEAF, 1 + k);
+    $display("[%0d] %s: transition of leaf %0d and %0d verifies of it from %0d cycles later", cycle, case_name,
+             QUEUE_LEAF, QUEUE_VERIFIES, QUEUE_FIRST);
+    watch_blocks(QUEUE_LEAF, -1);
+    send_burst(addresses, updates, 8'd100, accepted);
+    wait_all(8'd100, addresses.size(), 3000);
+    repeat (60) @(posedge clk);
+    replay_watch = 0;
+    foreach (addresses[k])
+      expect_done(8'(100 + k), predicted[8'(100 + k)], $sformatf("request %0d of the round", k));
+    if (failed != 0) return;
+    place = 0;
+    for (int k = 0; k < QUEUE_VERIFIES; k++) begin
+      if (latency_of(8'(100 + QUEUE_FIRST + k), accepted[QUEUE_FIRST + k]) == HIT_LATENCY) continue;
+      place++;
+      check_replay(0, place, 8'(100 + QUEUE_FIRST + k), $sformatf("verify %0d of leaf %0d", k + 1, QUEUE_LEAF));
+    end
+    $display("[%0d] %s: %0d verifies joined the block of leaf %0d", cycle, case_name, place, QUEUE_LEAF);
+    check("every verify of the round joins the block", place == QUEUE_VERIFIES);
   endtask
 
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [17:0] later_start = '0;
+  bit [18:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -2407,6 +2623,12 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[18]);
+    run_join_queue();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -2449,6 +2671,7 @@ module koala_review_cases;
       "tr2_incl": run_later(15);
       "tr3_incl": run_later(16);
       "join46": run_later(17);
+      "join_queue": run_later(18);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);

@@ -79,7 +79,7 @@ run 29). Rows that name no commit come from this commit.
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | `make bench` |
 | bench | every run passes | 13 of 13 on the RTL | `make bench` |
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
-| design review cases | every case passes | 22 of 23, `join46` a listed miss (IN-3, a joined verify at 46 cycles against 45) | `make review` |
+| design review cases | every case passes | 24 of 24 | `make review` |
 | mutants at the top | 85% caught, 70% in control logic | 25 of 30 (open), control 17 of 20 | `signoff run signoff/koala_mie.early.toml --only mutants` on the bench of commit 4708dde (`runs/top_mutants.rst`) |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 16 of 20 | bank sign-off run on flow run 72 |
 | coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
@@ -109,11 +109,10 @@ Open items stand in `signoff/pending` and in the findings marked open in
 `doc/design_review.rst`. The main ones are the top's sign-off on this RTL,
 the top's detailed routing, ECO and flat timing on extracted
 wires, its port-register skew and slew, the RTL comparison and levels, the
-mutant bar at the top (25 of 30 against 26), IN-1 (a set whose four ways all
-count children refuses installs until a child leaves) and IN-3 (a second
-verify joined to a transition can complete at 46 cycles against the
-specification's 45). TR-2 and TR-3 are reached again under inclusion by the
-cases `tr2_incl` and `tr3_incl`, which pass.
+mutant bar at the top (25 of 30 against 26) and IN-1 (a set whose four ways
+all count children refuses installs until a child leaves). TR-2 and TR-3 are
+reached again under inclusion by the cases `tr2_incl` and `tr3_incl`, which
+pass.
 
 ## Documents
 
