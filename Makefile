@@ -9,7 +9,8 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-checks ci-physical ci-bank ci-mac ci-top views signoff clean
+.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-checks ci-physical ci-bank ci-mac ci-top views signoff \
+  signoff-flow-bank signoff-flow-mac signoff-flow-mie clean
 
 all: rtl bench
 
@@ -103,25 +104,42 @@ ci-top:
 	signoff run signoff/koala_mie.early.toml -j 4 --early $(TOP_SYNTH) --out build/signoff/koala_mie.early
 
 # Full build of every level from synthesis to GDS, then sign-off of each
-# level with its own output folder and the project's own checks. A level that
-# fails does not stop the others; the target fails at the end.
+# level with its own output folder and the project's own checks. The two
+# partitions are built side by side, each at the 8 threads of its signed-off
+# runs, since the router's result depends on the thread count. Their
+# sign-off runs beside the top's flow. A level that fails does not stop the others: each sign-off run leaves
+# its exit status in build/signoff/status, and the target fails at the end.
 SIGNOFF_LEVELS := koala_bank koala_mac koala_mie
 signoff:
-	$(MAKE) -f flow/flow.mk bank-finish FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk bank-eco FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk bank-abstract mac-abstract FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(THREADS)
+	@mkdir -p build/signoff; rm -f build/signoff/status
+	$(MAKE) -j2 signoff-flow-bank signoff-flow-mac
+	$(MAKE) -j3 signoff-flow-mie signoff-run-koala_bank SIGNOFF_JOBS=4 signoff-run-koala_mac SIGNOFF_JOBS=3
+	$(MAKE) signoff-run-koala_mie SIGNOFF_JOBS=$(THREADS)
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff $$level"; \
-	  signoff run signoff/$$level.toml -j $(THREADS) --out build/signoff/$$level || status=1; \
-	done; \
 	echo "== own checks"; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-check-cases || status=1; \
+	echo "== sign-off"; cat build/signoff/status; \
+	if grep -qv '^0 ' build/signoff/status; then status=1; fi; \
 	exit $$status
+
+signoff-flow-bank:
+	$(MAKE) -f flow/flow.mk bank-finish FLOW_CORES=8
+	$(MAKE) -f flow/flow.mk bank-eco FLOW_CORES=8
+	$(MAKE) -f flow/flow.mk bank-abstract FLOW_CORES=8
+
+signoff-flow-mac:
+	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=8
+	$(MAKE) -f flow/flow.mk mac-abstract FLOW_CORES=8
+
+signoff-flow-mie:
+	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(THREADS)
+
+SIGNOFF_JOBS ?= $(THREADS)
+signoff-run-%:
+	@echo "== signoff $*"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo "$$? $*" >> build/signoff/status
 
 clean:
 	rm -rf build/*

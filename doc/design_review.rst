@@ -835,6 +835,21 @@ by itself.
      - ``tests/review`` cases ``join46`` (46 against 46) and ``join_queue``
        (every offset, and 16 joined verifies at their bounds of 45 to 60);
        bench run ``format``
+   * - IN-4
+     - The sequencer takes one block-end report a cycle, that of the
+       highest-numbered bank, and drops a lower bank's report of the same
+       cycle. It also drops a report for a node that has no pending entry
+       yet. A dropped report leaves the node's queue to the 15-cycle restart
+       timer, so a verify that joins a transition 20 cycles after it
+       completes after 60 cycles with no other traffic. Found while settling
+       IN-3, the first from the RTL and the second by the case
+       ``join_queue``.
+     - minor
+     - Open. Stated in the specification with the bound that then holds. A
+       fix needs a report queue, or a report for a node whose first request
+       joins late.
+     - ``tests/review`` case ``join_queue`` (a late join); two banks that
+       report in one cycle are not covered
 
 Review of the second physical pass
 ----------------------------------

@@ -62,6 +62,15 @@ $(FLOW_PICTURES): %-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(call flow_results,$*)/$(PICTURE_STAGE).odb \
 	  PICTURE_PNG=runs/koala_$*_$(PICTURE_STAGE).png openroad -no_splash -exit flow/scripts/picture.tcl
 
+# The README's picture of the whole design from the top's merged GDS, with
+# the partitions outlined, the SRAMs filled and no supply straps
+PYTHON_EXE ?= python3
+PICTURE_GDS ?= build/flow/koala_mie/results/asap7/koala_mie/$(MIE_VARIANT)/6_final.gds
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(PICTURE_GDS) --top koala_mie --out runs/koala_mie_layout.png \
+	  --width 800 --expect koala_bank=4,koala_mac=1,fakeram_256x128=16,fakeram7_64x28=16
+
 # Partition views for the top, one session per corner because several loaded
 # corners give every view the slow clock to output. The typical view serves
 # sign-off's checks that read the typical corner, such as power and proofs.

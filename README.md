@@ -109,8 +109,10 @@ Open items stand in `signoff/pending` and in the findings marked open in
 `doc/design_review.rst`. The main ones are the top's sign-off on this RTL,
 the top's detailed routing, ECO and flat timing on extracted
 wires, its port-register skew and slew, the RTL comparison and levels, the
-mutant bar at the top (25 of 30 against 26) and IN-1 (a set whose four ways
-all count children refuses installs until a child leaves). TR-2 and TR-3 are
+mutant bar at the top (25 of 30 against 26), IN-1 (a set whose four ways
+all count children refuses installs until a child leaves) and IN-4 (the
+sequencer drops a block-end report of a lower bank in the same cycle, or of a
+node without a pending entry, and the restart timer then replays the queue). TR-2 and TR-3 are
 reached again under inclusion by the cases `tr2_incl` and `tr3_incl`, which
 pass.
 
