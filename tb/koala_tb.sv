@@ -1731,6 +1731,105 @@ module koala_tb;
     $display("evict: clean victim beside a parked one done at cycle %0d", cycle);
   endtask
 
+  // Rewrite one minor of a node that is not cached, and seal the node under its parent's counter in the reference.
+  function void preload_minor(input int level, input longint index, input int slot, input logic [7:0] value);
+    node_t node;
+    line_t line;
+    node = reference.node_state(level, index);
+    node.minors[slot] = value;
+    line = encode_node(node);
+    line[63:0] = reference.mac(line, node_of(level, index), reference.parent_counter(level, index));
+    memory_write(node_of(level, index), line);
+    reference.preload(level, index, node);
+  endfunction
+
+  task automatic wait_fetch(input address_t address, input longint seen, input string what);
+    int waited;
+    for (waited = 0; waited < 2000 && fetches_of(address) == seen; waited++)
+      @(core_sampled);
+    if (waited >= 2000)
+      stuck(what, $sformatf("line %h is never fetched", address));
+  endtask
+
+  // Sequencer entry 5 takes only a reserved allocation, so the parent update of a victim lands there when a leaf
+  // install, three held leaf fetches and a walk's level 1 node hold entries 0 to 4. The update would take a
+  // transition while another leaf's transition holds the repack unit of the bank, so it waits for that repack,
+  // and the victim's writeback must follow the repack within the specification's bound.
+  localparam longint FIFTH_PARENT = 5;
+  localparam longint FIFTH_VICTIM = 749;
+  localparam longint FIFTH_INSTALL = 1261;
+  localparam longint FIFTH_TRANSITION = 238;
+  localparam longint FIFTH_COLD = 1030;
+  localparam longint FIFTH_WARM [3] = '{1160, 1170, 250};
+  localparam int FIFTH_OFFSET = 20;
+  localparam int REPACK_WAIT_WRITEBACK_LIMIT = 73;
+
+  task automatic fifth_entry_steps();
+    longint seen;
+    longint written;
+    longint accepted;
+    int offset;
+    offset = FIFTH_OFFSET;
+
+    // put the victim's slot of its parent one update from a transition, and seal the victim under it
+    preload_minor(1, FIFTH_PARENT, int'(FIFTH_VICTIM % 128), 8'd7);
+    preload_minor(0, FIFTH_VICTIM, 0, 8'd0);
+    u_memory.set_profile(20, 20, 4, 4, 0);
+
+    // fill the victim's set with the victim first and mark it dirty
+    send_leaf(FIFTH_VICTIM, 1, 1'b1);
+    wait_requests(5000, "evict fifth entry");
+    for (int mate = 0; mate < 5; mate++)
+      if (set_mate(FIFTH_VICTIM, mate) != FIFTH_VICTIM && set_mate(FIFTH_VICTIM, mate) != FIFTH_INSTALL) begin
+        send_leaf(set_mate(FIFTH_VICTIM, mate), 0, 1'b0);
+        wait_requests(5000, "evict fifth entry");
+      end
+    send_leaf(FIFTH_WARM[0], 0, 1'b0);
+    raise_slots(FIFTH_TRANSITION, 0, 0, 7);
+    wait_quiet(10000, "evict fifth entry");
+
+    // hold every line, and take entries 0 to 4
+    u_memory.hold_fills = 1'b1;
+    seen = fetches_of(node_of(0, FIFTH_INSTALL));
+    send_leaf(FIFTH_INSTALL, 0, 1'b0);
+    wait_fetch(node_of(0, FIFTH_INSTALL), seen, "evict fifth entry");
+    seen = fetches_of(node_of(1, FIFTH_COLD / 128));
+    send_leaf(FIFTH_COLD, 0, 1'b0);
+    wait_fetch(node_of(1, FIFTH_COLD / 128), seen, "evict fifth entry");
+    for (int index = 1; index < 3; index++) begin
+      seen = fetches_of(node_of(0, FIFTH_WARM[index]));
+      send_leaf(FIFTH_WARM[index], 0, 1'b0);
+      wait_fetch(node_of(0, FIFTH_WARM[index]), seen, "evict fifth entry");
+    end
+    wait_cycles(20);
+
+    // return the install's line, and start the transition as its victim's parent update leaves
+    written = writebacks_of(node_of(0, FIFTH_VICTIM));
+    u_memory.fills_passed = 1;
+    for (int waited = 0; waited < 2000 && !fill_valid; waited++)
+      @(core_sampled);
+    wait_cycles(offset);
+    send_leaf(FIFTH_TRANSITION, 0, 1'b1);
+    do
+      @(core_sampled);
+    while (!(req_valid && req_ready && req_addr == line_of(FIFTH_TRANSITION, 0)));
+    accepted = cycle;
+    for (int waited = 0; waited < 2000 && !(wb_valid && wb_addr == node_of(0, FIFTH_VICTIM)); waited++)
+      @(core_sampled);
+    $display("evict: victim %0d of a parent waiting for a repack written back %0d cycles after the transition",
+             FIFTH_VICTIM, cycle - accepted);
+    if (writebacks_of(node_of(0, FIFTH_VICTIM)) == written)
+      bench_error($sformatf("evict: victim %0d of a parent waiting for a repack is not written back", FIFTH_VICTIM));
+    else if (cycle - accepted > REPACK_WAIT_WRITEBACK_LIMIT)
+      bench_error($sformatf("evict: victim %0d of a parent waiting for a repack is written back %0d cycles %s",
+                            FIFTH_VICTIM, cycle - accepted,
+                            $sformatf("after the transition, beyond %0d", REPACK_WAIT_WRITEBACK_LIMIT)));
+    u_memory.hold_fills = 1'b0;
+    u_memory.fills_passed = 0;
+    wait_quiet(10000, "evict fifth entry");
+    u_memory.set_profile(8, 30, 2, 12, 0);
+  endtask
+
   // The evict run as it stood before the dirty-mark, busy-way and double-update steps. With seed 5 its update
   // bursts stall, which the full run no longer reaches, so it stays as a known miss of tb/seeds.sh.
   bit evict_stall_case;
@@ -1751,6 +1850,7 @@ module koala_tb;
       image_near_value[node_key(2, 0)] = 2;
       image_near_value[node_key(3, 0)] = 0;
       preload_image(1'b0);
+      fifth_entry_steps();
       uncounted_parent_steps();
     end
     plru_steps(0);

@@ -73,6 +73,7 @@ module koala_tb_memory (
   bit hold_fetch_credits = 1'b0;
   bit hold_writeback_credits = 1'b0;
   bit hold_fills = 1'b0;
+  int fills_passed = 0;
 
   // channel profile, changed by the tests
   int data_delay_min = 0;
@@ -392,7 +393,7 @@ module koala_tb_memory (
     end
 
     // Return lines in fetch order while holding a fill credit, and re-encrypted lines in hand-off order without one.
-    fetch_return = !hold_fills && reads.size() != 0 && due(reads[0].ready_cycle) && fill_credits > 0
+    fetch_return = (!hold_fills || fills_passed > 0) && reads.size() != 0 && due(reads[0].ready_cycle) && fill_credits > 0
         && $urandom_range(99) >= fill_gap_percent;
     if (returns.size() != 0 && due(returns[0].ready_cycle) && (!fetch_return || $urandom_range(1) == 1)) begin
       fill_valid <= 1'b1;
@@ -405,6 +406,8 @@ module koala_tb_memory (
       return_count++;
       last_activity_cycle = cycle;
     end else if (fetch_return) begin
+      if (hold_fills)
+        fills_passed--;
       fill_valid <= 1'b1;
       fill_data <= memory_read(reads[0].address);
       void'(reads.pop_front());
