@@ -349,6 +349,19 @@ the bank reports the end of a block, so a request that joined a transition's
 block completes at most 2 x 10 + 128 / ``REPACK_WIDTH`` + 4 + 5 cycles after
 the transition (45 cycles at a width of 8).
 
+Repack waits. An update that would take a transition while the repack unit of
+its bank works on another node is answered *join* without being applied,
+counted, and its node is blocked until that repack ends, which the bank
+reports on ``seq_done_*`` as it reports the end of a block. The bound below is
+derived from the RTL, and the testbench checks it. In an idle engine, a victim
+whose parent update waits in this way is written back at most 73 cycles after
+cycle 0 of the update that started the repack. That update's block ends with
+its cycle 27 and is reported in cycle 28, the first replay of the parent's
+queue starts 5 cycles later, the writeback station learns the parent's new
+counter in the replay's cycle 12, and the victim's MAC pass and its writeback
+take 23 more cycles, 68 in all. The bound allows 5 cycles more for the choice
+of the MAC pass and of the writeback port.
+
 MAC partition ports
 -------------------
 

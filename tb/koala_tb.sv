@@ -1752,7 +1752,7 @@ module koala_tb;
   endtask
 
   // Sequencer entry 5 takes only a reserved allocation, so the parent update of a victim lands there when a leaf
-  // install, three held leaf fetches and a walk's level 1 node hold entries 0 to 4. The update would take a
+  // install, two held leaf fetches and a cold leaf with its level 1 node hold entries 0 to 4. The update would take a
   // transition while another leaf's transition holds the repack unit of the bank, so it waits for that repack,
   // and the victim's writeback must follow the repack within the specification's bound.
   localparam longint FIFTH_PARENT = 5;
@@ -1768,8 +1768,6 @@ module koala_tb;
     longint seen;
     longint written;
     longint accepted;
-    int offset;
-    offset = FIFTH_OFFSET;
 
     // put the victim's slot of its parent one update from a transition, and seal the victim under it
     preload_minor(1, FIFTH_PARENT, int'(FIFTH_VICTIM % 128), 8'd7);
@@ -1808,7 +1806,7 @@ module koala_tb;
     u_memory.fills_passed = 1;
     for (int waited = 0; waited < 2000 && !fill_valid; waited++)
       @(core_sampled);
-    wait_cycles(offset);
+    wait_cycles(FIFTH_OFFSET);
     send_leaf(FIFTH_TRANSITION, 0, 1'b1);
     do
       @(core_sampled);
