@@ -80,7 +80,7 @@ run 29). Rows that name no commit come from this commit.
 | bench | every run passes | 13 of 13 on the RTL | `make bench` |
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
 | design review cases | every case passes | 24 of 24 | `make review` |
-| mutants at the top | 85% caught, 70% in control logic | 25 of 30 (open), control 17 of 20 | `signoff run signoff/koala_mie.early.toml --only mutants` on the bench of commit 4708dde (`runs/top_mutants.rst`) |
+| mutants at the top | 85% caught, 70% in control logic | 26 of 30, control 17 of 20 (survivors 6, 9, 27, 28, argued in `runs/top_mutants.rst`) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 6eb916f |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 16 of 20 | bank sign-off run on flow run 72 |
 | coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
@@ -109,7 +109,7 @@ Open items stand in `signoff/pending` and in the findings marked open in
 `doc/design_review.rst`. The main ones are the top's sign-off on this RTL,
 the top's detailed routing, ECO and flat timing on extracted
 wires, its port-register skew and slew, the RTL comparison and levels, the
-mutant bar at the top (25 of 30 against 26), IN-1 (a set whose four ways
+IN-1 (a set whose four ways
 all count children refuses installs until a child leaves) and IN-4 (the
 sequencer drops a block-end report of a lower bank in the same cycle, or of a
 node without a pending entry, and the restart timer then replays the queue). TR-2 and TR-3 are
