@@ -115,6 +115,13 @@ $(LEVEL_ECOS): %-eco:
 	  KOALA_ECO_RESULTS=$(CURDIR)/build/flow/koala_$*/results/asap7/koala_$*/eco
 	$(call flow_make,$*) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+# Flat names for the clock pads of the top's ECO database, in place, for a
+# database whose ECO ran before its script gave them
+.PHONY: mie-pad-names
+mie-pad-names:
+	$(call flow_make,mie) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_names.tcl RUN_LOG_NAME_STEM=6_eco_names
+	$(call flow_make,mie) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
 # IR-drop sources of the top at its bumps, for signoff/koala_mie.toml
 .PHONY: mie-bump-sources
 mie-bump-sources:

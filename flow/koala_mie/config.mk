@@ -66,6 +66,10 @@ export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
 # repaired hold alone. Without the repair after global routing, hold missed by
 # 48 ps at the fast corner and 384 pins broke the slew limit (flow run 42).
 export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
+# Setup repair keeps the buffers that slew repair put in. After global routing
+# it removed 13, one of them in the scan enable tree, and left 74 SE pins and
+# a buffer on one BUFx5 with 540 ps of slew at SS after routing (flow run 73).
+export SKIP_BUFFER_REMOVAL = 1
 # Extracted slews and loads after routing came out above the estimates that
 # repair works from: 384 pins over the slew limit and 9 over the load limit
 # (flow run 42).

@@ -107,6 +107,9 @@ if {[env_var_exists_and_non_empty KOALA_ECO_SWAPS]} {
   source $::env(KOALA_FLOW)/$::env(DESIGN_NAME)/eco_swap.tcl
 }
 
+# give the top's clock pads flat names
+source $::env(KOALA_SCRIPTS)/clock_pad_names.tcl
+
 # hand the result to the flow's final report and GDS as this variant's fill stage
 file mkdir $::env(KOALA_ECO_RESULTS)
 write_db $::env(KOALA_ECO_RESULTS)/6_1_fill.odb
