@@ -78,7 +78,7 @@ layout-picture:
 # one, the bank's after its timing ECO.
 ABSTRACT_STAGE ?= 6_final
 export BANK_VARIANT ?= eco
-MIE_VARIANT ?= eco
+MIE_VARIANT ?= eco2
 abstract_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),$(if $(filter mie,$(1)),$(MIE_VARIANT),base))
 LEVEL_ABSTRACTS := $(addsuffix -abstract,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ABSTRACTS)
@@ -108,12 +108,16 @@ bank-place-check:
 # that the level's KOALA_ECO_SWAPS lists. It writes the fill stage of the
 # variant eco, whose final report and GDS the flow then makes, for example
 # make -f flow/flow.mk bank-eco.
+# A second round reads the first one's database and writes variant eco2:
+# make -f flow/flow.mk mie-eco ECO_FROM=eco ECO_TO=eco2.
+ECO_FROM ?= base
+ECO_TO ?= eco
 LEVEL_ECOS := $(addsuffix -eco,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ECOS)
 $(LEVEL_ECOS): %-eco:
-	$(call flow_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
-	  KOALA_ECO_RESULTS=$(CURDIR)/build/flow/koala_$*/results/asap7/koala_$*/eco
-	$(call flow_make,$*) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_FROM) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_eco KOALA_ECO_RESULTS=$(CURDIR)/build/flow/koala_$*/results/asap7/koala_$*/$(ECO_TO)
+	$(call flow_make,$*) FLOW_VARIANT=$(ECO_TO) do-6_final.sdc do-6_report do-gds
 
 # Flat names for the clock pads of the top's ECO database, in place, for a
 # database whose ECO ran before its script gave them

@@ -84,6 +84,8 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 70   koala_mie   5_1        -44.34    -47.6       met        0         --   --     73,530  80 min   top_setup_repair.rst
 71   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  54 min   partition_closure.rst
 72   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  29 min   partition_closure.rst
+73   koala_mie   6_final    -51.53    -1,302      -11.23     --        0    --     73,530  102 min  top_route.rst
+74   koala_mie   eco        -9.76     -53.0       met        --        0    --     --      62 min   top_route.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -172,3 +174,8 @@ through global routing with the bank views of run 68 at its tree
 (``top_setup_repair.rst``); its hold column says that the repair met its
 8 ps margin.
 
+Run 73 routes run 70's global route in detail with the final views of the
+bank of run 72 and the MAC of run 71, and its row gives the flow's final
+report, with hold at the fast corner. Run 74 is its timing ECO (variant
+``eco``), whose row gives the flow's final report after it, and whose time
+runs from the start of the ECO to its database (``top_route.rst``).

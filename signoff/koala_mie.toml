@@ -39,3 +39,11 @@ from = ["axi_rst_n"]
 to = ["u_axi_reset_sync.u_sync.first_stage", "u_axi_reset_sync.u_sync.q"]
 modes = ["func"]
 reason = "axi_rst_n is asserted asynchronously and released through koala_sync in the axi_clk domain"
+
+# Each response's bit 0 is constant, since the slave answers OKAY (00) or
+# SLVERR (10) only. Synthesis split each response register into that constant
+# and a flop of bit 1, which lost the register's name (_8140_ and _8141_ in
+# the synthesized netlist), so the comparison pairs bit 1 by its random runs.
+[[retimed]]
+registers = ["u_axi_regs.s_axi_bresp[1]", "u_axi_regs.s_axi_rresp[1]"]
+reason = "synthesis splits off the constant bit 0 of each AXI response register and leaves bit 1 without its name"

@@ -184,7 +184,7 @@ for {set round 0} {$round < 6} {incr round} {
       lassign [$inst getLocation] x y
       # Flat names, since a pad named after a path into a module reads as
       # a net inside it, and the timer then finds none of its parasitics.
-      set new [pad_loads $block $pad_master "clkpad_[string map {clkbuf_ {} / _ [ _ ] _ . _} $name]" \
+      set new [pad_loads $block $pad_master "clkpad_[string map {clkbuf_ {} \\ {} / _ [ _ ] _ . _} $name]" \
         [list [$inst findITerm $pin]] $count $x $y]
       lset pads $index [concat [lindex $pads $index] $new]
     }

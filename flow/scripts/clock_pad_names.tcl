@@ -6,7 +6,7 @@
 # the timer found none of their 1,000 nets in the extracted parasitics
 # (STA-1650, flow run 73). Give them flat names.
 proc flat_clock_pad_name {name} {
-  return [string map {/ _ [ _ ] _ . _} $name]
+  return [string map {\\ {} / _ [ _ ] _ . _} $name]
 }
 
 set block [ord::get_db_block]
@@ -35,4 +35,4 @@ foreach net [$block getNets] {
   $net rename $flat
   incr renamed
 }
-utl::info FLW 972 "Gave $renamed clock pads and their nets flat names."
+utl::info FLW 979 "Gave flat names to $renamed clock pads and clock pad nets."
