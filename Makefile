@@ -135,7 +135,6 @@ signoff-flow-mac:
 signoff-flow-mie:
 	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
 	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk mie-eco ECO_FROM=eco ECO_TO=eco2 FLOW_CORES=$(THREADS)
 
 SIGNOFF_JOBS ?= $(THREADS)
 signoff-run-%:

@@ -600,38 +600,36 @@ What is not signed off
 ----------------------
 
 The block is not signed off. On the current RTL, ``koala_bank`` passes
-sign-off on flow run 72 and ``koala_mac`` on flow run 71, and ``koala_mie``
-has been built through global routing (flow run 70) but not routed in detail
-or signed off. The top's figures below are those of flow run 49, on the RTL
-before the last drop. Every open item stands in ``signoff/pending`` with its figure and cause.
-At this commit these are:
+sign-off on flow run 72 and ``koala_mac`` on flow run 71. ``koala_mie`` is
+routed (flow run 73) and through its timing ECO (flow run 74), and its
+sign-off run on that database does not pass. Every open item stands in
+``signoff/pending`` with its figure and cause. At this commit these are:
 
 ========================  ====================================================  ==============================
 Item                      Figure                                                Run
 ========================  ====================================================  ==============================
-top setup and hold        Setup -292.4 ps at SS, hold -18.4 ps at FF.           top sign-off of flow run 49
-top slew                  5 pins over the 320 ps limit, the worst at 337.9 ps.  top sign-off of flow run 49
-top port-register skew    ``u_fill_station/line_data[47]`` at 567.8 ps against  top sign-off of flow run 49
-                          a mean of 444.8 ps (at most 55.6 ps) in ``clk``, and
-                          6 AXI port registers in ``axi_clk``.
-top RTL comparison        4,666 of 7,972 registers not matched.                 top sign-off of flow run 49
-top mutants               22 of 30 caught against 26, 16 of 20 in control       CI at commit 4cf3707
-                          logic.
-top partition views       Read with the bank views of flow run 50, whose        top sign-off of flow run 49
-                          routing and IR were open.
-bank port budgets         Setup at SS short by 128.3 ps (``victim_*``), hold    sta on flow run 52
-                          at FF by 77.9 ps (``line_*``).
-MAC port budgets          Setup at SS short by 72.3 ps (``mac_out_*``), hold    sta on flow run 29
-                          at FF by 63.5 ps (``mac_in_*``).
-flat setup and hold       Setup -295.3 ps at SS and hold -28.1 ps at FF. After  flat runs on flow runs 49, 50
-                          the tree of run 64, before routing, setup -343.4 ps   and 29, and on flow run 64
-                          at SS.
-clock insertion and skew  634.1 ps and 183.5 ps at SS. After the tree of run    flat runs on flow runs 49, 50
-                          64, before routing, 585.2 ps and 73.2 ps at SS,       and 29, and on flow run 64
-                          409.6 ps and 83.8 ps at FF.
-keys on the scan chains   416 key bits on run 49's routed netlist, none on the  ``make scan-keys-mie``
-                          placed netlists of runs 54 and 55.
+top setup                 -9.8 ps at SS, 10 endpoints, by the partitions'       top sign-off of flow run 74
+                          Liberty views. Hold met.
+top slew                  39 scan enable pins over the 320 ps limit, the        top sign-off of flow run 74
+                          worst at 333.8 ps.
+top clock-pin slew        29 pins over 60 ps at TT, the worst at 250.9 ps, on   top sign-off of flow run 74
+                          long leaves of ``axi_clk``.
+top partition LEFs        The top was placed with the partitions' tree-stage    top sign-off of flow run 74
+                          LEFs, whose obstructions differ from the final ones.
+flat setup                -121.2 ps at SS on the line bus into ``u_bank0`` and  flat runs on flow runs 74, 72
+                          ``u_bank2``, whose nets detour round the MAC slab     and 71
+                          and reach the bank pins with about 1 ns of slew.
+flat hold                 -7.2 ps at FF from ``u_bank1``'s tags into the top's  flat runs on flow runs 74, 72
+                          port registers.                                       and 71
+clock insertion           610.2 ps at SS at the MAC's flops, against 595 ps.    flat runs on flow runs 74, 72
+                          Skew meets its target (92.4 ps).                      and 71
+hand-off views            ``make views`` has not been run on these databases.   --
 ========================  ====================================================  ==============================
+
+The partitions' input pins carry no slew limit in their Liberty views, and
+their setup constraints there are single values, whatever the slew. A slow
+edge at a partition pin is therefore seen only by the flat run, which you
+should repeat on your own placement of the block.
 
 This section is brought up to date with the release run.
 

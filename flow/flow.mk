@@ -78,7 +78,7 @@ layout-picture:
 # one, the bank's after its timing ECO.
 ABSTRACT_STAGE ?= 6_final
 export BANK_VARIANT ?= eco
-MIE_VARIANT ?= eco2
+MIE_VARIANT ?= eco
 abstract_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),$(if $(filter mie,$(1)),$(MIE_VARIANT),base))
 LEVEL_ABSTRACTS := $(addsuffix -abstract,$(FLOW_LEVELS))
 .PHONY: $(LEVEL_ABSTRACTS)

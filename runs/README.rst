@@ -86,6 +86,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 72   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  29 min   partition_closure.rst
 73   koala_mie   6_final    -51.53    -1,302      -11.23     --        0    --     73,530  102 min  top_route.rst
 74   koala_mie   eco        -9.76     -53.0       met        --        0    --     --      62 min   top_route.rst
+75   koala_mie   eco2       -78.03    -84.6       -1.74      --        0    --     --      57 min   top_route.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -178,4 +179,5 @@ Run 73 routes run 70's global route in detail with the final views of the
 bank of run 72 and the MAC of run 71, and its row gives the flow's final
 report, with hold at the fast corner. Run 74 is its timing ECO (variant
 ``eco``), whose row gives the flow's final report after it, and whose time
-runs from the start of the ECO to its database (``top_route.rst``).
+runs from the start of the ECO to its database (``top_route.rst``). Run 75
+is a second round of that ECO (variant ``eco2``), which was set aside.

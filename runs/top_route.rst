@@ -181,6 +181,36 @@ on M2 and M3. The bank's pin then sees 1,008 ps of slew, and its first hold
 buffer takes 520 ps. No check sees that slew: the partitions' Liberty views
 give their inputs no slew limit, and the view's setup constraint at the pin is
 a single value (-69.8 ps), whatever the slew. So the top's own timing reads
--9.8 ps, and the flat timing, cell by cell inside the bank, -121.2 ps. The
-hold misses run from ``u_bank1``'s victim and response tags into the top's
-port registers, where the top's own timing reads +0.67 ps.
+-9.8 ps, and the flat timing, cell by cell inside the bank, -121.2 ps. Summing the
+routed segments in run 74's DEF, 70 of the 1,023 top nets that reach a
+``line_data`` pin of ``u_bank0`` or ``u_bank2`` are longer than 300 um
+(median 111 um), the longest 421.6 um, and one has 262 um on M2. On the
+worst net the last buffer, which the repair before global routing placed on
+its estimate from placement, stands on the far side of the slab, and over
+the slab only M7, shared with the supply straps, is free. The hold misses run from ``u_bank1``'s victim and response tags
+into the top's port registers, where the top's own timing reads +0.67 ps.
+
+A second ECO round
+------------------
+
+Run 75 is a second round of the ECO on run 74's database (``make -f
+flow/flow.mk mie-eco ECO_FROM=eco ECO_TO=eco2``), with the slew repair
+given the level's margins (25 ps of slew, 15% of load) to take the 39 scan
+enable pins under the limit. The repair found 204 pins within the margin and
+added 154 buffers, sizing changed 9 cells and hold repair added 325 buffers.
+The route ended without violations.
+
+==============================  ==================  ==================
+Figure (flow's final report)    Run 74              Run 75
+==============================  ==================  ==================
+setup at SS                     -9.76 ps, 10        -78.03 ps, 3
+setup TNS                       -53.0 ps            -84.6 ps
+hold at FF                      met                 -1.74 ps, 1
+pins over the slew limit        39, up to 333.8 ps  2, up to 425.2 ps
+==============================  ==================  ==================
+
+The new worst path is again a line bus bit into ``u_bank2``. The slew repair
+had put a BUFx2 (``wire39595``) on a net that runs round the MAC slab, where
+it drives 37.0 fF at 182.6 ps of slew, and the next buffer's input reads
+425.2 ps. Run 75 is set aside, and run 74 stays the top's database. The ECO
+repairs slew without margins again, and ``make signoff`` runs one round.

@@ -11,7 +11,7 @@ OWN_FLOW_HOME ?= /opt/orfs/flow
 # The bank's and the top's final databases are those after their timing
 # ECOs. The flow writes every stage's log, the ECO's too, under base.
 BANK_VARIANT ?= eco
-MIE_VARIANT ?= eco2
+MIE_VARIANT ?= eco
 own_variant = $(if $(filter bank,$(1)),$(BANK_VARIANT),$(if $(filter mie,$(1)),$(MIE_VARIANT),base))
 own_results = build/flow/koala_$(1)/results/asap7/koala_$(1)/$(call own_variant,$(1))
 own_logs = build/flow/koala_$(1)/logs/asap7/koala_$(1)/base

@@ -4,11 +4,11 @@ patience = 3
 # axi_clk is clk divided by two at the SoC's clock controller, rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
-# the routed top after the second round of its timing ECO
+# the routed top after its timing ECO
 [files]
 synth = "build/flow/koala_mie/results/asap7/koala_mie/base/1_2_yosys.v"
-odb = "build/flow/koala_mie/results/asap7/koala_mie/eco2/6_final.odb"
-gds = "build/flow/koala_mie/results/asap7/koala_mie/eco2/6_final.gds"
+odb = "build/flow/koala_mie/results/asap7/koala_mie/eco/6_final.odb"
+gds = "build/flow/koala_mie/results/asap7/koala_mie/eco/6_final.gds"
 
 # functional mode, scan controls held off
 [[mode]]

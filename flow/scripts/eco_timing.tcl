@@ -33,10 +33,11 @@ global_route -start_incremental
 
 # Repair slew and load where the level asks for it. The top's final report
 # had five buffers up to 18 ps over the slew limit (flow run 49).
-# The level's margins hold here too: without them, 39 scan enable pins of
-# the top came out up to 14 ps over the limit after the reroute (flow run 74).
+# Without margins: with the level's margins, a second round on the top put a
+# BUFx2 on a line bus net that detours round the MAC slab, and setup fell
+# from -9.8 to -78.0 ps (flow run 75).
 if {[env_var_equals KOALA_ECO_DESIGN 1]} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_design -verbose
 }
 
 # Bound the setup work on a level with many failing endpoints.
