@@ -214,3 +214,31 @@ had put a BUFx2 (``wire39595``) on a net that runs round the MAC slab, where
 it drives 37.0 fF at 182.6 ps of slew, and the next buffer's input reads
 425.2 ps. Run 75 is set aside, and run 74 stays the top's database. The ECO
 repairs slew without margins again, and ``make signoff`` runs one round.
+
+Full sign-off of run 74
+-----------------------
+
+``signoff run signoff/koala_mie.toml -j 12 --record`` (about 40 minutes) on run
+74's database ended in SIGNOFF FAIL with 22 checks passed, among them
+``rtl`` (with the two response registers under ``[[retimed]]``), ``levels``,
+``drc``, ``ir``, ``power``, ``routing``, ``gatesim``, ``coverage`` and
+``mutants`` (26 of 30). It failed or left open:
+
+===========  ===============================================================
+Check        Cause
+===========  ===============================================================
+slack        setup -9.8 ps at SS, as in the partial run above
+electrical   39 scan enable pins up to 333.8 ps
+clocks       clock-pin slew at TT on the long leaves of ``axi_clk``
+macros       the partitions' LEFs differ in their obstructions
+lvs          2 shorts, ``VSS`` into ``u_bank2`` and ``u_bank3``, and ``net24013``
+             into ``u_mac``, where the top's wires meet the partitions'
+             inside the strip by which the final obstructions exceed the
+             tree-stage ones
+exceptions   the run read ``flow/koala_mie/koala_mie.sdc`` while 7 lines were
+             being added to it for the top's timing view, and found the two
+             reset exceptions at their old line numbers without a reason and
+             without a path; the partial run before the edit passed 3 of 3
+===========  ===============================================================
+
+The run wrote its figures to ``runs/signoff.csv``.

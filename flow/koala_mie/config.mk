@@ -24,6 +24,7 @@ PARTITION_RTL = $(wildcard $(addprefix $(KOALA_ROOT)/rtl/,koala_bank*.sv koala_m
 export VERILOG_FILES := $(filter-out $(PARTITION_RTL),$(VERILOG_FILES))
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_slow.lib))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_fast.lib))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(call partition_view,$(part),_typical.lib))
 
 # floorplan
 # Two rows of banks 142.56 x 156.06 um abut in each row, with a band of

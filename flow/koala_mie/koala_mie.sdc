@@ -52,7 +52,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # boundary electrical
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing view leaves the clock ports undriven, since a driver there
+# would add its delay to every arc of the view.
+if {[info exists ::koala_timing_view]} {
+  set driven_inputs [all_inputs -no_clocks]
+} else {
+  set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 # west request

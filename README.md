@@ -10,21 +10,46 @@ counter, incremented first for a write. It is built in ASAP7 at a 900 MHz core
 clock from the top `koala_mie`, four instances of the bank partition
 `koala_bank` (eight SRAMs each) and one MAC partition `koala_mac`.
 
-<img src="runs/koala_mie_6_final.png" alt="Routed top level" width="260">
+<img src="runs/koala_mie_layout.png" alt="Routed top level with its partitions and SRAMs" width="300">
 
-The picture shows the routed top (flow run 49): two rows of banks, the band
-of top logic between them with the MAC slab at its west end, and the east
-strip, with the clock wires and the supply straps up to M7.
+The picture shows the routed top of flow run 74 (`make -f flow/flow.mk
+layout-picture`, from the merged GDS, supply straps left out): the two rows
+of banks with their data SRAMs (orange) and tag SRAMs (purple), the band
+between them with the MAC slab at its west end, and the top's own cells
+(blue), most of them east of the slab.
 
 ## Status
 
-The RTL is that of the last drop. On it, `koala_mac` is signed off (SIGNOFF
-PASS on flow run 71), and so is `koala_bank` (SIGNOFF PASS on flow run 72,
-the timing ECO of run 68, `runs/partition_closure.rst`). The top has been
-built through global routing (flow run 70) and has not been routed in detail
-or signed off on this RTL, so the design as a whole is not signed off.
+Release 1.0 has not been made. The RTL is that of the last drop.
 
-What the drop changed, each with its reason in its commit and its record:
+| level | verdict | run |
+|---|---|---|
+| `koala_mac` | SIGNOFF PASS | flow run 71 (`runs/partition_closure.rst`) |
+| `koala_bank` | SIGNOFF PASS | flow run 72, the timing ECO of run 68 (`runs/partition_closure.rst`) |
+| `koala_mie` | SIGNOFF FAIL, 22 checks passed; rtl comparison, levels, DRC, IR and mutants pass; open: slack, electrical, clocks, macros, lvs, exceptions | flow run 74, the timing ECO of run 73 (`runs/top_route.rst`) |
+
+The top was routed in detail on the drop's RTL for the first time (run 73,
+no violation after routing), from the global route of run 70, with the
+partitions' final views. Its timing ECO (run 74) left -9.8 ps of setup at SS,
+met hold and left 39 scan enable pins up to 14 ps over the slew limit. A
+second ECO round with slew margins (run 75) made setup worse and was set
+aside. The flat timing of run 74, cell by cell through every level on
+extracted wires, misses setup at SS by 121.2 ps on the line bus into the two
+banks beside the MAC slab, whose nets detour round the slab on M2 and M3 and
+reach the banks' pins with 1 ns of slew that no limit covers; hold at FF by
+7.2 ps from `u_bank1`'s tags into the top's port registers; and insertion
+delay at SS by 15.2 ps at the MAC's flops (610.2 ps against 595). Skew meets
+its target (92.4 ps at SS, 65.4 ps at FF).
+
+Closed since the last status: the top's mutant bar (26 of 30), IN-3 (settled
+in the specification), the top's scan chains without key bits on a routed
+netlist, the RTL comparison (4,666 unmatched registers on run 49; it passes on
+run 74, with the two response registers whose names synthesis lost listed
+under `[[retimed]]`), DRC on the merged GDS, the top's
+port-register skew in both clocks, its levels check, and the ECO's detailed
+route, which finishes (DRT-1231 no longer stops it).
+
+The last RTL drop changed, each with its reason in its commit and its record:
 
 * Deadlocks. The parent of every cached, stationed or checked node stays
   cached, through a child count in each bank way, so a victim's parent update
@@ -52,26 +77,13 @@ What the drop changed, each with its reason in its commit and its record:
 * Five state registers keep their encoding in synthesis, the cause found for
   the top's failed RTL comparison (`runs/rtl_comparison.rst`).
 
-The partition port budgets were set again from the drop's own flat timing
-(the top's tree of flow run 67 with its long nets buffered, `runs/port_budgets.rst`,
-`doc/integration.rst`). The line group's minimum went from -3.8% to 0.5% of
-the period, and the response, victim, sequencer and MAC-out groups, whose
-outputs the top now registers, from 75 to 84% of the period down to 9 to 62%.
-The top repairs setup after its tree and after global routing again, and its
-scan enable net is now timed against the shift period. After global routing
-(run 70, `runs/top_setup_repair.rst`) the top reads -44.3 ps of setup in the
-flow with hold met and no overflow on any layer. The flat check on run 70's
-database, with every wire estimated from placement, meets insertion (586.1
-ps at SS, 395.6 ps at FF) and skew (67.5 and 68.1 ps), and misses setup at
-SS in func by 54.8 ps on the line bus into bank 2's install register and
-hold at SS by 1.8 ps; the shift mode's setup went from -463.6 ps to
-+626.1 ps. The insertion delay and skew by partition and SRAM group are in
-`runs/clock_groups_run70.rst`.
+The partition port budgets were set from the drop's own flat timing (the
+top's tree of flow run 67, `runs/port_budgets.rst`, `doc/integration.rst`).
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
-recorded with `--record` (the top's run 49, the bank's run 52 and the MAC's
-run 29). Rows that name no commit come from this commit.
+recorded with `--record` (the top's run 74, the bank's run 72 and the MAC's
+run 71). Rows that name no commit come from this commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -85,36 +97,35 @@ run 29). Rows that name no commit come from this commit.
 | coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
 | `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
 | `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +5.9 ps, hold +3.8 ps | `signoff run signoff/koala_bank.toml --record` on flow run 72 |
-| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL on the RTL before the drop: slack, electrical, clocks, RTL comparison, levels and mutants open | `signoff run signoff/koala_mie.toml` on flow run 49 at commit eba2462 |
-| setup and hold, `koala_mie` | met at SS and FF | setup -292.4 ps at SS, hold -18.4 ps at FF (open) | top sign-off run on flow run 49 |
+| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (rtl, levels, drc, ir, power, routing, mutants among them); setup -9.8 ps, 39 slew pins, clock-pin slew at TT, partition LEFs, 2 LVS shorts into the partitions, and the reset exceptions read while their file was edited (open) | `signoff run signoff/koala_mie.toml --record` on flow run 74 |
+| setup and hold, `koala_mie` | met at SS and FF | setup -9.8 ps at SS (10 endpoints), hold +0.67 ps, by the partitions' Liberty views (open) | top sign-off run on flow run 74 |
 | placed setup of the top | no worse than -56 ps at 3_5 | -43.5 ps with ideal clocks | flow run 64 |
-| setup of the top before detailed routing | nearly met | -44.3 ps after global routing and its repair, hold met, no overflow | flow run 70 |
+| setup of the top before detailed routing | nearly met | -44.3 ps after global routing and its repair, hold met, no overflow; routed without violations (run 73) | flow runs 70 and 73 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
 | cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2; placed at 55% and routed at 58% against the outline's 53% | flow runs 61 and 68 |
 | cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow runs 54 and 71 |
-| core-clock insertion delay | at most 595 ps, flat | 586.1 ps at SS, 395.6 ps at FF, after global routing, wires estimated from placement | flat check of flow run 70 (`runs/clock_groups_run70.rst`) |
-| core-clock skew | at most 100 ps, flat | 67.5 ps at SS, 68.1 ps at FF, same estimate | same flat check |
-| flat setup and hold, both corners | met | func setup -54.8 ps at SS and +224.0 ps at FF, hold -1.8 ps at SS and +3.0 ps at FF, shift setup +626.1 ps at SS (open, before detailed routing) | `make flat-timing-*` with `OWN_VIEWS` on flow runs 70, 68 and 71 before routing (`runs/top_setup_repair.rst`) |
-| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72); top 7.55% on the RTL before the drop | `make hold-buffers-*` on flow runs 71, 72 and 49 |
+| core-clock insertion delay | at most 595 ps, flat | 610.2 ps at SS at the MAC's flops (open), 406.6 ps at FF | flat check of flow run 74 on extracted wires (`runs/clock_groups_run74.rst`) |
+| core-clock skew | at most 100 ps, flat | 92.4 ps at SS, 65.4 ps at FF | same flat check |
+| flat setup and hold, both corners | met | func setup -121.2 ps at SS (line bus into `u_bank0` and `u_bank2`) and +228.2 ps at FF, hold -0.0 ps at SS and -7.2 ps at FF; shift setup +487.0 ps at SS, shift hold -7.2 ps at FF (open) | `make flat-timing-*` on the sign-off runs of flow runs 74, 72 and 71 (`runs/top_route.rst`) |
+| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72), top 8.61% (flow run 74) | `make hold-buffers-*` |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
-| static IR drop | 2% top, 1% partition | bank and MAC pass on the drop's RTL; top passed on the RTL before it | sign-off runs on flow runs 72, 71 and 49 |
-| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72); top 9 chains on the RTL before the drop | `make scan-shift-*` on the netlists of flow runs 71, 72 and 49 |
-| keys on the scan chains | no key bit on any chain | none on the placed netlists of flow runs 54 and 55; 416 on run 49's (open until a routed top) | `make scan-keys-mie` (`runs/scan_keys.rst`) |
-| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on run 49's netlist | `scripts/control_x.py`, `make control-x-netlist` |
+| static IR drop | 2% top, 1% partition | bank, MAC and top pass (top sign-off of flow run 74) | sign-off runs on flow runs 72, 71 and 74 |
+| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72), top 9 chains (flow run 74) | `make scan-shift-*` on the sign-off netlists |
+| keys on the scan chains | no key bit on any chain | none on any of the 9 chains of flow run 74's routed netlist | `make scan-keys-mie` |
+| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on flow run 74's netlist | `make control-x-rtl`, `make control-x-netlist` |
 | lint | no warning | passes, with named waivers | `make rtl` |
 | Murphi models | no violation, no deadlock | 20 passed, 0 failed | `make model` at commit 3c841b4 |
 | reference model | | 57 passed | `make model-test` |
 
 Open items stand in `signoff/pending` and in the findings marked open in
-`doc/design_review.rst`. The main ones are the top's sign-off on this RTL,
-the top's detailed routing, ECO and flat timing on extracted
-wires, its port-register skew and slew, the RTL comparison and levels, the
-IN-1 (a set whose four ways
-all count children refuses installs until a child leaves) and IN-4 (the
-sequencer drops a block-end report of a lower bank in the same cycle, or of a
-node without a pending entry, and the restart timer then replays the queue). TR-2 and TR-3 are
-reached again under inclusion by the cases `tr2_incl` and `tr3_incl`, which
-pass.
+`doc/design_review.rst`. The main ones are the top's sign-off (setup, slew, clock-pin slew, the partitions' LEFs and the two LVS shorts that follow from them, and a run of the exceptions check again),
+its flat timing (the line bus round the MAC slab, hold from `u_bank1`'s tags,
+the MAC's insertion delay), the hand-off views and release 1.0, IN-1 (a set
+whose four ways all count children refuses installs until a child leaves)
+and IN-4 (the sequencer drops a block-end report of a lower bank in the same
+cycle, or of a node without a pending entry, and the restart timer then
+replays the queue). TR-2 and TR-3 are reached again under inclusion by the
+cases `tr2_incl` and `tr3_incl`, which pass.
 
 ## Documents
 
