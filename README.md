@@ -118,7 +118,7 @@ run 71). Rows that name no commit come from this commit.
 | reference model | | 57 passed | `make model-test` |
 
 Open items stand in `signoff/pending` and in the findings marked open in
-`doc/design_review.rst`. The main ones are the top's sign-off (setup, slew, clock-pin slew, the partitions' LEFs and the two LVS shorts that follow from them, and a run of the exceptions check again),
+`doc/design_review.rst`. The main ones are the top's sign-off (setup, slew, clock-pin slew, the partitions' LEFs and the two LVS shorts that follow from them, and the exceptions check again, since the full run read its file while it was edited),
 its flat timing (the line bus round the MAC slab, hold from `u_bank1`'s tags,
 the MAC's insertion delay), the hand-off views and release 1.0, IN-1 (a set
 whose four ways all count children refuses installs until a child leaves)
