@@ -120,7 +120,8 @@ run 71). Rows that name no commit come from this commit.
 Open items stand in `signoff/pending` and in the findings marked open in
 `doc/design_review.rst`. The main ones are the top's sign-off (setup, slew, clock-pin slew, the partitions' LEFs and the two LVS shorts that follow from them, and the exceptions check again, since the full run read its file while it was edited),
 its flat timing (the line bus round the MAC slab, hold from `u_bank1`'s tags,
-the MAC's insertion delay), the hand-off views and release 1.0, IN-1 (a set
+the MAC's insertion delay), release 1.0 (the views of runs 72, 71 and 74
+are collected, `runs/views.rst`), IN-1 (a set
 whose four ways all count children refuses installs until a child leaves)
 and IN-4 (the sequencer drops a block-end report of a lower bank in the same
 cycle, or of a node without a pending entry, and the restart timer then
