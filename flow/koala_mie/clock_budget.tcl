@@ -93,7 +93,10 @@ foreach entry $::koala_clock_taps {
 
 # Collect the branches to budget: each tap with the pins that it clocks and
 # the offset that its arrival must make up. A partition pin must come early
-# by the middle of its own insertion span.
+# by the middle of its own insertion span, and by the level's allowance for
+# a branch whose routed wires come out slower than the estimate
+# (KOALA_CLOCK_ALLOWANCE, ps by partition master).
+set allowances [dict create {*}[env_var_or_empty KOALA_CLOCK_ALLOWANCE]]
 set branches {}
 foreach entry $::koala_clock_taps {
   lassign $entry name pin kind members
@@ -103,8 +106,12 @@ foreach entry $::koala_clock_taps {
     foreach member $members {
       lappend pins [sta_pin [[$block findInst $member] findITerm clk]]
     }
-    lassign [partition_span [[[$block findInst [lindex $members 0]] getMaster] getName]] low high
+    set master [[[$block findInst [lindex $members 0]] getMaster] getName]
+    lassign [partition_span $master] low high
     set offset [expr {($low + $high) / 2.0}]
+    if {[dict exists $allowances $master]} {
+      set offset [expr {$offset + [dict get $allowances $master]}]
+    }
   } else {
     set pins [register_sinks [output_net $tap]]
     set offset 0.0

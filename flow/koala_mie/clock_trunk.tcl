@@ -233,6 +233,48 @@ foreach interface [dict keys $interface_sinks] {
   utl::info FLW 974 "Port registers of $interface: [llength $sinks] on one tap."
 }
 
+# Bring the registers of the other clock ports next to the rest of their
+# domain. Placement left u_axi_regs/w_strobe[2] at (16, 206) um, by its port
+# on the west edge, while the other axi_clk registers stand about x = 160 um:
+# the tree builder's leaf to it spanned 163 um and broke the clock slew limit
+# at TT (250.9 ps against 60 ps, flow run 74). Each register more than 40 um
+# from its domain's median moves to that median, and detailed placement below
+# legalizes it there.
+foreach name $clock_ports {
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq $root} {
+    continue
+  }
+  set domain {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend domain [$iterm getInst]
+    }
+  }
+  if {[llength $domain] < 3} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach inst $domain {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $domain] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
+  set moved 0
+  foreach inst $domain {
+    lassign [$inst getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > [um 40]} {
+      $inst setLocation $median_x $median_y
+      incr moved
+    }
+  }
+  utl::info FLW 979 "Registers of $name moved to their domain's median: $moved of [llength $domain]."
+}
+
 # Let every clock gate be a tap of its own, without a buffer ahead of it.
 # Gates behind one tap would share its padding, although their own trees
 # differ in depth, and a buffer would only add to their delay, which is the

@@ -59,6 +59,15 @@ export KOALA_CLOCK_ATTACH = $(KOALA_FLOW)/koala_mie/clock_budget.tcl
 # An ICGx1 drives its branch across the band too slowly, so every clock gate is
 # resized before the tree is built.
 export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
+# On extracted wires the MAC's branch arrived 34 ps after its budget and the
+# banks' 22 ps, and the MAC's flops reached 610.2 ps at SS against the 595 ps
+# limit (flat timing of flow run 74). The MAC's pin is aimed 12 ps earlier.
+export KOALA_CLOCK_ALLOWANCE = koala_mac 12
+
+# The nets that reach a lane beside the MAC slab and pins beyond it get a
+# buffer at the slab's east end in that lane before the first repair, so that
+# their trees stay off the slab (slab_split.tcl).
+export PRE_RESIZE_TCL = $(KOALA_FLOW)/koala_mie/slab_split.tcl
 
 # timing repair
 # Setup and hold are repaired after the tree and after global routing. The
@@ -92,6 +101,11 @@ export KOALA_MAX_WIRE_LENGTH = 110
 # 1,544 endpoints missed setup (flow run 49). The ECO repairs slew and load,
 # and bounds the setup sizing.
 export KOALA_ECO_DESIGN = 1
+# The ECO's reroute left 39 scan enable pins 2 to 14 ps over the limit after
+# a repair without margin (flow run 74). With the level's 25% a second round
+# put a BUFx2 on a line bus net round the MAC slab (run 75), a net that the
+# lane buffers now keep in its lane.
+export KOALA_ECO_SLEW_MARGIN = 10
 export KOALA_ECO_SETUP_ITERATIONS = 3000
 
 # global routing

@@ -62,6 +62,39 @@ if {[info exists ::koala_timing_view]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
+# The cells' 320 ps slew limit at every pin, the partitions' inputs too,
+# whose timing views give no limit of their own. Without it, line bus nets
+# reached u_bank2 with 1,008 ps of slew that no check saw, and the bank's
+# first cell on the net took 520 ps (flat timing of flow run 74).
+set_max_transition 320 [current_design]
+
+# hold margin at the top's registers behind the partitions' outputs
+# Flat timing read hold 7.9 ps worse than the top's own timing from u_bank1's
+# victim and response tags into the top's port registers (-7.2 ps against
+# +0.67 ps at FF, flow run 74), so the flow repairs those registers' hold
+# with 10 ps of uncertainty over the clocks' 8 ps. Sign-off's modes keep the
+# clocks' own uncertainty.
+if {$mode eq "flow"} {
+  set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet {u_bank0 u_bank1 u_bank2 u_bank3 u_mac}] \
+    -filter "direction == output"]
+  set capture_clock_pins {}
+  if {[llength $partition_outputs] > 0} {
+    foreach endpoint [get_fanout -from $partition_outputs -endpoints_only -flat] {
+      if {[get_property $endpoint is_port]} {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+      if {[llength $clock_pin] > 0} {
+        lappend capture_clock_pins $clock_pin
+      }
+    }
+    set capture_clock_pins [lsort -unique $capture_clock_pins]
+  }
+  if {[llength $capture_clock_pins] > 0} {
+    set_clock_uncertainty -hold 18 $capture_clock_pins
+  }
+}
+
 # west request
 set request_ports [get_ports {req_valid req_addr[*] req_update req_id[*]}]
 set_input_delay -max 500 {*}[at_mean_arrival clk] $request_ports

@@ -31,13 +31,15 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Repair slew and load where the level asks for it. The top's final report
-# had five buffers up to 18 ps over the slew limit (flow run 49).
-# Without margins: with the level's margins, a second round on the top put a
-# BUFx2 on a line bus net that detours round the MAC slab, and setup fell
-# from -9.8 to -78.0 ps (flow run 75).
+# Repair slew and load where the level asks for it, with the level's ECO
+# slew margin (KOALA_ECO_SLEW_MARGIN, percent). The top's final report had
+# five buffers up to 18 ps over the slew limit (flow run 49).
 if {[env_var_equals KOALA_ECO_DESIGN 1]} {
-  repair_design -verbose
+  set design_margins {}
+  if {[env_var_exists_and_non_empty KOALA_ECO_SLEW_MARGIN]} {
+    lappend design_margins -slew_margin $::env(KOALA_ECO_SLEW_MARGIN)
+  }
+  repair_design -verbose {*}$design_margins
 }
 
 # Bound the setup work on a level with many failing endpoints.
