@@ -52,12 +52,13 @@ West edge:
      - in
      - 1
      -
-     - scan shift enable, 0 in functional mode; 1 clears the key registers
+     - scan shift enable, 0 in functional mode, and 1 clears the key
+       registers
    * - ``test_mode``
      - in
      - 1
      -
-     - test mode, 0 in functional mode; 1 clears the key registers
+     - test mode, 0 in functional mode, and 1 clears the key registers
    * - ``scan_in``
      - in
      - 9
@@ -234,12 +235,12 @@ East edge:
      - out
      - 64
      - ``clk``
-     - hand-off only: counter under which ``wb_data`` is encrypted
+     - counter under which ``wb_data`` is encrypted (hand-off only)
    * - ``wb_new_counter``
      - out
      - 64
      - ``clk``
-     - hand-off only: counter under which the line is to be encrypted
+     - counter under which the line is to be encrypted (hand-off only)
    * - ``wb_credit``
      - in
      - 1
@@ -404,7 +405,7 @@ itself a pass through the banks and can miss in turn. Then come the memory
 latency of the fetch, one MAC pass of the returned line, its install, and a
 replay of the queued requests through the banks. The engine issues the fetches
 for all missing levels of a walk at once, but holds 4 fetch credits and 2 fill
-buffers after reset, and checks one line every 9 cycles. The children of an
+buffers after reset. The children of an
 overflowed node of level 1 or above cost different amounts. A cached child is
 only marked dirty, a child in the writeback station takes one MAC pass, and
 any other child is fetched, checked under its old counter, MACed under its new
@@ -412,7 +413,8 @@ one and written back. The children of a leaf go through the exchange with the
 channel that *Leaf overflow exchange* gives.
 
 ``INIT`` writes all nodes of levels 0 to 3. The number of nodes follows from
-the region size as the specification's tree addressing gives it.
+the region size as the specification's section *Tree and node format* gives
+it.
 
 =====================  ============  ==============  ==================
 Region (lines)         Nodes         Cycles          Time at 900 MHz
@@ -427,26 +429,28 @@ Memory ports
 ------------
 
 The engine reads and writes 512-bit lines in the node format of the
-specification, with the MAC in bits [63:0]. It fetches a node that a request
-or its own walk needs, once the node's parent counter is known. During the
-overflow of a node it fetches each child that is neither cached nor in its
-writeback station. For a leaf these children are the protected lines whose
-counter is not 0, which it hands to the channel for re-encryption before it
-writes them back. It writes
-back the nodes of levels 0 to 3 during ``INIT``, dirty victims under their
-parent's new counter, and re-MACed children during an overflow. A fetch of an
-address that is still in the writeback station is answered from the station
-once that victim's parent update is done, and does not appear on
+specification's section *Tree and node format*, with the MAC in bits [63:0].
+It fetches a node that a request or its own walk needs, once the node's parent
+counter is known. During the overflow of a node it fetches each child that is
+neither cached nor in its writeback station. For a leaf these children are the
+protected lines whose counter is not 0, which it hands to the channel for
+re-encryption before it writes them back. It writes back the nodes of levels 0
+to 3 during ``INIT``, dirty victims under their parent's new counter, and
+re-MACed children during an overflow.
+
+A fetch of an address that is still in the writeback station is answered from
+the station once that victim's parent update is done, and does not appear on
 ``fetch_*``. Otherwise the fetch looks again later, and the victim may be
 written back first, so a line can appear on ``fetch_*`` after its own
 writeback. A checked line that cannot be installed yet gives its fill buffer
 back when both fill buffers are taken and an urgent fetch or the overflow
 waits for one. A checked line whose install finds no way, because every way of
-its set is pinned, held, in use or keeps a cached child, is given back as well.
-A node can therefore be fetched more than once, and each fetch is counted in
-``MISS_COUNT``. A node of levels 1 to 3 stays cached while any of its children
-is cached, in the writeback station, or being fetched after a walk looked the
-node up, so it is fetched again only after every such child has left.
+its set is pinned, held, in use or keeps a cached child, is given back as
+well. A node can therefore be fetched more than once, and each fetch is
+counted in ``MISS_COUNT``. A node of levels 1 to 3 stays cached while any of
+its children is cached, in the writeback station, or being fetched after a
+walk looked the node up, so it is fetched again only after every such child
+has left.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and
@@ -499,8 +503,6 @@ credits. It must keep these rules:
   fetch return or a read-return credit, because the fetch that it holds back
   can be the one that a waiting completion needs.
 
-The rules of the re-encryption exchange follow in the next section.
-
 Leaf overflow exchange
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -508,7 +510,7 @@ A leaf overflow gives every other line of the leaf the counter
 ``{major + 1, 0}``. The channel has encrypted those lines under their old
 counters, so the engine has the channel re-encrypt each of them under its new
 counter before it writes the line back with a new MAC. The exchange uses the
-fetch, read-return and writeback ports and four signals of its own:
+fetch, read-return and writeback ports and these four signals of its own:
 ``wb_reencrypt``, ``wb_old_counter``, ``wb_new_counter`` and
 ``fill_reencrypt``. An overflow of a node of level 1 or above changes no
 encrypted data and uses no hand-off.
@@ -567,14 +569,15 @@ children are therefore in the exchange at once, and at most two hand-offs are
 outstanding. Up to four fetches of later children can be outstanding beside
 them, as the fetch credits allow. Hand-offs and writebacks share the four
 writeback credits with victims and with each other, and walks share the fetch
-queue and the fill buffers with the exchange, in fetch order. The engine sends
-the first fetch of the exchange only after the answer of the overflowing
-update has left ``ctr_*``. Requests to one node complete in arrival order and
-a bank answer reaches ``ctr_*`` without waiting, so every counter of the leaf
-that the engine returned before the overflow has been sent by then, and the
-last rule of the previous section orders the channel's write of it before the
-exchange's fetch. Once the writeback of the last child has been sent, the leaf
-is released and the requests that waited for it complete.
+queue and the fill buffers with the exchange, in fetch order.
+
+The engine sends the first fetch of the exchange only after the answer of the
+overflowing update has left ``ctr_*``. Requests to one node complete in
+arrival order and a bank answer reaches ``ctr_*`` without waiting, so every
+counter of the leaf that the engine returned before the overflow has been sent
+by then, and the last rule of *Memory ports* orders the channel's write of it
+before the exchange's fetch. Once the writeback of the last child has been
+sent, the leaf is released and the requests that waited for it complete.
 
 A child that fails its check under the old counter is neither handed off nor
 written back, and the exchange goes on with the next child. Its stored MAC then
@@ -582,6 +585,51 @@ fails under the new counter as well, so every later read of the line fails
 until the channel writes it again. This is how a line that was tampered with
 ends, and also a line that the channel never wrote but whose leaf has
 overflowed before.
+
+The time of a leaf overflow follows from the channel's return latency ``R``,
+counted from the cycle of a hand-off's ``wb_valid`` to the cycle of its
+``fill_valid``, and the read latency ``F`` of a fetch. Without contention a
+child holds its fill buffer for 48 + ``R`` cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Interval
+     - Cycles
+   * - from its fetch return to the ``wb_valid`` of its hand-off, for the
+       check pass (to choose the pass, load the line register, 17 cycles in
+       the MAC partition and the result) and for sending the hand-off
+     - 23
+   * - until the re-encryption return
+     - ``R``
+   * - from the return to the ``wb_valid`` of its writeback, for the pass
+       under the new counter and for sending the writeback
+     - 23
+   * - until the buffer takes the next read return
+     - 2
+
+Two fill buffers take one child every (48 + ``R``) / 2 cycles. The MAC
+partition spends 18 of them, two passes at one line every 9 cycles, so the
+fill buffers and not the MAC rate set the pace for every ``R``. The four fetch
+credits keep the fetches ahead while ``F`` is at most four child periods, and
+above that a child takes ``F`` / 4 cycles. An overflow with ``W`` children to
+re-encrypt thus takes about ``F + W * max((48 + R) / 2, F / 4)`` cycles. A
+child that fails its check holds its buffer for about 23 cycles. The table
+gives the time from the overflowing update's answer to the answer of a verify
+queued behind it, for 127 children, as measured by the review case ``tr8`` in
+``tests/review`` with the plusargs ``+fill_latency`` and ``+return_latency``.
+
+==========  ==========  ================  =========================
+``F``       ``R``       Cycles a child    127 children, in cycles
+==========  ==========  ================  =========================
+24          10          29                3,756
+24          20          34                4,396
+24          40          44                5,676
+24          80          64                8,236
+60          10          29                3,792
+200         20          50                6,742
+==========  ==========  ================  =========================
 
 The channel must keep these rules for the exchange:
 
@@ -657,59 +705,23 @@ line or resource.
    * - A reset of the AXI domain alone
      - The exchange goes on, and the channel sees no change.
 
-The time of a leaf overflow follows from the channel's return latency ``R``,
-counted from the cycle of a hand-off's ``wb_valid`` to the cycle of its
-``fill_valid``, and the read latency ``F`` of a fetch. Without contention a
-child holds its fill buffer for 48 + ``R`` cycles:
-
-* 23 cycles from its fetch return to the ``wb_valid`` of its hand-off, for the
-  check pass (to choose the pass, load the line register, 17 cycles in the MAC
-  partition and the result) and for sending the hand-off;
-* ``R`` cycles until the re-encryption return;
-* 23 cycles from the return to the ``wb_valid`` of its writeback, for the pass
-  under the new counter and for sending the writeback;
-* 2 cycles until the buffer takes the next read return.
-
-Two fill buffers take one child every (48 + ``R``) / 2 cycles. The MAC
-partition spends 18 of them, two passes at one line every 9 cycles, so the
-fill buffers and not the MAC rate set the pace for every ``R``. The four fetch
-credits keep the fetches ahead while ``F`` is at most four child periods, and
-above that a child takes ``F`` / 4 cycles. An overflow with ``W`` children to
-re-encrypt thus takes about ``F + W * max((48 + R) / 2, F / 4)`` cycles. A
-child that fails its check holds its buffer for about 23 cycles. The table
-gives the time from the overflowing update's answer to the answer of a verify
-queued behind it, for 127 children, as the review case ``tr8`` measures it
-(``tests/review``, with ``+fill_latency`` and ``+return_latency``).
-
-==========  ==========  ================  =========================
-``F``       ``R``       Cycles a child    127 children, in cycles
-==========  ==========  ================  =========================
-24          10          29                3,756
-24          20          34                4,396
-24          40          44                5,676
-24          80          64                8,236
-60          10          29                3,792
-200         20          50                6,742
-==========  ==========  ================  =========================
-
 Register slave
 --------------
 
 The slave is AXI4-Lite with a 12-bit byte address and 32-bit data, on
-``axi_clk``, with the port timing given in the integration notes. Writes
-honour ``wstrb``. Only the bytes whose strobe is set are written.
+``axi_clk``, with the port timing that the integration notes give in *Port
+budgets*. Only the bytes whose strobe is set in ``wstrb`` are written.
 
-==============================================  ========  ====================
-Access                                          Response  Effect
-==============================================  ========  ====================
-read or write of a mapped word                  OKAY      as the map gives it
-read or write of an unmapped address            SLVERR    none
-read of a key word                              OKAY      data 0
-read of ``CTRL``                                OKAY      data 0
-write to a read-only word                       OKAY      ignored
-key write that arrives while the core is in     OKAY      dropped
-reset
-==============================================  ========  ====================
+=======================================================  ========  ====================
+Access                                                   Response  Effect
+=======================================================  ========  ====================
+read or write of a mapped word                           OKAY      as the map gives it
+read or write of an unmapped address                     SLVERR    none
+read of a key word                                       OKAY      data 0
+read of ``CTRL``                                         OKAY      data 0
+write to a read-only word                                OKAY      ignored
+key write that arrives while the core is in reset        OKAY      dropped
+=======================================================  ========  ====================
 
 The registers live in two domains. The region and tree base registers are in
 the AXI domain and are cleared by ``axi_rst_n``. The keys, their valid flags,
@@ -849,8 +861,8 @@ Bit    ``STATUS`` field        Meaning                                     Core 
 Keys and INIT
 ~~~~~~~~~~~~~
 
-The keys are held in the core domain only and cannot be read, and they are
-cleared while ``test_mode`` or ``scan_en`` is 1 (see Test pins). A key becomes
+The keys are held in the core domain only and cannot be read, and test mode
+clears them as *Test pins* gives it. A key becomes
 valid once every byte of it has been written, counting only the bytes whose
 strobe was set. Any value is accepted, zero included. Because a key write that
 arrives while the core is in reset is dropped, wait until
@@ -870,9 +882,8 @@ accepted ``INIT`` does the following, in order:
 
 Register writes made after the copy change the registers but not the core's
 copy, so the engine keeps the region, tree base and keys that ``INIT`` took
-until the next core reset. You must keep
-``region_size`` a multiple of 128, no larger than 2^33 minus ``region_base``,
-and no larger than 2^33 minus 128.
+until the next core reset. You must keep ``region_size`` a multiple of 128, no
+larger than 2^33 minus ``region_base``, and no larger than 2^33 minus 128.
 
 Resets
 ------
@@ -926,16 +937,15 @@ Test pins
 
 You must hold ``scan_en`` and ``test_mode`` at 0 in functional operation. In
 shift mode both are 1, and the scan chains, clocks and reset bypass are as the
-integration notes give them. With ``test_mode`` at 1 the reset synchronizers
-are bypassed, and ``rst_n`` and ``axi_rst_n`` reach the flops straight from the
-pins.
+integration notes give them in *Scan*. With ``test_mode`` at 1 the reset
+synchronizers are bypassed, and ``rst_n`` and ``axi_rst_n`` reach the flops
+straight from the pins.
 
-No key bit reaches a scan chain. The key registers (the core's copy of both
-keys, the AXI write data register and the key registers at and in the MAC
-partition) are off the chains and are cleared at every ``clk`` or ``axi_clk``
-edge at which ``test_mode`` or ``scan_en`` is 1. After a test the keys are
-zero while both key-valid flags may still read 1, so you must assert
-``rst_n``, write both keys and give ``INIT`` again before you send requests.
+No key bit reaches a scan chain, because the key registers in the table below
+are off the chains and are cleared at every ``clk`` or ``axi_clk`` edge at
+which ``test_mode`` or ``scan_en`` is 1. After a test the keys are zero while
+both key-valid flags may still read 1, so you must assert ``rst_n``, write
+both keys and give ``INIT`` again before you send requests.
 
 .. list-table::
    :header-rows: 1

@@ -11,30 +11,31 @@ that cycle 7 writes. Both were written from the specification before the RTL.
 
 Every protocol rule that a model depends on is a named constant set to 1,
 except the fill-buffer rule of PM-4, which inclusion replaced and which one
-configuration turns on in its place. The
-check script runs each model with all rules applied, then leaves each rule out
-in turn and expects the counterexample that the rule prevents. A rule that the
-specification does not yet state is listed under the findings below with the
-change it needs.
+configuration turns on in its place. The check script runs each model with
+all rules applied, then leaves each rule out in turn and expects the
+counterexample that the rule prevents. A rule that the specification does not
+yet state is listed in *Findings* with the change that it needs.
 
 Running the checks
 ------------------
 
-The models need Rumur (Debian package ``rumur``) and GCC. Run
+The models need Rumur (Debian package ``rumur``) and GCC. You run them with
+the check script:
 
 .. code-block:: sh
 
    model/murphi/run.sh              # both models
    model/murphi/run.sh pipeline     # one model
 
-The Makefile's ``model`` target runs the same script. The script translates each configuration with Rumur,
-compiles the verifier with ``-O2 -mcx16``, runs it with two threads and prints
-one line per configuration. It stops a verifier after 300 s, writes its files
-to ``build/murphi`` and ends with a count of passed and failed checks. It exits
-with status 1 if a configuration that applies every rule finds an error, or if
-a configuration that leaves a rule out does not find the expected one. The
-thread count and the work folder can be changed with ``MODEL_THREADS`` and
-``MODEL_BUILD``. These checks do not run in CI.
+The Makefile's ``model`` target runs the same script. The script translates
+each configuration with Rumur, compiles the verifier with ``-O2 -mcx16``, runs
+it with two threads and prints one line per configuration. It stops a verifier
+after 300 s, writes its files to ``build/murphi`` and ends with a count of
+passed and failed checks. It exits with status 1 if a configuration that
+applies every rule finds an error, or if a configuration that leaves a rule
+out does not find the expected one. The thread count and the work folder can
+be changed with ``MODEL_THREADS`` and ``MODEL_BUILD``. These checks do not run
+in CI.
 
 A configuration passes when every invariant and assertion holds in every
 reachable state, and when from every reachable state a state can be reached in
@@ -64,9 +65,9 @@ single step here.
    * - cache
      - one set of two ways besides the root, with dirty, held and blocked
        state, and a queue of waiting operations for each node. Inclusion is
-       read from the state instead of a count: a node with a child that is
+       read from the state instead of a count. A node with a child that is
        cached, in the writeback station, or looked up and not yet installed is
-       never a victim
+       never a victim.
    * - sequencer
      - pending entries that look up the parent counter, fetch, check and
        install, requests replayed in order, internal verifies, updates and
@@ -148,13 +149,14 @@ while other sets are free. The MAC partition is a single step with no buffers
 of its own, and credits come back at once. The request queue depth and the
 flow control on ``req_ready`` are not modeled. The channel holds at most one
 write of each protected line in flight. A larger tree or a third request in
-the two-middle tree runs past the five-minute limit. The two-middle tree
-with three requests was run once outside the script (see the run figures).
+the two-middle tree runs past the five-minute limit, so the two-middle tree
+with three requests was run once outside the script, as *Run figures* gives
+it.
 
 Bank pipeline model
 -------------------
 
-The model is one set of one bank. Each Murphi step is one clock: every stage
+The model is one set of one bank. Each Murphi step is one clock. Every stage
 from cycle 2 to cycle 8 does its work on the state as it stood at the start of
 the cycle, and the router then puts at most one operation into cycle 2. The
 operations are verify, update, install and release. In any cycle the router
@@ -189,8 +191,8 @@ which covers the sequencer's priority together with any sequencer latency.
        transition blocks its node for two cycles.
 
 A line is a version number, the count of updates applied to it. The repack is
-shortened to two cycles, because a shorter block leaves more interleavings
-open. The real repack takes 128 / ``REPACK_WIDTH`` + 4 cycles.
+shortened because a shorter block leaves more interleavings open, and the real
+repack takes 128 / ``REPACK_WIDTH`` + 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -243,15 +245,13 @@ open. The real repack takes 128 / ``REPACK_WIDTH`` + 4 cycles.
 
 The model leaves out the formats and the rank correction of the update
 registers, the touch, lookup and unlink operations with the child counts, the
-pinned root, the 8-entry table of hold
-counts and blocks with its limit on installs, the MAC and fill path, the
-other banks and the response merge.
+pinned root, the 8-entry table of hold counts and blocks with its limit on
+installs, the MAC and fill path, the other banks and the response merge.
 
 Decisions the specification left open
 -------------------------------------
 
-Writing the models took these decisions. The specification should state each
-of them.
+The models rest on these decisions, which the specification should state.
 
 * The walk checks a fetched line under the parent counter it looked up, not
   under the parent's counter when the line returns.
@@ -259,9 +259,9 @@ of them.
 * A replay that was served at cycle 3 and then held back at cycle 7 gives its
   count back, so the rule that the hold count goes up by one holds for a
   replay as well as for a new request.
-* A parent update dropped by an overflow (the specification, section Misses,
-  evictions, transitions and overflow) may already have joined the blocked
-  parent and been counted there. The sequencer must still replay it once, as
+* A parent update dropped by an overflow (the specification's section
+  *Misses, evictions, transitions and overflow*) may already have joined the
+  blocked parent and been counted there. The sequencer must still replay it once, as
   a verify, or the parent's hold count never returns to zero. The message
   model's queues carry no counts, so this rule is argued, not checked.
 
@@ -276,18 +276,23 @@ as PM-10 describes. The fill-buffer rule that PM-4 first proposed
 (``FILL_NEVER_WAITS``) is off, and one configuration checks it in place of
 inclusion, where it also passes.
 
-The models apply six rules that the specification already states: a fetch
-returns a line written back before it (DR-21), the channel completes its write
-of a protected line before the engine's fetch of it (DR-22), touch is served
-whatever the hold count (DR-15), ``req_overflow_ok`` goes to one update at a
-time (DR-16), a child in the writeback station takes the new counter of an
-overflowed parent (DR-32), and a dirty victim whose parent fails its check is
-dropped. Keeping that victim would hold its writeback buffer for good and stop
-every later install. Leaving out any of the first three gives a
-failure in the message model. A first version of the pipeline model that
-followed the earlier single ``seq_overflow_ok`` let two overflows through two
-slots apart, as DR-16 found. The message model passes with and without the
-rule of DR-32.
+The models apply six rules that the specification already states. The IDs
+are those of the design review.
+
+* A fetch returns a line written back before it (DR-21).
+* The channel completes its write of a protected line before the engine's
+  fetch of it (DR-22).
+* Touch is served whatever the hold count (DR-15).
+* ``req_overflow_ok`` goes to one update at a time (DR-16).
+* A child in the writeback station takes the new counter of an overflowed
+  parent (DR-32).
+* A dirty victim whose parent fails its check is dropped. Keeping that victim
+  would hold its writeback buffer for good and stop every later install.
+
+Leaving out any of the first three gives a failure in the message model. A
+first version of the pipeline model that followed the earlier single
+``seq_overflow_ok`` let two overflows through two slots apart, as DR-16 found.
+The message model passes with and without the rule of DR-32.
 
 The other rules are missing from the specification or wrong in it. Each row
 gives the counterexample as a bench case and the change.
@@ -333,7 +338,7 @@ gives the counterexample as a bench case and the change.
        station to take a victim, which waits for A1. When both ways hold
        dirty lines, letting installs into clean ways go first does not help.
        This is DR-14.
-     - Inclusion: the parent of every cached, stationed or checked node stays
+     - Inclusion. The parent of every cached, stationed or checked node stays
        cached, so a victim's parent update never misses. The model also holds
        the first proposal, in which a fill buffer never waits on the cache:
        a checked line that cannot be installed is dropped and looked up
@@ -386,7 +391,7 @@ gives the counterexample as a bench case and the change.
        this needs a set whose other ways are pinned or held.
      - Only a register that has not written its line back keeps its way from
        being a victim. Evicting a way whose register is clean frees the
-       register. The engine goes further and keeps no way for a register: a
+       register. The engine goes further and keeps no way for a register. A
        dirty register gives the victim's line, and either kind is freed.
    * - PM-10
      - With inclusion, middle nodes A1 and A2 fill both ways. Leaves B1 and B2
@@ -399,8 +404,8 @@ gives the counterexample as a bench case and the change.
 Run figures
 -----------
 
-The figures below come from ``make model`` (``model/murphi/run.sh``) with two
-threads on the shared build machine, which passed 20 of 20 configurations. A
+The figures below come from ``make model`` with two threads on the shared
+build machine, which passed 20 of 20 configurations. A
 configuration that leaves a rule out stops at its first violation, so its
 counts vary from run to run. The message model's twelve configurations took
 277 s with their builds, and the pipeline model's eight took 295 s.
@@ -515,11 +520,11 @@ counts vary from run to run. The message model's twelve configurations took
      - 0
      - fails, as expected (PM-8)
 
-Two runs of the message model took too long for the script and were made once
-by hand, before inclusion, with the fill-buffer rule of PM-4 in its place. The
-two-middle tree with three requests and every rule applied passed after
+Two runs of the message model took too long for the script and were run once
+outside it, before inclusion, with the fill-buffer rule of PM-4 in its place.
+The two-middle tree with three requests and every rule applied passed after
 21,333,558 states and 78,196,726 rules fired in 2,022 s on one thread. The
 same tree with installs into clean ways allowed without room in the station,
-and the fill-buffer rule of PM-4 left out, deadlocked after 14,957,270 states and 54,082,706 rules fired in 1,116 s
-on two threads: both ways held dirty lines, and the parent of the station's
-victim could not be installed.
+and the fill-buffer rule of PM-4 left out, deadlocked after 14,957,270 states
+and 54,082,706 rules fired in 1,116 s on two threads. Both ways held dirty
+lines, and the parent of the station's victim could not be installed.

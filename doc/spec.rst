@@ -23,29 +23,29 @@ multiple of 128 and at most 2^33 minus ``region_base``.
 
 The tree has four memory levels (0 to 3) and a root (level 4) kept on chip.
 
-========================  =====================================================
+========================  ==========================================================
 Quantity                  Definition
-========================  =====================================================
+========================  ==========================================================
 line offset               ``off = addr - region_base`` (33 bits)
 leaf index                ``n0 = off >> 7`` (26 bits)
-node index at level L     ``nL = n0 >> (7 * L)``; the root is level 4, index 0
-minor slot in the parent  ``nL[6:0]``; a protected line uses ``off[6:0]``
+node index at level L     ``nL = n0 >> (7 * L)``, and the root is level 4, index 0
+minor slot in the parent  ``nL[6:0]``, and a protected line uses ``off[6:0]``
 nodes at level 0          ``count0 = region_size >> 7``
 nodes at level L+1        ``count(L+1) = ceil(countL / 128)``
 level offset              ``offset0 = 0``, ``offset(L+1) = offsetL + countL``
 node line address         ``tree_base + offsetL + nL`` (33 bits, wraps)
-========================  =====================================================
+========================  ==========================================================
 
 A node is a 512-bit line.
 
-=============  ==============================================
+=============  ===========================================================
 Bits           Field
-=============  ==============================================
+=============  ===========================================================
 [63:0]         MAC
 [119:64]       major counter, 56 bits
 [127:120]      format tag: 0 uniform, 1 base-plus-delta, 2 zero-compressed
 [511:128]      minor field, 384 bits, holding 128 minors
-=============  ==============================================
+=============  ===========================================================
 
 Bit ``f`` of the minor field is line bit ``128 + f``. A minor is an 8-bit
 value from 0 to 255.
@@ -53,17 +53,18 @@ value from 0 to 255.
 ================  ==========================================================
 Format            Layout of the minor field
 ================  ==========================================================
-uniform           minor ``i`` in bits ``[3i+2:3i]``; holds when every minor
-                  is at most 7
-base-plus-delta   group ``g`` (minors ``8g`` to ``8g+7``) in bits
-                  ``[24g+23:24g]``: base in ``[24g+7:24g]``, delta ``j`` in
-                  ``[24g+9+2j:24g+8+2j]``; minor = base + delta; the base is
-                  the group's smallest minor; holds when every group spans at
-                  most 3
-zero-compressed   nonzero map in ``[127:0]`` (bit ``i`` set when minor ``i``
-                  is nonzero), then 32 slots of 8 bits in ``[128+8k+7:128+8k]``
-                  holding the nonzero minors in ascending ``i``; holds when at
-                  most 32 minors are nonzero
+uniform           Minor ``i`` is in bits ``[3i+2:3i]``. The format holds
+                  when every minor is at most 7.
+base-plus-delta   Group ``g`` (minors ``8g`` to ``8g+7``) is in bits
+                  ``[24g+23:24g]``, with its base in ``[24g+7:24g]`` and
+                  delta ``j`` in ``[24g+9+2j:24g+8+2j]``. Each minor is
+                  base + delta, and the base is the group's smallest minor.
+                  The format holds when every group spans at most 3.
+zero-compressed   A nonzero map in ``[127:0]`` (bit ``i`` set when minor
+                  ``i`` is nonzero) is followed by 32 slots of 8 bits in
+                  ``[128+8k+7:128+8k]``, which hold the nonzero minors in
+                  ascending ``i``. The format holds when at most 32 minors
+                  are nonzero.
 ================  ==========================================================
 
 Unused bits of every format are zero, so one set of minors has exactly one
@@ -72,31 +73,37 @@ encoding in each format. A tag other than 0, 1 or 2 decodes as uniform.
 A child's counter is ``{major, minor}`` with the 56-bit major in bits [63:8].
 An update increments one minor. When the result still fits the line's current
 format, the line keeps its format. Otherwise a uniform or base-plus-delta line
-takes a format transition: it is re-encoded in the first format that holds
-every minor, in the order uniform, base-plus-delta, zero-compressed. A line
-that left the uniform format holds a minor of 8 or more, so it never returns
-to uniform. A zero-compressed line never changes format. When no allowed
-format holds (a minor would reach 256, a 33rd minor becomes nonzero in a
-zero-compressed line, or a base-plus-delta line holds neither format), the
-node overflows: its major is incremented, every minor
-becomes zero except the updated one, which becomes 1, and the line is written
-in the uniform format. The update then answers ``{major + 1, 1}``.
+takes a format transition, in which it is re-encoded in the first format that
+holds every minor, in the order uniform, base-plus-delta, zero-compressed. A
+line that left the uniform format holds a minor of 8 or more, so it never
+returns to uniform. A zero-compressed line never changes format.
+
+When no allowed format holds (a minor would reach 256, a 33rd minor becomes
+nonzero in a zero-compressed line, or a base-plus-delta line holds neither
+format), the node overflows. Its major is incremented, every minor becomes
+zero except the updated one, which becomes 1, and the line is written in the
+uniform format. The update then answers ``{major + 1, 1}``.
 
 MAC
 ---
 
 The MAC of a child line (a node or a protected line) at line address ``A``,
 under its parent counter ``C``, is ``PRINCE(k_cipher, H)``. ``H`` is the
-polynomial hash over GF(2^64), reduction polynomial x^64 + x^4 + x^3 + x + 1,
-under ``k_hash``, of nine 64-bit blocks, in order:
+polynomial hash over GF(2^64), with the reduction polynomial
+x^64 + x^4 + x^3 + x + 1, under ``k_hash``, of nine 64-bit blocks in this
+order:
 
-* ``b1`` to ``b7``: line bits [127:64], [191:128], ..., [511:448];
-* ``b8``: ``{31'b0, A}``;
-* ``b9``: ``C``.
+==================  ==============================================
+Block               Content
+==================  ==============================================
+``b1`` to ``b7``    line bits [127:64], [191:128], ..., [511:448]
+``b8``              ``{31'b0, A}``
+``b9``              ``C``
+==================  ==============================================
 
-``H`` is computed by Horner's rule, ``h = 0``, then for each block
-``h = (h xor b) * k_hash``, so ``H = b1 k^9 + b2 k^8 + ... + b9 k``.
-PRINCE uses the 128-bit key ``k_cipher`` with ``k0 = k_cipher[127:64]`` and
+``H`` is computed by Horner's rule. Starting from ``h = 0``, each block gives
+``h = (h xor b) * k_hash``, so ``H = b1 k^9 + b2 k^8 + ... + b9 k``. PRINCE
+uses the 128-bit key ``k_cipher`` with ``k0 = k_cipher[127:64]`` and
 ``k1 = k_cipher[63:0]``, and encrypts ``H`` as the plaintext. The MAC is
 stored in bits [63:0] of the child line and is not part of the hash.
 
@@ -145,15 +152,190 @@ SRAMs, clock gates and synchronizers are used only through the wrappers
 (``fakeram_256x128``), ``koala_clock_gate`` (``ICGx1_ASAP7_75t_R``) and
 ``koala_sync``.
 
+Top ports
+---------
+
+West edge:
+
+=================== ===== ==== ================================================
+Port                Dir   Bits Meaning
+=================== ===== ==== ================================================
+``clk``             in    1    core clock, 900 MHz
+``axi_clk``         in    1    register clock, 450 MHz, synchronous to ``clk``
+``rst_n``           in    1    core reset, active low, asynchronous assertion
+``axi_rst_n``       in    1    register reset, active low, asynchronous assertion
+``scan_en``         in    1    scan shift enable
+``test_mode``       in    1    test mode
+``scan_in``         in    9    chains 0 to 7 core, chain 8 register domain
+``scan_out``        out   9
+``req_valid``       in    1    request valid
+``req_ready``       out   1    request accepted when valid and ready
+``req_addr``        in    33   protected line address
+``req_update``      in    1    1 update, 0 verify
+``req_id``          in    8    request ID, returned on ``ctr_id``
+``s_axi_*``         --    --   AXI4-Lite slave, 12-bit address, 32-bit data, on
+                               ``axi_clk`` (awvalid, awready, awaddr, awprot,
+                               wvalid, wready, wdata, wstrb, bvalid, bready,
+                               bresp, arvalid, arready, araddr, arprot, rvalid,
+                               rready, rdata, rresp)
+=================== ===== ==== ================================================
+
+East edge:
+
+=================== ===== ==== ================================================
+Port                Dir   Bits Meaning
+=================== ===== ==== ================================================
+``ctr_valid``       out   1    completion, valid only
+``ctr_value``       out   64   counter
+``ctr_id``          out   8    request ID
+``ctr_fail``        out   1    the request failed, and ``ctr_value`` is 0
+``fetch_valid``     out   1    node line fetch
+``fetch_addr``      out   33   line address
+``fetch_credit``    in    1    one fetch credit returned
+``fill_valid``      in    1    read return, in fetch order
+``fill_data``       in    512  line
+``fill_reencrypt``  in    1    re-encryption return, which uses no credit
+``fill_credit``     out   1    one read-return credit granted
+``wb_valid``        out   1    writeback or hand-off
+``wb_addr``         out   33   line address
+``wb_data``         out   512  line
+``wb_reencrypt``    out   1    hand-off of a leaf's child for re-encryption
+``wb_old_counter``  out   64   the child's counter before the overflow (hand-off)
+``wb_new_counter``  out   64   ``{major + 1, 0}`` (hand-off)
+``wb_credit``       in    1    one writeback credit returned
+=================== ===== ==== ================================================
+
+The pins have these input and output delays. Minimum delays are 0, the driver
+is ``BUFx2_ASAP7_75t_R`` and the load 5 fF.
+
+==============================================  ===========  ==============
+Ports                                           Clock        Delay each way
+==============================================  ===========  ==============
+``req_*``                                       ``clk``      500 ps
+``s_axi_*``                                     ``axi_clk``  1.1 ns
+``ctr_*``, ``fetch_*``, ``fill_*``, ``wb_*``    ``clk``      390 ps
+``scan_*``                                      shift        2.0 ns
+==============================================  ===========  ==============
+
+Like ``wb_valid`` and ``wb_addr``, the outputs ``wb_reencrypt``,
+``wb_old_counter`` and ``wb_new_counter`` come straight from the writeback
+station's port registers. Like ``fill_valid``, the input ``fill_reencrypt``
+passes one multiplexer to the clock gates of the fill buffers, which take
+``fill_data`` straight from the pins.
+
+Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
+credits, and the memory side holds no read-return credit. Each cycle in which
+a credit signal is 1 passes one credit, usable from the next cycle.
+``fetch_valid`` and ``wb_valid`` each use one credit, and ``fetch_credit`` and
+``wb_credit`` each return one. The memory side returns a fetch or writeback
+credit only for a transfer it has taken, and applies writebacks to one address
+in ``wb_valid`` order. The engine pulses ``fill_credit`` once for each free
+fill buffer (two after reset) and once again each time a fill buffer is freed.
+The memory side sends ``fill_valid`` only while it holds a credit, and returns
+lines in the order of their fetches. A re-encryption return
+(``fill_reencrypt`` 1) uses no credit, because the fill buffer of its hand-off
+waits for it, and such returns come in the order of their hand-offs.
+
+Registers
+---------
+
+The registers are byte-addressed on the AXI4-Lite slave.
+
+======  ====================  ====  =================================================
+Offset  Name                  Type  Function
+======  ====================  ====  =================================================
+0x000   ``ID``                RO    0x4B4D4945
+0x004   ``CTRL``              WO    bit 0 ``INIT``, write 1 to initialize the tree
+0x008   ``STATUS``            RO    bit 0 ``ENABLED``, bit 1 ``INIT_BUSY``,
+                                    bit 2 ``HASH_KEY_VALID``, bit 3
+                                    ``CIPHER_KEY_VALID``, bit 4 ``CORE_RESET``
+0x010   ``REGION_BASE_LO``    RW    ``region_base[31:0]``
+0x014   ``REGION_BASE_HI``    RW    bit 0: ``region_base[32]``
+0x018   ``REGION_SIZE_LO``    RW    ``region_size[31:0]``, bits [6:0] read 0
+0x01C   ``REGION_SIZE_HI``    RW    bit 0: ``region_size[32]``
+0x020   ``TREE_BASE_LO``      RW    ``tree_base[31:0]``
+0x024   ``TREE_BASE_HI``      RW    bit 0: ``tree_base[32]``
+0x030   ``KEY_HASH_0``,       WO    ``k_hash[31:0]``, ``k_hash[63:32]``
+        ``_1`` at 0x034
+0x040   ``KEY_CIPHER_0`` to   WO    ``k_cipher[31:0]`` to ``k_cipher[127:96]``
+        ``_3`` at 0x04C
+0x050   ``VERIFY_COUNT``      RO    verify completions
+0x054   ``UPDATE_COUNT``      RO    update completions
+0x058   ``MISS_COUNT``        RO    fetches issued, overflow children included
+0x05C   ``FAIL_COUNT``        RO    completions with ``ctr_fail``
+0x060   ``TRANSITION_COUNT``  RO    format transitions
+0x064   ``OVERFLOW_COUNT``    RO    overflows
+======  ====================  ====  =================================================
+
+Writes honour ``wstrb``. ``awprot``, ``arprot`` and address bits [1:0] are
+ignored. Unmapped addresses answer SLVERR, and such reads return 0. Reads of
+write-only words return 0, and writes to read-only words are ignored with
+OKAY. Unlisted bits read 0 and ignore writes. A write takes effect before its
+B response, so a read accepted after it sees the new state.
+
+The key words are held in the core domain only and cannot be read. A key is
+valid once every byte of it has been written (``wstrb`` honoured) since the
+last core reset or ``INIT``. A key write whose strobe arrives while the core
+is in reset is answered OKAY and dropped.
+
+``INIT`` is accepted only while the engine is disabled, not initializing and
+both keys are valid. Otherwise it is ignored, and a second ``INIT`` before a
+core reset is ignored as well. An accepted ``INIT`` does the following, in
+order:
+
+1. It copies the region, tree base and keys into the core domain, and clears
+   both key-valid flags.
+2. It writes every node of levels 0 to 3 with zero counters in the uniform
+   format and its MAC (parent counter 0) through the writeback port.
+3. It installs the root with zero counters.
+4. It sets ``ENABLED``.
+
+Register writes made while the engine is enabled change the registers but not
+the core's copy. ``region_size`` is at most 2^33 minus 128. ``INIT`` does not
+check the region, and a ``region_size`` of 0 or one beyond these limits gives
+undefined results. ``INIT`` takes about 11 cycles a node, limited by the MAC
+partition, so the largest region (2^33 minus 128 lines, 67,637,279 nodes)
+takes about 0.83 s, and a region of 2^20 lines (8,258 nodes) about 0.1 ms.
+
+The 32-bit counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
+``UPDATE_COUNT`` count every completion of their kind, failed ones included.
+
+Requests
+--------
+
+A request is accepted when ``req_valid`` and ``req_ready`` are both 1 at a
+rising edge of ``clk``, and is captured in the west input register at that
+edge (cycle 0). You may change or withdraw a request that has not been
+accepted, and the engine does not check IDs. A request is judged against
+``ENABLED`` in its cycle 1. A verify returns the line's counter. An update
+increments it and returns the new value. Every accepted request completes
+exactly once on ``ctr_*``.
+
+A request completes with ``ctr_fail`` set and ``ctr_value`` 0 when the engine
+is not enabled, when ``addr`` lies outside the region, or when a node on its
+path failed its MAC check. A failed update changes nothing.
+
+The router gives the sequencer's operations priority over west requests.
+``req_ready`` falls while the sequencer's request queue (16 entries) has fewer
+than 11 free entries, the most answers that can still arrive from operations
+already issued, so a stream into a cold node waits at the west port rather
+than overflowing the queue.
+
+Requests to the same leaf node complete in the order of acceptance. Requests
+to different leaf nodes may complete in any order, and ``ctr_id`` tells them
+apart. A hit of a verify, and an update hit when at most two nodes of its bank
+take updates at a time, completes 10 cycles after cycle 0, and the engine
+completes one such request every cycle.
+
 Bank and set selection
 ----------------------
 
 A node at level L with index n is hashed as ``h = n[7:0] xor (L * 8'h47)``
-(8-bit product): L0 0x00, L1 0x47, L2 0x8E, L3 0xD5, L4 0x1C. The bank is
-``h[1:0]`` and the set is ``h[7:2]``. The tag is ``{L[2:0], n[25:8]}``, 21
-bits, stored in bits [20:0] of the tag word. Bits [27:21] hold the low
-seven bits of the way's child count. The root (L4, index 0) lives in bank 0,
-set 7.
+(8-bit product), which gives L0 0x00, L1 0x47, L2 0x8E, L3 0xD5 and L4 0x1C.
+The bank is ``h[1:0]`` and the set is ``h[7:2]``. The tag is
+``{L[2:0], n[25:8]}``, 21 bits, stored in bits [20:0] of the tag word. Bits
+[27:21] hold the low seven bits of the way's child count. The root (L4,
+index 0) is placed in bank 0, set 7.
 
 Each bank holds 64 sets of 4 ways. The tag of way ``w`` is in tag SRAM ``w``
 at the set index. Quarter ``q`` (line bits [128q+127:128q]) of the line in way
@@ -163,8 +345,6 @@ are flops, so a reset clears the cache in one cycle.
 
 Hit pipeline
 ------------
-
-Cycle 0 is the capture of a request in the west input register.
 
 =====  =====  ===================================================================
 Cycle  Level  Step
@@ -177,7 +357,7 @@ Cycle  Level  Step
 4      bank   data SRAMs read at {way, set}, unless an update register holds the node
 5      bank   line register, format tag, group select, first half of the rank count
 6      bank   second half of the rank count, registered
-7      bank   minor extracted, or incremented in an update register; counter formed
+7      bank   minor extracted or incremented in an update register, counter formed
 8      bank   response register (``rsp_*``), victim register (``victim_*``)
 9      top    bank output registers, one for each bank, and the direct completion
 10     top    response merge into the east output register (``ctr_*``)
@@ -228,9 +408,10 @@ Port                  Dir    Bits  Meaning
 ``req_internal``      in     1     response goes to the sequencer only
 ``req_replay``        in     1     replay of a queued request
 ``req_first``         in     1     first replay of a round
-``req_joins``         in     5     install: queued requests; first replay: added count
-``req_dirty``         in     1     install: line is dirty
-``req_pin``           in     1     install: way is pinned (root)
+``req_joins``         in     5     queued requests (install), or the added count
+                                   (first replay)
+``req_dirty``         in     1     line is dirty (install)
+``req_pin``           in     1     way is pinned, for the root (install)
 ``seq_overflow_ok``   in     1     the operation in cycle 7 may overflow (a level)
 ``line_data``         in     512   line to install, registered in the install's cycle 4
 ``rsp_valid``         out    1     response (cycle 8)
@@ -256,11 +437,23 @@ Port                  Dir    Bits  Meaning
 ``seq_done_tag``      out    21    its tag
 ====================  =====  ====  ================================================
 
-Operations:
+The bank serves these operations:
 
 * **verify** returns the counter of slot ``req_minor`` of the node.
 * **update** increments slot ``req_minor`` and returns the new counter.
   ``rsp_event`` flags a transition or an overflow.
+* **install** writes ``line_data`` into a free or victim way of the set and
+  writes the tag. The way is chosen from flops at cycle 3, an invalid way
+  first, else the PLRU way among ways that are not pinned, held, blocked,
+  hit by an operation in cycles 4 to 7, or counting a child. With none left
+  the answer is status 3 and nothing changes. A valid dirty victim is read
+  out and appears on ``victim_*`` (kind 0) in cycle 8. When the victim's line
+  is in an update register, it is read from the register, and the register is
+  freed. The install's answer names a clean line that it replaced with
+  ``rsp_event`` 3 and that line's tag on ``rsp_tag``. The way is valid, dirty
+  as ``req_dirty``, pinned as ``req_pin``, with a hold count of
+  ``req_joins``.
+* **release** clears the block that an overflow set on the node.
 * **lookup** is a verify that the sequencer sends for the parent of a node
   that it walks. When it hits in cycle 3, it also raises the child count of
   the parent's way by one, whether it is served or answered join, so the
@@ -271,37 +464,27 @@ Operations:
 * **touch** marks the node dirty if it is cached (hit) and answers hit or miss.
   It is served whatever the way's hold count or block. The sequencer uses it
   on the cached children of an overflowed node.
-* **install** writes ``line_data`` into a free or victim way of the set and
-  writes the tag. The way is chosen from flops at cycle 3: an invalid way
-  first, else the PLRU way among ways that are not pinned, held, blocked,
-  hit by an operation in cycles 4 to 7, or counting a child.
-  With none left the answer is status 3 and nothing changes. A valid dirty
-  victim is read out and appears on ``victim_*`` (kind 0) in cycle 8. When
-  the victim's line is in an update register, it is read from the register,
-  and the register is freed. The install's answer names a clean line that it
-  replaced with ``rsp_event`` 3 and that line's tag on ``rsp_tag``. The way
-  is valid, dirty as ``req_dirty``, pinned as ``req_pin``, with a hold count of
-  ``req_joins``. The router leaves the bank's next issue slot empty after an
-  install, a lookup or an unlink, since each writes the tag SRAMs in its
-  cycle 3, when the next slot's tags would be read. There is one line bus,
-  and the top holds ``line_data`` from the install's cycle 2 to its cycle 5,
-  so installs to any banks are at least four slots apart. The window ends one
-  cycle after the bank registers the line.
-* **release** clears the block that an overflow set on the node.
+
+Issue spacing. The router leaves the bank's next issue slot empty after an
+install, a lookup or an unlink, since each writes the tag SRAMs in its cycle
+3, when the next slot's tags would be read. There is one line bus, and the top
+holds ``line_data`` from the install's cycle 2 to its cycle 5, so installs to
+any banks are at least four slots apart. The window ends one cycle after the
+bank registers the line.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
-held. The sequencer sends the first replay of an install's round only after
-the install's answer. A new block also turns the request in cycle 3 into a
-join, and every replay answered join breaks its round. A clean update
-register is not displaced while a request to its node is in cycles 3 to 7. A verify, update or touch that is not a replay and reaches a held way
+held. A verify, update or touch that is not a replay and reaches a held way
 is answered *join*, and the hold count goes up by one. A replay is served,
 and the count goes down by one, unless the way is blocked or the round is
-broken: then it is answered *join*, the count is unchanged, and the round is
-broken. A replay with ``req_first`` set first adds ``req_joins`` to the hold
-count and, when the way is not blocked, mends the round. Held and blocked
-ways are never victims. Hold counts and blocks live in a table of 8 entries
-per bank. An install with ``req_joins`` above 0 answers status 3 while fewer
-than 4 entries are free, and a bank holds at most two pinned ways.
+broken. In that case the replay is answered *join*, the count is unchanged,
+and the round is broken. A replay with ``req_first`` set first adds
+``req_joins`` to the hold count and, when the way is not blocked, mends the
+round. The sequencer sends the first replay of an install's round only after
+the install's answer. A new block also turns the request in cycle 3 into a
+join, and every replay answered join breaks its round. Held and blocked ways
+are never victims. Hold counts and blocks are kept in a table of 8 entries per
+bank. An install with ``req_joins`` above 0 answers status 3 while fewer than
+4 entries are free, and a bank holds at most two pinned ways.
 
 Child counts. Each way keeps an 8-bit count of the children of its node that
 the sequencer has looked up and not yet unlinked, and a way whose count is not
@@ -316,33 +499,36 @@ copy in the writeback station, so the count stays below 256.
 Blocks. An update that overflows blocks its node until the sequencer sends
 release. An update that takes a format transition blocks its node while the
 repack runs and its line is written (128 / ``REPACK_WIDTH`` + 4 cycles), and
-the bank then reports ``seq_done_*``. A request to the same node that is younger than the blocking
-update and already past cycle 3 is answered *join* and counted, so no request
-uses the node's old format or old major.
+the bank then reports ``seq_done_*``. A request to the same node that is
+younger than the blocking update and already past cycle 3 is answered *join*
+and counted, so no request uses the node's old format or old major.
 
 Overflow copy. An update that overflows writes the line as it was before the
 update to ``victim_*`` with kind 1 in cycle 8. The bank lets an update
 overflow only when ``seq_overflow_ok`` was 1 in the cycle before its cycle 7.
-The port is a level that the bank registers once. The router drives it four
-cycles after the update's request, when that update is the only operation in
-cycle 7 over the four banks, so the level belongs to one update in flight, and
-only while the writeback station's overflow buffer is free. Otherwise the update is answered *join* with ``rsp_event`` 0
-without being applied, since the event is set only for an update that is served, the hold count goes up by one, and the node is blocked
-until the sequencer sends release. The sequencer then replays it with
-``seq_overflow_ok`` set for it. An overflow is refused in the same way when
-it would put its copy on the victim port within two cycles of another victim
-of the bank, before or after it.
+The port is a level that the bank registers once. The router drives it in the
+update's cycle 6, four cycles after its bank request, when that update is the
+only operation in cycle 7 over the four banks, so the level belongs to one
+update in flight, and only while the writeback station's overflow buffer is
+free. Otherwise the update is answered *join* without being applied, the hold
+count goes up by one, and the node is blocked until the sequencer sends
+release. Its ``rsp_event`` is 0, since the event is set only for an update
+that is served. The sequencer then replays it with ``seq_overflow_ok`` set for
+it. An overflow is refused in the same way when it would put its copy on the
+victim port within two cycles of another victim of the bank, before or after
+it.
 
 Update registers. An update hit moves its node's line into one of two update
 registers, where each later request to that node takes its minor in cycle 7.
-The presence of a zero-compressed minor is read from the register's current
-map, and the request's rank is corrected by the insertions below its slot made
-since its read. A register writes its line back to the data SRAMs in any cycle
-without a data read (an empty slot, an install's empty slot, or an op served
-from a register). When an update finds both registers holding other nodes and
-cannot displace one, it is answered *join* without being applied, counted,
-and its node is blocked until a register is free, which the bank reports on
-``seq_done_*``.
+A clean update register is not displaced while a request to its node is in
+cycles 3 to 7. The presence of a zero-compressed minor is read from the
+register's current map, and the request's rank is corrected by the insertions
+below its slot made since its read. A register writes its line back to the
+data SRAMs in any cycle without a data read (an empty slot, an install's empty
+slot, or an op served from a register). When an update finds both registers
+holding other nodes and cannot displace one, it is answered *join* without
+being applied, counted, and its node is blocked until a register is free,
+which the bank reports on ``seq_done_*``.
 
 Replays after a block. The bank reports the end of one block a cycle on
 ``seq_done_*``, the lowest hold entry first. The top registers the four
@@ -357,12 +543,12 @@ replay answered *join*. The router issues the release 3 cycles after the
 report is taken or 2 cycles after the timer runs out, the first replay of the
 round 2 cycles after the release, and each further replay 1 cycle after the
 one before. Every other operation that the router issues from the sequencer
-in that time delays the rest of the round by at most 2 cycles: its own issue
-slot, and either the slot of a choice made one cycle ahead that no longer
-holds or the empty slot after an install, lookup or unlink. Completions,
-unlinks, installs, releases of other nodes, the overflow unit's release and
-mend, and replays of nodes in lower entries of the pending table are all
-chosen ahead of a replay.
+in that time delays the rest of the round by at most 2 cycles, one for its own
+issue slot and one for either the slot of a choice made one cycle ahead that
+no longer holds or the empty slot after an install, lookup or unlink.
+Completions, unlinks, installs, releases of other nodes, the overflow unit's
+release and mend, and replays of nodes in lower entries of the pending table
+are all chosen ahead of a replay.
 
 This bounds a request that joined a transition's block, that is, one
 answered *join* in its cycle 7 while the block lasted. Cycles are counted from
@@ -390,11 +576,12 @@ replay is served, so at most 16 west requests join one block, and the first of
 (L = 0), the first joined request completes at most 45 cycles after the
 transition when J is at most 19 and 60 cycles after it when J is 20, and the
 sixteenth at most 60 cycles after it.
+
 When an update replayed from the node's queue takes the transition, the
 requests behind it in its round are answered *join*, and the timer counts from
 the sequencer's answer of the last of them instead of cycle J + 10.
 
-No bound holds for every traffic. The bound above holds under three
+No bound holds for all traffic. The bound above holds under three
 conditions:
 
 * The overflow permit is set when the release is due. A release waits while
@@ -428,26 +615,24 @@ of the MAC pass and of the writeback port.
 MAC partition ports
 -------------------
 
-=================== ===== ==== ================================================
-Port                Dir   Bits Meaning
-=================== ===== ==== ================================================
-``clk``, ``rst_n``, in         as for the bank
-``scan_*``,
-``test_mode``
-``key_hash``        in    64   ``k_hash``, stable while the engine is enabled,
-                               0 while ``test_mode`` or ``scan_en`` is 1
-``key_cipher``      in    128  ``k_cipher``, as ``key_hash``
-``line_data``       in    512  line, sampled with ``mac_in_valid``
-``mac_in_valid``    in    1    start a MAC of ``line_data``
-``mac_in_addr``     in    33   child line address ``A``
-``mac_in_counter``  in    64   parent counter ``C``
-``mac_in_ctx``      in    5    context, returned with the result
-``mac_in_credit``   out   1    one pulse for each input buffer freed
-``mac_out_valid``   out   1    result
-``mac_out_mac``     out   64   computed MAC
-``mac_out_match``   out   1    computed MAC equals ``line_data[63:0]``
-``mac_out_ctx``     out   5    context
-=================== ===== ==== ================================================
+==============================================  ===  ====  ================================================
+Port                                            Dir  Bits  Meaning
+==============================================  ===  ====  ================================================
+``clk``, ``rst_n``, ``scan_*``, ``test_mode``   in         as for the bank
+``key_hash``                                    in   64    ``k_hash``, stable while the engine is enabled,
+                                                           0 while ``test_mode`` or ``scan_en`` is 1
+``key_cipher``                                  in   128   ``k_cipher``, as ``key_hash``
+``line_data``                                   in   512   line, sampled with ``mac_in_valid``
+``mac_in_valid``                                in   1     start a MAC of ``line_data``
+``mac_in_addr``                                 in   33    child line address ``A``
+``mac_in_counter``                              in   64    parent counter ``C``
+``mac_in_ctx``                                  in   5     context, returned with the result
+``mac_in_credit``                               out  1     one pulse for each input buffer freed
+``mac_out_valid``                               out  1     result
+``mac_out_mac``                                 out  64    computed MAC
+``mac_out_match``                               out  1     computed MAC equals ``line_data[63:0]``
+``mac_out_ctx``                                 out  5     context
+==============================================  ===  ====  ================================================
 
 The partition has two input buffers. The top starts with two credits after
 reset and sends a line only while it holds a credit. Lines are processed in
@@ -456,173 +641,12 @@ cycles after ``mac_in_valid``, and the credit pulse 10 cycles after it. Every
 output comes straight from a flop. The top registers each output once more
 before the sequencer and the stations use it, so they see the result 18
 cycles and the credit 11 cycles after ``mac_in_valid``. The partition
-registers both keys at its input. These key registers are off the scan
-chains and clear while ``test_mode`` or ``scan_en`` is 1. The
-hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
-balanced XOR tree over a table of the key's powers, and PRINCE is registered
-after every two rounds because three stages missed the clock at the slow
-corner. A line offered in the first cycle after ``rst_n`` rises is ignored,
-since the partition registers its reset.
+registers both keys at its input. A line offered in the first cycle after
+``rst_n`` rises is ignored, since the partition registers its reset.
 
-Top ports
----------
-
-West edge:
-
-=================== ===== ==== ================================================
-Port                Dir   Bits Meaning
-=================== ===== ==== ================================================
-``clk``             in    1    core clock, 900 MHz
-``axi_clk``         in    1    register clock, 450 MHz, synchronous to ``clk``
-``rst_n``           in    1    core reset, active low, asynchronous assertion
-``axi_rst_n``       in    1    register reset, active low, asynchronous assertion
-``scan_en``         in    1    scan shift enable
-``test_mode``       in    1    test mode
-``scan_in``         in    9    chains 0 to 7 core, chain 8 register domain
-``scan_out``        out   9
-``req_valid``       in    1    request valid
-``req_ready``       out   1    request accepted when valid and ready
-``req_addr``        in    33   protected line address
-``req_update``      in    1    1 update, 0 verify
-``req_id``          in    8    request ID, returned on ``ctr_id``
-``s_axi_*``         --    --   AXI4-Lite slave, 12-bit address, 32-bit data, on
-                               ``axi_clk`` (awvalid, awready, awaddr, awprot,
-                               wvalid, wready, wdata, wstrb, bvalid, bready,
-                               bresp, arvalid, arready, araddr, arprot, rvalid,
-                               rready, rdata, rresp)
-=================== ===== ==== ================================================
-
-East edge:
-
-=================== ===== ==== ================================================
-Port                Dir   Bits Meaning
-=================== ===== ==== ================================================
-``ctr_valid``       out   1    completion, valid only
-``ctr_value``       out   64   counter
-``ctr_id``          out   8    request ID
-``ctr_fail``        out   1    the request failed; ``ctr_value`` is 0
-``fetch_valid``     out   1    node line fetch
-``fetch_addr``      out   33   line address
-``fetch_credit``    in    1    one fetch credit returned
-``fill_valid``      in    1    read return, in fetch order
-``fill_data``       in    512  line
-``fill_reencrypt``  in    1    re-encryption return, which uses no credit
-``fill_credit``     out   1    one read-return credit granted
-``wb_valid``        out   1    writeback or hand-off
-``wb_addr``         out   33   line address
-``wb_data``         out   512  line
-``wb_reencrypt``    out   1    hand-off of a leaf's child for re-encryption
-``wb_old_counter``  out   64   hand-off: the child's counter before the overflow
-``wb_new_counter``  out   64   hand-off: ``{major + 1, 0}``
-``wb_credit``       in    1    one writeback credit returned
-=================== ===== ==== ================================================
-
-Input and output delays at the pins are the specification's: ``req_*`` 500 ps
-each way on ``clk``, ``s_axi_*`` 1.1 ns each way on ``axi_clk``, ``ctr_*``,
-``fetch_*``, ``fill_*`` and ``wb_*`` 390 ps each way, and ``scan_*`` 2.0 ns
-each way in shift. Minimum delays are 0, the driver is ``BUFx2_ASAP7_75t_R``
-and the load 5 fF. Like ``wb_valid`` and ``wb_addr``, the outputs
-``wb_reencrypt``, ``wb_old_counter`` and ``wb_new_counter`` come straight from
-the writeback station's port registers. Like ``fill_valid``, the input
-``fill_reencrypt`` passes one multiplexer to the clock gates of the fill
-buffers, which take ``fill_data`` straight from the pins.
-
-Credits. After a core reset the engine holds 4 fetch credits and 4 writeback
-credits. Each cycle in which a credit signal is 1 passes one credit, usable
-from the next cycle. The memory side returns a fetch or writeback credit only
-for a transfer it has taken, and applies writebacks to one address in
-``wb_valid`` order. ``fetch_valid`` and ``wb_valid`` each use one; ``fetch_credit`` and
-``wb_credit`` each return one. The memory side starts with no read-return
-credit. The engine pulses ``fill_credit`` once for each free fill buffer
-(two after reset) and once again each time a fill buffer is freed. The memory
-side sends ``fill_valid`` only while it holds a credit, and returns lines in
-the order of their fetches. A re-encryption return (``fill_reencrypt`` 1)
-uses no credit, because the fill buffer of its hand-off waits for it, and
-such returns come in the order of their hand-offs.
-
-Registers
----------
-
-Byte addresses on the AXI4-Lite slave. Unmapped addresses answer SLVERR, and
-such reads return 0. Reads of write-only words return 0. Writes honour
-``wstrb``. ``awprot``, ``arprot`` and address bits [1:0] are ignored, and
-unlisted bits read 0 and ignore writes. A write takes effect before its B
-response, so a read accepted after it sees the new state. While ``axi_rst_n``
-is asserted, ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``
-are 0, and an open read or write is dropped.
-
-======  ====================  ====  =================================================
-Offset  Name                  Type  Function
-======  ====================  ====  =================================================
-0x000   ``ID``                RO    0x4B4D4945
-0x004   ``CTRL``              WO    bit 0 ``INIT``: write 1 to initialize the tree
-0x008   ``STATUS``            RO    bit 0 ``ENABLED``, bit 1 ``INIT_BUSY``,
-                                    bit 2 ``HASH_KEY_VALID``, bit 3
-                                    ``CIPHER_KEY_VALID``, bit 4 ``CORE_RESET``
-0x010   ``REGION_BASE_LO``    RW    ``region_base[31:0]``
-0x014   ``REGION_BASE_HI``    RW    bit 0: ``region_base[32]``
-0x018   ``REGION_SIZE_LO``    RW    ``region_size[31:0]``, bits [6:0] read 0
-0x01C   ``REGION_SIZE_HI``    RW    bit 0: ``region_size[32]``
-0x020   ``TREE_BASE_LO``      RW    ``tree_base[31:0]``
-0x024   ``TREE_BASE_HI``      RW    bit 0: ``tree_base[32]``
-0x030   ``KEY_HASH_0``,       WO    ``k_hash[31:0]``, ``k_hash[63:32]``
-        ``_1`` at 0x034
-0x040   ``KEY_CIPHER_0`` to   WO    ``k_cipher[31:0]`` to ``k_cipher[127:96]``
-        ``_3`` at 0x04C
-0x050   ``VERIFY_COUNT``      RO    verify completions
-0x054   ``UPDATE_COUNT``      RO    update completions
-0x058   ``MISS_COUNT``        RO    fetches issued, overflow children included
-0x05C   ``FAIL_COUNT``        RO    completions with ``ctr_fail``
-0x060   ``TRANSITION_COUNT``  RO    format transitions
-0x064   ``OVERFLOW_COUNT``    RO    overflows
-======  ====================  ====  =================================================
-
-The key words are held in the core domain only and cannot be read. A key is
-valid once every byte of it has been written (``wstrb`` honoured) since the
-last core reset or ``INIT``. A key write whose strobe arrives while the core
-is in reset is answered OKAY and dropped. A reset of the AXI domain alone
-clears the region and tree base registers but neither the keys nor their
-valid flags. ``INIT`` is accepted only while the engine is disabled, not
-initializing and both keys are valid; otherwise it is ignored. It copies the
-region, tree base and keys into the core domain, clears both key-valid flags,
-writes every node of levels 0 to 3 with zero counters in the uniform format
-and its MAC (parent counter 0) through the writeback port, installs the root
-with zero counters, and then sets ``ENABLED``. Register writes made while the
-engine is enabled change the registers but not the core's copy. Writes to
-read-only words are ignored with OKAY, and ``CTRL`` reads 0. ``region_size``
-is at most 2^33 minus 128. INIT takes about 11 cycles a node, limited by the MAC partition, so the
-largest region (2^33 minus 128 lines, 67,637,279 nodes) takes about 0.83 s,
-and a region of 2^20 lines (8,258 nodes) about 0.1 ms. INIT does not check the region, and a ``region_size`` of
-0 or one beyond these limits gives undefined results. The 32-bit
-counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
-``UPDATE_COUNT`` count every completion of their kind, failed ones included.
-A second ``INIT`` before a core reset is ignored.
-
-Requests
---------
-
-A request is accepted when ``req_valid`` and ``req_ready`` are both 1 at a
-rising edge of ``clk``. The requester may change or withdraw a request that
-has not been accepted, and the engine does not check IDs. A request is judged
-against ``ENABLED`` in its cycle 1. A verify returns the line's counter. An update
-increments it and returns the new value. Every accepted request completes
-exactly once on ``ctr_*``.
-
-A request completes with ``ctr_fail`` set and ``ctr_value`` 0 when the engine
-is not enabled, when ``addr`` lies outside the region, or when a node on its
-path failed its MAC check. A failed update changes nothing.
-
-The router gives the sequencer's operations priority over west requests.
-``req_ready`` falls while the sequencer's request queue (16 entries) has fewer
-than 11 free entries, the most answers that can still arrive from operations
-already issued, so a stream into a cold node waits at the west port rather
-than overflowing the queue.
-
-Requests to the same leaf node complete in the order of acceptance. Requests
-to different leaf nodes may complete in any order; ``ctr_id`` tells them apart.
-A hit of a verify, and an update hit when at most two nodes of its bank take
-updates at a time, completes 10 cycles after cycle 0, and the engine completes
-one such request every cycle.
+The hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
+balanced XOR tree over a table of the key's powers. PRINCE is registered after
+every two rounds because three stages missed the clock at the slow corner.
 
 Misses, evictions, transitions and overflow
 -------------------------------------------
@@ -635,16 +659,16 @@ when the node's parent counter is known, so every line that returns can be
 checked at once and the fill buffers never wait on one another. The pending
 table has 6 entries, derived below. After a level is installed, the counter
 for the next level down comes from an internal verify that was queued on the
-installed node and is replayed with its other requests. A returned
-line goes through the MAC partition under its parent counter and, on a match,
-is installed with the number of requests queued on it, after which the
-sequencer replays them in order.
+installed node and is replayed with its other requests. A returned line goes
+through the MAC partition under its parent counter and, on a match, is
+installed with the number of requests queued on it, after which the sequencer
+replays them in order.
 
 A fetch of an address that is still in the writeback station is answered from
 the station and installed dirty without a MAC pass, once the victim's parent
-update is done. The memory side keeps
-read-after-write order on one address: a fetch issued after a writeback of
-that address returns the written line.
+update is done. The memory side keeps read-after-write order on one address,
+so that a fetch issued after a writeback of that address returns the written
+line.
 
 On a MAC mismatch, every request queued on that node, and on every pending
 node below it that waits for it, completes with ``ctr_fail``. Their entries
@@ -653,51 +677,51 @@ are freed and nothing is installed.
 A dirty victim goes to the writeback station. The sequencer updates the
 victim's parent counter by an internal update, has the MAC computed under the
 new counter, and writes the line back. A dirty victim whose parent fails its
-MAC check is dropped. The sequencer issues an install only
-while a victim buffer is free for it, as the sizes below describe.
+MAC check is dropped. The sequencer issues an install only while a victim
+buffer is free for it, as the sizes below describe.
 
 Inclusion. The parent of every node but the root that is cached, in the
-writeback station or checked and waiting for its install stays cached, so a victim's parent
-update always hits, or joins a held or blocked parent. A walk looks up each
-parent with the lookup operation, which counts the child in the parent's way
-(see the bank's child counts). The count of a child ends with an unlink to its
-parent in these cases:
+writeback station or checked and waiting for its install stays cached, so a
+victim's parent update always hits, or joins a held or blocked parent. A walk
+looks up each parent with the lookup operation, which counts the child in the
+parent's way (see the bank's child counts). The count of a child ends with an
+unlink to its parent in these cases:
 
-* a victim buffer frees, after its writeback, after the install that took its
+* A victim buffer frees, after its writeback, after the install that took its
   line, or for a clean line that an install replaced, which the buffer holds
-  only until the unlink is sent;
-* a fetched node fails its MAC check;
-* an install finds no way. The node then gives its line back and looks its
+  only until the unlink is sent.
+* A fetched node fails its MAC check.
+* An install finds no way. The node then gives its line back and looks its
   parent up again, so that a checked child never keeps its own parent from
   being the victim that the child's install needs.
 
 A node whose parent overflowed looks up the new counter with a plain verify,
 since its count is still held. The root is counted like any other node and is
-never a victim anyway. Inclusion leaves one limit: a set whose four ways all
+never a victim anyway. Inclusion leaves one limit. A set whose four ways all
 hold nodes with cached children, or pinned, held or blocked ways, refuses
 every install until one of those children is evicted by an install into the
 child's own set, and nothing in the engine evicts those children on its own
-(design review IN-1). With at most 256 level 1 nodes (4,194,304 lines) a set
-holds at most one node of each level, so every set keeps a way for a leaf and
-the limit cannot arise.
+(case IN-1 of the design review). With at most 256 level 1 nodes (4,194,304
+lines) a set holds at most one node of each level, so every set keeps a way
+for a leaf and the limit cannot arise.
 
-A format transition blocks its node for 128 / ``REPACK_WIDTH`` + 4 cycles.
-``REPACK_WIDTH`` is 8, so the block lasts 20 cycles. The bank synthesized to
-about 30,000 cells at 16, 27,600 at 8 and 33,700 at 32 in a first generic
-mapping, and to 47,313 in the flow at 16 (flow run 17) and 43,927 at 8 (flow
-run 53). No width brings it near the first estimate of 20,000, so the planned
-size was raised to 43,000 cells, the estimate at 8, and 8 is the width in the
-accepted range of 8 to 32 nearest that size.
+Repack width. ``REPACK_WIDTH`` is 8, so the block of a format transition lasts
+20 cycles. The bank synthesized to about 30,000 cells at 16, 27,600 at 8 and
+33,700 at 32 in a first generic mapping, and to 47,313 in the flow at 16 (flow
+run 17) and 43,927 at 8 (flow run 53). No width brings it near the first
+estimate of 20,000, so the planned size was raised to 43,000 cells, the
+estimate at 8, and 8 is the width in the accepted range of 8 to 32 nearest
+that size.
 
 An overflow answers the update with ``{major + 1, 1}`` and blocks the node
 until every child but the updated one carries its new counter. The sequencer
 then sends release and replays the node's queue. Only slots with a child are
-walked: slot ``s`` of node ``n`` at level L has a child when ``128 n + s`` is
-below ``count(L-1)`` (for a leaf, below ``region_size``). A child that fails
-its check under its old counter is neither re-MACed nor written back, and the
-overflow goes on, so its stored MAC fails under the new counter as well. The
-channel must complete every write of a protected line whose counter the
-engine has returned before it serves a later engine fetch of that line.
+walked, and slot ``s`` of node ``n`` at level L has a child when ``128 n + s``
+is below ``count(L-1)`` (for a leaf, below ``region_size``). A child that
+fails its check under its old counter is neither re-MACed nor written back,
+and the overflow goes on, so its stored MAC fails under the new counter as
+well. The channel must complete every write of a protected line whose counter
+the engine has returned before it serves a later engine fetch of that line.
 
 Node overflow. The children of a node of level 1 or above are nodes. A child
 in the node cache is touched (marked dirty), a child in the writeback station
@@ -716,14 +740,14 @@ credits limit the re-MAC instead (about 6,700 cycles at 200).
 
 Leaf overflow. The children of a leaf are protected lines, which the channel
 has encrypted under their counters and which are never cached or in the
-writeback station. The overflow unit runs the exchange of the interface
-document (*Leaf overflow exchange*) on each of them, so that the channel
-re-encrypts the line under its new counter before the engine MACs it and
-writes it back. It visits the slots in order and skips the updated slot and
-every slot whose old counter is 0 (the old major and the old minor both 0),
-since such a line has never been written since ``INIT``. Every other child is
-fetched, and its old minor, decoded from the overflow copy at the fetch, goes
-with the fetch to its fill buffer. Each fill buffer then takes its child
+writeback station. The overflow unit runs the exchange of the section *Leaf
+overflow exchange* of the Koala-MIE interface on each of them, so that the
+channel re-encrypts the line under its new counter before the engine MACs it
+and writes it back. It visits the slots in order and skips the updated slot
+and every slot whose old counter is 0 (the old major and the old minor both
+0), since such a line has never been written since ``INIT``. Every other child
+is fetched, and its old minor, decoded from the overflow copy at the fetch,
+goes with the fetch to its fill buffer. Each fill buffer then takes its child
 through these steps:
 
 ================  ========================================================
@@ -731,16 +755,16 @@ Buffer step       Ends when
 ================  ========================================================
 check             the check pass is chosen, ahead of every pass under a new
                   counter
-check result      the result returns; a mismatch frees the buffer and grants
-                  a read-return credit, a match goes on
+check result      the result returns, and a mismatch frees the buffer and
+                  grants a read-return credit, while a match goes on
 hand-off          the writeback station sends the hand-off, which loads the
                   line register from the buffer and the port register
                   ``wb_old_counter`` with ``{major, minor}``
 return            the re-encryption return is loaded into this buffer
 new pass          the pass under ``{major + 1, 0}`` is chosen
 new result        the result returns and is kept as the child's MAC
-write             the writeback station sends the line with that MAC; the
-                  buffer is freed and a read-return credit granted
+write             the writeback station sends the line with that MAC, and
+                  the buffer is freed and a read-return credit granted
 ================  ========================================================
 
 The pass under the new counter cannot start early as it does for a node,
@@ -758,31 +782,27 @@ buffer joins the record. The fill station loads a re-encryption return into
 the buffer at the head of the record, which keeps the address and tag of its
 fetch, and a fetch return into the buffer that the fill order gives. It
 reports a re-encryption return to the overflow unit with a tag of its own
-(``5'b10001``, beside ``5'b10000`` for the overflow unit's fetches). A buffer in
-the return step holds no line, is not given back to a waiting fetch and gets
-no read-return credit, so the return always finds room. The writeback station
-sends hand-offs and writebacks of children as it sends other writebacks,
-behind its victims, each with a writeback credit. The leaf is released once
-every slot is visited, no fetch of the overflow is outstanding and both
-buffers are free, which is after the last writeback has been sent. A child
-takes about (48 + R) / 2 cycles, where R is the channel's return latency, as
-the interface document gives it with the time of a whole leaf overflow.
+(``5'b10001``, beside ``5'b10000`` for the overflow unit's fetches). A buffer
+in the return step holds no line, is not given back to a waiting fetch and
+gets no read-return credit, so the return always finds room. The writeback
+station sends hand-offs and writebacks of children as it sends other
+writebacks, behind its victims, each with a writeback credit. The leaf is
+released once every slot is visited, no fetch of the overflow is outstanding
+and both buffers are free, which is after the last writeback has been sent. A
+child takes about (48 + R) / 2 cycles, where R is the channel's return
+latency, as the same section of the Koala-MIE interface gives it with the time
+of a whole leaf overflow.
 
 Overflow token. The router gives the right to overflow as a token to exactly
 one update in flight. It grants the token at the issue of an update while the
 sequencer's permit is set and no token was granted in the last 11 cycles,
 which is the time the permit needs to reflect a token's outcome through the
-top's registered bank response and victim. The permit
-is set while the overflow copy is free and the re-MAC has ended, its release
-included. While a node whose update
-was refused waits for its release, only replayed updates are granted the
-token, so the refused update gets it when it is replayed. The bank reads its
-overflow permission through one register in its cycle 7, so the router
-drives it in the update's cycle 6, four cycles after the bank request.
-Because the router issues at most one operation a cycle, exactly one
-operation is in cycle 7 over the four banks, and the permission applies to
-that operation alone. An update without the token that would overflow is
-answered *join* with ``rsp_event`` 0, as the bank partition ports describe.
+top's registered bank response and victim. The permit is set while the
+overflow copy is free and the re-MAC has ended, its release included. While a
+node whose update was refused waits for its release, only replayed updates
+are granted the token, so the refused update gets it when it is replayed. The
+token is carried to the bank on ``seq_overflow_ok``, and an update without the
+token that would overflow is refused as *Bank partition ports* describes.
 
 Sequencer and station sizes
 ---------------------------
@@ -798,7 +818,7 @@ request queue              16      12 for the answers of operations already issu
                                    4 for west misses waiting behind pending nodes
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
-fill buffers               2       the read-return credits; a leaf's child keeps
+fill buffers               2       the read-return credits, and a leaf's child keeps
                                    one from its fetch return to its writeback
 hand-off record            2       one entry for each fill buffer that a hand-off
                                    holds
@@ -826,7 +846,9 @@ one. Such a shallow leaf looks its parent up without a reserved entry at the
 retry pace until the margin allows a reserved lookup, and a miss of that
 lookup takes no entry. A second leaf miss during a four-level walk therefore
 waits in an entry of its own instead of the request queue, and uses the
-second fill buffer once its parent is cached (design review TR-20).
+second fill buffer once its parent is cached (case TR-20 of the design
+review).
+
 The parent update of a victim needs one free entry and reserves it until its
 first answer, and since no walk takes the last free entry, a victim never
 waits for a walk to end. An overflowed node takes an entry on the terms of a
@@ -865,12 +887,10 @@ the line back under the new one, so it walks again instead. Its lookup joins
 the blocked parent, and its fetch follows the release and reads the line that
 the re-MAC wrote.
 
-Fetch queue. A fetch keeps its entry from the sequencer's push until its line
-returns, so at most four fetches are outstanding, which is also the number of
-fetch credits. Unsent entries wait for a credit, and sent ones wait for
-their lines in fetch order. A fetch that finds the queue full waits in its
-decide step without a new station lookup, so a retried lookup never holds off
-a writeback.
+Fetch queue. Unsent entries wait for a credit, and sent ones wait for their
+lines in fetch order. A fetch that finds the queue full waits in its decide
+step without a new station lookup, so a retried lookup never holds off a
+writeback.
 
 Progress. You can follow each wait to a step that ends it without waiting for
 the same resource:
@@ -892,22 +912,22 @@ the same resource:
   engine.
 
 No wait therefore closes a cycle. A victim never waits for an install, so the
-case of a victim whose parent and grandparent both miss (design review TR-12)
-cannot arise. The one wait without a bound is an install into a set whose ways
-all count children, which the section on inclusion above describes.
+case of a victim whose parent and grandparent both miss (case TR-12 of the
+design review) cannot arise. The one wait without a bound is an install into
+a set whose ways all count children, which the section on inclusion above
+describes.
 
 Writeback port. The line register that drives ``line_data`` also drives
 ``wb_data``, so the writeback port has no line register of its own. A
-writeback loads the line register in a cycle in which no line load is due
-and no install holds the line bus (from the install's cycle 2 to its cycle
-5), and ``wb_valid`` is 1 in the next cycle. The MAC partition samples
-``line_data`` one cycle after the line register loads, so a writeback may
-load it in that cycle. The MAC request ports load one cycle after the
-choice of a MAC pass, together with the line register, from a registered
-record of that choice. No MAC pass is chosen in a cycle in which the choice
-of the cycle before is an install whose entry still waits for the line bus,
-even when that install then finds no victim buffer free. The MAC pass then
-waits one cycle, so its choice never waits for the victim buffers.
+writeback loads the line register in a cycle in which no line load is due and
+no install holds the line bus, and ``wb_valid`` is 1 in the next cycle. The
+MAC partition samples ``line_data`` one cycle after the line register loads,
+so a writeback may load it in that cycle. The MAC request ports load one cycle
+after the choice of a MAC pass, together with the line register, from a
+registered record of that choice. No MAC pass is chosen in a cycle in which
+the choice of the cycle before is an install whose entry still waits for the
+line bus, even when that install then finds no victim buffer free. The MAC
+pass then waits one cycle, so its choice never waits for the victim buffers.
 
 Station lookup. A fetch first looks up its address in the writeback station,
 which answers one cycle later from a register. The station writes no victim
@@ -928,7 +948,8 @@ newer counter from its own parent update. The station writes the older of two
 copies of one address back first, a lookup that finds both takes the younger
 one, and the memory side applies writebacks to one address in order, so memory
 ends with the newer copy under the newer counter. The station's copy costs one
-writeback, and the message model gives it up instead (design review PM-3).
+writeback, and the message model gives it up instead (case PM-3 of the design
+review).
 
 Floorplan
 ---------
@@ -955,17 +976,17 @@ koala_mie   347.44 x 454.41   345.28 x 452.25   two rows of two abutted banks
                                                 strip along the east edge
 ==========  ================  ================  ===============================
 
-The banks stand in two rows with their pin edges toward the band:
-``u_bank0`` R0 and ``u_bank1`` MY to the north, ``u_bank2`` MX and
+The banks stand in two rows with their pin edges toward the band, with
+``u_bank0`` R0 and ``u_bank1`` MY to the north and ``u_bank2`` MX and
 ``u_bank3`` R180 to the south. The MAC slab stands MY at the band's west
 end, with the line bus entering its north edge and its other ports on its
-east edge. The west pins sit in the two lanes beside the slab, the request
-port, the core clock and reset and the scan ports to the north, the AXI
-slave's to the south. The rest of the band holds the router, the AXI slave,
-the sequencer and the clock and reset roots toward the west, and the stations,
-the response merge and the east output registers toward the east, with the
-east pins along the whole east edge. Soft placement blockages keep the top's
-cells out of the lanes beside the slab.
+east edge. The west pins sit in the two lanes beside the slab, with the
+request port, the core clock and reset and the scan ports to the north, and
+the AXI slave's to the south. The rest of the band holds the router, the AXI
+slave, the sequencer and the clock and reset roots toward the west, and the
+stations, the response merge and the east output registers toward the east,
+with the east pins along the whole east edge. Soft placement blockages keep
+the top's cells out of the lanes beside the slab.
 
 Global routing cannot cross a partition, because the partitions block M1 to
 M6 and it gave no M7 route over the slab. With the slab in the middle of the
@@ -1010,18 +1031,22 @@ Both resets are asserted asynchronously and released through a two-stage
 once more before each partition, and each partition registers it once at its
 input. While ``rst_n`` is asserted, and until the core has left reset,
 ``req_ready`` is 0 and no east output is valid. While ``axi_rst_n`` is
-asserted, no AXI channel accepts a transfer.
+asserted, no AXI channel accepts a transfer (``awready``, ``wready``,
+``arready``, ``bvalid`` and ``rvalid`` are 0), and an open read or write is
+dropped.
 
 A core reset ends the protected contents. It clears the cache, the core's
 copy of the keys and region, the key-valid flags and ``ENABLED``. The engine
 then stays disabled until both keys are written again and ``INIT`` is given.
 ``rst_n`` is also the reset of the east partner, so nothing is in flight on
 the east ports when it ends. Requests accepted before a core reset do not
-complete, and a core reset during INIT abandons it and clears ``INIT_BUSY``.
-``STATUS.CORE_RESET`` is 1 from the assertion of ``rst_n`` until the core has
-left reset. A reset of the AXI domain alone clears the
-region and tree base registers and ends register access, and the engine goes
-on with its copy.
+complete, and a core reset during ``INIT`` abandons it and clears
+``INIT_BUSY``. ``STATUS.CORE_RESET`` is 1 from the assertion of ``rst_n``
+until the core has left reset.
+
+A reset of the AXI domain alone clears the region and tree base registers and
+ends register access. It clears neither the keys nor their valid flags, and
+the engine goes on with its copy.
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``, both
 are 1, both clocks run at 200 MHz (5.0 ns) from the tester, the reset
@@ -1040,12 +1065,11 @@ register (which holds the last key word written), the top's key register
 before the MAC partition and the partition's own key register. They are kept
 off the scan chains and cleared in every cycle in which ``test_mode`` or
 ``scan_en`` is 1, so the first shift clock clears them and every capture from
-a shifted-in state sees zero keys. Shift mode therefore ends
-the protected contents as a core reset does, but without clearing the
-key-valid flags, and you must assert ``rst_n`` and write both keys again
-before the engine is used after a test. The clear is synchronous, so a
-part that enters shift mode without a clock edge still holds its keys, but
-in flops that no chain reaches.
+a shifted-in state sees zero keys. Shift mode therefore ends the protected
+contents as a core reset does, but without clearing the key-valid flags, and
+you must assert ``rst_n`` and write both keys again before the engine is used
+after a test. The clear is synchronous, so a part that enters shift mode
+without a clock edge still holds its keys, but in flops that no chain reaches.
 
 Clock gates are used only through ``koala_clock_gate``, whose ICG latches
 ``enable`` or ``scan_en`` while ``clk`` is low. Several nets both enable a
