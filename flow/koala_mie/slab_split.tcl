@@ -33,6 +33,23 @@ set ::lane_middle [dict create N [expr {($::slab_north + $lane_north) / 2}] S [e
 set ::split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::split_count 0
 
+# Take out the buffers that timing-driven placement kept west of the slab's
+# east end. They stand on the trees across the slab, and a line bus path of
+# the first try ran from the east through one of them in the north lane and
+# back, to -138.3 ps after detailed placement. Repair below buffers again.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match place* [lindex [split $name /] end]] && [string match BUF* [[$inst getMaster] getName]] &&
+      [lindex [$inst getLocation] 0] < $::slab_east} {
+    lappend kept [get_cells $name]
+  }
+}
+if {[llength $kept] > 0} {
+  remove_buffers {*}$kept
+}
+utl::info FLW 981 "Kept placement buffers taken out west of the slab's end: [llength $kept]."
+
 # Where a pin stands: west of the slab's east end or not, and north of the
 # slab (N), south of it (S) or level with it (M).
 proc pin_place {object} {
