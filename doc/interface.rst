@@ -252,12 +252,14 @@ Requests
 
 A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
 ``req_ready`` are both 1. A request offered while ``req_ready`` is 0 is not
-accepted and has no effect. The engine drops ``req_ready`` while the core is
-in reset and while the sequencer's request queue (16 entries) has fewer than 8
-entries free. This makes a stream into a node that is being fetched wait at
-the west port. A request can also wait inside the engine, because the
-sequencer's own operations take the issue slot into the banks ahead of west
-requests.
+accepted and has no effect. The west port holds two accepted requests, one in
+the west input register and one in a skid entry behind it, and ``req_ready``
+is 0 while both are taken and while the core is in reset. The request in the
+input register waits there while the sequencer's request queue (16 entries)
+had fewer than 12 entries free in the cycle before, while the sequencer issues
+one of its own operations, which go ahead of west requests, and in the empty
+issue slot that follows a tag write in the request's bank. This makes a
+stream into a node that is being fetched wait at the west port.
 
 Every accepted request completes exactly once on the counter port. A
 completion is one cycle with ``ctr_valid`` at 1, and the port has no ready
@@ -389,16 +391,19 @@ edge of ``clk`` after the accepting edge.
      - the node is blocked while the repack runs and its line is written,
        20 cycles at a width of 8
    * - Node overflow
-     - about 18 cycles a child
+     - about 18 cycles a child, or (``F`` + 7) / 4 cycles when that is longer
      - a node of level 1 or above, whose children that must be fetched take
-       two MAC passes, so 127 of them take about 2,300 cycles
+       two MAC passes, so 127 of them take about 2,300 cycles at a short
+       read latency. ``F`` is the read latency, and four fetches are kept in
+       flight.
    * - Leaf overflow
      - about (48 + R) / 2 cycles a child
      - R is the channel's return latency of a hand-off, and the fill buffers
        set the pace, as *Leaf overflow exchange* derives
    * - ``INIT``
-     - about 9 cycles a node
-     - one MAC pass for each node of levels 0 to 3
+     - 11.5 cycles a node
+     - each node of levels 0 to 3 holds one of the writeback station's two
+       victim buffers for 23 cycles, for its MAC pass and its writeback
 
 A miss costs a lookup of the parent counter through the router, which is
 itself a pass through the banks and can miss in turn. Then come the memory
@@ -414,15 +419,20 @@ channel that *Leaf overflow exchange* gives.
 
 ``INIT`` writes all nodes of levels 0 to 3. The number of nodes follows from
 the region size as the specification's section *Tree and node format* gives
-it.
+it. The bench runs ``miss`` and ``format`` time ``INIT`` from the ``CTRL``
+write to the ``STATUS`` read that shows ``ENABLED``, and take 14,904 cycles
+for 1,292 nodes and 2,344 cycles for 200 nodes, which is the rate in the
+table above and 44 cycles more. The table below applies these figures to other
+regions, with the memory side returning each writeback credit within 46
+cycles.
 
 =====================  ============  ==============  ==================
 Region (lines)         Nodes         Cycles          Time at 900 MHz
 =====================  ============  ==============  ==================
-2^14                   131           about 1,200     about 1.3 us
-2^20                   8,258         about 74,300    about 83 us
-2^27                   1,056,833     about 9.5 M     about 11 ms
-2^33 - 128 (largest)   67,637,279    about 609 M     about 0.68 s
+2^14                   131           about 1,550     about 1.7 us
+2^20                   8,258         about 95,000    about 106 us
+2^27                   1,056,833     about 12.2 M    about 13.5 ms
+2^33 - 128 (largest)   67,637,279    about 778 M     about 0.86 s
 =====================  ============  ==============  ==================
 
 Memory ports
@@ -717,8 +727,7 @@ Access                                                   Response  Effect
 =======================================================  ========  ====================
 read or write of a mapped word                           OKAY      as the map gives it
 read or write of an unmapped address                     SLVERR    none
-read of a key word                                       OKAY      data 0
-read of ``CTRL``                                         OKAY      data 0
+read of a write-only word                                OKAY      data 0
 write to a read-only word                                OKAY      ignored
 key write that arrives while the core is in reset        OKAY      dropped
 =======================================================  ========  ====================
@@ -726,7 +735,9 @@ key write that arrives while the core is in reset        OKAY      dropped
 The registers live in two domains. The region and tree base registers are in
 the AXI domain and are cleared by ``axi_rst_n``. The keys, their valid flags,
 the status flags, the core's copy of the setup and the event counters are in
-the core domain and are cleared by ``rst_n``.
+the core domain and are cleared by ``rst_n``. In the Type column, RO marks a
+read-only word, RW a word that can be read and written, and WO a write-only
+word.
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +757,7 @@ the core domain and are cleared by ``rst_n``.
      - constant
    * - 0x004
      - ``CTRL``
-     - W
+     - WO
      -
      - none
      - bit 0 ``INIT``, write 1 to initialize the tree

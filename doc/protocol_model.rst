@@ -179,7 +179,7 @@ which covers the sequencer's priority together with any sequencer latency.
    * - router
      - one operation a cycle, from the west input register or the sequencer,
        the slot after an install left empty, installs at least four slots
-       apart, and ``req_overflow_ok`` on at most one update in flight while
+       apart, and ``seq_overflow_ok`` on at most one update in flight while
        the overflow buffer is free
    * - sequencer
      - a pending entry per node whose fetch and check end after any delay,
@@ -283,26 +283,30 @@ are those of the design review.
 * The channel completes its write of a protected line before the engine's
   fetch of it (DR-22).
 * Touch is served whatever the hold count (DR-15).
-* ``req_overflow_ok`` goes to one update at a time (DR-16).
+* ``seq_overflow_ok`` goes to one update at a time (DR-16).
 * A child in the writeback station takes the new counter of an overflowed
   parent (DR-32).
 * A dirty victim whose parent fails its check is dropped. Keeping that victim
   would hold its writeback buffer for good and stop every later install.
 
 Leaving out any of the first three gives a failure in the message model. A
-first version of the pipeline model that followed the earlier single
-``seq_overflow_ok`` let two overflows through two slots apart, as DR-16 found.
+first version of the pipeline model, in which ``seq_overflow_ok`` was one
+level for every update in flight while the overflow buffer was free, let two
+overflows through two slots apart, as DR-16 found.
 The message model passes with and without the rule of DR-32.
 
 The other rules are missing from the specification or wrong in it. Each row
-gives the counterexample as a bench case and the change.
+gives the counterexample, the directed test that drives it on the RTL where
+one exists, and the change. A row whose test is "none" is checked by the model
+alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 50 44
+   :widths: 6 40 18 36
 
    * - ID
-     - Counterexample and bench case
+     - Counterexample
+     - Test
      - Change to the specification
    * - PM-1
      - Leaf L answers an update of slot 0 with {0, 1}. An update of slot 1
@@ -311,6 +315,8 @@ gives the counterexample as a bench case and the change.
        release, an update of slot 0 answers {1, 1}, and the channel's write of
        D0 under {1, 1} lands before the re-MAC's writeback, which overwrites
        it. D0 then fails every check.
+     - ``tests/review`` case ``tr8``, the engine's side only (the verify queued
+       behind the overflow completes after all 127 writebacks)
      - The memory side applies the channel's write of a protected line after
        every writeback of that line that the engine sent before it answered
        the update whose counter the write carries.
@@ -321,6 +327,8 @@ gives the counterexample as a bench case and the change.
        raises it to {0, 1}. The victim is written back under {0, 1} and leaves
        the station, so the walk's fetch reads B from memory, checks it under
        {0, 0} and fails the verify with nothing tampered.
+     - bench run ``evict`` (leaves read and updated while they wait in the
+       writeback station)
      - A miss of a node that is in the writeback station takes the line from
        the station when the pending entry is made, without a parent lookup.
    * - PM-3
@@ -329,6 +337,7 @@ gives the counterexample as a bench case and the change.
        If B is updated and evicted again, the two copies take parent counters
        in either order and the older line can reach memory under the newer
        counter.
+     - ``tests/review`` case ``pm3``
      - Answering from the station moves the line. The station drops its copy
        and discards the result of a parent update already issued for it.
    * - PM-4
@@ -338,6 +347,7 @@ gives the counterexample as a bench case and the change.
        station to take a victim, which waits for A1. When both ways hold
        dirty lines, letting installs into clean ways go first does not help.
        This is DR-14.
+     - ``tests/review`` case ``incl``
      - Inclusion. The parent of every cached, stationed or checked node stays
        cached, so a victim's parent update never misses. The model also holds
        the first proposal, in which a fill buffer never waits on the cache:
@@ -351,6 +361,7 @@ gives the counterexample as a bench case and the change.
        the pipeline. The first replay, sent two slots later, carries
        ``req_joins`` 0, so V0 uses up the count and V1's replay finds it at
        zero, where a new request would be served ahead of V1.
+     - none
      - The first replay after an install is sent only after the install's
        response, with ``req_joins`` equal to the misses of that node that came
        back between the install's issue and its response. Responses come back
@@ -360,6 +371,7 @@ gives the counterexample as a bench case and the change.
        issued four slots after U0, is at cycle 3 in that cycle. The block is
        not yet set, and V1 is not past cycle 3, so it is served and reads the
        line during the repack.
+     - none
      - A blocking update turns into a join every younger request to its node
        that has passed cycle 2, including the one at cycle 3 in the same
        cycle.
@@ -368,7 +380,8 @@ gives the counterexample as a bench case and the change.
        takes a transition, which turns V1 into a join. The repack ends before
        V2 reaches cycle 3, and the round is not broken, so V2 is served before
        V1. The same happens when a replayed update is answered join at cycle 7
-       for want of a register or of ``req_overflow_ok``.
+       for want of a register or of ``seq_overflow_ok``.
+     - none
      - A replay answered join after its cycle 3, turned into a join by a
        blocking update or answered join at cycle 7, breaks the round.
    * - PM-8
@@ -380,6 +393,7 @@ gives the counterexample as a bench case and the change.
        V(A) answers A's old counter. If V(A) is one slot later, it matches the
        register at cycle 3 and skips its data read, and at cycle 7 it finds
        no line at all.
+     - none
      - A clean register is not displaced while a request to its node is
        between cycles 3 and 7. An update that finds no other register joins
        and waits for a register, as the specification already states.
@@ -389,6 +403,7 @@ gives the counterexample as a bench case and the change.
        held in a register. No other update comes to the bank, so the register
        keeps A and the install answers no free way for ever. In the design
        this needs a set whose other ways are pinned or held.
+     - bank unit test (an install replaces a way in an update register)
      - Only a register that has not written its line back keeps its way from
        being a victim. Evicting a way whose register is clean frees the
        register. The engine goes further and keeps no way for a register. A
@@ -398,6 +413,7 @@ gives the counterexample as a bench case and the change.
        miss, their lookups are served, and B2 is checked while B1 is fetched.
        A1 and A2 each count a child that is not installed, so B2 finds no
        victim, and B1 will not either.
+     - none
      - An install that finds no way gives its line and its parent's count
        back, and the node looks its parent up again.
 

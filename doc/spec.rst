@@ -293,9 +293,16 @@ order:
 Register writes made while the engine is enabled change the registers but not
 the core's copy. ``region_size`` is at most 2^33 minus 128. ``INIT`` does not
 check the region, and a ``region_size`` of 0 or one beyond these limits gives
-undefined results. ``INIT`` takes about 11 cycles a node, limited by the MAC
-partition, so the largest region (2^33 minus 128 lines, 67,637,279 nodes)
-takes about 0.83 s, and a region of 2^20 lines (8,258 nodes) about 0.1 ms.
+undefined results.
+
+``INIT`` writes the nodes through the two victim buffers of the writeback
+station. A buffer takes 23 cycles from one push to the next: 3 cycles from the
+push to ``mac_in_valid``, 18 to the result at the sequencer, and 2 to load the
+result and write the line back. The two buffers therefore write a node every
+11.5 cycles, as long as the memory side returns each writeback credit within
+46 cycles. The MAC partition, at one line every 9 cycles, does not limit it.
+The section *Latency and throughput* of the Koala-MIE interface gives the time
+for several region sizes.
 
 The 32-bit counters wrap and are cleared by a core reset. ``VERIFY_COUNT`` and
 ``UPDATE_COUNT`` count every completion of their kind, failed ones included.
@@ -315,11 +322,13 @@ A request completes with ``ctr_fail`` set and ``ctr_value`` 0 when the engine
 is not enabled, when ``addr`` lies outside the region, or when a node on its
 path failed its MAC check. A failed update changes nothing.
 
-The router gives the sequencer's operations priority over west requests.
-``req_ready`` falls while the sequencer's request queue (16 entries) has fewer
-than 11 free entries, the most answers that can still arrive from operations
-already issued, so a stream into a cold node waits at the west port rather
-than overflowing the queue.
+The router gives the sequencer's operations priority over west requests. It
+holds the west request in its input register while the sequencer's request
+queue (16 entries) had fewer than 12 free entries in the cycle before, since
+the answers of operations already issued can still take 12 entries.
+``req_ready`` then falls as the section *Requests* of the Koala-MIE interface
+gives it, so a stream into a cold node waits at the west port rather than
+overflowing the queue.
 
 Requests to the same leaf node complete in the order of acceptance. Requests
 to different leaf nodes may complete in any order, and ``ctr_id`` tells them
@@ -507,16 +516,16 @@ Overflow copy. An update that overflows writes the line as it was before the
 update to ``victim_*`` with kind 1 in cycle 8. The bank lets an update
 overflow only when ``seq_overflow_ok`` was 1 in the cycle before its cycle 7.
 The port is a level that the bank registers once. The router drives it in the
-update's cycle 6, four cycles after its bank request, when that update is the
-only operation in cycle 7 over the four banks, so the level belongs to one
-update in flight, and only while the writeback station's overflow buffer is
-free. Otherwise the update is answered *join* without being applied, the hold
-count goes up by one, and the node is blocked until the sequencer sends
-release. Its ``rsp_event`` is 0, since the event is set only for an update
-that is served. The sequencer then replays it with ``seq_overflow_ok`` set for
-it. An overflow is refused in the same way when it would put its copy on the
-victim port within two cycles of another victim of the bank, before or after
-it.
+update's cycle 6, four cycles after its bank request, for an update that holds
+the overflow token (see *Overflow token*). Because the router issues at most
+one operation a cycle, at most one operation is in cycle 7 over the four
+banks, so the level belongs to that update alone. An update that would
+overflow without it is answered *join* without being applied, the hold count
+goes up by one, and the node is blocked until the sequencer sends release. Its
+``rsp_event`` is 0, since the event is set only for an update that is served.
+The sequencer then replays it with ``seq_overflow_ok`` set for it. An
+overflow is refused in the same way when it would put its copy on the victim
+port within two cycles of another victim of the bank, before or after it.
 
 Update registers. An update hit moves its node's line into one of two update
 registers, where each later request to that node takes its minor in cycle 7.
@@ -586,8 +595,9 @@ conditions:
 
 * The overflow permit is set when the release is due. A release waits while
   an overflow copy is in the writeback station, a re-MAC runs or its mend is
-  pending. A node's re-MAC takes up to about 2,300 cycles, and a leaf's
-  depends on the channel's return latency.
+  pending. A node's re-MAC takes the time that *Node overflow* below gives,
+  which grows with the read latency, and a leaf's depends on the channel's
+  return latency.
 * No update ahead of the request in the queue starts a new block of the node.
   A transition starts the bound again from its own cycle 0. A wait for an
   update register or a refused overflow ends only when other traffic frees the
@@ -646,7 +656,7 @@ registers both keys at its input. A line offered in the first cycle after
 
 The hash holds one 64 by 64 carry-less multiply and reduction a cycle as a
 balanced XOR tree over a table of the key's powers. PRINCE is registered after
-every two rounds because three stages missed the clock at the slow corner.
+every two rounds.
 
 Misses, evictions, transitions and overflow
 -------------------------------------------
@@ -706,9 +716,8 @@ lines) a set holds at most one node of each level, so every set keeps a way
 for a leaf and the limit cannot arise.
 
 Repack width. ``REPACK_WIDTH`` is 8, so the block of a format transition lasts
-20 cycles. The bank synthesized to about 30,000 cells at 16, 27,600 at 8 and
-33,700 at 32 in a first generic mapping, and to 47,313 in the flow at 16 (flow
-run 17) and 43,927 at 8 (flow run 53). No width brings it near the first
+20 cycles. The bank synthesized to 47,313 cells in the flow at 16 (flow run
+17) and 43,927 at 8 (flow run 53). No width brings it near the first
 estimate of 20,000, so the planned size was raised to 43,000 cells, the
 estimate at 8, and 8 is the width in the accepted range of 8 to 32 nearest
 that size.
@@ -735,8 +744,12 @@ are all cached is released after about 1,500 cycles, and one whose children
 are all fetched after about 2,300, the time of two MAC passes for each of 127
 children. The pass under the new counter follows the check pass of the same
 child without waiting for the check's result, and its result is dropped when
-the check fails. Above a read latency of about 80 cycles the four fetch
-credits limit the re-MAC instead (about 6,700 cycles at 200).
+the check fails. The overflow unit keeps at most four fetches in flight, and
+a child's place is taken by the next child's fetch F + 7 cycles after its own,
+where F is the read latency from ``fetch_valid`` to ``fill_valid``. When
+(F + 7) / 4 exceeds the 18 cycles of the two passes, the fetches limit the
+re-MAC instead, so 127 children take about 6,700 cycles at a read latency of
+200.
 
 Leaf overflow. The children of a leaf are protected lines, which the channel
 has encrypted under their counters and which are never cached or in the
@@ -793,7 +806,7 @@ child takes about (48 + R) / 2 cycles, where R is the channel's return
 latency, as the same section of the Koala-MIE interface gives it with the time
 of a whole leaf overflow.
 
-Overflow token. The router gives the right to overflow as a token to exactly
+Overflow token. The router gives the right to overflow as a token to at most
 one update in flight. It grants the token at the issue of an update while the
 sequencer's permit is set and no token was granted in the last 11 cycles,
 which is the time the permit needs to reflect a token's outcome through the
