@@ -171,7 +171,7 @@ are not yet in the design and stand in the specification's open items.
      - ``seq_overflow_ok`` fell one and two cycles after the first overflow,
        so updates already in flight overflowed as well, three at once.
      - serious
-     - Overflow permission is a bit on each update (``req_overflow_ok``),
+     - Overflow permission is a bit on each update (``seq_overflow_ok``),
        given by the router to at most one update in flight while the overflow
        buffer is free. An update refused it joins and is replayed after
        release.
@@ -202,8 +202,8 @@ are not yet in the design and stand in the specification's open items.
      - Sequential reads into a cold leaf queued about 130 requests on one
        entry against 5-bit join counts and no stated queue depth.
      - serious
-     - The queue has 16 entries and ``req_ready`` falls while fewer than 8 are
-       free, so joins stay below 32.
+     - The queue has 16 entries and ``req_ready`` falls while fewer than 12
+       are free, so joins stay below 32.
      - bench run ``miss`` (stream into a cold node)
    * - DR-21
      - A dirty line written back and fetched again before the write reached
@@ -850,6 +850,25 @@ by itself.
        joins late.
      - ``tests/review`` case ``join_queue`` (a late join); two banks that
        report in one cycle are not covered
+   * - IN-5
+     - The bank treats a touch as a verify (``koala_bank.sv`` at the way's
+       hold check), so a touch that reaches a held or blocked way is answered
+       join, as section "Holds and blocks" of the specification says, and
+       unlike DR-15's resolution, by which a touch is served whatever the
+       hold count or block. A joined touch keeps one of the sequencer's two
+       touch slots until it is served, and a child whose round is broken is
+       released only under the overflow permit, which waits for the re-MAC
+       to end. With two cached children of an overflowing node in that state
+       and a third child still to touch, the re-MAC cannot end. A touch that
+       is retried alone also adds to the way's hold count on each retry.
+       Found by reading the RTL while the specification and interface were
+       brought into agreement. No run has shown the deadlock.
+     - serious
+     - Open. The specification and DR-15 disagree with the RTL, and no bank
+       unit case touches a blocked way. A fix serves a touch at a held way,
+       or gives a joined touch no slot.
+     - none yet; the protocol model's ``without_touch_never_joins``
+       configuration deadlocks without DR-15's rule
 
 Review of the second physical pass
 ----------------------------------

@@ -516,7 +516,7 @@ begin
     return;
   end;
 
-  -- overflow held back without req_overflow_ok
+  -- overflow held back without seq_overflow_ok
   if event = Overflow & !op.ok then
     op.status := Join;
     op.event := Overflow;
@@ -584,7 +584,7 @@ begin
   return forall k: Stage do (k <= 4) -> stage[k].kind != Install end;
 end;
 
--- req_overflow_ok goes to at most one update in flight, while the buffer is free
+-- seq_overflow_ok goes to at most one update in flight, while the buffer is free
 function OverflowOkFree(): boolean;
 begin
   return !overflowBusy
