@@ -867,8 +867,12 @@ by itself.
      - Open. The specification and DR-15 disagree with the RTL, and no bank
        unit case touches a blocked way. A fix serves a touch at a held way,
        or gives a joined touch no slot.
-     - none yet; the protocol model's ``without_touch_never_joins``
-       configuration deadlocks without DR-15's rule
+     - ``tests/review`` case ``in5_touch``, a known miss (the re-MAC of
+       level 1 node 1 stops at slot 114 with both touch slots held by the
+       joined touches of leaves 240 and 241, and has not ended 20,000 cycles
+       after the overflow); the protocol model's
+       ``without_touch_never_joins`` configuration deadlocks without DR-15's
+       rule
 
 Review of the second physical pass
 ----------------------------------

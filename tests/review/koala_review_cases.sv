@@ -2504,9 +2504,154 @@ module koala_review_cases;
     check("every verify of the round joins the block", place == QUEUE_VERIFIES);
   endtask
 
+  // Print each touch of the overflow unit that is answered join or sent again, and count the joins.
+  bit touch_watch = 0;
+  int touch_joins = 0;
+  int touch_resends = 0;
+
+  always @(negedge clk) begin
+    logic [7:0] key;
+    string      again;
+    if (touch_watch) begin
+      if (dut.inj_valid && dut.inj_ready && dut.inj_op == OP_TOUCH && dut.inj_replay) begin
+        touch_resends++;
+        $display("[%0d] %s: touch of level %0d node %0d sent again from slot %0d", cycle, case_name, dut.inj_level,
+                 dut.inj_index, dut.inj_id[0]);
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (dut.port_rsp_valid[b] && dut.port_rsp_internal[b] && dut.port_rsp_op[b] == OP_TOUCH
+            && dut.port_rsp_status[b] == STATUS_JOIN) begin
+          key = {dut.port_rsp_set[b], 2'(b)};
+          again = "";
+          if (dut.port_rsp_replay[b]) again = " (sent again)";
+          else touch_joins++;
+          $display("[%0d] %s: touch of level %0d node %0d answered join%s, touch slots busy %b", cycle, case_name,
+                   dut.port_rsp_tag[b][20:18], {dut.port_rsp_tag[b][17:0], key ^ level_hash(dut.port_rsp_tag[b][20:18])},
+                   again, dut.u_sequencer.touch_busy);
+        end
+      end
+    end
+  end
+
+  // hold count of a cached leaf's way, or -1 without a hold entry
+  function automatic int leaf_hold(input longint leaf);
+    logic [7:0] key;
+    key = 8'(leaf);
+    for (int e = 0; e < 8; e++) begin
+      case (key[1:0])
+        2'd0: if (dut.u_bank0.u_holds.entry_valid[e] && dut.u_bank0.u_holds.entry_set[e] == key[7:2])
+                return int'(dut.u_bank0.u_holds.entry_count[e]);
+        2'd1: if (dut.u_bank1.u_holds.entry_valid[e] && dut.u_bank1.u_holds.entry_set[e] == key[7:2])
+                return int'(dut.u_bank1.u_holds.entry_count[e]);
+        2'd2: if (dut.u_bank2.u_holds.entry_valid[e] && dut.u_bank2.u_holds.entry_set[e] == key[7:2])
+                return int'(dut.u_bank2.u_holds.entry_count[e]);
+        default: if (dut.u_bank3.u_holds.entry_valid[e] && dut.u_bank3.u_holds.entry_set[e] == key[7:2])
+                   return int'(dut.u_bank3.u_holds.entry_count[e]);
+      endcase
+    end
+    return -1;
+  endfunction
+
+  // IN-5: level 1 node 1 overflows, and while its re-MAC runs the cached children 240 and 241 (slots 112 and 113)
+  // each get a west update that would overflow them. Both are refused, since the re-MAC holds the overflow permit, so
+  // both leaves are blocked with a broken round that waits for the permit. The re-MAC's touches of them are then
+  // answered join and keep both touch slots, and slot 114 is still to touch. The specification gives the re-MAC's
+  // time only roughly (about 2,300 cycles for children that are all fetched) and no bound for a request that waits on
+  // a re-MAC, so the case allows 20,000 cycles from the overflow for both.
+  task automatic run_in5_touch();
+    localparam longint FIRST_CHILD = 240;
+    localparam longint SECOND_CHILD = 241;
+    localparam int     BOUND = 20000;
+    int     id;
+    int     waited;
+    int     hold_first;
+    int     hold_second;
+    longint overflow_cycle;
+    fill_latency = 60;
+    $display("%s: INIT with 10 level 1 nodes", case_name);
+    initialize(33'(10 * 128 * 128));
+    start_reference();
+
+    // level 1 node 1 with the minor of leaf 133 (slot 5) at 255, and two children one update from overflow
+    store_full_minor_known(1, 1, 5, 64'd0);
+    store_zero(0, 133, 64'd255);
+    store_full_minor_known(0, FIRST_CHILD, 0, 64'd0);
+    store_full_minor_known(0, SECOND_CHILD, 0, 64'd0);
+
+    // cache both children, then make leaf 133 dirty and the oldest of its full set
+    $display("[%0d] %s: cache leaves 240 and 241, dirty leaf 133 in a full set", cycle, case_name);
+    id = 1;
+    access_predicted(FIRST_CHILD, 0, 1'b0, 8'(id++), 5000, "setup verify of leaf 240");
+    access_predicted(SECOND_CHILD, 0, 1'b0, 8'(id++), 5000, "setup verify of leaf 241");
+    access_predicted(133, 9, 1'b1, 8'(id++), 5000, "setup update of leaf 133");
+    for (int k = 1; k <= 3; k++) access_predicted(8'h85 + 256 * k, 0, 1'b0, 8'(id++), 5000, "setup verify");
+    check("setup requests complete", failed == 0);
+    if (failed != 0) return;
+
+    // evict leaf 133, whose parent update overflows level 1 node 1
+    $display("[%0d] %s: evict leaf 133, which overflows level 1 node 1", cycle, case_name);
+    refusal_watch = 1;
+    touch_watch = 1;
+    send_predicted(8'h85 + 256 * 4, 0, 1'b0, 8'd200);
+    waited = 0;
+    while (!dut.u_sequencer.engine_busy && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    overflow_cycle = cycle;
+    check("level 1 node 1 overflows", dut.u_sequencer.engine_busy);
+    $display("[%0d] %s: re-MAC of level 1 node 1 started, visit at slot %0d, node listed in the table %0d", cycle,
+             case_name, dut.u_sequencer.u_overflow.scan, dut.u_sequencer.u_overflow.release_listed);
+
+    // updates of both children that would overflow them
+    send_predicted(FIRST_CHILD, 0, 1'b1, 8'd201);
+    send_predicted(SECOND_CHILD, 0, 1'b1, 8'd202);
+    repeat (40) @(posedge clk);
+    $display("[%0d] %s: visit at slot %0d, %0d free entries, held by%s, hold counts %0d and %0d", cycle, case_name,
+             dut.u_sequencer.u_overflow.scan, dut.u_sequencer.free_nodes, describe_entries(), leaf_hold(FIRST_CHILD),
+             leaf_hold(SECOND_CHILD));
+    check("the update of leaf 240 is refused during the re-MAC", refusal_of(0, FIRST_CHILD) >= 0);
+    check("the update of leaf 241 is refused during the re-MAC", refusal_of(0, SECOND_CHILD) >= 0);
+    check("the re-MAC has not yet reached slot 112", dut.u_sequencer.u_overflow.scan < 8'd112);
+
+    // the re-MAC ends and every request completes within the bound
+    waited = int'(cycle - overflow_cycle);
+    while ((dut.u_sequencer.engine_busy || done_count[200] == 0 || done_count[201] == 0 || done_count[202] == 0)
+           && waited < BOUND) begin
+      @(posedge clk);
+      waited++;
+      if (waited == BOUND / 2) begin
+        hold_first = leaf_hold(FIRST_CHILD);
+        hold_second = leaf_hold(SECOND_CHILD);
+      end
+    end
+    $display("[%0d] %s: %0d cycles after the overflow, re-MAC busy %0d at slot %0d, child step %0d, touch slots busy %b, sent again %b",
+             cycle, case_name, waited, dut.u_sequencer.engine_busy, dut.u_sequencer.u_overflow.scan,
+             dut.u_sequencer.u_overflow.child, dut.u_sequencer.touch_busy, dut.u_sequencer.touch_retry);
+    $display("[%0d] %s: touches answered join %0d, sent again %0d, hold counts of leaves 240 and 241 %0d and %0d (%0d and %0d at %0d cycles)",
+             cycle, case_name, touch_joins, touch_resends, leaf_hold(FIRST_CHILD), leaf_hold(SECOND_CHILD),
+             hold_first, hold_second, BOUND / 2);
+    if (dut.u_sequencer.engine_busy) show_state("in5_touch stuck");
+    check($sformatf("the re-MAC of level 1 node 1 ends within %0d cycles of the overflow", BOUND),
+          !dut.u_sequencer.engine_busy);
+    expect_done(8'd200, predicted[200], "leaf evicting 133");
+    expect_done(8'd201, predicted[201], "refused overflow of leaf 240");
+    expect_done(8'd202, predicted[202], "refused overflow of leaf 241");
+    touch_watch = 0;
+    refusal_watch = 0;
+    if (failed != 0) return;
+    $display("[%0d] %s: updates of leaves 240 and 241 completed %0d and %0d cycles after the overflow", cycle,
+             case_name, done_cycle[201] - overflow_cycle, done_cycle[202] - overflow_cycle);
+
+    // the trigger and a touched child keep their counters
+    repeat (300) @(posedge clk);
+    access_predicted(133, 9, 1'b0, 8'd203, 5000, "trigger 133 after the re-MAC");
+    access_predicted(FIRST_CHILD, 0, 1'b0, 8'd204, 5000, "leaf 240 after its overflow");
+  endtask
+
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [18:0] later_start = '0;
+  bit [19:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -2629,6 +2774,12 @@ module koala_review_cases;
   end
 
   initial begin
+    @(posedge later_start[19]);
+    run_in5_touch();
+    later_done = 1;
+  end
+
+  initial begin
     longint limit;
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
@@ -2672,6 +2823,7 @@ module koala_review_cases;
       "tr3_incl": run_later(16);
       "join46": run_later(17);
       "join_queue": run_later(18);
+      "in5_touch": run_later(19);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);
