@@ -859,19 +859,21 @@ by itself.
        touch slots until it is served, and a child whose round is broken is
        released only under the overflow permit, which waits for the re-MAC
        to end. With two cached children of an overflowing node in that state
-       and a third child still to touch, the re-MAC cannot end. A touch that
-       is retried alone also adds to the way's hold count on each retry.
-       Found by reading the RTL while the specification and interface were
-       brought into agreement. No run has shown the deadlock.
+       and a third child still to touch, the re-MAC cannot end. Found by
+       reading the RTL while the specification and interface were
+       brought into agreement, and shown by the case ``in5_touch``: the
+       re-MAC of level 1 node 1 stopped at slot 114 with both touch slots
+       held by the joined touches of leaves 240 and 241, and had not ended
+       20,000 cycles after the overflow.
      - serious
-     - Open. The specification and DR-15 disagree with the RTL, and no bank
-       unit case touches a blocked way. A fix serves a touch at a held way,
-       or gives a joined touch no slot.
-     - ``tests/review`` case ``in5_touch``, a known miss (the re-MAC of
-       level 1 node 1 stops at slot 114 with both touch slots held by the
-       joined touches of leaves 240 and 241, and has not ended 20,000 cycles
-       after the overflow); the protocol model's
-       ``without_touch_never_joins`` configuration deadlocks without DR-15's
+     - Fixed in the bank. A touch is never answered join, so it is served
+       whatever the way's hold count or block, as DR-15 and the protocol
+       model have it, and section "Holds and blocks" of the specification now
+       names only verifies and updates. A replayed touch still lowers the
+       hold count when served. The bank's unit bench no longer checks a
+       touch against the node's request order.
+     - ``tests/review`` case ``in5_touch`` (passes); the protocol model's
+       ``without_touch_never_joins`` configuration deadlocks without the
        rule
 
 Review of the second physical pass

@@ -482,7 +482,7 @@ any banks are at least four slots apart. The window ends one cycle after the
 bank registers the line.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
-held. A verify, update or touch that is not a replay and reaches a held way
+held. A verify or update that is not a replay and reaches a held way
 is answered *join*, and the hold count goes up by one. A replay is served,
 and the count goes down by one, unless the way is blocked or the round is
 broken. In that case the replay is answered *join*, the count is unchanged,

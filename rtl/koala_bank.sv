@@ -502,8 +502,10 @@ module koala_bank #(
   assign first_replay = s7.replay && s7.first;
   assign count = (found ? found_count : 6'd0) + (first_replay ? 6'(s7.joins) : 6'd0);
   assign broken = found && found_broken && !(first_replay && !blocked);
-  assign hold_join = access && (s7.replay ? (blocked || broken) :
-                                            (blocked || (found && found_count != 6'd0)));
+  // A touch is served whatever the way's holds, as an unlink is. Joined, it kept one of the
+  // sequencer's two touch slots, and a re-MAC whose children were held could not end.
+  assign hold_join = (is_verify || is_update) && (s7.replay ? (blocked || broken) :
+                                                              (blocked || (found && found_count != 6'd0)));
 
   // run the update loop
   koala_minor_update u_update (

@@ -311,10 +311,14 @@ module koala_bank_tb #(
     logic [511:0] old_line;
     logic [63:0] expected;
     n = item.node;
-    if (store[item.request].order <= node_last_served[n] ||
-        queued_before(n, store[item.request].order) != 0)
-      fail($sformatf("node %0d served request %0d out of order", n, store[item.request].order));
-    node_last_served[n] = store[item.request].order;
+
+    // A touch is served whatever the way's holds, so it may pass the node's queue.
+    if (item.op != OP_TOUCH) begin
+      if (store[item.request].order <= node_last_served[n] ||
+          queued_before(n, store[item.request].order) != 0)
+        fail($sformatf("node %0d served request %0d out of order", n, store[item.request].order));
+      node_last_served[n] = store[item.request].order;
+    end
     dequeue(n, item.request);
     count_served++;
     if (item.op == OP_VERIFY || item.op == OP_LOOKUP) begin
