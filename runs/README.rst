@@ -87,6 +87,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 73   koala_mie   6_final    -51.53    -1,302      -11.23     --        0    --     73,530  102 min  top_route.rst
 74   koala_mie   eco        -9.76     -53.0       met        --        0    --     --      62 min   top_route.rst
 75   koala_mie   eco2       -78.03    -84.6       -1.74      --        0    --     --      57 min   top_route.rst
+76   koala_mie   3_5        -138.3    -7,925      --         --        --   67%    69,339  15 min   top_slab.rst
+77   koala_mie   6_final    -54.02    -892.0      -0.56      0         0    --     83,649  135 min  top_slab.rst
+78   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  20 min   top_slab.rst
+79   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  79 min   top_slab.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -181,3 +185,14 @@ report, with hold at the fast corner. Run 74 is its timing ECO (variant
 ``eco``), whose row gives the flow's final report after it, and whose time
 runs from the start of the ECO to its database (``top_route.rst``). Run 75
 is a second round of that ECO (variant ``eco2``), which was set aside.
+
+Runs 76 and 77 build the top from synthesis with the lane buffers at the MAC
+slab (``top_slab.rst``). Run 76 was stopped in its tree step, and its row
+gives detailed placement. Run 77 starts again from run 76's global placement,
+and its row gives the flow's final report, with hold at the fast corner and
+its time the sum of its steps from the resize step to the final report,
+without the detailed route that was killed. Runs 78 and 79 are
+``make signoff``'s partition builds from a clean checkout of commit 088fdf9
+in an empty build folder, side by side: 79 minutes for both, with the bank's
+ECO and every view. They repeat the figures of runs 71 and 72, and both
+pass sign-off. Their rows give the time of each flow.
