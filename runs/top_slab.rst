@@ -117,3 +117,88 @@ utilization                  58.2%            58.2%
 
 Every figure equals that of the signed-off runs 71 and 72, so the partitions'
 flow repeats exactly from committed files at a fixed thread count.
+
+Timing ECO, run 80
+------------------
+
+The ECO (``make -f flow/flow.mk mie-eco``) read run 77's routed database at
+-54.0 ps, found 135 endpoints within its 10 ps setup margin and resized 190
+cells (162 of them to a lower threshold), added 4 slew buffers and 623 hold
+buffers, and routed without violations in 70 minutes.
+
+==============================  ==================  ==================
+Flow's final report             run 77              run 80
+==============================  ==================  ==================
+setup at SS                     -54.02 ps, 66       -13.10 ps, 7
+setup TNS                       -892.0 ps           -26.1 ps
+hold at FF                      -0.56 ps, 4         +5.80 ps
+pins over the slew limit        1                   0
+==============================  ==================  ==================
+
+Sign-off of run 80
+------------------
+
+``signoff run signoff/koala_mie.toml -j 10 --record`` at commit a406fe2 took
+46 minutes: SIGNOFF FAIL, 23 checks passed.
+
+============  ========  ===================================================
+Check         Result    Figure or cause
+============  ========  ===================================================
+slack         open      setup -13.1 ps at SS in func on 8 endpoints, worst
+                        ``u_sequencer/orphan_second[0]`` into
+                        ``orphan_match[0]``; recovery -10.0 ps from
+                        ``rst_n`` into ``u_core_reset_sync/u_sync/q``
+clocks        open      clock-pin slew at TT 85.1 ps against 60 ps at
+                        ``u_fill_station/fill_buffer_line[886]``, 22 of
+                        9,069 pins, one leaf of 30 sinks over 60.6 x 26.5 um
+electrical    pass      no pin over the slew limit, partition pins included;
+                        failed only on its pending row, now removed
+macros        pass      the partitions' final LEFs; pending row removed
+lvs           pass      the two shorts of run 74 are gone; pending row
+                        removed
+exceptions    pass      3 of 3 on the new constraints
+others        pass      rtl, equiv, levels, drc, ir, power, routing, gatesim,
+                        mutants, coverage, bench, crossings and the rest
+============  ========  ===================================================
+
+The lock check read N/A, since the run was made from a second checkout
+beside the first, where the specification's lock folder is not found.
+
+Flat timing of run 80
+---------------------
+
+``make -f scripts/own_checks.mk own-checks`` with ``OWN_SIGNOFF`` on the
+sign-off runs of runs 80, 72 and 71:
+
+=====================  ================  ================
+Figure                 run 74            run 80
+=====================  ================  ================
+func setup at SS       -121.2 ps         -13.1 ps
+func setup TNS at SS   -1,864.9 ps       -62.0 ps
+func setup at FF       +228.2 ps         +197.2 ps
+func hold at SS        -0.0 ps           +10.6 ps
+func hold at FF        -7.2 ps           +2.2 ps
+shift setup at SS      +487.0 ps         +1,137.7 ps
+shift hold at FF       -7.2 ps           +2.2 ps
+insertion at SS        610.2 ps          573.0 ps
+insertion at FF        406.6 ps          383.3 ps
+skew at SS             92.4 ps           77.9 ps
+skew at FF             65.4 ps           71.8 ps
+hold buffers, top      8.61%             8.41%
+=====================  ================  ================
+
+The flat failures are the two that the top's own sign-off reports, so the
+partitions' views now agree with the flat netlist at the boundary. The
+insertion and skew table by group is ``clock_groups_run80.rst``; the MAC's
+flops reach 549.4 ps at SS (610.2 ps in run 74) and the ``axi_clk`` domain
+has 15.7 ps of skew (86.1 ps).
+
+What is open
+------------
+
+* Setup in the sequencer (-13.1 ps) and the reset recovery path (-10.0 ps).
+  A second ECO round on run 80 (variant ``eco2``) was started to see whether
+  it closes them; the release's ``make signoff`` runs one round.
+* One leaf of the fill station's gated clock over the clock-pin slew limit
+  at TT: the tree builder's cluster of 30 sinks over 60 um.
+* Every level is to be built again on the RTL of commit e26056d (IN-5).

@@ -20,34 +20,42 @@ between them with the MAC slab at its west end, and the top's own cells
 
 ## Status
 
-Release 1.0 has not been made. The RTL is that of the last drop.
+Release 1.0 has not been made. The RTL is that of the last drop with one
+fix after it: a touch is now served at a held way (IN-5, a deadlock of the
+re-MAC shown by review case `in5_touch`, commit e26056d). The flow runs below
+were built on the RTL of commit a406fe2, before that fix, so every level must
+be built again for the release, which `make signoff` does from a clean
+checkout.
 
 | level | verdict | run |
 |---|---|---|
-| `koala_mac` | SIGNOFF PASS | flow run 71 (`runs/partition_closure.rst`) |
-| `koala_bank` | SIGNOFF PASS | flow run 72, the timing ECO of run 68 (`runs/partition_closure.rst`) |
-| `koala_mie` | SIGNOFF FAIL, 22 checks passed; rtl comparison, levels, DRC, IR and mutants pass; open: slack, electrical, clocks, macros, lvs, exceptions | flow run 74, the timing ECO of run 73 (`runs/top_route.rst`) |
+| `koala_mac` | SIGNOFF PASS | flow run 71, and run 78 from a clean checkout with the same figures (`runs/top_slab.rst`) |
+| `koala_bank` | SIGNOFF PASS | flow run 72, the timing ECO of run 68, and run 79 from a clean checkout with the same figures |
+| `koala_mie` | SIGNOFF FAIL, 23 checks passed; open: setup -13.1 ps and reset recovery -10.0 ps at SS, and clock-pin slew at TT on one leaf (85.1 ps against 60). Electrical, macros and LVS pass and failed only because their pending rows had nothing left to cover; those rows are removed | flow run 80, the timing ECO of run 77 (`runs/top_slab.rst`) |
 
-The top was routed in detail on the drop's RTL for the first time (run 73,
-no violation after routing), from the global route of run 70, with the
-partitions' final views. Its timing ECO (run 74) left -9.8 ps of setup at SS,
-met hold and left 39 scan enable pins up to 14 ps over the slew limit. A
-second ECO round with slew margins (run 75) made setup worse and was set
-aside. The flat timing of run 74, cell by cell through every level on
-extracted wires, misses setup at SS by 121.2 ps on the line bus into the two
-banks beside the MAC slab, whose nets detour round the slab on M2 and M3 and
-reach the banks' pins with 1 ns of slew that no limit covers; hold at FF by
-7.2 ps from `u_bank1`'s tags into the top's port registers; and insertion
-delay at SS by 15.2 ps at the MAC's flops (610.2 ps against 595). Skew meets
-its target (92.4 ps at SS, 65.4 ps at FF).
+The top was built again from synthesis with three fixes found on the
+flat timing of run 74. Each net that reaches a lane beside the MAC slab and
+pins beyond it now gets a buffer at the slab's east end in that lane, before
+the first repair, so that its tree stays in the lane. No line bus net into
+the two west banks is routed over 300 um (70 were in run 74, the longest
+421.6 um, now 176.3 um). The constraints put the 320 ps slew limit on the
+partitions' input pins too, which repair and sign-off now see. Registers
+that the tree builder would hang on a long leaf of `axi_clk` are moved to
+their domain before the tree. Global routing took 25 minutes instead of 80
+and ended at -27.6 ps, and the timing ECO left -13.1 ps of setup at SS on 8
+endpoints in the sequencer, hold met and no pin over the slew limit. The
+top's sign-off of run 80 passes electrical, macros and LVS, which failed on
+run 74.
 
-Closed since the last status: the top's mutant bar (26 of 30), IN-3 (settled
-in the specification), the top's scan chains without key bits on a routed
-netlist, the RTL comparison (4,666 unmatched registers on run 49; it passes on
-run 74, with the two response registers whose names synthesis lost listed
-under `[[retimed]]`), DRC on the merged GDS, the top's
-port-register skew in both clocks, its levels check, and the ECO's detailed
-route, which finishes (DRT-1231 no longer stops it).
+Closed since the last status: the top's slew limit (39 scan enable pins on
+run 74, none on run 80, partition pins included), its partition LEFs and the
+two LVS shorts that followed from them (the top is now placed with the
+partitions' final views), the clock-pin slew of the `axi_clk` leaves, the
+line bus detour round the MAC slab, the reset exceptions check (passes on
+the new constraints) and IN-5. Earlier: the top's mutant bar (26 of 30),
+IN-3, the top's scan chains without key bits, the RTL comparison, DRC on the
+merged GDS, port-register skew in both clocks, the levels check and the
+ECO's detailed route.
 
 The last RTL drop changed, each with its reason in its commit and its record:
 
@@ -91,23 +99,23 @@ run 71). Rows that name no commit come from this commit.
 | hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | `make bench` |
 | bench | every run passes | 13 of 13 on the RTL | `make bench` |
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` |
-| design review cases | every case passes | 24 of 24 | `make review` |
+| design review cases | every case passes | 25 of 25, with `in5_touch` | `make review` at commit e26056d |
 | mutants at the top | 85% caught, 70% in control logic | 26 of 30, control 17 of 20 (survivors 6, 9, 27, 28, argued in `runs/top_mutants.rst`) | `signoff run signoff/koala_mie.early.toml --only mutants` at commit 6eb916f |
 | mutants in the bank | 85% caught, 70% in control logic | 26 of 30 (2 more proved equivalent), control 16 of 20 | bank sign-off run on flow run 72 |
 | coverage | 90% lines and branches | 97.8% lines, 96.8% branches | CI at commit 385672c |
-| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71 |
-| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +5.9 ps, hold +3.8 ps | `signoff run signoff/koala_bank.toml --record` on flow run 72 |
-| `koala_mie` sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass (rtl, levels, drc, ir, power, routing, mutants among them); setup -9.8 ps, 39 slew pins, clock-pin slew at TT, partition LEFs, 2 LVS shorts into the partitions, and the reset exceptions read while their file was edited (open) | `signoff run signoff/koala_mie.toml --record` on flow run 74 |
-| setup and hold, `koala_mie` | met at SS and FF | setup -9.8 ps at SS (10 endpoints), hold +0.67 ps, by the partitions' Liberty views (open) | top sign-off run on flow run 74 |
+| `koala_mac` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup +70.8 ps, hold +2.2 ps | `signoff run signoff/koala_mac.toml --record` on flow run 71; the same on run 78 from a clean checkout |
+| `koala_bank` sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +5.9 ps, hold +3.8 ps | `signoff run signoff/koala_bank.toml --record` on flow run 72; the same on run 79 from a clean checkout |
+| `koala_mie` sign-off | SIGNOFF PASS | not passed: setup -13.1 ps and reset recovery -10.0 ps at SS, clock-pin slew at TT 85.1 ps on one leaf (22 pins); electrical, macros, LVS, rtl, levels, exceptions, IR, power, routing, mutants and gatesim among the checks that pass (SIGNOFF FAIL, see the status above) | `signoff run signoff/koala_mie.toml --record` on flow run 80 |
+| setup and hold, `koala_mie` | met at SS and FF | setup -13.1 ps at SS (8 endpoints in the sequencer), recovery -10.0 ps from `rst_n`, hold met (open) | top sign-off run on flow run 80 |
 | placed setup of the top | no worse than -56 ps at 3_5 | -43.5 ps with ideal clocks | flow run 64 |
-| setup of the top before detailed routing | nearly met | -44.3 ps after global routing and its repair, hold met, no overflow; routed without violations (run 73) | flow runs 70 and 73 |
+| setup of the top before detailed routing | nearly met | -27.6 ps after global routing and its repair, hold met, no overflow; routed without violations | flow run 77 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,444 synthesized | flow run 60 |
 | cells, `koala_bank` | about 43,000 (limit 86,000) | 46,881 synthesized, 11,164 um2; placed at 55% and routed at 58% against the outline's 53% | flow runs 61 and 68 |
 | cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow runs 54 and 71 |
-| core-clock insertion delay | at most 595 ps, flat | 610.2 ps at SS at the MAC's flops (open), 406.6 ps at FF | flat check of flow run 74 on extracted wires (`runs/clock_groups_run74.rst`) |
-| core-clock skew | at most 100 ps, flat | 92.4 ps at SS, 65.4 ps at FF | same flat check |
-| flat setup and hold, both corners | met | func setup -121.2 ps at SS (line bus into `u_bank0` and `u_bank2`) and +228.2 ps at FF, hold -0.0 ps at SS and -7.2 ps at FF; shift setup +487.0 ps at SS, shift hold -7.2 ps at FF (open) | `make flat-timing-*` on the sign-off runs of flow runs 74, 72 and 71 (`runs/top_route.rst`) |
-| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72), top 8.61% (flow run 74) | `make hold-buffers-*` |
+| core-clock insertion delay | at most 595 ps, flat | 573.0 ps at SS, 383.3 ps at FF | flat check of flow run 80 on extracted wires (`runs/clock_groups_run80.rst`) |
+| core-clock skew | at most 100 ps, flat | 77.9 ps at SS, 71.8 ps at FF | same flat check |
+| flat setup and hold, both corners | met | func setup -13.1 ps at SS (TNS -62.0 ps, the sequencer path and the `rst_n` recovery path that sign-off reports) and +197.2 ps at FF, hold +10.6 ps at SS and +2.2 ps at FF; shift setup +1,137.7 ps at SS, shift hold +2.2 ps at FF (open) | `make flat-timing-*` on the sign-off runs of flow runs 80, 72 and 71 (`runs/top_slab.rst`) |
+| hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72), top 8.41% (flow run 80) | `make hold-buffers-*` |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
 | static IR drop | 2% top, 1% partition | bank, MAC and top pass (top sign-off of flow run 74) | sign-off runs on flow runs 72, 71 and 74 |
 | scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72), top 9 chains (flow run 74) | `make scan-shift-*` on the sign-off netlists |
@@ -118,15 +126,16 @@ run 71). Rows that name no commit come from this commit.
 | reference model | | 57 passed | `make model-test` |
 
 Open items stand in `signoff/pending` and in the findings marked open in
-`doc/design_review.rst`. The main ones are the top's sign-off (setup, slew, clock-pin slew, the partitions' LEFs and the two LVS shorts that follow from them, and the exceptions check again, since the full run read its file while it was edited),
-its flat timing (the line bus round the MAC slab, hold from `u_bank1`'s tags,
-the MAC's insertion delay), release 1.0 (the views of runs 72, 71 and 74
-are collected, `runs/views.rst`), IN-1 (a set
-whose four ways all count children refuses installs until a child leaves)
-and IN-4 (the sequencer drops a block-end report of a lower bank in the same
-cycle, or of a node without a pending entry, and the restart timer then
-replays the queue). TR-2 and TR-3 are reached again under inclusion by the
-cases `tr2_incl` and `tr3_incl`, which pass.
+`doc/design_review.rst`. The main ones are the top's setup (-13.1 ps in the
+sequencer) and reset recovery (-10.0 ps), both seen alike by the top's own
+timing and the flat timing, one clock leaf of the fill station over the
+clock-pin slew limit at TT, release 1.0 (a full `make signoff` from a clean
+checkout on the RTL with the IN-5 fix), IN-1 (a set whose four ways all
+count children refuses installs until a child leaves) and IN-4 (the
+sequencer drops a block-end report of a lower bank in the same cycle, or of
+a node without a pending entry, and the restart timer then replays the
+queue). TR-2 and TR-3 are reached again under inclusion by the cases
+`tr2_incl` and `tr3_incl`, which pass.
 
 ## Documents
 
