@@ -338,8 +338,8 @@ utl::info FLW 978 "Top branches: [dict size $regions], to [llength $taps] taps."
 
 # Hand the tree builder the leaf nets only: the taps' nets, every gated net
 # and the nets of the other clock ports. The trunk and branch nets stay as
-# laid here. Its leaves may span at most 50 um, since a leaf across 177 um
-# broke the clock slew limit (flow run 42).
+# laid here. Its leaves are bounded below, since a leaf across 177 um broke
+# the clock slew limit (flow run 42).
 foreach iterm $gates {
   lappend leaf_nets [output_net [$iterm getInst]]
 }
@@ -353,7 +353,13 @@ set names {}
 foreach net $leaf_nets {
   lappend names [$net getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 50 \
-  -clk_nets [join $names " "]]
+
+# Cluster at most 12 sinks within 40 um. With 20 within 50 um, a leaf of the
+# fill station's gated clock held 30 sinks over 60.6 x 26.5 um and reached
+# 85.1 ps of clock-pin slew at TT against 60 ps (sign-off of flow run 80);
+# with these limits no leaf holds more than 19 (a tree-step try on run 77's
+# placement).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 40 \
+  -sink_clustering_size 12 -clk_nets [join $names " "]]
 global_connect
 utl::info FLW 977 "The tree builder gets [llength $names] leaf nets."
