@@ -187,6 +187,13 @@ skew at FF             65.4 ps           71.8 ps
 hold buffers, top      8.61%             8.41%
 =====================  ================  ================
 
+The other own checks on run 80 pass: scan shift through every chain of the
+three levels, no key bit on any chain of the top, no unknown control output
+after reset on the RTL and on the netlist, the clock-gate enables, and the
+SLVT share (0% at every level). The reset recovery path runs from ``rst_n``
+on the west edge through a lane buffer at the slab's east end and six more
+buffers to the core reset synchronizer, 585.7 ps against the 555 ps bound.
+
 The flat failures are the two that the top's own sign-off reports, so the
 partitions' views now agree with the flat netlist at the boundary. The
 insertion and skew table by group is ``clock_groups_run80.rst``; the MAC's
@@ -197,8 +204,15 @@ What is open
 ------------
 
 * Setup in the sequencer (-13.1 ps) and the reset recovery path (-10.0 ps).
-  A second ECO round on run 80 (variant ``eco2``) was started to see whether
-  it closes them; the release's ``make signoff`` runs one round.
+  A second ECO round on run 80 (variant ``eco2``) was killed by the kernel's
+  memory limit while the sign-off and the flat sessions ran beside it, and
+  was started again alone (run 81).
 * One leaf of the fill station's gated clock over the clock-pin slew limit
-  at TT: the tree builder's cluster of 30 sinks over 60 um.
+  at TT: the tree builder's cluster of 30 sinks over 60 um. The top's tree
+  now clusters at most 12 sinks within 40 um. A tree-step try with those
+  limits on run 77's placement (outside the run table, in a scratch folder)
+  left no leaf over 19 sinks (192 leaves over 20 before), 846 leaves in all
+  (558), setup -4.9 ps and hold -1.8 ps after the tree's repair (-8.9 and
+  -5.5 ps), and 9,248 hold buffers (8,935). Its clock-pin slew at TT is not
+  known until a routed run is signed off.
 * Every level is to be built again on the RTL of commit e26056d (IN-5).
