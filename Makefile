@@ -4,6 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 VERILATOR ?= verilator
 THREADS ?= 8
+# The top's flow runs alone once the partitions are built, at a thread count
+# of its own.
+TOP_THREADS ?= 12
 
 RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
@@ -133,8 +136,8 @@ signoff-flow-mac:
 	$(MAKE) -f flow/flow.mk mac-abstract FLOW_CORES=8
 
 signoff-flow-mie:
-	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(THREADS)
-	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(THREADS)
+	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(TOP_THREADS)
+	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS)
 
 SIGNOFF_JOBS ?= $(THREADS)
 signoff-run-%:

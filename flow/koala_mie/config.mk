@@ -76,6 +76,12 @@ export PRE_RESIZE_TCL = $(KOALA_FLOW)/koala_mie/slab_split.tcl
 # repaired hold alone. Without the repair after global routing, hold missed by
 # 48 ps at the fast corner and 384 pins broke the slew limit (flow run 42).
 export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
+# Setup is repaired with 20 ps of margin after the tree and after global
+# routing. Run 77 ended global routing at -27.6 ps and lost 26 ps more in
+# detailed routing, and its timing ECO, which only sizes, stopped at -13.1 ps
+# in the sequencer and at -10.0 ps on the reset path (run 80). A second ECO
+# round resized 2 cells (run 81).
+export SETUP_SLACK_MARGIN = 20
 # Setup repair keeps the buffers that slew repair put in. After global routing
 # it removed 13, one of them in the scan enable tree, and left 74 SE pins and
 # a buffer on one BUFx5 with 540 ps of slew at SS after routing (flow run 73).
