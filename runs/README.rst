@@ -91,6 +91,8 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 77   koala_mie   6_final    -54.02    -892.0      -0.56      0         0    --     83,649  135 min  top_slab.rst
 78   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  20 min   top_slab.rst
 79   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  79 min   top_slab.rst
+80   koala_mie   eco        -13.10    -26.1       +5.80      --        0    --     84,276  70 min   top_slab.rst
+81   koala_mie   eco2       --        --          --         --        --   --     --      --       top_slab.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -195,4 +197,7 @@ without the detailed route that was killed. Runs 78 and 79 are
 ``make signoff``'s partition builds from a clean checkout of commit 088fdf9
 in an empty build folder, side by side: 79 minutes for both, with the bank's
 ECO and every view. They repeat the figures of runs 71 and 72, and both
-pass sign-off. Their rows give the time of each flow.
+pass sign-off. Their rows give the time of each flow. Run 80 is the timing
+ECO of run 77, whose row gives the flow's final report after it. Run 81, a
+second ECO round on run 80, was stopped in its detailed route, after its
+repair had resized only 2 cells.

@@ -204,9 +204,15 @@ What is open
 ------------
 
 * Setup in the sequencer (-13.1 ps) and the reset recovery path (-10.0 ps).
-  A second ECO round on run 80 (variant ``eco2``) was killed by the kernel's
-  memory limit while the sign-off and the flat sessions ran beside it, and
-  was started again alone (run 81).
+  A second ECO round on run 80 (run 81, variant ``eco2``) found 21 endpoints
+  within its 10 ps margin and resized only 2 cells, since the ECO sizes and
+  swaps thresholds but does not buffer, and the worst paths were already
+  sized. It was killed by the kernel's memory limit in its detailed route
+  while the sign-off and the flat sessions ran beside it, started again
+  alone, and stopped, as it could not close the misses. The top now repairs
+  setup with 20 ps of margin after the tree and after global routing
+  (``SETUP_SLACK_MARGIN``), so that the routed database reaches the ECO with
+  less to do: run 77 lost 26 ps between global and detailed routing.
 * One leaf of the fill station's gated clock over the clock-pin slew limit
   at TT: the tree builder's cluster of 30 sinks over 60 um. The top's tree
   now clusters at most 12 sinks within 40 um. A tree-step try with those
@@ -216,3 +222,6 @@ What is open
   -5.5 ps), and 9,248 hold buffers (8,935). Its clock-pin slew at TT is not
   known until a routed run is signed off.
 * Every level is to be built again on the RTL of commit e26056d (IN-5).
+  ``make signoff`` was started from a clean checkout of commit fd04e1f with
+  an empty build folder, with the top's flow at 12 threads of its own
+  (``TOP_THREADS``); it had not ended at the end of this record.
