@@ -174,6 +174,6 @@ describes.
 | `make views` | writes the abstracts of every level again and collects its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode) under `build/views`, from the databases and sign-off runs of `make signoff` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
-| `make ci` | the CI checks, their parts side by side (12 minutes at commit d2ba652, which passes, with the top's mutant analysis passing); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks, their parts side by side (17 minutes at commit 434ca90, which passes, with the top's mutant analysis and the 25 review cases passing, beside the partitions' flows of the release build); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
