@@ -222,24 +222,54 @@ foreach interface [lsort [dict keys $interfaces]] {
   }
 }
 
-# Put each interface's ungated port registers on one tap
+# Move each register more than 40 um from the group's median to that median,
+# where detailed placement below legalizes it. Returns how many moved.
+proc gather {insts} {
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $insts] / 2}]
+  set median_x [lindex [lsort -integer $xs] $middle]
+  set median_y [lindex [lsort -integer $ys] $middle]
+  set moved 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {abs($x - $median_x) + abs($y - $median_y) > [um 40]} {
+      $inst setLocation $median_x $median_y
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Put each interface's ungated port registers on one tap, gathered first.
+# The fetch interface's four registers stood in two pairs 158 um apart, and
+# the tree builder gave one pair a leaf of its own across that distance
+# (flow run 77).
 set taps {}
 set leaf_nets {}
 foreach interface [dict keys $interface_sinks] {
   set sinks [dict get $interface_sinks $interface]
+  set insts {}
+  foreach sink $sinks {
+    lappend insts [$sink getInst]
+  }
+  set moved [gather $insts]
   lassign [tap_group $block $tree_master "clkbuf_port_$interface" $sinks] tap net
   lappend taps [$tap findITerm A]
   lappend leaf_nets $net
-  utl::info FLW 974 "Port registers of $interface: [llength $sinks] on one tap."
+  utl::info FLW 974 "Port registers of $interface: [llength $sinks] on one tap, $moved moved to the others."
 }
 
-# Bring the registers of the other clock ports next to the rest of their
-# domain. Placement left u_axi_regs/w_strobe[2] at (16, 206) um, by its port
-# on the west edge, while the other axi_clk registers stand about x = 160 um:
-# the tree builder's leaf to it spanned 163 um and broke the clock slew limit
-# at TT (250.9 ps against 60 ps, flow run 74). Each register more than 40 um
-# from its domain's median moves to that median, and detailed placement below
-# legalizes it there.
+# Gather the registers of the other clock ports too. Placement left
+# u_axi_regs/w_strobe[2] at (16, 206) um, by its port on the west edge, while
+# the other axi_clk registers stand about x = 160 um: the tree builder's leaf
+# to it spanned 163 um and broke the clock slew limit at TT (250.9 ps against
+# 60 ps, flow run 74).
 foreach name $clock_ports {
   set net [[$block findBTerm $name] getNet]
   if {$net eq $root} {
@@ -251,28 +281,9 @@ foreach name $clock_ports {
       lappend domain [$iterm getInst]
     }
   }
-  if {[llength $domain] < 3} {
-    continue
+  if {[llength $domain] >= 3} {
+    utl::info FLW 979 "Registers of $name moved to their domain's median: [gather $domain] of [llength $domain]."
   }
-  set xs {}
-  set ys {}
-  foreach inst $domain {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set middle [expr {[llength $domain] / 2}]
-  set median_x [lindex [lsort -integer $xs] $middle]
-  set median_y [lindex [lsort -integer $ys] $middle]
-  set moved 0
-  foreach inst $domain {
-    lassign [$inst getLocation] x y
-    if {abs($x - $median_x) + abs($y - $median_y) > [um 40]} {
-      $inst setLocation $median_x $median_y
-      incr moved
-    }
-  }
-  utl::info FLW 979 "Registers of $name moved to their domain's median: $moved of [llength $domain]."
 }
 
 # Let every clock gate be a tap of its own, without a buffer ahead of it.
