@@ -224,4 +224,16 @@ What is open
 * Every level is to be built again on the RTL of commit e26056d (IN-5).
   ``make signoff`` was started from a clean checkout of commit fd04e1f with
   an empty build folder, with the top's flow at 12 threads of its own
-  (``TOP_THREADS``); it had not ended at the end of this record.
+  (``TOP_THREADS``). During the partitions' flows its checkout was moved to
+  commit 41a4184, which differs only in the top's clock trunk script and in
+  documents, none of which the partitions read. It had not ended at the end
+  of this record.
+* The port registers of each interface are now gathered to their median
+  before their tap, as the ``axi_clk`` registers are: the fetch interface's
+  four registers stood in two pairs 158 um apart in run 77, and the tree
+  builder gave one pair a leaf across that distance. A second tree-step try
+  on run 77's placement, with this, the new clustering limits and the 20 ps
+  setup margin, moved 16 port registers and 21 ``axi_clk`` registers, left
+  no leaf over 19 sinks and 8 leaves over 60 um of half-perimeter (13 in
+  run 77), and ended the tree step at +13.1 ps of setup and -1.7 ps of hold
+  with 9,197 hold buffers, in 10 minutes at 4 threads.
