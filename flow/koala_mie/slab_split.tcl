@@ -1,20 +1,11 @@
-# Koala-MIE top: keep nets off the MAC slab
+# Koala-MIE top lane buffers
 
-# The MAC slab fills the west end of the band between the bank rows, with a
-# lane above and below it, and global routing has no layer over it below M7.
-# A net with pins in a lane and other pins beyond the slab gets a Steiner
-# tree straight across the slab, and repair then places its buffers on that
-# tree. In flow run 74, 70 of the 1,023 top nets that reach a line_data pin of
-# u_bank0 or u_bank2 were routed over 300 um round the slab's east end, and
-# the worst reached u_bank2 with 1,008 ps of slew, from a buffer at
-# (28, 248) um on the far side of the slab, directly above the pin at
-# (27, 157) um: flat setup -121.2 ps at SS.
-#
-# Before the first repair, each such net gets one buffer for each lane that
-# it reaches: the buffer stands at the slab's east end in that lane and
-# drives the net's pins in that lane, so that every tree below it stays in
-# the lane. A driver in a lane first hands its other loads to a buffer at the
-# east end of its own lane. Repair later buffers the lane nets along the lane.
+# Global routing has no layer over the MAC slab below M7, yet a net with pins
+# in a lane beside it and pins beyond it gets a Steiner tree straight across,
+# and repair places its buffers on that tree. In flow run 74, 70 line bus
+# nets into u_bank0 and u_bank2 detoured over 300 um round the slab, and flat
+# setup missed by 121.2 ps. Each such net gets a buffer at the slab's east
+# end in every lane that it reaches, driving that lane's pins.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -33,10 +24,10 @@ set ::lane_middle [dict create N [expr {($::slab_north + $lane_north) / 2}] S [e
 set ::split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::split_count 0
 
-# Take out the buffers that timing-driven placement kept west of the slab's
-# east end. They stand on the trees across the slab, and a line bus path of
-# the first try ran from the east through one of them in the north lane and
-# back, to -138.3 ps after detailed placement. Repair below buffers again.
+# Remove the buffers that timing-driven placement kept west of the slab's
+# east end. They stand on the trees across the slab: a line bus path of the
+# first try ran east, through one of them in the north lane and back
+# (-138.3 ps after detailed placement, flow run 76).
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -50,8 +41,8 @@ if {[llength $kept] > 0} {
 }
 utl::info FLW 981 "Kept placement buffers taken out west of the slab's end: [llength $kept]."
 
-# Where a pin stands: west of the slab's east end or not, and north of the
-# slab (N), south of it (S) or level with it (M).
+# Locate a pin: west of the slab's east end or not, and north of the slab
+# (N), south of it (S) or level with it (M)
 proc pin_place {object} {
   if {[string match "*dbBTerm*" $object]} {
     set box [$object getBBox]
@@ -74,8 +65,7 @@ proc pin_place {object} {
   return [list $zone $side]
 }
 
-# A buffer at the slab's east end in one lane, driven from the net, that
-# takes over the given loads. Returns its output net.
+# Insert a buffer at the slab's east end in one lane for the given loads
 proc lane_buffer {block net side loads} {
   set index $::split_count
   incr ::split_count
@@ -95,8 +85,8 @@ proc lane_buffer {block net side loads} {
   return $out
 }
 
-# Split one net, as the header describes. Returns the nets that still need a
-# look, those of a buffer that took over a lane driver's loads.
+# Split one net. Returns the nets of buffers that took over a lane driver's
+# loads, which need a look of their own.
 proc split_net {block net} {
   set driver ""
   set loads {}
@@ -127,8 +117,7 @@ proc split_net {block net} {
   }
   lassign [pin_place $driver] driver_zone driver_side
 
-  # A driver in a lane keeps its own lane's pins west of the slab's end and
-  # hands every other load to a buffer at the end of that lane.
+  # hand a lane driver's other loads to the end of its lane
   if {$driver_zone eq "west" && $driver_side ne "M"} {
     set moved {}
     foreach load $loads {
@@ -146,9 +135,8 @@ proc split_net {block net} {
     return [list [lane_buffer $block $net $driver_side $moved]]
   }
 
-  # A driver east of the slab, or level with it: each lane's pins west of the
-  # slab's end get a buffer of their own unless every other pin of the net
-  # stands clear of the slab on that lane's side.
+  # buffer each lane's pins unless the rest of the net is clear of the slab
+  # on that side
   foreach lane {N S} {
     set lane_loads {}
     set others [list $driver_side]
@@ -180,6 +168,7 @@ proc split_net {block net} {
   return {}
 }
 
+# split every signal net, then the nets handed on
 set nets {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
