@@ -225,8 +225,8 @@ What is open
   ``make signoff`` was started from a clean checkout of commit fd04e1f with
   an empty build folder, with the top's flow at 12 threads of its own
   (``TOP_THREADS``). During the partitions' flows its checkout was moved to
-  commit 41a4184, which differs only in the top's clock trunk script and in
-  documents, none of which the partitions read. It had not ended at the end
+  commit bbc21ec, which differs only in the top's clock trunk and lane buffer
+  scripts and in documents, none of which the partitions read. It had not ended at the end
   of this record.
 * The port registers of each interface are now gathered to their median
   before their tap, as the ``axi_clk`` registers are: the fetch interface's

@@ -131,7 +131,7 @@ sequencer) and reset recovery (-10.0 ps), both seen alike by the top's own
 timing and the flat timing, one clock leaf of the fill station over the
 clock-pin slew limit at TT, release 1.0 (a full `make signoff` from a clean
 checkout on the RTL with the IN-5 fix, started at commit fd04e1f and moved to
-commit 41a4184 before the top's flow, with the top's setup margin, smaller
+commit bbc21ec before the top's flow, with the top's setup margin, smaller
 clock leaves and gathered port registers, not ended at this commit), IN-1 (a set whose four ways all
 count children refuses installs until a child leaves) and IN-4 (the
 sequencer drops a block-end report of a lower bank in the same cycle, or of
