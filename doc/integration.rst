@@ -599,37 +599,33 @@ top is routed, and the flat run of the routed levels checks them.
 What is not signed off
 ----------------------
 
-The block is not signed off. On the current RTL, ``koala_bank`` passes
-sign-off on flow run 72 and ``koala_mac`` on flow run 71. ``koala_mie`` is
-routed (flow run 73) and through its timing ECO (flow run 74), and its
-sign-off run on that database does not pass. Every open item stands in
-``signoff/pending`` with its figure and cause. At this commit these are:
+The block is not signed off. The flow runs below were built on the RTL
+before the IN-5 fix in the bank (a touch is now served at a held way), so
+every level is built again for the release. ``koala_bank`` passes sign-off
+on flow runs 72 and 79 and ``koala_mac`` on flow runs 71 and 78, the second
+of each from a clean checkout. ``koala_mie`` is routed (flow run 77) and
+through its timing ECO (flow run 80), and its sign-off run on that database
+does not pass. Every open item stands in ``signoff/pending`` with its figure
+and cause. At this commit these are:
 
 ========================  ====================================================  ==============================
 Item                      Figure                                                Run
 ========================  ====================================================  ==============================
-top setup                 -9.8 ps at SS, 10 endpoints, by the partitions'       top sign-off of flow run 74
-                          Liberty views. Hold met.
-top slew                  39 scan enable pins over the 320 ps limit, the        top sign-off of flow run 74
-                          worst at 333.8 ps.
-top clock-pin slew        29 pins over 60 ps at TT, the worst at 250.9 ps, on   top sign-off of flow run 74
-                          long leaves of ``axi_clk``.
-top partition LEFs        The top was placed with the partitions' tree-stage    top sign-off of flow run 74
-                          LEFs, whose obstructions differ from the final ones.
-flat setup                -121.2 ps at SS on the line bus into ``u_bank0`` and  flat runs on flow runs 74, 72
-                          ``u_bank2``, whose nets detour round the MAC slab     and 71
-                          and reach the bank pins with about 1 ns of slew.
-flat hold                 -7.2 ps at FF from ``u_bank1``'s tags into the top's  flat runs on flow runs 74, 72
-                          port registers.                                       and 71
-clock insertion           610.2 ps at SS at the MAC's flops, against 595 ps.    flat runs on flow runs 74, 72
-                          Skew meets its target (92.4 ps).                      and 71
+top setup                 -13.1 ps at SS, 8 endpoints in the sequencer, and     top sign-off of flow run 80
+                          -10.0 ps of recovery on the ``rst_n`` path into the
+                          core reset synchronizer. Hold met.
+top clock-pin slew        22 pins over 60 ps at TT, the worst at 85.1 ps, on    top sign-off of flow run 80
+                          one leaf of the fill station's gated clock.
+flat setup                -13.1 ps at SS, on the same two paths. Flat hold,     flat runs on flow runs 80, 72
+                          shift, insertion (573.0 ps) and skew (77.9 ps) meet   and 71
+                          their targets.
 hand-off views            ``make views`` has not been run on these databases.   --
 ========================  ====================================================  ==============================
 
-The partitions' input pins carry no slew limit in their Liberty views, and
-their setup constraints there are single values, whatever the slew. A slow
-edge at a partition pin is therefore seen only by the flat run, which you
-should repeat on your own placement of the block.
+The top's constraints put the cells' 320 ps slew limit on every pin, the
+partitions' input pins included, whose Liberty views give none. A slow edge
+at a partition pin is then seen by the top's own repair and sign-off, and no
+longer only by the flat run.
 
 This section is brought up to date with the release run.
 
