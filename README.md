@@ -12,11 +12,12 @@ clock from the top `koala_mie`, four instances of the bank partition
 
 <img src="runs/koala_mie_layout.png" alt="Routed top level with its partitions and SRAMs" width="300">
 
-The picture shows the routed top of flow run 74 (`make -f flow/flow.mk
+The picture shows the routed top of flow run 80 (`make -f flow/flow.mk
 layout-picture`, from the merged GDS, supply straps left out): the two rows
 of banks with their data SRAMs (orange) and tag SRAMs (purple), the band
 between them with the MAC slab at its west end, and the top's own cells
-(blue), most of them east of the slab.
+(blue), most of them east of the slab, with the lane buffers in a strip at
+the slab's east end.
 
 ## Status
 
@@ -90,7 +91,7 @@ top's tree of flow run 67, `runs/port_budgets.rst`, `doc/integration.rst`).
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
-recorded with `--record` (the top's run 74, the bank's run 72 and the MAC's
+recorded with `--record` (the top's run 80, the bank's run 72 and the MAC's
 run 71). Rows that name no commit come from this commit.
 
 | target | specification | measured | run |
@@ -117,10 +118,10 @@ run 71). Rows that name no commit come from this commit.
 | flat setup and hold, both corners | met | func setup -13.1 ps at SS (TNS -62.0 ps, the sequencer path and the `rst_n` recovery path that sign-off reports) and +197.2 ps at FF, hold +10.6 ps at SS and +2.2 ps at FF; shift setup +1,137.7 ps at SS, shift hold +2.2 ps at FF (open) | `make flat-timing-*` on the sign-off runs of flow runs 80, 72 and 71 (`runs/top_slab.rst`) |
 | hold buffers | at most 10% of cell area | MAC 5.38% (flow run 71), bank 5.69% (flow run 72), top 8.41% (flow run 80) | `make hold-buffers-*` |
 | SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*` |
-| static IR drop | 2% top, 1% partition | bank, MAC and top pass (top sign-off of flow run 74) | sign-off runs on flow runs 72, 71 and 74 |
-| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72), top 9 chains (flow run 74) | `make scan-shift-*` on the sign-off netlists |
-| keys on the scan chains | no key bit on any chain | none on any of the 9 chains of flow run 74's routed netlist | `make scan-keys-mie` |
-| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on flow run 74's netlist | `make control-x-rtl`, `make control-x-netlist` |
+| static IR drop | 2% top, 1% partition | bank, MAC and top pass (top sign-off of flow run 80) | sign-off runs on flow runs 72, 71 and 80 |
+| scan shift | every chain of every level | passes: MAC 8 chains (flow run 71), bank 8 chains of 717 and 718 bits (flow run 72), top 9 chains (flow run 80) | `make scan-shift-*` on the sign-off netlists |
+| keys on the scan chains | no key bit on any chain | none on any of the 9 chains of flow run 80's routed netlist | `make scan-keys-mie` |
+| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on flow run 80's netlist | `make control-x-rtl`, `make control-x-netlist` |
 | lint | no warning | passes, with named waivers | `make rtl` |
 | Murphi models | no violation, no deadlock | 20 passed, 0 failed | `make model` at commit 3c841b4 |
 | reference model | | 57 passed | `make model-test` |
