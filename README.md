@@ -46,7 +46,12 @@ their domain before the tree. Global routing took 25 minutes instead of 80
 and ended at -27.6 ps, and the timing ECO left -13.1 ps of setup at SS on 8
 endpoints in the sequencer, hold met and no pin over the slew limit. The
 top's sign-off of run 80 passes electrical, macros and LVS, which failed on
-run 74.
+run 74. The flat timing of run 80 misses setup only on the same two paths
+(-13.1 ps), meets hold at SS and FF, and the core clock's insertion delay is
+573.0 ps at SS, within its 595 ps. For the release build the top repairs
+setup with 20 ps of margin before routing, clusters at most 12 clock sinks
+within 40 um, and gathers each interface's port registers before the tree;
+tree-step tries of these on run 77's placement are in `runs/top_slab.rst`.
 
 Closed since the last status: the top's slew limit (39 scan enable pins on
 run 74, none on run 80, partition pins included), its partition LEFs and the
