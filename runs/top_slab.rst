@@ -226,8 +226,11 @@ What is open
   an empty build folder, with the top's flow at 12 threads of its own
   (``TOP_THREADS``). During the partitions' flows its checkout was moved to
   commit bbc21ec, which differs only in the top's clock trunk and lane buffer
-  scripts and in documents, none of which the partitions read. It had not ended at the end
-  of this record.
+  scripts and in documents, none of which the partitions read. Its
+  partition flows ended in 79 minutes; the bank on the RTL with the IN-5 fix
+  reads -26.5 ps before its timing ECO and +12.2 ps of setup and +7.1 ps of
+  hold after it, in the flow's final report. Its partition sign-off runs and
+  the top's flow had just begun at the end of this record.
 * The port registers of each interface are now gathered to their median
   before their tap, as the ``axi_clk`` registers are: the fetch interface's
   four registers stood in two pairs 158 um apart in run 77, and the tree
