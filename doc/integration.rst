@@ -2,20 +2,23 @@ Koala-MIE integration notes
 ===========================
 
 Koala-MIE is a hard block, one for each DDR5 channel, built in ASAP7 for a
-900 MHz core clock. Its west edge faces the channel's encryption engine and
-the register bus, and its east edge faces the channel's memory side. The block
-is a rectangle about 1.3 times as tall as it is wide, with the long edges on
-the west and east. It has 180 pins on the west edge, gathered at the middle of
-the edge, and 1,300 pins spread along the east edge. The ports, registers and
-their behaviour are given in the document Koala-MIE interface.
+900 MHz core clock. The channel's encryption engine sends its requests to the
+west edge, where software also reaches the registers. The east edge returns
+the verified counters to the encryption engine and carries the node traffic
+to and from the channel's memory side. The block is a rectangle of 347.44 by
+454.41 um, about 1.3 times as tall as it is wide, with the long edges on the
+west and east (*Koala-MIE specification*, section *Floorplan*). It has 180
+pins on the west edge, gathered at the middle of the edge, and 1,300 pins
+spread along the east edge. The ports, registers and their behaviour are
+given in *Koala-MIE interface*.
 
-Levels and views
-----------------
+Levels
+------
 
 The block is built from three levels. The top contains the request router, the
 sequencer, the fill and writeback stations, the response merge, the register
 slave and the reset synchronizers, and it places the partitions as hardened
-blocks.
+blocks. M8 and M9 carry only the power mesh.
 
 .. list-table::
    :header-rows: 1
@@ -39,101 +42,90 @@ blocks.
      - GF(2^64) hash and PRINCE
      - M1 to M6
 
-M8 and M9 carry only the power mesh.
-
-``make views`` builds the hand-off views of every level under
-``build/views/koala_<level>``, after ``make signoff`` has built the levels and
-run sign-off on each. It takes the views from the database that sign-off
-judged, which is the timing ECO's for the bank and the top and the routed one
-for the MAC partition. It writes each level's abstract again from that
-database, one level after the other, and stops with a ``FAIL`` line for every
-file that is missing before it copies anything.
-
-=========  ======================================  ============================================
-View       Files                                   Content
-=========  ======================================  ============================================
-GDS        ``koala_<level>.gds``                   the flow's final layout
-LEF        ``koala_<level>.lef``                   abstract with the outline, pins and routing
-                                                   blockages
-Liberty    ``koala_<level>_slow.lib``,             timing model at SS (0.63 V, 100 C), TT
-           ``_typical.lib``, ``_fast.lib``         (0.70 V, 25 C) and FF (0.77 V, 0 C),
-                                                   without derating
-netlist    ``koala_<level>.v``                     the netlist that sign-off judged, scan
-                                                   chains included
-SPEF       ``koala_<level>_slow.spef``,            sign-off's extraction at SS and at FF
-           ``_fast.spef``
-SDC        ``koala_<level>_func.sdc``,             the level's constraints in each mode,
-           ``_shift.sdc``                          written out on the netlist and its SS
-                                                   parasitics
-clock      ``koala_<level>_<corner>.insertion``    insertion delay of the level's own tree
-                                                   at each corner, by sink group
-=========  ======================================  ============================================
-
-The constraint files of the flow choose the mode and take each port's delay
-from the level's mean clock arrival through the sign-off procedures, so
-``scripts/views_sdc.tcl`` reads them on the netlist in each mode and
-writes them out as plain SDC. Port delays then count from the clock pin of
-one register near the mean arrival, named with ``-reference_pin``.
-
-The SRAM macros have a single typical timing view, which is used at both
-corners. Figures that rest on an SRAM arc are therefore estimates. Setup is
-signed off at the slow corner and hold at both, flat across the levels, with
-5% on-chip variation, 33 ps setup and 8 ps hold uncertainty. With the views you
-also receive each level's database, the partition port budgets below, and the
-flat run's insertion delay and skew table for each partition and each SRAM
-group, which ``make clock-latency`` writes (see Own sign-off checks).
-
 Pins
 ----
 
 The top's pins stand on its west and east edges, and the north and south
-edges have none. ``flow/koala_mie/pins.tcl`` places them by group. On the
-west edge, the pins sit in the two lanes of the band beside the MAC slab,
-above and below it.
+edges have none. On the west edge the pins sit in the two lanes of the band
+beside the MAC slab, above and below it. ``flow/koala_mie/pins.tcl`` places
+them by group.
 
 West edge, from north to south:
 
-==============  ==========================================================  =====
-Place           Ports                                                       Pins
-==============  ==========================================================  =====
-north lane      ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,    65
-                ``scan_out[8:0]``, ``req_valid``, ``req_ready``,
-                ``req_addr[32:0]``, ``req_update``, ``req_id[7:0]``
-above the slab  ``clk`` alone, 1 to 4 um above the MAC slab (251.1 um from  1
-                the south edge in flow run 56)
-south lane      ``axi_clk``, ``axi_rst_n``, ``s_axi_*``                     114
-==============  ==========================================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 16 68 16
+
+   * - Place
+     - Ports
+     - Pins
+   * - north lane
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,
+       ``scan_out[8:0]``, ``req_valid``, ``req_ready``, ``req_addr[32:0]``,
+       ``req_update``, ``req_id[7:0]``
+     - 65
+   * - above the slab
+     - ``clk`` alone, 1 to 4 um above the MAC slab (251.1 um from the south
+       edge in flow run 56)
+     - 1
+   * - south lane
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
+     - 114
 
 East edge, spread along the whole edge:
 
-==============  ============================================================  =====
-Interface       Ports                                                         Pins
-==============  ============================================================  =====
-counter         ``ctr_valid``, ``ctr_value[63:0]``, ``ctr_id[7:0]``,          74
-                ``ctr_fail``
-fetch           ``fetch_valid``, ``fetch_addr[32:0]``, ``fetch_credit``        35
-read return     ``fill_valid``, ``fill_data[511:0]``, ``fill_reencrypt``,      515
-                ``fill_credit``
-writeback       ``wb_valid``, ``wb_addr[32:0]``, ``wb_data[511:0]``,           676
-                ``wb_reencrypt``, ``wb_old_counter[63:0]``,
-                ``wb_new_counter[63:0]``, ``wb_credit``
-==============  ============================================================  =====
+.. list-table::
+   :header-rows: 1
+   :widths: 16 68 16
 
-The partitions' pins face the band. Each edge below is in the partition's
-own frame, before the top mirrors it.
+   * - Interface
+     - Ports
+     - Pins
+   * - counter
+     - ``ctr_valid``, ``ctr_value[63:0]``, ``ctr_id[7:0]``, ``ctr_fail``
+     - 74
+   * - fetch
+     - ``fetch_valid``, ``fetch_addr[32:0]``, ``fetch_credit``
+     - 35
+   * - read return
+     - ``fill_valid``, ``fill_data[511:0]``, ``fill_reencrypt``,
+       ``fill_credit``
+     - 515
+   * - writeback
+     - ``wb_valid``, ``wb_addr[32:0]``, ``wb_data[511:0]``,
+       ``wb_reencrypt``, ``wb_old_counter[63:0]``, ``wb_new_counter[63:0]``,
+       ``wb_credit``
+     - 676
 
-==========  ======  ======================================================  =====
-Partition   Edge    Ports                                                   Pins
-==========  ======  ======================================================  =====
-koala_bank  south   ``clk`` alone at 136 to 141 um from the west end, so    1
-                    that all four clock pins meet at the seam between the
-                    bank columns
-koala_bank  south   every other port, at 0 to 135 um                        1,273
-koala_mac   north   ``line_data[511:0]``, from the north lane               512
-koala_mac   west    ``clk``, ``rst_n``, ``scan_*``, ``test_mode``,            387
-                    ``key_*``, ``mac_in_*``, ``mac_out_*``, which face
-                    east in the top
-==========  ======  ======================================================  =====
+The partitions' pins face the band. Each edge below is given in the
+partition's own frame, before the top mirrors it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 60 16
+
+   * - Partition
+     - Edge
+     - Ports
+     - Pins
+   * - ``koala_bank``
+     - south
+     - ``clk`` alone, at 136 to 141 um from the west end, so that all four
+       clock pins meet at the seam between the bank columns
+     - 1
+   * - ``koala_bank``
+     - south
+     - every other port, at 0 to 135 um
+     - 1,273
+   * - ``koala_mac``
+     - north
+     - ``line_data[511:0]``, from the north lane
+     - 512
+   * - ``koala_mac``
+     - west
+     - ``clk``, ``rst_n``, ``scan_*``, ``test_mode``, ``key_*``,
+       ``mac_in_*`` and ``mac_out_*``, which face east in the top
+     - 387
 
 Clocks
 ------
@@ -148,34 +140,50 @@ Pin             Period       Domain
 You must derive ``axi_clk`` from the same source as ``clk``, divided by two in
 the SoC's clock controller, and balance the two at the block's pins so that
 their rising edges coincide every other core cycle. No synchronizer sits
-between the domains, and paths between them are timed as synchronous. Any skew
-between the two pins therefore comes out of the clock uncertainty (33 ps for
+between the domains, and the paths between them are timed as synchronous, so
+any skew between the two pins comes out of the clock uncertainty (33 ps for
 setup and 8 ps for hold). In shift mode the tester drives both pins at 5.0 ns
 with aligned edges.
 
 The block is timed with each clock pin driven by a ``BUFx2_ASAP7_75t_R``, as
 the constraints' ``set_driving_cell`` and the sign-off settings give it. The
-``clk`` pin drives the first ``BUFx24_ASAP7_75t_L`` of the trunk, placed at
-the pin, and ``axi_clk`` drives its own tree. Your clock must reach each pin
-with an edge no slower than that buffer gives into the pin's load, and within
-the kit's limit of 320 ps at SS. A slower edge adds delay to every sink and
-moves the insertion delay that the clock budget below was built for.
+``clk`` pin drives the first ``BUFx24_ASAP7_75t_L`` of the trunk, which is
+placed at the pin, and ``axi_clk`` drives its own tree. Your clock must reach
+each pin with an edge no slower than that buffer gives into the pin's load,
+and within the kit's limit of 320 ps at SS. A slower edge adds delay to every
+sink and moves the insertion delay that the clock budget below was built for.
 
 Inside the block, the core clock must reach every flop and SRAM clock pin with
 at most 595 ps of insertion delay and at most 100 ps of skew, across the top
-and the partitions together. The top's tree is laid out by the flow's own
-scripts rather than left to stock clock tree synthesis. A trunk runs from the
-``clk`` pin, which stands just above the MAC slab, to a hub at the middle of
-the band beside the MAC partition's clock pin. From the hub, one branch goes
-to each seam between two banks, where one buffer drives both banks' clock
-pins, one goes to the MAC partition's clock pin, and one goes to each 50 um
-square of the top's own logic. Each square's branch feeds the taps in it: one
-tap for the ungated port registers of each interface, each clock gate, and
-one tap for the other registers of the square. The tree builder then builds
-only the nets below the taps. After it, every branch is padded with buffers
-so that the top's registers arrive together and each partition's pin arrives
-early by the partition's own insertion delay, as the clock budget below
-gives.
+and the partitions together. The flat check of flow run 80 measured the
+following, as late arrivals from the clock pin with 5% derating:
+
+========================  =======  ======  =======  =======  ======  =======
+Clock                     SS mean  SS max  SS skew  FF mean  FF max  FF skew
+========================  =======  ======  =======  =======  ======  =======
+``clk``, 33,885 sinks     525.8    573.0   77.9     349.2    383.3   71.8
+``axi_clk``, 195 sinks    501.7    511.4   15.7     291.4    301.1   16.0
+========================  =======  ======  =======  =======  ======  =======
+
+All figures are in ps. The top's port budgets count from the mean arrival
+of each clock at the block's registers (see *Port budgets*). The same table for each partition instance,
+each bank's tag and data SRAMs and each unit of the top is the run record
+*Clock insertion delay and skew by group* of flow run 80, which ``make
+clock-latency`` writes (see *Own sign-off checks*).
+
+The top's tree is laid out by the flow's own scripts rather than left to
+stock clock tree synthesis. A trunk runs from the ``clk`` pin, which stands
+just above the MAC slab, to a hub at the middle of the band beside the MAC
+partition's clock pin. From the hub, one branch goes to each seam between two
+banks, where one buffer drives both banks' clock pins, one goes to the MAC
+partition's clock pin, and one goes to each 50 um square of the top's own
+logic. Each square's branch feeds the taps in it. There is one tap for the
+ungated port registers of each interface, which are first gathered to their
+median, one for each clock gate, and one for the other registers of the
+square. The tree builder then builds only the nets below the taps. After it,
+every branch is padded with buffers so that the top's registers arrive
+together and each partition's pin arrives early by the partition's own
+insertion delay, as the clock budget below gives.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -185,8 +193,8 @@ its views are written (``flow/scripts/abstract.tcl``, run by ``make -f
 flow/flow.mk bank-abstract`` and ``mac-abstract``). It runs from the
 partition's clock pin to every flop and SRAM clock pin, with extracted wires
 and without derating, and it is written beside the timing views as
-``<level>_<corner>.insertion``. The figures come from bank flow run 52 and
-MAC flow run 29.
+``<level>_<corner>.insertion``. The figures below come from bank flow run 52
+and MAC flow run 29.
 
 ==============================  ======  ========  ========  ========  ========
 Sinks                           Count   SS min    SS max    FF min    FF max
@@ -199,24 +207,32 @@ MAC flops                       2,031   240.1     273.2     148.8     181.9
 
 All figures are in ps. A bank's own sinks span 67.3 ps at SS, which leaves
 the top 32.7 ps of the 100 ps for its own spread and the error of each
-branch.
+branch. The views of the bank of flow run 72 and the MAC of flow run 71, to
+which the top of flow run 77 was balanced, read a minimum of 240.3 ps and a
+mean of 266.9 ps over all sinks for the bank and 250.5 ps and 269.6 ps for
+the MAC at SS (run record *Top routed on the drop's RTL*).
 
 ``flow/koala_mie/clock_budget.tcl`` sets one target for the mean arrival of
 the top's own registers, and aims each partition's pin at that target less
 the middle of the partition's span at SS. A bank's pin must therefore arrive
 280.0 ps before the target and the MAC partition's pin 256.7 ps before it.
-The target is the latest arrival that any branch reaches without pads, so
-that no branch has to be made faster. Every register clock of the top other
-than ``clk`` (``axi_clk``) is held to the same target, because its paths to
-the core domain are timed as synchronous. The arrivals are those of the slow
-corner with 5% derating, on the wires estimated from placement. The budget
-holds at the slow corner only. At FF a bank's span is centered 191.9 ps
-after its pin and the MAC's 165.4 ps, so the flat figures at FF are checked
-on their own.
+Since flow run 77 the MAC partition's pin is aimed 12 ps earlier still
+(``KOALA_CLOCK_ALLOWANCE``), because on extracted wires its branch arrived
+34 ps after its budget and its flops reached 610.2 ps at SS in the flat
+timing of flow run 74. The target is the latest arrival that any branch
+reaches without pads, so that no branch has to be made faster. The other
+register clock of the top, ``axi_clk``, is held to the same target, because
+its paths to the core domain are timed as synchronous.
+
+The arrivals are those of the slow corner with 5% derating, on the wires
+estimated from placement, so the budget holds at the slow corner only. At FF
+a bank's span is centered 191.9 ps after its pin and the MAC's 165.4 ps after
+it, and the flat figures at FF are checked on their own.
 
 In flow run 59 the target was 527.8 ps, set by the bank branches, which need
 no pad. The branches landed as below, from the budget script's report in the
-tree step's log.
+tree step's log. In flow run 77 the target was 524.9 ps (run record *Top nets
+kept off the MAC slab*).
 
 =============================  ============  ==========  ================  =====
 Branch                         Sinks         Budget      Arrival           Pads
@@ -237,50 +253,56 @@ MAC partition pin              1 pin         271.2       276.2             3
 Arrivals are in ps. A gate's sinks are the registers behind it, and its
 arrival is their mean. The port registers behind a gate, such as the fill
 station's line registers, belong to that gate's tree. The flat figures of
-this run are in the run record of the top's clock tree.
+this run are in the run record *Top clock tree by design*.
 
 Resets
 ------
 
-``rst_n`` resets the core domain and ``axi_rst_n`` the register domain. Both are
-active low, asserted asynchronously and released through a two-stage
+``rst_n`` resets the core domain and ``axi_rst_n`` the register domain. Both
+are active low, asserted asynchronously and released through a two-stage
 synchronizer inside the block. Every other flop has a synchronous reset, so
-both clocks must run while a reset is asserted. The minimum lengths and what
-each reset does are those of *Koala-MIE specification*, section *Clocks,
-resets and modes*, and of *Koala-MIE interface*, section *Resets*, which
-also gives what each reset clears and keeps.
+both clocks must run while a reset is asserted. What each reset clears and
+keeps is given in *Koala-MIE interface*, section *Resets*.
 
-=============  ====================  ===============================  =================================
-Reset          Minimum length        Drive it from                    Asserted alone
-=============  ====================  ===============================  =================================
-``rst_n``      16 ``clk`` cycles     the reset of the channel's core  Ends the protected contents
-                                     domain                           (cache, keys, ``ENABLED``).
-                                                                      ``req_ready`` is 0 and no east
-                                                                      output is valid, while the
-                                                                      register slave still answers.
-``axi_rst_n``  8 ``axi_clk`` cycles  the reset of the register bus    Ends register access and clears
-                                     port                             the region and tree base
-                                                                      registers. The engine goes on
-                                                                      with its own copy.
-=============  ====================  ===============================  =================================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 24 48
+
+   * - Reset
+     - Minimum length
+     - Drive it from
+     - Asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the reset of the channel's core domain
+     - Ends the protected contents (cache, keys, ``ENABLED``), and requests
+       accepted before it do not complete. ``req_ready`` is 0 and no east
+       output is valid, while the register slave still answers.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles
+     - the reset of the register bus port
+     - Ends register access and clears the region and tree base registers.
+       The keys and their valid flags stay, and the engine goes on serving
+       requests with its own copy.
 
 While a domain is in reset, none of its ports accepts a transfer. A request
 or an AXI transfer offered in the first cycle after the release waits for its
-ready signal.
+ready signal. When both resets are asserted together, each clears its own
+domain.
 
 ``rst_n`` must also reset the east partner, so that the memory side's queues
 and credit counters reset with the engine and nothing is in flight on the east
 ports when the reset ends. The memory side also drops any hand-off that it
 holds and sends no re-encryption return after the reset. A read return carries
 no tag, so a memory side that kept old fetches or credits across a core reset
-would pair its lines with the wrong fetches. After a core reset, software must
-wait for ``STATUS.CORE_RESET`` to read 0, write both keys, set the region and
-tree base if they changed, and give ``INIT``. Until ``INIT`` ends, every
-request completes with ``ctr_fail``.
+would pair its lines with the wrong fetches.
+
+After a core reset, software must wait for ``STATUS.CORE_RESET`` to read 0,
+write both keys, set the region and tree base if they changed, and give
+``INIT``. Until ``INIT`` ends, every request completes with ``ctr_fail``.
 
 AXI expects the master and the slave of one interface to be reset together, so
-reset the interconnect port that drives ``s_axi_*`` with ``axi_rst_n``. When
-both resets are asserted together, each clears its own domain.
+reset the interconnect port that drives ``s_axi_*`` with ``axi_rst_n``.
 
 Memory side
 -----------
@@ -308,13 +330,13 @@ describes.
 Protected lines
 ---------------
 
-Every protected line carries this engine's MAC in bits [63:0]. It is computed
-as the specification's section MAC gives it, over line bits [511:64], the
-line's own address and the counter that the engine returned for the line's
-latest update, under the ``k_hash`` and ``k_cipher`` that software wrote into
-this engine. The channel computes the MAC when it writes a protected line and
-checks it when it reads one. ``INIT`` writes only the tree nodes. A
-protected line therefore has no valid MAC until the channel writes it, and a
+Every protected line carries this engine's MAC in bits [63:0]. The MAC is
+computed as *Koala-MIE specification*, section *MAC*, gives it, over line bits
+[511:64], the line's own address and the counter that the engine returned for
+the line's latest update, under the ``k_hash`` and ``k_cipher`` that software
+wrote into this engine. The channel computes the MAC when it writes a
+protected line and checks it when it reads one. ``INIT`` writes only the tree
+nodes, so a protected line has no valid MAC until the channel writes it, and a
 read before that fails its check.
 
 Leaf overflow exchange
@@ -323,28 +345,39 @@ Leaf overflow exchange
 A leaf overflow changes the counter of every other line of the leaf to
 ``{major + 1, 0}``. The channel has encrypted those lines under their old
 counters, so it must re-encrypt each of them before the engine writes the
-line back with its MAC under the new counter. *Koala-MIE interface*, section
-*Memory ports*, subsection *Leaf overflow exchange*, specifies the exchange,
-the rules that the channel and the memory side must keep in it, its outcome
-where it meets other traffic on one line, and its duration. An overflow of a
-node above the leaves changes no encrypted data and uses no hand-off.
+line back with its MAC under the new counter. An overflow of a node above the
+leaves changes no encrypted data and uses no hand-off. *Koala-MIE interface*,
+section *Memory ports*, subsection *Leaf overflow exchange*, specifies the
+exchange, the rules that the channel and the memory side must keep in it, its
+outcome where it meets other traffic on one line, and its duration.
 
 The engine takes the leaf's children in slot order. It leaves out the line
 whose update overflowed the leaf and every line whose old counter is 0, and
 sends each other child through these steps:
 
-=====================  ===========================================  =========================
-Step                   Port and signals                             Credit
-=====================  ===========================================  =========================
-fetch                  ``fetch_*``                                  one fetch credit
-fetch return           ``fill_*`` with ``fill_reencrypt`` at 0,     one read-return credit
-                       checked under the old counter
-hand-off               ``wb_*`` with ``wb_reencrypt`` at 1, with    one writeback credit
-                       ``wb_old_counter`` and ``wb_new_counter``
-re-encryption return   ``fill_*`` with ``fill_reencrypt`` at 1      none
-writeback              ``wb_*`` with ``wb_reencrypt`` at 0, MAC     one writeback credit
-                       under the new counter
-=====================  ===========================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Step
+     - Port and signals
+     - Credit
+   * - fetch
+     - ``fetch_*``
+     - one fetch credit
+   * - fetch return
+     - ``fill_*`` with ``fill_reencrypt`` at 0, checked under the old counter
+     - one read-return credit
+   * - hand-off
+     - ``wb_*`` with ``wb_reencrypt`` at 1, with ``wb_old_counter`` and
+       ``wb_new_counter``
+     - one writeback credit
+   * - re-encryption return
+     - ``fill_*`` with ``fill_reencrypt`` at 1
+     - none
+   * - writeback
+     - ``wb_*`` with ``wb_reencrypt`` at 0, MAC under the new counter
+     - one writeback credit
 
 The memory side never writes a hand-off, returns its writeback credit as soon
 as it takes it, and answers every hand-off with exactly one re-encryption
@@ -353,92 +386,37 @@ two hand-offs are outstanding. A child that fails its check under the old
 counter is neither handed off nor written back. The requests to the leaf
 wait until the last child's writeback has been sent.
 
-Scan
-----
-
-=======  ===========  =============  ==============================
-Mode     ``scan_en``  ``test_mode``  Clocks
-=======  ===========  =============  ==============================
-func     0            0              900 MHz and 450 MHz
-shift    1            1              200 MHz on both pins
-=======  ===========  =============  ==============================
-
-All flops but the key registers are on the 9 chains. Each partition has 8
-chains of its own, and the top joins chain ``k`` of every partition into its
-core chain ``k``, in the order in which the RTL connects them from
-``scan_in``. The scan ports are timed in shift mode as Port budgets gives
-them.
-
-=======  ================  =================  ===========  =============================================
-Chain    Input             Output             Clock        Segments in shift order
-=======  ================  =================  ===========  =============================================
-0 to 7   ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``      ``u_bank0``, ``u_bank1``, ``u_bank2``,
-                                                           ``u_bank3``, ``u_mac``, then the top's own flops
-8        ``scan_in[8]``    ``scan_out[8]``    ``axi_clk``  the register domain's flops
-=======  ================  =================  ===========  =============================================
-
-The last runs that counted them give the lengths below. ``make
-scan-shift-mie`` traces the chains of the final netlists and prints the
-length of each.
-
-=============================  ===================  ===============================================
-Segment                        Flops per chain      Run
-=============================  ===================  ===============================================
-bank, each instance            about 717            5,737 flops over 8 chains, as synthesized in
-                                                    flow run 61
-MAC                            229 or 230           flow run 54, stitched at global placement
-top's own, chains 0 to 7       1,040 or 1,041       flow run 55, stitched at global placement
-chain 8                        161                  flow run 55
-=============================  ===================  ===============================================
-
-Each clock gate is a ``koala_clock_gate`` with ``scan_en`` as its test
-enable, and all gates are open while you shift. With ``test_mode`` at 1 the
-reset synchronizers are bypassed, and the tester controls ``rst_n`` and
-``axi_rst_n`` directly. Capture cycles run with
-``scan_en`` at 0 and ``test_mode`` at 1.
-
-The key registers are the exception to full scan. The core's copy of both
-keys, the AXI write data register and the key registers before and in the
-MAC partition are plain flops off the chains, and they clear at every clock
-edge at which ``test_mode`` or ``scan_en`` is 1. The first shift clock
-therefore clears them, and no chain ever holds a key bit, whichever of the
-two pins your tester raises first (finding DR-28 of the design review). Their
-stuck-at faults are not covered by scan. After a test, assert ``rst_n`` and
-write both keys again before the engine is used.
-
-The scan key check of the project writes both keys over AXI in functional
-mode, enters shift mode with both pins at once, unloads every chain, and
-repeats this with the inverted keys. A chain bit that differs between the two
-runs fails the check.
-
 Power
 -----
 
 The block has one supply domain, with the supply pins ``VDD`` and ``VSS`` on
 M9. Each partition has its own grid up to M6, with its supply pins on M6. The
-top joins them with M7 straps under a mesh on M8 and M9. The IR analysis
-assumes that the SoC feeds M9 from a bump array with one ``VDD`` and one
-``VSS`` bump every 40 um in each direction, each on a 16 um square pad that
-feeds every M9 strap of its net under it. The M8 and M9 straps are 2.0 um wide
-at an 8 um pitch, so each pad covers two straps of its net. Over the banks the
-top's M7 straps stand twice as dense as elsewhere, because the top routes no
-signal across a partition. If your bump pitch is coarser or your pads are
-smaller, the static drop must be analysed again.
+top joins them with M7 straps under a mesh on M8 and M9. The M8 and M9 straps
+are 2.0 um wide at an 8 um pitch. Over the banks the top's M7 straps stand
+twice as dense as elsewhere, because the top routes no signal across a
+partition.
 
-The static IR drop is at most 3% of the supply on each rail. The drops of the
-two levels add on the way from a bump to a cell inside a partition, so the
-limit is shared out as 2% for the top and 1% inside a partition, and each
-level's sign-off configuration holds it to its share (``ir_drop_pct`` in
+The IR analysis assumes that the SoC feeds M9 from a bump array with one
+``VDD`` and one ``VSS`` bump every 40 um in each direction, each on a 16 um
+square pad that feeds every M9 strap of its net under it, so each pad covers
+two straps of its net. If your bump pitch is coarser or your pads are
+smaller, the static drop must be analysed again. The bump sources stand in
+``signoff/koala_mie.power.toml``, which ``make -f flow/flow.mk
+mie-bump-sources`` writes from the routed top with
+``flow/scripts/bump_sources.py``. On flow run 49 it found 108 ``VDD`` and 88
+``VSS`` bumps, fed at 1,692 and 1,408 points on 43 straps.
+
+The static IR drop must stay within 3% of the supply on each rail. The drops
+of the two levels add on the way from a bump to a cell inside a partition, so
+the limit is shared as 2% for the top and 1% inside a partition. Each level's
+sign-off configuration holds it to its share (``ir_drop_pct`` in
 ``signoff/koala_mie.limits.toml`` and in the partitions' limits files). The
 top's analysis feeds its grid at the bumps and draws each partition's power,
 as the partition's own sign-off run gives it, at the partition's M6 supply
-pins. A partition's analysis feeds its grid at those pins. The bump sources
-stand in ``signoff/koala_mie.power.toml``, which ``make -f flow/flow.mk
-mie-bump-sources`` writes from the routed top with
-``flow/scripts/bump_sources.py``. On flow run 49 it found 108 ``VDD`` and 88
-``VSS`` bumps, fed at 1,692 and 1,408 points on 43 straps. The analysis takes
-all SRAMs as active, at the power that the bank's sign-off configuration
-gives them:
+pins. A partition's analysis feeds its grid at those pins.
+
+The analysis takes all SRAMs as active, at the power that the bank's sign-off
+configuration gives them:
 
 =====================  =====  ========  =======
 SRAM                   Count  Each      Total
@@ -452,58 +430,71 @@ The power of the logic comes from the testbench's sustained workload run
 power check simulates that run on the level's final netlist at the 1.111 ns
 period, in the ``func`` mode at the typical corner, with its own extracted
 parasitics, and its IR check applies the resulting power of every instance.
-The figures below come from the last sign-off run of each level, on the RTL
-before the last drop. ``make signoff`` gives the release figures
-(``power_mw`` and ``ir_drop_pct`` in
-``build/signoff/koala_<level>/report.json``), and ``signoff run
-signoff/koala_<level>.toml --record`` writes them to ``runs/signoff.csv``.
+The table gives the last sign-off run of each level, as ``signoff run
+signoff/koala_<level>.toml --record`` wrote it to ``runs/signoff.csv``
+(``power_mw``). ``make signoff`` gives the release figures in
+``build/signoff/koala_<level>/report.json``.
 
-==============  ===================================  ===========================  ==================================
-Level           Power                                Static IR drop               Run
-==============  ===================================  ===========================  ==================================
-``koala_bank``  47.9 mW                              within 1% (VSS 0.65%, VDD    sign-off of flow run 52
-                                                     0.61% in an analysis with
-                                                     sign-off's source model)
-``koala_mac``   0.89 mW                              within 1%                    sign-off of flow run 29 at commit
-                                                                                  5f9991f
-``koala_mie``   202.2 mW, the partitions included    within 2%                    sign-off of flow run 49 at commit
-                                                                                  eba2462
-==============  ===================================  ===========================  ==================================
+==============  ==================================  ==============  ========================
+Level           Power                               Static IR drop  Run
+==============  ==================================  ==============  ========================
+``koala_bank``  48.8 mW                             within 1%       sign-off of flow run 72
+``koala_mac``   0.94 mW                             within 1%       sign-off of flow run 71
+``koala_mie``   210.2 mW, the partitions included   within 2%       sign-off of flow run 80
+==============  ==================================  ==============  ========================
+
+These runs record only that the drop is within its share. The last figure of
+the bank's drop is 0.65% on ``VSS`` and 0.61% on ``VDD``, from an analysis of
+the bank of flow run 52 outside sign-off, with sign-off's source model. Scan shift activity is not
+analysed, and no current-density check of the via stacks or the SRAM supply
+pins has been run (findings R3-6 and R3-7 of the *Design review*).
 
 Port budgets
 ------------
 
-The top is timed with the input and output delays below, relative to the
-clock of each interface at the block's pins. An input delay is the part of the
-period that your logic uses before the pin, and an output delay is the part
-that your logic needs after it. The minimum delays are 0 for hold. Each input
-is driven by a ``BUFx2_ASAP7_75t_R`` and each output sees 5 fF. The figures
-are the limits in ``signoff/koala_mie.limits.toml``.
+The top is timed with the input and output delays below. An input delay is
+the part of the period that your logic uses before the pin, and an output
+delay is the part that your logic needs after it. The minimum delays are 0
+for hold. Each input is driven by a ``BUFx2_ASAP7_75t_R`` and each output sees
+5 fF. The figures are the limits in ``signoff/koala_mie.limits.toml``.
 
-==============  ===============  ===========  ============  =============
-Interface       Ports            Clock        Input delay   Output delay
-==============  ===============  ===========  ============  =============
-request         ``req_*``        ``clk``      500 ps        500 ps
-registers       ``s_axi_*``      ``axi_clk``  1.1 ns        1.1 ns
-counter         ``ctr_*``        ``clk``                    390 ps
-fetch           ``fetch_*``      ``clk``      390 ps        390 ps
-read return     ``fill_*``       ``clk``      390 ps        390 ps
-writeback       ``wb_*``         ``clk``      390 ps        390 ps
-scan            ``scan_*``       shift        2.0 ns        2.0 ns
-==============  ===============  ===========  ============  =============
+==============  ================  ===========  ============  =============
+Interface       Ports             Clock        Input delay   Output delay
+==============  ================  ===========  ============  =============
+request         ``req_*``         ``clk``      500 ps        500 ps
+registers       ``s_axi_*``       ``axi_clk``  1.1 ns        1.1 ns
+counter         ``ctr_*``         ``clk``                    390 ps
+fetch           ``fetch_*``       ``clk``      390 ps        390 ps
+read return     ``fill_*``        ``clk``      390 ps        390 ps
+writeback       ``wb_*``          ``clk``      390 ps        390 ps
+scan            ``scan_*``        shift        2.0 ns        2.0 ns
+==============  ================  ===========  ============  =============
+
+Each delay counts from the mean arrival of its clock at the block's own
+registers, not from the clock pin. The constraints take that reference
+through the sign-off procedure ``at_mean_arrival``, and the hand-off SDC
+names the clock pin of one register near the mean with ``-reference_pin``.
+The resets have an input delay of 0 in their own domain, and their paths into
+the registers are bounded to 555 ps, half the core period, with no hold
+check, because both are asserted asynchronously.
+
+The top's constraints put the cells' 320 ps slew limit on every pin, the
+partitions' input pins included, whose Liberty views give none. A slow edge
+at a partition pin is therefore seen by the top's own repair and sign-off, and
+not only by the flat run.
 
 Partition port budgets
 ----------------------
 
 Each partition type is closed on its own against one set of port budgets,
 which holds for all four bank placements. The budgets were set once, per port
-group, from the flat timing of the drop's RTL: the top's clock tree of flow
-run 67 with its long nets buffered as global routing will have them, the
-banks at the clock tree of flow run 65 and the MAC of flow run 66, with every
-wire estimated from placement. They stand in ``flow/koala_bank/koala_bank.sdc``
-and ``flow/koala_mac/koala_mac.sdc`` (scan ports in the ``*_scan.sdc``
-files) as percentages of the period, and the partitions' sign-off
-configurations hold the constraints to the same figures.
+group, from the flat timing of the drop's RTL. That run took the top's clock
+tree of flow run 67, with its long nets buffered as global routing will have
+them, the banks at the clock tree of flow run 65 and the MAC of flow run 66,
+with every wire estimated from placement. The budgets stand in
+``flow/koala_bank/koala_bank.sdc`` and ``flow/koala_mac/koala_mac.sdc`` (scan
+ports in the ``*_scan.sdc`` files) as percentages of the period, and the
+partitions' sign-off configurations hold the constraints to the same figures.
 
 The flat session writes the boundary times of every partition port when you
 set ``FLAT_PORTS=1``, and ``scripts/port_budgets.py`` derives the budgets from
@@ -524,12 +515,12 @@ An input's share is its latest arrival at the partition's first cells at SS,
 and its earliest arrival there at FF. An output's share is the time that the
 top needs after the pin. At SS that is the period less the setup uncertainty
 and less the required time at the partition's driver, and at FF it is the
-hold uncertainty less the hold required time there.
-The maximum delay of a group is the largest share of its ports over the four
-banks at SS, rounded up to 0.1% of the period, and the minimum delay is the
-smallest share at FF, rounded down. The partition gets the rest of the
-period. Every partition output is registered at the top before it fans out,
-so the top's share of an output group is its wire to that register.
+hold uncertainty less the hold required time there. The maximum delay of a
+group is the largest share of its ports over the four banks at SS, rounded up
+to 0.1% of the period, and the minimum delay is the smallest share at FF,
+rounded down. The partition gets the rest of the period. Every partition
+output is registered at the top before it fans out, so the top's share of an
+output group is its wire to that register.
 
 =========  ======  =====  =========  =======================  =========  =========  ===========  ==========
 Bank       Ports   Bank   Top at SS  Worst port at SS         Max delay  Top at FF  Min delay    Bank at SS
@@ -577,7 +568,7 @@ input figure. Between partitions the chains run from one partition's
 ``scan_out`` to the next one's ``scan_in`` through the top's wires alone, so
 each of those shares holds the other partition's own path, which the shift
 period easily covers. ``scan_en`` and ``test_mode`` are constant in each mode
-and keep 40% of the period.
+and keep 40% of the period, with a minimum of 5%.
 
 ==========  ==========  =========  ================  =========  ===========
 Partition   Ports       Top at SS  Max delay         Top at FF  Min delay
@@ -594,40 +585,224 @@ top's wire into the partition. The partition's own session adds the delay of
 its model driver (BUFx2) and of its own wire on top, which makes the maximum
 budgets a little pessimistic and the minimum budgets a little optimistic by
 that delay. The figures rest on wires estimated from placement, before the
-top is routed, and the flat run of the routed levels checks them.
+top is routed, and the flat run of the routed levels checks them. On the
+routed top of flow run 80 with the bank of flow run 72 and the MAC of flow
+run 71, the flat run fails only on the two paths inside the top that the
+top's own sign-off reports (run record *Top nets kept off the MAC slab*).
+
+Scan
+----
+
+=======  ===========  =============  ==============================
+Mode     ``scan_en``  ``test_mode``  Clocks
+=======  ===========  =============  ==============================
+func     0            0              900 MHz and 450 MHz
+shift    1            1              200 MHz on both pins
+=======  ===========  =============  ==============================
+
+All flops but the key registers are on the 9 chains. Each partition has 8
+chains of its own, and the top joins chain ``k`` of every partition into its
+core chain ``k``, in the order in which the RTL connects them from
+``scan_in``. The scan ports are timed in shift mode as *Port budgets* gives
+them.
+
+=======  ================  =================  ===========  =============================================
+Chain    Input             Output             Clock        Segments in shift order
+=======  ================  =================  ===========  =============================================
+0 to 7   ``scan_in[7:0]``  ``scan_out[7:0]``  ``clk``      ``u_bank0``, ``u_bank1``, ``u_bank2``,
+                                                           ``u_bank3``, ``u_mac``, then the top's own flops
+8        ``scan_in[8]``    ``scan_out[8]``    ``axi_clk``  the register domain's flops
+=======  ================  =================  ===========  =============================================
+
+The last runs that counted them give the lengths below. ``make
+scan-shift-mie`` traces the chains of the final netlists and prints the
+length of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Segment
+     - Flops per chain
+     - Run
+   * - bank, each instance
+     - 717 or 718
+     - ``scan-shift-bank`` on flow run 72, and 5,737 flops over 8 chains as
+       synthesized in flow run 61
+   * - MAC
+     - 229 or 230
+     - flow run 54, stitched at global placement
+   * - top's own, chains 0 to 7
+     - 1,040 or 1,041
+     - flow run 55, stitched at global placement
+   * - chain 8
+     - 161
+     - flow run 55
+
+Each clock gate is a ``koala_clock_gate`` with ``scan_en`` as its test
+enable, and all gates are open while you shift. With ``test_mode`` at 1 the
+reset synchronizers are bypassed and ``rst_n`` and ``axi_rst_n`` reach the
+flops straight from the pins, so the tester controls both resets. Hold both
+at 1 while you shift. Capture cycles run with ``scan_en`` at 0 and
+``test_mode`` at 1, and they are not timed as a mode of their own. No ATPG
+has been run on the block, so its fault coverage, around the SRAMs in
+particular, is not measured (finding R3-3 of the *Design review*).
+
+The key registers are the exception to full scan. The core's copy of both
+keys, the AXI write data register and the key registers before and in the
+MAC partition are plain flops off the chains, and they clear at every clock
+edge at which ``test_mode`` or ``scan_en`` is 1. The first shift clock
+therefore clears them, and no chain ever holds a key bit, whichever of the
+two pins your tester raises first (finding DR-28 of the *Design review*).
+Their stuck-at faults are not covered by scan. After a test, assert
+``rst_n`` and write both keys again before the engine is used.
+
+The project's scan key check writes both keys over AXI in functional mode,
+enters shift mode with both pins at once, unloads every chain, and repeats
+this with the inverted keys. A chain bit that differs between the two runs
+fails the check.
+
+Databases and hand-off views
+----------------------------
+
+``make signoff`` builds every level from a clean checkout and runs sign-off
+on each. The databases stay under ``build/``, which is not committed, so you
+build them from the checkout. Sign-off judges these databases, and its own
+outputs (the netlist, the SS and FF parasitics and ``report.json``) stand
+under ``build/signoff/koala_<level>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Level
+     - Database
+     - Run
+   * - ``koala_bank``
+     - ``build/flow/koala_bank/results/asap7/koala_bank/eco/6_final.odb``,
+       after the timing ECO
+     - flow run 72, and run 79 from a clean checkout
+   * - ``koala_mac``
+     - ``build/flow/koala_mac/results/asap7/koala_mac/base/6_final.odb``,
+       routed
+     - flow run 71, and run 78 from a clean checkout
+   * - ``koala_mie``
+     - ``build/flow/koala_mie/results/asap7/koala_mie/eco/6_final.odb``,
+       after the timing ECO
+     - not signed off (flow run 80, see *What is not signed off*)
+
+``make views`` then builds the hand-off views of every level under
+``build/views/koala_<level>``. It takes them from the databases above and
+their sign-off runs, writes each level's abstract again, one level after the
+other, and stops with a ``FAIL`` line for every file that is missing before
+it copies anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``koala_<level>.gds``
+     - the flow's final layout
+   * - LEF
+     - ``koala_<level>.lef``
+     - abstract with the outline, pins and routing blockages
+   * - Liberty
+     - ``koala_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), without derating
+   * - netlist
+     - ``koala_<level>.v``
+     - the netlist that sign-off judged, scan chains included
+   * - SPEF
+     - ``koala_<level>_slow.spef``, ``_fast.spef``
+     - sign-off's extraction at SS and at FF
+   * - SDC
+     - ``koala_<level>_func.sdc``, ``_shift.sdc``
+     - the level's constraints in each mode, written out on the netlist and
+       its SS parasitics
+   * - clock
+     - ``koala_<level>_<corner>.insertion``
+     - insertion delay of the level's own tree at each corner, by sink group
+
+The flow's constraint files choose the mode and take each port's delay from
+the level's mean clock arrival through the sign-off procedures.
+``scripts/views_sdc.tcl`` reads them on the netlist in each mode and writes
+them out as plain SDC, in which the port delays count from the clock pin of
+one register near the mean arrival, named with ``-reference_pin``.
+
+The SRAM macros have a single typical timing view, which is used at both
+corners, so figures that rest on an SRAM arc are estimates. Setup is signed
+off at the slow corner and hold at both, flat across the levels, with 5%
+on-chip variation, 33 ps of setup and 8 ps of hold uncertainty. With the
+views you also receive the partition port budgets above and the flat run's
+insertion delay and skew table for each partition and each SRAM group, which
+``make clock-latency`` writes (see *Own sign-off checks*).
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The flow runs below were built on the RTL
-before the IN-5 fix in the bank (a touch is now served at a held way), so
-every level is built again for the release. ``koala_bank`` passes sign-off
-on flow runs 72 and 79 and ``koala_mac`` on flow runs 71 and 78, the second
-of each from a clean checkout. ``koala_mie`` is routed (flow run 77) and
-through its timing ECO (flow run 80), and its sign-off run on that database
-does not pass. Every open item stands in ``signoff/pending`` with its figure
-and cause. At this commit these are:
+The block is not signed off. The runs below were built on the RTL of commit
+a406fe2, before the IN-5 fix in the bank (a touch is now served at a held
+way), so every level is built again for the release. Every open item stands
+in ``signoff/pending`` with its figure and cause.
 
-========================  ====================================================  ==============================
-Item                      Figure                                                Run
-========================  ====================================================  ==============================
-top setup                 -13.1 ps at SS, 8 endpoints in the sequencer, and     top sign-off of flow run 80
-                          -10.0 ps of recovery on the ``rst_n`` path into the
-                          core reset synchronizer. Hold met.
-top clock-pin slew        22 pins over 60 ps at TT, the worst at 85.1 ps, on    top sign-off of flow run 80
-                          one leaf of the fill station's gated clock.
-flat setup                -13.1 ps at SS, on the same two paths. Flat hold,     flat runs on flow runs 80, 72
-                          shift, insertion (573.0 ps) and skew (77.9 ps) meet   and 71
-                          their targets.
-hand-off views            ``make views`` has not been run on these databases.   --
-========================  ====================================================  ==============================
+==============  ============================  ========================================
+Level           Verdict                       Run
+==============  ============================  ========================================
+``koala_bank``  SIGNOFF PASS                  flow runs 72 and 79
+``koala_mac``   SIGNOFF PASS                  flow runs 71 and 78
+``koala_mie``   SIGNOFF FAIL, 23 checks pass  flow run 80, the timing ECO of run 77
+==============  ============================  ========================================
 
-The top's constraints put the cells' 320 ps slew limit on every pin, the
-partitions' input pins included, whose Liberty views give none. A slow edge
-at a partition pin is then seen by the top's own repair and sign-off, and no
-longer only by the flat run.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 38
 
-This section is brought up to date with the release run.
+   * - Item
+     - Figure
+     - Run
+     - Cause
+   * - top setup
+     - -13.1 ps at SS on 8 endpoints
+     - top sign-off of flow run 80
+     - ``u_sequencer/orphan_second[0]`` into ``orphan_match[0]``. The ECO
+       only sizes, and these paths were already sized. The top now repairs
+       setup with 20 ps of margin after the tree and after global routing.
+   * - top reset recovery
+     - -10.0 ps at SS
+     - top sign-off of flow run 80
+     - ``rst_n`` reaches the core reset synchronizer through a lane buffer
+       at the slab's east end and six more buffers, 585.7 ps against the
+       555 ps bound.
+   * - top clock-pin slew
+     - 85.1 ps at TT against 60 ps, 22 pins
+     - top sign-off of flow run 80
+     - One leaf of the fill station's gated clock holds 30 sinks over 60.6
+       by 26.5 um. The tree now clusters at most 12 sinks within 40 um.
+   * - flat setup
+     - -13.1 ps at SS, TNS -62.0 ps
+     - flat timing of flow runs 80, 72 and 71
+     - The same two paths. Flat hold, shift, insertion (573.0 ps) and skew
+       (77.9 ps) meet their targets.
+   * - release build
+     - partition flows ended, with the bank at +12.2 ps of setup and
+       +7.1 ps of hold after its ECO in the flow's final report
+     - ``make signoff`` from a clean checkout, started at commit fd04e1f
+       and moved to commit bbc21ec
+     - Every level is built again on the RTL with the IN-5 fix. The
+       partitions' sign-off and the top's flow have not ended.
+   * - hand-off views
+     - ``make views`` not run on these databases
+     - last views from flow runs 72, 71 and 74
+     - The top is not signed off.
+
+Some findings of the *Design review* are still open. IN-1 and IN-4 are
+limits of the function, which the specification states. R3-3, R3-6 and R3-7
+are the limits of the scan and power analyses given above.
 
 Own sign-off checks
 -------------------
@@ -637,19 +812,19 @@ specification lie across the levels or outside its checks, and the scripts
 below measure them. ``make own-checks`` runs them all in turn on the final
 views, keeps each one's log under ``build/own_checks/logs``, and prints a
 verdict for each: ``PASS``, ``FAIL``, or ``N/A`` for a check with nothing to
-measure. It fails when any check fails.
-Each script prints its progress and its figures (``FIGURE name value``) as it
-runs, and ends with a ``PASS`` or ``FAIL`` line. A script that misses an
-input, a report section or a line that it cannot read fails.
+measure. It fails when any check fails. Each script prints its progress and
+its figures (``FIGURE name value``) as it runs, and ends with a ``PASS`` or
+``FAIL`` line. A script that misses an input, a report section or a line that
+it cannot read fails.
 
-The checks read the final views of each level: the netlist and parasitics
-that ``signoff`` wrote (``build/signoff/<level>/layout/final.v`` and
-``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``) and the flow's
-``6_final.odb``. ``OWN_NETLIST_bank=<file>`` (and ``_mac``, ``_mie``) takes
-another netlist of a level, such as the flow's ``6_final.v``. To run the
-checks on a level before it is routed, write its views from an earlier
-database first. The parasitics are then estimated from placement, and one file
-serves both corners::
+The checks read the final views of each level. These are the netlist and
+parasitics that ``signoff`` wrote (``build/signoff/<level>/layout/final.v``
+and ``build/signoff/<level>/parasitics/SS.spef`` and ``FF.spef``) and the
+flow's ``6_final.odb``. ``OWN_NETLIST_bank=<file>`` (and ``_mac``, ``_mie``)
+takes another netlist of a level, such as the flow's ``6_final.v``. To run
+the checks on a level before it is routed, write its views from an earlier
+database first. The parasitics are then estimated from placement, and one
+file serves both corners::
 
    make own-views OWN_VIEW_STAGE=3_place OWN_VIEW_STAGE_mac=4_cts
    make own-checks OWN_VIEWS=build/own_checks/views
@@ -677,11 +852,11 @@ of the ``scan_en`` port, and leaves the gates' SE pins free.
 
 The check fails when setup or hold WNS is negative, when a flop or SRAM clock
 pin sees no clock, or when a driver with a load has no parasitics, which shows
-a SPEF that was not applied. The worst 20
-paths of each group go to ``build/own_checks/flat/<check>_<mode>_<corner>.rpt``.
-With ``FLAT_PORTS=1`` the session also writes the boundary times of every
-partition port to ``ports_<mode>_<corner>.csv``, from which the partition
-port budgets are derived.
+a SPEF that was not applied. The worst 20 paths of each group go to
+``build/own_checks/flat/<check>_<mode>_<corner>.rpt``. With ``FLAT_PORTS=1``
+the session also writes the boundary times of every partition port to
+``ports_<mode>_<corner>.csv``, from which the partition port budgets are
+derived.
 
 =================================  ==========================================
 Target                             Session
@@ -708,9 +883,10 @@ report ``build/own_checks/flat/koala_mie_clock.rpt``. The report gives the
 insertion delay (the late arrival) and the skew (the spread of the late
 arrivals) of the whole core domain, of each partition instance, of the four
 data and the four tag SRAMs of each bank, and of the top's own flops. The
-check fails when any pin of the core domain sees more than the specification's
-595 ps, or when the core domain's skew exceeds its 100 ps, at either corner. The groups are given so
-that you can see where a miss lies, and carry no limit of their own.
+check fails when any pin of the core domain sees more than the
+specification's 595 ps, or when the core domain's skew exceeds its 100 ps, at
+either corner. The groups show where a miss lies and carry no limit of their
+own.
 
 The same target writes the hand-off table
 ``build/own_checks/flat/koala_mie_clock_groups.rst`` from both corners. It
@@ -734,10 +910,9 @@ Hold buffer area
 the area of the buffers that ``repair_timing`` inserted for hold, which it
 names ``hold<N>``. It divides that by the area of every standard cell, with
 taps, fillers, decaps and macros left out. The specification's limit is 10%
-for each level.
-The script also reads the flow's logs and fails when they report hold buffers
-but the database holds none by that name. Targets: ``hold-buffers-bank``,
-``hold-buffers-mac`` and ``hold-buffers-mie``.
+for each level. The script also reads the flow's logs and fails when they
+report hold buffers but the database holds none by that name. Its targets
+are ``hold-buffers-bank``, ``hold-buffers-mac`` and ``hold-buffers-mie``.
 
 SLVT share
 ~~~~~~~~~~
@@ -745,8 +920,8 @@ SLVT share
 ``scripts/slvt_share.py`` counts a level's standard cells in the final
 database by threshold voltage, from the suffix of the master's name (``_SL``
 for SLVT). Taps, fillers, decaps and macros are left out. The specification's
-limit is 25% of the cells of each level. Targets: ``slvt-share-bank``, ``slvt-share-mac`` and
-``slvt-share-mie``.
+limit is 25% of the cells of each level. Its targets are
+``slvt-share-bank``, ``slvt-share-mac`` and ``slvt-share-mie``.
 
 Clock-pin slew
 ~~~~~~~~~~~~~~
@@ -761,6 +936,14 @@ gates, muxes and clock pins) to ``clock_pins_<mode>_<corner>.csv``. Once a
 limit is set, the script holds every pin of all four sessions to the tightest
 limit found, and fails where one is over or a session's file is missing.
 
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+``scripts/gate_enables.py`` (target ``gate-enables``) reads the top's RTL in
+Yosys with the partitions and the gate cell as black boxes, and fails when a
+clock-gate enable has a port or a partition output in its cone. Every enable
+must start at registers.
+
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -768,23 +951,26 @@ Scan shift simulation
 ``scan_in`` to ``scan_out``, through buffers, inverters and, at the top, the
 partitions' chains, and prints each chain's length and whether ``scan_out``
 is inverted. Every ASAP7 scan flop (SDFH) has only QN, so each flop inverts,
-and a chain of odd length inverts ``scan_in``. The script then simulates the
-netlist with the SRAM models in ``rtl/macros``, in Icarus with the kit's cell
-models and the clock gate model in ``tb/models``, or in Verilator with cell
-models that ``scripts/liberty_cells.py`` writes from the kit's typical Liberty
-files for the cells that the netlists use. Verilator is the default for the
-top and Icarus for a partition; ``SCAN_SIMULATOR=icarus`` or ``verilator``
+and a chain of odd length inverts ``scan_in``.
+
+The script then simulates the netlist with the SRAM models in
+``rtl/macros``. Icarus runs it with the kit's cell models and the clock gate
+model in ``tb/models``, and Verilator with cell models that
+``scripts/liberty_cells.py`` writes from the kit's typical Liberty files for
+the cells that the netlists use. Verilator is the default for the top and
+Icarus for a partition, and ``SCAN_SIMULATOR=icarus`` or ``verilator``
 chooses one for every level. Verilator has no unknown value, so its binary
 runs twice, with every undriven net and every flop starting at 0 and then at
-1, and both runs must agree bit for bit. An unknown that reads the same either
-way therefore passes Verilator where Icarus would flag it. ``scan_en`` and
-``test_mode`` are 1, ``rst_n`` and ``axi_rst_n`` are held at 1, and both
-clocks run at 5.0 ns. A random pattern as long as each chain is shifted in and
-then out, and every bit must appear at ``scan_out`` exactly the chain's length
-later, with the chain's polarity. A flop that is on no chain fails the check
-as well. The register outputs in the copied models are given 1 ns of delay, so
-that a flop behind a longer clock buffer chain does not take the data that its
-neighbour has just shifted.
+1, and both runs must agree bit for bit. An unknown that reads the same
+either way therefore passes Verilator where Icarus would flag it.
+
+``scan_en`` and ``test_mode`` are 1, ``rst_n`` and ``axi_rst_n`` are held at
+1, and both clocks run at 5.0 ns. A random pattern as long as each chain is
+shifted in and then out, and every bit must appear at ``scan_out`` exactly
+the chain's length later, with the chain's polarity. A flop that is on no
+chain fails the check as well. The register outputs in the copied models are
+given 1 ns of delay, so that a flop behind a longer clock buffer chain does
+not take the data that its neighbour has just shifted.
 
 =====================  ======  =====================
 Target                 Chains  Netlists
@@ -794,13 +980,11 @@ Target                 Chains  Netlists
 ``scan-shift-mie``     9       top, bank and MAC
 =====================  ======  =====================
 
-On the placed databases, the bank's chains hold 634 or 635 flops, the MAC's
-253 or 254, and the top's core chains about 3,750 (each bank's and the MAC's
-chain of the same number, then about 960 of the top's own). Chain 8 holds the
-193 flops of the register domain. Icarus shifts the bank in about 2 minutes,
-the MAC in under one and the whole top, partitions included, in about 90.
-Verilator takes about 2.5 minutes for the top at ``OWN_THREADS=4``, most of it
-compiling. A time-out, a compile error or a missing model fails the check.
+The chain lengths are those of *Scan*. Icarus shifts the bank in about 2
+minutes, the MAC in under one and the whole top, partitions included, in
+about 90. Verilator takes about 2.5 minutes for the top at
+``OWN_THREADS=4``, most of it compiling. A time-out, a compile error or a
+missing model fails the check.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -810,7 +994,7 @@ Four-state reset simulation
 testbench holds ``rst_n`` for 16 ``clk`` cycles and ``axi_rst_n`` for 8
 ``axi_clk`` cycles, releases both, reads the ``ID`` register and sends one
 verify to the disabled engine, and runs 400 cycles in all. In every cycle
-after the release, none of the control outputs may be unknown:
+after the release, none of these control outputs may be unknown:
 ``req_ready``, ``ctr_valid``, ``fetch_valid``, ``wb_valid``, ``fill_credit``,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
 ``s_axi_rvalid``. The register read and the failed verify must each complete
