@@ -64,9 +64,11 @@ export KOALA_CLOCK_GATE = ICGx4_ASAP7_75t_R
 # limit (flat timing of flow run 74). The MAC's pin is aimed 12 ps earlier.
 export KOALA_CLOCK_ALLOWANCE = koala_mac 12
 
-# The nets that reach a lane beside the MAC slab and pins beyond it get a
-# buffer at the slab's east end in that lane before the first repair, so that
-# their trees stay off the slab (slab_split.tcl).
+# Before the first repair, buffers that placement left far outside their
+# nets' pins are taken out, port buffers are brought back to their pins, and
+# the nets that reach a lane beside the MAC slab and pins beyond it get a
+# buffer at the slab's east end in that lane, so that their trees stay off the
+# slab (slab_split.tcl).
 export PRE_RESIZE_TCL = $(KOALA_FLOW)/koala_mie/slab_split.tcl
 
 # timing repair

@@ -24,6 +24,97 @@ set ::lane_middle [dict create N [expr {($::slab_north + $lane_north) / 2}] S [e
 set ::split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set ::split_count 0
 
+# Locate a pin by its center
+proc pin_center {object} {
+  if {[string match "*dbBTerm*" $object]} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [$object getAvgXY] found x y
+  if {!$found} {
+    lassign [[$object getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# Box of the pins that a cell's signal nets reach, and the cell's center
+proc pin_box {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [concat [$net getITerms] [$net getBTerms]] {
+      if {[string match "*dbITerm*" $other] && [$other getInst] eq $inst} {
+        continue
+      }
+      lassign [pin_center $other] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set box [$inst getBBox]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end] \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc box_distance {box} {
+  lassign $box x_min y_min x_max y_max x y
+  return [expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}]
+}
+
+# Take out the buffers that timing-driven placement left more than 20 um
+# outside the box of their nets' pins, and bring each port buffer into its
+# box. In the release build's placement the buffer of scan_in[3] stood
+# 276.6 um east of its port and of u_bank0's pin, both at the west edge, and
+# 155 more buffers of the lanes' port nets stood up to 178 um east of their
+# pins. The path from scan_in[3] missed setup by 66.6 ps after the tree.
+set far_limit [slab_um 20]
+set detours {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set leaf [lindex [split $name /] end]
+  if {([string match wire* $leaf] || [string match place* $leaf]) &&
+      [string match BUF* [[$inst getMaster] getName]]} {
+    set box [pin_box $inst]
+    if {$box ne {} && [box_distance $box] > $far_limit} {
+      lappend detours [get_cells $name]
+    }
+  }
+}
+if {[llength $detours] > 0} {
+  remove_buffers {*}$detours
+}
+utl::info FLW 982 "Placement buffers taken out more than 20 um outside their pins: [llength $detours]."
+
+# move each port buffer to the nearest point of its box
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {!([string match input* $name] || [string match output* $name]) ||
+      ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [pin_box $inst]
+  if {$box eq {} || [box_distance $box] <= $far_limit} {
+    continue
+  }
+  lassign $box x_min y_min x_max y_max x y
+  set target_x [expr {min(max($x, $x_min), $x_max)}]
+  set target_y [expr {min(max($y, $y_min), $y_max)}]
+  lassign [$inst getLocation] left bottom
+  $inst setLocation [expr {$left + $target_x - $x}] [expr {$bottom + $target_y - $y}]
+  incr moved
+}
+utl::info FLW 983 "Port buffers moved into the box of their pins: $moved."
+
 # Remove the buffers that timing-driven placement kept west of the slab's
 # east end. They stand on the trees across the slab: a line bus path of the
 # first try ran east, through one of them in the north lane and back
