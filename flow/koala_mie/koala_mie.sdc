@@ -27,10 +27,15 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 } else {
   # test_mode only selects the reset synchronizers' bypass, and sign-off times
-  # it and the resets behind it in each mode. The flow leaves it free and times
-  # none of their paths. Held at 0, its net was left unbuffered across the
-  # band (1.72 ns of slew at the slow corner, flow run 42).
-  set_false_path -from [get_ports {test_mode rst_n axi_rst_n}]
+  # it in each mode. The flow leaves it free and times none of its paths. Held
+  # at 0, its net was left unbuffered across the band (1.72 ns of slew at the
+  # slow corner, flow run 42).
+  set_false_path -from [get_ports test_mode]
+  # Time the resets into their synchronizers, as sign-off does in func, but
+  # not through the bypass. Left untimed, rst_n missed recovery into
+  # u_core_reset_sync by 10.0 ps at sign-off (flow run 80).
+  set bypass_outputs [get_pins -of_objects [get_nets {core_released_n axi_released_n}] -filter "direction == output"]
+  set_false_path -from [get_ports {rst_n axi_rst_n}] -through $bypass_outputs
   # scan_en stays free so that the scan paths get hold repair. It is constant
   # in func and switches only under the 5.0 ns shift clock, so its setup paths
   # get the shift period less the 2.0 ns input budget, with the clock gates'
