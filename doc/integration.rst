@@ -155,20 +155,20 @@ sink and moves the insertion delay that the clock budget below was built for.
 
 Inside the block, the core clock must reach every flop and SRAM clock pin with
 at most 595 ps of insertion delay and at most 100 ps of skew, across the top
-and the partitions together. The flat check of flow run 80 measured the
-following, as late arrivals from the clock pin with 5% derating:
+and the partitions together. The flat check of flow run 86 (release 1.0)
+measured the following, as late arrivals from the clock pin with 5% derating:
 
 ========================  =======  ======  =======  =======  ======  =======
 Clock                     SS mean  SS max  SS skew  FF mean  FF max  FF skew
 ========================  =======  ======  =======  =======  ======  =======
-``clk``, 33,885 sinks     525.8    573.0   77.9     349.2    383.3   71.8
-``axi_clk``, 195 sinks    501.7    511.4   15.7     291.4    301.1   16.0
+``clk``, 33,885 sinks     523.3    569.6   76.5     347.1    391.5   76.4
+``axi_clk``, 195 sinks    510.5    515.6   7.8      295.3    300.3   8.0
 ========================  =======  ======  =======  =======  ======  =======
 
 All figures are in ps. The top's port budgets count from the mean arrival
 of each clock at the block's registers (see *Port budgets*). The same table for each partition instance,
 each bank's tag and data SRAMs and each unit of the top is the run record
-*Clock insertion delay and skew by group* of flow run 80, which ``make
+*Clock insertion delay and skew by group* of flow run 86, which ``make
 clock-latency`` writes (see *Own sign-off checks*).
 
 The top's tree is laid out by the flow's own scripts rather than left to
@@ -438,14 +438,13 @@ signoff/koala_<level>.toml --record`` wrote it to ``runs/signoff.csv``
 ==============  ==================================  ==============  ========================
 Level           Power                               Static IR drop  Run
 ==============  ==================================  ==============  ========================
-``koala_bank``  48.8 mW                             within 1%       sign-off of flow run 72
-``koala_mac``   0.94 mW                             within 1%       sign-off of flow run 71
-``koala_mie``   210.2 mW, the partitions included   within 2%       sign-off of flow run 80
+``koala_bank``  48.8 mW                             0.65% of 1%     sign-off of flow run 82
+``koala_mac``   0.94 mW                             0.24% of 1%     sign-off of flow run 83
+``koala_mie``   212.5 mW, the partitions included   1.06% of 2%     sign-off of flow run 86
 ==============  ==================================  ==============  ========================
 
-These runs record only that the drop is within its share. The last figure of
-the bank's drop is 0.65% on ``VSS`` and 0.61% on ``VDD``, from an analysis of
-the bank of flow run 52 outside sign-off, with sign-off's source model. Scan shift activity is not
+The drop is the worse of ``VDD`` and ``VSS`` in each release sign-off run.
+The top's 1.06% comes on top of a partition's own share. Scan shift activity is not
 analysed, and no current-density check of the via stacks or the SRAM supply
 pins has been run (findings R3-6 and R3-7 of the *Design review*).
 
@@ -586,9 +585,10 @@ its model driver (BUFx2) and of its own wire on top, which makes the maximum
 budgets a little pessimistic and the minimum budgets a little optimistic by
 that delay. The figures rest on wires estimated from placement, before the
 top is routed, and the flat run of the routed levels checks them. On the
-routed top of flow run 80 with the bank of flow run 72 and the MAC of flow
-run 71, the flat run fails only on the two paths inside the top that the
-top's own sign-off reports (run record *Top nets kept off the MAC slab*).
+routed top of flow run 86 with the bank of flow run 82 and the MAC of flow
+run 83, the flat run fails setup only on the victim merge path from
+``u_bank0`` that the top's own sign-off also reports, by -21.7 ps against
+sign-off's -16.6 ps (run record *Release 1.0 build*).
 
 Scan
 ----
@@ -681,82 +681,31 @@ under ``build/signoff/koala_<level>``.
    * - ``koala_bank``
      - ``build/flow/koala_bank/results/asap7/koala_bank/eco/6_final.odb``,
        after the timing ECO
-     - flow run 72, and run 79 from a clean checkout
+     - flow run 82, signed off
    * - ``koala_mac``
      - ``build/flow/koala_mac/results/asap7/koala_mac/base/6_final.odb``,
        routed
-     - flow run 71, and run 78 from a clean checkout
+     - flow run 83, signed off
    * - ``koala_mie``
      - ``build/flow/koala_mie/results/asap7/koala_mie/eco/6_final.odb``,
        after the timing ECO
-     - not signed off (flow run 80, see *What is not signed off*)
-
-``make views`` then builds the hand-off views of every level under
-``build/views/koala_<level>``. It takes them from the databases above and
-their sign-off runs, writes each level's abstract again, one level after the
-other, and stops with a ``FAIL`` line for every file that is missing before
-it copies anything.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 38 52
-
-   * - View
-     - Files
-     - Content
-   * - GDS
-     - ``koala_<level>.gds``
-     - the flow's final layout
-   * - LEF
-     - ``koala_<level>.lef``
-     - abstract with the outline, pins and routing blockages
-   * - Liberty
-     - ``koala_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C), without derating
-   * - netlist
-     - ``koala_<level>.v``
-     - the netlist that sign-off judged, scan chains included
-   * - SPEF
-     - ``koala_<level>_slow.spef``, ``_fast.spef``
-     - sign-off's extraction at SS and at FF
-   * - SDC
-     - ``koala_<level>_func.sdc``, ``_shift.sdc``
-     - the level's constraints in each mode, written out on the netlist and
-       its SS parasitics
-   * - clock
-     - ``koala_<level>_<corner>.insertion``
-     - insertion delay of the level's own tree at each corner, by sink group
-
-The flow's constraint files choose the mode and take each port's delay from
-the level's mean clock arrival through the sign-off procedures.
-``scripts/views_sdc.tcl`` reads them on the netlist in each mode and writes
-them out as plain SDC, in which the port delays count from the clock pin of
-one register near the mean arrival, named with ``-reference_pin``.
-
-The SRAM macros have a single typical timing view, which is used at both
-corners, so figures that rest on an SRAM arc are estimates. Setup is signed
-off at the slow corner and hold at both, flat across the levels, with 5%
-on-chip variation, 33 ps of setup and 8 ps of hold uncertainty. With the
-views you also receive the partition port budgets above and the flat run's
-insertion delay and skew table for each partition and each SRAM group, which
-``make clock-latency`` writes (see *Own sign-off checks*).
+     - flow run 86, not signed off (see *What is not signed off*)
 
 What is not signed off
 ----------------------
 
-The block is not signed off. The runs below were built on the RTL of commit
-a406fe2, before the IN-5 fix in the bank (a touch is now served at a held
-way), so every level is built again for the release. Every open item stands
-in ``signoff/pending`` with its figure and cause.
+Release 1.0 was built by ``make signoff`` from a clean clone and judged by
+``signoff run --release`` at each level. The partitions are signed off. The
+top is not. Every open item stands in ``signoff/pending`` with its figure
+and cause.
 
-==============  ============================  ========================================
-Level           Verdict                       Run
-==============  ============================  ========================================
-``koala_bank``  SIGNOFF PASS                  flow runs 72 and 79
-``koala_mac``   SIGNOFF PASS                  flow runs 71 and 78
-``koala_mie``   SIGNOFF FAIL, 23 checks pass  flow run 80, the timing ECO of run 77
-==============  ============================  ========================================
+==============  ==================================  ============
+Level           Release verdict                     Flow run
+==============  ==================================  ============
+``koala_bank``  SIGNOFF PASS                        82
+``koala_mac``   SIGNOFF PASS                        83
+``koala_mie``   SIGNOFF FAIL, not signed off        86
+==============  ==================================  ============
 
 .. list-table::
    :header-rows: 1
@@ -767,38 +716,31 @@ Level           Verdict                       Run
      - Run
      - Cause
    * - top setup
-     - -13.1 ps at SS on 8 endpoints
-     - top sign-off of flow run 80
-     - ``u_sequencer/orphan_second[0]`` into ``orphan_match[0]``. The ECO
-       only sizes, and these paths were already sized. The top now repairs
-       setup with 20 ps of margin after the tree and after global routing.
-   * - top reset recovery
-     - -10.0 ps at SS
-     - top sign-off of flow run 80
-     - ``rst_n`` reaches the core reset synchronizer through a lane buffer
-       at the slab's east end and six more buffers, 585.7 ps against the
-       555 ps bound.
+     - -16.6 ps at SS on 6 endpoints
+     - top sign-off of flow run 86
+     - ``u_bank0/victim_data`` into the writeback station's merge of the
+       four banks' victim lines (``victim_line``). The bank's clock to
+       output is 577 ps, and the ECO only sizes.
    * - top clock-pin slew
-     - 85.1 ps at TT against 60 ps, 22 pins
-     - top sign-off of flow run 80
-     - One leaf of the fill station's gated clock holds 30 sinks over 60.6
-       by 26.5 um. The tree now clusters at most 12 sinks within 40 um.
+     - 77.3 ps at TT against 60 ps, 3 pins
+     - top sign-off of flow run 86
+     - One leaf of the sequencer's INIT registers
+       (``u_sequencer/u_init/level_count[103]``).
+   * - top port buffers
+     - ``scan_in[5]`` and ``scan_in[6]`` without a buffer
+     - top sign-off of flow run 86
+     - The placement-buffer step of the release build took out their only
+       buffers. The step now moves such a buffer instead, which no routed
+       run has used yet.
    * - flat setup
-     - -13.1 ps at SS, TNS -62.0 ps
-     - flat timing of flow runs 80, 72 and 71
-     - The same two paths. Flat hold, shift, insertion (573.0 ps) and skew
-       (77.9 ps) meet their targets.
-   * - release build
-     - partition flows ended, with the bank at +12.2 ps of setup and
-       +7.1 ps of hold after its ECO in the flow's final report
-     - ``make signoff`` from a clean checkout, started at commit fd04e1f
-       and moved to commit bbc21ec
-     - Every level is built again on the RTL with the IN-5 fix. The
-       partitions' sign-off and the top's flow have not ended.
-   * - hand-off views
-     - ``make views`` not run on these databases
-     - last views from flow runs 72, 71 and 74
-     - The top is not signed off.
+     - -21.7 ps at SS, TNS -68.2 ps
+     - flat timing of flow runs 86, 82 and 83
+     - The same victim merge path. Flat hold, shift, insertion (569.6 ps at
+       SS) and skew (76.5 ps) meet their targets.
+
+The reset recovery into the core's synchronizer, open on flow run 80, is
+met (+317.8 ps), since the flow now times the resets into their
+synchronizers.
 
 Some findings of the *Design review* are still open. IN-1 and IN-4 are
 limits of the function, which the specification states. R3-3, R3-6 and R3-7

@@ -93,6 +93,11 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 79   koala_bank  eco        +5.90     0           +4.27      --        0    58%    46,881  79 min   top_slab.rst
 80   koala_mie   eco        -13.10    -26.1       +5.80      --        0    --     84,276  70 min   top_slab.rst
 81   koala_mie   eco2       --        --          --         --        --   --     --      --       top_slab.rst
+82   koala_bank  eco        +12.25    0           +7.1       --        0    58%    46,869  79 min   release.rst
+83   koala_mac   6_final    +26.22    0           --         --        0    58%    20,946  79 min   release.rst
+84   koala_mie   4_1        -66.63    --          +1.89      --        --   --     --      25 min   release.rst
+85   koala_mie   6_final    -20.03    -56.0       -3.50      0         0    67%    --      104 min  release.rst
+86   koala_mie   eco        -2.97     -5.5        met        --        0    67%    76,536  51 min   release.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -201,3 +206,14 @@ pass sign-off. Their rows give the time of each flow. Run 80 is the timing
 ECO of run 77, whose row gives the flow's final report after it. Run 81, a
 second ECO round on run 80, was stopped in its detailed route, after its
 repair had resized only 2 cells.
+
+Runs 82 to 86 are the release build (``release.rst``). Runs 82 and 83 are
+``make signoff``'s partition flows on the RTL with the IN-5 fix, side by
+side, whose rows give the flow's final report (the bank's after its ECO) and
+the time of both. Run 84 is the top's first try, stopped after its tree on
+one path from ``scan_in[3]`` whose port buffer placement had left far from
+its pins. Run 85 is the top from synthesis at commit 4aa9f1d, with the
+placement-buffer step and the flow's reset timing, whose row gives the
+flow's final report, with hold at the fast corner (11 endpoints). Run 86 is
+its timing ECO, whose row gives the flow's final report after it, and whose
+cell count is sign-off's.
