@@ -156,7 +156,14 @@ Top sign-off
 passed: electrical failed, slack and clocks were open on their pending rows
 of flow run 80, and the record check passed within its tolerance of run 80's
 figures. The lock check was not applicable there, since that clone does not
-sit beside the lock folder. The release run follows below.
+sit beside the lock folder.
+
+The release run (``signoff run signoff/koala_mie.toml -j 10 --release
+--out build/signoff/koala_mie.release`` at commit c3a2c0e, 46 minutes)
+ended SIGNOFF FAIL with 27 checks passed, lock and record among them:
+slack, clocks and electrical failed, since the release bars allow no open
+item. Not applicable: frozen, antenna, rebuilt and faults. Its figures equal
+those of ``make signoff``'s run:
 
 =========================  =========================================================
 Check                      Flow run 86
