@@ -240,3 +240,14 @@ passes, ``make model-test`` 57 passed, ``make unit`` passes, ``make
 review`` 25 of 25, ``make bench`` 13 of 13, ``make seeds`` 66 of 66, and
 ``make model`` 20 of 20 configurations (after ``apt-get install rumur``,
 which this machine had lost).
+
+Hand-off views
+--------------
+
+``make views`` on the release build (10 minutes, after the release runs)
+wrote every level's abstracts again, one corner a session, and collected
+under ``build/views/koala_<level>`` the GDS, LEF, Liberty at SS, TT and FF,
+insertion reports, sign-off's netlist, SPEF at SS and FF, and the SDC of the
+func and shift modes: 16 files at each level, 260 MB (bank), 102 MB (MAC)
+and 543 MB (top). It printed ``PASS views`` for all three levels. The top's
+views are those of a level that is not signed off.
