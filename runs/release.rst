@@ -248,6 +248,6 @@ Hand-off views
 wrote every level's abstracts again, one corner a session, and collected
 under ``build/views/koala_<level>`` the GDS, LEF, Liberty at SS, TT and FF,
 insertion reports, sign-off's netlist, SPEF at SS and FF, and the SDC of the
-func and shift modes: 16 files at each level, 260 MB (bank), 102 MB (MAC)
+func and shift modes: 13 files at each level, 260 MB (bank), 102 MB (MAC)
 and 543 MB (top). It printed ``PASS views`` for all three levels. The top's
 views are those of a level that is not signed off.
