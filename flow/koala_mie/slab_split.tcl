@@ -65,17 +65,6 @@ proc pin_box {inst} {
     [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# whether a cell drives or loads a port net
-proc on_port {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc box_distance {box} {
   lassign $box x_min y_min x_max y_max x y
   return [expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}]
@@ -87,16 +76,13 @@ proc box_distance {box} {
 # 276.6 um east of its port and of u_bank0's pin, both at the west edge, and
 # 155 more buffers of the lanes' port nets stood up to 178 um east of their
 # pins. The path from scan_in[3] missed setup by 66.6 ps after the tree.
-# A buffer on a port net is moved rather than taken out, because placement
-# may have left it as the port's only buffer (scan_in[5] and scan_in[6] of
-# flow run 85, which sign-off then found without one).
 set far_limit [slab_um 20]
 set detours {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set leaf [lindex [split $name /] end]
   if {([string match wire* $leaf] || [string match place* $leaf]) &&
-      [string match BUF* [[$inst getMaster] getName]] && ![on_port $inst]} {
+      [string match BUF* [[$inst getMaster] getName]]} {
     set box [pin_box $inst]
     if {$box ne {} && [box_distance $box] > $far_limit} {
       lappend detours [get_cells $name]
@@ -112,7 +98,8 @@ utl::info FLW 982 "Placement buffers taken out more than 20 um outside their pin
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match BUF* [[$inst getMaster] getName]] || ![on_port $inst]} {
+  if {!([string match input* $name] || [string match output* $name]) ||
+      ![string match BUF* [[$inst getMaster] getName]]} {
     continue
   }
   set box [pin_box $inst]
@@ -136,7 +123,7 @@ set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match place* [lindex [split $name /] end]] && [string match BUF* [[$inst getMaster] getName]] &&
-      [lindex [$inst getLocation] 0] < $::slab_east && ![on_port $inst]} {
+      [lindex [$inst getLocation] 0] < $::slab_east} {
     lappend kept [get_cells $name]
   }
 }

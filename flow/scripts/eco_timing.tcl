@@ -8,7 +8,22 @@ set ::clock_tree_built 1
 read_sdc $::env(KOALA_SDC)
 read_sdc $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# A level may give its own ECO steps (eco_steps.tcl in its flow folder):
+# constraints on top of its own (eco_constraints), its own parasitics
+# (eco_parasitics) and edits ahead of the repair (eco_edits).
+set level_steps $::env(KOALA_FLOW)/$::env(DESIGN_NAME)/eco_steps.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+if {[llength [info procs ::eco_constraints]]} {
+  eco_constraints
+}
+if {[llength [info procs ::eco_parasitics]]} {
+  eco_parasitics
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 report_worst_slack -max
 report_worst_slack -min
 
@@ -30,6 +45,9 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+if {[llength [info procs ::eco_edits]]} {
+  eco_edits
+}
 
 # Repair slew and load where the level asks for it, with the level's ECO
 # slew margin (KOALA_ECO_SLEW_MARGIN, percent). The top's final report had

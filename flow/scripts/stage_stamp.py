@@ -17,12 +17,18 @@ PARTITION_VIEWS = {
 
 
 def level_inputs(level):
+    """Files that the stages from synthesis to the final report read.
+
+    The timing ECO's scripts (eco_*.tcl, shared and the level's own) are left
+    out: the ECO runs again on every build from the routed database, and a
+    change to it leaves the stages before it as they were.
+    """
     files = []
     files += sorted((ROOT / "rtl").rglob("*.sv"))
     files += [ROOT / "flow" / "common.mk", ROOT / "flow" / "flow.mk"]
     files += sorted((ROOT / "flow" / "scripts").glob("*.tcl"))
     files += sorted((ROOT / "flow" / level).iterdir())
-    return [path for path in files if path.is_file()]
+    return [path for path in files if path.is_file() and not path.name.startswith("eco_")]
 
 
 def view_files(level):
