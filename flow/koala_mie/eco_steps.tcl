@@ -39,19 +39,30 @@ proc ::eco_constraints {} {
 # twelve endpoints (flow run 86). The same extraction serves every corner, as
 # in sign-off.
 proc ::eco_parasitics {} {
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    set cut [$tech findLayer $layer]
-    if {$cut eq "NULL"} {
-      utl::error FLW 980 "No cut layer $layer for its resistance."
-    }
-    $cut setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # OpenRCX reorders the wires of the database that it extracts, and the
+  # detailed router then found 201 reversed path segments and broken nets
+  # and crashed (flow run 87's first try). The extraction runs in a session
+  # of its own on the same routed database.
   file mkdir $::env(KOALA_ECO_RESULTS)
   set spef $::env(KOALA_ECO_RESULTS)/6_eco_input.spef
-  write_spef $spef
+  set script $::env(KOALA_ECO_RESULTS)/6_eco_extract.tcl
+  set out [open $script w]
+  puts $out "read_db $::env(RESULTS_DIR)/6_final.odb"
+  puts $out "set tech \[ord::get_db_tech\]"
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    puts $out "set cut \[\$tech findLayer $layer\]"
+    puts $out "if {\$cut eq \"NULL\"} { utl::error FLW 980 \"No cut layer $layer for its resistance.\" }"
+    puts $out "\$cut setResistance $ohms"
+  }
+  puts $out "define_process_corner -ext_model_index 0 X"
+  puts $out "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $out "write_spef $spef"
+  close $out
+  file delete $spef
+  exec $::env(OPENROAD_EXE) -no_splash -exit $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    utl::error FLW 988 "The extraction wrote no $spef."
+  }
   read_spef $spef
 }
 
