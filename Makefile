@@ -135,9 +135,14 @@ signoff-flow-mac:
 	$(MAKE) -f flow/flow.mk mac-finish FLOW_CORES=8
 	$(MAKE) -f flow/flow.mk mac-abstract FLOW_CORES=8
 
+# The top's timing ECO runs twice. The first round's repairs estimate the
+# wires of the nets that it changes, and its reroute left setup -2.7 ps and
+# hold -5.6 ps at sign-off (flow run 87); the second repairs on the first
+# round's extracted wires and writes over its results.
 signoff-flow-mie:
 	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(TOP_THREADS)
 	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS)
+	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) ECO_FROM=eco ECO_TO=eco
 
 SIGNOFF_JOBS ?= $(THREADS)
 signoff-run-%:
