@@ -98,6 +98,8 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 84   koala_mie   4_1        -66.63    --          +1.89      --        --   --     --      25 min   release.rst
 85   koala_mie   6_final    -20.03    -56.0       -3.50      0         0    67%    --      104 min  release.rst
 86   koala_mie   eco        -2.97     -5.5        met        --        0    67%    76,536  51 min   release.rst
+87   koala_mie   eco        -2.68     -4.9        -4.52      --        0    --     --      52 min   top_eco_terms.rst
+88   koala_mie   eco        +10.29    0           +6.75      --        0    --     84,021  49 min   top_eco_terms.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -217,3 +219,9 @@ placement-buffer step and the flow's reset timing, whose row gives the
 flow's final report, with hold at the fast corner (11 endpoints). Run 86 is
 its timing ECO, whose row gives the flow's final report after it, and whose
 cell count is sign-off's.
+
+Runs 87 and 88 are timing ECOs of run 85 on sign-off's terms
+(``top_eco_terms.rst``): run 87 gives the registers behind partition outputs
+their 33 ps of setup uncertainty back, extracts with the vias' resistance and
+buffers two scan inputs and three clock pins; run 88 is a second round on
+run 87's extracted wires. Their rows give the flow's final report after each.

@@ -31,6 +31,18 @@ names another run.
 
 **The partitions are signed off. The top `koala_mie` is not signed off.**
 
+After the release, the top's timing ECO was put on sign-off's terms (commits
+6e02a5a to 98769f4, `runs/top_eco_terms.rst`): the flow's constraints had
+given the registers behind partition outputs no setup uncertainty, which hid
+the victim-merge miss; the ECO now puts the 33 ps back, extracts as sign-off
+does, buffers the two bare scan inputs and the three clock pins over the
+slew limit, and runs a second round. On flow run 88 (the second round of the
+ECO of run 85), sign-off's timing step read setup +10.3 ps at SS and hold
++14.3 ps at SS and +0.6 ps at FF in shift; the session ended before that
+sign-off run gave its verdict, so run 88 is not signed off, and its clock,
+electrical, DRC and LVS checks, the fast corner's func hold and the own
+checks on it were not read. The tables below still give the release build.
+
 | level | release verdict | run |
 |---|---|---|
 | `koala_bank` | SIGNOFF PASS, 29 checks | flow run 82 (with its ECO), `--release` at commit 23fc0f3 |
