@@ -144,7 +144,7 @@ flow's final report, setup             -2.68 ps     +10.29 ps
 flow's final report, hold              -4.52 ps     +6.75 ps
 sign-off, setup, func, SS              -2.7 ps      +10.3 ps
 sign-off, hold, func, SS                            +14.3 ps
-sign-off, hold, shift, FF                           +0.6 ps
+sign-off, hold, FF, func and shift                  +0.6 ps
 standard cells                                      84,021
 =====================================  ===========  ============
 

@@ -40,7 +40,7 @@ slew limit, and runs a second round. On flow run 88 (the second round of the
 ECO of run 85), sign-off's timing step read setup +10.3 ps at SS and hold
 +14.3 ps at SS and +0.6 ps at FF in shift; the session ended before that
 sign-off run gave its verdict, so run 88 is not signed off, and its clock,
-electrical, DRC and LVS checks, the fast corner's func hold and the own
+electrical, DRC and LVS checks and the own
 checks on it were not read. The tables below still give the release build.
 
 | level | release verdict | run |
