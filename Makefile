@@ -144,10 +144,12 @@ signoff-flow-mie:
 	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS)
 	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) ECO_FROM=eco ECO_TO=eco
 
+# SIGNOFF_FLAGS=--release makes each level's run a release run.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 signoff-run-%:
 	@echo "== signoff $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*; echo "$$? $*" >> build/signoff/status
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*; echo "$$? $*" >> build/signoff/status
 
 clean:
 	rm -rf build/*

@@ -34,11 +34,11 @@ koala_mie,core_area_um2,156151
 koala_mie,die_area_um2,157880
 koala_mie,excepted_endpoints,8
 koala_mie,exceptions,5
-koala_mie,hold_slack_ns,0.004647
+koala_mie,hold_slack_ns,0.000568
 koala_mie,max_delays_ns,0.555
 koala_mie,period_ns,1.111
 koala_mie,power_mw,210.157
-koala_mie,setup_slack_ns,-0.013099
+koala_mie,setup_slack_ns,0.010288
 koala_mie,synth_cells,49439
 koala_mie,timed_endpoints,43013
 koala_mie,wire_length_um,1.34082e+06
