@@ -126,9 +126,14 @@ signoff:
 	if grep -qv '^0 ' build/signoff/status; then status=1; fi; \
 	exit $$status
 
+# A level's timing ECO runs when its stamp (flow/scripts/stage_stamp.py
+# check-eco) finds that the routed level, the partitions' views, the ECO's
+# scripts or its rounds have changed, or its results are missing.
 signoff-flow-bank:
 	$(MAKE) -f flow/flow.mk bank-finish FLOW_CORES=8
-	$(MAKE) -f flow/flow.mk bank-eco FLOW_CORES=8
+	python3 flow/scripts/stage_stamp.py check-eco koala_bank --rounds 1 || { \
+	  $(MAKE) -f flow/flow.mk bank-eco FLOW_CORES=8 && \
+	  python3 flow/scripts/stage_stamp.py record-eco koala_bank --rounds 1; }
 	$(MAKE) -f flow/flow.mk bank-abstract FLOW_CORES=8
 
 signoff-flow-mac:
@@ -141,8 +146,10 @@ signoff-flow-mac:
 # round's extracted wires and writes over its results.
 signoff-flow-mie:
 	$(MAKE) -f flow/flow.mk mie-finish FLOW_CORES=$(TOP_THREADS)
-	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS)
-	$(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) ECO_FROM=eco ECO_TO=eco
+	python3 flow/scripts/stage_stamp.py check-eco koala_mie --rounds 2 || { \
+	  $(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) && \
+	  $(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) ECO_FROM=eco ECO_TO=eco && \
+	  python3 flow/scripts/stage_stamp.py record-eco koala_mie --rounds 2; }
 
 # SIGNOFF_FLAGS=--release makes each level's run a release run.
 SIGNOFF_JOBS ?= $(THREADS)
