@@ -225,3 +225,11 @@ Runs 87 and 88 are timing ECOs of run 85 on sign-off's terms
 their 33 ps of setup uncertainty back, extracts with the vias' resistance and
 buffers two scan inputs and three clock pins; run 88 is a second round on
 run 87's extracted wires. Their rows give the flow's final report after each.
+
+Release 1.1 (``release_1_1.rst``) signs off runs 82, 83 and 88 and adds no
+flow run: ``make signoff`` kept every stage and both ECOs by their stamps.
+Two tries before it ran flows that were stopped or thrown away: the bank's
+ECO once more (the same netlist and DEF as run 82's, byte for byte, once
+run alone after the kernel had killed a first try for memory), and the top
+from synthesis up to its clock tree, started by the new dates of the bank's
+views; neither has a row.

@@ -154,3 +154,74 @@ timing reports while it ran; the session ended before that run gave its
 verdict, so run 88 is not signed off, and its clock, electrical, DRC and
 LVS checks were not read. The flow's final report still extracts without
 the vias' resistance.
+
+Sign-off of run 88
+------------------
+
+``signoff run signoff/koala_mie.toml -j 10 --release`` at commit f345737
+(50 minutes) judged every check of run 88. Slack, clocks and electrical
+found nothing under their pending rows, so those rows failed as stale, and
+two checks failed for reasons outside the layout:
+
+- ``levels`` read a bank report of the release build from before its
+  ``--record`` run (``record`` had failed in it) that had been copied into
+  this build folder for the own checks; the release bank's report says
+  PASS.
+- ``record``: setup +10.3 ps against the -13.1 ps recorded from flow run 80,
+  outside the tolerance of 22.2 ps. The slack figures were recorded again
+  (``--only slack --record``, commit f056bb3).
+
+=====================================  ====================================
+Item                                   Run 88, sign-off at commit f345737
+=====================================  ====================================
+setup, func, SS                        +10.3 ps, ``u_sequencer/choice_entry_q[1]``
+                                       to ``u_sequencer/inj_minor[4]``
+hold, func and shift, SS               +14.3 ps
+hold, func and shift, FF               +0.6 ps, ``fill_data[131]`` to
+                                       ``u_fill_station/fill_buffer_line[131]``
+reset recovery, SS                     +317.8 ps
+clock-pin slew, TT                     48.1 ps (limit 60), 0 of 9,069 pins over
+port-register skew, SS                 34.3 ps on ``clk`` (limit 55.6), 4.5 ps on
+                                       ``axi_clk``
+port buffers                           0 ports meet logic with no buffer
+slew and capacitance                   0 pins over, worst slew 292.6 ps
+                                       (limit 320)
+static IR drop                         1.06% on VDD, 0.81% on VSS
+power, TT, workload                    212.5 mW
+DRC, LVS                               pass
+=====================================  ====================================
+
+The project's own checks (``make own-checks`` at commit f056bb3, on that
+run's sign-off outputs and the release partitions' sign-off runs) all
+passed:
+
+=====================================  =======================  ===================
+Figure                                 run 86 (release 1.0)     run 88
+=====================================  =======================  ===================
+flat setup, func, SS                   -21.7 ps (TNS -68.2 ps)  +10.3 ps
+flat setup, func, FF                   +247.4 ps                +249.4 ps
+flat hold, func, SS                    +14.0 ps                 +14.3 ps
+flat hold, func and shift, FF          +0.1 ps                  +2.2 ps
+flat setup, shift, SS                  +1,177.0 ps              +1,176.3 ps
+insertion delay, SS and FF             569.6 ps, 391.5 ps       575.1 ps, 391.5 ps
+skew, SS and FF                        76.5 ps, 76.4 ps         81.9 ps, 76.4 ps
+hold buffers, top                      8.04%                    8.10%
+scan shift                             9 chains                 9 chains
+=====================================  =======================  ===================
+
+The latest flat arrival at SS is now at ``u_sequencer/u_overflow/old_minor[3]``
+and ``[4]`` (575.1 ps), two of the three clock pins behind the new
+``eco_clock`` buffers (from ``build/own_checks/flat/clock_sinks_slow.csv``),
+5.5 ps later than run 86's latest, and the skew grew by as much; both stay
+inside their limits of 595 ps and 100 ps.
+
+Release 1.1 (``release_1_1.rst``) signs off run 88 with ``make signoff
+SIGNOFF_FLAGS=--release`` at commit 301a235, which kept the database by its
+stamps.
+
+The flow's final report read hold +6.75 ps on run 88 where sign-off read
++0.6 ps at FF. The help of the ``signoff`` command (topic closing, ASAP7 at
+20,000 cells and more) reports a gap of 6 ps at the fast corner on a block
+whose final report read its SPEF once for both corners, closed by
+``read_spef -corner`` for each. That is the likely cause here as well; it was
+not tried.
