@@ -689,54 +689,30 @@ under ``build/signoff/koala_<level>``.
    * - ``koala_mie``
      - ``build/flow/koala_mie/results/asap7/koala_mie/eco/6_final.odb``,
        after the timing ECO
-     - flow run 86, not signed off (see *What is not signed off*)
+     - flow run 88, signed off
 
-What is not signed off
-----------------------
+Sign-off state
+--------------
 
-Release 1.0 was built by ``make signoff`` from a clean clone and judged by
-``signoff run --release`` at each level. The partitions are signed off. The
-top is not. Every open item stands in ``signoff/pending`` with its figure
-and cause.
+Release 1.1 was judged by ``make signoff SIGNOFF_FLAGS=--release`` at each
+level, with the flow's results kept by their stamps, and every level is
+signed off; ``signoff/pending`` is empty. The project's own checks pass on
+the same build (*Own sign-off checks* below).
 
 ==============  ==================================  ============
 Level           Release verdict                     Flow run
 ==============  ==================================  ============
 ``koala_bank``  SIGNOFF PASS                        82
 ``koala_mac``   SIGNOFF PASS                        83
-``koala_mie``   SIGNOFF FAIL, not signed off        86
+``koala_mie``   SIGNOFF PASS                        88
 ==============  ==================================  ============
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 28 20 38
-
-   * - Item
-     - Figure
-     - Run
-     - Cause
-   * - top setup
-     - -16.6 ps at SS on 6 endpoints
-     - top sign-off of flow run 86
-     - ``u_bank0/victim_data`` into the writeback station's merge of the
-       four banks' victim lines (``victim_line``). The bank's clock to
-       output is 577 ps, and the ECO only sizes.
-   * - top clock-pin slew
-     - 77.3 ps at TT against 60 ps, 3 pins
-     - top sign-off of flow run 86
-     - One leaf of the sequencer's INIT registers
-       (``u_sequencer/u_init/level_count[103]``).
-   * - top port buffers
-     - ``scan_in[5]`` and ``scan_in[6]`` without a buffer
-     - top sign-off of flow run 86
-     - The placement-buffer step of the release build took out their only
-       buffers. The step now moves such a buffer instead, which no routed
-       run has used yet.
-   * - flat setup
-     - -21.7 ps at SS, TNS -68.2 ps
-     - flat timing of flow runs 86, 82 and 83
-     - The same victim merge path. Flat hold, shift, insertion (569.6 ps at
-       SS) and skew (76.5 ps) meet their targets.
+The top's flow constraints give the registers behind partition outputs
+18 ps of hold uncertainty on their clock pins, and OpenSTA then reads no
+setup uncertainty there. The stages before the timing ECO therefore time
+those registers' setup 33 ps too early; the ECO puts the 33 ps back
+(``flow/koala_mie/eco_steps.tcl``). Sign-off's modes leave that pin setting
+out. A fix in the constraints themselves needs a rebuild of the top.
 
 The reset recovery into the core's synchronizer, open on flow run 80, is
 met (+317.8 ps), since the flow now times the resets into their

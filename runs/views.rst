@@ -22,6 +22,9 @@ File                                             Source
 ``koala_<level>_{func,shift}.sdc``               the level's constraints in each mode
 ===============================================  =================================================
 
-The folders take 259 MB (bank), 102 MB (MAC) and 526 MB (top). These are
-not release views: the top is not signed off (``top_route.rst``), and
-``make views`` of the release run writes them again.
+The folders take 259 MB (bank), 102 MB (MAC) and 526 MB (top) on the run
+that this record first described. ``make views`` on the build of release
+1.1 (commit 59439d9, after its ``make signoff``, 12 minutes) wrote them
+again from flow runs 82, 83 and 88: 13 files at each level, 260 MB, 102 MB
+and 543 MB, with ``PASS views`` for all three levels. These are release
+views: every level of release 1.1 is signed off (``release_1_1.rst``).
