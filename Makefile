@@ -116,8 +116,8 @@ SIGNOFF_LEVELS := koala_bank koala_mac koala_mie
 signoff:
 	@mkdir -p build/signoff; rm -f build/signoff/status
 	$(MAKE) -j2 signoff-flow-bank signoff-flow-mac
-	$(MAKE) -j3 signoff-flow-mie signoff-run-koala_bank SIGNOFF_JOBS=4 signoff-run-koala_mac SIGNOFF_JOBS=3
-	$(MAKE) signoff-run-koala_mie SIGNOFF_JOBS=$(THREADS)
+	$(MAKE) -j3 signoff-flow-mie signoff-run-koala_bank signoff-run-koala_mac
+	$(MAKE) signoff-run-koala_mie
 	@status=0; \
 	echo "== own checks"; \
 	$(MAKE) own-checks || status=1; \
@@ -151,12 +151,17 @@ signoff-flow-mie:
 	  $(MAKE) -f flow/flow.mk mie-eco FLOW_CORES=$(TOP_THREADS) ECO_FROM=eco ECO_TO=eco && \
 	  python3 flow/scripts/stage_stamp.py record-eco koala_mie --rounds 2; }
 
+# Sign-off jobs of each level. The partitions' runs share the machine with
+# the top's flow; the top's runs alone. A make variable given on the command
+# line reaches every level, so each level has a name of its own.
+SIGNOFF_JOBS_koala_bank ?= 4
+SIGNOFF_JOBS_koala_mac ?= 3
+SIGNOFF_JOBS_koala_mie ?= $(THREADS)
 # SIGNOFF_FLAGS=--release makes each level's run a release run.
-SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff-run-%:
-	@echo "== signoff $*"
-	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*; echo "$$? $*" >> build/signoff/status
+	@echo "== signoff $* (-j $(SIGNOFF_JOBS_$*))"
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$*; echo "$$? $*" >> build/signoff/status
 
 clean:
 	rm -rf build/*

@@ -59,3 +59,6 @@ export HOLD_SLACK_MARGIN = 8
 
 # parasitics, with clock nets estimated on M5
 export LAYER_PARASITICS_FILE = $(KOALA_SCRIPTS)/rc.tcl
+
+# final report: its extraction read at every corner
+export PRE_FINAL_REPORT_TCL = $(KOALA_SCRIPTS)/parasitics.tcl

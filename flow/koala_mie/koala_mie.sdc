@@ -13,8 +13,10 @@ set core_period [expr {$mode eq "shift" ? 5000.0 : 1111.0}]
 set axi_period [expr {$mode eq "shift" ? 5000.0 : 2222.0}]
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name axi_clk -period $axi_period [get_ports axi_clk]
-set_clock_uncertainty -setup 33 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 33
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # mode
 # Hold scan_en and test_mode at their mode's values. Together they select the
@@ -79,6 +81,11 @@ set_max_transition 320 [current_design]
 # +0.67 ps at FF, flow run 74), so the flow repairs those registers' hold
 # with 10 ps of uncertainty over the clocks' 8 ps. Sign-off's modes keep the
 # clocks' own uncertainty.
+# Set the clocks' setup uncertainty on the same pins as well. OpenSTA takes a
+# pin's uncertainty in place of its clock's for setup too, so a hold-only pin
+# setting timed these registers' setup with none, 33 ps early (the victim
+# merge from u_bank0 read +16.4 ps in the flow and -16.6 ps at sign-off, flow
+# run 86).
 if {$mode eq "flow"} {
   set partition_outputs [get_pins -quiet -of_objects [get_cells -quiet {u_bank0 u_bank1 u_bank2 u_bank3 u_mac}] \
     -filter "direction == output"]
@@ -96,7 +103,8 @@ if {$mode eq "flow"} {
     set capture_clock_pins [lsort -unique $capture_clock_pins]
   }
   if {[llength $capture_clock_pins] > 0} {
-    set_clock_uncertainty -hold 18 $capture_clock_pins
+    set_clock_uncertainty -setup $setup_uncertainty $capture_clock_pins
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + 10}] $capture_clock_pins
   }
 }
 

@@ -9,20 +9,16 @@ read_sdc $::env(KOALA_SDC)
 read_sdc $::env(SCAN_SDC)
 set_propagated_clock [all_clocks]
 
-# A level may give its own ECO steps (eco_steps.tcl in its flow folder):
-# constraints on top of its own (eco_constraints), its own parasitics
-# (eco_parasitics) and edits ahead of the repair (eco_edits).
+# Read the final report's extraction, which has the vias' resistance, at
+# every corner.
+source $::env(KOALA_SCRIPTS)/parasitics.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# A level may give edits of its own ahead of the repair (eco_edits in
+# eco_steps.tcl in its flow folder).
 set level_steps $::env(KOALA_FLOW)/$::env(DESIGN_NAME)/eco_steps.tcl
 if {[file exists $level_steps]} {
   source $level_steps
-}
-if {[llength [info procs ::eco_constraints]]} {
-  eco_constraints
-}
-if {[llength [info procs ::eco_parasitics]]} {
-  eco_parasitics
-} else {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -10,3 +10,6 @@ set_wire_rc -clock -layer M5
 # so take the extraction rules' sheet values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform gives V9 no resistance for estimates: take sign-off's 6.3 ohm.
+set_layer_rc -via V9 -resistance 6.3E-03

@@ -96,7 +96,7 @@ of theirs changed since; CI (`make ci`) passed at commit 301a235.
 | core-clock skew | at most 100 ps, flat | 81.9 ps at SS, 76.4 ps at FF | same flat check |
 | flat setup and hold | met at SS and FF, func and shift | func setup +10.3 ps at SS and +249.4 ps at FF; func hold +14.3 ps at SS, +2.2 ps at FF; shift setup +1,176.3 ps at SS and +1,975.4 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` on the release 1.1 sign-off runs of flow runs 88, 82 and 83 |
 | hold buffers | at most 10% of cell area | top 8.10%, bank 5.71%, MAC 5.38% | `make hold-buffers-*`, release 1.1 |
-| SLVT share | at most 25% per level | 0% at every level, since the flow offers no SLVT cell | `make slvt-share-*`, release 1.1 |
+| SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*`, release 1.1 |
 | scan shift | every chain of every level | passes: bank 8 chains, MAC 8 chains, top 9 chains | `make scan-shift-*` on the release 1.1 sign-off netlists |
 | keys on the scan chains | no key bit on any chain | none on any of the top's 9 chains | `make scan-keys-mie`, release 1.1 |
 | clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables`, release 1.1 |
