@@ -12,7 +12,7 @@ RTL_PKG := rtl/koala_pkg.sv
 RTL := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/koala_*.sv)))
 MACRO_MODELS := $(wildcard rtl/macros/*.sv) tb/models/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all rtl model model-test unit review bench seeds signoff-function ci ci-checks ci-physical ci-bank ci-mac ci-top views signoff \
+.PHONY: all rtl model model-test unit review in1 bench seeds signoff-function ci ci-checks ci-physical ci-bank ci-mac ci-top views signoff \
   signoff-flow-bank signoff-flow-mac signoff-flow-mie clean
 
 all: rtl bench
@@ -33,7 +33,7 @@ model-test:
 
 # unit testbenches (the review's directed cases run under make review)
 unit:
-	@set -e; for script in $(filter-out tests/review/run.sh,$(wildcard tests/*/run.sh)) tests/bank/run_netlist.sh; do \
+	@set -e; for script in $(filter-out tests/review/run.sh tests/in1/run.sh,$(wildcard tests/*/run.sh)) tests/bank/run_netlist.sh; do \
 	  echo "== $$script"; bash $$script; done
 
 # Directed cases of the design-review findings. The cases listed in
@@ -51,6 +51,18 @@ review:
 	done; \
 	grep -q "passed, .* failed$$" build/review_cases/review.log || { echo "review: no result line"; status=1; }; \
 	exit $$status
+
+# Directed case of IN-1 from the top's ports, on the RTL that IN1_RTL names.
+# While tests/in1/misses lists it, it must fail.
+IN1_RTL ?= rtl
+in1:
+	@mkdir -p build/in1
+	@status=0; bash tests/in1/run.sh $(IN1_RTL) > build/in1/in1.log 2>&1 || status=1; \
+	grep -v -e 'pass:' -e 'INIT running' build/in1/in1.log; \
+	if grep -q '^in1 ' tests/in1/misses; then \
+	  if [ $$status -eq 0 ]; then echo "in1: passes but is listed as a miss"; exit 1; fi; \
+	  echo "in1: known miss $$(grep '^in1 ' tests/in1/misses)"; \
+	else exit $$status; fi
 
 # top-level testbench on the RTL
 bench:
@@ -78,7 +90,7 @@ ci:
 	$(MAKE) -j4 ci-checks signoff-function ci-physical review seeds
 
 ci-checks:
-	$(MAKE) model-test unit own-check-cases gate-enables
+	$(MAKE) model-test unit in1 own-check-cases gate-enables
 
 # the flow gates and early sign-off runs
 ci-physical:

@@ -1,0 +1,480 @@
+// IN-1 inclusion stall case
+`timescale 1ps / 1ps
+
+module koala_in1_case;
+
+  // The final request's bound is a placeholder until the specification gives one for a set whose ways all count
+  // children. +final_bound overrides it.
+  parameter int FINAL_BOUND = 2000;
+  parameter int WALK_BOUND = 5000;
+
+  localparam int CLK_HALF = 556;
+  localparam int MAX_REQUESTS = 64;
+
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic [8:0] scan_out;
+
+  logic         req_valid = 1'b0;
+  logic         req_ready;
+  logic [32:0]  req_addr = '0;
+  logic         req_update = 1'b0;
+  logic [7:0]   req_id = '0;
+
+  logic         awvalid = 1'b0;
+  logic         awready;
+  logic [11:0]  awaddr = '0;
+  logic         wvalid = 1'b0;
+  logic         wready;
+  logic [31:0]  wdata = '0;
+  logic         bvalid;
+  logic         bready = 1'b0;
+  logic [1:0]   bresp;
+  logic         arvalid = 1'b0;
+  logic         arready;
+  logic [11:0]  araddr = '0;
+  logic         rvalid;
+  logic         rready = 1'b0;
+  logic [31:0]  rdata;
+  logic [1:0]   rresp;
+
+  logic         ctr_valid;
+  logic [63:0]  ctr_value;
+  logic [7:0]   ctr_id;
+  logic         ctr_fail;
+  logic         fetch_valid;
+  logic [32:0]  fetch_addr;
+  logic         fetch_credit = 1'b0;
+  logic         fill_valid = 1'b0;
+  logic [511:0] fill_data = '0;
+  logic         fill_reencrypt = 1'b0;
+  logic         fill_credit;
+  logic         wb_valid;
+  logic [32:0]  wb_addr;
+  logic [511:0] wb_data;
+  logic         wb_reencrypt;
+  logic [63:0]  wb_old_counter;
+  logic [63:0]  wb_new_counter;
+  logic         wb_credit = 1'b0;
+
+  always #(CLK_HALF) clk = !clk;
+  always #(2 * CLK_HALF) axi_clk = !axi_clk;
+
+  koala_mie dut (
+    .clk            (clk),
+    .axi_clk        (axi_clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (9'd0),
+    .scan_out       (scan_out),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_addr       (req_addr),
+    .req_update     (req_update),
+    .req_id         (req_id),
+    .s_axi_awvalid  (awvalid),
+    .s_axi_awready  (awready),
+    .s_axi_awaddr   (awaddr),
+    .s_axi_awprot   (3'd0),
+    .s_axi_wvalid   (wvalid),
+    .s_axi_wready   (wready),
+    .s_axi_wdata    (wdata),
+    .s_axi_wstrb    (4'hF),
+    .s_axi_bvalid   (bvalid),
+    .s_axi_bready   (bready),
+    .s_axi_bresp    (bresp),
+    .s_axi_arvalid  (arvalid),
+    .s_axi_arready  (arready),
+    .s_axi_araddr   (araddr),
+    .s_axi_arprot   (3'd0),
+    .s_axi_rvalid   (rvalid),
+    .s_axi_rready   (rready),
+    .s_axi_rdata    (rdata),
+    .s_axi_rresp    (rresp),
+    .ctr_valid      (ctr_valid),
+    .ctr_value      (ctr_value),
+    .ctr_id         (ctr_id),
+    .ctr_fail       (ctr_fail),
+    .fetch_valid    (fetch_valid),
+    .fetch_addr     (fetch_addr),
+    .fetch_credit   (fetch_credit),
+    .fill_valid     (fill_valid),
+    .fill_data      (fill_data),
+    .fill_reencrypt (fill_reencrypt),
+    .fill_credit    (fill_credit),
+    .wb_valid       (wb_valid),
+    .wb_addr        (wb_addr),
+    .wb_data        (wb_data),
+    .wb_reencrypt   (wb_reencrypt),
+    .wb_old_counter (wb_old_counter),
+    .wb_new_counter (wb_new_counter),
+    .wb_credit      (wb_credit)
+  );
+
+  // register offsets
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_VERIFY_COUNT = 12'h050;
+  localparam logic [11:0] REG_UPDATE_COUNT = 12'h054;
+  localparam logic [11:0] REG_MISS_COUNT = 12'h058;
+  localparam logic [11:0] REG_FAIL_COUNT = 12'h05C;
+
+  // setup and requests with the reference model's outcomes
+  logic [32:0]  region_base;
+  logic [32:0]  region_size;
+  logic [32:0]  tree_base;
+  logic [63:0]  key_hash;
+  logic [127:0] key_cipher;
+  int           tree_nodes;
+  int           request_count;
+  bit           request_update [MAX_REQUESTS];
+  logic [32:0]  request_addr [MAX_REQUESTS];
+  logic [7:0]   request_id [MAX_REQUESTS];
+  bit           expected_fail [MAX_REQUESTS];
+  logic [63:0]  expected_value [MAX_REQUESTS];
+  logic [32:0]  leaf_node_addr [MAX_REQUESTS];
+  logic [31:0]  expected_verifies [MAX_REQUESTS];
+  logic [31:0]  expected_updates [MAX_REQUESTS];
+  logic [31:0]  expected_fails [MAX_REQUESTS];
+
+  // results
+  int passed = 0;
+  int failed = 0;
+  longint cycle = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  task automatic check(input string name, input bit condition);
+    if (condition) begin
+      passed++;
+      $display("[%0d] pass: %s", cycle, name);
+    end else begin
+      failed++;
+      $display("[%0d] FAIL: %s", cycle, name);
+    end
+  endtask
+
+  // Memory side: fixed read latency, writeback credits 3 cycles after the writeback. The case has no overflow, so a
+  // hand-off is an error and is not answered.
+  int           fill_latency = 24;
+  logic [511:0] memory [logic [32:0]];
+  logic [32:0]  fetch_queue [$];
+  longint       fetch_due [$];
+  int           fill_credits = 0;
+  int           wb_credit_delay [$];
+  longint       fetches = 0;
+  longint       writebacks = 0;
+  longint       handoffs = 0;
+  longint       unwritten_reads = 0;
+  int           fetch_count [logic [32:0]];
+
+  always @(posedge clk) begin
+    fetch_credit <= 1'b0;
+    fill_valid <= 1'b0;
+    wb_credit <= 1'b0;
+    if (fill_credit) fill_credits++;
+    if (fetch_valid) begin
+      fetch_queue.push_back(fetch_addr);
+      fetch_due.push_back(cycle + fill_latency);
+      fetches++;
+      if (fetch_count.exists(fetch_addr)) fetch_count[fetch_addr]++;
+      else fetch_count[fetch_addr] = 1;
+    end
+    if (fetch_queue.size() != 0 && fetch_due[0] <= cycle && fill_credits > 0) begin
+      fill_valid <= 1'b1;
+      if (memory.exists(fetch_queue[0])) begin
+        fill_data <= memory[fetch_queue[0]];
+      end else begin
+        fill_data <= '0;
+        unwritten_reads++;
+      end
+      void'(fetch_queue.pop_front());
+      void'(fetch_due.pop_front());
+      fill_credits--;
+      fetch_credit <= 1'b1;
+    end
+    if (wb_valid && wb_reencrypt) begin
+      handoffs++;
+      wb_credit_delay.push_back(3);
+    end else if (wb_valid) begin
+      memory[wb_addr] = wb_data;
+      writebacks++;
+      wb_credit_delay.push_back(3);
+    end
+    if (wb_credit_delay.size() != 0) begin
+      if (wb_credit_delay[0] == 0) begin
+        wb_credit <= 1'b1;
+        void'(wb_credit_delay.pop_front());
+      end else begin
+        wb_credit_delay[0]--;
+      end
+    end
+  end
+
+  // east completions, counted per ID
+  logic [63:0] done_value [256];
+  bit          done_fail [256];
+  int          done_count [256];
+  longint      done_cycle [256];
+  int          completions = 0;
+
+  always @(posedge clk) begin
+    if (ctr_valid) begin
+      done_value[ctr_id] = ctr_value;
+      done_fail[ctr_id] = ctr_fail;
+      done_count[ctr_id]++;
+      done_cycle[ctr_id] = cycle;
+      completions++;
+    end
+  end
+
+  // trace the ports with +verbose, INIT writebacks left out
+  bit dut_enabled = 0;
+  bit verbose;
+  initial verbose = $test$plusargs("verbose");
+
+  always @(posedge clk) begin
+    if (verbose) begin
+      if (req_valid && req_ready) $display("[%0d] request id %0d addr %h update %0d", cycle, req_id, req_addr, req_update);
+      if (ctr_valid) $display("[%0d] counter id %0d value %h fail %0d", cycle, ctr_id, ctr_value, ctr_fail);
+      if (fetch_valid) $display("[%0d] fetch %h", cycle, fetch_addr);
+      if (wb_valid && request_count > 0 && dut_enabled) $display("[%0d] writeback %h", cycle, wb_addr);
+    end
+  end
+
+  // AXI4-Lite, driven and sampled at falling edges
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] value);
+    bit address_done;
+    bit data_done;
+    bit address_now;
+    bit data_now;
+    @(negedge axi_clk);
+    awvalid <= 1'b1;
+    awaddr <= address;
+    wvalid <= 1'b1;
+    wdata <= value;
+    bready <= 1'b1;
+    address_done = 0;
+    data_done = 0;
+    @(posedge axi_clk);
+    while (!(address_done && data_done)) begin
+      @(negedge axi_clk);
+      if (address_done) awvalid <= 1'b0;
+      if (data_done) wvalid <= 1'b0;
+      address_now = awvalid && awready && !address_done;
+      data_now = wvalid && wready && !data_done;
+      @(posedge axi_clk);
+      if (address_now) address_done = 1;
+      if (data_now) data_done = 1;
+    end
+    @(negedge axi_clk);
+    awvalid <= 1'b0;
+    wvalid <= 1'b0;
+    while (!bvalid) @(negedge axi_clk);
+    @(negedge axi_clk);
+    bready <= 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] value);
+    @(negedge axi_clk);
+    arvalid <= 1'b1;
+    araddr <= address;
+    rready <= 1'b1;
+    do @(negedge axi_clk); while (!arready);
+    @(negedge axi_clk);
+    arvalid <= 1'b0;
+    while (!rvalid) @(negedge axi_clk);
+    value = rdata;
+    @(negedge axi_clk);
+    rready <= 1'b0;
+  endtask
+
+  // Read the setup line and one line per request, all fields hexadecimal.
+  task automatic read_expectations(input string path);
+    int file;
+    int fields;
+    bit update;
+    bit fail;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("FAIL: cannot open %s", path);
+      $finish;
+    end
+    fields = $fscanf(file, "%h %h %h %h %h %h %h\n", region_base, region_size, tree_base, key_hash, key_cipher,
+                     tree_nodes, request_count);
+    if (fields != 7 || request_count < 1 || request_count > MAX_REQUESTS) begin
+      $display("FAIL: %s has no valid setup line", path);
+      $finish;
+    end
+    for (int k = 0; k < request_count; k++) begin
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", update, request_addr[k], request_id[k], fail,
+                       expected_value[k], leaf_node_addr[k], expected_verifies[k], expected_updates[k],
+                       expected_fails[k]);
+      request_update[k] = update;
+      expected_fail[k] = fail;
+      if (fields != 9) begin
+        $display("FAIL: %s has no valid line for request %0d", path, k + 1);
+        $finish;
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // Program the region and keys, give INIT and wait for ENABLED.
+  task automatic initialize();
+    logic [31:0] status;
+    longint start;
+    longint bound;
+    axi_write(12'h010, region_base[31:0]);
+    axi_write(12'h014, {31'd0, region_base[32]});
+    axi_write(12'h018, region_size[31:0]);
+    axi_write(12'h01C, {31'd0, region_size[32]});
+    axi_write(12'h020, tree_base[31:0]);
+    axi_write(12'h024, {31'd0, tree_base[32]});
+    axi_write(12'h030, key_hash[31:0]);
+    axi_write(12'h034, key_hash[63:32]);
+    axi_write(12'h040, key_cipher[31:0]);
+    axi_write(12'h044, key_cipher[63:32]);
+    axi_write(12'h048, key_cipher[95:64]);
+    axi_write(12'h04C, key_cipher[127:96]);
+    $display("[%0d] INIT of %0d node lines for a region of %0d lines", cycle, tree_nodes, region_size);
+    start = cycle;
+    axi_write(REG_CTRL, 32'h1);
+
+    // Poll every 1,000 cycles against 12 cycles a node, above the specification's 11.5.
+    bound = 64'(tree_nodes) * 12 + 2000;
+    do begin
+      repeat (500) @(posedge axi_clk);
+      axi_read(REG_STATUS, status);
+      if ((cycle - start) % 100000 < 1000) $display("[%0d] INIT running, %0d node lines written", cycle, writebacks);
+    end while (!status[0] && cycle - start < bound);
+    dut_enabled = status[0];
+    $display("[%0d] INIT ended after about %0d cycles, %0d node lines written", cycle, cycle - start, writebacks);
+    check("INIT sets ENABLED", status[0] && !status[1]);
+    check($sformatf("INIT writes %0d node lines", tree_nodes), writebacks == longint'(tree_nodes));
+  endtask
+
+  // one request, held until accepted, returning its accepting cycle
+  task automatic send(input int k, output longint accepted);
+    done_count[request_id[k]] = 0;
+    @(negedge clk);
+    req_valid <= 1'b1;
+    req_addr <= request_addr[k];
+    req_update <= request_update[k];
+    req_id <= request_id[k];
+    @(posedge clk);
+    while (!req_ready) @(posedge clk);
+    accepted = cycle;
+    @(negedge clk);
+    req_valid <= 1'b0;
+  endtask
+
+  // Compare the event counters that the reference model predicts.
+  task automatic check_counters(input int k, input string what);
+    logic [31:0] value;
+    axi_read(REG_VERIFY_COUNT, value);
+    check($sformatf("%s: VERIFY_COUNT %0d, model %0d", what, value, expected_verifies[k]), value == expected_verifies[k]);
+    axi_read(REG_UPDATE_COUNT, value);
+    check($sformatf("%s: UPDATE_COUNT %0d, model %0d", what, value, expected_updates[k]), value == expected_updates[k]);
+    axi_read(REG_FAIL_COUNT, value);
+    check($sformatf("%s: FAIL_COUNT %0d, model %0d", what, value, expected_fails[k]), value == expected_fails[k]);
+  endtask
+
+  // Send one request, wait for it within its bound and compare its completion with the model's.
+  task automatic run_request(input int k, input int bound, output bit completed);
+    longint accepted;
+    logic [7:0] id;
+    string what;
+    logic [31:0] misses;
+    id = request_id[k];
+    what = $sformatf("request %0d (id %0d, %s of %h)", k + 1, id, request_update[k] ? "update" : "verify",
+                     request_addr[k]);
+    send(k, accepted);
+    $display("[%0d] %s accepted, bound %0d cycles", cycle, what, bound);
+    while (done_count[id] == 0 && cycle - accepted < bound) @(posedge clk);
+    completed = done_count[id] != 0;
+    if (!completed) begin
+      check($sformatf("%s completes within %0d cycles: not completed %0d cycles after acceptance", what, bound,
+                      cycle - accepted), 1'b0);
+      axi_read(REG_MISS_COUNT, misses);
+      $display("[%0d] %s: its leaf's node line %h fetched %0d times, %0d fetches in all, MISS_COUNT %0d", cycle,
+               what, leaf_node_addr[k], fetch_count.exists(leaf_node_addr[k]) ? fetch_count[leaf_node_addr[k]] : 0,
+               fetches, misses);
+      return;
+    end
+    $display("[%0d] %s completed after %0d cycles with %h, ctr_fail %0d", cycle, what, done_cycle[id] - accepted,
+             done_value[id], done_fail[id]);
+    check($sformatf("%s completes within %0d cycles", what, bound), 1'b1);
+    check($sformatf("%s: ctr_fail %0d, model %0d", what, done_fail[id], expected_fail[k]),
+          done_fail[id] == expected_fail[k]);
+    check($sformatf("%s: counter %h, model %h", what, done_value[id], expected_value[k]),
+          done_value[id] == expected_value[k]);
+    check_counters(k, what);
+  endtask
+
+  initial begin
+    string path;
+    longint limit;
+    int final_bound;
+    int walk_bound;
+    int last;
+    int wrong;
+    bit completed;
+    for (int i = 0; i < 256; i++) done_count[i] = 0;
+    if (!$value$plusargs("expect=%s", path)) path = "expect.txt";
+    if (!$value$plusargs("final_bound=%d", final_bound)) final_bound = FINAL_BOUND;
+    if (!$value$plusargs("walk_bound=%d", walk_bound)) walk_bound = WALK_BOUND;
+    if (!$value$plusargs("fill_latency=%d", fill_latency)) fill_latency = 24;
+    read_expectations(path);
+    if (!$value$plusargs("timeout=%d", limit)) limit = 64'(tree_nodes) * 12 + 64'(request_count) * walk_bound + final_bound + 100000;
+    if (!$value$plusargs("requests=%d", last) || last > request_count) last = request_count;
+
+    // Make one expected counter wrong with +wrong_counter=ID, to see the comparison fail.
+    if ($value$plusargs("wrong_counter=%d", wrong)) begin
+      for (int k = 0; k < request_count; k++) begin
+        if (request_id[k] == 8'(wrong)) begin
+          expected_value[k] ^= 64'd1;
+          $display("in1: expected counter of request %0d made wrong on purpose, %h", k + 1, expected_value[k]);
+        end
+      end
+    end
+
+    fork
+      begin
+        repeat (limit) @(posedge clk);
+        $display("[%0d] FAIL: timeout after %0d cycles", cycle, limit);
+        failed++;
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+      end
+    join_none
+
+    $display("in1: reset");
+    repeat (20) @(posedge clk);
+    rst_n <= 1'b1;
+    axi_rst_n <= 1'b1;
+    repeat (10) @(posedge clk);
+    initialize();
+
+    // requests one at a time, the last under the final bound
+    for (int k = 0; k < last; k++) begin
+      run_request(k, k == request_count - 1 ? final_bound : walk_bound, completed);
+      if (!completed) break;
+    end
+
+    // nothing beyond one completion per request sent
+    if (completed) begin
+      repeat (200) @(posedge clk);
+      check($sformatf("%0d completions for %0d requests", completions, last), completions == last);
+    end
+    check("no hand-off reaches the memory side", handoffs == 0);
+    check("no fetch reads a line that was never written", unwritten_reads == 0);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+endmodule
