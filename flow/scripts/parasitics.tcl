@@ -4,14 +4,15 @@
 # hold one model, which sign-off also reads at every corner, so the slow
 # corner's maximum RC and the fast corner's minimum are the same wires. The
 # stock final report reads it once, without -corner: it read hold +6.75 ps at
-# FF where sign-off read +0.6 ps (flow run 88).
+# FF where sign-off read +0.6 ps (flow run 88). Each read keeps the default
+# name: with -name, only the last corner read kept its parasitics.
 proc koala_read_spef {spef} {
   if {![file exists $spef]} {
     utl::error FLW 961 "No parasitics in $spef."
   }
   if {[env_var_exists_and_non_empty CORNERS] && [llength $::env(CORNERS)] > 1} {
     foreach corner $::env(CORNERS) {
-      koala_stock_read_spef -name $corner -corner $corner $spef
+      koala_stock_read_spef -corner $corner $spef
     }
     utl::info FLW 962 "Read [file tail $spef] for corners $::env(CORNERS)."
   } else {
