@@ -357,6 +357,14 @@ requests can meet on one address or resource.
    * - A request to a leaf that waits in the writeback station
      - The line is taken from the station without a MAC pass. Only the
        latency shows it.
+   * - A request whose walk installs a node into a set whose ways all hold
+       nodes with cached children
+     - The install is refused and the node is fetched again in rounds while
+       the engine evicts the cached children of one of those nodes, writing
+       back the dirty ones. The request then completes with its counter,
+       within the bound of *Completion bound*. Later requests to the evicted
+       nodes miss and fetch them again, and their counters and order do not
+       change.
    * - Requests while ``INIT`` runs
      - They complete with ``ctr_fail`` and change nothing.
 
@@ -435,6 +443,44 @@ Region (lines)         Nodes         Cycles          Time at 900 MHz
 2^33 - 128 (largest)   67,637,279    about 778 M     about 0.86 s
 =====================  ============  ==============  ==================
 
+Completion bound
+~~~~~~~~~~~~~~~~
+
+Every request completes within a bound when no other traffic meets it. The
+bound holds for a request accepted while the engine is enabled and has no
+other request outstanding, no victim in the writeback station, and no
+overflow, re-MAC or repack running, when no other request is accepted until
+it completes. The memory side returns each line ``F`` cycles after its
+``fetch_valid`` and each writeback credit within 46 cycles. ``L`` is the
+number of levels that the request's walk fetches, 0 to 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Completes within (cycles)
+   * - hit
+     - 10
+   * - walk that meets no full set
+     - ``L`` (``F`` + 75) + 40, which is 1,140 for four levels at ``F`` = 200
+   * - walk whose installs meet full sets
+     - ``L`` (``F`` + 75) + 40 + the sum over the refused installs of
+       (6 (``F`` + 60) + ``P``)
+   * - one purge, ``P``
+     - 20 (128 + 129 ``K``) + 40 ``D`` + 100 (``K`` + 1), where ``K`` is the
+       number of level 1 children of the purged node that count children (0
+       for a level 1 node, at most 128 for a level 2 node), and ``D`` the
+       number of dirty lines that it evicts
+
+A walk has at most four installs, and the lines that its purges evict are at
+most the 1,020 lines of the cache outside the request's own path. The worst
+case, four purges of level 2 nodes with 128 counting children each, gives
+about 1.43 million cycles (1.6 ms) at ``F`` = 200. One purge of a level 1 node
+with a single cached child adds at most 3,060 + 6 ``F`` cycles. The bound does
+not hold while other requests walk under the purged node, since their
+installs can keep it counted.
+
 Memory ports
 ------------
 
@@ -445,8 +491,8 @@ counter is known. During the overflow of a node it fetches each child that is
 neither cached nor in its writeback station. For a leaf these children are the
 protected lines whose counter is not 0, which it hands to the channel for
 re-encryption before it writes them back. It writes back the nodes of levels 0
-to 3 during ``INIT``, dirty victims under their parent's new counter, and
-re-MACed children during an overflow.
+to 3 during ``INIT``, dirty victims under their parent's new counter, among
+them the lines that a purge evicts, and re-MACed children during an overflow.
 
 A fetch of an address that is still in the writeback station is answered from
 the station once that victim's parent update is done, and does not appear on
@@ -461,6 +507,16 @@ counted in ``MISS_COUNT``. A node of levels 1 to 3 stays cached while any of
 its children is cached, in the writeback station, or being fetched after a
 walk looked the node up, so it is fetched again only after every such child
 has left.
+
+When every way of such a set keeps a cached child, the engine purges one of
+those nodes of level 1 or 2. It evicts every cached node below it, one child
+slot at a time, and writes back each dirty one under its parent's new
+counter, as it writes back other victims. The purged node is then free to
+leave the cache with the next install into its set. A purge therefore shows on
+``wb_*`` as writebacks that no request caused, and on ``fetch_*`` as fetches
+of the evicted nodes when requests need them again. Release 1.2's RTL has no
+purge and leaves such a set full until other traffic evicts those children,
+so a request whose walk installs into it can wait without a bound.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and

@@ -122,7 +122,8 @@ top    ``koala_router``             west input register, region check, hash to b
                                     sequencer injection
 top    ``koala_sequencer``          pending and held node table, request queue, miss
                                     walk, fill check and install, eviction with parent
-                                    update, overflow re-MAC, tree initialization
+                                    update, purge of a set's blocking node, overflow
+                                    re-MAC, tree initialization
 top    ``koala_fill_station``       fetch queue and fetch credits, fill order, two fill
                                     buffers and read-return credits, hand-off record,
                                     line register for the line bus and the writeback
@@ -409,10 +410,11 @@ Port                  Dir    Bits  Meaning
 ``scan_out``          out    8     scan chain outputs
 ``req_valid``         in     1     operation valid (cycle 2)
 ``req_op``            in     3     0 verify, 1 update, 2 touch, 3 install, 4 release,
-                                   5 lookup, 6 unlink
+                                   5 lookup, 6 unlink, 7 evict
 ``req_set``           in     6     set index
 ``req_tag``           in     21    tag ``{level, index[25:8]}``
-``req_minor``         in     7     minor slot (verify, update)
+``req_minor``         in     7     minor slot (verify, update), or in bits [1:0] the
+                                   way from which a refusal names a way (install)
 ``req_id``            in     8     request ID, or the sequencer's context when internal
 ``req_internal``      in     1     response goes to the sequencer only
 ``req_replay``        in     1     replay of a queued request
@@ -424,16 +426,18 @@ Port                  Dir    Bits  Meaning
 ``seq_overflow_ok``   in     1     the operation in cycle 7 may overflow (a level)
 ``line_data``         in     512   line to install, registered in the install's cycle 4
 ``rsp_valid``         out    1     response (cycle 8)
-``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way
-``rsp_event``         out    2     0 none, 1 format transition, 2 overflow, 3 clean
-                                   line replaced (install)
+``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way or
+                                   (evict) counts children
+``rsp_event``         out    2     0 none, 1 format transition, or a named way (install
+                                   answered status 3), 2 overflow, 3 clean line
+                                   replaced (install) or evicted (evict)
 ``rsp_op``            out    3     operation that this answers
 ``rsp_internal``      out    1     copied from the request
 ``rsp_replay``        out    1     copied from the request
 ``rsp_id``            out    8     copied from the request
 ``rsp_set``           out    6     copied from the request
-``rsp_tag``           out    21    copied from the request, or the replaced line's
-                                   tag when ``rsp_event`` is 3
+``rsp_tag``           out    21    copied from the request, the replaced line's tag
+                                   when ``rsp_event`` is 3, or the named way's tag
 ``rsp_minor``         out    7     copied from the request
 ``rsp_counter``       out    64    counter ``{major, minor}`` (hit)
 ``victim_valid``      out    1     victim or overflow copy (cycle 8)
@@ -455,7 +459,10 @@ The bank serves these operations:
   writes the tag. The way is chosen from flops at cycle 3, an invalid way
   first, else the PLRU way among ways that are not pinned, held, blocked,
   hit by an operation in cycles 4 to 7, or counting a child. With none left
-  the answer is status 3 and nothing changes. A valid dirty victim is read
+  the answer is status 3 and nothing changes. When every valid way of the set
+  that is not pinned counts children, the answer also names one of them with
+  ``rsp_event`` 1 and its tag on ``rsp_tag``, the first from way
+  ``req_minor[1:0]`` upward, wrapping after way 3. A valid dirty victim is read
   out and appears on ``victim_*`` (kind 0) in cycle 8. When the victim's line
   is in an update register, it is read from the register, and the register is
   freed. The install's answer names a clean line that it replaced with
@@ -473,37 +480,48 @@ The bank serves these operations:
 * **touch** marks the node dirty if it is cached (hit) and answers hit or miss.
   It is served whatever the way's hold count or block. The sequencer uses it
   on the cached children of an overflowed node.
+* **evict** removes the node from the cache when an install could take its
+  way, that is, when its way is not pinned, held, blocked, hit by an
+  operation in cycles 4 to 7, or counting a child. The way is then invalid
+  from the next operation on. A dirty line is read out as an install's victim
+  and appears on ``victim_*`` (kind 0) in cycle 8, and a clean one is named
+  with ``rsp_event`` 3. The answer is status 0 when the node is evicted, 1
+  when it is not cached, 3 when its way counts children and 2 for every
+  other refusal. An evict changes no hold count, tag or PLRU state and never
+  joins.
 
 Issue spacing. The router leaves the bank's next issue slot empty after an
-install, a lookup or an unlink, since each writes the tag SRAMs in its cycle
-3, when the next slot's tags would be read. There is one line bus, and the top
-holds ``line_data`` from the install's cycle 2 to its cycle 5, so installs to
-any banks are at least four slots apart. The window ends one cycle after the
-bank registers the line.
+install, a lookup, an unlink or an evict. The first three write the tag SRAMs
+in their cycle 3, when the next slot's tags would be read, and an install and
+an evict change a valid bit one cycle later than the next slot reads it. There
+is one line bus, and the top holds ``line_data`` from the install's cycle 2 to
+its cycle 5, so installs to any banks are at least four slots apart. The
+window ends one cycle after the bank registers the line.
 
 Holds and blocks. A way whose hold count is nonzero, or that is blocked, is
-held. A verify or update that is not a replay and reaches a held way
-is answered *join*, and the hold count goes up by one. A replay is served,
-and the count goes down by one, unless the way is blocked or the round is
-broken. In that case the replay is answered *join*, the count is unchanged,
-and the round is broken. A replay with ``req_first`` set first adds
-``req_joins`` to the hold count and, when the way is not blocked, mends the
-round. The sequencer sends the first replay of an install's round only after
-the install's answer. A new block also turns the request in cycle 3 into a
-join, and every replay answered join breaks its round. Held and blocked ways
-are never victims. Hold counts and blocks are kept in a table of 8 entries per
-bank. An install with ``req_joins`` above 0 answers status 3 while fewer than
-4 entries are free, and a bank holds at most two pinned ways.
+held. A verify or update that is not a replay and reaches a held way is
+answered *join*, and the hold count goes up by one. A replay is served, and
+the count goes down by one, unless the way is blocked or the round is broken.
+In that case the replay is answered *join*, the count is unchanged, and the
+round is broken. A replay with ``req_first`` set first adds ``req_joins`` to
+the hold count and, when the way is not blocked, mends the round. The
+sequencer sends the first replay of an install's round only after the
+install's answer. A new block also turns the request in cycle 3 into a join,
+and every replay answered join breaks its round. Held and blocked ways are
+never victims, and an evict of one is refused. Hold counts and blocks are kept
+in a table of 8 entries per bank. An install with ``req_joins`` above 0
+answers status 3 while fewer than 4 entries are free, and a bank holds at most
+two pinned ways.
 
 Child counts. Each way keeps an 8-bit count of the children of its node that
 the sequencer has looked up and not yet unlinked, and a way whose count is not
-zero is never a victim. The low seven bits of the count sit in the spare bits
-of the way's tag word and the high bit in a flop, so 256 flops and one adder
-hold every count of a bank. A lookup or unlink reads the count with the tags
-in cycle 2 and writes the tag word back with the new count in cycle 3, as an
-install writes a tag, and an install writes a count of zero. A node has 128
-children, each counted once for its walk or cached copy and once more for a
-copy in the writeback station, so the count stays below 256.
+zero is never a victim and is never evicted. The low seven bits of the count
+sit in the spare bits of the way's tag word and the high bit in a flop, so 256
+flops and one adder hold every count of a bank. A lookup or unlink reads the
+count with the tags in cycle 2 and writes the tag word back with the new count
+in cycle 3, as an install writes a tag, and an install writes a count of zero.
+A node has 128 children, each counted once for its walk or cached copy and
+once more for a copy in the writeback station, so the count stays below 256.
 
 Blocks. An update that overflows blocks its node until the sequencer sends
 release. An update that takes a format transition blocks its node while the
@@ -707,13 +725,66 @@ unlink to its parent in these cases:
 
 A node whose parent overflowed looks up the new counter with a plain verify,
 since its count is still held. The root is counted like any other node and is
-never a victim anyway. Inclusion leaves one limit. A set whose four ways all
-hold nodes with cached children, or pinned, held or blocked ways, refuses
-every install until one of those children is evicted by an install into the
-child's own set, and nothing in the engine evicts those children on its own
-(case IN-1 of the design review). With at most 256 level 1 nodes (4,194,304
-lines) a set holds at most one node of each level, so every set keeps a way
-for a leaf and the limit cannot arise.
+never a victim anyway.
+
+A set whose ways all hold nodes with cached children, or pinned, held or
+blocked ways, refuses every install. Held and blocked ways come free by
+themselves, but a count ends only when its children leave, and a child leaves
+only when an install into its own set evicts it. From release 1.3 on the
+engine frees such a set with the purge below. Release 1.2's RTL has no purge,
+so there the set stays full until other traffic evicts those children, and a
+request whose walk installs into it waits for that traffic (case IN-1 of the
+design review). With at most 256 level 1 nodes (4,194,304 lines) a set holds
+at most one node of each level and never fills with nodes that count
+children, so no purge starts.
+
+Purge. An install refused with a named way (``rsp_event`` 1) names a node of
+its set that counts children. The sequencer purges that node, that is, it
+evicts every cached descendant of it with the evict operation, when these
+hold:
+
+* No other purge runs. The sequencer purges one node at a time.
+* The named node is at level 1 or 2. Level 3 nodes are left alone because a
+  purge of one can take a scan of every level 2 and level 1 node below it.
+* The named node is not an ancestor of the refused node. An ancestor counts
+  the refused node's own path, so purging it never frees the set.
+
+Each pending node keeps the way from which its install's refusal names a way
+(``req_minor[1:0]``, 0 when the node's entry is made) and moves it on by one
+at every refusal, so four refusals in a row name every way of the set that
+counts children. Any set holds at most two ancestors of a node, the root among
+them, and at most one level 3 node, since a region holds at most 32. A set
+that stays full therefore always holds a node that may be purged, and
+the refused node's own rounds name it within four refusals.
+
+The purge visits the named node's 128 child slots in order and sends one evict
+at a time, waiting for its answer:
+
+=========================  =====================================================
+Answer                     Next step
+=========================  =====================================================
+0 evicted                  The child goes to the writeback station like an
+                           install's victim (parent update, MAC pass, writeback
+                           and unlink for a dirty line, unlink for a clean one),
+                           and the purge goes on with the next slot.
+1 not cached               the next slot
+2 refused                  the same child again at the next retry tick (every
+                           16 cycles)
+3 counts children          The purge enters the child, a level 1 node, and
+                           visits its 128 slots in the same way. It then waits
+                           until both victim buffers are free and sends the
+                           child's evict again.
+=========================  =====================================================
+
+After the last slot the purge waits until both victim buffers are free and
+ends. The named node's count is then zero, unless a walk under it has made a
+new child meanwhile, so the next install into the set may take its way. The refused node meanwhile goes on with its own rounds, as
+every refused install does. An evict claims a victim buffer from its issue to
+its answer, on the terms of an ordinary install. It is sent only while no
+install holds the line bus, and no install or evict is sent in the three
+cycles after it, so the victims of one bank stay at least three cycles apart.
+The time of a purge, and the bound that it gives a request, are in the section
+*Completion bound* of the Koala-MIE interface.
 
 Repack width. ``REPACK_WIDTH`` is 8, so the block of a format transition lasts
 20 cycles. The bank synthesized to 47,313 cells in the flow at 16 (flow run
@@ -871,12 +942,13 @@ replay with one join, which mends the round that retried lookups broke during
 the block and leaves the hold count as it was. Every allocation is thus
 backed by a free entry, and none is dropped.
 
-Victim buffers. An install may evict a line, so it claims a free victim
-buffer from its issue to its answer. A dirty victim keeps its buffer until its
-writeback and its unlink, a clean one only until its unlink. A victim whose
-line an install takes from the station keeps a claim for that install as well.
-Three kinds of install differ in what they leave free. With inclusion no
-victim waits for an install, so these rules only order the installs:
+Victim buffers. An install or an evict may evict a line, so it claims a free
+victim buffer from its issue to its answer. A dirty victim keeps its buffer
+until its writeback and its unlink, a clean one only until its unlink. A
+victim whose line an install takes from the station keeps a claim for that
+install as well. Three kinds of install differ in what they leave free. With
+inclusion no victim waits for an install, so these rules only order the
+installs:
 
 * An ordinary install leaves one buffer beyond the claims free while a victim
   in the station may wait for an install. A victim stops counting once its
@@ -916,6 +988,8 @@ the same resource:
 * An install waits for a victim buffer, which every victim frees in this way,
   and for a way. An install that finds no way gives its fill buffer and its
   parent's count back, so a checked line never holds either while it waits.
+  A set that stays full is freed by a purge, whose evicts wait only for held
+  or blocked ways, which end without an install, and for victim buffers.
 * A walk waits for entries, read returns and installs. A read return waits for
   a fill buffer, which an install, a refusal or a give-back frees.
 * The re-MAC waits for read returns, the MAC partition and the writeback port,
@@ -926,9 +1000,8 @@ the same resource:
 
 No wait therefore closes a cycle. A victim never waits for an install, so the
 case of a victim whose parent and grandparent both miss (case TR-12 of the
-design review) cannot arise. The one wait without a bound is an install into
-a set whose ways all count children, which the section on inclusion above
-describes.
+design review) cannot arise. An install into a set whose ways all count
+children waits for a purge, which needs no install itself.
 
 Writeback port. The line register that drives ``line_data`` also drives
 ``wb_data``, so the writeback port has no line register of its own. A
