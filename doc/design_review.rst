@@ -1076,3 +1076,116 @@ ports in cases ``tr8`` and ``re1``, and runs other traffic beside it in cases
      - ``flow/koala_mie/koala_mie.sdc`` constrains the new ports, and
        ``signoff run signoff/koala_mie.early.toml --early`` on that
        synthesized netlist passes its sdc, constrained and exceptions checks
+
+Review of the IN-1 fix
+----------------------
+
+The IN-1 fix (the document *IN-1 fix: the engine purges a node that blocks a
+set*) was reviewed from the requirements, the specification and that
+statement alone, before the change was applied to any database. The
+findings below are the review's cases as given; none has yet been
+reproduced in a simulation or the message model, and none is fixed yet. The
+change is not applied until they are settled. The directed case of IN-1
+itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FX-1
+     - Region of 2^24 lines. Bank 3, set 34 holds level 2 node 5 (N) and
+       level 1 nodes 204, 460 and 716, each counting a cached child. A read
+       of leaf 139 is refused there and names N, whose purge starts. A read
+       of leaf 82,059, whose parent is level 1 node 641 (slot 1 of N, in
+       bank 2, set 49), is refused in set 34 too and starts no purge. The
+       purge evicts node 641, which answers "counts children", enters it,
+       finds the leaf not cached, and evicts node 641 again, which answers
+       the same while the second walk holds the count: the purge never ends
+       and no other set can be purged.
+     - critical
+     - Open. Enter a counting child at most once and pass it over on a
+       second such answer; purge no node that is an ancestor of any pending
+       node, not only of the refused one.
+     - not covered
+   * - FX-2
+     - Region of 2^24 lines. Bank 0, set 32 holds level 1 nodes 199, 455,
+       711 and 967, cached with no child. Four reads to leaves 25,472,
+       58,240, 91,008 and 123,776 (128 times each node), all mapping to the
+       same set, each raise their own parent's count by their walk. Every
+       install is refused, each purge of another parent finds no cached
+       child and ends, and the counts held by the walks never fall unless
+       one install lands in another walk's unlink-to-lookup gap.
+     - critical
+     - Open. A refused node unlinks its parent and does not look it up again
+       while its set stays full; it waits for an install into the set or the
+       end of a purge, and the oldest refused node of the set enters first.
+     - not covered
+   * - FX-3
+     - A purge's evicted dirty child updates the named node and can overflow
+       it or start a format transition. A level 1 node with 32 nonzero
+       minors whose one cached child, in slot 127, takes minor 255 is blocked
+       through a re-MAC of its 127 other children: about 8,470 cycles at a
+       200-cycle read latency against the stated 3,060 + 6F (4,260). A level
+       2 purge can cause up to 129 re-MACs, about 4.8 million cycles in the
+       statement's worst case. The statement's port section leaves out the
+       re-MAC's fetches and writebacks and the change in OVERFLOW_COUNT,
+       TRANSITION_COUNT and MISS_COUNT.
+     - moderate
+     - Open. Add the re-MACs and transition blocks to the bound and the
+       worst case, and list their effects at the ports and registers.
+     - not covered
+   * - FX-4
+     - Leaf 1,493,248 (region of at least 191,135,872 lines) has its level
+       1, 2 and 3 ancestors (11,666, 91 and 0) all in bank 1, set 53, so "any
+       set holds at most two ancestors of a node" is false. What holds, over
+       every node index, is that the set a node installs into holds at most
+       two of its ancestors, so at least two of the four ways may be purged.
+     - minor
+     - Open. Reword the claim in the statement and the specification, and
+       make ``eco/in1_set_sharing.py`` check the reworded claim.
+     - not covered
+   * - FX-5
+     - A uniform level 1 node whose evicted dirty leaf has minor 7 takes a
+       transition, which blocks it for 20 cycles, so "the purge makes no
+       block" is false, and the bound's independence of IN-4 is not shown.
+       The specification's wait for an update register ends only with other
+       traffic, which the statement treats as a wait that ends by itself.
+     - minor
+     - Open. Reword the claim; bound these blocks by the restart timer or
+       state IN-4 as a condition of the bound; settle the update-register
+       wait.
+     - not covered
+   * - FX-6
+     - A stream of hits every 4 cycles to one cached child keeps it in
+       cycles 4 to 7 at every 16-cycle retry tick, so every evict is refused
+       and the purge stalls while the stream lasts.
+     - minor
+     - Open. Retry a refusal for cycles 4 to 7 at the next free slot, or
+       hold new requests to that way briefly.
+     - not covered
+   * - FX-7
+     - The statement's bank port table leaves out ``rsp_event`` 3 for a
+       clean evict, which the sequencer needs to unlink, and the top-port
+       text leaves out the refused node's fetch in every round (about 1,300
+       fetches of one line during a level 2 purge at a 200-cycle read
+       latency).
+     - minor
+     - Open. Add both to the tables.
+     - not covered
+
+The review found these sound: every level 3 node maps to its own set and
+none to the root's; a region of at most 256 level 1 nodes never fills a set
+with counting nodes; an evict runs only at a count of 0, and the count
+covers cached nodes, station copies and walks; the empty router slot after
+an evict and the refusal in cycles 4 to 7 close the lookup and unlink races;
+victim spacing, the station and the update registers; a second refusal
+during a purge, a MAC failure, a core reset during a purge and an AXI reset
+alone; and the hit path's 10 cycles. The directed case ``tests/in1`` also
+found that the fault needs 604 level 1 nodes at least (the root's set) and
+four nodes of levels 1 to 3 first share a set at 659, not at 257 as the
+specification's limit of 256 might suggest.
