@@ -707,19 +707,26 @@ Level           Release verdict                     Flow run
 ``koala_mie``   SIGNOFF PASS                        88
 ==============  ==================================  ============
 
-The top's flow constraints give the registers behind partition outputs
-18 ps of hold uncertainty on their clock pins, and OpenSTA then reads no
-setup uncertainty there. The stages before the timing ECO therefore time
-those registers' setup 33 ps too early; the ECO puts the 33 ps back
-(``flow/koala_mie/eco_steps.tcl``). Sign-off's modes leave that pin setting
-out. A fix in the constraints themselves needs a rebuild of the top.
+These are the views of release 1.1. Its top was built while the top's
+flow constraints gave the registers behind partition outputs 18 ps of hold
+uncertainty on their clock pins and no setup uncertainty, so the stages
+before its timing ECO timed those registers' setup 33 ps too early, and the
+ECO put the 33 ps back. The constraints now give those pins the clocks'
+33 ps of setup uncertainty as well, the ECO no longer corrects them, and
+release 1.2 rebuilds every level with them; its partitions are signed off
+(flow runs 90 and 91) and its top is not yet. Sign-off's modes leave the pin
+setting out in either case.
 
 The reset recovery into the core's synchronizer, open on flow run 80, is
 met (+317.8 ps), since the flow now times the resets into their
 synchronizers.
 
-Some findings of the *Design review* are still open. IN-1 and IN-4 are
-limits of the function, which the specification states. R3-3, R3-6 and R3-7
+Some findings of the *Design review* are still open. IN-1 is a fault of
+the released RTL: with a region of more than 9,879,552 lines (604 level 1 nodes), a request
+whose node maps to a set that four counting nodes fill waits for other
+traffic and, with none, never completes. Its fix is designed and under
+review, and is not in the released RTL. IN-4 is a limit of the function,
+which the specification states. R3-3, R3-6 and R3-7
 are the limits of the scan and power analyses given above.
 
 Own sign-off checks

@@ -18,6 +18,31 @@ the two rows of banks with their data SRAMs (orange) and tag SRAMs (purple),
 the MAC slab at the west end of the band between them, and the top's own
 cells (blue) east of the slab.
 
+## Release 1.2, in progress
+
+Release 1.2 rebuilds every level from an empty build folder with the flow's
+constraints and parasitics on sign-off's terms (`runs/flow_terms.rst`): the
+top's registers behind partition outputs keep the clocks' 33 ps of setup
+uncertainty in every stage, the final report and the timing ECO read the
+extraction at every corner, V9 has its via resistance, and the ECO no longer
+corrects either. The build is `make signoff SIGNOFF_FLAGS=--release` at
+commit 0724238 in a clean checkout beside the specification's lock folder
+(`runs/release_1_2.rst`). **It is not finished: the partitions are signed
+off, the top is not yet.**
+
+| level | release verdict | run |
+|---|---|---|
+| `koala_bank` | SIGNOFF PASS, 29 checks; setup +12.2 ps, hold +7.6 ps at FF | flow run 90 (with its ECO), `--release` at commit 0724238 |
+| `koala_mac` | SIGNOFF PASS, 28 checks; setup +70.8 ps, hold +2.2 ps at FF | flow run 91, `--release` at commit 0724238 |
+| `koala_mie` | not signed off: flow run 92 was still running when these figures were written | flow run 92 |
+
+On both partitions the flow's final report now equals sign-off's setup and
+hold to the hundredth of a picosecond (`runs/flow_terms.rst`). The east
+strips of the top stay empty: the east pins stand beside the band, and a
+trial that fixed the 1,826 east port registers beside their pins left them in
+the band and worsened TNS by 57% (`runs/east_strip.rst`). Until the top of
+release 1.2 is signed off, release 1.1 below is the signed-off state.
+
 ## Release 1.1
 
 Release 1.1 is judged by `make signoff SIGNOFF_FLAGS=--release THREADS=12`
@@ -56,9 +81,11 @@ What is open:
 
 | item | state |
 |---|---|
-| IN-1, IN-4 | limits of the function that the specification states (design review) |
-| the top's flow constraints | still give the registers behind partition outputs no setup uncertainty before the ECO; the ECO puts the 33 ps back (`flow/koala_mie/eco_steps.tcl`), and a fix in the SDC needs a top rebuild |
-| the flow's final report | read the top's hold at FF +6.75 ps where sign-off read +0.6 ps on run 88; it extracts without the vias' resistance and likely reads one SPEF for both corners (`runs/top_eco_terms.rst`) |
+| IN-1 | a fault: a request whose node maps to a set full of nodes that count cached children never completes (regions of more than 9,879,552 lines, 604 level 1 nodes). The directed case `make in1` shows the stall on the released RTL; a fix (`doc/eco_in1.rst`, `eco/in1.patch`) is designed but its review found two critical livelocks (FX-1, FX-2 in `doc/design_review.rst`), so it is not applied |
+| IN-4 | a limit of the function that the specification states (design review) |
+| the top's flow constraints | fixed in the constraints at commit 603e1da, and the ECO's compensation removed; the release 1.1 top was built before the fix, and the rebuilt top (flow run 92) is not yet signed off |
+| the flow's final report | reads the extraction at every corner since commit ca87560, and equals sign-off on both release 1.2 partitions; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps. Its agreement on the rebuilt top is not yet measured |
+| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
 | mutant survivors | the top's 7 survivors of sign-off's draw are each settled in `runs/top_mutants.rst` as equivalent, unreachable or without a stimulus; none has a test that catches it |
 
 `signoff/pending` is empty.
