@@ -29,8 +29,32 @@ bank's and the MAC's constraints set uncertainty only on their clock
 (``set_clock_uncertainty -setup 33 [get_clocks clk]`` and ``-hold 8``), and no
 pin setting, so they had no such gap.
 
-The victim-merge path before and after, in the flow's own session on the
-rebuilt top, is in ``release_1_2.rst``.
+On the rebuilt top's tree (flow run 92, ``4_cts.odb``), loaded as the
+flow's ``load_design`` does but with each SDC in turn
+(``scripts/victim_uncertainty.tcl``, placement parasitics, propagated
+clocks), the worst setup path into the 1,024 victim-merge registers is the
+same path from ``u_bank0`` into
+``u_writeback_station/victim_line[16]``, and its capture side reads:
+
+==============================  ======================  ======================
+Line                            release 1.1's SDC       the fixed SDC
+==============================  ======================  ======================
+clock at the register's pin     1,578.59 ps             1,578.59 ps
+clock uncertainty               (no line)               -33.00 ps
+clock reconvergence pessimism   +21.68 ps               +21.68 ps
+library setup time              -25.41 ps               -25.41 ps
+data required time              1,574.86 ps             1,541.86 ps
+slack                           +65.43 ps               +32.43 ps
+==============================  ======================  ======================
+
+The run's worst setup (+18.36 ps, elsewhere) is the same under both. The
+command for each side::
+
+   UNCERTAINTY_STAGE=4_cts UNCERTAINTY_SDC=<file> make -C $FLOW_HOME \
+     DESIGN_CONFIG=flow/koala_mie/config.mk ... run \
+     RUN_SCRIPT=scripts/victim_uncertainty.tcl
+
+with release 1.1's file taken by ``git show 4744846:flow/koala_mie/koala_mie.sdc``.
 
 Via resistance
 --------------
