@@ -1084,8 +1084,10 @@ The IN-1 fix (the document *IN-1 fix: the engine purges a node that blocks a
 set*) was reviewed from the requirements, the specification and that
 statement alone, before the change was applied to any database. The
 findings below are the review's cases as given; none has yet been
-reproduced in a simulation or the message model, and none is fixed yet. The
-change is not applied until they are settled. The directed case of IN-1
+reproduced in a simulation or the message model at the time of the review.
+The statement and the patch were then revised for every finding, as the
+paragraph after the table says; the change is not yet applied to any
+database. The directed case of IN-1
 itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
 
 .. list-table::
@@ -1108,7 +1110,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        the same while the second walk holds the count: the purge never ends
        and no other set can be purged.
      - critical
-     - Open. Enter a counting child at most once and pass it over on a
+     - Designed, not applied. Enter a counting child at most once and pass it over on a
        second such answer; purge no node that is an ancestor of any pending
        node, not only of the refused one.
      - not covered
@@ -1121,7 +1123,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        child and ends, and the counts held by the walks never fall unless
        one install lands in another walk's unlink-to-lookup gap.
      - critical
-     - Open. A refused node unlinks its parent and does not look it up again
+     - Designed, not applied. A refused node unlinks its parent and does not look it up again
        while its set stays full; it waits for an install into the set or the
        end of a purge, and the oldest refused node of the set enters first.
      - not covered
@@ -1136,7 +1138,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        re-MAC's fetches and writebacks and the change in OVERFLOW_COUNT,
        TRANSITION_COUNT and MISS_COUNT.
      - moderate
-     - Open. Add the re-MACs and transition blocks to the bound and the
+     - Designed, not applied. Add the re-MACs and transition blocks to the bound and the
        worst case, and list their effects at the ports and registers.
      - not covered
    * - FX-4
@@ -1146,7 +1148,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        every node index, is that the set a node installs into holds at most
        two of its ancestors, so at least two of the four ways may be purged.
      - minor
-     - Open. Reword the claim in the statement and the specification, and
+     - Designed, not applied. Reword the claim in the statement and the specification, and
        make ``eco/in1_set_sharing.py`` check the reworded claim.
      - not covered
    * - FX-5
@@ -1156,7 +1158,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        The specification's wait for an update register ends only with other
        traffic, which the statement treats as a wait that ends by itself.
      - minor
-     - Open. Reword the claim; bound these blocks by the restart timer or
+     - Designed, not applied. Reword the claim; bound these blocks by the restart timer or
        state IN-4 as a condition of the bound; settle the update-register
        wait.
      - not covered
@@ -1165,7 +1167,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        cycles 4 to 7 at every 16-cycle retry tick, so every evict is refused
        and the purge stalls while the stream lasts.
      - minor
-     - Open. Retry a refusal for cycles 4 to 7 at the next free slot, or
+     - Designed, not applied. Retry a refusal for cycles 4 to 7 at the next free slot, or
        hold new requests to that way briefly.
      - not covered
    * - FX-7
@@ -1175,7 +1177,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        fetches of one line during a level 2 purge at a 200-cycle read
        latency).
      - minor
-     - Open. Add both to the tables.
+     - Designed, not applied. Add both to the tables.
      - not covered
 
 The review found these sound: every level 3 node maps to its own set and
@@ -1189,3 +1191,37 @@ alone; and the hit path's 10 cycles. The directed case ``tests/in1`` also
 found that the fault needs 604 level 1 nodes at least (the root's set) and
 four nodes of levels 1 to 3 first share a set at 659, not at 257 as the
 specification's limit of 256 might suggest.
+
+The revised statement and ``eco/in1.patch`` settle the findings as follows,
+each checked on a copy of the repository with the patch applied, with
+directed cases from the top's ports that are not yet in ``tests/``:
+
+- FX-1: the purge enters a counting child at most once and never purges a
+  node above a pending node that is not parked. The case of the finding
+  (leaves 82,059 and 139 read together) hung on the first patch (node 641
+  answered "counts children" 17 times, no completion in 30,000 cycles) and
+  completes after 2,242 and 2,158 cycles on the revised one.
+- FX-2: a refused install that names a way parks its node, and parked nodes
+  go on one at a time, oldest first, while no purge runs. The finding's case
+  did not stall on the first patch at a read latency of 24 or 200 cycles,
+  so the livelock was not reproduced; all four requests complete on the
+  revised patch.
+- FX-3 and FX-5: the bound now counts re-MACs, transition blocks,
+  update-register waits and a lost block-end report (IN-4) for each evicted
+  dirty line, and the port text lists their fetches, writebacks and counter
+  registers. No case makes a purge overflow a node.
+- FX-4: the claim now reads that the set a node installs into holds at most
+  two of its ancestors and at most one level 3 node, two ways in all, and
+  ``eco/in1_set_sharing.py`` checks that claim (and fails with
+  ``--level-step 0``).
+- FX-6: an evict refused only in cycles 4 to 7 is sent again after a quiet
+  window in which the sequencer's queue-full signal holds the west requests.
+  With a verify of one leaf every 4 cycles beside the IN-1 case, the first
+  patch never completed request 5 in 30,000 cycles; the revised one
+  completes it after 3,894.
+- FX-7: both port tables are completed.
+
+On the patched copy, ``make rtl``, ``make unit``, ``make bench`` (hit latency
+10 cycles, 1,000 counters per 1,000 cycles), ``make review``, the bench's
+seeds and ``make control-x-rtl`` pass, and ``tests/in1`` completes request 5
+after 2,126 cycles against the revised bound of 3,601 for that case.

@@ -25,15 +25,38 @@ ordinary victim, and the refused node's next install takes its way or another
 free one. A node therefore still leaves the cache only when nothing below it is
 cached, in the station or being fetched, so inclusion holds throughout.
 
-The sequencer purges a named node only when no other purge runs, the node is
-at level 1 or 2, and it is not an ancestor of the refused node, whose own path
-it counts. Each pending node names from a way that moves on by one at each of
-its refusals, so four refusals in a row name every way of the set that counts
-children. Any set holds at most two ancestors of a node, the root among them,
-and at most one level 3 node, since a region has at most 32 and they map to
-distinct sets. ``eco/in1_set_sharing.py`` checks both over every node index of
-every level with the level hash, and fails with a hash step of 0. One of the
-four ways is therefore always a node that may be purged.
+The sequencer purges a named node only when no other purge runs, the node is at
+level 1 or 2, and it is not an ancestor of a pending node that is not parked
+(see below). The refused node is one of those pending nodes, so a node above it
+is never purged, and neither is a node above another walk, whose count the
+purge could not end. Each pending node names from a way that moves on by one at
+each of its refusals, so four refusals in a row name every way of the set that
+counts children. The set that a node installs into holds at most two of its
+ancestors, the root among them, and at most one level 3 node, and together they
+take at most two of its ways. ``eco/in1_set_sharing.py`` checks this over every
+node index of every level with the level hash, and fails with a hash step of 0.
+So at least two of the four ways may be purged for the refused node itself.
+Note that the ancestors of one node can share a set that none of them installs
+into (leaf 1,493,248 has its level 1, 2 and 3 ancestors in bank 1, set 53),
+which the rule does not need.
+
+A refused install that names a way *parks* its node. The node gives its line
+and its parent's count back as before, and then does not look its parent up
+again until it is let go. The sequencer lets parked nodes go one at a time,
+oldest first, while no purge runs, and the next one only after the one before
+it has installed, failed or parked again. Walks that meet one full set
+therefore never hold counts in it together, and a purge never races a round
+of the node that it serves.
+
+The purge enters a level 1 child that answers *counts children* once. When the
+child gives that answer again after its own children are gone, a walk under it
+holds the count, and the purge passes the child over, so every purge ends
+after at most 128 + 129 ``K`` evicts, ``K`` being the number of entered
+children. An evict that is refused only because an
+operation in cycles 4 to 7 hits its way is sent again after a quiet window, in
+which the router holds every west request from four cycles before the evict
+until its answer, so a stream of hits to the child cannot refuse it for long.
+The purge raises the sequencer's existing queue-full signal for the window.
 
 What is seen at the ports
 -------------------------
@@ -41,8 +64,17 @@ What is seen at the ports
 No port is added at any level. At the top ports a purge shows as writebacks of
 the dirty lines that it evicts, each under its parent's new counter like any
 victim, and as later fetches of the evicted nodes when requests need them
-again. Counters, failures and the order of completions are as before. At the
-bank's ports the changes are these:
+again. A refused node is fetched again in every round, so its line can appear
+on ``fetch_*`` once for each refusal, and each of those fetches counts in
+``MISS_COUNT``. The parent update of an evicted dirty line can take a format
+transition or an overflow of the purged node or of an entered child, which
+count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``. An overflow's re-MAC then
+fetches and writes back the node's other children as for any overflow, and
+those fetches count in ``MISS_COUNT`` too. During a quiet window every west
+request waits, so ``req_ready`` can fall for about 20 cycles.
+Counters, failures and the order of completions are as before.
+
+At the bank's ports the changes are these:
 
 ==================  ===========================================================
 Port                Change
@@ -50,11 +82,15 @@ Port                Change
 ``req_op``          7 is evict, until now unused
 ``req_minor``       bits [1:0] of an install give the way from which a refusal
                     names a way
-``rsp_event``       1 on an install answered status 3 when it names a way
-``rsp_tag``         the named way's tag on such an answer
 ``rsp_status``      for evict, 0 evicted, 1 not cached, 2 refused because the
                     way is pinned, held, blocked or in cycles 4 to 7, 3 refused
                     because the way counts children
+``rsp_event``       on an install answered status 3, 1 when it names a way. On
+                    an evict, 3 when a clean line was evicted, and 1 with
+                    status 2 when the way was refused only because an
+                    operation in cycles 4 to 7 hits it
+``rsp_tag``         the named way's tag on an install that names a way, and
+                    the evicted line's tag on an evict with event 3
 ``victim_*``        a dirty evicted line, kind 0, in the evict's cycle 8
 ==================  ===========================================================
 
@@ -62,19 +98,23 @@ Order of the operations
 -----------------------
 
 1. The refused install answers status 3, ``rsp_event`` 1, and the named
-   node's tag. The refused node unlinks its parent, looks it up again, is
-   fetched, checked and installed again, as every refused node is, and each of
-   these rounds may name another way.
+   node's tag. The refused node unlinks its parent and parks. When the purge
+   that it starts, or one that already runs, has ended and the nodes parked
+   before it have gone on, it looks its parent up again, is fetched, checked
+   and installed. A refusal that starts no purge lets the oldest parked node
+   go on at once, which is the refused node itself when no other is parked.
 2. The purge sends an evict for each of the named node's 128 child slots in
    slot order, one at a time, each after the answer to the one before. An
    evicted dirty child goes through the station as an install's victim does:
    the update of its parent (the named node), its MAC pass, its writeback and
    the unlink of its parent. An evicted clean child only unlinks its parent. A
-   child that is not cached is passed over, and a refused one is sent again at
-   the next retry tick, every 16 cycles.
+   child that is not cached is passed over. A child refused with status 2 is
+   sent again at the next retry tick, every 16 cycles, or after a quiet window
+   when ``rsp_event`` is 1.
 3. A level 1 child of a level 2 node that counts children answers 3. The
    purge then visits that child's 128 slots in the same way, waits until both
-   victim buffers are free, and evicts the child again.
+   victim buffers are free, and evicts the child again. A second answer 3 of
+   the same child passes it over.
 4. After the last slot the purge waits until both victim buffers are free, and
    ends.
 
@@ -99,32 +139,48 @@ Interactions
        until the hold or block ends. The child's queue and its order are not
        touched, since an evict never joins.
    * - A child in cycles 4 to 7 of another operation
-     - refused with status 2 and sent again
+     - Refused with status 2 and ``rsp_event`` 1, and sent again after a
+       quiet window.
    * - A pinned way (the root)
      - Never named and never a child, and an evict of it would be refused.
    * - A child whose line is in an update register
      - The line is read from the register and the register freed, as for an
        install's victim.
-   * - The named node overflows during the purge
+   * - The named node or an entered child overflows during the purge
      - An evicted dirty child's parent update joins the blocked node and waits
        in the station until the release, where the re-MAC MACs it under the
        new counter, as for a child that an install evicts during a re-MAC. A
        touch of a child that the purge evicted misses and finds the child in
-       the station. The purge waits for the station at its next drain.
+       the station. The purge waits for the station at its next drain. A
+       node overflows at most once in one purge, because every later update
+       of it comes from another child slot, which the rebase left at 0.
+   * - A parent update of the purge takes a transition or waits for an update
+       register
+     - The node is blocked for 20 cycles, or until the bank's next cycle
+       without a data read writes a register through. The parent update
+       joins, and its replay follows the bank's report or, when the
+       sequencer drops the report (IN-4), the restart timer.
    * - A leaf overflow exchange of a child
      - The child is blocked until the exchange ends, so its evict waits.
-   * - A refusal while a purge runs, or that names a level 3 node or an
-       ancestor
-     - No purge starts, and the refused node goes on with its rounds.
+   * - A refusal while a purge runs, or that names a level 3 node or a node
+       above a pending node that is not parked
+     - No purge starts, and the refused node parks.
    * - A new walk under the named node during the purge
-     - Its child may be installed behind the scan and keep the node counted.
-       The next refusal names a way again. No bound holds with such traffic.
+     - It is not parked, so its child may be installed behind the scan and
+       keep the node counted. The purge passes over a child that such a walk
+       holds and ends, and the next refusal names a way again. No bound holds
+       with such traffic.
+   * - Several walks refused in one set, none of whose named ways may be
+       purged (their ways count only each other's walks)
+     - Every refused walk parks and gives its count back, and the walks go on
+       one at a time, so the first to go on finds ways whose counts are 0.
    * - A MAC mismatch of the refused node or a node above it
-     - Its requests fail as before, and the purge runs to its end.
+     - Its requests fail as before, and the purge runs to its end. A parked
+       node that fails no longer holds back the next one.
    * - A core reset
-     - The purge, the named-way counts of the pending table and the bank's
-       pending invalidation are cleared with the rest of the core. A reset of
-       the AXI domain alone does not touch the purge.
+     - The purge, the parked nodes, the named-way counts of the pending table
+       and the bank's pending invalidation are cleared with the rest of the
+       core. A reset of the AXI domain alone does not touch the purge.
 
 Completion bound
 ----------------
@@ -143,39 +199,64 @@ the RTL's pipeline as the specification states it:
   take at most ``L`` (``F`` + 75) + 40 cycles.
 * A refused node's round, from one install to the next, is the unlink, the
   lookup, the station lookup, the read, the MAC pass and the install, at most
-  ``F`` + 60 cycles.
+  ``F`` + 60 cycles. A parked node is let go in the cycle after the purge
+  ends, since the request's node is the only one parked.
 * An evict's answer returns 11 cycles after its issue, and the next evict goes
   out two cycles later, so an evict takes 13 cycles. Installs and the other
   operations of the rounds can delay it by the line bus and the empty slots,
   so 20 cycles are allowed for each.
 * A dirty evicted line holds a victim buffer for its parent update, its MAC
   pass, its writeback and its unlink, about 40 cycles, and evicts wait for a
-  free buffer, so 40 cycles are allowed for each dirty line. Each wait for both
-  buffers to be free is at most 100 cycles.
+  free buffer. Its parent update can also find the parent blocked by a
+  transition or a wait for an update register, which its replay ends within
+  60 cycles, the bound of case IN-3 of the design review with the report
+  dropped as IN-4 allows. So 100 cycles are allowed for each dirty line, and
+  the bound holds whether or not the bank's report reaches the sequencer.
+  Each wait for both buffers to be free is at most 100 cycles.
+* A parent update that overflows its node blocks the purge through that
+  node's re-MAC of its 127 other children, at most ``M`` = 127 max(18,
+  (``F`` + 7) / 4) + 100 cycles (the specification's *Node overflow*, with
+  100 cycles for the release and its mend): 2,386 cycles at ``F`` = 24 and
+  about 6,700 at ``F`` = 200.
 
 A purge of a node with ``K`` level 1 children that count children (``K`` is 0
-for a level 1 node and at most 128 for a level 2 node) sends
-``N`` = 128 + 129 ``K`` evicts and waits ``K`` + 1 times for the station, so
-it takes at most ``P`` = 20 ``N`` + 40 ``D`` + 100 (``K`` + 1) cycles, where
-``D`` is the number of dirty lines that it evicts. Each refused install of the
-request's walk waits for at most four rounds before a node that may be purged
-is named, for its purge, and for at most two more rounds until the install
-that takes the freed way. With ``L`` fetched levels and purges
-``P1`` to ``PL``, the request completes within
+for a level 1 node and at most 128 for a level 2 node) sends at most
+``N`` = 128 + 129 ``K`` evicts and waits ``K`` + 1 times for the station. Its
+parent updates overflow at most ``O`` nodes, at most one per node updated, so
+``O`` is at most 1 + ``K`` and at most ``D``, the number of dirty lines that it
+evicts. It takes at most
+
+   ``P`` = 20 ``N`` + 100 ``D`` + 100 (``K`` + 1) + ``O`` ``M`` cycles.
+
+Each refused install of the request's walk waits for at most four rounds
+before a node that may be purged is named, for its purge, and for at most two
+more rounds until the install that takes the freed way. With ``L`` fetched
+levels and purges ``P1`` to ``PL``, the request completes within
 
    ``L`` (``F`` + 75) + 40 + the sum over its refused installs of
    (6 (``F`` + 60) + ``Pi``) cycles.
 
 A hit completes after 10 cycles, and a walk that meets no full set within
 ``L`` (``F`` + 75) + 40 cycles, 1,140 at ``F`` = 200. One refused install
-whose purge clears a level 1 node with one cached child adds at most
-3,060 + 6 ``F`` cycles. The worst case is four refused installs that each
-purge a level 2 node with 128 counting children, with up to 1,020 dirty lines
-evicted in all (the cache less the request's own path). That gives about
-4 x 346,000 + 40,800 + 28 ``F`` cycles, about 1.43 million cycles or 1.6 ms at
-``F`` = 200. It needs about 1,000 cached lines under four named nodes, and a
-purge of a level 1 node with few cached children, the usual case, takes a few
-thousand cycles.
+whose purge clears a level 1 node with one dirty cached child adds at most
+3,120 + 6 ``F`` cycles without an overflow, and 3,120 + 6 ``F`` + ``M`` cycles,
+about 11,000 at ``F`` = 200, when that child's update overflows the node.
+
+The directed case of IN-1 (``tests/in1``, ``F`` = 24) fetches three levels for
+its last request and refuses one install, whose purge clears level 1 node 146
+with one dirty child, leaf 18,688, whose update raises slot 0 of the node from
+0 to 1 and so can take neither a transition nor an overflow (``K`` = 0,
+``D`` = 1, ``O`` = 0). The bound is 3 x 99 + 40 + 6 x 84 + 2,560 + 100 + 100 =
+3,601 cycles.
+
+The worst case is four refused installs that each purge a level 2 node with
+128 counting children, with up to 1,020 dirty lines evicted in all (the cache
+less the request's own path) and an overflow of every node that they update,
+516 in all. That gives 4 x 345,700 + 102,000 + 516 ``M`` + 4 (``F`` + 75) + 40
++ 24 (``F`` + 60) cycles, about 4.94 million cycles or 5.5 ms at ``F`` = 200,
+of which 3.44 million are re-MACs. It needs about 1,000 cached lines under four
+named nodes, and a purge of a level 1 node with few cached children, the usual
+case, takes a few thousand cycles.
 
 Cost
 ----
@@ -183,37 +264,125 @@ Cost
 ==========================  =================================================
 Item                        Change
 ==========================  =================================================
-bank registers              9 flops: two bits in each of the four pipeline
+bank registers              13 flops: three bits in each of the four pipeline
                             records from cycle 4 to cycle 7, and the
                             invalidation one cycle after an evict
 bank logic                  the evict condition, the named-way choice, the
                             select of the reported tag, the clear of a valid
-                            bit, and the answer and victim terms, an estimated
-                            150 cells
-sequencer registers         60 flops: the purge unit (state, target, depth,
-                            two slot counters, 45 flops), the named way of
-                            each pending entry (12), the evict answer (1) and
-                            the evict spacing (2)
-sequencer and router logic  the purge unit (about 250 cells), the evict
-                            choice and its fields, the ancestor check and the
-                            claim count, an estimated 750 cells in all, and one
-                            term of the router's empty slot
+                            bit, and the answer, event and victim terms, an
+                            estimated 160 cells
+sequencer registers         about 110 flops: the purge unit (state, target,
+                            depth, two slot counters, the entered child and
+                            the quiet count, 49 flops), the named way, parked
+                            bit and older parked nodes of each pending entry
+                            (54), the node that goes on and its flag (4), the
+                            evict answer (1) and the evict spacing (2)
+sequencer and router logic  the purge unit (about 280 cells), the evict
+                            choice and its fields, the ancestor check against
+                            every pending entry, the oldest parked node, the
+                            claim count and a term of the queue-full signal,
+                            an estimated 1,000 cells in all, and one term of
+                            the router's empty slot
 partition ports             none
 hit path                    unchanged, 10 cycles and one counter a cycle
 ==========================  =================================================
 
-The cell figures are estimates from a generic synthesis of the changed
-modules before and after the patch, not from the flow. Against the top's own
-49,439 cells (flow run 85) the change is under 2%.
+The cell figures are estimates from the changed modules, not from the flow.
+Against the top's own 49,439 cells (flow run 85) the change is about 2%.
 
 The bank's cycle 3 gains the evict condition beside the install check and a
 select between the named and the install way in front of the reported tag.
-The tag write enables, which the install way drives, are unchanged. Whether
-the routed bank (+12.2 ps at the slow corner in release 1.1) takes these terms
-without a new violation is for the ECO's timing to show.
+The tag write enables, which the install way drives, are unchanged.
+Whether the routed bank (+12.2 ps at the slow corner in release 1.1) and the
+top take these terms without a new violation is for the ECO's timing to show.
 
 IN-4 stays open. Its fix needs a queue of block-end reports, or a register of
 one report for each bank, in front of the sequencer's one report a cycle, and
-a report kept for a node whose entry is made later. That is larger than this
-change and does not touch the purge, which makes no block, so the bound above
-does not depend on it.
+a report kept for a node whose entry is made later. The bound above allows
+for a dropped report with the restart timer, so it does not depend on that
+fix.
+
+Verification
+------------
+
+On a copy of the repository with this patch applied, ``make rtl``, ``make
+unit``, ``make bench`` (13 of 13 runs, 1,000 counters per 1,000 cycles and a
+hit latency of 10 cycles), ``make review`` (25 of 25 cases), ``tb/seeds.sh``
+(66 of 66 runs) and ``make control-x-rtl`` (no unknown control output in 400
+cycles) pass. The directed case of IN-1 completes its last request after
+2,126 cycles, within its bound of 3,601. The first form of this change
+completed it after 453 cycles, because its refused node went on with its
+rounds during the purge and took the named node's way as soon as the count
+fell. A parked node waits for the whole purge, 128 evicts at least.
+
+Review findings
+---------------
+
+The design review's findings on the first form of this change (FX-1 to FX-7)
+are settled as follows. The cases of FX-1, FX-2 and FX-6 are directed cases
+from the top's ports, run on a copy with the first patch and on one with this
+patch, at a read latency of 24 cycles unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Finding
+     - Change
+     - Case and result
+   * - FX-1
+     - A counting child is entered once and passed over on a second answer
+       3, and no node above a pending node that is not parked is purged.
+     - Region of 2^24 lines. Leaves 91,648, 26,112 and 58,880 are read first,
+       so bank 3, set 34 holds level 2 node 5 in way 0 and level 1 nodes 716,
+       204 and 460. Leaves 82,059 and 139 are then read together. With the
+       first patch, the refusal of leaf 139 starts a purge of node 5, node 641
+       answers 3 seventeen times, and neither request completes within 30,000
+       cycles. With this patch node 5 is not purged, node 716 is, and the two
+       requests complete after 2,242 and 2,158 cycles.
+   * - FX-2
+     - A refused install that names a way parks its node, and parked nodes go
+       on one at a time, oldest first.
+     - Region of 2^24 lines. Level 1 nodes 199, 455, 711 and 967 are cached
+       in bank 0, set 32 without a cached child, and leaves 25,472, 58,240,
+       91,008 and 123,776, which map to that set, are read together. The
+       first patch did not stall, at a read latency of 24 or 200: the first
+       refused node's unlink left its parent's way free long enough for
+       another install. The livelock needs installs that always miss those
+       gaps, which no case has made. With this patch the first refusal parks
+       its node and every request completes.
+   * - FX-3
+     - The bound counts the re-MACs (``O`` ``M``) and 60 cycles of a
+       transition for every dirty line, and the port section lists the
+       re-MAC's traffic and the counters.
+     - The directed case of IN-1 completes after 2,126 cycles against its
+       bound of 3,601, and after 3,006 against 5,185 at a read latency of
+       200. No case makes a purge overflow a node.
+   * - FX-4
+     - The claim is that the set a node installs into holds at most two of
+       its ancestors and at most one level 3 node, which take at most two of
+       its ways.
+     - ``eco/in1_set_sharing.py`` passes (at most 2 such ways at every
+       level), and fails with ``--level-step 0`` (up to 4).
+   * - FX-5
+     - The transition and register waits of a purge's parent updates are
+       stated and bounded with the restart timer, so the bound holds with
+       IN-4 open. The specification now says that a wait for an update
+       register ends at the bank's next cycle without a data read.
+     - The bound's derivation. No case makes a purge's update take a
+       transition or wait for a register.
+   * - FX-6
+     - An evict refused only for cycles 4 to 7 is answered ``rsp_event`` 1
+       and sent again after a quiet window.
+     - The case of IN-1 with a verify of leaf 18,688 every 4 cycles while
+       request 5 runs. With the first patch the evict of leaf 18,688 is
+       refused at every retry tick and request 5 does not complete within
+       30,000 cycles. With this patch the evict is refused once and then
+       taken, and request 5 completes after 3,894 cycles (a second purge
+       follows, because the stream fetches leaf 18,688 again).
+   * - FX-7
+     - The bank table lists event 3 and the tag of a clean evict, and the port
+       section lists the refused node's fetch in every round. A parked node
+       is not fetched while the purge runs, so a purge no longer adds a fetch
+       every round.
+     - The tables above.

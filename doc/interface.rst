@@ -257,8 +257,9 @@ the west input register and one in a skid entry behind it, and ``req_ready``
 is 0 while both are taken and while the core is in reset. The request in the
 input register waits there while the sequencer's request queue (16 entries)
 had fewer than 12 entries free in the cycle before, while the sequencer issues
-one of its own operations, which go ahead of west requests, and in the empty
-issue slot that follows a tag write in the request's bank. This makes a
+one of its own operations, which go ahead of west requests, in the empty
+issue slot that follows a tag write in the request's bank, and while a purge
+keeps a quiet window (see *Memory ports*). This makes a
 stream into a node that is being fetched wait at the west port.
 
 Every accepted request completes exactly once on the counter port. A
@@ -359,12 +360,13 @@ requests can meet on one address or resource.
        latency shows it.
    * - A request whose walk installs a node into a set whose ways all hold
        nodes with cached children
-     - The install is refused and the node is fetched again in rounds while
+     - The install is refused, and the node waits and is fetched again while
        the engine evicts the cached children of one of those nodes, writing
        back the dirty ones. The request then completes with its counter,
-       within the bound of *Completion bound*. Later requests to the evicted
-       nodes miss and fetch them again, and their counters and order do not
-       change.
+       within the bound of *Completion bound*. Several requests that meet one
+       such set go on one at a time, the first refused first. Later requests
+       to the evicted nodes miss and fetch them again, and their counters and
+       order do not change.
    * - Requests while ``INIT`` runs
      - They complete with ``ctr_fail`` and change nothing.
 
@@ -468,18 +470,30 @@ number of levels that the request's walk fetches, 0 to 4.
      - ``L`` (``F`` + 75) + 40 + the sum over the refused installs of
        (6 (``F`` + 60) + ``P``)
    * - one purge, ``P``
-     - 20 (128 + 129 ``K``) + 40 ``D`` + 100 (``K`` + 1), where ``K`` is the
-       number of level 1 children of the purged node that count children (0
-       for a level 1 node, at most 128 for a level 2 node), and ``D`` the
-       number of dirty lines that it evicts
+     - 20 (128 + 129 ``K``) + 100 ``D`` + 100 (``K`` + 1) + ``O`` ``M``,
+       where ``K`` is the number of level 1 children of the purged node that
+       count children (0 for a level 1 node, at most 128 for a level 2
+       node), ``D`` the number of dirty lines that it evicts, and ``O`` the
+       number of nodes that their parent updates overflow (at most 1 + ``K``
+       and at most ``D``)
+   * - one re-MAC, ``M``
+     - 127 max(18, (``F`` + 7) / 4) + 100, which is 2,386 at ``F`` = 24 and
+       about 6,700 at ``F`` = 200
 
-A walk has at most four installs, and the lines that its purges evict are at
-most the 1,020 lines of the cache outside the request's own path. The worst
-case, four purges of level 2 nodes with 128 counting children each, gives
-about 1.43 million cycles (1.6 ms) at ``F`` = 200. One purge of a level 1 node
-with a single cached child adds at most 3,060 + 6 ``F`` cycles. The bound does
-not hold while other requests walk under the purged node, since their
-installs can keep it counted.
+Each dirty line is allowed 100 cycles: its station pass, and a transition or
+a wait for an update register that its parent update may meet, which ends
+within 60 cycles whether or not the bank's report of the block's end reaches
+the sequencer. A walk has at most four installs, and the lines that its
+purges evict are at most the 1,020 lines of the cache outside the request's
+own path. One purge of a level 1 node with a single dirty child adds at most
+3,120 + 6 ``F`` cycles, and 3,120 + 6 ``F`` + ``M`` when that child's update
+overflows the node (about 11,000 at ``F`` = 200). The directed case of IN-1,
+at ``F`` = 24 with three fetched levels and one such purge without an
+overflow, has a bound of 3,601 cycles. The worst case, four purges of level 2
+nodes with 128 counting children each and 516 overflows, gives about 4.94
+million cycles (5.5 ms) at ``F`` = 200. The bound does not hold while other
+requests walk under the purged node, since their installs can keep it
+counted.
 
 Memory ports
 ------------
@@ -514,7 +528,15 @@ slot at a time, and writes back each dirty one under its parent's new
 counter, as it writes back other victims. The purged node is then free to
 leave the cache with the next install into its set. A purge therefore shows on
 ``wb_*`` as writebacks that no request caused, and on ``fetch_*`` as fetches
-of the evicted nodes when requests need them again. Release 1.2's RTL has no
+of the evicted nodes when requests need them again. The node whose install was
+refused is fetched again in every round, once before each refusal and once
+after the purge, and each of these fetches counts in ``MISS_COUNT``. The
+parent update of an evicted dirty line can take a format transition or an
+overflow, which count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``, and an
+overflow's re-MAC fetches and writes back the node's other children as every
+overflow does. An evict that meets a hit in flight on its way is sent again
+after a quiet window, in which every west request waits, so ``req_ready`` can
+fall for about 20 cycles during a purge. Release 1.2's RTL has no
 purge and leaves such a set full until other traffic evicts those children,
 so a request whose walk installs into it can wait without a bound.
 

@@ -326,10 +326,11 @@ path failed its MAC check. A failed update changes nothing.
 The router gives the sequencer's operations priority over west requests. It
 holds the west request in its input register while the sequencer's request
 queue (16 entries) had fewer than 12 free entries in the cycle before, since
-the answers of operations already issued can still take 12 entries.
-``req_ready`` then falls as the section *Requests* of the Koala-MIE interface
-gives it, so a stream into a cold node waits at the west port rather than
-overflowing the queue.
+the answers of operations already issued can still take 12 entries, and
+while a purge keeps a quiet window (see *Quiet window*). ``req_ready`` then
+falls as the section *Requests* of the Koala-MIE interface gives it, so a
+stream into a cold node waits at the west port rather than overflowing the
+queue.
 
 Requests to the same leaf node complete in the order of acceptance. Requests
 to different leaf nodes may complete in any order, and ``ctr_id`` tells them
@@ -428,16 +429,18 @@ Port                  Dir    Bits  Meaning
 ``rsp_valid``         out    1     response (cycle 8)
 ``rsp_status``        out    2     0 hit or done, 1 miss, 2 join, 3 no free way or
                                    (evict) counts children
-``rsp_event``         out    2     0 none, 1 format transition, or a named way (install
-                                   answered status 3), 2 overflow, 3 clean line
-                                   replaced (install) or evicted (evict)
+``rsp_event``         out    2     0 none, 1 format transition, a named way (install
+                                   answered status 3) or a way in cycles 4 to 7
+                                   (evict answered status 2), 2 overflow, 3 clean
+                                   line replaced (install) or evicted (evict)
 ``rsp_op``            out    3     operation that this answers
 ``rsp_internal``      out    1     copied from the request
 ``rsp_replay``        out    1     copied from the request
 ``rsp_id``            out    8     copied from the request
 ``rsp_set``           out    6     copied from the request
-``rsp_tag``           out    21    copied from the request, the replaced line's tag
-                                   when ``rsp_event`` is 3, or the named way's tag
+``rsp_tag``           out    21    copied from the request, the replaced or evicted
+                                   line's tag when ``rsp_event`` is 3, or the named
+                                   way's tag
 ``rsp_minor``         out    7     copied from the request
 ``rsp_counter``       out    64    counter ``{major, minor}`` (hit)
 ``victim_valid``      out    1     victim or overflow copy (cycle 8)
@@ -485,10 +488,11 @@ The bank serves these operations:
   operation in cycles 4 to 7, or counting a child. The way is then invalid
   from the next operation on. A dirty line is read out as an install's victim
   and appears on ``victim_*`` (kind 0) in cycle 8, and a clean one is named
-  with ``rsp_event`` 3. The answer is status 0 when the node is evicted, 1
-  when it is not cached, 3 when its way counts children and 2 for every
-  other refusal. An evict changes no hold count, tag or PLRU state and never
-  joins.
+  with ``rsp_event`` 3 and its tag on ``rsp_tag``. The answer is status 0
+  when the node is evicted, 1 when it is not cached, 3 when its way counts
+  children and 2 for every other refusal. A refusal whose only reason is an
+  operation in cycles 4 to 7 on the way has ``rsp_event`` 1. An evict changes
+  no hold count, tag or PLRU state and never joins.
 
 Issue spacing. The router leaves the bank's next issue slot empty after an
 install, a lookup, an unlink or an evict. The first three write the tag SRAMs
@@ -617,9 +621,11 @@ conditions:
   which grows with the read latency, and a leaf's depends on the channel's
   return latency.
 * No update ahead of the request in the queue starts a new block of the node.
-  A transition starts the bound again from its own cycle 0. A wait for an
-  update register or a refused overflow ends only when other traffic frees the
-  register or the permit.
+  A transition starts the bound again from its own cycle 0. A refused
+  overflow ends only when the overflow that holds the permit is released. A
+  wait for an update register ends at the bank's next cycle without a data
+  read, in which a dirty register is written through and so becomes free to
+  displace, and the bank then reports the end of the block.
 * The node's entry is created at the first joined request's answer. A request
   that finds no entry to spare waits as an orphan, and the timer then counts
   from the entry's creation.
@@ -746,16 +752,32 @@ hold:
 * No other purge runs. The sequencer purges one node at a time.
 * The named node is at level 1 or 2. Level 3 nodes are left alone because a
   purge of one can take a scan of every level 2 and level 1 node below it.
-* The named node is not an ancestor of the refused node. An ancestor counts
-  the refused node's own path, so purging it never frees the set.
+* The named node is not an ancestor of any pending node that is not parked,
+  the refused node among them. An ancestor of the refused node counts its own
+  path, and an ancestor of another walk counts that walk, so purging either
+  would not free the set.
 
 Each pending node keeps the way from which its install's refusal names a way
 (``req_minor[1:0]``, 0 when the node's entry is made) and moves it on by one
 at every refusal, so four refusals in a row name every way of the set that
-counts children. Any set holds at most two ancestors of a node, the root among
-them, and at most one level 3 node, since a region holds at most 32. A set
-that stays full therefore always holds a node that may be purged, and
-the refused node's own rounds name it within four refusals.
+counts children. The set that a node installs into holds at most two of its
+ancestors, the root among them, and at most one level 3 node, since a region
+holds at most 32 and each maps to a set of its own. Together they take at
+most two of its four ways. A set that stays full therefore always holds a
+node that may be purged for the refused node, and its own refusals name it
+within four. The ancestors of one node can share a set that none of them
+installs into (leaf 1,493,248 has its level 1, 2 and 3 ancestors in bank 1,
+set 53), and the rule does not rest on any other set.
+
+Parked nodes. A refused install that names a way parks its node. The node
+unlinks its parent as every refused node does and then does not look the
+parent up again while it is parked. The sequencer lets one parked node go on
+at a time, the one parked first, while no purge runs and the node that went
+on before it has installed, failed or parked again. A node that goes on walks
+as after any refusal. Walks that meet one full set therefore never hold counts
+in it together. Without this, walks whose installs all meet one set, and whose
+parents fill it, keep each other's parents counted by their rounds, and no
+purge can end a count that only a walk holds.
 
 The purge visits the named node's 128 child slots in order and sends one evict
 at a time, waiting for its answer:
@@ -769,22 +791,45 @@ Answer                     Next step
                            and the purge goes on with the next slot.
 1 not cached               the next slot
 2 refused                  the same child again at the next retry tick (every
-                           16 cycles)
+                           16 cycles), or after a quiet window when
+                           ``rsp_event`` is 1
 3 counts children          The purge enters the child, a level 1 node, and
                            visits its 128 slots in the same way. It then waits
                            until both victim buffers are free and sends the
-                           child's evict again.
+                           child's evict again. A second answer 3 of the same
+                           child means that a walk holds its count, and the
+                           purge passes it over.
 =========================  =====================================================
 
 After the last slot the purge waits until both victim buffers are free and
-ends. The named node's count is then zero, unless a walk under it has made a
-new child meanwhile, so the next install into the set may take its way. The refused node meanwhile goes on with its own rounds, as
-every refused install does. An evict claims a victim buffer from its issue to
-its answer, on the terms of an ordinary install. It is sent only while no
-install holds the line bus, and no install or evict is sent in the three
-cycles after it, so the victims of one bank stay at least three cycles apart.
-The time of a purge, and the bound that it gives a request, are in the section
-*Completion bound* of the Koala-MIE interface.
+ends, after at most 128 + 129 ``K`` evicts for a node with ``K`` level 1
+children that count children. The named node's count is then zero, unless a
+walk under it has made a new child meanwhile, so the next install into the
+set may take its way. The refused node stays parked until the purge ends.
+
+Quiet window. An operation in cycles 4 to 7 on the child's way refuses its
+evict, so a stream of hits to the child every 4 cycles would refuse every
+evict sent at a retry tick. After a refusal with ``rsp_event`` 1 the purge
+raises the sequencer's queue-full signal to the router for four cycles, so
+that no west request is issued, then sends the evict again and keeps the
+signal until its answer. The hold lasts as long as the evict waits for its
+issue and answer, usually under 20 cycles.
+
+An evict claims a victim buffer from its issue to its answer, on the terms of
+an ordinary install. It is sent only while no install holds the line bus, and
+no install or evict is sent in the three cycles after it, so the victims of
+one bank stay at least three cycles apart.
+
+The parent update of an evicted dirty line can take a format transition or an
+overflow of the named node or of an entered child, as any update can. A
+transition blocks the node for 20 cycles, and the parent update joins it and
+is replayed after the bank's report or, when the report is dropped (case IN-4
+of the design review), after the restart timer. An overflow blocks the purge,
+whose evicts wait for victim buffers, until its re-MAC ends. A node overflows
+at most once in one purge, since the rebase leaves every other slot at 0 and
+the purge updates each slot at most once. The time of a purge, and the bound
+that it gives a request, are in the section *Completion bound* of the
+Koala-MIE interface.
 
 Repack width. ``REPACK_WIDTH`` is 8, so the block of a format transition lasts
 20 cycles. The bank synthesized to 47,313 cells in the flow at 16 (flow run
@@ -989,7 +1034,9 @@ the same resource:
   and for a way. An install that finds no way gives its fill buffer and its
   parent's count back, so a checked line never holds either while it waits.
   A set that stays full is freed by a purge, whose evicts wait only for held
-  or blocked ways, which end without an install, and for victim buffers.
+  or blocked ways, which end without an install, and for victim buffers. The
+  purge ends after a bounded number of evicts, and its refused node and
+  every other parked node go on one at a time after it.
 * A walk waits for entries, read returns and installs. A read return waits for
   a fill buffer, which an install, a refusal or a give-back frees.
 * The re-MAC waits for read returns, the MAC partition and the writeback port,

@@ -14,16 +14,18 @@ applies it to a copy.
      - Contents
    * - ``in1.patch``
      - IN-1 fix: a refused install names a way of its full set that counts
-       children, and the sequencer purges that node's cached descendants with
-       the new bank operation evict (``req_op`` 7). It changes
-       ``koala_pkg.sv``, ``koala_bank.sv``, ``koala_bank_lookup.sv``,
-       ``koala_router.sv`` and ``koala_sequencer.sv``, and adds
-       ``koala_seq_purge.sv``.
+       children and parks its node, and the sequencer purges that node's
+       cached descendants with the new bank operation evict (``req_op`` 7).
+       It changes ``koala_pkg.sv``, ``koala_bank.sv``,
+       ``koala_bank_lookup.sv``, ``koala_router.sv`` and
+       ``koala_sequencer.sv``, and adds ``koala_seq_purge.sv``.
    * - ``in1_set_sharing.py``
      - checks the property of the level hash that the purge's choice rests
-       on: at most two ancestors of a node, the root among them, and at most
-       one level 3 node share any set (``python3 eco/in1_set_sharing.py``,
-       about 5 s, or with ``--level-step 0`` to see it fail)
+       on: the set that a node installs into holds at most two of its
+       ancestors, the root among them, and at most one level 3 node, so at
+       most two of its ways may not be purged for it
+       (``python3 eco/in1_set_sharing.py``, about 5 s, or with
+       ``--level-step 0`` to see it fail)
 
 The document *IN-1 fix: the engine purges a node that blocks a set* states the
 change, its bound and its cost, and the specification and the interface

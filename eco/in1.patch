@@ -1,26 +1,28 @@
 diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
 --- a/rtl/koala_bank.sv
 +++ b/rtl/koala_bank.sv
-@@ -68,6 +68,8 @@
+@@ -68,6 +68,9 @@
      logic        hit;
      logic [1:0]  way;
      logic        install_ok;
 +    logic        evict;
 +    logic        named;
++    logic        busy;
      logic        victim;
      logic        replace;
      logic [20:0] victim_tag;
-@@ -167,6 +169,9 @@
+@@ -167,6 +170,10 @@
    logic [1:0]  hit_way;
    logic        install_ok;
    logic [1:0]  install_way;
 +  logic        parent_named;
 +  logic        evict_ok;
 +  logic        evict_parent;
++  logic        evict_busy;
    logic        replace;
    logic        victim;
    logic [20:0] lookup_victim_tag;
-@@ -200,6 +205,7 @@
+@@ -200,6 +207,7 @@
      .op                 (s3.op),
      .set                (s3.set),
      .tag                (s3.tag),
@@ -28,26 +30,28 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
      .install_dirty      (s3_dirty),
      .install_pin        (s3_pin),
      .install_needs_hold (s3.joins != 5'd0),
-@@ -210,6 +216,9 @@
+@@ -210,6 +218,10 @@
      .hit_way            (hit_way),
      .install_ok         (install_ok),
      .install_way        (install_way),
 +    .parent_named       (parent_named),
 +    .evict_ok           (evict_ok),
 +    .evict_parent       (evict_parent),
++    .evict_busy         (evict_busy),
      .replace            (replace),
      .victim             (victim),
      .victim_tag         (lookup_victim_tag),
-@@ -224,6 +233,8 @@
+@@ -224,6 +236,9 @@
      s3_lookup.hit = lookup_hit && s3.op != OP_INSTALL;
      s3_lookup.way = (s3.op == OP_INSTALL) ? install_way : hit_way;
      s3_lookup.install_ok = install_ok;
 +    s3_lookup.evict = evict_ok;
 +    s3_lookup.named = (s3.op == OP_INSTALL) ? parent_named : evict_parent;
++    s3_lookup.busy = evict_busy;
      s3_lookup.victim = victim;
      s3_lookup.replace = replace;
      s3_lookup.victim_tag = lookup_victim_tag;
-@@ -271,8 +282,7 @@
+@@ -271,8 +286,7 @@
                     s4_lookup.hit && !s4_lookup.no_register;
    assign s5_data = s5_valid && (s5.op == OP_VERIFY || s5.op == OP_LOOKUP || s5.op == OP_UPDATE) &&
                     s5_lookup.hit && !s5_lookup.no_register;
@@ -57,7 +61,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
    assign s6_data = s6_valid && (s6.op == OP_VERIFY || s6.op == OP_LOOKUP || s6.op == OP_UPDATE) &&
                     s6_lookup.hit;
  
-@@ -318,7 +328,9 @@
+@@ -318,7 +332,9 @@
    logic         is_install;
    logic         is_release;
    logic         is_unlink;
@@ -67,7 +71,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
    logic         access;
  
    logic         found;
-@@ -377,14 +389,13 @@
+@@ -377,14 +393,13 @@
      .claim_found          (claim_found),
      .claim_register       (claim_register),
      .claim_loads          (claim_loads),
@@ -85,7 +89,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
      .read_set             (s4.set),
      .read_way             (s4_lookup.way),
      .install_write        (s5_valid && s5_lookup.install_ok),
-@@ -408,8 +419,7 @@
+@@ -408,8 +423,7 @@
      .six_valid            (s6_data),
      .six_set              (s6.set),
      .six_way              (s6_lookup.way),
@@ -95,7 +99,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
      .six_victim_register  (s6_lookup.victim_register),
      .line_major           (line_major),
      .register_lines       (register_lines),
-@@ -425,8 +435,7 @@
+@@ -425,8 +439,7 @@
      .loop_full            (loop_full),
      .loop_nonzero         (loop_nonzero),
      .loop_first           (s7_lookup.loads),
@@ -105,7 +109,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
      .loop_write           (loop_write),
      .loop_next            (loop_next),
      .rebase               (apply_overflow),
-@@ -434,7 +443,7 @@
+@@ -434,7 +447,7 @@
      .loop_next_nonzero    (loop_next_nonzero),
      .repack_start         (repack_start),
      .victim_load          (victim_load),
@@ -114,7 +118,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
      .victim_data          (victim_data),
      .repack_ready         (repack_ready),
      .repack_register      (repack_register),
-@@ -459,6 +468,7 @@
+@@ -459,6 +472,7 @@
    assign is_install = s7.op == OP_INSTALL;
    assign is_release = s7.op == OP_RELEASE;
    assign is_unlink = s7.op == OP_UNLINK;
@@ -122,7 +126,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
    assign access = is_verify || is_update || is_touch;
  
    // look up holds and rounds
-@@ -543,9 +553,8 @@
+@@ -543,9 +557,8 @@
    // An update is applied only in a register that its node still owns, with the repack unit
    // free for a transition and the victim port free for an overflow copy. Otherwise it joins.
    // The top reads victim_data one cycle after victim_valid, so victims stay three cycles apart.
@@ -134,7 +138,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
    assign wants_update = s7_valid && is_update && s7_lookup.hit && !hold_join;
    assign usable = wants_update && loop_hit && loop_owned;
    assign register_join = wants_update && !(loop_hit && loop_owned);
-@@ -596,10 +605,11 @@
+@@ -596,10 +609,11 @@
    assign loop_next_nonzero = apply_overflow ? 8'd1 :
                               loop_nonzero + 8'(apply_fit && became_nonzero);
    assign repack_start = apply_transition;
@@ -149,7 +153,7 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
  
    // re-encode after a transition
    koala_repack #(
-@@ -659,15 +669,20 @@
+@@ -659,15 +673,20 @@
    always_ff @(posedge clk) begin
      s8 <= s7;
  
@@ -174,12 +178,14 @@ diff -ruN a/rtl/koala_bank.sv b/rtl/koala_bank.sv
        s8_status <= STATUS_MISS;
      else if (joined)
        s8_status <= STATUS_JOIN;
-@@ -680,6 +695,8 @@
+@@ -680,6 +699,10 @@
        s8_event <= EVENT_OVERFLOW;
      else if (clean_eviction)
        s8_event <= EVENT_CLEAN_VICTIM;
 +    else if (parent_report)
 +      s8_event <= EVENT_PARENT_NAMED;
++    else if (is_evict && s7_lookup.busy)
++      s8_event <= EVENT_EVICT_BUSY;
      else
        s8_event <= EVENT_NONE;
  
@@ -194,17 +200,18 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
    input  logic        install_dirty,
    input  logic        install_pin,
    input  logic        install_needs_hold,
-@@ -22,6 +23,9 @@
+@@ -22,6 +23,10 @@
    output logic [1:0]  hit_way,
    output logic        install_ok,
    output logic [1:0]  install_way,
 +  output logic        parent_named,
 +  output logic        evict_ok,
 +  output logic        evict_parent,
++  output logic        evict_busy,
    output logic        replace,
    output logic        victim,
    output logic [20:0] victim_tag,
-@@ -44,6 +48,7 @@
+@@ -44,6 +49,7 @@
    logic [5:0]        state_set;
    logic [63:0]       set_hot;
    logic              install_q;
@@ -212,7 +219,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
    logic [7:0]        install_bit_q;
    logic              install_dirty_q;
    logic              install_pin_q;
-@@ -74,6 +79,9 @@
+@@ -74,6 +80,9 @@
    logic [2:0]        set_plru;
    logic [3:0]        pinned;
    logic [3:0]        eligible;
@@ -222,7 +229,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
    logic              found;
    logic              go_right;
    logic              pin_free;
-@@ -169,6 +177,18 @@
+@@ -169,6 +178,18 @@
    assign found = !(&set_valid) || (|eligible);
    assign go_right = (|eligible[3:2]) && (set_plru[0] || !(|eligible[1:0]));
  
@@ -241,7 +248,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
    always_comb begin
      if (!(&set_valid)) begin
        install_way = 2'd3;
-@@ -186,9 +206,20 @@
+@@ -186,9 +207,22 @@
    assign pin_slot = pin_valid[0];
    assign install_ok = valid && op == OP_INSTALL && found && (!install_pin || pin_free) &&
                        (!install_needs_hold || hold_room);
@@ -251,6 +258,8 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
 +  assign evict_ok = valid && op == OP_EVICT && hit && !pinned[hit_way] && !held_ways[hit_way] &&
 +                    !busy_ways[hit_way] && !set_parent[hit_way];
 +  assign evict_parent = valid && op == OP_EVICT && hit && set_parent[hit_way];
++  assign evict_busy = valid && op == OP_EVICT && hit && busy_ways[hit_way] && !pinned[hit_way] &&
++                      !held_ways[hit_way] && !set_parent[hit_way];
 +
    assign replace = set_valid[install_way];
 -  assign victim = install_ok && set_valid[install_way] && set_dirty[install_way];
@@ -264,7 +273,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
    assign victim_tag = victim_word[20:0];
  
    // point the PLRU away from the way used
-@@ -214,7 +245,7 @@
+@@ -214,7 +248,7 @@
    // no lookup reads the set in between.
    always_ff @(posedge clk) begin
      install_q <= install_ok;
@@ -273,7 +282,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
      install_dirty_q <= install_dirty;
      install_pin_q <= install_ok && install_pin;
      pin_slot_q <= pin_slot;
-@@ -229,6 +260,13 @@
+@@ -229,6 +263,13 @@
    end
  
    always_ff @(posedge clk) begin
@@ -287,7 +296,7 @@ diff -ruN a/rtl/koala_bank_lookup.sv b/rtl/koala_bank_lookup.sv
      if (!reset_n) begin
        way_valid <= '0;
        way_dirty <= '0;
-@@ -240,10 +278,10 @@
+@@ -240,10 +281,10 @@
          child_high[{set, write_way}] <= install_ok ? 1'b0 : child_next[7];
        if (touch)
          plru[set] <= next_plru;
@@ -312,12 +321,15 @@ diff -ruN a/rtl/koala_pkg.sv b/rtl/koala_pkg.sv
  
    // bank response status
    localparam logic [1:0] STATUS_HIT = 2'd0;
-@@ -41,6 +42,9 @@
+@@ -41,6 +42,12 @@
    localparam logic [1:0] EVENT_OVERFLOW = 2'd2;
    localparam logic [1:0] EVENT_CLEAN_VICTIM = 2'd3;
  
 +  // An install answered status 3 with event 1 names on its tag a way of the set that counts children.
 +  localparam logic [1:0] EVENT_PARENT_NAMED = 2'd1;
++
++  // An evict answered status 2 with event 1 was refused only because an operation in cycles 4 to 7 hits its way.
++  localparam logic [1:0] EVENT_EVICT_BUSY = 2'd1;
 +
    // victim kinds
    localparam logic VICTIM_EVICTION = 1'b0;
@@ -344,9 +356,9 @@ diff -ruN a/rtl/koala_router.sv b/rtl/koala_router.sv
      bubble_bank <= inj_hash[1:0];
    end
 diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
---- /dev/null
+--- a/rtl/koala_seq_purge.sv
 +++ b/rtl/koala_seq_purge.sv
-@@ -0,0 +1,148 @@
+@@ -0,0 +1,172 @@
 +// Purge of a node that blocks a set
 +module koala_seq_purge
 +  import koala_pkg::*;
@@ -356,8 +368,7 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +
 +  // refused install and the way that it names
 +  input  logic        refused_valid,
-+  input  logic [2:0]  refused_level,
-+  input  logic [25:0] refused_index,
++  input  logic        named_covers_walk,
 +  input  logic [2:0]  named_level,
 +  input  logic [25:0] named_index,
 +
@@ -368,6 +379,10 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +  input  logic        evict_grant,
 +  input  logic        answer_valid,
 +  input  logic [1:0]  answer_status,
++  input  logic [1:0]  answer_event,
++
++  // west requests held for a quiet evict
++  output logic        quiet,
 +
 +  input  logic        retry_tick,
 +  input  logic        station_idle,
@@ -380,7 +395,8 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +    PURGE_ANSWER,
 +    PURGE_PAUSE,
 +    PURGE_DRAIN,
-+    PURGE_END
++    PURGE_END,
++    PURGE_QUIET
 +  } purge_t;
 +
 +  // Synthesis keeps this encoding, so that the netlist's state register matches the RTL's.
@@ -388,27 +404,18 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +  logic            target_middle;
 +  logic [25:0]     target_index;
 +  logic            depth;
++  logic            entered;
++  logic [1:0]      quiet_count;
 +  logic [1:0][6:0] slot;
-+  logic            path;
-+  logic            ancestor;
 +  logic            accepted;
 +  logic            last_slot;
 +  logic            descend;
++  logic            advance;
++  logic            busy_refusal;
 +
-+  // A named node above the refused one counts the refused node's own path, so purging it would not free the set.
-+  always_comb begin
-+    case (2'(named_level - refused_level))
-+      2'd1: path = refused_index[25:7] == named_index[18:0] && named_index[25:19] == 7'd0;
-+      2'd2: path = refused_index[25:14] == named_index[11:0] && named_index[25:12] == 14'd0;
-+      default: path = 1'b0;
-+    endcase
-+  end
-+
-+  assign ancestor = path && named_level > refused_level;
-+
-+  // Only nodes of levels 1 and 2 are purged. Any set holds at most two ancestors of a node, the root among them,
-+  // and at most one level 3 node, so the ways that a node's refusals name in turn include one that qualifies.
-+  assign accepted = refused_valid && (named_level == 3'd1 || named_level == 3'd2) && !ancestor;
++  // Only nodes of levels 1 and 2 are purged, and never one above a walk that holds a count, which would keep it counted.
++  // The set that a node installs into holds at most two of its ancestors, so its refusals name one that qualifies.
++  assign accepted = refused_valid && (named_level == 3'd1 || named_level == 3'd2) && !named_covers_walk;
 +
 +  // the child of the target at the first slot, or the child of that child at the second
 +  assign evict_level = (target_middle && !depth) ? 3'd1 : 3'd0;
@@ -417,7 +424,13 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +  assign evict_request = (state == PURGE_SEND);
 +  assign busy = (state != PURGE_IDLE);
 +  assign last_slot = slot[depth] == 7'd127;
-+  assign descend = answer_status == STATUS_NO_WAY && target_middle && !depth;
++
++  // A level 1 child that counts children is entered once. A second such answer means a walk under it holds the count,
++  // and the child is passed over so that the purge always ends.
++  assign descend = answer_status == STATUS_NO_WAY && target_middle && !depth && !entered;
++  assign advance = answer_status == STATUS_HIT || answer_status == STATUS_MISS
++                || (answer_status == STATUS_NO_WAY && !descend);
++  assign busy_refusal = answer_status == STATUS_JOIN && answer_event == EVENT_EVICT_BUSY;
 +
 +  // Walk the subtree depth first. A child that still counts children of its own is entered, and once its
 +  // children are gone and the station has written them back it is evicted in turn.
@@ -425,6 +438,7 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +    if (!rst_n) begin
 +      state <= PURGE_IDLE;
 +      depth <= 1'b0;
++      quiet <= 1'b0;
 +    end else begin
 +      case (state)
 +        PURGE_IDLE: begin
@@ -442,10 +456,14 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +
 +        PURGE_ANSWER: begin
 +          if (answer_valid) begin
++            quiet <= 1'b0;
 +            if (descend) begin
 +              state <= PURGE_SEND;
 +              depth <= 1'b1;
-+            end else if (answer_status == STATUS_JOIN || answer_status == STATUS_NO_WAY) begin
++            end else if (busy_refusal) begin
++              state <= PURGE_QUIET;
++              quiet <= 1'b1;
++            end else if (!advance) begin
 +              state <= PURGE_PAUSE;
 +            end else if (!last_slot) begin
 +              state <= PURGE_SEND;
@@ -460,6 +478,14 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +
 +        PURGE_PAUSE: begin
 +          if (retry_tick) begin
++            state <= PURGE_SEND;
++          end
++        end
++
++        // Hold the west requests for four cycles before the evict is sent again, so that no stream of hits keeps its
++        // way in cycles 4 to 7. The hold lasts until the answer.
++        PURGE_QUIET: begin
++          if (quiet_count == 2'd3) begin
 +            state <= PURGE_SEND;
 +          end
 +        end
@@ -479,18 +505,28 @@ diff -ruN a/rtl/koala_seq_purge.sv b/rtl/koala_seq_purge.sv
 +    end
 +  end
 +
-+  // target and slots
++  // target, slots and the quiet count
 +  always_ff @(posedge clk) begin
 +    if (state == PURGE_IDLE) begin
 +      target_middle <= named_level == 3'd2;
 +      target_index <= named_index;
 +      slot <= '0;
++      entered <= 1'b0;
 +    end else if (state == PURGE_ANSWER && answer_valid) begin
 +      if (descend) begin
 +        slot[1] <= 7'd0;
-+      end else if (answer_status == STATUS_HIT || answer_status == STATUS_MISS) begin
++        entered <= 1'b1;
++      end else if (advance) begin
 +        slot[depth] <= slot[depth] + 7'd1;
++        if (!depth) begin
++          entered <= 1'b0;
++        end
 +      end
++    end
++    if (state == PURGE_QUIET) begin
++      quiet_count <= quiet_count + 2'd1;
++    end else begin
++      quiet_count <= 2'd0;
 +    end
 +  end
 +
@@ -506,15 +542,17 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
  
    // MAC contexts in ctx[4:3]
    localparam logic [1:0] MAC_FILL = 2'd0;
-@@ -206,6 +207,7 @@
+@@ -206,6 +207,9 @@
      logic        linked;
      logic        shallow;
      logic        unlink_due;
 +    logic [1:0]  named_way;
++    logic        parked;
++    logic [NODES-1:0] ahead;
    } node_t;
  
    typedef enum logic [2:0] {
-@@ -352,6 +354,15 @@
+@@ -352,6 +356,24 @@
    logic                    overflow_event;
    entry_t                  overflow_entry;
  
@@ -526,11 +564,20 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
 +  logic                    purge_busy;
 +  logic                    evict_answer;
 +  logic [1:0]              evict_gap;
++  logic                    purge_quiet;
++  logic [NODES-1:0]        named_above;
++  logic [NODES-1:0]        parked_now;
++  logic [NODES-1:0]        parked_oldest;
++  logic                    enter_fire;
++  entry_t                  enter_entry;
++  logic                    token_valid;
++  entry_t                  token_entry;
++  logic                    token_busy;
 +
    // injection choice
    logic                    inject_load;
    logic                    inject_any;
-@@ -432,7 +443,8 @@
+@@ -432,7 +454,8 @@
    end
  
    // An install that replaced a clean line names that node, and the station keeps it until its parent's count is lowered.
@@ -540,7 +587,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
    assign clean_level = incoming_level;
    assign clean_index = incoming_index;
  
-@@ -524,13 +536,14 @@
+@@ -524,13 +547,14 @@
      arriving = |bank_rsp_valid;
      waiting = incoming_status == STATUS_MISS || incoming_status == STATUS_JOIN;
      answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE
@@ -556,7 +603,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        west_queued <= 1'b0;
        internal_queued <= 1'b0;
      end else begin
-@@ -539,6 +552,7 @@
+@@ -539,6 +563,7 @@
        response_miss <= arriving && incoming_status == STATUS_MISS;
        internal_answer <= answer;
        install_done <= arriving && incoming_internal && incoming_op == OP_INSTALL && incoming_context == CONTEXT_INSTALL;
@@ -564,7 +611,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        west_queued <= arriving && !incoming_internal && !incoming_replay && waiting;
        internal_queued <= answer && !incoming_replay && waiting
                        && !(incoming_context == CONTEXT_TOUCH && incoming_status == STATUS_MISS);
-@@ -1118,7 +1132,8 @@
+@@ -1118,7 +1143,8 @@
      INJECT_PROBE,
      INJECT_RETRY_WALK,
      INJECT_RETRY_TOUCH,
@@ -574,7 +621,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
    } inject_kind_t;
  
    logic         inject_fire;
-@@ -1132,8 +1147,8 @@
+@@ -1132,8 +1158,8 @@
    inject_kind_t choice_kind_q;
    entry_t       choice_entry;
    entry_t       choice_entry_q;
@@ -585,7 +632,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
    logic         install_waiting;
    logic         install_room;
  
-@@ -1177,9 +1192,10 @@
+@@ -1177,9 +1203,10 @@
      return index;
    endfunction
  
@@ -599,7 +646,18 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
    logic [NODES-1:0] station_install;
    logic             victims_settled;
    logic [1:0]       victim_parked;
-@@ -1276,7 +1292,7 @@
+@@ -1257,8 +1284,10 @@
+       // node that holds its parent's count finds the parent cached and reserves none. The walk of a node that a
+       // waiting victim needs, and of a shallow leaf, may look up without one, at the retry pace.
+       want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
++                  && !node[e].parked
+                   && ((parent_level == ROOT_LEVEL) || node[e].linked || margin_above(3'd4 - parent_level));
+       want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
++                   && !node[e].parked
+                    && (node[e].urgent || node[e].shallow);
+       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
+     end
+@@ -1276,7 +1305,7 @@
        choice_kind = INJECT_UNLINK;
      end else if (root_request && line_free) begin
        choice_kind = INJECT_ROOT;
@@ -608,7 +666,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        choice_kind = INJECT_INSTALL;
        choice_entry = first_set(want_install);
      end else if (want_release != '0) begin
-@@ -1304,6 +1320,8 @@
+@@ -1304,6 +1333,8 @@
        choice_kind = INJECT_RETRY_TOUCH;
      end else if (engine_touch_request && touch_busy != 2'b11) begin
        choice_kind = INJECT_TOUCH;
@@ -617,7 +675,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
      end
  
      // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
-@@ -1321,7 +1339,7 @@
+@@ -1321,7 +1352,7 @@
      holds[INJECT_COMPLETE] = want_complete[choice_entry_q];
      holds[INJECT_UNLINK] = victim_unlink_request != 2'b00 || want_unlink != '0;
      holds[INJECT_ROOT] = root_request && line_free;
@@ -626,7 +684,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
      holds[INJECT_RELEASE] = want_release[choice_entry_q];
      holds[INJECT_REPLAY] = want_replay[choice_entry_q];
      holds[INJECT_VICTIM] = want_victim != 2'b00;
-@@ -1332,9 +1350,10 @@
+@@ -1332,9 +1363,10 @@
      holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
      holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
      holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
@@ -639,7 +697,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        fire[k] = inject_load && choice_kind_q == inject_kind_t'(k) && holds[k];
      end
      inject_fire = fire != '0;
-@@ -1370,6 +1389,7 @@
+@@ -1370,6 +1402,7 @@
      root_grant = 1'b0;
      engine_release_grant = 1'b0;
      engine_touch_grant = 1'b0;
@@ -647,7 +705,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
      victim_update_grant = 2'b00;
      victim_unlink_grant = 2'b00;
      unlink_entry_grant = 1'b0;
-@@ -1409,6 +1429,7 @@
+@@ -1409,6 +1442,7 @@
        end
        INJECT_INSTALL: begin
          inject_op = OP_INSTALL;
@@ -655,7 +713,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
          inject_joins = node[inject_entry].uncounted;
          inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
          inject_id = {CONTEXT_INSTALL, 2'b00, inject_entry};
-@@ -1496,6 +1517,14 @@
+@@ -1496,6 +1530,14 @@
          inject_id = {CONTEXT_TOUCH, 4'd0, inject_touch_slot};
          engine_touch_grant = fire[INJECT_TOUCH];
        end
@@ -670,15 +728,32 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        default: begin
        end
      endcase
-@@ -1806,6 +1835,7 @@
+@@ -1750,6 +1792,12 @@
+         entry.unlink_due = 1'b0;
+       end
+ 
++      // A parked node waits behind the nodes parked before it.
++      entry.ahead = node[e].ahead & parked_now;
++      if (enter_fire && enter_entry == entry_t'(e)) begin
++        entry.parked = 1'b0;
++      end
++
+       // walk, fetch, check and install
+       state = node[e].state;
+       if (walk_here) begin
+@@ -1806,6 +1854,11 @@
        // checked child never keeps its parent from being the victim that it needs.
        if (refused) begin
          state = NODE_WALK;
 +        entry.named_way = node[e].named_way + 2'd1;
++        if (response_event == EVENT_PARENT_NAMED) begin
++          entry.parked = 1'b1;
++          entry.ahead = parked_now;
++        end
          entry.walk_sent = 1'b0;
          entry.parent_known = 1'b0;
          entry.dirty = 1'b0;
-@@ -1970,7 +2000,8 @@
+@@ -1970,7 +2023,8 @@
                      && ((context_kind == CONTEXT_WALK && response_backed) || context_kind == CONTEXT_VICTIM));
  
      // installs in flight, and victims pinned by an install from the writeback station
@@ -688,7 +763,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
      if (fetch_station) begin
        victim_pinned_n[station_match[1]] = 1'b1;
      end
-@@ -2026,6 +2057,7 @@
+@@ -2026,6 +2080,7 @@
        fetch_state <= FETCH_IDLE;
        retry_timer <= 4'd0;
        mend_pending <= 1'b0;
@@ -696,7 +771,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
      end else begin
        queue_valid <= queue_valid_n;
        orphan_head <= orphan_head_n;
-@@ -2039,6 +2071,11 @@
+@@ -2039,6 +2094,11 @@
        victim_pinned <= victim_pinned_n;
        fetch_state <= fetch_state_n;
        retry_timer <= retry_timer - 4'd1;
@@ -708,7 +783,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
        if (fire[INJECT_ENGINE_RELEASE]) begin
          mend_pending <= 1'b1;
        end else if (fire[INJECT_MEND]) begin
-@@ -2306,6 +2343,26 @@
+@@ -2306,6 +2366,64 @@
          else $error("pending table full at an allocation");
    end
  
@@ -717,8 +792,7 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
 +    .clk           (clk),
 +    .rst_n         (rst_n),
 +    .refused_valid (install_refused && response_event == EVENT_PARENT_NAMED),
-+    .refused_level (node[context_entry].level),
-+    .refused_index (node[context_entry].index),
++    .named_covers_walk (named_above != '0),
 +    .named_level   (response_level),
 +    .named_index   (response_index),
 +    .evict_request (purge_request),
@@ -727,11 +801,59 @@ diff -ruN a/rtl/koala_sequencer.sv b/rtl/koala_sequencer.sv
 +    .evict_grant   (purge_grant),
 +    .answer_valid  (evict_answer),
 +    .answer_status (response_status),
++    .answer_event  (response_event),
++    .quiet         (purge_quiet),
 +    .retry_tick    (retry_timer == 4'd0),
 +    .station_idle  (wb_idle),
 +    .busy          (purge_busy)
 +  );
 +
++  // Find a named node above a pending node that is not parked. A walk there holds a count that the purge cannot end.
++  always_comb begin
++    for (int e = 0; e < NODES; e++) begin
++      case (2'(response_level - node[e].level))
++        2'd1: named_above[e] = node[e].index[25:7] == response_index[18:0] && response_index[25:19] == 7'd0;
++        2'd2: named_above[e] = node[e].index[25:14] == response_index[11:0] && response_index[25:12] == 14'd0;
++        default: named_above[e] = 1'b0;
++      endcase
++      named_above[e] &= node[e].valid && !node[e].parked && response_level > node[e].level;
++    end
++  end
++
++  // Let parked nodes walk again one at a time, oldest first, while no purge runs. The next one waits until the
++  // node before it has installed, failed or parked again, so that their walks never hold counts in one set together.
++  always_comb begin
++    for (int e = 0; e < NODES; e++) begin
++      parked_now[e] = node[e].valid && node[e].parked;
++      parked_oldest[e] = parked_now[e] && (node[e].ahead & parked_now) == '0;
++    end
++    token_busy = token_valid && node[token_entry].valid && !node[token_entry].parked
++              && node[token_entry].state != NODE_HELD && node[token_entry].state != NODE_FAIL;
++    enter_entry = first_set(parked_oldest);
++    enter_fire = parked_oldest != '0 && !purge_busy && !token_busy && !install_refused;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      token_valid <= 1'b0;
++      token_entry <= '0;
++    end else if (enter_fire) begin
++      token_valid <= 1'b1;
++      token_entry <= enter_entry;
++    end else if (!token_busy) begin
++      token_valid <= 1'b0;
++    end
++  end
++
    // flow control and the overflow permit towards the router
    logic [NODES-1:0] waiting_release;
  
+@@ -2321,7 +2439,7 @@
+       overflow_permit <= 1'b0;
+       overflow_replay_only <= 1'b0;
+     end else begin
+-      seq_full <= (free_queue < 5'(QUEUE_WINDOW));
++      seq_full <= (free_queue < 5'(QUEUE_WINDOW)) || purge_quiet;
+       overflow_permit <= !overflow_full && !engine_busy && !mend_pending;
+       overflow_replay_only <= (waiting_release != '0);
+     end

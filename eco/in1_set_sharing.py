@@ -12,11 +12,18 @@ args = parser.parse_args()
 
 hashes = [(level * args.level_step) & 0xFF for level in range(5)]
 index_bits = {0: 26, 1: 19, 2: 12, 3: 5}
-worst = 0
+worst_ancestors = 0
+worst_kept = 0
 
-# Count, for every node of levels 0 to 3, the ancestors (the root included) that map to its bank and set.
+# Level 3 has at most 32 nodes, and each must have a set of its own.
+level3 = {(index ^ hashes[3]) & 0xFF for index in range(32)}
+print(f"level 3: {len(level3)} distinct bank sets for 32 nodes")
+
+# For every node of levels 0 to 3, count the ancestors (the root included) in the set that it installs into, and
+# the ways of that set that a purge for it may not take: those ancestors and a level 3 node that is not one of them.
 for level, bits in index_bits.items():
-    shared = {}
+    ancestors = {}
+    kept = {}
     for start in range(0, 1 << bits, 1 << 22):
         index = np.arange(start, min(start + (1 << 22), 1 << bits), dtype=np.int64)
         own = (index & 0xFF) ^ hashes[level]
@@ -27,16 +34,23 @@ for level, bits in index_bits.items():
             if level + up == 4:
                 same &= above == 0
             count += same
-        values, numbers = np.unique(count, return_counts=True)
-        for value, number in zip(values, numbers):
-            shared[int(value)] = shared.get(int(value), 0) + int(number)
-    print(f"level {level}: nodes by ancestors in their own set {dict(sorted(shared.items()))}")
-    worst = max(worst, max(shared))
+        other = np.zeros_like(index)
+        if level < 3:
+            third = own ^ hashes[3]
+            other = ((third < 32) & (third != index >> (7 * (3 - level)))).astype(np.int64)
+        for table, values in ((ancestors, count), (kept, count + other)):
+            numbers = np.unique(values, return_counts=True)
+            for value, number in zip(*numbers):
+                table[int(value)] = table.get(int(value), 0) + int(number)
+    print(f"level {level}: nodes by ancestors in their own set {dict(sorted(ancestors.items()))}, "
+          f"by ways that their purge may not take {dict(sorted(kept.items()))}")
+    worst_ancestors = max(worst_ancestors, max(ancestors))
+    worst_kept = max(worst_kept, max(kept))
 
-# Level 3 has at most 32 nodes, so it also needs distinct sets for the second half of the claim.
-level3 = {(index ^ hashes[3]) & 0xFF for index in range(32)}
-print(f"level 3: {len(level3)} distinct bank sets for 32 nodes")
-if worst > 2 or len(level3) != 32:
-    print(f"FAIL: up to {worst} ancestors share a set, level 3 uses {len(level3)} sets")
+# check the claim that the purge's choice rests on
+if worst_ancestors > 2 or worst_kept > 2 or len(level3) != 32:
+    print(f"FAIL: up to {worst_ancestors} ancestors of a node share the set that it installs into, up to {worst_kept} "
+          f"of its ways may not be purged, level 3 uses {len(level3)} sets")
     sys.exit(1)
-print("PASS: at most two ancestors and one level 3 node share any set")
+print("PASS: the set that a node installs into holds at most two of its ancestors and at most one level 3 node, "
+      "so at least two of its four ways may be purged")
