@@ -100,6 +100,11 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 86   koala_mie   eco        -2.97     -5.5        met        --        0    67%    76,536  51 min   release.rst
 87   koala_mie   eco        -2.68     -4.9        -4.52      --        0    --     --      52 min   top_eco_terms.rst
 88   koala_mie   eco        +10.29    0           +6.75      --        0    --     84,021  49 min   top_eco_terms.rst
+89   koala_mac   6_final    +228.33   0           -48.58     --        --   --     20,946  33 min   flow_terms.rst
+90   koala_bank  eco        +12.19    0           +7.58      --        0    58%    46,869  75 min   release_1_2.rst
+91   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  32 min   release_1_2.rst
+92   koala_mie   5_1        -12.31    -12.3       +5.53      0         --   --     82,540  54 min   release_1_2.rst
+93   koala_mie   3_5        -67.28    -1,018.9    --         --        --   66%    --      --       east_strip.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -233,3 +238,23 @@ ECO once more (the same netlist and DEF as run 82's, byte for byte, once
 run alone after the kernel had killed a first try for memory), and the top
 from synthesis up to its clock tree, started by the new dates of the bank's
 views; neither has a row.
+
+Runs 89 to 92 are release 1.2's build from an empty folder on a new machine
+(``release_1_2.rst``), with the flow's constraints and parasitics on
+sign-off's terms (``flow_terms.rst``). Run 89 is the MAC's first build, whose
+final report read the slow corner with no parasitics (a named SPEF read for
+each corner); its row gives that report, with hold at SS, and its results
+were removed when the fix changed its stamp. Run 90 is the bank with its ECO,
+whose detailed route was killed twice for memory and started again from its
+saved global route; its row gives the final report after the ECO, with hold
+at FF, and its time the sum of the logged steps of the last attempt. Run 91
+is the MAC built again, whose row gives the final report with hold at FF.
+Run 92 is the top from synthesis in ``make signoff SIGNOFF_FLAGS=--release``
+at commit 0724238; its row gives the flow's figures after the repair at
+global routing, where its detailed route was running when this was written,
+and its time runs from synthesis to the end of global routing. It placed at
+-101.3 ps (TNS -649.5 ps) and read setup +18.36 ps and hold +0.37 ps after
+the tree. Run 93 places run 92's floorplan with the east port registers
+fixed beside their pins, at 4 threads where run 92 used 12
+(``east_strip.rst``).
+

@@ -79,8 +79,29 @@ detailed placement, ideal clocks           -101.3 ps, TNS -649.5 ps
 after the tree and its repair              setup +18.36 ps, hold +0.37 ps,
                                            8,501 hold buffers, 385 cells
                                            resized
+after global routing and its repair        setup -12.31 ps on one endpoint,
+                                           hold +5.53 ps, no overflow,
+                                           82,540 cells, 14 minutes of
+                                           repair
+detailed routing                           running
 =========================================  ==============================
 
 Placement missed the runs' placement target of -56 ps; run 85, the release
 1.1 top, had placed at -24.4 ps without the 33 ps on those registers. The
 tree's repair met its 20 ps setup margin.
+
+The one endpoint under 0 after global routing is
+``u_axi_regs/aw_word[0]`` on its scan input (``SI``) at ``axi_clk``'s
+functional period. The flow leaves ``scan_en`` free, so it times the scan
+path at the functional period; sign-off's functional mode holds ``scan_en``
+at 0, and its shift mode times the path at 5.0 ns. The flow's own repair
+stopped there at 20 ps of margin with TNS -12.3 ps.
+
+What is left of the release: the top's detailed route, final report and
+two ECO rounds, its sign-off, the own checks and ``make views``, then the
+comparison of the flow's final report with sign-off on the top. The build
+folder is ``/var/cache``'s, so a later ``make signoff
+SIGNOFF_FLAGS=--release`` at commit 0724238 on it goes on from the last
+finished step of each level by the stamps; on an empty folder it starts
+again.
+
