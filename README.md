@@ -34,14 +34,17 @@ off, the top is not yet.**
 |---|---|---|
 | `koala_bank` | SIGNOFF PASS, 29 checks; setup +12.2 ps, hold +7.6 ps at FF | flow run 90 (with its ECO), `--release` at commit 0724238 |
 | `koala_mac` | SIGNOFF PASS, 28 checks; setup +70.8 ps, hold +2.2 ps at FF | flow run 91, `--release` at commit 0724238 |
-| `koala_mie` | not signed off: flow run 92 was still running when these figures were written | flow run 92 |
+| `koala_mie` | not signed off: flow run 92 was in its detailed route when these figures were written. After global routing it read setup -12.31 ps on one scan-input path that only the flow times, hold +5.53 ps, no overflow | flow run 92 |
 
 On both partitions the flow's final report now equals sign-off's setup and
 hold to the hundredth of a picosecond (`runs/flow_terms.rst`). The east
 strips of the top stay empty: the east pins stand beside the band, and a
 trial that fixed the 1,826 east port registers beside their pins left them in
-the band and worsened TNS by 57% (`runs/east_strip.rst`). Until the top of
-release 1.2 is signed off, release 1.1 below is the signed-off state.
+the band and worsened TNS by 57% (`runs/east_strip.rst`). `make signoff`
+gives each level's sign-off run its own jobs (4, 3 and `THREADS`). CI passed
+at commit 8fe3c64. Until the top of release 1.2 is signed off, release 1.1
+below is the signed-off state, and the views of `make views` are release
+1.1's.
 
 ## Release 1.1
 
