@@ -43,8 +43,9 @@ trial that fixed the 1,826 east port registers beside their pins left them in
 the band and worsened TNS by 57% (`runs/east_strip.rst`). `make signoff`
 gives each level's sign-off run its own jobs (4, 3 and `THREADS`). CI passed
 at commit 8fe3c64. Until the top of release 1.2 is signed off, release 1.1
-below is the signed-off state, and the views of `make views` are release
-1.1's.
+below is the signed-off state, and the hand-off views recorded in
+`runs/views.rst` are release 1.1's; they were not written again on this
+machine.
 
 ## Release 1.1
 
