@@ -1225,3 +1225,15 @@ On the patched copy, ``make rtl``, ``make unit``, ``make bench`` (hit latency
 10 cycles, 1,000 counters per 1,000 cycles), ``make review``, the bench's
 seeds and ``make control-x-rtl`` pass, and ``tests/in1`` completes request 5
 after 2,126 cycles against the revised bound of 3,601 for that case.
+
+The message model has a configuration of IN-1 with two sets of two ways
+(``inclusion_stall`` and ``purge_frees_the_set`` in ``make model``,
+``doc/protocol_model.rst``): on the released rules it finds the stall, and
+with the first version's purge rules it passes. It has no level 2 purge, no
+time and no parking, so it covers neither FX-1, FX-2, FX-3, FX-5 nor FX-6.
+A run of two requests outside ``make model`` needed two rules that the
+specification should state: a walk whose parent overflows before its
+fetched line returns looks the parent up again, and a child evicted after
+the re-MAC has fetched it waits for the release before it takes the new
+counter. Whether the RTL keeps both was not checked.
+

@@ -11,8 +11,9 @@ that cycle 7 writes. Both were written from the specification before the RTL.
 
 Every protocol rule that a model depends on is a named constant set to 1,
 except the fill-buffer rule of PM-4, which inclusion replaced and which one
-configuration turns on in its place. The check script runs each model with
-all rules applied, then leaves each rule out in turn and expects the
+configuration turns on in its place, and ``PURGE``, the fix of IN-1, which
+the released RTL does not have. The check script runs each model with all
+rules applied, then leaves each rule out in turn and expects the
 counterexample that the rule prevents. A rule that the specification does not
 yet state is listed in *Findings* with the change that it needs.
 
@@ -28,14 +29,23 @@ the check script:
    model/murphi/run.sh pipeline     # one model
 
 The Makefile's ``model`` target runs the same script. The script translates
-each configuration with Rumur, compiles the verifier with ``-O2 -mcx16``, runs
-it with two threads and prints one line per configuration. It stops a verifier
-after 300 s, writes its files to ``build/murphi`` and ends with a count of
-passed and failed checks. It exits with status 1 if a configuration that
-applies every rule finds an error, or if a configuration that leaves a rule
-out does not find the expected one. The thread count and the work folder can
-be changed with ``MODEL_THREADS`` and ``MODEL_BUILD``. These checks do not run
-in CI.
+each configuration with Rumur, compiles the verifier with ``-O2 -mcx16`` and
+runs it, two configurations at a time with one thread each, and prints one
+line per configuration as it finishes. One thread per verifier loses little,
+because the verifier's final deadlock pass runs on one thread anyway. It stops
+a verifier after 300 s or at 1.5 GB of address space, writes its files to
+``build/murphi`` and ends with a count of passed and failed checks. It exits
+with status 1 if a configuration that applies every rule finds an error, or
+if a configuration that leaves a rule out does not find the expected one. The
+number of configurations run at once and the work folder can be changed with
+``MODEL_THREADS`` and ``MODEL_BUILD``. These checks do not run in CI.
+
+Verifiers are built without counterexample traces, which halves their compile
+time, and a verifier is kept while its configured model and the tools are
+unchanged. A configuration with an unexpected verdict is built again with its
+trace and run again, so its log (``build/murphi/NAME.log``) always shows the
+trace. To keep the traces of the expected violations as well, you set
+``MODEL_TRACES=1``.
 
 A configuration passes when every invariant and assertion holds in every
 reachable state, and when from every reachable state a state can be reached in
@@ -63,15 +73,16 @@ single step here.
        minor of 0 or 1. An increment overflows when the minor is 1 and may
        overflow earlier, which stands for a line whose format is full.
    * - cache
-     - one set of two ways besides the root, with dirty, held and blocked
-       state, and a queue of waiting operations for each node. Inclusion is
-       read from the state instead of a count. A node with a child that is
-       cached, in the writeback station, or looked up and not yet installed is
-       never a victim.
+     - one set of two ways besides the root, or two sets of two ways
+       (``SETS``), with dirty, held and blocked state, and a queue of waiting
+       operations for each node. Inclusion is read from the state instead of
+       a count. A node with a child that is cached, in the writeback station,
+       or looked up and not yet installed is never a victim.
    * - sequencer
      - pending entries that look up the parent counter, fetch, check and
        install, requests replayed in order, internal verifies, updates and
-       touches, one overflow at a time with the re-MAC of every other child
+       touches, one overflow at a time with the re-MAC of every other child,
+       and with ``PURGE`` the purge of a named node
    * - stations
      - two fill buffers, two fetch credits, one writeback buffer and two
        writeback credits
@@ -142,16 +153,20 @@ credit beyond the count that the specification gives.
      - 1 middle, 2 leaves
      - 2 per INIT
      - the attacker, and one core reset at any point followed by INIT
+   * - ``purge_frees_the_set``
+     - 2 middles, 2 leaves each, in two sets, started warm
+     - 1
+     - the purge of IN-1, as *Inclusion stall* describes
 
 The model leaves out the formats, so a transition is only a delay and is not
-modeled. It has one fully associative set, so it cannot show a set that fills
-while other sets are free. The MAC partition is a single step with no buffers
-of its own, and credits come back at once. The request queue depth and the
-flow control on ``req_ready`` are not modeled. The channel holds at most one
-write of each protected line in flight. A larger tree or a third request in
-the two-middle tree runs past the five-minute limit, so the two-middle tree
-with three requests was run once outside the script, as *Run figures* gives
-it.
+modeled. Apart from the configurations of IN-1 it has one fully associative
+set, so it cannot show a set that fills while other sets are free. The MAC
+partition is a single step with no buffers of its own, and credits come back
+at once. The request queue depth and the flow control on ``req_ready`` are not
+modeled. The channel holds at most one write of each protected line in flight.
+A larger tree or a third request in the two-middle tree runs past the
+five-minute limit, so the two-middle tree with three requests was run once
+outside the script, as *Run figures* gives it.
 
 Bank pipeline model
 -------------------
@@ -264,6 +279,20 @@ The models rest on these decisions, which the specification should state.
   blocked parent and been counted there. The sequencer must still replay it once, as
   a verify, or the parent's hold count never returns to zero. The message
   model's queues carry no counts, so this rule is argued, not checked.
+* A walk whose parent overflows after the parent's lookup and before the
+  fetched line returns looks the parent up again, and a line that was already
+  fetched is dropped when it returns (``OVERFLOW_REWALKS``). The re-MAC may
+  rewrite the line in memory under the new counter in between, and the old
+  counter would then fail it with nothing tampered. The specification's
+  section *Misses, evictions, transitions and overflow* says that such a node
+  looks up the new counter, but not for which steps of its walk.
+* A dirty child evicted during its parent's re-MAC takes the new counter in
+  the writeback station at once only if the re-MAC has not yet reached it.
+  Once the re-MAC's touch has missed it and the re-MAC fetches it, the
+  child's parent update joins the blocked parent and waits for the release,
+  so that the re-MAC's writeback of the old line lands before the victim's.
+  Taking the new counter at once let the re-MAC's late writeback of the old
+  line overwrite the victim in memory.
 
 Findings
 --------
@@ -417,14 +446,184 @@ alone.
      - An install that finds no way gives its line and its parent's count
        back, and the node looks its parent up again.
 
+Inclusion stall (IN-1)
+----------------------
+
+Case IN-1 of the design review is a set whose ways all hold nodes that count
+cached children, so that every install into it is refused. The message model
+shows it on the released rules and checks the purge that the IN-1 fix adds, in
+the smallest tree in which it can arise.
+
+The tree has two middle nodes, A1 and A2 (nodes 1 and 2), with two leaves
+each: nodes 3 and 4 under A1, nodes 5 and 6 under A2. With ``SETS`` 2 the
+cache has two sets of two ways beside the root. Set 0 holds the middle nodes
+and leaf 4 (``SHARED_LEAF``), and set 1 holds the other leaves. ``WARM`` ends
+INIT with A1, A2, leaf 3 and leaf 5 cached, all clean or all dirty, so both
+ways of set 0 count a child cached in set 1. One request is accepted, to any
+leaf and slot, verify or update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Left out
+     - Why the fault is the same
+   * - four ways a set
+     - The refusal needs every way that is not pinned to count a child. Two
+       ways that count are the same condition as four.
+   * - the root in the set
+     - The root is pinned and never named, so it only takes a way that could
+       otherwise count.
+   * - levels 2 and 3
+     - The counting ways are level 1 nodes. In the directed case
+       ``tests/in1`` the set holds nodes of levels 1 to 3, and the refusal
+       is the same. A purge of a level 2 node, which enters a child that
+       counts children, is not modeled.
+   * - the level hash and a region of more than 256 level 1 nodes
+     - The set map is given directly. The hash only decides which nodes
+       share a set (659 level 1 nodes in ``tests/in1``).
+   * - the traffic that cached leaves 3 and 5
+     - The warm start stands for it. The stall depends on the state, not on
+       how it was reached.
+
+The install of leaf 4 is refused because both ways count a child. A count
+ends only when its child leaves the cache, and a child leaves only when an
+install into its own set evicts it. The refused walk makes no install into
+set 1, so with no other request it drops its line, looks A1 up, fetches,
+checks and is refused again, for ever. This is the cycle of waits of IN-1 at
+any size.
+
+The deadlock check finds it: from the state after the request to leaf 4 is
+accepted, no path leads to a state in which every request has completed, so
+the liveness property ``deadlock: every request completes`` is violated. The
+configuration ``inclusion_stall`` applies the released rules (``PURGE`` 0)
+and expects that violation, and ``make model`` fails if it is not found.
+Rumur's own deadlock detection would not see the stall, since the refused
+retry can always fire. The trace below, from a run of ``model/murphi/run.sh
+messages`` with ``MODEL_TRACES=1`` (15 configurations in 174 s), is the
+directed case: INIT ends warm with dirty lines, a verify of slot 1 of leaf 4
+is accepted, and its checked line faces a full set. From its last state,
+every path only repeats the refusal.
+
+.. code-block:: text
+
+   liveness property "deadlock: every request completes" violated:
+   Startstate "after power-up" fired.
+   ...
+   Rule "INIT writes a node", dirty: true fired.
+   phase:Enabled
+   ...
+   cache[1].present:true
+   cache[1].dirty:true
+   cache[2].present:true
+   cache[2].dirty:true
+   cache[3].present:true
+   cache[3].dirty:true
+   cache[5].present:true
+   cache[5].dirty:true
+   ...
+   Rule "request accepted", r: 0, leaf: 4, t: 1, update: false fired.
+   ...
+   Rule "operation reaches its bank", w: 0, early: false fired.
+   ...
+   pend[4].state:PendLookup
+   Rule "operation reaches its bank", w: 6, early: false fired.
+   ...
+   pend[4].state:PendReady
+   Rule "walk fetch issued", n: 4 fired.
+   pend[4].state:PendFetching
+   ...
+   Rule "memory serves the oldest fetch" fired.
+   ...
+   Rule "memory returns a line" fired.
+   ...
+   pend[4].state:PendChecked
+   ...
+   Rule "memory applies a writeback" fired.
+
+The purge (``PURGE`` 1) is modeled at the level of messages, as the IN-1 fix
+states it:
+
+1. A refused install names a way when its set is full and every way counts
+   children. The named way is the one at the pending node's start position,
+   which is 0 when the entry is made and moves on by one at each refusal
+   (``NAMED_WAY_MOVES``). Ways are taken in node order, which is one
+   placement of the nodes in the set.
+2. A purge starts at a refusal when no purge runs and the named node is not
+   an ancestor of the refused node. Every middle node stands for a level 1
+   node, so the level condition always holds.
+3. The purge visits the named node's child slots in order, one evict at a
+   time. A child that is not cached is passed over. A cached child is
+   evicted when it is neither held nor blocked and the writeback station has
+   room, and until then the evict waits, which stands for its retries. A
+   dirty child goes to the writeback station as an install's victim, with
+   its parent update to the named node, and a clean one just leaves.
+4. After the last slot the purge waits until the writeback station is empty,
+   and ends.
+
+.. list-table:: IN-1 configurations
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Configuration
+     - Rules
+     - Result
+   * - ``inclusion_stall``
+     - released, ``PURGE`` 0
+     - deadlock, as expected
+   * - ``purge_frees_the_set``
+     - ``PURGE`` 1
+     - pass: ownership, data, order, inclusion and deadlock hold, and every
+       request completes
+   * - ``without_named_way_moves``
+     - ``PURGE`` 1, ``NAMED_WAY_MOVES`` 0
+     - deadlock, as expected: every refusal names A1, the refused node's
+       parent, so no purge starts
+
+With the purge on, the verifier reaches each of these states, which was shown
+once with invariants that had to fail and that are not kept in the model: a
+purge of A2, leaf 5 evicted by it clean and dirty, an overflow of A2 during
+the purge from the evicted leaf's parent update, leaf 4 installed in the way
+that A2 left, A2 evicted dirty into the writeback station, and an update of
+leaf 4 completed.
+
+The same tree with two requests runs past the script's limit, so it was run
+once outside the script with ``REQUEST_BUDGET`` 2 and ``PURGE`` 1, on two
+threads. It passed after 5,727,074 states and 20,527,356 rules fired in
+568 s, with a peak resident size of 1.24 GB. This covers a second request
+beside the purge, to an evicted child or under the named node. The first runs
+of that configuration found two gaps in the model, which the last two
+decisions above now settle. Without ``OVERFLOW_REWALKS``, a verify of leaf 4
+failed with nothing tampered after 381,267 states: a victim's parent update
+overflowed A1 while the fetch of leaf 4 was out under the old counter, which
+needs no purge. With the writeback station's old shortcut, the re-MAC's late
+writeback of leaf 6 overwrote the newer line that the purge had evicted, and
+memory held a stale line that passed its check (2,934,188 states). A third
+request whose install evicts leaf 6 would do the same without a purge. Since
+the configuration is not in the script, no configuration there leaves
+``OVERFLOW_REWALKS`` out.
+
+The model does not check the findings of the fix's own review (the design
+review's section *Review of the IN-1 fix*). FX-1 needs a level 2 purge. FX-2
+needs two refused walks under different parents in one set, and it is a
+livelock that one lucky interleaving escapes, which the deadlock check, asking
+only for some path out, does not report. FX-3, FX-5 and FX-6 concern time,
+formats and pipeline cycles, which the model does not have, and the
+completion bound is not checked for the same reason.
+
 Run figures
 -----------
 
-The figures below come from ``make model`` with two threads on the shared
-build machine, which passed 20 of 20 configurations. A
-configuration that leaves a rule out stops at its first violation, so its
-counts vary from run to run. The message model's twelve configurations took
-277 s with their builds, and the pipeline model's eight took 295 s.
+The figures below come from one run of ``make model`` with the models and the
+check script of this revision, at the default of two configurations at a time,
+from an empty work folder on the shared build machine while flows ran on it.
+It passed 23 of 23 configurations in 284 s with the builds, and its largest
+verifier peaked at 234 MB. A second run that kept the verifiers took 221 s.
+The script of the previous revision, which built every configuration first and
+then ran each verifier alone on two threads, took 411 s for its 20
+configurations on the same machine just before this change. A configuration
+that leaves a rule out stops at its first violation, so its counts vary with
+the thread count and from run to run. A time of 0 s is under one second.
 
 .. list-table::
    :header-rows: 1
@@ -438,52 +637,52 @@ counts vary from run to run. The message model's twelve configurations took
    * - ``messages_two_leaves``
      - 596,397
      - 1,958,406
-     - 34
+     - 42
      - pass
    * - ``messages_two_middles``
      - 51,651
      - 143,651
-     - 3
+     - 4
      - pass
    * - ``messages_attack_reset``
      - 921,260
      - 4,092,279
-     - 45
+     - 58
      - pass
    * - ``without_read_after_write``
-     - 1,710
-     - 4,020
+     - 5,726
+     - 14,639
      - 0
      - fails, as expected
    * - ``without_channel_before_fetch``
-     - 19,478
-     - 49,231
-     - 0
+     - 73,334
+     - 221,583
+     - 2
      - fails, as expected
    * - ``without_channel_after_writeback``
-     - 133,173
-     - 397,336
-     - 2
+     - 140,760
+     - 444,232
+     - 4
      - fails, as expected (PM-1)
    * - ``without_touch_never_joins``
      - 20,392
      - 52,351
-     - 0
+     - 1
      - deadlock, as expected
    * - ``without_station_taken_at_miss``
-     - 146,050
-     - 454,522
-     - 2
+     - 223,370
+     - 709,789
+     - 8
      - fails, as expected (PM-2)
    * - ``without_station_gives_line_up``
-     - 16,324
-     - 41,853
-     - 0
+     - 83,057
+     - 257,545
+     - 2
      - fails, as expected (PM-3)
    * - ``without_inclusion``
      - 64,926
      - 176,699
-     - 3
+     - 4
      - deadlock, as expected (PM-4)
    * - ``without_refused_install_drops``
      - 49,955
@@ -493,37 +692,52 @@ counts vary from run to run. The message model's twelve configurations took
    * - ``fill_never_waits_instead``
      - 74,542
      - 205,603
-     - 4
+     - 5
      - pass
+   * - ``inclusion_stall``
+     - 1,660
+     - 3,447
+     - 0
+     - deadlock, as expected (IN-1)
+   * - ``purge_frees_the_set``
+     - 12,761
+     - 37,173
+     - 1
+     - pass
+   * - ``without_named_way_moves``
+     - 1,660
+     - 3,447
+     - 0
+     - deadlock, as expected
    * - ``pipeline_cold``
      - 316,697
      - 531,983
-     - 12
+     - 14
      - pass
    * - ``pipeline_warm_two``
      - 1,945,691
      - 3,374,683
-     - 138
+     - 154
      - pass
    * - ``pipeline_warm_three``
      - 1,315,076
      - 2,158,347
-     - 101
+     - 117
      - pass
    * - ``without_first_replay_after_install``
-     - 4,325
-     - 6,279
+     - 28,251
+     - 46,423
      - 0
      - fails, as expected (PM-5)
    * - ``without_block_turns_cycle3``
-     - 16,136
-     - 24,293
-     - 0
+     - 167,690
+     - 264,752
+     - 2
      - fails, as expected (PM-6)
    * - ``without_late_join_breaks_round``
-     - 98,877
-     - 161,686
-     - 0
+     - 251,587
+     - 420,995
+     - 3
      - fails, as expected (PM-7)
    * - ``without_clean_register_no_pin``
      - 8,091
@@ -531,8 +745,8 @@ counts vary from run to run. The message model's twelve configurations took
      - 0
      - deadlock, as expected (PM-9)
    * - ``without_register_kept_for_readers``
-     - 4,319
-     - 5,675
+     - 12,594
+     - 16,835
      - 0
      - fails, as expected (PM-8)
 

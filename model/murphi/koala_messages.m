@@ -23,6 +23,13 @@ const
   RESET_BUDGET: 0;
   ATTACKS: 0;
 
+  -- With two sets, the middles and SHARED_LEAF share set 0 and the other leaves
+  -- take set 1. WARM starts the engine with every middle and the first leaf of
+  -- each middle cached, so that both ways of set 0 count a cached child.
+  SETS: 1;
+  SHARED_LEAF: 0;
+  WARM: 0;
+
   -- protocol rules, 1 to apply the rule and 0 to leave it out
   READ_AFTER_WRITE: 1;
   CHANNEL_WRITE_BEFORE_FETCH: 1;
@@ -35,6 +42,9 @@ const
   FILL_NEVER_WAITS: 0;
   INCLUSION: 1;
   REFUSED_INSTALL_DROPS: 1;
+  OVERFLOW_REWALKS: 1;
+  PURGE: 0;
+  NAMED_WAY_MOVES: 1;
 
   -- line numbering
   ROOT: 0;
@@ -64,6 +74,8 @@ type
   QueueIndex: 0..QUEUE_DEPTH-1;
   ReadIndex: 0..READ_DEPTH-1;
   WriteIndex: 0..WB_CREDITS-1;
+  SetId: 0..SETS-1;
+  WayIndex: 0..WAYS-1;
 
   Counter: record
     major: Major;
@@ -104,13 +116,14 @@ type
     content: Content;
   end;
 
-  PendState: enum {PendNone, PendLookup, PendReady, PendFetching, PendChecked};
+  PendState: enum {PendNone, PendLookup, PendReady, PendFetching, PendStale, PendChecked};
   Pending: record
     state: PendState;
     counter: Counter;
     line: Line;
     fromStation: boolean;
     modified: boolean;
+    nameFrom: WayIndex;
   end;
 
   RemacState: enum {RemacNone, RemacTouch, RemacFetch, RemacFetching, RemacSealed};
@@ -152,6 +165,14 @@ type
     tag: Counter;
   end;
 
+  -- a purge evicts the cached children of the node that a refusal named
+  Purge: record
+    busy: boolean;
+    node: NodeId;
+    slot: Slot;
+    draining: boolean;
+  end;
+
   Phase: enum {Disabled, Initializing, Enabled};
 
   OrderQueue: record
@@ -170,6 +191,7 @@ var
   pend: array[NodeId] of Pending;
   remac: array[LineId] of Remac;
   ovf: Overflow;
+  purge: Purge;
   station: array[StationId] of StationEntry;
   fetchCredits: 0..FETCH_CREDITS;
   wbCredits: 0..WB_CREDITS;
@@ -248,6 +270,19 @@ end;
 function DataLine(leaf: LeafId; t: Slot): DataId;
 begin
   return NODES + (leaf - FIRST_LEAF) * SLOTS + t;
+end;
+
+function SetOf(n: NodeId): SetId;
+begin
+  if n < FIRST_LEAF | n = SHARED_LEAF then
+    return 0;
+  end;
+  return SETS - 1;
+end;
+
+function IsAncestor(a: NodeId; n: NodeId): boolean;
+begin
+  return n != ROOT & (a = Parent(n) | (Parent(n) != ROOT & a = ROOT));
 end;
 
 -- Counters
@@ -359,12 +394,12 @@ begin
   return queue[n].len > 0 | cache[n].blocked | cache[n].waitOverflow;
 end;
 
-function CachedCount(): 0..NODES;
+function CachedCount(s: SetId): 0..NODES;
 var k: 0..NODES;
 begin
   k := 0;
   for n: NodeId do
-    if n != ROOT & cache[n].present then
+    if n != ROOT & cache[n].present & SetOf(n) = s then
       k := k + 1;
     end;
   end;
@@ -412,7 +447,8 @@ begin
     if c != ROOT then
       if Parent(c) = n
          & (cache[c].present | StationHolds(c)
-            | pend[c].state = PendReady | pend[c].state = PendFetching | pend[c].state = PendChecked) then
+            | pend[c].state = PendReady | pend[c].state = PendFetching | pend[c].state = PendStale
+            | pend[c].state = PendChecked) then
         return true;
       end;
     end;
@@ -423,6 +459,32 @@ end;
 function Evictable(v: NodeId): boolean;
 begin
   return v != ROOT & cache[v].present & !Held(v) & (INCLUSION = 0 | !HasLiveChild(v));
+end;
+
+-- a refusal names a way only when the set is full and every way counts children
+function SetCounts(s: SetId): boolean;
+begin
+  return CachedCount(s) = WAYS
+       & forall c: NodeId do
+           (c != ROOT & cache[c].present & SetOf(c) = s) -> HasLiveChild(c)
+         end;
+end;
+
+-- Every way counts, so the named way is the one at nameFrom. Ways are taken in
+-- node order, which is one placement of the nodes in the set.
+function NamedWay(s: SetId; from: WayIndex): NodeId;
+var k: 0..NODES; named: NodeId;
+begin
+  k := 0;
+  for c: NodeId do
+    if c != ROOT & cache[c].present & SetOf(c) = s then
+      if k = from then
+        named := c;
+      end;
+      k := k + 1;
+    end;
+  end;
+  return named;
 end;
 
 function StationHasRoom(): boolean;
@@ -504,7 +566,7 @@ end;
 function Quiescent(): boolean;
 begin
   return phase = Enabled
-       & readCount = 0 & writeCount = 0 & !ovf.busy
+       & readCount = 0 & writeCount = 0 & !ovf.busy & !purge.busy
        & (forall r: RequestId do !req[r].busy end)
        & (forall w: WaiterId do opState[w] = OpIdle end)
        & (forall n: NodeId do pend[n].state = PendNone & queue[n].len = 0 end)
@@ -522,6 +584,15 @@ begin
   undefine pend[n].line;
   undefine pend[n].fromStation;
   undefine pend[n].modified;
+  undefine pend[n].nameFrom;
+end;
+
+procedure ClearPurge();
+begin
+  purge.busy := false;
+  undefine purge.node;
+  undefine purge.slot;
+  undefine purge.draining;
 end;
 
 procedure ClearRemac(x: LineId);
@@ -617,6 +688,26 @@ end;
 
 -- Overflow and child re-MAC
 
+-- A child walk that holds the old counter looks it up again, and a fetch already
+-- out under the old counter is dropped when it returns.
+procedure RewalkChildren(n: NodeId);
+var c: LineId;
+begin
+  for u: Slot do
+    if OVERFLOW_REWALKS = 1 & HasChild(n, u) & IsNode(Child(n, u)) then
+      c := Child(n, u);
+      if pend[c].state = PendReady then
+        pend[c].state := PendLookup;
+        undefine pend[c].counter;
+        opState[LOOKUP_BASE + c] := OpIssued;
+      elsif pend[c].state = PendFetching then
+        pend[c].state := PendStale;
+        undefine pend[c].counter;
+      end;
+    end;
+  end;
+end;
+
 procedure StartRemac(x: LineId);
 begin
   if IsNode(x) then
@@ -650,6 +741,7 @@ begin
         StartRemac(Child(n, u));
       end;
     end;
+    RewalkChildren(n);
   end;
 end;
 
@@ -804,6 +896,7 @@ begin
   undefine ovf.node;
   undefine ovf.trigger;
   undefine ovf.old;
+  ClearPurge();
   for v: StationId do
     ClearStation(v);
   end;
@@ -877,34 +970,49 @@ begin
   initNode := 1;
 end;
 
-rule "INIT writes a node"
-  phase = Initializing & wbCredits > 0
-==>
-begin
-  writes[writeCount].addr := initNode;
-  writes[writeCount].line.content := ZeroContent();
-  writes[writeCount].line.tag.major := 0;
-  writes[writeCount].line.tag.minor := 0;
-  writes[writeCount].line.sealed := true;
-  writeCount := writeCount + 1;
-  wbCredits := wbCredits - 1;
-  if initNode = NODES - 1 then
-    undefine initNode;
-    for n: NodeId do
-      latest[n] := ZeroContent();
+ruleset dirty: boolean do
+  rule "INIT writes a node"
+    phase = Initializing & wbCredits > 0 & (dirty -> (WARM = 1 & initNode = NODES - 1))
+  ==>
+  begin
+    writes[writeCount].addr := initNode;
+    writes[writeCount].line.content := ZeroContent();
+    writes[writeCount].line.tag.major := 0;
+    writes[writeCount].line.tag.minor := 0;
+    writes[writeCount].line.sealed := true;
+    writeCount := writeCount + 1;
+    wbCredits := wbCredits - 1;
+    if initNode = NODES - 1 then
+      undefine initNode;
+      for n: NodeId do
+        latest[n] := ZeroContent();
+      end;
+      for l: LeafId do
+        ref[l] := ZeroContent();
+      end;
+      cache[ROOT].present := true;
+      cache[ROOT].dirty := false;
+      cache[ROOT].blocked := false;
+      cache[ROOT].waitOverflow := false;
+      cache[ROOT].content := ZeroContent();
+
+      -- start warm, with every warm line clean or every one dirty
+      if WARM = 1 then
+        for n: NodeId do
+          if n != ROOT & (n < FIRST_LEAF | SlotOf(n) = 0) then
+            cache[n].present := true;
+            cache[n].dirty := dirty;
+            cache[n].blocked := false;
+            cache[n].waitOverflow := false;
+            cache[n].content := ZeroContent();
+          end;
+        end;
+      end;
+      budget := REQUEST_BUDGET;
+      phase := Enabled;
+    else
+      initNode := initNode + 1;
     end;
-    for l: LeafId do
-      ref[l] := ZeroContent();
-    end;
-    cache[ROOT].present := true;
-    cache[ROOT].dirty := false;
-    cache[ROOT].blocked := false;
-    cache[ROOT].waitOverflow := false;
-    cache[ROOT].content := ZeroContent();
-    budget := REQUEST_BUDGET;
-    phase := Enabled;
-  else
-    initNode := initNode + 1;
   end;
 end;
 
@@ -976,6 +1084,9 @@ ruleset w: WaiterId; early: boolean do
       else
         pend[n].state := PendLookup;
         opState[LOOKUP_BASE + n] := OpIssued;
+        if PURGE = 1 then
+          pend[n].nameFrom := 0;
+        end;
       end;
     end;
   end;
@@ -1079,8 +1190,12 @@ procedure PutVictim(s: StationId; n: NodeId; c: Content);
 begin
   station[s].node := n;
   station[s].content := c;
-  if STATION_CHILD_DROPS_UPDATE = 1 & ReMacPending(n) then
-    -- a child evicted during its parent's re-MAC takes the new counter at once
+  -- A child evicted during its parent's re-MAC takes the new counter at once,
+  -- unless the re-MAC's touch has already missed it and the re-MAC fetches it.
+  -- Its parent update then joins the blocked parent, so that the re-MAC's own
+  -- writeback lands first.
+  if STATION_CHILD_DROPS_UPDATE = 1 & ReMacPending(n)
+     & (remac[n].state = RemacTouch | remac[n].state = RemacNone) then
     station[s].counter := CounterOf(OverflowContent(), SlotOf(n));
     station[s].state := StationReady;
   else
@@ -1091,13 +1206,13 @@ end;
 
 -- Install a checked line
 
-function InstallPossible(): boolean;
+function InstallPossible(n: NodeId): boolean;
 begin
-  if CachedCount() < WAYS then
+  if CachedCount(SetOf(n)) < WAYS then
     return INSTALL_ROOM_FOR_DIRTY_ONLY = 1 | StationHasRoom();
   end;
   return exists v: NodeId do
-    Evictable(v)
+    SetOf(v) = SetOf(n) & Evictable(v)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[v].dirty))
   end;
 end;
@@ -1118,7 +1233,7 @@ end;
 ruleset n: NodeId do
   rule "install into a free way"
     pend[n].state = PendChecked & !ReMacOf(n)
-    & (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 | StationHasRoom()) & CachedCount() < WAYS
+    & (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 | StationHasRoom()) & CachedCount(SetOf(n)) < WAYS
   ==>
   begin
     Install(n);
@@ -1127,8 +1242,8 @@ end;
 
 ruleset n: NodeId; victim: NodeId do
   rule "install over a victim"
-    pend[n].state = PendChecked & !ReMacOf(n) & CachedCount() = WAYS
-    & Evictable(victim)
+    pend[n].state = PendChecked & !ReMacOf(n) & CachedCount(SetOf(n)) = WAYS
+    & SetOf(victim) = SetOf(n) & Evictable(victim)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[victim].dirty))
   ==>
   var s: StationId;
@@ -1162,9 +1277,26 @@ end;
 ruleset n: NodeId do
   rule "drop a checked line that cannot be installed"
     (FILL_NEVER_WAITS = 1 | (INCLUSION = 1 & REFUSED_INSTALL_DROPS = 1)) & pend[n].state = PendChecked
-    & !pend[n].fromStation & !pend[n].modified & !InstallPossible()
+    & !pend[n].fromStation & !pend[n].modified & !InstallPossible(n)
   ==>
+  var named: NodeId;
   begin
+    -- start a purge of the named way unless it counts this node's own path
+    if PURGE = 1 then
+      if SetCounts(SetOf(n)) then
+        named := NamedWay(SetOf(n), pend[n].nameFrom);
+        if !purge.busy & !IsAncestor(named, n) then
+          purge.busy := true;
+          purge.node := named;
+          purge.slot := 0;
+          purge.draining := false;
+        end;
+      end;
+      if NAMED_WAY_MOVES = 1 then
+        pend[n].nameFrom := (pend[n].nameFrom + 1) % WAYS;
+      end;
+    end;
+
     FreeFillBuffer();
     undefine pend[n].counter;
     undefine pend[n].line;
@@ -1176,7 +1308,7 @@ ruleset n: NodeId do
 
   rule "updated checked line moves to the writeback station"
     FILL_NEVER_WAITS = 1 & pend[n].state = PendChecked & pend[n].modified
-    & queue[n].len = 0 & !InstallPossible() & StationHasRoom() & !ReMacOf(n)
+    & queue[n].len = 0 & !InstallPossible(n) & StationHasRoom() & !ReMacOf(n)
   ==>
   var s: StationId;
   begin
@@ -1194,7 +1326,7 @@ end;
 ruleset n: NodeId; early: boolean do
   rule "checked line serves the head of its queue"
     FILL_NEVER_WAITS = 1 & pend[n].state = PendChecked & !pend[n].fromStation
-    & !InstallPossible() & queue[n].len > 0 & !ReMacOf(n)
+    & !InstallPossible(n) & queue[n].len > 0 & !ReMacOf(n)
     & (early -> IsUpdateOp(queue[n].item[0]))
     & (IsLookup(queue[n].item[0])
        | (IsUpdateOp(queue[n].item[0]) & (!ovf.busy | (!early & !FillOverflows(n)))))
@@ -1228,6 +1360,7 @@ ruleset n: NodeId; early: boolean do
             StartRemac(Child(n, u));
           end;
         end;
+        RewalkChildren(n);
       end;
       if station[v].state = StationWaitUpdate then
         station[v].counter := CounterOf(pend[n].line.content, t);
@@ -1237,6 +1370,51 @@ ruleset n: NodeId; early: boolean do
       end;
     end;
   end;
+end;
+
+-- Purge of a named node
+
+-- An evict is served only when an install could take the child's way. A refused
+-- evict changes nothing and is sent again, so the rule waits for the way instead.
+rule "purge evicts a child"
+  purge.busy & !purge.draining
+  & (!HasChild(purge.node, purge.slot)
+     | !cache[Child(purge.node, purge.slot)].present
+     | (!Held(Child(purge.node, purge.slot)) & StationHasRoom()))
+==>
+var c: NodeId; s: StationId;
+begin
+  if HasChild(purge.node, purge.slot) then
+    c := Child(purge.node, purge.slot);
+    if cache[c].present then
+      assert !HasLiveChild(c) "purge: a leaf counts children";
+      if cache[c].dirty then
+        for v: StationId do
+          if station[v].state = StationFree then
+            s := v;
+          end;
+        end;
+        PutVictim(s, c, cache[c].content);
+      end;
+      ClearWay(c);
+    end;
+  end;
+
+  -- go on with the next slot, or wait for the station after the last one
+  if purge.slot = SLOTS - 1 then
+    undefine purge.slot;
+    purge.draining := true;
+  else
+    purge.slot := purge.slot + 1;
+  end;
+end;
+
+rule "purge ends when the station is empty"
+  purge.busy & purge.draining
+  & forall v: StationId do station[v].state = StationFree end
+==>
+begin
+  ClearPurge();
 end;
 
 -- Writeback station
@@ -1301,10 +1479,14 @@ begin
   fillUsed := fillUsed + 1;
 
   if kind = ReadWalk then
-    if !IsNode(x) | pend[x].state != PendFetching then
+    if !IsNode(x) | (pend[x].state != PendFetching & pend[x].state != PendStale) then
       error "read return that no walk expects";
     end;
-    if line.sealed & line.tag = pend[x].counter then
+    if pend[x].state = PendStale then
+      FreeFillBuffer();
+      pend[x].state := PendLookup;
+      opState[LOOKUP_BASE + x] := OpIssued;
+    elsif line.sealed & line.tag = pend[x].counter then
       assert line.content = latest[x] "data: stale line passed its check";
       pend[x].state := PendChecked;
       pend[x].line := line;
@@ -1413,8 +1595,8 @@ invariant "inclusion: the parent of every dirty node is cached"
 invariant "pending node is not cached"
   forall n: NodeId do pend[n].state != PendNone -> !cache[n].present end;
 
-invariant "ways within the set"
-  CachedCount() <= WAYS;
+invariant "ways within each set"
+  forall s: SetId do CachedCount(s) <= WAYS end;
 
 invariant "fetch credits conserved"
   fetchCredits + Unserved() = FETCH_CREDITS;

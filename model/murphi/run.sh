@@ -8,7 +8,9 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 work=${MODEL_BUILD:-$root/build/murphi}
 threads=${MODEL_THREADS:-2}
+traces=${MODEL_TRACES:-0}
 limit=300
+memory_kb=$((1536 * 1024))
 mkdir -p "$work"
 
 for tool in rumur gcc timeout; do
@@ -27,6 +29,11 @@ leaves="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0"
 leaves_short="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0"
 middles="MIDDLES=2 LEAVES_PER_MIDDLE=1 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0"
 attack="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=1 ATTACKS=1"
+# IN-1: both ways of set 0 hold middle nodes that count a leaf cached in set 1,
+# and leaf 4 installs into set 0. Two ways, one level of middle nodes and a warm
+# start stand for the design's four ways, levels 1 to 3 and earlier traffic,
+# since the stall needs only every way counting a child that no install evicts.
+full_set="MIDDLES=2 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=1 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=4 WARM=1"
 message_runs=(
   "messages_two_leaves|$messages|pass|$leaves"
   "messages_two_middles|$messages|pass|$middles"
@@ -40,6 +47,9 @@ message_runs=(
   "without_inclusion|$messages|deadlock: the engine drains|$middles INCLUSION=0"
   "without_refused_install_drops|$messages|deadlock|$middles REFUSED_INSTALL_DROPS=0"
   "fill_never_waits_instead|$messages|pass|$middles INCLUSION=0 FILL_NEVER_WAITS=1"
+  "inclusion_stall|$messages|every request completes. violated|$full_set PURGE=0"
+  "purge_frees_the_set|$messages|pass|$full_set PURGE=1"
+  "without_named_way_moves|$messages|every request completes. violated|$full_set PURGE=1 NAMED_WAY_MOVES=0"
 )
 
 cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
@@ -59,7 +69,7 @@ pipeline_runs=(
 )
 
 failures=0
-runs=0
+passed=0
 
 # copy a model with some of its constants overridden
 configure() {
@@ -69,7 +79,7 @@ configure() {
   for setting in "$@"; do
     local name=${setting%%=*} value=${setting#*=}
     if ! grep -q -E "^  $name: " "$target"; then
-      echo "$(basename "$source") has no constant $name" > "$target.error"
+      echo "$(basename "$source") has no constant $name"
       return 1
     fi
     sed -i -E "s/^(  $name: )[^;]*;/\1$value;/" "$target"
@@ -77,12 +87,9 @@ configure() {
 }
 
 # translate and compile one configuration, leaving a .error file if that fails
-build() {
-  local name=$1 source=$2 settings=$3
-  local base=$work/$name
-  rm -f "$base" "$base.error"
-  configure "$source" "$base.m" $settings || return
-  if ! rumur --threads "$threads" --deadlock-detection off --pack-state off \
+compile() {
+  local base=$1 trace=$2
+  if ! rumur --threads 1 --deadlock-detection off --pack-state off --counterexample-trace "$trace" \
        --output "$base.c" "$base.m" > "$base.rumur.log" 2>&1; then
     echo "rumur could not translate the model (see $base.rumur.log)" > "$base.error"
     return
@@ -92,21 +99,38 @@ build() {
   fi
 }
 
-# run one built configuration and judge it
+# Keep a verifier whose configured model, trace setting and tools are unchanged,
+# since the compiles take about half of the time of a full run.
+build() {
+  local base=$1 source=$2 settings=$3 trace=$4 stamp
+  rm -f "$base.error"
+  if ! configure "$source" "$base.next.m" $settings > "$base.error"; then
+    return
+  fi
+  rm -f "$base.error"
+  stamp="$(rumur --version 2>&1) $(gcc --version | head -1) trace $trace $(sha256sum < "$base.next.m")"
+  if [ -x "$base" ] && [ -f "$base.stamp" ] && [ "$(cat "$base.stamp")" = "$stamp" ]; then
+    rm -f "$base.next.m"
+    return
+  fi
+  rm -f "$base" "$base.stamp"
+  mv "$base.next.m" "$base.m"
+  compile "$base" "$trace"
+  [ -f "$base.error" ] || echo "$stamp" > "$base.stamp"
+}
+
+# run one built configuration and print its verdict
 check() {
-  local name=$1 expect=$2
-  local base=$work/$name
-  runs=$((runs + 1))
-  printf '%-36s ' "$name"
+  local base=$1 expect=$2
   if [ -f "$base.error" ] || [ ! -x "$base" ]; then
     echo "FAIL: $(cat "$base.error" 2> /dev/null || echo 'not built')"
-    failures=$((failures + 1))
     return
   fi
 
+  # limit the verifier's address space, so that a model grown too large fails instead of swapping
   local start status
   start=$(date +%s%N)
-  timeout "$limit" "$base" > "$base.log" 2>&1
+  (ulimit -v "$memory_kb"; timeout "$limit" "$base") > "$base.log" 2>&1
   status=$?
 
   # pick the state count and the first violation out of the log
@@ -119,62 +143,111 @@ check() {
 
   if [ "$status" -eq 124 ]; then
     echo "FAIL: ran past $limit s"
-    failures=$((failures + 1))
   elif [ "$expect" = pass ]; then
     if [ "$status" -eq 0 ] && grep -q 'No error found' "$base.log"; then
       printf 'pass  %s in %d s\n' "$summary" "$seconds"
     else
       echo "FAIL: ${message:-verifier exited with status $status} (see $base.log)"
-      failures=$((failures + 1))
     fi
   else
     if [ "$status" -ne 0 ] && grep -q -E "$expect" "$base.log"; then
       printf 'violation as expected after %s in %d s\n' "${summary:-0 states}" "$seconds"
     else
       echo "FAIL: expected \"$expect\", got ${message:-no violation} (see $base.log)"
-      failures=$((failures + 1))
     fi
   fi
 }
 
-# build a model's configurations, as many at once as there are threads, then run them
-run_model() {
-  local title=$1
-  shift
-  local entry name source expect settings
-  echo "== $title: building $# configurations"
-  for entry in "$@"; do
-    IFS='|' read -r name source expect settings <<< "$entry"
-    settings=${entry##*|}
+# Build and check one configuration, leaving its verdict in a .result file.
+# Verifiers are built without counterexample traces, which halves the compile
+# time, and one with an unexpected verdict is built again with its trace and
+# run again, so that its log shows the trace.
+job() {
+  local entry=$1 name rest source expect base verdict
+  name=${entry%%|*}
+  rest=${entry#*|}
+  source=${rest%%|*}
+  expect=${rest#*|}
+  expect=${expect%|*}
+  base=$work/$name
+  if [ "$traces" -eq 1 ]; then
+    build "$base" "$source" "${entry##*|}" diff
+  else
+    build "$base" "$source" "${entry##*|}" off
+  fi
+  verdict=$(check "$base" "$expect")
+  if [ "$traces" -ne 1 ] && [ "${verdict#FAIL}" != "$verdict" ] && [ ! -f "$base.error" ]; then
+    build "$base" "$source" "${entry##*|}" diff
+    verdict=$(check "$base" "$expect")
+  fi
+  echo "$verdict" > "$base.result.next"
+  mv "$base.result.next" "$base.result"
+}
+
+# start with the pipeline model, whose two longest checks then run side by side
+models=("$@")
+if [ ${#models[@]} -eq 0 ]; then
+  models=(pipeline messages)
+fi
+entries=()
+for model in "${models[@]}"; do
+  case $model in
+    messages) entries+=("${message_runs[@]}") ;;
+    pipeline) entries+=("${pipeline_runs[@]}") ;;
+    *) echo "FAIL: unknown model $model"; failures=$((failures + 1)) ;;
+  esac
+done
+
+# Run as many configurations at once as there are threads, each verifier on one
+# thread, because the final deadlock pass of a verifier runs on one thread anyway.
+began=$(date +%s)
+for entry in "${entries[@]}"; do
+  rm -f "$work/${entry%%|*}.result"
+done
+echo "== building and checking ${#entries[@]} configurations, $threads at a time"
+(
+  for entry in "${entries[@]}"; do
     while [ "$(jobs -r | wc -l)" -ge "$threads" ]; do
       wait -n
     done
-    build "$name" "$source" "$settings" &
+    job "$entry" &
   done
   wait
-  echo "== $title: checking"
-  for entry in "$@"; do
+) &
+pool=$!
+
+# print each verdict as it comes in
+declare -A printed=()
+reported=0
+while [ "$reported" -lt ${#entries[@]} ]; do
+  running=0
+  kill -0 "$pool" 2> /dev/null && running=1
+  for entry in "${entries[@]}"; do
     name=${entry%%|*}
-    expect=${entry#*|}
-    expect=${expect#*|}
-    expect=${expect%|*}
-    check "$name" "$expect"
+    if [ -n "${printed[$name]:-}" ]; then
+      continue
+    fi
+    if [ -f "$work/$name.result" ]; then
+      verdict=$(cat "$work/$name.result")
+    elif [ "$running" -eq 0 ]; then
+      verdict='FAIL: no verdict'
+    else
+      continue
+    fi
+    printed[$name]=1
+    reported=$((reported + 1))
+    printf '%-36s %s\n' "$name" "$verdict"
+    case $verdict in
+      FAIL*) failures=$((failures + 1)) ;;
+      *) passed=$((passed + 1)) ;;
+    esac
   done
-}
-
-models=("$@")
-if [ ${#models[@]} -eq 0 ]; then
-  models=(messages pipeline)
-fi
-for model in "${models[@]}"; do
-  began=$(date +%s)
-  case $model in
-    messages) run_model koala_messages.m "${message_runs[@]}" ;;
-    pipeline) run_model koala_bank_pipeline.m "${pipeline_runs[@]}" ;;
-    *) echo "FAIL: unknown model $model"; failures=$((failures + 1)) ;;
-  esac
-  echo "== $model took $(( $(date +%s) - began )) s"
+  if [ "$reported" -lt ${#entries[@]} ]; then
+    sleep 1
+  fi
 done
+wait
+echo "== ${#entries[@]} configurations took $(( $(date +%s) - began )) s"
 
-echo "$((runs - failures)) passed, $failures failed"
-[ "$failures" -eq 0 ]
+echo "$passed passed, $failures failed"
+[ "$failures" -eq 0 ] && [ "$passed" -eq ${#entries[@]} ]
