@@ -112,7 +112,7 @@ of theirs changed since; CI (`make ci`) passed at commit 301a235.
 | bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit 4aa9f1d |
 | design review cases | every case passes | 25 of 25 | `make review` at commit 4aa9f1d |
 | unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 4aa9f1d |
-| Murphi models | no violation, no deadlock | 23 passed, 0 failed in 284 s, the IN-1 stall found on the released rules as an expected failure and the purge's rules passing (`doc/protocol_model.rst`) | `make model` at commit 4ef0b0c |
+| Murphi models | no violation, no deadlock | 23 passed, 0 failed in 284 s, the IN-1 stall found on the released rules as an expected failure and the purge's rules passing (`doc/protocol_model.rst`) | `make model` on the files of commit ca5520f |
 | mutants | 85% caught, 70% in control logic | top 86.7%, control 85%; bank 26 of 30, control 17 of 20; MAC 30 of 30 | release 1.1 sign-off runs |
 | coverage | 90% lines and branches | top 97.8% lines, 96.9% branches; bank 99.7% and 99.7%; MAC 100% | release 1.1 sign-off runs |
 | `koala_bank` | SIGNOFF PASS | SIGNOFF PASS, setup +12.2 ps, hold +3.9 ps | flow run 82, release 1.1 |
