@@ -12,8 +12,13 @@ export SYNTH_HDL_FRONTEND = slang
 # Register arrays stay flops. Arrays written from several gated clocks can't
 # be mapped as memories, and every RAM is an explicit macro anyway.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
-export VERILOG_FILES = $(KOALA_ROOT)/rtl/koala_pkg.sv \
-  $(filter-out $(KOALA_ROOT)/rtl/koala_pkg.sv,$(sort $(wildcard $(KOALA_ROOT)/rtl/koala_*.sv)))
+# A partition reads the files that its rtl.list names, package first, so that
+# its stage stamp (scripts/stage_stamp.py) changes only with them; a level
+# without a list reads every file.
+LEVEL_RTL_LIST = $(wildcard $(KOALA_FLOW)/$(DESIGN_NAME)/rtl.list)
+export VERILOG_FILES = $(if $(LEVEL_RTL_LIST),$(addprefix $(KOALA_ROOT)/rtl/,$(shell cat $(LEVEL_RTL_LIST))),\
+  $(KOALA_ROOT)/rtl/koala_pkg.sv \
+  $(filter-out $(KOALA_ROOT)/rtl/koala_pkg.sv,$(sort $(wildcard $(KOALA_ROOT)/rtl/koala_*.sv))))
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =

@@ -68,6 +68,9 @@ module koala_bank #(
     logic        hit;
     logic [1:0]  way;
     logic        install_ok;
+    logic        evict;
+    logic        named;
+    logic        busy;
     logic        victim;
     logic        replace;
     logic [20:0] victim_tag;
@@ -167,6 +170,10 @@ module koala_bank #(
   logic [1:0]  hit_way;
   logic        install_ok;
   logic [1:0]  install_way;
+  logic        parent_named;
+  logic        evict_ok;
+  logic        evict_parent;
+  logic        evict_busy;
   logic        replace;
   logic        victim;
   logic [20:0] lookup_victim_tag;
@@ -200,6 +207,7 @@ module koala_bank #(
     .op                 (s3.op),
     .set                (s3.set),
     .tag                (s3.tag),
+    .start_way          (s3.minor[1:0]),
     .install_dirty      (s3_dirty),
     .install_pin        (s3_pin),
     .install_needs_hold (s3.joins != 5'd0),
@@ -210,6 +218,10 @@ module koala_bank #(
     .hit_way            (hit_way),
     .install_ok         (install_ok),
     .install_way        (install_way),
+    .parent_named       (parent_named),
+    .evict_ok           (evict_ok),
+    .evict_parent       (evict_parent),
+    .evict_busy         (evict_busy),
     .replace            (replace),
     .victim             (victim),
     .victim_tag         (lookup_victim_tag),
@@ -224,6 +236,9 @@ module koala_bank #(
     s3_lookup.hit = lookup_hit && s3.op != OP_INSTALL;
     s3_lookup.way = (s3.op == OP_INSTALL) ? install_way : hit_way;
     s3_lookup.install_ok = install_ok;
+    s3_lookup.evict = evict_ok;
+    s3_lookup.named = (s3.op == OP_INSTALL) ? parent_named : evict_parent;
+    s3_lookup.busy = evict_busy;
     s3_lookup.victim = victim;
     s3_lookup.replace = replace;
     s3_lookup.victim_tag = lookup_victim_tag;
@@ -271,8 +286,7 @@ module koala_bank #(
                    s4_lookup.hit && !s4_lookup.no_register;
   assign s5_data = s5_valid && (s5.op == OP_VERIFY || s5.op == OP_LOOKUP || s5.op == OP_UPDATE) &&
                    s5_lookup.hit && !s5_lookup.no_register;
-  assign s5_victim_read = s5_valid && s5_lookup.install_ok && s5_lookup.victim &&
-                          !s5_lookup.victim_held;
+  assign s5_victim_read = s5_valid && s5_lookup.victim && !s5_lookup.victim_held;
   assign s6_data = s6_valid && (s6.op == OP_VERIFY || s6.op == OP_LOOKUP || s6.op == OP_UPDATE) &&
                    s6_lookup.hit;
 
@@ -318,7 +332,9 @@ module koala_bank #(
   logic         is_install;
   logic         is_release;
   logic         is_unlink;
+  logic         is_evict;
   logic         clean_eviction;
+  logic         parent_report;
   logic         access;
 
   logic         found;
@@ -377,14 +393,13 @@ module koala_bank #(
     .claim_found          (claim_found),
     .claim_register       (claim_register),
     .claim_loads          (claim_loads),
-    .evict                (install_ok && replace),
+    .evict                ((install_ok && replace) || evict_ok),
     .evict_set            (s3.set),
-    .evict_way            (install_way),
+    .evict_way            (s3_lookup.way),
     .evict_held           (evict_held),
     .evict_register       (evict_register),
     .read_line            (s4_data),
-    .read_victim          (s4_valid && s4_lookup.install_ok && s4_lookup.victim &&
-                           !s4_lookup.victim_held),
+    .read_victim          (s4_valid && s4_lookup.victim && !s4_lookup.victim_held),
     .read_set             (s4.set),
     .read_way             (s4_lookup.way),
     .install_write        (s5_valid && s5_lookup.install_ok),
@@ -408,8 +423,7 @@ module koala_bank #(
     .six_valid            (s6_data),
     .six_set              (s6.set),
     .six_way              (s6_lookup.way),
-    .six_victim_held      (s6_valid && s6_lookup.install_ok && s6_lookup.victim &&
-                           s6_lookup.victim_held),
+    .six_victim_held      (s6_valid && s6_lookup.victim && s6_lookup.victim_held),
     .six_victim_register  (s6_lookup.victim_register),
     .line_major           (line_major),
     .register_lines       (register_lines),
@@ -425,8 +439,7 @@ module koala_bank #(
     .loop_full            (loop_full),
     .loop_nonzero         (loop_nonzero),
     .loop_first           (s7_lookup.loads),
-    .victim_from_register (s7_valid && s7_lookup.install_ok && s7_lookup.victim &&
-                           s7_lookup.victim_held),
+    .victim_from_register (s7_valid && s7_lookup.victim && s7_lookup.victim_held),
     .loop_write           (loop_write),
     .loop_next            (loop_next),
     .rebase               (apply_overflow),
@@ -434,7 +447,7 @@ module koala_bank #(
     .loop_next_nonzero    (loop_next_nonzero),
     .repack_start         (repack_start),
     .victim_load          (victim_load),
-    .victim_from_line     (is_install && !s7_lookup.victim_held),
+    .victim_from_line     ((is_install || is_evict) && !s7_lookup.victim_held),
     .victim_data          (victim_data),
     .repack_ready         (repack_ready),
     .repack_register      (repack_register),
@@ -459,6 +472,7 @@ module koala_bank #(
   assign is_install = s7.op == OP_INSTALL;
   assign is_release = s7.op == OP_RELEASE;
   assign is_unlink = s7.op == OP_UNLINK;
+  assign is_evict = s7.op == OP_EVICT;
   assign access = is_verify || is_update || is_touch;
 
   // look up holds and rounds
@@ -543,9 +557,8 @@ module koala_bank #(
   // An update is applied only in a register that its node still owns, with the repack unit
   // free for a transition and the victim port free for an overflow copy. Otherwise it joins.
   // The top reads victim_data one cycle after victim_valid, so victims stay three cycles apart.
-  assign victim_conflict = s8_victim || s9_victim ||
-                           (s6_valid && s6_lookup.install_ok && s6_lookup.victim) ||
-                           (s5_valid && s5_lookup.install_ok && s5_lookup.victim);
+  assign victim_conflict = s8_victim || s9_victim || (s6_valid && s6_lookup.victim) ||
+                           (s5_valid && s5_lookup.victim);
   assign wants_update = s7_valid && is_update && s7_lookup.hit && !hold_join;
   assign usable = wants_update && loop_hit && loop_owned;
   assign register_join = wants_update && !(loop_hit && loop_owned);
@@ -596,10 +609,11 @@ module koala_bank #(
   assign loop_next_nonzero = apply_overflow ? 8'd1 :
                              loop_nonzero + 8'(apply_fit && became_nonzero);
   assign repack_start = apply_transition;
-  assign victim_load = apply_overflow || (s7_valid && s7_lookup.install_ok && s7_lookup.victim);
+  assign victim_load = apply_overflow || (s7_valid && s7_lookup.victim);
   assign mark_dirty = served && (is_update || is_touch);
-  assign clean_eviction = s7_valid && is_install && s7_lookup.install_ok && s7_lookup.replace &&
-                          !s7_lookup.victim;
+  assign clean_eviction = s7_valid && !s7_lookup.victim &&
+                          ((is_install && s7_lookup.install_ok && s7_lookup.replace) || s7_lookup.evict);
+  assign parent_report = is_install && !s7_lookup.install_ok && s7_lookup.named;
 
   // re-encode after a transition
   koala_repack #(
@@ -659,15 +673,20 @@ module koala_bank #(
   always_ff @(posedge clk) begin
     s8 <= s7;
 
-    // An install that replaced a clean line names it in place of its own tag.
-    if (clean_eviction)
+    // An install that replaced a clean line names it in place of its own tag, and so does a
+    // refused install for the way that it names.
+    if (clean_eviction || parent_report)
       s8.tag <= s7_lookup.victim_tag;
 
-    if ((access || is_release || is_unlink) && !s7_lookup.hit)
+    if ((access || is_release || is_unlink || is_evict) && !s7_lookup.hit)
       s8_status <= STATUS_MISS;
     else if (is_install && !s7_lookup.install_ok)
       s8_status <= STATUS_NO_WAY;
-    else if (!access && !is_install && !is_release && !is_unlink)
+    else if (is_evict && s7_lookup.named)
+      s8_status <= STATUS_NO_WAY;
+    else if (is_evict && !s7_lookup.evict)
+      s8_status <= STATUS_JOIN;
+    else if (!access && !is_install && !is_release && !is_unlink && !is_evict)
       s8_status <= STATUS_MISS;
     else if (joined)
       s8_status <= STATUS_JOIN;
@@ -680,6 +699,10 @@ module koala_bank #(
       s8_event <= EVENT_OVERFLOW;
     else if (clean_eviction)
       s8_event <= EVENT_CLEAN_VICTIM;
+    else if (parent_report)
+      s8_event <= EVENT_PARENT_NAMED;
+    else if (is_evict && s7_lookup.busy)
+      s8_event <= EVENT_EVICT_BUSY;
     else
       s8_event <= EVENT_NONE;
 

@@ -12,6 +12,7 @@ module koala_bank_lookup (
   input  logic [2:0]  op,
   input  logic [5:0]  set,
   input  logic [20:0] tag,
+  input  logic [1:0]  start_way,
   input  logic        install_dirty,
   input  logic        install_pin,
   input  logic        install_needs_hold,
@@ -22,6 +23,10 @@ module koala_bank_lookup (
   output logic [1:0]  hit_way,
   output logic        install_ok,
   output logic [1:0]  install_way,
+  output logic        parent_named,
+  output logic        evict_ok,
+  output logic        evict_parent,
+  output logic        evict_busy,
   output logic        replace,
   output logic        victim,
   output logic [20:0] victim_tag,
@@ -44,6 +49,7 @@ module koala_bank_lookup (
   logic [5:0]        state_set;
   logic [63:0]       set_hot;
   logic              install_q;
+  logic              evict_q;
   logic [7:0]        install_bit_q;
   logic              install_dirty_q;
   logic              install_pin_q;
@@ -74,6 +80,9 @@ module koala_bank_lookup (
   logic [2:0]        set_plru;
   logic [3:0]        pinned;
   logic [3:0]        eligible;
+  logic [3:0]        parents;
+  logic [1:0]        parent_way;
+  logic [1:0]        report_way;
   logic              found;
   logic              go_right;
   logic              pin_free;
@@ -169,6 +178,18 @@ module koala_bank_lookup (
   assign found = !(&set_valid) || (|eligible);
   assign go_right = (|eligible[3:2]) && (set_plru[0] || !(|eligible[1:0]));
 
+  // Name a way that counts children when every way that is not pinned counts some, the first
+  // at or after the way that the sequencer gives, so that successive refusals of one node name
+  // each such way in turn. A set that is full only for a while names none.
+  assign parents = set_valid & ~pinned & set_parent;
+
+  always_comb begin
+    parent_way = start_way;
+    for (int k = 3; k >= 0; k--)
+      if (parents[2'(start_way + 2'(k))])
+        parent_way = 2'(start_way + 2'(k));
+  end
+
   always_comb begin
     if (!(&set_valid)) begin
       install_way = 2'd3;
@@ -186,9 +207,22 @@ module koala_bank_lookup (
   assign pin_slot = pin_valid[0];
   assign install_ok = valid && op == OP_INSTALL && found && (!install_pin || pin_free) &&
                       (!install_needs_hold || hold_room);
+  assign parent_named = !found && (|parents) && parents == (set_valid & ~pinned);
+
+  // Evict the node of an evict operation when an install could take its way.
+  assign evict_ok = valid && op == OP_EVICT && hit && !pinned[hit_way] && !held_ways[hit_way] &&
+                    !busy_ways[hit_way] && !set_parent[hit_way];
+  assign evict_parent = valid && op == OP_EVICT && hit && set_parent[hit_way];
+  assign evict_busy = valid && op == OP_EVICT && hit && busy_ways[hit_way] && !pinned[hit_way] &&
+                      !held_ways[hit_way] && !set_parent[hit_way];
+
   assign replace = set_valid[install_way];
-  assign victim = install_ok && set_valid[install_way] && set_dirty[install_way];
-  assign victim_word = tag_read[install_way];
+  assign victim = (install_ok && set_valid[install_way] && set_dirty[install_way]) ||
+                  (evict_ok && set_dirty[hit_way]);
+  // Report the tag of the evicted way, of the install's victim, or of the way that a refusal names. The
+  // refusal's choice stays off install_way, which drives the tag write enables.
+  assign report_way = (op == OP_EVICT) ? hit_way : found ? install_way : parent_way;
+  assign victim_word = tag_read[report_way];
   assign victim_tag = victim_word[20:0];
 
   // point the PLRU away from the way used
@@ -214,7 +248,7 @@ module koala_bank_lookup (
   // no lookup reads the set in between.
   always_ff @(posedge clk) begin
     install_q <= install_ok;
-    install_bit_q <= install_bit;
+    install_bit_q <= (op == OP_EVICT) ? {set, hit_way} : install_bit;
     install_dirty_q <= install_dirty;
     install_pin_q <= install_ok && install_pin;
     pin_slot_q <= pin_slot;
@@ -229,6 +263,13 @@ module koala_bank_lookup (
   end
 
   always_ff @(posedge clk) begin
+    if (!reset_n)
+      evict_q <= 1'b0;
+    else
+      evict_q <= evict_ok;
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       way_valid <= '0;
       way_dirty <= '0;
@@ -240,10 +281,10 @@ module koala_bank_lookup (
         child_high[{set, write_way}] <= install_ok ? 1'b0 : child_next[7];
       if (touch)
         plru[set] <= next_plru;
-      if (install_q) begin
-        way_valid[install_bit_q] <= 1'b1;
+      if (install_q || evict_q)
+        way_valid[install_bit_q] <= install_q;
+      if (install_q)
         way_dirty[install_bit_q] <= install_dirty_q;
-      end
       if (install_pin_q) begin
         pin_valid[pin_slot_q] <= 1'b1;
         pin_set[pin_slot_q] <= install_bit_q[7:2];

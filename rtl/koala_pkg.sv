@@ -28,6 +28,7 @@ package koala_pkg;
   localparam logic [2:0] OP_RELEASE = 3'd4;
   localparam logic [2:0] OP_LOOKUP = 3'd5;
   localparam logic [2:0] OP_UNLINK = 3'd6;
+  localparam logic [2:0] OP_EVICT = 3'd7;
 
   // bank response status
   localparam logic [1:0] STATUS_HIT = 2'd0;
@@ -40,6 +41,12 @@ package koala_pkg;
   localparam logic [1:0] EVENT_TRANSITION = 2'd1;
   localparam logic [1:0] EVENT_OVERFLOW = 2'd2;
   localparam logic [1:0] EVENT_CLEAN_VICTIM = 2'd3;
+
+  // An install answered status 3 with event 1 names on its tag a way of the set that counts children.
+  localparam logic [1:0] EVENT_PARENT_NAMED = 2'd1;
+
+  // An evict answered status 2 with event 1 was refused only because an operation in cycles 4 to 7 hits its way.
+  localparam logic [1:0] EVENT_EVICT_BUSY = 2'd1;
 
   // victim kinds
   localparam logic VICTIM_EVICTION = 1'b0;

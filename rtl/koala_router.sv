@@ -82,7 +82,7 @@ module koala_router
   logic [7:0]  skid_id;
   logic        ready_q;
 
-  // bubble after a tag write
+  // bubble after a tag write or an eviction
   logic        inj_ready_q;
   logic        bubble_valid;
   logic [1:0]  bubble_bank;
@@ -208,7 +208,7 @@ module koala_router
                              || (issue_west_bank && west_bank == 2'(bank));
       end
       inj_ready_q <= !(issue_inj_bank && (inj_op == OP_INSTALL || inj_op == OP_LOOKUP ||
-                                          inj_op == OP_UNLINK));
+                                          inj_op == OP_UNLINK || inj_op == OP_EVICT));
     end
     bubble_bank <= inj_hash[1:0];
   end

@@ -156,6 +156,7 @@ module koala_sequencer
   localparam logic [2:0] CONTEXT_RELEASE = 3'd4;
   localparam logic [2:0] CONTEXT_ROOT = 3'd5;
   localparam logic [2:0] CONTEXT_UNLINK = 3'd6;
+  localparam logic [2:0] CONTEXT_PURGE = 3'd7;
 
   // MAC contexts in ctx[4:3]
   localparam logic [1:0] MAC_FILL = 2'd0;
@@ -206,6 +207,9 @@ module koala_sequencer
     logic        linked;
     logic        shallow;
     logic        unlink_due;
+    logic [1:0]  named_way;
+    logic        parked;
+    logic [NODES-1:0] ahead;
   } node_t;
 
   typedef enum logic [2:0] {
@@ -352,6 +356,24 @@ module koala_sequencer
   logic                    overflow_event;
   entry_t                  overflow_entry;
 
+  // purge of a node that blocks a set
+  logic                    purge_request;
+  logic [2:0]              purge_level;
+  logic [25:0]             purge_index;
+  logic                    purge_grant;
+  logic                    purge_busy;
+  logic                    evict_answer;
+  logic [1:0]              evict_gap;
+  logic                    purge_quiet;
+  logic [NODES-1:0]        named_above;
+  logic [NODES-1:0]        parked_now;
+  logic [NODES-1:0]        parked_oldest;
+  logic                    enter_fire;
+  entry_t                  enter_entry;
+  logic                    token_valid;
+  entry_t                  token_entry;
+  logic                    token_busy;
+
   // injection choice
   logic                    inject_load;
   logic                    inject_any;
@@ -432,7 +454,8 @@ module koala_sequencer
   end
 
   // An install that replaced a clean line names that node, and the station keeps it until its parent's count is lowered.
-  assign clean_valid = (|bank_rsp_valid) && incoming_op == OP_INSTALL && incoming_event == EVENT_CLEAN_VICTIM;
+  assign clean_valid = (|bank_rsp_valid) && (incoming_op == OP_INSTALL || incoming_op == OP_EVICT)
+                    && incoming_event == EVENT_CLEAN_VICTIM;
   assign clean_level = incoming_level;
   assign clean_index = incoming_index;
 
@@ -524,13 +547,14 @@ module koala_sequencer
     arriving = |bank_rsp_valid;
     waiting = incoming_status == STATUS_MISS || incoming_status == STATUS_JOIN;
     answer = arriving && incoming_internal && incoming_op != OP_INSTALL && incoming_op != OP_RELEASE
-          && incoming_op != OP_UNLINK;
+          && incoming_op != OP_UNLINK && incoming_op != OP_EVICT;
     if (!rst_n) begin
       response_hit <= 1'b0;
       response_join <= 1'b0;
       response_miss <= 1'b0;
       internal_answer <= 1'b0;
       install_done <= 1'b0;
+      evict_answer <= 1'b0;
       west_queued <= 1'b0;
       internal_queued <= 1'b0;
     end else begin
@@ -539,6 +563,7 @@ module koala_sequencer
       response_miss <= arriving && incoming_status == STATUS_MISS;
       internal_answer <= answer;
       install_done <= arriving && incoming_internal && incoming_op == OP_INSTALL && incoming_context == CONTEXT_INSTALL;
+      evict_answer <= arriving && incoming_internal && incoming_op == OP_EVICT;
       west_queued <= arriving && !incoming_internal && !incoming_replay && waiting;
       internal_queued <= answer && !incoming_replay && waiting
                       && !(incoming_context == CONTEXT_TOUCH && incoming_status == STATUS_MISS);
@@ -1118,7 +1143,8 @@ module koala_sequencer
     INJECT_PROBE,
     INJECT_RETRY_WALK,
     INJECT_RETRY_TOUCH,
-    INJECT_TOUCH
+    INJECT_TOUCH,
+    INJECT_EVICT
   } inject_kind_t;
 
   logic         inject_fire;
@@ -1132,8 +1158,8 @@ module koala_sequencer
   inject_kind_t choice_kind_q;
   entry_t       choice_entry;
   entry_t       choice_entry_q;
-  logic [INJECT_TOUCH:0] holds;
-  logic [INJECT_TOUCH:0] fire;
+  logic [INJECT_EVICT:0] holds;
+  logic [INJECT_EVICT:0] fire;
   logic         install_waiting;
   logic         install_room;
 
@@ -1177,9 +1203,10 @@ module koala_sequencer
     return index;
   endfunction
 
-  // Every install claims a victim buffer until its answer, and a pinned victim claims one for its own install. An
-  // ordinary install leaves one more free unless no victim waits for an install, so that the install a waiting victim
-  // needs always finds one. A victim whose parent update joined a held or blocked node waits for no install.
+  // Every install and evict claims a victim buffer until its answer, and a pinned victim claims one for its own
+  // install. An ordinary install leaves one more free unless no victim waits for an install, so that the install a
+  // waiting victim needs always finds one. A victim whose parent update joined a held or blocked node waits for no
+  // install.
   logic [NODES-1:0] station_install;
   logic             victims_settled;
   logic [1:0]       victim_parked;
@@ -1257,8 +1284,10 @@ module koala_sequencer
       // node that holds its parent's count finds the parent cached and reserves none. The walk of a node that a
       // waiting victim needs, and of a shallow leaf, may look up without one, at the retry pace.
       want_walk[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                  && !node[e].parked
                   && ((parent_level == ROOT_LEVEL) || node[e].linked || margin_above(3'd4 - parent_level));
       want_probe[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].walk_sent && !node[e].unlink_due
+                   && !node[e].parked
                    && (node[e].urgent || node[e].shallow);
       want_retry[e] = walk_retry[e] && node[e].valid && node[e].state == NODE_WALK;
     end
@@ -1276,7 +1305,7 @@ module koala_sequencer
       choice_kind = INJECT_UNLINK;
     end else if (root_request && line_free) begin
       choice_kind = INJECT_ROOT;
-    end else if (want_install != '0 && line_free) begin
+    end else if (want_install != '0 && line_free && evict_gap == 2'd0) begin
       choice_kind = INJECT_INSTALL;
       choice_entry = first_set(want_install);
     end else if (want_release != '0) begin
@@ -1304,6 +1333,8 @@ module koala_sequencer
       choice_kind = INJECT_RETRY_TOUCH;
     end else if (engine_touch_request && touch_busy != 2'b11) begin
       choice_kind = INJECT_TOUCH;
+    end else if (purge_request && line_free && evict_gap == 2'd0) begin
+      choice_kind = INJECT_EVICT;
     end
 
     // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
@@ -1321,7 +1352,7 @@ module koala_sequencer
     holds[INJECT_COMPLETE] = want_complete[choice_entry_q];
     holds[INJECT_UNLINK] = victim_unlink_request != 2'b00 || want_unlink != '0;
     holds[INJECT_ROOT] = root_request && line_free;
-    holds[INJECT_INSTALL] = install_waiting && install_room;
+    holds[INJECT_INSTALL] = install_waiting && install_room && evict_gap == 2'd0;
     holds[INJECT_RELEASE] = want_release[choice_entry_q];
     holds[INJECT_REPLAY] = want_replay[choice_entry_q];
     holds[INJECT_VICTIM] = want_victim != 2'b00;
@@ -1332,9 +1363,10 @@ module koala_sequencer
     holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
     holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
     holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
+    holds[INJECT_EVICT] = purge_request && line_free && evict_gap == 2'd0 && ordinary_room;
 
-    // Grant each kind on its own, so that only an install waits for the victim buffers.
-    for (int k = 0; k <= INJECT_TOUCH; k++) begin
+    // Grant each kind on its own, so that only an install and an evict wait for the victim buffers.
+    for (int k = 0; k <= INJECT_EVICT; k++) begin
       fire[k] = inject_load && choice_kind_q == inject_kind_t'(k) && holds[k];
     end
     inject_fire = fire != '0;
@@ -1370,6 +1402,7 @@ module koala_sequencer
     root_grant = 1'b0;
     engine_release_grant = 1'b0;
     engine_touch_grant = 1'b0;
+    purge_grant = 1'b0;
     victim_update_grant = 2'b00;
     victim_unlink_grant = 2'b00;
     unlink_entry_grant = 1'b0;
@@ -1409,6 +1442,7 @@ module koala_sequencer
       end
       INJECT_INSTALL: begin
         inject_op = OP_INSTALL;
+        inject_minor = {5'd0, node[inject_entry].named_way};
         inject_joins = node[inject_entry].uncounted;
         inject_dirty = node[inject_entry].dirty || (overflow_event && child_of_response[inject_entry]);
         inject_id = {CONTEXT_INSTALL, 2'b00, inject_entry};
@@ -1495,6 +1529,14 @@ module koala_sequencer
         inject_minor = 7'd0;
         inject_id = {CONTEXT_TOUCH, 4'd0, inject_touch_slot};
         engine_touch_grant = fire[INJECT_TOUCH];
+      end
+      INJECT_EVICT: begin
+        inject_op = OP_EVICT;
+        inject_level = purge_level;
+        inject_index = purge_index;
+        inject_minor = 7'd0;
+        inject_id = {CONTEXT_PURGE, 5'd0};
+        purge_grant = fire[INJECT_EVICT];
       end
       default: begin
       end
@@ -1750,6 +1792,12 @@ module koala_sequencer
         entry.unlink_due = 1'b0;
       end
 
+      // A parked node waits behind the nodes parked before it.
+      entry.ahead = node[e].ahead & parked_now;
+      if (enter_fire && enter_entry == entry_t'(e)) begin
+        entry.parked = 1'b0;
+      end
+
       // walk, fetch, check and install
       state = node[e].state;
       if (walk_here) begin
@@ -1806,6 +1854,11 @@ module koala_sequencer
       // checked child never keeps its parent from being the victim that it needs.
       if (refused) begin
         state = NODE_WALK;
+        entry.named_way = node[e].named_way + 2'd1;
+        if (response_event == EVENT_PARENT_NAMED) begin
+          entry.parked = 1'b1;
+          entry.ahead = parked_now;
+        end
         entry.walk_sent = 1'b0;
         entry.parent_known = 1'b0;
         entry.dirty = 1'b0;
@@ -1970,7 +2023,8 @@ module koala_sequencer
                     && ((context_kind == CONTEXT_WALK && response_backed) || context_kind == CONTEXT_VICTIM));
 
     // installs in flight, and victims pinned by an install from the writeback station
-    installs_out_n = installs_out + 2'(fire[INJECT_INSTALL]) - 2'(install_done);
+    installs_out_n = installs_out + 2'(fire[INJECT_INSTALL]) + 2'(fire[INJECT_EVICT]) - 2'(install_done)
+                   - 2'(evict_answer);
     if (fetch_station) begin
       victim_pinned_n[station_match[1]] = 1'b1;
     end
@@ -2026,6 +2080,7 @@ module koala_sequencer
       fetch_state <= FETCH_IDLE;
       retry_timer <= 4'd0;
       mend_pending <= 1'b0;
+      evict_gap <= 2'd0;
     end else begin
       queue_valid <= queue_valid_n;
       orphan_head <= orphan_head_n;
@@ -2039,6 +2094,11 @@ module koala_sequencer
       victim_pinned <= victim_pinned_n;
       fetch_state <= fetch_state_n;
       retry_timer <= retry_timer - 4'd1;
+      if (fire[INJECT_EVICT]) begin
+        evict_gap <= 2'd3;
+      end else if (evict_gap != 2'd0) begin
+        evict_gap <= evict_gap - 2'd1;
+      end
       if (fire[INJECT_ENGINE_RELEASE]) begin
         mend_pending <= 1'b1;
       end else if (fire[INJECT_MEND]) begin
@@ -2306,6 +2366,64 @@ module koala_sequencer
         else $error("pending table full at an allocation");
   end
 
+  // A refused install that names a way counting children has that way's descendants evicted.
+  koala_seq_purge u_purge (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .refused_valid (install_refused && response_event == EVENT_PARENT_NAMED),
+    .named_covers_walk (named_above != '0),
+    .named_level   (response_level),
+    .named_index   (response_index),
+    .evict_request (purge_request),
+    .evict_level   (purge_level),
+    .evict_index   (purge_index),
+    .evict_grant   (purge_grant),
+    .answer_valid  (evict_answer),
+    .answer_status (response_status),
+    .answer_event  (response_event),
+    .quiet         (purge_quiet),
+    .retry_tick    (retry_timer == 4'd0),
+    .station_idle  (wb_idle),
+    .busy          (purge_busy)
+  );
+
+  // Find a named node above a pending node that is not parked. A walk there holds a count that the purge cannot end.
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      case (2'(response_level - node[e].level))
+        2'd1: named_above[e] = node[e].index[25:7] == response_index[18:0] && response_index[25:19] == 7'd0;
+        2'd2: named_above[e] = node[e].index[25:14] == response_index[11:0] && response_index[25:12] == 14'd0;
+        default: named_above[e] = 1'b0;
+      endcase
+      named_above[e] &= node[e].valid && !node[e].parked && response_level > node[e].level;
+    end
+  end
+
+  // Let parked nodes walk again one at a time, oldest first, while no purge runs. The next one waits until the
+  // node before it has installed, failed or parked again, so that their walks never hold counts in one set together.
+  always_comb begin
+    for (int e = 0; e < NODES; e++) begin
+      parked_now[e] = node[e].valid && node[e].parked;
+      parked_oldest[e] = parked_now[e] && (node[e].ahead & parked_now) == '0;
+    end
+    token_busy = token_valid && node[token_entry].valid && !node[token_entry].parked
+              && node[token_entry].state != NODE_HELD && node[token_entry].state != NODE_FAIL;
+    enter_entry = first_set(parked_oldest);
+    enter_fire = parked_oldest != '0 && !purge_busy && !token_busy && !install_refused;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      token_valid <= 1'b0;
+      token_entry <= '0;
+    end else if (enter_fire) begin
+      token_valid <= 1'b1;
+      token_entry <= enter_entry;
+    end else if (!token_busy) begin
+      token_valid <= 1'b0;
+    end
+  end
+
   // flow control and the overflow permit towards the router
   logic [NODES-1:0] waiting_release;
 
@@ -2321,7 +2439,7 @@ module koala_sequencer
       overflow_permit <= 1'b0;
       overflow_replay_only <= 1'b0;
     end else begin
-      seq_full <= (free_queue < 5'(QUEUE_WINDOW));
+      seq_full <= (free_queue < 5'(QUEUE_WINDOW)) || purge_quiet;
       overflow_permit <= !overflow_full && !engine_busy && !mend_pending;
       overflow_replay_only <= (waiting_release != '0);
     end

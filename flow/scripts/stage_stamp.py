@@ -17,14 +17,20 @@ PARTITION_VIEWS = {
 
 
 def level_inputs(level):
-    """Files that the stages from synthesis to the final report read.
+    """Files that the stages from synthesis to the final report read: the RTL
+    that the level's rtl.list names (every RTL file where it has none), the
+    shared flow files and the level's own.
 
     The timing ECO's scripts (eco_*.tcl, shared and the level's own) are left
     out: the ECO has a stamp of its own (eco_inputs), and a change to it
     leaves the stages before it as they were.
     """
     files = []
-    files += sorted((ROOT / "rtl").rglob("*.sv"))
+    rtl_list = ROOT / "flow" / level / "rtl.list"
+    if rtl_list.exists():
+        files += [ROOT / "rtl" / name for name in rtl_list.read_text().split()]
+    else:
+        files += sorted((ROOT / "rtl").rglob("*.sv"))
     files += [ROOT / "flow" / "common.mk", ROOT / "flow" / "flow.mk"]
     files += sorted((ROOT / "flow" / "scripts").glob("*.tcl"))
     files += sorted((ROOT / "flow" / level).iterdir())

@@ -3,9 +3,9 @@
 
 module koala_in1_case;
 
-  // The final request's bound is a placeholder until the specification gives one for a set whose ways all count
-  // children. +final_bound overrides it.
-  parameter int FINAL_BOUND = 2000;
+  // The final request's bound: Koala-MIE interface, section Completion bound, for this case (one purge of a level 1
+  // node with four cached children and no re-MAC). +final_bound overrides it.
+  parameter int FINAL_BOUND = 3601;
   parameter int WALK_BOUND = 5000;
 
   localparam int CLK_HALF = 556;
