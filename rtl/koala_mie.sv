@@ -254,6 +254,11 @@ module koala_mie (
   logic [63:0]       wb_fill_mac;
   logic              wb_fill_grant;
   logic              wb_idle;
+  logic              req_ready_unit;
+  logic              ctr_valid_unit;
+  logic              fetch_valid_unit;
+  logic              fill_credit_unit;
+  logic              wb_valid_unit;
 
   // reset synchronizers
   koala_reset_sync u_core_reset_sync (
@@ -277,6 +282,15 @@ module koala_mie (
     bank_rst_n <= {4{core_released_n}};
   end
 
+  // Hold the core's handshake outputs at 0 from the assertion of rst_n. The
+  // released reset clears at once, while the units reset only at the second
+  // clk edge after it.
+  assign req_ready = req_ready_unit && core_released_n;
+  assign ctr_valid = ctr_valid_unit && core_released_n;
+  assign fetch_valid = fetch_valid_unit && core_released_n;
+  assign fill_credit = fill_credit_unit && core_released_n;
+  assign wb_valid = wb_valid_unit && core_released_n;
+
   // The line register also drives the writeback port.
   assign wb_data = line_data;
 
@@ -291,7 +305,7 @@ module koala_mie (
     .req_addr          (req_addr),
     .req_update        (req_update),
     .req_id            (req_id),
-    .req_ready         (req_ready),
+    .req_ready         (req_ready_unit),
     .cfg_enabled       (status_enabled),
     .cfg_region_base   (cfg_region_base),
     .cfg_region_size   (cfg_region_size),
@@ -603,7 +617,7 @@ module koala_mie (
     .seq_fail_valid    (1'b0),
     .seq_fail_id       (8'd0),
     .seq_fail_update   (1'b0),
-    .ctr_valid         (ctr_valid),
+    .ctr_valid         (ctr_valid_unit),
     .ctr_value         (ctr_value),
     .ctr_id            (ctr_id),
     .ctr_fail          (ctr_fail),
@@ -774,13 +788,13 @@ module koala_mie (
     .fetch_push_addr  (fetch_push_addr),
     .fetch_push_tag   (fetch_push_tag),
     .fetch_push_ready (fetch_push_ready),
-    .fetch_valid      (fetch_valid),
+    .fetch_valid      (fetch_valid_unit),
     .fetch_addr       (fetch_addr),
     .fetch_credit     (fetch_credit),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .fill_reencrypt   (fill_reencrypt),
-    .fill_credit      (fill_credit),
+    .fill_credit      (fill_credit_unit),
     .fill_done_valid  (fill_done_valid),
     .fill_done_buffer (fill_done_buffer),
     .fill_done_tag    (fill_done_tag),
@@ -856,7 +870,7 @@ module koala_mie (
     .wb_load                 (wb_load),
     .wb_source               (wb_source),
     .wb_mac_select           (wb_mac_select),
-    .wb_valid                (wb_valid),
+    .wb_valid                (wb_valid_unit),
     .wb_addr                 (wb_addr),
     .wb_reencrypt            (wb_reencrypt),
     .wb_old_counter          (wb_old_counter),

@@ -1163,6 +1163,19 @@ module koala_sequencer
   logic         install_waiting;
   logic         install_room;
 
+  // Operations paced by the retry tick take turns: probes, walk retries and touch retries in one rotation.
+  localparam int TICK_CANDIDATES = 2 * NODES + 2;
+  typedef logic [$clog2(TICK_CANDIDATES)-1:0] tick_index_t;
+  logic [TICK_CANDIDATES-1:0] tick_wants;
+  tick_index_t  tick_turn;
+  tick_index_t  tick_pick;
+  tick_index_t  tick_fired;
+  logic         tick_found;
+  logic         tick_fire;
+  logic         tick_owed;
+  logic         tick_open;
+  logic         tick_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       choice_kind_q <= INJECT_NONE;
@@ -1296,9 +1309,41 @@ module koala_sequencer
     end
     want_engine_release = engine_release_request && !engine_release_listed;
 
+    // Pick the next tick-paced operation at or after the turn.
+    tick_wants = {touch_retry, want_retry, want_probe};
+    tick_found = 1'b0;
+    tick_pick = '0;
+    for (int k = TICK_CANDIDATES - 1; k >= 0; k--) begin
+      int candidate;
+      candidate = int'(tick_turn) + k;
+      if (candidate >= TICK_CANDIDATES) begin
+        candidate -= TICK_CANDIDATES;
+      end
+      if (tick_wants[candidate]) begin
+        tick_found = 1'b1;
+        tick_pick = tick_index_t'(candidate);
+      end
+    end
+
+    // A tick whose operation did not go stays owed, and an owed tick goes ahead of every other kind. At most one
+    // tick-paced operation goes every 16 cycles, so the others lose little.
+    tick_open = retry_timer == 4'd1 || tick_owed;
+    tick_ready = retry_timer == 4'd0 || tick_owed;
+
     choice_kind = INJECT_NONE;
     choice_entry = '0;
-    if (want_complete != '0) begin
+    if (tick_open && tick_found) begin
+      if (int'(tick_pick) < NODES) begin
+        choice_kind = INJECT_PROBE;
+        choice_entry = entry_t'(tick_pick);
+      end else if (int'(tick_pick) < 2 * NODES) begin
+        choice_kind = INJECT_RETRY_WALK;
+        choice_entry = entry_t'(int'(tick_pick) - NODES);
+      end else begin
+        choice_kind = INJECT_RETRY_TOUCH;
+        choice_entry = entry_t'(int'(tick_pick) - 2 * NODES);
+      end
+    end else if (want_complete != '0) begin
       choice_kind = INJECT_COMPLETE;
       choice_entry = first_set(want_complete);
     end else if (victim_unlink_request != 2'b00 || want_unlink != '0) begin
@@ -1323,14 +1368,6 @@ module koala_sequencer
     end else if (want_walk != '0) begin
       choice_kind = INJECT_WALK;
       choice_entry = first_set(want_walk);
-    end else if (retry_timer == 4'd1 && want_probe != '0) begin
-      choice_kind = INJECT_PROBE;
-      choice_entry = first_set(want_probe);
-    end else if (retry_timer == 4'd1 && want_retry != '0) begin
-      choice_kind = INJECT_RETRY_WALK;
-      choice_entry = first_set(want_retry);
-    end else if (retry_timer == 4'd1 && touch_retry != 2'b00) begin
-      choice_kind = INJECT_RETRY_TOUCH;
     end else if (engine_touch_request && touch_busy != 2'b11) begin
       choice_kind = INJECT_TOUCH;
     end else if (purge_request && line_free && evict_gap == 2'd0) begin
@@ -1359,9 +1396,9 @@ module koala_sequencer
     holds[INJECT_ENGINE_RELEASE] = want_engine_release;
     holds[INJECT_MEND] = mend_pending;
     holds[INJECT_WALK] = want_walk[choice_entry_q];
-    holds[INJECT_PROBE] = retry_timer == 4'd0 && want_probe[choice_entry_q];
-    holds[INJECT_RETRY_WALK] = retry_timer == 4'd0 && want_retry[choice_entry_q];
-    holds[INJECT_RETRY_TOUCH] = retry_timer == 4'd0 && touch_retry != 2'b00;
+    holds[INJECT_PROBE] = tick_ready && want_probe[choice_entry_q];
+    holds[INJECT_RETRY_WALK] = tick_ready && want_retry[choice_entry_q];
+    holds[INJECT_RETRY_TOUCH] = tick_ready && touch_retry[choice_entry_q[0]];
     holds[INJECT_TOUCH] = engine_touch_request && touch_busy != 2'b11;
     holds[INJECT_EVICT] = purge_request && line_free && evict_gap == 2'd0 && ordinary_room;
 
@@ -1370,11 +1407,19 @@ module koala_sequencer
       fire[k] = inject_load && choice_kind_q == inject_kind_t'(k) && holds[k];
     end
     inject_fire = fire != '0;
+    tick_fire = fire[INJECT_PROBE] || fire[INJECT_RETRY_WALK] || fire[INJECT_RETRY_TOUCH];
+    if (choice_kind_q == INJECT_PROBE) begin
+      tick_fired = tick_index_t'(choice_entry_q);
+    end else if (choice_kind_q == INJECT_RETRY_WALK) begin
+      tick_fired = tick_index_t'(int'(choice_entry_q) + NODES);
+    end else begin
+      tick_fired = tick_index_t'(int'(choice_entry_q[0]) + 2 * NODES);
+    end
     inject_entry = choice_entry_q;
     inject_victim = !want_victim[0];
     unlink_victim = !victim_unlink_request[0];
     unlink_entry = first_set(want_unlink);
-    inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? !touch_retry[0] : touch_busy[0];
+    inject_touch_slot = (choice_kind_q == INJECT_RETRY_TOUCH) ? choice_entry_q[0] : touch_busy[0];
     inject_element = node[inject_entry].next;
   end
 
@@ -2079,6 +2124,8 @@ module koala_sequencer
       victim_pinned <= 2'b00;
       fetch_state <= FETCH_IDLE;
       retry_timer <= 4'd0;
+      tick_turn <= '0;
+      tick_owed <= 1'b0;
       mend_pending <= 1'b0;
       evict_gap <= 2'd0;
     end else begin
@@ -2094,6 +2141,10 @@ module koala_sequencer
       victim_pinned <= victim_pinned_n;
       fetch_state <= fetch_state_n;
       retry_timer <= retry_timer - 4'd1;
+      tick_owed <= (tick_owed || retry_timer == 4'd0) && tick_wants != '0 && !tick_fire;
+      if (tick_fire) begin
+        tick_turn <= (int'(tick_fired) == TICK_CANDIDATES - 1) ? '0 : tick_fired + tick_index_t'(1);
+      end
       if (fire[INJECT_EVICT]) begin
         evict_gap <= 2'd3;
       end else if (evict_gap != 2'd0) begin
