@@ -41,6 +41,7 @@
       "rtl/koala_router.sv",
       "rtl/koala_seq_init.sv",
       "rtl/koala_seq_overflow.sv",
+      "rtl/koala_seq_purge.sv",
       "rtl/koala_sequencer.sv",
       "rtl/koala_sync.sv",
       "rtl/koala_writeback_station.sv",

@@ -39,6 +39,7 @@
       "rtl/koala_router.sv",
       "rtl/koala_seq_init.sv",
       "rtl/koala_seq_overflow.sv",
+      "rtl/koala_seq_purge.sv",
       "rtl/koala_sequencer.sv",
       "rtl/koala_sram_data.sv",
       "rtl/koala_sram_tag.sv",
