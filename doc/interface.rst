@@ -407,7 +407,7 @@ edge of ``clk`` after the accepting edge.
        read latency. ``F`` is the read latency, and four fetches are kept in
        flight.
    * - Leaf overflow
-     - about (48 + R) / 2 cycles a child
+     - about (50 + R) / 2 cycles a child
      - R is the channel's return latency of a hand-off, and the fill buffers
        set the pace, as *Leaf overflow exchange* derives
    * - ``INIT``
@@ -677,7 +677,7 @@ overflowed before.
 The time of a leaf overflow follows from the channel's return latency ``R``,
 counted from the cycle of a hand-off's ``wb_valid`` to the cycle of its
 ``fill_valid``, and the read latency ``F`` of a fetch. Without contention a
-child holds its fill buffer for 48 + ``R`` cycles:
+child holds its fill buffer for 50 + ``R`` cycles:
 
 .. list-table::
    :header-rows: 1
@@ -688,35 +688,43 @@ child holds its fill buffer for 48 + ``R`` cycles:
    * - from its fetch return to the ``wb_valid`` of its hand-off, for the
        check pass (to choose the pass, load the line register, 17 cycles in
        the MAC partition and the result) and for sending the hand-off
-     - 23
+     - 24
    * - until the re-encryption return
      - ``R``
    * - from the return to the ``wb_valid`` of its writeback, for the pass
        under the new counter and for sending the writeback
-     - 23
+     - 24
    * - until the buffer takes the next read return
      - 2
 
-Two fill buffers take one child every (48 + ``R``) / 2 cycles. The MAC
+Two fill buffers take one child every (50 + ``R``) / 2 cycles. The MAC
 partition spends 18 of them, two passes at one line every 9 cycles, so the
 fill buffers and not the MAC rate set the pace for every ``R``. The four fetch
 credits keep the fetches ahead while ``F`` is at most four child periods, and
-above that a child takes ``F`` / 4 cycles. An overflow with ``W`` children to
-re-encrypt thus takes about ``F + W * max((48 + R) / 2, F / 4)`` cycles. A
-child that fails its check holds its buffer for about 23 cycles. The table
-gives the time from the overflowing update's answer to the answer of a verify
-queued behind it, for 127 children, as measured by the review case ``tr8`` in
-``tests/review`` with the plusargs ``+fill_latency`` and ``+return_latency``.
+above that a child takes about (``F`` + 5) / 4 cycles when each fetch credit
+returns with its line, since the next fetch leaves 5 cycles after the credit.
+An overflow with ``W`` children to re-encrypt thus takes about
+``F + W * max((50 + R) / 2, (F + 5) / 4)`` cycles. A child that fails its
+check holds its buffer for about 25 cycles, 24 to the ``fill_credit`` that its
+check result grants and one more until the buffer takes the next read return.
+The table gives the time from the overflowing update's answer to the answer of
+a verify queued behind it, for 127 children, as the review case ``tr8``
+reports it (``release after`` in its log), and the mean spacing of the
+hand-offs in the middle of the exchange, from the same run with ``+verbose``.
+Each row is one run of
+``CASES=tr8 JOBS=2 tests/review/run.sh +fill_latency=F +return_latency=R`` at
+commit a13b717. The case's memory model returns a fetched line ``F`` + 1
+cycles after its ``fetch_valid``.
 
 ==========  ==========  ================  =========================
 ``F``       ``R``       Cycles a child    127 children, in cycles
 ==========  ==========  ================  =========================
-24          10          29                3,756
-24          20          34                4,396
-24          40          44                5,676
-24          80          64                8,236
-60          10          29                3,792
-200         20          50                6,742
+24          10          30                3,885
+24          20          35                4,525
+24          40          45                5,805
+24          80          65                8,365
+60          10          30                3,921
+200         20          51                6,747
 ==========  ==========  ================  =========================
 
 The channel must keep these rules for the exchange:
@@ -774,7 +782,7 @@ line or resource.
        exchange's messages is free, and they lengthen it. A fetch of another
        node can return behind up to four fetches of the exchange, which take
        their fill buffers about one child period apart, so a miss can take up
-       to about ``4 * (48 + R) / 2`` cycles when ``F`` is shorter than that.
+       to about ``4 * (50 + R) / 2`` cycles when ``F`` is shorter than that.
    * - An overflow of another node
      - The update that would cause it is refused and answered *join*, so the
        node keeps its counters and takes no overflow copy. It waits until this

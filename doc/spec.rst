@@ -918,7 +918,7 @@ station sends hand-offs and writebacks of children as it sends other
 writebacks, behind its victims, each with a writeback credit. The leaf is
 released once every slot is visited, no fetch of the overflow is outstanding
 and both buffers are free, which is after the last writeback has been sent. A
-child takes about (48 + R) / 2 cycles, where R is the channel's return
+child takes about (50 + R) / 2 cycles, where R is the channel's return
 latency, as the same section of the Koala-MIE interface gives it with the time
 of a whole leaf overflow.
 
