@@ -4,13 +4,13 @@ IN-1 fix: the engine purges a node that blocks a set
 Inclusion keeps the parent of every cached node cached, and a bank way whose
 child count is not zero is never a victim. In a region of more than 256 level
 1 nodes, four nodes of levels 1 to 3 that all count cached children can fill
-one set. Release 1.2 then refuses every install into that set until one of
-those children is evicted, which only an install into the child's own set
-does, so a request whose walk installs into the set waits for other traffic
-and, without any, never completes (case IN-1 of the design review). The
-registers accept a region of up to 2^33 - 128 lines, so from release 1.3 on the
-engine frees such a set itself. The change is an ECO on the routed databases,
-and its RTL is the patch ``eco/in1.patch``.
+one set. Every install into that set is then refused until one of those
+children is evicted, which only an install into the child's own set does, so
+without a purge a request whose walk installs into the set waits for other
+traffic and, without any, never completes (case IN-1 of the design review).
+The registers accept a region of up to 2^33 - 128 lines, so the engine frees
+such a set itself. ``rtl/`` contains the change. ``eco/in1.patch`` holds it as
+a patch that applies to commit 7fbd9ea, and no build applies it.
 
 The rule
 --------
@@ -293,8 +293,9 @@ Against the top's own 49,439 cells (flow run 85) the change is about 2%.
 The bank's cycle 3 gains the evict condition beside the install check and a
 select between the named and the install way in front of the reported tag.
 The tag write enables, which the install way drives, are unchanged.
-Whether the routed bank (+12.2 ps at the slow corner in release 1.1) and the
-top take these terms without a new violation is for the ECO's timing to show.
+Whether the bank (+12.2 ps at the slow corner, routed in release 1.1) and the
+top take these terms without a new violation is for their next flow run to
+show.
 
 IN-4 stays open. Its fix needs a queue of block-end reports, or a register of
 one report for each bank, in front of the sequencer's one report a cycle, and
@@ -305,15 +306,16 @@ fix.
 Verification
 ------------
 
-On a copy of the repository with this patch applied, ``make rtl``, ``make
-unit``, ``make bench`` (13 of 13 runs, 1,000 counters per 1,000 cycles and a
-hit latency of 10 cycles), ``make review`` (25 of 25 cases), ``tb/seeds.sh``
-(66 of 66 runs) and ``make control-x-rtl`` (no unknown control output in 400
-cycles) pass. The directed case of IN-1 completes its last request after
-2,126 cycles, within its bound of 3,601. The first form of this change
-completed it after 453 cycles, because its refused node went on with its
-rounds during the purge and took the named node's way as soon as the count
-fell. A parked node waits for the whole purge, 128 evicts at least.
+On a copy of commit 049a2b5 with ``eco/in1.patch`` applied, whose ``rtl/`` is
+the present one, ``make rtl``, ``make unit``, ``make bench`` (13 of 13 runs,
+1,000 counters per 1,000 cycles and a hit latency of 10 cycles), ``make
+review`` (25 of 25 cases), ``tb/seeds.sh`` (66 of 66 runs) and ``make
+control-x-rtl`` (no unknown control output in 400 cycles) pass. The directed
+case of IN-1 completes its last request after 2,126 cycles, within its bound
+of 3,601. The first form of this change completed it after 453 cycles, because
+its refused node went on with its rounds during the purge and took the named
+node's way as soon as the count fell. A parked node waits for the whole purge,
+128 evicts at least.
 
 Review findings
 ---------------

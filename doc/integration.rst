@@ -721,13 +721,10 @@ The reset recovery into the core's synchronizer, open on flow run 80, is
 met (+317.8 ps), since the flow now times the resets into their
 synchronizers.
 
-Some findings of the *Design review* are still open. IN-1 is a fault of
-the released RTL: with a region of more than 9,879,552 lines (604 level 1 nodes), a request
-whose node maps to a set that four counting nodes fill waits for other
-traffic and, with none, never completes. Its fix is designed and under
-review, and is not in the released RTL. IN-4 is a limit of the function,
-which the specification states. R3-3, R3-6 and R3-7
-are the limits of the scan and power analyses given above.
+The RTL contains the purge that fixes IN-1 of the *Design review*, and none
+of the databases above was built from it. Some findings are still open. IN-4
+is a limit of the function, which the specification states. R3-3, R3-6 and
+R3-7 are the limits of the scan and power analyses given above.
 
 Own sign-off checks
 -------------------

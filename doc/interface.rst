@@ -536,9 +536,7 @@ overflow, which count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``, and an
 overflow's re-MAC fetches and writes back the node's other children as every
 overflow does. An evict that meets a hit in flight on its way is sent again
 after a quiet window, in which every west request waits, so ``req_ready`` can
-fall for about 20 cycles during a purge. Release 1.2's RTL has no
-purge and leaves such a set full until other traffic evicts those children,
-so a request whose walk installs into it can wait without a bound.
+fall for about 20 cycles during a purge.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and
@@ -584,7 +582,9 @@ credits. It must keep these rules:
   carries no address.
 * Return a fetch or writeback credit only for a transfer that it has taken.
 * Answer a fetch that follows a writeback of the same address with the
-  written line.
+  written line. The engine never writes a line back while its own fetch of
+  that line is outstanding, so a writeback need not be ordered against an
+  earlier fetch of its address.
 * Complete every channel write of a protected line whose counter the engine
   has returned before it serves a later fetch of that line by the engine.
   Complete such a write without waiting for a completion on ``ctr_*``, a
@@ -603,12 +603,15 @@ fetch, read-return and writeback ports and these four signals of its own:
 ``fill_reencrypt``. An overflow of a node of level 1 or above changes no
 encrypted data and uses no hand-off.
 
-The engine takes the children of the leaf in slot order. It leaves out the
-line whose update overflowed the leaf, because the channel writes that line
-under ``{major + 1, 1}``. It also leaves out every line whose old counter is
-0, because every write of the channel follows an update, so such a line has
-never been written since ``INIT``. Each other child goes through these
-messages in order:
+The engine takes the children of the leaf in slot order. The fetches follow
+that order, and the hand-offs follow the order in which the children pass
+their checks, which can differ from it (with uneven read latencies slot 95 can
+be handed off before slot 94). The engine leaves out the line whose update
+overflowed the leaf, because the channel writes that line under
+``{major + 1, 1}``. It also leaves out every line whose old counter is 0,
+because every write of the channel follows an update, so such a line has never
+been written since ``INIT``. Each other child goes through these messages in
+order:
 
 .. list-table::
    :header-rows: 1
@@ -966,9 +969,10 @@ arrives while the core is in reset is dropped, wait until
 ``STATUS.CORE_RESET`` reads 0 before you write the keys after a core reset.
 
 A write of 1 to ``CTRL.INIT`` is accepted only while ``ENABLED`` and
-``INIT_BUSY`` are 0 and both key-valid flags are 1. Otherwise it is ignored,
-and a second ``INIT`` before the next core reset is always ignored. An
-accepted ``INIT`` does the following, in order:
+``INIT_BUSY`` are 0 and both key-valid flags are 1. Otherwise it is ignored.
+An ignored ``INIT`` does not count, so once an ``INIT`` has been accepted
+every later one is ignored until the next core reset. An accepted ``INIT``
+does the following, in order:
 
 1. It copies ``region_base``, ``region_size``, ``tree_base`` and both keys
    into the core, and clears both key-valid flags.

@@ -68,7 +68,9 @@ zero-compressed   A nonzero map in ``[127:0]`` (bit ``i`` set when minor
 ================  ==========================================================
 
 Unused bits of every format are zero, so one set of minors has exactly one
-encoding in each format. A tag other than 0, 1 or 2 decodes as uniform.
+encoding in each format. A tag other than 0, 1 or 2 decodes as uniform, and
+the line keeps that tag when it is written back while it stays uniform. A
+transition writes tag 1 or 2, and an overflow tag 0.
 
 A child's counter is ``{major, minor}`` with the 56-bit major in bits [63:8].
 An update increments one minor. When the result still fits the line's current
@@ -280,9 +282,9 @@ last core reset or ``INIT``. A key write whose strobe arrives while the core
 is in reset is answered OKAY and dropped.
 
 ``INIT`` is accepted only while the engine is disabled, not initializing and
-both keys are valid. Otherwise it is ignored, and a second ``INIT`` before a
-core reset is ignored as well. An accepted ``INIT`` does the following, in
-order:
+both keys are valid. Otherwise it is ignored. An ignored ``INIT`` does not
+count, so once an ``INIT`` has been accepted every later one is ignored until
+the next core reset. An accepted ``INIT`` does the following, in order:
 
 1. It copies the region, tree base and keys into the core domain, and clears
    both key-valid flags.
@@ -736,13 +738,10 @@ never a victim anyway.
 A set whose ways all hold nodes with cached children, or pinned, held or
 blocked ways, refuses every install. Held and blocked ways come free by
 themselves, but a count ends only when its children leave, and a child leaves
-only when an install into its own set evicts it. From release 1.3 on the
-engine frees such a set with the purge below. Release 1.2's RTL has no purge,
-so there the set stays full until other traffic evicts those children, and a
-request whose walk installs into it waits for that traffic (case IN-1 of the
-design review). With at most 256 level 1 nodes (4,194,304 lines) a set holds
-at most one node of each level and never fills with nodes that count
-children, so no purge starts.
+only when an install into its own set evicts it. The engine frees such a set
+with the purge below (case IN-1 of the design review). With at most 256 level
+1 nodes (4,194,304 lines) a set holds at most one node of each level and never
+fills with nodes that count children, so no purge starts.
 
 Purge. An install refused with a named way (``rsp_event`` 1) names a node of
 its set that counts children. The sequencer purges that node, that is, it

@@ -1,10 +1,8 @@
 ECO patches
 ===========
 
-The released RTL under ``rtl/`` is frozen, so that ``make`` still rebuilds the
-signed-off databases from it. A change that is made as an
-ECO keeps its RTL here as a unified diff against that tree, and the build
-applies it to a copy.
+A change made as an ECO keeps its RTL here as a unified diff, which the build
+applies to a copy of the tree.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +16,9 @@ applies it to a copy.
        cached descendants with the new bank operation evict (``req_op`` 7).
        It changes ``koala_pkg.sv``, ``koala_bank.sv``,
        ``koala_bank_lookup.sv``, ``koala_router.sv`` and
-       ``koala_sequencer.sv``, and adds ``koala_seq_purge.sv``.
+       ``koala_sequencer.sv``, and adds ``koala_seq_purge.sv``. The patch
+       applies to commit 7fbd9ea. ``rtl/`` contains the change, and no build
+       applies the patch.
    * - ``in1_set_sharing.py``
      - checks the property of the level hash that the purge's choice rests
        on: the set that a node installs into holds at most two of its
@@ -29,19 +29,14 @@ applies it to a copy.
 
 The document *IN-1 fix: the engine purges a node that blocks a set* states the
 change, its bound and its cost, and the specification and the interface
-document describe the behaviour from release 1.3 on.
+document describe the behaviour.
 
 Paths in a patch are relative to the repository root, with one leading
-directory (``a/`` and ``b/``) to strip. The build applies it to a copy under
-``build/eco/``, together with the testbenches and scripts, so that the
-copy's own Makefile runs the benches on the patched RTL:
+directory (``a/`` and ``b/``) to strip. To see ``in1.patch`` on the tree that
+it was written against, apply it to a copy of that commit:
 
 .. code-block:: sh
 
    rm -rf build/eco/in1 && mkdir -p build/eco/in1
-   cp -r rtl tb tests scripts Makefile build/eco/in1/
+   git archive 7fbd9ea rtl tb tests scripts Makefile | tar -x -C build/eco/in1
    patch -d build/eco/in1 -p1 --no-backup-if-mismatch < eco/in1.patch
-   make -C build/eco/in1 rtl unit bench review
-
-A patch that no longer applies makes ``patch`` fail, and the copy is then not
-used.
