@@ -587,8 +587,9 @@ that delay. The figures rest on wires estimated from placement, before the
 top is routed, and the flat run of the routed levels checks them. On the
 routed top of flow run 86 with the bank of flow run 82 and the MAC of flow
 run 83, the flat run fails setup only on the victim merge path from
-``u_bank0`` that the top's own sign-off also reports, by -21.7 ps against
-sign-off's -16.6 ps (run record *Release 1.0 build*).
+``u_bank0`` that the top's own sign-off also reports, by -21.7 ps (an
+estimate, as *Flat timing* gives) against sign-off's -16.6 ps (run record
+*Release 1.0 build*).
 
 Scan
 ----
@@ -765,7 +766,11 @@ reads the top's SPEF and each partition's SPEF once for each of its instances
 corner the FF libraries, of every threshold voltage. The constraints are the
 top's ``koala_mie.sdc`` and ``koala_mie_scan.sdc`` with ``SIGNOFF_MODE`` set
 to the mode, and the clocks are propagated. Cells and nets are derated by 5%
-early and late, and the SRAMs, which have only a typical view, by 10%.
+early and late, and the SRAMs' delays by 10%, because their models have one
+typical view (tt_1.0_25.0) for both corners. The 10% does not reach the SRAMs'
+setup and hold checks, which stay at the typical 50 ps at SS and FF, so every
+setup and hold figure of these sessions is an estimate on the typical-only
+SRAM views.
 
 OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and
 would leave every register behind a gate untimed in the shift mode. In that
