@@ -1088,9 +1088,10 @@ statement alone, before the change was applied to any database. The
 findings below are the review's cases as given; none has yet been
 reproduced in a simulation or the message model at the time of the review.
 The statement and the patch were then revised for every finding, as the
-paragraph after the table says; the change is not yet applied to any
-database. The directed case of IN-1
-itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
+paragraph after the table says, and the revised change is in the RTL of
+release 1.3. The directed case of IN-1 itself is ``tests/in1``
+(``make in1``), which stalls on release 1.2's RTL and completes on release
+1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -1112,7 +1113,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        the same while the second walk holds the count: the purge never ends
        and no other set can be purged.
      - critical
-     - Designed, not applied. Enter a counting child at most once and pass it over on a
+     - Applied. Enter a counting child at most once and pass it over on a
        second such answer; purge no node that is an ancestor of any pending
        node, not only of the refused one.
      - not covered
@@ -1125,7 +1126,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        child and ends, and the counts held by the walks never fall unless
        one install lands in another walk's unlink-to-lookup gap.
      - critical
-     - Designed, not applied. A refused node unlinks its parent and does not look it up again
+     - Applied. A refused node unlinks its parent and does not look it up again
        while its set stays full; it waits for an install into the set or the
        end of a purge, and the oldest refused node of the set enters first.
      - not covered
@@ -1140,7 +1141,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        re-MAC's fetches and writebacks and the change in OVERFLOW_COUNT,
        TRANSITION_COUNT and MISS_COUNT.
      - moderate
-     - Designed, not applied. Add the re-MACs and transition blocks to the bound and the
+     - Applied. Add the re-MACs and transition blocks to the bound and the
        worst case, and list their effects at the ports and registers.
      - not covered
    * - FX-4
@@ -1150,7 +1151,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        every node index, is that the set a node installs into holds at most
        two of its ancestors, so at least two of the four ways may be purged.
      - minor
-     - Designed, not applied. Reword the claim in the statement and the specification, and
+     - Applied. Reword the claim in the statement and the specification, and
        make ``eco/in1_set_sharing.py`` check the reworded claim.
      - not covered
    * - FX-5
@@ -1160,7 +1161,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        The specification's wait for an update register ends only with other
        traffic, which the statement treats as a wait that ends by itself.
      - minor
-     - Designed, not applied. Reword the claim; bound these blocks by the restart timer or
+     - Applied. Reword the claim; bound these blocks by the restart timer or
        state IN-4 as a condition of the bound; settle the update-register
        wait.
      - not covered
@@ -1169,7 +1170,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        cycles 4 to 7 at every 16-cycle retry tick, so every evict is refused
        and the purge stalls while the stream lasts.
      - minor
-     - Designed, not applied. Retry a refusal for cycles 4 to 7 at the next free slot, or
+     - Applied. Retry a refusal for cycles 4 to 7 at the next free slot, or
        hold new requests to that way briefly.
      - not covered
    * - FX-7
@@ -1179,7 +1180,7 @@ itself is ``tests/in1`` (``make in1``), a known miss on the released RTL.
        fetches of one line during a level 2 purge at a 200-cycle read
        latency).
      - minor
-     - Designed, not applied. Add both to the tables.
+     - Applied. Add both to the tables.
      - not covered
 
 The review found these sound: every level 3 node maps to its own set and
@@ -1230,7 +1231,7 @@ after 2,126 cycles against the revised bound of 3,601 for that case.
 
 The message model has a configuration of IN-1 with two sets of two ways
 (``inclusion_stall`` and ``purge_frees_the_set`` in ``make model``,
-``doc/protocol_model.rst``): on the released rules it finds the stall, and
+*Koala-MIE protocol models*): on the rules without the purge it finds the stall, and
 with the first version's purge rules it passes. It has no level 2 purge, no
 time and no parking, so it covers neither FX-1, FX-2, FX-3, FX-5 nor FX-6.
 A run of two requests outside ``make model`` needed two rules that the

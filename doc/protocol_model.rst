@@ -451,7 +451,8 @@ Inclusion stall (IN-1)
 
 Case IN-1 of the design review is a set whose ways all hold nodes that count
 cached children, so that every install into it is refused. The message model
-shows it on the released rules and checks the purge that the IN-1 fix adds, in
+shows it on the rules without the purge (those of release 1.2) and checks the
+purge that the IN-1 fix adds, in
 the smallest tree in which it can arise.
 
 The tree has two middle nodes, A1 and A2 (nodes 1 and 2), with two leaves
@@ -496,7 +497,7 @@ any size.
 The deadlock check finds it: from the state after the request to leaf 4 is
 accepted, no path leads to a state in which every request has completed, so
 the liveness property ``deadlock: every request completes`` is violated. The
-configuration ``inclusion_stall`` applies the released rules (``PURGE`` 0)
+configuration ``inclusion_stall`` applies the rules without the purge (``PURGE`` 0)
 and expects that violation, and ``make model`` fails if it is not found.
 Rumur's own deadlock detection would not see the stall, since the refused
 retry can always fire. The trace below, from a run of ``model/murphi/run.sh

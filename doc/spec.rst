@@ -1007,6 +1007,18 @@ The lookup of an urgent node may also be sent without a reserved entry, at the
 retry pace. A miss of such a lookup takes no entry and is sent again later.
 An urgent fetch is picked first.
 
+Retry pace. Three kinds of operation wait for the retry tick, which comes
+every 16 cycles: a parent lookup without a reserved entry (a probe, by a
+shallow leaf or an urgent node), a lookup sent again after it was answered
+join while its node had no pending entry, and a touch sent again. Their 14
+candidates, a probe and a retried lookup for each of the six entries and the
+two touch slots, take turns in one ring, and after each send the turn passes
+to the next candidate. At a tick the ring's pick goes ahead of every other
+injection, and a tick whose pick is not sent stays owed until one is. A
+candidate that stays wanted is therefore sent within 14 such sends, so a
+probe that keeps missing cannot hold off the retried walks whose end frees
+the entries that its reserved lookup needs (case ST-1 of the design review).
+
 Fill buffers. A checked line holds its fill buffer until its install, or
 until its install finds no way. When both fill buffers hold lines and an
 urgent fetch or the re-MAC waits for a read return, a line that may not be
@@ -1037,7 +1049,8 @@ the same resource:
   purge ends after a bounded number of evicts, and its refused node and
   every other parked node go on one at a time after it.
 * A walk waits for entries, read returns and installs. A read return waits for
-  a fill buffer, which an install, a refusal or a give-back frees.
+  a fill buffer, which an install, a refusal or a give-back frees. A walk
+  that waits for the retry tick waits at most 14 sends of the ring.
 * The re-MAC waits for read returns, the MAC partition and the writeback port,
   and a victim whose parent is blocked by it waits for its release. A leaf's
   re-MAC also waits for re-encryption returns, which need no credit and find
@@ -1162,7 +1175,10 @@ Both resets are asserted asynchronously and released through a two-stage
 ``koala_sync`` in their own domain. The top registers the released core reset
 once more before each partition, and each partition registers it once at its
 input. While ``rst_n`` is asserted, and until the core has left reset,
-``req_ready`` is 0 and no east output is valid. While ``axi_rst_n`` is
+``req_ready`` is 0 and no east output is valid. The units reset at the clock
+edges after the assertion, so the top gates ``req_ready``, ``ctr_valid``,
+``fetch_valid``, ``wb_valid`` and ``fill_credit`` with the synchronizer's
+output, which falls with ``rst_n`` at any phase of ``clk``. While ``axi_rst_n`` is
 asserted, no AXI channel accepts a transfer (``awready``, ``wready``,
 ``arready``, ``bvalid`` and ``rvalid`` are 0), and an open read or write is
 dropped.
