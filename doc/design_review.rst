@@ -614,8 +614,8 @@ made.
        its time follows the interface document's *Leaf overflow exchange*.
      - ``tests/review`` case ``tr8`` (3,921 cycles at a read latency of 60
        and a return latency of 10, within the case's limit of 4,117 cycles;
-       passes), run with ``+fill_latency=60 +return_latency=10`` at commit
-       a13b717
+       passes), run with ``+fill_latency=60 +return_latency=10`` at commits
+       a13b717 and 15259b4
    * - TR-9
      - The top's own logic is 44,495 cells against the specification's
        24,000 and the sign-off limit of 36,000.
@@ -1046,7 +1046,7 @@ ports in cases ``tr8`` and ``re1``, and runs other traffic beside it in cases
        fetches keep the exchange at its buffer pace up to a read latency of
        four child periods. Two fetches ahead would raise the time of 127
        children at a read latency of 200 from the 6,747 cycles that ``tr8``
-       measures (``+fill_latency=200 +return_latency=20``, commit a13b717)
+       measures (``+fill_latency=200 +return_latency=20``, commits a13b717 and 15259b4)
        to about 13,200 by the specification's formula, while four
        delay a miss only where its read latency is below four child
        periods.

@@ -716,7 +716,7 @@ reports it (``release after`` in its log), and the mean spacing of the
 hand-offs in the middle of the exchange, from the same run with ``+verbose``.
 Each row is one run of
 ``CASES=tr8 JOBS=2 tests/review/run.sh +fill_latency=F +return_latency=R`` at
-commit a13b717. The case's memory model returns a fetched line ``F`` + 1
+commit a13b717, and the release times are the same at commit 15259b4. The case's memory model returns a fetched line ``F`` + 1
 cycles after its ``fetch_valid``.
 
 ==========  ==========  ================  =========================
