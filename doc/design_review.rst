@@ -800,9 +800,11 @@ by itself.
        into the child's own set does, so a request whose node maps there waits
        for other traffic.
      - moderate
-     - Open. Stated in the specification as the limit of inclusion. A fix
-       needs the engine to evict a parent's cached children itself.
-     - not covered
+     - Fixed in release 1.3. The engine purges a node of such a set, and
+       evicts the node's cached children itself (see *Review of the IN-1
+       fix* below).
+     - ``tests/in1`` (``make in1``): request 5 completes within the
+       interface's bound of 3,601 cycles
    * - IN-2
      - The specification answered a refused overflow *join* with
        ``rsp_event`` 2, while the bank answers it *join* with ``rsp_event``
@@ -1240,3 +1242,122 @@ fetched line returns looks the parent up again, and a child evicted after
 the re-MAC has fetched it waits for the release before it takes the new
 counter. Whether the RTL keeps both was not checked.
 
+
+Review of the RTL repairs
+-------------------------
+
+Three faults of release 1.2's RTL were found by simulation from the top's
+ports, and the RTL of release 1.3 mends them: ST-1 and RS-1 below, and IN-1
+above. The mends were then reviewed from the requirements and their
+statement alone (the IN-1 fix's statement, the retry pace and the reset
+gating), with the RTL at commit 15259b4 read against them. Rows RV-1 to
+RV-8 are that review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ST-1
+     - Region of 10 level 1 nodes. Level 1 node P overflows when its
+       evicted dirty child V adds its 33rd nonzero minor, or takes a
+       transition block. Two verifies under P and then one under another
+       uncached level 1 node, in consecutive cycles, stop the engine: the
+       two walks under P were answered join and wait for the retry tick,
+       the third leaf probes its parent at every tick and misses, and the
+       probe was always chosen first, so the two retries that would free
+       the entries its reserved lookup needs were never sent.
+     - critical
+     - Fixed in release 1.3. The probes, retried lookups and retried
+       touches take turns in one ring at the retry tick, and a tick whose
+       pick is not sent stays owed (specification, *Retry pace*).
+     - ``tests/review`` cases ``stop_l1`` (overflow) and
+       ``stop_l1_block`` (transition block)
+   * - RS-1
+     - ``rst_n`` asserted between clock edges with ``req_valid`` 1:
+       ``req_ready`` stayed 1 at the first two rising edges, so requests
+       were taken into the reset, and ``ctr_valid``, ``fetch_valid``,
+       ``wb_valid`` and ``fill_credit`` could still pulse, since the units
+       reset from a registered copy of the released reset.
+     - moderate
+     - Fixed in release 1.3. The five outputs are gated with the reset
+       synchronizer's output, which falls with ``rst_n``.
+     - ``tests/review`` case ``reset_outputs``
+   * - RV-1
+     - The IN-1 case's set, with level 1 nodes 1, 3 and 5 and level 2 node
+       0 cached, then leaves 213, 469 and 725 (bank 1, set 53) sent back to
+       back. All three are refused and park. The oldest takes the token,
+       but it gave its parent's count back and needs more than three free
+       entries for a reserved lookup, which the two parked nodes hold while
+       they wait for its token. No request completes. Shown in simulation
+       at commits a13b717 and 15259b4.
+     - critical
+     - Open. The parked nodes must not hold the entries that the token
+       holder's walk needs.
+     - directed case in ``tests/in1``, a listed miss
+   * - RV-2
+     - A parked node gives its parent's count back, so the parent can be
+       evicted while it waits, fetched again by a later walk, refused and
+       parked behind it. When the older node takes the token its lookup
+       joins the parked parent, and neither moves. Needs two sets full of
+       counting nodes, or one set that holds a leaf and its parent (leaf
+       71 and level 1 node 0). Reasoned, not simulated.
+     - critical
+     - Open. The token must reach a parked ancestor that its holder
+       waits for, or parked nodes must hold nothing that a walk joins.
+     - not covered
+   * - RV-3
+     - The parking and oldest-first token are in the RTL but not in the
+       message model, which has no parked nodes, no token and no
+       pending-table margins. RV-1 and RV-2 lie in that part.
+     - major
+     - Open. Extend the message model with parked nodes, the token and an
+       entry budget, so that RV-1 fails on the present rules.
+     - not covered
+   * - RV-4
+     - At a tick the ring's probe goes ahead of the same node's
+       reservable walk. A lookup that meets a tick then costs 13 cycles
+       more (a four-level walk at ``F`` = 24 took 392 cycles against 379),
+       inside the completion bound but not counted in it.
+     - minor
+     - Open.
+     - not covered
+   * - RV-5
+     - No case in the repository showed ST-1 when the retry pace was
+       changed.
+     - minor
+     - The cases ``stop_l1`` and ``stop_l1_block`` were added.
+     - as for ST-1
+   * - RV-6
+     - The top-level testbench ignores the first two samples after
+       ``rst_n`` falls, so a build without the gates of RS-1 passes every
+       run of it.
+     - minor
+     - Open in the top-level testbench. RS-1's own case samples from the
+       assertion on.
+     - ``tests/review`` case ``reset_outputs``
+   * - RV-7
+     - The five gated ports are driven from the synchronizer's flop across
+       the die, and ``rst_n`` reaches them through its clear. No flow run
+       had timed these paths.
+     - minor
+     - Timed by the layout of release 1.3.
+     - the top's sign-off runs
+   * - RV-8
+     - The README said that the IN-1 fix is not applied while the RTL
+       contains it.
+     - minor
+     - The README states the RTL's state.
+     - none needed
+
+The review found these sound: the completion bound within its premise
+(one request, no other traffic), where the ring holds only the walk's own
+candidates, so the final IN-1 request completed after 2,126 cycles at each
+of 16 phases against a bound of 3,601; the reset edges, with no glitch, no
+request taken at the release edge and no change in scan shift; the quiet
+window, the release of the station's pinned buffer after a refusal, and the
+recovery of the named node's index.
