@@ -1,7 +1,7 @@
 name,figure,value
 koala_bank,bench_hit_counters_per_kcycle,1000
 koala_bank,bench_hit_latency_cycles,10
-koala_bank,cell_area_um2,6585.48
+koala_bank,cell_area_um2,6776.11
 koala_bank,core_area_um2,21607.6
 koala_bank,die_area_um2,22247.9
 koala_bank,excepted_endpoints,0
@@ -10,9 +10,9 @@ koala_bank,hold_slack_ns,0.003941
 koala_bank,period_ns,1.111
 koala_bank,power_mw,48.828
 koala_bank,setup_slack_ns,0.012246
-koala_bank,synth_cells,46869
+koala_bank,synth_cells,48110
 koala_bank,timed_endpoints,25742
-koala_bank,wire_length_um,421662
+koala_bank,wire_length_um,441802
 koala_mac,bench_hit_counters_per_kcycle,1000
 koala_mac,bench_hit_latency_cycles,10
 koala_mac,cell_area_um2,3190.13
