@@ -52,17 +52,21 @@ review:
 	grep -q "passed, .* failed$$" build/review_cases/review.log || { echo "review: no result line"; status=1; }; \
 	exit $$status
 
-# Directed case of IN-1 from the top's ports, on the RTL that IN1_RTL names.
-# While tests/in1/misses lists it, it must fail.
+# Directed cases of IN-1 and of its parked nodes from the top's ports, on the
+# RTL that IN1_RTL names, one after another. The cases listed in
+# tests/in1/misses must fail, as known misses; every other case must pass.
 IN1_RTL ?= rtl
+IN1_CASES ?= in1 in1_park
 in1:
 	@mkdir -p build/in1
-	@status=0; bash tests/in1/run.sh $(IN1_RTL) > build/in1/in1.log 2>&1 || status=1; \
-	grep -v -e 'pass:' -e 'INIT running' build/in1/in1.log; \
-	if grep -q '^in1 ' tests/in1/misses; then \
-	  if [ $$status -eq 0 ]; then echo "in1: passes but is listed as a miss"; exit 1; fi; \
-	  echo "in1: known miss $$(grep '^in1 ' tests/in1/misses)"; \
-	else exit $$status; fi
+	@status=0; for name in $(IN1_CASES); do \
+	  result=0; bash tests/in1/run.sh $(IN1_RTL) $$name > build/in1/$$name.log 2>&1 || result=1; \
+	  grep -v -e 'pass:' -e 'INIT running' build/in1/$$name.log; \
+	  if grep -q "^$$name " tests/in1/misses; then \
+	    if [ $$result -eq 0 ]; then echo "in1: $$name passes but is listed as a miss"; status=1; \
+	    else echo "in1: known miss $$(grep "^$$name " tests/in1/misses)"; fi; \
+	  elif [ $$result -ne 0 ]; then echo "in1: $$name fails and is not listed"; status=1; fi; \
+	done; exit $$status
 
 # top-level testbench on the RTL
 bench:

@@ -4,11 +4,21 @@
 import argparse
 import sys
 from pathlib import Path
+from typing import NamedTuple
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 import koala_model as model  # noqa: E402
 
 SETTINGS = ("region_base", "region_size", "tree_base", "key_hash", "key_cipher")
+
+
+class Request(NamedTuple):
+    update: bool
+    leaf: int
+    slot: int
+    ident: int
+    after: int
+    full: bool
 
 
 def read_case(path):
@@ -18,9 +28,12 @@ def read_case(path):
         words = text.split("#", 1)[0].split()
         if not words:
             continue
-        if words[0] in ("verify", "update") and len(words) == 4:
-            leaf, slot, ident = (int(word, 0) for word in words[1:])
-            requests.append((words[0] == "update", leaf, slot, ident))
+        if words[0] in ("verify", "update") and len(words) >= 4:
+            leaf, slot, ident = (int(word, 0) for word in words[1:4])
+            options = read_options(words[4:])
+            if options is None or (options["after"] and not requests):
+                sys.exit(f"{path}:{number}: cannot read '{text.strip()}'")
+            requests.append(Request(words[0] == "update", leaf, slot, ident, options["after"], options["full"]))
         elif words[0] in SETTINGS and len(words) == 2:
             settings[words[0]] = int(words[1], 0)
         else:
@@ -31,25 +44,39 @@ def read_case(path):
     return settings, requests
 
 
+def read_options(words):
+    # "after N" sends the request N cycles after the one before it is accepted, without waiting for its completion
+    options = {"after": 0, "full": False}
+    while words:
+        if words[0] == "full":
+            options["full"] = True
+            words = words[1:]
+        elif words[0] == "after" and len(words) >= 2 and words[1].isdigit() and int(words[1]) >= 1:
+            options["after"] = int(words[1])
+            words = words[2:]
+        else:
+            return None
+    return options
+
+
 def place(level, index):
     bank, set_index, _ = model.bank_set_tag(level, index)
     return bank, set_index
 
 
-def check_premise(tree, requests):
-    # Find the nodes of levels 1 to 3 that the earlier walks leave in the final leaf's set.
-    *earlier, final = requests
-    target = place(0, final[1])
+def check_premise(tree, requests, target_request):
+    # Find the nodes of levels 1 to 3 that the other requests' walks leave in the request's leaf set.
+    target = place(0, target_request.leaf)
     crowd = set()
-    for _, leaf, _, _ in earlier:
-        if not tree.contains(tree.region_base + (leaf << 7)):
+    for request in requests:
+        if request is target_request or not tree.contains(tree.region_base + (request.leaf << 7)):
             continue
-        for step in tree.path(tree.region_base + (leaf << 7))[1:model.MEMORY_LEVELS]:
+        for step in tree.path(tree.region_base + (request.leaf << 7))[1:model.MEMORY_LEVELS]:
             if place(step.level, step.index) == target:
                 crowd.add((step.level, step.index))
     names = ", ".join(f"L{level} node {index}" for level, index in sorted(crowd, reverse=True))
-    print(f"expect: leaf {final[1]} maps to bank {target[0]}, set {target[1]}, with {len(crowd)} nodes of levels "
-          f"1 to 3 of the earlier walks: {names}")
+    print(f"expect: leaf {target_request.leaf} maps to bank {target[0]}, set {target[1]}, with {len(crowd)} nodes of "
+          f"levels 1 to 3 of the other walks: {names}")
     return len(crowd) >= 4
 
 
@@ -67,13 +94,16 @@ def main():
     tree = model.Tree(settings["region_base"], size, settings["tree_base"])
     counts = tree.counts()[:model.MEMORY_LEVELS]
     print(f"expect: region of {size} lines, nodes per level {list(counts)}")
-    for _, leaf, _, ident in requests:
-        path = tree.path(tree.region_base + (leaf << 7))[:model.MEMORY_LEVELS]
-        print(f"expect: request {ident} walks " + ", ".join(
+    for request in requests:
+        path = tree.path(tree.region_base + (request.leaf << 7))[:model.MEMORY_LEVELS]
+        print(f"expect: request {request.ident} walks " + ", ".join(
             f"L{step.level} node {step.index} (bank {place(step.level, step.index)[0]}, "
             f"set {place(step.level, step.index)[1]})" for step in path))
-    if not check_premise(tree, requests):
-        sys.exit("expect: the case does not fill the final leaf's set with four counted nodes")
+
+    # check the full set of each request marked full, or of the final request when none is marked
+    for request in [request for request in requests if request.full] or requests[-1:]:
+        if not check_premise(tree, requests, request):
+            sys.exit(f"expect: the case does not fill the set of leaf {request.leaf} with four counted nodes")
 
     # INIT of the model writes and seals every node
     print(f"expect: INIT of the model, {sum(counts)} node lines")
@@ -84,15 +114,16 @@ def main():
 
     # predict each request in order, with the event counters after it
     rows = []
-    for update, leaf, slot, ident in requests:
+    for update, leaf, slot, ident, after, _ in requests:
         address = (tree.region_base + (leaf << 7) + slot) & model.ADDR_MASK
         completion = engine.update(address) if update else engine.verify(address)
         counters = [engine.read_register(offset)[0]
                     for offset in (model.REG_VERIFY_COUNT, model.REG_UPDATE_COUNT, model.REG_FAIL_COUNT)]
         rows.append((int(update), address, ident, int(completion.fail), completion.value,
-                     tree.node_address(0, leaf), *counters))
+                     tree.node_address(0, leaf), *counters, after))
         print(f"expect: request {ident} {'update' if update else 'verify'} of leaf {leaf} slot {slot} at "
-              f"{address:09x} returns {completion.value:016x}{' with ctr_fail' if completion.fail else ''}")
+              f"{address:09x} returns {completion.value:016x}{' with ctr_fail' if completion.fail else ''}"
+              + (f", sent {after} cycles after the request before it" if after else ""))
 
     # write the bench's file, all fields in hexadecimal
     lines = [" ".join(f"{settings[name]:x}" for name in SETTINGS) + f" {sum(counts):x} {len(rows):x}"]

@@ -8,6 +8,12 @@ module koala_in1_case;
   parameter int FINAL_BOUND = 3601;
   parameter int WALK_BOUND = 5000;
 
+  // Requests sent together fall outside the completion bound's premise of one outstanding request, and the interface
+  // states no bound for them. The group bound is about eight times the IN-1 bound of one request with one purge, so
+  // a group of a few such requests that goes on one at a time fits, and a stall still shows within seconds of
+  // simulation. +group_bound overrides it.
+  parameter int GROUP_BOUND = 30000;
+
   localparam int CLK_HALF = 556;
   localparam int MAX_REQUESTS = 64;
 
@@ -140,6 +146,7 @@ module koala_in1_case;
   logic [31:0]  expected_verifies [MAX_REQUESTS];
   logic [31:0]  expected_updates [MAX_REQUESTS];
   logic [31:0]  expected_fails [MAX_REQUESTS];
+  int           send_after [MAX_REQUESTS];
 
   // results
   int passed = 0;
@@ -171,6 +178,9 @@ module koala_in1_case;
   longint       handoffs = 0;
   longint       unwritten_reads = 0;
   int           fetch_count [logic [32:0]];
+  longint       last_fetch = 0;
+  longint       last_fill = 0;
+  longint       last_writeback = 0;
 
   always @(posedge clk) begin
     fetch_credit <= 1'b0;
@@ -181,11 +191,13 @@ module koala_in1_case;
       fetch_queue.push_back(fetch_addr);
       fetch_due.push_back(cycle + fill_latency);
       fetches++;
+      last_fetch = cycle;
       if (fetch_count.exists(fetch_addr)) fetch_count[fetch_addr]++;
       else fetch_count[fetch_addr] = 1;
     end
     if (fetch_queue.size() != 0 && fetch_due[0] <= cycle && fill_credits > 0) begin
       fill_valid <= 1'b1;
+      last_fill = cycle;
       if (memory.exists(fetch_queue[0])) begin
         fill_data <= memory[fetch_queue[0]];
       end else begin
@@ -197,6 +209,7 @@ module koala_in1_case;
       fill_credits--;
       fetch_credit <= 1'b1;
     end
+    if (wb_valid) last_writeback = cycle;
     if (wb_valid && wb_reencrypt) begin
       handoffs++;
       wb_credit_delay.push_back(3);
@@ -221,6 +234,7 @@ module koala_in1_case;
   int          done_count [256];
   longint      done_cycle [256];
   int          completions = 0;
+  longint      last_completion = 0;
 
   always @(posedge clk) begin
     if (ctr_valid) begin
@@ -229,6 +243,7 @@ module koala_in1_case;
       done_count[ctr_id]++;
       done_cycle[ctr_id] = cycle;
       completions++;
+      last_completion = cycle;
     end
   end
 
@@ -311,12 +326,12 @@ module koala_in1_case;
       $finish;
     end
     for (int k = 0; k < request_count; k++) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", update, request_addr[k], request_id[k], fail,
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h\n", update, request_addr[k], request_id[k], fail,
                        expected_value[k], leaf_node_addr[k], expected_verifies[k], expected_updates[k],
-                       expected_fails[k]);
+                       expected_fails[k], send_after[k]);
       request_update[k] = update;
       expected_fail[k] = fail;
-      if (fields != 9) begin
+      if (fields != 10 || (k == 0 && send_after[k] != 0)) begin
         $display("FAIL: %s has no valid line for request %0d", path, k + 1);
         $finish;
       end
@@ -358,10 +373,9 @@ module koala_in1_case;
     check($sformatf("INIT writes %0d node lines", tree_nodes), writebacks == longint'(tree_nodes));
   endtask
 
-  // one request, held until accepted, returning its accepting cycle
+  // Offer one request from the current falling edge until it is accepted, and return the accepting cycle.
   task automatic send(input int k, output longint accepted);
     done_count[request_id[k]] = 0;
-    @(negedge clk);
     req_valid <= 1'b1;
     req_addr <= request_addr[k];
     req_update <= request_update[k];
@@ -384,36 +398,77 @@ module koala_in1_case;
     check($sformatf("%s: FAIL_COUNT %0d, model %0d", what, value, expected_fails[k]), value == expected_fails[k]);
   endtask
 
-  // Send one request, wait for it within its bound and compare its completion with the model's.
-  task automatic run_request(input int k, input int bound, output bit completed);
-    longint accepted;
-    logic [7:0] id;
-    string what;
+  // Show from the ports and registers where a group stands when it misses its bound.
+  task automatic report_stall(input int first, input int count);
+    logic [31:0] status;
     logic [31:0] misses;
-    id = request_id[k];
-    what = $sformatf("request %0d (id %0d, %s of %h)", k + 1, id, request_update[k] ? "update" : "verify",
-                     request_addr[k]);
-    send(k, accepted);
-    $display("[%0d] %s accepted, bound %0d cycles", cycle, what, bound);
-    while (done_count[id] == 0 && cycle - accepted < bound) @(posedge clk);
-    completed = done_count[id] != 0;
-    if (!completed) begin
-      check($sformatf("%s completes within %0d cycles: not completed %0d cycles after acceptance", what, bound,
-                      cycle - accepted), 1'b0);
-      axi_read(REG_MISS_COUNT, misses);
-      $display("[%0d] %s: its leaf's node line %h fetched %0d times, %0d fetches in all, MISS_COUNT %0d", cycle,
-               what, leaf_node_addr[k], fetch_count.exists(leaf_node_addr[k]) ? fetch_count[leaf_node_addr[k]] : 0,
-               fetches, misses);
-      return;
+    longint idle;
+    string repeated;
+    axi_read(REG_STATUS, status);
+    axi_read(REG_MISS_COUNT, misses);
+    $display("[%0d] STATUS %h (ENABLED %0d, INIT_BUSY %0d), MISS_COUNT %0d, %0d fetches and %0d writebacks in all, req_ready %0d",
+             cycle, status, status[0], status[1], misses, fetches, writebacks, req_ready);
+    idle = cycle - last_fetch;
+    if (cycle - last_fill < idle) idle = cycle - last_fill;
+    if (cycle - last_writeback < idle) idle = cycle - last_writeback;
+    if (cycle - last_completion < idle) idle = cycle - last_completion;
+    $display("[%0d] last fetch at %0d, read return at %0d, writeback at %0d, completion at %0d: ports quiet for %0d cycles",
+             cycle, last_fetch, last_fill, last_writeback, last_completion, idle);
+    for (int k = first; k < first + count; k++) begin
+      if (done_count[request_id[k]] == 0) begin
+        $display("[%0d] request %0d (id %0d) not completed, its leaf's node line %h fetched %0d times", cycle, k + 1,
+                 request_id[k], leaf_node_addr[k], fetch_count.exists(leaf_node_addr[k]) ? fetch_count[leaf_node_addr[k]] : 0);
+      end
     end
-    $display("[%0d] %s completed after %0d cycles with %h, ctr_fail %0d", cycle, what, done_cycle[id] - accepted,
-             done_value[id], done_fail[id]);
-    check($sformatf("%s completes within %0d cycles", what, bound), 1'b1);
-    check($sformatf("%s: ctr_fail %0d, model %0d", what, done_fail[id], expected_fail[k]),
-          done_fail[id] == expected_fail[k]);
-    check($sformatf("%s: counter %h, model %h", what, done_value[id], expected_value[k]),
-          done_value[id] == expected_value[k]);
-    check_counters(k, what);
+    repeated = "";
+    foreach (fetch_count[address]) begin
+      if (fetch_count[address] > 1) repeated = {repeated, $sformatf(" %h (%0d)", address, fetch_count[address])};
+    end
+    $display("[%0d] node lines fetched more than once:%s", cycle, repeated == "" ? " none" : repeated);
+  endtask
+
+  // Send a group of requests, the first once every earlier group has completed and each later one send_after cycles
+  // after the acceptance of the one before it. Wait for all of them within the bound, counted from the first
+  // acceptance, and compare each completion, and the event counters after the group, with the model.
+  task automatic run_group(input int first, input int count, input int bound, output bit completed);
+    longint accepted [MAX_REQUESTS];
+    int last;
+    string what [MAX_REQUESTS];
+    last = first + count - 1;
+    @(negedge clk);
+    for (int k = first; k <= last; k++) begin
+      what[k] = $sformatf("request %0d (id %0d, %s of %h)", k + 1, request_id[k], request_update[k] ? "update" : "verify",
+                          request_addr[k]);
+      if (k > first) repeat (send_after[k] - 1) @(negedge clk);
+      send(k, accepted[k]);
+      $display("[%0d] %s accepted, bound %0d cycles%s", accepted[k], what[k], bound,
+               k > first ? $sformatf(" from request %0d", first + 1) : "");
+    end
+
+    // wait for the whole group
+    completed = 0;
+    while (!completed && cycle - accepted[first] < bound) begin
+      @(posedge clk);
+      completed = 1;
+      for (int k = first; k <= last; k++) completed &= done_count[request_id[k]] != 0;
+    end
+
+    for (int k = first; k <= last; k++) begin
+      if (done_count[request_id[k]] == 0) begin
+        check($sformatf("%s completes within %0d cycles: not completed %0d cycles after acceptance", what[k], bound,
+                        cycle - accepted[k]), 1'b0);
+        continue;
+      end
+      $display("[%0d] %s completed after %0d cycles with %h, ctr_fail %0d", done_cycle[request_id[k]], what[k],
+               done_cycle[request_id[k]] - accepted[k], done_value[request_id[k]], done_fail[request_id[k]]);
+      check($sformatf("%s completes within %0d cycles", what[k], bound), 1'b1);
+      check($sformatf("%s: ctr_fail %0d, model %0d", what[k], done_fail[request_id[k]], expected_fail[k]),
+            done_fail[request_id[k]] == expected_fail[k]);
+      check($sformatf("%s: counter %h, model %h", what[k], done_value[request_id[k]], expected_value[k]),
+            done_value[request_id[k]] == expected_value[k]);
+    end
+    if (completed) check_counters(last, what[last]);
+    else report_stall(first, count);
   endtask
 
   initial begin
@@ -421,6 +476,10 @@ module koala_in1_case;
     longint limit;
     int final_bound;
     int walk_bound;
+    int group_bound;
+    int bound;
+    int first;
+    int count;
     int last;
     int wrong;
     bit completed;
@@ -428,9 +487,10 @@ module koala_in1_case;
     if (!$value$plusargs("expect=%s", path)) path = "expect.txt";
     if (!$value$plusargs("final_bound=%d", final_bound)) final_bound = FINAL_BOUND;
     if (!$value$plusargs("walk_bound=%d", walk_bound)) walk_bound = WALK_BOUND;
+    if (!$value$plusargs("group_bound=%d", group_bound)) group_bound = GROUP_BOUND;
     if (!$value$plusargs("fill_latency=%d", fill_latency)) fill_latency = 24;
     read_expectations(path);
-    if (!$value$plusargs("timeout=%d", limit)) limit = 64'(tree_nodes) * 12 + 64'(request_count) * walk_bound + final_bound + 100000;
+    if (!$value$plusargs("timeout=%d", limit)) limit = 64'(tree_nodes) * 12 + 64'(request_count) * (walk_bound + group_bound) + final_bound + 100000;
     if (!$value$plusargs("requests=%d", last) || last > request_count) last = request_count;
 
     // Make one expected counter wrong with +wrong_counter=ID, to see the comparison fail.
@@ -460,10 +520,17 @@ module koala_in1_case;
     repeat (10) @(posedge clk);
     initialize();
 
-    // requests one at a time, the last under the final bound
-    for (int k = 0; k < last; k++) begin
-      run_request(k, k == request_count - 1 ? final_bound : walk_bound, completed);
+    // Send the groups one after another. A lone request has the final bound when it is the last one of the case.
+    first = 0;
+    while (first < last) begin
+      count = 1;
+      while (first + count < last && send_after[first + count] != 0) count++;
+      if (count > 1) bound = group_bound;
+      else if (first == request_count - 1) bound = final_bound;
+      else bound = walk_bound;
+      run_group(first, count, bound, completed);
       if (!completed) break;
+      first += count;
     end
 
     // nothing beyond one completion per request sent
