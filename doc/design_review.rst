@@ -1298,18 +1298,19 @@ RV-8 are that review's findings.
      - critical
      - Open. The parked nodes must not hold the entries that the token
        holder's walk needs.
-     - directed case in ``tests/in1``, a listed miss
+     - ``tests/in1`` case ``in1_park``, a listed miss
    * - RV-2
      - A parked node gives its parent's count back, so the parent can be
        evicted while it waits, fetched again by a later walk, refused and
        parked behind it. When the older node takes the token its lookup
        joins the parked parent, and neither moves. Needs two sets full of
        counting nodes, or one set that holds a leaf and its parent (leaf
-       71 and level 1 node 0). Reasoned, not simulated.
+       71 and level 1 node 0). Shown in simulation at commits a13b717 and
+       15259b4 in a region of 1,025 level 1 nodes.
      - critical
      - Open. The token must reach a parked ancestor that its holder
        waits for, or parked nodes must hold nothing that a walk joins.
-     - not covered
+     - ``tests/in1`` case ``in1_park_parent``, a listed miss
    * - RV-3
      - The parking and oldest-first token are in the RTL but not in the
        message model, which has no parked nodes, no token and no
