@@ -323,3 +323,40 @@ Not run
 
 Coverage and the bench on netlists (``gatesim``) were not run for this
 change.
+
+The RTL of the IN-1 fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL of commit 15259b4, which adds the purge and the retry pace's
+ring, the top's draw of 30 mutants over all modules is caught 24 times
+(bar 26) and the control draw 17 of 20 (``signoff run
+signoff/koala_mie.early.toml --only lock,design,bench,mutants,coverage`` at
+commit 480df00, 961 s). Bench and coverage pass. The survivors of the draw
+over all modules:
+
+==================================================  ================================================================
+Mutant                                              Result
+==================================================  ================================================================
+4 ``!held_ways[hit_way]`` in ``evict_busy``          not reachable within the bench: only the purge sends an evict
+7 ``state[2]`` of the purge in ``busy``              not reachable within the bench: needs a purge of a level 2 node
+8 lost reset of ``loop_hit`` (``u_bank1``)           not reachable by a core reset of the specified length
+10 ``OVERFLOW_COUNT`` bit 24                         not caught: needs 2^24 overflows
+28 ``state == NODE_FETCH`` in ``counter_write``      not caught: needs a pending copy of a dirty victim to take its
+                                                    parent counter before the victim's parent update answers
+29 node level compare in ``victim_copy``            not caught: as 28, with the copy in entry 3
+==================================================  ================================================================
+
+A purge needs a set whose ways all hold nodes that count children, which
+takes a region of at least 604 level 1 nodes. Its INIT writes about 80,000
+node lines in about a million cycles (the directed case ``tests/in1`` runs
+for 976,594 cycles, 22 s of simulation), beyond the bench's 40 s for all
+twelve runs, and the bench already has the twelve runs that sign-off
+allows. For 28 and 29, the victim's parent update is injected 11 to 12
+cycles after the install and reserves an entry, and a west miss takes an
+entry only when none is reserved or more than four are free, so the pending
+copy was allocated 1 to 2 cycles after the update answered in each of 60
+trials of a sweep of the re-reference from 0 to 89 cycles after the fill,
+with 0 to 3 other entries held. The opening that remains needs a failure
+completion or an unlink to hold the update back while a shallow copy's
+probe wins a retry tick and the station defers the fetch again, and no
+directed run reaches it yet. ``signoff/pending`` lists the item.
