@@ -47,7 +47,6 @@ module koala_tb;
   // reset lengths and checks
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
-  localparam int RESET_GRACE_SAMPLES = 2;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam int STALL_CYCLES = 4000;
   localparam int ERROR_LIMIT = 40;
@@ -384,6 +383,7 @@ module koala_tb;
 
   task automatic sample_core();
     string message;
+    string active;
     int level;
     longint index;
     cycle++;
@@ -411,18 +411,31 @@ module koala_tb;
         core_release_cycle = cycle;
       core_reset_samples = 0;
     end
-    if (!rst_n && core_reset_samples > RESET_GRACE_SAMPLES) begin
-      if (req_valid && req_ready)
-        bench_error("a request is accepted while rst_n is asserted");
-      if (ctr_valid || fetch_valid || wb_valid || fill_credit)
-        bench_error("an east output is valid while rst_n is asserted");
+
+    // Check the core's handshake outputs from the first sample with rst_n low. A reset asserted at a drive point
+    // reaches that sample before any clk edge.
+    if (!rst_n) begin
+      active = "";
+      if (req_ready)
+        active = {active, " req_ready"};
+      if (ctr_valid)
+        active = {active, " ctr_valid"};
+      if (fetch_valid)
+        active = {active, " fetch_valid"};
+      if (wb_valid)
+        active = {active, " wb_valid"};
+      if (fill_credit)
+        active = {active, " fill_credit"};
+      if (active != "")
+        bench_error($sformatf("core outputs at 1 in sample %0d after rst_n is asserted:%s", core_reset_samples,
+                              active));
     end
 
     if ((req_valid && req_ready) || ctr_valid || fetch_valid || fill_valid || wb_valid || fill_credit || fetch_credit
         || wb_credit)
       progress_cycle = cycle;
 
-    // drop requests taken during a reset
+    // drop a request taken during a reset, already reported above
     if (req_valid && req_ready) begin
       if (rst_n)
         accept_request();
@@ -1022,6 +1035,34 @@ module koala_tb;
     @(negedge clk);
     rst_n = 1'b0;
     repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic logic core_output(input string name);
+    case (name)
+      "ctr_valid": return ctr_valid;
+      "fetch_valid": return fetch_valid;
+      "wb_valid": return wb_valid;
+      "fill_credit": return fill_credit;
+      "req_ready": return req_ready;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Assert rst_n at the drive point of a cycle in which the named output is 1, so that an output cleared only at a
+  // clk edge of the reset is still 1 at the first sample.
+  task automatic core_reset_on_output(input string name, input string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!core_output(name) && waited < 4000);
+    if (!core_output(name))
+      bench_error($sformatf("%s: %s is not 1 within 4000 cycles", what, name));
+    rst_n = 1'b0;
+    $display("%s: rst_n asserted with %s at 1 at cycle %0d", what, name, cycle);
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
   endtask
 
@@ -3182,13 +3223,17 @@ module koala_tb;
 
   // Move a leaf to zero-compressed and give it a 33rd nonzero minor, which overflows it with 32 written children
   // of different old counters.
-  task automatic overflow_by_count(input longint leaf);
+  function void send_overflow_by_count(input longint leaf);
     for (int step = 0; step < 8; step++)
       send_leaf(leaf, 0, 1'b1);
     for (int slot = 1; slot < 32; slot++)
       repeat (1 + slot % 3)
         send_leaf(leaf, slot, 1'b1);
     send_leaf(leaf, 32, 1'b1);
+  endfunction
+
+  task automatic overflow_by_count(input longint leaf);
+    send_overflow_by_count(leaf);
     wait_requests(5000, "reset_core overflow by count");
     if (reference.overflows == 0)
       bench_error("reset_core: the leaf does not overflow");
@@ -3198,6 +3243,7 @@ module koala_tb;
   task automatic test_reset_core();
     int waited;
     longint fills;
+    string east_outputs [4] = '{"ctr_valid", "fetch_valid", "wb_valid", "fill_credit"};
     setup_region(SMALL_REGION_BASE, 64 * 128, TREE_BASE, "reset_core");
     image_near_count[node_key(0, 7)] = 1;
     preload_image(1'b1);
@@ -3263,11 +3309,14 @@ module koala_tb;
     wait_quiet(40000, "reset_core re-MAC after a reset in a re-MAC");
     $display("reset_core: re-MAC after a reset in a re-MAC done at cycle %0d", cycle);
 
-    // reset at random points of traffic
-    for (int trial = 0; trial < 3; trial++) begin
+    // reset at random points of traffic, each in a cycle with one east output at 1
+    foreach (east_outputs[trial]) begin
+      // queue an overflow for a writeback
+      if (east_outputs[trial] == "wb_valid")
+        send_overflow_by_count(longint'(trial));
       random_traffic(200, 64, 40);
       wait_cycles(int'($urandom_range(400, 30)));
-      pulse_core_reset(CORE_RESET_CYCLES);
+      core_reset_on_output(east_outputs[trial], $sformatf("reset_core trial %0d", trial));
       wait_requests(20000, "reset_core trial");
       wait_core_ready("reset_core trial");
       write_random_keys();
