@@ -1338,9 +1338,11 @@ RV-8 are that review's findings.
        ``rst_n`` falls, so a build without the gates of RS-1 passes every
        run of it.
      - minor
-     - Open in the top-level testbench. RS-1's own case samples from the
-       assertion on.
-     - ``tests/review`` case ``reset_outputs``
+     - The testbench checks the five outputs from the first sample after
+       the assertion, and its ``reset_core`` run asserts ``rst_n`` while each
+       east output is 1. Its reset runs fail on the RTL of commit a13b717.
+     - the testbench's ``reset_core`` and ``reset_both`` runs, and
+       ``tests/review`` case ``reset_outputs``
    * - RV-7
      - The five gated ports are driven from the synchronizer's flop across
        the die, and ``rst_n`` reaches them through its clear. No flow run
