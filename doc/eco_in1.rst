@@ -27,7 +27,8 @@ cached, in the station or being fetched, so inclusion holds throughout.
 
 The sequencer purges a named node only when no other purge runs, the node is at
 level 1 or 2, and it is not an ancestor of a pending node that is not parked
-(see below). The refused node is one of those pending nodes, so a node above it
+(see below). A parked node soon has no entry, so it never keeps a purge from
+starting. The refused node is one of those pending nodes, so a node above it
 is never purged, and neither is a node above another walk, whose count the
 purge could not end. Each pending node names from a way that moves on by one at
 each of its refusals, so four refusals in a row name every way of the set that
@@ -41,12 +42,30 @@ into (leaf 1,493,248 has its level 1, 2 and 3 ancestors in bank 1, set 53),
 which the rule does not need.
 
 A refused install that names a way *parks* its node. The node gives its line
-and its parent's count back as before, and then does not look its parent up
-again until it is let go. The sequencer lets parked nodes go one at a time,
-oldest first, while no purge runs, and the next one only after the one before
-it has installed, failed or parked again. Walks that meet one full set
-therefore never hold counts in it together, and a purge never races a round
-of the node that it serves.
+and its parent's count back as before, and then its pending-table entry as
+well. A parked leaf's requests wait in the request queue as an orphan that is
+marked parked, at the tail of the orphan list. A parked node of level 1 to 3
+parks every node whose lookup waits in its list, one a cycle, and then frees
+its entry. A parked node therefore holds no entry, count, fill buffer or
+victim buffer, and no lookup ever waits in a parked entry.
+
+Parked orphans go on one at a time, oldest first. The oldest orphan takes an
+entry on the terms of a west miss, and a parked one waits until, in addition,
+no purge runs and no entry holds the *turn*. Its new entry holds the turn, and
+so does every entry that a lookup of its walk makes. An entry gives the turn
+up when it is installed, fails or parks again. The walk that holds the turn is
+an ordinary walk that can use the whole table, however many nodes are parked.
+Walks that meet one full set therefore never hold counts in it together, and a
+purge never races a round of the node that it serves.
+
+A refusal that names a way does not park a node of the walk that holds the
+turn when no purge runs and the refusal starts none. The node looks its parent
+up again at once and names from the next way at its next refusal. A refused
+node whose walk does not hold the turn takes it in the same way when no entry
+holds it and no parked orphan waits. The refusals of one walk thus name the
+ways of its set in turn while they cannot start a purge. A new entry names
+from way 0, so a node that parked at every such refusal would name way 0, its
+own parent, at every round.
 
 The purge enters a level 1 child that answers *counts children* once. When the
 child gives that answer again after its own children are gone, a walk under it
@@ -98,11 +117,13 @@ Order of the operations
 -----------------------
 
 1. The refused install answers status 3, ``rsp_event`` 1, and the named
-   node's tag. The refused node unlinks its parent and parks. When the purge
-   that it starts, or one that already runs, has ended and the nodes parked
-   before it have gone on, it looks its parent up again, is fetched, checked
-   and installed. A refusal that starts no purge lets the oldest parked node
-   go on at once, which is the refused node itself when no other is parked.
+   node's tag. The refused node unlinks its parent and parks, and its entry
+   goes. When the purge that it starts, or one that already runs, has ended
+   and the orphans parked before it have gone on, its leaf's requests take a
+   new entry, and the walk looks the parent up again, fetches, checks and
+   installs the node. A refusal that starts no purge while none runs parks
+   nothing when its walk holds the turn or takes it, and the node looks its
+   parent up again at once.
 2. The purge sends an evict for each of the named node's 128 child slots in
    slot order, one at a time, each after the answer to the one before. An
    evicted dirty child goes through the station as an install's victim does:
@@ -164,7 +185,9 @@ Interactions
      - The child is blocked until the exchange ends, so its evict waits.
    * - A refusal while a purge runs, or that names a level 3 node or a node
        above a pending node that is not parked
-     - No purge starts, and the refused node parks.
+     - No purge starts. The refused node parks while a purge runs, or while
+       another walk holds the turn or a parked orphan waits. Otherwise its
+       walk holds or takes the turn, and the node walks again at once.
    * - A new walk under the named node during the purge
      - It is not parked, so its child may be installed behind the scan and
        keep the node counted. The purge passes over a child that such a walk
@@ -172,15 +195,22 @@ Interactions
        with such traffic.
    * - Several walks refused in one set, none of whose named ways may be
        purged (their ways count only each other's walks)
-     - Every refused walk parks and gives its count back, and the walks go on
-       one at a time, so the first to go on finds ways whose counts are 0.
+     - Every refused walk but the one that holds the turn parks and gives its
+       count and entries back, and the walks go on one at a time, so the
+       walk that goes on finds ways whose counts are 0, and the whole table.
+   * - A parked node's parent is evicted while it waits, fetched again by a
+       later walk and refused there
+     - The parent parks as well, and the walk that waits in its list parks
+       with it. When the parked leaf takes the turn, its lookup makes an
+       entry for the parent that holds the turn too, and the parent's
+       refusals name the ways of its own set in turn.
    * - A MAC mismatch of the refused node or a node above it
-     - Its requests fail as before, and the purge runs to its end. A parked
-       node that fails no longer holds back the next one.
+     - Its requests fail as before, and the purge runs to its end. An entry
+       of the turn that fails gives the turn up.
    * - A core reset
-     - The purge, the parked nodes, the named-way counts of the pending table
-       and the bank's pending invalidation are cleared with the rest of the
-       core. A reset of the AXI domain alone does not touch the purge.
+     - The purge, the orphans, parked or not, the pending table with its
+       named ways and turn, and the bank's pending invalidation are cleared
+       with the rest of the core. A reset of the AXI domain alone does not touch the purge.
 
 Completion bound
 ----------------
@@ -199,8 +229,10 @@ the RTL's pipeline as the specification states it:
   take at most ``L`` (``F`` + 75) + 40 cycles.
 * A refused node's round, from one install to the next, is the unlink, the
   lookup, the station lookup, the read, the MAC pass and the install, at most
-  ``F`` + 60 cycles. A parked node is let go in the cycle after the purge
-  ends, since the request's node is the only one parked.
+  ``F`` + 60 cycles. The request's node is the only one parked, so its leaf's
+  requests take a new entry within a few cycles after the purge ends. When
+  the parked node is above the leaf, the leaf's own lookup makes the node's
+  entry again first. 20 cycles are allowed for both.
 * An evict's answer returns 11 cycles after its issue, and the next evict goes
   out two cycles later, so an evict takes 13 cycles. Installs and the other
   operations of the rounds can delay it by the line bus and the empty slots,
@@ -229,31 +261,33 @@ evicts. It takes at most
    ``P`` = 20 ``N`` + 100 ``D`` + 100 (``K`` + 1) + ``O`` ``M`` cycles.
 
 Each refused install of the request's walk waits for at most four rounds
-before a node that may be purged is named, for its purge, and for at most two
-more rounds until the install that takes the freed way. With ``L`` fetched
-levels and purges ``P1`` to ``PL``, the request completes within
+before a node that may be purged is named, for its purge, for the return of
+its requests, and for at most two more rounds until the install that takes the
+freed way. The walk holds the turn from its first refusal that starts no
+purge, so its refusals name the ways in turn. With ``L`` fetched levels and
+purges ``P1`` to ``PL``, the request completes within
 
    ``L`` (``F`` + 75) + 40 + the sum over its refused installs of
-   (6 (``F`` + 60) + ``Pi``) cycles.
+   (6 (``F`` + 60) + 20 + ``Pi``) cycles.
 
 A hit completes after 10 cycles, and a walk that meets no full set within
 ``L`` (``F`` + 75) + 40 cycles, 1,140 at ``F`` = 200. One refused install
 whose purge clears a level 1 node with one dirty cached child adds at most
-3,120 + 6 ``F`` cycles without an overflow, and 3,120 + 6 ``F`` + ``M`` cycles,
+3,140 + 6 ``F`` cycles without an overflow, and 3,140 + 6 ``F`` + ``M`` cycles,
 about 11,000 at ``F`` = 200, when that child's update overflows the node.
 
 The directed case of IN-1 (``tests/in1``, ``F`` = 24) fetches three levels for
 its last request and refuses one install, whose purge clears level 1 node 146
 with one dirty child, leaf 18,688, whose update raises slot 0 of the node from
 0 to 1 and so can take neither a transition nor an overflow (``K`` = 0,
-``D`` = 1, ``O`` = 0). The bound is 3 x 99 + 40 + 6 x 84 + 2,560 + 100 + 100 =
-3,601 cycles.
+``D`` = 1, ``O`` = 0). The bound is 3 x 99 + 40 + 6 x 84 + 20 + 2,560 + 100 +
+100 = 3,621 cycles.
 
 The worst case is four refused installs that each purge a level 2 node with
 128 counting children, with up to 1,020 dirty lines evicted in all (the cache
 less the request's own path) and an overflow of every node that they update,
 516 in all. That gives 4 x 345,700 + 102,000 + 516 ``M`` + 4 (``F`` + 75) + 40
-+ 24 (``F`` + 60) cycles, about 4.94 million cycles or 5.5 ms at ``F`` = 200,
++ 24 (``F`` + 60) + 80 cycles, about 4.94 million cycles or 5.5 ms at ``F`` = 200,
 of which 3.44 million are re-MACs. It needs about 1,000 cached lines under four
 named nodes, and a purge of a level 1 node with few cached children, the usual
 case, takes a few thousand cycles.
@@ -388,3 +422,42 @@ patch, at a read latency of 24 cycles unless the row says otherwise.
        is not fetched while the purge runs, so a purge no longer adds a fetch
        every round.
      - The tables above.
+
+The review of the RTL repairs (the design review's section *Review of the RTL
+repairs*) found four faults of the parking rule as it stood in release 1.3,
+where a parked node kept its entry and the turn passed only among parked
+entries. They are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Finding
+     - Change
+     - Check
+   * - RV-1
+     - A parked node gives its entry up, and its requests wait as a parked
+       orphan, so the walk that holds the turn takes its entries from a table
+       that parked nodes do not fill.
+     - Message model ``parked_in_entries`` (three leaves refused in one set
+       with a table of four entries) deadlocks on the rules of release 1.3,
+       and ``parked_without_entries`` passes.
+   * - RV-2
+     - No lookup waits in a parked entry, since a parked node above a leaf
+       parks the walks in its list and frees its entry. The entries that the
+       turn holder's lookups make hold the turn too, so a parent that is
+       fetched again for it is refused as part of its walk and names its own
+       set's ways in turn.
+     - Message model ``parent_parked_in_entry`` (leaf 4 parks, its parent
+       is evicted by the walk of leaf 6, fetched again for leaf 4 and
+       refused) deadlocks on the rules of release 1.3, and
+       ``parent_parked_without_entry`` passes.
+   * - RV-3
+     - The message model now has the pending table's margins, orphans, parked
+       nodes and the turn (*Koala-MIE protocol models*, section *Inclusion
+       stall*).
+     - ``make model``
+   * - RV-4
+     - A node whose reserved lookup may go is left out of the ring at the
+       retry tick, so its lookup goes as a walk, not as a probe.
+     - The directed case of IN-1 at each lead before its requests.

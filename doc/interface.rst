@@ -364,9 +364,10 @@ requests can meet on one address or resource.
        the engine evicts the cached children of one of those nodes, writing
        back the dirty ones. The request then completes with its counter,
        within the bound of *Completion bound*. Several requests that meet one
-       such set go on one at a time, the first refused first. Later requests
-       to the evicted nodes miss and fetch them again, and their counters and
-       order do not change.
+       such set go on one at a time, the first refused first, and a miss of
+       another leaf that finds no pending node waits behind the requests that
+       wait to go on. Later requests to the evicted nodes miss and fetch them
+       again, and their counters and order do not change.
    * - Requests while ``INIT`` runs
      - They complete with ``ctr_fail`` and change nothing.
 
@@ -468,7 +469,7 @@ number of levels that the request's walk fetches, 0 to 4.
      - ``L`` (``F`` + 75) + 40, which is 1,140 for four levels at ``F`` = 200
    * - walk whose installs meet full sets
      - ``L`` (``F`` + 75) + 40 + the sum over the refused installs of
-       (6 (``F`` + 60) + ``P``)
+       (6 (``F`` + 60) + 20 + ``P``)
    * - one purge, ``P``
      - 20 (128 + 129 ``K``) + 100 ``D`` + 100 (``K`` + 1) + ``O`` ``M``,
        where ``K`` is the number of level 1 children of the purged node that
@@ -486,10 +487,10 @@ within 60 cycles whether or not the bank's report of the block's end reaches
 the sequencer. A walk has at most four installs, and the lines that its
 purges evict are at most the 1,020 lines of the cache outside the request's
 own path. One purge of a level 1 node with a single dirty child adds at most
-3,120 + 6 ``F`` cycles, and 3,120 + 6 ``F`` + ``M`` when that child's update
+3,140 + 6 ``F`` cycles, and 3,140 + 6 ``F`` + ``M`` when that child's update
 overflows the node (about 11,000 at ``F`` = 200). The directed case of IN-1,
 at ``F`` = 24 with three fetched levels and one such purge without an
-overflow, has a bound of 3,601 cycles. The worst case, four purges of level 2
+overflow, has a bound of 3,621 cycles. The worst case, four purges of level 2
 nodes with 128 counting children each and 516 overflows, gives about 4.94
 million cycles (5.5 ms) at ``F`` = 200. The bound does not hold while other
 requests walk under the purged node, since their installs can keep it

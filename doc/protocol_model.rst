@@ -11,8 +11,10 @@ that cycle 7 writes. Both were written from the specification before the RTL.
 
 Every protocol rule that a model depends on is a named constant set to 1,
 except the fill-buffer rule of PM-4, which inclusion replaced and which one
-configuration turns on in its place, and ``PURGE``, the fix of IN-1, which
-the released RTL does not have. The check script runs each model with all
+configuration turns on in its place, and ``PURGE``, ``PARKING`` and
+``ENTRIES``, which the IN-1 configurations set, so that every other
+configuration keeps the rules without the purge and without a limit on
+pending entries. The check script runs each model with all
 rules applied, then leaves each rule out in turn and expects the
 counterexample that the rule prevents. A rule that the specification does not
 yet state is listed in *Findings* with the change that it needs.
@@ -562,6 +564,45 @@ states it:
 4. After the last slot the purge waits until the writeback station is empty,
    and ends.
 
+The parking rule and the pending table's margins are modeled as well, since
+both deadlocks that the review of the RTL repairs found (RV-1 and RV-2 of the
+design review) lie there:
+
+* ``ENTRIES`` limits the pending entries. A walk holds at most two (a leaf
+  and its middle node), and one is kept for victims, so a west miss takes an
+  entry while more than ``WEST_MARGIN`` (2) are free beyond the reserved ones,
+  and a leaf sends its reserved lookup while more than ``WALK_MARGIN`` (1)
+  are. A leaf miss that finds more than one free, no reservation and no other
+  walk that can still need an entry takes one as a shallow leaf, which looks
+  its middle node up without a reservation, and a miss of that lookup takes
+  no entry. A miss that gets no entry waits as an orphan in arrival order.
+  The entries of installed nodes that still replay their queues are not
+  counted, since the model replays a queue from the node's way.
+* ``PARKING`` 1 is the rule of release 1.3. A refused install that names a
+  way parks its node in its entry, and the parked nodes go on one at a time,
+  oldest first, while no purge runs and the node that went on before has
+  installed, failed or parked again.
+* ``PARKING`` 2 is the rule of the specification's *Parked nodes*. A parked
+  leaf gives its entry up and waits as a parked orphan, a parked middle node
+  parks the leaves whose lookups wait in its queue and gives its entry up,
+  and the oldest parked orphan takes an entry with the turn once no purge
+  runs and no entry holds the turn. The turn passes to the middle node entry
+  that its lookup makes. ``TURN_WALKS_AGAIN`` lets a refusal that starts no
+  purge while none runs walk again at once when its entry holds the turn, or
+  takes the turn when it is free and no orphan is parked. A parked node
+  leaves in one step, where the RTL takes a cycle for each waiting lookup
+  and its unlink. No operation waits on a parked node in those cycles.
+
+Two trees show the two deadlocks. In the first (``SETS`` 2, three leaves per
+middle node), leaves 4, 5 and 7 all install into set 0, whose two ways hold the
+middle nodes A1 and A2, each counting a leaf cached in set 1. Three verifies,
+in that order, face a table of four entries, which is the design's six scaled
+to a walk of two levels: a walk, one for victims and one for a shallow leaf.
+In the second (three middle nodes with one leaf each), set 0 holds A1 and A2,
+A2 counts its cached leaf 5, and leaf 4 of A1 installs into set 0. A verify
+of leaf 4 is refused and parks, and the walk of a verify of leaf 6 installs A3
+over A1, whose count leaf 4 gave back. Both trees start warm and clean.
+
 .. list-table:: IN-1 configurations
    :header-rows: 1
    :widths: 30 30 40
@@ -573,13 +614,37 @@ states it:
      - released, ``PURGE`` 0
      - deadlock, as expected
    * - ``purge_frees_the_set``
-     - ``PURGE`` 1
+     - ``PURGE`` 1, ``PARKING`` 2
      - pass: ownership, data, order, inclusion and deadlock hold, and every
        request completes
    * - ``without_named_way_moves``
-     - ``PURGE`` 1, ``NAMED_WAY_MOVES`` 0
+     - ``PURGE`` 1, ``PARKING`` 2, ``NAMED_WAY_MOVES`` 0
      - deadlock, as expected: every refusal names A1, the refused node's
        parent, so no purge starts
+   * - ``without_turn_walks_again``
+     - ``PURGE`` 1, ``PARKING`` 2, ``TURN_WALKS_AGAIN`` 0
+     - deadlock, as expected: leaf 4 parks at every refusal, takes a new
+       entry that names from way 0, and names A1 again
+   * - ``parked_in_entries``
+     - first tree, ``PARKING`` 1, ``ENTRIES`` 4
+     - deadlock, as expected (RV-1): leaves 5 and 4 are parked in their
+       entries and leaf 7 is refused next, so leaf 5 goes on with one entry
+       free and cannot send its reserved lookup, while the others wait for it
+   * - ``parked_without_entries``
+     - first tree, ``PARKING`` 2, ``ENTRIES`` 4
+     - pass
+   * - ``two_parked_without_entries``
+     - leaves 4 and 6 of the two-leaf tree in set 0, any order, warm lines
+       clean or dirty, ``PARKING`` 2, ``ENTRIES`` 3
+     - pass
+   * - ``parent_parked_in_entry``
+     - second tree, ``PARKING`` 1
+     - deadlock, as expected (RV-2): leaf 4 goes on, its lookup of A1 misses
+       and makes A1's entry, A1 is refused in set 0 and parks behind leaf 4,
+       which waits in A1's queue
+   * - ``parent_parked_without_entry``
+     - second tree, ``PARKING`` 2
+     - pass
 
 With the purge on, the verifier reaches each of these states, which was shown
 once with invariants that had to fail and that are not kept in the model: a
@@ -604,11 +669,12 @@ request whose install evicts leaf 6 would do the same without a purge. Since
 the configuration is not in the script, no configuration there leaves
 ``OVERFLOW_REWALKS`` out.
 
-The model does not check the findings of the fix's own review (the design
-review's section *Review of the IN-1 fix*). FX-1 needs a level 2 purge. FX-2
-needs two refused walks under different parents in one set, and it is a
-livelock that one lucky interleaving escapes, which the deadlock check, asking
-only for some path out, does not report. FX-3, FX-5 and FX-6 concern time,
+The model checks few of the findings of the fix's own review (the design
+review's section *Review of the IN-1 fix*). FX-1 needs a level 2 purge. FX-2,
+two refused walks under different parents in one set, is modeled by
+``two_parked_without_entries``, but its fault is a livelock that one lucky
+interleaving escapes, which the deadlock check, asking only for some path out,
+does not report. FX-3, FX-5 and FX-6 concern time,
 formats and pipeline cycles, which the model does not have, and the
 completion bound is not checked for the same reason.
 
@@ -618,8 +684,10 @@ Run figures
 The figures below come from one run of ``make model`` with the models and the
 check script of this revision, at the default of two configurations at a time,
 from an empty work folder on the shared build machine while flows ran on it.
-It passed 23 of 23 configurations in 284 s with the builds, and its largest
-verifier peaked at 234 MB. A second run that kept the verifiers took 221 s.
+It passed 29 of 29 configurations in 425 s with the builds, while RTL
+simulations of the top ran beside it for part of the time. Before the parking
+configurations were added, 23 configurations took 284 s on the same machine,
+with a largest verifier of 234 MB, and 221 s when the verifiers were kept.
 The script of the previous revision, which built every configuration first and
 then ran each verifier alone on two threads, took 411 s for its 20
 configurations on the same machine just before this change. A configuration
@@ -638,17 +706,17 @@ the thread count and from run to run. A time of 0 s is under one second.
    * - ``messages_two_leaves``
      - 596,397
      - 1,958,406
-     - 42
+     - 47
      - pass
    * - ``messages_two_middles``
      - 51,651
      - 143,651
-     - 4
+     - 5
      - pass
    * - ``messages_attack_reset``
      - 921,260
      - 4,092,279
-     - 58
+     - 66
      - pass
    * - ``without_read_after_write``
      - 5,726
@@ -663,7 +731,7 @@ the thread count and from run to run. A time of 0 s is under one second.
    * - ``without_channel_after_writeback``
      - 140,760
      - 444,232
-     - 4
+     - 5
      - fails, as expected (PM-1)
    * - ``without_touch_never_joins``
      - 20,392
@@ -673,27 +741,27 @@ the thread count and from run to run. A time of 0 s is under one second.
    * - ``without_station_taken_at_miss``
      - 223,370
      - 709,789
-     - 8
+     - 9
      - fails, as expected (PM-2)
    * - ``without_station_gives_line_up``
      - 83,057
      - 257,545
-     - 2
+     - 3
      - fails, as expected (PM-3)
    * - ``without_inclusion``
      - 64,926
      - 176,699
-     - 4
+     - 6
      - deadlock, as expected (PM-4)
    * - ``without_refused_install_drops``
      - 49,955
      - 137,763
-     - 3
+     - 5
      - deadlock, as expected (PM-10)
    * - ``fill_never_waits_instead``
      - 74,542
      - 205,603
-     - 5
+     - 6
      - pass
    * - ``inclusion_stall``
      - 1,660
@@ -701,29 +769,59 @@ the thread count and from run to run. A time of 0 s is under one second.
      - 0
      - deadlock, as expected (IN-1)
    * - ``purge_frees_the_set``
-     - 12,761
-     - 37,173
-     - 1
+     - 5,479
+     - 12,619
+     - 0
      - pass
    * - ``without_named_way_moves``
-     - 1,660
-     - 3,447
+     - 1,852
+     - 3,767
      - 0
      - deadlock, as expected
+   * - ``without_turn_walks_again``
+     - 1,876
+     - 3,807
+     - 0
+     - deadlock, as expected
+   * - ``parked_in_entries``
+     - 68,611
+     - 182,235
+     - 57
+     - deadlock, as expected (RV-1)
+   * - ``parked_without_entries``
+     - 68,344
+     - 184,535
+     - 44
+     - pass
+   * - ``two_parked_without_entries``
+     - 62,854
+     - 161,600
+     - 9
+     - pass
+   * - ``parent_parked_in_entry``
+     - 5,682
+     - 12,952
+     - 1
+     - deadlock, as expected (RV-2)
+   * - ``parent_parked_without_entry``
+     - 5,361
+     - 12,292
+     - 0
+     - pass
    * - ``pipeline_cold``
      - 316,697
      - 531,983
-     - 14
+     - 12
      - pass
    * - ``pipeline_warm_two``
      - 1,945,691
      - 3,374,683
-     - 154
+     - 157
      - pass
    * - ``pipeline_warm_three``
      - 1,315,076
      - 2,158,347
-     - 117
+     - 118
      - pass
    * - ``without_first_replay_after_install``
      - 28,251
@@ -738,7 +836,7 @@ the thread count and from run to run. A time of 0 s is under one second.
    * - ``without_late_join_breaks_round``
      - 251,587
      - 420,995
-     - 3
+     - 4
      - fails, as expected (PM-7)
    * - ``without_clean_register_no_pin``
      - 8,091

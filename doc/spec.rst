@@ -752,7 +752,8 @@ hold:
 * The named node is at level 1 or 2. Level 3 nodes are left alone because a
   purge of one can take a scan of every level 2 and level 1 node below it.
 * The named node is not an ancestor of any pending node that is not parked,
-  the refused node among them. An ancestor of the refused node counts its own
+  the refused node among them. A parked node keeps its entry only for the few
+  cycles until it is freed. An ancestor of the refused node counts its own
   path, and an ancestor of another walk counts that walk, so purging either
   would not free the set.
 
@@ -766,17 +767,34 @@ most two of its four ways. A set that stays full therefore always holds a
 node that may be purged for the refused node, and its own refusals name it
 within four. The ancestors of one node can share a set that none of them
 installs into (leaf 1,493,248 has its level 1, 2 and 3 ancestors in bank 1,
-set 53), and the rule does not rest on any other set.
+set 53), and the rule does not rest on any other set. A node's entry names
+from way 0 when it is made, so the position moves only while the entry stays,
+which the turn below provides.
 
 Parked nodes. A refused install that names a way parks its node. The node
-unlinks its parent as every refused node does and then does not look the
-parent up again while it is parked. The sequencer lets one parked node go on
-at a time, the one parked first, while no purge runs and the node that went
-on before it has installed, failed or parked again. A node that goes on walks
-as after any refusal. Walks that meet one full set therefore never hold counts
-in it together. Without this, walks whose installs all meet one set, and whose
-parents fill it, keep each other's parents counted by their rounds, and no
-purge can end a count that only a walk holds.
+unlinks its parent as every refused node does and then gives its pending
+entry up. A parked leaf's requests join the orphan list as one orphan that is
+marked parked (see *Pending table*). A parked node above level 0 marks every
+node whose lookup waits in its list as parked, one a cycle, and is freed when
+its list is empty and its unlink is sent. A parked node thus holds no entry,
+count or buffer, and no lookup waits in a parked entry.
+
+The oldest orphan takes an entry on the terms of a west miss. A parked orphan
+also waits until no purge runs and no entry holds the turn. Its new entry
+holds the turn, and so does every entry that a lookup of its walk makes. An
+entry of the turn gives it up when it is installed, fails or parks again. So
+one parked walk goes on at a time, the one parked first, and walks that meet
+one full set never hold counts in it together. Without this, walks whose
+installs all meet one set, and whose parents fill it, keep each other's
+parents counted by their rounds, and no purge can end a count that only a walk
+holds.
+
+A refusal that names a way, starts no purge and finds none running parks
+nothing when the refused node's entry holds the turn, or when no entry holds
+it and no parked orphan waits, in which case the entry takes the turn. The
+node looks its parent up again at once and names from the next way at its
+next refusal. A new entry names from way 0, so without this rule a walk that
+parks at every refusal could name its own parent for ever.
 
 The purge visits the named node's 128 child slots in order and sends one evict
 at a time, waiting for its answer:
@@ -977,6 +995,14 @@ waits in an entry of its own instead of the request queue, and uses the
 second fill buffer once its parent is cached (case TR-20 of the design
 review).
 
+A leaf miss that finds no entry on these terms, or that finds an orphan list
+that is not empty, joins the orphan list as an orphan: its requests wait in the
+request queue, chained behind the first, and later requests to the leaf chain
+behind them. The oldest orphan takes an entry once the terms hold, and a
+parked orphan also waits for the turn (*Parked nodes*). Parked nodes hold no
+entry, so the walk that holds the turn meets the same margins as any west
+miss, however many nodes are parked (case RV-1 of the design review).
+
 The parent update of a victim needs one free entry and reserves it until its
 first answer, and since no walk takes the last free entry, a victim never
 waits for a walk to end. An overflowed node takes an entry on the terms of a
@@ -1013,7 +1039,8 @@ shallow leaf or an urgent node), a lookup sent again after it was answered
 join while its node had no pending entry, and a touch sent again. Their 14
 candidates, a probe and a retried lookup for each of the six entries and the
 two touch slots, take turns in one ring, and after each send the turn passes
-to the next candidate. At a tick the ring's pick goes ahead of every other
+to the next candidate. A node whose reserved lookup may go is not a probe
+candidate, so its lookup goes as a walk (case RV-4 of the design review). At a tick the ring's pick goes ahead of every other
 injection, and a tick whose pick is not sent stays owed until one is. A
 candidate that stays wanted is therefore sent within 14 such sends, so a
 probe that keeps missing cannot hold off the retried walks whose end frees
@@ -1045,9 +1072,11 @@ the same resource:
   and for a way. An install that finds no way gives its fill buffer and its
   parent's count back, so a checked line never holds either while it waits.
   A set that stays full is freed by a purge, whose evicts wait only for held
-  or blocked ways, which end without an install, and for victim buffers. The
-  purge ends after a bounded number of evicts, and its refused node and
-  every other parked node go on one at a time after it.
+  or blocked ways, which end without an install, and for victim buffers.   The purge ends after a bounded number of evicts, and its refused node and
+  every other parked node go on one at a time after it. A parked node holds no
+  entry and no lookup waits in one, so the walk that goes on waits only for
+  entries that other walks free as they end, and for its own nodes, which
+  hold the turn with it (cases RV-1 and RV-2 of the design review).
 * A walk waits for entries, read returns and installs. A read return waits for
   a fill buffer, which an install, a refusal or a give-back frees. A walk
   that waits for the retry tick waits at most 14 sends of the ring.

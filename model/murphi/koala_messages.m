@@ -23,12 +23,32 @@ const
   RESET_BUDGET: 0;
   ATTACKS: 0;
 
+  -- Requests name only the leaves whose bits are set in REQUEST_LEAVES (0 for
+  -- any leaf), with REQUEST_IN_ORDER request r the r-th of them, and with
+  -- VERIFY_SLOT_ZERO only verifies of slot 0.
+  REQUEST_LEAVES: 0;
+  REQUEST_IN_ORDER: 0;
+  VERIFY_SLOT_ZERO: 0;
+
   -- With two sets, the middles and SHARED_LEAF share set 0 and the other leaves
-  -- take set 1. WARM starts the engine with every middle and the first leaf of
-  -- each middle cached, so that both ways of set 0 count a cached child.
+  -- take set 1, and with SHARED_LATER every leaf but the first of each middle
+  -- takes set 0 too. WARM 1 starts the engine with every middle and the first leaf of
+  -- each middle cached, so that both ways of set 0 count a cached child. WARM 2
+  -- caches only the first two middles and the first leaf of the second. The warm
+  -- lines are all clean or, with WARM_DIRTY, all dirty.
   SETS: 1;
   SHARED_LEAF: 0;
+  SHARED_LATER: 0;
   WARM: 0;
+  WARM_DIRTY: 1;
+
+  -- Pending-table entries, 0 for no limit. A walk holds at most two (a leaf and
+  -- its middle), and one is kept for victims, so a west miss takes an entry
+  -- while more than WEST_MARGIN are free beyond the reserved ones, and a leaf's
+  -- reserved lookup of its middle goes while more than WALK_MARGIN are.
+  ENTRIES: 0;
+  WEST_MARGIN: 2;
+  WALK_MARGIN: 1;
 
   -- protocol rules, 1 to apply the rule and 0 to leave it out
   READ_AFTER_WRITE: 1;
@@ -45,6 +65,15 @@ const
   OVERFLOW_REWALKS: 1;
   PURGE: 0;
   NAMED_WAY_MOVES: 1;
+
+  -- A refused install that names a way: 0 walks again at once, 1 parks its node
+  -- in its entry until its turn, 2 parks it without an entry, its requests
+  -- waiting as an orphan, and every walk that waits for it parks with it. With
+  -- 2 a refusal that starts no purge while none runs walks again at once if its
+  -- walk holds the turn, or takes the turn if it is free and no node is parked
+  -- (TURN_WALKS_AGAIN).
+  PARKING: 0;
+  TURN_WALKS_AGAIN: 1;
 
   -- line numbering
   ROOT: 0;
@@ -116,7 +145,8 @@ type
     content: Content;
   end;
 
-  PendState: enum {PendNone, PendLookup, PendReady, PendFetching, PendStale, PendChecked};
+  -- PendWalk has an entry and has not sent its lookup, PendWaiting has none
+  PendState: enum {PendNone, PendWaiting, PendWalk, PendLookup, PendReady, PendFetching, PendStale, PendChecked};
   Pending: record
     state: PendState;
     counter: Counter;
@@ -124,6 +154,22 @@ type
     fromStation: boolean;
     modified: boolean;
     nameFrom: WayIndex;
+    parked: boolean;
+    shallow: boolean;
+    backed: boolean;
+    turn: boolean;
+  end;
+
+  -- leaves without an entry in arrival order, and whether each is parked
+  OrphanList: record
+    len: 0..NODES;
+    item: array[NodeId] of NodeId;
+    parked: array[NodeId] of boolean;
+  end;
+
+  ParkedList: record
+    len: 0..NODES;
+    item: array[NodeId] of NodeId;
   end;
 
   RemacState: enum {RemacNone, RemacTouch, RemacFetch, RemacFetching, RemacSealed};
@@ -192,6 +238,10 @@ var
   remac: array[LineId] of Remac;
   ovf: Overflow;
   purge: Purge;
+  orphans: OrphanList;
+  parkedList: ParkedList;
+  reserved: 0..NODES;
+  token: record valid: boolean; node: NodeId; end;
   station: array[StationId] of StationEntry;
   fetchCredits: 0..FETCH_CREDITS;
   wbCredits: 0..WB_CREDITS;
@@ -277,7 +327,27 @@ begin
   if n < FIRST_LEAF | n = SHARED_LEAF then
     return 0;
   end;
+  if SHARED_LATER = 1 & (n - FIRST_LEAF) % LEAVES_PER_MIDDLE != 0 then
+    return 0;
+  end;
   return SETS - 1;
+end;
+
+function LeafAllowed(r: RequestId; l: LeafId): boolean;
+var mask: 0..REQUEST_LEAVES; below: 0..NODES;
+begin
+  if REQUEST_LEAVES = 0 then
+    return true;
+  end;
+  mask := REQUEST_LEAVES;
+  below := 0;
+  for k: 0..NODES-1 do
+    if k < l then
+      below := below + mask % 2;
+      mask := mask / 2;
+    end;
+  end;
+  return mask % 2 = 1 & (REQUEST_IN_ORDER = 0 | below = r);
 end;
 
 function IsAncestor(a: NodeId; n: NodeId): boolean;
@@ -487,6 +557,103 @@ begin
   return named;
 end;
 
+-- Pending-table entries
+
+function HasEntry(n: NodeId): boolean;
+begin
+  return pend[n].state != PendNone & pend[n].state != PendWaiting;
+end;
+
+function EntriesUsed(): 0..NODES;
+var k: 0..NODES;
+begin
+  k := 0;
+  for n: NodeId do
+    if HasEntry(n) then
+      k := k + 1;
+    end;
+  end;
+  return k;
+end;
+
+function FreeEntries(): 0..NODES;
+begin
+  if EntriesUsed() >= ENTRIES then
+    return 0;
+  end;
+  return ENTRIES - EntriesUsed();
+end;
+
+-- more than k entries are free beyond the reserved ones
+function Margin(k: 0..NODES): boolean;
+begin
+  return ENTRIES = 0 | FreeEntries() > reserved + k;
+end;
+
+-- a node whose lookup may still need a new entry for its parent
+function NeedsEntry(n: NodeId): boolean;
+begin
+  return n != ROOT & Parent(n) != ROOT
+       & (pend[n].state = PendWalk
+          | (pend[n].state = PendLookup & opState[LOOKUP_BASE + n] = OpIssued));
+end;
+
+-- A leaf may also take an entry while more than one is free and no other walk
+-- can still need a new one. It then looks its middle up without a reservation.
+function ShallowRoom(): boolean;
+begin
+  return FreeEntries() > 1 & reserved = 0 & forall n: NodeId do !NeedsEntry(n) end;
+end;
+
+function AllocationAllowed(): boolean;
+begin
+  return ENTRIES = 0 | Margin(WEST_MARGIN) | ShallowRoom();
+end;
+
+-- the named node is above a walk that is not parked, whose count a purge cannot end
+function AboveActiveWalk(a: NodeId): boolean;
+begin
+  for m: NodeId do
+    if HasEntry(m) then
+      if !pend[m].parked & IsAncestor(a, m) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- an entry of the walk that holds the turn (PARKING 2) is still on its way
+function TurnBusy(): boolean;
+begin
+  for m: NodeId do
+    if HasEntry(m) then
+      if pend[m].turn & !pend[m].parked then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function ParkedWaiting(): boolean;
+begin
+  for i: NodeId do
+    if i < orphans.len then
+      if orphans.parked[i] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- a walk node sends its lookup in a step of its own, after its entry is made
+function DefersLookup(): boolean;
+begin
+  return ENTRIES > 0 | PARKING > 0;
+end;
+
 function StationHasRoom(): boolean;
 begin
   return exists v: StationId do station[v].state = StationFree end;
@@ -567,6 +734,7 @@ function Quiescent(): boolean;
 begin
   return phase = Enabled
        & readCount = 0 & writeCount = 0 & !ovf.busy & !purge.busy
+       & orphans.len = 0 & parkedList.len = 0 & reserved = 0
        & (forall r: RequestId do !req[r].busy end)
        & (forall w: WaiterId do opState[w] = OpIdle end)
        & (forall n: NodeId do pend[n].state = PendNone & queue[n].len = 0 end)
@@ -585,6 +753,14 @@ begin
   undefine pend[n].fromStation;
   undefine pend[n].modified;
   undefine pend[n].nameFrom;
+  undefine pend[n].parked;
+  undefine pend[n].shallow;
+  undefine pend[n].backed;
+  undefine pend[n].turn;
+  if token.valid & token.node = n then
+    token.valid := false;
+    undefine token.node;
+  end;
 end;
 
 procedure ClearPurge();
@@ -835,6 +1011,79 @@ begin
   end;
 end;
 
+-- Entries of walks
+
+procedure Unreserve(m: NodeId);
+begin
+  if pend[m].backed then
+    reserved := reserved - 1;
+    pend[m].backed := false;
+  end;
+end;
+
+-- make a node's entry, taking its line from the station if it is there
+procedure StartEntry(n: NodeId; shallow: boolean; turn: boolean);
+begin
+  if STATION_TAKEN_AT_MISS = 1 & StationHolds(n) then
+    TakeFromStation(n);
+  elsif DefersLookup() then
+    pend[n].state := PendWalk;
+  else
+    pend[n].state := PendLookup;
+    opState[LOOKUP_BASE + n] := OpIssued;
+  end;
+  if PURGE = 1 then
+    pend[n].nameFrom := 0;
+  end;
+  pend[n].parked := false;
+  pend[n].shallow := shallow;
+  pend[n].backed := false;
+  pend[n].turn := turn;
+end;
+
+procedure LookUpAgain(n: NodeId);
+begin
+  if DefersLookup() then
+    pend[n].state := PendWalk;
+  else
+    pend[n].state := PendLookup;
+    opState[LOOKUP_BASE + n] := OpIssued;
+  end;
+end;
+
+procedure AddOrphan(n: NodeId; parked: boolean);
+begin
+  orphans.item[orphans.len] := n;
+  orphans.parked[orphans.len] := parked;
+  orphans.len := orphans.len + 1;
+end;
+
+-- A parked leaf gives its entry up and its requests wait as an orphan. A parked
+-- middle gives its entry up, and every leaf whose lookup waits for it parks.
+procedure StowLeaf(l: NodeId);
+begin
+  ClearPend(l);
+  pend[l].state := PendWaiting;
+  AddOrphan(l, true);
+end;
+
+procedure Stow(n: NodeId);
+var w: WaiterId;
+begin
+  if n >= FIRST_LEAF then
+    StowLeaf(n);
+  else
+    while queue[n].len > 0 do
+      w := queue[n].item[0];
+      Dequeue(n);
+      assert IsLookup(w) "park: a pending middle holds a waiter that is not a lookup";
+      opState[w] := OpIdle;
+      StowLeaf(w - LOOKUP_BASE);
+    end;
+    ClearPend(n);
+  end;
+end;
+
 -- MAC mismatch on a walk: fail the node's queue and every walk below it
 
 procedure FailWalk(a: NodeId);
@@ -871,6 +1120,8 @@ end;
 
 procedure ResetAll();
 begin
+  token.valid := false;
+  undefine token.node;
   phase := Disabled;
   undefine initNode;
   for r: RequestId do
@@ -897,6 +1148,12 @@ begin
   undefine ovf.trigger;
   undefine ovf.old;
   ClearPurge();
+  orphans.len := 0;
+  undefine orphans.item;
+  undefine orphans.parked;
+  parkedList.len := 0;
+  undefine parkedList.item;
+  reserved := 0;
   for v: StationId do
     ClearStation(v);
   end;
@@ -972,7 +1229,7 @@ end;
 
 ruleset dirty: boolean do
   rule "INIT writes a node"
-    phase = Initializing & wbCredits > 0 & (dirty -> (WARM = 1 & initNode = NODES - 1))
+    phase = Initializing & wbCredits > 0 & (dirty -> (WARM > 0 & WARM_DIRTY = 1 & initNode = NODES - 1))
   ==>
   begin
     writes[writeCount].addr := initNode;
@@ -997,9 +1254,10 @@ ruleset dirty: boolean do
       cache[ROOT].content := ZeroContent();
 
       -- start warm, with every warm line clean or every one dirty
-      if WARM = 1 then
+      if WARM > 0 then
         for n: NodeId do
-          if n != ROOT & (n < FIRST_LEAF | SlotOf(n) = 0) then
+          if (WARM = 1 & n != ROOT & (n < FIRST_LEAF | SlotOf(n) = 0))
+             | (WARM = 2 & (n = 1 | n = 2 | n = Child(2, 0))) then
             cache[n].present := true;
             cache[n].dirty := dirty;
             cache[n].blocked := false;
@@ -1022,6 +1280,7 @@ ruleset r: RequestId; leaf: LeafId; t: Slot; update: boolean do
   rule "request accepted"
     phase = Enabled & budget > 0 & !req[r].busy
     & (forall s: RequestId do s < r -> req[s].busy end)
+    & LeafAllowed(r, leaf) & (VERIFY_SLOT_ZERO = 0 | (t = 0 & !update))
   ==>
   begin
     req[r].busy := true;
@@ -1041,9 +1300,12 @@ ruleset w: WaiterId; early: boolean do
   rule "operation reaches its bank"
     opState[w] = OpIssued & OldestIssued(w) & (early -> Increments(w))
   ==>
-  var n: NodeId; m: NodeId; served: boolean;
+  var n: NodeId; m: NodeId; served: boolean; shallow: boolean;
   begin
     n := Target(w);
+    if IsLookup(w) & cache[n].present then
+      Unreserve(w - LOOKUP_BASE);
+    end;
     if cache[n].present then
       if IsTouch(w) & TOUCH_NEVER_JOINS = 1 then
         Serve(w, n, early, served);
@@ -1076,20 +1338,90 @@ ruleset w: WaiterId; early: boolean do
         remac[m].state := RemacFetch;
       end;
     elsif pend[n].state != PendNone then
-      Enqueue(n, w);
-    else
-      Enqueue(n, w);
-      if STATION_TAKEN_AT_MISS = 1 & StationHolds(n) then
-        TakeFromStation(n);
-      else
-        pend[n].state := PendLookup;
-        opState[LOOKUP_BASE + n] := OpIssued;
-        if PURGE = 1 then
-          pend[n].nameFrom := 0;
-        end;
+      if IsLookup(w) then
+        Unreserve(w - LOOKUP_BASE);
       end;
+      Enqueue(n, w);
+    elsif IsLookup(w) & ENTRIES > 0 & !pend[w - LOOKUP_BASE].backed then
+      -- a lookup without a reserved entry takes none when it misses, and goes again
+      opState[w] := OpIdle;
+      pend[w - LOOKUP_BASE].state := PendWalk;
+    elsif IsExternal(w) & ENTRIES > 0 & (orphans.len > 0 | !AllocationAllowed()) then
+      Enqueue(n, w);
+      pend[n].state := PendWaiting;
+      AddOrphan(n, false);
+    else
+      if IsLookup(w) then
+        Unreserve(w - LOOKUP_BASE);
+      end;
+      shallow := ENTRIES > 0 & !Margin(WEST_MARGIN);
+      Enqueue(n, w);
+      StartEntry(n, shallow, IsLookup(w) & PARKING = 2 & pend[w - LOOKUP_BASE].turn);
     end;
   end;
+end;
+
+-- Walk lookups and parked nodes
+
+ruleset n: NodeId do
+  rule "walk lookup sent"
+    pend[n].state = PendWalk & !pend[n].parked & (Parent(n) = ROOT | Margin(WALK_MARGIN))
+  ==>
+  begin
+    if ENTRIES > 0 & Parent(n) != ROOT then
+      pend[n].backed := true;
+      reserved := reserved + 1;
+    end;
+    pend[n].state := PendLookup;
+    opState[LOOKUP_BASE + n] := OpIssued;
+  end;
+
+  rule "walk probe sent without a reserved entry"
+    ENTRIES > 0 & pend[n].state = PendWalk & !pend[n].parked & pend[n].shallow
+    & Parent(n) != ROOT & !Margin(WALK_MARGIN)
+  ==>
+  begin
+    pend[n].state := PendLookup;
+    opState[LOOKUP_BASE + n] := OpIssued;
+  end;
+end;
+
+rule "oldest parked node goes on"
+  PARKING = 1 & parkedList.len > 0 & !purge.busy & !token.valid
+==>
+var n: NodeId;
+begin
+  n := parkedList.item[0];
+  for i: NodeId do
+    if i + 1 < parkedList.len then
+      parkedList.item[i] := parkedList.item[i + 1];
+    end;
+  end;
+  parkedList.len := parkedList.len - 1;
+  undefine parkedList.item[parkedList.len];
+  pend[n].parked := false;
+  token.valid := true;
+  token.node := n;
+end;
+
+rule "oldest orphan takes an entry"
+  orphans.len > 0 & AllocationAllowed()
+  & (!orphans.parked[0] | (!purge.busy & !TurnBusy()))
+==>
+var n: NodeId; parked: boolean;
+begin
+  n := orphans.item[0];
+  parked := orphans.parked[0];
+  for i: NodeId do
+    if i + 1 < orphans.len then
+      orphans.item[i] := orphans.item[i + 1];
+      orphans.parked[i] := orphans.parked[i + 1];
+    end;
+  end;
+  orphans.len := orphans.len - 1;
+  undefine orphans.item[orphans.len];
+  undefine orphans.parked[orphans.len];
+  StartEntry(n, ENTRIES > 0 & !Margin(WEST_MARGIN), parked);
 end;
 
 -- Sequencer replays a held node's queue in order
@@ -1279,22 +1611,24 @@ ruleset n: NodeId do
     (FILL_NEVER_WAITS = 1 | (INCLUSION = 1 & REFUSED_INSTALL_DROPS = 1)) & pend[n].state = PendChecked
     & !pend[n].fromStation & !pend[n].modified & !InstallPossible(n)
   ==>
-  var named: NodeId;
+  var named: NodeId; names: boolean; quiet: boolean;
   begin
-    -- start a purge of the named way unless it counts this node's own path
-    if PURGE = 1 then
-      if SetCounts(SetOf(n)) then
-        named := NamedWay(SetOf(n), pend[n].nameFrom);
-        if !purge.busy & !IsAncestor(named, n) then
-          purge.busy := true;
-          purge.node := named;
-          purge.slot := 0;
-          purge.draining := false;
-        end;
+    -- start a purge of the named way unless it counts this node's own path or
+    -- another walk that is not parked
+    names := PURGE = 1 & SetCounts(SetOf(n));
+    quiet := !purge.busy;
+    if names then
+      named := NamedWay(SetOf(n), pend[n].nameFrom);
+      if !purge.busy & !IsAncestor(named, n) & (PARKING = 0 | !AboveActiveWalk(named)) then
+        purge.busy := true;
+        purge.node := named;
+        purge.slot := 0;
+        purge.draining := false;
+        quiet := false;
       end;
-      if NAMED_WAY_MOVES = 1 then
-        pend[n].nameFrom := (pend[n].nameFrom + 1) % WAYS;
-      end;
+    end;
+    if PURGE = 1 & NAMED_WAY_MOVES = 1 then
+      pend[n].nameFrom := (pend[n].nameFrom + 1) % WAYS;
     end;
 
     FreeFillBuffer();
@@ -1302,8 +1636,24 @@ ruleset n: NodeId do
     undefine pend[n].line;
     undefine pend[n].fromStation;
     undefine pend[n].modified;
-    pend[n].state := PendLookup;
-    opState[LOOKUP_BASE + n] := OpIssued;
+    if names & PARKING = 2 & TURN_WALKS_AGAIN = 1 & quiet & !pend[n].turn
+       & !TurnBusy() & !ParkedWaiting() then
+      pend[n].turn := true;
+    end;
+    if names & PARKING = 2 & !(TURN_WALKS_AGAIN = 1 & quiet & pend[n].turn) then
+      Stow(n);
+    elsif names & PARKING = 1 then
+      pend[n].state := PendWalk;
+      pend[n].parked := true;
+      parkedList.item[parkedList.len] := n;
+      parkedList.len := parkedList.len + 1;
+      if token.valid & token.node = n then
+        token.valid := false;
+        undefine token.node;
+      end;
+    else
+      LookUpAgain(n);
+    end;
   end;
 
   rule "updated checked line moves to the writeback station"
@@ -1594,6 +1944,9 @@ invariant "inclusion: the parent of every dirty node is cached"
 
 invariant "pending node is not cached"
   forall n: NodeId do pend[n].state != PendNone -> !cache[n].present end;
+
+invariant "entries within the pending table"
+  ENTRIES = 0 | EntriesUsed() <= ENTRIES;
 
 invariant "ways within each set"
   forall s: SetId do CachedCount(s) <= WAYS end;

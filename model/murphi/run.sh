@@ -34,6 +34,16 @@ attack="MIDDLES=1 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=1 ATTACKS=1"
 # start stand for the design's four ways, levels 1 to 3 and earlier traffic,
 # since the stall needs only every way counting a child that no install evicts.
 full_set="MIDDLES=2 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=1 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=4 WARM=1"
+# RV28-1: leaves 4, 5 and 7 all install into the full set 0, and a table of
+# four entries (a walk of two, one for victims and one for a shallow leaf, as
+# six are in the design) holds the three refused leaves.
+three_refused="MIDDLES=2 LEAVES_PER_MIDDLE=3 SLOTS=3 REQUESTS=3 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LATER=1 WARM=1 WARM_DIRTY=0 REQUEST_LEAVES=176 REQUEST_IN_ORDER=1 VERIFY_SLOT_ZERO=1 ENTRIES=4 PURGE=1"
+# Two refused leaves in any order, with clean or dirty warm lines, in a table of
+# three entries.
+two_refused="MIDDLES=2 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LATER=1 WARM=1 REQUEST_LEAVES=80 VERIFY_SLOT_ZERO=1 ENTRIES=3 PURGE=1"
+# RV28-2: leaf 4 parks and gives its count of A1 back, the walk of leaf 6 puts
+# A3 in A1's way, and A1, fetched again for leaf 4, is refused in set 0.
+parent_refused="MIDDLES=3 LEAVES_PER_MIDDLE=1 SLOTS=3 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=4 WARM=2 WARM_DIRTY=0 REQUEST_LEAVES=80 VERIFY_SLOT_ZERO=1 PURGE=1"
 message_runs=(
   "messages_two_leaves|$messages|pass|$leaves"
   "messages_two_middles|$messages|pass|$middles"
@@ -48,8 +58,14 @@ message_runs=(
   "without_refused_install_drops|$messages|deadlock|$middles REFUSED_INSTALL_DROPS=0"
   "fill_never_waits_instead|$messages|pass|$middles INCLUSION=0 FILL_NEVER_WAITS=1"
   "inclusion_stall|$messages|every request completes. violated|$full_set PURGE=0"
-  "purge_frees_the_set|$messages|pass|$full_set PURGE=1"
-  "without_named_way_moves|$messages|every request completes. violated|$full_set PURGE=1 NAMED_WAY_MOVES=0"
+  "purge_frees_the_set|$messages|pass|$full_set PURGE=1 PARKING=2"
+  "without_named_way_moves|$messages|every request completes. violated|$full_set PURGE=1 PARKING=2 NAMED_WAY_MOVES=0"
+  "without_turn_walks_again|$messages|every request completes. violated|$full_set PURGE=1 PARKING=2 TURN_WALKS_AGAIN=0"
+  "parked_in_entries|$messages|every request completes. violated|$three_refused PARKING=1"
+  "parked_without_entries|$messages|pass|$three_refused PARKING=2"
+  "two_parked_without_entries|$messages|pass|$two_refused PARKING=2"
+  "parent_parked_in_entry|$messages|every request completes. violated|$parent_refused PARKING=1"
+  "parent_parked_without_entry|$messages|pass|$parent_refused PARKING=2"
 )
 
 cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
