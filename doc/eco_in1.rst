@@ -305,15 +305,16 @@ bank logic                  the evict condition, the named-way choice, the
                             select of the reported tag, the clear of a valid
                             bit, and the answer, event and victim terms, an
                             estimated 160 cells
-sequencer registers         about 110 flops: the purge unit (state, target,
+sequencer registers         about 90 flops: the purge unit (state, target,
                             depth, two slot counters, the entered child and
                             the quiet count, 49 flops), the named way, parked
-                            bit and older parked nodes of each pending entry
-                            (54), the node that goes on and its flag (4), the
+                            bit and turn bit of each pending entry (24), the
+                            parked bit of each request queue slot (16), the
                             evict answer (1) and the evict spacing (2)
 sequencer and router logic  the purge unit (about 280 cells), the evict
                             choice and its fields, the ancestor check against
-                            every pending entry, the oldest parked node, the
+                            every pending entry, the turn, the move of a
+                            parked leaf's list to the orphan list, the
                             claim count and a term of the queue-full signal,
                             an estimated 1,000 cells in all, and one term of
                             the router's empty slot
@@ -350,6 +351,17 @@ of 3,601. The first form of this change completed it after 453 cycles, because
 its refused node went on with its rounds during the purge and took the named
 node's way as soon as the count fell. A parked node waits for the whole purge,
 128 evicts at least.
+
+With parked nodes that hold no entry, ``make rtl`` is clean and ``make unit``
+(13 of 13), ``make in1``, ``make bench`` (13 of 13 runs, 1,000 counters per
+1,000 cycles and a hit latency of 10 cycles), ``make seeds`` (66 of 66 runs)
+and ``make review`` (25 of 25 cases) pass. The directed case of IN-1 still
+completes its last request after 2,126 cycles. The case of RV-1 (the IN-1 set,
+level 1 nodes 1, 3 and 5 and level 2 node 0 cached through leaves 128, 384
+and 640, then verifies of leaves 213, 469 and 725 sent back to back) stopped
+for good on release 1.3, and now completes the three requests after 2,129,
+1,954 and 2,047 cycles with the reference model's counters. The case of RV-2
+is shown by the message model only.
 
 Review findings
 ---------------
@@ -460,4 +472,7 @@ entries. They are settled as follows.
    * - RV-4
      - A node whose reserved lookup may go is left out of the ring at the
        retry tick, so its lookup goes as a walk, not as a probe.
-     - The directed case of IN-1 at each lead before its requests.
+     - The directed case of IN-1 with a lead of 0 to 15 cycles before each
+       request: request 1 (four fetched levels) took 392 cycles at leads 6
+       and 9 and 379 otherwise on release 1.3, and takes 379 at every lead.
+       The last request takes 2,126 cycles at every lead.

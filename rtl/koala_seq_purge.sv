@@ -25,6 +25,7 @@ module koala_seq_purge
 
   input  logic        retry_tick,
   input  logic        station_idle,
+  output logic        start,
   output logic        busy
 );
 
@@ -61,6 +62,7 @@ module koala_seq_purge
   assign evict_index = depth ? {target_index[11:0], slot[0], slot[1]} : {target_index[18:0], slot[0]};
 
   assign evict_request = (state == PURGE_SEND);
+  assign start = (state == PURGE_IDLE) && accepted;
   assign busy = (state != PURGE_IDLE);
   assign last_slot = slot[depth] == 7'd127;
 

@@ -209,7 +209,7 @@ module koala_sequencer
     logic        unlink_due;
     logic [1:0]  named_way;
     logic        parked;
-    logic [NODES-1:0] ahead;
+    logic        turn;
   } node_t;
 
   typedef enum logic [2:0] {
@@ -366,13 +366,12 @@ module koala_sequencer
   logic [1:0]              evict_gap;
   logic                    purge_quiet;
   logic [NODES-1:0]        named_above;
-  logic [NODES-1:0]        parked_now;
-  logic [NODES-1:0]        parked_oldest;
-  logic                    enter_fire;
-  entry_t                  enter_entry;
-  logic                    token_valid;
-  entry_t                  token_entry;
-  logic                    token_busy;
+  logic                    purge_start;
+  logic                    turn_busy;
+  logic                    turn_free;
+  logic                    parked_waiting;
+  logic [QUEUE-1:0]        orphan_parked;
+  logic [QUEUE-1:0]        orphan_parked_n;
 
   // injection choice
   logic                    inject_load;
@@ -792,7 +791,8 @@ module koala_sequencer
 
   always_comb begin
     for (int e = 0; e < NODES; e++) begin
-      needs_entry[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].linked && !node[e].parent_known;
+      needs_entry[e] = node[e].valid && node[e].state == NODE_WALK && !node[e].linked && !node[e].parent_known
+                    && !node[e].parked;
     end
     shallow_room = margin_above(3'd1) && needs_entry == '0 && reserved == 4'd0;
   end
@@ -836,6 +836,12 @@ module koala_sequencer
   logic        alloc_miss;
   logic        alloc_overflow;
   logic        orphan_pop;
+  logic        alloc_turn;
+
+  // a parked leaf whose requests move to the orphan list
+  logic [NODES-1:0] want_stow;
+  logic        stow;
+  entry_t      stow_entry;
 
   always_comb begin
     logic lower_full;
@@ -921,6 +927,7 @@ module koala_sequencer
     walk_parent = response_found ? response_entry : free_entry;
     alloc_urgent = internal_queued && context_kind == CONTEXT_VICTIM;
     alloc_shallow = !margin_above(3'(WEST_RESERVE));
+    alloc_turn = internal_queued && context_kind == CONTEXT_WALK && node[context_entry].turn;
 
     // A leaf has at most one orphan, and its later requests chain behind it, so a leaf never has an orphan and an entry at once.
     if (west_queued) begin
@@ -957,9 +964,13 @@ module koala_sequencer
 
     table_busy = append_valid || alloc_valid || west_queued;
 
-    // move the oldest orphan and its chain into a new entry
+    // Move a parked leaf's requests to the orphan list, or else the oldest orphan and its chain into a new entry. A
+    // parked orphan also waits for the turn.
+    stow = !table_busy && want_stow != '0;
+    stow_entry = first_set(want_stow);
     orphan_pop = 1'b0;
-    if (!table_busy && orphan_head != NIL) begin
+    if (!table_busy && !stow && orphan_head != NIL && (!orphan_parked[orphan_head[3:0]] || turn_free)) begin
+      alloc_turn = orphan_parked[orphan_head[3:0]];
       if (orphan_found) begin
         append_valid = 1'b1;
         append_entry = orphan_entry;
@@ -1281,7 +1292,12 @@ module koala_sequencer
     for (int e = 0; e < NODES; e++) begin
       parent_level = node[e].level + 3'd1;
       want_complete[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head < 5'(QUEUE);
-      want_sweep[e] = node[e].valid && node[e].state == NODE_FAIL && node[e].head != NIL && node[e].head >= 5'(QUEUE);
+      want_sweep[e] = node[e].valid && node[e].head != NIL
+                   && ((node[e].state == NODE_FAIL && node[e].head >= 5'(QUEUE))
+                       || (node[e].parked && node[e].level != 3'd0 && node[e].head >= 5'(WALK_BASE)
+                           && node[e].head < 5'(VICTIM_BASE)));
+      want_stow[e] = node[e].valid && node[e].parked && node[e].level == 3'd0 && node[e].state == NODE_WALK
+                  && node[e].head != NIL && node[e].head < 5'(QUEUE) && !node[e].linked && !node[e].unlink_due;
       want_unlink[e] = node[e].valid && node[e].linked && (node[e].state == NODE_FAIL || node[e].unlink_due);
       install_allowed[e] = node[e].source[1] ? station_room : node[e].urgent ? urgent_room : ordinary_room;
       want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e];
@@ -1310,7 +1326,8 @@ module koala_sequencer
     want_engine_release = engine_release_request && !engine_release_listed;
 
     // Pick the next tick-paced operation at or after the turn.
-    tick_wants = {touch_retry, want_retry, want_probe};
+    // A node whose reserved lookup may go is left out of the ring, so that a probe never goes ahead of it.
+    tick_wants = {touch_retry, want_retry, want_probe & ~want_walk};
     tick_found = 1'b0;
     tick_pick = '0;
     for (int k = TICK_CANDIDATES - 1; k >= 0; k--) begin
@@ -1671,9 +1688,12 @@ module koala_sequencer
   entry_t     sweep_entry;
   logic [4:0] sweep_element;
 
+  logic       sweep_parks;
+
   assign sweep_valid = want_sweep != '0;
   assign sweep_entry = first_set(want_sweep);
   assign sweep_element = node[sweep_entry].head;
+  assign sweep_parks = node[sweep_entry].parked && node[sweep_entry].state != NODE_FAIL;
 
   // give back one fill buffer a cycle
   logic       give_back_valid;
@@ -1837,12 +1857,6 @@ module koala_sequencer
         entry.unlink_due = 1'b0;
       end
 
-      // A parked node waits behind the nodes parked before it.
-      entry.ahead = node[e].ahead & parked_now;
-      if (enter_fire && enter_entry == entry_t'(e)) begin
-        entry.parked = 1'b0;
-      end
-
       // walk, fetch, check and install
       state = node[e].state;
       if (walk_here) begin
@@ -1900,18 +1914,30 @@ module koala_sequencer
       if (refused) begin
         state = NODE_WALK;
         entry.named_way = node[e].named_way + 2'd1;
+        // A refusal that names a way parks its node, unless no purge runs or starts and the node's walk holds the
+        // turn or takes it, so that the walk keeps its entry and its refusals name every way in turn.
         if (response_event == EVENT_PARENT_NAMED) begin
-          entry.parked = 1'b1;
-          entry.ahead = parked_now;
+          if (purge_busy || purge_start || !(node[e].turn || (!turn_busy && !parked_waiting))) begin
+            entry.parked = 1'b1;
+          end else begin
+            entry.turn = 1'b1;
+          end
         end
         entry.walk_sent = 1'b0;
         entry.parent_known = 1'b0;
         entry.dirty = 1'b0;
         entry.unlink_due = node[e].linked;
       end
+      // The walks that wait for a failed node fail, and those that wait for a parked node park.
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
           && 4'(sweep_element - 5'(WALK_BASE)) == 4'(e)) begin
-        state = NODE_FAIL;
+        if (sweep_parks) begin
+          entry.parked = 1'b1;
+          entry.walk_sent = 1'b0;
+          entry.parent_known = 1'b0;
+        end else begin
+          state = NODE_FAIL;
+        end
       end
 
       // A checked line that may not be installed gives its fill buffer back to a fetch that others wait for. A line
@@ -1972,11 +1998,17 @@ module koala_sequencer
         entry.timer = RESTART_DELAY;
         entry.urgent = alloc_urgent;
         entry.shallow = alloc_shallow;
+        entry.turn = alloc_turn;
       end
 
-      // Retire a drained entry. A new entry is never drained, since one without a list is an overflowed node.
+      // Retire a drained entry, and a parked one whose list is empty or has moved to the orphan list once its unlink
+      // is sent. A new entry is never drained, since one without a list is an overflowed node.
       if (node[e].valid && entry.head == NIL && entry.sent == 5'd0
-          && ((state == NODE_HELD && !entry.overflow) || (state == NODE_FAIL && !entry.linked))) begin
+          && ((state == NODE_HELD && !entry.overflow) || (state == NODE_FAIL && !entry.linked)
+              || (state == NODE_WALK && node[e].parked && !entry.linked && !entry.unlink_due))) begin
+        entry.valid = 1'b0;
+      end
+      if (stow && stow_entry == entry_t'(e)) begin
         entry.valid = 1'b0;
       end
       node_n[e] = entry;
@@ -1990,6 +2022,7 @@ module koala_sequencer
     orphan_head_n = orphan_head;
     orphan_tail_n = orphan_tail;
     orphan_lead_n = orphan_lead;
+    orphan_parked_n = orphan_parked;
     for (int q = 0; q < QUEUE; q++) begin
       orphan_link_n[q] = orphan_link[q];
       chain_last_n[q] = chain_last[q];
@@ -2023,6 +2056,7 @@ module koala_sequencer
     end
     if (lead_create) begin
       orphan_lead_n[queue_slot] = 1'b1;
+      orphan_parked_n[queue_slot] = 1'b0;
       orphan_link_n[queue_slot] = NIL;
       chain_last_n[queue_slot] = 5'(queue_slot);
       chain_size_n[queue_slot] = 5'd1;
@@ -2033,8 +2067,25 @@ module koala_sequencer
       end
       orphan_tail_n = 5'(queue_slot);
     end
+
+    // A parked leaf's list becomes one chain at the tail, with every request counted as a miss.
+    if (stow) begin
+      orphan_lead_n[node[stow_entry].head[3:0]] = 1'b1;
+      orphan_parked_n[node[stow_entry].head[3:0]] = 1'b1;
+      orphan_link_n[node[stow_entry].head[3:0]] = NIL;
+      chain_last_n[node[stow_entry].head[3:0]] = node[stow_entry].tail;
+      chain_size_n[node[stow_entry].head[3:0]] = node[stow_entry].uncounted;
+      queue_counted_n[node[stow_entry].head[3:0]] = 1'b0;
+      if (orphan_tail == NIL) begin
+        orphan_head_n = node[stow_entry].head;
+      end else begin
+        orphan_link_n[orphan_tail[3:0]] = node[stow_entry].head;
+      end
+      orphan_tail_n = node[stow_entry].head;
+    end
     if (orphan_pop) begin
       orphan_lead_n[orphan_head[3:0]] = 1'b0;
+      orphan_parked_n[orphan_head[3:0]] = 1'b0;
       orphan_head_n = orphan_second;
       if (orphan_second == NIL) begin
         orphan_tail_n = NIL;
@@ -2116,6 +2167,7 @@ module koala_sequencer
       orphan_head <= NIL;
       orphan_tail <= NIL;
       orphan_lead <= '0;
+      orphan_parked <= '0;
       walk_retry <= '0;
       touch_busy <= 2'b00;
       touch_retry <= 2'b00;
@@ -2133,6 +2185,7 @@ module koala_sequencer
       orphan_head <= orphan_head_n;
       orphan_tail <= orphan_tail_n;
       orphan_lead <= orphan_lead_n;
+      orphan_parked <= orphan_parked_n;
       walk_retry <= walk_retry_n;
       touch_busy <= touch_busy_n;
       touch_retry <= touch_retry_n;
@@ -2227,6 +2280,8 @@ module koala_sequencer
   always_ff @(posedge clk) begin
     if (lead_create && orphan_tail == NIL) begin
       orphan_index <= response_index;
+    end else if (stow && orphan_tail == NIL) begin
+      orphan_index <= node[stow_entry].index;
     end else if (orphan_pop) begin
       orphan_index <= orphan_follower;
     end
@@ -2238,6 +2293,8 @@ module koala_sequencer
     for (int e = 0; e < NODES; e++) begin
       if (lead_create && orphan_tail == NIL) begin
         orphan_match[e] <= response_match[e] && response_level == 3'd0;
+      end else if (stow && orphan_tail == NIL) begin
+        orphan_match[e] <= 1'b0;
       end else if (orphan_pop) begin
         if (alloc_valid && free_entry == entry_t'(e)) begin
           orphan_match[e] <= orphan_index == orphan_follower;
@@ -2435,6 +2492,7 @@ module koala_sequencer
     .quiet         (purge_quiet),
     .retry_tick    (retry_timer == 4'd0),
     .station_idle  (wb_idle),
+    .start         (purge_start),
     .busy          (purge_busy)
   );
 
@@ -2450,29 +2508,17 @@ module koala_sequencer
     end
   end
 
-  // Let parked nodes walk again one at a time, oldest first, while no purge runs. The next one waits until the
-  // node before it has installed, failed or parked again, so that their walks never hold counts in one set together.
+  // Parked orphans go on one at a time, oldest first, while no purge runs. An entry of the walk that went on before
+  // holds the turn until it has installed, failed or parked again, so that parked walks never hold counts in one set
+  // together.
   always_comb begin
+    turn_busy = 1'b0;
     for (int e = 0; e < NODES; e++) begin
-      parked_now[e] = node[e].valid && node[e].parked;
-      parked_oldest[e] = parked_now[e] && (node[e].ahead & parked_now) == '0;
+      turn_busy |= node[e].valid && node[e].turn && !node[e].parked
+                 && node[e].state != NODE_HELD && node[e].state != NODE_FAIL;
     end
-    token_busy = token_valid && node[token_entry].valid && !node[token_entry].parked
-              && node[token_entry].state != NODE_HELD && node[token_entry].state != NODE_FAIL;
-    enter_entry = first_set(parked_oldest);
-    enter_fire = parked_oldest != '0 && !purge_busy && !token_busy && !install_refused;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      token_valid <= 1'b0;
-      token_entry <= '0;
-    end else if (enter_fire) begin
-      token_valid <= 1'b1;
-      token_entry <= enter_entry;
-    end else if (!token_busy) begin
-      token_valid <= 1'b0;
-    end
+    parked_waiting = (orphan_parked & orphan_lead & queue_valid) != '0;
+    turn_free = !purge_busy && !turn_busy && !(install_done && response_status == STATUS_NO_WAY);
   end
 
   // flow control and the overflow permit towards the router
