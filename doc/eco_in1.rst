@@ -360,8 +360,11 @@ completes its last request after 2,126 cycles. The case of RV-1 (the IN-1 set,
 level 1 nodes 1, 3 and 5 and level 2 node 0 cached through leaves 128, 384
 and 640, then verifies of leaves 213, 469 and 725 sent back to back) stopped
 for good on release 1.3, and now completes the three requests after 2,129,
-1,954 and 2,047 cycles with the reference model's counters. The case of RV-2
-is shown by the message model only.
+1,954 and 2,047 cycles with the reference model's counters. The directed cases
+of ``tests/in1``, run by ``tests/in1/run.sh`` on this RTL, complete as well:
+``in1_park`` (RV-1) after 2,134, 1,957 and 2,048 cycles, and
+``in1_park_parent`` (RV-2) its four grouped requests after 287, 2,213, 1,613
+and 982 cycles, all with the reference model's counters.
 
 Review findings
 ---------------
