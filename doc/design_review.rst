@@ -804,7 +804,7 @@ by itself.
        evicts the node's cached children itself (see *Review of the IN-1
        fix* below).
      - ``tests/in1`` (``make in1``): request 5 completes within the
-       interface's bound of 3,601 cycles
+       interface's bound of 3,621 cycles
    * - IN-2
      - The specification answered a refused overflow *join* with
        ``rsp_event`` 2, while the bank answers it *join* with ``rsp_event``

@@ -347,7 +347,7 @@ the present one, ``make rtl``, ``make unit``, ``make bench`` (13 of 13 runs,
 review`` (25 of 25 cases), ``tb/seeds.sh`` (66 of 66 runs) and ``make
 control-x-rtl`` (no unknown control output in 400 cycles) pass. The directed
 case of IN-1 completes its last request after 2,126 cycles, within its bound
-of 3,601. The first form of this change completed it after 453 cycles, because
+of 3,621. The first form of this change completed it after 453 cycles, because
 its refused node went on with its rounds during the purge and took the named
 node's way as soon as the count fell. A parked node waits for the whole purge,
 128 evicts at least.
@@ -407,7 +407,7 @@ patch, at a read latency of 24 cycles unless the row says otherwise.
        transition for every dirty line, and the port section lists the
        re-MAC's traffic and the counters.
      - The directed case of IN-1 completes after 2,126 cycles against its
-       bound of 3,601, and after 3,006 against 5,185 at a read latency of
+       bound of 3,621, and after 3,006 against 5,205 at a read latency of
        200. No case makes a purge overflow a node.
    * - FX-4
      - The claim is that the set a node installs into holds at most two of

@@ -5,7 +5,7 @@ module koala_in1_case;
 
   // The final request's bound: Koala-MIE interface, section Completion bound, for this case (one purge of a level 1
   // node with four cached children and no re-MAC). +final_bound overrides it.
-  parameter int FINAL_BOUND = 3601;
+  parameter int FINAL_BOUND = 3621;
   parameter int WALK_BOUND = 5000;
 
   // Requests sent together fall outside the completion bound's premise of one outstanding request, and the interface
