@@ -116,13 +116,17 @@ foreach inst [$block getInsts] {
 utl::info FLW 983 "Port buffers moved into the box of their pins: $moved."
 
 # Remove the buffers that timing-driven placement kept west of the slab's
-# east end. They stand on the trees across the slab: a line bus path of the
-# first try ran east, through one of them in the north lane and back
-# (-138.3 ps after detailed placement, flow run 76).
+# east end, its long-wire buffers too. They stand on the trees across the
+# slab: a line bus path of the first try ran east, through one of them in the
+# north lane and back (-138.3 ps after detailed placement, flow run 76), and
+# req_addr[19] ran from its pin to the slab's end, back to a wire buffer
+# 3 um from the west edge and east again to the router (-94.0 ps after
+# global routing, flow run 96).
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match place* [lindex [split $name /] end]] && [string match BUF* [[$inst getMaster] getName]] &&
+  set leaf [lindex [split $name /] end]
+  if {([string match place* $leaf] || [string match wire* $leaf]) && [string match BUF* [[$inst getMaster] getName]] &&
       [lindex [$inst getLocation] 0] < $::slab_east} {
     lappend kept [get_cells $name]
   }
