@@ -105,6 +105,9 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 91   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  32 min   release_1_2.rst
 92   koala_mie   5_1        -12.31    -12.3       +5.53      0         --   --     82,540  54 min   release_1_2.rst
 93   koala_mie   3_5        -67.28    -1,018.9    --         --        --   66%    --      --       east_strip.rst
+94   koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  99 min   release_1_3.rst
+95   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  24 min   release_1_3.rst
+96   koala_mie   5_1        -93.97    -151.6      +3.02      0         --   66%    --      80 min   release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -257,4 +260,13 @@ and its time runs from synthesis to the end of global routing. It placed at
 the tree. Run 93 places run 92's floorplan with the east port registers
 fixed beside their pins, at 4 threads where run 92 used 12
 (``east_strip.rst``).
+
+Runs 94 to 97 are release 1.3's (``release_1_3.rst``). Run 94 is the bank
+with its ECO and run 95 the MAC, both from synthesis at commit a13b717 side
+by side at 8 threads, with the final report's figures (hold at FF) and the
+time from synthesis to the last step. Run 96 is the top from synthesis in
+``make signoff SIGNOFF_FLAGS=--release`` at commit 480df00, stopped in its
+detailed route when the RTL changed; its row gives the flow's figures after
+the repair at global routing, its utilization after placement, and its
+time from synthesis to the end of global routing.
 

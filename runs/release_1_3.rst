@@ -1,0 +1,113 @@
+Release 1.3 build
+=================
+
+Release 1.3 lays out the RTL repairs of ST-1, RS-1 and IN-1 and the parking
+fix of RV-1 and RV-2 (design review, *Review of the RTL repairs*). The
+partitions' RTL is the same at every commit below, so their layouts serve
+the release. The top is being built again for the parking fix. This record
+is written while the build runs, and says where it stands.
+
+How it runs
+-----------
+
+1. ``make -j2 signoff-flow-bank signoff-flow-mac`` was run at commit a13b717
+   in a clean checkout. It built the bank from synthesis with its ECO (flow
+   run 94) and the MAC from synthesis (flow run 95), at 8 threads each. The
+   bank's views were written again at the start of the next step.
+2. ``make signoff SIGNOFF_FLAGS=--release`` was started at commit 480df00 in
+   a clean checkout beside the specification's lock folder. Its stamp checks
+   kept both partitions (``inputs unchanged``), the top's flow started from
+   synthesis (flow run 96), and the partitions' release sign-off runs ran
+   beside it.
+3. The review of the repairs then found RV-1 and RV-2, two deadlocks of
+   parked nodes, and the sequencer changed for them (commit 5432e5e). Flow
+   run 96 was stopped in its detailed route. Its figures after global
+   routing showed a detour of the request port's nets (below), and the lane
+   split of the top's flow was changed for it (commit b0fdd6a).
+4. ``make signoff-flow-mie`` was started at commit b0fdd6a in a clean
+   checkout (flow run 97), from synthesis, with the partitions kept by their
+   stamps.
+
+Partitions
+----------
+
+=====================  ==================  ==================
+Figure                 ``koala_bank``      ``koala_mac``
+=====================  ==================  ==================
+flow run               94 (with its ECO)   95
+release sign-off       SIGNOFF FAIL        SIGNOFF PASS
+checks passed          28 of 29            28
+setup, func, SS        +4.59 ps            +70.79 ps
+hold, func, FF         +6.48 ps            +2.15 ps
+flow's final report,   +4.59 ps            +26.22 ps
+setup at SS
+flow's final report,   +6.48 ps            +2.15 ps
+hold at FF
+synthesized cells      48,110              20,946
+utilization            59.4%               58.2%
+wire length            441,802 um          144,267 um
+power, TT, workload    49.06 mW            0.94 mW
+IR drop                0.65%               0.24%
+clock-pin slew, TT     32.8 ps             30.3 ps
+port-register skew     30.2 ps             25.3 ps
+mutants, all, control  86.7%, 85%          100%, 100%
+=====================  ==================  ==================
+
+The sign-off figures are those of the release runs at commit 480df00
+(``build/signoff/koala_bank`` and ``koala_mac``). The bank failed only its
+record check, since the IN-1 fix's bank RTL moved three of its figures
+beyond the recorded ones::
+
+    FAIL  record       13 of 16 items passed, 0 s
+            fail cell_area_um2: 6776.1, recorded as 6585.5 (within 132)
+            fail synth_cells: 48110, recorded as 46869 (within 937)
+            fail wire_length_um: 4.418e+05, recorded as 4.2166e+05 (within 8.43e+03)
+
+The three figures were recorded again from the same build (``--only
+size,routing`` and ``--only placement`` with ``--record``, commit 4f6c761).
+The MAC's RTL is that of release 1.2's flow run 91, and its figures equal
+that run's. The SRAM timing figures rest on the typical-only SRAM
+views and are estimates.
+
+Top, flow run 96
+----------------
+
+============================  =============  =================
+Stage                         Setup (ps)     Hold (ps)
+============================  =============  =================
+detailed placement            -104.1         --
+clock tree, after repair      -25.10         -2.47
+global route, after repair    -93.97         +3.02
+============================  =============  =================
+
+Global routing had no overflow (25.9% of the resources used). Its repair
+left TNS at -151.6 ps, and the worst path ran from the port ``req_addr[19]``
+to ``u_router/head_addr[19]``. Its net went from the pin at x = 0 east to the
+lane buffer at the MAC slab's east end (x = 153.7 um), back west to a
+long-wire buffer that global placement had left 3.1 um from the west edge,
+and east again to the router at x = 189.5 um::
+
+    wire31554 (49.0, 271.9) > wire31553 (100.3, 279.2) > slab_split_1676 (153.7, 287.8)
+    > wire31374 (147.1, 286.2) > wire31373 (77.7, 266.0) > wire7455 (3.1, 248.4)
+    > u_router/wire45000 (91.3, 248.4) > u_router/place28500 (170.3, 244.4) > u_router/_2364_ (189.5, 243.3)
+
+    500.00 1044.48 v input external delay
+                   1629.24   data arrival time
+                   1535.26   data required time
+                    -93.97   slack (VIOLATED)
+
+The lane split already took out the buffers that timing-driven placement
+kept west of the slab's end (``place*``), but not its long-wire buffers
+(``wire*``), 26 of which stood there after global placement. Flow run 97
+takes those out too. The run was stopped before its detailed route
+finished, so no figure after routing exists for the RTL of commit 15259b4,
+and the reset-gated ports of RS-1 (finding RV-7) have no timing after
+routing.
+
+Not run
+-------
+
+The top has no routed layout of the present RTL yet, so it has no
+sign-off, no flat timing and none of the project's own checks of release
+1.3. The partitions' release sign-off runs at commit 480df00 ran the
+top-level testbench before its reset check from the first sample was added.
