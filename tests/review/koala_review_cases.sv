@@ -165,6 +165,7 @@ module koala_review_cases;
   logic [32:0]  wb_log_addr [$];
   logic [511:0] wb_log_data [$];
   bit           logging = 0;
+  bit           prompt_credits = 0;
 
   always @(posedge clk) begin
     fetch_credit <= 1'b0;
@@ -179,8 +180,9 @@ module koala_review_cases;
       return_queue.delete();
       return_due.delete();
     end
-    if (fill_credit) fill_credits++;
-    if (fetch_valid) begin
+    if (fill_credit && rst_n) fill_credits++;
+    if (fetch_valid && rst_n) begin
+      if (prompt_credits) fetch_credit <= 1'b1;
       fetch_queue.push_back(fetch_addr);
       fetch_due.push_back(cycle + fill_latency);
       fetches++;
@@ -201,24 +203,24 @@ module koala_review_cases;
       void'(fetch_queue.pop_front());
       void'(fetch_due.pop_front());
       fill_credits--;
-      fetch_credit <= 1'b1;
+      if (!prompt_credits) fetch_credit <= 1'b1;
     end
     if (fill_valid && fill_reencrypt && logging) return_log_cycle.push_back(cycle);
-    if (wb_valid && wb_reencrypt) begin
+    if (wb_valid && wb_reencrypt && rst_n) begin
       return_queue.push_back({wb_data[511:64], ~wb_data[63:0]});
       return_due.push_back(cycle + return_latency - 1);
       handoffs++;
-      wb_credit_delay.push_back(3);
+      wb_credit_delay.push_back(prompt_credits ? 0 : 3);
       if (logging) begin
         handoff_log_addr.push_back(wb_addr);
         handoff_log_old.push_back(wb_old_counter);
         handoff_log_new.push_back(wb_new_counter);
         handoff_log_cycle.push_back(cycle);
       end
-    end else if (wb_valid) begin
+    end else if (wb_valid && rst_n) begin
       memory[wb_addr] = wb_data;
       writebacks++;
-      wb_credit_delay.push_back(3);
+      wb_credit_delay.push_back(prompt_credits ? 0 : 3);
       if (logging) begin
         wb_log_addr.push_back(wb_addr);
         wb_log_data.push_back(wb_data);
@@ -311,10 +313,8 @@ module koala_review_cases;
     rready <= 1'b0;
   endtask
 
-  // Program the region and keys, start INIT and wait for ENABLED.
-  task automatic initialize(input logic [32:0] region_size);
-    logic [31:0] status;
-    int polls = 0;
+  // Program the region and keys and start INIT.
+  task automatic program_init(input logic [32:0] region_size);
     geometry = make_geometry(REGION, region_size, TREE);
     axi_write(12'h010, REGION[31:0]);
     axi_write(12'h014, {31'd0, REGION[32]});
@@ -329,6 +329,13 @@ module koala_review_cases;
     axi_write(12'h048, KEY_CIPHER[95:64]);
     axi_write(12'h04C, KEY_CIPHER[127:96]);
     axi_write(12'h004, 32'h1);
+  endtask
+
+  // Program the region and keys, start INIT and wait for ENABLED.
+  task automatic initialize(input logic [32:0] region_size);
+    logic [31:0] status;
+    int polls = 0;
+    program_init(region_size);
     do begin
       repeat (200) @(posedge axi_clk);
       axi_read(12'h008, status);
@@ -398,6 +405,8 @@ module koala_review_cases;
   endfunction
 
   // one request, held until accepted
+  longint last_accepted = -1;
+
   task automatic send(input logic [32:0] address, input bit update, input logic [7:0] id);
     done_count[id] = 0;
     @(negedge clk);
@@ -407,6 +416,7 @@ module koala_review_cases;
     req_id <= id;
     @(posedge clk);
     while (!req_ready) @(posedge clk);
+    last_accepted = cycle;
     @(negedge clk);
     req_valid <= 1'b0;
   endtask
@@ -2649,9 +2659,619 @@ module koala_review_cases;
     access_predicted(FIRST_CHILD, 0, 1'b0, 8'd204, 5000, "leaf 240 after its overflow");
   endtask
 
+  // a setup request whose counter the reference predicts, reported only when it is wrong
+  task automatic setup_access(input longint leaf, input int slot, input bit update, inout int id);
+    logic [7:0] tag;
+    tag = 8'(1 + id % 150);
+    id++;
+    send_predicted(leaf, slot, update, tag);
+    wait_done(tag, 5000);
+    if (done_count[tag] != 1 || done_fail[tag] || done_value[tag] != predicted[tag])
+      check($sformatf("setup %s of leaf %0d slot %0d returns %0h", update ? "update" : "verify", leaf, slot,
+                      predicted[tag]), 1'b0);
+  endtask
+
+  // engine writebacks of node lines by address, INIT's included
+  int           node_writes [logic [32:0]];
+  logic [511:0] node_written [logic [32:0]];
+  longint       node_write_cycle [logic [32:0]];
+
+  always @(posedge clk) begin
+    if (rst_n && wb_valid && !wb_reencrypt) begin
+      node_writes[wb_addr] = node_writes.exists(wb_addr) ? node_writes[wb_addr] + 1 : 1;
+      node_written[wb_addr] = wb_data;
+      node_write_cycle[wb_addr] = cycle;
+    end
+  end
+
+  function automatic int writes_of(input logic [32:0] address);
+    return node_writes.exists(address) ? node_writes[address] : 0;
+  endfunction
+
+  // The other leaves of a leaf's bank and set, k from 0 to 3, in a region of 1,280 leaves. Leaves 256 apart share
+  // both, and none of them has the leaf's level 1 parent.
+  function automatic longint partner_of(input longint leaf, input int k);
+    return leaf % 256 + 256 * ((k < leaf / 256) ? k : k + 1);
+  endfunction
+
+  // Verify the leaves of a leaf's bank and set in turn until the leaf's writeback shows on wb_*, waiting up to 200
+  // cycles after each verify. Returns the number of verifies, 0 when the writeback never came, and the cycle in which
+  // the last one was accepted.
+  task automatic evict_leaf(input longint leaf, inout int id, output int verifies, output longint accepted);
+    logic [32:0] node;
+    int          previous;
+    int          waited;
+    node = node_address(geometry, 0, leaf);
+    previous = writes_of(node);
+    verifies = 0;
+    while (writes_of(node) == previous && verifies < 12) begin
+      setup_access(partner_of(leaf, verifies % 4), 0, 1'b0, id);
+      accepted = last_accepted;
+      verifies++;
+      waited = 0;
+      while (writes_of(node) == previous && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (writes_of(node) == previous) begin
+      check($sformatf("leaf %0d is written back after %0d verifies of its set", leaf, verifies), 1'b0);
+      verifies = 0;
+    end
+  endtask
+
+  // One dirty writeback of a leaf, which increments its minor in the level 1 parent.
+  task automatic dirty_evict(input longint leaf, input int slot, inout int id);
+    int     verifies;
+    longint accepted;
+    setup_access(leaf, slot, 1'b1, id);
+    evict_leaf(leaf, id, verifies, accepted);
+  endtask
+
+  // Check a run of IDs against the reference, and list those that are missing or wrong.
+  function automatic bit all_predicted(input logic [7:0] first, input int count, input string label);
+    bit    good;
+    string missing;
+    good = 1;
+    missing = "";
+    for (int k = 0; k < count; k++) begin
+      if (done_count[8'(first + k)] != 1 || done_fail[8'(first + k)] || done_value[8'(first + k)] != predicted[8'(first + k)]) begin
+        good = 0;
+        missing = {missing, $sformatf(" %0d (%0d completions, fail %0d, value %0h)", first + k,
+                                      done_count[8'(first + k)], done_fail[8'(first + k)], done_value[8'(first + k)])};
+      end
+    end
+    if (!good) $display("[%0d] %s: %s, not completed as predicted:%s", cycle, case_name, label, missing);
+    return good;
+  endfunction
+
+  // Read STATUS and report the west port, for a stop.
+  task automatic show_stop(input string label);
+    logic [31:0] status;
+    axi_read(12'h008, status);
+    $display("[%0d] %s: %s, req_ready %0d, STATUS %h (ENABLED %0d)", cycle, case_name, label, req_ready, status,
+             status[0]);
+  endtask
+
+  // Hold rst_n for 20 cycles, then wait until STATUS shows that the core has left reset.
+  task automatic core_reset();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (20) @(negedge clk);
+    rst_n <= 1'b1;
+    leave_reset();
+  endtask
+
+  task automatic leave_reset();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      axi_read(12'h008, status);
+      polls++;
+    end while (status[4] && polls < 100);
+    check("STATUS.CORE_RESET falls after the release", !status[4]);
+  endtask
+
+  // fetches and writebacks of the children of one level 1 node, from a mark
+  bit          child_watch = 0;
+  longint      watched_parent = 0;
+  longint      watched_trigger = -1;
+  logic [63:0] remac_counter = '0;
+  longint      first_child_fetch = -1;
+  int          child_fetches = 0;
+  int          child_writes = 0;
+  int          child_bad_macs = 0;
+  longint      last_child_write = -1;
+
+  always @(posedge clk) begin
+    int     level;
+    longint index;
+    if (child_watch && rst_n) begin
+      if (fetch_valid) begin
+        locate_node(geometry, fetch_addr, level, index);
+        if (level == 0 && index / 128 == watched_parent) begin
+          if (first_child_fetch < 0) first_child_fetch = cycle;
+          child_fetches++;
+        end
+      end
+      if (wb_valid && !wb_reencrypt) begin
+        locate_node(geometry, wb_addr, level, index);
+        if (level == 0 && index / 128 == watched_parent && index != watched_trigger) begin
+          child_writes++;
+          last_child_write = cycle;
+          if (wb_data[63:0] != line_mac(wb_data, wb_addr, remac_counter, KEY_HASH, KEY_CIPHER)) child_bad_macs++;
+        end
+      end
+    end
+  end
+
+  task automatic watch_children(input longint parent, input longint trigger, input logic [63:0] counter);
+    watched_parent = parent;
+    watched_trigger = trigger;
+    remac_counter = counter;
+    first_child_fetch = -1;
+    child_fetches = 0;
+    child_writes = 0;
+    child_bad_macs = 0;
+    last_child_write = -1;
+    child_watch = 1;
+  endtask
+
+  // Count the probes and walk retries that the sequencer sends, the two kinds that the retry tick paces here.
+  localparam int KIND_PROBE = 11;
+  localparam int KIND_RETRY_WALK = 12;
+  bit pace_watch = 0;
+  int probe_sends = 0;
+  int walk_retry_sends = 0;
+
+  always @(posedge clk) begin
+    if (pace_watch && rst_n) begin
+      probe_sends += int'(dut.u_sequencer.fire[KIND_PROBE]);
+      walk_retry_sends += int'(dut.u_sequencer.fire[KIND_RETRY_WALK]);
+    end
+  end
+
+  task automatic watch_pace();
+    probe_sends = 0;
+    walk_retry_sends = 0;
+    pace_watch = 1;
+  endtask
+
+  // STOP-L1: level 1 node 1 is in memory in the zero-compressed format with 32 nonzero minors, and the writeback of
+  // its dirty child 192 overflows it. Once the re-MAC has sent its first child fetch, verifies of leaves 228 and 238
+  // under the node and of leaf 533 under uncached level 1 node 4 go out in consecutive cycles. The first two wait for
+  // the re-MAC, and all three must complete once it ends.
+  task automatic run_stop_l1();
+    localparam longint PARENT = 1;
+    localparam longint VICTIM = 128 * PARENT + 64;
+    localparam longint FIRST_CHILD = 128 * PARENT;
+    localparam int     REMAC_BOUND = 127 * 18 + 100;
+    localparam int     BOUND = REMAC_BOUND + 4000;
+    longint      parent_evictors [4] = '{70, 326, 838, 1094};
+    logic [32:0] parent_address;
+    logic [32:0] victim_address;
+    logic [32:0] addresses [$];
+    bit          updates [$];
+    longint      accepted [$];
+    logic [31:0] value;
+    node_t       stored;
+    int          id;
+    int          previous;
+    int          verifies;
+    int          waited;
+    fill_latency = 20;
+    prompt_credits = 1;
+    $display("%s: INIT with 10 level 1 nodes, read latency 20 cycles, credits back in the next cycle", case_name);
+    initialize(33'(10 * 128 * 128));
+    start_reference();
+    parent_address = node_address(geometry, 1, PARENT);
+    victim_address = node_address(geometry, 0, VICTIM);
+
+    // Write child 128 back dirty eight times, so that its minor of 8 moves the node to the zero-compressed format.
+    // Each round updates another line, so the leaf itself stays uniform.
+    $display("[%0d] %s: eight dirty writebacks of leaf %0d", cycle, case_name, FIRST_CHILD);
+    id = 1;
+    for (int round = 0; round < 8; round++) dirty_evict(FIRST_CHILD, round, id);
+
+    // Write 31 more children back dirty once. Leaf 142 shares bank 2 set 35 with level 2 node 0 and is left out.
+    $display("[%0d] %s: one dirty writeback each of leaves 129 to 160 but 142", cycle, case_name);
+    for (int slot = 1; slot <= 32; slot++) begin
+      if (slot != 14) dirty_evict(FIRST_CHILD + slot, 0, id);
+    end
+    check("setup requests complete", failed == 0);
+    if (failed != 0) return;
+
+    // evict the node with four leaves of its bank and set
+    $display("[%0d] %s: evict level 1 node %0d with leaves 70, 326, 838 and 1094", cycle, case_name, PARENT);
+    previous = writes_of(parent_address);
+    verifies = 0;
+    while (writes_of(parent_address) == previous && verifies < 12) begin
+      setup_access(parent_evictors[verifies % 4], 0, 1'b0, id);
+      verifies++;
+      waited = 0;
+      while (writes_of(parent_address) == previous && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    check("level 1 node 1 is written back", writes_of(parent_address) > previous);
+    if (failed != 0) return;
+    stored = decode_node(node_written[parent_address]);
+    $display("[%0d] %s: level 1 node %0d written back after %0d verifies, format %0d, %0d nonzero minors, minor 0 at %0d",
+             cycle, case_name, PARENT, verifies, stored.format, nonzero_count(stored.minors), stored.minors[0]);
+    check("level 1 node 1 is written zero-compressed with 32 nonzero minors",
+          stored.format == FORMAT_ZERO_COMPRESSED && nonzero_count(stored.minors) == 32);
+    check("its MAC is sealed under its parent's counter 1",
+          node_written[parent_address][63:0] == line_mac(node_written[parent_address], parent_address, 64'd1,
+                                                         KEY_HASH, KEY_CIPHER));
+
+    // leaf 192 dirty under the node, which its walk fetches again
+    $display("[%0d] %s: update leaf %0d, then evict it with leaves 448, 704, 960 and 1216", cycle, case_name, VICTIM);
+    setup_access(VICTIM, 0, 1'b1, id);
+    previous = writes_of(victim_address);
+    watch_children(PARENT, VICTIM, 64'h100);
+    for (int k = 0; k < 3; k++) setup_access(partner_of(VICTIM, k), 0, 1'b0, id);
+    send_predicted(partner_of(VICTIM, 3), 0, 1'b0, 8'd200);
+
+    // wait for the re-MAC's first child fetch
+    waited = 0;
+    while (first_child_fetch < 0 && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    check("the writeback of leaf 192 overflows level 1 node 1, whose re-MAC fetches a child", first_child_fetch >= 0);
+    if (first_child_fetch < 0) return;
+    $display("[%0d] %s: first child fetch of the re-MAC at cycle %0d", cycle, case_name, first_child_fetch);
+
+    // two walks under the blocked node and one under uncached level 1 node 4, in consecutive cycles
+    addresses = '{leaf_line(FIRST_CHILD + 100, 0), leaf_line(FIRST_CHILD + 110, 0), leaf_line(128 * 4 + 21, 0)};
+    updates = '{1'b0, 1'b0, 1'b0};
+    watch_pace();
+    send_burst(addresses, updates, 8'd201, accepted);
+    $display("[%0d] %s: leaves 228, 238 and 533 accepted at cycles %0d, %0d and %0d", cycle, case_name, accepted[0],
+             accepted[1], accepted[2]);
+    axi_read(12'h064, value);
+    check("OVERFLOW_COUNT is 1", value == 32'd1);
+    axi_read(12'h060, value);
+    check("TRANSITION_COUNT is 1, the node's move to zero-compressed", value == 32'd1);
+
+    // every request completes once the re-MAC ends
+    $display("[%0d] %s: waiting up to %0d cycles for the four requests", cycle, case_name, BOUND);
+    wait_all(8'd200, 4, BOUND - int'(cycle - accepted[2]));
+    pace_watch = 0;
+    $display("[%0d] %s: %0d probes and %0d walk retries sent since the three verifies", cycle, case_name, probe_sends,
+             walk_retry_sends);
+    $display("[%0d] %s: re-MAC wrote %0d children, the last at cycle %0d, %0d of them with a wrong MAC", cycle,
+             case_name, child_writes, last_child_write, child_bad_macs);
+    if (!all_predicted(8'd200, 4, "stop")) begin
+      show_stop("stop");
+      show_state("stop_l1 stuck");
+    end
+    check("127 children are written back under the new counter {1, 0}", child_writes == 127 && child_bad_macs == 0);
+    check("leaf 192 is written back under {1, 1}", writes_of(victim_address) > previous
+          && node_written[victim_address][63:0] == line_mac(node_written[victim_address], victim_address, 64'h101,
+                                                            KEY_HASH, KEY_CIPHER));
+    expect_done(8'd200, predicted[200], "leaf 1216 evicting 192");
+    expect_done(8'd201, predicted[201], "leaf 228 under the blocked node");
+    expect_done(8'd202, predicted[202], "leaf 238 under the blocked node");
+    expect_done(8'd203, predicted[203], "leaf 533 under uncached level 1 node 4");
+    check("leaves 228 and 238 complete after the re-MAC's last child writeback",
+          done_count[201] == 1 && done_count[202] == 1 && child_writes == 127
+          && done_cycle[201] > last_child_write && done_cycle[202] > last_child_write);
+    child_watch = 0;
+    if (failed != 0) return;
+    $display("[%0d] %s: leaves 228, 238 and 533 completed %0d, %0d and %0d cycles after the first child fetch", cycle,
+             case_name, done_cycle[201] - first_child_fetch, done_cycle[202] - first_child_fetch,
+             done_cycle[203] - first_child_fetch);
+
+    // a re-MACed child and the trigger keep their counters
+    access_predicted(FIRST_CHILD + 1, 0, 1'b0, 8'd204, 5000, "leaf 129 fetched under the new counter");
+    access_predicted(VICTIM, 0, 1'b0, 8'd205, 5000, "leaf 192 after the re-MAC");
+  endtask
+
+  // Note the first and last cycle in which a bank holds a transition block, and count the verifies and updates
+  // whose lookup finds their node so blocked.
+  bit     block_watch = 0;
+  longint block_start = -1;
+  longint block_end = -1;
+  int     block_meetings = 0;
+
+  always @(posedge clk) begin
+    bit held;
+    int met;
+    if (block_watch && rst_n) begin
+      held = |dut.u_bank0.u_holds.block_transition || |dut.u_bank1.u_holds.block_transition
+             || |dut.u_bank2.u_holds.block_transition || |dut.u_bank3.u_holds.block_transition;
+      met = int'(dut.u_bank0.s7_valid && dut.u_bank0.s7_lookup.hit && (dut.u_bank0.is_verify || dut.u_bank0.is_update)
+                 && |(dut.u_bank0.u_holds.found_hot & dut.u_bank0.u_holds.block_transition))
+            + int'(dut.u_bank1.s7_valid && dut.u_bank1.s7_lookup.hit && (dut.u_bank1.is_verify || dut.u_bank1.is_update)
+                   && |(dut.u_bank1.u_holds.found_hot & dut.u_bank1.u_holds.block_transition))
+            + int'(dut.u_bank2.s7_valid && dut.u_bank2.s7_lookup.hit && (dut.u_bank2.is_verify || dut.u_bank2.is_update)
+                   && |(dut.u_bank2.u_holds.found_hot & dut.u_bank2.u_holds.block_transition))
+            + int'(dut.u_bank3.s7_valid && dut.u_bank3.s7_lookup.hit && (dut.u_bank3.is_verify || dut.u_bank3.is_update)
+                   && |(dut.u_bank3.u_holds.found_hot & dut.u_bank3.u_holds.block_transition));
+      if (held && block_start < 0) block_start = cycle;
+      if (held) block_end = cycle;
+      block_meetings += met;
+    end
+  end
+
+  task automatic watch_transition_block();
+    block_start = -1;
+    block_end = -1;
+    block_meetings = 0;
+    block_watch = 1;
+  endtask
+
+  // INIT, then leave a leaf dirty with its parent's minor of it at 7, for each pass of STOP-L1-BLOCK.
+  task automatic prepare_block(input longint leaf, input string label, inout int id, output bit good);
+    int failed_before;
+    $display("[%0d] %s: %s, INIT with 10 level 1 nodes, read latency 20 cycles, credits back in the next cycle",
+             cycle, case_name, label);
+    initialize(33'(10 * 128 * 128));
+    reference.clear();
+    start_reference();
+
+    // seven dirty writebacks of leaf 192, each of another line, then an eighth update
+    id = 1;
+    failed_before = failed;
+    for (int round = 0; round < 7; round++) dirty_evict(leaf, round, id);
+    setup_access(leaf, 7, 1'b1, id);
+    good = failed == failed_before;
+  endtask
+
+  // STOP-L1-BLOCK: level 1 node 1 is uniform with the minor of leaf 192 at 7, and the eighth dirty writeback of 192
+  // moves it to zero-compressed, which blocks it for 20 cycles. Verifies of leaves 228 and 238 under the node and of
+  // leaves 21, 277, 533 and 789 under uncached level 1 nodes 0, 2, 4 and 6 follow the verify that evicts 192, at one
+  // offset a trial, each trial from a core reset and INIT. A first pass without them finds which verify of the last
+  // round evicts 192 and how many cycles after it the writeback of 192 shows (W). The parent update, and with it the
+  // block, comes about 40 cycles before that writeback, which waits for the MAC pass under the new counter. The
+  // trials therefore send from W - 50 to W - 20 cycles in steps of 2, before, during and after the block.
+  task automatic run_stop_l1_block();
+    localparam longint PARENT = 1;
+    localparam longint VICTIM = 128 * PARENT + 64;
+    localparam int     BOUND = 3000;
+    localparam int     TRIALS = 16;
+    logic [32:0] victim_address;
+    logic [32:0] addresses [$];
+    bit          updates [$];
+    longint      evict_accepted [$];
+    longint      accepted [$];
+    longint      first_accepted;
+    logic [31:0] value;
+    int          first_offset;
+    int          offset;
+    int          delay;
+    int          id;
+    int          previous;
+    int          evicting;
+    int          completed;
+    int          met_trials;
+    bit          good;
+    fill_latency = 20;
+    prompt_credits = 1;
+    if (timeout_cycles < cycle + 40000 * (TRIALS + 1)) timeout_cycles = cycle + 40000 * (TRIALS + 1);
+
+    // first pass: the evicting verify and the writeback delay
+    prepare_block(VICTIM, "first pass", id, good);
+    if (!good) return;
+    victim_address = node_address(geometry, 0, VICTIM);
+    evict_leaf(VICTIM, id, evicting, first_accepted);
+    if (evicting == 0) return;
+    delay = int'(node_write_cycle[victim_address] - first_accepted);
+    axi_read(12'h060, value);
+    $display("[%0d] %s: verify %0d of the last round evicts leaf %0d, written back %0d cycles after it, TRANSITION_COUNT %0d",
+             cycle, case_name, evicting, VICTIM, delay, value);
+    check("the eighth writeback of leaf 192 moves level 1 node 1 out of the uniform format", value == 32'd1);
+    first_offset = delay - 50;
+    if ($value$plusargs("block_from=%d", first_offset))
+      $display("%s: offsets from %0d set by +block_from", case_name, first_offset);
+
+    completed = 0;
+    met_trials = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      offset = first_offset + 2 * trial;
+      core_reset();
+      prepare_block(VICTIM, $sformatf("trial %0d at offset %0d", trial + 1, offset), id, good);
+      if (!good) return;
+      previous = writes_of(victim_address);
+
+      // repeat the verifies before the evicting one, with the same waits
+      for (int k = 0; k < evicting - 1; k++) begin
+        setup_access(partner_of(VICTIM, k % 4), 0, 1'b0, id);
+        repeat (200) @(posedge clk);
+      end
+      addresses = '{leaf_line(partner_of(VICTIM, (evicting - 1) % 4), 0)};
+      updates = '{1'b0};
+      watch_transition_block();
+      send_burst(addresses, updates, 8'd200, evict_accepted);
+
+      // the six verifies from the trial's offset on
+      while (cycle < evict_accepted[0] + offset - 1) @(posedge clk);
+      addresses = '{leaf_line(128 * PARENT + 100, 0), leaf_line(128 * PARENT + 110, 0), leaf_line(21, 0),
+                    leaf_line(128 * 2 + 21, 0), leaf_line(128 * 4 + 21, 0), leaf_line(128 * 6 + 21, 0)};
+      updates = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      watch_pace();
+      send_burst(addresses, updates, 8'd201, accepted);
+      wait_all(8'd200, 7, BOUND);
+      pace_watch = 0;
+      good = all_predicted(8'd200, 7, $sformatf("offset %0d", offset));
+      if (!good) show_stop($sformatf("offset %0d stopped", offset));
+      block_watch = 0;
+      $display("[%0d] %s: offset %0d, sent %0d to %0d cycles after the evicting verify, leaf 192 written back %0d",
+               cycle, case_name, offset, accepted[0] - evict_accepted[0], accepted[5] - evict_accepted[0],
+               writes_of(victim_address) > previous);
+      $display("[%0d] %s: offset %0d, transition block held %0d to %0d cycles after the evicting verify, %0d lookups found it, %0d probes and %0d walk retries sent since the six verifies",
+               cycle, case_name, offset, block_start - evict_accepted[0], block_end - evict_accepted[0],
+               block_meetings, probe_sends, walk_retry_sends);
+      if (block_meetings > 0) met_trials++;
+      check($sformatf("offset %0d: the evicting verify and the six verifies complete within %0d cycles as predicted",
+                      offset, BOUND), good);
+      if (good) begin
+        completed++;
+        check($sformatf("offset %0d: leaf 192 is written back", offset), writes_of(victim_address) > previous);
+      end
+    end
+    $display("[%0d] %s: %0d of %0d trials completed every request, in %0d a lookup found the transition block",
+             cycle, case_name, completed, TRIALS, met_trials);
+    check("a lookup finds level 1 node 1 in its transition block in at least one trial", met_trials > 0);
+  endtask
+
+  // outputs that must be 0 during a core reset and are 1, as a list
+  function automatic string active_outputs(input bit at_edge);
+    string text;
+    text = "";
+    if (req_ready) text = {text, at_edge && req_valid ? " req_ready (request accepted)" : " req_ready"};
+    if (ctr_valid) text = {text, " ctr_valid"};
+    if (fetch_valid) text = {text, " fetch_valid"};
+    if (wb_valid) text = {text, " wb_valid"};
+    if (fill_credit) text = {text, " fill_credit"};
+    return text;
+  endfunction
+
+  function automatic bit output_high(input string name);
+    case (name)
+      "req_ready": return req_ready;
+      "ctr_valid": return ctr_valid;
+      "fetch_valid": return fetch_valid;
+      "wb_valid": return wb_valid;
+      "fill_credit": return fill_credit;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // Assert rst_n at the given part of the first period in which the awaited output is 1, with a request offered.
+  // Sample the outputs 1 ps later and at both edges of the 20 cycles of the reset, then release rst_n.
+  task automatic reset_and_watch(input string state, input int percent, input string awaited);
+    string text;
+    int    active;
+    int    waited;
+    bit    high;
+
+    // find a period with the awaited output at 1
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(2 * CLK_HALF * percent / 100);
+      high = output_high(awaited);
+      waited++;
+    end while (!high && waited < 5000);
+    check($sformatf("%s: %s is 1 at %0d%% of a period", state, awaited, percent), high);
+
+    // assert the reset there
+    active = 0;
+    rst_n = 1'b0;
+    req_valid = 1'b1;
+    req_addr = leaf_line(3, 0);
+    req_update = 1'b0;
+    req_id = 8'd250;
+    $display("[%0d] %s: rst_n asserted at %0d%% of the period with %s at 1, %s, %0d fetches and %0d hand-offs outstanding",
+             cycle, case_name, percent, awaited, state, fetch_queue.size(), return_queue.size());
+
+    // sample every output through the reset
+    #1;
+    text = active_outputs(1'b0);
+    if (text != "") begin
+      active++;
+      $display("[%0d] %s: 1 ps after the assertion:%s", cycle, case_name, text);
+    end
+    for (int edge_count = 1; edge_count <= 20; edge_count++) begin
+      @(posedge clk);
+      text = active_outputs(1'b1);
+      if (text != "") begin
+        active++;
+        $display("[%0d] %s: at rising edge %0d after the assertion:%s", cycle, case_name, edge_count, text);
+      end
+      @(negedge clk);
+      text = active_outputs(1'b0);
+      if (text != "") begin
+        active++;
+        $display("[%0d] %s: at falling edge %0d after the assertion:%s", cycle, case_name, edge_count, text);
+      end
+    end
+    rst_n <= 1'b1;
+    req_valid <= 1'b0;
+    check($sformatf("%s, asserted at %0d%% with %s at 1: req_ready, ctr_valid, fetch_valid, wb_valid and fill_credit stay 0 and no request is accepted until the release",
+                    state, percent, awaited), active == 0);
+    leave_reset();
+  endtask
+
+  // RESET-OUTPUTS: rst_n asserted between clock edges at 10%, 45%, 55% and 90% of the period, with a request offered,
+  // while the engine is idle (req_ready at 1), while INIT writes the tree (wb_valid at 1), while a leaf overflow
+  // exchange and three walks are in flight (fetch_valid at 1), and while three walks fill and complete (fill_credit,
+  // then ctr_valid at 1). Each reset is asserted in a period in which the named output is 1.
+  task automatic run_reset_outputs();
+    localparam longint EXCHANGE_LEAF = 5;
+    // Keep the assertion off the falling edge. A delay that ended on a clk edge made Verilator's model of the clock
+    // gate miss a change of its enable, so that the gated flops took one edge too many.
+    int          percents [4] = '{10, 45, 55, 90};
+    string       walk_outputs [2] = '{"fill_credit", "ctr_valid"};
+    logic [32:0] addresses [$];
+    bit          updates [$];
+    longint      accepted [$];
+    int          id;
+    int          base;
+    int          waited;
+    foreach (percents[p]) begin
+      $display("[%0d] %s: INIT with 1 level 1 node", cycle, case_name);
+      initialize(33'(128 * 128));
+      repeat (50) @(posedge clk);
+      reset_and_watch("engine idle", percents[p], "req_ready");
+
+      // during INIT, after 20 of its writebacks
+      $display("[%0d] %s: INIT with 1 level 1 node, reset during it", cycle, case_name);
+      program_init(33'(128 * 128));
+      base = writebacks;
+      waited = 0;
+      while (writebacks < base + 20 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check("INIT writes 20 nodes", writebacks >= base + 20);
+      reset_and_watch("INIT writing the tree", percents[p], "wb_valid");
+
+      // A leaf whose 33rd nonzero minor overflows it, with lines 0 to 31 written by the channel, so that its
+      // exchange fetches, hands off and writes back 32 lines. Three cold leaves walk beside it.
+      $display("[%0d] %s: INIT with 1 level 1 node, then an exchange of leaf %0d and three walks", cycle, case_name,
+               EXCHANGE_LEAF);
+      initialize(33'(128 * 128));
+      reference.clear();
+      start_reference();
+      for (int slot = 0; slot < 32; slot++) store_data(EXCHANGE_LEAF, slot, (slot == 0) ? 64'd8 : 64'd1);
+      id = 1;
+      for (int round = 0; round < 8; round++) setup_access(EXCHANGE_LEAF, 0, 1'b1, id);
+      for (int slot = 1; slot < 32; slot++) setup_access(EXCHANGE_LEAF, slot, 1'b1, id);
+      base = handoffs;
+      send_predicted(EXCHANGE_LEAF, 32, 1'b1, 8'd200);
+      waited = 0;
+      while (handoffs < base + 4 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      check("the exchange hands off four lines", handoffs >= base + 4);
+      addresses = '{leaf_line(40, 0), leaf_line(77, 0), leaf_line(100, 0)};
+      updates = '{1'b0, 1'b0, 1'b0};
+      send_burst(addresses, updates, 8'd201, accepted);
+      reset_and_watch("exchange of leaf 5 and three walks in flight", percents[p], "fetch_valid");
+
+      // three cold walks, reset as a fill credit returns or as a counter leaves
+      foreach (walk_outputs[w]) begin
+        $display("[%0d] %s: INIT with 1 level 1 node, then three walks", cycle, case_name);
+        initialize(33'(128 * 128));
+        reference.clear();
+        start_reference();
+        addresses = '{leaf_line(40, 0), leaf_line(77, 0), leaf_line(100, 0)};
+        updates = '{1'b0, 1'b0, 1'b0};
+        send_burst(addresses, updates, 8'd201, accepted);
+        reset_and_watch("three walks in flight", percents[p], walk_outputs[w]);
+      end
+    end
+  endtask
+
   // Cases from TR-15 on run in initial blocks of their own. With every case in one initial block, the generated
   // C++ function held about 70,000 lambdas and the assembler rejected duplicate lambda symbols.
-  bit [19:0] later_start = '0;
+  bit [22:0] later_start = '0;
   bit       later_done = 0;
 
   task automatic run_later(input int index);
@@ -2780,13 +3400,33 @@ module koala_review_cases;
   end
 
   initial begin
-    longint limit;
+    @(posedge later_start[20]);
+    run_stop_l1();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[21]);
+    run_stop_l1_block();
+    later_done = 1;
+  end
+
+  initial begin
+    @(posedge later_start[22]);
+    run_reset_outputs();
+    later_done = 1;
+  end
+
+  // Cycles before the run is stopped as a time-out. A long case raises it for itself.
+  longint timeout_cycles;
+
+  initial begin
     for (int i = 0; i < 256; i++) done_count[i] = 0;
     if (!$value$plusargs("case=%s", case_name)) case_name = "none";
-    if (!$value$plusargs("timeout=%d", limit)) limit = 400000;
+    if (!$value$plusargs("timeout=%d", timeout_cycles)) timeout_cycles = 400000;
     fork
       begin
-        repeat (limit) @(posedge clk);
+        while (cycle < timeout_cycles) @(posedge clk);
         $display("[%0d] %s: timeout", cycle, case_name);
         failed++;
         $display("%0d passed, %0d failed", passed, failed);
@@ -2824,6 +3464,9 @@ module koala_review_cases;
       "join46": run_later(17);
       "join_queue": run_later(18);
       "in5_touch": run_later(19);
+      "stop_l1": run_later(20);
+      "stop_l1_block": run_later(21);
+      "reset_outputs": run_later(22);
       default: check($sformatf("known case %s", case_name), 1'b0);
     endcase
     $display("%0d passed, %0d failed", passed, failed);

@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/review_cases/run
 mkdir -p "$build"
-cases=${CASES:-"tr1 tr2 tr3 tr4 tr5 tr6 tr7 tr8 tr13 tr14 tr15 tr16 tr17 tr18 tr19 tr20 re1 incl pm3 shallow tr2_incl tr3_incl join46 join_queue in5_touch"}
+cases=${CASES:-"tr1 tr2 tr3 tr4 tr5 tr6 tr7 tr8 tr13 tr14 tr15 tr16 tr17 tr18 tr19 tr20 re1 incl pm3 shallow tr2_incl tr3_incl join46 join_queue in5_touch stop_l1 stop_l1_block reset_outputs"}
 jobs=${JOBS:-3}
 
 # collect the RTL, the SRAM and cell models and the bench packages
