@@ -1296,9 +1296,10 @@ RV-8 are that review's findings.
        they wait for its token. No request completes. Shown in simulation
        at commits a13b717 and 15259b4.
      - critical
-     - Open. The parked nodes must not hold the entries that the token
-       holder's walk needs.
-     - ``tests/in1`` case ``in1_park``, a listed miss
+     - Fixed at commit 5432e5e. A parked node holds no pending entry: a
+       parked leaf's requests wait as a parked orphan, and parked walks go
+       on one at a time.
+     - ``tests/in1`` case ``in1_park``
    * - RV-2
      - A parked node gives its parent's count back, so the parent can be
        evicted while it waits, fetched again by a later walk, refused and
@@ -1308,25 +1309,32 @@ RV-8 are that review's findings.
        71 and level 1 node 0). Shown in simulation at commits a13b717 and
        15259b4 in a region of 1,025 level 1 nodes.
      - critical
-     - Open. The token must reach a parked ancestor that its holder
-       waits for, or parked nodes must hold nothing that a walk joins.
-     - ``tests/in1`` case ``in1_park_parent``, a listed miss
+     - Fixed at commit 5432e5e. A parked node above a leaf parks the walks
+       in its list and is freed, and the turn passes to every entry that the
+       parked walk's lookups make, a parent fetched again among them.
+     - ``tests/in1`` case ``in1_park_parent``
    * - RV-3
      - The parking and oldest-first token are in the RTL but not in the
        message model, which has no parked nodes, no token and no
        pending-table margins. RV-1 and RV-2 lie in that part.
      - major
-     - Open. Extend the message model with parked nodes, the token and an
-       entry budget, so that RV-1 fails on the present rules.
-     - not covered
+     - The message model has pending-entry margins, orphans, parking and
+       the turn. RV-1 and RV-2 deadlock on the former rules and pass on the
+       new ones.
+     - ``make model`` configurations ``parked_in_entries``,
+       ``parked_without_entries``, ``parent_parked_in_entry`` and
+       ``parent_parked_without_entry``
    * - RV-4
      - At a tick the ring's probe goes ahead of the same node's
        reservable walk. A lookup that meets a tick then costs 13 cycles
        more (a four-level walk at ``F`` = 24 took 392 cycles against 379),
        inside the completion bound but not counted in it.
      - minor
-     - Open.
-     - not covered
+     - Fixed at commit 5432e5e. A node whose reserved lookup can go stays
+       out of the retry ring, and a four-level walk takes 379 cycles at every
+       phase.
+     - the lead sweep of the IN-1 case (0 to 15 cycles), run outside
+       ``tests/``
    * - RV-5
      - No case in the repository showed ST-1 when the retry pace was
        changed.
@@ -1364,3 +1372,89 @@ of 16 phases against a bound of 3,601; the reset edges, with no glitch, no
 request taken at the release edge and no change in scan shift; the quiet
 window, the release of the station's pinned buffer after a refusal, and the
 recovery of the named node's index.
+
+Review of the parking fix
+-------------------------
+
+The parking fix of RV-1 and RV-2 (commit 321c6f1) was reviewed from the
+requirements and the IN-1 fix's statement alone, with the RTL change and
+the message model read against them and directed cases run from the top's
+ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RP-1
+     - The IN-1 region with bank 1, set 53 holding level 3 node 0, level 1
+       nodes 146 and 402 and leaf 213. Verifies of leaf 213 every 4 cycles
+       keep its way busy, so installs of leaves 469 and 725 there are
+       refused without a named way, and the two keep their entries. A
+       shallow leaf (900) then probes a parent that misses. After the
+       stream ends the three never complete: three entries are free and
+       each walk needs four. Shown in simulation at commits 15259b4 and
+       321c6f1 with a read latency of 200 cycles.
+     - critical
+     - Open.
+     - the review's case ``rp_dead``
+   * - RP-2
+     - An install into a set whose other ways count children is refused
+       without a named way for as long as hits keep the fourth way busy
+       in cycles 4 to 7, so no purge starts. A verify of leaf 469 beside
+       400 verifies of leaf 213 every 4 cycles completes after 1,654
+       cycles, with its line fetched 19 times, against 196 without them.
+       Shown in simulation at commit 321c6f1.
+     - major
+     - Open.
+     - the review's case ``rp_busy``
+   * - RP-3
+     - During a purge, every miss to a leaf without an entry waits behind
+       the parked orphan, and once four such misses hold queue slots the
+       queue-full signal stops every west request, hits too, until the
+       purge ends. Six unrelated misses completed after 1,435 to 1,523
+       cycles and a hit after 1,410 (198 to 662 and 352 at commit 15259b4).
+       Shown in simulation at commit 321c6f1.
+     - major
+     - Open.
+     - the review's case ``rp_stall``
+   * - RP-4
+     - A turn holder whose named ways are all excluded, because other
+       pending walks that hold no count lie below them, keeps its entries
+       and walks again while those walks wait for the entries that it
+       holds. Needs the level 1 and level 2 ancestors of one leaf in one
+       set (a region of about 2^28 lines). Reasoned, not simulated.
+     - major
+     - Open.
+     - not covered
+   * - RP-5
+     - In the cycles between a node's parking and its stow in the orphan
+       list, a later refusal can take the free turn, so the node parked
+       first does not always go first. Order only. Reasoned.
+     - minor
+     - Open.
+     - not covered
+   * - RP-6
+     - The directed case's bound and two figures of the IN-1 statement
+       gave 3,601 and 5,185 cycles where the formula gives 3,621 and 5,205.
+     - minor
+     - The case and the statement use 3,621 and 5,205.
+     - ``tests/in1`` case ``in1``
+   * - RP-7
+     - The message model cannot show RP-1 to RP-4: it has no busy ways, no
+       refusal without a named way while entries are short, two tree
+       levels, a parked node that leaves in one step and no flow control
+       at the west port, and its document does not list these omissions.
+     - note
+     - Open.
+     - not covered
+
+The review found no fault of per-leaf order or double completion: a
+parked leaf's requests stay one chain, a request that arrives between the
+refusal and the stow joins the parked entry and one that arrives later
+finds the lead, and every case counted one completion per request with the
+reference model's counter.
