@@ -108,6 +108,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 94   koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  99 min   release_1_3.rst
 95   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  24 min   release_1_3.rst
 96   koala_mie   5_1        -93.97    -151.6      +3.02      0         --   66%    --      80 min   release_1_3.rst
+97   koala_mie   3_5        -267.13   -34,147.6   --         --        --   67%    --      --       release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -268,5 +269,7 @@ time from synthesis to the last step. Run 96 is the top from synthesis in
 ``make signoff SIGNOFF_FLAGS=--release`` at commit 480df00, stopped in its
 detailed route when the RTL changed; its row gives the flow's figures after
 the repair at global routing, its utilization after placement, and its
-time from synthesis to the end of global routing.
+time from synthesis to the end of global routing. Run 97 is the top of
+commit b0fdd6a from synthesis, stopped in its clock tree stage; its row
+gives detailed placement.
 

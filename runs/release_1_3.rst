@@ -26,7 +26,9 @@ How it runs
    split of the top's flow was changed for it (commit b0fdd6a).
 4. ``make signoff-flow-mie`` was started at commit b0fdd6a in a clean
    checkout (flow run 97), from synthesis, with the partitions kept by their
-   stamps.
+   stamps. It was stopped in its clock tree stage when detailed placement
+   showed the injection choice's paths (below), and the review of the
+   parking fix found RP-1 to RP-4.
 
 Partitions
 ----------
@@ -103,6 +105,35 @@ takes those out too. The run was stopped before its detailed route
 finished, so no figure after routing exists for the RTL of commit 15259b4,
 and the reset-gated ports of RS-1 (finding RV-7) have no timing after
 routing.
+
+Top, flow run 97
+----------------
+
+Flow run 97 built the top of commit b0fdd6a (the parking fix's RTL) from
+synthesis and was stopped in its clock tree stage. After detailed placement
+it read setup -267.1 ps (TNS -34,147.6 ps, 596 endpoints), against -104.1 ps
+in run 96. The worst paths now run inside the sequencer, from its pending
+table to its injection choice, through about 27 cells::
+
+    u_sequencer/node[449] > u_sequencer/choice_entry_q[1]      -267.1 ps
+    u_sequencer/node[532] > u_sequencer/choice_kind_q[0]       -231.2 ps
+    u_sequencer/node[532] > u_sequencer/orphan_second[1]       -141.6 ps
+    u_sequencer/choice_entry_q[0] > u_sequencer/node[313]      -139.6 ps
+
+The repair after the clock tree gained about 79 ps in run 96 (-104.1 ps to
+-25.1 ps), far less than these paths need, so the choice needs another
+register stage in the RTL before the top is built again.
+
+The same global placement was taken through the resizer and detailed
+placement once more with the lane split of commit b0fdd6a's parent, which
+keeps the long-wire buffers west of the slab (388 buffers taken out there
+against 407). With placement parasitics, the worst path from the request
+port read -19.4 ps with the former split and -4.2 ps with the new one, and
+the worst path from ``scan_in[8]`` to the scan input of
+``u_axi_regs/aw_word[2]`` read -169.6 ps and -182.8 ps. Both splits left
+the sequencer's -267 ps. The scan input path starts a chain at a flop in
+the AXI slave east of the slab, which the scan stitch order and not the
+split decides. It was -80.6 ps in run 96.
 
 Not run
 -------
