@@ -11,6 +11,9 @@ import koala_model as model  # noqa: E402
 
 SETTINGS = ("region_base", "region_size", "tree_base", "key_hash", "key_cipher")
 
+# optional settings and their defaults
+CASE_SETTINGS = {"fill_latency": 24, "full_set_check": 1}
+
 
 class Request(NamedTuple):
     update: bool
@@ -19,10 +22,13 @@ class Request(NamedTuple):
     ident: int
     after: int
     full: bool
+    within: int
+    copy: int
+    copies: int
 
 
 def read_case(path):
-    settings = {}
+    settings = dict(CASE_SETTINGS)
     requests = []
     for number, text in enumerate(path.read_text().splitlines(), 1):
         words = text.split("#", 1)[0].split()
@@ -31,10 +37,18 @@ def read_case(path):
         if words[0] in ("verify", "update") and len(words) >= 4:
             leaf, slot, ident = (int(word, 0) for word in words[1:4])
             options = read_options(words[4:])
-            if options is None or (options["after"] and not requests):
+            if options is None or (options["after"] and not requests) or not 0 <= ident <= 255:
                 sys.exit(f"{path}:{number}: cannot read '{text.strip()}'")
-            requests.append(Request(words[0] == "update", leaf, slot, ident, options["after"], options["full"]))
-        elif words[0] in SETTINGS and len(words) == 2:
+            first, last = options["ids"] or (ident, ident + options["repeat"] - 1)
+            if not first <= ident <= last <= 255:
+                sys.exit(f"{path}:{number}: the IDs of '{text.strip()}' leave the range {first} to {last}")
+
+            # expand a repeated request, one slot and one ID further for each copy
+            for copy in range(options["repeat"]):
+                requests.append(Request(words[0] == "update", leaf, (slot + copy) % 128,
+                                        first + (ident - first + copy) % (last - first + 1), options["after"],
+                                        options["full"], options["within"], copy, options["repeat"]))
+        elif words[0] in SETTINGS + tuple(CASE_SETTINGS) and len(words) == 2:
             settings[words[0]] = int(words[1], 0)
         else:
             sys.exit(f"{path}:{number}: cannot read '{text.strip()}'")
@@ -45,14 +59,23 @@ def read_case(path):
 
 
 def read_options(words):
-    # "after N" sends the request N cycles after the one before it is accepted, without waiting for its completion
-    options = {"after": 0, "full": False}
+    # "after N" sends the request N cycles after the one before it is accepted, without waiting for its completion.
+    # "within N" asks for its completion N cycles after it is first offered. "repeat N" sends it N times, and
+    # "ids A-B" gives the IDs that the copies take in turn.
+    options = {"after": 0, "full": False, "within": 0, "repeat": 1, "ids": None}
     while words:
         if words[0] == "full":
             options["full"] = True
             words = words[1:]
-        elif words[0] == "after" and len(words) >= 2 and words[1].isdigit() and int(words[1]) >= 1:
-            options["after"] = int(words[1])
+        elif words[0] in ("after", "within", "repeat") and len(words) >= 2 and words[1].isdigit() \
+                and int(words[1]) >= 1:
+            options[words[0]] = int(words[1])
+            words = words[2:]
+        elif words[0] == "ids" and len(words) >= 2 and "-" in words[1]:
+            bounds = words[1].split("-", 1)
+            if not all(bound.isdigit() for bound in bounds):
+                return None
+            options["ids"] = (int(bounds[0]), int(bounds[1]))
             words = words[2:]
         else:
             return None
@@ -94,14 +117,17 @@ def main():
     tree = model.Tree(settings["region_base"], size, settings["tree_base"])
     counts = tree.counts()[:model.MEMORY_LEVELS]
     print(f"expect: region of {size} lines, nodes per level {list(counts)}")
-    for request in requests:
-        path = tree.path(tree.region_base + (request.leaf << 7))[:model.MEMORY_LEVELS]
-        print(f"expect: request {request.ident} walks " + ", ".join(
+    for leaf in dict.fromkeys(request.leaf for request in requests):
+        path = tree.path(tree.region_base + (leaf << 7))[:model.MEMORY_LEVELS]
+        print(f"expect: leaf {leaf} walks " + ", ".join(
             f"L{step.level} node {step.index} (bank {place(step.level, step.index)[0]}, "
             f"set {place(step.level, step.index)[1]})" for step in path))
 
     # check the full set of each request marked full, or of the final request when none is marked
-    for request in [request for request in requests if request.full] or requests[-1:]:
+    if not settings["full_set_check"]:
+        print("expect: the case turns the full-set check off")
+    checked = [request for request in requests if request.full] or requests[-1:]
+    for request in checked if settings["full_set_check"] else []:
         if not check_premise(tree, requests, request):
             sys.exit(f"expect: the case does not fill the set of leaf {request.leaf} with four counted nodes")
 
@@ -114,19 +140,24 @@ def main():
 
     # predict each request in order, with the event counters after it
     rows = []
-    for update, leaf, slot, ident, after, _ in requests:
+    for update, leaf, slot, ident, after, _, within, copy, copies in requests:
         address = (tree.region_base + (leaf << 7) + slot) & model.ADDR_MASK
         completion = engine.update(address) if update else engine.verify(address)
         counters = [engine.read_register(offset)[0]
                     for offset in (model.REG_VERIFY_COUNT, model.REG_UPDATE_COUNT, model.REG_FAIL_COUNT)]
         rows.append((int(update), address, ident, int(completion.fail), completion.value,
-                     tree.node_address(0, leaf), *counters, after))
+                     tree.node_address(0, leaf), *counters, after, within))
+        if copy != 0:
+            continue
         print(f"expect: request {ident} {'update' if update else 'verify'} of leaf {leaf} slot {slot} at "
               f"{address:09x} returns {completion.value:016x}{' with ctr_fail' if completion.fail else ''}"
-              + (f", sent {after} cycles after the request before it" if after else ""))
+              + (f", sent {after} cycles after the request before it" if after else "")
+              + (f", due within {within} cycles" if within else "")
+              + (f", the first of {copies} copies" if copies > 1 else ""))
 
     # write the bench's file, all fields in hexadecimal
-    lines = [" ".join(f"{settings[name]:x}" for name in SETTINGS) + f" {sum(counts):x} {len(rows):x}"]
+    lines = [" ".join(f"{settings[name]:x}" for name in SETTINGS)
+             + f" {sum(counts):x} {len(rows):x} {settings['fill_latency']:x}"]
     lines += [" ".join(f"{field:x}" for field in row) for row in rows]
     arguments.output.write_text("\n".join(lines) + "\n")
     print(f"expect: wrote {arguments.output}")

@@ -14,8 +14,13 @@ module koala_in1_case;
   // simulation. +group_bound overrides it.
   parameter int GROUP_BOUND = 30000;
 
+  // Requests of a large group that wait at most this many cycles for their acceptance, and as many again for their
+  // completion, are counted rather than logged.
+  localparam int UNLOGGED_LATENCY = 20;
+  localparam int LARGE_GROUP = 16;
+
   localparam int CLK_HALF = 556;
-  localparam int MAX_REQUESTS = 64;
+  localparam int MAX_REQUESTS = 512;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -147,6 +152,7 @@ module koala_in1_case;
   logic [31:0]  expected_updates [MAX_REQUESTS];
   logic [31:0]  expected_fails [MAX_REQUESTS];
   int           send_after [MAX_REQUESTS];
+  int           due_within [MAX_REQUESTS];
 
   // results
   int passed = 0;
@@ -167,6 +173,7 @@ module koala_in1_case;
 
   // Memory side: fixed read latency, writeback credits 3 cycles after the writeback. The case has no overflow, so a
   // hand-off is an error and is not answered.
+  int           case_fill_latency;
   int           fill_latency = 24;
   logic [511:0] memory [logic [32:0]];
   logic [32:0]  fetch_queue [$];
@@ -228,20 +235,27 @@ module koala_in1_case;
     end
   end
 
-  // east completions, counted per ID
-  logic [63:0] done_value [256];
-  bit          done_fail [256];
-  int          done_count [256];
-  longint      done_cycle [256];
+  // East completions, counted per request. An ID belongs to the request that was last offered with it, and a case
+  // must not offer an ID again while its request is outstanding.
+  int          id_owner [256];
+  logic [63:0] done_value [MAX_REQUESTS];
+  bit          done_fail [MAX_REQUESTS];
+  int          done_count [MAX_REQUESTS];
+  longint      done_cycle [MAX_REQUESTS];
   int          completions = 0;
+  int          unowned_completions = 0;
   longint      last_completion = 0;
 
   always @(posedge clk) begin
     if (ctr_valid) begin
-      done_value[ctr_id] = ctr_value;
-      done_fail[ctr_id] = ctr_fail;
-      done_count[ctr_id]++;
-      done_cycle[ctr_id] = cycle;
+      if (id_owner[ctr_id] < 0) begin
+        unowned_completions++;
+      end else begin
+        done_value[id_owner[ctr_id]] = ctr_value;
+        done_fail[id_owner[ctr_id]] = ctr_fail;
+        done_count[id_owner[ctr_id]]++;
+        done_cycle[id_owner[ctr_id]] = cycle;
+      end
       completions++;
       last_completion = cycle;
     end
@@ -319,19 +333,19 @@ module koala_in1_case;
       $display("FAIL: cannot open %s", path);
       $finish;
     end
-    fields = $fscanf(file, "%h %h %h %h %h %h %h\n", region_base, region_size, tree_base, key_hash, key_cipher,
-                     tree_nodes, request_count);
-    if (fields != 7 || request_count < 1 || request_count > MAX_REQUESTS) begin
+    fields = $fscanf(file, "%h %h %h %h %h %h %h %h\n", region_base, region_size, tree_base, key_hash, key_cipher,
+                     tree_nodes, request_count, case_fill_latency);
+    if (fields != 8 || request_count < 1 || request_count > MAX_REQUESTS) begin
       $display("FAIL: %s has no valid setup line", path);
       $finish;
     end
     for (int k = 0; k < request_count; k++) begin
-      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h\n", update, request_addr[k], request_id[k], fail,
+      fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h %h %h\n", update, request_addr[k], request_id[k], fail,
                        expected_value[k], leaf_node_addr[k], expected_verifies[k], expected_updates[k],
-                       expected_fails[k], send_after[k]);
+                       expected_fails[k], send_after[k], due_within[k]);
       request_update[k] = update;
       expected_fail[k] = fail;
-      if (fields != 10 || (k == 0 && send_after[k] != 0)) begin
+      if (fields != 11 || (k == 0 && send_after[k] != 0)) begin
         $display("FAIL: %s has no valid line for request %0d", path, k + 1);
         $finish;
       end
@@ -373,9 +387,15 @@ module koala_in1_case;
     check($sformatf("INIT writes %0d node lines", tree_nodes), writebacks == longint'(tree_nodes));
   endtask
 
-  // Offer one request from the current falling edge until it is accepted, and return the accepting cycle.
-  task automatic send(input int k, output longint accepted);
-    done_count[request_id[k]] = 0;
+  // Offer one request from the current falling edge until it is accepted, and return the offering and accepting
+  // cycles.
+  task automatic send(input int k, output longint offered, output longint accepted);
+    if (id_owner[request_id[k]] >= 0 && done_count[id_owner[request_id[k]]] == 0)
+      check($sformatf("request %0d takes ID %0d while request %0d still holds it", k + 1, request_id[k],
+                      id_owner[request_id[k]] + 1), 1'b0);
+    id_owner[request_id[k]] = k;
+    done_count[k] = 0;
+    offered = cycle;
     req_valid <= 1'b1;
     req_addr <= request_addr[k];
     req_update <= request_update[k];
@@ -415,7 +435,7 @@ module koala_in1_case;
     $display("[%0d] last fetch at %0d, read return at %0d, writeback at %0d, completion at %0d: ports quiet for %0d cycles",
              cycle, last_fetch, last_fill, last_writeback, last_completion, idle);
     for (int k = first; k < first + count; k++) begin
-      if (done_count[request_id[k]] == 0) begin
+      if (done_count[k] == 0) begin
         $display("[%0d] request %0d (id %0d) not completed, its leaf's node line %h fetched %0d times", cycle, k + 1,
                  request_id[k], leaf_node_addr[k], fetch_count.exists(leaf_node_addr[k]) ? fetch_count[leaf_node_addr[k]] : 0);
       end
@@ -429,20 +449,27 @@ module koala_in1_case;
 
   // Send a group of requests, the first once every earlier group has completed and each later one send_after cycles
   // after the acceptance of the one before it. Wait for all of them within the bound, counted from the first
-  // acceptance, and compare each completion, and the event counters after the group, with the model.
+  // acceptance, and compare each completion, and the event counters after the group, with the model. A request with
+  // a due_within limit must also complete within that many cycles of its offer.
   task automatic run_group(input int first, input int count, input int bound, output bit completed);
+    longint offered [MAX_REQUESTS];
     longint accepted [MAX_REQUESTS];
     int last;
+    int unlogged;
+    int longest_wait;
     string what [MAX_REQUESTS];
+    bit shown [MAX_REQUESTS];
     last = first + count - 1;
     @(negedge clk);
     for (int k = first; k <= last; k++) begin
       what[k] = $sformatf("request %0d (id %0d, %s of %h)", k + 1, request_id[k], request_update[k] ? "update" : "verify",
                           request_addr[k]);
       if (k > first) repeat (send_after[k] - 1) @(negedge clk);
-      send(k, accepted[k]);
-      $display("[%0d] %s accepted, bound %0d cycles%s", accepted[k], what[k], bound,
-               k > first ? $sformatf(" from request %0d", first + 1) : "");
+      send(k, offered[k], accepted[k]);
+      shown[k] = count <= LARGE_GROUP || k == first || accepted[k] - offered[k] > UNLOGGED_LATENCY;
+      if (shown[k])
+        $display("[%0d] %s accepted %0d cycles after its offer, bound %0d cycles%s", accepted[k], what[k],
+                 accepted[k] - offered[k], bound, k > first ? $sformatf(" from request %0d", first + 1) : "");
     end
 
     // wait for the whole group
@@ -450,23 +477,38 @@ module koala_in1_case;
     while (!completed && cycle - accepted[first] < bound) begin
       @(posedge clk);
       completed = 1;
-      for (int k = first; k <= last; k++) completed &= done_count[request_id[k]] != 0;
+      for (int k = first; k <= last; k++) completed &= done_count[k] != 0;
     end
 
+    unlogged = 0;
+    longest_wait = 0;
     for (int k = first; k <= last; k++) begin
-      if (done_count[request_id[k]] == 0) begin
+      if (accepted[k] - offered[k] > longest_wait) longest_wait = int'(accepted[k] - offered[k]);
+      if (done_count[k] == 0) begin
         check($sformatf("%s completes within %0d cycles: not completed %0d cycles after acceptance", what[k], bound,
                         cycle - accepted[k]), 1'b0);
         continue;
       end
-      $display("[%0d] %s completed after %0d cycles with %h, ctr_fail %0d", done_cycle[request_id[k]], what[k],
-               done_cycle[request_id[k]] - accepted[k], done_value[request_id[k]], done_fail[request_id[k]]);
+      if (shown[k] || done_cycle[k] - accepted[k] > UNLOGGED_LATENCY)
+        $display("[%0d] %s completed after %0d cycles with %h, ctr_fail %0d", done_cycle[k], what[k],
+                 done_cycle[k] - accepted[k], done_value[k], done_fail[k]);
+      else
+        unlogged++;
       check($sformatf("%s completes within %0d cycles", what[k], bound), 1'b1);
-      check($sformatf("%s: ctr_fail %0d, model %0d", what[k], done_fail[request_id[k]], expected_fail[k]),
-            done_fail[request_id[k]] == expected_fail[k]);
-      check($sformatf("%s: counter %h, model %h", what[k], done_value[request_id[k]], expected_value[k]),
-            done_value[request_id[k]] == expected_value[k]);
+      if (due_within[k] != 0)
+        check($sformatf("%s completes within %0d cycles of its offer: after %0d, its leaf's node line fetched %0d times",
+                        what[k], due_within[k], done_cycle[k] - offered[k],
+                        fetch_count.exists(leaf_node_addr[k]) ? fetch_count[leaf_node_addr[k]] : 0),
+              done_cycle[k] - offered[k] <= due_within[k]);
+      check($sformatf("%s: ctr_fail %0d, model %0d", what[k], done_fail[k], expected_fail[k]),
+            done_fail[k] == expected_fail[k]);
+      check($sformatf("%s: counter %h, model %h", what[k], done_value[k], expected_value[k]),
+            done_value[k] == expected_value[k]);
     end
+    if (unlogged != 0)
+      $display("[%0d] %0d more requests of the group accepted and completed within %0d cycles each", cycle, unlogged,
+               UNLOGGED_LATENCY);
+    if (count > 1) $display("[%0d] longest wait of the group for acceptance: %0d cycles", cycle, longest_wait);
     if (completed) check_counters(last, what[last]);
     else report_stall(first, count);
   endtask
@@ -482,15 +524,26 @@ module koala_in1_case;
     int count;
     int last;
     int wrong;
+    int groups;
     bit completed;
-    for (int i = 0; i < 256; i++) done_count[i] = 0;
+    for (int i = 0; i < 256; i++) id_owner[i] = -1;
     if (!$value$plusargs("expect=%s", path)) path = "expect.txt";
     if (!$value$plusargs("final_bound=%d", final_bound)) final_bound = FINAL_BOUND;
     if (!$value$plusargs("walk_bound=%d", walk_bound)) walk_bound = WALK_BOUND;
     if (!$value$plusargs("group_bound=%d", group_bound)) group_bound = GROUP_BOUND;
-    if (!$value$plusargs("fill_latency=%d", fill_latency)) fill_latency = 24;
     read_expectations(path);
-    if (!$value$plusargs("timeout=%d", limit)) limit = 64'(tree_nodes) * 12 + 64'(request_count) * (walk_bound + group_bound) + final_bound + 100000;
+    if (!$value$plusargs("fill_latency=%d", fill_latency)) fill_latency = case_fill_latency;
+    $display("in1: read latency %0d cycles", fill_latency);
+
+    // allow every group its bound, and every request its gap and some waiting at the west port
+    groups = 0;
+    limit = 64'(tree_nodes) * 12 + final_bound + 100000;
+    for (int k = 0; k < request_count; k++) begin
+      if (send_after[k] == 0) groups++;
+      limit += send_after[k] + 100;
+    end
+    limit += 64'(groups) * (walk_bound + group_bound);
+    void'($value$plusargs("timeout=%d", limit));
     if (!$value$plusargs("requests=%d", last) || last > request_count) last = request_count;
 
     // Make one expected counter wrong with +wrong_counter=ID, to see the comparison fail.
@@ -538,6 +591,7 @@ module koala_in1_case;
       repeat (200) @(posedge clk);
       check($sformatf("%0d completions for %0d requests", completions, last), completions == last);
     end
+    check($sformatf("every completion belongs to a request, %0d do not", unowned_completions), unowned_completions == 0);
     check("no hand-off reaches the memory side", handoffs == 0);
     check("no fetch reads a line that was never written", unwritten_reads == 0);
     $display("%0d passed, %0d failed", passed, failed);
