@@ -1401,7 +1401,7 @@ ports.
        321c6f1 with a read latency of 200 cycles.
      - critical
      - Open.
-     - the review's case ``rp_dead``
+     - ``tests/in1`` case ``rp_dead``, a listed miss
    * - RP-2
      - An install into a set whose other ways count children is refused
        without a named way for as long as hits keep the fourth way busy
@@ -1411,7 +1411,7 @@ ports.
        Shown in simulation at commit 321c6f1.
      - major
      - Open.
-     - the review's case ``rp_busy``
+     - ``tests/in1`` case ``rp_busy``, a listed miss
    * - RP-3
      - During a purge, every miss to a leaf without an entry waits behind
        the parked orphan, and once four such misses hold queue slots the
@@ -1421,7 +1421,7 @@ ports.
        Shown in simulation at commit 321c6f1.
      - major
      - Open.
-     - the review's case ``rp_stall``
+     - ``tests/in1`` case ``rp_stall``, a listed miss
    * - RP-4
      - A turn holder whose named ways are all excluded, because other
        pending walks that hold no count lie below them, keeps its entries
