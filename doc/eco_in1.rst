@@ -49,23 +49,39 @@ parks every node whose lookup waits in its list, one a cycle, and then frees
 its entry. A parked node therefore holds no entry, count, fill buffer or
 victim buffer, and no lookup ever waits in a parked entry.
 
-Parked orphans go on one at a time, oldest first. The oldest orphan takes an
-entry on the terms of a west miss, and a parked one waits until, in addition,
-no purge runs and no entry holds the *turn*. Its new entry holds the turn, and
-so does every entry that a lookup of its walk makes. An entry gives the turn
-up when it is installed, fails or parks again. The walk that holds the turn is
-an ordinary walk that can use the whole table, however many nodes are parked.
-Walks that meet one full set therefore never hold counts in it together, and a
-purge never races a round of the node that it serves.
+Parked orphans wait in a parked list of their own and go on one at a time,
+oldest first. The oldest parked orphan takes an entry on the terms of a west
+miss once, in addition, no purge runs and no entry holds the *turn*, and it
+then goes ahead of the ordinary orphans and west misses. Its new entry holds
+the turn, and so does every entry that a lookup of its walk makes. An entry
+gives the turn up when it is installed, fails or parks again. The walk that
+holds the turn is an ordinary walk that can use the whole table, however many
+nodes are parked. Walks that meet one full set therefore never hold counts in
+it together, and a purge never races a round of the node that it serves.
+While the oldest parked orphan waits for a purge or the turn, ordinary orphans
+and west misses take entries past it, so a purge holds up only the walks that
+it serves.
 
 A refusal that names a way does not park a node of the walk that holds the
 turn when no purge runs and the refusal starts none. The node looks its parent
 up again at once and names from the next way at its next refusal. A refused
 node whose walk does not hold the turn takes it in the same way when no entry
-holds it and no parked orphan waits. The refusals of one walk thus name the
-ways of its set in turn while they cannot start a purge. A new entry names
-from way 0, so a node that parked at every such refusal would name way 0, its
-own parent, at every round.
+holds it and no node is parked, in the parked list or still in its entry. The
+refusals of one walk thus name the ways of its set in turn while they cannot
+start a purge. A new entry names from way 0, so a node that parked at every
+such refusal would name way 0, its own parent, at every round. At its fourth
+refusal that names a way the node parks all the same, since it has then named
+every way once, and the walks that keep those ways from being purged get the
+entries that its walk held.
+
+An install refused without a named way meets a set that is full only while
+some way is pinned, held, blocked or in cycles 4 to 7 of another operation,
+which ends without an install. The node keeps its entry and its parent's
+count, gives its line back and is fetched again with the counter that it
+holds, and its next install goes in a quiet window like an evict's, so that a
+stream of hits to the busy way cannot refuse it again. A line that came from
+the writeback station or that its parent's overflow marked dirty looks its
+counter up again first. Such a node never needs a new entry.
 
 The purge enters a level 1 child that answers *counts children* once. When the
 child gives that answer again after its own children are gone, a walk under it
@@ -90,7 +106,9 @@ transition or an overflow of the purged node or of an entered child, which
 count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``. An overflow's re-MAC then
 fetches and writes back the node's other children as for any overflow, and
 those fetches count in ``MISS_COUNT`` too. During a quiet window every west
-request waits, so ``req_ready`` can fall for about 20 cycles.
+request waits, so ``req_ready`` can fall for about 20 cycles, once for each
+evict refused for cycles 4 to 7 and once in each round of a node whose install
+was refused without a named way.
 Counters, failures and the order of completions are as before.
 
 At the bank's ports the changes are these:
@@ -123,7 +141,8 @@ Order of the operations
    new entry, and the walk looks the parent up again, fetches, checks and
    installs the node. A refusal that starts no purge while none runs parks
    nothing when its walk holds the turn or takes it, and the node looks its
-   parent up again at once.
+   parent up again at once, unless it is the node's fourth refusal that names
+   a way.
 2. The purge sends an evict for each of the named node's 128 child slots in
    slot order, one at a time, each after the answer to the one before. An
    evicted dirty child goes through the station as an install's victim does:
@@ -186,8 +205,19 @@ Interactions
    * - A refusal while a purge runs, or that names a level 3 node or a node
        above a pending node that is not parked
      - No purge starts. The refused node parks while a purge runs, or while
-       another walk holds the turn or a parked orphan waits. Otherwise its
-       walk holds or takes the turn, and the node walks again at once.
+       another walk holds the turn or a node is parked, or at its fourth
+       refusal that names a way. Otherwise its walk holds or takes the turn,
+       and the node walks again at once.
+   * - An install refused without a named way (a pinned, held or blocked
+       way, or one in cycles 4 to 7 of another operation)
+     - The node keeps its entry and count, is fetched again and installs in
+       a quiet window. A stream of hits to the busy way is held for about 20
+       cycles, and the install takes a way that only the stream kept busy.
+   * - Misses of other leaves while a parked orphan waits for a purge or the
+       turn
+     - They take entries past the parked orphan, or wait as ordinary orphans
+       only while the table has no room, so hits and other misses go on
+       during the purge.
    * - A new walk under the named node during the purge
      - It is not parked, so its child may be installed behind the scan and
        keep the node counted. The purge passes over a child that such a walk
@@ -305,19 +335,22 @@ bank logic                  the evict condition, the named-way choice, the
                             select of the reported tag, the clear of a valid
                             bit, and the answer, event and victim terms, an
                             estimated 160 cells
-sequencer registers         about 90 flops: the purge unit (state, target,
+sequencer registers         about 130 flops: the purge unit (state, target,
                             depth, two slot counters, the entered child and
-                            the quiet count, 49 flops), the named way, parked
-                            bit and turn bit of each pending entry (24), the
-                            parked bit of each request queue slot (16), the
-                            evict answer (1) and the evict spacing (2)
+                            the quiet count, 49 flops), the named way, parked,
+                            turn and quiet bits of each pending entry (30),
+                            the parked list's head, tail and second element
+                            (15) and its oldest node (26), the install's
+                            quiet window (4), the evict answer (1) and the
+                            evict spacing (2)
 sequencer and router logic  the purge unit (about 280 cells), the evict
                             choice and its fields, the ancestor check against
                             every pending entry, the turn, the move of a
-                            parked leaf's list to the orphan list, the
-                            claim count and a term of the queue-full signal,
-                            an estimated 1,000 cells in all, and one term of
-                            the router's empty slot
+                            parked leaf's list to the parked list and its
+                            pop, the install's quiet window, the claim count
+                            and two terms of the queue-full signal, an
+                            estimated 1,200 cells in all, and one term of the
+                            router's empty slot
 partition ports             none
 hit path                    unchanged, 10 cycles and one counter a cycle
 ==========================  =================================================

@@ -259,7 +259,7 @@ input register waits there while the sequencer's request queue (16 entries)
 had fewer than 12 entries free in the cycle before, while the sequencer issues
 one of its own operations, which go ahead of west requests, in the empty
 issue slot that follows a tag write in the request's bank, and while a purge
-keeps a quiet window (see *Memory ports*). This makes a
+or an install keeps a quiet window (see *Memory ports*). This makes a
 stream into a node that is being fetched wait at the west port.
 
 Every accepted request completes exactly once on the counter port. A
@@ -364,10 +364,16 @@ requests can meet on one address or resource.
        the engine evicts the cached children of one of those nodes, writing
        back the dirty ones. The request then completes with its counter,
        within the bound of *Completion bound*. Several requests that meet one
-       such set go on one at a time, the first refused first, and a miss of
-       another leaf that finds no pending node waits behind the requests that
-       wait to go on. Later requests to the evicted nodes miss and fetch them
-       again, and their counters and order do not change.
+       such set go on one at a time, the first refused first. Misses of other
+       leaves and hits go on meanwhile. Later requests to the evicted nodes
+       miss and fetch them again, and their counters and order do not change.
+   * - A request whose walk installs a node into a set that is full while
+       one of its ways is held, blocked or in use by other requests
+     - The install is refused, the node is fetched again, and its next
+       install goes in a quiet window, in which ``req_ready`` can fall for
+       about 20 cycles. A way that only a stream of hits keeps in use is
+       taken, and later requests to the node that left miss and fetch it
+       again. The order per leaf holds.
    * - Requests while ``INIT`` runs
      - They complete with ``ctr_fail`` and change nothing.
 
@@ -494,7 +500,10 @@ overflow, has a bound of 3,621 cycles. The worst case, four purges of level 2
 nodes with 128 counting children each and 516 overflows, gives about 4.94
 million cycles (5.5 ms) at ``F`` = 200. The bound does not hold while other
 requests walk under the purged node, since their installs can keep it
-counted.
+counted. An install refused without a named way counts as a refused install
+with ``P`` = 0. Its round needs no unlink or lookup, which leaves room for its
+quiet window, and within the premise only the walk's own replays can hold a
+way of its set.
 
 Memory ports
 ------------
@@ -537,7 +546,11 @@ overflow, which count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``, and an
 overflow's re-MAC fetches and writes back the node's other children as every
 overflow does. An evict that meets a hit in flight on its way is sent again
 after a quiet window, in which every west request waits, so ``req_ready`` can
-fall for about 20 cycles during a purge.
+fall for about 20 cycles during a purge. An install refused while some way of
+its set is held, blocked or in use, with no way named, is fetched again and
+installed in such a window too, once in each round of the refused node (about
+``F`` + 60 cycles), because the engine cannot tell a way in use from a held
+one. Hits and other misses go on between the windows, and during a purge.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and

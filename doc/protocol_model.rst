@@ -592,8 +592,25 @@ design review) lie there:
   takes the turn when it is free and no orphan is parked. A parked node
   leaves in one step, where the RTL takes a cycle for each waiting lookup
   and its unlink. No operation waits on a parked node in those cycles.
+* ``BUSY_LEAF`` names a warm leaf whose way a stream of hits keeps in cycles
+  4 to 7, so that no install takes it, from the end of INIT until the stream
+  ends, which it may do at any step with ``BUSY_ENDS`` and never without. A
+  busy way counts no children, so a refusal in its set names no way.
+* Four rules of the specification's *Parked nodes* and *Refusals without a
+  named way* can each be left out. With ``UNNAMED_KEEPS_COUNT`` a refusal
+  that names no way keeps the node's entry, count and parent counter, and the
+  node is fetched again. With ``QUIET_INSTALL`` its next install goes in a
+  quiet window, which the model gives as an install that a busy way does not
+  refuse. With ``TURN_PARKS`` the node of the turn parks at a refusal that
+  starts no purge once its refusals have named every way (two here, four in
+  the design). With ``ORPHANS_APART`` the oldest parked orphan goes first
+  while it may, and otherwise the oldest ordinary orphan takes an entry past
+  the parked ones, and a west miss takes one while no ordinary orphan waits
+  and no parked one may go. The configurations that show the design
+  review's findings RP-1, RP-2 and RP-4 leave all four out (``before_rp``),
+  as the rules stood in the RTL of commit 321c6f1.
 
-Two trees show the two deadlocks. In the first (``SETS`` 2, three leaves per
+Four trees show the deadlocks. In the first (``SETS`` 2, three leaves per
 middle node), leaves 4, 5 and 7 all install into set 0, whose two ways hold the
 middle nodes A1 and A2, each counting a leaf cached in set 1. Three verifies,
 in that order, face a table of four entries, which is the design's six scaled
@@ -601,7 +618,14 @@ to a walk of two levels: a walk, one for victims and one for a shallow leaf.
 In the second (three middle nodes with one leaf each), set 0 holds A1 and A2,
 A2 counts its cached leaf 5, and leaf 4 of A1 installs into set 0. A verify
 of leaf 4 is refused and parks, and the walk of a verify of leaf 6 installs A3
-over A1, whose count leaf 4 gave back. Both trees start warm and clean.
+over A1, whose count leaf 4 gave back. In the third (two middle nodes with
+three leaves each, ``WARM`` 3), set 0 holds A1 and its leaf 3, which is busy
+(``BUSY_LEAF`` 3), and leaves 4, 5, 7 and 8 install into set 0 as well. Leaf 6,
+under A2, which is not cached, installs into set 1. Verifies of leaves 4, 5
+and 6 are sent in that order. In the fourth (three middle nodes with two
+leaves each, ``WARM`` 4), set 0 holds A1 and A2, which count their cached
+leaves 4 and 6 in set 1, and verifies of leaves 5, 7 and 8 are sent in that
+order, so that A3 installs into set 0. Every tree starts warm and clean.
 
 .. list-table:: IN-1 configurations
    :header-rows: 1
@@ -645,6 +669,41 @@ over A1, whose count leaf 4 gave back. Both trees start warm and clean.
    * - ``parent_parked_without_entry``
      - second tree, ``PARKING`` 2
      - pass
+   * - ``unnamed_refusals_in_entries``
+     - third tree, ``before_rp``, ``ENTRIES`` 4
+     - deadlock, as expected (RP-1): leaves 4 and 5 are refused without a
+       name while leaf 3 is busy, keep their entries and need a reserved
+       lookup, and leaf 6, admitted as a shallow leaf while they were linked,
+       probes A2, which misses, so one entry stays free and nothing moves,
+       whether or not the stream ends
+   * - ``unnamed_refusals_keep_counts``
+     - third tree, ``ENTRIES`` 4
+     - pass
+   * - ``busy_way_refuses``
+     - third tree with a verify of leaf 4 alone, a stream that never ends,
+       ``before_rp``
+     - deadlock, as expected (RP-2): every install of leaf 4 meets the busy
+       way, and no purge starts
+   * - ``quiet_install``
+     - the same, with the rules of the specification
+     - pass
+   * - ``turn_holder_spins``
+     - fourth tree, ``before_rp``, ``ENTRIES`` 5
+     - deadlock, as expected (RP-4): leaves 5 and 7 take entries and wait for
+       the margin of their lookups, and A3, fetched for leaf 8, is refused in
+       set 0, whose two ways lie above them, so no purge starts. A3 holds the
+       turn and walks again for ever on the entry that the leaves need
+   * - ``turn_holder_parks``
+     - fourth tree, ``ENTRIES`` 5
+     - pass
+
+Each of the three new rules is needed by its configuration. Run once outside
+the script, ``unnamed_refusals_keep_counts`` without ``UNNAMED_KEEPS_COUNT``,
+``quiet_install`` without ``QUIET_INSTALL`` and ``turn_holder_parks`` without
+``TURN_PARKS``, with the other rules applied, each deadlock (after 26,038, 46
+and 81,621 states). ``ORPHANS_APART`` is on in every configuration that runs
+with the specification's rules, and no configuration needs it, since the model
+has no flow control.
 
 With the purge on, the verifier reaches each of these states, which was shown
 once with invariants that had to fail and that are not kept in the model: a
@@ -669,6 +728,30 @@ request whose install evicts leaf 6 would do the same without a purge. Since
 the configuration is not in the script, no configuration there leaves
 ``OVERFLOW_REWALKS`` out.
 
+The model leaves out parts of the design in which faults of this kind were
+found after it passed (the design review's findings RP-1 to RP-4), so a pass
+of the configurations above does not cover them:
+
+* Time. The quiet window, the retry pace, the cycles 4 to 7 of an operation and
+  the completion bound are not modeled, so a busy way is a flag that the
+  environment clears, and the quiet window an install that the flag does not
+  refuse.
+* Two levels. The tree has middle nodes and leaves only, so no level 2 purge
+  runs, no purge enters a child that counts children, the turn passes through
+  at most one lookup, and no set holds two ancestors of another walk. A
+  middle node's lookup of the root needs no margin, which stands for a
+  lookup that needs a smaller margin than a leaf's.
+* Steps. A parked node leaves and is stowed in one step, so the cycles
+  between a node's parking and its stow (RP-5 of the design review) are not
+  modeled.
+* Flow control. The request queue and ``req_ready`` are not modeled, so a
+  stall of the west port behind waiting orphans (RP-3) cannot show. The
+  model checks only that ordinary orphans passing parked ones keep the order
+  and complete.
+* Liveness. The deadlock check asks only that some path leads out of every
+  state, so a livelock that one interleaving escapes passes, and so does a
+  wait that lasts as long as other traffic does.
+
 The model checks few of the findings of the fix's own review (the design
 review's section *Review of the IN-1 fix*). FX-1 needs a level 2 purge. FX-2,
 two refused walks under different parents in one set, is modeled by
@@ -683,10 +766,12 @@ Run figures
 
 The figures below come from one run of ``make model`` with the models and the
 check script of this revision, at the default of two configurations at a time,
-from an empty work folder on the shared build machine while flows ran on it.
-It passed 29 of 29 configurations in 425 s with the builds, while RTL
-simulations of the top ran beside it for part of the time. Before the parking
-configurations were added, 23 configurations took 284 s on the same machine,
+on the shared build machine while flows and RTL simulations of the top ran
+beside it. The verifiers of the pipeline model were kept from an earlier run
+and every verifier of the message model was built. It passed 35 of 35
+configurations in 548 s. Before the configurations of RP-1, RP-2 and RP-4 were
+added, 29 configurations took 425 s from an empty work folder. Before the
+parking configurations were added, 23 configurations took 284 s on the same machine,
 with a largest verifier of 234 MB, and 221 s when the verifiers were kept.
 The script of the previous revision, which built every configuration first and
 then ran each verifier alone on two threads, took 411 s for its 20
@@ -704,19 +789,19 @@ the thread count and from run to run. A time of 0 s is under one second.
      - Time (s)
      - Result
    * - ``messages_two_leaves``
-     - 596,397
-     - 1,958,406
-     - 47
+     - 668,973
+     - 2,163,142
+     - 57
      - pass
    * - ``messages_two_middles``
-     - 51,651
-     - 143,651
+     - 58,659
+     - 159,811
      - 5
      - pass
    * - ``messages_attack_reset``
-     - 921,260
-     - 4,092,279
-     - 66
+     - 1,021,932
+     - 4,490,903
+     - 77
      - pass
    * - ``without_read_after_write``
      - 5,726
@@ -724,44 +809,44 @@ the thread count and from run to run. A time of 0 s is under one second.
      - 0
      - fails, as expected
    * - ``without_channel_before_fetch``
-     - 73,334
-     - 221,583
+     - 73,649
+     - 221,848
      - 2
      - fails, as expected
    * - ``without_channel_after_writeback``
-     - 140,760
-     - 444,232
-     - 5
+     - 161,712
+     - 496,551
+     - 6
      - fails, as expected (PM-1)
    * - ``without_touch_never_joins``
-     - 20,392
-     - 52,351
+     - 22,376
+     - 56,447
      - 1
      - deadlock, as expected
    * - ``without_station_taken_at_miss``
-     - 223,370
-     - 709,789
-     - 9
+     - 257,512
+     - 809,225
+     - 10
      - fails, as expected (PM-2)
    * - ``without_station_gives_line_up``
-     - 83,057
-     - 257,545
+     - 84,226
+     - 258,774
      - 3
      - fails, as expected (PM-3)
    * - ``without_inclusion``
      - 64,926
      - 176,699
-     - 6
+     - 5
      - deadlock, as expected (PM-4)
    * - ``without_refused_install_drops``
      - 49,955
      - 137,763
-     - 5
+     - 4
      - deadlock, as expected (PM-10)
    * - ``fill_never_waits_instead``
-     - 74,542
-     - 205,603
-     - 6
+     - 80,958
+     - 225,435
+     - 7
      - pass
    * - ``inclusion_stall``
      - 1,660
@@ -769,8 +854,8 @@ the thread count and from run to run. A time of 0 s is under one second.
      - 0
      - deadlock, as expected (IN-1)
    * - ``purge_frees_the_set``
-     - 5,479
-     - 12,619
+     - 5,295
+     - 12,171
      - 0
      - pass
    * - ``without_named_way_moves``
@@ -784,44 +869,74 @@ the thread count and from run to run. A time of 0 s is under one second.
      - 0
      - deadlock, as expected
    * - ``parked_in_entries``
-     - 68,611
-     - 182,235
-     - 57
+     - 62,951
+     - 167,473
+     - 52
      - deadlock, as expected (RV-1)
    * - ``parked_without_entries``
-     - 68,344
-     - 184,535
-     - 44
+     - 69,908
+     - 191,163
+     - 48
      - pass
    * - ``two_parked_without_entries``
-     - 62,854
-     - 161,600
+     - 60,360
+     - 155,230
      - 9
      - pass
    * - ``parent_parked_in_entry``
-     - 5,682
-     - 12,952
+     - 5,400
+     - 12,456
      - 1
      - deadlock, as expected (RV-2)
    * - ``parent_parked_without_entry``
-     - 5,361
-     - 12,292
+     - 4,929
+     - 11,420
+     - 1
+     - pass
+   * - ``unnamed_refusals_in_entries``
+     - 27,076
+     - 82,316
+     - 14
+     - deadlock, as expected (RP-1)
+   * - ``unnamed_refusals_keep_counts``
+     - 86,458
+     - 302,933
+     - 45
+     - pass
+   * - ``busy_way_refuses``
+     - 46
+     - 69
      - 0
+     - deadlock, as expected (RP-2)
+   * - ``quiet_install``
+     - 64
+     - 96
+     - 0
+     - pass
+   * - ``turn_holder_spins``
+     - 76,337
+     - 233,679
+     - 36
+     - deadlock, as expected (RP-4)
+   * - ``turn_holder_parks``
+     - 82,602
+     - 253,361
+     - 39
      - pass
    * - ``pipeline_cold``
      - 316,697
      - 531,983
-     - 12
+     - 16
      - pass
    * - ``pipeline_warm_two``
      - 1,945,691
      - 3,374,683
-     - 157
+     - 173
      - pass
    * - ``pipeline_warm_three``
      - 1,315,076
      - 2,158,347
-     - 118
+     - 130
      - pass
    * - ``without_first_replay_after_install``
      - 28,251

@@ -727,9 +727,12 @@ unlink to its parent in these cases:
   line, or for a clean line that an install replaced, which the buffer holds
   only until the unlink is sent.
 * A fetched node fails its MAC check.
-* An install finds no way. The node then gives its line back and looks its
-  parent up again, so that a checked child never keeps its own parent from
-  being the victim that the child's install needs.
+* An install is refused with a named way (see *Purge*). The node then gives
+  its line back and looks its parent up again, so that a checked child never
+  keeps its own parent from being the victim that the child's install needs.
+
+An install refused without a named way keeps its count (see *Refusals without
+a named way*).
 
 A node whose parent overflowed looks up the new counter with a plain verify,
 since its count is still held. The root is counted like any other node and is
@@ -759,8 +762,8 @@ hold:
 
 Each pending node keeps the way from which its install's refusal names a way
 (``req_minor[1:0]``, 0 when the node's entry is made) and moves it on by one
-at every refusal, so four refusals in a row name every way of the set that
-counts children. The set that a node installs into holds at most two of its
+at every refusal that names a way, so four such refusals name every way of
+the set that counts children. The set that a node installs into holds at most two of its
 ancestors, the root among them, and at most one level 3 node, since a region
 holds at most 32 and each maps to a set of its own. Together they take at
 most two of its four ways. A set that stays full therefore always holds a
@@ -779,22 +782,43 @@ node whose lookup waits in its list as parked, one a cycle, and is freed when
 its list is empty and its unlink is sent. A parked node thus holds no entry,
 count or buffer, and no lookup waits in a parked entry.
 
-The oldest orphan takes an entry on the terms of a west miss. A parked orphan
-also waits until no purge runs and no entry holds the turn. Its new entry
-holds the turn, and so does every entry that a lookup of its walk makes. An
-entry of the turn gives it up when it is installed, fails or parks again. So
-one parked walk goes on at a time, the one parked first, and walks that meet
-one full set never hold counts in it together. Without this, walks whose
-installs all meet one set, and whose parents fill it, keep each other's
+Parked orphans wait in a list of their own, the parked list, in the order in
+which they parked. The oldest parked orphan takes an entry on the terms of a
+west miss once, in addition, no purge runs and no entry holds the *turn*. Its
+new entry holds the turn, and so does every entry that a lookup of its walk
+makes. An entry of the turn gives it up when it is installed, fails or parks
+again. So one parked walk goes on at a time, the one parked first, and walks
+that meet one full set never hold counts in it together. Without this, walks
+whose installs all meet one set, and whose parents fill it, keep each other's
 parents counted by their rounds, and no purge can end a count that only a walk
-holds.
+holds. While the oldest parked orphan may go, it goes ahead of the ordinary
+orphans and of west misses. While it waits for a purge or the turn, ordinary
+orphans and west misses take entries past it (case RP-3 of the design review).
+Each leaf has at most one orphan, so the order of each leaf's requests holds.
 
 A refusal that names a way, starts no purge and finds none running parks
 nothing when the refused node's entry holds the turn, or when no entry holds
-it and no parked orphan waits, in which case the entry takes the turn. The
-node looks its parent up again at once and names from the next way at its
-next refusal. A new entry names from way 0, so without this rule a walk that
-parks at every refusal could name its own parent for ever.
+it and no node is parked, in the parked list or still in its entry, in which
+case the entry takes the turn. The node looks its parent up again at once and
+names from the next way at its next refusal. A new entry names from way 0, so
+without this rule a walk that parks at every refusal could name its own parent
+for ever. The entry parks all the same at its fourth refusal that names a way,
+when it has named every way once. The walks that keep its named ways from
+being purged (see above) then get the entries that its walk held, and the
+walk names the ways again when it next holds the turn (case RP-4 of the design
+review).
+
+Refusals without a named way. An install refused without a named way
+(``rsp_event`` 0) meets a set that is full only while some way is pinned,
+held, blocked or in cycles 4 to 7 of another operation, and such ways come
+free without an install. The refused node keeps its entry and its parent's
+count, gives its line back and is fetched again with the counter that it
+holds. A line taken from the writeback station, or marked dirty by its
+parent's overflow, looks the counter up again first, with a plain verify. The
+node's next install goes in a quiet window (see *Quiet window*), so that a
+stream of hits cannot keep a way in cycles 4 to 7 against it (case RP-2 of the
+design review). Such a node never needs a new entry, so it holds nothing that
+another walk waits for (case RP-1 of the design review).
 
 The purge visits the named node's 128 child slots in order and sends one evict
 at a time, waiting for its answer:
@@ -831,6 +855,14 @@ raises the sequencer's queue-full signal to the router for four cycles, so
 that no west request is issued, then sends the evict again and keeps the
 signal until its answer. The hold lasts as long as the evict waits for its
 issue and answer, usually under 20 cycles.
+
+An install after a refusal without a named way takes the same window. Once
+the install may claim its victim buffer, the sequencer raises the queue-full
+signal, sends the install no sooner than five cycles later and keeps the
+signal until its answer. The bank does not report why such an install was
+refused, so the window follows every refusal without a named way, also one
+caused by a held or blocked way, and costs one window of about 20 cycles in
+each round of the refused node, about ``F`` + 60 cycles.
 
 An evict claims a victim buffer from its issue to its answer, on the terms of
 an ordinary install. It is sent only while no install holds the line bus, and
@@ -995,13 +1027,24 @@ waits in an entry of its own instead of the request queue, and uses the
 second fill buffer once its parent is cached (case TR-20 of the design
 review).
 
-A leaf miss that finds no entry on these terms, or that finds an orphan list
-that is not empty, joins the orphan list as an orphan: its requests wait in the
-request queue, chained behind the first, and later requests to the leaf chain
-behind them. The oldest orphan takes an entry once the terms hold, and a
-parked orphan also waits for the turn (*Parked nodes*). Parked nodes hold no
-entry, so the walk that holds the turn meets the same margins as any west
-miss, however many nodes are parked (case RV-1 of the design review).
+A leaf miss that finds no entry on these terms, that finds an orphan waiting,
+or that finds a parked orphan that may go (*Parked nodes*), joins the orphan
+list as an orphan: its requests wait in the request queue, chained behind the
+first, and later requests to the leaf chain behind them. The oldest orphan
+takes an entry once the terms hold. Parked nodes hold no entry, so the walk
+that holds the turn meets the same margins as any west miss, however many
+nodes are parked (case RV-1 of the design review).
+
+A walk node needs a new entry while it looks for its parent without holding
+its parent's count and without waiting behind a pending parent. The margins
+let each such node reserve its lookup once the entries that do not need one
+are free. Of the refused nodes, only the entry of the turn can need one
+again, because it walks again after a refusal that names a way. Every other
+refusal that names a way parks its node, and a refusal without a named way
+keeps the count (*Refusals without a named way*). A shallow leaf is admitted only while no entry needs one, so at most the turn's
+node and one shallow leaf need entries at once, and with six entries at least
+four are free for them once the other walks end. Those walks need no entry of
+theirs (case RP-1 of the design review).
 
 The parent update of a victim needs one free entry and reserves it until its
 first answer, and since no walk takes the last free entry, a victim never
@@ -1069,14 +1112,21 @@ the same resource:
   only the MAC partition, the writeback port and one issue slot for its
   unlink, which always drain.
 * An install waits for a victim buffer, which every victim frees in this way,
-  and for a way. An install that finds no way gives its fill buffer and its
-  parent's count back, so a checked line never holds either while it waits.
-  A set that stays full is freed by a purge, whose evicts wait only for held
-  or blocked ways, which end without an install, and for victim buffers.   The purge ends after a bounded number of evicts, and its refused node and
-  every other parked node go on one at a time after it. A parked node holds no
-  entry and no lookup waits in one, so the walk that goes on waits only for
-  entries that other walks free as they end, and for its own nodes, which
-  hold the turn with it (cases RV-1 and RV-2 of the design review).
+  and for a way. An install that finds no way gives its fill buffer back, so a
+  checked line never holds one while it waits. When its refusal names no way,
+  it waits only for pinned, held, blocked or busy ways, which end without an
+  install, and in the quiet window no hit keeps a way busy. It keeps its entry
+  and count, and needs no new entry. When its refusal names a way, it gives
+  its parent's count back, and a set that stays full is freed by a purge,
+  whose evicts wait only for held or blocked ways, which end without an
+  install, and for victim buffers. The purge ends after a bounded number of
+  evicts, and its refused node and every other parked node go on one at a
+  time after it. A parked node holds no entry and no lookup waits in one, so
+  the walk that goes on waits only for entries that other walks free as they
+  end, and for its own nodes, which hold the turn with it (cases RV-1 and RV-2
+  of the design review). The walk that holds the turn parks after four
+  refusals that start no purge, so it never keeps entries from the walks that
+  keep its named ways counted (case RP-4 of the design review).
 * A walk waits for entries, read returns and installs. A read return waits for
   a fill buffer, which an install, a refusal or a give-back frees. A walk
   that waits for the retry tick waits at most 14 sends of the ring.

@@ -34,8 +34,10 @@ const
   -- take set 1, and with SHARED_LATER every leaf but the first of each middle
   -- takes set 0 too. WARM 1 starts the engine with every middle and the first leaf of
   -- each middle cached, so that both ways of set 0 count a cached child. WARM 2
-  -- caches only the first two middles and the first leaf of the second. The warm
-  -- lines are all clean or, with WARM_DIRTY, all dirty.
+  -- caches only the first two middles and the first leaf of the second, WARM 3
+  -- only the first middle and its first leaf, and WARM 4 the first two middles
+  -- and their first leaves. The warm lines are all clean or, with WARM_DIRTY,
+  -- all dirty.
   SETS: 1;
   SHARED_LEAF: 0;
   SHARED_LATER: 0;
@@ -74,6 +76,23 @@ const
   -- (TURN_WALKS_AGAIN).
   PARKING: 0;
   TURN_WALKS_AGAIN: 1;
+
+  -- The warm leaf BUSY_LEAF (0 for none) stands for a way that a stream of hits
+  -- keeps in cycles 4 to 7, so no install takes it. The stream starts at INIT
+  -- and, with BUSY_ENDS, may end at any step.
+  BUSY_LEAF: 0;
+  BUSY_ENDS: 1;
+
+  -- Rules of the refusals, 1 to apply the rule. A refusal that names no way keeps
+  -- its entry and its count and fetches the line again (UNNAMED_KEEPS_COUNT). The
+  -- next install of that node goes in a quiet window, so no hit keeps a way busy
+  -- against it (QUIET_INSTALL). The turn holder parks at a refusal that starts no
+  -- purge once its refusals have named every way (TURN_PARKS). An ordinary orphan
+  -- takes an entry while parked ones wait for the turn (ORPHANS_APART).
+  UNNAMED_KEEPS_COUNT: 1;
+  QUIET_INSTALL: 1;
+  TURN_PARKS: 1;
+  ORPHANS_APART: 1;
 
   -- line numbering
   ROOT: 0;
@@ -158,6 +177,7 @@ type
     shallow: boolean;
     backed: boolean;
     turn: boolean;
+    quiet: boolean;
   end;
 
   -- leaves without an entry in arrival order, and whether each is parked
@@ -242,6 +262,7 @@ var
   parkedList: ParkedList;
   reserved: 0..NODES;
   token: record valid: boolean; node: NodeId; end;
+  busy: boolean;
   station: array[StationId] of StationEntry;
   fetchCredits: 0..FETCH_CREDITS;
   wbCredits: 0..WB_CREDITS;
@@ -531,6 +552,17 @@ begin
   return v != ROOT & cache[v].present & !Held(v) & (INCLUSION = 0 | !HasLiveChild(v));
 end;
 
+function Busy(v: NodeId): boolean;
+begin
+  return BUSY_LEAF != 0 & v = BUSY_LEAF & busy;
+end;
+
+-- an install in a quiet window finds no way busy
+function EvictableFor(v: NodeId; n: NodeId): boolean;
+begin
+  return Evictable(v) & (!Busy(v) | (QUIET_INSTALL = 1 & pend[n].quiet));
+end;
+
 -- a refusal names a way only when the set is full and every way counts children
 function SetCounts(s: SetId): boolean;
 begin
@@ -636,6 +668,31 @@ begin
   return false;
 end;
 
+-- the orphan at place i is the oldest of its kind
+function FirstOfKind(i: NodeId): boolean;
+begin
+  for j: NodeId do
+    if j < i then
+      if orphans.parked[j] = orphans.parked[i] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function OrdinaryWaiting(): boolean;
+begin
+  for i: NodeId do
+    if i < orphans.len then
+      if !orphans.parked[i] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function ParkedWaiting(): boolean;
 begin
   for i: NodeId do
@@ -646,6 +703,12 @@ begin
     end;
   end;
   return false;
+end;
+
+-- the oldest parked orphan may take an entry once the terms of a west miss hold
+function ParkedMayGo(): boolean;
+begin
+  return ParkedWaiting() & !purge.busy & !TurnBusy();
 end;
 
 -- a walk node sends its lookup in a step of its own, after its entry is made
@@ -757,6 +820,7 @@ begin
   undefine pend[n].shallow;
   undefine pend[n].backed;
   undefine pend[n].turn;
+  undefine pend[n].quiet;
   if token.valid & token.node = n then
     token.valid := false;
     undefine token.node;
@@ -1039,6 +1103,7 @@ begin
   pend[n].shallow := shallow;
   pend[n].backed := false;
   pend[n].turn := turn;
+  pend[n].quiet := false;
 end;
 
 procedure LookUpAgain(n: NodeId);
@@ -1120,6 +1185,7 @@ end;
 
 procedure ResetAll();
 begin
+  busy := false;
   token.valid := false;
   undefine token.node;
   phase := Disabled;
@@ -1257,7 +1323,9 @@ ruleset dirty: boolean do
       if WARM > 0 then
         for n: NodeId do
           if (WARM = 1 & n != ROOT & (n < FIRST_LEAF | SlotOf(n) = 0))
-             | (WARM = 2 & (n = 1 | n = 2 | n = Child(2, 0))) then
+             | (WARM = 2 & (n = 1 | n = 2 | n = Child(2, 0)))
+             | (WARM = 3 & (n = 1 | n = Child(1, 0)))
+             | (WARM = 4 & (n = 1 | n = 2 | n = Child(1, 0) | n = Child(2, 0))) then
             cache[n].present := true;
             cache[n].dirty := dirty;
             cache[n].blocked := false;
@@ -1266,6 +1334,7 @@ ruleset dirty: boolean do
           end;
         end;
       end;
+      busy := BUSY_LEAF != 0;
       budget := REQUEST_BUDGET;
       phase := Enabled;
     else
@@ -1346,7 +1415,9 @@ ruleset w: WaiterId; early: boolean do
       -- a lookup without a reserved entry takes none when it misses, and goes again
       opState[w] := OpIdle;
       pend[w - LOOKUP_BASE].state := PendWalk;
-    elsif IsExternal(w) & ENTRIES > 0 & (orphans.len > 0 | !AllocationAllowed()) then
+    elsif IsExternal(w) & ENTRIES > 0
+          & ((ORPHANS_APART = 0 & orphans.len > 0) | !AllocationAllowed()
+             | (ORPHANS_APART = 1 & (OrdinaryWaiting() | ParkedMayGo()))) then
       Enqueue(n, w);
       pend[n].state := PendWaiting;
       AddOrphan(n, false);
@@ -1404,24 +1475,38 @@ begin
   token.node := n;
 end;
 
-rule "oldest orphan takes an entry"
-  orphans.len > 0 & AllocationAllowed()
-  & (!orphans.parked[0] | (!purge.busy & !TurnBusy()))
-==>
-var n: NodeId; parked: boolean;
-begin
-  n := orphans.item[0];
-  parked := orphans.parked[0];
-  for i: NodeId do
-    if i + 1 < orphans.len then
-      orphans.item[i] := orphans.item[i + 1];
-      orphans.parked[i] := orphans.parked[i + 1];
+-- With ORPHANS_APART the oldest parked orphan goes first once it may, and
+-- otherwise the oldest ordinary one, past any parked orphans ahead of it.
+ruleset i: NodeId do
+  rule "oldest orphan takes an entry"
+    i < orphans.len & AllocationAllowed()
+    & (ORPHANS_APART = 0 -> i = 0)
+    & (ORPHANS_APART = 1 -> FirstOfKind(i))
+    & (orphans.parked[i] -> (!purge.busy & !TurnBusy()))
+    & ((ORPHANS_APART = 1 & !orphans.parked[i]) -> !ParkedMayGo())
+  ==>
+  var n: NodeId; parked: boolean;
+  begin
+    n := orphans.item[i];
+    parked := orphans.parked[i];
+    for j: NodeId do
+      if j >= i & j + 1 < orphans.len then
+        orphans.item[j] := orphans.item[j + 1];
+        orphans.parked[j] := orphans.parked[j + 1];
+      end;
     end;
+    orphans.len := orphans.len - 1;
+    undefine orphans.item[orphans.len];
+    undefine orphans.parked[orphans.len];
+    StartEntry(n, ENTRIES > 0 & !Margin(WEST_MARGIN), parked);
   end;
-  orphans.len := orphans.len - 1;
-  undefine orphans.item[orphans.len];
-  undefine orphans.parked[orphans.len];
-  StartEntry(n, ENTRIES > 0 & !Margin(WEST_MARGIN), parked);
+end;
+
+rule "hit stream ends"
+  BUSY_ENDS = 1 & busy
+==>
+begin
+  busy := false;
 end;
 
 -- Sequencer replays a held node's queue in order
@@ -1544,7 +1629,7 @@ begin
     return INSTALL_ROOM_FOR_DIRTY_ONLY = 1 | StationHasRoom();
   end;
   return exists v: NodeId do
-    SetOf(v) = SetOf(n) & Evictable(v)
+    SetOf(v) = SetOf(n) & EvictableFor(v, n)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[v].dirty))
   end;
 end;
@@ -1575,7 +1660,7 @@ end;
 ruleset n: NodeId; victim: NodeId do
   rule "install over a victim"
     pend[n].state = PendChecked & !ReMacOf(n) & CachedCount(SetOf(n)) = WAYS
-    & SetOf(victim) = SetOf(n) & Evictable(victim)
+    & SetOf(victim) = SetOf(n) & EvictableFor(victim, n)
     & (StationHasRoom() | (INSTALL_ROOM_FOR_DIRTY_ONLY = 1 & !cache[victim].dirty))
   ==>
   var s: StationId;
@@ -1611,12 +1696,14 @@ ruleset n: NodeId do
     (FILL_NEVER_WAITS = 1 | (INCLUSION = 1 & REFUSED_INSTALL_DROPS = 1)) & pend[n].state = PendChecked
     & !pend[n].fromStation & !pend[n].modified & !InstallPossible(n)
   ==>
-  var named: NodeId; names: boolean; quiet: boolean;
+  var named: NodeId; counts: boolean; names: boolean; quiet: boolean; round: boolean;
   begin
     -- start a purge of the named way unless it counts this node's own path or
     -- another walk that is not parked
-    names := PURGE = 1 & SetCounts(SetOf(n));
+    counts := SetCounts(SetOf(n));
+    names := PURGE = 1 & counts;
     quiet := !purge.busy;
+    round := false;
     if names then
       named := NamedWay(SetOf(n), pend[n].nameFrom);
       if !purge.busy & !IsAncestor(named, n) & (PARKING = 0 | !AboveActiveWalk(named)) then
@@ -1626,33 +1713,42 @@ ruleset n: NodeId do
         purge.draining := false;
         quiet := false;
       end;
-    end;
-    if PURGE = 1 & NAMED_WAY_MOVES = 1 then
-      pend[n].nameFrom := (pend[n].nameFrom + 1) % WAYS;
+      round := TURN_PARKS = 1 & pend[n].nameFrom = WAYS - 1;
+      if NAMED_WAY_MOVES = 1 then
+        pend[n].nameFrom := (pend[n].nameFrom + 1) % WAYS;
+      end;
     end;
 
     FreeFillBuffer();
-    undefine pend[n].counter;
     undefine pend[n].line;
     undefine pend[n].fromStation;
     undefine pend[n].modified;
-    if names & PARKING = 2 & TURN_WALKS_AGAIN = 1 & quiet & !pend[n].turn
-       & !TurnBusy() & !ParkedWaiting() then
-      pend[n].turn := true;
-    end;
-    if names & PARKING = 2 & !(TURN_WALKS_AGAIN = 1 & quiet & pend[n].turn) then
-      Stow(n);
-    elsif names & PARKING = 1 then
-      pend[n].state := PendWalk;
-      pend[n].parked := true;
-      parkedList.item[parkedList.len] := n;
-      parkedList.len := parkedList.len + 1;
-      if token.valid & token.node = n then
-        token.valid := false;
-        undefine token.node;
-      end;
+    if !counts & UNNAMED_KEEPS_COUNT = 1 then
+      -- a set that is full only for a while: keep the entry, the count and the
+      -- parent counter, and fetch again
+      pend[n].state := PendReady;
+      pend[n].quiet := QUIET_INSTALL = 1;
     else
-      LookUpAgain(n);
+      undefine pend[n].counter;
+      pend[n].quiet := false;
+      if names & PARKING = 2 & TURN_WALKS_AGAIN = 1 & quiet & !pend[n].turn
+         & !TurnBusy() & !ParkedWaiting() then
+        pend[n].turn := true;
+      end;
+      if names & PARKING = 2 & !(TURN_WALKS_AGAIN = 1 & quiet & pend[n].turn & !round) then
+        Stow(n);
+      elsif names & PARKING = 1 then
+        pend[n].state := PendWalk;
+        pend[n].parked := true;
+        parkedList.item[parkedList.len] := n;
+        parkedList.len := parkedList.len + 1;
+        if token.valid & token.node = n then
+          token.valid := false;
+          undefine token.node;
+        end;
+      else
+        LookUpAgain(n);
+      end;
     end;
   end;
 

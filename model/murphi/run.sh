@@ -44,6 +44,20 @@ two_refused="MIDDLES=2 LEAVES_PER_MIDDLE=2 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTAC
 # RV28-2: leaf 4 parks and gives its count of A1 back, the walk of leaf 6 puts
 # A3 in A1's way, and A1, fetched again for leaf 4, is refused in set 0.
 parent_refused="MIDDLES=3 LEAVES_PER_MIDDLE=1 SLOTS=3 REQUEST_BUDGET=2 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=4 WARM=2 WARM_DIRTY=0 REQUEST_LEAVES=80 VERIFY_SLOT_ZERO=1 PURGE=1"
+# The rules of the refusals as they stood before the design review of parked
+# nodes without entries (RP-1 to RP-4).
+before_rp="UNNAMED_KEEPS_COUNT=0 QUIET_INSTALL=0 TURN_PARKS=0 ORPHANS_APART=0"
+# RP-1: set 0 holds A1 and its leaf 3, which a stream of hits keeps busy until
+# the stream ends, at any step. Leaves 4 and 5 of A1 install into set 0 and are
+# refused without a named way, and leaf 6, whose parent A2 is not cached, takes
+# an entry as a shallow leaf, in a table of four.
+busy_refused="MIDDLES=2 LEAVES_PER_MIDDLE=3 SLOTS=3 REQUESTS=3 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=3 SHARED_LATER=1 WARM=3 WARM_DIRTY=0 BUSY_LEAF=3 REQUEST_LEAVES=112 REQUEST_IN_ORDER=1 VERIFY_SLOT_ZERO=1 ENTRIES=4 PURGE=1 PARKING=2"
+# RP-2: the same set and a verify of leaf 4 alone, with a stream that never ends.
+busy_stream="MIDDLES=2 LEAVES_PER_MIDDLE=3 SLOTS=3 REQUESTS=1 REQUEST_BUDGET=1 RESET_BUDGET=0 ATTACKS=0 SETS=2 SHARED_LEAF=3 SHARED_LATER=1 WARM=3 WARM_DIRTY=0 BUSY_LEAF=3 BUSY_ENDS=0 REQUEST_LEAVES=16 REQUEST_IN_ORDER=1 VERIFY_SLOT_ZERO=1 ENTRIES=4 PURGE=1 PARKING=2"
+# RP-4: set 0 holds A1 and A2, each counting its first leaf, leaves 5 and 7
+# under them take entries and wait for the margin of their lookups, and A3,
+# fetched for leaf 8, installs into set 0, in a table of five.
+turn_excluded="MIDDLES=3 LEAVES_PER_MIDDLE=2 SLOTS=3 REQUESTS=3 REQUEST_BUDGET=3 RESET_BUDGET=0 ATTACKS=0 SETS=2 WARM=4 WARM_DIRTY=0 REQUEST_LEAVES=416 REQUEST_IN_ORDER=1 VERIFY_SLOT_ZERO=1 ENTRIES=5 PURGE=1 PARKING=2"
 message_runs=(
   "messages_two_leaves|$messages|pass|$leaves"
   "messages_two_middles|$messages|pass|$middles"
@@ -66,6 +80,12 @@ message_runs=(
   "two_parked_without_entries|$messages|pass|$two_refused PARKING=2"
   "parent_parked_in_entry|$messages|every request completes. violated|$parent_refused PARKING=1"
   "parent_parked_without_entry|$messages|pass|$parent_refused PARKING=2"
+  "unnamed_refusals_in_entries|$messages|every request completes. violated|$busy_refused $before_rp"
+  "unnamed_refusals_keep_counts|$messages|pass|$busy_refused"
+  "busy_way_refuses|$messages|every request completes. violated|$busy_stream $before_rp"
+  "quiet_install|$messages|pass|$busy_stream"
+  "turn_holder_spins|$messages|every request completes. violated|$turn_excluded $before_rp"
+  "turn_holder_parks|$messages|pass|$turn_excluded"
 )
 
 cold="NODES=2 WAYS=1 REGISTERS=1 REQUESTS=3 WARM_WAYS=0"
