@@ -763,8 +763,8 @@ hold:
 Each pending node keeps the way from which its install's refusal names a way
 (``req_minor[1:0]``, 0 when the node's entry is made) and moves it on by one
 at every refusal that names a way, so four such refusals name every way of
-the set that counts children. The set that a node installs into holds at most two of its
-ancestors, the root among them, and at most one level 3 node, since a region
+the set that counts children. The set that a node installs into holds at
+most two of its ancestors, the root among them, and at most one level 3 node, since a region
 holds at most 32 and each maps to a set of its own. Together they take at
 most two of its four ways. A set that stays full therefore always holds a
 node that may be purged for the refused node, and its own refusals name it
@@ -809,9 +809,10 @@ walk names the ways again when it next holds the turn (case RP-4 of the design
 review).
 
 Refusals without a named way. An install refused without a named way
-(``rsp_event`` 0) meets a set that is full only while some way is pinned,
-held, blocked or in cycles 4 to 7 of another operation, and such ways come
-free without an install. The refused node keeps its entry and its parent's
+(``rsp_event`` 0) meets a set in which a way that counts no children is held,
+blocked or in cycles 4 to 7 of another operation, or a bank whose table of
+holds has too few free entries. Each of these ends without an install. The
+refused node keeps its entry and its parent's
 count, gives its line back and is fetched again with the counter that it
 holds. A line taken from the writeback station, or marked dirty by its
 parent's overflow, looks the counter up again first, with a plain verify. The
@@ -1041,10 +1042,11 @@ let each such node reserve its lookup once the entries that do not need one
 are free. Of the refused nodes, only the entry of the turn can need one
 again, because it walks again after a refusal that names a way. Every other
 refusal that names a way parks its node, and a refusal without a named way
-keeps the count (*Refusals without a named way*). A shallow leaf is admitted only while no entry needs one, so at most the turn's
-node and one shallow leaf need entries at once, and with six entries at least
-four are free for them once the other walks end. Those walks need no entry of
-theirs (case RP-1 of the design review).
+keeps the count (*Refusals without a named way*). A shallow leaf is admitted
+only while no entry needs one, so at most the turn's node and one shallow leaf
+need entries at once, and with six entries at least four are free for them
+once the other walks end. Those walks need no entry of theirs (case RP-1 of
+the design review).
 
 The parent update of a victim needs one free entry and reserves it until its
 first answer, and since no walk takes the last free entry, a victim never
@@ -1114,8 +1116,8 @@ the same resource:
 * An install waits for a victim buffer, which every victim frees in this way,
   and for a way. An install that finds no way gives its fill buffer back, so a
   checked line never holds one while it waits. When its refusal names no way,
-  it waits only for pinned, held, blocked or busy ways, which end without an
-  install, and in the quiet window no hit keeps a way busy. It keeps its entry
+  it waits only for held, blocked or busy ways and free hold entries, which
+  come without an install, and in the quiet window no hit keeps a way busy. It keeps its entry
   and count, and needs no new entry. When its refusal names a way, it gives
   its parent's count back, and a set that stays full is freed by a purge,
   whose evicts wait only for held or blocked ways, which end without an
