@@ -74,9 +74,10 @@ refusal that names a way the node parks all the same, since it has then named
 every way once, and the walks that keep those ways from being purged get the
 entries that its walk held.
 
-An install refused without a named way meets a set that is full only while
-some way is pinned, held, blocked or in cycles 4 to 7 of another operation,
-which ends without an install. The node keeps its entry and its parent's
+An install refused without a named way meets a set in which a way that
+counts no children is held, blocked or in cycles 4 to 7 of another operation,
+or a bank without room for another hold, and each of these ends without an
+install. The node keeps its entry and its parent's
 count, gives its line back and is fetched again with the counter that it
 holds, and its next install goes in a quiet window like an evict's, so that a
 stream of hits to the busy way cannot refuse it again. A line that came from
@@ -208,8 +209,8 @@ Interactions
        another walk holds the turn or a node is parked, or at its fourth
        refusal that names a way. Otherwise its walk holds or takes the turn,
        and the node walks again at once.
-   * - An install refused without a named way (a pinned, held or blocked
-       way, or one in cycles 4 to 7 of another operation)
+   * - An install refused without a named way (a held or blocked way, one
+       in cycles 4 to 7 of another operation, or no room for a hold)
      - The node keeps its entry and count, is fetched again and installs in
        a quiet window. A stream of hits to the busy way is held for about 20
        cycles, and the install takes a way that only the stream kept busy.
@@ -399,6 +400,50 @@ of ``tests/in1``, run by ``tests/in1/run.sh`` on this RTL, complete as well:
 ``in1_park_parent`` (RV-2) its four grouped requests after 287, 2,213, 1,613
 and 982 cycles, all with the reference model's counters.
 
+With refusals without a named way that keep their entry, the turn holder's
+park at its fourth refusal and the parked list apart, ``make rtl`` is clean and
+``make unit`` (13 of 13), ``make in1``, ``make bench`` (13 of 13 runs, 1,000
+counters per 1,000 cycles and a hit latency of 10 cycles), ``make seeds``
+(66 of 66 runs) and ``make review`` (28 of 28 cases) pass, and ``make model``
+passes 35 of 35 configurations. The directed case of IN-1 completes its last
+request after 2,126 cycles, and after 3,006 at a read latency of 200, as before.
+``in1_park`` completes after 2,134, 1,957 and 2,048 cycles as before.
+``in1_park_parent`` completes its four grouped requests after 287, 4,224, 288
+and 2,842 cycles (287, 2,213, 1,613 and 982 before). The misses of leaf 3 and
+of the walk that installs node 1,024 no longer wait behind the parked leaf 71,
+so node 0 is evicted and fetched again during the first purge, and leaf 71's
+walk meets a second purge before it completes.
+
+The review cases of the findings below were run from the top's ports with
+``tests/in1/run.sh`` and a bench whose request limit was raised to 512, on the
+RTL of commit 321c6f1 and on this RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - Commit 321c6f1
+     - This RTL
+   * - ``rp_dead`` (``F`` = 200)
+     - leaves 469, 725 and 900 never complete, and the ports are quiet for
+       28,260 cycles
+     - all 443 requests complete with the model's counters, leaves 469, 725
+       and 900 after 795, 549 and 547 cycles
+   * - ``rp_busy``
+     - leaf 469 completes after 1,654 cycles, 43 cycles after the stream of
+       hits ends, and its line is fetched 19 times
+     - leaf 469 completes after 267 cycles, refused once and installed in
+       the quiet window that follows (196 cycles without the stream)
+   * - ``rp_stall``
+     - the six misses complete after 1,435 to 1,523 cycles and the verify
+       hit of leaf 51,456 after 1,410
+     - the six misses complete after 198 to 291 cycles, the hit after 208,
+       and request 5 after 2,134
+   * - ``rp_dead_noe``, ``rp_nobusy``, ``rp_nostall``
+     - complete
+     - complete
+
 Review findings
 ---------------
 
@@ -512,3 +557,47 @@ entries. They are settled as follows.
        request: request 1 (four fetched levels) took 392 cycles at leads 6
        and 9 and 379 otherwise on release 1.3, and takes 379 at every lead.
        The last request takes 2,126 cycles at every lead.
+
+The review of parked nodes without entries (commit 321c6f1) found the faults
+below. They are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Finding
+     - Change
+     - Check
+   * - RP-1
+     - A refusal without a named way keeps its node's entry and count, and the
+       node is fetched again, so only the turn's node walks again after a
+       refusal and needs a new entry.
+     - Message model ``unnamed_refusals_in_entries`` deadlocks on the rules
+       of 321c6f1 and ``unnamed_refusals_keep_counts`` passes. Case
+       ``rp_dead`` completes.
+   * - RP-2
+     - The next install after a refusal without a named way goes in a quiet
+       window. The bank does not tell a busy way from a held one, so every
+       such round takes the window.
+     - ``busy_way_refuses`` deadlocks on the rules of 321c6f1 and
+       ``quiet_install`` passes. Case ``rp_busy`` completes leaf 469 after
+       267 cycles.
+   * - RP-3
+     - Parked orphans wait in a list of their own, which ordinary orphans and
+       west misses pass while the oldest parked orphan waits for a purge or
+       the turn.
+     - Case ``rp_stall``. The message model has no flow control and checks
+       only the order and completion of the orphans.
+   * - RP-4
+     - The node of the turn parks at its fourth refusal that names a way and
+       starts no purge.
+     - ``turn_holder_spins`` deadlocks on the rules of 321c6f1 and
+       ``turn_holder_parks`` passes. No case from the ports.
+   * - RP-5
+     - A refused node takes a free turn only while no node is parked, in the
+       parked list or still in its entry.
+     - Reading. The model stows a parked node in one step.
+   * - RP-7
+     - The model's omissions are listed in *Koala-MIE protocol models*,
+       section *Inclusion stall*.
+     - none needed

@@ -210,6 +210,7 @@ module koala_sequencer
     logic [1:0]  named_way;
     logic        parked;
     logic        turn;
+    logic        quiet;
   } node_t;
 
   typedef enum logic [2:0] {
@@ -251,6 +252,11 @@ module koala_sequencer
   logic [QUEUE-1:0]        orphan_lead_n;
   logic [4:0]              orphan_link [QUEUE];
   logic [4:0]              orphan_second;
+  logic [4:0]              parked_head;
+  logic [4:0]              parked_tail;
+  logic [4:0]              parked_head_n;
+  logic [4:0]              parked_tail_n;
+  logic [4:0]              parked_second;
   logic [4:0]              orphan_link_n [QUEUE];
   logic [4:0]              chain_last [QUEUE];
   logic [4:0]              chain_last_n [QUEUE];
@@ -370,8 +376,13 @@ module koala_sequencer
   logic                    turn_busy;
   logic                    turn_free;
   logic                    parked_waiting;
-  logic [QUEUE-1:0]        orphan_parked;
-  logic [QUEUE-1:0]        orphan_parked_n;
+  logic                    parked_ready;
+
+  // install in a quiet window after a refusal that named no way
+  logic                    quiet_wanted;
+  logic                    quiet_install;
+  logic [2:0]              quiet_count;
+  logic                    quiet_ready;
 
   // injection choice
   logic                    inject_load;
@@ -690,6 +701,7 @@ module koala_sequencer
   logic [NODES-1:0] orphan_match;
   logic [QUEUE-1:0] lead_match;
   logic [25:0]      orphan_index;
+  logic [25:0]      parked_index;
   logic [NODES-1:0] done_match;
   logic [NODES-1:0] child_of_response;
   logic [NODES-1:0] child_next;
@@ -836,9 +848,10 @@ module koala_sequencer
   logic        alloc_miss;
   logic        alloc_overflow;
   logic        orphan_pop;
+  logic        parked_pop;
   logic        alloc_turn;
 
-  // a parked leaf whose requests move to the orphan list
+  // a parked leaf whose requests move to the parked list
   logic [NODES-1:0] want_stow;
   logic        stow;
   entry_t      stow_entry;
@@ -939,7 +952,8 @@ module koala_sequencer
         chain_append = 1'b1;
       end else if (response_found) begin
         append_valid = 1'b1;
-      end else if (orphan_head == NIL && has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
+      end else if (orphan_head == NIL && !(parked_head != NIL && turn_free) && has_free
+                   && (margin_above(3'(WEST_RESERVE)) || shallow_room)) begin
         alloc_valid = 1'b1;
       end else begin
         lead_create = 1'b1;
@@ -964,13 +978,26 @@ module koala_sequencer
 
     table_busy = append_valid || alloc_valid || west_queued;
 
-    // Move a parked leaf's requests to the orphan list, or else the oldest orphan and its chain into a new entry. A
-    // parked orphan also waits for the turn.
+    // Move a parked leaf's requests to the parked list, or else the oldest parked orphan and its chain into a new
+    // entry with the turn, or else the oldest orphan. Ordinary orphans pass parked ones that wait for the turn, and a
+    // leaf has one orphan at most, so the order of each leaf holds.
     stow = !table_busy && want_stow != '0;
     stow_entry = first_set(want_stow);
     orphan_pop = 1'b0;
-    if (!table_busy && !stow && orphan_head != NIL && (!orphan_parked[orphan_head[3:0]] || turn_free)) begin
-      alloc_turn = orphan_parked[orphan_head[3:0]];
+    parked_pop = 1'b0;
+    parked_ready = parked_head != NIL && turn_free && has_free && (margin_above(3'(WEST_RESERVE)) || shallow_room);
+    if (!table_busy && !stow && parked_ready) begin
+      alloc_valid = 1'b1;
+      alloc_turn = 1'b1;
+      alloc_level = 3'd0;
+      alloc_index = parked_index;
+      alloc_element = parked_head;
+      alloc_last = chain_last[parked_head[3:0]];
+      alloc_count = chain_size[parked_head[3:0]];
+      alloc_miss = 1'b1;
+      parked_pop = 1'b1;
+    end else if (!table_busy && !stow && orphan_head != NIL) begin
+      alloc_turn = 1'b0;
       if (orphan_found) begin
         append_valid = 1'b1;
         append_entry = orphan_entry;
@@ -995,8 +1022,10 @@ module koala_sequencer
   // Decode every candidate address from flops and let the late choice only select, so that the links do not wait
   // for the address of the chosen write.
   logic [4:0] orphan_last;
+  logic [4:0] parked_last;
 
   assign orphan_last = chain_last[orphan_head[3:0]];
+  assign parked_last = chain_last[parked_head[3:0]];
 
   always_comb begin
     logic last_here;
@@ -1004,6 +1033,8 @@ module koala_sequencer
     for (int x = 0; x < ELEMENTS; x++) begin
       if (orphan_pop) begin
         last_here = orphan_last == 5'(x);
+      end else if (parked_pop) begin
+        last_here = parked_last == 5'(x);
       end else if (west_queued) begin
         last_here = 5'(queue_slot) == 5'(x);
       end else begin
@@ -1300,7 +1331,8 @@ module koala_sequencer
                   && node[e].head != NIL && node[e].head < 5'(QUEUE) && !node[e].linked && !node[e].unlink_due;
       want_unlink[e] = node[e].valid && node[e].linked && (node[e].state == NODE_FAIL || node[e].unlink_due);
       install_allowed[e] = node[e].source[1] ? station_room : node[e].urgent ? urgent_room : ordinary_room;
-      want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e];
+      want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e]
+                     && (!node[e].quiet || quiet_ready);
       want_give_back[e] = node[e].valid && node[e].state == NODE_INSTALL && !node[e].source[1] && !install_allowed[e]
                        && fill_contended;
       want_release[e] = node[e].valid && node[e].state == NODE_HELD && node[e].sent == 5'd0
@@ -1392,7 +1424,8 @@ module koala_sequencer
     end
 
     // The victim buffers are the slowest condition, so an install's own state is checked apart from them.
-    install_waiting = node[choice_entry_q].valid && node[choice_entry_q].state == NODE_INSTALL && line_free;
+    install_waiting = node[choice_entry_q].valid && node[choice_entry_q].state == NODE_INSTALL && line_free
+                   && (!node[choice_entry_q].quiet || quiet_ready);
     if (node[choice_entry_q].source[1]) begin
       install_room = station_room;
     end else if (node[choice_entry_q].urgent) begin
@@ -1909,24 +1942,37 @@ module koala_sequencer
       if (installed) begin
         state = NODE_HELD;
       end
-      // An install that finds no way gives its line and its parent's count back and looks the parent up again, so a
-      // checked child never keeps its parent from being the victim that it needs.
-      if (refused) begin
+      // An install refused with a named way gives its line and its parent's count back and looks the parent up
+      // again, so a checked child never keeps its parent from being the victim that it needs. It parks, unless no
+      // purge runs or starts and its walk holds the turn or takes it, so that its refusals name every way in turn.
+      // After the fourth such refusal the walk parks all the same, so that it never spins on ways that other walks
+      // keep counted.
+      if (refused && response_event == EVENT_PARENT_NAMED) begin
         state = NODE_WALK;
         entry.named_way = node[e].named_way + 2'd1;
-        // A refusal that names a way parks its node, unless no purge runs or starts and the node's walk holds the
-        // turn or takes it, so that the walk keeps its entry and its refusals name every way in turn.
-        if (response_event == EVENT_PARENT_NAMED) begin
-          if (purge_busy || purge_start || !(node[e].turn || (!turn_busy && !parked_waiting))) begin
-            entry.parked = 1'b1;
-          end else begin
-            entry.turn = 1'b1;
-          end
+        if (purge_busy || purge_start || !(node[e].turn || (!turn_busy && !parked_waiting))
+            || node[e].named_way == 2'd3) begin
+          entry.parked = 1'b1;
+        end else begin
+          entry.turn = 1'b1;
         end
         entry.walk_sent = 1'b0;
         entry.parent_known = 1'b0;
         entry.dirty = 1'b0;
+        entry.quiet = 1'b0;
         entry.unlink_due = node[e].linked;
+      end
+
+      // A set refused without a name is full only while ways are held or busy, which ends without an install. The
+      // node keeps its entry and its parent's count, gives its line back and fetches it again, and installs next in
+      // a quiet window. A dirty line was taken from the station or marked by its parent's overflow, so its counter
+      // is looked up again first.
+      if (refused && response_event != EVENT_PARENT_NAMED) begin
+        state = node[e].dirty ? NODE_WALK : NODE_FETCH;
+        entry.walk_sent = 1'b0;
+        entry.parent_known = 1'b0;
+        entry.dirty = 1'b0;
+        entry.quiet = 1'b1;
       end
       // The walks that wait for a failed node fail, and those that wait for a parked node park.
       if (sweep_valid && sweep_element >= 5'(WALK_BASE) && sweep_element < 5'(VICTIM_BASE)
@@ -2022,7 +2068,8 @@ module koala_sequencer
     orphan_head_n = orphan_head;
     orphan_tail_n = orphan_tail;
     orphan_lead_n = orphan_lead;
-    orphan_parked_n = orphan_parked;
+    parked_head_n = parked_head;
+    parked_tail_n = parked_tail;
     for (int q = 0; q < QUEUE; q++) begin
       orphan_link_n[q] = orphan_link[q];
       chain_last_n[q] = chain_last[q];
@@ -2056,7 +2103,6 @@ module koala_sequencer
     end
     if (lead_create) begin
       orphan_lead_n[queue_slot] = 1'b1;
-      orphan_parked_n[queue_slot] = 1'b0;
       orphan_link_n[queue_slot] = NIL;
       chain_last_n[queue_slot] = 5'(queue_slot);
       chain_size_n[queue_slot] = 5'd1;
@@ -2068,27 +2114,32 @@ module koala_sequencer
       orphan_tail_n = 5'(queue_slot);
     end
 
-    // A parked leaf's list becomes one chain at the tail, with every request counted as a miss.
+    // A parked leaf's list becomes one chain at the tail of the parked list, with every request counted as a miss.
     if (stow) begin
       orphan_lead_n[node[stow_entry].head[3:0]] = 1'b1;
-      orphan_parked_n[node[stow_entry].head[3:0]] = 1'b1;
       orphan_link_n[node[stow_entry].head[3:0]] = NIL;
       chain_last_n[node[stow_entry].head[3:0]] = node[stow_entry].tail;
       chain_size_n[node[stow_entry].head[3:0]] = node[stow_entry].uncounted;
       queue_counted_n[node[stow_entry].head[3:0]] = 1'b0;
-      if (orphan_tail == NIL) begin
-        orphan_head_n = node[stow_entry].head;
+      if (parked_tail == NIL) begin
+        parked_head_n = node[stow_entry].head;
       end else begin
-        orphan_link_n[orphan_tail[3:0]] = node[stow_entry].head;
+        orphan_link_n[parked_tail[3:0]] = node[stow_entry].head;
       end
-      orphan_tail_n = node[stow_entry].head;
+      parked_tail_n = node[stow_entry].head;
     end
     if (orphan_pop) begin
       orphan_lead_n[orphan_head[3:0]] = 1'b0;
-      orphan_parked_n[orphan_head[3:0]] = 1'b0;
       orphan_head_n = orphan_second;
       if (orphan_second == NIL) begin
         orphan_tail_n = NIL;
+      end
+    end
+    if (parked_pop) begin
+      orphan_lead_n[parked_head[3:0]] = 1'b0;
+      parked_head_n = parked_second;
+      if (parked_second == NIL) begin
+        parked_tail_n = NIL;
       end
     end
 
@@ -2167,7 +2218,8 @@ module koala_sequencer
       orphan_head <= NIL;
       orphan_tail <= NIL;
       orphan_lead <= '0;
-      orphan_parked <= '0;
+      parked_head <= NIL;
+      parked_tail <= NIL;
       walk_retry <= '0;
       touch_busy <= 2'b00;
       touch_retry <= 2'b00;
@@ -2185,7 +2237,8 @@ module koala_sequencer
       orphan_head <= orphan_head_n;
       orphan_tail <= orphan_tail_n;
       orphan_lead <= orphan_lead_n;
-      orphan_parked <= orphan_parked_n;
+      parked_head <= parked_head_n;
+      parked_tail <= parked_tail_n;
       walk_retry <= walk_retry_n;
       touch_busy <= touch_busy_n;
       touch_retry <= touch_retry_n;
@@ -2246,14 +2299,17 @@ module koala_sequencer
   // orphan's.
   logic [28:0] response_key;
   logic [28:0] orphan_key;
+  logic [28:0] parked_key;
 
   assign response_key = node_key(response_level, response_index);
   assign orphan_key = node_key(3'd0, orphan_index);
+  assign parked_key = node_key(3'd0, parked_index);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < NODES; e++) begin
       if (alloc_valid && free_entry == entry_t'(e)) begin
-        response_match[e] <= orphan_pop ? orphan_key == incoming_key : response_key == incoming_key;
+        response_match[e] <= orphan_pop ? orphan_key == incoming_key
+                           : parked_pop ? parked_key == incoming_key : response_key == incoming_key;
       end else begin
         response_match[e] <= node_key(node[e].level, node[e].index) == incoming_key;
       end
@@ -2267,23 +2323,29 @@ module koala_sequencer
     end
   end
 
-  // keep the node index of the oldest orphan at hand
+  // keep the node index of the oldest orphan of each list at hand
   logic [25:0] orphan_follower;
+  logic [25:0] parked_follower;
 
   // Keep the link of the oldest orphan in a register of its own, which saves one lookup in the links.
   always_ff @(posedge clk) begin
     orphan_second <= orphan_link_n[orphan_head_n[3:0]];
+    parked_second <= orphan_link_n[parked_head_n[3:0]];
   end
 
   assign orphan_follower = queue_index[orphan_second[3:0]];
+  assign parked_follower = queue_index[parked_second[3:0]];
 
   always_ff @(posedge clk) begin
     if (lead_create && orphan_tail == NIL) begin
       orphan_index <= response_index;
-    end else if (stow && orphan_tail == NIL) begin
-      orphan_index <= node[stow_entry].index;
     end else if (orphan_pop) begin
       orphan_index <= orphan_follower;
+    end
+    if (stow && parked_tail == NIL) begin
+      parked_index <= node[stow_entry].index;
+    end else if (parked_pop) begin
+      parked_index <= parked_follower;
     end
   end
 
@@ -2293,14 +2355,14 @@ module koala_sequencer
     for (int e = 0; e < NODES; e++) begin
       if (lead_create && orphan_tail == NIL) begin
         orphan_match[e] <= response_match[e] && response_level == 3'd0;
-      end else if (stow && orphan_tail == NIL) begin
-        orphan_match[e] <= 1'b0;
       end else if (orphan_pop) begin
         if (alloc_valid && free_entry == entry_t'(e)) begin
           orphan_match[e] <= orphan_index == orphan_follower;
         end else begin
           orphan_match[e] <= node[e].level == 3'd0 && node[e].index == orphan_follower;
         end
+      end else if (alloc_valid && free_entry == entry_t'(e) && parked_pop) begin
+        orphan_match[e] <= 1'b0;
       end else if (alloc_valid && free_entry == entry_t'(e)) begin
         orphan_match[e] <= response_level == 3'd0 && response_index == orphan_index;
       end
@@ -2517,9 +2579,36 @@ module koala_sequencer
       turn_busy |= node[e].valid && node[e].turn && !node[e].parked
                  && node[e].state != NODE_HELD && node[e].state != NODE_FAIL;
     end
-    parked_waiting = (orphan_parked & orphan_lead & queue_valid) != '0;
+    parked_waiting = parked_head != NIL;
+    for (int e = 0; e < NODES; e++) begin
+      parked_waiting |= node[e].valid && node[e].parked;
+    end
     turn_free = !purge_busy && !turn_busy && !(install_done && response_status == STATUS_NO_WAY);
   end
+
+  // Hold the west requests from five cycles before a quiet install until its answer, as for an evict, so that no
+  // hit keeps a way in cycles 4 to 7 against it.
+  always_comb begin
+    quiet_wanted = 1'b0;
+    for (int e = 0; e < NODES; e++) begin
+      quiet_wanted |= node[e].valid && node[e].quiet
+                   && ((node[e].state == NODE_INSTALL && install_allowed[e]) || node[e].state == NODE_INSTALLING);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !quiet_wanted) begin
+      quiet_install <= 1'b0;
+      quiet_count <= 3'd0;
+    end else begin
+      quiet_install <= 1'b1;
+      if (quiet_count != 3'd5) begin
+        quiet_count <= quiet_count + 3'd1;
+      end
+    end
+  end
+
+  assign quiet_ready = quiet_count == 3'd5;
 
   // flow control and the overflow permit towards the router
   logic [NODES-1:0] waiting_release;
@@ -2536,7 +2625,7 @@ module koala_sequencer
       overflow_permit <= 1'b0;
       overflow_replay_only <= 1'b0;
     end else begin
-      seq_full <= (free_queue < 5'(QUEUE_WINDOW)) || purge_quiet;
+      seq_full <= (free_queue < 5'(QUEUE_WINDOW)) || purge_quiet || quiet_install;
       overflow_permit <= !overflow_full && !engine_busy && !mend_pending;
       overflow_replay_only <= (waiting_release != '0);
     end
