@@ -357,7 +357,12 @@ hit path                    unchanged, 10 cycles and one counter a cycle
 ==========================  =================================================
 
 The cell figures are estimates from the changed modules, not from the flow.
-Against the top's own 49,439 cells (flow run 85) the change is about 2%.
+Against the top's own 49,439 cells (flow run 85) the change is about 2%. The
+refusals without a named way, the fourth refusal's park and the parked list
+add 35 flops to the sequencer. A generic Yosys synthesis of the sequencer
+alone (``read_slang`` and ``synth -flatten``, no cell library) gives 29,525
+cells at commit 8aaa66c against 28,748 at commit a38d6a3, so they cost about
+800 generic cells, about 3% of the sequencer.
 
 The bank's cycle 3 gains the evict condition beside the install check and a
 select between the named and the install way in front of the reported tag.
