@@ -49,23 +49,40 @@ parks every node whose lookup waits in its list, one a cycle, and then frees
 its entry. A parked node therefore holds no entry, count, fill buffer or
 victim buffer, and no lookup ever waits in a parked entry.
 
-Parked orphans go on one at a time, oldest first. The oldest orphan takes an
-entry on the terms of a west miss, and a parked one waits until, in addition,
-no purge runs and no entry holds the *turn*. Its new entry holds the turn, and
-so does every entry that a lookup of its walk makes. An entry gives the turn
-up when it is installed, fails or parks again. The walk that holds the turn is
-an ordinary walk that can use the whole table, however many nodes are parked.
-Walks that meet one full set therefore never hold counts in it together, and a
-purge never races a round of the node that it serves.
+Parked orphans wait in a parked list of their own and go on one at a time,
+oldest first. The oldest parked orphan takes an entry on the terms of a west
+miss once, in addition, no purge runs and no entry holds the *turn*, and it
+then goes ahead of the ordinary orphans and west misses. Its new entry holds
+the turn, and so does every entry that a lookup of its walk makes. An entry
+gives the turn up when it is installed, fails or parks again. The walk that
+holds the turn is an ordinary walk that can use the whole table, however many
+nodes are parked. Walks that meet one full set therefore never hold counts in
+it together, and a purge never races a round of the node that it serves.
+While the oldest parked orphan waits for a purge or the turn, ordinary orphans
+and west misses take entries past it, so a purge holds up only the walks that
+it serves.
 
 A refusal that names a way does not park a node of the walk that holds the
 turn when no purge runs and the refusal starts none. The node looks its parent
 up again at once and names from the next way at its next refusal. A refused
 node whose walk does not hold the turn takes it in the same way when no entry
-holds it and no parked orphan waits. The refusals of one walk thus name the
-ways of its set in turn while they cannot start a purge. A new entry names
-from way 0, so a node that parked at every such refusal would name way 0, its
-own parent, at every round.
+holds it and no node is parked, in the parked list or still in its entry. The
+refusals of one walk thus name the ways of its set in turn while they cannot
+start a purge. A new entry names from way 0, so a node that parked at every
+such refusal would name way 0, its own parent, at every round. At its fourth
+refusal that names a way the node parks all the same, since it has then named
+every way once, and the walks that keep those ways from being purged get the
+entries that its walk held.
+
+An install refused without a named way meets a set in which a way that
+counts no children is held, blocked or in cycles 4 to 7 of another operation,
+or a bank without room for another hold, and each of these ends without an
+install. The node keeps its entry and its parent's
+count, gives its line back and is fetched again with the counter that it
+holds, and its next install goes in a quiet window like an evict's, so that a
+stream of hits to the busy way cannot refuse it again. A line that came from
+the writeback station or that its parent's overflow marked dirty looks its
+counter up again first. Such a node never needs a new entry.
 
 The purge enters a level 1 child that answers *counts children* once. When the
 child gives that answer again after its own children are gone, a walk under it
@@ -90,7 +107,9 @@ transition or an overflow of the purged node or of an entered child, which
 count in ``TRANSITION_COUNT`` and ``OVERFLOW_COUNT``. An overflow's re-MAC then
 fetches and writes back the node's other children as for any overflow, and
 those fetches count in ``MISS_COUNT`` too. During a quiet window every west
-request waits, so ``req_ready`` can fall for about 20 cycles.
+request waits, so ``req_ready`` can fall for about 20 cycles, once for each
+evict refused for cycles 4 to 7 and once in each round of a node whose install
+was refused without a named way.
 Counters, failures and the order of completions are as before.
 
 At the bank's ports the changes are these:
@@ -123,7 +142,8 @@ Order of the operations
    new entry, and the walk looks the parent up again, fetches, checks and
    installs the node. A refusal that starts no purge while none runs parks
    nothing when its walk holds the turn or takes it, and the node looks its
-   parent up again at once.
+   parent up again at once, unless it is the node's fourth refusal that names
+   a way.
 2. The purge sends an evict for each of the named node's 128 child slots in
    slot order, one at a time, each after the answer to the one before. An
    evicted dirty child goes through the station as an install's victim does:
@@ -186,8 +206,19 @@ Interactions
    * - A refusal while a purge runs, or that names a level 3 node or a node
        above a pending node that is not parked
      - No purge starts. The refused node parks while a purge runs, or while
-       another walk holds the turn or a parked orphan waits. Otherwise its
-       walk holds or takes the turn, and the node walks again at once.
+       another walk holds the turn or a node is parked, or at its fourth
+       refusal that names a way. Otherwise its walk holds or takes the turn,
+       and the node walks again at once.
+   * - An install refused without a named way (a held or blocked way, one
+       in cycles 4 to 7 of another operation, or no room for a hold)
+     - The node keeps its entry and count, is fetched again and installs in
+       a quiet window. A stream of hits to the busy way is held for about 20
+       cycles, and the install takes a way that only the stream kept busy.
+   * - Misses of other leaves while a parked orphan waits for a purge or the
+       turn
+     - They take entries past the parked orphan, or wait as ordinary orphans
+       only while the table has no room, so hits and other misses go on
+       during the purge.
    * - A new walk under the named node during the purge
      - It is not parked, so its child may be installed behind the scan and
        keep the node counted. The purge passes over a child that such a walk
@@ -305,25 +336,33 @@ bank logic                  the evict condition, the named-way choice, the
                             select of the reported tag, the clear of a valid
                             bit, and the answer, event and victim terms, an
                             estimated 160 cells
-sequencer registers         about 90 flops: the purge unit (state, target,
+sequencer registers         about 130 flops: the purge unit (state, target,
                             depth, two slot counters, the entered child and
-                            the quiet count, 49 flops), the named way, parked
-                            bit and turn bit of each pending entry (24), the
-                            parked bit of each request queue slot (16), the
-                            evict answer (1) and the evict spacing (2)
+                            the quiet count, 49 flops), the named way, parked,
+                            turn and quiet bits of each pending entry (30),
+                            the parked list's head, tail and second element
+                            (15) and its oldest node (26), the install's
+                            quiet window (4), the evict answer (1) and the
+                            evict spacing (2)
 sequencer and router logic  the purge unit (about 280 cells), the evict
                             choice and its fields, the ancestor check against
                             every pending entry, the turn, the move of a
-                            parked leaf's list to the orphan list, the
-                            claim count and a term of the queue-full signal,
-                            an estimated 1,000 cells in all, and one term of
-                            the router's empty slot
+                            parked leaf's list to the parked list and its
+                            pop, the install's quiet window, the claim count
+                            and two terms of the queue-full signal, an
+                            estimated 1,200 cells in all, and one term of the
+                            router's empty slot
 partition ports             none
 hit path                    unchanged, 10 cycles and one counter a cycle
 ==========================  =================================================
 
 The cell figures are estimates from the changed modules, not from the flow.
-Against the top's own 49,439 cells (flow run 85) the change is about 2%.
+Against the top's own 49,439 cells (flow run 85) the change is about 2%. The
+refusals without a named way, the fourth refusal's park and the parked list
+add 35 flops to the sequencer. A generic Yosys synthesis of the sequencer
+alone (``read_slang`` and ``synth -flatten``, no cell library) gives 29,525
+cells at commit 8aaa66c against 28,748 at commit a38d6a3, so they cost about
+800 generic cells, about 3% of the sequencer.
 
 The bank's cycle 3 gains the evict condition beside the install check and a
 select between the named and the install way in front of the reported tag.
@@ -365,6 +404,50 @@ of ``tests/in1``, run by ``tests/in1/run.sh`` on this RTL, complete as well:
 ``in1_park`` (RV-1) after 2,134, 1,957 and 2,048 cycles, and
 ``in1_park_parent`` (RV-2) its four grouped requests after 287, 2,213, 1,613
 and 982 cycles, all with the reference model's counters.
+
+With refusals without a named way that keep their entry, the turn holder's
+park at its fourth refusal and the parked list apart, ``make rtl`` is clean and
+``make unit`` (13 of 13), ``make in1``, ``make bench`` (13 of 13 runs, 1,000
+counters per 1,000 cycles and a hit latency of 10 cycles), ``make seeds``
+(66 of 66 runs) and ``make review`` (28 of 28 cases) pass, and ``make model``
+passes 35 of 35 configurations. The directed case of IN-1 completes its last
+request after 2,126 cycles, and after 3,006 at a read latency of 200, as before.
+``in1_park`` completes after 2,134, 1,957 and 2,048 cycles as before.
+``in1_park_parent`` completes its four grouped requests after 287, 4,224, 288
+and 2,842 cycles (287, 2,213, 1,613 and 982 before). The misses of leaf 3 and
+of the walk that installs node 1,024 no longer wait behind the parked leaf 71,
+so node 0 is evicted and fetched again during the first purge, and leaf 71's
+walk meets a second purge before it completes.
+
+The review cases of the findings below were run from the top's ports with
+``tests/in1/run.sh`` and a bench whose request limit was raised to 512, on the
+RTL of commit 321c6f1 and on this RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Case
+     - Commit 321c6f1
+     - This RTL
+   * - ``rp_dead`` (``F`` = 200)
+     - leaves 469, 725 and 900 never complete, and the ports are quiet for
+       28,260 cycles
+     - all 443 requests complete with the model's counters, leaves 469, 725
+       and 900 after 795, 549 and 547 cycles
+   * - ``rp_busy``
+     - leaf 469 completes after 1,654 cycles, 43 cycles after the stream of
+       hits ends, and its line is fetched 19 times
+     - leaf 469 completes after 267 cycles, refused once and installed in
+       the quiet window that follows (196 cycles without the stream)
+   * - ``rp_stall``
+     - the six misses complete after 1,435 to 1,523 cycles and the verify
+       hit of leaf 51,456 after 1,410
+     - the six misses complete after 198 to 291 cycles, the hit after 208,
+       and request 5 after 2,134
+   * - ``rp_dead_noe``, ``rp_nobusy``, ``rp_nostall``
+     - complete
+     - complete
 
 Review findings
 ---------------
@@ -479,3 +562,47 @@ entries. They are settled as follows.
        request: request 1 (four fetched levels) took 392 cycles at leads 6
        and 9 and 379 otherwise on release 1.3, and takes 379 at every lead.
        The last request takes 2,126 cycles at every lead.
+
+The review of parked nodes without entries (commit 321c6f1) found the faults
+below. They are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Finding
+     - Change
+     - Check
+   * - RP-1
+     - A refusal without a named way keeps its node's entry and count, and the
+       node is fetched again, so only the turn's node walks again after a
+       refusal and needs a new entry.
+     - Message model ``unnamed_refusals_in_entries`` deadlocks on the rules
+       of 321c6f1 and ``unnamed_refusals_keep_counts`` passes. Case
+       ``rp_dead`` completes.
+   * - RP-2
+     - The next install after a refusal without a named way goes in a quiet
+       window. The bank does not tell a busy way from a held one, so every
+       such round takes the window.
+     - ``busy_way_refuses`` deadlocks on the rules of 321c6f1 and
+       ``quiet_install`` passes. Case ``rp_busy`` completes leaf 469 after
+       267 cycles.
+   * - RP-3
+     - Parked orphans wait in a list of their own, which ordinary orphans and
+       west misses pass while the oldest parked orphan waits for a purge or
+       the turn.
+     - Case ``rp_stall``. The message model has no flow control and checks
+       only the order and completion of the orphans.
+   * - RP-4
+     - The node of the turn parks at its fourth refusal that names a way and
+       starts no purge.
+     - ``turn_holder_spins`` deadlocks on the rules of 321c6f1 and
+       ``turn_holder_parks`` passes. No case from the ports.
+   * - RP-5
+     - A refused node takes a free turn only while no node is parked, in the
+       parked list or still in its entry.
+     - Reading. The model stows a parked node in one step.
+   * - RP-7
+     - The model's omissions are listed in *Koala-MIE protocol models*,
+       section *Inclusion stall*.
+     - none needed
