@@ -1400,8 +1400,12 @@ ports.
        each walk needs four. Shown in simulation at commits 15259b4 and
        321c6f1 with a read latency of 200 cycles.
      - critical
-     - Open.
-     - ``tests/in1`` case ``rp_dead``, a listed miss
+     - Fixed at commit 8aaa66c. A node refused without a named way keeps
+       its entry and its parent's count, gives its line back and is fetched
+       again under the counter that it holds, so it never needs a new
+       entry.
+     - ``tests/in1`` case ``rp_dead``; ``make model`` configurations
+       ``unnamed_refusals_in_entries`` and ``unnamed_refusals_keep_counts``
    * - RP-2
      - An install into a set whose other ways count children is refused
        without a named way for as long as hits keep the fourth way busy
@@ -1410,8 +1414,11 @@ ports.
        cycles, with its line fetched 19 times, against 196 without them.
        Shown in simulation at commit 321c6f1.
      - major
-     - Open.
-     - ``tests/in1`` case ``rp_busy``, a listed miss
+     - Fixed at commit 8aaa66c. The next install after a refusal without a
+       named way goes in a quiet window, which holds the west requests from
+       five cycles before the install to its answer.
+     - ``tests/in1`` case ``rp_busy``; ``make model`` configurations
+       ``busy_way_refuses`` and ``quiet_install``
    * - RP-3
      - During a purge, every miss to a leaf without an entry waits behind
        the parked orphan, and once four such misses hold queue slots the
@@ -1420,8 +1427,10 @@ ports.
        cycles and a hit after 1,410 (198 to 662 and 352 at commit 15259b4).
        Shown in simulation at commit 321c6f1.
      - major
-     - Open.
-     - ``tests/in1`` case ``rp_stall``, a listed miss
+     - Fixed at commit 8aaa66c. Parked orphans wait in a list of their own,
+       which other orphans and west misses pass while the oldest parked one
+       waits for a purge or the turn. Each leaf keeps at most one orphan.
+     - ``tests/in1`` case ``rp_stall``
    * - RP-4
      - A turn holder whose named ways are all excluded, because other
        pending walks that hold no count lie below them, keeps its entries
@@ -1429,14 +1438,17 @@ ports.
        holds. Needs the level 1 and level 2 ancestors of one leaf in one
        set (a region of about 2^28 lines). Reasoned, not simulated.
      - major
-     - Open.
-     - not covered
+     - Fixed at commit 8aaa66c. The turn holder parks at its fourth named
+       refusal that starts no purge.
+     - ``make model`` configurations ``turn_holder_spins`` and
+       ``turn_holder_parks``
    * - RP-5
      - In the cycles between a node's parking and its stow in the orphan
        list, a later refusal can take the free turn, so the node parked
        first does not always go first. Order only. Reasoned.
      - minor
-     - Open.
+     - Fixed at commit 8aaa66c. A refusal takes a free turn only while no
+       node is parked, in the parked list or still in its entry.
      - not covered
    * - RP-6
      - The directed case's bound and two figures of the IN-1 statement
@@ -1450,8 +1462,11 @@ ports.
        levels, a parked node that leaves in one step and no flow control
        at the west port, and its document does not list these omissions.
      - note
-     - Open.
-     - not covered
+     - The model has a busy leaf way and the configurations of RP-1, RP-2
+       and RP-4, and the *Koala-MIE protocol models* list what it leaves
+       out: time, levels 2 and 3, the cycles between parking and stow, west
+       flow control, and livelocks that one interleaving escapes.
+     - as for RP-1, RP-2 and RP-4
 
 The review found no fault of per-leaf order or double completion: a
 parked leaf's requests stay one chain, a request that arrives between the
