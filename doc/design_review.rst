@@ -1473,3 +1473,77 @@ parked leaf's requests stay one chain, a request that arrives between the
 refusal and the stow joins the parked entry and one that arrives later
 finds the lead, and every case counted one completion per request with the
 reference model's counter.
+
+Review of the refusal rules
+---------------------------
+
+The rules that settle RP-1 to RP-5 (commit 8aaa66c) were reviewed from the
+requirements and the IN-1 fix's statement alone, with the RTL and the
+message model read against them and cases run from the top's ports. The
+review found no deadlock, double completion, wrong counter or break of
+per-leaf order: its cases with several parked leaves, streams of hits,
+refusals without a named way and a shallow leaf, at read latencies of 24
+and 200 cycles, completed with the reference model's counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RQ-1
+     - A parked leaf's requests stay in the request queue, and the queue
+       holds every west request once more than four of its entries are in
+       use. Five requests to one parked leaf, as a sequential read of one
+       page gives, therefore close the west port for the whole purge, hits
+       included: hits of a cached leaf completed up to 1,674 cycles after
+       their offer at a read latency of 24 and 2,554 at 200. Shown in
+       simulation at commit e0babb7.
+     - major
+     - Open.
+     - ``tests/in1`` case ``rq_queue``, a listed miss
+   * - RQ-2
+     - The request refused first does not always go on first: a turn
+       holder that parks at its fourth refusal goes to the tail of the
+       parked list, the list fills in entry order, and the way that a purge
+       frees goes to whichever install comes first. With other traffic a
+       refused request can wait without a bound in more ways than the
+       documents state. Completion order shown in simulation, the
+       unbounded wait reasoned.
+     - minor
+     - Open.
+     - not covered
+   * - RQ-3
+     - The message model's parking configurations send only verifies of
+       slot 0, so counters and per-leaf order through parking are not
+       checked, and it models the quiet window as an install that a busy
+       way cannot refuse. With updates allowed, one configuration passed
+       and another stopped after 420 s and 5.38 million states with no
+       error.
+     - minor
+     - Open.
+     - not covered
+   * - RQ-4
+     - Each node refused without a named way takes a quiet window in
+       every round, and nothing limits how many are refused at once. About
+       19 hits in 2,300 cycles were delayed in one case, where the
+       documents give only the figure of one round.
+     - note
+     - Open.
+     - not covered
+   * - RQ-5
+     - The purge's quiet window is raised before its evict has a victim
+       buffer and lasts until the answer, so it can be longer than the
+       documents state. Reasoned.
+     - note
+     - Open.
+     - not covered
+   * - RQ-6
+     - The specification's *Requests* section leaves out the install's
+       quiet window.
+     - note
+     - Open.
+     - not covered
