@@ -18,34 +18,57 @@ the two rows of banks with their data SRAMs (orange) and tag SRAMs (purple),
 the MAC slab at the west end of the band between them, and the top's own
 cells (blue) east of the slab.
 
-## Release 1.2, in progress
+## Release 1.3, in progress
 
-Release 1.2 rebuilds every level from an empty build folder with the flow's
-constraints and parasitics on sign-off's terms (`runs/flow_terms.rst`): the
-top's registers behind partition outputs keep the clocks' 33 ps of setup
-uncertainty in every stage, the final report and the timing ECO read the
-extraction at every corner, V9 has its via resistance, and the ECO no longer
-corrects either. The build is `make signoff SIGNOFF_FLAGS=--release` at
-commit 0724238 in a clean checkout beside the specification's lock folder
-(`runs/release_1_2.rst`). **It is not finished: the partitions are signed
-off, the top is not yet.**
+Release 1.3 mends three faults of release 1.2's RTL that simulation from the
+top's ports found, and the deadlocks and stalls that two reviews of those
+mends found (`doc/design_review.rst`, *Review of the RTL repairs* and
+*Review of the parking fix*). Each has a directed case that fails on the RTL
+before its mend.
 
-| level | release verdict | run |
+| fault | mend | case |
 |---|---|---|
-| `koala_bank` | SIGNOFF PASS, 29 checks; setup +12.2 ps, hold +7.6 ps at FF | flow run 90 (with its ECO), `--release` at commit 0724238 |
-| `koala_mac` | SIGNOFF PASS, 28 checks; setup +70.8 ps, hold +2.2 ps at FF | flow run 91, `--release` at commit 0724238 |
-| `koala_mie` | not signed off: flow run 92 was in its detailed route when these figures were written. After global routing it read setup -12.31 ps on one scan-input path that only the flow times, hold +5.53 ps, no overflow | flow run 92 |
+| ST-1: two walks under a blocked level 1 node, then a walk under an uncached one, stop the engine | probes, retried lookups and retried touches take turns at the retry tick, and a missed tick stays owed | `make review`: `stop_l1`, `stop_l1_block` |
+| RS-1: `req_ready` and the east valids stay active for two `clk` edges into a core reset | the five outputs are gated with the reset synchronizer's output | `make review`: `reset_outputs`; the bench's reset runs |
+| IN-1: a request whose install meets a set full of nodes that count cached children never completes | the engine purges a node of that set (`doc/eco_in1.rst`) | `make in1`: `in1` |
+| RV-1, RV-2: refused nodes parked in pending entries deadlock the purge's recovery | parked nodes hold no pending entry, and parked walks go one at a time with a turn that their own lookups share | `make in1`: `in1_park`, `in1_park_parent` |
+| RP-1 to RP-3: refusals without a named way deadlock the pending table (also at commit 15259b4), an install waits for as long as hits keep a way busy, and misses and hits wait for a whole purge | a node refused without a named way keeps its entry and its parent's count, the next install after it goes in a quiet window, and parked orphans wait in a list of their own that other misses pass | `make in1`: `rp_dead`, `rp_busy`, `rp_stall` |
 
-On both partitions the flow's final report now equals sign-off's setup and
-hold to the hundredth of a picosecond (`runs/flow_terms.rst`). The east
-strips of the top stay empty: the east pins stand beside the band, and a
-trial that fixed the 1,826 east port registers beside their pins left them in
-the band and worsened TNS by 57% (`runs/east_strip.rst`). `make signoff`
-gives each level's sign-off run its own jobs (4, 3 and `THREADS`). CI passed
-at commit 8fe3c64. Until the top of release 1.2 is signed off, release 1.1
-below is the signed-off state, and the hand-off views recorded in
-`runs/views.rst` are release 1.1's; they were not written again on this
-machine.
+The message model checks the parking and refusal rules
+(`doc/protocol_model.rst`). `eco/in1.patch` keeps the first IN-1 fix as a
+patch against commit 7fbd9ea, outside the build and CI.
+**Release 1.3 is not signed off, and its top is not laid out.**
+
+| level | state | run |
+|---|---|---|
+| `koala_bank` | laid out from the present RTL. Release sign-off at commit 480df00 failed only its record check, whose three figures moved with the IN-1 fix's bank RTL and were recorded again at commit 4f6c761; setup +4.59 ps at SS, hold +6.48 ps at FF | flow run 94 (with its ECO), `--release` at commit 480df00 |
+| `koala_mac` | laid out from the present RTL; SIGNOFF PASS, 28 checks; setup +70.8 ps at SS, hold +2.2 ps at FF | flow run 95, `--release` at commit 480df00 |
+| `koala_mie` | not laid out from the present RTL. Flow run 96 (commit 15259b4's RTL) was stopped after global routing at setup -93.97 ps with no overflow, and flow run 97 (the parking fix's RTL) after detailed placement at -267.1 ps, on the sequencer's injection choice. The injection choice needs another register stage before the top is built again. | flow runs 96 and 97 (`runs/release_1_3.rst`) |
+
+The partitions' timing figures rest on the typical-only SRAM views
+(`fakeram_256x128`, `fakeram7_64x28`) and are estimates. Until the top of
+release 1.3 is signed off, release 1.1 below is the last release signed off
+at every level, and the hand-off views recorded in `runs/views.rst` are
+release 1.1's. Release 1.2's build signed off its partitions but not its
+top (`runs/release_1_2.rst`), and release 1.3 replaces it.
+
+What is open:
+
+| item | state |
+|---|---|
+| the top of release 1.3 | the injection choice's timing, then the top's flow with its two ECO rounds, a clean-checkout `make signoff SIGNOFF_FLAGS=--release` at one commit (the bank's release run then passes its renewed record) and the project's own checks |
+| top mutants | 24 of 30 caught against a bar of 26, control 17 of 20, at commit 480df00 on commit 15259b4's RTL; 23 of 30 on the parking fix's RTL at commit a38d6a3; not yet run on the present RTL (`runs/bench_mutants.rst`, `signoff/pending`) |
+| RQ-1 | once five requests wait on a parked leaf (a sequential read of one page), the request queue holds every west request, hits included, for the whole purge: hits completed up to 1,674 cycles after their offer (`make in1`: `rq_queue`, a listed miss) |
+| RQ-2 to RQ-6 | findings of the review of the refusal rules, open: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, quiet windows add up, the purge's window can outlast its stated length, and the specification's *Requests* leaves out the install's window (design review, *Review of the refusal rules*) |
+| RV-7 | the reset-gated ports of RS-1 have no timing after routing yet |
+| IN-4 | a limit of the function that the specification states (design review) |
+| the flow's final report | equals sign-off on the release 1.2 and 1.3 partitions; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps, and its agreement on a rebuilt top is not yet measured |
+| the top's scan input path | `scan_in[8]` to the scan input of `u_axi_regs/aw_word[2]` read -182.8 ps after detailed placement in flow run 97 (-80.6 ps in run 96): the chain starts at a flop east of the MAC slab |
+| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
+| weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
+| weaknesses of the IN-1 rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
+
+`signoff/pending` lists the top's mutants.
 
 ## Release 1.1
 
@@ -81,63 +104,54 @@ DRC, the top's mutant bar, the scan chains without key bits, the RTL
 comparison, port-register skew, the levels check and the ECO's detailed
 route.
 
-What is open:
-
-| item | state |
-|---|---|
-| IN-1 | a fault: a request whose node maps to a set full of nodes that count cached children never completes (regions of more than 9,879,552 lines, 604 level 1 nodes). The directed case `make in1` shows the stall on the released RTL; a fix (`doc/eco_in1.rst`, `eco/in1.patch`) is designed but its review found two critical livelocks (FX-1, FX-2 in `doc/design_review.rst`), so it is not applied |
-| IN-4 | a limit of the function that the specification states (design review) |
-| the top's flow constraints | fixed in the constraints at commit 603e1da, and the ECO's compensation removed; the release 1.1 top was built before the fix, and the rebuilt top (flow run 92) is not yet signed off |
-| the flow's final report | reads the extraction at every corner since commit ca87560, and equals sign-off on both release 1.2 partitions; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps. Its agreement on the rebuilt top is not yet measured |
-| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
-| mutant survivors | the top's 7 survivors of sign-off's draw are each settled in `runs/top_mutants.rst` as equivalent, unreachable or without a stimulus; none has a test that catches it |
-
-`signoff/pending` is empty.
-
 ## Targets and results
 
 Figures name the run that made them. Flow runs are rows of
-`runs/README.rst`. `runs/signoff.csv` holds the sign-off figures last
-recorded with `--record`: the release bank and MAC, and the top of flow run
-80 with the slack of flow run 88 (`--only slack --record`), which the
-release top's record check compares within its tolerance. Rows at commit
-4aa9f1d stand for release 1.1 too, since no RTL, testbench, model or script
-of theirs changed since; CI (`make ci`) passed at commit 301a235.
+`runs/README.rst`. Rows of the RTL and its tests name the commit of their run.
+The RTL last changed at commit 8aaa66c, and rows from before it are of the
+parking fix's RTL (commit 5432e5e); rows of the layout are
+release 1.1's until the top of release 1.3 is signed off. `runs/signoff.csv`
+holds the sign-off figures last recorded with `--record`: release 1.3's
+bank and MAC, and the top of flow run 80 with the slack of flow run 88.
+Figures of setup and hold at SS and FF, and the flat figures, rest on the
+typical-only SRAM views, whose checks are 50 ps at every corner, and are
+estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`bench_hit_counters_per_kcycle`) | top release 1.1 sign-off |
-| hit latency | at most 11 cycles | 10 (`bench_hit_latency_cycles`) | top release 1.1 sign-off |
-| bench | every run passes | 13 of 13 on the RTL; 16 of 16 items in sign-off's bench check | `make bench` at commit 4aa9f1d; top release 1.1 sign-off |
-| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit 4aa9f1d |
-| design review cases | every case passes | 25 of 25 | `make review` at commit 4aa9f1d |
-| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 4aa9f1d |
-| Murphi models | no violation, no deadlock | 23 passed, 0 failed in 284 s, the IN-1 stall found on the released rules as an expected failure and the purge's rules passing (`doc/protocol_model.rst`) | `make model` on the files of commit ca5520f |
-| mutants | 85% caught, 70% in control logic | top 86.7%, control 85%; bank 26 of 30, control 17 of 20; MAC 30 of 30 | release 1.1 sign-off runs |
-| coverage | 90% lines and branches | top 97.8% lines, 96.9% branches; bank 99.7% and 99.7%; MAC 100% | release 1.1 sign-off runs |
-| `koala_bank` | SIGNOFF PASS | SIGNOFF PASS, setup +12.2 ps, hold +3.9 ps | flow run 82, release 1.1 |
-| `koala_mac` | SIGNOFF PASS | SIGNOFF PASS, setup +70.8 ps, hold +2.2 ps | flow run 83, release 1.1 |
-| `koala_mie` | SIGNOFF PASS | SIGNOFF PASS, setup +10.3 ps, hold +0.6 ps, clock-pin slew 48.1 ps at TT | flow run 88, release 1.1 |
-| setup and hold, `koala_mie` | met at SS and FF | setup +10.3 ps at SS, +192.4 ps at TT, +259.3 ps at FF; hold +14.3 ps at SS, +10.5 ps at TT, +0.6 ps at FF; reset recovery +317.8 ps | flow run 88, release 1.1 |
-| top before detailed routing | nearly met | +20.0 ps after global routing and its repair, hold met, no overflow | flow run 85 |
+| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`hit_counters_per_kcycle`) | `make bench` at commit af8cb2c |
+| hit latency | at most 11 cycles | 10 (`hit_latency_cycles`) | `make bench` at commit af8cb2c |
+| bench | every run passes | 13 of 13 | `make bench` at commit af8cb2c |
+| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit af8cb2c |
+| design review cases | every case passes | 28 of 28, among them `stop_l1`, `stop_l1_block` and `reset_outputs` of ST-1 and RS-1 | `make review` at commit a38d6a3 |
+| IN-1 cases | every case completes | `in1` completes its last request after 2,126 cycles (bound 3,621); `in1_park` and `in1_park_parent` complete | `make in1` at commit af8cb2c |
+| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit af8cb2c |
+| Murphi models | no violation, no deadlock | 29 of 29 configurations as expected in 407 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass | `make model` at commit a38d6a3 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | top 24 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20 | top: `make signoff-function` at commit 480df00 (RTL of 15259b4); partitions: release 1.3 sign-off runs at commit 480df00 |
+| coverage | 90% lines and branches | top 95.4% lines, 92.8% branches; bank 98.7% and 97.9%; MAC 100% | top: `--only design,bench,coverage` at commit a08c5c5 (RTL of 15259b4); partitions: release 1.3 sign-off runs |
+| `koala_bank` | SIGNOFF PASS | release 1.3: 28 of 29 checks, the record failing (renewed since); release 1.1: SIGNOFF PASS, setup +12.2 ps, hold +3.9 ps | flow run 94, `--release` at commit 480df00; flow run 82 |
+| `koala_mac` | SIGNOFF PASS | SIGNOFF PASS, setup +70.8 ps, hold +2.2 ps (estimates) | flow run 95, `--release` at commit 480df00 |
+| `koala_mie` | SIGNOFF PASS | release 1.3: not yet laid out; release 1.1: SIGNOFF PASS, setup +10.3 ps, hold +0.6 ps, clock-pin slew 48.1 ps at TT | flow run 88, release 1.1 |
+| setup and hold, `koala_mie` | met at SS and FF | release 1.1, estimates: setup +10.3 ps at SS, +192.4 ps at TT, +259.3 ps at FF; hold +14.3 ps at SS, +10.5 ps at TT, +0.6 ps at FF; reset recovery +317.8 ps | flow run 88, release 1.1 |
+| top before detailed routing | nearly met | release 1.3 on commit 15259b4's RTL: -93.97 ps after global routing and its repair, hold +3.02 ps, no overflow; release 1.1: +20.0 ps | flow runs 96 and 85 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 49,439 synthesized | flow run 85 |
-| cells, `koala_bank` | about 43,000 (limit 86,000) | 46,869 synthesized, routed at 58% against the outline's 53% | flow run 82 |
-| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow run 83 |
+| cells, `koala_bank` | about 43,000 (limit 86,000) | 48,110 synthesized, routed at 59% against the outline's 53% | flow run 94 |
+| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow run 95 |
 | core-clock insertion delay | at most 595 ps, flat | 575.1 ps at SS, 391.5 ps at FF | flat check of flow run 88, release 1.1 (`runs/clock_groups_release_1_1.rst`) |
 | core-clock skew | at most 100 ps, flat | 81.9 ps at SS, 76.4 ps at FF | same flat check |
-| flat setup and hold | met at SS and FF, func and shift | func setup +10.3 ps at SS and +249.4 ps at FF; func hold +14.3 ps at SS, +2.2 ps at FF; shift setup +1,176.3 ps at SS and +1,975.4 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` on the release 1.1 sign-off runs of flow runs 88, 82 and 83 |
+| flat setup and hold | met at SS and FF, func and shift | release 1.1, estimates: func setup +10.3 ps at SS and +249.4 ps at FF; func hold +14.3 ps at SS, +2.2 ps at FF; shift setup +1,176.3 ps at SS and +1,975.4 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` on the release 1.1 sign-off runs of flow runs 88, 82 and 83 |
 | hold buffers | at most 10% of cell area | top 8.10%, bank 5.71%, MAC 5.38% | `make hold-buffers-*`, release 1.1 |
 | SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*`, release 1.1 |
 | scan shift | every chain of every level | passes: bank 8 chains, MAC 8 chains, top 9 chains | `make scan-shift-*` on the release 1.1 sign-off netlists |
 | keys on the scan chains | no key bit on any chain | none on any of the top's 9 chains | `make scan-keys-mie`, release 1.1 |
-| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables`, release 1.1 |
-| no unknown control output after reset | none | 0 unknown cycles in 400, on the RTL and on the release netlists | `make control-x-rtl`, `make control-x-netlist` |
-| own checks fail on bad inputs | each check fails its case | every case fails as it must | `make own-check-cases`, release 1.1 |
-| static IR drop | 2% top, 1% partition | top 1.06%, bank 0.65%, MAC 0.24% | release 1.1 sign-off runs |
-| power, TT, workload | | top 212.5 mW (196.3 mW in the SRAMs), bank 48.8 mW, MAC 0.94 mW | release 1.1 sign-off runs |
+| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables` at commit 15259b4 |
+| no unknown control output after reset | none | 0 unknown cycles in 400 on the RTL; 0 on release 1.1's netlists | `make control-x-rtl` at commit 0078909; `make control-x-netlist`, release 1.1 |
+| own checks fail on bad inputs | each check fails its case | every case fails as it must | `make own-check-cases` at commit 15259b4 |
+| static IR drop | 2% top, 1% partition | top 1.06% (release 1.1), bank 0.65%, MAC 0.24% | sign-off runs of releases 1.1 and 1.3 |
+| power, TT, workload | | top 212.5 mW (196.3 mW in the SRAMs, release 1.1), bank 49.1 mW, MAC 0.94 mW | sign-off runs of releases 1.1 and 1.3 |
 
-Open items stand in the table under "Release 1.1" and in the findings
-marked open in `doc/design_review.rst`; `signoff/pending` is empty.
+Open items stand in the table under "Release 1.3" and in the findings
+marked open in `doc/design_review.rst`.
 
 ## Documents
 
@@ -175,6 +189,7 @@ describes.
 | `make views` | writes the abstracts of every level again and collects its hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at SS and FF, SDC of each mode) under `build/views`, from the databases and sign-off runs of `make signoff` |
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
-| `make ci` | the CI checks, their parts side by side (17 minutes at commit 434ca90, which passes, with the top's mutant analysis and the 25 review cases passing, beside the partitions' flows of the release build); `.ci/run` installs what they need and calls it |
+| `make in1` | the directed cases of IN-1 and of the findings on its recovery (`tests/in1`), with the known misses of `tests/in1/misses` |
+| `make ci` | the CI checks, their parts side by side (21 minutes at commit 7516938, which passes with the top's mutants open in `signoff/pending`); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
