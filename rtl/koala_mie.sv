@@ -104,6 +104,7 @@ module koala_mie (
 
   // sequencer injection
   logic        seq_full;
+  logic        west_issue;
   logic        inj_valid;
   logic        inj_ready;
   logic [2:0]  inj_op;
@@ -329,6 +330,7 @@ module koala_mie (
     .overflow_replay_only (overflow_replay_only),
     .seq_overflow_ok      (seq_overflow_ok),
     .bank_req_valid    (bank_req_valid),
+    .west_issue        (west_issue),
     .bank_req_op       (bank_req_op),
     .bank_req_set      (bank_req_set),
     .bank_req_tag      (bank_req_tag),
@@ -680,6 +682,7 @@ module koala_mie (
     .status_init_busy        (status_init_busy),
     .level_base              (level_base),
     .seq_full                (seq_full),
+    .west_issue              (west_issue),
     .inj_valid               (inj_valid),
     .inj_ready               (inj_ready),
     .inj_op                  (inj_op),

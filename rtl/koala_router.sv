@@ -42,6 +42,7 @@ module koala_router
 
   // bank request register
   output logic [3:0]  bank_req_valid,
+  output logic        west_issue,
   output logic [2:0]  bank_req_op,
   output logic [5:0]  bank_req_set,
   output logic [20:0] bank_req_tag,
@@ -201,12 +202,14 @@ module koala_router
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_req_valid <= '0;
+      west_issue <= 1'b0;
       inj_ready_q <= 1'b0;
     end else begin
       for (int bank = 0; bank < 4; bank++) begin
         bank_req_valid[bank] <= (issue_inj_bank && inj_hash[1:0] == 2'(bank))
                              || (issue_west_bank && west_bank == 2'(bank));
       end
+      west_issue <= issue_west_bank;
       inj_ready_q <= !(issue_inj_bank && (inj_op == OP_INSTALL || inj_op == OP_LOOKUP ||
                                           inj_op == OP_UNLINK || inj_op == OP_EVICT));
     end

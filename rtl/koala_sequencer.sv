@@ -17,6 +17,7 @@ module koala_sequencer
 
   // router injection
   output logic              seq_full,
+  input  logic              west_issue,
   output logic              inj_valid,
   input  logic              inj_ready,
   output logic [2:0]        inj_op,
@@ -137,9 +138,6 @@ module koala_sequencer
   localparam int TOUCH_BASE = VICTIM_BASE + 2;
   localparam int ELEMENTS = TOUCH_BASE + 2;
   localparam logic [4:0] NIL = 5'd31;
-
-  // A free count seen in one cycle still meets the responses of the next twelve cycles, so seq_full keeps that many entries.
-  localparam int QUEUE_WINDOW = 12;
 
   // node entries kept from west misses: the three ancestors of a leaf walk and the victims' entry
   localparam int WEST_RESERVE = 4;
@@ -548,6 +546,7 @@ module koala_sequencer
   logic internal_answer;
   logic install_done;
   logic west_queued;
+  logic west_answered;
   logic internal_queued;
 
   always_ff @(posedge clk) begin
@@ -566,6 +565,7 @@ module koala_sequencer
       install_done <= 1'b0;
       evict_answer <= 1'b0;
       west_queued <= 1'b0;
+      west_answered <= 1'b0;
       internal_queued <= 1'b0;
     end else begin
       response_hit <= arriving && incoming_status == STATUS_HIT;
@@ -575,6 +575,7 @@ module koala_sequencer
       install_done <= arriving && incoming_internal && incoming_op == OP_INSTALL && incoming_context == CONTEXT_INSTALL;
       evict_answer <= arriving && incoming_internal && incoming_op == OP_EVICT;
       west_queued <= arriving && !incoming_internal && !incoming_replay && waiting;
+      west_answered <= arriving && !incoming_internal && !incoming_replay;
       internal_queued <= answer && !incoming_replay && waiting
                       && !(incoming_context == CONTEXT_TOUCH && incoming_status == STATUS_MISS);
     end
@@ -2536,6 +2537,13 @@ module koala_sequencer
         else $error("pending table full at an allocation");
   end
 
+  // check that every waiting west request finds a free queue entry
+  always_ff @(posedge clk) begin
+    if (rst_n && queue_write)
+      assert (queue_valid != '1)
+        else $error("request queue full at a waiting west request");
+  end
+
   // A refused install that names a way counting children has that way's descendants evicted.
   koala_seq_purge u_purge (
     .clk           (clk),
@@ -2619,13 +2627,27 @@ module koala_sequencer
     end
   end
 
+  // Count the west requests between their bank issue and their answer, each of which can still take a queue entry.
+  logic [4:0] west_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_flight <= 5'd0;
+    end else begin
+      west_flight <= west_flight + 5'(west_issue) - 5'(west_answered);
+    end
+  end
+
+  // Let a west request go next cycle only while the queue keeps an entry for it and for each west request that can
+  // still miss: those in flight, the one in the bank request register and one that goes this cycle unless the port is
+  // held. Requests that wait in the queue then slow the port only once they leave fewer free entries than that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_full <= 1'b1;
       overflow_permit <= 1'b0;
       overflow_replay_only <= 1'b0;
     end else begin
-      seq_full <= (free_queue < 5'(QUEUE_WINDOW)) || purge_quiet || quiet_install;
+      seq_full <= (free_queue <= west_flight + 5'(west_issue) + 5'(!seq_full)) || purge_quiet || quiet_install;
       overflow_permit <= !overflow_full && !engine_busy && !mend_pending;
       overflow_replay_only <= (waiting_release != '0);
     end

@@ -40,6 +40,7 @@ module koala_router_tb;
   logic        overflow_replay_only = 1'b0;
   logic        seq_overflow_ok;
   logic [3:0]  bank_req_valid;
+  logic        west_issue;
   logic [2:0]  bank_req_op;
   logic [5:0]  bank_req_set;
   logic [20:0] bank_req_tag;
@@ -86,6 +87,7 @@ module koala_router_tb;
     .overflow_replay_only (overflow_replay_only),
     .seq_overflow_ok      (seq_overflow_ok),
     .bank_req_valid    (bank_req_valid),
+    .west_issue        (west_issue),
     .bank_req_op       (bank_req_op),
     .bank_req_set      (bank_req_set),
     .bank_req_tag      (bank_req_tag),
@@ -128,6 +130,7 @@ module koala_router_tb;
   logic [7:0]  seen_id[16];
   logic [9:0]  seen_flags[16];
   logic        seen_west_blocked[16];
+  logic        seen_west_issue[16];
   logic        took_inj[16];
   logic [2:0]  took_op[16];
   logic [2:0]  took_level[16];
@@ -218,8 +221,10 @@ module koala_router_tb;
     logic [32:0] offset;
     logic [7:0]  hash;
     int          accepted;
+    logic        west_bank_issue;
 
     index = slot % 16;
+    west_bank_issue = 1'b0;
     previous = (slot + 15) % 16;
 
     if ($countones(seen_valid[index]) > 1) begin
@@ -272,6 +277,7 @@ module koala_router_tb;
         offset = addr - cfg_region_base;
         if (west_in_region(addr)) begin
           issued_bank++;
+          west_bank_issue = 1'b1;
           if (direct_valid || seen_valid[index] != (4'd1 << offset[8:7])
               || seen_op[index] != (update ? OP_UPDATE : OP_VERIFY)
               || seen_set[index] != offset[14:9]
@@ -290,6 +296,12 @@ module koala_router_tb;
           end
         end
       end
+    end
+
+    // the sequencer counts west requests in flight from this flag
+    if (seen_west_issue[index] != west_bank_issue) begin
+      report_error($sformatf("west_issue %0d in a slot with %0s west request to a bank", seen_west_issue[index],
+                             west_bank_issue ? "a" : "no"));
     end
   endtask
 
@@ -322,6 +334,7 @@ module koala_router_tb;
     seen_flags[index] = {bank_req_internal, bank_req_replay, bank_req_first, bank_req_joins,
                          bank_req_dirty, bank_req_pin};
     seen_west_blocked[index] = seq_full || inj_valid;
+    seen_west_issue[index] = west_issue;
     took_inj[index] = rst_n && inj_valid && inj_ready;
     took_op[index] = inj_op;
     took_level[index] = inj_level;
