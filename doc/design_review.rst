@@ -202,8 +202,9 @@ are not yet in the design and stand in the specification's open items.
      - Sequential reads into a cold leaf queued about 130 requests on one
        entry against 5-bit join counts and no stated queue depth.
      - serious
-     - The queue has 16 entries and ``req_ready`` falls while fewer than 12
-       are free, so joins stay below 32.
+     - The queue has 16 entries, and a west request goes only while the
+       queue has a free entry for every west request that can still take
+       one (12 free entries until the fix of RQ-1), so joins stay below 32.
      - bench run ``miss`` (stream into a cold node)
    * - DR-21
      - A dirty line written back and fetched again before the write reached
@@ -1503,8 +1504,19 @@ and 200 cycles, completed with the reference model's counters.
        their offer at a read latency of 24 and 2,554 at 200. Shown in
        simulation at commit e0babb7.
      - major
-     - Open.
-     - ``tests/in1`` case ``rq_queue``, a listed miss
+     - Fixed at commit 75b92ea. The sequencer counts the west requests
+       from their bank issue to their answer, and a west request goes only
+       while the queue has a free entry for it and for every west request
+       of the 11 cycles before it. Each request that can still miss thus
+       has an entry, so the queue cannot overflow, and waiting requests slow
+       the west port only beyond four and hold it only when all 16 entries
+       wait (specification, *Requests*). The hits of ``rq_queue`` complete
+       within 20 cycles of their offer at read latencies of 24 and 200
+       (``tests/in1/run.sh rq_queue``, and with ``+fill_latency=200``, at
+       commit 7eaadd5).
+     - ``tests/in1`` cases ``rq_queue`` and ``rq_fill`` (15 waiting
+       requests with hits beside them, then a full queue); the sequencer's
+       assertion of a free entry at every queue write
    * - RQ-2
      - The request refused first does not always go on first: a turn
        holder that parks at its fourth refusal goes to the tail of the
@@ -1514,7 +1526,9 @@ and 200 cycles, completed with the reference model's counters.
        documents state. Completion order shown in simulation, the
        unbounded wait reasoned.
      - minor
-     - Open.
+     - Open. Since the fix of RQ-1 the west port stays open while fewer
+       than 16 requests wait, so west misses go on arriving during a purge,
+       and refusals and parked leaves can meet one set more often.
      - not covered
    * - RQ-3
      - The message model's parking configurations send only verifies of
@@ -1532,18 +1546,23 @@ and 200 cycles, completed with the reference model's counters.
        19 hits in 2,300 cycles were delayed in one case, where the
        documents give only the figure of one round.
      - note
-     - Open.
+     - Open. The fix of RQ-1 leaves the quiet windows as they were. Beside
+       the rate of the specification's *Requests*, they are now the only
+       holds of the west port that a purge causes while fewer than 16
+       requests wait.
      - not covered
    * - RQ-5
      - The purge's quiet window is raised before its evict has a victim
        buffer and lasts until the answer, so it can be longer than the
        documents state. Reasoned.
      - note
-     - Open.
+     - Open. Not changed by the fix of RQ-1.
      - not covered
    * - RQ-6
      - The specification's *Requests* section leaves out the install's
        quiet window.
      - note
-     - Open.
-     - not covered
+     - Fixed. The section names the quiet windows of a purge and of an
+       install after a refusal without a named way, with a reference to
+       *Quiet window*.
+     - reading

@@ -109,7 +109,9 @@ fetches and writes back the node's other children as for any overflow, and
 those fetches count in ``MISS_COUNT`` too. During a quiet window every west
 request waits, so ``req_ready`` can fall for about 20 cycles, once for each
 evict refused for cycles 4 to 7 and once in each round of a node whose install
-was refused without a named way.
+was refused without a named way. A parked leaf's requests keep their entries
+in the request queue until it installs, and slow the west port as the section
+*Requests* of the Koala-MIE interface gives it.
 Counters, failures and the order of completions are as before.
 
 At the bank's ports the changes are these:

@@ -255,12 +255,34 @@ A request is accepted at a rising edge of ``clk`` at which ``req_valid`` and
 accepted and has no effect. The west port holds two accepted requests, one in
 the west input register and one in a skid entry behind it, and ``req_ready``
 is 0 while both are taken and while the core is in reset. The request in the
-input register waits there while the sequencer's request queue (16 entries)
-had fewer than 12 entries free in the cycle before, while the sequencer issues
-one of its own operations, which go ahead of west requests, in the empty
-issue slot that follows a tag write in the request's bank, and while a purge
-or an install keeps a quiet window (see *Memory ports*). This makes a
-stream into a node that is being fetched wait at the west port.
+input register waits there while the sequencer issues one of its own
+operations, which go ahead of west requests, in the empty issue slot that
+follows a tag write in the request's bank, while a purge or an install keeps
+a quiet window (see *Memory ports*), and while the sequencer's request queue
+has no entry to spare for it.
+
+The request queue has 16 entries. A request that misses, or meets a node
+that is held or blocked, takes an entry with its bank answer and keeps it
+until it completes. Because a request takes its entry 11 cycles after it
+leaves the input register, a request leaves only while the queue has a free
+entry for it and for every request that left in the 11 cycles before it.
+While ``w`` requests wait in the queue, the port therefore passes at most
+16 - ``w`` requests in any 12 consecutive cycles:
+
+=====================  =====================================================
+Waiting requests       West requests passed at most
+=====================  =====================================================
+0 to 4                 one request a cycle
+5 to 15                16 - ``w`` requests in 12 cycles, so one request
+                       every 12 cycles with 15 waiting
+16                     none until a waiting request completes, so hits
+                       wait as well
+=====================  =====================================================
+
+While an entry is free, no request waits more than 11 cycles for the queue.
+A stream into a node that is being fetched, parked or blocked therefore waits
+at the west port once it fills the queue. To keep hits going while such
+nodes wait, keep fewer than 16 requests to them outstanding.
 
 Every accepted request completes exactly once on the counter port. A
 completion is one cycle with ``ctr_valid`` at 1, and the port has no ready
@@ -365,8 +387,10 @@ requests can meet on one address or resource.
        back the dirty ones. The request then completes with its counter,
        within the bound of *Completion bound*. Several requests that meet one
        such set go on one at a time, the first refused first. Misses of other
-       leaves and hits go on meanwhile. Later requests to the evicted nodes
-       miss and fetch them again, and their counters and order do not change.
+       leaves and hits go on meanwhile, at the rate that the section
+       *Requests* gives for the requests that wait. Later requests to the
+       evicted nodes miss and fetch them again, and their counters and order
+       do not change.
    * - A request whose walk installs a node into a set that is full while
        one of its ways is held, blocked or in use by other requests
      - The install is refused, the node is fetched again, and its next
@@ -551,6 +575,9 @@ its set is held, blocked or in use, with no way named, is fetched again and
 installed in such a window too, once in each round of the refused node (about
 ``F`` + 60 cycles), because the engine cannot tell a way in use from a held
 one. Hits and other misses go on between the windows, and during a purge.
+The requests of a node that is parked until a purge ends keep their entries
+in the request queue meanwhile, so they slow the west port as the section
+*Requests* gives, and 16 of them hold it until the node installs.
 
 Each of ``fetch_valid``, ``fill_valid`` and ``wb_valid`` marks one transfer in
 each cycle in which it is 1, and each of ``fetch_credit``, ``wb_credit`` and

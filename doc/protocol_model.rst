@@ -745,9 +745,9 @@ of the configurations above does not cover them:
   between a node's parking and its stow (RP-5 of the design review) are not
   modeled.
 * Flow control. The request queue and ``req_ready`` are not modeled, so a
-  stall of the west port behind waiting orphans (RP-3) cannot show. The
-  model checks only that ordinary orphans passing parked ones keep the order
-  and complete.
+  stall of the west port behind waiting orphans (RP-3) or behind a parked
+  leaf's requests (RQ-1) cannot show. The model checks only that ordinary
+  orphans passing parked ones keep the order and complete.
 * Liveness. The deadlock check asks only that some path leads out of every
   state, so a livelock that one interleaving escapes passes, and so does a
   wait that lasts as long as other traffic does.

@@ -326,13 +326,30 @@ is not enabled, when ``addr`` lies outside the region, or when a node on its
 path failed its MAC check. A failed update changes nothing.
 
 The router gives the sequencer's operations priority over west requests. It
-holds the west request in its input register while the sequencer's request
-queue (16 entries) had fewer than 12 free entries in the cycle before, since
-the answers of operations already issued can still take 12 entries, and
-while a purge keeps a quiet window (see *Quiet window*). ``req_ready`` then
-falls as the section *Requests* of the Koala-MIE interface gives it, so a
-stream into a cold node waits at the west port rather than overflowing the
-queue.
+holds the west request in its input register while ``seq_full`` is 1. The
+sequencer raises ``seq_full`` while a purge or an install after a refusal
+without a named way keeps a quiet window (see *Quiet window*), and while its
+request queue (16 entries) could not take every west request that can still
+miss. A west request that leaves the input register in cycle ``c`` is in a
+bank request register in cycle ``c`` + 1, where the router flags it on
+``west_issue``, and when it misses or joins a held or blocked node, its queue
+entry counts as taken from cycle ``c`` + 11. So ``seq_full`` is 1 in cycle
+``t`` + 1 when the free entries of cycle ``t`` are not more than the west
+requests that left in cycles ``t`` - 10 to ``t``, where cycle ``t`` counts as
+one unless ``seq_full`` was 1 in it. The sequencer keeps the requests of cycles
+``t`` - 10 to ``t`` - 2 as a count from ``west_issue`` to each request's
+bank answer, and takes cycle ``t`` - 1 from ``west_issue`` itself.
+
+Every west request that can still take an entry therefore finds one free,
+and the queue never overflows. Entries are taken only by the queue writes of
+such requests, and each request that goes is counted against the free
+entries of the cycle before it, together with every request that went
+before it and has not yet taken its entry. At one request a cycle the rule
+needs 12 free entries, so up to four waiting requests leave the full rate,
+more of them slow the port, and only 16 hold it. ``req_ready`` then falls as
+the section *Requests* of the Koala-MIE interface gives it, so a stream into
+a cold node waits at the west port rather than overflowing the queue (case
+RQ-1 of the design review).
 
 Requests to the same leaf node complete in the order of acceptance. Requests
 to different leaf nodes may complete in any order, and ``ctr_id`` tells them
@@ -993,8 +1010,10 @@ Resource                   Size    Derivation
 =========================  ======  ==================================================
 pending table              6       4 for one walk, 1 for the parent update of a victim
                                    that joins a held node, 1 for a shallow leaf
-request queue              16      12 for the answers of operations already issued,
-                                   4 for west misses waiting behind pending nodes
+request queue              16      12 for the west requests of the last 12 cycles,
+                                   whose answers can still take an entry, and 4 for
+                                   waiting requests at one request a cycle. More
+                                   waiting requests slow the west port (*Requests*)
 fetch queue                4       one entry from the push to the read return, as
                                    many as the fetch credits
 fill buffers               2       the read-return credits, and a leaf's child keeps
