@@ -1480,6 +1480,66 @@ module koala_tb;
     check_counters("workload counters");
   endtask
 
+  // Install a fifth node into bank 0, set 17, whose ways hold level 1 node 3, counting its cached leaf 400, and leaves
+  // 68, 324 and 580, which a stream of verifies hits in every bank slot. The install is refused without a named way,
+  // and the leaf is fetched again and installed in a quiet window, which takes a way that only the stream keeps in use.
+  // So the fifth leaf is fetched at most twice and completes while the stream still runs. A cold walk and two held
+  // fetches take table entries 0 to 3 first, so that the refused leaf sits in entry 4.
+  task automatic refused_install_steps();
+    localparam int STREAM = 800;
+    longint busy [3];
+    longint fifth;
+    longint seen;
+    int waited;
+    busy = '{68, 324, 580};
+    fifth = 836;
+    send_leaf(400, 0, 1'b0);
+    wait_quiet(10000, "miss refused install");
+    foreach (busy[index]) begin
+      send_leaf(busy[index], 0, 1'b0);
+      wait_quiet(10000, "miss refused install");
+    end
+
+    // hold the lines of a cold walk and of two leaves
+    u_memory.hold_fills = 1'b1;
+    u_memory.fills_passed = 0;
+    seen = fetches_of(node_of(1, 1));
+    send_leaf(130, 0, 1'b0);
+    wait_fetch(node_of(1, 1), seen, "miss refused install");
+    seen = fetches_of(node_of(0, 10));
+    send_leaf(10, 0, 1'b0);
+    wait_fetch(node_of(0, 10), seen, "miss refused install");
+    seen = fetches_of(node_of(0, 300));
+    send_leaf(300, 0, 1'b0);
+    wait_fetch(node_of(0, 300), seen, "miss refused install");
+
+    // stream into the set, and return the lines once the fifth leaf is fetched
+    seen = fetches_of(node_of(0, fifth));
+    for (int step = 0; step < STREAM; step++) begin
+      send_leaf(busy[step % 3], step % 128, 1'b0);
+      if (step == 40)
+        send_leaf(fifth, 3, 1'b1);
+    end
+    wait_fetch(node_of(0, fifth), seen, "miss refused install");
+    u_memory.hold_fills = 1'b0;
+
+    // wait for the fifth leaf's update
+    waited = 0;
+    while ((request_queue.size() > STREAM - 45 || leaf_order.exists(fifth)) && waited < 4 * STREAM) begin
+      @(core_sampled);
+      waited++;
+    end
+    if (leaf_order.exists(fifth) || request_queue.size() == 0)
+      bench_error($sformatf("miss: leaf %0d, installed into a set whose free ways a stream of hits keeps busy, %s",
+                            fifth, "does not complete while the stream runs"));
+    else if (fetches_of(node_of(0, fifth)) - seen > 2)
+      bench_error($sformatf("miss: leaf %0d is fetched %0d times while a stream of hits keeps its set busy, %s", fifth,
+                            fetches_of(node_of(0, fifth)) - seen, "not at most twice"));
+    $display("miss: leaf %0d fetched %0d times for an install among busy ways, done at cycle %0d", fifth,
+             fetches_of(node_of(0, fifth)) - seen, cycle);
+    wait_quiet(20000, "miss refused install");
+  endtask
+
   // miss run
   task automatic test_miss();
     longint crowded [5];
@@ -1522,6 +1582,7 @@ module koala_tb;
           send_leaf(68 + bank + 256 * mate, mate + round, round == 1);
     wait_quiet(20000, "miss held nodes in every bank");
     $display("miss: held nodes in every bank done at cycle %0d", cycle);
+    refused_install_steps();
 
     // DR-07 DR-20 stream into a filling node
     for (int stream = 0; stream < 4; stream++) begin
