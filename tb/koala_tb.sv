@@ -1776,6 +1776,133 @@ module koala_tb;
     $display("evict: installs among busy ways done at cycle %0d", cycle);
   endtask
 
+  // Hold the writeback credits, and evict dirty leaves of one set until the engine has none left and one more dirty
+  // leaf waits for a credit in a victim buffer.
+  task automatic park_dirty_victim(input longint leaf);
+    u_memory.hold_writeback_credits = 1'b1;
+    for (int mate = 0; mate < 4; mate++) begin
+      send_leaf(set_mate(leaf, mate), 1, 1'b1);
+      wait_requests(5000, "evict park a dirty victim");
+    end
+    for (int step = 0; step < 12; step++) begin
+      send_leaf(set_mate(leaf, (step + 4) % 5), 2 + step, 1'b1);
+      wait_requests(5000, "evict park a dirty victim");
+      wait_cycles(60);
+      if (u_memory.engine_writeback_credits == 0) begin
+        send_leaf(set_mate(leaf, (step + 5) % 5), 2, 1'b1);
+        wait_requests(5000, "evict park a dirty victim");
+        break;
+      end
+    end
+    wait_cycles(100);
+  endtask
+
+  // Take a dirty leaf V back while it waits in the writeback station and its parent update has not been sent yet,
+  // so that V's pending copy looks its parent counter up before that update and must then be checked under the
+  // updated one. V is the oldest leaf of a full set, and an install of its fifth set mate X evicts it while another
+  // dirty victim holds the second victim buffer without a writeback credit. The lines of X and of two cold leaves W1
+  // and W2 are held, so that X has two queued requests and three table entries are taken. V is asked for just after
+  // X's install, followed by a stream to X, whose replays go ahead of V's parent update. W1's line is tampered, and it
+  // returns 12 cycles after X's, so that its failed completion and unlink go ahead of the parent update until the
+  // replays start. With lead set, a leaf D takes the first entry before X and leaves it again, so V's copy takes the
+  // first entry, and otherwise the fourth. Once the credits come back, V is written back and fetched again, and every
+  // request must complete with the reference's counters. The phase moves the trial against the sequencer's retry
+  // tick, which sends V's lookup.
+  localparam int COPY_REQUEST_DELAY = 25;
+  localparam int COPY_FAIL_DELAY = 12;
+
+  task automatic station_copy_trial(input longint first, input bit lead, input int phase);
+    longint v;
+    longint x;
+    longint w1;
+    longint w2;
+    longint lead_leaf;
+    longint seen;
+    longint written;
+    line_t original;
+    v = first;
+    x = set_mate(v, 4);
+    w1 = first + 1;
+    w2 = first + 2;
+    lead_leaf = first + 3;
+
+    // fill V's set with V first and dirty
+    send_leaf(v, 3, 1'b1);
+    wait_requests(5000, "evict station copy");
+    for (int mate = 1; mate < 4; mate++) begin
+      send_leaf(set_mate(v, mate), 0, 1'b0);
+      wait_requests(5000, "evict station copy");
+    end
+    park_dirty_victim(first + 16);
+
+    // hold the lines, and take the entries
+    u_memory.hold_fills = 1'b1;
+    u_memory.fills_passed = 0;
+    if (lead) begin
+      seen = fetches_of(node_of(0, lead_leaf));
+      send_leaf(lead_leaf, 0, 1'b0);
+      wait_fetch(node_of(0, lead_leaf), seen, "evict station copy");
+    end
+    seen = fetches_of(node_of(0, x));
+    send_leaf(x, 0, 1'b0);
+    send_leaf(x, 1, 1'b0);
+    wait_fetch(node_of(0, x), seen, "evict station copy");
+    original = memory_read(node_of(0, w1));
+    memory_write(node_of(0, w1), tampered_line(original, 1, '0));
+    reference.poison(0, w1);
+    seen = fetches_of(node_of(0, w1));
+    send_leaf(w1, 0, 1'b0);
+    wait_fetch(node_of(0, w1), seen, "evict station copy");
+    seen = fetches_of(node_of(0, w2));
+    send_leaf(w2, 0, 1'b0);
+    wait_fetch(node_of(0, w2), seen, "evict station copy");
+    if (lead) begin
+      u_memory.fills_passed = 1;
+      for (int waited = 0; waited < 2000 && leaf_order.exists(lead_leaf); waited++)
+        @(core_sampled);
+    end
+
+    // return X's line, then W1's, and ask for V just after X's install
+    wait_cycles(20 + phase);
+    written = writebacks_of(node_of(0, v));
+    seen = fetches_of(node_of(0, v));
+    u_memory.fills_passed = 1;
+    for (int waited = 0; waited < 2000 && !fill_valid; waited++)
+      @(core_sampled);
+    fork
+      begin
+        wait_cycles(COPY_FAIL_DELAY - 1);
+        u_memory.fills_passed = 1;
+      end
+    join_none
+    wait_cycles(COPY_REQUEST_DELAY);
+    send_leaf(v, 5, 1'b0);
+    for (int index = 0; index < 12; index++)
+      send_leaf(x, 10 + index, 1'b0);
+
+    // let V's copy wait, then return the lines and the credits
+    wait_cycles(300);
+    u_memory.hold_fills = 1'b0;
+    wait_cycles(100);
+    u_memory.hold_writeback_credits = 1'b0;
+    wait_quiet(20000, "evict station copy");
+    memory_write(node_of(0, w1), original);
+    reference.cure(0, w1);
+    send_leaf(v, 5, 1'b1);
+    send_leaf(v, 6, 1'b0);
+    wait_quiet(20000, "evict station copy");
+    $display("evict: leaf %0d taken back from the station in entry %0d, phase %0d: written back %0d and fetched %0d times",
+             v, lead ? 0 : 3, phase, writebacks_of(node_of(0, v)) - written, fetches_of(node_of(0, v)) - seen);
+  endtask
+
+  task automatic station_copy_steps();
+    station_copy_trial(200, 1'b0, 0);
+    station_copy_trial(204, 1'b0, 8);
+    station_copy_trial(208, 1'b1, 0);
+    station_copy_trial(212, 1'b1, 8);
+    $display("evict: pending copies of victims done at cycle %0d", cycle);
+  endtask
+
   // Leaf 11 of bank 3 is the one child of level 1 node 0 that is cached, and its four set mates replace it while it
   // is clean, which must lower the node's child count to zero. The node's own set is then filled with three leaves
   // of other parents, and a fifth node is installed there while a stream of verifies hits those three in every
@@ -1959,6 +2086,7 @@ module koala_tb;
     if (!evict_stall_case) begin
       plru_steps(128);
       busy_way_steps();
+      station_copy_steps();
     end
 
     // prepare victims in each format
