@@ -360,3 +360,122 @@ with 0 to 3 other entries held. The opening that remains needs a failure
 completion or an unlink to hold the update back while a shallow copy's
 probe wins a retry tick and the station defers the fetch again, and no
 directed run reaches it yet. ``signoff/pending`` lists the item.
+
+Station copies and refused installs
+-----------------------------------
+
+The analysis at commit 374a21a (``signoff run signoff/koala_mie.early.toml -j
+3 --only lock,design,bench,mutants,coverage``) caught 23 of 30 mutants over
+all modules and 15 of 20 in control logic. Two kinds of stimulus were
+missing. No run ever had a pending copy of a dirty victim in its fetch state
+when the victim's parent update answered, and no run ever had an install
+refused.
+
+Each of the mutants below acts on one entry of the sequencer's pending
+table, as the mutated netlist of the analysis (``mutants/mutated.v``) shows:
+28 on the counter write of entry 0, 30 on the level compare of entry 3, and
+91 on the refusal of entry 4. The new steps therefore place the node under
+test in those entries, through the table's lowest-free allocation.
+
+Changes
+~~~~~~~
+
+==========  ==================================================================
+Run         Added stimulus and checks
+==========  ==================================================================
+``miss``    Caches level 1 node 3 with its leaf 400 and leaves 68, 324 and
+            580, which fill bank 0, set 17. With the lines held, a cold walk
+            and two leaves take table entries 0 to 3. A stream of 800
+            verifies then hits the three leaves in every bank slot, and an
+            update of leaf 836, which takes entry 4, must install into that
+            set. The install is refused without a named way, so the leaf is
+            fetched again and installed in a quiet window. The run fails
+            when the leaf is fetched more than twice or does not complete
+            while the stream still runs (the interface's *Ordering* table,
+            row of a set that is full while ways are in use).
+``evict``   Four trials take a dirty leaf V back while it waits in the
+            writeback station. V is the oldest of a full set, and the
+            install of its fifth set mate X evicts it while another dirty
+            victim holds the second victim buffer without a writeback
+            credit. X has two queued requests, and a tampered leaf W1 and a
+            leaf W2 hold their lines, so three entries are taken. V is asked
+            for just after X's install, and a stream to X follows. W1's
+            failure and X's replays go ahead of V's parent update, so V's
+            copy looks up the old parent counter at a retry tick and waits,
+            deferred by the full station. When the credits return, V is
+            written back and fetched again, and every request must complete
+            with the reference's counters. Two trials put the copy in entry
+            3 and two, with one more leaf taking entry 0 and leaving it
+            first, in entry 0, each pair at two phases eight cycles apart
+            against the retry tick.
+==========  ==================================================================
+
+Probes of the sequencer in a build that was not committed showed the copy in
+its fetch state at the parent update in all four trials under seeds 1 to 6,
+and the refusal in entry 4 under the same seeds. With the mutants on, 28 and
+30 fail V's verify with ``ctr_fail``, 91 stops the refused node, and 104
+(a quiet window of one cycle) refuses leaf 836 in every round, so it is
+fetched 15 times.
+
+Results
+~~~~~~~
+
+======================================  ===========  ===========
+Figure                                  374a21a      2aae6d8
+======================================  ===========  ===========
+mutants, all (bar 26 of 30)             23           25
+mutants, control (bar 14 of 20)         15           17
+line coverage (bar 90%)                 94.07%       94.14%
+branch coverage (bar 90%)               91.87%       91.87%
+bench, 12 runs, simulator CPU           19.9 s       28.0 s
+======================================  ===========  ===========
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The figures for 2aae6d8 come from ``signoff run
+signoff/koala_mie.early.toml -j 3 --only lock,design,bench,mutants,coverage
+--out build/signoff/koala_mie.function`` at that commit (mutants 1,326 s).
+The bench times are the sums of the CPU times that the simulator reports in
+the analysis's bench logs. The two runs were made under different machine
+loads: the ten runs that did not change took 1.35 to 1.45 times as long in
+the second, while ``evict`` took 1.48 and ``miss`` 1.36 times as long, so the
+new steps cost about a second. On the bench of 2aae6d8, which this record
+does not change, ``make bench`` passes its 13 runs with 1,000 counters per
+1,000 cycles and a hit latency of 10 cycles, and ``make seeds`` passes its 66
+runs.
+
+Survivors
+~~~~~~~~~
+
+==========================================  ====================================================================
+Survivor                                    Reason
+==========================================  ====================================================================
+4 ``evict_busy`` (``u_bank2``)              Only a purge sends an evict. A purge needs a set whose ways all
+7 purge ``busy``                            count children, which takes at least 604 level 1 nodes (level 1
+29 ``stow_entry``                           nodes 91, 347 and 603 beside the root in bank 0, set 7). A node
+                                            parks only at a refusal that names a way, so 29 needs the same
+                                            region. Its INIT writes 77,922 nodes and took 896,144 cycles and
+                                            55 s of simulation in this bench (a copy of the bench whose
+                                            workload run only set up that region, not committed), more than
+                                            the 40 s of all twelve runs.
+8 lost reset of ``loop_hit`` (``u_bank1``)  Shows only under a core reset shorter than the specified 16 cycles.
+10 ``OVERFLOW_COUNT`` bit 24                Needs 2^24 overflows.
+93 ``|bank_rsp_valid`` stuck at 1           Equivalent at the ports. In a cycle without a bank response the
+                                            merged fields read 0, and every use of ``response_valid`` is ANDed
+                                            with ``response_internal``, ``response_replay`` or a nonzero event.
+                                            The counter register that it also clocks is read only one cycle
+                                            after a response.
+101 ``slot_first`` of the request queue     Equivalent at the ports. Every free slot takes the written request
+                                            instead of the first free one alone, but a free slot is always
+                                            written again when it is taken.
+102 ``done_tag`` enable (``u_bank2``)       Equivalent at the ports. The tag changes only while
+                                            ``seq_done_valid`` is 0, and the sequencer reads it only with the
+                                            valid bit.
+==========================================  ====================================================================
+
+The draw over all modules stays one short of its bar, since 4, 7, 29, 8 and
+10 are out of reach of the bench. The item stays in ``signoff/pending``, whose
+text still gives the figures of 374a21a.
