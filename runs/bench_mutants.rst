@@ -442,7 +442,12 @@ The bench times are the sums of the CPU times that the simulator reports in
 the analysis's bench logs. The two runs were made under different machine
 loads: the ten runs that did not change took 1.35 to 1.45 times as long in
 the second, while ``evict`` took 1.48 and ``miss`` 1.36 times as long, so the
-new steps cost about a second. On the bench of 2aae6d8, which this record
+new steps cost about a second. In simulated time, ``miss`` grows from 48 to
+57 us and ``evict`` from 91 to 101 us, about 0.9 s at the simulator's 22 us/s.
+Load moves the sums a long way: the twelve runs of ``make bench`` took 20.8 s
+of CPU on one build of 2aae6d8 and 37.6 s under a heavier load two hours
+later, so the 40 s of the bench leaves little room for another long step.
+On the bench of 2aae6d8, which this record
 does not change, ``make bench`` passes its 13 runs with 1,000 counters per
 1,000 cycles and a hit latency of 10 cycles, and ``make seeds`` passes its 66
 runs.
