@@ -109,6 +109,8 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 95   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  24 min   release_1_3.rst
 96   koala_mie   5_1        -93.97    -151.6      +3.02      0         --   66%    --      80 min   release_1_3.rst
 97   koala_mie   3_5        -267.13   -34,147.6   --         --        --   67%    --      --       release_1_3.rst
+98   koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  97 min   release_1_3.rst
+99   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  20 min   release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -272,4 +274,7 @@ the repair at global routing, its utilization after placement, and its
 time from synthesis to the end of global routing. Run 97 is the top of
 commit b0fdd6a from synthesis, stopped in its clock tree stage; its row
 gives detailed placement.
-
+Runs 98 and 99 build the bank with its ECO and the MAC again from synthesis
+at commit 374a21a, side by side at 8 threads, into an empty build folder on
+a new machine. Their RTL is that of runs 94 and 95, and every figure of
+their rows equals those runs'.

@@ -135,6 +135,26 @@ the sequencer's -267 ps. The scan input path starts a chain at a flop in
 the AXI slave east of the slab, which the scan stitch order and not the
 split decides. It was -80.6 ps in run 96.
 
+Partitions again, flow runs 98 and 99
+-------------------------------------
+
+The build folder of runs 94 to 97 was lost with the machine. ``make -j2
+signoff-flow-bank signoff-flow-mac`` was run again at commit 374a21a in a
+clean checkout with an empty build folder: the bank from synthesis with its
+ECO (flow run 98, 97 minutes) and the MAC from synthesis (flow run 99, 20
+minutes), at 8 threads each. Both repeat runs 94 and 95 exactly: the final
+reports read setup +4.59 ps and hold +6.48 ps on the bank's ECO variant, and
++26.22 ps and +2.15 ps on the MAC, with the same cell counts. Sign-off runs
+without ``--release`` on them at commit 374a21a (``signoff run
+signoff/koala_bank.toml -j 4`` and ``signoff/koala_mac.toml -j 3``) gave::
+
+    SIGNOFF PASS koala_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS koala_mac: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the figures of the release runs at commit 480df00 (bank setup +4.59 ps
+at SS, hold +6.48 ps at FF; MAC +70.79 ps and +2.15 ps), and the bank's
+renewed record passing.
+
 Not run
 -------
 
