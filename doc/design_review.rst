@@ -1566,3 +1566,73 @@ and 200 cycles, completed with the reference model's counters.
        install after a refusal without a named way, with a reference to
        *Quiet window*.
      - reading
+
+Review of the request flow control
+----------------------------------
+
+The flow control that settles RQ-1 was reviewed from the requirements, the
+specification's *Requests*, *Quiet window* and *Sequencer and station sizes*
+and the interface's *Requests*, *Ordering*, *Memory ports* and *Completion
+bound*, and then checked against the RTL of commit 46eae78. The RTL keeps the
+specification's rule exactly: ``west_issue`` is 1 in cycle c + 1, the
+registered bank answer reaches the sequencer in cycle c + 9, the in-flight
+count drops and the queue entry is written in cycle c + 11, and no other
+request takes an entry. A cycle model of the rule, with hits only and a
+constant number of free entries, passes exactly the rates of the
+interface's table. No overflow, lost or double completion, deadlock or
+break of per-leaf order was found. The new cases ``rq_block`` (requests
+that join a format transition fill all 16 entries at one request a cycle)
+and ``rq_storm`` (streams to six cold leaves fill the queue and make
+orphans) complete with the reference model's counters at read latencies of
+24 and 200 (``tests/in1/run.sh rq_block`` and ``rq_storm``, each also with
+``+fill_latency=200``). The 13 runs of the top-level testbench pass, built
+as ``tb/run.sh`` builds it but with two jobs. A monitor of the sequencer's
+signals, added to a copy of the case bench and not kept, showed a purge's
+quiet window against a stream of hits on the child that it evicts lasting
+17 cycles. The scenario of RF-2 was not built in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RF-1
+     - The interface's *Requests* says that no request waits more than 11
+       cycles for the queue while an entry is free. With 15 requests
+       waiting, the port passes one request in 12 cycles, and a request
+       that the skid entry takes behind a waiting one waits for both:
+       three verifies of a cached leaf offered back to back completed 11,
+       22 and 33 cycles after their offers, so the third left the port 22
+       cycles after its acceptance. Shown in simulation on the RTL of
+       commit 46eae78 (``tests/in1/run.sh rq_skid``, the same with
+       ``+fill_latency=200``).
+     - minor
+     - Open. The RTL keeps its rule, and the interface should state the
+       wait of the input register alone (at most 11 cycles) and add that
+       a request in the skid entry can wait 22 cycles from its acceptance
+       while one entry is free.
+     - ``tests/in1`` case ``rq_skid``, a listed miss
+   * - RF-2
+     - RQ-5 made concrete. After an evict is refused with ``rsp_event``
+       1, the purge holds the west port for four cycles and then until the
+       evict's answer, but the evict still needs a victim buffer on the
+       terms of an ordinary install. The refused evict frees its claim at
+       its answer, and an ordinary install of another walk, which the
+       sequencer chooses ahead of an evict, may take that buffer in the
+       four cycles and keep it for a dirty victim. While the other buffer
+       holds the purge's previous dirty child, the evict then waits for
+       that child's writeback, whose credit the memory side may return
+       late, or, when the purged node overflowed and the child's parent
+       update joined its block, for the end of the re-MAC. The west port
+       stays closed for all of that, against the interface's "about 20
+       cycles". Reasoned from the RTL, not shown.
+     - minor
+     - Open. Raise the purge's window only while its evict may claim a
+       victim buffer, and drop it when the buffer goes, as the install's
+       window does, or keep the refused evict's claim through the window
+       so that its second send finds the buffer.
+     - not covered
