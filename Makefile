@@ -56,7 +56,7 @@ review:
 # RTL that IN1_RTL names, one after another. The cases listed in
 # tests/in1/misses must fail, as known misses; every other case must pass.
 IN1_RTL ?= rtl
-IN1_CASES ?= in1 in1_park in1_park_parent rp_dead rp_stall rp_busy rq_queue rq_fill rq_skid rq_block rq_storm
+IN1_CASES ?= in1 in1_park in1_park_parent rp_dead rp_stall rp_busy rq_queue rq_fill rq_skid rq_block rq_storm rq_window
 in1:
 	@mkdir -p build/in1
 	@status=0; for name in $(IN1_CASES); do \

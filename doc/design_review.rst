@@ -1589,7 +1589,8 @@ orphans) complete with the reference model's counters at read latencies of
 as ``tb/run.sh`` builds it but with two jobs. A monitor of the sequencer's
 signals, added to a copy of the case bench and not kept, showed a purge's
 quiet window against a stream of hits on the child that it evicts lasting
-17 cycles. The scenario of RF-2 was not built in simulation.
+17 cycles. The case bench's memory side can now return writeback credits
+late (case setting ``writeback_latency``), which RF-2 needs.
 
 .. list-table::
    :header-rows: 1
@@ -1621,18 +1622,23 @@ quiet window against a stream of hits on the child that it evicts lasting
        1, the purge holds the west port for four cycles and then until the
        evict's answer, but the evict still needs a victim buffer on the
        terms of an ordinary install. The refused evict frees its claim at
-       its answer, and an ordinary install of another walk, which the
-       sequencer chooses ahead of an evict, may take that buffer in the
-       four cycles and keep it for a dirty victim. While the other buffer
-       holds the purge's previous dirty child, the evict then waits for
-       that child's writeback, whose credit the memory side may return
-       late, or, when the purged node overflowed and the child's parent
-       update joined its block, for the end of the re-MAC. The west port
-       stays closed for all of that, against the interface's "about 20
-       cycles". Reasoned from the RTL, not shown.
-     - minor
+       its answer, and the sequencer chooses an install of another walk
+       ahead of an evict, so the install can take that buffer in the four
+       cycles and keep it for a dirty victim. While the other buffer holds
+       the purge's previous dirty child, the evict then waits for a
+       writeback, whose credit the memory side may return late, or, when
+       the purged node overflowed and the child's parent update joined its
+       block, for the end of the re-MAC. With writeback credits returned
+       2,000 cycles after each writeback, the west port stayed closed for
+       about 1,630 cycles, and hits of a cached leaf completed 1,635 to
+       1,641 cycles after their offer, against the interface's "about 20
+       cycles". With a credit still free, the monitor run showed the same
+       install stretch the window to 37 to 40 cycles. Shown in simulation
+       on the RTL of commit 46eae78 (``tests/in1/run.sh rq_window``). The
+       re-MAC variant is reasoned.
+     - major
      - Open. Raise the purge's window only while its evict may claim a
        victim buffer, and drop it when the buffer goes, as the install's
        window does, or keep the refused evict's claim through the window
        so that its second send finds the buffer.
-     - not covered
+     - ``tests/in1`` case ``rq_window``, a listed miss

@@ -12,7 +12,7 @@ import koala_model as model  # noqa: E402
 SETTINGS = ("region_base", "region_size", "tree_base", "key_hash", "key_cipher")
 
 # optional settings and their defaults
-CASE_SETTINGS = {"fill_latency": 24, "full_set_check": 1}
+CASE_SETTINGS = {"fill_latency": 24, "full_set_check": 1, "writeback_latency": 0}
 
 
 class Request(NamedTuple):
@@ -157,7 +157,7 @@ def main():
 
     # write the bench's file, all fields in hexadecimal
     lines = [" ".join(f"{settings[name]:x}" for name in SETTINGS)
-             + f" {sum(counts):x} {len(rows):x} {settings['fill_latency']:x}"]
+             + f" {sum(counts):x} {len(rows):x} {settings['fill_latency']:x} {settings['writeback_latency']:x}"]
     lines += [" ".join(f"{field:x}" for field in row) for row in rows]
     arguments.output.write_text("\n".join(lines) + "\n")
     print(f"expect: wrote {arguments.output}")

@@ -171,8 +171,9 @@ module koala_in1_case;
     end
   endtask
 
-  // Memory side: fixed read latency, writeback credits 3 cycles after the writeback. The case has no overflow, so a
-  // hand-off is an error and is not answered.
+  // Memory side: fixed read latency, writeback credits 3 cycles after the writeback. A case may set a writeback
+  // latency instead, which returns each credit that many cycles after its writeback once INIT has ended. The case has
+  // no overflow, so a hand-off is an error and is not answered.
   int           case_fill_latency;
   int           fill_latency = 24;
   logic [511:0] memory [logic [32:0]];
@@ -180,6 +181,9 @@ module koala_in1_case;
   longint       fetch_due [$];
   int           fill_credits = 0;
   int           wb_credit_delay [$];
+  int           writeback_latency;
+  longint       wb_credit_due [$];
+  bit           dut_enabled = 0;
   longint       fetches = 0;
   longint       writebacks = 0;
   longint       handoffs = 0;
@@ -220,12 +224,19 @@ module koala_in1_case;
     if (wb_valid && wb_reencrypt) begin
       handoffs++;
       wb_credit_delay.push_back(3);
+    end else if (wb_valid && dut_enabled && writeback_latency != 0) begin
+      memory[wb_addr] = wb_data;
+      writebacks++;
+      wb_credit_due.push_back(cycle + writeback_latency);
     end else if (wb_valid) begin
       memory[wb_addr] = wb_data;
       writebacks++;
       wb_credit_delay.push_back(3);
     end
-    if (wb_credit_delay.size() != 0) begin
+    if (wb_credit_due.size() != 0 && wb_credit_due[0] <= cycle) begin
+      wb_credit <= 1'b1;
+      void'(wb_credit_due.pop_front());
+    end else if (wb_credit_delay.size() != 0) begin
       if (wb_credit_delay[0] == 0) begin
         wb_credit <= 1'b1;
         void'(wb_credit_delay.pop_front());
@@ -262,7 +273,6 @@ module koala_in1_case;
   end
 
   // trace the ports with +verbose, INIT writebacks left out
-  bit dut_enabled = 0;
   bit verbose;
   initial verbose = $test$plusargs("verbose");
 
@@ -333,9 +343,9 @@ module koala_in1_case;
       $display("FAIL: cannot open %s", path);
       $finish;
     end
-    fields = $fscanf(file, "%h %h %h %h %h %h %h %h\n", region_base, region_size, tree_base, key_hash, key_cipher,
-                     tree_nodes, request_count, case_fill_latency);
-    if (fields != 8 || request_count < 1 || request_count > MAX_REQUESTS) begin
+    fields = $fscanf(file, "%h %h %h %h %h %h %h %h %h\n", region_base, region_size, tree_base, key_hash, key_cipher,
+                     tree_nodes, request_count, case_fill_latency, writeback_latency);
+    if (fields != 9 || request_count < 1 || request_count > MAX_REQUESTS) begin
       $display("FAIL: %s has no valid setup line", path);
       $finish;
     end
@@ -534,6 +544,7 @@ module koala_in1_case;
     read_expectations(path);
     if (!$value$plusargs("fill_latency=%d", fill_latency)) fill_latency = case_fill_latency;
     $display("in1: read latency %0d cycles", fill_latency);
+    if (writeback_latency != 0) $display("in1: writeback credits %0d cycles after each writeback", writeback_latency);
 
     // allow every group its bound, and every request its gap and some waiting at the west port
     groups = 0;
