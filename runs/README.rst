@@ -111,6 +111,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 97   koala_mie   3_5        -267.13   -34,147.6   --         --        --   67%    --      --       release_1_3.rst
 98   koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  97 min   release_1_3.rst
 99   koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  20 min   release_1_3.rst
+100  koala_mie   6_final    -72.25    -1,337.5    -6.43      0         0    68%    85,798  193 min  release_1_3.rst
+101  koala_mie   eco        +4.70     0           +5.09      --        0    68%    86,402  91 min   release_1_3.rst
+102  koala_mie   eco        -0.49     -0.5        +7.75      --        0    68%    86,493  68 min   release_1_3.rst
+103  koala_mie   3_5        -125.22   -18,797.9   --         --        --   67%    --      23 min   release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -278,3 +282,8 @@ Runs 98 and 99 build the bank with its ECO and the MAC again from synthesis
 at commit 374a21a, side by side at 8 threads, into an empty build folder on
 a new machine. Their RTL is that of runs 94 and 95, and every figure of
 their rows equals those runs'.
+Run 100 is the top of commit 9c3dee0 from synthesis to its final report,
+with the partitions of runs 98 and 99, at 12 threads. Runs 101 and 102 are
+its two timing ECO rounds, started again at commit 46eae78 after the first
+attempt was cut off. Run 103 places a retimed injection choice that was not
+merged.

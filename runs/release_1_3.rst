@@ -155,10 +155,72 @@ with the figures of the release runs at commit 480df00 (bank setup +4.59 ps
 at SS, hold +6.48 ps at FF; MAC +70.79 ps and +2.15 ps), and the bank's
 renewed record passing.
 
+Top, flow runs 100 to 102
+-------------------------
+
+``make signoff-flow-mie`` was started at commit 9c3dee0 (the RQ-1 mend's RTL)
+in a clean checkout with the partitions of runs 98 and 99 kept by their
+stamps, at 12 threads. It built the top from synthesis to its final report
+(flow run 100, 193 minutes) and was cut off by the end of the session
+during the first ECO round's detailed route. The ECO rounds were started
+again from run 100's database by the same command at commit 46eae78, whose
+flow inputs are those of 9c3dee0 (flow runs 101 and 102). The first round's
+detailed route went through the same violation counts as the cut-off one.
+
+==================================  =============  =============
+Stage                               Setup (ps)     Hold (ps)
+==================================  =============  =============
+detailed placement                  -117.25        --
+clock tree, after repair            -13.13         -8.49
+global route, after repair          +19.08         +5.88
+final report, run 100               -72.25         -6.43
+first ECO round, run 101            +4.70          +5.09
+second ECO round, run 102           -0.49          +7.75
+==================================  =============  =============
+
+Global routing had no overflow, and detailed routing ended with no DRC
+violation in its seventh iteration. Detailed placement read TNS -12,893.9
+ps, with the worst paths inside the sequencer (``node[90]``) and into the
+writeback station's state, and ``scan_in[8]`` to the scan input of
+``u_axi_regs/w_strobe[1]`` at -36.7 ps. The repairs after the clock tree and
+global routing closed them, with margins of 20 ps for setup and 8 ps for
+hold at global routing. The extracted wires of the detailed route took 91
+ps of that back (TNS -1,337.5 ps, 97 endpoints). The first ECO round
+resized 106 instances (81 of them to a faster threshold) and inserted 598
+hold buffers, and the second resized 3 instances and inserted 91 hold buffers. The
+second round's final report read setup -0.49 ps at one endpoint,
+``u_writeback_station/victim_line[900]``, behind a chain of three
+placement buffers on the victim merge's line, which the first round had
+left at +10.07 ps on its estimated wires.
+
+Retimed injection choice, flow run 103
+--------------------------------------
+
+Flow run 97 had pointed at the sequencer's injection choice. A retimed
+choice (a flat ranking by kind, an AND-OR per kind and a registered one-hot
+choice, with no cycle added) was written on a branch and matched the
+sequencer of commit 374a21a in the bench, the seeds, 25 review cases and 7
+IN-1 cases. Synthesized alone and timed at SS without wires, the sequencer
+gained 120 ps (+179.3 ps to +299.7 ps). Flow run 103 placed the top with it
+(the RQ-1 mend merged in) to detailed placement, at 4 threads:
+
+=========================  ===================  ===================
+Figure at 3_5              run 100 (in tree)    run 103 (retimed)
+=========================  ===================  ===================
+setup WNS                  -117.25 ps           -125.22 ps
+setup TNS                  -12,893.9 ps         -18,797.9 ps
+utilization                67%                  67%
+=========================  ===================  ===================
+
+The worst paths of run 103 move to the sequencer's ``child_next`` and
+``element_next`` registers, and the placed top gained nothing. Since run
+100 closed after its repairs, the retimed choice was not merged.
+
 Not run
 -------
 
-The top has no routed layout of the present RTL yet, so it has no
-sign-off, no flat timing and none of the project's own checks of release
-1.3. The partitions' release sign-off runs at commit 480df00 ran the
-top-level testbench before its reset check from the first sample was added.
+The records above end with the top's flow. The top's sign-off, flat timing
+and own checks are those of the release run that follows them, whose
+results the README gives with its commit. The partitions' release sign-off
+runs at commit 480df00 ran the top-level testbench before its reset check
+from the first sample was added.
