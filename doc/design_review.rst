@@ -1357,7 +1357,10 @@ RV-8 are that review's findings.
        the die, and ``rst_n`` reaches them through its clear. No flow run
        had timed these paths.
      - minor
-     - Timed by the layout of release 1.3.
+     - Timed by the layout of release 1.3. The release run at commit
+       3ba9d28 on flow run 102 gives the five ports their output delays in
+       every corner, and all of them meet, with one register endpoint
+       elsewhere missing setup by 0.49 ps.
      - the top's sign-off runs
    * - RV-8
      - The README said that the IN-1 fix is not applied while the RTL

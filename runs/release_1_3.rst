@@ -216,11 +216,39 @@ The worst paths of run 103 move to the sequencer's ``child_next`` and
 ``element_next`` registers, and the placed top gained nothing. Since run
 100 closed after its repairs, the retimed choice was not merged.
 
-Not run
--------
+Release run
+-----------
 
-The records above end with the top's flow. The top's sign-off, flat timing
-and own checks are those of the release run that follows them, whose
-results the README gives with its commit. The partitions' release sign-off
-runs at commit 480df00 ran the top-level testbench before its reset check
-from the first sample was added.
+``make signoff SIGNOFF_FLAGS=--release THREADS=12`` ran at commit 3ba9d28 in
+a clean checkout beside the specification's lock folder, with the build
+folder of runs 98 to 102. Every stamp kept its results (``inputs
+unchanged``, ``ECO results kept``), so it judged runs 98, 99 and 102::
+
+    SIGNOFF FAIL koala_bank (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL koala_mac (not signed off): 27 passed; failed: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL koala_mie (not signed off): 26 passed; failed: mutants, slack, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Both partitions' gatesim failed in all 24 runs, each from its all-ones
+start, at the first ``clk`` edge::
+
+    [1000] %Error: koala_sequencer.sv:2544: Assertion failed in koala_tb.dut.u_sequencer: request queue full at a waiting west request
+
+The partitions' gatesim runs the top's RTL around the partition's netlist.
+The assertion, added with the mend of RQ-1, is guarded by the sequencer's
+``rst_n``, which is a register of the top that starts at 1 from all ones
+and reads the core reset only after the first edge, while the queue's valid
+bits all read 1. The partitions' runs at commit 374a21a, whose RTL had no
+such assertion, passed gatesim. The top's own gatesim, on its netlist,
+passed 24 of 24. The top's slack check found one endpoint::
+
+    fail setup/func/SS: -0.000491 ns (at least 0), bank_victim_valid[1]$_SDFF_PN0_/QN to u_writeback_station/victim_line[900]$_DFF_P_/D; 1 of 21144 endpoints miss, by 0.000491 ns in all
+
+Its mutants caught 25 of 30 (control 17 of 20), with the survivors of
+``signoff/pending``. Its record held the figures of flow run 80::
+
+    fail cell_area_um2: 11029, recorded as 10028 (within 201)
+    fail synth_cells: 53607, recorded as 49439 (within 989)
+    fail wire_length_um: 1.4123e+06, recorded as 1.3408e+06 (within 2.68e+04)
+
+and they were recorded again from the same build with ``--only
+size,routing --record``. Both partitions' records passed.

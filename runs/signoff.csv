@@ -29,7 +29,7 @@ koala_mac,timed_endpoints,7730
 koala_mac,wire_length_um,144267
 koala_mie,bench_hit_counters_per_kcycle,1000
 koala_mie,bench_hit_latency_cycles,10
-koala_mie,cell_area_um2,10028.2
+koala_mie,cell_area_um2,11029.2
 koala_mie,core_area_um2,156151
 koala_mie,die_area_um2,157880
 koala_mie,excepted_endpoints,8
@@ -39,6 +39,6 @@ koala_mie,max_delays_ns,0.555
 koala_mie,period_ns,1.111
 koala_mie,power_mw,210.157
 koala_mie,setup_slack_ns,0.010288
-koala_mie,synth_cells,49439
+koala_mie,synth_cells,53607
 koala_mie,timed_endpoints,43013
-koala_mie,wire_length_um,1.34082e+06
+koala_mie,wire_length_um,1.41228e+06

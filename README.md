@@ -12,7 +12,7 @@ clock from the top `koala_mie`, four instances of the bank partition
 
 <img src="runs/koala_mie_layout.png" alt="Routed top level with its partitions and SRAMs" width="300">
 
-The picture shows the top of release 1.1 (flow run 88, `make -f
+The picture shows the top of release 1.3 (flow run 102, `make -f
 flow/flow.mk layout-picture`, from the merged GDS without supply straps):
 the two rows of banks with their data SRAMs (orange) and tag SRAMs (purple),
 the MAC slab at the west end of the band between them, and the top's own
@@ -21,10 +21,10 @@ cells (blue) east of the slab.
 ## Release 1.3, in progress
 
 Release 1.3 mends three faults of release 1.2's RTL that simulation from the
-top's ports found, and the deadlocks and stalls that two reviews of those
-mends found (`doc/design_review.rst`, *Review of the RTL repairs* and
-*Review of the parking fix*). Each has a directed case that fails on the RTL
-before its mend.
+top's ports found, and the deadlocks and stalls that reviews of those mends
+found (`doc/design_review.rst`, *Review of the RTL repairs*, *Review of the
+parking fix* and *Review of the refusal rules*). Each has a directed case
+that fails on the RTL before its mend.
 
 | fault | mend | case |
 |---|---|---|
@@ -32,41 +32,56 @@ before its mend.
 | RS-1: `req_ready` and the east valids stay active for two `clk` edges into a core reset | the five outputs are gated with the reset synchronizer's output | `make review`: `reset_outputs`; the bench's reset runs |
 | IN-1: a request whose install meets a set full of nodes that count cached children never completes | the engine purges a node of that set (`doc/eco_in1.rst`) | `make in1`: `in1` |
 | RV-1, RV-2: refused nodes parked in pending entries deadlock the purge's recovery | parked nodes hold no pending entry, and parked walks go one at a time with a turn that their own lookups share | `make in1`: `in1_park`, `in1_park_parent` |
-| RP-1 to RP-3: refusals without a named way deadlock the pending table (also at commit 15259b4), an install waits for as long as hits keep a way busy, and misses and hits wait for a whole purge | a node refused without a named way keeps its entry and its parent's count, the next install after it goes in a quiet window, and parked orphans wait in a list of their own that other misses pass | `make in1`: `rp_dead`, `rp_busy`, `rp_stall` |
+| RP-1 to RP-3: refusals without a named way deadlock the pending table, an install waits for as long as hits keep a way busy, and misses and hits wait for a whole purge | a node refused without a named way keeps its entry and its parent's count, the next install after it goes in a quiet window, and parked orphans wait in a list of their own that other misses pass | `make in1`: `rp_dead`, `rp_busy`, `rp_stall` |
+| RQ-1: once five requests wait on a parked leaf, the request queue holds every west request, hits included, for the whole purge | the sequencer counts the west requests in flight and holds the west port only while the queue lacks a free entry for each request that can still miss | `make in1`: `rq_queue`, `rq_fill` |
 
 The message model checks the parking and refusal rules
 (`doc/protocol_model.rst`). `eco/in1.patch` keeps the first IN-1 fix as a
-patch against commit 7fbd9ea, outside the build and CI.
-**Release 1.3 is not signed off, and its top is not laid out.**
+patch against commit 7fbd9ea, outside the build and CI, and carries none of
+the later mends.
 
-| level | state | run |
+The release's top is laid out: flow run 100 built it from synthesis at
+commit 9c3dee0 with the partitions of flow runs 98 and 99, and flow runs 101
+and 102 are its two timing ECO rounds (`runs/release_1_3.rst`). The release
+run `make signoff SIGNOFF_FLAGS=--release THREADS=12` at commit 3ba9d28, in
+a clean checkout beside the specification's lock folder with the build
+folder of those runs, kept every flow result by its stamp and judged every
+level. **No level is signed off.** Every flow result and every
+check of the layout passes except the items below: both partitions fail
+gatesim from its all-ones start, on an assertion of the top's RTL, and the
+top fails its mutant bar, one setup endpoint by 0.49 ps, its levels check
+(the partitions' verdicts) and its record, whose figures were those of flow
+run 80 and were recorded again from this build afterwards.
+
+| level | release verdict | run |
 |---|---|---|
-| `koala_bank` | laid out from the present RTL. Release sign-off at commit 480df00 failed only its record check, whose three figures moved with the IN-1 fix's bank RTL and were recorded again at commit 4f6c761; setup +4.59 ps at SS, hold +6.48 ps at FF | flow run 94 (with its ECO), `--release` at commit 480df00 |
-| `koala_mac` | laid out from the present RTL; SIGNOFF PASS, 28 checks; setup +70.8 ps at SS, hold +2.2 ps at FF | flow run 95, `--release` at commit 480df00 |
-| `koala_mie` | not laid out from the present RTL. Flow run 96 (commit 15259b4's RTL) was stopped after global routing at setup -93.97 ps with no overflow, and flow run 97 (the parking fix's RTL) after detailed placement at -267.1 ps, on the sequencer's injection choice. The injection choice needs another register stage before the top is built again. | flow runs 96 and 97 (`runs/release_1_3.rst`) |
+| `koala_bank` | SIGNOFF FAIL: 28 of 29 checks pass, and gatesim fails from its all-ones start (below); setup +4.59 ps at SS, hold +6.48 ps at FF, and the renewed record passes | flow run 98 (with its ECO), `--release` at commit 3ba9d28 |
+| `koala_mac` | SIGNOFF FAIL: 27 of 28 checks pass, and gatesim fails from its all-ones start (below); setup +70.8 ps at SS, hold +2.2 ps at FF | flow run 99, `--release` at commit 3ba9d28 |
+| `koala_mie` | SIGNOFF FAIL: 26 checks pass, and mutants, slack, levels and record fail; setup -0.49 ps at SS (+167.6 ps at TT, +224.2 ps at FF), hold +7.77 ps at FF (+10.9 ps at SS), clock-pin slew 35.1 ps at TT, LVS and DRC pass | flow run 102, `--release` at commit 3ba9d28 |
 
-The partitions' timing figures rest on the typical-only SRAM views
-(`fakeram_256x128`, `fakeram7_64x28`) and are estimates. Until the top of
-release 1.3 is signed off, release 1.1 below is the last release signed off
-at every level, and the hand-off views recorded in `runs/views.rst` are
-release 1.1's. Release 1.2's build signed off its partitions but not its
-top (`runs/release_1_2.rst`), and release 1.3 replaces it.
+The timing figures rest on the typical-only SRAM views (`fakeram_256x128`,
+`fakeram7_64x28`) and are estimates. Release 1.1 below is the last release
+signed off at every level, and the hand-off views recorded in
+`runs/views.rst` are release 1.1's. Release 1.2's build signed off its
+partitions but not its top (`runs/release_1_2.rst`), and release 1.3
+replaces it.
 
 What is open:
 
 | item | state |
 |---|---|
-| the top of release 1.3 | the injection choice's timing, then the top's flow with its two ECO rounds, a clean-checkout `make signoff SIGNOFF_FLAGS=--release` at one commit (the bank's release run then passes its renewed record) and the project's own checks |
-| top mutants | 24 of 30 caught against a bar of 26, control 17 of 20, at commit 480df00 on commit 15259b4's RTL; 23 of 30 on the parking fix's RTL at commit a38d6a3; not yet run on the present RTL (`runs/bench_mutants.rst`, `signoff/pending`) |
-| RQ-1 | once five requests wait on a parked leaf (a sequential read of one page), the request queue holds every west request, hits included, for the whole purge: hits completed up to 1,674 cycles after their offer (`make in1`: `rq_queue`, a listed miss) |
-| RQ-2 to RQ-6 | findings of the review of the refusal rules, open: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, quiet windows add up, the purge's window can outlast its stated length, and the specification's *Requests* leaves out the install's window (design review, *Review of the refusal rules*) |
-| RV-7 | the reset-gated ports of RS-1 have no timing after routing yet |
+| gatesim of the partitions | 0 of 24 runs of each partition's gatesim pass, each failing from the all-ones start: the sequencer's assertion of a free request-queue entry (added with the mend of RQ-1) fires at the first `clk` edge, while the units' registered core reset still reads released and the queue reads full. The random starts and the top's own gatesim, whose netlist has no assertions, pass. The assertion needs a guard that holds from any start, and since it sits in the top's RTL, the change starts the top's flow again from synthesis (`signoff/pending`) |
+| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps; the next build of the top needs its clock tree and hold repair looked at for these |
+| setup of the top | -0.49 ps at SS at one endpoint of 21,144, `u_writeback_station/victim_line[900]`, behind three placement buffers on the victim merge's line; the flow's final report reads the same. The next build of the top repairs it |
+| top mutants | 25 of 30 caught against a bar of 26, control 17 of 20 against 14, in `signoff/pending`: survivors 4, 7 and 29 need a purge, whose smallest region takes about 55 s of simulation to initialize against the bench's 40 s for all runs, 8 shows only under a core reset shorter than the specified 16 cycles, and 10 needs 2^24 overflows (`runs/bench_mutants.rst`) |
+| RF-1, RF-2 | findings of the review of the request flow control: a request in the skid entry can wait 22 cycles for the queue where the interface gives 11 (`make in1`: `rq_skid`, a listed miss), and a purge's quiet window lasts as long as writeback credits stay out, about 1,630 cycles with credits returned 2,000 cycles late (`make in1`: `rq_window`, a listed miss) |
+| RQ-2 to RQ-5 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, quiet windows add up, and the purge's window can outlast its stated length (RF-2 shows the last from the ports) |
+| four-state reset check of the RTL | `make control-x-rtl` fails because Icarus Verilog rejects an enum assignment without a cast in `rtl/koala_sequencer.sv` (the refused install's next state, since commit 8aaa66c); the cast goes in with the next change of the top's RTL, since it would start the top's flow again from synthesis. `make control-x-netlist` on the routed netlists stands in (0 unknown cycles in 400, release run at commit 3ba9d28) |
 | IN-4 | a limit of the function that the specification states (design review) |
-| the flow's final report | equals sign-off on the release 1.2 and 1.3 partitions; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps, and its agreement on a rebuilt top is not yet measured |
-| the top's scan input path | `scan_in[8]` to the scan input of `u_axi_regs/aw_word[2]` read -182.8 ps after detailed placement in flow run 97 (-80.6 ps in run 96): the chain starts at a flop east of the MAC slab |
+| the flow's final report | equals sign-off on the release 1.3 levels: setup -0.49 ps at SS on the top in both, hold +7.75 ps in the flow's report and +7.77 ps in sign-off at FF; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps |
 | east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
-| weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
-| weaknesses of the IN-1 rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
+| weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; no case shows the term of the queue-full rule for a request taken in the cycle in which the port was open; `rq_window` is timed for a read latency of 16 cycles only; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
+| weaknesses of the IN-1 and queue rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; 16 requests waiting on parked leaves close the west port, hits included; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
 
 `signoff/pending` lists the top's mutants.
 
@@ -107,48 +122,49 @@ route.
 ## Targets and results
 
 Figures name the run that made them. Flow runs are rows of
-`runs/README.rst`. Rows of the RTL and its tests name the commit of their run.
-The RTL last changed at commit 8aaa66c, and rows from before it are of the
-parking fix's RTL (commit 5432e5e); rows of the layout are
-release 1.1's until the top of release 1.3 is signed off. `runs/signoff.csv`
-holds the sign-off figures last recorded with `--record`: release 1.3's
-bank and MAC, and the top of flow run 80 with the slack of flow run 88.
-Figures of setup and hold at SS and FF, and the flat figures, rest on the
-typical-only SRAM views, whose checks are 50 ps at every corner, and are
-estimates.
+`runs/README.rst`. Rows of the RTL and its tests name the commit of their
+run. The RTL last changed at commit 75b92ea, merged at commit 9c3dee0, and
+every row from that commit on is of the present RTL. Rows of the layout are
+those of release 1.3's release run at commit 3ba9d28 unless they name
+release 1.1. `runs/signoff.csv` holds the sign-off figures last recorded
+with `--record`: release 1.3's bank and MAC, and for the top the size, cell
+area and wire length of flow run 102 with the other figures of flow run 80
+and the slack of flow run 88. Figures of setup and hold at SS and FF, and
+the flat figures, rest on the typical-only SRAM views, whose checks are 50
+ps at every corner, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`hit_counters_per_kcycle`) | `make bench` at commit af8cb2c |
-| hit latency | at most 11 cycles | 10 (`hit_latency_cycles`) | `make bench` at commit af8cb2c |
-| bench | every run passes | 13 of 13 | `make bench` at commit af8cb2c |
-| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit af8cb2c |
-| design review cases | every case passes | 28 of 28, among them `stop_l1`, `stop_l1_block` and `reset_outputs` of ST-1 and RS-1 | `make review` at commit a38d6a3 |
-| IN-1 cases | every case completes | `in1` completes its last request after 2,126 cycles (bound 3,621); `in1_park` and `in1_park_parent` complete | `make in1` at commit af8cb2c |
-| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit af8cb2c |
-| Murphi models | no violation, no deadlock | 29 of 29 configurations as expected in 407 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass | `make model` at commit a38d6a3 |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | top 24 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20 | top: `make signoff-function` at commit 480df00 (RTL of 15259b4); partitions: release 1.3 sign-off runs at commit 480df00 |
-| coverage | 90% lines and branches | top 95.4% lines, 92.8% branches; bank 98.7% and 97.9%; MAC 100% | top: `--only design,bench,coverage` at commit a08c5c5 (RTL of 15259b4); partitions: release 1.3 sign-off runs |
-| `koala_bank` | SIGNOFF PASS | release 1.3: 28 of 29 checks, the record failing (renewed since); release 1.1: SIGNOFF PASS, setup +12.2 ps, hold +3.9 ps | flow run 94, `--release` at commit 480df00; flow run 82 |
-| `koala_mac` | SIGNOFF PASS | SIGNOFF PASS, setup +70.8 ps, hold +2.2 ps (estimates) | flow run 95, `--release` at commit 480df00 |
-| `koala_mie` | SIGNOFF PASS | release 1.3: not yet laid out; release 1.1: SIGNOFF PASS, setup +10.3 ps, hold +0.6 ps, clock-pin slew 48.1 ps at TT | flow run 88, release 1.1 |
-| setup and hold, `koala_mie` | met at SS and FF | release 1.1, estimates: setup +10.3 ps at SS, +192.4 ps at TT, +259.3 ps at FF; hold +14.3 ps at SS, +10.5 ps at TT, +0.6 ps at FF; reset recovery +317.8 ps | flow run 88, release 1.1 |
-| top before detailed routing | nearly met | release 1.3 on commit 15259b4's RTL: -93.97 ps after global routing and its repair, hold +3.02 ps, no overflow; release 1.1: +20.0 ps | flow runs 96 and 85 |
-| cells, top's own logic | about 46,000 (limit 92,000) | 49,439 synthesized | flow run 85 |
-| cells, `koala_bank` | about 43,000 (limit 86,000) | 48,110 synthesized, routed at 59% against the outline's 53% | flow run 94 |
-| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow run 95 |
-| core-clock insertion delay | at most 595 ps, flat | 575.1 ps at SS, 391.5 ps at FF | flat check of flow run 88, release 1.1 (`runs/clock_groups_release_1_1.rst`) |
-| core-clock skew | at most 100 ps, flat | 81.9 ps at SS, 76.4 ps at FF | same flat check |
-| flat setup and hold | met at SS and FF, func and shift | release 1.1, estimates: func setup +10.3 ps at SS and +249.4 ps at FF; func hold +14.3 ps at SS, +2.2 ps at FF; shift setup +1,176.3 ps at SS and +1,975.4 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` on the release 1.1 sign-off runs of flow runs 88, 82 and 83 |
-| hold buffers | at most 10% of cell area | top 8.10%, bank 5.71%, MAC 5.38% | `make hold-buffers-*`, release 1.1 |
-| SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*`, release 1.1 |
-| scan shift | every chain of every level | passes: bank 8 chains, MAC 8 chains, top 9 chains | `make scan-shift-*` on the release 1.1 sign-off netlists |
-| keys on the scan chains | no key bit on any chain | none on any of the top's 9 chains | `make scan-keys-mie`, release 1.1 |
-| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables` at commit 15259b4 |
-| no unknown control output after reset | none | 0 unknown cycles in 400 on the RTL; 0 on release 1.1's netlists | `make control-x-rtl` at commit 0078909; `make control-x-netlist`, release 1.1 |
-| own checks fail on bad inputs | each check fails its case | every case fails as it must | `make own-check-cases` at commit 15259b4 |
-| static IR drop | 2% top, 1% partition | top 1.06% (release 1.1), bank 0.65%, MAC 0.24% | sign-off runs of releases 1.1 and 1.3 |
-| power, TT, workload | | top 212.5 mW (196.3 mW in the SRAMs, release 1.1), bank 49.1 mW, MAC 0.94 mW | sign-off runs of releases 1.1 and 1.3 |
+| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`hit_counters_per_kcycle`) | `make bench` at commit 46eae78 |
+| hit latency | at most 11 cycles | 10 (`hit_latency_cycles`) | `make bench` at commit 46eae78 |
+| bench | every run passes | 13 of 13 | `make bench` at commit 46eae78 |
+| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit 46eae78 |
+| design review cases | every case passes | 28 of 28, among them `stop_l1`, `stop_l1_block` and `reset_outputs` of ST-1 and RS-1 | `make review` at commit 46eae78 |
+| IN-1 and queue cases | every case completes | 10 of 12 pass: `in1` completes its last request after 2,126 cycles (bound 3,621), and `in1_park`, `in1_park_parent`, `rp_dead`, `rp_stall`, `rp_busy`, `rq_queue`, `rq_fill`, `rq_block` and `rq_storm` pass; `rq_skid` (RF-1) and `rq_window` (RF-2) fail as listed misses | `make in1` at commit 3695a49 |
+| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 46eae78 |
+| Murphi models | no violation, no deadlock | 29 of 29 configurations as expected in 407 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass. Not run since: Rumur is not installed on the present machine, and the models leave out the request queue that the mend of RQ-1 changed | `make model` at commit a38d6a3 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | top 25 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20 | release run at commit 3ba9d28 |
+| coverage | 90% lines and branches | top 94.2% lines, 92.1% branches; bank 98.7% and 97.9%; MAC 100% | release run at commit 3ba9d28 |
+| `koala_bank` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 28 of 29 checks, gatesim failing; setup +4.59 ps, hold +6.48 ps; release 1.1: SIGNOFF PASS | flow run 98, `--release` at commit 3ba9d28; flow run 82 |
+| `koala_mac` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 27 of 28 checks, gatesim failing; setup +70.8 ps, hold +2.2 ps (estimates) | flow run 99, `--release` at commit 3ba9d28 |
+| `koala_mie` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 26 checks pass, mutants, slack, levels and record failing; release 1.1: SIGNOFF PASS | flow run 102, `--release` at commit 3ba9d28; flow run 88 |
+| setup and hold, `koala_mie` | met at SS and FF | estimates: setup -0.49 ps at SS (one endpoint), +167.6 ps at TT, +224.2 ps at FF; hold +10.9 ps at SS, +10.2 ps at TT, +7.8 ps at FF; the five reset-gated ports of RS-1 are timed and met | flow run 102, release run at commit 3ba9d28 |
+| top before detailed routing | nearly met | +19.08 ps after global routing and its repair, hold +5.88 ps, no overflow | flow run 100 |
+| cells, top's own logic | about 46,000 (limit 92,000) | 53,612 synthesized | flow run 100 |
+| cells, `koala_bank` | about 43,000 (limit 86,000) | 48,110 synthesized, routed at 59% against the outline's 53% | flow run 98 |
+| cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow run 99 |
+| core-clock insertion delay | at most 595 ps, flat | 630.1 ps at SS (at `u_fill_station/g_queue[3].queue_tag_q[3]`), 425.8 ps at FF: fails at SS | `make clock-latency` in the release run at commit 3ba9d28 |
+| core-clock skew | at most 100 ps, flat | 90.2 ps at SS, 81.0 ps at FF | same flat check |
+| flat setup and hold | met at SS and FF, func and shift | estimates: func setup -0.5 ps at SS (the one endpoint of sign-off) and +210.6 ps at FF; func hold +10.9 ps at SS, +2.2 ps at FF; shift setup +1,211.5 ps at SS and +1,968.7 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` in the release run at commit 3ba9d28 |
+| hold buffers | at most 10% of cell area | top 10.25% (fails), bank 6.02%, MAC 5.38% | `make hold-buffers-*` in the release run at commit 3ba9d28 |
+| SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*` in the release run at commit 3ba9d28 |
+| scan shift | every chain of every level | passes: bank 8 chains, MAC 8 chains, top 9 chains | `make scan-shift-*` in the release run at commit 3ba9d28 |
+| keys on the scan chains | no key bit on any chain | none on any of the top's chains | `make scan-keys-mie` in the release run at commit 3ba9d28 |
+| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables` at commit 46eae78 |
+| no unknown control output after reset | none | 0 unknown cycles in 400 on the routed netlists; the RTL check cannot run (Icarus Verilog rejects the RTL, see above) | `make control-x-netlist` and `control-x-rtl` in the release run at commit 3ba9d28 |
+| own checks fail on bad inputs | each check fails its case | every case fails as it must | `make own-check-cases` at commit 46eae78 |
+| static IR drop | 2% top, 1% partition | top 1.07%, bank 0.65%, MAC 0.24% | release run at commit 3ba9d28 |
+| power, TT, workload | | top 214.3 mW (197.2 mW in the SRAMs), bank 49.1 mW, MAC 0.94 mW | release run at commit 3ba9d28 |
 
 Open items stand in the table under "Release 1.3" and in the findings
 marked open in `doc/design_review.rst`.
