@@ -83,7 +83,7 @@ What is open:
 | weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; no case shows the term of the queue-full rule for a request taken in the cycle in which the port was open; `rq_window` is timed for a read latency of 16 cycles only; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
 | weaknesses of the IN-1 and queue rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; 16 requests waiting on parked leaves close the west port, hits included; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
 
-`signoff/pending` lists the top's mutants.
+`signoff/pending` lists the top's mutants and the partitions' gatesim.
 
 ## Release 1.1
 
@@ -206,6 +206,6 @@ describes.
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
 | `make in1` | the directed cases of IN-1 and of the findings on its recovery (`tests/in1`), with the known misses of `tests/in1/misses` |
-| `make ci` | the CI checks, their parts side by side (21 minutes at commit 7516938, which passes with the top's mutants open in `signoff/pending`); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks, their parts side by side (35 minutes at commit 3ba9d28 beside other runs, and it passes); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
