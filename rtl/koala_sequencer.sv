@@ -1969,7 +1969,7 @@ module koala_sequencer
       // a quiet window. A dirty line was taken from the station or marked by its parent's overflow, so its counter
       // is looked up again first.
       if (refused && response_event != EVENT_PARENT_NAMED) begin
-        state = node[e].dirty ? NODE_WALK : NODE_FETCH;
+        state = node_state_t'(node[e].dirty ? NODE_WALK : NODE_FETCH);
         entry.walk_sent = 1'b0;
         entry.parent_known = 1'b0;
         entry.dirty = 1'b0;
@@ -2530,19 +2530,35 @@ module koala_sequencer
     mac_in_ctx <= mac_take_ctx;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks once the unit's reset has acted. That reset is a register
+  // of the top that can start deasserted, so a one-bit flag could start armed,
+  // while 32 bits take the pattern only from the reset.
+  localparam logic [31:0] CHECKS_ARMED = 32'h6b0a_c35d;
+  logic [31:0] checks_armed;
+  logic checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= CHECKS_ARMED;
+  end
+
+  assign checks_on = rst_n && checks_armed == CHECKS_ARMED;
+
   // check that every allocation finds a free entry
   always_ff @(posedge clk) begin
-    if (rst_n && alloc_valid)
+    if (checks_on && alloc_valid)
       assert (has_free)
         else $error("pending table full at an allocation");
   end
 
   // check that every waiting west request finds a free queue entry
   always_ff @(posedge clk) begin
-    if (rst_n && queue_write)
+    if (checks_on && queue_write)
       assert (queue_valid != '1)
         else $error("request queue full at a waiting west request");
   end
+`endif
 
   // A refused install that names a way counting children has that way's descendants evicted.
   koala_seq_purge u_purge (
