@@ -240,3 +240,6 @@ foreach arrival $arrivals {
 utl::info FLW 961 [format "Branches land from %.1f to %.1f ps of the target." \
   [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 global_connect
+
+# free the hold cell for the repair that follows
+unset_dont_use [get_lib_cells */$::env(KOALA_HOLD_CELL)]

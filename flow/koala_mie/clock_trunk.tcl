@@ -170,6 +170,76 @@ foreach iterm [$root getITerms] {
   }
 }
 
+# Split a list of clock pins in halves across their longer side until each
+# part holds at most a given count.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $sinks x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $entry 1]
+  }
+  set middle [expr {[llength $ordered] / 2}]
+  return [concat [split_sinks [lrange $ordered 0 $middle-1] $limit] \
+    [split_sinks [lrange $ordered $middle end] $limit]]
+}
+
+# Give a clock gate of many registers copies, each with the registers of one
+# part of its area. The fill station's gates of 512 registers reached them
+# about 160 ps after a gate of 42 (flow run 100), through a subtree one level
+# deeper and twice as wide, and so set the target of the whole tree.
+set gate_sink_limit 128
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set sinks {}
+  foreach sink [[output_net $gate] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks $sink
+    }
+  }
+  if {[llength $sinks] <= 2 * $gate_sink_limit} {
+    continue
+  }
+  set parts [split_sinks $sinks $gate_sink_limit]
+  # Flat names, as for the budget's pads, so that the timer finds the new
+  # net's parasitics.
+  set prefix "clkgate_[string map {\\ {} / _ [ _ ] _ . _} [$gate getName]]"
+  set index 1
+  foreach part [lrange $parts 1 end] {
+    set copy [odb::dbInst_create $block [$gate getMaster] "${prefix}_$index"]
+    $copy setLocation {*}[$gate getLocation]
+    $copy setPlacementStatus PLACED
+    foreach pin [$gate getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+    }
+    set net [new_clock_net $block "${prefix}_${index}_net"]
+    [$copy findITerm [[[driver_pin [output_net $gate]] getMTerm] getName]] connect $net
+    foreach sink $part {
+      $sink disconnect
+      $sink connect $net
+    }
+    lappend gates [$copy findITerm [[$iterm getMTerm] getName]]
+    incr index
+  }
+  utl::info FLW 980 "Clock gate [$gate getName] split in [llength $parts] for [llength $sinks] registers."
+}
+
 # Find the port registers of each interface, named by the ports' prefix. The
 # scan and test ports count only in the shift mode, and the clocks are no
 # interface.

@@ -77,7 +77,14 @@ export PRE_RESIZE_TCL = $(KOALA_FLOW)/koala_mie/slab_split.tcl
 # where runs before the sequencer's retiming missed by 250 to 300 ps and
 # repaired hold alone. Without the repair after global routing, hold missed by
 # 48 ps at the fast corner and 384 pins broke the slew limit (flow run 42).
-export PRE_GLOBAL_ROUTE_TCL = $(KOALA_SCRIPTS)/grt_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(KOALA_FLOW)/koala_mie/grt_hold.tcl
+# Hold is repaired with the delay cell HB1xp67, which the platform bars with
+# every xp cell. At FF it gives 16.4 ps for 0.058 um2 where BUFx2 gives
+# 12.8 ps for 0.073 um2 (Liberty, 1.44 fF), 1.6 times the delay per area.
+# With BUFx2, run 100's 14,823 hold buffers took 9.84% of the top's cell area
+# and its ECO rounds 10.25%, against the limit of 10%. The hook after the
+# tree, the one before global routing and the ECO's steps free the cell.
+export KOALA_HOLD_CELL = HB1xp67_ASAP7_75t_R
 # Setup is repaired with 20 ps of margin after the tree and after global
 # routing. Run 77 ended global routing at -27.6 ps and lost 26 ps more in
 # detailed routing, and its timing ECO, which only sizes, stopped at -13.1 ps

@@ -79,4 +79,7 @@ proc ::eco_edits {} {
     incr index
   }
   utl::info FLW 985 "Gave [dict size $over] clock nets a buffer for their pins over the slew bound."
+
+  # free the hold cell for the repair
+  unset_dont_use [get_lib_cells */$::env(KOALA_HOLD_CELL)]
 }
