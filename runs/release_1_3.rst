@@ -252,3 +252,31 @@ Its mutants caught 25 of 30 (control 17 of 20), with the survivors of
 
 and they were recorded again from the same build with ``--only
 size,routing --record``. Both partitions' records passed.
+
+Gatesim of the partitions, commit 84b9bef
+-----------------------------------------
+
+The sequencer's pending-table and request-queue checks are now armed by a
+32-bit pattern that only the reset writes, in simulation only (``ifndef
+SYNTHESIS``), since a one-bit flag starts armed from all ones just as the
+registered reset starts released. ``signoff run signoff/koala_mac.toml
+--only gatesim`` and the same for ``koala_bank`` at this commit, on the
+netlists of runs 99 and 98::
+
+    FAIL  gatesim      24 of 25 items passed, 260 s
+            fail pending/*: nothing fails under the pending row koala_mac:gatesim: remove the row
+
+The bank's gave the same, in 326 s. Every run passed, and the one item that
+failed in each was the pending row itself, which was removed. The same commit casts the refused install's next state,
+and ``make control-x-rtl`` compiles again and passes (0 unknown cycles in
+400). ``make rtl``, ``unit``, ``review`` (28 of 28), ``in1`` (10 of 12, the
+two listed misses), ``bench`` (13 of 13), ``seeds``, ``model-test`` and
+``gate-enables`` pass.
+
+The change does not reach the partitions' RTL, but the top's synthesized
+netlist changes with it. With the pattern and checks left out of synthesis,
+or with a plain ``assign`` of the reset in their place, Yosys mapped
+the sequencer to a different netlist than at commit 3ba9d28 (for example
+4,801 against 4,756 ``AO21x1_ASAP7_75t_R``), while synthesis of commit
+3ba9d28 repeated its netlist exactly, attributes aside. So the top's flow
+starts again from synthesis.

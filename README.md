@@ -40,24 +40,38 @@ The message model checks the parking and refusal rules
 patch against commit 7fbd9ea, outside the build and CI, and carries none of
 the later mends.
 
-The release's top is laid out: flow run 100 built it from synthesis at
-commit 9c3dee0 with the partitions of flow runs 98 and 99, and flow runs 101
-and 102 are its two timing ECO rounds (`runs/release_1_3.rst`). The release
-run `make signoff SIGNOFF_FLAGS=--release THREADS=12` at commit 3ba9d28, in
-a clean checkout beside the specification's lock folder with the build
-folder of those runs, kept every flow result by its stamp and judged every
-level. **No level is signed off.** Every flow result and every
-check of the layout passes except the items below: both partitions fail
-gatesim from its all-ones start, on an assertion of the top's RTL, and the
-top fails its mutant bar, one setup endpoint by 0.49 ps, its levels check
-(the partitions' verdicts) and its record, whose figures were those of flow
-run 80 and were recorded again from this build afterwards.
+The release's top was laid out by flow run 100 from synthesis at commit
+9c3dee0 with the partitions of flow runs 98 and 99, and flow runs 101 and 102
+are its two timing ECO rounds (`runs/release_1_3.rst`). The release run `make
+signoff SIGNOFF_FLAGS=--release THREADS=12` at commit 3ba9d28, in a clean
+checkout beside the specification's lock folder with the build folder of
+those runs, kept every flow result by its stamp and judged every level.
+**No level is signed off.** The table gives that run's verdicts. Both
+partitions failed gatesim from its all-ones start, on an assertion of the
+top's RTL, and the top failed its mutant bar, one setup endpoint by 0.49 ps,
+its levels check and its record, which was recorded again from this build
+afterwards.
 
 | level | release verdict | run |
 |---|---|---|
 | `koala_bank` | SIGNOFF FAIL: 28 of 29 checks pass, and gatesim fails from its all-ones start (below); setup +4.59 ps at SS, hold +6.48 ps at FF, and the renewed record passes | flow run 98 (with its ECO), `--release` at commit 3ba9d28 |
 | `koala_mac` | SIGNOFF FAIL: 27 of 28 checks pass, and gatesim fails from its all-ones start (below); setup +70.8 ps at SS, hold +2.2 ps at FF | flow run 99, `--release` at commit 3ba9d28 |
 | `koala_mie` | SIGNOFF FAIL: 26 checks pass, and mutants, slack, levels and record fail; setup -0.49 ps at SS (+167.6 ps at TT, +224.2 ps at FF), hold +7.77 ps at FF (+10.9 ps at SS), clock-pin slew 35.1 ps at TT, LVS and DRC pass | flow run 102, `--release` at commit 3ba9d28 |
+
+Commit 84b9bef arms the sequencer's two table checks on a pattern that only
+the reset writes, so that they no longer fire before reset from any start,
+and adds the cast that Icarus Verilog needs. Both are simulation-only, and the
+partitions' RTL and layouts are unchanged: `signoff run
+signoff/koala_mac.toml --only gatesim` at that commit passes 24 of 24 runs,
+as does the bank's. The top's synthesized netlist changes with its
+RTL all the same, since ABC maps the changed input differently, so the top is
+being built again from synthesis as flow run 104 at commit 9f5ee97. That
+run also splits the clock gates of more than 256 registers and repairs hold
+with the delay cell HB1xp67, for the insertion delay and hold-buffer area
+that the release run's own checks failed (`runs/release_1_3.rst`, *Top,
+flow run 104*). Until run 104, its ECO rounds and a new release run are done,
+the verdicts above are the latest, and the top at the present commit has no
+layout.
 
 The timing figures rest on the typical-only SRAM views (`fakeram_256x128`,
 `fakeram7_64x28`) and are estimates. Release 1.1 below is the last release
@@ -70,20 +84,20 @@ What is open:
 
 | item | state |
 |---|---|
-| gatesim of the partitions | 0 of 24 runs of each partition's gatesim pass, each failing from the all-ones start: the sequencer's assertion of a free request-queue entry (added with the mend of RQ-1) fires at the first `clk` edge, while the units' registered core reset still reads released and the queue reads full. The random starts and the top's own gatesim, whose netlist has no assertions, pass. The assertion needs a guard that holds from any start, and since it sits in the top's RTL, the change starts the top's flow again from synthesis (`signoff/pending`) |
-| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps; the next build of the top needs its clock tree and hold repair looked at for these |
+| gatesim of the partitions | failed in the release run at commit 3ba9d28 (0 of 24 runs each, all from the all-ones start, on the sequencer's request-queue check). At commit 84b9bef the check is armed only by the reset, and `signoff run ... --only gatesim` passes 24 of 24 runs of each partition; a full release run has not judged it yet |
+| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. Flow run 104 splits the fill and writeback stations' large clock gates, which set the tree's target, and repairs hold with HB1xp67; its figures are not in yet |
 | setup of the top | -0.49 ps at SS at one endpoint of 21,144, `u_writeback_station/victim_line[900]`, behind three placement buffers on the victim merge's line; the flow's final report reads the same. The next build of the top repairs it |
 | top mutants | 25 of 30 caught against a bar of 26, control 17 of 20 against 14, in `signoff/pending`: survivors 4, 7 and 29 need a purge, whose smallest region takes about 55 s of simulation to initialize against the bench's 40 s for all runs, 8 shows only under a core reset shorter than the specified 16 cycles, and 10 needs 2^24 overflows (`runs/bench_mutants.rst`) |
 | RF-1, RF-2 | findings of the review of the request flow control: a request in the skid entry can wait 22 cycles for the queue where the interface gives 11 (`make in1`: `rq_skid`, a listed miss), and a purge's quiet window lasts as long as writeback credits stay out, about 1,630 cycles with credits returned 2,000 cycles late (`make in1`: `rq_window`, a listed miss) |
 | RQ-2 to RQ-5 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, quiet windows add up, and the purge's window can outlast its stated length (RF-2 shows the last from the ports) |
-| four-state reset check of the RTL | `make control-x-rtl` fails because Icarus Verilog rejects an enum assignment without a cast in `rtl/koala_sequencer.sv` (the refused install's next state, since commit 8aaa66c); the cast goes in with the next change of the top's RTL, since it would start the top's flow again from synthesis. `make control-x-netlist` on the routed netlists stands in (0 unknown cycles in 400, release run at commit 3ba9d28) |
+| four-state reset check of the RTL | `make control-x-rtl` failed from commit 8aaa66c to 84b9bef, where Icarus Verilog rejected an enum assignment without a cast; at commit 84b9bef it passes (0 unknown cycles in 400) |
 | IN-4 | a limit of the function that the specification states (design review) |
 | the flow's final report | equals sign-off on the release 1.3 levels: setup -0.49 ps at SS on the top in both, hold +7.75 ps in the flow's report and +7.77 ps in sign-off at FF; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps |
 | east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
 | weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; no case shows the term of the queue-full rule for a request taken in the cycle in which the port was open; `rq_window` is timed for a read latency of 16 cycles only; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
 | weaknesses of the IN-1 and queue rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; 16 requests waiting on parked leaves close the west port, hits included; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
 
-`signoff/pending` lists the top's mutants and the partitions' gatesim.
+`signoff/pending` lists the top's mutants.
 
 ## Release 1.1
 
