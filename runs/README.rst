@@ -115,6 +115,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 101  koala_mie   eco        +4.70     0           +5.09      --        0    68%    86,402  91 min   release_1_3.rst
 102  koala_mie   eco        -0.49     -0.5        +7.75      --        0    68%    86,493  68 min   release_1_3.rst
 103  koala_mie   3_5        -125.22   -18,797.9   --         --        --   67%    --      23 min   release_1_3.rst
+104  koala_mie   3_5        -95.55    -915.6      --         --        --   67%    74,234  25 min   release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -287,3 +288,6 @@ with the partitions of runs 98 and 99, at 12 threads. Runs 101 and 102 are
 its two timing ECO rounds, started again at commit 46eae78 after the first
 attempt was cut off. Run 103 places a retimed injection choice that was not
 merged.
+Run 104 is the top of commit 9f5ee97 from synthesis, with split clock gates
+and HB1xp67 hold buffers, at 12 threads beside a CI run; its row gives
+detailed placement, and it was in its clock tree stage at commit time.

@@ -280,3 +280,45 @@ the sequencer to a different netlist than at commit 3ba9d28 (for example
 4,801 against 4,756 ``AO21x1_ASAP7_75t_R``), while synthesis of commit
 3ba9d28 repeated its netlist exactly, attributes aside. So the top's flow
 starts again from synthesis.
+
+Top, flow run 104
+-----------------
+
+Run 104 builds the top of commit 9f5ee97 from synthesis at 12 threads, with
+the partitions of runs 98 and 99. Two changes aim at the own checks that
+the release run failed.
+
+The tree's target is the latest mean arrival of any branch. In run 100 the
+fill station's three clock gates of 512 registers each set it, 581.7 to
+589.1 ps unpadded, where a gate of 42 registers arrived at about 420 ps,
+since the builder gave them a subtree one level deeper over a wider area.
+Every other branch was padded to 589.1 ps, and the flat run read 630.1 ps at
+the latest flop. The trunk script now splits a gate of more than 256
+registers into copies of at most 128 by halving its registers' area. In run
+104 six gates were split and the target fell by 49.9 ps::
+
+    [INFO FLW-0980] Clock gate u_fill_station/g_buffer\[0\].u_gate/u_icg split in 4 for 512 registers.
+    [INFO FLW-0957] Clock target 539.2 ps: top registers' mean arrival, and partition pins early by their insertion.
+    [INFO FLW-0960] clkbuf_partition_0_1     partition     2 sinks,  256.1 ps unpadded,  0 pads,  256.1 ps, budget  256.1 ps
+
+The bank branches now set the target, and the slowest gate copy arrives at
+491.2 ps unpadded. With the same spread of arrivals around the target as in
+run 100, the latest flop would land near 580 ps, which the flat run must
+confirm.
+
+Hold is repaired with HB1xp67, 1.6 times the hold delay per area of BUFx2
+at FF. A hold repair on run 100's tree with the cell freed inserted only
+HB1xp67, so the cell is taken once the platform's bar is lifted.
+
+=========================  ===================  ===================
+Figure at 3_5              run 100              run 104
+=========================  ===================  ===================
+worst setup slack          -117.25 ps           -95.55 ps
+cells                      --                   74,234
+utilization                67%                  67%
+clock target after tree    589.1 ps             539.2 ps
+=========================  ===================  ===================
+
+The run was in its clock tree stage when this was written. Its hold buffers,
+the flat insertion delay and skew, and everything after the tree are not in
+yet.
