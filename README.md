@@ -220,6 +220,6 @@ describes.
 | `make own-checks`, `make own-check-cases` | the project's own checks, and each on the input on which it must fail |
 | `make review` | the directed cases of the design review, with their known misses |
 | `make in1` | the directed cases of IN-1 and of the findings on its recovery (`tests/in1`), with the known misses of `tests/in1/misses` |
-| `make ci` | the CI checks, their parts side by side (35 minutes at commit 3ba9d28 beside other runs, and it passes); `.ci/run` installs what they need and calls it |
+| `make ci` | the CI checks, their parts side by side (27 minutes at commit 3c8a377 with an empty HOME beside the top's flow run 104, and it passes); `.ci/run` installs what they need and calls it |
 
 The test command for CI is `make ci`.
