@@ -319,6 +319,14 @@ utilization                67%                  67%
 clock target after tree    589.1 ps             539.2 ps
 =========================  ===================  ===================
 
-The run was in its clock tree stage when this was written. Its hold buffers,
-the flat insertion delay and skew, and everything after the tree are not in
-yet.
+After the tree and its repair (13:58), the flow read setup +17.74 ps and
+hold +2.80 ps, where run 100 read -13.13 ps and -8.49 ps at the same point.
+``scripts/hold_buffer_area.py`` on ``4_cts.odb`` reads::
+
+      HB1xp67_ASAP7_75t_R: 9492
+    Hold buffers: 9492 cells, 553.57 um2 of 10108.23 um2 standard-cell area
+    PASS hold buffer area koala_mie: 5.48% against the limit of 10%
+
+against 14,823 BUFx2 and 9.84% in run 100's final database. The run was in
+global routing when this was written. The flat insertion delay and skew,
+and everything after the tree, are not in yet.
