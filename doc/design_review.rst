@@ -1615,11 +1615,12 @@ late (case setting ``writeback_latency``), which RF-2 needs.
        commit 46eae78 (``tests/in1/run.sh rq_skid``, the same with
        ``+fill_latency=200``).
      - minor
-     - Open. The RTL keeps its rule, and the interface should state the
-       wait of the input register alone (at most 11 cycles) and add that
-       a request in the skid entry can wait 22 cycles from its acceptance
-       while one entry is free.
-     - ``tests/in1`` case ``rq_skid``, a listed miss
+     - Fixed in the documents. The RTL keeps its rule, and the interface's
+       *Requests* now gives the wait of the input register (at most 11
+       cycles) and of the skid entry behind it (up to 22 cycles from its
+       acceptance) while an entry is free. The case holds the third verify
+       to 33 cycles from its offer and the others to 22.
+     - ``tests/in1`` case ``rq_skid``
    * - RF-2
      - RQ-5 made concrete. After an evict is refused with ``rsp_event``
        1, the purge holds the west port for four cycles and then until the

@@ -279,7 +279,9 @@ Waiting requests       West requests passed at most
                        wait as well
 =====================  =====================================================
 
-While an entry is free, no request waits more than 11 cycles for the queue.
+While an entry is free, a request waits at most 11 cycles for the queue in
+the input register, and one in the skid entry behind it up to 22 cycles from
+its acceptance.
 A stream into a node that is being fetched, parked or blocked therefore waits
 at the west port once it fills the queue. To keep hits going while such
 nodes wait, keep fewer than 16 requests to them outstanding.
