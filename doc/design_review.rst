@@ -1559,8 +1559,9 @@ and 200 cycles, completed with the reference model's counters.
        buffer and lasts until the answer, so it can be longer than the
        documents state. Reasoned.
      - note
-     - Open. Not changed by the fix of RQ-1.
-     - not covered
+     - Fixed with RF-2: the window is raised and kept only while the evict
+       may claim its victim buffer.
+     - ``tests/in1`` case ``rq_window``
    * - RQ-6
      - The specification's *Requests* section leaves out the install's
        quiet window.
@@ -1641,8 +1642,16 @@ late (case setting ``writeback_latency``), which RF-2 needs.
        on the RTL of commit 46eae78 (``tests/in1/run.sh rq_window``). The
        re-MAC variant is reasoned.
      - major
-     - Open. Raise the purge's window only while its evict may claim a
-       victim buffer, and drop it when the buffer goes, as the install's
-       window does, or keep the refused evict's claim through the window
-       so that its second send finds the buffer.
-     - ``tests/in1`` case ``rq_window``, a listed miss
+     - Fixed. The purge raises its window only while its evict may go (a
+       victim buffer on the terms of an ordinary install, and no install
+       holding the line bus), counts its four cycles only then, and drops
+       the window when that room goes before the evict's issue, so the
+       evict never waits for a writeback credit or a re-MAC with the west
+       port held. The install's quiet window already follows its own
+       install's room. What else delays either window's operation once it
+       has its room is bounded: the line bus is held at most five cycles
+       by an install already sent, an evict keeps others out for three
+       cycles, and the kinds chosen ahead of it take one cycle each. In
+       ``rq_window`` every hit now completes within 50 cycles of its offer.
+       The re-MAC variant is reasoned, not simulated.
+     - ``tests/in1`` case ``rq_window``

@@ -871,8 +871,14 @@ evict, so a stream of hits to the child every 4 cycles would refuse every
 evict sent at a retry tick. After a refusal with ``rsp_event`` 1 the purge
 raises the sequencer's queue-full signal to the router for four cycles, so
 that no west request is issued, then sends the evict again and keeps the
-signal until its answer. The hold lasts as long as the evict waits for its
-issue and answer, usually under 20 cycles.
+signal until its answer. The purge raises and keeps the signal only while
+the evict may go: while it may claim a victim buffer on the terms of an
+ordinary install and no install holds the line bus. When the evict loses
+that room before its issue, the purge drops the signal and raises it again,
+for four cycles before the next send, once the room is back. So the west
+port never waits on a writeback credit or a re-MAC for the purge, and the
+hold lasts four cycles and the evict's issue and answer, usually under 20
+cycles (case RF-2 of the design review).
 
 An install after a refusal without a named way takes the same window. Once
 the install may claim its victim buffer, the sequencer raises the queue-full

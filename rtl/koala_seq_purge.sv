@@ -19,6 +19,8 @@ module koala_seq_purge
   input  logic        answer_valid,
   input  logic [1:0]  answer_status,
   input  logic [1:0]  answer_event,
+  // the evict may be granted this cycle, apart from the choice among kinds
+  input  logic        evict_room,
 
   // west requests held for a quiet evict
   output logic        quiet,
@@ -89,9 +91,13 @@ module koala_seq_purge
           end
         end
 
+        // A quiet evict that loses its room before its grant drops the window and waits in PURGE_QUIET again.
         PURGE_SEND: begin
           if (evict_grant) begin
             state <= PURGE_ANSWER;
+          end else if (quiet && !evict_room) begin
+            state <= PURGE_QUIET;
+            quiet <= 1'b0;
           end
         end
 
@@ -103,7 +109,6 @@ module koala_seq_purge
               depth <= 1'b1;
             end else if (busy_refusal) begin
               state <= PURGE_QUIET;
-              quiet <= 1'b1;
             end else if (!advance) begin
               state <= PURGE_PAUSE;
             end else if (!last_slot) begin
@@ -124,9 +129,12 @@ module koala_seq_purge
         end
 
         // Hold the west requests for four cycles before the evict is sent again, so that no stream of hits keeps its
-        // way in cycles 4 to 7. The hold lasts until the answer.
+        // way in cycles 4 to 7. The hold lasts until the answer. It is raised and kept only while the evict has its
+        // room, so that it never waits on a victim buffer, and so on a writeback credit or a re-MAC, with the west
+        // port held.
         PURGE_QUIET: begin
-          if (quiet_count == 2'd3) begin
+          quiet <= evict_room;
+          if (quiet && evict_room && quiet_count == 2'd3) begin
             state <= PURGE_SEND;
           end
         end
@@ -164,7 +172,7 @@ module koala_seq_purge
         end
       end
     end
-    if (state == PURGE_QUIET) begin
+    if (state == PURGE_QUIET && quiet && evict_room) begin
       quiet_count <= quiet_count + 2'd1;
     end else begin
       quiet_count <= 2'd0;

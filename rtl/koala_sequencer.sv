@@ -2575,6 +2575,7 @@ module koala_sequencer
     .answer_valid  (evict_answer),
     .answer_status (response_status),
     .answer_event  (response_event),
+    .evict_room    (ordinary_room && line_free),
     .quiet         (purge_quiet),
     .retry_tick    (retry_timer == 4'd0),
     .station_idle  (wb_idle),
