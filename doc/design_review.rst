@@ -1647,11 +1647,67 @@ late (case setting ``writeback_latency``), which RF-2 needs.
        holding the line bus), counts its four cycles only then, and drops
        the window when that room goes before the evict's issue, so the
        evict never waits for a writeback credit or a re-MAC with the west
-       port held. The install's quiet window already follows its own
-       install's room. What else delays either window's operation once it
-       has its room is bounded: the line bus is held at most five cycles
-       by an install already sent, an evict keeps others out for three
-       cycles, and the kinds chosen ahead of it take one cycle each. In
-       ``rq_window`` every hit now completes within 50 cycles of its offer.
-       The re-MAC variant is reasoned, not simulated.
+       port held. While the purge waits to send that evict again,
+       ordinary installs, which need the same room, wait (QW-1 below). The
+       install's quiet window already follows its own install's room. What
+       else delays either window's operation once it has its room is
+       bounded: the line bus is held at most five cycles by an install
+       already sent, an evict keeps others out for three cycles, and each
+       operation chosen ahead of it takes one cycle, or two for a lookup.
+       In ``rq_window`` every hit now completes within 50 cycles of its
+       offer. The re-MAC variant is reasoned, not simulated.
      - ``tests/in1`` case ``rq_window``
+
+Review of the quiet-window mend
+-------------------------------
+
+The mend of RF-2 was reviewed from the requirements, the specification's
+*Quiet window* and the interface's *Requests* and *Memory ports*, and then
+read against the RTL of the purge, the sequencer's injection choice and
+flow control, the router and the top. ``tests/in1/run.sh rq_window`` passes
+on the mended RTL (382 checks) and fails on the RTL before it, where three
+verifies complete 1,635 to 1,641 cycles after their offers against 50. A
+trace of the purge, added to a private copy of the RTL and not kept, showed
+the window's timing after a refused evict answered in cycle t: ``quiet``
+rises in t + 2, the evict is granted in t + 7, and ``seq_full`` holds the
+west port from t + 3 until one cycle after the answer. The last west request
+issues in t + 2 and the evict reaches the router in t + 8, so five cycles
+pass with no west issue before the evict, as before the mend, and a window
+dropped and raised again keeps the same spacing. No other hold of the west
+port waits on a writeback credit, a fetch, a re-MAC or a purge, apart from
+the queue-count rule once 16 requests hold entries, which the interface's
+*Memory ports* states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - QW-1
+     - The sequencer chooses installs ahead of evicts, and each install
+       takes the line bus for five cycles and, while victims are not
+       settled, the victim buffer room until its answer. Since the west
+       port now stays open while the evict lacks room, misses of other
+       leaves that install every 16 cycles or less could keep the retried
+       evict from ever holding its room for the seven cycles it needs. A
+       probe with misses every 12 cycles lost the window twice to installs
+       before the grant. Reasoned, with no run that starved it outright.
+     - minor
+     - Fixed. While the purge waits to send a refused evict again,
+       installs that need ordinary room wait, so the evict goes first
+       once the room is back. Urgent and station installs still go, since
+       waiting victims need them.
+     - reasoned
+   * - QW-2
+     - The re-MAC variant of RF-2 has no directed case: the case bench
+       treats every hand-off as a failure, and an overflow of a level 1
+       node during a purge needs about 256 writebacks of one child.
+     - note
+     - Open. The variant rests on reasoning: a parked victim counts as
+       settled, so the window drops only when both victim buffers are
+       taken.
+     - not covered

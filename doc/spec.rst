@@ -878,7 +878,10 @@ that room before its issue, the purge drops the signal and raises it again,
 for four cycles before the next send, once the room is back. So the west
 port never waits on a writeback credit or a re-MAC for the purge, and the
 hold lasts four cycles and the evict's issue and answer, usually under 20
-cycles (case RF-2 of the design review).
+cycles (case RF-2 of the design review). While the purge waits to send such
+an evict again, installs that need the same room as the evict (neither urgent
+nor from the station) wait, so that a stream of misses cannot keep taking the
+room from it.
 
 An install after a refusal without a named way takes the same window. Once
 the install may claim its victim buffer, the sequencer raises the queue-full

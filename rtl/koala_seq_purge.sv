@@ -22,8 +22,9 @@ module koala_seq_purge
   // the evict may be granted this cycle, apart from the choice among kinds
   input  logic        evict_room,
 
-  // west requests held for a quiet evict
+  // west requests held for a quiet evict, and ordinary installs held while it waits to go again
   output logic        quiet,
+  output logic        evict_first,
 
   input  logic        retry_tick,
   input  logic        station_idle,
@@ -64,6 +65,9 @@ module koala_seq_purge
   assign evict_index = depth ? {target_index[11:0], slot[0], slot[1]} : {target_index[18:0], slot[0]};
 
   assign evict_request = (state == PURGE_SEND);
+
+  // An evict sent again after a refusal needs the same victim buffer room as an ordinary install, so it goes first.
+  assign evict_first = (state == PURGE_QUIET) || (state == PURGE_SEND && quiet);
   assign start = (state == PURGE_IDLE) && accepted;
   assign busy = (state != PURGE_IDLE);
   assign last_slot = slot[depth] == 7'd127;

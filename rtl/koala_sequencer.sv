@@ -369,6 +369,7 @@ module koala_sequencer
   logic                    evict_answer;
   logic [1:0]              evict_gap;
   logic                    purge_quiet;
+  logic                    purge_first;
   logic [NODES-1:0]        named_above;
   logic                    purge_start;
   logic                    turn_busy;
@@ -1333,7 +1334,8 @@ module koala_sequencer
       want_unlink[e] = node[e].valid && node[e].linked && (node[e].state == NODE_FAIL || node[e].unlink_due);
       install_allowed[e] = node[e].source[1] ? station_room : node[e].urgent ? urgent_room : ordinary_room;
       want_install[e] = node[e].valid && node[e].state == NODE_INSTALL && install_allowed[e]
-                     && (!node[e].quiet || quiet_ready);
+                     && (!node[e].quiet || quiet_ready)
+                     && !(purge_first && !node[e].source[1] && !node[e].urgent);
       want_give_back[e] = node[e].valid && node[e].state == NODE_INSTALL && !node[e].source[1] && !install_allowed[e]
                        && fill_contended;
       want_release[e] = node[e].valid && node[e].state == NODE_HELD && node[e].sent == 5'd0
@@ -2577,6 +2579,7 @@ module koala_sequencer
     .answer_event  (response_event),
     .evict_room    (ordinary_room && line_free),
     .quiet         (purge_quiet),
+    .evict_first   (purge_first),
     .retry_tick    (retry_timer == 4'd0),
     .station_idle  (wb_idle),
     .start         (purge_start),
