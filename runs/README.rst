@@ -116,6 +116,9 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 102  koala_mie   eco        -0.49     -0.5        +7.75      --        0    68%    86,493  68 min   release_1_3.rst
 103  koala_mie   3_5        -125.22   -18,797.9   --         --        --   67%    --      23 min   release_1_3.rst
 104  koala_mie   3_5        -95.55    -915.6      --         --        --   67%    74,234  25 min   release_1_3.rst
+105  koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  201 min  release_1_3.rst
+106  koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  49 min   release_1_3.rst
+107  koala_mie   3_5        -96.83    -8,252.0    --         --        --   67%    74,593  32 min   release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -290,4 +293,10 @@ attempt was cut off. Run 103 places a retimed injection choice that was not
 merged.
 Run 104 is the top of commit 9f5ee97 from synthesis, with split clock gates
 and HB1xp67 hold buffers, at 12 threads beside a CI run; its row gives
-detailed placement, and it was in its clock tree stage at commit time.
+detailed placement. It was in global routing when the session that ran it
+ended, and its build folder was lost with the machine.
+Runs 105 and 106 are ``make -j2 signoff-flow-bank signoff-flow-mac`` at
+commit 2f2b649 in an empty build folder, side by side at 8 threads each
+and beside the function tests for their first hour. They repeat runs 98 and
+99 exactly. Run 107 is the top of commit 2f2b649 from synthesis at 12
+threads, with the partitions of runs 105 and 106.

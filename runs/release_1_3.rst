@@ -328,5 +328,52 @@ hold +2.80 ps, where run 100 read -13.13 ps and -8.49 ps at the same point.
     PASS hold buffer area koala_mie: 5.48% against the limit of 10%
 
 against 14,823 BUFx2 and 9.84% in run 100's final database. The run was in
-global routing when this was written. The flat insertion delay and skew,
-and everything after the tree, are not in yet.
+global routing when its session ended, and its build folder was lost with
+the machine, so its flat insertion delay, skew and routing were never
+measured.
+
+The quiet-window mend, flow runs 105 to 107
+-------------------------------------------
+
+Commit 6d03e34 raises the purge's quiet window only while its evict may
+claim a victim buffer (RF-2 of the design review), and commit 2f2b649 lets
+such an evict go ahead of installs that need the same room (QW-1). Both
+change only the top's RTL. At commit 2f2b649, ``make in1`` passes 12 of 12
+cases with no listed miss, and ``make review`` (28 of 28), ``bench`` (13 of
+13), ``seeds`` (66 of 66), ``unit``, ``model-test``, ``rtl``,
+``control-x-rtl``, ``gate-enables`` and ``make model`` (35 of 35
+configurations) pass. In ``rq_window`` the hits of the cached leaf complete
+11 cycles after their offers, where the RTL before the mend kept the west
+port closed for 1,668 cycles.
+
+The machine came back with an empty build folder. ``make -j2
+signoff-flow-bank signoff-flow-mac`` at commit 2f2b649 rebuilt the bank
+with its ECO (flow run 105, 201 minutes) and the MAC (flow run 106, 49
+minutes) at 8 threads each, beside the function tests for their first hour.
+Both repeat runs 98 and 99 exactly: setup +4.59 ps and hold +6.48 ps on the
+bank's ECO variant, +26.22 ps and +2.15 ps on the MAC, and no routing
+violation.
+
+In a clean checkout of commit 2f2b649 beside the specification's lock
+folder, with this build folder, ``make signoff-run-koala_bank
+signoff-run-koala_mac SIGNOFF_FLAGS=--release`` (41 minutes, beside the
+top's flow) gave::
+
+    SIGNOFF PASS koala_mac: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS koala_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +70.79 ps and hold +2.15 ps on the MAC and +4.59 ps and +6.48 ps
+on the bank, gatesim included. This is a release run of the two partitions
+alone: the top was not judged in it.
+
+Flow run 107 builds the top of commit 2f2b649 from synthesis at 12 threads
+with these partitions: 53,814 cells synthesized (run 100: 53,612), and
+detailed placement 32 minutes after the start of synthesis. Detailed
+placement reads WNS -96.83 ps and TNS -8,252.0 ps on 305 endpoints, against
+-95.55 ps and -915.6 ps in run 104. An estimate on ``3_place.odb`` with
+placement parasitics puts the worst endpoint on the west port
+(``req_addr[9]`` to ``u_router/head_addr[9]``, whose budget follows the
+tree once it is built) and the next 40 in the sequencer's pending table,
+orphan and parked lists and injection choice, at -50 to -95 ps. Those
+paths were not traced further, so whether the new ``evict_first`` term of
+the install choice is on them is not known.

@@ -34,6 +34,11 @@ that fails on the RTL before its mend.
 | RV-1, RV-2: refused nodes parked in pending entries deadlock the purge's recovery | parked nodes hold no pending entry, and parked walks go one at a time with a turn that their own lookups share | `make in1`: `in1_park`, `in1_park_parent` |
 | RP-1 to RP-3: refusals without a named way deadlock the pending table, an install waits for as long as hits keep a way busy, and misses and hits wait for a whole purge | a node refused without a named way keeps its entry and its parent's count, the next install after it goes in a quiet window, and parked orphans wait in a list of their own that other misses pass | `make in1`: `rp_dead`, `rp_busy`, `rp_stall` |
 | RQ-1: once five requests wait on a parked leaf, the request queue holds every west request, hits included, for the whole purge | the sequencer counts the west requests in flight and holds the west port only while the queue lacks a free entry for each request that can still miss | `make in1`: `rq_queue`, `rq_fill` |
+| RF-2: after a refused evict, the purge's quiet window holds the west port for as long as the evict lacks a victim buffer, which can be as long as the memory side keeps writeback credits | the purge raises and keeps the window only while its evict may claim a victim buffer and the line bus is free, and installs that need the same room wait until the evict has gone | `make in1`: `rq_window` |
+
+The interface's *Requests* now gives the wait of a request in the west
+port's skid entry (RF-1 of the design review), which the RTL always had, and
+`make in1` case `rq_skid` holds to it.
 
 The message model checks the parking and refusal rules
 (`doc/protocol_model.rst`). `eco/in1.patch` keeps the first IN-1 fix as a
@@ -46,7 +51,9 @@ are its two timing ECO rounds (`runs/release_1_3.rst`). The release run `make
 signoff SIGNOFF_FLAGS=--release THREADS=12` at commit 3ba9d28, in a clean
 checkout beside the specification's lock folder with the build folder of
 those runs, kept every flow result by its stamp and judged every level.
-**No level is signed off.** The table gives that run's verdicts. Both
+**No level is signed off by a whole release run.** The table gives that
+run's verdicts, and for the partitions also those of a release run of the
+partitions alone at commit 2f2b649 (below). At commit 3ba9d28 both
 partitions failed gatesim from its all-ones start, on an assertion of the
 top's RTL, and the top failed its mutant bar, one setup endpoint by 0.49 ps,
 its levels check and its record, which was recorded again from this build
@@ -54,24 +61,31 @@ afterwards.
 
 | level | release verdict | run |
 |---|---|---|
-| `koala_bank` | SIGNOFF FAIL: 28 of 29 checks pass, and gatesim fails from its all-ones start (below); setup +4.59 ps at SS, hold +6.48 ps at FF, and the renewed record passes | flow run 98 (with its ECO), `--release` at commit 3ba9d28 |
-| `koala_mac` | SIGNOFF FAIL: 27 of 28 checks pass, and gatesim fails from its all-ones start (below); setup +70.8 ps at SS, hold +2.2 ps at FF | flow run 99, `--release` at commit 3ba9d28 |
+| `koala_bank` | SIGNOFF FAIL: 28 of 29 checks pass, and gatesim fails from its all-ones start; setup +4.59 ps at SS, hold +6.48 ps at FF, and the renewed record passes. At commit 2f2b649 (flow run 105, partitions only): SIGNOFF PASS, 29 checks, with the same figures | flow run 98 (with its ECO), `--release` at commit 3ba9d28; flow run 105, `--release` at commit 2f2b649 |
+| `koala_mac` | SIGNOFF FAIL: 27 of 28 checks pass, and gatesim fails from its all-ones start; setup +70.8 ps at SS, hold +2.2 ps at FF. At commit 2f2b649 (flow run 106, partitions only): SIGNOFF PASS, 28 checks, with the same figures | flow run 99, `--release` at commit 3ba9d28; flow run 106, `--release` at commit 2f2b649 |
 | `koala_mie` | SIGNOFF FAIL: 26 checks pass, and mutants, slack, levels and record fail; setup -0.49 ps at SS (+167.6 ps at TT, +224.2 ps at FF), hold +7.77 ps at FF (+10.9 ps at SS), clock-pin slew 35.1 ps at TT, LVS and DRC pass | flow run 102, `--release` at commit 3ba9d28 |
 
 Commit 84b9bef arms the sequencer's two table checks on a pattern that only
-the reset writes, so that they no longer fire before reset from any start,
-and adds the cast that Icarus Verilog needs. Both are simulation-only, and the
-partitions' RTL and layouts are unchanged: `signoff run
-signoff/koala_mac.toml --only gatesim` at that commit passes 24 of 24 runs,
-as does the bank's. The top's synthesized netlist changes with its
-RTL all the same, since ABC maps the changed input differently, so the top is
-being built again from synthesis as flow run 104 at commit 9f5ee97. That
-run also splits the clock gates of more than 256 registers and repairs hold
-with the delay cell HB1xp67, for the insertion delay and hold-buffer area
-that the release run's own checks failed (`runs/release_1_3.rst`, *Top,
-flow run 104*). Until run 104, its ECO rounds and a new release run are done,
-the verdicts above are the latest, and the top at the present commit has no
-layout.
+the reset writes, so that they no longer fire before reset from any start.
+Commits 6d03e34 and 2f2b649 mend RF-2 in the top's RTL. The partitions' RTL
+is unchanged, and the machine's empty build folder was filled again by flow
+runs 105 (the bank with its ECO) and 106 (the MAC) at commit 2f2b649, which
+repeat runs 98 and 99 exactly. In a clean checkout of commit 2f2b649 beside
+the specification's lock folder, `make signoff-run-koala_bank
+signoff-run-koala_mac SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both
+partitions, gatesim included. That is a release run of the partitions
+alone, not the whole `make signoff` that a release needs.
+
+The top of commit 2f2b649 is being built from synthesis as flow run 107,
+with the clock gates of more than 256 registers split and hold repaired
+with the delay cell HB1xp67 (`runs/release_1_3.rst`, *The quiet-window
+mend, flow runs 105 to 107*). It was in its clock tree stage at this
+commit, so **the top of the present RTL has no finished layout and is not
+signed off**. The last finished top layout is that of flow runs 100 to 102,
+of commit 9c3dee0, whose RTL lacks the mends of RF-2 and QW-1 and the
+simulation-only change of commit 84b9bef. Its verdict in the table above
+stands until run 107, its two ECO rounds and a release run at one commit
+are done.
 
 The timing figures rest on the typical-only SRAM views (`fakeram_256x128`,
 `fakeram7_64x28`) and are estimates. Release 1.1 below is the last release
@@ -84,16 +98,14 @@ What is open:
 
 | item | state |
 |---|---|
-| gatesim of the partitions | failed in the release run at commit 3ba9d28 (0 of 24 runs each, all from the all-ones start, on the sequencer's request-queue check). At commit 84b9bef the check is armed only by the reset, and `signoff run ... --only gatesim` passes 24 of 24 runs of each partition; a full release run has not judged it yet |
-| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. Flow run 104 splits the fill and writeback stations' large clock gates, which set the tree's target, and repairs hold with HB1xp67; its figures are not in yet |
+| gatesim of the partitions | failed in the release run at commit 3ba9d28 (0 of 24 runs each, all from the all-ones start, on the sequencer's request-queue check). Since commit 84b9bef the check is armed only by the reset, and the partitions' release runs at commit 2f2b649 pass it; a whole `make signoff` release run has not judged it yet |
+| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. Flow run 107 splits the fill and writeback stations' large clock gates, which set the tree's target, and repairs hold with HB1xp67; its figures are not in yet |
 | setup of the top | -0.49 ps at SS at one endpoint of 21,144, `u_writeback_station/victim_line[900]`, behind three placement buffers on the victim merge's line; the flow's final report reads the same. The next build of the top repairs it |
 | top mutants | 25 of 30 caught against a bar of 26, control 17 of 20 against 14, in `signoff/pending`: survivors 4, 7 and 29 need a purge, whose smallest region takes about 55 s of simulation to initialize against the bench's 40 s for all runs, 8 shows only under a core reset shorter than the specified 16 cycles, and 10 needs 2^24 overflows (`runs/bench_mutants.rst`) |
-| RF-1, RF-2 | findings of the review of the request flow control: a request in the skid entry can wait 22 cycles for the queue where the interface gives 11 (`make in1`: `rq_skid`, a listed miss), and a purge's quiet window lasts as long as writeback credits stay out, about 1,630 cycles with credits returned 2,000 cycles late (`make in1`: `rq_window`, a listed miss) |
-| RQ-2 to RQ-5 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, quiet windows add up, and the purge's window can outlast its stated length (RF-2 shows the last from the ports) |
-| four-state reset check of the RTL | `make control-x-rtl` failed from commit 8aaa66c to 84b9bef, where Icarus Verilog rejected an enum assignment without a cast; at commit 84b9bef it passes (0 unknown cycles in 400) |
+| RQ-2 to RQ-4 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, and quiet windows add up |
 | IN-4 | a limit of the function that the specification states (design review) |
 | the flow's final report | equals sign-off on the release 1.3 levels: setup -0.49 ps at SS on the top in both, hold +7.75 ps in the flow's report and +7.77 ps in sign-off at FF; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps |
-| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are corrected at the next change of the top's inputs |
+| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are wrong; they were left as they are in the build of flow run 107, since any change in that folder starts the top again from synthesis |
 | weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; no case shows the term of the queue-full rule for a request taken in the cycle in which the port was open; `rq_window` is timed for a read latency of 16 cycles only; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
 | weaknesses of the IN-1 and queue rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; 16 requests waiting on parked leaves close the west port, hits included; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
 
@@ -137,10 +149,11 @@ route.
 
 Figures name the run that made them. Flow runs are rows of
 `runs/README.rst`. Rows of the RTL and its tests name the commit of their
-run. The RTL last changed at commit 75b92ea, merged at commit 9c3dee0, and
-every row from that commit on is of the present RTL. Rows of the layout are
-those of release 1.3's release run at commit 3ba9d28 unless they name
-release 1.1. `runs/signoff.csv` holds the sign-off figures last recorded
+run. The RTL last changed at commit 2f2b649 (the top's sequencer and
+purge), and rows of the RTL and its tests at that commit are of the present
+RTL. Rows of the layout are those of release 1.3's release run at commit
+3ba9d28, whose top has the RTL of commit 75b92ea, unless they name another
+run; the partitions' RTL has not changed since. `runs/signoff.csv` holds the sign-off figures last recorded
 with `--record`: release 1.3's bank and MAC, and for the top the size, cell
 area and wire length of flow run 102 with the other figures of flow run 80
 and the slack of flow run 88. Figures of setup and hold at SS and FF, and
@@ -149,18 +162,18 @@ ps at every corner, and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`hit_counters_per_kcycle`) | `make bench` at commit 46eae78 |
-| hit latency | at most 11 cycles | 10 (`hit_latency_cycles`) | `make bench` at commit 46eae78 |
-| bench | every run passes | 13 of 13 | `make bench` at commit 46eae78 |
-| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit 46eae78 |
-| design review cases | every case passes | 28 of 28, among them `stop_l1`, `stop_l1_block` and `reset_outputs` of ST-1 and RS-1 | `make review` at commit 46eae78 |
-| IN-1 and queue cases | every case completes | 10 of 12 pass: `in1` completes its last request after 2,126 cycles (bound 3,621), and `in1_park`, `in1_park_parent`, `rp_dead`, `rp_stall`, `rp_busy`, `rq_queue`, `rq_fill`, `rq_block` and `rq_storm` pass; `rq_skid` (RF-1) and `rq_window` (RF-2) fail as listed misses | `make in1` at commit 3695a49 |
-| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 46eae78 |
-| Murphi models | no violation, no deadlock | 29 of 29 configurations as expected in 407 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass. Not run since: Rumur is not installed on the present machine, and the models leave out the request queue that the mend of RQ-1 changed | `make model` at commit a38d6a3 |
+| hit throughput | 1,000 counters per 1,000 cycles | 1,000 (`hit_counters_per_kcycle`) | `make bench` at commit 2f2b649 |
+| hit latency | at most 11 cycles | 10 (`hit_latency_cycles`) | `make bench` at commit 2f2b649 |
+| bench | every run passes | 13 of 13 | `make bench` at commit 2f2b649 |
+| bench under more seeds | every run passes | 66 of 66 | `make seeds` at commit 2f2b649 |
+| design review cases | every case passes | 28 of 28, among them `stop_l1`, `stop_l1_block` and `reset_outputs` of ST-1 and RS-1 | `make review` at commit 2f2b649 |
+| IN-1 and queue cases | every case completes | 12 of 12 pass: `in1` completes its last request after 2,126 cycles (bound 3,621), `rq_skid` holds the waits that the interface's *Requests* gives, and in `rq_window` every hit completes within 50 cycles of its offer while writeback credits return 2,000 cycles late | `make in1` at commit 2f2b649 |
+| unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 2f2b649 |
+| Murphi models | no violation, no deadlock | 35 of 35 configurations as expected in 687 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass. The models leave out the request queue and the quiet windows' timing, which the mends of RQ-1 and RF-2 changed | `make model` at commit 2f2b649 (Rumur 2025.02.02) |
 | mutants | 26 of 30 caught, 14 of 20 in control logic | top 25 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20 | release run at commit 3ba9d28 |
 | coverage | 90% lines and branches | top 94.2% lines, 92.1% branches; bank 98.7% and 97.9%; MAC 100% | release run at commit 3ba9d28 |
-| `koala_bank` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 28 of 29 checks, gatesim failing; setup +4.59 ps, hold +6.48 ps; release 1.1: SIGNOFF PASS | flow run 98, `--release` at commit 3ba9d28; flow run 82 |
-| `koala_mac` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 27 of 28 checks, gatesim failing; setup +70.8 ps, hold +2.2 ps (estimates) | flow run 99, `--release` at commit 3ba9d28 |
+| `koala_bank` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 28 of 29 checks, gatesim failing; at commit 2f2b649, partitions only: SIGNOFF PASS, 29 checks; setup +4.59 ps, hold +6.48 ps; release 1.1: SIGNOFF PASS | flow run 98, `--release` at commit 3ba9d28; flow run 105, `--release` at commit 2f2b649; flow run 82 |
+| `koala_mac` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 27 of 28 checks, gatesim failing; at commit 2f2b649, partitions only: SIGNOFF PASS, 28 checks; setup +70.8 ps, hold +2.2 ps (estimates) | flow run 99, `--release` at commit 3ba9d28; flow run 106, `--release` at commit 2f2b649 |
 | `koala_mie` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 26 checks pass, mutants, slack, levels and record failing; release 1.1: SIGNOFF PASS | flow run 102, `--release` at commit 3ba9d28; flow run 88 |
 | setup and hold, `koala_mie` | met at SS and FF | estimates: setup -0.49 ps at SS (one endpoint), +167.6 ps at TT, +224.2 ps at FF; hold +10.9 ps at SS, +10.2 ps at TT, +7.8 ps at FF; the five reset-gated ports of RS-1 are timed and met | flow run 102, release run at commit 3ba9d28 |
 | top before detailed routing | nearly met | +19.08 ps after global routing and its repair, hold +5.88 ps, no overflow | flow run 100 |
@@ -174,8 +187,8 @@ ps at every corner, and are estimates.
 | SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*` in the release run at commit 3ba9d28 |
 | scan shift | every chain of every level | passes: bank 8 chains, MAC 8 chains, top 9 chains | `make scan-shift-*` in the release run at commit 3ba9d28 |
 | keys on the scan chains | no key bit on any chain | none on any of the top's chains | `make scan-keys-mie` in the release run at commit 3ba9d28 |
-| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables` at commit 46eae78 |
-| no unknown control output after reset | none | 0 unknown cycles in 400 on the routed netlists; the RTL check cannot run (Icarus Verilog rejects the RTL, see above) | `make control-x-netlist` and `control-x-rtl` in the release run at commit 3ba9d28 |
+| clock-gate enables | every enable from registers | 53 of 53 gates | `make gate-enables` at commit 2f2b649 |
+| no unknown control output after reset | none | RTL: 0 unknown cycles in 400; routed netlists of release 1.3: 0 in 400 | `make control-x-rtl` at commit 2f2b649; `make control-x-netlist` in the release run at commit 3ba9d28 |
 | own checks fail on bad inputs | each check fails its case | every case fails as it must | `make own-check-cases` at commit 46eae78 |
 | static IR drop | 2% top, 1% partition | top 1.07%, bank 0.65%, MAC 0.24% | release run at commit 3ba9d28 |
 | power, TT, workload | | top 214.3 mW (197.2 mW in the SRAMs), bank 49.1 mW, MAC 0.94 mW | release run at commit 3ba9d28 |
