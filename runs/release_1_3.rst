@@ -377,3 +377,34 @@ tree once it is built) and the next 40 in the sequencer's pending table,
 orphan and parked lists and injection choice, at -50 to -95 ps. Those
 paths were not traced further, so whether the new ``evict_first`` term of
 the install choice is on them is not known.
+
+The tree stage took 45 minutes. Six clock gates were split, as in run 104,
+and the tree's target came out at 537.9 ps (run 104: 539.2 ps), with every
+branch landing within -10.1 to +7.6 ps of it::
+
+    [INFO FLW-0957] Clock target 537.9 ps: top registers' mean arrival, and partition pins early by their insertion.
+    [INFO FLW-0961] Branches land from -10.1 to 7.6 ps of the target.
+
+After the tree and its repair the flow read setup -5.06 ps and hold +1.33
+ps, where run 104 read +17.74 ps and +2.80 ps. The setup repair ended on
+the west port's ``req_addr[9]`` to ``u_router/head_addr[9]``, the same
+endpoint that led at detailed placement, and had started from 777 failing
+endpoints. ``scripts/hold_buffer_area.py`` on ``4_cts.odb`` reads::
+
+      HB1xp67_ASAP7_75t_R: 9598
+    Hold buffers: 9598 cells, 559.76 um2 of 10187.25 um2 standard-cell area
+    PASS hold buffer area koala_mie: 5.49% against the limit of 10%
+
+Global routing had no overflow (25.93% of the resources used, 1,519,762 um
+of wire). Its setup repair started from 529 failing endpoints and ended at
+-11.53 ps with 3 left, led again by ``req_addr[9]`` to
+``u_router/head_addr[9]``::
+
+        final |       0 |     980 |      101 |      2 |   126 |    +0.0% |  -11.526 |   -16670.5 |      -11.5 |      3 | u_router/head_addr\[9\]$_DFFE_PP_/D
+    [INFO RSZ-0046] Found 994 endpoints with hold violations.
+
+Run 100 read +19.08 ps at the same point. The hold repair of those 994
+endpoints was running when this was written, 50 minutes into the stage.
+The west port's input path leads at every stage of this run and was not
+traced further. The flat insertion delay and skew, detailed routing, the
+routed timing, the two ECO rounds and the top's sign-off are not in.

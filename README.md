@@ -79,9 +79,12 @@ alone, not the whole `make signoff` that a release needs.
 The top of commit 2f2b649 is being built from synthesis as flow run 107,
 with the clock gates of more than 256 registers split and hold repaired
 with the delay cell HB1xp67 (`runs/release_1_3.rst`, *The quiet-window
-mend, flow runs 105 to 107*). It was in its clock tree stage at this
-commit, so **the top of the present RTL has no finished layout and is not
-signed off**. The last finished top layout is that of flow runs 100 to 102,
+mend, flow runs 105 to 107*). After its tree it read setup -5.06 ps and
+hold +1.33 ps with hold buffers at 5.49% of the cell area, and its global
+routing had no overflow, with setup at -11.53 ps after repair on the west
+port's `req_addr[9]` input path. It was in the hold repair of global
+routing at this commit, so **the top of the present RTL has no finished
+layout and is not signed off**. The last finished top layout is that of flow runs 100 to 102,
 of commit 9c3dee0, whose RTL lacks the mends of RF-2 and QW-1 and the
 simulation-only change of commit 84b9bef. Its verdict in the table above
 stands until run 107, its two ECO rounds and a release run at one commit
