@@ -77,15 +77,12 @@ Open
 
 - The comments in ``flow/koala_mie/macros.tcl`` (the strip "left to the
   stations and the east output registers") and ``flow/koala_mie/pins.tcl``
-  ("east ports spread along the whole east edge") are wrong by the figures
-  above. They are corrected at the next change of the top's flow inputs:
-  any change in that folder, comments too, changes the top's stamp and
-  starts the release top (run 92, still running) again from synthesis.
-- ``flow/koala_mie/east_registers.tcl``, committed before the trial, set
-  the registers ``FIXED``, which this OpenROAD does not accept
-  (``ValueError Unknown placement status``); the trial ran the corrected copy
-  ``scripts/east_registers.tcl`` (``FIRM``). The flow copy goes with the
-  comments above.
+  ("east ports spread along the whole east edge") were wrong by the figures
+  above. They were corrected, and the flow copy of
+  ``east_registers.tcl``, which set the registers ``FIXED`` (``ValueError
+  Unknown placement status`` in this OpenROAD), was removed, with the top's
+  rebuild from synthesis as flow run 111. The trial's own copy
+  ``scripts/east_registers.tcl`` (``FIRM``) stays outside the flow.
 - The strips' area is the price of the band's width: the bank rows are two
   banks wide and the band runs the full width of the die. A smaller die was
   not tried.

@@ -4,8 +4,9 @@
 # u_bank0 R0 and u_bank1 MY in the north row, u_bank2 MX and u_bank3 R180 in
 # the south row, each pair abutted. The MAC slab sits at the band's west end,
 # mirrored so that its control pins face east, with the west pins in the
-# lanes above and below it. The strip east of the banks is left to the
-# stations and the east output registers.
+# lanes above and below it. The strips east of the banks, north and south of
+# the band, hold no cells: the east pins stand beside the band, and so do the
+# registers and stations behind them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set left [ord::dbu_to_microns [$core xMin]]

@@ -28,5 +28,6 @@ set_io_pin_constraint -region left:$mac_high-$north_high -pin_names [port_names 
 set_io_pin_constraint -region left:[expr {$mac_high + 1.0}]-[expr {$mac_high + 4.0}] -pin_names clk
 set_io_pin_constraint -region left:$south_low-$mac_low -pin_names [port_names {axi_clk axi_rst_n s_axi_*}]
 
-# east ports spread along the whole east edge
+# East ports may use the whole east edge. The pin placer puts them beside the
+# band, where the logic behind them stands.
 set_io_pin_constraint -region right:* -pin_names [port_names {ctr_* fetch_* fill_* wb_*}]

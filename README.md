@@ -108,7 +108,7 @@ What is open:
 | RQ-2 to RQ-4, QW-2 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, and quiet windows add up; and of the review of the quiet-window mend: the re-MAC variant of RF-2 rests on reasoning, with no directed case |
 | IN-4 | a limit of the function that the specification states (design review) |
 | the flow's final report | equals sign-off on the release 1.3 levels: setup -0.49 ps at SS on the top in both, hold +7.75 ps in the flow's report and +7.77 ps in sign-off at FF; on the release 1.1 top it read hold at FF +6.75 ps where sign-off read +0.6 ps |
-| east strips of the top | empty by design, with the figures in `runs/east_strip.rst`; the comments in `flow/koala_mie/macros.tcl` and `pins.tcl` that say otherwise are wrong; they were left as they are in the build of flow run 107, since any change in that folder starts the top again from synthesis |
+| east strips of the top | empty by design, with the figures in `runs/east_strip.rst` |
 | weaknesses of the tests | `make in1` and `make review` take any failure of a listed case, a build failure included, as its known miss; `rp_busy`'s limit (completion while the stream runs) and `rp_stall`'s (a hit within 50 cycles of its offer during a purge) are readings of the documents, which state no figure for these cases, and `rp_stall` does not check that its misses meet the purge; no case shows the term of the queue-full rule for a request taken in the cycle in which the port was open; `rq_window` is timed for a read latency of 16 cycles only and judges the window by the hits' latency, not by `req_ready` itself; the review case `tr8` and the bench's memory model expect the leaf exchange's hand-offs in slot order, which the interface no longer promises, and `tr8`'s own limit uses the exchange's former formula; the directed cases of findings FX-1, FX-2 and FX-6 ran on a patched copy and are not in `tests/`; a Verilator run whose testbench delay ends exactly on a `clk` edge can miss a change of a clock gate's enable, so `reset_outputs` asserts `rst_n` at 10, 45, 55 and 90% of the period |
 | weaknesses of the IN-1 and queue rules | a refusal without a named way takes a quiet window of about 20 cycles at the west port in every round, since the bank does not say why it refused; a node waiting on a held way keeps its parent counted, so that parent cannot be purged meanwhile; under steady walks below the named ways the turn holder can keep cycling with no bound; misses that pass parked orphans can take a way that a purge freed; 16 requests waiting on parked leaves close the west port, hits included; the message model leaves out time, levels 2 and 3, the cycles between parking and stow, and west flow control |
 
