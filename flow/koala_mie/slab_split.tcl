@@ -71,28 +71,126 @@ proc box_distance {box} {
 }
 
 # Take out the buffers that timing-driven placement left more than 20 um
-# outside the box of their nets' pins, and bring each port buffer into its
-# box. In the release build's placement the buffer of scan_in[3] stood
-# 276.6 um east of its port and of u_bank0's pin, both at the west edge, and
-# 155 more buffers of the lanes' port nets stood up to 178 um east of their
-# pins. The path from scan_in[3] missed setup by 66.6 ps after the tree.
+# outside the box of their chain's driver and ends, the pins that the chain of
+# buffers joins, and bring each port buffer into its box. In the release
+# build's placement the buffer of scan_in[3] stood 276.6 um east of its port
+# and of u_bank0's pin, both at the west edge, and 155 more buffers of the
+# lanes' port nets stood up to 178 um east of their pins. The path from
+# scan_in[3] missed setup by 66.6 ps after the tree. A test against each
+# buffer's own nets misses a chain that runs away together: in flow run 111
+# the west port's nets ran from their pins at the west edge through two or
+# three such buffers near the east edge and back to the router, each buffer
+# within 20 um of its neighbours (req_addr[9]: -96.83 ps after detailed
+# placement), and 286 buffers, nearly all on the west request and scan inputs,
+# stood 20 to 208 um outside their chain's box after global placement.
+proc chain_net {inst direction} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal])} {
+      return $net
+    }
+  }
+  return "NULL"
+}
+
+proc is_chain_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The net at the head of a buffer's chain, walking back through buffers
+proc chain_head {inst} {
+  set seen [dict create]
+  while {1} {
+    set net [chain_net $inst in]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return $net
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_chain_buffer $driver] || [dict exists $seen $driver]} {
+      return $net
+    }
+    dict set seen $driver 1
+    set inst $driver
+  }
+}
+
+# The box of the pins that a chain joins: the head net's driver and every
+# pin below it that is not a buffer's input. Empty when there is none.
+proc chain_box {head} {
+  set xs {}
+  set ys {}
+  set nets [list $head]
+  set seen [dict create $head 1]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      lassign [pin_center $bterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_chain_buffer $inst]} {
+        set out [chain_net $inst out]
+        if {$out ne "NULL" && ![dict exists $seen $out]} {
+          dict set seen $out 1
+          lappend nets $out
+        }
+      } elseif {!([$iterm isOutputSignal] && $net ne $head && [is_chain_buffer $inst])} {
+        lassign [pin_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
 set far_limit [slab_um 20]
 set detours {}
+set boxes [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set leaf [lindex [split $name /] end]
-  if {([string match wire* $leaf] || [string match place* $leaf]) &&
-      [string match BUF* [[$inst getMaster] getName]]} {
-    set box [pin_box $inst]
-    if {$box ne {} && [box_distance $box] > $far_limit} {
-      lappend detours [get_cells $name]
-    }
+  if {!([string match wire* $leaf] || [string match place* $leaf]) || ![is_chain_buffer $inst]} {
+    continue
+  }
+  set head [chain_head $inst]
+  if {$head eq "NULL"} {
+    continue
+  }
+  if {![dict exists $boxes $head]} {
+    dict set boxes $head [chain_box $head]
+  }
+  set box [dict get $boxes $head]
+  if {$box eq {}} {
+    continue
+  }
+  set center [$inst getBBox]
+  set x [expr {([$center xMin] + [$center xMax]) / 2}]
+  set y [expr {([$center yMin] + [$center yMax]) / 2}]
+  if {[box_distance [concat $box [list $x $y]]] > $far_limit} {
+    lappend detours [get_cells $name]
   }
 }
 if {[llength $detours] > 0} {
   remove_buffers {*}$detours
 }
-utl::info FLW 982 "Placement buffers taken out more than 20 um outside their pins: [llength $detours]."
+utl::info FLW 982 "Placement buffers taken out more than 20 um outside their chain's pins: [llength $detours]."
 
 # move each port buffer to the nearest point of its box
 set moved 0
