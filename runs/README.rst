@@ -119,6 +119,10 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 105  koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  201 min  release_1_3.rst
 106  koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  49 min   release_1_3.rst
 107  koala_mie   3_5        -96.83    -8,252.0    --         --        --   67%    74,593  32 min   release_1_3.rst
+108  koala_bank  eco        +4.59     0           +6.48      --        0    59%    48,110  99 min   release_1_3.rst
+109  koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  22 min   release_1_3.rst
+110  koala_mie   3_5        -346.20   -114,078.0  --         --        --   67%    --      26 min   top_west_port.rst
+111  koala_mie   3_5        -96.83    -8,252.0    --         --        --   67%    74,593  19 min   top_west_port.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -300,3 +304,12 @@ commit 2f2b649 in an empty build folder, side by side at 8 threads each
 and beside the function tests for their first hour. They repeat runs 98 and
 99 exactly. Run 107 is the top of commit 2f2b649 from synthesis at 12
 threads, with the partitions of runs 105 and 106.
+Runs 108 and 109 are ``make -j2 signoff-flow-bank signoff-flow-mac`` at
+commit 73e2cd2 in an empty build folder on a new machine, at 8 threads each.
+They repeat runs 105 and 106 exactly; the times are this machine's. Run 110
+places the top of 73e2cd2 on views that the bank and the MAC wrote from
+their own detailed placements, as CI builds them, at 6 threads; those views
+carry no clock tree, so its WNS and TNS (an estimate on its ``3_place.odb``)
+measure the partitions' boundary and not the top. Run 111 is the top of
+commit 8658567 with the partitions of runs 108 and 109 at 12 threads,
+stopped in its tree stage; its detailed placement repeats run 107's.

@@ -81,7 +81,7 @@ Open
   above. They were corrected, and the flow copy of
   ``east_registers.tcl``, which set the registers ``FIXED`` (``ValueError
   Unknown placement status`` in this OpenROAD), was removed, with the top's
-  rebuild from synthesis as flow run 111. The trial's own copy
+  rebuild from synthesis as flow run 112. The trial's own copy
   ``scripts/east_registers.tcl`` (``FIRM``) stays outside the flow.
 - The strips' area is the price of the band's width: the bank rows are two
   banks wide and the band runs the full width of the die. A smaller die was

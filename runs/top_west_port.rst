@@ -5,8 +5,9 @@ Flow run 107 read its worst setup path from the west request port
 (``req_addr[9]`` to ``u_router/head_addr[9]``) after detailed placement
 (-96.83 ps), after the tree (-5.06 ps) and after the repair at global
 routing (-11.53 ps). Its database was lost with the machine before the path
-was traced. This record traces the same path on a placement of the present
-RTL and tries one change to it.
+was traced. This record traces the same path on two placements of the
+present RTL, tries one change that did not help, and finds and mends the
+cause.
 
 Placement on early views, flow run 110
 --------------------------------------
@@ -78,12 +79,54 @@ BUFx3 driving 24.1 fF into the first mux (159 ps and 133 ps). The port's
 worst path lost 33 ps. The flow does not use the move, and the script stays
 outside it as the trial's record.
 
-What the top's run does with the path
--------------------------------------
+The cause: buffer chains that ran away
+--------------------------------------
 
-The port's paths are one lane crossing with four buffers, within 20 to
-140 ps of their budget at placement. The repair after the tree and after
-global routing sizes those buffers, and the timing ECO on the routed
-database does the rest, as it did in flow runs 100 to 102, whose final
-report did not list the port. Flow run 111 (the top at the release commit)
-reports the port's worst path at each stage in ``release_1_3.rst``.
+Flow run 111 is the top of commit 8658567 (the partitions of runs 108 and
+109) at 12 threads, stopped in its tree stage when this cause was found. Its
+detailed placement repeats run 107's exactly (WNS -96.83 ps, TNS -8,252.0
+ps), and its worst path is the one that run 107 never traced::
+
+    500.0  500.0 ^ input external delay
+     43.6  543.6 ^ req_addr[9] (in)                     pin at (0.0, 261.1)
+     53.6  597.2 ^ wire33350/Y (BUFx6f_ASAP7_75t_R)      (49.1, 265.1)
+     55.4  652.6 ^ wire33349/Y (BUFx6f_ASAP7_75t_R)      (103.6, 270.0)
+     67.6  720.1 ^ slab_split_1783/Y (BUFx4_ASAP7_75t_R)  (161.1, 274.9)
+     37.9  758.1 ^ wire33176/Y (BUFx12f_ASAP7_75t_R)     (178.6, 272.4)
+     71.0  829.1 ^ wire33175/Y (BUFx12f_ASAP7_75t_R)     (256.1, 259.5)
+     74.2  903.4 ^ wire7510/Y (BUFx10_ASAP7_75t_R)       (337.7, 246.2)
+     58.2  961.6 ^ u_router/place30582/Y (BUFx3_ASAP7_75t_R)  (326.2, 245.4)
+    102.8 1064.4 ^ u_router/place30581/Y (BUFx3_ASAP7_75t_R)  (263.4, 204.7)
+     56.8 1121.2 ^ u_router/_2463_/Y (AO21x1_ASAP7_75t_R)     (211.3, 204.7)
+     25.4 1146.6 ^ u_router/_2777_/Y (AO21x2_ASAP7_75t_L)     (210.4, 201.7)
+          1049.8   data required time
+           -96.8   slack (VIOLATED)
+
+From the lane buffer the net runs on east to the die's east edge and back
+west to the router, about 250 um out of its way. In the global placement
+(``3_3_place_gp.odb``) the port already drove ``wire7510`` at x = 339.0 um,
+which drove ``u_router/place30582``: buffers that timing-driven global
+placement inserts and keeps, and then places as a chain. The lane script
+(``flow/koala_mie/slab_split.tcl``) took out placement buffers more than
+20 um outside the box of their own nets' pins, and each buffer of such a
+chain stands within 20 um of its neighbours, so it kept them. Judged against
+the box of the chain's driver and ends, the pins that the chain joins, 286
+buffers of run 111's global placement stood 20 to 208 um outside it, nearly
+all on the west request's nets (``wire7490`` to ``wire7572``, up to 140 um)
+and on ``scan_in[4]`` to ``scan_in[6]`` (up to 208 um).
+
+Commit b18ddbe makes the lane script judge each placement buffer against
+its chain's box. On run 111's global placement, with the bank's and MAC's
+early views for the estimate (``make -C $FLOW_HOME ... do-3_4_place_resized
+do-3_5_place_dp`` in a scratch folder), it took out 288 buffers (193
+before), and after detailed placement:
+
+==========================================  ==============  ==============
+Figure (estimated wires, ideal clocks)      run 111         chain test
+==========================================  ==============  ==============
+``req_addr[9]`` to ``head_addr[9]``         -96.8 ps        +188.6 ps
+worst west port path                        -96.8 ps        +108.8 ps
+==========================================  ==============  ==============
+
+The other figures of that trial rest on the early views and are not
+compared. Flow run 112 builds the top from synthesis with the change.
