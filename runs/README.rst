@@ -123,6 +123,7 @@ Run  Level       Stage      WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC  Util
 109  koala_mac   6_final    +26.22    0           +2.15      --        0    58%    20,946  22 min   release_1_3.rst
 110  koala_mie   3_5        -346.20   -114,078.0  --         --        --   67%    --      26 min   top_west_port.rst
 111  koala_mie   3_5        -96.83    -8,252.0    --         --        --   67%    74,593  19 min   top_west_port.rst
+112  koala_mie   6_final    -25.26    -93.5       -4.71      0         0    68%    89,150  180 min  release_1_3.rst
 ===  ==========  =========  ========  ==========  =========  ========  ===  =====  ======  =======  ===================
 
 Cells are leaf cells as synthesized, or placed cells without taps after
@@ -312,4 +313,7 @@ their own detailed placements, as CI builds them, at 6 threads; those views
 carry no clock tree, so its WNS and TNS (an estimate on its ``3_place.odb``)
 measure the partitions' boundary and not the top. Run 111 is the top of
 commit 8658567 with the partitions of runs 108 and 109 at 12 threads,
-stopped in its tree stage; its detailed placement repeats run 107's.
+stopped in its tree stage; its detailed placement repeats run 107's. Run
+112 is the top of commit b18ddbe from synthesis to its final report at 12
+threads, with the partitions of runs 108 and 109; its two ECO rounds were
+cut off by the end of the session.

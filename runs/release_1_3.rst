@@ -408,3 +408,109 @@ endpoints was running when this was written, 50 minutes into the stage.
 The west port's input path leads at every stage of this run and was not
 traced further. The flat insertion delay and skew, detailed routing, the
 routed timing, the two ECO rounds and the top's sign-off are not in.
+
+The west port's runaway buffers, flow runs 108 to 112
+-----------------------------------------------------
+
+The machine came back again with an empty build folder, and run 107 was
+lost in its global routing. ``make -j2 signoff-flow-bank
+signoff-flow-mac`` at commit 73e2cd2 rebuilt the bank with its ECO (flow
+run 108, 99 minutes on this machine) and the MAC (flow run 109, 22
+minutes) at 8 threads each. Both repeat runs 105 and 106 exactly: setup
++4.59 ps and hold +6.48 ps on the bank's ECO variant, +26.22 ps and +2.15 ps
+on the MAC.
+
+Flow run 111, the top of commit 8658567 with these partitions, repeated run
+107's detailed placement exactly (WNS -96.83 ps, TNS -8,252.0 ps) and was
+stopped in its tree stage once the west port's worst path was traced: a
+chain of buffers that timing-driven global placement had kept and placed
+near the die's east edge, which the lane script's test against each
+buffer's own nets let stand (``top_west_port.rst``). Commit b18ddbe tests
+each placement buffer against the box of its whole chain instead, which
+took out 288 buffers where the old test took out 193.
+
+Flow run 112 builds the top of commit b18ddbe from synthesis at 12 threads
+with the partitions of runs 108 and 109:
+
+==================================  =============  =============  ==================
+Stage                               Setup (ps)     Hold (ps)      Run 107
+==================================  =============  =============  ==================
+detailed placement                  -95.26         --             -96.83
+clock tree, after repair            +16.73         -4.04          -5.06, +1.33
+global route, after repair          +15.14         +7.60          -11.53 (setup)
+final report                        -25.26         -4.71          --
+==================================  =============  =============  ==================
+
+Detailed placement took 19 minutes from the start of synthesis and reads
+TNS -8,064.5 ps. The west port's worst path reads +109.8 ps there
+(``req_addr[16]`` to ``u_router/head_addr[16]``), and the worst paths are
+the sequencer's orphan and parked lists and pending table (``orphan_second``,
+``node[44]`` to ``node[47]``) at -68 to -95 ps. The tree stage took 27
+minutes: the same six clock gates were split, the target came out at 536.7
+ps and every branch landed within -10.8 to +10.1 ps of it. Its setup repair
+started from 726 failing endpoints and met its 20 ps margin, and hold
+repair inserted 9,586 HB1xp67 (5.49% of the cell area on ``4_cts.odb``,
+against the limit of 10%).
+
+The own clock check on the tree's database, before routing: ``make
+own-views OWN_VIEW_STAGE=6_final OWN_VIEW_STAGE_mie=4_cts MIE_VARIANT=base``
+and ``make flat-timing-func-slow flat-timing-func-fast clock-latency`` with
+those views. With every level's wires estimated from placement it read the
+latest core clock pin at 601.6 ps at SS (``u_bank2/u_store/field_q[127]``)
+and 101.0 ps of skew, both over their limits (595 ps and 100 ps). With the
+partitions' own extracted parasitics (their ``6_final.v`` and
+``6_final.spef``) and the top's wires still estimated::
+
+    group all sinks clk 34,069 500.6 548.8 587.3 86.7 325.0 365.2 408.9 84.0
+    group u_bank0 flops clk 5,750 523.1 553.6 587.1 64.0 346.9 374.8 408.5 61.6
+    group u_mac flops clk 2,031 512.1 532.5 560.2 48.1 327.0 347.3 376.0 49.0
+    group koala_mie flops clk 955 500.6 540.0 558.5 57.9 325.0 343.4 361.8 36.8
+    PASS clock latency
+
+(SS min, mean, max and skew, then FF). The latest pins are the banks'
+flops, 50.6 ps after the tree's target: the bank's own span of 60.9 ps
+around the middle that the budget aims at, and about 20 ps more. Flat
+setup and hold passed at both corners on those views. Whether the routed
+top keeps the 7.7 ps left under 595 ps is for the routed run to show; run
+100's latest flop came 41.0 ps after its target.
+
+Global routing had no overflow (25.83% of the resources used, 1,513,421 um
+of wire). Its repair started from 520 failing endpoints and left setup at
++15.14 ps and hold at +7.60 ps, with 690 more hold buffers (5.66% of the
+cell area on ``5_1_grt.odb``), in 35 minutes. Detailed routing ended with
+no violation in its fifth optimization pass after 85 minutes (29,403
+violations after the first pass, 27.5 GB at most). The final report (the
+flow's own extraction, read at both corners) reads setup -25.26 ps at SS
+with TNS -93.5 ps on 15 endpoints, led by the sequencer's
+``u_sequencer/child_next[3]`` from ``bank_rsp_valid[2]``, and hold -4.71
+ps on 24 endpoints, led by ``u_router/direct_line_id[9]`` into
+``u_sequencer/g_queue[0].index_q[2]``; 89,150 cells at 67.7%. Run 100 read
+-72.25 ps with TNS -1,337.5 ps on 97 endpoints and hold -6.43 ps at the
+same point. The west port is not among the failing endpoints.
+
+The two timing ECO rounds (``make signoff-flow-mie TOP_THREADS=12``)
+started at 11:35 and were cut off by the end of the session, so the top's
+routed timing after the ECO, its sign-off and the release run are not in.
+
+The own flat checks on run 112's final report database, with the flow's
+own netlists and extractions of all three levels (``6_final.v`` and
+``6_final.spef`` of the top's base variant, the bank's ECO variant and the
+MAC's base variant, in an ``OWN_VIEWS`` folder; ``make
+flat-timing-func-slow``, ``flat-timing-func-fast`` and ``clock-latency``)::
+
+    FAIL flat timing: setup WNS -25.3 ps, TNS -98.2 ps in func at the slow corner
+    FIGURE flat_hold_wns_ps_func_slow 12.1
+    FIGURE flat_setup_wns_ps_func_fast 243.5
+    FAIL flat timing: hold WNS -4.7 ps, TNS -20.1 ps in func at the fast corner
+    group all sinks clk 34,069 499.4 538.1 577.6 78.2 317.0 356.7 400.9 83.9
+    group u_bank0 flops clk 5,750 513.7 544.1 577.6 64.0 339.2 367.1 400.9 61.6
+    group u_mac flops clk 2,031 499.4 519.8 547.5 48.1 317.0 337.2 366.0 49.0
+    group koala_mie flops clk 955 506.9 531.7 549.2 42.3 320.5 337.8 356.4 35.9
+    PASS clock latency
+
+The latest core clock pin reads 577.6 ps at SS against the limit of 595 ps
+and the skew 78.2 ps against 100 ps, where the estimate on ``4_cts.odb``
+read 587.3 ps and 86.7 ps, and run 100's routed top 630.1 ps. The flat
+setup and hold misses are the final report's, which the ECO rounds are to
+repair. These are the flow's extractions, not sign-off's; the shift mode
+was not run.

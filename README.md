@@ -76,19 +76,28 @@ signoff-run-koala_mac SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for both
 partitions, gatesim included. That is a release run of the partitions
 alone, not the whole `make signoff` that a release needs.
 
-The top of commit 2f2b649 is being built from synthesis as flow run 107,
-with the clock gates of more than 256 registers split and hold repaired
-with the delay cell HB1xp67 (`runs/release_1_3.rst`, *The quiet-window
-mend, flow runs 105 to 107*). After its tree it read setup -5.06 ps and
-hold +1.33 ps with hold buffers at 5.49% of the cell area, and its global
-routing had no overflow, with setup at -11.53 ps after repair on the west
-port's `req_addr[9]` input path. It was in the hold repair of global
-routing at this commit, so **the top of the present RTL has no finished
-layout and is not signed off**. The last finished top layout is that of flow runs 100 to 102,
-of commit 9c3dee0, whose RTL lacks the mends of RF-2 and QW-1 and the
-simulation-only change of commit 84b9bef. Its verdict in the table above
-stands until run 107, its two ECO rounds and a release run at one commit
-are done.
+The machine came back with an empty build folder once more. Flow runs 108
+(the bank with its ECO) and 109 (the MAC) rebuilt the partitions at commit
+73e2cd2 and repeat runs 105 and 106 exactly. The top's worst path at every
+stage of run 107, from the west port's `req_addr[9]` to
+`u_router/head_addr[9]`, ran through a chain of placement buffers that
+global placement had left near the die's east edge; commit b18ddbe judges
+each placement buffer against the box of its whole chain, and the port's
+worst path after detailed placement went from -96.83 ps to +109.8 ps
+(`runs/top_west_port.rst`). Flow run 112 built the top of commit b18ddbe
+from synthesis to its final report with the partitions of runs 108 and 109
+(`runs/release_1_3.rst`, *The west port's runaway buffers, flow runs 108 to
+112*): setup +16.73 ps after the tree and +15.14 ps after global routing,
+no routing overflow and no routing violation, and at the final report
+setup -25.26 ps on 15 endpoints (TNS -93.5 ps) and hold -4.71 ps on 24,
+with hold buffers at 5.66% of the cell area after global routing. Its two
+timing ECO rounds were cut off by the end of the session, so **the top of
+the present RTL has no layout that closes timing and is not signed off**.
+The last top layout that went through its ECO rounds is that of flow runs
+100 to 102, of commit 9c3dee0, whose RTL lacks the mends of RF-2 and QW-1
+and the simulation-only change of commit 84b9bef. Its verdict in the table
+above stands until run 112's ECO rounds and a release run at one commit are
+done.
 
 The timing figures rest on the typical-only SRAM views (`fakeram_256x128`,
 `fakeram7_64x28`) and are estimates. Release 1.1 below is the last release
@@ -102,8 +111,8 @@ What is open:
 | item | state |
 |---|---|
 | gatesim of the partitions | failed in the release run at commit 3ba9d28 (0 of 24 runs each, all from the all-ones start, on the sequencer's request-queue check). Since commit 84b9bef the check is armed only by the reset, and the partitions' release runs at commit 2f2b649 pass it; a whole `make signoff` release run has not judged it yet |
-| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. Flow run 107 splits the fill and writeback stations' large clock gates, which set the tree's target, and repairs hold with HB1xp67; its figures are not in yet |
-| setup of the top | -0.49 ps at SS at one endpoint of 21,144, `u_writeback_station/victim_line[900]`, behind three placement buffers on the victim merge's line; the flow's final report reads the same. The next build of the top repairs it |
+| own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. On flow run 112's tree (`4_cts.odb`, the top's wires estimated, the partitions' extracted) the latest core clock pin reads 587.3 ps at SS and the skew 86.7 ps, and on its final report database (the flow's extraction at both levels) 577.6 ps and 78.2 ps, within the limits, with flat setup -25.3 ps at SS and hold -4.7 ps at FF; hold buffers take 5.66% after global routing. These are not release figures: run 112 has not been through its ECO rounds |
+| setup of the top | flow run 112's final report reads setup -25.26 ps at SS on 15 endpoints (`u_sequencer/child_next[3]`) and hold -4.71 ps on 24 (`u_sequencer/g_queue[0].index_q[2]`); its two timing ECO rounds are still to run. The release run at commit 3ba9d28 read -0.49 ps at one endpoint of run 102 |
 | top mutants | 25 of 30 caught against a bar of 26, control 17 of 20 against 14, in `signoff/pending`: survivors 4, 7 and 29 need a purge, whose smallest region takes about 55 s of simulation to initialize against the bench's 40 s for all runs, 8 shows only under a core reset shorter than the specified 16 cycles, and 10 needs 2^24 overflows (`runs/bench_mutants.rst`) |
 | RQ-2 to RQ-4, QW-2 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, and quiet windows add up; and of the review of the quiet-window mend: the re-MAC variant of RF-2 rests on reasoning, with no directed case |
 | IN-4 | a limit of the function that the specification states (design review) |
