@@ -12,8 +12,10 @@ clock from the top `koala_mie`, four instances of the bank partition
 
 <img src="runs/koala_mie_layout.png" alt="Routed top level with its partitions and SRAMs" width="300">
 
-The picture shows the top of release 1.3 (flow run 102, `make -f
-flow/flow.mk layout-picture`, from the merged GDS without supply straps):
+The picture shows the top of flow run 112 at its final report, before its
+timing ECO rounds (`make -f flow/flow.mk layout-picture
+PICTURE_GDS=build/flow/koala_mie/results/asap7/koala_mie/base/6_final.gds`,
+from the merged GDS without supply straps):
 the two rows of banks with their data SRAMs (orange) and tag SRAMs (purple),
 the MAC slab at the west end of the band between them, and the top's own
 cells (blue) east of the slab.
