@@ -172,7 +172,9 @@ with `--record`: release 1.3's bank and MAC, and for the top the size, cell
 area and wire length of flow run 102 with the other figures of flow run 80
 and the slack of flow run 88. Figures of setup and hold at SS and FF, and
 the flat figures, rest on the typical-only SRAM views, whose checks are 50
-ps at every corner, and are estimates.
+ps at every corner, and are estimates. Flow run 112, the top of commit b18ddbe
+laid out to its final report but not through its ECO rounds, is given beside
+them where it has a figure; it is not a release result.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -184,18 +186,18 @@ ps at every corner, and are estimates.
 | IN-1 and queue cases | every case completes | 12 of 12 pass: `in1` completes its last request after 2,126 cycles (bound 3,621), `rq_skid` holds the waits that the interface's *Requests* gives, and in `rq_window` every hit completes within 50 cycles of its offer while writeback credits return 2,000 cycles late | `make in1` at commit 2f2b649 |
 | unit benches, reference model, lint | pass | pass; 57 model tests | `make unit model-test rtl` at commit 2f2b649 |
 | Murphi models | no violation, no deadlock | 35 of 35 configurations as expected in 687 s; the stalls of IN-1, RV-1 and RV-2 are found on the former rules as expected failures, and the present rules pass. The models leave out the request queue and the quiet windows' timing, which the mends of RQ-1 and RF-2 changed | `make model` at commit 2f2b649 (Rumur 2025.02.02) |
-| mutants | 26 of 30 caught, 14 of 20 in control logic | top 25 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20 | release run at commit 3ba9d28 |
+| mutants | 26 of 30 caught, 14 of 20 in control logic | top 25 of 30, control 17 of 20 (open, in `signoff/pending`); bank 26 of 30, control 17 of 20; MAC 30 of 30, 20 of 20. The top's analysis at commit 8658567 (`signoff run signoff/koala_mie.early.toml --only lock,design,bench,mutants,coverage`, RTL of commit 2f2b649) caught the same 25 of 30 and 17 of 20, with the same survivors | release run at commit 3ba9d28; early run at commit 8658567 |
 | coverage | 90% lines and branches | top 94.2% lines, 92.1% branches; bank 98.7% and 97.9%; MAC 100% | release run at commit 3ba9d28 |
 | `koala_bank` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 28 of 29 checks, gatesim failing; at commit 2f2b649, partitions only: SIGNOFF PASS, 29 checks; setup +4.59 ps, hold +6.48 ps; release 1.1: SIGNOFF PASS | flow run 98, `--release` at commit 3ba9d28; flow run 105, `--release` at commit 2f2b649; flow run 82 |
 | `koala_mac` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 27 of 28 checks, gatesim failing; at commit 2f2b649, partitions only: SIGNOFF PASS, 28 checks; setup +70.8 ps, hold +2.2 ps (estimates) | flow run 99, `--release` at commit 3ba9d28; flow run 106, `--release` at commit 2f2b649 |
 | `koala_mie` | SIGNOFF PASS | release 1.3: SIGNOFF FAIL, 26 checks pass, mutants, slack, levels and record failing; release 1.1: SIGNOFF PASS | flow run 102, `--release` at commit 3ba9d28; flow run 88 |
 | setup and hold, `koala_mie` | met at SS and FF | estimates: setup -0.49 ps at SS (one endpoint), +167.6 ps at TT, +224.2 ps at FF; hold +10.9 ps at SS, +10.2 ps at TT, +7.8 ps at FF; the five reset-gated ports of RS-1 are timed and met | flow run 102, release run at commit 3ba9d28 |
-| top before detailed routing | nearly met | +19.08 ps after global routing and its repair, hold +5.88 ps, no overflow | flow run 100 |
+| top before detailed routing | nearly met | +15.14 ps after global routing and its repair, hold +7.60 ps, no overflow (flow run 100: +19.08 ps, +5.88 ps) | flow run 112 |
 | cells, top's own logic | about 46,000 (limit 92,000) | 53,612 synthesized | flow run 100 |
 | cells, `koala_bank` | about 43,000 (limit 86,000) | 48,110 synthesized, routed at 59% against the outline's 53% | flow run 98 |
 | cells, `koala_mac` | about 20,000 (limit 40,000) | 20,946 synthesized, die 5,912.5 um2 against the goal of 5,913 | flow run 99 |
-| core-clock insertion delay | at most 595 ps, flat | 630.1 ps at SS (at `u_fill_station/g_queue[3].queue_tag_q[3]`), 425.8 ps at FF: fails at SS | `make clock-latency` in the release run at commit 3ba9d28 |
-| core-clock skew | at most 100 ps, flat | 90.2 ps at SS, 81.0 ps at FF | same flat check |
+| core-clock insertion delay | at most 595 ps, flat | 630.1 ps at SS (at `u_fill_station/g_queue[3].queue_tag_q[3]`), 425.8 ps at FF: fails at SS. Flow run 112 before its ECO rounds, with the flow's extractions: 577.6 ps at SS, 400.9 ps at FF | `make clock-latency` in the release run at commit 3ba9d28; for run 112, on an `OWN_VIEWS` folder of the flow's final netlists and extractions |
+| core-clock skew | at most 100 ps, flat | 90.2 ps at SS, 81.0 ps at FF. Flow run 112 before its ECO rounds: 78.2 ps at SS, 83.9 ps at FF | same flat checks |
 | flat setup and hold | met at SS and FF, func and shift | estimates: func setup -0.5 ps at SS (the one endpoint of sign-off) and +210.6 ps at FF; func hold +10.9 ps at SS, +2.2 ps at FF; shift setup +1,211.5 ps at SS and +1,968.7 ps at FF, shift hold +2.2 ps at FF | `make flat-timing-*` in the release run at commit 3ba9d28 |
 | hold buffers | at most 10% of cell area | top 10.25% (fails), bank 6.02%, MAC 5.38% | `make hold-buffers-*` in the release run at commit 3ba9d28 |
 | SLVT share | at most 25% per level | 0% at every level: the kit has SLVT libraries, and the flow's cell list (`ASAP7_USE_VT = LVT RVT` in `flow/common.mk`) leaves them out | `make slvt-share-*` in the release run at commit 3ba9d28 |
