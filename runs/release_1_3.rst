@@ -489,8 +489,17 @@ ps on 24 endpoints, led by ``u_router/direct_line_id[9]`` into
 same point. The west port is not among the failing endpoints.
 
 The two timing ECO rounds (``make signoff-flow-mie TOP_THREADS=12``)
-started at 11:35 and were cut off by the end of the session, so the top's
-routed timing after the ECO, its sign-off and the release run are not in.
+started right after the final report and were cut off by the end of the
+session, so the top's routed timing after the ECO, its sign-off and the
+release run are not in. The first round read setup -25.26 ps and hold
+-8.56 ps on the flow's extraction before its repairs, and its port step
+buffered 457 input ports (449 of them ``fill_data``, 4 ``scan_in``, and
+``scan_en``, ``fetch_credit``, ``fill_valid`` and ``fill_reencrypt``):
+hold repair had put an HB1xp67 delay cell directly on each of those port
+nets, ahead of its port buffer (``fill_data[100]`` drives only
+``hold34580``, an HB1xp67, in ``6_final.odb``), and the step counts only a
+BUF cell as a port's buffer. Whether sign-off counts the delay cell as a
+port buffer was not checked.
 
 The own flat checks on run 112's final report database, with the flow's
 own netlists and extractions of all three levels (``6_final.v`` and
