@@ -115,6 +115,7 @@ What is open:
 | gatesim of the partitions | failed in the release run at commit 3ba9d28 (0 of 24 runs each, all from the all-ones start, on the sequencer's request-queue check). Since commit 84b9bef the check is armed only by the reset, and the partitions' release runs at commit 2f2b649 pass it; a whole `make signoff` release run has not judged it yet |
 | own checks of the top | in the release run at commit 3ba9d28 the core clock's flat insertion delay reads 630.1 ps at SS against 595 ps, hold buffers take 10.25% of the top's cell area against 10% (598 and 91 of them were added by the two ECO rounds), and flat setup at SS reads -0.5 ps. On flow run 112's tree (`4_cts.odb`, the top's wires estimated, the partitions' extracted) the latest core clock pin reads 587.3 ps at SS and the skew 86.7 ps, and on its final report database (the flow's extraction at both levels) 577.6 ps and 78.2 ps, within the limits, with flat setup -25.3 ps at SS and hold -4.7 ps at FF; hold buffers take 5.66% after global routing. These are not release figures: run 112 has not been through its ECO rounds |
 | setup of the top | flow run 112's final report reads setup -25.26 ps at SS on 15 endpoints (`u_sequencer/child_next[3]`) and hold -4.71 ps on 24 (`u_sequencer/g_queue[0].index_q[2]`); its two timing ECO rounds are still to run. The release run at commit 3ba9d28 read -0.49 ps at one endpoint of run 102 |
+| port buffers of the top | in flow run 112, hold repair put an HB1xp67 delay cell directly on 457 input port nets, ahead of their port buffers, and the timing ECO's port step then adds a BUF cell ahead of each, since it counts only BUF cells as port buffers; whether sign-off's electrical check counts the delay cell as a port buffer was not checked (`runs/release_1_3.rst`) |
 | top mutants | 25 of 30 caught against a bar of 26, control 17 of 20 against 14, in `signoff/pending`: survivors 4, 7 and 29 need a purge, whose smallest region takes about 55 s of simulation to initialize against the bench's 40 s for all runs, 8 shows only under a core reset shorter than the specified 16 cycles, and 10 needs 2^24 overflows (`runs/bench_mutants.rst`) |
 | RQ-2 to RQ-4, QW-2 | findings of the review of the refusal rules: the request refused first does not always go on first, the message model checks parking with verifies of slot 0 only, and quiet windows add up; and of the review of the quiet-window mend: the re-MAC variant of RF-2 rests on reasoning, with no directed case |
 | IN-4 | a limit of the function that the specification states (design review) |
